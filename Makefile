@@ -1,0 +1,33 @@
+BUILD      ?= build
+VERILATOR  ?= verilator
+IVERILOG   ?= iverilog
+YOSYS      ?= yosys
+NEXTPNR    ?= nextpnr-ecp5
+ECPPACK    ?= ecppack
+CXX        ?= g++
+CXXFLAGS   ?= -O2 -std=c++17 -Wall
+
+RTL_DIRS   := rtl/common rtl/codec rtl/mem rtl/rx rtl/out rtl/ctrl rtl/top
+RTL_FILES   = $(sort $(foreach d,$(RTL_DIRS),$(wildcard $(d)/*.v)))
+SIM_PRIMS   = $(sort $(wildcard sim/ecp5/*.v))
+
+UNIT_TESTS :=
+LINT_TARGETS :=
+RELEASE_TARGETS :=
+
+.PHONY: all test lint unit tb synth pack model quality pnr release clean
+
+all: test
+
+include $(sort $(wildcard mk/*.mk))
+
+test: lint unit tb synth pack
+
+lint: $(LINT_TARGETS)
+
+unit: $(UNIT_TESTS)
+
+release: $(RELEASE_TARGETS)
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,92 @@
+module async_fifo #(
+    parameter WIDTH = 16,
+    parameter DEPTH_LOG2 = 9
+) (
+    input  wire             wclk,
+    input  wire             wrst,
+    input  wire             wen,
+    input  wire [WIDTH-1:0] wdata,
+    output wire             wfull,
+    output wire [DEPTH_LOG2:0] wlevel,
+    input  wire             rclk,
+    input  wire             rrst,
+    input  wire             ren,
+    output wire [WIDTH-1:0] rdata,
+    output wire             rempty,
+    output wire [DEPTH_LOG2:0] rlevel
+);
+
+    localparam DEPTH = 1 << DEPTH_LOG2;
+
+    reg [WIDTH-1:0] mem [0:DEPTH-1];
+
+    function [DEPTH_LOG2:0] bin2gray(input [DEPTH_LOG2:0] b);
+        bin2gray = b ^ (b >> 1);
+    endfunction
+
+    function [DEPTH_LOG2:0] gray2bin(input [DEPTH_LOG2:0] g);
+        integer i;
+        begin
+            gray2bin[DEPTH_LOG2] = g[DEPTH_LOG2];
+            for (i = DEPTH_LOG2 - 1; i >= 0; i = i - 1)
+                gray2bin[i] = gray2bin[i+1] ^ g[i];
+        end
+    endfunction
+
+    // write side
+    reg  [DEPTH_LOG2:0] wptr, wptr_gray;
+    wire [DEPTH_LOG2:0] rptr_gray_w;
+    wire [DEPTH_LOG2:0] rptr_w = gray2bin(rptr_gray_w);
+
+    assign wlevel = wptr - rptr_w;
+    assign wfull  = wlevel[DEPTH_LOG2];
+
+    always @(posedge wclk)
+        if (wen && !wfull)
+            mem[wptr[DEPTH_LOG2-1:0]] <= wdata;
+
+    always @(posedge wclk or posedge wrst)
+        if (wrst) begin
+            wptr      <= 0;
+            wptr_gray <= 0;
+        end else if (wen && !wfull) begin
+            wptr      <= wptr + 1'b1;
+            wptr_gray <= bin2gray(wptr + 1'b1);
+        end
+
+    // read side, first word fall-through from a registered read
+    reg  [DEPTH_LOG2:0] rptr, rptr_gray;
+    wire [DEPTH_LOG2:0] wptr_gray_r;
+    wire [DEPTH_LOG2:0] wptr_r = gray2bin(wptr_gray_r);
+
+    assign rlevel = wptr_r - rptr;
+    assign rempty = (rlevel == 0);
+
+    wire                  advance = ren && !rempty;
+    wire [DEPTH_LOG2:0]   rptr_next = advance ? rptr + 1'b1 : rptr;
+    reg  [WIDTH-1:0]      rdata_q;
+
+    always @(posedge rclk)
+        rdata_q <= mem[rptr_next[DEPTH_LOG2-1:0]];
+
+    assign rdata = rdata_q;
+
+    always @(posedge rclk or posedge rrst)
+        if (rrst) begin
+            rptr      <= 0;
+            rptr_gray <= 0;
+        end else begin
+            rptr      <= rptr_next;
+            rptr_gray <= bin2gray(rptr_next);
+        end
+
+    // pointer crossings
+    genvar i;
+    generate
+        for (i = 0; i <= DEPTH_LOG2; i = i + 1) begin : g_sync
+            sync_bit u_w2r (.clk(rclk), .rst(rrst), .d(wptr_gray[i]),   .q(wptr_gray_r[i]));
+            sync_bit u_r2w (.clk(wclk), .rst(wrst), .d(rptr_gray[i]),   .q(rptr_gray_w[i]));
+        end
+    endgenerate
+
+endmodule
