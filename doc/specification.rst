@@ -556,7 +556,8 @@ receiving unit).
 
 Decoded lines to the output (read in the output clock). The codec keeps two
 decoded lines per panel. Line m is decoded into slot m mod 2 before output line m
-starts, and stays readable until output line m+1 ends.
+starts, and stays readable until output line m+1 starts, when line m+2 begins to
+be decoded into the same slot.
 
 .. list-table::
    :header-rows: 1
