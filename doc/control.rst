@@ -1,0 +1,493 @@
+Control
+=======
+
+The control units are the supervisor, which runs on the 25 MHz control clock,
+and telltale_unit, which draws the telltales on both output clocks. The
+supervisor holds the SPI slave and register file, one panel monitor per panel
+(clock monitor, frame timeout, fault causes, counters and mode machine), the
+shadow slot table and the generator of ref_time_gray. telltale_unit holds the
+active slot tables, the shared icon store and one compositor per panel. What is
+seen at their pins, registers and ports is given in the Control interface
+chapter.
+
+.. list-table:: Source files
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - rtl/ctrl/supervisor.v
+     - register file, shadow slot table and slot sender, PLL and interrupt
+       logic, ref_time_gray
+   * - rtl/ctrl/spi_slave.v
+     - SPI framing, byte-level read and write strobes
+   * - rtl/ctrl/panel_monitor.v
+     - crossings from one panel's receiver, output and frame store, fault
+       causes, counters, mode machine
+   * - rtl/ctrl/clock_monitor.v
+     - link clock presence
+   * - rtl/ctrl/pulse_cross.v
+     - event crossing with reset filtering
+   * - rtl/ctrl/telltale_unit.v
+     - slot copies, icon store and its write queue, the two compositors
+   * - rtl/ctrl/telltale_compositor.v
+     - slot table, line renderer, overlay line buffers, blend
+   * - rtl/ctrl/overlay_buffer.v
+     - one 512 x 36 overlay line buffer with 9-bit write enables
+
+Faults and modes
+----------------
+
+Each panel monitor applies the rules of the specification (Cluster display
+bridge specification, Faults and modes) on its own, so the panels never affect
+each other's mode. A fault is any of these conditions, seen in the control
+clock:
+
+- a verdict that is not good,
+- the link clock missing (clock monitor),
+- a frame timeout,
+- the receiver not aligned.
+
+A count of consecutive good verdicts is cleared in every cycle with a fault and
+held at five. A fault flag is set by every fault and cleared at each output
+frame boundary. At the boundary (ot_boundary, crossed from the output clock) the
+monitor sets sv_hold, which the output applies from its next line 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition at the boundary
+     - sv_hold
+   * - CONTROL forces hold for the panel
+     - 1
+   * - a fault since the previous boundary, or in the boundary cycle
+     - 1
+   * - fewer than five good verdicts since the last fault
+     - 1
+   * - ot_locked low
+     - 1
+   * - otherwise
+     - 0
+
+sv_hold is 1 from reset. A raster that is not locked selects hold for that
+boundary but is not a fault, so it neither sets a fault cause nor restarts the
+count of good verdicts, and the panel returns to live at the next boundary at
+which the raster is locked again. A receiver verdict comes at the end of the
+record line, before the boundary of the same frame, so a bad verdict holds the
+panel from the next line 0, and the fifth good verdict after it returns the
+panel to live at the boundary of the fifth good frame. A source that sends every
+frame twice (counters 1, 1, 2, 2) gives only good verdicts (Cluster display
+bridge specification, Verdict) and reaches live like any other source.
+
+The last good frame counter takes the counter of the latest good verdict when
+the frame store commits. The commit follows the verdict of its frame through two
+crossings (receiver to frame store, then frame store to control), while the
+verdict reaches the control clock through one, so the order is fixed.
+
+Clock monitors
+--------------
+
+Each link clock drives a 4-bit counter in its own domain, reset by the
+receiver's rst_rx. Its top bit toggles every eight link clocks and is
+synchronized to the control clock, where the toggles are counted over a window
+of 512 control clocks (20.48 us).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Panel
+     - Link clock
+     - Toggles per window
+     - Present when
+   * - cluster
+     - 46.8 MHz
+     - 119.8 (integer 119)
+     - 105 to 134 toggles
+   * - HUD
+     - 42.0 MHz
+     - 107.5 (integer 107)
+     - 94 to 121 toggles
+
+The band is the integer expectation plus and minus one eighth, which tolerates
+any clock within about 12% of nominal and rejects a receiver PLL running far
+from it. The top bit has a period of 16 link clocks (342 ns at 46.8 MHz), far
+above the 80 ns that the synchronizer needs. A clock that stops is reported
+missing at the end of the first or second window after it stops, within
+41 us, and a clock that returns is reported present within the same time.
+Because the counter is held in reset by rst_rx, a receiver PLL that has lost
+lock reads as a missing clock.
+
+Frame timeout
+-------------
+
+A timer counts control clocks while the link clock is present. It restarts at
+every frame start (frame_start, crossed from the receiver), when the clock is
+missing, and when it fires. It fires at 1.25 times FRAME_REF_CYCLES, the
+nominal frame period in control clocks. A stream with the clock running and no
+frames therefore gives one timeout every 1.25 periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Raster
+     - Cluster period
+     - HUD period
+     - Timeout
+   * - full size
+     - 416,667 cycles (16.67 ms)
+     - 416,667 cycles
+     - 520,833 cycles
+   * - CI (CI_RASTER = 1)
+     - 96 x 60 link clocks = 3,077 cycles
+     - 128 x 56 link clocks = 4,267 cycles
+     - 3,846 and 5,333 cycles
+
+Upper-right PLL loss
+--------------------
+
+A loss of the upper-right PLL stops clk_codec, clk_sram and clk_out_cl. The
+cluster has no output and its boundaries stop, so its mode is frozen in the
+supervisor. The HUD keeps its own output clock and mode, and with no decoded
+lines it shows black in their place with its telltales drawn over. The
+supervisor reports the loss in PLL_STATUS (lock bit 2 and lost bit 10),
+IRQ_STATUS bit 4 and fault_n. The cluster compositor reads icons on its own
+port of the icon store, so the HUD telltales are unaffected.
+
+Crossings
+---------
+
+Every signal that enters the control clock, and every crossing inside
+telltale_unit, uses the cells of rtl/common:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Cell
+   * - SCK, CS#, MOSI
+     - pins
+     - ctrl
+     - sync_bit (CS# twice, see below)
+   * - verdict (good, cause, counter)
+     - rx
+     - ctrl
+     - sync_word, 38 bits
+   * - frame_start
+     - rx
+     - ctrl
+     - sync_pulse in pulse_cross
+   * - aligned
+     - rx
+     - ctrl
+     - sync_bit
+   * - clock monitor toggle
+     - rx
+     - ctrl
+     - sync_bit
+   * - ot_boundary
+     - out
+     - ctrl
+     - sync_pulse in pulse_cross
+   * - ot_locked
+     - out
+     - ctrl
+     - sync_bit
+   * - st_commit, st_crc_retry, st_crc_fail
+     - sram
+     - ctrl
+     - sync_pulse in pulse_cross
+   * - st_lgf_valid
+     - sram
+     - ctrl
+     - sync_bit
+   * - PLL locks
+     - PLLs
+     - ctrl
+     - sync_bit
+   * - rst_out_cl, rst_out_hud, rst_sram, rst_rx (as levels)
+     - their domains
+     - ctrl
+     - reset_sync, asserting at once and releasing after three cycles
+   * - slot copy
+     - ctrl
+     - out_cl, out_hud
+     - sync_word, 56 bits, one per panel
+   * - icon words
+     - ctrl
+     - out_hud
+     - async_fifo, 16 x 31 bits
+   * - icon changed
+     - out_hud
+     - out_cl
+     - sync_pulse in pulse_cross
+   * - compositor overrun
+     - out_cl, out_hud
+     - ctrl
+     - sync_pulse in pulse_cross
+   * - sv_hold
+     - ctrl
+     - out
+     - synchronized by out_panel
+   * - ref_time_gray
+     - ctrl
+     - rx
+     - Gray code, registered, synchronized by the receiver
+
+pulse_cross wraps sync_pulse because a reset of one side alone clears one
+toggle flop and not the other, which reads as one event. It delays each pulse by
+three cycles and drops it while the source reset is seen (through a reset_sync
+that asserts at once), and for seven cycles after its own reset. An event in
+the first source cycle after a source reset is still counted, because it
+arrives at least four cycles after the source reset was seen to end. An event
+less than six control cycles before a source reset asserts may be dropped.
+
+The SPI slave keeps a second synchronizer of CS# that resets low. A transaction
+is served only after CS# has been seen high through it, so a control reset in
+the middle of a transaction does not turn the remaining bits into a command,
+while a transaction that starts in the first cycle after the reset is served.
+
+The icon queue resets both of its sides whenever rst_ctrl or rst_out_hud is
+asserted, through one reset_sync per side, because a reset of one side alone
+would leave the Gray pointers disagreeing and replay stale words.
+
+No multicycle or false path is used inside any control clock domain.
+
+Resets
+------
+
+Every control unit has one reset per clock domain (rst_ctrl, rst_out_cl,
+rst_out_hud), and the crossings above also watch rst_rx_cl, rst_rx_hud and
+rst_sram.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset alone
+     - Effect
+   * - rst_ctrl
+     - The SPI slave, registers, counters, panel monitors and slot sender
+       return to their reset state, so both panels are in hold. The shadow
+       table is marked unwritten (it lives in block RAM, which is not
+       cleared), every slot of both panels is marked for copying, and the
+       sender copies 64 disabled slots, one every few clocks. The icon
+       queue is emptied. The icon store and the compositors keep running.
+   * - rst_out_cl, rst_out_hud
+     - The compositor of that panel resets. Its active slots are marked
+       unwritten, all three line buffers are queued for clearing, and no
+       copy is accepted. The supervisor sees the reset and keeps all 32
+       slots of the panel marked for copying until the reset ends, so the
+       whole table is copied again. rst_out_hud also empties the icon queue.
+   * - rst_rx_cl, rst_rx_hud
+     - The clock monitor counter stops, the panel shows a missing clock and
+       goes to hold. A verdict handshake in flight is lost.
+   * - rst_sram
+     - Pulses from the frame store are filtered as described under
+       Crossings, and st_lgf_valid follows the frame store.
+
+The testbench applies each reset alone in mid-traffic and checks the access in
+the first cycle after it (see Verification).
+
+Telltale compositor
+-------------------
+
+Each compositor renders the overlay of the next line while the current line is
+scanned. It has no mode input, because the overlay is blended after the mode
+selection, so its timing is the same in live and hold. The render scans the 32 slots in ascending order, one a clock. A slot
+that is enabled and covers the line writes the palette entry of its slot and
+then 17 words into the line buffer, one a clock, from the 16 words of its icon
+row. A line buffer word holds four pixels of {coverage[3:0], slot[4:0]}, and
+the 9-bit write enables skip pixels of zero coverage, so a later (higher) slot
+overwrites a lower one only where it covers. The 17th word carries the tail of
+an icon whose x is not a multiple of four. Words beyond the active width are
+not written.
+
+.. list-table:: Render time, worst case with all 32 slots on one line
+   :header-rows: 1
+
+   * - Step
+     - Clocks
+   * - slot scan, one per slot
+     - 32
+   * - 17 words per slot
+     - 544
+   * - icon read and write pipeline
+     - 4
+   * - total
+     - 580
+   * - line time, cluster (2,080 pixels at two a clock)
+     - 1,040
+   * - line time, HUD (1,400 pixels at one a clock)
+     - 1,400
+
+A render is started by the rising edge of vid_de of line y for line y + 1. Line
+0 is rendered at the end of line V_ACTIVE - 1, in blanking, and is rendered
+again after every slot copy or icon write that arrives before line 0 starts.
+The repeat waits for a render in progress, so it ends at most 2 x 580 = 1,160
+clocks after the change (1.1 cluster lines). With the 0.5 us of SPI detection
+and slot copy, a write that ends two lines before line 0 is therefore shown in
+that frame, and the worst case from any write is one frame period plus two
+lines.
+
+Three line buffers rotate between render, scan and clear. A buffer is cleared
+after its line has been scanned, in 480 (cluster) or 320 (HUD) clocks, and is
+free again before the next render needs it, at least 1,120 clocks later. The
+palette keeps the colour of each slot per buffer, so the colour used in the
+blend is the one read with the slot's position.
+
+At the CI rasters a line lasts 96 (cluster) or 128 (HUD) clocks, which is
+enough for the slot scan and three or five covering slots. A render that is
+not finished when its line starts is shown as far as it got, and sets the
+overrun bit of IRQ_STATUS. The all-slots case is checked on full-width lines.
+
+The blend pipeline has four stages: input register, line buffer read, coverage
+and palette look-up, and the blend
+video + ((colour - video) x alpha + 8) >> 4, which equals the specification's
+rule. ovl_* leave OV_LATENCY = 4 clocks after vid_*.
+
+Icon store
+----------
+
+The 32 icons take one DP16KD each in 1024 x 18 mode, 16 data bits used (four
+pixels a word, address {row, word}). Port A is read by the cluster compositor
+in clk_out_cl. Port B runs in clk_out_hud and serves the HUD compositor first,
+and the icon queue writes in the clocks in which the HUD compositor does not
+read. A written word also restarts the render of line 0 on both panels, as
+described above.
+
+Resources
+---------
+
+Yosys 0.69 synth_ecp5 of each unit on its own (make synth-ctrl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - TRELLIS_FF
+     - DPR16X4
+     - DP16KD
+     - MULT18X18D
+   * - supervisor
+     - 1,783
+     - 224
+     - 1,498
+     - 0
+     - 1
+     - 0
+   * - telltale_unit
+     - 2,169
+     - 223
+     - 1,674
+     - 204
+     - 38
+     - 9
+
+The supervisor's block RAM is the shadow slot table. telltale_unit uses 32 block
+RAMs for icons and six, in 512 x 36 pseudo dual-port mode, for overlay line
+buffers. The distributed RAM holds the palettes, the active slot tables and the
+icon queue. The nine multipliers are the blends (six for the cluster's two
+pixels, three for the HUD).
+
+make pnr-ctrl places and routes each unit on its own with nextpnr-ecp5
+(--out-of-context, seed 1), with every clock constrained at the specification's
+figure. This run has no I/O timing and no floorplan, so it only shows that the
+logic of the units is far from its clock limits.
+
+.. list-table:: Out-of-context maximum frequency, seed 1
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Constraint
+     - Reached
+   * - supervisor
+     - clk_ctrl
+     - 25.0 MHz
+     - 76.18 MHz
+   * - supervisor
+     - clk_rx_cl, clk_rx_hud
+     - 46.8, 42.0 MHz
+     - 437.45, 426.62 MHz
+   * - supervisor
+     - clk_sram
+     - 131.0 MHz
+     - 968.99 MHz
+   * - telltale_unit
+     - clk_out_cl
+     - 46.8 MHz
+     - 84.05 MHz
+   * - telltale_unit
+     - clk_out_hud
+     - 42.0 MHz
+     - 83.97 MHz
+   * - telltale_unit
+     - clk_ctrl
+     - 25.0 MHz
+     - 182.85 MHz
+
+Hold time was not reported by this run, and the routed delays of the crossings
+(at most 1.13 ns into a first synchronizer stage) are those of the unit alone,
+not of the placed design.
+
+Verification
+------------
+
+make unit-ctrl builds tb/ctrl with Verilator and runs it (about 20 s to build
+and 50 s to run). The testbench connects the supervisor and telltale_unit as
+in bridge_top, with models of both receivers, both output rasters, the frame
+store status and an SPI master. Every output pixel of both panels is compared
+with a reference of the specification's blend rule whenever the overlay check
+is on. It ends with "N passed, M failed" and exits non-zero on any failure or
+time-out. The last run gave 262 passed, 0 failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Checked
+   * - registers
+     - every register class (RO, RW, W1C, counters, slots, icon memory,
+       unmapped), a write from mid-register, bursts across registers, a
+       counter snapshot while it counts at one event a microsecond
+   * - SPI timing
+     - 4 MHz with a 5 ns MISO delay, sampled exactly at the SCK rising edge,
+       14 phases of SCK against the control clock, with a slot, RW, W1C,
+       counter and ID access at each: setup at least 125.3 ns and hold at
+       least 85.0 ns (limits 120 and 80 ns)
+   * - modes, each panel
+     - five good verdicts to live from power-up with counters 1, 1, 2, 2;
+       each verdict cause to hold and back after exactly five good verdicts;
+       clock loss; a cluster link clock at 31 MHz read as missing; frame
+       timeout with the clock running; alignment loss;
+       raster unlock; forced hold; the other panel stays live throughout
+   * - status
+     - last good frame counter, good frame and fault counters, CRC retry and
+       failure counters, PLL loss on fault_n, irq_n and PLL_STATUS
+   * - telltales
+     - 12 slot writes at random times, writes in mid-icon, in blanking after
+       line 0 was rendered and just before line 0, each checked in the
+       first frame that starts two lines after the write; 32 slots on one
+       line on both panels with no overrun; an icon rewritten while shown;
+       no line ever matches neither the old nor the new slot state
+   * - resets
+     - rst_ctrl in mid-transaction and with telltales shown, then a read in
+       the first cycle after and the reset values of the registers; rst_rx_cl and rst_rx_hud, each with a verdict
+       in its first cycle after and the other panel staying live; rst_sram with CRC retries in flight and one in its first cycle
+       after; rst_out_cl and rst_out_hud with slot writes during the reset,
+       an icon write refused during it and one accepted right after
+
+The checks were shown to fail on bad input with scratch copies under
+build/ctrl: a wrong expected ID value gave "222 passed, 1 failed" and exit 1,
+a blend without the rounding constant gave "46 passed, 32 failed" and exit 1,
+and make pnr-ctrl stops when a clock misses its constraint (clk_ctrl set to
+200 MHz failed at 76.18 MHz).
+
+Not run: the all-slots case at the CI rasters (it cannot fit, see above), the
+frame store reset against the HUD status inputs (they use the same crossing
+cell and reset as the cluster's, which are tested), and any gate-level or
+four-state simulation of these units.

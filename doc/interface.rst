@@ -1,0 +1,536 @@
+Control interface
+=================
+
+The safety controller reaches the bridge through an SPI slave on the 25 MHz
+control clock. Through it, the controller reads the state of each panel, clears
+fault causes, forces a panel into hold, places up to 32 telltales per panel and
+loads the shared icon store. Two outputs (fault_n and irq_n) report the state
+without polling. This chapter gives everything that is seen at
+these pins and at the ports between the control units and the rest of the design.
+The supervisor and compositor internals are described in the Control chapter.
+
+Pins
+----
+
+The control pins are listed below with their behaviour. Their package pins and
+I/O standards are in the pin list at the end of this chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Function
+   * - spi_sck
+     - in
+     - SPI clock, mode 0, at most 4 MHz
+   * - spi_cs_n
+     - in
+     - chip select, active low
+   * - spi_mosi
+     - in
+     - data from the controller
+   * - spi_miso
+     - out
+     - data to the controller, driven low outside read data
+   * - fault_n
+     - out
+     - low while either panel is in hold or the upper-right or lower-right
+       PLL is out of lock
+   * - irq_n
+     - out
+     - low while any bit of IRQ_STATUS is set and enabled in IRQ_ENABLE
+
+spi_miso is always driven, so the bridge must be the only slave on its MISO
+line. fault_n is low from power-up until both panels have reached live mode.
+
+SPI protocol
+------------
+
+A transaction starts when CS# falls and ends when it rises. The first byte is
+the command, followed by a 24-bit byte address, most significant byte first.
+Every byte is sent most significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Code
+     - Bytes after the address
+   * - write
+     - 0x02
+     - data bytes for the address and the following addresses
+   * - read
+     - 0x03
+     - one turnaround byte (MISO low, MOSI ignored), then data bytes for the
+       address and the following addresses
+
+The address increments after every data byte, in writes and in reads, and a
+transaction may run across register boundaries. Other command codes are ignored
+until CS# rises. A byte that is cut short by CS# rising is discarded.
+
+Registers are 32 bits wide and big-endian, so the byte at the register address
+holds bits 31 to 24. A register is written when the byte at its address plus 3
+arrives. The bytes of the register that arrived earlier in the same transaction
+supply the other bits, and a byte that was not sent in this transaction is
+taken as zero. A write that starts in the middle of a register therefore writes
+zero to the bytes before its start. A transaction that ends before the last
+byte of a register leaves that register unchanged.
+
+A read takes a snapshot of the whole register when its first byte is fetched,
+which is one byte time before that byte is shifted out. The first byte is the
+byte at the register address, or the first byte of the transaction when it
+starts in the middle of a register. Every later byte of the same register comes
+from the snapshot, so a counter is never read with bytes from two values.
+
+The slave samples SCK, CS# and MOSI with two-flop synchronizers on the control
+clock and changes MISO on the detected rising edge of SCK, right after the
+master has sampled the previous bit. The table gives the timing at the bridge
+pins. The figures for MISO include the synchronizer, the 25 MHz sampling and the
+output register, and the master sees MISO later by its pad and board delay
+(5 ns assumed in the testbench).
+
+.. list-table:: SPI timing at the bridge pins
+   :header-rows: 1
+
+   * - Parameter
+     - Min
+     - Max
+   * - SCK frequency
+     -
+     - 4 MHz
+   * - SCK high time, SCK low time
+     - 125 ns
+     -
+   * - CS# low to the first SCK rising edge
+     - 125 ns
+     -
+   * - last SCK falling edge to CS# high
+     - 125 ns
+     -
+   * - CS# high time between transactions
+     - 250 ns
+     -
+   * - MOSI setup before the SCK rising edge
+     - 40 ns
+     -
+   * - MOSI hold after the SCK rising edge
+     - 80 ns
+     -
+   * - MISO change after the SCK rising edge
+     - 80 ns
+     - 120 ns plus the output delay
+
+At 4 MHz the master therefore sees each MISO bit at least 125 ns before the
+rising edge on which it samples it, less its own pad and board delay, and at
+least 80 ns after the previous rising edge. The testbench master samples MISO
+exactly at the rising edge, with 5 ns of delay and a sweep of the SCK phase
+against the control clock, and measured 125.3 ns of setup and 85.0 ns of hold.
+
+Register map
+------------
+
+Addresses are byte addresses. Every address that the table does not name reads
+zero and ignores writes. The access types are RO (read-only), RW (read and
+write), W1C (a write of 1 clears the bit, a write of 0 has no effect) and WO
+(write-only, reads return zero). When a W1C bit is cleared in the same cycle as
+its condition sets it, the bit stays set. Bits that a field table does not name
+read zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 12 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000000
+     - ID
+     - RO
+     - 0x43444231
+     - [31:0] constant "CDB1"
+   * - 0x000004
+     - CONTROL
+     - RW
+     - 0x00000000
+     - [0] force hold on the cluster, [1] force hold on the HUD
+   * - 0x000008
+     - PLL_STATUS
+     - RO, W1C
+     - 0x00000000
+     - [3:0] lock, live (RO); [11:8] lock lost since the last clear (W1C)
+   * - 0x00000C
+     - IRQ_STATUS
+     - W1C
+     - 0x00000000
+     - [7:0] event bits, see the table below
+   * - 0x000010
+     - IRQ_ENABLE
+     - RW
+     - 0x00000000
+     - [7:0] one enable per IRQ_STATUS bit
+   * - 0x000100
+     - CL_STATUS
+     - RO
+     - 0x00000000
+     - panel state, see the table below
+   * - 0x000104
+     - CL_FAULT
+     - W1C
+     - 0x00000000
+     - [7:0] fault causes, see the table below
+   * - 0x000108
+     - CL_GOOD_FRAMES
+     - RO
+     - 0x00000000
+     - [31:0] good verdicts
+   * - 0x00010C
+     - CL_FAULT_COUNT
+     - RO
+     - 0x00000000
+     - [31:0] fault events
+   * - 0x000110
+     - CL_CRC_RETRY
+     - RO
+     - 0x00000000
+     - [31:0] stored lines read again after a line CRC failure
+   * - 0x000114
+     - CL_CRC_FAIL
+     - RO
+     - 0x00000000
+     - [31:0] stored lines that failed their line CRC twice
+   * - 0x000118
+     - CL_LGF_COUNTER
+     - RO
+     - 0x00000000
+     - [31:0] frame counter of the last good frame
+   * - 0x000200 to 0x000218
+     - HUD_STATUS to HUD_LGF_COUNTER
+     - as above
+     - as above
+     - the HUD copies of 0x000100 to 0x000118
+   * - 0x001000 + 8s
+     - CL_SLOT_POS[s], s = 0 to 31
+     - RW
+     - 0x00000000
+     - [26:16] x, [9:0] y of the icon's top-left pixel
+   * - 0x001004 + 8s
+     - CL_SLOT_CFG[s]
+     - RW
+     - 0x00000000
+     - [31] enable, [28:24] icon, [23:0] colour {R, G, B}
+   * - 0x001100 + 8s
+     - HUD_SLOT_POS[s]
+     - RW
+     - 0x00000000
+     - as CL_SLOT_POS
+   * - 0x001104 + 8s
+     - HUD_SLOT_CFG[s]
+     - RW
+     - 0x00000000
+     - as CL_SLOT_CFG
+   * - 0x010000 + 0x800i
+     - ICON[i], i = 0 to 31
+     - WO
+     - keeps its content
+     - 2,048 bytes of coverage, see Icon memory
+
+The counters are 32 bits wide and wrap. They and the last good frame counter
+return to zero only at a reset of the control clock domain.
+
+.. list-table:: PLL_STATUS bits (lock in [3:0], lock lost in [11:8])
+   :header-rows: 1
+
+   * - Bit
+     - PLL
+     - Clocks
+   * - 0, 8
+     - upper left
+     - cluster receiver
+   * - 1, 9
+     - lower left
+     - HUD receiver
+   * - 2, 10
+     - upper right
+     - codec, SRAM, cluster output
+   * - 3, 11
+     - lower right
+     - HUD output
+
+A lock lost bit is set when its lock falls, so a PLL that has never locked
+since the last reset does not set it. A loss of the upper-right PLL stops the
+codec, SRAM and cluster output clocks. The cluster then has no output, and the
+HUD shows black in place of decoded lines, with its telltales. It is reported
+by bit 10 of PLL_STATUS, bit 4 of IRQ_STATUS and fault_n.
+
+.. list-table:: Panel STATUS fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - mode: 1 live, 0 hold (the sv_hold level given to the output)
+   * - 1
+     - raster locked (ot_locked)
+   * - 2
+     - last good frame valid (st_lgf_valid)
+   * - 3
+     - receiver aligned
+   * - 4
+     - link clock present, from the clock monitor
+   * - 10:8
+     - consecutive good verdicts since the last fault, held at 5
+
+.. list-table:: Panel FAULT causes
+   :header-rows: 1
+
+   * - Bit
+     - Cause
+     - Set by
+   * - 0
+     - timing
+     - verdict cause bit 0
+   * - 1
+     - record
+     - verdict cause bit 1
+   * - 2
+     - crc
+     - verdict cause bit 2
+   * - 3
+     - stuck
+     - verdict cause bit 3
+   * - 4
+     - incomplete
+     - verdict cause bit 4
+   * - 5
+     - clock lost
+     - every cycle in which the clock monitor reports the link clock missing
+   * - 6
+     - frame timeout
+     - no frame start for 1.25 nominal frame periods while the clock is present
+   * - 7
+     - alignment lost
+     - every cycle in which the receiver is not aligned
+
+Bits 5 and 7 follow their condition for as long as it lasts, so they cannot be
+cleared while the link is down, and both are set shortly after power-up until
+the link is up. CL_FAULT_COUNT counts fault events: each bad verdict, each
+frame timeout, and each fall of the clock-present and aligned levels.
+
+.. list-table:: IRQ_STATUS and IRQ_ENABLE bits
+   :header-rows: 1
+
+   * - Bit
+     - Event
+   * - 0
+     - cluster fault event
+   * - 1
+     - HUD fault event
+   * - 2
+     - cluster mode change (live to hold or hold to live)
+   * - 3
+     - HUD mode change
+   * - 4
+     - a PLL lock fell
+   * - 5
+     - an icon write was refused
+   * - 6
+     - cluster compositor overrun (a line was shown before its overlay was
+       complete)
+   * - 7
+     - HUD compositor overrun
+
+Telltale slots
+--------------
+
+Each panel has 32 slots. A slot places one icon with its top-left pixel at
+(x, y) of the panel's active area, in a single colour, and the icon is clipped
+at the right and bottom edges. A higher slot is drawn over a lower one, and the
+blend is the rule of the specification (Cluster display bridge specification,
+Telltales). Writing SLOT_POS only updates the shadow table. Writing SLOT_CFG
+completes the slot, which is then copied whole to the panel's active table, so
+a move and a colour change made together appear together. Reads of the slot
+registers return the shadow table with the unused bits zero.
+
+Every row that a slot write touches shows the change in the first output frame
+that starts at least two output lines after the last SCK rising edge of the
+SLOT_CFG write, in live and hold mode alike. The worst case from that edge to
+the first frame that shows the change is one frame period plus two lines. The
+testbench measured at most 2,445 us on its 80-line rasters, whose frames last
+1,782 us (cluster) and 2,677 us (HUD). The output frame starts with the first
+active pixel of line 0. A change that arrives while a frame is being shown can
+appear in it from a later line on, and every line is either wholly before or
+wholly after the change.
+
+Icon memory
+-----------
+
+ICON[i] holds icon i, 64 rows of 64 pixels at 4-bit coverage (0 transparent,
+15 opaque). Row r occupies the 32 bytes at offset 32r, and the byte at offset
+32r + k holds pixel 2k in bits 7 to 4 and pixel 2k+1 in bits 3 to 0. Pixels are
+stored in pairs of bytes, so a coverage word is written when its odd byte
+arrives, from the even byte before it in the same transaction (zero if the
+transaction started at the odd byte). The icon memory cannot be read back over
+SPI.
+
+An icon rewritten while it is displayed may show mixed pixels, some old and
+some new, for one frame. The next frame that starts after the last byte of the
+rewrite shows the new icon wholly.
+
+An icon word is refused, and bit 5 of IRQ_STATUS is set, when the HUD output
+clock domain is in reset or the 16-word write queue is full. The queue only
+fills when the HUD output clock has stopped (lower-right PLL out of lock),
+because it drains one word every few HUD clocks while SPI delivers one word
+every 4 us. A word that completes within four control clocks after the release
+of rst_out_hud may also be refused, and is then flagged in the same way.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - SPI slot write against the copy to the active table
+     - The copy carries the shadow slot as it stands when the copy starts. A
+       second SLOT_CFG write to the same slot before that copy is delivered
+       is sent again afterwards, so the active table always ends with the
+       last written values. Copies of different slots and of the two panels
+       are in a free order. A SLOT_POS written without its SLOT_CFG goes
+       out with the next copy of that slot, which can be the copy made
+       after a reset of the panel's output domain.
+   * - Slot copy against the compositor
+     - The compositor reads each slot once, whole, when it renders a line.
+       A copy that arrives during the render of a line takes effect for that
+       line or for the next one, never for part of a slot.
+   * - SPI icon write against a display read (HUD)
+     - Port B of the icon store serves the HUD compositor first. A queued
+       icon word is written in the next clock in which the HUD compositor
+       does not read.
+   * - SPI icon write against a display read (cluster)
+     - The cluster compositor reads on port A in its own clock. A read of the
+       word being written in the same instant returns undefined coverage for
+       that word. This is the mixed-pixel case above, and it lasts one frame.
+   * - Register read against the change of its value
+     - The register is captured when its first byte is fetched, and the
+       other bytes come from that capture.
+   * - W1C write against a new event on the same bit
+     - The event wins and the bit stays set.
+   * - Two SPI transactions
+     - Cannot meet: the slave serves one transaction at a time.
+   * - SRAM arbitration and frame buffer ownership
+     - Not part of the control units. The Memory chapter of the Cluster
+       display bridge specification defines them. The supervisor sees only
+       their results (st_commit, st_lgf_valid, st_crc_retry, st_crc_fail).
+
+Unit ports
+----------
+
+The supervisor and telltale_unit are connected by the ports below, all in
+clk_ctrl. A slot is sent to one panel with its valid signal and held until the
+matching ready is high in the same cycle. Ready is low while the previous copy
+is in flight. The icon port has no hold: a word presented with tt_icon_ready low
+is refused, counted in IRQ_STATUS bit 5 and lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - Meaning
+   * - tt_cl_slot_valid, tt_hud_slot_valid
+     - 1 each
+     - supervisor
+     - a slot for the cluster or the HUD is offered
+   * - tt_cl_slot_ready, tt_hud_slot_ready
+     - 1 each
+     - telltale_unit
+     - the panel's copy is free
+   * - tt_slot_index
+     - 5
+     - supervisor
+     - slot number
+   * - tt_slot_data
+     - 51
+     - supervisor
+     - {enable, icon[4:0], x[10:0], y[9:0], rgb[23:0]}
+   * - tt_icon_valid
+     - 1
+     - supervisor
+     - pulse, an icon word is complete
+   * - tt_icon_ready
+     - 1
+     - telltale_unit
+     - the word is accepted in this cycle
+   * - tt_icon_addr
+     - 15
+     - supervisor
+     - {icon[4:0], row[5:0], word[3:0]}, four pixels a word
+   * - tt_icon_data
+     - 16
+     - supervisor
+     - coverage, pixel 4w in bits 15 to 12 and pixel 4w+3 in bits 3 to 0
+   * - tt_cl_overrun, tt_hud_overrun
+     - 1 each
+     - telltale_unit
+     - pulse, a line was shown before its overlay was complete
+
+The supervisor's other ports are the signals of the specification's tables
+(Cluster display bridge specification, Unit boundaries) with the panel prefix
+cl\_ or hud\_, and the four PLL locks (cl_rx_pll_lock, hud_rx_pll_lock,
+pll_ur_lock, pll_lr_lock, unsynchronized levels). It takes the receiver clocks
+clk_rx_cl and clk_rx_hud, the output clocks, clk_sram and their resets for its
+crossings, and drives ref_time_gray[23:0], a Gray-coded count of clk_ctrl that
+advances every cycle from zero at the release of rst_ctrl.
+
+telltale_unit takes each panel's vid_* stream and returns ovl_de, ovl_hs,
+ovl_vs and ovl_data exactly OV_LATENCY clocks later (4, the default and the
+minimum). Its parameter CI_RASTER selects the active sizes of the CI rasters,
+as for codec_core. vid_y must hold the output line during every active pixel,
+and vid_x the column of the beat's first pixel. The compositor takes its line
+events from the edges of vid_de, so it needs no other timing input.
+
+Resets at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset alone
+     - Seen at the pins and ports
+   * - rst_ctrl
+     - Every register returns to its reset value and both panels go to hold.
+       The shadow slot tables read zero, and every slot of both panels is
+       copied again as disabled, so all telltales disappear within about
+       40 us. The icon store keeps its content. A transaction that was in
+       progress is ignored up to CS# rising, and a transaction whose CS#
+       falls in the first cycle after the release is served. Events from
+       the other domains that reach the control clock within eight cycles
+       after the release are not counted.
+   * - rst_out_cl, rst_out_hud
+     - The panel's compositor drives ovl_* low during the reset, and its slot
+       copy port is not ready. After the release it passes video without
+       overlay until its first rendered line. After the release the supervisor copies
+       all 32 slots of that panel again, and its line buffers are cleared
+       within two lines, so the first frame after the release shows the
+       current slots. A line that starts within about 1,500 clocks after the
+       release can show an incomplete overlay and set the overrun bit,
+       because the line buffers are still being cleared. rst_out_hud also
+       refuses icon writes (IRQ_STATUS bit 5) until four control clocks
+       after its release.
+   * - rst_rx_cl, rst_rx_hud
+     - The clock monitor of that panel stops counting, so the link clock
+       reads as missing and the panel goes to hold at its next boundary.
+       A verdict in the first receiver cycle after the release is counted.
+   * - rst_sram
+     - No event is added by the reset. An event within six control clocks
+       before the reset asserts may be lost. An event in the first cycle
+       after the release is counted.
+
+.. include:: pins.rst

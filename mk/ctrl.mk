@@ -1,0 +1,58 @@
+CTRL_BUILD := $(BUILD)/ctrl
+CTRL_RTL   := $(sort $(wildcard rtl/ctrl/*.v)) rtl/common/sync_bit.v rtl/common/sync_pulse.v \
+              rtl/common/sync_word.v rtl/common/reset_sync.v rtl/common/async_fifo.v
+CTRL_TB    := tb/ctrl/tb_ctrl.v tb/ctrl/tb_raster.v
+CTRL_TB_VH := $(wildcard tb/ctrl/*.vh)
+CTRL_LINT  := -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET
+
+UNIT_TESTS   += unit-ctrl
+LINT_TARGETS += lint-ctrl
+
+.PHONY: unit-ctrl lint-ctrl synth-ctrl pnr-ctrl
+
+lint-ctrl:
+	$(VERILATOR) --lint-only $(CTRL_LINT) --top-module supervisor $(CTRL_RTL)
+	$(VERILATOR) --lint-only $(CTRL_LINT) --top-module telltale_unit $(CTRL_RTL)
+
+$(CTRL_BUILD)/sim/Vtb_ctrl: $(CTRL_RTL) $(CTRL_TB) $(CTRL_TB_VH)
+	@mkdir -p $(CTRL_BUILD)
+	$(VERILATOR) --binary --timing -j 2 --unroll-count 8 -Wno-fatal -Wno-lint -Wno-style -Itb/ctrl \
+		-CFLAGS -O2 --MAKEFLAGS OPT_FAST=-O2 --Mdir $(CTRL_BUILD)/sim \
+		--top-module tb_ctrl $(CTRL_TB) $(CTRL_RTL) >$(CTRL_BUILD)/verilate.log 2>&1 \
+		|| { tail -30 $(CTRL_BUILD)/verilate.log; exit 1; }
+
+# the closing line is the verdict, so a crash or a missing line fails
+unit-ctrl: $(CTRL_BUILD)/sim/Vtb_ctrl
+	timeout 170 $(CTRL_BUILD)/sim/Vtb_ctrl >$(CTRL_BUILD)/unit.log 2>&1; status=$$?; \
+	grep -v '^- ' $(CTRL_BUILD)/unit.log | tail -40; \
+	line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CTRL_BUILD)/unit.log | tail -1); \
+	test $$status -eq 0 && test -n "$$line" && echo "$$line" | grep -q ' 0 failed$$'
+
+synth-ctrl:
+	@mkdir -p $(CTRL_BUILD)
+	for top in supervisor telltale_unit; do \
+		$(YOSYS) -q -l $(CTRL_BUILD)/synth_$$top.log \
+			-p "read_verilog $(CTRL_RTL); synth_ecp5 -top $$top; stat" >/dev/null || exit 1; \
+	done
+
+# out-of-context place and route of each unit, run outside CI
+CTRL_PNR := $(CTRL_BUILD)/pnr
+
+pnr-ctrl:
+	@mkdir -p $(CTRL_PNR)
+	printf 'ctx.addClock("clk_out_cl", 46.8)\nctx.addClock("clk_out_hud", 42.0)\nctx.addClock("clk_ctrl", 25.0)\n' \
+		>$(CTRL_PNR)/telltale_unit.py
+	printf 'ctx.addClock("clk_ctrl", 25.0)\nctx.addClock("clk_rx_cl", 46.8)\nctx.addClock("clk_rx_hud", 42.0)\n' \
+		>$(CTRL_PNR)/supervisor.py
+	printf 'ctx.addClock("clk_out_cl", 46.8)\nctx.addClock("clk_out_hud", 42.0)\nctx.addClock("clk_sram", 131.0)\n' \
+		>>$(CTRL_PNR)/supervisor.py
+	for top in supervisor telltale_unit; do \
+		$(YOSYS) -q -l $(CTRL_PNR)/synth_$$top.log \
+			-p "read_verilog $(CTRL_RTL); synth_ecp5 -top $$top -json $(CTRL_PNR)/$$top.json" || exit 1; \
+		$(NEXTPNR) --85k --package CABGA381 --speed 8 --out-of-context --seed 1 --threads 1 \
+			--json $(CTRL_PNR)/$$top.json --pre-pack $(CTRL_PNR)/$$top.py \
+			>$(CTRL_PNR)/pnr_$$top.log 2>&1 || exit 1; \
+		grep 'Max frequency' $(CTRL_PNR)/pnr_$$top.log | tail -6 | grep -q . || exit 1; \
+		grep 'Max frequency' $(CTRL_PNR)/pnr_$$top.log | tail -6; \
+		! grep -q 'FAIL at' $(CTRL_PNR)/pnr_$$top.log || exit 1; \
+	done
