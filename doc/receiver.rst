@@ -1,0 +1,505 @@
+Receiver
+========
+
+Each panel has one receiver (rx_panel). It recovers the link clock with its own
+PLL, deserializes every lane with IDDR71B cells, trains the sampling point and
+the word boundary, and passes the picture lines to the line store together with
+one verdict per frame. The cluster receiver takes links A and B and delivers two
+pixels per clock (pixel 0 of the beat from link A, even column). The HUD receiver
+takes one link and delivers one pixel per clock. Each output link is driven by
+one transmitter (lvds_tx).
+
+The formats on the link, the frame record and the verdict are fixed in the
+Cluster display bridge specification (Video formats, Frame record line and
+Verdict). This chapter describes how the receiver meets them.
+
+Clocking
+--------
+
+The link clock pin drives the PLL, which multiplies by 3.5 to the edge clock.
+CLKOP runs at the edge clock rate and is the feedback, and CLKOS is the edge
+clock, stepped in phase during training. CLKOS passes through ECLKSYNCB to the
+IDDR71B cells of every lane and through CLKDIVF (DIV "3.5") to clk_rx.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Panel
+     - Link clock
+     - PLL
+     - VCO
+     - Edge clock
+     - Phase step
+   * - Cluster
+     - 46.8 MHz, pin A4 (ULC_GPLL0T_IN)
+     - upper left, EHXPLL_UL
+     - 655.2 MHz
+     - 163.8 MHz
+     - 190.8 ps
+   * - HUD
+     - 42.0 MHz, pin G3 (PCLKT7_1)
+     - lower left, EHXPLL_LL
+     - 588.0 MHz
+     - 147.0 MHz
+     - 212.6 ps
+
+Both PLLs use CLKI_DIV 2, CLKFB_DIV 7 and CLKOP_DIV = CLKOS_DIV = 4. A phase step
+is one eighth of the VCO period. The HUD PLL is placed by a BEL attribute in
+rx_panel, because the PCLK pin reaches the PLL through the clock network and
+the placer would otherwise choose the upper-left PLL. The cluster PLL has the
+same attribute for its own corner.
+
+After the PLL locks, a small sequencer on CLKOP holds CLKDIVF in reset, stops
+the edge clock with ECLKSYNCB, releases the divider and restarts the edge clock,
+so the divider and every IDDR71B of the bank start on the same edge. rst_rx is
+released by reset_sync on clk_rx once the divider runs.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Crossing
+   * - ref_time_gray
+     - clk_ctrl
+     - clk_rx
+     - sync_bit on every bit of the Gray count, then conversion to binary
+   * - rst_async, PLL LOCK
+     - none
+     - CLKOP, clk_rx
+     - reset_sync
+   * - divider reset
+     - CLKOP
+     - clk_rx
+     - reset_sync, as a reset input
+   * - edge clock stop
+     - CLKOP
+     - ECLKSYNCB STOP
+     - the cell's own synchronizer
+   * - PHASESTEP, PHASEDIR
+     - clk_rx
+     - EHXPLLL
+     - held for four clk_rx cycles, with 32 cycles between steps
+
+Ports and parameters
+--------------------
+
+.. list-table:: rx_panel parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Cluster
+     - HUD
+     - Use
+   * - DUAL
+     - 1
+     - 0
+     - link B and two pixels per clock
+   * - H_ACTIVE, H_TOTAL
+     - 1920, 2080 (CI 128, 192)
+     - 1280, 1400 (CI 64, 128)
+     - horizontal raster in pixels
+   * - V_ACTIVE, V_TOTAL
+     - 720, 750 (CI 32, 60)
+     - 480, 500 (CI 32, 56)
+     - picture lines and vertical total
+   * - FRAME_REF_CYCLES
+     - 416,667 (CI 3,077)
+     - 416,667 (CI 4,267)
+     - nominal frame period in clk_ctrl cycles
+
+FRAME_REF_CYCLES is the frame period at the nominal pixel rate (H_TOTAL x
+V_TOTAL / pixel rate) in 25 MHz cycles, rounded. The CI figures follow from the
+CI rasters at the real link clock rates.
+
+.. list-table:: rx_panel ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Clock
+     - Meaning
+   * - rst_async
+     - 1
+     - none
+     - reset of the receiver domain, active high
+   * - lvds_a_clk, lvds_a_data
+     - 1, 4
+     - pins
+     - link A (cluster) or the HUD link, true pin of each pair
+   * - lvds_b_clk, lvds_b_data
+     - 1, 4
+     - pins
+     - link B, unused when DUAL is 0
+   * - ref_time_gray
+     - 24
+     - clk_ctrl
+     - Gray-coded count of clk_ctrl, synchronized bit by bit in clk_rx
+   * - clk_rx
+     - 1
+     - none
+     - recovered pixel clock, CLKDIVF output
+   * - rst_rx
+     - 1
+     - clk_rx
+     - domain reset, asserted while rst_async is high or the PLL is unlocked
+   * - pll_lock
+     - 1
+     - none
+     - PLL LOCK output
+   * - pix_*, frame_start, verdict_*, aligned
+     - as specified
+     - clk_rx
+     - the specification's receiver signals
+
+Training
+--------
+
+Training starts whenever rst_rx is released and whenever alignment is lost. It
+needs ordinary video with the specification's sync timing and no training
+pattern. Two checks are used throughout.
+
+- The line check follows lane 2 (DE and HSYNC) and bit 6 of lane 3, which is
+  always zero. A line passes when the HSYNC period is H_TOTAL/PPC beats, the
+  HSYNC pulse is 32/PPC beats, DE forms at most one run of H_ACTIVE/PPC beats
+  that never overlaps HSYNC, and lane 3 bit 6 stays low. A check passes after
+  two good lines in a row.
+- The clock check (link B only) takes 64 words of the link B clock lane. It
+  passes when every word is the same rotation of 1100011 (eye search) or when
+  every word is exactly 1100011 (word boundary).
+
+The link clock pins of link A and of the HUD feed their PLLs and cannot also
+feed an IDDR71B (see Pin tests), so those links find their word boundary from
+the control bits. Link B captures its clock lane as data.
+
+.. list-table:: Training steps
+   :header-rows: 1
+
+   * - Step
+     - Link A and HUD
+     - Link B
+   * - 1
+     - Reload every DELAYF to 64 taps.
+     - Reload every DELAYF to 64 taps.
+   * - 2
+     - Word boundary: slip all four lanes together (ALIGNWD) until the line
+       check passes. After seven failed slips, step the PLL phase by eight
+       steps (half a bit) and try again.
+     - Starting point: run the clock check for a rotation. On failure move all
+       five delays by 32 taps down, then 64 taps up, then restart.
+   * - 3
+     - Eye: step the CLKOS phase up until the line check fails (at most 15
+       steps), return, step down until it fails, and settle in the middle.
+     - Eye: move the five delays together in units of 4 taps (100 ps) up and
+       down in the same way, at most 16 units each side, and settle in the
+       middle.
+   * - 4
+     - Run the line check once more.
+     - Slip all five lanes together until the clock lane reads 1100011, then
+       run the line check on the data lanes.
+
+Every step waits 32 clk_rx cycles after a phase step, delay move or slip before
+it checks. A training run at link-up took 173 us (cluster) and 208 us (HUD) of
+simulated time on the CI rasters, 84 and 68 line times. The number of checks
+does not depend on the raster, so the same run would take about 2 ms at full
+size (estimated from the line times, not simulated).
+
+Once trained, the link keeps running the line check on every line. Four failed
+lines in a row, or eight link B clock words other than 1100011 in a row, drop
+aligned for that link and restart training.
+
+Link B alignment
+----------------
+
+Links A and B are both deserialized on the link A edge clock, so link B needs
+no clock crossing. Its sampling point comes from its own delays, and the whole
+words of skew between the links are taken up by a delay line of eight words per
+link (rx_skew). After both links are trained, rx_skew measures the distance
+between the DE rises of the two links and delays the earlier link by that many
+words. It then checks that the delayed DE rises coincide, and four mismatched
+rises drop the lock and measure again. aligned is high when link A, link B and
+the skew lock are all up.
+
+Skew budget
+-----------
+
+The bit period is 3.053 ns on the cluster and 3.401 ns on the HUD. The budget
+below takes the IDDR71B model's aperture (100 ps setup and 100 ps hold, an
+assumed figure) and a peak jitter J of 40 ps on every edge.
+
+The four data lanes of link A (or of the HUD) share one sampling phase, and
+training centres it between the eye edges of lanes 2 and 3, which are the lanes
+it can observe. Lanes 0 and 1 are then sampled correctly when every data lane
+of the link lies within a band S of::
+
+   S <= UI/2 - aperture/2 - J - step/2
+
+which is 1.29 ns on the cluster and 1.45 ns on the HUD. A lane outside the band
+is not seen by training, because lanes 0 and 1 carry no fixed bits, and it shows
+up as CRC failures in the verdicts. A HUD run with lane 0 1.7 ns from the middle
+of lanes 2 and 3 trained and then failed the record and CRC checks of every
+frame.
+
+The lanes of link B share the delay of the link B clock lane, so its data lanes
+must lie within 1.34 ns (half a bit, less the aperture, jitter and half a 100 ps
+delay unit) of that clock lane. The DELAYF cells of a link are moved together
+and give no per-lane deskew.
+
+Between the links, any fraction of a bit is absorbed by the link B delays,
+whose 127 taps (3.18 ns) span more than one bit. Whole words are absorbed by
+rx_skew up to seven words either way, 7 x 21.37 ns = 150 ns.
+
+Framing
+-------
+
+The framer runs on the aligned link A words, with DE, HSYNC and VSYNC from
+link A. A horizontal count restarts on every DE rise and otherwise wraps at
+H_TOTAL/PPC beats, so blanking lines are counted as well. A frame starts at the
+first DE rise after VSYNC has been seen, and the line count starts from 0 there.
+Every beat from the frame start to the end of the following vertical blanking is
+checked against the nominal raster:
+
+- DE is high exactly for beats 0 to H_ACTIVE/PPC-1 of lines 0 to V_ACTIVE,
+- HSYNC is high exactly for the specification's sync columns of every line,
+- VSYNC is high exactly on lines V_ACTIVE+3 to V_ACTIVE+5,
+- a DE rise falls on beat 0 of a line.
+
+A failure on lines 0 to V_ACTIVE sets the timing cause of the current frame. A
+failure after the record line, a vertical total other than V_TOTAL, and a frame
+start outside the period window are charged to the frame that starts next. The
+period window is 0.996 to 1.004 times FRAME_REF_CYCLES (integer division) on the
+synchronized reference count. The first frame after alignment always carries
+the timing cause.
+
+Beats of lines 0 to V_ACTIVE-1 with DE high are forwarded on pix_* with
+pix_line, pix_x and pix_last. frame_start marks the first beat of line 0. The
+record line is never forwarded.
+
+Frame check and verdict
+-----------------------
+
+The CRC-32 is updated on every forwarded beat, 3 x PPC bytes per clock, by the
+crc32_byte function of rtl/common/crc.vh applied in a chain. On the record line
+the first 14 bytes are stored and the CRC-16 runs over bytes 0 to 11 as they
+arrive. The verdict is issued on the beat after the last active beat of the
+record line, and verdict_valid is high one clk_rx cycle later, two cycles after
+the last active beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause bit
+     - Set when
+   * - timing
+     - any framing failure charged to the frame
+   * - record
+     - the sync word or the CRC-16 does not match
+   * - crc
+     - the record's CRC-32 differs from the received picture, compared also
+       when the record is not valid
+   * - stuck
+     - the record is valid, two counters are in the history, and the counter
+       equals both
+   * - incomplete
+     - alignment was lost while the frame was in progress
+
+The history holds the counters of the two most recent valid records and is
+updated at every verdict with a valid record, good or not. verdict_counter is
+zero when the record is not valid.
+
+Two cases end a frame before its record line, and each still gets one verdict,
+issued at once:
+
+- When alignment is lost between a frame start and its verdict, the verdict
+  carries the incomplete, record and crc causes, and the timing cause if a
+  failure was already seen. The framer then waits for the next VSYNC.
+- When a new frame starts before the verdict (a VSYNC inside the picture lines
+  followed by a DE rise), the cut frame's verdict carries the timing, record
+  and crc causes and comes in the same cycle as the new frame_start. The new
+  frame is charged with a timing cause for the wrong vertical total.
+
+Reset behaviour
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - rst_async high
+     - rst_rx asserts at once and stays asserted until rst_async is low and the
+       gearbox start-up has run again. Training, alignment, framing and the
+       counter history are cleared, and the frame in progress gets no verdict.
+       The PLL keeps its lock and its phase offset, and training starts from
+       that phase.
+   * - PLL unlocked (link clock lost or out of range)
+     - pll_lock falls and the receiver behaves as for rst_async until the PLL
+       locks again.
+   * - alignment lost without a reset
+     - the incomplete verdict above, then training restarts.
+
+A reset of the receiver domain touches no other domain. The receiver has no
+input port in clk_rx apart from the pins, and pix_valid, frame_start,
+verdict_valid and aligned are low throughout rst_rx and in the first cycle
+after it.
+
+Transmitter
+-----------
+
+lvds_tx registers DE, HSYNC, VSYNC and the pixel on clk, maps them with the VESA
+24-bit table, and drives one ODDR71B per lane with bit 6 on D0, the bit sent
+first. The clock lane sends 1100011. rst resets the registers and the ODDR71B
+cells, so the pins are low and the inputs are ignored during reset. The first
+pixel after reset is the one presented in the first clk cycle with rst low. A
+receiver behind a transmitter in reset loses its PLL lock, because the clock
+lane stops.
+
+.. list-table:: lvds_tx ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - clk, eclk
+     - 1, 1
+     - pixel clock (CLKDIVF output) and the edge clock it is divided from
+   * - rst
+     - 1
+     - reset in clk
+   * - de, hs, vs, rgb
+     - 1, 1, 1, 24
+     - one pixel in clk
+   * - tx_clk, tx_data
+     - 1, 4
+     - pins
+
+Simulation models
+-----------------
+
+The models in sim/ecp5 carry the port and parameter names of the Yosys ECP5
+cell library. The 7:1 gearing cells are named IDDR71B and ODDR71B there, and the
+design uses those names. The models make these choices, which were not checked
+against hardware:
+
+- IDDR71B puts the earliest bit on Q0 and ODDR71B sends D0 first.
+- One rising ALIGNWD seen on SCLK moves the IDDR71B word boundary by one bit.
+- IDDR71B samples with a 100 ps setup and 100 ps hold aperture and returns a
+  random bit when its input changed inside it.
+- EHXPLLL locks after 64 steady reference periods, drops LOCK when CLKI stops
+  for three periods or changes period by more than 8%, and keeps its outputs
+  running at the last frequency. Feedback is ideal and CLKFB is not used. A
+  rising PHASESTEP moves the output selected by PHASESEL (0 CLKOS, 1 CLKOS2,
+  2 CLKOS3, 3 CLKOP) by one eighth of the VCO period, later for PHASEDIR 0 and
+  earlier for PHASEDIR 1, when DPHASE_SOURCE is "ENABLED". PHASELOADREG clears
+  the selected offset. The ENCLK inputs are not modelled.
+- DELAYF has 128 taps of 25 ps. A rising MOVE adds a tap for DIRECTION 0 and
+  removes one for DIRECTION 1, LOADN low reloads DEL_VALUE, and CFLAG flags the
+  end of the range in the present direction.
+- CLKDIVF counts both edges of CLKI and divides by 3.5 or 2.0. ECLKSYNCB takes
+  STOP only while ECLKI is low, so no pulse is cut short.
+
+Pin tests
+---------
+
+make pins-rx places and routes small designs with nextpnr-ecp5 on the
+LFE5U-85F, speed grade 8, CABGA381. Each case must end as listed, or the target
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A4 (ULC_GPLL0T_IN) feeds the PLL, two lanes through DELAYF and IDDR71B
+     - routed, PLL in the upper-left corner
+   * - A4 also feeds a DELAYF
+     - refused: "DELAYF ... must be connected directly to top level input"
+   * - A4 also feeds an IDDR71B directly
+     - refused: "IDDR71B ... D input must be connected only to a top level input"
+   * - G3 (PCLKT7_1) feeds the lower-left PLL, two lanes as above
+     - routed, PLL in the lower-left corner
+   * - G3 also feeds an IDDR71B directly
+     - refused as for A4
+
+A pin that feeds a PLL therefore cannot be captured as data, which is why link A
+and the HUD find their word boundary from the control bits.
+
+make pnr-rx places and routes both receivers at full size on bank 7 (pins in
+tb/rx/pins/pin_panels.lpf, seed 1). The figures below are from that run. Only
+the fabric clocks are timed, and the input capture of the IOLOGIC cells is
+outside nextpnr's timing analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cluster clk_rx
+     - 88.39 MHz, constraint 46.81 MHz
+   * - HUD clk_rx
+     - 101.01 MHz, constraint 42.00 MHz
+   * - both receivers with the test wrapper
+     - 3,999 TRELLIS_COMB, 1,944 TRELLIS_FF, 13 IOLOGIC, 2 EHXPLLL
+   * - cluster receiver, Yosys synth_ecp5 (make synth-rx)
+     - 2,115 LUT4, 1,295 TRELLIS_FF
+   * - HUD receiver, Yosys synth_ecp5 (make synth-rx)
+     - 885 LUT4, 599 TRELLIS_FF
+
+Verification
+------------
+
+make unit-rx builds tb/rx with Verilator (--binary --timing) and runs the
+cluster bench in one process and the HUD and loopback benches in another. The
+serializer model drives the pins at the real bit rates on the CI rasters, with
+fixed lane skew, up to 40 ps of jitter either way on every edge and a link clock that
+drifts in a triangle between -100 and +100 ppm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Cases
+   * - cluster
+     - link-up with link A lanes spread over 550 ps and link B a further two
+       words and 850 ps late; good frames; counters 1, 1, 2, 2 and 7, 7, 7;
+       a CRC error; a bad record; a short line; a missing line; a late frame
+       start; a VSYNC pulse on picture line 10 (cut frame); lane 2 held low for
+       12 lines (alignment lost, incomplete verdict);
+       the link clock stopped for 30 us in mid-frame; rst_async alone in
+       mid-frame; link A made three words late instead of link B, trained
+       again after a reset
+   * - hud
+     - link-up with the lanes spread over 1.3 ns and lane 0 1.25 ns from the
+       middle of lanes 2 and 3; good frames; 7, 7, 7; a CRC error; the clock
+       stopped in mid-frame; rst_async alone in mid-frame
+   * - loopback
+     - two lvds_tx instances on a PLL from an ideal oscillator, looped into a
+       cluster receiver; link-up and good frames; the transmitters' rst alone
+       for 2 us in mid-frame, with the pins low during it and good frames after
+       the receiver has locked and trained again
+
+Every pixel on pix_* is compared with the source, and every verdict is compared
+with the cause, counter and good bit expected for its frame. A verdict for a
+frame that never started is an error, and so is any pix_valid, verdict_valid or
+aligned during rst_rx or in the first cycle after it. The run ends with the
+line "N passed, M failed" and a non-zero exit on any failure, a missing closing
+line or a time-out. The last run gave 229 passed, 0 failed in about two minutes
+including the build.
+
+Each check was shown once to fail on a bad input in a scratch copy: a wrong
+expected pixel (20 failures on the HUD bench), a stuck rule weakened to one
+history entry in the RTL (three verdict failures on the cluster bench), a crashing
+testbench binary (no closing line), an unused register (lint), and a wrong
+expected PLL corner (pin test).
+
+The HUD bench was also run once in Icarus (iverilog -g2012, +hud), with 49
+passed, 0 failed in about four minutes. That run is not part of unit-rx.
+
+The following were not run: the cluster and loopback benches in Icarus, the
+gate-level netlist in simulation, full-size rasters in simulation, lane-to-lane
+skew near the budget above, and hardware. The lane
+fault is the only case that reaches the incomplete cause.

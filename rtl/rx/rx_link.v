@@ -1,0 +1,425 @@
+module rx_link #(
+    parameter CLOCK_LANE = 0,
+    parameter HA_BEATS = 64,
+    parameter HT_BEATS = 96,
+    parameter HSW_BEATS = 16
+) (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        eclk,
+    input  wire        pin_clk,
+    input  wire [3:0]  pin_data,
+    output reg         phase_step,
+    output wire        phase_dir,
+    output reg  [27:0] lanes,
+    output reg         aligned
+);
+
+    localparam LANES = CLOCK_LANE ? 5 : 4;
+    localparam [6:0] CLOCK_WORD = 7'b1100011;
+
+    localparam integer SETTLE = 32;
+    localparam integer CLOCK_BEATS = 64;
+    localparam integer EYE_LIMIT = 15;
+    localparam integer TAP_START = 64;
+    localparam integer TAPS_PER_UNIT = 4;
+
+    // capture
+    reg        delay_loadn;
+    reg        delay_move;
+    reg        delay_dir;
+    reg        align_word;
+    wire [LANES-1:0] pins;
+    wire [7*LANES-1:0] words;
+
+    generate
+        if (CLOCK_LANE) begin : g_pins_clock
+            assign pins = {pin_clk, pin_data};
+        end else begin : g_pins
+            wire unused_clock = pin_clk;
+            assign pins = pin_data;
+        end
+    endgenerate
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            wire delayed;
+
+            DELAYF #(
+                .DEL_MODE("USER_DEFINED"),
+                .DEL_VALUE(TAP_START)
+            ) u_delay (
+                .A(pins[lane]), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(delay_dir),
+                .Z(delayed), .CFLAG()
+            );
+
+            // Q0 is the earliest bit, which is bit 6 of the lane word
+            IDDR71B u_iddr (
+                .D(delayed), .SCLK(clk), .ECLK(eclk), .RST(rst), .ALIGNWD(align_word),
+                .Q0(words[7*lane+6]), .Q1(words[7*lane+5]), .Q2(words[7*lane+4]),
+                .Q3(words[7*lane+3]), .Q4(words[7*lane+2]), .Q5(words[7*lane+1]),
+                .Q6(words[7*lane])
+            );
+        end
+    endgenerate
+
+    reg [6:0] clock_word;
+    reg [6:0] clock_word_q;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            lanes        <= 28'd0;
+            clock_word   <= 7'd0;
+            clock_word_q <= 7'd0;
+        end else begin
+            lanes        <= words[27:0];
+            clock_word   <= CLOCK_LANE ? words[7*LANES-1 -: 7] : 7'd0;
+            clock_word_q <= clock_word;
+        end
+
+    // line structure on the control lanes
+    reg  check_clear;
+    wire line_done;
+    wire line_ok;
+
+    rx_line_check #(
+        .HA_BEATS(HA_BEATS),
+        .HT_BEATS(HT_BEATS),
+        .HSW_BEATS(HSW_BEATS)
+    ) u_check (
+        .clk(clk), .rst(rst), .clear(check_clear),
+        .de(lanes[20]), .hs(lanes[18]), .lane3_bit6(lanes[27]),
+        .line_done(line_done), .line_ok(line_ok)
+    );
+
+    function is_rotation(input [6:0] w);
+        integer k;
+        reg [13:0] twice;
+        begin
+            twice = {CLOCK_WORD, CLOCK_WORD};
+            is_rotation = 1'b0;
+            for (k = 0; k < 7; k = k + 1)
+                if (w == twice[k +: 7])
+                    is_rotation = 1'b1;
+        end
+    endfunction
+
+    // step sequencer: one knob move or slip, a settling time, then a check
+    localparam ACT_NONE = 2'd0, ACT_UP = 2'd1, ACT_DOWN = 2'd2, ACT_SLIP = 2'd3;
+    localparam CHK_NONE = 2'd0, CHK_LINES = 2'd1, CHK_ROTATION = 2'd2, CHK_EXACT = 2'd3;
+    localparam SEQ_IDLE = 3'd0, SEQ_ACT = 3'd1, SEQ_SETTLE = 3'd2, SEQ_CHECK = 3'd3, SEQ_DONE = 3'd4;
+
+    reg [2:0] seq;
+    reg       request;
+    reg [1:0] req_action;
+    reg [1:0] req_check;
+    reg [1:0] action;
+    reg [1:0] check;
+    reg [7:0] count;
+    reg [2:0] pulses;
+    reg [1:0] lines_seen;
+    reg       result;
+    reg       done;
+    reg [7:0] taps;
+    reg       blocked;
+    reg       zero_position;
+    reg signed [6:0] position;
+
+    assign phase_dir = (action == ACT_DOWN);
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            seq         <= SEQ_IDLE;
+            action      <= ACT_NONE;
+            check       <= CHK_NONE;
+            count       <= 8'd0;
+            pulses      <= 3'd0;
+            lines_seen  <= 2'd0;
+            result      <= 1'b0;
+            done        <= 1'b0;
+            phase_step  <= 1'b0;
+            delay_move  <= 1'b0;
+            delay_dir   <= 1'b0;
+            align_word  <= 1'b0;
+            check_clear <= 1'b1;
+            taps        <= TAP_START;
+            blocked     <= 1'b0;
+            position    <= 7'sd0;
+        end else begin
+            done        <= 1'b0;
+            check_clear <= 1'b0;
+            if (!delay_loadn)
+                taps <= TAP_START;
+            case (seq)
+                SEQ_IDLE:
+                    if (request) begin
+                        if (zero_position)
+                            position <= 7'sd0;
+                        action  <= req_action;
+                        check   <= req_check;
+                        count   <= 8'd0;
+                        pulses  <= 3'd0;
+                        blocked <= 1'b0;
+                        seq     <= SEQ_ACT;
+                        // the delay line saturates, so a move past its end fails the check
+                        if (CLOCK_LANE && req_action == ACT_UP && taps > 127 - TAPS_PER_UNIT)
+                            blocked <= 1'b1;
+                        if (CLOCK_LANE && req_action == ACT_DOWN && taps < TAPS_PER_UNIT)
+                            blocked <= 1'b1;
+                    end
+
+                SEQ_ACT: begin
+                    count <= count + 1'b1;
+                    if (count == 8'd0 && (action == ACT_UP || action == ACT_DOWN) && !blocked)
+                        position <= (action == ACT_UP) ? position + 1'b1 : position - 1'b1;
+
+                    if (action == ACT_NONE || blocked) begin
+                        count <= 8'd0;
+                        seq   <= SEQ_SETTLE;
+                    end else if (action == ACT_SLIP) begin
+                        align_word <= (count == 8'd0);
+                        if (count == 8'd3) begin
+                            count <= 8'd0;
+                            seq   <= SEQ_SETTLE;
+                        end
+                    end else if (CLOCK_LANE) begin
+                        delay_dir  <= (action == ACT_DOWN);
+                        delay_move <= (count[1:0] == 2'd1 || count[1:0] == 2'd2);
+                        if (count[1:0] == 2'd3) begin
+                            pulses <= pulses + 1'b1;
+                            taps   <= (action == ACT_UP) ? taps + 1'b1 : taps - 1'b1;
+                            if (pulses == TAPS_PER_UNIT - 1) begin
+                                count <= 8'd0;
+                                seq   <= SEQ_SETTLE;
+                            end
+                        end
+                    end else begin
+                        phase_step <= (count >= 8'd2 && count < 8'd6);
+                        if (count == 8'd9) begin
+                            count <= 8'd0;
+                            seq   <= SEQ_SETTLE;
+                        end
+                    end
+                end
+
+                SEQ_SETTLE: begin
+                    count <= count + 1'b1;
+                    if (count == SETTLE - 1) begin
+                        count       <= 8'd0;
+                        lines_seen  <= 2'd0;
+                        result      <= !blocked;
+                        check_clear <= 1'b1;
+                        seq         <= (check == CHK_NONE) ? SEQ_DONE : SEQ_CHECK;
+                    end
+                end
+
+                SEQ_CHECK:
+                    if (check == CHK_LINES) begin
+                        if (line_done) begin
+                            lines_seen <= lines_seen + 1'b1;
+                            if (!line_ok)
+                                result <= 1'b0;
+                            if (!line_ok || lines_seen == 2'd1)
+                                seq <= SEQ_DONE;
+                        end
+                    end else begin
+                        count <= count + 1'b1;
+                        if (check == CHK_ROTATION &&
+                            (!is_rotation(clock_word) || (count != 0 && clock_word != clock_word_q)))
+                            result <= 1'b0;
+                        if (check == CHK_EXACT && clock_word != CLOCK_WORD)
+                            result <= 1'b0;
+                        if (count == CLOCK_BEATS - 1)
+                            seq <= SEQ_DONE;
+                    end
+
+                default: begin
+                    done <= 1'b1;
+                    seq  <= SEQ_IDLE;
+                end
+            endcase
+        end
+
+    // training
+    localparam ST_INIT   = 4'd0,
+               ST_FIRST  = 4'd1,
+               ST_JUMP   = 4'd2,
+               ST_UP     = 4'd3,
+               ST_BACK   = 4'd4,
+               ST_DOWN   = 4'd5,
+               ST_CENTER = 4'd6,
+               ST_SLIP   = 4'd7,
+               ST_VERIFY = 4'd8,
+               ST_LOCKED = 4'd9;
+
+    reg [3:0]        state;
+    reg              waiting;
+    reg [2:0]        slips;
+    reg [1:0]        tries;
+    reg [4:0]        moves;
+    reg              jump_up;
+    reg signed [6:0] target;
+    reg [4:0]        above;
+    reg [4:0]        below;
+    reg [2:0]        bad_lines;
+    reg [3:0]        bad_clocks;
+    reg [2:0]        loadn_count;
+
+    task start_step(input [1:0] act, input [1:0] chk);
+        begin
+            request    <= 1'b1;
+            req_action <= act;
+            req_check  <= chk;
+            waiting    <= 1'b1;
+        end
+    endtask
+
+    wire [1:0] eye_check = CLOCK_LANE ? CHK_ROTATION : CHK_LINES;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            state       <= ST_INIT;
+            waiting     <= 1'b0;
+            request     <= 1'b0;
+            req_action  <= ACT_NONE;
+            req_check   <= CHK_NONE;
+            slips       <= 3'd0;
+            tries       <= 2'd0;
+            moves       <= 5'd0;
+            jump_up     <= 1'b0;
+            zero_position <= 1'b0;
+            target      <= 7'sd0;
+            above       <= 5'd0;
+            below       <= 5'd0;
+            bad_lines   <= 3'd0;
+            bad_clocks  <= 4'd0;
+            aligned     <= 1'b0;
+            delay_loadn <= 1'b0;
+            loadn_count <= 3'd0;
+        end else begin
+            request       <= 1'b0;
+            zero_position <= 1'b0;
+            if (waiting && done)
+                waiting <= 1'b0;
+
+            if (!waiting && !request) begin
+                case (state)
+                    ST_INIT: begin
+                        aligned     <= 1'b0;
+                        delay_loadn <= 1'b0;
+                        loadn_count <= loadn_count + 1'b1;
+                        if (loadn_count == 3'd7) begin
+                            delay_loadn <= 1'b1;
+                            slips       <= 3'd0;
+                            tries       <= 2'd0;
+                            start_step(ACT_NONE, eye_check);
+                            state       <= ST_FIRST;
+                        end
+                    end
+
+                    // a starting point inside the eye
+                    ST_FIRST:
+                        if (result) begin
+                            zero_position <= 1'b1;
+                            above    <= 5'd0;
+                            start_step(ACT_UP, eye_check);
+                            state    <= ST_UP;
+                        end else if (!CLOCK_LANE && slips != 3'd6) begin
+                            slips <= slips + 1'b1;
+                            start_step(ACT_SLIP, CHK_LINES);
+                        end else if (CLOCK_LANE && tries == 2'd2) begin
+                            state <= ST_INIT;
+                        end else begin
+                            slips   <= 3'd0;
+                            tries   <= tries + 1'b1;
+                            jump_up <= !CLOCK_LANE || tries == 2'd1;
+                            moves   <= (CLOCK_LANE && tries == 2'd1) ? 5'd16 : 5'd8;
+                            state   <= ST_JUMP;
+                        end
+
+                    ST_JUMP:
+                        if (moves == 5'd1) begin
+                            start_step(jump_up ? ACT_UP : ACT_DOWN, eye_check);
+                            state <= ST_FIRST;
+                        end else begin
+                            moves <= moves - 1'b1;
+                            start_step(jump_up ? ACT_UP : ACT_DOWN, CHK_NONE);
+                        end
+
+                    // eye edges on either side
+                    ST_UP:
+                        if (result && above != EYE_LIMIT) begin
+                            above <= above + 1'b1;
+                            start_step(ACT_UP, eye_check);
+                        end else
+                            state <= ST_BACK;
+
+                    ST_BACK:
+                        if (position == 7'sd0) begin
+                            below <= 5'd0;
+                            start_step(ACT_DOWN, eye_check);
+                            state <= ST_DOWN;
+                        end else
+                            start_step(ACT_DOWN, CHK_NONE);
+
+                    ST_DOWN:
+                        if (result && below != EYE_LIMIT) begin
+                            below <= below + 1'b1;
+                            start_step(ACT_DOWN, eye_check);
+                        end else begin
+                            target <= ($signed({2'b00, above}) - $signed({2'b00, below})) >>> 1;
+                            state  <= ST_CENTER;
+                        end
+
+                    ST_CENTER:
+                        if (position == target) begin
+                            slips <= 3'd0;
+                            if (CLOCK_LANE) begin
+                                start_step(ACT_NONE, CHK_EXACT);
+                                state <= ST_SLIP;
+                            end else begin
+                                start_step(ACT_NONE, CHK_LINES);
+                                state <= ST_VERIFY;
+                            end
+                        end else
+                            start_step(ACT_UP, CHK_NONE);
+
+                    // word boundary from the clock lane
+                    ST_SLIP:
+                        if (result) begin
+                            start_step(ACT_NONE, CHK_LINES);
+                            state <= ST_VERIFY;
+                        end else if (slips == 3'd6)
+                            state <= ST_INIT;
+                        else begin
+                            slips <= slips + 1'b1;
+                            start_step(ACT_SLIP, CHK_EXACT);
+                        end
+
+                    ST_VERIFY:
+                        if (result) begin
+                            aligned    <= 1'b1;
+                            bad_lines  <= 3'd0;
+                            bad_clocks <= 4'd0;
+                            state      <= ST_LOCKED;
+                        end else
+                            state <= ST_INIT;
+
+                    // keep watching, retrain after repeated failures
+                    default: begin
+                        if (line_done)
+                            bad_lines <= line_ok ? 3'd0 : bad_lines + 1'b1;
+                        if (CLOCK_LANE)
+                            bad_clocks <= (clock_word == CLOCK_WORD) ? 4'd0 : bad_clocks + 1'b1;
+                        if (bad_lines == 3'd4 || bad_clocks == 4'd8) begin
+                            aligned     <= 1'b0;
+                            loadn_count <= 3'd0;
+                            state       <= ST_INIT;
+                        end
+                    end
+                endcase
+            end
+        end
+
+endmodule

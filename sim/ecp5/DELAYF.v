@@ -1,0 +1,47 @@
+`timescale 1ps/1ps
+
+module DELAYF (
+    input  A,
+    input  LOADN,
+    input  MOVE,
+    input  DIRECTION,
+    output Z,
+    output CFLAG
+);
+
+    parameter DEL_MODE = "USER_DEFINED";
+    parameter DEL_VALUE = 0;
+
+    localparam integer TAP_PS = 25;
+    localparam integer TAPS   = 128;
+    localparam integer START  = (DEL_MODE == "USER_DEFINED") ? DEL_VALUE : 0;
+
+    integer taps;
+    reg     z_q;
+
+    initial begin
+        taps = START;
+        z_q  = 1'b0;
+    end
+
+    always @(negedge LOADN)
+        taps = START;
+
+    // DIRECTION low adds a tap
+    always @(posedge MOVE)
+        if (LOADN !== 1'b0) begin
+            if (DIRECTION === 1'b1) begin
+                if (taps > 0)
+                    taps = taps - 1;
+            end else if (taps < TAPS - 1)
+                taps = taps + 1;
+        end
+
+    always @(A)
+        z_q <= #(taps * TAP_PS) A;
+
+    assign Z     = z_q;
+    // the next move in this direction would pass the end of the range
+    assign CFLAG = (DIRECTION === 1'b1) ? (taps == 0) : (taps == TAPS - 1);
+
+endmodule

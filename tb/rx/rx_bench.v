@@ -1,0 +1,686 @@
+`timescale 1ps/1ps
+
+module rx_bench #(
+    parameter NAME = "cluster",
+    parameter DUAL = 1,
+    parameter LOOPBACK = 0,
+    parameter H_ACTIVE = 128,
+    parameter H_TOTAL = 192,
+    parameter V_ACTIVE = 32,
+    parameter V_TOTAL = 60,
+    parameter FRAME_REF_CYCLES = 3077,
+    parameter real LINK_MHZ = 46.8,
+    parameter SHORT = 0
+) (
+    input  wire    run,
+    output reg     finished,
+    output integer passed,
+    output integer failed
+);
+
+    localparam PPC = DUAL + 1;
+    localparam HA_BEATS = H_ACTIVE / PPC;
+    localparam HT_BEATS = H_TOTAL / PPC;
+    localparam HS_START = DUAL ? 16 : 24;
+    localparam real UI_NOMINAL = 1.0e6 / (7.0 * LINK_MHZ);
+
+    `include "crc.vh"
+
+    reg never = 1'b0;
+
+    // checks
+    task check(input ok, input [8*64-1:0] what);
+        begin
+            if (ok)
+                passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                $display("FAIL %0s: %0s at %0t ps", NAME, what, $time);
+            end
+        end
+    endtask
+
+    // picture content and frame plan
+    function [23:0] pixel(input integer frame, input integer line, input integer column);
+        reg [31:0] v;
+        begin
+            v = column * 32'h9E37 + line * 32'h85EB + frame * 32'hC2B2AE;
+            v = v ^ (v >> 11) ^ (v << 5);
+            pixel = v[23:0];
+        end
+    endfunction
+
+    reg [31:0] plan_counter;
+    reg        plan_bad_crc;
+    reg        plan_bad_record;
+    integer    plan_short_line;
+    integer    plan_missing_line;
+    integer    plan_extra_lines;
+    integer    plan_lane_fault = -1;
+    integer    plan_vs_glitch = -1;
+    reg        last_glitch = 1'b0;
+
+    // source state, one entry per generated frame
+    reg [31:0] frame_counter [0:255];
+    reg [4:0]  frame_expect  [0:255];
+    reg        frame_damaged [0:255];
+    reg        frame_unchecked [0:255];
+    integer    src_frame;
+    integer    src_line0_frame;
+
+    // reference count of the control clock
+    reg        clk_ctrl = 1'b0;
+    reg [23:0] ref_count = 24'd0;
+    always #20000 clk_ctrl = ~clk_ctrl;
+    always @(posedge clk_ctrl) ref_count <= ref_count + 1'b1;
+    wire [23:0] ref_gray = ref_count ^ (ref_count >> 1);
+
+    // beat generator, returns {de, hs, vs, rgb} of one link
+    reg [31:0] crc_picture;
+    reg [15:0] crc_record;
+    reg [7:0]  record_bytes [0:14];
+
+    function [26:0] beat_fields(input integer frame, input integer line, input integer column,
+                                input integer short_line, input integer missing_line);
+        reg de, hs, vs;
+        reg [23:0] rgb;
+        integer index;
+        begin
+            de = (line <= V_ACTIVE) && (column < H_ACTIVE) && (line != missing_line) &&
+                 !(line == short_line && column >= H_ACTIVE - 4 * PPC);
+            hs = (column >= H_ACTIVE + HS_START) && (column < H_ACTIVE + HS_START + 32);
+            vs = (line >= V_ACTIVE + 3) && (line <= V_ACTIVE + 5);
+            rgb = 24'd0;
+            if (de && line < V_ACTIVE)
+                rgb = pixel(frame, line, column);
+            else if (de && line == V_ACTIVE && column < 5) begin
+                index = 3 * column;
+                rgb = {record_bytes[index], record_bytes[index+1], record_bytes[index+2]};
+            end
+            beat_fields = {de, vs, hs, rgb};
+        end
+    endfunction
+
+    function [27:0] pack(input [26:0] f);
+        reg [7:0] r, g, b;
+        begin
+            r = f[23:16];
+            g = f[15:8];
+            b = f[7:0];
+            pack[6:0]   = {g[0], r[5:0]};
+            pack[13:7]  = {b[1:0], g[5:1]};
+            pack[20:14] = {f[26], f[25], f[24], b[5:2]};
+            pack[27:21] = {1'b0, b[7:6], g[7:6], r[7:6]};
+        end
+    endfunction
+
+    // transmitter clocks for the loopback, from an ideal oscillator
+    reg  tx_osc = 1'b0;
+    wire tx_feedback, tx_edge_pll, tx_edge, clk_tx, tx_lock;
+    reg  [26:0] tx_fields_a = 27'd0, tx_fields_b = 27'd0;
+    wire a_tx_clk, b_tx_clk;
+    wire [3:0] a_tx_data, b_tx_data;
+    reg  tx_divider_reset = 1'b1;
+    reg  tx_reset = 1'b0;
+
+    always #(500000.0 / LINK_MHZ) if (LOOPBACK) tx_osc = ~tx_osc;
+
+    EHXPLLL #(
+        .CLKI_DIV(2), .CLKFB_DIV(7), .CLKOP_DIV(4), .CLKOS_DIV(4),
+        .CLKOS_ENABLE("ENABLED"), .CLKOP_CPHASE(3), .CLKOS_CPHASE(3), .FEEDBK_PATH("CLKOP")
+    ) u_tx_pll (
+        .CLKI(tx_osc), .CLKFB(tx_feedback), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
+        .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+        .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(tx_feedback), .CLKOS(tx_edge_pll), .CLKOS2(), .CLKOS3(), .LOCK(tx_lock),
+        .INTLOCK(), .REFCLK(), .CLKINTFB()
+    );
+
+    ECLKSYNCB u_tx_eclk (.ECLKI(tx_edge_pll), .STOP(1'b0), .ECLKO(tx_edge));
+    CLKDIVF #(.DIV("3.5")) u_tx_div (.CLKI(tx_edge), .RST(tx_divider_reset), .ALIGNWD(1'b0), .CDIVX(clk_tx));
+
+    always @(posedge tx_feedback) tx_divider_reset <= !tx_lock;
+
+    lvds_tx u_tx_a (
+        .clk(clk_tx), .eclk(tx_edge), .rst(tx_divider_reset || tx_reset),
+        .de(tx_fields_a[26]), .hs(tx_fields_a[24]), .vs(tx_fields_a[25]), .rgb(tx_fields_a[23:0]),
+        .tx_clk(a_tx_clk), .tx_data(a_tx_data)
+    );
+
+    lvds_tx u_tx_b (
+        .clk(clk_tx), .eclk(tx_edge), .rst(tx_divider_reset || tx_reset),
+        .de(tx_fields_b[26]), .hs(tx_fields_b[24]), .vs(tx_fields_b[25]), .rgb(tx_fields_b[23:0]),
+        .tx_clk(b_tx_clk), .tx_data(b_tx_data)
+    );
+
+    // serializer model, bit-rate pins with skew, jitter and a drifting clock
+    reg        link_run = 1'b1;
+    real       drift_ppm = 0.0;
+    integer    jitter_ps = 40;
+    integer    skew_a [0:4];
+    integer    skew_b [0:4];
+    integer    b_word_delay = 2;
+    integer    a_word_delay = 0;
+
+    reg        a_clk_pin, b_clk_pin;
+    reg [3:0]  a_data_pin, b_data_pin;
+
+    reg [27:0] a_word, b_word;
+    reg [4:0]  a_raw = 5'd0, b_raw = 5'd0;
+    reg [4:0]  a_pins = 5'd0, b_pins = 5'd0;
+    reg [27:0] a_history [0:7];
+    reg [27:0] b_history [0:7];
+    reg [6:0]  clock_word = 7'b1100011;
+
+    integer line, beat, bit_index, k, frame_short, frame_missing, extra, frame_fault, frame_glitch;
+    real    t_next;
+    integer jitter;
+    reg [26:0] fields_a, fields_b;
+
+    task emit_beat;
+        begin
+            if (LOOPBACK) begin
+                @(posedge clk_tx);
+                tx_fields_a <= fields_a;
+                tx_fields_b <= fields_b;
+            end else
+                serialize;
+        end
+    endtask
+
+    task serialize;
+        begin
+            for (k = 7; k > 0; k = k - 1) begin
+                a_history[k] = a_history[k-1];
+                b_history[k] = b_history[k-1];
+            end
+            a_history[0] = a_word;
+            b_history[0] = b_word;
+            for (bit_index = 6; bit_index >= 0; bit_index = bit_index - 1) begin
+                jitter = $random % (jitter_ps + 1);
+                #(t_next + jitter - $realtime);
+                a_raw = {clock_word[bit_index], a_history[a_word_delay][21 + bit_index],
+                         a_history[a_word_delay][14 + bit_index], a_history[a_word_delay][7 + bit_index],
+                         a_history[a_word_delay][bit_index]};
+                b_raw = {clock_word[bit_index], b_history[b_word_delay][21 + bit_index],
+                         b_history[b_word_delay][14 + bit_index], b_history[b_word_delay][7 + bit_index],
+                         b_history[b_word_delay][bit_index]};
+                t_next = t_next + UI_NOMINAL * (1.0 + drift_ppm * 1.0e-6);
+            end
+        end
+    endtask
+
+    // lane skew as a transport delay per pin
+
+    genvar pin;
+    generate
+        for (pin = 0; pin < 5; pin = pin + 1) begin : g_skew
+            always @(a_raw[pin])
+                a_pins[pin] <= #(skew_a[pin]) a_raw[pin];
+            always @(b_raw[pin])
+                b_pins[pin] <= #(skew_b[pin]) b_raw[pin];
+        end
+    endgenerate
+
+    always @* begin
+        a_clk_pin  = a_pins[4];
+        a_data_pin = a_pins[3:0];
+        b_clk_pin  = b_pins[4];
+        b_data_pin = b_pins[3:0];
+    end
+
+    task record_prepare(input integer frame);
+        integer i;
+        begin
+            record_bytes[0] = 8'h5A;
+            record_bytes[1] = 8'h3C;
+            record_bytes[2] = 8'hC3;
+            record_bytes[3] = frame_expect[frame % 256][1] ? 8'hA4 : 8'hA5;
+            {record_bytes[4], record_bytes[5], record_bytes[6], record_bytes[7]} = frame_counter[frame % 256];
+            {record_bytes[8], record_bytes[9], record_bytes[10], record_bytes[11]} =
+                ~crc_picture ^ (frame_expect[frame % 256][2] ? 32'h00010000 : 32'd0);
+            crc_record = 16'hFFFF;
+            for (i = 0; i < 12; i = i + 1)
+                crc_record = crc16_byte(crc_record, (i == 3) ? 8'hA5 : record_bytes[i]);
+            {record_bytes[12], record_bytes[13]} = crc_record;
+            record_bytes[14] = 8'h00;
+        end
+    endtask
+
+            initial begin
+                #1;
+                if (!run)
+                    @(posedge never);
+                for (k = 0; k < 8; k = k + 1) begin
+                    a_history[k] = 28'd0;
+                    b_history[k] = 28'd0;
+                end
+                t_next = 2000.0;
+                #1000;
+                src_frame = 0;
+                forever begin
+                    // frame plan is taken at the frame start
+                    frame_counter[src_frame % 256] = plan_counter;
+                    frame_expect[src_frame % 256]  = {2'b00, plan_bad_crc && !plan_bad_record, plan_bad_record,
+                                                      plan_short_line >= 0 || plan_missing_line >= 0 || plan_extra_lines > 0};
+                    frame_damaged[src_frame % 256] = (plan_lane_fault >= 0);
+                    frame_unchecked[src_frame % 256] = (plan_vs_glitch >= 0);
+                    if (plan_vs_glitch >= 0)
+                        frame_expect[src_frame % 256] = 5'b00111;
+                    // the frame after a cut one carries its wrong vertical total
+                    if (last_glitch)
+                        frame_expect[src_frame % 256][0] = 1'b1;
+                    last_glitch = (plan_vs_glitch >= 0);
+                    frame_glitch  = plan_vs_glitch;
+                    if (plan_lane_fault >= 0)
+                        frame_expect[src_frame % 256] = 5'b10111;
+                    frame_fault   = plan_lane_fault;
+                    frame_short   = plan_short_line;
+                    frame_missing = plan_missing_line;
+                    extra         = plan_extra_lines;
+                    crc_picture   = 32'hFFFFFFFF;
+                    for (line = 0; line < V_TOTAL + extra; line = line + 1) begin
+                        if (line == extra)
+                            src_line0_frame = src_frame;
+                        if (line == V_ACTIVE + extra)
+                            record_prepare(src_frame);
+                        for (beat = 0; beat < HT_BEATS; beat = beat + 1) begin
+                            while (!link_run) begin
+                                a_raw = 5'd0;
+                                b_raw = 5'd0;
+                                #10000;
+                                t_next = $realtime + 1000.0;
+                            end
+                            // the extra lines of a late start precede this frame's line 0
+                            fields_a = beat_fields(src_frame, (line < extra) ? V_TOTAL - 1 : line - extra,
+                                                   beat * PPC, frame_short, frame_missing);
+                            fields_b = beat_fields(src_frame, (line < extra) ? V_TOTAL - 1 : line - extra,
+                                                   beat * PPC + 1, frame_short, frame_missing);
+                            if (line >= extra && line - extra < V_ACTIVE && fields_a[26]) begin
+                                crc_picture = crc32_byte(crc_picture, fields_a[23:16]);
+                                crc_picture = crc32_byte(crc_picture, fields_a[15:8]);
+                                crc_picture = crc32_byte(crc_picture, fields_a[7:0]);
+                                if (DUAL) begin
+                                    crc_picture = crc32_byte(crc_picture, fields_b[23:16]);
+                                    crc_picture = crc32_byte(crc_picture, fields_b[15:8]);
+                                    crc_picture = crc32_byte(crc_picture, fields_b[7:0]);
+                                end
+                            end
+                            // a vsync pulse inside the picture cuts the frame short
+                            if (frame_glitch >= 0 && line - extra == frame_glitch && beat < 4) begin
+                                fields_a[25] = 1'b1;
+                                fields_b[25] = 1'b1;
+                            end
+                            a_word = pack(fields_a);
+                            b_word = pack(fields_b);
+
+                            // lane 2 of link A held low, the receiver loses alignment
+                            if (frame_fault >= 0 && line >= frame_fault && line < frame_fault + 12)
+                                a_word[20:14] = 7'd0;
+                            emit_beat;
+                        end
+                    end
+                    src_frame = src_frame + 1;
+                end
+            end
+
+    // slow drift of the link clock, a triangle of +-100 ppm
+    real drift_step = 1.0;
+    always begin
+        #5000000;
+        if (!LOOPBACK) begin
+            drift_ppm = drift_ppm + drift_step;
+            if (drift_ppm >= 100.0 || drift_ppm <= -100.0)
+                drift_step = -drift_step;
+        end
+    end
+
+    // receiver
+    reg rst_async = 1'b1;
+
+    wire        clk_rx, rst_rx, pll_lock;
+    wire        pix_valid, pix_last, frame_start;
+    wire [9:0]  pix_line;
+    wire [10:0] pix_x;
+    wire [24*PPC-1:0] pix_data;
+    wire        verdict_valid, verdict_good, aligned;
+    wire [4:0]  verdict_cause;
+    wire [31:0] verdict_counter;
+
+    rx_panel #(
+        .DUAL(DUAL), .H_ACTIVE(H_ACTIVE), .H_TOTAL(H_TOTAL), .V_ACTIVE(V_ACTIVE), .V_TOTAL(V_TOTAL),
+        .FRAME_REF_CYCLES(FRAME_REF_CYCLES)
+    ) dut (
+        .rst_async(rst_async),
+        .lvds_a_clk(LOOPBACK ? a_tx_clk : a_clk_pin), .lvds_a_data(LOOPBACK ? a_tx_data : a_data_pin),
+        .lvds_b_clk(LOOPBACK ? b_tx_clk : b_clk_pin), .lvds_b_data(LOOPBACK ? b_tx_data : b_data_pin),
+        .ref_time_gray(ref_gray),
+        .clk_rx(clk_rx), .rst_rx(rst_rx), .pll_lock(pll_lock),
+        .pix_valid(pix_valid), .pix_line(pix_line), .pix_x(pix_x), .pix_data(pix_data),
+        .pix_last(pix_last), .frame_start(frame_start),
+        .verdict_valid(verdict_valid), .verdict_good(verdict_good), .verdict_cause(verdict_cause),
+        .verdict_counter(verdict_counter), .aligned(aligned)
+    );
+
+    wire [2:0] probe_a_delay;
+    wire [2:0] probe_b_delay;
+
+    generate
+        if (DUAL) begin : g_probe
+            assign probe_a_delay = dut.g_link_b.u_skew.a_delay;
+            assign probe_b_delay = dut.g_link_b.u_skew.b_delay;
+        end else begin : g_no_probe
+            assign probe_a_delay = 3'd0;
+            assign probe_b_delay = 3'd0;
+        end
+    endgenerate
+
+    always @(aligned)
+        $display("%0s aligned %b at %0t ps", NAME, aligned, $time);
+
+    // output checker
+    integer    rx_frame = -1;
+    reg        first_pending = 1'b1;
+    reg        frame_first = 1'b0;
+    integer    beats_seen = 0;
+    reg        pixels_ok = 1'b1;
+    integer    expect_line = 0;
+    integer    expect_beat = 0;
+    integer    verdicts = 0;
+    integer    good_verdicts = 0;
+    reg [31:0] history_new, history_old;
+    integer    history_count = 0;
+    reg        aligned_q = 1'b0;
+    reg        rst_rx_q = 1'b1;
+    integer    quiet_errors = 0;
+    reg [4:0]  cause_expect;
+    reg [31:0] counter_expect;
+    reg [23:0] want;
+    integer    i;
+
+    always @(posedge rst_rx) begin
+        rx_frame      = -1;
+        first_pending = 1'b1;
+        history_count = 0;
+        aligned_q     = 1'b0;
+        rst_rx_q      = 1'b1;
+    end
+
+    always @(posedge clk_rx)
+        if (rst_rx) begin
+            if (pix_valid || verdict_valid || aligned)
+                quiet_errors = quiet_errors + 1;
+            rst_rx_q = 1'b1;
+        end else begin
+            // first cycle after the reset ends
+            if (rst_rx_q && (pix_valid || verdict_valid || aligned))
+                quiet_errors = quiet_errors + 1;
+            rst_rx_q = 1'b0;
+
+            if (aligned && !aligned_q)
+                first_pending = 1'b1;
+            aligned_q = aligned;
+
+            // a verdict belongs to the frame before a frame start in the same cycle
+            if (verdict_valid) begin
+                verdicts = verdicts + 1;
+                if (rx_frame < 0)
+                    check(1'b0, "verdict without a frame start");
+                else begin
+                    cause_expect = frame_expect[rx_frame % 256];
+                    cause_expect[0] = cause_expect[0] | frame_first;
+                    counter_expect = cause_expect[1] ? 32'd0 : frame_counter[rx_frame % 256];
+                    if (!cause_expect[1] && history_count == 2 &&
+                        counter_expect == history_new && counter_expect == history_old)
+                        cause_expect[3] = 1'b1;
+                    if (verdict_cause !== cause_expect || verdict_counter !== counter_expect ||
+                        verdict_good !== (cause_expect == 5'd0))
+                        $display("%0s frame %0d verdict cause %b counter %0d, expected %b %0d",
+                                 NAME, rx_frame, verdict_cause, verdict_counter, cause_expect, counter_expect);
+                    check(verdict_cause === cause_expect && verdict_counter === counter_expect &&
+                          verdict_good === (cause_expect == 5'd0), "verdict");
+                    if (verdict_good)
+                        good_verdicts = good_verdicts + 1;
+                    if (frame_damaged[rx_frame % 256])
+                        check(!aligned, "alignment lost on a damaged lane");
+                    else if (frame_unchecked[rx_frame % 256])
+                        check(1'b1, "verdict of a cut frame");
+                    else if (frame_expect[rx_frame % 256][0] == 1'b0)
+                        check(pixels_ok && beats_seen == V_ACTIVE * HA_BEATS, "picture pixels");
+                    else
+                        check(pixels_ok, "pixels of a damaged frame");
+                    if (!cause_expect[1]) begin
+                        history_old = history_new;
+                        history_new = counter_expect;
+                        if (history_count < 2)
+                            history_count = history_count + 1;
+                    end
+                end
+                rx_frame = -1;
+            end
+
+            if (pix_valid) begin
+                if (frame_start) begin
+                    rx_frame      = src_line0_frame;
+                    frame_first   = first_pending;
+                    first_pending = 1'b0;
+                    beats_seen    = 0;
+                    pixels_ok     = 1'b1;
+                    expect_line   = 0;
+                    expect_beat   = 0;
+                end
+                if (rx_frame >= 0) begin
+                    for (i = 0; i < PPC; i = i + 1) begin
+                        want = pixel(rx_frame, pix_line, pix_x + i);
+                        if (pix_data[24*i +: 24] !== want)
+                            pixels_ok = 1'b0;
+                    end
+                    if (frame_expect[rx_frame % 256][0] == 1'b0) begin
+                        if (pix_line != expect_line || pix_x != expect_beat * PPC ||
+                            pix_last != (expect_beat == HA_BEATS - 1))
+                            pixels_ok = 1'b0;
+                        expect_beat = expect_beat + 1;
+                        if (expect_beat == HA_BEATS) begin
+                            expect_beat = 0;
+                            expect_line = expect_line + 1;
+                        end
+                    end
+                    beats_seen = beats_seen + 1;
+                end
+            end
+        end
+
+    // scenario
+    reg [31:0] next_counter = 32'd100;
+    integer    seen;
+    integer    n;
+
+    task plan_frame(input [31:0] counter, input bad_crc, input bad_record,
+                    input integer short_line, input integer missing_line, input integer extra_lines);
+        integer taken;
+        begin
+            plan_counter      = counter;
+            plan_bad_crc      = bad_crc;
+            plan_bad_record   = bad_record;
+            plan_short_line   = short_line;
+            plan_missing_line = missing_line;
+            plan_extra_lines  = extra_lines;
+            taken = src_frame;
+            wait (src_frame != taken);
+        end
+    endtask
+
+    task good_frame;
+        begin
+            plan_frame(next_counter, 1'b0, 1'b0, -1, -1, 0);
+            next_counter = next_counter + 1;
+        end
+    endtask
+
+    task wait_aligned(input [8*64-1:0] what);
+        begin
+            n = 0;
+            while (!aligned && n < 16) begin
+                good_frame;
+                n = n + 1;
+            end
+            check(aligned, what);
+        end
+    endtask
+
+    task wait_mid_frame;
+        begin
+            wait (line == V_TOTAL / 2 - 8);
+            wait (line == V_ACTIVE / 2);
+        end
+    endtask
+
+    task good_verdicts_after(input integer count, input [8*64-1:0] what);
+        begin
+            seen = good_verdicts;
+            for (n = 0; n < count + 2; n = n + 1)
+                good_frame;
+            check(good_verdicts - seen >= count, what);
+        end
+    endtask
+
+    initial begin
+        finished = 1'b0;
+        passed   = 0;
+        failed   = 0;
+        // lane skew against the clock lane, link B a further 2 words and 850 ps late
+        skew_a[0] = 550;  skew_a[1] = 0;    skew_a[2] = 450;  skew_a[3] = 200;  skew_a[4] = 300;
+        skew_b[0] = 1000; skew_b[1] = 1400; skew_b[2] = 900;  skew_b[3] = 1300; skew_b[4] = 1150;
+        // the hud lanes spread over 1.3 ns, lane 0 far from the observed lanes 2 and 3
+        if (!DUAL) begin
+            skew_a[0] = 1300; skew_a[1] = 700; skew_a[2] = 0; skew_a[3] = 100; skew_a[4] = 400;
+        end
+        plan_counter = 32'd99;
+        plan_bad_crc = 1'b0;
+        plan_bad_record = 1'b0;
+        plan_short_line = -1;
+        plan_missing_line = -1;
+        plan_extra_lines = 0;
+        src_frame = 0;
+        src_line0_frame = -1;
+
+        #1;
+        if (!run) begin
+            finished = 1'b1;
+            @(posedge never);
+        end
+
+        #2000000;
+        rst_async = 1'b0;
+
+        // link-up
+        wait_aligned("training and alignment at link-up");
+        good_verdicts_after(3, "good frames after link-up");
+        if (DUAL && !LOOPBACK)
+            check(probe_a_delay == b_word_delay && probe_b_delay == 0, "link B skew measured in words");
+
+        if (!LOOPBACK && !SHORT) begin
+            // counter rules
+            plan_frame(32'd1, 1'b0, 1'b0, -1, -1, 0);
+            plan_frame(32'd1, 1'b0, 1'b0, -1, -1, 0);
+            plan_frame(32'd2, 1'b0, 1'b0, -1, -1, 0);
+            plan_frame(32'd2, 1'b0, 1'b0, -1, -1, 0);
+            plan_frame(32'd7, 1'b0, 1'b0, -1, -1, 0);
+            plan_frame(32'd7, 1'b0, 1'b0, -1, -1, 0);
+            plan_frame(32'd7, 1'b0, 1'b0, -1, -1, 0);
+            good_frame;
+
+            // damaged frames, each followed by a good one
+            plan_frame(next_counter, 1'b1, 1'b0, -1, -1, 0);
+            next_counter = next_counter + 1;
+            good_frame;
+            plan_frame(next_counter, 1'b0, 1'b1, -1, -1, 0);
+            next_counter = next_counter + 1;
+            good_frame;
+            plan_frame(next_counter, 1'b0, 1'b0, 5, -1, 0);
+            next_counter = next_counter + 1;
+            good_frame;
+            plan_frame(next_counter, 1'b0, 1'b0, -1, 9, 0);
+            next_counter = next_counter + 1;
+            good_frame;
+            plan_frame(next_counter, 1'b0, 1'b0, -1, -1, 3);
+            next_counter = next_counter + 1;
+            good_frame;
+            good_frame;
+
+            // vsync inside the picture, the cut frame and the one after it fail
+            plan_vs_glitch = 10;
+            good_frame;
+            plan_vs_glitch = -1;
+            good_frame;
+            good_frame;
+
+            // alignment lost without a reset, in mid-frame
+            plan_lane_fault = V_ACTIVE / 2;
+            good_frame;
+            plan_lane_fault = -1;
+            wait (!aligned);
+            wait_aligned("alignment after a lane fault");
+            good_verdicts_after(2, "good frames after a lane fault");
+        end else if (!LOOPBACK) begin
+            plan_frame(32'd7, 1'b0, 1'b0, -1, -1, 0);
+            plan_frame(32'd7, 1'b0, 1'b0, -1, -1, 0);
+            plan_frame(32'd7, 1'b0, 1'b0, -1, -1, 0);
+            plan_frame(next_counter, 1'b1, 1'b0, -1, -1, 0);
+            next_counter = next_counter + 1;
+            good_frame;
+        end
+
+        if (!LOOPBACK) begin
+            // loss and return of the link clock in mid-frame
+            wait_mid_frame;
+            seen = verdicts;
+            link_run = 1'b0;
+            #30000000;
+            check(!pll_lock && rst_rx && !aligned, "clock loss drops lock, resets and unaligns");
+            link_run = 1'b1;
+            wait_aligned("alignment after the clock returns");
+            good_verdicts_after(2, "good frames after the clock returns");
+
+            // receiver domain reset alone, in mid-frame
+            wait_mid_frame;
+            rst_async = 1'b1;
+            #1000000;
+            check(rst_rx && !aligned && pll_lock, "domain reset holds the receiver, pll stays locked");
+            rst_async = 1'b0;
+            wait_aligned("alignment after the domain reset");
+            good_verdicts_after(2, "good frames after the domain reset");
+
+            // link A three words late instead, trained again after a domain reset
+            if (DUAL) begin
+                wait_mid_frame;
+                rst_async    = 1'b1;
+                a_word_delay = 3;
+                b_word_delay = 0;
+                #1000000;
+                rst_async = 1'b0;
+                wait_aligned("alignment with link A late");
+                good_verdicts_after(2, "good frames with link A late");
+                check(probe_a_delay == 0 && probe_b_delay == 3, "link A skew measured in words");
+            end
+        end else begin
+            good_verdicts_after(3, "loopback frames");
+
+            // transmitter reset alone, in mid-frame, the link restarts behind it
+            wait_mid_frame;
+            @(posedge clk_tx);
+            tx_reset <= 1'b1;
+            #2000000;
+            check(a_tx_clk === 1'b0 && a_tx_data === 4'd0, "transmitter pins low in reset");
+            @(posedge clk_tx);
+            tx_reset <= 1'b0;
+            wait (!aligned);
+            wait_aligned("alignment after a transmitter reset");
+            good_verdicts_after(2, "good frames after a transmitter reset");
+        end
+
+        check(quiet_errors == 0, "no output during or right after reset");
+        finished = 1'b1;
+    end
+
+endmodule
