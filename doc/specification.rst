@@ -208,6 +208,13 @@ measured on the 25 MHz control clock, and covers the assumed tolerances of
 falls outside it is charged with a timing cause. The first frame after the
 receiver aligns has no previous frame start and is charged with a timing cause.
 
+Two kinds of frame get their verdict early rather than at the end of a record
+line. A frame during which alignment is lost gets the incomplete, record and crc
+causes when alignment drops. A frame cut short by a new frame start before its
+record line gets the timing, record and crc causes in the cycle of the new
+frame_start. A reset of the receiver domain alone restarts training and clears
+the counter history, and the frame in progress gets no verdict.
+
 Faults and modes
 ----------------
 
