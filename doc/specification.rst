@@ -248,6 +248,24 @@ good buffer for the decoders. The new mode applies from output line 0 of the
 next frame. The telltale overlay is blended after the mode selection, so it is
 drawn in both modes.
 
+Raster lock
+-----------
+
+The output rasters run from the local 25 MHz oscillator, 0.25% (cluster) and
+0.39% (HUD) slower than nominal input, and lock to their inputs by choosing the
+length of each vertical blanking in whole lines, so no line is ever shorter
+than HT. Output line 0 starts at the first blanking-line end that falls at least
+0.1 line after input line 0 started, which places it 0.1 to 1.3 lines behind the
+input. With the assumed tolerances the lag then stays below 3.25 lines over the
+picture, inside the four-line cap and the four-line store. Without input the
+output runs at its nominal vertical total. When the input returns, each
+blanking is stretched by at most 150 lines (cluster) or 100 lines (HUD), or
+trimmed to a minimum of 10 lines, whichever closes the phase error sooner. The
+raster is locked when line 0 started inside the 0.1 to 1.3 line window. A frame
+whose line 0 started outside it is shown as in hold, because only a locked
+start bounds the live latency. The derivation and the assumed panel ranges are
+in the Output chapter.
+
 Codec bitstream
 ---------------
 
@@ -536,7 +554,7 @@ readable for at least two further line times.
      - 2
      - line store slot, which is cs_line mod 4
    * - cs_rd_x
-     - 10
+     - 11
      - beat index (column / PPC)
    * - cs_rd_data
      - 24 x PPC
@@ -576,7 +594,7 @@ be decoded into the same slot.
      - 1
      - m mod 2
    * - dl_rd_x
-     - 10
+     - 11
      - beat index (column / PPC)
    * - dl_rd_data
      - 24 x PPC

@@ -19,15 +19,19 @@ module sync_word #(
 
     assign src_ready = ~req & ~ack_sync;
 
+    // hold has no reset, so a source reset during a transfer can drop req
+    // but never change the word that the destination may be sampling
     always @(posedge src_clk or posedge src_rst)
-        if (src_rst) begin
-            req  <= 1'b0;
-            hold <= {WIDTH{1'b0}};
-        end else if (src_valid && src_ready) begin
-            req  <= 1'b1;
+        if (src_rst)
+            req <= 1'b0;
+        else if (src_valid && src_ready)
+            req <= 1'b1;
+        else if (ack_sync)
+            req <= 1'b0;
+
+    always @(posedge src_clk)
+        if (src_valid && src_ready)
             hold <= src_data;
-        end else if (ack_sync)
-            req  <= 1'b0;
 
     wire req_sync;
     reg  ack;
@@ -35,7 +39,6 @@ module sync_word #(
     sync_bit u_req (.clk(dst_clk), .rst(dst_rst), .d(req), .q(req_sync));
     sync_bit u_ack (.clk(src_clk), .rst(src_rst), .d(ack), .q(ack_sync));
 
-    // hold is stable for the whole time req is seen high
     always @(posedge dst_clk or posedge dst_rst)
         if (dst_rst) begin
             ack       <= 1'b0;
