@@ -1,0 +1,447 @@
+Memory
+======
+
+The memory unit (``codec_core``) stores every good input frame of both panels
+in two external SRAM banks and decodes the last good frame one line ahead of
+the output scan. It contains, per panel, the slice feeder, the encoders and
+decoders of the codec chapter, the write FIFOs, the decode scheduler, the
+decoded line memories and the frame store, and, per bank, the bank controller
+with its arbiter, line CRC and PHY. The frame store of each panel decides which
+buffer a frame is written to and when it becomes the last good frame.
+
+Data flow
+---------
+
+The slice feeder reads each line that the line store announces
+(``cs_line_ready``) and hands each encoder one pixel every two codec clocks.
+Beat ``k`` of slice ``j`` is read in feeder cycle ``k x S + j`` (``S`` = 4
+cluster or 2 HUD slices), so the feeder reads one beat per clock and a line
+takes 960 (cluster) or 1,280 (HUD) codec clocks. A pixel FIFO of eight entries
+sits in front of each encoder, and the feeder waits while any of them cannot
+take two more beats.
+
+Each slice has its own write FIFO (``async_fifo``, 1,024 x 17, codec to SRAM
+clock). Bit 16 marks a header word. A line header carries the line number in
+bits 9 to 0. A verdict marker has bit 15 set and the verdict in bit 14. The
+writer pushes a line only when the FIFO has room for the whole record, and
+drops the line otherwise. It pushes the verdict marker of a frame behind the
+last line of that frame.
+
+The bank controller takes a line record only when it is whole in its FIFO. It
+writes the 240 or 320 data words and appends the seeded CRC-16 word, in one
+burst of 241 or 321 commands. For the decoders it reads whole slice lines of
+the latched buffer into a staging memory per slice (dual-clock block RAM,
+written in the SRAM clock, read in the codec clock), checks the CRC, and
+reports each fetched panel line back to the codec clock with one bad bit per
+slice.
+
+.. list-table:: Crossings of the memory unit
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Cell
+   * - write records
+     - codec, SRAM
+     - ``async_fifo`` per slice, reset from both sides
+   * - verdict
+     - receiver, codec
+     - ``sync_word`` (1 bit)
+   * - output line start and line number
+     - output, codec
+     - ``sync_word`` (10 bits)
+   * - output frame boundary
+     - output, codec
+     - ``sync_pulse``
+   * - fetch request {latch, slot, line}
+     - codec, SRAM
+     - ``sync_word`` (12 bits), one in flight
+   * - fetch answer {line, bad[3:0]}
+     - SRAM, codec
+     - ``sync_word`` (14 bits)
+   * - staged compressed lines
+     - SRAM, codec
+     - dual-clock RAM, line-granular (the answer is sent after the last write)
+   * - decoded lines
+     - codec, output
+     - dual-clock RAM, line-granular (slot ``m mod 2``)
+   * - ``dl_valid``
+     - SRAM, output
+     - ``sync_bit``
+   * - other domains' resets
+     - any
+     - ``reset_sync``
+
+Decode schedule
+---------------
+
+At the output frame boundary the scheduler requests lines 0 and 1, the first
+request carrying the latch flag, and decodes line 0 as soon as it has arrived.
+At the start of output line ``m`` (``m`` below VA) it starts the decoders on
+line ``m+1`` from staging slot ``(m+1) mod 2`` and requests line ``m+2`` into
+slot ``m mod 2``, which held line ``m``, decoded during line ``m-1``. Decoded
+line ``m+1`` is written into decoded slot ``(m+1) mod 2``, which held line
+``m-1``. Line 0 has the VT - VA - 7 lines after the boundary (23 at full size)
+to be decoded. A line whose answer has not arrived when its decode starts is
+decoded as bad, and a slice whose line failed its CRC twice is decoded with
+``line_bad`` set, so the decoder conceals it.
+
+The frame store latches the last good buffer when the request with the latch
+flag arrives, a few cycles after the boundary, so the latch and the fetches
+of the new frame are in order. ``dl_valid`` is the latched flag, forced low
+while the codec domain is in reset, synchronized to the output clock, and
+held low after an output reset until the next boundary.
+
+Address map
+-----------
+
+The word address of line ``l`` of slice ``s`` of buffer ``k`` is
+``base(panel, k) + (l x S + s') x L``, where ``S`` is the number of the panel's
+slices in the bank (2 cluster, 1 HUD), ``s'`` the slice's index within the
+bank and ``L`` the record length.
+
+.. list-table:: Buffer bases per bank, words
+   :header-rows: 1
+
+   * - Buffer
+     - Base, full size
+     - Base, CI rasters
+   * - cluster 0
+     - 0
+     - 0
+   * - cluster 1
+     - 347,040
+     - 1,088
+   * - HUD 0
+     - 694,080
+     - 2,176
+   * - HUD 1
+     - 848,160
+     - 2,720
+   * - free
+     - 1,002,240
+     - 3,264
+
+Bank A holds cluster slices 0 and 1 and HUD slice 0, bank B cluster slices 2
+and 3 and HUD slice 1. In the CI rasters every record is 16 data words and a
+CRC word.
+
+Line record and CRC
+-------------------
+
+A record is the slice line's data words followed by one CRC word. The CRC is
+CRC-16/CCITT (``crc16_word`` of ``crc.vh``) over the data words, with the
+initial value ``{seq[3:0], k, l[10:0]}``. ``seq`` is the frame store's 4-bit
+sequence number, advanced when a frame opens and saved with the buffer at
+commit. A read computes the CRC with the seed of the latched buffer. A line
+whose check fails is read once more (``st_crc_retry``); if it fails again the
+slice is marked bad in the answer and ``st_crc_fail`` pulses. Retry and fail
+pulses of both banks are merged so that two pulses in one cycle leave as two.
+
+Arbitration and bank load
+-------------------------
+
+Each bank controller serves five jobs in round-robin order: the three write
+FIFOs of its slices and the fetch requests of the two panels. A write job is
+ready when a marker is at the head of its FIFO or a whole line record is in
+it. A fetch of a cluster line reads both of the bank's cluster slices in turn.
+Every burst is preceded by at least one deselect cycle, so every change of
+bus direction has the deselect cycle that the I/O budget needs. A read burst
+is followed by the drain of the read pipeline (five cycles) and a check cycle.
+
+The load is derived over one cluster input line time during active lines,
+2,080 / 93.6 MHz = 22.22 us or 2,911 cycles at 131 MHz. In that time bank A
+writes and reads two cluster slice lines and two thirds of a HUD slice line
+(the HUD line time is 33.33 us).
+
+.. list-table:: Bank cycles per cluster line time, full size
+   :header-rows: 1
+
+   * - Traffic
+     - Bursts
+     - Cycles
+   * - cluster writes, 241 words plus 1 deselect
+     - 2
+     - 484
+   * - cluster reads, 241 words plus 1 deselect, 5 drain, 1 check
+     - 2
+     - 496
+   * - HUD writes, 321 plus 1
+     - 0.67
+     - 215
+   * - HUD reads, 321 plus 7
+     - 0.67
+     - 219
+   * - total
+     -
+     - 1,414 of 2,911 (48.6%)
+
+The data words alone are 1,392 cycles (47.8% of the bank's peak), against the
+requirement's 70% efficiency. A retry adds one burst for a failing line. Over
+a whole frame the blanking lines carry no writes, so the average traffic is
+the 962 Mb/s each way of the architecture. A fetch of a cluster line takes
+about 500 cycles in each bank (3.8 us), and may wait behind up to two other
+bursts, well inside the line time in which it must finish.
+
+Buffer ownership and commit
+---------------------------
+
+Each panel has two buffers. The frame store keeps the last good buffer
+(``lgf_valid``, buffer, sequence number), the buffer latched for the decoders,
+and the state of the open frame: buffer, stored flag, broken flag, and per
+slice the next expected line, the count of retired lines and the verdict.
+Records are taken one per cycle (bank A has priority, bank B waits a cycle).
+The state is read and written in the same cycle, so the frame store is not a
+pipeline and needs no cycle model beyond the message model below.
+
+- A line 0 opens a new frame, unless the open frame is still waiting for this
+  slice's first line, in which case the slice joins it. The new frame takes
+  the buffer that is not the last good one (buffer 0 when there is none), and
+  is stored only when that buffer is not latched. The sequence number
+  advances and every bank controller marks its burst in flight as not
+  counting.
+- A later line is written when it is the slice's next line. A line out of
+  order breaks the frame, which is then not committed.
+- A line retires when its CRC word is at the SRAM pins. Only retirements of
+  counting bursts are counted.
+- A verdict marker sets the slice's verdict. Any bad verdict closes the frame.
+- The frame is committed in the cycle in which it is stored, not broken, and
+  every slice has a good verdict and VA retired lines (1,440 cluster and 480
+  HUD line writes per bank at full size). The commit sets the last good frame
+  and pulses ``st_commit``.
+- A codec reset closes the open frame and clears the latch.
+
+The writer never starts a frame while any write FIFO of the panel holds a
+record: a frame that would start then is skipped as a whole. In normal
+operation the FIFOs are empty long before the next line 0. When the decoders
+hold the buffer that the writer would need, the frame is not stored, and its
+verdict still reaches the supervisor directly from the receiver.
+
+Murphi model
+~~~~~~~~~~~~
+
+The protocol was model-checked before the frame store was written
+(``formal/murphi/frame_store.m``, ``make model``). The model has the
+receiver and line store, the writer, two write FIFOs, two bank controllers
+with one burst in flight each, the frame store, the output boundary and
+resets of the codec, SRAM and receiver domains as processes. A record that a
+state does not expect is an error. The invariants are that every line of the
+last good buffer and of the latched buffer was written by a counting burst of
+the frame that owns the buffer, that no burst writes the latched or the last
+good buffer, and that lines and verdicts are taken only into the frame they
+belong to. Deadlock is checked, and the liveness property is that a commit is
+reachable from every state.
+
+The model passes with 1.83 million states in 24 s. Five mutants (commit
+without the second stream, no FIFO drain rule, writing the latched buffer,
+a codec reset that keeps the frame open, a stale burst that counts) each
+fail. The failures found while the model was written, and the design
+decisions they forced, are listed in the run record
+(``runs/murphi-frame_store.md``). Each has a directed test.
+
+The model leaves out: more than three resets in a run, more than two slice
+streams and two lines per stream, the mode decision (it reads verdicts from
+the receiver and writes no frame store state), and the data path. It assumes
+that the verdict of a frame reaches the writer before the next frame's
+line 0 (the verdict crossing takes a few cycles, the blanking lines about
+28 line times) and that the encoder finishes a line before the next one
+starts.
+
+Reset behaviour
+---------------
+
+Every domain has its own reset. A crossing's source is held in reset while
+the destination domain is in reset, so no crossing accepts a transfer that
+the logic behind it cannot take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_codec``
+     - Feeders, encoders, writers, decoders and schedulers restart. The write
+       FIFOs are emptied from both sides. The open frame is closed without
+       commit and the latch is cleared, so ``dl_valid`` is low until the next
+       boundary. The last good frame is kept. Lines of the frame in progress
+       are dropped until the next line 0.
+   * - ``rst_sram``
+     - Bank controllers, PHYs and frame stores restart. CE# and WE# are held
+       high and DQ is released. The last good frame and the latch are lost
+       (no last good frame until the next commit). The write FIFOs are
+       emptied, and a fetch in flight is given up at the next boundary.
+   * - ``rst_rx_cl``, ``rst_rx_hud``
+     - Only the verdict crossing of that panel. A verdict in flight can be
+       lost, and that frame is then not committed.
+   * - ``rst_out_cl``, ``rst_out_hud``
+     - Only the output timing crossings and ``dl_valid`` of that panel.
+       ``dl_valid`` stays low and no fetches are requested until the next
+       boundary.
+
+SRAM I/O timing budget
+----------------------
+
+Each pin has its own register in the I/O logic: ``OFS1P3DX`` for address and
+write data, ``OFS1P3BX`` for CE#, WE# and the tristate control (so they reset
+high), ``IFS1P3DX`` for read data, and an explicit ``BB`` buffer so that the
+tristate register drives T without a LUT. The clock is forwarded by
+``ODDRX1F``. A place-and-route test (``make mem-iologic``) shows that
+nextpnr-ecp5 packs all 40 pins of a bank into I/O logic, the data pins in
+``IREG_OREG`` mode with the TSREG flip-flop. Pin T3 has no I/O register and
+must not carry an SRAM signal.
+
+The SRAM is a pipelined ZBT part: address and control are sampled on edge
+``n``, write data on edge ``n+2``, and read data is driven after edge
+``n+1`` for capture at edge ``n+2``.
+
+.. list-table:: Figures, ns
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - clock period
+     - 7.634
+     - 131 MHz, the specification's figure
+   * - OREG clock to output
+     - 1.018
+     - Trellis speed 8
+   * - TSREG clock to output
+     - 0.763
+     - Trellis speed 8
+   * - ODDRX1F clock to output
+     - 0.739 to 0.743
+     - Trellis speed 8
+   * - LVCMOS33 output buffer
+     - 1.819 to 2.193
+     - Trellis speed 8
+   * - LVCMOS33 output enable to pad
+     - 2.113 to 2.542
+     - Trellis speed 8
+   * - LVCMOS33 input buffer
+     - 0.921 to 0.970
+     - Trellis speed 8
+   * - IREG setup, hold
+     - 0.317, 0.258
+     - Trellis speed 8
+   * - SRAM tCO, tSU, tH
+     - 3.0, 1.5, 0.5
+     - assumed data sheet
+   * - SRAM tKQX, tKQLZ, tKQHZ
+     - 1.3, 1.3, 3.0
+     - assumed data sheet
+   * - board trace, each way
+     - 0.5
+     - assumed
+   * - clock skew between I/O registers
+     - 0
+     - assumed, same global clock on one edge
+
+Address, control and write data reach the SRAM 3.34 to 3.71 ns after the FPGA
+clock edge. With the forwarded clock inverted, its rising edge reaches the
+SRAM 3.817 + 0.739 + 1.819 + 0.5 = 6.88 to 7.25 ns after the same edge.
+
+.. list-table:: Margins, ns
+   :header-rows: 1
+
+   * - Check
+     - Inverted clock
+     - Clock in phase
+   * - address and write data setup at the SRAM (1.5)
+     - 6.88 - 3.71 = 3.17, margin 1.67
+     - 6.98, margin 5.48
+   * - address and write data hold at the SRAM (0.5)
+     - 10.97 - 7.25 = 3.72, margin 3.22
+     - 3.34 - 3.44 = -0.10, fails by 0.60
+   * - read data setup at the FPGA, capture edge ``n+3``
+     - 22.90 - 19.36 - 0.317 = 3.22
+     - not used
+   * - read data hold at the FPGA
+     - 24.86 - 23.16 = 1.70
+     - not used
+   * - write to read, one deselect cycle
+     - FPGA released at 3.81, SRAM drives from 8.18: gap 4.37
+     - not used
+   * - read to write, one deselect cycle
+     - SRAM released at 10.25, FPGA drives from 18.64: gap 8.39
+     - not used
+
+The clock is therefore forwarded inverted (``CLK_INVERT`` = 1). Read data of
+a command launched at edge ``n`` arrives at the input register at most
+``n x T`` + 19.36 ns and is captured at edge ``n+3``, so the bank controller
+sees it four cycles after its command register. Without the deselect cycle a
+write followed by a read would overlap the two drivers by 3.27 ns.
+
+The testbench simulates the PHY with the worst-case delays of this budget
+(3.21 ns output, 2.94 ns forwarded clock, 1.29 ns input path and setup), and
+the SRAM model (``sim/sram/sram_zbt.v``) checks setup and hold of address,
+control and write data at its pins and bus contention at every turn. The
+best-case delays were not simulated. A copy of the PHY with the clock in phase
+fails that testbench.
+
+SRAM simulation model
+---------------------
+
+``sram_zbt #(ADDR_BITS) (clk, addr, dq, ce_n, we_n, error_count)`` is a
+2^ADDR_BITS x 16 pipelined ZBT model with the timing figures above as
+parameters (``TCO``, ``TSU``, ``TH``, ``TKQX``, ``TKQLZ``, ``TKQHZ``, ``TRACE``).
+Every violation prints a line that starts with ``SRAM ERROR`` and increments
+``error_count``. The model never stops the simulation. It needs a simulator
+with ``fork``/``join_none`` and real delays (Icarus with ``-g2012``, or
+Verilator with ``--timing``). The I/O cell models in ``sim/ecp5`` delay their
+outputs and inputs by the worst-case figures of the budget (macros
+``ECP5_OUTPUT_DELAY`` = 3.21 ns, ``ECP5_ODDR_DELAY`` = 2.94 ns and
+``ECP5_INPUT_DELAY`` = 1.29 ns, which a simulation can override). A
+zero-delay simulation of the PHY would capture read data one word late,
+because the capture edge is chosen for the board delays.
+
+Verification
+------------
+
+``make unit-mem`` runs, in about one minute:
+
+- ``tb/mem/tb_frame_store.v`` (Icarus): commit rules, retirement counting,
+  latch against writer, every Murphi counterexample as a directed case,
+  SRAM and codec resets with a take in the first cycle after each.
+- ``tb/mem/tb_codec_core.v`` (Icarus, CI rasters, two SRAM models, behavioural
+  encoder and decoder stand-ins in ``tb/mem``): commits of good frames, no
+  commit of a bad frame, decoded pixels that all belong to one good frame, a
+  word bad on both reads (retry, fail, concealed slice line), a word bad on the
+  first read only (retry, no fail), a codec reset and an SRAM reset alone in
+  mid-frame with traffic running and an access in the first cycle after the
+  reset, a frame that starts while a write FIFO is not empty (skipped), a
+  verdict marker that finds its FIFO full (dropped, frame not committed),
+  a receiver reset over the verdict of a frame (not committed) and an
+  output reset in mid-frame (``dl_valid`` low until the next boundary), no
+  SRAM timing error or contention, no unknown SRAM pin after reset.
+- the I/O logic packing check.
+
+The stand-ins code a pixel pair into one word of green bytes, so the data
+through the memory can be checked without the codec model. The codec's own
+``enc_slice`` and ``dec_slice`` are linted with ``codec_core`` (``make
+lint-mem``). In a four-state Icarus run of ``codec_core`` with them, the
+encoder stopped taking pixels after 24 pixels of the first line, so no frame
+was stored; that run is not part of the unit tests.
+
+Each check was shown once to fail on a bad input. A copy of the frame store
+that commits without the retirement counts fails three cases of
+``tb_frame_store``. The copy of the PHY with the clock in phase makes the SRAM
+model report hold violations on address, control and write data, and
+``tb_codec_core`` then fails. The packing check fails when it expects 41 pins,
+and the summary fails on a missing log. ``make model`` fails unless every
+mutant of the model fails.
+
+Known limits
+------------
+
+- At full size a HUD line has 1,280 beats, but ``cs_rd_x`` and ``dl_rd_x`` of
+  the specification's tables are 10 bits wide, so HUD beats 1,024 to 1,279
+  cannot be addressed. Both ports need 11 bits. The CI rasters are not
+  affected.
+- ``cs_frame_tag`` is not used, because the FIFO drain rule makes a frame tag
+  unnecessary.
+- The full-size traffic and the fetch deadline were derived above but not
+  simulated. Only the CI rasters were simulated, with the behavioural codec
+  stand-ins.
+- The clock skew between the I/O registers of a bank and the best-case delays
+  are not in the budget.

@@ -1,0 +1,33 @@
+MEM_BUILD := $(BUILD)/mem
+MEM_RTL   := $(sort $(wildcard rtl/mem/*.v)) rtl/common/async_fifo.v rtl/common/reset_sync.v \
+             rtl/common/sync_bit.v rtl/common/sync_pulse.v rtl/common/sync_word.v
+MEM_CELLS := sim/ecp5/BB.v sim/ecp5/IFS1P3DX.v sim/ecp5/ODDRX1F.v sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v
+MEM_STANDIN := tb/mem/enc_slice.v tb/mem/dec_slice.v
+
+UNIT_TESTS   += unit-mem
+LINT_TARGETS += lint-mem
+
+.PHONY: unit-mem lint-mem mem-iologic
+
+unit-mem:
+	@mkdir -p $(MEM_BUILD)
+	$(IVERILOG) -g2012 -Wall -o $(MEM_BUILD)/tb_frame_store -Irtl/common tb/mem/tb_frame_store.v rtl/mem/mem_frame_store.v
+	$(IVERILOG) -g2012 -o $(MEM_BUILD)/tb_codec_core -Irtl/common -Irtl/mem \
+	    tb/mem/tb_codec_core.v $(MEM_RTL) $(MEM_CELLS) sim/sram/sram_zbt.v $(MEM_STANDIN)
+	vvp -n $(MEM_BUILD)/tb_frame_store > $(MEM_BUILD)/tb_frame_store.log 2>&1; grep -h "passed," $(MEM_BUILD)/tb_frame_store.log || true
+	timeout 300 vvp -n $(MEM_BUILD)/tb_codec_core > $(MEM_BUILD)/tb_codec_core.log 2>&1; grep -h "passed," $(MEM_BUILD)/tb_codec_core.log || true
+	$(MAKE) --no-print-directory mem-iologic > $(MEM_BUILD)/iologic.log 2>&1; tail -1 $(MEM_BUILD)/iologic.log
+	python3 tb/mem/summary.py $(MEM_BUILD)/tb_frame_store.log $(MEM_BUILD)/tb_codec_core.log $(MEM_BUILD)/iologic.log
+
+# every sram pin register must land in the i/o logic
+mem-iologic:
+	@mkdir -p $(MEM_BUILD)/phy_pnr
+	$(YOSYS) -q -p "read_verilog rtl/mem/mem_phy.v tests/cases/mem/phy_pnr_top.v; synth_ecp5 -top phy_pnr_top -json $(MEM_BUILD)/phy_pnr/phy.json"
+	$(NEXTPNR) --85k --package CABGA381 --speed 8 --seed 1 --json $(MEM_BUILD)/phy_pnr/phy.json \
+	    --lpf tests/cases/mem/phy_pnr.lpf --write $(MEM_BUILD)/phy_pnr/phy_routed.json > $(MEM_BUILD)/phy_pnr/pnr.log 2>&1
+	python3 tb/mem/check_iologic.py $(MEM_BUILD)/phy_pnr/phy_routed.json 40
+
+lint-mem:
+	$(VERILATOR) --lint-only -Wall -Wno-WIDTH -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-VARHIDDEN -Wno-SYNCASYNCNET \
+	    -Irtl/common -Irtl/mem -Irtl/codec --top-module codec_core $(MEM_RTL) $(MEM_CELLS) \
+	    $(filter-out rtl/codec/%_params.vh,$(wildcard rtl/codec/*.v))

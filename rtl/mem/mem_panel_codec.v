@@ -1,0 +1,398 @@
+module mem_panel_codec #(
+    parameter SLICES = 4,
+    parameter PPC    = 2,
+    parameter WIDTH  = 480,
+    parameter LINES  = 720
+) (
+    input  wire                     clk,
+    input  wire                     rst,
+    input  wire                     fifo_rst,
+
+    // line store
+    input  wire                     cs_line_ready,
+    input  wire [9:0]               cs_line,
+    output wire [1:0]               cs_rd_slot,
+    output reg  [9:0]               cs_rd_x,
+    input  wire [24*PPC-1:0]        cs_rd_data,
+
+    // verdict, already in this clock
+    input  wire                     verdict,
+    input  wire                     verdict_good,
+
+    // output timing, already in this clock
+    input  wire                     line_start,
+    input  wire [9:0]               line,
+    input  wire                     boundary,
+
+    // write fifos
+    output wire [SLICES-1:0]        fifo_wen,
+    output wire [17*SLICES-1:0]     fifo_wdata,
+    input  wire [11*SLICES-1:0]     fifo_wlevel,
+
+    // fetch requests and answers
+    output reg                      fetch_valid,
+    output reg  [11:0]              fetch_data,
+    input  wire                     fetch_ready,
+    input  wire                     done_valid,
+    input  wire [13:0]              done_data,
+
+    // staging memories
+    output wire [10*SLICES-1:0]     stage_raddr,
+    input  wire [16*SLICES-1:0]     stage_rdata,
+
+    // decoded line memories
+    output wire [SLICES-1:0]        dl_we,
+    output wire [11*SLICES-1:0]     dl_waddr,
+    output wire [24*PPC*SLICES-1:0] dl_wdata
+);
+
+    localparam BEATS   = WIDTH / PPC;
+    localparam WORDS   = WIDTH / 2;
+    localparam FEED    = SLICES * BEATS;
+
+    // feeder: beat k of slice j in cycle k*SLICES + j
+    reg        feeding;
+    reg [11:0] feed_count;
+    reg [9:0]  feed_line;
+    reg        feed_pending;
+    reg [9:0]  pending_line;
+    reg        frame_skip;
+    reg        frame_start;
+
+    assign cs_rd_slot = feed_line[1:0];
+
+    wire [11:0] feed_slice = feed_count % SLICES;
+    wire [11:0] feed_beat  = feed_count / SLICES;
+
+    // the panel skips a frame when any fifo still holds the one before
+    reg fifos_empty;
+    integer s;
+    always @(*) begin
+        fifos_empty = 1'b1;
+        for (s = 0; s < SLICES; s = s + 1)
+            if (fifo_wlevel[11*s +: 11] != 11'd0)
+                fifos_empty = 1'b0;
+    end
+
+    reg              beat_valid;
+    reg [SLICES-1:0] enc_start;
+    wire [SLICES-1:0] enc_idle;
+    wire [SLICES-1:0] pixel_room;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            feeding      <= 1'b0;
+            feed_count   <= 12'd0;
+            feed_line    <= 10'd0;
+            feed_pending <= 1'b0;
+            pending_line <= 10'd0;
+            frame_skip   <= 1'b1;
+            frame_start  <= 1'b0;
+            cs_rd_x      <= 10'd0;
+            beat_valid   <= 1'b0;
+            enc_start    <= {SLICES{1'b0}};
+        end else begin
+            frame_start <= 1'b0;
+            enc_start   <= {SLICES{1'b0}};
+            beat_valid  <= 1'b0;
+
+            if (cs_line_ready) begin
+                feed_pending <= 1'b1;
+                pending_line <= cs_line;
+            end
+
+            if (!feeding && (feed_pending || cs_line_ready) && &enc_idle) begin
+                feeding      <= 1'b1;
+                feed_pending <= 1'b0;
+                feed_count   <= 12'd0;
+                feed_line    <= cs_line_ready ? cs_line : pending_line;
+                enc_start    <= {SLICES{1'b1}};
+                if ((cs_line_ready ? cs_line : pending_line) == 10'd0) begin
+                    frame_start <= 1'b1;
+                    frame_skip  <= !fifos_empty;
+                end
+            end else if (feeding && &pixel_room) begin
+                cs_rd_x    <= feed_slice * BEATS + feed_beat;
+                beat_valid <= 1'b1;
+                feed_count <= feed_count + 1'b1;
+                if (feed_count == FEED - 1)
+                    feeding <= 1'b0;
+            end
+        end
+
+    // the beat arrives two clocks after its slice was chosen
+    reg [11:0] request_slice, beat_slice;
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            request_slice <= 12'd0;
+            beat_slice  <= 12'd0;
+        end else begin
+            request_slice <= feed_slice;
+            beat_slice  <= request_slice;
+        end
+
+    reg beat_ready;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            beat_ready <= 1'b0;
+        else
+            beat_ready <= beat_valid;
+
+    genvar j;
+    generate
+        for (j = 0; j < SLICES; j = j + 1) begin : g_slice
+
+            // pixel fifo in front of the encoder; the feeder waits while it
+            // cannot take a whole beat plus the beat already in flight
+            reg [23:0] pixels [0:7];
+            reg [3:0]  put, get;
+            wire [3:0] used = put - get;
+            wire       pix_ready;
+            wire       pix_valid = used != 4'd0;
+            wire [23:0] pix_data = pixels[get[2:0]];
+            integer    p;
+
+            assign pixel_room[j] = used <= 8 - 3 * PPC;
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    put <= 4'd0;
+                    get <= 4'd0;
+                end else begin
+                    if (beat_ready && beat_slice == j) begin
+                        for (p = 0; p < PPC; p = p + 1)
+                            pixels[(put + p) % 8] <= cs_rd_data[24*p +: 24];
+                        put <= put + PPC;
+                    end
+                    if (pix_valid && pix_ready)
+                        get <= get + 1'b1;
+                end
+
+            wire        word_valid;
+            wire [15:0] word_data;
+
+            wire        line_done_unused;
+
+            enc_slice #(.WIDTH(WIDTH)) u_enc (
+                .clk        (clk),
+                .rst        (rst),
+                .line_start (enc_start[j]),
+                .line_num   (feed_line),
+                .line_idle  (enc_idle[j]),
+                .pix_valid  (pix_valid),
+                .pix_rgb    (pix_data),
+                .pix_ready  (pix_ready),
+                .word_valid (word_valid),
+                .word_data  (word_data),
+                .word_ready (1'b1),
+                .line_done  (line_done_unused)
+            );
+
+            mem_slice_writer #(.WORDS(WORDS), .LINES(LINES)) u_writer (
+                .clk          (clk),
+                .rst          (fifo_rst),
+                .frame_skip   (frame_skip),
+                .line_start   (enc_start[j]),
+                .line         (feed_line),
+                .word_valid   (word_valid),
+                .word_data    (word_data),
+                .verdict      (verdict),
+                .verdict_good (verdict_good),
+                .frame_start  (frame_start),
+                .fifo_wen     (fifo_wen[j]),
+                .fifo_wdata   (fifo_wdata[17*j +: 17]),
+                .fifo_wlevel  (fifo_wlevel[11*j +: 11])
+            );
+        end
+    endgenerate
+
+    // decode schedule: fetch line m+2 and decode line m+1 while line m is
+    // scanned, lines 0 and 1 first after the boundary
+    reg        fetch_latch;
+    reg [9:0]  fetch_next;
+    reg [9:0]  fetch_goal;
+    reg        fetch_armed;
+    reg        wait_done;
+    reg [1:0]  staged_ok;
+    reg [9:0]  staged_line [0:1];
+    reg [3:0]  staged_bad  [0:1];
+    reg        decode_first;
+    reg        decode_go;
+    reg [9:0]  decode_line;
+    reg [3:0]  decode_bad;
+
+    wire [9:0] done_line = done_data[13:4];
+    wire [3:0] done_bad  = done_data[3:0];
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            fetch_valid    <= 1'b0;
+            fetch_data     <= 12'd0;
+            fetch_latch    <= 1'b0;
+            fetch_next     <= 10'd0;
+            fetch_goal     <= 10'd0;
+            fetch_armed    <= 1'b0;
+            wait_done      <= 1'b0;
+            staged_ok      <= 2'b00;
+            staged_line[0] <= 10'd0;
+            staged_line[1] <= 10'd0;
+            staged_bad[0]  <= 4'd0;
+            staged_bad[1]  <= 4'd0;
+            decode_first   <= 1'b0;
+            decode_go      <= 1'b0;
+            decode_line    <= 10'd0;
+            decode_bad     <= 4'd0;
+        end else begin
+            fetch_valid <= 1'b0;
+            decode_go   <= 1'b0;
+
+            if (done_valid && wait_done) begin
+                wait_done                    <= 1'b0;
+                staged_ok[done_line[0]]      <= 1'b1;
+                staged_line[done_line[0]]    <= done_line;
+                staged_bad[done_line[0]]     <= done_bad;
+                if (decode_first && done_line == 10'd0) begin
+                    decode_first <= 1'b0;
+                    decode_go    <= 1'b1;
+                    decode_line  <= 10'd0;
+                    decode_bad   <= done_bad;
+                end
+            end
+
+            if (boundary) begin
+                // a fetch lost to an sram reset is given up here
+                wait_done    <= 1'b0;
+                fetch_armed  <= 1'b1;
+                fetch_latch  <= 1'b1;
+                fetch_next   <= 10'd0;
+                fetch_goal   <= 10'd1;
+                staged_ok    <= 2'b00;
+                decode_first <= 1'b1;
+            end else if (line_start && line < LINES && fetch_armed) begin
+                if (line + 2 < LINES)
+                    fetch_goal <= line + 2'd2;
+                if (line + 1 < LINES) begin
+                    // a line not fetched in time is decoded as bad
+                    decode_go   <= 1'b1;
+                    decode_line <= line + 1'b1;
+                    decode_bad  <= (staged_ok[~line[0]] && staged_line[~line[0]] == line + 1'b1)
+                                   ? staged_bad[~line[0]] : 4'b1111;
+                    staged_ok[~line[0]] <= 1'b0;
+                end
+                if (line + 1 == LINES)
+                    fetch_armed <= 1'b0;
+            end
+
+            // one fetch in flight, the slot it fills is free by then
+            if (!wait_done && !fetch_valid && fetch_ready && fetch_armed && fetch_next <= fetch_goal
+                && !boundary) begin
+                fetch_valid <= 1'b1;
+                fetch_data  <= {fetch_latch, fetch_next[0], fetch_next};
+                fetch_latch <= 1'b0;
+                fetch_next  <= fetch_next + 1'b1;
+                wait_done   <= 1'b1;
+            end
+        end
+
+    // decoders, one per slice, reading their staging memory
+    generate
+        for (j = 0; j < SLICES; j = j + 1) begin : g_decode
+            reg        busy;
+            reg [8:0]  read_index;
+            reg        word_valid;
+            reg        word_pending;
+            wire       word_ready;
+            reg [9:0]  line_q;
+            reg        start;
+            reg        bad;
+
+            assign stage_raddr[10*j +: 10] = {line_q[0], read_index};
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    busy         <= 1'b0;
+                    read_index   <= 9'd0;
+                    word_valid   <= 1'b0;
+                    word_pending <= 1'b0;
+                    line_q       <= 10'd0;
+                    start        <= 1'b0;
+                    bad          <= 1'b0;
+                end else begin
+                    start <= 1'b0;
+                    if (decode_go) begin
+                        busy         <= !decode_bad[j];
+                        read_index   <= 9'd0;
+                        word_valid   <= 1'b0;
+                        word_pending <= !decode_bad[j];
+                        line_q       <= decode_line;
+                        start        <= 1'b1;
+                        bad          <= decode_bad[j];
+                    end else if (busy) begin
+                        // registered read: the word shows one clock after its address
+                        if (word_pending) begin
+                            word_pending <= 1'b0;
+                            word_valid   <= 1'b1;
+                        end else if (word_valid && word_ready) begin
+                            word_valid <= 1'b0;
+                            if (read_index == WORDS - 1)
+                                busy <= 1'b0;
+                            else begin
+                                read_index   <= read_index + 1'b1;
+                                word_pending <= 1'b1;
+                            end
+                        end
+                    end
+                end
+
+            wire        pix_valid;
+            wire [9:0]  pix_x;
+            wire [23:0] pix_data;
+            wire        idle_unused, done_unused;
+
+            dec_slice #(.WIDTH(WIDTH)) u_dec (
+                .clk        (clk),
+                .rst        (rst),
+                .line_start (start),
+                .line_num   (line_q),
+                .line_bad   (bad),
+                .line_idle  (idle_unused),
+                .word_valid (word_valid),
+                .word_data  (stage_rdata[16*j +: 16]),
+                .word_ready (word_ready),
+                .pix_valid  (pix_valid),
+                .pix_x      (pix_x),
+                .pix_rgb    (pix_data),
+                .line_done  (done_unused)
+            );
+
+            // pixels into beats of the decoded line memory
+            reg [24*PPC-1:0] beat;
+            reg              we;
+            reg [10:0]       waddr;
+            reg [24*PPC-1:0] wdata;
+
+            assign dl_we[j]                       = we;
+            assign dl_waddr[11*j +: 11]           = waddr;
+            assign dl_wdata[24*PPC*j +: 24*PPC]   = wdata;
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    beat  <= 0;
+                    we    <= 1'b0;
+                    waddr <= 11'd0;
+                    wdata <= 0;
+                end else begin
+                    we <= 1'b0;
+                    if (pix_valid) begin
+                        if (PPC == 1 || pix_x[0]) begin
+                            we    <= 1'b1;
+                            waddr <= line_q[0] * BEATS + pix_x / PPC;
+                            wdata <= (PPC == 1) ? pix_data : {pix_data, beat[23:0]};
+                        end else
+                            beat[23:0] <= pix_data;
+                    end
+                end
+        end
+    endgenerate
+
+endmodule

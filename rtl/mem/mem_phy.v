@@ -1,0 +1,53 @@
+module mem_phy #(
+    parameter ADDR_BITS = 21,
+    parameter CLK_INVERT = 1
+) (
+    input  wire                 clk,
+    input  wire                 rst,
+
+    input  wire [ADDR_BITS-1:0] addr,
+    input  wire                 select,
+    input  wire                 write,
+    input  wire [15:0]          wdata,
+    input  wire                 drive,
+    output wire [15:0]          rdata,
+
+    output wire [ADDR_BITS-1:0] sr_addr,
+    inout  wire [15:0]          sr_dq,
+    output wire                 sr_clk,
+    output wire                 sr_ce_n,
+    output wire                 sr_we_n
+);
+
+    // every pin has its own register in the i/o logic
+    genvar i;
+    generate
+        for (i = 0; i < ADDR_BITS; i = i + 1) begin : g_addr
+            OFS1P3DX u_reg (.CD(rst), .D(addr[i]), .SP(1'b1), .SCLK(clk), .Q(sr_addr[i]));
+        end
+
+        for (i = 0; i < 16; i = i + 1) begin : g_dq
+            wire out_q, tristate_q, pad_in;
+            OFS1P3DX u_out (.CD(rst), .D(wdata[i]), .SP(1'b1), .SCLK(clk), .Q(out_q));
+            OFS1P3BX u_ts  (.PD(rst), .D(~drive),   .SP(1'b1), .SCLK(clk), .Q(tristate_q));
+            IFS1P3DX u_in  (.CD(rst), .D(pad_in),   .SP(1'b1), .SCLK(clk), .Q(rdata[i]));
+
+            // explicit buffer, so the tristate register drives T with no lut between
+            BB u_pad (.I(out_q), .T(tristate_q), .O(pad_in), .B(sr_dq[i]));
+        end
+    endgenerate
+
+    // ce# and we# reset high, so the sram is deselected in reset
+    OFS1P3BX u_ce (.PD(rst), .D(~select), .SP(1'b1), .SCLK(clk), .Q(sr_ce_n));
+    OFS1P3BX u_we (.PD(rst), .D(~write),  .SP(1'b1), .SCLK(clk), .Q(sr_we_n));
+
+    // forwarded clock, inverted unless the budget says otherwise
+    ODDRX1F u_clk (
+        .SCLK (clk),
+        .RST  (1'b0),
+        .D0   (CLK_INVERT ? 1'b0 : 1'b1),
+        .D1   (CLK_INVERT ? 1'b1 : 1'b0),
+        .Q    (sr_clk)
+    );
+
+endmodule

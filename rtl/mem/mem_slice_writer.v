@@ -1,0 +1,83 @@
+module mem_slice_writer #(
+    parameter WORDS = 240,
+    parameter LINES = 720
+) (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        frame_skip,
+    input  wire        line_start,
+    input  wire [9:0]  line,
+    input  wire        word_valid,
+    input  wire [15:0] word_data,
+
+    input  wire        verdict,
+    input  wire        verdict_good,
+    input  wire        frame_start,
+
+    output reg         fifo_wen,
+    output reg  [16:0] fifo_wdata,
+    input  wire [10:0] fifo_wlevel
+);
+
+    localparam DEPTH = 1024;
+
+    reg        active;
+    reg [8:0]  count;
+    reg        frame_done;
+    reg        marker_due;
+    reg        marker_good;
+    reg        skipped;
+
+    wire room_for_line = fifo_wlevel <= DEPTH - WORDS - 1;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            active      <= 1'b0;
+            count       <= 9'd0;
+            frame_done  <= 1'b0;
+            marker_due  <= 1'b0;
+            marker_good <= 1'b0;
+            skipped     <= 1'b1;
+            fifo_wen    <= 1'b0;
+            fifo_wdata  <= 17'd0;
+        end else begin
+            fifo_wen <= 1'b0;
+
+            // a verdict left over from the frame before is dropped
+            if (frame_start) begin
+                marker_due <= 1'b0;
+                frame_done <= 1'b0;
+                skipped    <= frame_skip;
+            end else if (verdict) begin
+                marker_due  <= 1'b1;
+                marker_good <= verdict_good;
+            end
+
+            if (line_start) begin
+                // a line that does not fit is dropped whole
+                active <= !(frame_start ? frame_skip : skipped) && room_for_line;
+                count  <= 9'd0;
+                if (!(frame_start ? frame_skip : skipped) && room_for_line) begin
+                    fifo_wen   <= 1'b1;
+                    fifo_wdata <= {1'b1, 6'd0, line};
+                end
+                if (line == LINES - 1)
+                    frame_done <= 1'b1;
+            end else if (active && word_valid) begin
+                fifo_wen   <= 1'b1;
+                fifo_wdata <= {1'b0, word_data};
+                count      <= count + 1'b1;
+                if (count == WORDS - 1)
+                    active <= 1'b0;
+            end else if (!active && marker_due && frame_done && !frame_start) begin
+                // marker behind the last line of the frame
+                marker_due <= 1'b0;
+                if (!skipped && fifo_wlevel < DEPTH) begin
+                    fifo_wen   <= 1'b1;
+                    fifo_wdata <= {1'b1, 1'b1, marker_good, 14'd0};
+                end
+            end
+        end
+
+endmodule

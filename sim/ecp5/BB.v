@@ -1,0 +1,12 @@
+`timescale 1ns / 1ps
+module BB (
+    input  wire I,
+    input  wire T,
+    output wire O,
+    inout  wire B
+);
+
+    assign B = T ? 1'bz : I;
+    assign O = B;
+
+endmodule

@@ -1,0 +1,267 @@
+`timescale 1ns / 1ps
+module tb_frame_store;
+
+    localparam LINES = 4;
+
+    reg clk = 1'b0;
+    always #3.8 clk = !clk;
+
+    reg        rst = 1'b1, codec_rst = 1'b0;
+    reg        a_take = 0, b_take = 0, a_marker = 0, b_marker = 0, a_good = 0, b_good = 0;
+    reg [1:0]  a_slice = 0, b_slice = 0;
+    reg [9:0]  a_line = 0, b_line = 0;
+    reg        a_retire = 0, b_retire = 0, a_counts = 0, b_counts = 0;
+    reg [1:0]  a_retire_slice = 0, b_retire_slice = 0;
+    reg        latch = 0;
+    wire       a_ready, b_ready, take_write, take_buf, frame_open;
+    wire [3:0] take_seq, latch_seq;
+    wire       latch_valid, latch_buf, commit, lgf_valid;
+
+    mem_frame_store #(.SLICES(4), .LINES(LINES)) dut (
+        .clk(clk), .rst(rst), .codec_rst(codec_rst),
+        .a_take(a_take), .a_slice(a_slice), .a_marker(a_marker), .a_good(a_good), .a_line(a_line), .a_ready(a_ready),
+        .b_take(b_take), .b_slice(b_slice), .b_marker(b_marker), .b_good(b_good), .b_line(b_line), .b_ready(b_ready),
+        .take_write(take_write), .take_buf(take_buf), .take_seq(take_seq), .frame_open(frame_open),
+        .a_retire(a_retire), .a_retire_slice(a_retire_slice), .a_retire_counts(a_counts),
+        .b_retire(b_retire), .b_retire_slice(b_retire_slice), .b_retire_counts(b_counts),
+        .latch(latch), .latch_valid(latch_valid), .latch_buf(latch_buf), .latch_seq(latch_seq),
+        .commit(commit), .lgf_valid(lgf_valid));
+
+    integer passed = 0, failed = 0, commits = 0;
+    always @(posedge clk) if (commit) commits = commits + 1;
+
+    task check;
+        input        ok;
+        input [8*60-1:0] what;
+        begin
+            if (ok) passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                $display("FAIL %0s at %0t", what, $time);
+            end
+        end
+    endtask
+
+    // one record through port a (slices 0, 1) or b (slices 2, 3)
+    reg last_write, last_buf;
+    reg [3:0] last_seq;
+    task take;
+        input [1:0] slice;
+        input       marker;
+        input       good;
+        input [9:0] line;
+        begin
+            @(negedge clk);
+            if (slice < 2) begin
+                a_take = 1; a_slice = slice; a_marker = marker; a_good = good; a_line = line;
+            end else begin
+                b_take = 1; b_slice = slice; b_marker = marker; b_good = good; b_line = line;
+            end
+            #1;
+            last_write = take_write; last_buf = take_buf; last_seq = take_seq;
+            @(negedge clk);
+            a_take = 0; b_take = 0;
+        end
+    endtask
+
+    task retire;
+        input [1:0] slice;
+        input       counts;
+        begin
+            @(negedge clk);
+            if (slice < 2) begin
+                a_retire = 1; a_retire_slice = slice; a_counts = counts;
+            end else begin
+                b_retire = 1; b_retire_slice = slice; b_counts = counts;
+            end
+            @(negedge clk);
+            a_retire = 0; b_retire = 0;
+        end
+    endtask
+
+    // reset released and a line 0 taken in the same cycle
+    task take_after_reset;
+        begin
+            @(negedge clk);
+            rst = 0;
+            a_take = 1; a_slice = 0; a_marker = 0; a_good = 0; a_line = 0;
+            #1;
+            last_write = take_write; last_buf = take_buf; last_seq = take_seq;
+            @(negedge clk);
+            a_take = 0;
+        end
+    endtask
+
+    task boundary;
+        begin
+            @(negedge clk); latch = 1;
+            @(negedge clk); latch = 0;
+        end
+    endtask
+
+    // a whole frame: every slice line taken and retired, then the markers
+    integer l, s;
+    reg     frame_written;
+    task frame;
+        input good;
+        input skip_slice3_retire;
+        begin
+            frame_written = 1;
+            for (l = 0; l < LINES; l = l + 1)
+                for (s = 0; s < 4; s = s + 1) begin
+                    take(s, 0, 0, l);
+                    frame_written = frame_written & last_write;
+                    if (!(skip_slice3_retire && s == 3 && l == LINES - 1))
+                        retire(s, last_write);
+                end
+            for (s = 0; s < 4; s = s + 1)
+                take(s, 1, good, 0);
+            repeat (3) @(negedge clk);
+        end
+    endtask
+
+    integer earlier;
+    reg     buf_first;
+    initial begin
+        repeat (3) @(negedge clk);
+
+        // a take in the first cycle after reset
+        take_after_reset;
+        check(last_write && last_buf == 1'b0 && dut.w_active, "take in the first cycle after reset is accepted");
+        for (l = 0; l < LINES; l = l + 1)
+            for (s = 0; s < 4; s = s + 1) begin
+                if (!(l == 0 && s == 0)) take(s, 0, 0, l);
+                retire(s, 1);
+            end
+        earlier = commits;
+        for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
+        repeat (3) @(negedge clk);
+        check(commits == earlier + 1 && lgf_valid, "good frame is committed");
+        buf_first = dut.lgf_buf;
+
+        // the next frame goes to the other buffer
+        earlier = commits;
+        frame(1, 0);
+        check(commits == earlier + 1 && dut.lgf_buf == !buf_first, "second frame in the other buffer");
+
+        // bank b short by one line: no commit
+        earlier = commits;
+        frame(1, 1);
+        check(commits == earlier, "no commit before bank b retired its last line");
+        retire(3, 1);
+        repeat (3) @(negedge clk);
+        check(commits == earlier + 1, "commit once bank b retired the line");
+
+        // bad verdict
+        earlier = commits;
+        frame(0, 0);
+        check(commits == earlier, "bad verdict is not committed");
+
+        // verdict ahead of the last retirement
+        earlier = commits;
+        for (l = 0; l < LINES; l = l + 1)
+            for (s = 0; s < 4; s = s + 1) begin
+                take(s, 0, 0, l);
+                if (!(l == LINES - 1 && s == 1)) retire(s, 1);
+            end
+        for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
+        repeat (3) @(negedge clk);
+        check(commits == earlier, "verdict alone does not commit");
+        retire(1, 1);
+        repeat (3) @(negedge clk);
+        check(commits == earlier + 1, "commit at the last retirement after the verdict");
+
+        // codec reset in mid-frame
+        earlier = commits;
+        for (l = 0; l < 2; l = l + 1)
+            for (s = 0; s < 4; s = s + 1) begin take(s, 0, 0, l); retire(s, 1); end
+        @(negedge clk); codec_rst = 1;
+        @(negedge clk); codec_rst = 0;
+        for (l = 2; l < LINES; l = l + 1)
+            for (s = 0; s < 4; s = s + 1) begin take(s, 0, 0, l); retire(s, last_write); end
+        for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
+        repeat (3) @(negedge clk);
+        check(commits == earlier, "no commit after a codec reset in mid-frame");
+        earlier = commits;
+        frame(1, 0);
+        check(commits == earlier + 1, "next whole frame after the codec reset commits");
+
+        // line gap
+        earlier = commits;
+        for (l = 0; l < LINES; l = l + 1)
+            for (s = 0; s < 4; s = s + 1)
+                if (!(l == 1 && s == 2)) begin take(s, 0, 0, l); retire(s, last_write); end
+        for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
+        repeat (3) @(negedge clk);
+        check(commits == earlier, "a frame with a missing line is not committed");
+
+        // stale burst: a retirement flagged not counting is ignored
+        earlier = commits;
+        for (l = 0; l < LINES; l = l + 1)
+            for (s = 0; s < 4; s = s + 1) begin
+                take(s, 0, 0, l);
+                retire(s, !(l == 2 && s == 0));
+            end
+        for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
+        repeat (3) @(negedge clk);
+        check(commits == earlier, "a burst of an older frame is not counted");
+
+        // latch versus writer: commit into x while y is latched, then a new frame
+        boundary;
+        earlier = commits;
+        frame(1, 0);
+        check(commits == earlier + 1 && latch_buf != dut.lgf_buf, "commit while the other buffer is latched");
+        take(0, 0, 0, 0);
+        check(!last_write && last_buf == latch_buf, "writer does not start on the latched buffer");
+        for (s = 1; s < 4; s = s + 1) take(s, 0, 0, 0);
+        for (l = 1; l < LINES; l = l + 1)
+            for (s = 0; s < 4; s = s + 1) take(s, 0, 0, l);
+        earlier = commits;
+        for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
+        repeat (3) @(negedge clk);
+        check(commits == earlier, "frame on the latched buffer is not stored");
+        boundary;
+        check(latch_buf == dut.lgf_buf && latch_seq == dut.lgf_seq, "boundary latches the last good buffer");
+        earlier = commits;
+        frame(1, 0);
+        check(commits == earlier + 1 && frame_written, "frame after the boundary is stored");
+
+        // a lagging slice's line 0 after a bad verdict cannot commit
+        earlier = commits;
+        for (l = 0; l < LINES; l = l + 1)
+            for (s = 0; s < 3; s = s + 1) begin take(s, 0, 0, l); retire(s, last_write); end
+        take(0, 1, 0, 0);
+        for (l = 0; l < LINES; l = l + 1) begin take(3, 0, 0, l); retire(3, last_write); end
+        take(1, 1, 1, 0); take(2, 1, 1, 0); take(3, 1, 1, 0);
+        repeat (3) @(negedge clk);
+        check(commits == earlier, "reopened frame of a lagging slice is not committed");
+
+        // both ports in one cycle: port b waits
+        @(negedge clk);
+        a_take = 1; a_slice = 0; a_marker = 0; a_line = 0;
+        b_take = 1; b_slice = 2; b_marker = 0; b_line = 0;
+        #1;
+        check(a_ready && !b_ready, "port b waits for port a");
+        @(negedge clk);
+        a_take = 0; b_take = 0;
+
+        // sram reset loses the last good frame; a take in its first cycle after
+        @(negedge clk); rst = 1;
+        #1;
+        check(!lgf_valid && !latch_valid, "sram reset clears the last good frame");
+        take_after_reset;
+        check(last_write && last_buf == 1'b0 && dut.w_active, "first take after the sram reset opens buffer 0");
+        earlier = commits;
+        for (s = 1; s < 4; s = s + 1) begin take(s, 0, 0, 0); end
+        retire(0, 1); retire(1, 1); retire(2, 1); retire(3, 1);
+        for (l = 1; l < LINES; l = l + 1)
+            for (s = 0; s < 4; s = s + 1) begin take(s, 0, 0, l); retire(s, last_write); end
+        for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
+        repeat (3) @(negedge clk);
+        check(commits == earlier + 1 && lgf_valid, "commit after the sram reset");
+
+        $display("frame store: %0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+endmodule
