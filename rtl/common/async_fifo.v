@@ -36,7 +36,15 @@ module async_fifo #(
     // write side
     reg  [DEPTH_LOG2:0] wptr, wptr_gray;
     wire [DEPTH_LOG2:0] rptr_gray_w;
-    wire [DEPTH_LOG2:0] rptr_w = gray2bin(rptr_gray_w);
+    reg  [DEPTH_LOG2:0] rptr_w;
+
+    // the far pointer is converted in a cycle of its own, so the flags and
+    // levels come from registers; the extra cycle only delays free space
+    always @(posedge wclk or posedge wrst)
+        if (wrst)
+            rptr_w <= 0;
+        else
+            rptr_w <= gray2bin(rptr_gray_w);
 
     assign wlevel = wptr - rptr_w;
     assign wfull  = wlevel[DEPTH_LOG2];
@@ -57,10 +65,16 @@ module async_fifo #(
     // read side, first word fall-through from a registered read
     reg  [DEPTH_LOG2:0] rptr, rptr_gray;
     wire [DEPTH_LOG2:0] wptr_gray_r;
-    wire [DEPTH_LOG2:0] wptr_r = gray2bin(wptr_gray_r);
+    reg  [DEPTH_LOG2:0] wptr_r;
+
+    always @(posedge rclk or posedge rrst)
+        if (rrst)
+            wptr_r <= 0;
+        else
+            wptr_r <= gray2bin(wptr_gray_r);
 
     assign rlevel = wptr_r - rptr;
-    assign rempty = (rlevel == 0);
+    assign rempty = (wptr_r == rptr);
 
     wire                  advance = ren && !rempty;
     wire [DEPTH_LOG2:0]   rptr_next = advance ? rptr + 1'b1 : rptr;
