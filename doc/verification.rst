@@ -1,0 +1,386 @@
+Verification
+============
+
+The top-level testbench drives bridge_top with the CI rasters (CI_RASTER = 1)
+at its pins. Serialized frames enter on the three LVDS input links, two
+SRAM models answer the bank controllers, an SPI master places telltales, and
+panel receivers rebuild every output frame. A scoreboard predicts every output
+pixel from what the sources sent, the C++ codec model and the telltale writes,
+and it checks the output timing and the mode rules of the specification
+(Cluster display bridge specification, Faults and modes). The testbench is
+written in C++ around a Verilator model and lives in tb/top. The RTL and the
+ECP5 primitive models in sim/ecp5 are simulated as they are, including the
+PLLs, so every clock of the design is derived from the testbench's oscillator
+and link clocks.
+
+Testbench architecture
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Component
+     - Behaviour
+   * - LVDS sources (lvds.h)
+     - One per panel, the cluster source driving links A and B. Seven bits per
+       link clock, bit 6 first, VESA 24-bit mapping, clock lane 1100011, at
+       46.8 MHz (cluster) and 42.0 MHz (HUD). Every lane has a fixed skew of
+       up to a quarter bit (scenario setting), link B a further 0.3 bit, and
+       every edge a Gaussian jitter of 15 ps r.m.s. clipped at three sigma.
+       The link clock frequency is the nominal one with a fixed offset and a
+       slow sinusoidal drift, kept within 100 ppm in total. Each frame carries
+       its record line (sync word, counter, CRC-32, CRC-16). Per frame, a
+       scenario can corrupt the CRC-32 or the record, set the counter, repeat
+       counters, shorten a line by one beat, drop DE lines, stop the link clock
+       at any beat for a given time, or stop the video while the clock runs.
+   * - SRAM models (sram_model.h)
+     - 2M x 16 data words each, pipelined ZBT behaviour (read data and write
+       data two edges after the command). The model checks setup and hold of
+       CE#, WE#, the address and write data at every rising edge of the
+       forwarded clock, flags any instant at which the FPGA and the SRAM drive
+       DQ together, and flags an FPGA drive at the edge that starts or ends a
+       read data cycle. Read data is driven between clock-to-out and output
+       hold, with a scrambled value outside that window and on a floating bus.
+       A chosen stored word can be corrupted on every read.
+   * - SPI master (spi_master.h)
+     - Mode 0 at 4 MHz, command 0x02 write and 0x03 read, 24-bit address, one
+       turnaround byte before read data. It writes icons and slots.
+   * - Panel receivers (panel_rx.h)
+     - Find the word boundary from the falling edge of the clock lane, sample
+       each bit at its centre, pair the cluster link A and B words, and rebuild
+       frames from DE. They measure each line's width and start, the HSYNC
+       periods, the vertical total and the time at which line VA+7 starts.
+   * - Scoreboard (scoreboard.h)
+     - Per panel. It derives the verdict that the receiver should give for
+       every sent frame, the faults, the candidates for the last good frame
+       and the expected overlay, and it classifies each output frame as live,
+       hold or black by matching every pixel.
+   * - Harness (tb_main.cpp, tb_top.sv)
+     - Merges the testbench's own event times with the Verilator model's
+       timing queue at 1 ps resolution, reads a scenario file, and prints one
+       PASS or FAIL line per scenario and a closing line "N passed, M
+       failed". tb_top.sv forces the input of one domain's reset synchronizer
+       so that each domain can be reset alone, and probes the domain resets,
+       the commit pulses, sv_hold, the verdicts, aligned and ot_locked inside
+       bridge_top. The probed verdicts are printed for diagnosis and are not
+       compared. Flip-flops and block RAMs start at zero, as after
+       configuration, unless the scenario asks for random values.
+
+The component self-test (tb-selftest) runs without the design. It loops each
+source into a panel receiver with drift, jitter, skew and a clock stop and
+compares every pixel and the record fields, checks the CRC definitions against
+their standard check values, runs legal and illegal SRAM cycle scripts, decodes
+the SPI master's bits, and runs the codec model and the blend rule.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Rule
+   * - Live pixels
+     - A live output frame shows the input frame whose line 0 started last
+       before output line 0, with the overlay. A picture line that the source
+       did not deliver whole must show the decoded line of the latched last
+       good frame instead.
+   * - Hold pixels
+     - A hold frame shows a decoded last good frame with the overlay. The
+       expected picture is made by encoding the stored frame slice by slice
+       with encode_line and decoding it with decode_line of the codec model,
+       with conceal_line on a corrupted line. Black is expected only while no
+       frame can have been committed.
+   * - Last good frame
+     - Candidates are frames with a good expected verdict before the deciding
+       boundary and no codec or SRAM reset from one line before their line 0
+       to eight lines after their record line. While output line 0 starts
+       within 1.5 lines of an input frame start, the latest such frame whose
+       verdict came eight or more lines before the boundary is the oldest frame
+       accepted. Out of lock the frame before it is accepted too, because the
+       writer may then find the free buffer latched and skip a frame. A hold
+       line scanned from two lines before a codec or SRAM reset to 1.2 frame
+       periods after it may be black.
+   * - Overlay
+     - Slot writes take effect at the end of the CFG word transfer. A write
+       that ended two lines and 4 us before output line 0 must show on every
+       line of that frame. Later writes may show from any line on, in order.
+   * - Output timing
+     - Exactly VA picture lines of HA pixels, line starts exactly HT pixels
+       apart, every HSYNC period HT pixels except one shorter line a frame,
+       a VSYNC pulse in every frame, and a vertical total from VA+10 to
+       VT+VT/5 lines, the panel range of the Output chapter (730 to 900 and
+       490 to 600 at full size, 42 to 72 and 42 to 67 in the CI rasters).
+   * - Entry to hold
+     - A live frame needs five good verdicts after the last fault that came
+       before the previous boundary. After a CRC, record or counter fault, the
+       frame after the next boundary must be hold when the verdict came two
+       lines or more before that boundary.
+   * - Return to live
+     - Once five good verdicts have arrived after the last fault, a frame
+       decided more than two frame periods later must be live. After a lost
+       clock, a receiver, control or output reset and at power-up, five more
+       frame periods are allowed for the raster lock.
+   * - Latency
+     - Every line of every live frame starts at the output pins at most four
+       input line periods after the same line at the input pins.
+   * - SRAM bus
+     - No setup or hold violation and no contention in the whole run.
+   * - Commits
+     - With a commits command, each good input frame in the window has a
+       commit pulse (cl_st_commit or hud_st_commit, probed inside bridge_top)
+       from two lines before to six lines after its record line ends.
+
+The receiver's training time after a link start is not specified. The
+testbench therefore reads the receiver's aligned level through an internal
+probe, and a frame counts as certainly good or bad only when the receiver was
+aligned from one frame period before the frame started to its record line.
+Other frames may be good or bad, and they neither start nor end a count of
+good verdicts on their own. The probe only decides which frames these rules
+rely on, and the require lines of each scenario fail when the receiver never
+aligns. Every edge of the codec and SRAM domain resets, the release after
+power-up included, is treated as a store reset. After an output domain reset,
+no fault is assumed, and the return to live may take the lock time of five
+frames.
+
+A picture line that ends after a link failure inside its frame counts as not
+delivered. A picture line that was delivered whole but is being scanned within
+two lines of a link failure (clock stop, frame timeout, receiver or control
+reset) may fall back to the decoded line from any beat on. A line one beat
+short may be shown live with any value in its last beat, or decoded. The Output chapter (Resets)
+clears the line store's tags on a receiver reset, so such a line is no longer
+readable although the specification's ls_line_ok would still hold for it.
+
+Scenarios
+---------
+
+Scenario files are in tests/cases/scenarios. A file holds one or more
+scenarios, each started by a scenario line, and every line that does not parse
+fails its scenario. Frame numbers count the frames of one source from 0, and
+times are in microseconds after the sources start.
+
+.. list-table:: Scenario commands
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Effect
+   * - run_frames n, seed n, raster ci or full, random_init 1
+     - Run length in cluster frame periods, random seed, raster build that
+       the scenario needs, random rather than zero initial state
+   * - ppm panel base [amplitude period_us], osc_ppm v, skew bits, jitter ps
+     - Link clock offset and drift, oscillator offset, lane skew limit, jitter
+   * - crc_bad, record_bad panel frame; counter panel frame value; counters
+       panel repeat k
+     - Record faults and counter sequences
+   * - short_line panel frame line; drop_lines panel frame line count
+     - Timing faults
+   * - clock_stop panel frame line beat us; video_stop panel frame line us
+     - Clock or video stop, then a new frame at line 0
+   * - icon n rows pattern; slot panel slot x y icon rgb enable [us];
+       slot_line panel slot x y icon rgb enable frame line;
+       telltale_random panel count from_us to_us
+     - Icon and slot writes over SPI, at a time, when the source reaches a
+       line, or at random times
+   * - reset domain us length_us; corrupt panel slice line word us
+     - Domain reset (ctrl, codec, sram, out_cl, out_hud, rx_cl, rx_hud) and
+       SRAM word corruption
+   * - require panel what [n]; commits panel from_us to_us; latency panel lines
+     - End-of-run requirements (live, hold, black, concealed, checked,
+       return, telltales), the commit check and the latency limit
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Scenario
+     - Content
+     - Review item
+     - Run
+   * - live_pass
+     - Start-up, live video with drifting clocks, one telltale per panel
+     - DR-01
+     - CI
+   * - crc_hold_return
+     - CRC fault into hold on the decoded last good frame, return after five
+       good frames
+     - DR-03
+     - CI
+   * - clock_loss_mid
+     - Link clock stopped in mid-frame, hold, return
+     - DR-02, DR-06
+     - CI
+   * - clock_loss_start, clock_loss_end, clock_loss_blanking
+     - Clock stopped at the start of line 0, at the end of the last picture
+       line and in vertical blanking
+     - DR-02, DR-06
+     - release
+   * - counters_repeat
+     - Counters 1, 1, 2, 2 reach live
+     -
+     - release
+   * - record_bad, counter_stuck, short_line, dropped_lines
+     - One frame fault of each kind
+     -
+     - release
+   * - video_stop
+     - Video stopped with the clock running, frame timeout into hold
+     - DR-06
+     - release
+   * - sram_corrupt
+     - One stored word corrupted during hold on each panel
+     - DR-05, DR-07
+     - release
+   * - codec_reset_mid_frame, sram_reset_mid_frame
+     - Codec or SRAM domain reset in mid-frame, then a CRC fault into hold
+     - DR-04
+     - release
+   * - telltale_random
+     - Slot writes at random times in live and hold, including blanking and
+       mid-icon
+     - DR-01
+     - release
+   * - tolerance_fast_source, tolerance_slow_source
+     - Link clocks at +100 ppm against the oscillator at -50 ppm, and the
+       reverse, latency measured at the pins
+     - DR-09
+     - release
+   * - steady_commit
+     - 20 frames of steady live with every commit checked, then hold with
+       faults every third frame and every commit checked
+     - DR-03
+     - release
+   * - reset_ctrl, reset_out_cl, reset_out_hud, reset_rx_cl, reset_rx_hud
+     - Each domain reset alone in mid-traffic
+     -
+     - release
+   * - full_raster
+     - Full-size rasters (CI_RASTER = 0), start-up frames
+     -
+     - release
+
+DR-07 is also covered by the SRAM bus check, which runs in every scenario.
+DR-08 and DR-10 are outside the testbench (pin check and out-of-context
+timing).
+
+After the control domain reset, a slot write starts in the first control
+cycle after rst_ctrl is released. The codec, SRAM, output and receiver
+domain resets are released while video flows, so their first cycle after
+the reset carries traffic, but the testbench does not place a transfer in
+that exact cycle.
+
+CI and release runs
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Target
+     - Content
+   * - tb
+     - tb-selftest, then live_pass, crc_hold_return and clock_loss_mid on
+       the CI rasters, two at a time, each limited to 900 s
+   * - tb-full
+     - Every scenario on the CI rasters, then full_raster on a CI_RASTER = 0
+       build (part of release)
+   * - tb-selftest
+     - The component self-test, without the design
+   * - faults
+     - The planted-fault run below
+
+Logs are written to build/tb/ci/logs, build/tb/full-ci/logs and
+build/tb/full/logs. Each log ends with the run's figures: frames checked per
+mode, the mode of every output frame, vertical totals, live latency, lane
+skews, commit times, SRAM cycles and violations, and the probed verdicts next
+to the records that were sent. A scenario stops after 30 errors. A scenario
+that fails stays in its list.
+
+Planted faults
+--------------
+
+scripts/plant_faults.py draws lines from the RTL, the constraints and the flow
+scripts, and picks a fault for each from a fixed list of operators: invert a
+condition, swap two operands, add one to a constant, drop a reset term, swap
+a logical AND and OR, scale a clock constraint, or change a pin constraint
+(site or I/O type). Each row of tests/faults.tsv gives the file, the line text,
+the operator, the replacement line and the checks that must catch it.
+
+With --apply, the script first runs every check on an unchanged copy of the
+tree, and each must pass. Each row is then applied to its own copy under
+build/tb/faults/<id>/, found by its text with white space collapsed, so that
+it follows a line that has moved. A Verilog mutant must still be read by Yosys. The row is caught when
+any of its checks fails. The run fails when a check fails on the unchanged
+tree, a row's line is not found, a mutant does not build, or a row is not
+caught, and when fewer than three rows are active or none is in the
+constraints or flow. A row leaves the table only if it does not build or its
+logic is deleted, and later draws only add rows. A row shown to be equivalent
+is marked in its note column and stays, and another row is drawn.
+
+Status
+------
+
+tb-selftest was run and passes (8 of 8). With a pixel of every rebuilt
+loopback frame spoiled (tb_selftest --spoil), the cluster and HUD loopback
+checks fail, as they must. A scenario file with an unknown command fails its
+scenario, and the scenario runner fails when the testbench binary is missing.
+
+tb was run on the whole design as it stood when this chapter was last
+updated. It takes 4 minutes 16 seconds on two cores, including 37 seconds of
+Verilator build, and all three scenarios fail. The design changed while the
+scenarios were being run, so the table below records each observation with
+the design it was made on. No scenario has passed on the final design, and
+the release scenarios have not all been run on one and the same design.
+
+.. list-table:: Observations at the pins
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - tb, final design
+     - live_pass, crc_hold_return and clock_loss_mid fail. dl_valid (probed)
+       rises at 700 us on the cluster and 794 us on the HUD and stays high,
+       commits come about 0.1 us after each good verdict, yet every hold
+       frame at the pins is black where the decoded last good frame is
+       expected. Live frames match the input pixel for pixel.
+   * - Earlier codec_core and an earlier testbench revision
+     - crc_hold_return, clock_loss_mid, clock_loss_end, clock_loss_blanking,
+       record_bad, counter_stuck, video_stop, sram_corrupt and steady_commit
+       passed, with hold frames equal to the codec model's decoded frames and
+       concealed lines equal to conceal_line. That revision judged the frames
+       after start-up with a fixed training allowance that accepted black,
+       which the probe-based rule now rejects (next row), and it did not yet have
+       the line delivery rules of the Checks section.
+   * - Start-up
+     - After the first commits (456.5 and 579.5 us on the cluster) the hold
+       frames up to live video are black. The specification allows black
+       only while no last good frame exists.
+   * - Cluster receiver
+     - With some lane skews within a quarter bit of their own clock lane
+       (live_pass, seed 11: link B data lanes at +0.10, +0.42, +0.27 and
+       +0.08 bit against the link A clock lane, link B clock lane at +0.30),
+       every verdict has cause 0x06 (record and crc) and counter 0. With no
+       skew and no jitter the same frames are good.
+   * - Telltales, HUD
+     - Live frames with a telltale match the blend rule pixel for pixel.
+   * - SRAM bus
+     - No setup, hold or contention error in any run.
+   * - Latency
+     - 0.28 to 1.38 lines at the pins in live video, line 0 lag 0.28 to 1.31
+       lines (clock_loss_mid).
+
+The full-raster scenario (full_raster) was not run. A run of the design
+without the codec and memory unit at full rasters simulated 853 us in 9.8 s,
+so the scenario's nine frames would take about half an hour without them and
+longer with them.
+
+The planted-fault run was tried twice. The pin check caught rows 3 and 6 and
+unit-codec caught row 4. Row 1 was not caught by unit-out and is now marked
+equivalent, with row 7 drawn in its place. Row 2's line had been reformatted,
+and rows are now matched with white space collapsed. tb, pack and unit-ctrl
+failed on the unchanged tree, so rows 2, 5 and 7 have not been checked, and
+the faults target fails. It takes several minutes per row and is not part of
+the test target.

@@ -1,0 +1,71 @@
+TB_DIR      := $(BUILD)/tb
+TB_SCEN     := tests/cases/scenarios
+TB_SOURCES  := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv) model/codec.cpp model/codec.h
+TB_INCDIRS  := $(addprefix +incdir+,$(RTL_DIRS))
+
+# scenarios of the ci run, and the rest for a release
+TB_CI_SCENARIOS   := $(TB_SCEN)/live_pass.txt $(TB_SCEN)/crc_hold_return.txt $(TB_SCEN)/clock_loss_mid.txt
+TB_FULL_SCENARIOS := $(TB_CI_SCENARIOS) $(TB_SCEN)/clock_loss_phases.txt $(TB_SCEN)/counters_repeat.txt \
+                     $(TB_SCEN)/frame_faults.txt $(TB_SCEN)/video_stop.txt $(TB_SCEN)/sram_corrupt.txt \
+                     $(TB_SCEN)/store_reset.txt $(TB_SCEN)/telltale_random.txt $(TB_SCEN)/tolerance.txt \
+                     $(TB_SCEN)/steady_commit.txt $(TB_SCEN)/domain_resets.txt
+TB_TIMEOUT  ?= 900
+
+# inputs of the reset synchronizers, forced for single domain resets
+TB_RESET_PATHS := \
+    +define+RST_PATH_CTRL=dut.u_clock_reset.u_rst_ctrl.rst_in \
+    +define+RST_PATH_CODEC=dut.u_clock_reset.u_rst_codec.rst_in \
+    +define+RST_PATH_SRAM=dut.u_clock_reset.u_rst_sram.rst_in \
+    +define+RST_PATH_OUT_CL=dut.u_clock_reset.u_rst_out_cl.rst_in \
+    +define+RST_PATH_OUT_HUD=dut.u_clock_reset.u_rst_out_hud.rst_in \
+    +define+RST_PATH_RX_CL=dut.u_rx_cl.u_rst_rx.rst_in \
+    +define+RST_PATH_RX_HUD=dut.u_rx_hud.u_rst_rx.rst_in
+
+TB_VERILATOR_FLAGS := --cc --exe --build -j 2 --timing --pins-inout-enables --top-module tb_top \
+    --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+    --x-assign unique --x-initial unique \
+    -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/tb/top -I$(CURDIR)" $(TB_INCDIRS) $(TB_RESET_PATHS)
+
+.PHONY: tb tb-full tb-selftest tb-build faults
+
+$(TB_DIR)/self/tb_selftest: $(TB_SOURCES)
+	mkdir -p $(dir $@)
+	$(CXX) -O2 -std=c++17 -Wall -o $@ tb/top/selftest.cpp model/codec.cpp
+
+tb-selftest: $(TB_DIR)/self/tb_selftest
+	$(TB_DIR)/self/tb_selftest
+
+# the verilator build of bridge_top at each raster size
+$(TB_DIR)/ci/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(TB_SOURCES)
+	rm -rf $(TB_DIR)/ci/obj
+	mkdir -p $(TB_DIR)/ci
+	$(VERILATOR) $(TB_VERILATOR_FLAGS) -GCI_RASTER=1 -CFLAGS -DTB_CI_RASTER=1 \
+	    --Mdir $(TB_DIR)/ci/obj -o ../tb_bridge \
+	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp \
+	    > $(TB_DIR)/ci/build.log 2>&1 || { tail -30 $(TB_DIR)/ci/build.log; exit 1; }
+
+$(TB_DIR)/full/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(TB_SOURCES)
+	rm -rf $(TB_DIR)/full/obj
+	mkdir -p $(TB_DIR)/full
+	$(VERILATOR) $(TB_VERILATOR_FLAGS) -GCI_RASTER=0 -CFLAGS -DTB_CI_RASTER=0 \
+	    --Mdir $(TB_DIR)/full/obj -o ../tb_bridge \
+	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp \
+	    > $(TB_DIR)/full/build.log 2>&1 || { tail -30 $(TB_DIR)/full/build.log; exit 1; }
+
+tb-build: $(TB_DIR)/ci/tb_bridge
+
+tb: tb-selftest $(TB_DIR)/ci/tb_bridge
+	python3 tb/top/run_scenarios.py $(TB_DIR)/ci/tb_bridge $(TB_CI_SCENARIOS) \
+	    --jobs 2 --timeout $(TB_TIMEOUT) --logs $(TB_DIR)/ci/logs
+
+tb-full: tb-selftest $(TB_DIR)/ci/tb_bridge $(TB_DIR)/full/tb_bridge
+	python3 tb/top/run_scenarios.py $(TB_DIR)/ci/tb_bridge $(TB_FULL_SCENARIOS) \
+	    --jobs 2 --timeout 3600 --logs $(TB_DIR)/full-ci/logs
+	python3 tb/top/run_scenarios.py $(TB_DIR)/full/tb_bridge $(TB_SCEN)/full_raster.txt \
+	    --jobs 1 --timeout 10800 --logs $(TB_DIR)/full/logs
+
+# planted faults, each in its own copy of the tree
+faults:
+	python3 scripts/plant_faults.py --apply --table tests/faults.tsv --work $(TB_DIR)/faults
+
+RELEASE_TARGETS += tb-full

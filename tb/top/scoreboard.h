@@ -1,0 +1,683 @@
+#pragma once
+
+#include "panel_rx.h"
+#include "overlay.h"
+#include "../../model/codec.h"
+#include <map>
+#include <memory>
+#include <set>
+#include <cstdlib>
+
+namespace tb {
+
+struct Corruption {
+    Time time;
+    int frame, slice, line;
+};
+
+// expected pictures and mode rules of one panel
+class Scoreboard {
+public:
+    Scoreboard(int panel, const Raster& r, PanelSource& source, Failures& failures)
+        : panel_(panel), raster_(r), source_(source), fail_(failures) {}
+
+    // history fed by the harness
+    void slot_write(Time t, int slot, const Slot& s) {
+        SlotTable table = slot_history_.empty() ? SlotTable{} : slot_history_.back().second;
+        table[slot] = s;
+        slot_history_.push_back({t, table});
+    }
+    void icon_write(Time t, const IconStore& icons) {
+        icon_history_.push_back({t, std::make_shared<IconStore>(icons)});
+    }
+    void fault_event(Time t, const std::string& why, bool clock_loss) {
+        faults_.push_back({t, why, clock_loss});
+    }
+    void store_reset(Time t) { store_resets_.push_back(t); }
+    void relock(Time t) { relocks_.push_back(t); }
+    void alignment(Time t, bool aligned) { alignment_.push_back({t, aligned}); }
+    void exempt(Time from, Time to) { exempt_.push_back({from, to}); }
+    void corruption(const Corruption& c) { corruptions_.push_back(c); }
+
+    // settings
+    double max_latency_lines = 4.0;
+    int lock_frames = 5;
+
+    // results
+    int frames_checked = 0, live_frames = 0, hold_frames = 0, black_frames = 0;
+    int concealed_frames = 0;
+    double latency_min = 1e9, latency_max = -1e9, line0_lag_min = 1e9, line0_lag_max = -1e9;
+    std::vector<char> modes;  // 'L', 'H', 'B' per output frame
+    std::vector<int> shown;   // input frame index shown, -1 for black
+    std::vector<int> vt;      // vertical totals
+
+    // one output frame, rebuilt by the panel receiver
+    void check(OutFrame& out) {
+        const Raster& r = raster_;
+        frame_starts_.push_back(out.start);
+        bool exempt_frame = in_exempt(out.start - Time(r.frame_period_ps() * 1.5), out.start + Time(r.frame_period_ps()));
+        if (out.index == 0) {
+            // the first frame after reset starts wherever the raster was
+            prev_ = out;
+            prev_valid_ = true;
+            return;
+        }
+        if (!exempt_frame)
+            for (auto& e : out.errors)
+                fail_.fail(fmt("%s output frame %d: %s", panel_name(panel_), out.index, e.c_str()));
+        if (prev_valid_ && prev_.boundary < 0 && !exempt_frame)
+            fail_.fail(fmt("%s output frame %d: no boundary line", panel_name(panel_), out.index - 1));
+        if (int(out.line_start.size()) < r.va || exempt_frame) {
+            modes.push_back('x');
+            shown.push_back(-2);
+            vt.push_back(out.vt_lines);
+            prev_ = out;
+            return;
+        }
+        vt.push_back(out.vt_lines);
+        frames_checked++;
+
+        Time decide = prev_valid_ && prev_.boundary >= 0 ? prev_.boundary : out.start - Time(2 * r.line_period_ps());
+        auto holds = hold_candidates(decide, out.start);
+        const SentFrame* live = live_candidate(out.start);
+
+        // overlay states per line
+        Time margin = Time(2 * r.line_period_ps()) + 4 * US;
+        const IconStore& icons = icons_at(out.start - margin);
+        std::vector<const SlotTable*> states;
+        states.push_back(&slots_at(out.start - margin));
+        std::vector<Time> state_time{out.start - margin};
+        for (auto& h : slot_history_)
+            if (h.first > out.start - margin && h.first < out.start + Time(r.frame_period_ps())) {
+                states.push_back(&h.second);
+                state_time.push_back(h.first);
+            }
+
+        std::vector<uint32_t> expect(r.ha);
+        auto line_matches = [&](const uint32_t* video, int y, size_t& state_min) {
+            for (size_t j = state_min; j < states.size(); j++) {
+                if (state_time[j] > out.line_start[y])
+                    break;
+                std::copy(video, video + r.ha, expect.begin());
+                overlay_line(*states[j], icons, y, r.ha, r.va, expect.data());
+                if (std::equal(expect.begin(), expect.end(), &out.picture.pixels[size_t(y) * r.ha])) {
+                    state_min = j;
+                    return true;
+                }
+            }
+            return false;
+        };
+
+        std::vector<uint32_t> black(r.ha, 0);
+        auto pixel_detail = [&](const uint32_t* video, int y) {
+            std::vector<uint32_t> e(video, video + r.ha);
+            overlay_line(*states.back(), icons, y, r.ha, r.va, e.data());
+            std::string d;
+            int shown = 0;
+            for (int x = 0; x < r.ha && shown < 6; x++)
+                if (e[size_t(x)] != out.picture.at(x, y)) {
+                    d += fmt("%s x %d: output %06x, expected %06x", shown ? "," : "", x, out.picture.at(x, y), e[size_t(x)]);
+                    shown++;
+                }
+            if (shown && std::getenv("TB_DEBUG_OVERLAY")) {
+                // coverage that the output implies under the topmost enabled slot on this line
+                for (int sl = 31; sl >= 0; sl--) {
+                    const Slot& s = (*states.back())[sl];
+                    if (!s.enable || y < s.y || y > s.y + 63)
+                        continue;
+                    std::printf("    line %d slot %d row %d, alpha expected/seen:", y, sl, y - s.y);
+                    for (int x = s.x; x < std::min(r.ha, s.x + 64); x++) {
+                        int best = 0, seen = -1;
+                        for (int a = 0; a <= 16; a++) {
+                            int c = a == 16 ? 15 : (a * 15 + 8) / 17;
+                            if (blend(video[x], s.rgb, c) == out.picture.at(x, y))
+                                seen = c;
+                        }
+                        best = icons.at(s.icon, x - s.x, y - s.y);
+                        std::printf(" %d/%d", best, seen);
+                    }
+                    std::printf("\n");
+                    break;
+                }
+            }
+            if (shown)
+                return " (" + d + " with the latest overlay)";
+            return std::string(" (equal to the latest overlay, an earlier one was expected)");
+        };
+        int best_mismatch = 1 << 30;
+        std::string best_detail;
+        char mode = '?';
+        int shown_frame = -3;
+
+        // live: delivered lines from the input, the rest decoded
+        if (live) {
+            for (auto& h : holds) {
+                size_t state_min = 0;
+                int bad = 0, first_bad = -1, live_lines = 0;
+                std::string first_detail;
+                for (int y = 0; y < r.va; y++) {
+                    bool delivered = live->delivered[size_t(y)] != 0 && !cut_off(*live, y);
+                    const uint32_t* decoded_video = h.picture ? &h.picture->pixels[size_t(y) * r.ha] : black.data();
+                    const uint32_t* video = delivered ? &live->picture.pixels[size_t(y) * r.ha] : decoded_video;
+                    bool ok = line_matches(video, y, state_min);
+                    // a line in the scan when the link fails may fall back to the decoded line from any beat on
+                    if (!ok && delivered && near_disruption(out.line_start[size_t(y)]) &&
+                        spliced_matches(video, decoded_video, y, *states[state_min], icons, out)) {
+                        ok = true;
+                        spliced_lines++;
+                    }
+                    // a line one beat short may be shown live except for its missing beat
+                    if (!ok && y == live->short_line &&
+                        spliced_matches(&live->picture.pixels[size_t(y) * r.ha], nullptr, y, *states[state_min], icons, out))
+                        ok = true;
+                    if (ok && delivered)
+                        live_lines++;
+                    if (!ok) {
+                        bad++;
+                        if (first_bad < 0) {
+                            first_bad = y;
+                            first_detail = pixel_detail(video, y);
+                        }
+                    }
+                }
+                if (bad == 0 && live_lines > 0) {
+                    mode = 'L';
+                    shown_frame = live->index;
+                    break;
+                }
+                if (bad < best_mismatch && live_lines > 0) {
+                    best_mismatch = bad;
+                    best_detail = fmt("live from input frame %d (%d lines) over %s: %d lines differ, first line %d%s",
+                                      live->index, live->lines_sent, h.name.c_str(), bad, first_bad, first_detail.c_str());
+                }
+            }
+        }
+
+        // hold: decoded last good frame or black
+        if (mode == '?') {
+            for (auto& h : holds) {
+                size_t state_min = 0;
+                int bad = 0, first_bad = -1;
+                std::string first_detail;
+                for (int y = 0; y < r.va; y++) {
+                    const uint32_t* video = h.picture ? &h.picture->pixels[size_t(y) * r.ha] : black.data();
+                    bool ok = line_matches(video, y, state_min);
+                    if (!ok && h.picture && near_store_reset(out.line_start[size_t(y)]) &&
+                        line_matches(black.data(), y, state_min)) {
+                        ok = true;
+                        blanked_lines++;
+                    }
+                    if (!ok) {
+                        bad++;
+                        if (first_bad < 0) {
+                            first_bad = y;
+                            first_detail = pixel_detail(video, y);
+                        }
+                    }
+                }
+                if (bad == 0) {
+                    mode = h.picture ? 'H' : 'B';
+                    shown_frame = h.frame;
+                    if (h.concealed)
+                        concealed_frames++;
+                    break;
+                }
+                if (bad < best_mismatch) {
+                    best_mismatch = bad;
+                    best_detail = fmt("%s: %d lines differ, first line %d%s", h.name.c_str(), bad, first_bad, first_detail.c_str());
+                }
+            }
+        }
+
+        modes.push_back(mode);
+        shown.push_back(shown_frame);
+        if (mode == '?') {
+            std::string names;
+            for (auto& h : holds)
+                names += " " + h.name;
+            fail_.fail(fmt("%s output frame %d at %.1f us matches no expected picture (live %d, candidates%s); closest %s",
+                           panel_name(panel_), out.index, out.start / 1e6, live ? live->index : -1, names.c_str(),
+                           best_detail.c_str()));
+            dump_first_difference(out, live, holds);
+        }
+        if (mode == 'L') {
+            live_frames++;
+            latency(out, *live);
+        } else if (mode == 'H')
+            hold_frames++;
+        else if (mode == 'B')
+            black_frames++;
+
+        check_mode_rules(out, decide, mode);
+        prev_ = out;
+        prev_valid_ = true;
+    }
+
+    int spliced_lines = 0, blanked_lines = 0;
+
+    // output frames must keep coming, at most one longest frame apart
+    void check_running(Time open_start, Time end) {
+        double longest = double(raster_.vt_max + 1) * raster_.line_period_ps() * 1.01;
+        std::vector<Time> s = frame_starts_;
+        if (open_start >= 0)
+            s.push_back(open_start);
+        s.push_back(end);
+        for (size_t k = 1; k < s.size(); k++)
+            if (double(s[k] - s[k - 1]) > longest && !in_exempt(s[k - 1], s[k]))
+                fail_.fail(fmt("%s: no output frame from %.1f us to %.1f us", panel_name(panel_), s[k - 1] / 1e6,
+                               s[k] / 1e6));
+        if (frame_starts_.empty())
+            fail_.fail(fmt("%s: no output frame at all", panel_name(panel_)));
+    }
+
+    std::string mode_string() const { return std::string(modes.begin(), modes.end()); }
+
+    void dump_picture_line(const Picture& p, int y, const char* label) {
+        std::printf("    %s line %d:", label, y);
+        for (int x = 0; x < std::min(p.width, 8); x++)
+            std::printf(" %06x", p.at(x, y));
+        std::printf("\n");
+    }
+
+private:
+    struct Candidate {
+        int frame;
+        std::shared_ptr<Picture> picture;
+        std::string name;
+        bool concealed = false;
+    };
+
+    struct Fault {
+        Time time;
+        std::string why;
+        bool clock_loss;
+        bool strict = false;
+    };
+
+    bool aligned_through(Time from, Time to) const {
+        bool at_from = false;
+        for (auto& a : alignment_) {
+            if (a.first <= from)
+                at_from = a.second;
+            else if (a.first <= to && !a.second)
+                return false;
+        }
+        return at_from;
+    }
+
+    // a store reset may blank the decoded lines scanned while it lasts and until the next boundary
+    bool near_store_reset(Time line_start) const {
+        double frame = raster_.frame_period_ps() * 1.2;
+        for (Time r : store_resets_)
+            if (line_start + Time(2 * raster_.line_period_ps()) > r && line_start < r + Time(frame))
+                return true;
+        return false;
+    }
+
+    // a line that ends after a link failure inside its frame never reaches the line store
+    bool cut_off(const SentFrame& f, int y) const {
+        Time line = Time(raster_.line_period_ps());
+        for (auto& x : faults_)
+            if (x.clock_loss && x.time > f.start - line && x.time < f.line_start[y] + line)
+                return true;
+        return false;
+    }
+
+    bool near_disruption(Time line_start) const {
+        Time line = Time(raster_.line_period_ps());
+        for (auto& f : faults_)
+            if (f.clock_loss && line_start + 2 * line > f.time && line_start < f.time + 2 * line)
+                return true;
+        return false;
+    }
+
+    bool spliced_matches(const uint32_t* live, const uint32_t* decoded, int y, const SlotTable& slots,
+                         const IconStore& icons, const OutFrame& out) const {
+        const Raster& r = raster_;
+        std::vector<uint32_t> a(live, live + r.ha);
+        overlay_line(slots, icons, y, r.ha, r.va, a.data());
+        const uint32_t* seen = &out.picture.pixels[size_t(y) * r.ha];
+        int x = 0;
+        while (x < r.ha && seen[x] == a[size_t(x)])
+            x++;
+        x -= x % r.ppc;
+        if (!decoded)
+            return x >= r.ha - r.ppc;  // only the last beat may differ
+        std::vector<uint32_t> b(decoded, decoded + r.ha);
+        overlay_line(slots, icons, y, r.ha, r.va, b.data());
+        for (; x < r.ha; x++)
+            if (seen[x] != b[size_t(x)])
+                return false;
+        return true;
+    }
+
+    bool in_exempt(Time from, Time to) const {
+        for (auto& e : exempt_)
+            if (e.second >= from && e.first <= to)
+                return true;
+        return false;
+    }
+
+    const SlotTable& slots_at(Time t) const {
+        static SlotTable empty{};
+        const SlotTable* s = &empty;
+        for (auto& h : slot_history_)
+            if (h.first <= t)
+                s = &h.second;
+        return *s;
+    }
+
+    const IconStore& icons_at(Time t) const {
+        static IconStore empty;
+        const IconStore* s = &empty;
+        for (auto& h : icon_history_)
+            if (h.first <= t)
+                s = h.second.get();
+        return *s;
+    }
+
+    // verdicts that the receiver should give, from what was sent
+    void classify() {
+        auto& sent = source_.sent;
+        while (classified_ < sent.size()) {
+            SentFrame& f = sent[classified_];
+            if (f.record_end < 0 && classified_ + 1 == sent.size())
+                return;  // not finished yet
+            Verdict v;
+            v.frame = f.index;
+            v.time = f.record_end;
+            v.seen = f.record_end >= 0;
+            bool stuck = false;
+            if (v.seen && f.record_valid) {
+                if (history_.size() == 2 && history_[0] == f.counter && history_[1] == f.counter)
+                    stuck = true;
+                history_.push_back(f.counter);
+                if (history_.size() > 2)
+                    history_.pop_front();
+            }
+            v.possibly_good = v.seen && f.picture_whole && f.timing_ok && f.record_valid && f.crc_ok && !stuck &&
+                              !f.after_restart;
+            // the receiver's training time is not specified, so a frame is judged only
+            // when the receiver was aligned (internal probe) a frame period before it
+            // started and stayed aligned to its record line
+            v.certain = aligned_through(f.start - Time(1.05 * raster_.frame_period_ps()), f.record_end);
+            for (Time rt : store_resets_)
+                if (rt >= f.start - Time(raster_.line_period_ps()) && rt <= f.record_end + Time(8 * raster_.line_period_ps()))
+                    v.store_reset = true;
+            verdicts_.push_back(v);
+            if (v.seen && !v.possibly_good && v.certain)
+                faults_.push_back({f.record_end, fmt("bad verdict of input frame %d", f.index), false,
+                                   !f.after_restart && f.timing_ok && f.picture_whole});
+            classified_++;
+        }
+    }
+
+    struct Verdict {
+        int frame;
+        Time time;
+        bool seen, possibly_good, certain = true, store_reset = false;
+    };
+
+    std::shared_ptr<Picture> decoded(int frame, bool concealed) {
+        auto key = std::make_pair(frame, concealed);
+        auto it = decoded_.find(key);
+        if (it != decoded_.end())
+            return it->second;
+        const Raster& r = raster_;
+        const Picture& in = source_.sent[size_t(frame)].picture;
+        auto out = std::make_shared<Picture>();
+        out->resize(r.ha, r.va);
+        int w = r.slice_width;
+        std::vector<cdb::Rgb> line_in(w), line_out(w);
+        std::vector<uint16_t> words(cdb::line_words(w));
+        for (int s = 0; s < r.slices; s++) {
+            cdb::SliceState enc, dec;
+            enc.reset(w);
+            dec.reset(w);
+            for (int y = 0; y < r.va; y++) {
+                for (int x = 0; x < w; x++) {
+                    uint32_t p = in.at(s * w + x, y);
+                    line_in[x] = cdb::Rgb{uint8_t(p >> 16), uint8_t(p >> 8), uint8_t(p)};
+                }
+                cdb::encode_line(w, y, line_in.data(), enc, words.data(), nullptr);
+                bool hit = false;
+                if (concealed)
+                    for (auto& c : corruptions_)
+                        if (c.frame == frame && c.slice == s && c.line == y)
+                            hit = true;
+                if (hit)
+                    cdb::conceal_line(w, y, dec, line_out.data());
+                else if (!cdb::decode_line(w, y, words.data(), dec, line_out.data()))
+                    fail_.fail(fmt("codec model rejects its own line %d of slice %d", y, s));
+                for (int x = 0; x < w; x++)
+                    out->at(s * w + x, y) = uint32_t(line_out[x].r) << 16 | uint32_t(line_out[x].g) << 8 | line_out[x].b;
+            }
+        }
+        decoded_[key] = out;
+        return out;
+    }
+
+public:
+    // encoded words of one slice line, to find it in the sram
+    std::vector<uint16_t> encoded_line(int frame, int slice, int line) {
+        const Raster& r = raster_;
+        const Picture& in = source_.sent[size_t(frame)].picture;
+        int w = r.slice_width;
+        std::vector<cdb::Rgb> line_in(w);
+        std::vector<uint16_t> words(cdb::line_words(w));
+        cdb::SliceState enc;
+        enc.reset(w);
+        for (int y = 0; y <= line; y++) {
+            for (int x = 0; x < w; x++) {
+                uint32_t p = in.at(slice * w + x, y);
+                line_in[x] = cdb::Rgb{uint8_t(p >> 16), uint8_t(p >> 8), uint8_t(p)};
+            }
+            cdb::encode_line(w, y, line_in.data(), enc, words.data(), nullptr);
+        }
+        return words;
+    }
+
+    // the frame that a hold frame deciding at time t should show, -1 for none
+    int expected_last_good(Time t) {
+        classify();
+        int best = -1;
+        Time commit_margin = Time(8 * raster_.line_period_ps());
+        for (auto& v : verdicts_)
+            if (v.possibly_good && v.certain && !v.store_reset && v.time + commit_margin < t)
+                best = v.frame;
+        return best;
+    }
+
+    std::vector<Candidate> hold_candidates(Time decide, Time frame_start) {
+        classify();
+        std::vector<Candidate> c;
+        Time commit_margin = Time(8 * raster_.line_period_ps());
+        int floor_frame = -1;
+        Time last_reset = -1;
+        for (Time rt : store_resets_)
+            if (rt < decide)
+                last_reset = rt;
+        // out of lock the writer may find the only free buffer latched, and skip a frame
+        int previous_floor = -1;
+        for (auto& v : verdicts_)
+            if (v.possibly_good && v.certain && !v.store_reset && v.time + commit_margin < decide && v.time > last_reset) {
+                previous_floor = floor_frame;
+                floor_frame = v.frame;
+            }
+        if (!locked_at(frame_start))
+            floor_frame = previous_floor;
+        for (auto it = verdicts_.rbegin(); it != verdicts_.rend(); ++it) {
+            auto& v = *it;
+            if (!v.possibly_good || v.store_reset || v.time >= decide)
+                continue;
+            if (v.frame < floor_frame)
+                break;
+            bool has_corruption = false;
+            Time corrupt_time = 0;
+            for (auto& k : corruptions_)
+                if (k.frame == v.frame) {
+                    has_corruption = true;
+                    corrupt_time = k.time;
+                }
+            double period = raster_.frame_period_ps();
+            if (!has_corruption || frame_start < corrupt_time + Time(2.5 * period))
+                c.push_back({v.frame, decoded(v.frame, false), fmt("decoded frame %d", v.frame)});
+            if (has_corruption && frame_start > corrupt_time)
+                c.push_back({v.frame, decoded(v.frame, true), fmt("concealed frame %d", v.frame), true});
+        }
+        if (floor_frame < 0)
+            c.push_back({-1, nullptr, "black"});
+        return c;
+    }
+
+    // output line 0 within 1.5 lines after an input frame start
+    bool locked_at(Time start) const {
+        Time line = Time(raster_.line_period_ps());
+        for (auto& f : source_.sent)
+            if (f.lines_sent > 0 && f.start <= start + 100 * NS && start - f.start < line * 3 / 2)
+                return true;
+        return false;
+    }
+
+    const SentFrame* live_candidate(Time start) {
+        const SentFrame* best = nullptr;
+        for (auto& f : source_.sent)
+            if (f.lines_sent > 0 && f.start <= start + 100 * NS)
+                best = &f;
+        if (best && start - best->start > Time(max_latency_lines * raster_.line_period_ps() + raster_.line_period_ps()))
+            return nullptr;
+        return best;
+    }
+
+private:
+    void latency(const OutFrame& out, const SentFrame& in) {
+        double line = raster_.line_period_ps();
+        for (int y = 0; y < raster_.va; y++) {
+            if (!in.delivered[size_t(y)])
+                continue;
+            double lag = double(out.line_start[size_t(y)] - in.line_start[y]) / line;
+            latency_min = std::min(latency_min, lag);
+            latency_max = std::max(latency_max, lag);
+            if (lag > max_latency_lines)
+                fail_.fail(fmt("%s output frame %d line %d: live latency %.2f lines", panel_name(panel_), out.index, y, lag));
+        }
+        double lag0 = double(out.line_start[0] - in.line_start[0]) / line;
+        line0_lag_min = std::min(line0_lag_min, lag0);
+        line0_lag_max = std::max(line0_lag_max, lag0);
+    }
+
+    // hold within two boundaries of a fault, live only after five good verdicts
+    void check_mode_rules(const OutFrame& out, Time decide, char mode) {
+        classify();
+        Time previous = boundaries_.empty() ? -1 : boundaries_.back();
+        boundaries_.push_back(decide);
+        Time line = Time(raster_.line_period_ps());
+        if (mode == 'L') {
+            // a fault with a whole boundary interval to act must have been followed by five good verdicts
+            Time settled = last_fault_before(previous);
+            if (count_good(settled, decide) < 5)
+                fail_.fail(fmt("%s output frame %d is live with %d good verdicts since the fault at %.1f us",
+                               panel_name(panel_), out.index, count_good(settled, decide), settled / 1e6));
+            // a crc, record or counter fault is known before the next boundary
+            for (auto& f : faults_)
+                if (f.strict && f.time > previous && f.time + 2 * line < decide)
+                    fail_.fail(fmt("%s output frame %d is live after a fault at %.1f us before its boundary (%s)",
+                                   panel_name(panel_), out.index, f.time / 1e6, f.why.c_str()));
+            return;
+        }
+        // return to live
+        Time lf = last_fault_before(decide);
+        Time t5 = fifth_certain_good(lf, decide);
+        if (t5 >= 0) {
+            bool lost_clock = lf < 0;  // power-up lock
+            for (auto& f : faults_)
+                if (f.time == lf && f.clock_loss)
+                    lost_clock = true;
+            double period = raster_.frame_period_ps();
+            Time deadline = t5 + Time((lost_clock ? 2 + lock_frames : 2) * period * 1.01);
+            for (Time t : relocks_)
+                if (t < decide)
+                    deadline = std::max(deadline, t + Time((2 + lock_frames) * period * 1.01));
+            if (decide > deadline)
+                fail_.fail(fmt("%s output frame %d is not live %.1f frames after the fifth good verdict",
+                               panel_name(panel_), out.index, double(decide - t5) / period));
+        }
+    }
+
+    Time last_fault_before(Time t) const {
+        Time best = -1;
+        for (auto& f : faults_)
+            if (f.time < t && f.time > best)
+                best = f.time;
+        return best;
+    }
+
+    int count_good(Time from, Time to) const {
+        int n = 0;
+        for (auto& v : verdicts_)
+            if (v.seen && v.time > from && v.time < to) {
+                if (v.possibly_good)
+                    n++;
+                else if (v.certain)
+                    n = 0;
+            }
+        return n;
+    }
+
+    bool good_since(Time from, Time to) const { return count_good(from, to) >= 5; }
+
+    Time fifth_certain_good(Time from, Time to) const {
+        int n = 0;
+        for (auto& v : verdicts_)
+            if (v.seen && v.time > from && v.time < to) {
+                if (v.possibly_good && v.certain) {
+                    if (++n == 5)
+                        return v.time;
+                } else
+                    n = 0;
+            }
+        return -1;
+    }
+
+    void dump_first_difference(const OutFrame& out, const SentFrame* live, const std::vector<Candidate>& holds) {
+        for (int y = 0; y < raster_.va; y++) {
+            bool differs = !live;
+            if (live)
+                for (int x = 0; x < raster_.ha; x++)
+                    if (out.picture.at(x, y) != live->picture.at(x, y))
+                        differs = true;
+            if (!differs)
+                continue;
+            dump_picture_line(out.picture, y, "output");
+            if (live)
+                dump_picture_line(live->picture, y, "input");
+            for (auto& h : holds)
+                if (h.picture)
+                    dump_picture_line(*h.picture, y, h.name.c_str());
+            return;
+        }
+    }
+
+    int panel_;
+    Raster raster_;
+    PanelSource& source_;
+    Failures& fail_;
+    std::vector<std::pair<Time, SlotTable>> slot_history_;
+    std::vector<std::pair<Time, std::shared_ptr<IconStore>>> icon_history_;
+    std::vector<Fault> faults_;
+    std::vector<Time> store_resets_;
+    std::vector<Time> relocks_;
+    std::vector<std::pair<Time, bool>> alignment_;
+    std::vector<std::pair<Time, Time>> exempt_;
+    std::vector<Corruption> corruptions_;
+    std::vector<Verdict> verdicts_;
+    std::deque<uint32_t> history_;
+    size_t classified_ = 0;
+    std::map<std::pair<int, bool>, std::shared_ptr<Picture>> decoded_;
+    std::vector<Time> boundaries_;
+    OutFrame prev_;
+    bool prev_valid_ = false;
+    std::vector<Time> frame_starts_;
+};
+
+}

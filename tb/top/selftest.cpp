@@ -1,0 +1,314 @@
+#include "panel_rx.h"
+#include "overlay.h"
+#include "sram_model.h"
+#include "spi_master.h"
+#include "../../model/codec.h"
+
+#include <cstring>
+#include <functional>
+
+using namespace tb;
+
+namespace {
+
+int passed = 0, failed = 0;
+
+void result(const char* name, bool ok, const std::string& why = "") {
+    if (ok) {
+        passed++;
+        std::printf("PASS %s\n", name);
+    } else {
+        failed++;
+        std::printf("FAIL %s: %s\n", name, why.c_str());
+    }
+}
+
+// source pins straight into a panel receiver that expects the record line too
+std::string loopback(int panel, bool with_stop, bool spoil) {
+    Raster r = raster_for(panel, true);
+    Raster rx_raster = r;
+    rx_raster.va = r.va + 1;
+    rx_raster.vt_min = r.vt - 1;
+    rx_raster.vt_max = r.vt + 1;
+    PanelSource source(panel, r, 7);
+    source.set_ppm(40, 60, 300);
+    source.set_jitter(20);
+    source.set_skew(0.3);
+    if (with_stop) {
+        LinkStop s;
+        s.frame = 2;
+        s.line = 10;
+        s.beat = 5;
+        s.duration = 30 * US;
+        source.add_stop(s);
+    }
+    PanelReceiver receiver(panel, rx_raster);
+    source.start(1 * US);
+    Time end = 1 * US + Time(7.3 * r.frame_period_ps());
+    Time t = 0;
+    while (t < end) {
+        t = source.next_time();
+        source.fire(t);
+        receiver.sample(t, source.pins[0], source.pins[1]);
+    }
+    int checked = 0;
+    for (auto& out : receiver.done) {
+        // match by the first picture line
+        const SentFrame* in = nullptr;
+        for (auto& f : source.sent)
+            if (f.lines_sent == r.va && std::llabs(out.start - f.start) < 2 * US)
+                in = &f;
+        if (!in)
+            continue;
+        if (spoil)
+            out.picture.at(3, 5) ^= 0x10;
+        if (out.errors.size() && out.index > 0 && !with_stop)
+            return fmt("frame %d: %s", out.index, out.errors[0].c_str());
+        for (int y = 0; y < r.va; y++)
+            for (int x = 0; x < r.ha; x++)
+                if (out.picture.at(x, y) != in->picture.at(x, y))
+                    return fmt("frame %d pixel %d,%d is %06x, sent %06x", in->index, x, y, out.picture.at(x, y),
+                               in->picture.at(x, y));
+        // record line
+        uint8_t b[15];
+        for (int k = 0; k < 5; k++) {
+            uint32_t p = out.picture.at(k, r.va);
+            b[3 * k] = uint8_t(p >> 16);
+            b[3 * k + 1] = uint8_t(p >> 8);
+            b[3 * k + 2] = uint8_t(p);
+        }
+        uint32_t sync = uint32_t(b[0]) << 24 | b[1] << 16 | b[2] << 8 | b[3];
+        uint32_t counter = uint32_t(b[4]) << 24 | b[5] << 16 | b[6] << 8 | b[7];
+        uint32_t crc = uint32_t(b[8]) << 24 | b[9] << 16 | b[10] << 8 | b[11];
+        uint16_t c16 = 0xFFFF;
+        for (int i = 0; i < 12; i++)
+            c16 = crc16_byte(c16, b[i]);
+        if (sync != 0x5A3CC3A5u || counter != in->counter || crc != picture_crc32(in->picture) ||
+            c16 != uint16_t(b[12] << 8 | b[13]))
+            return fmt("frame %d record does not check", in->index);
+        checked++;
+    }
+    if (receiver.clock_errors())
+        return fmt("%d clock lane errors", receiver.clock_errors());
+    if (checked < (with_stop ? 4 : 5))
+        return fmt("only %d frames rebuilt", checked);
+    return "";
+}
+
+std::string crc_reference() {
+    // check values of the two crc definitions on "123456789"
+    uint32_t c32 = 0xFFFFFFFFu;
+    uint16_t c16 = 0xFFFF;
+    for (const char* p = "123456789"; *p; p++) {
+        c32 = crc32_byte(c32, uint8_t(*p));
+        c16 = crc16_byte(c16, uint8_t(*p));
+    }
+    c32 ^= 0xFFFFFFFFu;
+    if (c32 != 0xFC891918u)
+        return fmt("crc-32 check value %08x", c32);
+    if (c16 != 0x29B1)
+        return fmt("crc-16 check value %04x", c16);
+    return "";
+}
+
+// cycle script for the sram model: clock edges every 7.65 ns, inputs set at
+// mid-cycle unless the step says otherwise
+struct SramStep {
+    bool ce, we;
+    uint32_t addr;
+    bool drive;
+    uint16_t data;
+    Time offset;  // input change relative to mid-cycle
+};
+
+std::string sram_script(const std::vector<SramStep>& steps, int expect_violations, int expect_contentions,
+                        std::vector<uint16_t>* reads) {
+    SramModel m("SRAM T", 12, 3);
+    Time period = 7650, t = 0;
+    SramPins p;
+    for (size_t n = 0; n < steps.size() + 4; n++) {
+        // mid-cycle: new inputs
+        SramStep s = n < steps.size() ? steps[n] : SramStep{false, false, 0, false, 0, 0};
+        Time mid = t + period / 2 + s.offset;
+        m.fire(mid);
+        p.ce_n = !s.ce;
+        p.we_n = !s.we;
+        p.addr = s.addr;
+        p.dq_en = s.drive ? 0xFFFF : 0;
+        p.dq_out = s.data;
+        p.clk = 0;
+        m.observe(mid, p);
+        // capture just before the next edge
+        Time capture = t + period - 100;
+        while (m.next_time() <= capture)
+            m.fire(m.next_time());
+        if (reads)
+            reads->push_back(m.bus(p.dq_out, p.dq_en));
+        t += period;
+        m.fire(t);
+        p.clk = 1;
+        m.observe(t, p);
+        Time low = t + period / 4;
+        m.fire(low);
+        p.clk = 0;
+        m.observe(low, p);
+    }
+    if (m.violations != expect_violations || m.contentions != expect_contentions)
+        return fmt("%d violations and %d contentions, expected %d and %d%s%s", m.violations, m.contentions,
+                   expect_violations, expect_contentions, m.messages.empty() ? "" : ": ",
+                   m.messages.empty() ? "" : m.messages[0].c_str());
+    return "";
+}
+
+std::string sram_checks() {
+    // write 0x1234 at 5, read it back after one deselect cycle
+    std::vector<SramStep> good = {
+        {true, true, 5, false, 0, 0},  {false, false, 0, false, 0, 0}, {false, false, 0, true, 0x1234, 0},
+        {false, false, 0, false, 0, 0}, {true, false, 5, false, 0, 0},  {false, false, 0, false, 0, 0},
+        {false, false, 0, false, 0, 0},
+    };
+    std::vector<uint16_t> reads;
+    auto e = sram_script(good, 0, 0, &reads);
+    if (!e.empty())
+        return "legal sequence: " + e;
+    // inputs of step 4 are sampled at edge 5, data at edge 7, captured in the cycle after
+    bool seen = false;
+    for (auto v : reads)
+        if (v == 0x1234)
+            seen = true;
+    if (!seen)
+        return "read data never seen on the bus";
+    // read then a write whose data lands in the read data cycle
+    std::vector<SramStep> clash = {
+        {true, false, 5, false, 0, 0}, {true, true, 6, false, 0, 0}, {false, false, 0, false, 0, 0},
+        {false, false, 0, true, 0x55, 0}, {false, false, 0, false, 0, 0},
+    };
+    e = sram_script(clash, 0, 1, nullptr);
+    if (e.empty())
+        return "turn without a deselect cycle was not flagged";
+    // address that changes at the clock edge
+    std::vector<SramStep> hold = {
+        {true, false, 5, false, 0, 3825}, {true, false, 6, false, 0, 3825}, {false, false, 0, false, 0, 0},
+    };
+    e = sram_script(hold, 0, 0, nullptr);
+    if (e.empty())
+        return "address change at the clock edge was not flagged";
+    return "";
+}
+
+// bytes seen by a mode 0 slave sampling on the rising edge
+std::string spi_checks() {
+    SpiMaster spi(4.0);
+    std::vector<uint8_t> seen;
+    Time rise_last = -1, fall_last = -1;
+    int bits = 0;
+    uint8_t byte = 0, last_sck = 0;
+    bool ok_period = true;
+    spi.write32(0x001008, 0x8102A0B0u, 0);
+    Time t = 0;
+    while (!spi.idle() || t == 0) {
+        t = spi.next_time();
+        if (t == INT64_MAX)
+            break;
+        spi.fire(t, 0);
+        if (spi.sck && !last_sck) {
+            if (rise_last >= 0 && t - rise_last < 250 * NS)
+                ok_period = false;
+            rise_last = t;
+            byte = uint8_t(byte << 1 | spi.mosi);
+            if (++bits == 8) {
+                seen.push_back(byte);
+                bits = 0;
+            }
+        }
+        if (!spi.sck && last_sck)
+            fall_last = t;
+        last_sck = spi.sck;
+    }
+    (void)fall_last;
+    std::vector<uint8_t> want = {0x02, 0x00, 0x10, 0x08, 0x81, 0x02, 0xA0, 0xB0};
+    if (seen != want)
+        return fmt("%zu bytes seen", seen.size());
+    if (!ok_period)
+        return "SCK faster than 4 MHz";
+    return "";
+}
+
+std::string codec_checks() {
+    Raster r = raster_for(CLUSTER, true);
+    Picture p = make_picture(r, 3);
+    int w = r.slice_width;
+    cdb::SliceState enc, dec, dec2;
+    enc.reset(w);
+    dec.reset(w);
+    dec2.reset(w);
+    std::vector<cdb::Rgb> in(w), out(w), out2(w);
+    std::vector<uint16_t> words(cdb::line_words(w));
+    int differ = 0;
+    for (int y = 0; y < r.va; y++) {
+        for (int x = 0; x < w; x++) {
+            uint32_t v = p.at(x, y);
+            in[x] = cdb::Rgb{uint8_t(v >> 16), uint8_t(v >> 8), uint8_t(v)};
+        }
+        cdb::encode_line(w, y, in.data(), enc, words.data(), nullptr);
+        if (!cdb::decode_line(w, y, words.data(), dec, out.data()))
+            return fmt("line %d does not decode", y);
+        std::vector<cdb::Rgb> rec(w);
+        cdb::reconstructed_line(enc, rec.data());
+        for (int x = 0; x < w; x++)
+            if (rec[x].r != out[x].r || rec[x].g != out[x].g || rec[x].b != out[x].b)
+                return fmt("line %d decodes differently from the encoder's reconstruction", y);
+        if (y == 5)
+            cdb::conceal_line(w, y, dec2, out2.data());
+        else
+            cdb::decode_line(w, y, words.data(), dec2, out2.data());
+        for (int x = 0; x < w; x++)
+            if (out2[x].g != out[x].g)
+                differ += y >= 16 ? 1000 : 1;
+    }
+    if (differ == 0)
+        return "concealment changes nothing";
+    if (differ >= 1000)
+        return "concealment spreads past the restart line";
+    return "";
+}
+
+std::string overlay_checks() {
+    if (blend(0x000000, 0xFFFFFF, 15) != 0xFFFFFF)
+        return "full coverage";
+    if (blend(0x102030, 0xFF0000, 0) != 0x102030)
+        return "zero coverage";
+    // c = 7: alpha 7, (255 * 7 + 0 * 9 + 8) >> 4 = 112
+    if (blend(0x000000, 0x0000FF, 7) != 112)
+        return fmt("coverage 7 gives %06x", blend(0x000000, 0x0000FF, 7));
+    SlotTable slots{};
+    IconStore icons;
+    icons.write_byte(0, 0xF0);
+    slots[0] = Slot{true, 0, 2, 1, 0x00FF00};
+    slots[1] = Slot{true, 1, 2, 1, 0xFF0000};  // empty icon, must not hide slot 0
+    std::vector<uint32_t> line(8, 0x101010);
+    overlay_line(slots, icons, 1, 8, 4, line.data());
+    if (line[2] != 0x00FF00 || line[3] != 0x101010)
+        return fmt("slot drawing %06x %06x", line[2], line[3]);
+    return "";
+}
+
+}
+
+int main(int argc, char** argv) {
+    bool spoil = argc > 1 && std::strcmp(argv[1], "--spoil") == 0;
+    auto run = [&](const char* name, std::function<std::string()> f) {
+        std::string e = f();
+        result(name, e.empty(), e);
+    };
+    run("crc reference values", crc_reference);
+    run("lvds loopback cluster", [&] { return loopback(CLUSTER, false, spoil); });
+    run("lvds loopback hud", [&] { return loopback(HUD, false, spoil); });
+    run("lvds loopback with clock stop", [&] { return loopback(CLUSTER, true, false); });
+    run("sram model turns and hold", sram_checks);
+    run("spi master mode 0", spi_checks);
+    run("codec model round trip", codec_checks);
+    run("overlay blend", overlay_checks);
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed ? 1 : 0;
+}

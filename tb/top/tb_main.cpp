@@ -1,0 +1,701 @@
+#include "scoreboard.h"
+#include "scenario.h"
+#include "sram_model.h"
+#include "spi_master.h"
+
+#include "Vtb_top.h"
+#include "verilated.h"
+
+#include <algorithm>
+#include <chrono>
+#include <memory>
+
+#ifndef TB_CI_RASTER
+#define TB_CI_RASTER 1
+#endif
+
+using namespace tb;
+
+namespace {
+
+enum Domain { D_CTRL, D_CODEC, D_SRAM, D_OUT_CL, D_OUT_HUD, D_RX_CL, D_RX_HUD, DOMAINS };
+const char* domain_names[DOMAINS] = {"ctrl", "codec", "sram", "out_cl", "out_hud", "rx_cl", "rx_hud"};
+
+// register map of the control chapter
+struct RegisterMap {
+    uint32_t slot_base[2] = {0x001000, 0x001100};
+    uint32_t icon_base = 0x010000;
+};
+
+struct Action {
+    Time time;
+    std::function<void()> run;
+};
+
+struct LineAction {
+    int panel, frame, line;
+    bool done;
+    std::function<void()> run;
+};
+
+class Bench {
+public:
+    explicit Bench(const Scenario& sc) : scenario_(sc) {}
+
+    bool run() {
+        bool ci = TB_CI_RASTER != 0;
+        for (auto& c : scenario_.commands)
+            if (c.keyword == "raster" && (c.args[0] == "full") == ci)
+                return setup_error(fmt("line %d: the scenario needs the %s raster build", c.line, c.args[0].c_str()));
+        for (int p = 0; p < 2; p++)
+            raster_[p] = raster_for(p, ci);
+
+        uint64_t seed = 1;
+        for (auto& c : scenario_.commands)
+            if (c.keyword == "seed")
+                seed = uint64_t(to_long(c.args[0]));
+        rng_ = Rng(seed);
+
+        // flip-flops and block rams start at zero after configuration, as on the device
+        int random_init = 0;
+        for (auto& c : scenario_.commands)
+            if (c.keyword == "random_init")
+                random_init = int(to_long(c.args[0]));
+        context_ = std::make_unique<VerilatedContext>();
+        context_->randReset(random_init ? 2 : 0);
+        context_->randSeed(int(seed));
+        top_ = std::make_unique<Vtb_top>(context_.get(), "top");
+        if (context_->timeprecision() != -12)
+            return setup_error(fmt("simulation precision is 1e%d s, the harness needs 1 ps", context_->timeprecision()));
+
+        for (int p = 0; p < 2; p++) {
+            source_[p] = std::make_unique<PanelSource>(p, raster_[p], seed);
+            source_[p]->set_ppm(0, 60, 1500);
+            receiver_[p] = std::make_unique<PanelReceiver>(p, raster_[p]);
+            board_[p] = std::make_unique<Scoreboard>(p, raster_[p], *source_[p], fail_);
+        }
+        sram_[0] = std::make_unique<SramModel>("SRAM A", 21, seed * 3 + 1);
+        sram_[1] = std::make_unique<SramModel>("SRAM B", 21, seed * 3 + 2);
+
+        Time frame = Time(raster_[CLUSTER].frame_period_ps());
+        Time end = 0;
+        Time start = 20 * US;
+        if (!apply_commands(start, end))
+            return false;
+        if (end == 0)
+            end = start + 12 * frame;
+        for (int p = 0; p < 2; p++)
+            source_[p]->start(start + p * 3 * US);
+
+        auto wall = std::chrono::steady_clock::now();
+        loop(end);
+        double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
+        finish();
+        report(seconds);
+        return fail_.count == 0;
+    }
+
+    Failures fail_;
+
+private:
+    bool setup_error(const std::string& e) {
+        fail_.fail(e);
+        return false;
+    }
+
+    // scenario commands to settings and timed actions
+    bool apply_commands(Time start, Time& end) {
+        Time frame = Time(raster_[CLUSTER].frame_period_ps());
+        auto panels = [&](const std::string& w) -> std::vector<int> {
+            if (w == "cl")
+                return {CLUSTER};
+            if (w == "hud")
+                return {HUD};
+            if (w == "all")
+                return {CLUSTER, HUD};
+            return {};
+        };
+        auto at_us = [&](const std::string& w) { return start + Time(to_double(w) * 1e6); };
+        for (auto& c : scenario_.commands) {
+            auto& a = c.args;
+            const std::string& k = c.keyword;
+            std::vector<int> ps = panels(a[0]);
+            bool panel_command = k != "run_frames" && k != "seed" && k != "raster" && k != "osc_ppm" && k != "skew" &&
+                                 k != "jitter" && k != "icon" && k != "reset" && k != "random_init";
+            if (panel_command && ps.empty())
+                return setup_error(fmt("line %d: unknown panel '%s'", c.line, a[0].c_str()));
+            try {
+                if (k == "run_frames")
+                    end = start + Time(to_double(a[0]) * double(frame));
+                else if (k == "seed" || k == "raster" || k == "random_init") {
+                } else if (k == "ppm") {
+                    for (int p : ps)
+                        source_[p]->set_ppm(to_double(a[1]), a.size() > 2 ? to_double(a[2]) : 0,
+                                            a.size() > 3 ? to_double(a[3]) : 0);
+                } else if (k == "osc_ppm")
+                    osc_ppm_ = to_double(a[0]);
+                else if (k == "skew") {
+                    for (int p = 0; p < 2; p++)
+                        source_[p]->set_skew(to_double(a[0]));
+                } else if (k == "jitter") {
+                    for (int p = 0; p < 2; p++)
+                        source_[p]->set_jitter(to_double(a[0]));
+                } else if (k == "counters") {
+                    for (int p : ps)
+                        source_[p]->set_counter_repeat(int(to_long(a[2])));
+                } else if (k == "crc_bad") {
+                    for (int p : ps)
+                        source_[p]->control(int(to_long(a[1]))).crc_bad = true;
+                } else if (k == "record_bad") {
+                    for (int p : ps)
+                        source_[p]->control(int(to_long(a[1]))).record_bad = true;
+                } else if (k == "counter") {
+                    for (int p : ps) {
+                        auto& f = source_[p]->control(int(to_long(a[1])));
+                        f.has_counter = true;
+                        f.counter = uint32_t(to_long(a[2]));
+                    }
+                } else if (k == "short_line") {
+                    for (int p : ps)
+                        source_[p]->control(int(to_long(a[1]))).short_line = int(to_long(a[2]));
+                } else if (k == "drop_lines") {
+                    for (int p : ps) {
+                        auto& f = source_[p]->control(int(to_long(a[1])));
+                        f.drop_line = int(to_long(a[2]));
+                        f.drop_count = int(to_long(a[3]));
+                    }
+                } else if (k == "clock_stop" || k == "video_stop") {
+                    for (int p : ps) {
+                        LinkStop s;
+                        s.frame = int(to_long(a[1]));
+                        s.line = int(to_long(a[2]));
+                        s.beat = k == "clock_stop" ? int(to_long(a[3])) : 0;
+                        s.duration = Time(to_double(a[k == "clock_stop" ? 4 : 3]) * 1e6);
+                        s.clock = k == "clock_stop";
+                        source_[p]->add_stop(s);
+                    }
+                } else if (k == "icon") {
+                    icon_command(int(to_long(a[0])), int(to_long(a[1])), int(to_long(a[2])), start);
+                } else if (k == "slot") {
+                    for (int p : ps) {
+                        Slot s;
+                        s.x = int(to_long(a[2]));
+                        s.y = int(to_long(a[3]));
+                        s.icon = int(to_long(a[4]));
+                        s.rgb = uint32_t(std::stoul(a[5], nullptr, 16));
+                        s.enable = to_long(a[6]) != 0;
+                        int index = int(to_long(a[1]));
+                        Time t = a.size() > 7 ? at_us(a[7]) : start;
+                        actions_.push_back({t, [this, p, index, s] { slot_write(p, index, s); }});
+                    }
+                } else if (k == "slot_line") {
+                    // when the source reaches a line, so the write lands at a known place of the scan
+                    for (int p : ps) {
+                        Slot s;
+                        s.x = int(to_long(a[2]));
+                        s.y = int(to_long(a[3]));
+                        s.icon = int(to_long(a[4]));
+                        s.rgb = uint32_t(std::stoul(a[5], nullptr, 16));
+                        s.enable = to_long(a[6]) != 0;
+                        int index = int(to_long(a[1]));
+                        line_actions_.push_back({p, int(to_long(a[7])), int(to_long(a[8])), false,
+                                                 [this, p, index, s] { slot_write(p, index, s); }});
+                    }
+                } else if (k == "telltale_random") {
+                    for (int p : ps) {
+                        int count = int(to_long(a[1]));
+                        Time from = at_us(a[2]), to = at_us(a[3]);
+                        for (int n = 0; n < count; n++) {
+                            Time t = from + Time(rng_.uniform() * double(to - from));
+                            Slot s;
+                            s.enable = true;
+                            s.icon = rng_.range(0, 1);
+                            s.x = rng_.range(-8, raster_[p].ha - 8) & 0x7FF;
+                            if (s.x > raster_[p].ha)
+                                s.x = 0;
+                            s.y = rng_.range(0, raster_[p].va - 4);
+                            s.rgb = rng_.u32() & 0xFFFFFF;
+                            int index = rng_.range(0, 31);
+                            actions_.push_back({t, [this, p, index, s] { slot_write(p, index, s); }});
+                        }
+                    }
+                } else if (k == "reset") {
+                    int d = -1;
+                    for (int i = 0; i < DOMAINS; i++)
+                        if (a[0] == domain_names[i])
+                            d = i;
+                    if (d < 0)
+                        return setup_error(fmt("line %d: unknown domain '%s'", c.line, a[0].c_str()));
+                    Time t = at_us(a[1]);
+                    Time length = Time(to_double(a[2]) * 1e6);
+                    actions_.push_back({t, [this, d, t, length] { domain_reset(d, t, length); }});
+                    actions_.push_back({t + length, [this, d] { force_ &= uint8_t(~(1u << d)); }});
+                } else if (k == "corrupt") {
+                    for (int p : ps) {
+                        int slice = int(to_long(a[1])), line = int(to_long(a[2])), word = int(to_long(a[3]));
+                        Time t = at_us(a[4]);
+                        actions_.push_back({t, [this, p, slice, line, word, t] { corrupt(p, slice, line, word, t); }});
+                    }
+                } else if (k == "require" || k == "commits" || k == "latency") {
+                    checks_.push_back(c);
+                    if (k == "latency")
+                        for (int p : ps)
+                            board_[p]->max_latency_lines = to_double(a[1]);
+                } else
+                    return setup_error(fmt("line %d: '%s' is not handled", c.line, k.c_str()));
+            } catch (const std::exception&) {
+                return setup_error(fmt("line %d: bad number in '%s'", c.line, k.c_str()));
+            }
+        }
+        std::sort(actions_.begin(), actions_.end(), [](const Action& x, const Action& y) { return x.time < y.time; });
+        return true;
+    }
+
+    void icon_command(int icon, int rows, int pattern, Time start) {
+        std::vector<uint8_t> bytes;
+        for (int row = 0; row < rows; row++)
+            for (int b = 0; b < 32; b++) {
+                int col = b * 2;
+                auto cov = [&](int x) {
+                    int dx = x - 32, dy = row - 20;
+                    int v = pattern == 0 ? 15 - std::min(15, (dx * dx + dy * dy) / 40) : ((x + row) % 16);
+                    return std::max(0, v);
+                };
+                bytes.push_back(uint8_t(cov(col) << 4 | cov(col + 1)));
+            }
+        uint32_t offset = uint32_t(icon) * 0x800;
+        Time t = start;
+        spi_.write(map_.icon_base + offset, bytes, t, [this, offset, bytes](const std::vector<uint8_t>&, Time done) {
+            for (size_t i = 0; i < bytes.size(); i++)
+                icons_.write_byte(offset + uint32_t(i), bytes[i]);
+            for (int p = 0; p < 2; p++)
+                board_[p]->icon_write(done, icons_);
+        });
+    }
+
+    void slot_write(int panel, int index, const Slot& s) {
+        uint32_t base = map_.slot_base[panel] + uint32_t(index) * 8;
+        uint32_t pos = uint32_t(s.x & 0x7FF) << 16 | uint32_t(s.y & 0x3FF);
+        uint32_t cfg = uint32_t(s.enable) << 31 | uint32_t(s.icon & 31) << 24 | (s.rgb & 0xFFFFFF);
+        Time now = now_;
+        spi_.write32(base, pos, now);
+        spi_.write32(base + 4, cfg, now, [this, panel, index, s](const std::vector<uint8_t>&, Time done) {
+            board_[panel]->slot_write(done, index, s);
+            telltale_writes_[panel]++;
+        });
+    }
+
+    void domain_reset(int d, Time t, Time length) {
+        force_ |= uint8_t(1u << d);
+        Time frame = Time(raster_[CLUSTER].frame_period_ps());
+        switch (d) {
+        case D_CTRL:
+            // the supervisor restarts in hold, its slot tables are cleared, and the
+            // output domains restart with it
+            for (int p = 0; p < 2; p++) {
+                board_[p]->fault_event(t, "control reset", true);
+                board_[p]->exempt(t, t + length + frame);
+                for (int s = 0; s < 32; s++)
+                    board_[p]->slot_write(t + length, s, Slot{});
+            }
+            access_after_reset_ = D_CTRL;
+            break;
+        case D_CODEC:
+        case D_SRAM:
+            break;
+        case D_OUT_CL:
+        case D_OUT_HUD: {
+            int p = d == D_OUT_CL ? CLUSTER : HUD;
+            board_[p]->exempt(t, t + length + frame);
+            board_[p]->relock(t + length);
+            break;
+        }
+        case D_RX_CL:
+        case D_RX_HUD: {
+            int p = d == D_RX_CL ? CLUSTER : HUD;
+            board_[p]->fault_event(t, "receiver reset", true);
+            break;
+        }
+        }
+        reset_log_.push_back(fmt("%s reset at %.1f us for %.1f us", domain_names[d], t / 1e6, length / 1e6));
+    }
+
+    // corrupt one stored word of the frame that hold shows, found by its content
+    void corrupt(int panel, int slice, int line, int word, Time t) {
+        int frame = board_[panel]->expected_last_good(t);
+        if (frame < 0) {
+            fail_.fail(fmt("%s corrupt at %.1f us: no last good frame to corrupt", panel_name(panel), t / 1e6));
+            return;
+        }
+        const Raster& r = raster_[panel];
+        int bank = panel == CLUSTER ? (slice < 2 ? 0 : 1) : slice;
+        auto words = board_[panel]->encoded_line(frame, slice, line);
+        const auto& mem = sram_[bank]->memory();
+        long found = -1;
+        int matches = 0;
+        for (size_t a = 0; a + words.size() < mem.size(); a++) {
+            if (mem[a] != words[0])
+                continue;
+            if (std::equal(words.begin(), words.end(), mem.begin() + long(a))) {
+                found = long(a);
+                matches++;
+            }
+        }
+        if (matches != 1) {
+            fail_.fail(fmt("%s corrupt: line %d of slice %d of frame %d found %d times in the SRAM", panel_name(panel),
+                           line, slice, frame, matches));
+            return;
+        }
+        (void)r;
+        sram_[bank]->corrupt(uint32_t(found + word), 0x0100);
+        board_[panel]->corruption({t, frame, slice, line});
+        reset_log_.push_back(fmt("%s word %ld of bank %c corrupted at %.1f us (frame %d slice %d line %d)",
+                                 panel_name(panel), found + word, 'A' + bank, t / 1e6, frame, slice, line));
+    }
+
+    void set_inputs() {
+        Vtb_top& d = *top_;
+        d.osc_25m = osc_;
+        d.reset_n = reset_n_;
+        d.cl_a_rx_clk = source_[CLUSTER]->pins[0].clk;
+        d.cl_a_rx_data = source_[CLUSTER]->pins[0].data;
+        d.cl_b_rx_clk = source_[CLUSTER]->pins[1].clk;
+        d.cl_b_rx_data = source_[CLUSTER]->pins[1].data;
+        d.hud_rx_clk = source_[HUD]->pins[0].clk;
+        d.hud_rx_data = source_[HUD]->pins[0].data;
+        d.spi_sck = spi_.sck;
+        d.spi_cs_n = spi_.cs_n;
+        d.spi_mosi = spi_.mosi;
+        d.sra_dq = sram_[0]->bus(d.sra_dq__out, d.sra_dq__en);
+        d.srb_dq = sram_[1]->bus(d.srb_dq__out, d.srb_dq__en);
+        d.force_reset = force_;
+    }
+
+    void observe(Time t) {
+        Vtb_top& d = *top_;
+        SramPins a{d.sra_addr, d.sra_clk, d.sra_ce_n, d.sra_we_n, d.sra_dq__out, d.sra_dq__en};
+        SramPins b{d.srb_addr, d.srb_clk, d.srb_ce_n, d.srb_we_n, d.srb_dq__out, d.srb_dq__en};
+        sram_[0]->observe(t, a);
+        sram_[1]->observe(t, b);
+        receiver_[CLUSTER]->sample(t, LinkPins{d.cl_a_tx_clk, d.cl_a_tx_data}, LinkPins{d.cl_b_tx_clk, d.cl_b_tx_data});
+        receiver_[HUD]->sample(t, LinkPins{d.hud_tx_clk, d.hud_tx_data}, LinkPins{});
+        for (int p = 0; p < 2; p++) {
+            bool c = (d.commit >> p) & 1;
+            if (c && !commit_q_[p])
+                commits_[p].push_back(t);
+            commit_q_[p] = c;
+            bool v = (d.verdict_valid >> p) & 1;
+            if (v && !verdict_q_[p])
+                verdict_log_[p].push_back(fmt("%.1f:%s%02x/%u", t / 1e6, ((d.verdict_good >> p) & 1) ? "good" : "bad",
+                                              unsigned((d.verdict_cause >> (5 * p)) & 31),
+                                              unsigned(d.verdict_counter >> (32 * p))));
+            verdict_q_[p] = v;
+            bool al = (d.aligned >> p) & 1;
+            if (al != aligned_q_[p])
+                board_[p]->alignment(t, al);
+            aligned_q_[p] = al;
+            uint8_t state = uint8_t(((d.aligned >> p) & 1) | ((d.locked >> p) & 1) << 1 | ((d.dl_valid >> p) & 1) << 2);
+            if (state != state_q_[p])
+                state_log_[p].push_back(fmt("%.1f:%s%s%s", t / 1e6, state & 1 ? "aligned" : "unaligned",
+                                            state & 2 ? "+locked" : "", state & 4 ? "+dl_valid" : ""));
+            state_q_[p] = state;
+            bool h = (d.sv_hold >> p) & 1;
+            if (h != hold_q_[p])
+                hold_log_[p].push_back({t, h});
+            hold_q_[p] = h;
+        }
+        uint8_t resets = d.domain_reset;
+        uint8_t ended = uint8_t(reset_q_ & ~resets);
+        // every codec or sram reset edge, power-up included, bars the frames around it from the store
+        uint8_t store_edges = uint8_t((resets ^ reset_q_) & ((1u << D_CODEC) | (1u << D_SRAM)));
+        if (store_edges)
+            for (int p = 0; p < 2; p++)
+                board_[p]->store_reset(t);
+        if (ended && access_after_reset_ >= 0 && (ended >> access_after_reset_) & 1 && !(force_ >> access_after_reset_ & 1)) {
+            // a slot write that starts in the first control cycle after the reset ends
+            Slot s;
+            s.enable = true;
+            s.icon = 0;
+            s.x = 4;
+            s.y = 2;
+            s.rgb = 0x20E040;
+            slot_write(CLUSTER, 30, s);
+            access_after_reset_ = -1;
+        }
+        reset_q_ = resets;
+        for (int p = 0; p < 2; p++)
+            while (!receiver_[p]->done.empty()) {
+                board_[p]->check(receiver_[p]->done.front());
+                receiver_[p]->done.pop_front();
+            }
+    }
+
+    void loop(Time end) {
+        Time osc_half = Time(20000.0 * (1.0 - osc_ppm_ * 1e-6));
+        Time osc_next = osc_half;
+        Time reset_release = 2 * US;
+        size_t next_action = 0;
+        Time t = 0;
+        top_->eval();
+        while (t < end && !context_->gotFinish()) {
+            if (fail_.count >= 30 && !stopped_early_) {
+                // enough to diagnose, and a planted fault ends sooner
+                stopped_early_ = true;
+                std::printf("  stopping early after %d errors\n", fail_.count);
+                break;
+            }
+            Time next = std::min({osc_next, source_[0]->next_time(), source_[1]->next_time(), spi_.next_time(),
+                                  sram_[0]->next_time(), sram_[1]->next_time(), end});
+            if (reset_n_ == 0)
+                next = std::min(next, reset_release);
+            if (next_action < actions_.size())
+                next = std::min(next, actions_[next_action].time);
+            if (top_->eventsPending())
+                next = std::min(next, Time(top_->nextTimeSlot()));
+            if (next < t)
+                next = t;
+            t = next;
+            now_ = t;
+            context_->time(uint64_t(t));
+
+            if (t >= osc_next) {
+                osc_ ^= 1;
+                osc_next += osc_half;
+            }
+            if (reset_n_ == 0 && t >= reset_release)
+                reset_n_ = 1;
+            while (next_action < actions_.size() && actions_[next_action].time <= t)
+                actions_[next_action++].run();
+            for (int p = 0; p < 2; p++)
+                source_[p]->fire(t);
+            for (auto& la : line_actions_)
+                if (!la.done && source_[la.panel]->frame_index() == la.frame && source_[la.panel]->line_index() >= la.line) {
+                    la.done = true;
+                    la.run();
+                }
+            if (spi_.next_time() <= t)
+                spi_.fire(t, top_->spi_miso);
+            sram_[0]->fire(t);
+            sram_[1]->fire(t);
+
+            set_inputs();
+            top_->eval();
+            observe(t);
+            if ((++evals_ & 0xFFFFF) == 0) {
+                auto now = std::chrono::steady_clock::now();
+                if (now - heartbeat_ > std::chrono::seconds(60)) {
+                    heartbeat_ = now;
+                    std::printf("  at %.1f us of %.1f us\n", t / 1e6, end / 1e6);
+                    std::fflush(stdout);
+                }
+            }
+
+            for (int p = 0; p < 2; p++)
+                while (stops_seen_[p] < source_[p]->stop_log.size()) {
+                    auto s = source_[p]->stop_log[stops_seen_[p]++];
+                    if (s.second)
+                        board_[p]->fault_event(s.first, "link clock stopped", true);
+                    else {
+                        Time last_start = s.first;
+                        for (auto& f : source_[p]->sent)
+                            if (f.lines_sent > 0 && f.start <= s.first)
+                                last_start = f.start;
+                        board_[p]->fault_event(last_start + Time(1.25 * raster_[p].frame_period_ps()), "frame timeout", true);
+                    }
+                }
+        }
+        end_time_ = t;
+    }
+
+    void finish() {
+        for (int p = 0; p < 2; p++)
+            board_[p]->check_running(receiver_[p]->open_start(), end_time_);
+        for (int p = 0; p < 2; p++)
+            for (auto& e : receiver_[p]->stream_errors)
+                fail_.fail(fmt("%s output: %s", panel_name(p), e.c_str()));
+        for (int b = 0; b < 2; b++)
+            for (auto& m : sram_[b]->messages)
+                fail_.fail(m);
+
+        for (auto& c : checks_) {
+            int p = c.args[0] == "hud" ? HUD : CLUSTER;
+            Scoreboard& sb = *board_[p];
+            std::string modes = sb.mode_string();
+            if (c.keyword == "require") {
+                const std::string& what = c.args[1];
+                int n = c.args.size() > 2 ? int(to_long(c.args[2])) : 1;
+                int count = 0;
+                if (what == "live")
+                    count = sb.live_frames;
+                else if (what == "hold")
+                    count = sb.hold_frames;
+                else if (what == "black")
+                    count = sb.black_frames;
+                else if (what == "concealed")
+                    count = sb.concealed_frames;
+                else if (what == "checked")
+                    count = sb.frames_checked;
+                else if (what == "return") {
+                    // live, then hold, then live again
+                    auto l1 = modes.find('L');
+                    auto h = l1 == std::string::npos ? l1 : modes.find('H', l1);
+                    auto l2 = h == std::string::npos ? h : modes.find('L', h);
+                    count = l2 == std::string::npos ? 0 : 1;
+                } else if (what == "telltales")
+                    count = telltale_writes_[p];
+                else {
+                    fail_.fail(fmt("line %d: unknown requirement '%s'", c.line, what.c_str()));
+                    continue;
+                }
+                if (count < n)
+                    fail_.fail(fmt("%s: %s seen %d times, at least %d needed", panel_name(p), what.c_str(), count, n));
+            } else if (c.keyword == "commits") {
+                Time from = 20 * US + Time(to_double(c.args[1]) * 1e6), to = 20 * US + Time(to_double(c.args[2]) * 1e6);
+                Time line = Time(raster_[p].line_period_ps());
+                int good = 0, missed = 0;
+                for (auto& f : source_[p]->sent) {
+                    if (f.record_end < from || f.record_end > to || !f.crc_ok || !f.record_valid || !f.timing_ok ||
+                        f.after_restart)
+                        continue;
+                    good++;
+                    bool seen = false;
+                    for (Time ct : commits_[p])
+                        if (ct > f.record_end - 2 * line && ct < f.record_end + 6 * line)
+                            seen = true;
+                    if (!seen) {
+                        missed++;
+                        fail_.fail(fmt("%s input frame %d: no commit within six lines of its verdict", panel_name(p), f.index));
+                    }
+                }
+                if (good == 0)
+                    fail_.fail(fmt("%s: no good frame in the commit window", panel_name(p)));
+            }
+        }
+    }
+
+    void report(double seconds) {
+        std::printf("  simulated %.1f us in %.1f s, %ld evaluations\n", end_time_ / 1e6, seconds, evals_);
+        for (auto& l : reset_log_)
+            std::printf("  %s\n", l.c_str());
+        for (int p = 0; p < 2; p++) {
+            Scoreboard& sb = *board_[p];
+            std::printf("  %s: %zu input frames, %d output frames checked (%d live, %d hold, %d black), %d concealed, %zu commits\n",
+                        panel_name(p), source_[p]->sent.size(), sb.frames_checked, sb.live_frames, sb.hold_frames,
+                        sb.black_frames, sb.concealed_frames, commits_[p].size());
+            std::printf("  %s modes %s, %d lines fell back to decoded mid-line, %d black lines at a store reset\n",
+                        panel_name(p), sb.mode_string().c_str(), sb.spliced_lines, sb.blanked_lines);
+            std::printf("  %s lane skews in bits%s\n", panel_name(p), source_[p]->skews().c_str());
+            std::string totals;
+            for (int v : sb.vt)
+                totals += fmt(" %d", v);
+            std::printf("  %s vertical totals%s\n", panel_name(p), totals.c_str());
+            if (sb.live_frames)
+                std::printf("  %s live latency %.2f to %.2f lines, line 0 lag %.2f to %.2f lines\n", panel_name(p),
+                            sb.latency_min, sb.latency_max, sb.line0_lag_min, sb.line0_lag_max);
+            auto join = [](const std::vector<std::string>& v, size_t most) {
+                std::string out;
+                for (size_t i = 0; i < v.size() && i < most; i++)
+                    out += " " + v[i];
+                if (v.size() > most)
+                    out += " ...";
+                return out;
+            };
+            std::string expected;
+            for (auto& f : source_[p]->sent)
+                if (f.record_end >= 0)
+                    expected += fmt(" %.1f:%u%s", f.record_end / 1e6, f.counter,
+                                    f.crc_ok && f.record_valid && f.timing_ok && !f.after_restart ? "" : "*");
+            std::printf("  %s receiver verdicts, probed (us:cause/counter)%s\n", panel_name(p), join(verdict_log_[p], 40).c_str());
+            std::printf("  %s records sent (us:counter, * faulty)%s\n", panel_name(p), expected.c_str());
+            std::printf("  %s aligned, ot_locked and dl_valid, probed%s\n", panel_name(p), join(state_log_[p], 30).c_str());
+            std::string holds;
+            for (auto& h : hold_log_[p])
+                holds += fmt(" %.1f:%s", h.first / 1e6, h.second ? "hold" : "live");
+            std::printf("  %s sv_hold%s\n", panel_name(p), holds.c_str());
+            std::string commits;
+            for (Time c : commits_[p])
+                commits += fmt(" %.1f", c / 1e6);
+            std::printf("  %s commits, probed (us)%s\n", panel_name(p), commits.c_str());
+            if (receiver_[p]->clock_errors())
+                std::printf("  %s output clock lane errors %d\n", panel_name(p), receiver_[p]->clock_errors());
+        }
+        for (int b = 0; b < 2; b++)
+            std::printf("  SRAM %c: %ld writes, %ld reads, %d setup or hold violations, %d contentions\n", 'A' + b,
+                        sram_[b]->writes, sram_[b]->reads, sram_[b]->violations, sram_[b]->contentions);
+    }
+
+    const Scenario& scenario_;
+    Raster raster_[2];
+    Rng rng_{1};
+    std::unique_ptr<VerilatedContext> context_;
+    std::unique_ptr<Vtb_top> top_;
+    std::unique_ptr<PanelSource> source_[2];
+    std::unique_ptr<PanelReceiver> receiver_[2];
+    std::unique_ptr<Scoreboard> board_[2];
+    std::unique_ptr<SramModel> sram_[2];
+    SpiMaster spi_{4.0};
+    RegisterMap map_;
+    IconStore icons_;
+    std::vector<Action> actions_;
+    std::vector<LineAction> line_actions_;
+    std::vector<Command> checks_;
+    std::vector<Time> commits_[2];
+    std::vector<std::pair<Time, bool>> hold_log_[2];
+    std::vector<std::string> reset_log_;
+    bool commit_q_[2] = {}, hold_q_[2] = {}, verdict_q_[2] = {};
+    uint8_t state_q_[2] = {};
+    bool aligned_q_[2] = {};
+    std::vector<std::string> verdict_log_[2], state_log_[2];
+    uint8_t reset_q_ = 0, force_ = 0;
+    int access_after_reset_ = -1;
+    int telltale_writes_[2] = {};
+    size_t stops_seen_[2] = {};
+    double osc_ppm_ = 0;
+    uint8_t osc_ = 0, reset_n_ = 0;
+    Time now_ = 0, end_time_ = 0;
+    long evals_ = 0;
+    bool stopped_early_ = false;
+    std::chrono::steady_clock::time_point heartbeat_ = std::chrono::steady_clock::now();
+};
+
+}
+
+int main(int argc, char** argv) {
+    std::vector<std::string> files;
+    for (int i = 1; i < argc; i++)
+        if (argv[i][0] != '+')
+            files.push_back(argv[i]);
+    if (files.empty()) {
+        std::fprintf(stderr, "usage: %s scenario-file...\n", argv[0]);
+        return 2;
+    }
+    int passed = 0, failed = 0;
+    std::vector<std::string> misses;
+    for (auto& file : files)
+        for (auto& sc : read_scenarios(file)) {
+            std::printf("scenario %s (%s)\n", sc.name.c_str(), file.c_str());
+            std::fflush(stdout);
+            bool ok = false;
+            std::string why;
+            if (!sc.ok)
+                why = sc.error;
+            else {
+                Bench bench(sc);
+                ok = bench.run();
+                why = bench.fail_.first;
+                if (!ok && bench.fail_.count)
+                    why = fmt("%d errors, first: %s", bench.fail_.count, bench.fail_.first.c_str());
+            }
+            if (ok) {
+                passed++;
+                std::printf("PASS %s\n", sc.name.c_str());
+            } else {
+                failed++;
+                misses.push_back(sc.name);
+                std::printf("FAIL %s: %s\n", sc.name.c_str(), why.c_str());
+            }
+            std::fflush(stdout);
+        }
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed ? 1 : 0;
+}

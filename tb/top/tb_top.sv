@@ -1,0 +1,103 @@
+module tb_top #(
+    parameter CI_RASTER = 1
+) (
+    input  wire        osc_25m,
+    input  wire        reset_n,
+    input  wire        cl_a_rx_clk,
+    input  wire [3:0]  cl_a_rx_data,
+    input  wire        cl_b_rx_clk,
+    input  wire [3:0]  cl_b_rx_data,
+    input  wire        hud_rx_clk,
+    input  wire [3:0]  hud_rx_data,
+    output wire        cl_a_tx_clk,
+    output wire [3:0]  cl_a_tx_data,
+    output wire        cl_b_tx_clk,
+    output wire [3:0]  cl_b_tx_data,
+    output wire        hud_tx_clk,
+    output wire [3:0]  hud_tx_data,
+    output wire [20:0] sra_addr,
+    inout  wire [15:0] sra_dq,
+    output wire        sra_clk,
+    output wire        sra_ce_n,
+    output wire        sra_we_n,
+    output wire [20:0] srb_addr,
+    inout  wire [15:0] srb_dq,
+    output wire        srb_clk,
+    output wire        srb_ce_n,
+    output wire        srb_we_n,
+    input  wire        spi_sck,
+    input  wire        spi_cs_n,
+    input  wire        spi_mosi,
+    output wire        spi_miso,
+    output wire        fault_n,
+    output wire        irq_n,
+    input  wire [6:0]  force_reset,
+    output wire [6:0]  domain_reset,
+    output wire [1:0]  commit,
+    output wire [1:0]  sv_hold,
+    output wire [1:0]  verdict_valid,
+    output wire [1:0]  verdict_good,
+    output wire [9:0]  verdict_cause,
+    output wire [63:0] verdict_counter,
+    output wire [1:0]  aligned,
+    output wire [1:0]  locked,
+    output wire [1:0]  dl_valid
+);
+
+    // internal probes, for the report and the commit count only
+    assign domain_reset = {dut.rst_rx_hud, dut.rst_rx_cl, dut.rst_out_hud, dut.rst_out_cl,
+                           dut.rst_sram, dut.rst_codec, dut.rst_ctrl};
+    assign commit  = {dut.hud_st_commit, dut.cl_st_commit};
+    assign sv_hold = {dut.hud_sv_hold, dut.cl_sv_hold};
+    assign verdict_valid   = {dut.hud_verdict_valid, dut.cl_verdict_valid};
+    assign verdict_good    = {dut.hud_verdict_good, dut.cl_verdict_good};
+    assign verdict_cause   = {dut.hud_verdict_cause, dut.cl_verdict_cause};
+    assign verdict_counter = {dut.hud_verdict_counter, dut.cl_verdict_counter};
+    assign aligned = {dut.hud_aligned, dut.cl_aligned};
+    assign locked  = {dut.hud_ot_locked, dut.cl_ot_locked};
+    assign dl_valid = {dut.hud_dl_valid, dut.cl_dl_valid};
+
+    bridge_top #(.CI_RASTER(CI_RASTER)) dut (
+        .osc_25m(osc_25m), .reset_n(reset_n),
+        .cl_a_rx_clk(cl_a_rx_clk), .cl_a_rx_data(cl_a_rx_data),
+        .cl_b_rx_clk(cl_b_rx_clk), .cl_b_rx_data(cl_b_rx_data),
+        .hud_rx_clk(hud_rx_clk), .hud_rx_data(hud_rx_data),
+        .cl_a_tx_clk(cl_a_tx_clk), .cl_a_tx_data(cl_a_tx_data),
+        .cl_b_tx_clk(cl_b_tx_clk), .cl_b_tx_data(cl_b_tx_data),
+        .hud_tx_clk(hud_tx_clk), .hud_tx_data(hud_tx_data),
+        .sra_addr(sra_addr), .sra_dq(sra_dq), .sra_clk(sra_clk), .sra_ce_n(sra_ce_n), .sra_we_n(sra_we_n),
+        .srb_addr(srb_addr), .srb_dq(srb_dq), .srb_clk(srb_clk), .srb_ce_n(srb_ce_n), .srb_we_n(srb_we_n),
+        .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+        .fault_n(fault_n), .irq_n(irq_n)
+    );
+
+    // reset request of one domain goes to the input of its reset synchronizer,
+    // so the release still comes on the domain's own clock
+`define TB_FORCE(bit_index, path) \
+    always @(force_reset[bit_index]) \
+        if (force_reset[bit_index]) force path = 1'b1; \
+        else release path;
+
+`ifdef RST_PATH_CTRL
+    `TB_FORCE(0, `RST_PATH_CTRL)
+`endif
+`ifdef RST_PATH_CODEC
+    `TB_FORCE(1, `RST_PATH_CODEC)
+`endif
+`ifdef RST_PATH_SRAM
+    `TB_FORCE(2, `RST_PATH_SRAM)
+`endif
+`ifdef RST_PATH_OUT_CL
+    `TB_FORCE(3, `RST_PATH_OUT_CL)
+`endif
+`ifdef RST_PATH_OUT_HUD
+    `TB_FORCE(4, `RST_PATH_OUT_HUD)
+`endif
+`ifdef RST_PATH_RX_CL
+    `TB_FORCE(5, `RST_PATH_RX_CL)
+`endif
+`ifdef RST_PATH_RX_HUD
+    `TB_FORCE(6, `RST_PATH_RX_HUD)
+`endif
+
+endmodule
