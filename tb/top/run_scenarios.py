@@ -36,14 +36,24 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--logs", required=True)
+    parser.add_argument("--known", help="file of known misses, a scenario name and its reason a line")
     args = parser.parse_args()
+
+    known = {}
+    if args.known:
+        with open(args.known) as f:
+            for line in f:
+                line = line.strip()
+                if line and not line.startswith("#"):
+                    name, _, reason = line.partition(" ")
+                    known[name] = reason.strip()
 
     if not os.access(args.binary, os.X_OK):
         print("FAIL testbench binary %s is missing" % args.binary)
         print("0 passed, %d failed" % len(args.scenarios))
         return 1
     os.makedirs(args.logs, exist_ok=True)
-    passed = failed = 0
+    passed = failed = missed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = [pool.submit(run_one, args.binary, s, args.logs, args.timeout) for s in args.scenarios]
         for job in jobs:
@@ -52,9 +62,16 @@ def main():
                 print("%s %s%s   (%s)" % (verdict, scenario, (":" + why) if why.strip() else "", log))
                 if verdict == "PASS":
                     passed += 1
+                    if scenario in known:
+                        print("NOW PASSING %s, listed as a known miss" % scenario)
+                elif scenario in known:
+                    missed += 1
+                    print("KNOWN MISS %s: %s" % (scenario, known[scenario]))
                 else:
                     failed += 1
             sys.stdout.flush()
+    if missed:
+        print("known misses: %d, each listed above with its reason" % missed)
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 

@@ -1,0 +1,569 @@
+Top level
+=========
+
+The top level (``bridge_top``) contains the units in the order of the data
+flow: a receiver per panel (``rx_panel``), a line store per panel
+(``line_store``), the codec with both SRAM controllers and frame stores
+(``codec_core``), an output per panel (``out_panel``), the telltale unit with
+both compositors (``telltale_unit``), three transmitters (``lvds_tx``, cluster
+links A and B and the HUD link), the clock and reset unit (``clock_reset``) and
+the supervisor (``supervisor``). The only parameter is ``CI_RASTER``, which
+selects the CI rasters of the specification's raster table. Link clock and
+pixel rates are the same in both cases.
+
+The cluster transmitters take the overlay stream of the cluster compositor,
+even pixels (``cl_ovl_data[23:0]``) on link A and odd pixels
+(``cl_ovl_data[47:24]``) on link B. The nominal frame period given to each
+receiver and to the supervisor is the raster's horizontal total times its
+vertical total, in 25 MHz cycles and rounded: 416,667 for both full-size
+rasters, 3,077 (cluster) and 4,267 (HUD) for the CI rasters.
+
+Pin and bank plan
+-----------------
+
+The pin list (Pin list chapter) is generated from ``constraints/bridge.lpf``
+by ``scripts/pincheck.py``, which also checks it against the package data of
+the Trellis database and against the rules below.
+
+.. list-table:: Banks
+   :header-rows: 1
+
+   * - Bank
+     - Side
+     - VCCIO
+     - Use
+     - Pins used
+   * - 7
+     - left, upper
+     - 2.5 V
+     - the 15 LVDS input pairs, on A/B and C/D sites
+     - 30
+   * - 2
+     - right, upper
+     - 2.5 V
+     - cluster link A and four pairs of cluster link B, LVDS outputs
+     - 18
+   * - 3
+     - right, lower
+     - 2.5 V
+     - the fifth pair of cluster link B and the HUD link, LVDS outputs
+     - 12
+   * - 1
+     - top, right
+     - 3.3 V
+     - 25 MHz oscillator, SRAM bank A data, address bits 12 to 0, clock and
+       controls
+     - 33
+   * - 0
+     - top, left
+     - 3.3 V
+     - SRAM bank A address bits 20 to 13, reset, SPI slave, fault and
+       interrupt outputs
+     - 15
+   * - 6
+     - left, lower
+     - 3.3 V
+     - SRAM bank B data, address bits 13 to 0, clock and controls
+     - 33
+   * - 8
+     - bottom
+     - 3.3 V
+     - SRAM bank B address bits 20 to 14
+     - 7
+
+The design uses 118 ports on 148 package pins (30 LVDS pairs). The LVDS
+pins use ``IO_TYPE=LVDS``, which is how nextpnr and Trellis name the 2.5 V
+LVDS25 standard of the Lattice tools, and the 3.3 V pins use ``LVCMOS33``,
+with ``SLEWRATE=FAST`` and ``DRIVE=8`` on the SRAM pins. Each LVDS port
+names the true pin of its pair, and the complement pin is never used for
+anything else.
+
+Inputs. All 15 LVDS input pairs are in bank 7, where 16 pairs exist (A/B and
+C/D at eight rows). The cluster link A clock is on A4, the upper-left PLL input
+(ULC_GPLL0T_IN), so it reaches that PLL by the dedicated route. The HUD clock is
+on G3 (PCLKT7_1), a bank 7 PCLK pair, and reaches the lower-left PLL through the
+primary clock network, because the lower-left PLL's own input pin (P3) is in
+bank 6 at 3.3 V. The top level buffers it with a DCCA (``u_hud_clk_buffer``)
+for this. Without the buffer nextpnr does not promote a net whose only load is
+a PLL input, and it routed the pin to the PLL through about 50 rows of general
+routing. The link B clock lane is captured as data and has no clock
+function. Every input has ``DIFFRESISTOR=100`` (on-chip termination), on A/B
+and C/D sites alike.
+
+Outputs. True LVDS outputs exist only on the A/B sites of banks 2 and 3, nine
+in bank 2 and eight in bank 3. The 15 output pairs cannot be split in whole
+links of five between 9 and 8 sites, so cluster link B spans both banks (four
+pairs in bank 2 and ``cl_b_tx_data[3]`` on L20 in bank 3). The cluster output
+edge clock therefore drives ODDR71B cells in both banks. The two A/B sites
+left free are T19 and U18 in bank 3.
+
+Top SRAM. Banks 0 and 1 have 27 + 33 = 60 pins, for the 40 pins of SRAM bank
+A, the oscillator, reset, the four SPI pins and the two status outputs (48).
+
+Bottom SRAM. The bottom edge carries only bank 8, whose 13 pins all have a
+configuration function. The configuration flash keeps CCLK, MOSI (W2), MISO
+(V2), CSSPIN (R2) and SN (T2). That leaves 9 pins of bank 8 (R1, T1, U1, V1,
+W1, Y2, U2, R3, T3) and the 33 of bank 6, 42 in all. T3 has no I/O register, so
+41 can carry registered SRAM signals. A 2M x 18 SRAM with its full control set
+needs 50 pins, so each SRAM is wired with 40: 21 address, 16 data, clock, CE#
+and WE#. OE#, ADV/LD#, BWa#, BWb#, CEN#, ZZ and MODE are strapped on the board,
+and the two parity bits are unused. The strapping is an assumed board
+requirement, to be confirmed with the customer. Bank B uses bank 6 (33 pins)
+and seven bank 8 pins, leaving R3 and T3 free. Bank A uses the same 40
+signals.
+
+The oscillator is on B12 (PCLKT1_0, bank 1). From there it drives the primary
+clock network as ``clk_ctrl`` and the CLKI inputs of both right-hand PLLs. The
+first place and route (its run record) placed and routed both PLLs from
+this pin.
+
+.. list-table:: Pin check rules
+   :header-rows: 1
+
+   * - Rule
+     - Checked on
+   * - every port has exactly one LOCATE and one IOBUF with IO_TYPE
+     - every port bit of ``bridge_top``
+   * - every LOCATE and IOBUF names a port of ``bridge_top``
+     - every constraint (nextpnr ignores a LOCATE of an unknown name)
+   * - the pin is a CABGA381 I/O pin and no pin is used twice
+     - every port, complement pins included
+   * - the pin is in the bank of the plan
+     - every port
+   * - one VCCIO per bank, equal to the plan's
+     - every bank
+   * - LVDS outputs on an A pin of bank 2 or 3, LVDS inputs on an A or C pin
+     - every LVDS port
+   * - no configuration pin (CCLK, MOSI, MISO, CSSPIN, SN), no SRAM pin on T3
+     - every port
+   * - cluster link A clock on a ULC_GPLL input, HUD clock on a bank 7 PCLK
+       pin, oscillator on a clock-capable pin
+     - the three clock inputs
+
+No pin-plan change has been made since the first constraints file.
+
+Clock plan
+----------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Constraint
+   * - ``clk_ctrl`` (net ``osc_25m``)
+     - 25 MHz oscillator on B12, no PLL
+     - 25 MHz
+     - 25.0 MHz, FREQUENCY PORT
+   * - ``clk_rx_cl``
+     - upper-left PLL from the cluster link A clock, CLKDIVF by 3.5
+     - 46.8 MHz
+     - 46.8 MHz (port ``cl_a_rx_clk`` and net)
+   * - cluster receiver edge clock and PLL feedback (``u_rx_cl.clk_feedback``)
+     - upper-left PLL, 46.8 x 7 / 2
+     - 163.8 MHz
+     - 163.8 MHz, derived by nextpnr from the port constraint
+   * - ``clk_rx_hud``
+     - lower-left PLL from the HUD link clock, CLKDIVF by 3.5
+     - 42.0 MHz
+     - 42.0 MHz (port ``hud_rx_clk`` and net)
+   * - HUD receiver edge clock and PLL feedback (``u_rx_hud.clk_feedback``)
+     - lower-left PLL, 42.0 x 7 / 2
+     - 147.0 MHz
+     - 147.0 MHz, derived
+   * - ``eclk_out_cl``
+     - upper-right PLL CLKOP, VCO / 4
+     - 163.39 MHz
+     - 163.8 MHz
+   * - ``clk_out_cl``
+     - CLKDIVF by 3.5 of ``eclk_out_cl``
+     - 46.68 MHz
+     - 46.8 MHz
+   * - ``clk_sram``
+     - upper-right PLL CLKOS, VCO / 5
+     - 130.71 MHz
+     - 131.0 MHz
+   * - ``clk_codec``
+     - upper-right PLL CLKOS2, VCO / 7
+     - 93.37 MHz
+     - 93.6 MHz
+   * - ``eclk_out_hud``
+     - lower-right PLL CLKOP, 25 x 41 / 7
+     - 146.43 MHz
+     - 147.0 MHz
+   * - ``clk_out_hud``
+     - CLKDIVF by 3.5 of ``eclk_out_hud``
+     - 41.84 MHz
+     - 42.0 MHz
+
+Every constraint is at the specification's figure, which is at or above the
+generated frequency. The output clocks are constrained at the link figures of
+their panels.
+
+The upper-right PLL divides the oscillator by CLKI_DIV = 7 to a 3.571 MHz
+phase detector input. Its feedback runs through CLKOS3 with CLKOS3_DIV = 3 and
+CLKFB_DIV = 61, so the VCO runs at 25 / 7 x 61 x 3 = 653.57 MHz. The feedback
+cannot use one of the used outputs, because 183 = 3 x 61 has no factor among
+their dividers 4, 5 and 7. CLKOP_DIV = 4, CLKOS_DIV = 5 and CLKOS2_DIV = 7 give
+163.39, 130.71 and 93.37 MHz. The lower-right PLL uses CLKI_DIV = 7, CLKFB_DIV
+= 41 and CLKOP_DIV = 4 with feedback on CLKOP, which gives a VCO of 585.71 MHz
+and 146.43 MHz on CLKOP. ecppll accepts a 3.571 MHz phase detector input with
+CLKFB_DIV = 61 and CLKFB_DIV = 41 (it was asked for 217.857 MHz and for
+146.429 MHz on CLKOP), and both VCO frequencies are inside the 400 to 800 MHz
+range, which nextpnr also checks. The PLL instances are written by hand, and
+the four PLLs are bound to their sites by BEL attributes: the upper-right and
+lower-right PLLs in ``clock_reset``, the receiver PLLs in ``rx_panel`` and once
+more by the synthesis script, which finds each receiver PLL by its link clock
+pin.
+
+Edge clocks. Each output edge clock passes one ECLKSYNCB, whose output also
+feeds the output CLKDIVF. nextpnr promotes ``eclk_out_cl`` to an edge clock of
+bank 2 and of bank 3 (one ECLKBUF each) and ``eclk_out_hud`` to bank 3, so bank
+2 uses one of its edge clocks and banks 3 and 7 use both. All four CLKDIVF
+cells are in use (two receivers, two outputs). ``clock_reset`` starts each
+output gearbox from the oscillator domain: after the PLL lock is seen for 8
+control cycles the CLKDIVF reset is released while the ECLKSYNCB is stopped,
+the edge clock restarts 8 cycles later, and the output domain reset is
+released after 8 more. This keeps the divided clock in step with every
+ODDR71B of both banks.
+
+Primary clocks. nextpnr gives only primary clocks 0 to 7 to a net that
+reaches any pin other than a flip-flop, LUT RAM or I/O logic clock (a block
+RAM clock or a PLL input, for example), and it hands out the primary clocks in
+cell order, lowest number first, to every net alike. A promoted clock that finds
+none of the 8 left is not routed at all, and nextpnr still reports success.
+The design therefore has exactly 8 primary clocks: ``clk_ctrl``,
+``clk_rx_cl``, ``clk_rx_hud``, ``clk_codec``, ``clk_sram``, ``clk_out_cl``,
+``clk_out_hud`` and the buffered HUD link clock. The receivers' PLL feedback
+outputs also clock their start-up counters (9 flip-flops each), and the
+synthesis script marks these two nets ``noglobal``, so they are routed as
+local clocks next to their PLLs. The timing check fails on any net that has
+loads and no routing.
+
+nextpnr times a path only inside one clock. It reports the worst path between
+each pair of clocks as a cross-domain path, with its delay, but checks no
+limit on it, and it ignores ``set_false_path``. Gearing paths between an edge
+clock and its CLKDIVF output are inside the I/O logic and are not timed by
+nextpnr, so the edge clocks appear in the log with their constraints but not
+in the Fmax list.
+
+Reset plan
+----------
+
+Every domain has an active-high reset that asserts asynchronously and is
+released on its own clock by a ``reset_sync``.
+
+.. list-table:: Domain resets
+   :header-rows: 1
+
+   * - Reset
+     - Made in
+     - Sources
+   * - ``rst_ctrl``
+     - ``clock_reset``
+     - external ``reset_n``
+   * - ``rst_codec``
+     - ``clock_reset``
+     - external reset, upper-right PLL lock
+   * - ``rst_sram``
+     - ``clock_reset``
+     - external reset, upper-right PLL lock
+   * - ``rst_out_cl``
+     - ``clock_reset``
+     - external reset (through ``rst_ctrl``), upper-right PLL lock, the
+       gearbox start-up
+   * - ``rst_out_hud``
+     - ``clock_reset``
+     - external reset (through ``rst_ctrl``), lower-right PLL lock, the
+       gearbox start-up
+   * - ``rst_rx_cl``, ``rst_rx_hud``
+     - ``rx_panel``
+     - external reset, receiver PLL lock, the receiver's divider reset
+
+The external reset is passed to both receivers as ``rst_async``. A loss of lock
+of the upper-right PLL resets the codec, SRAM and cluster output domains
+together. A loss of lock of the lower-right PLL resets only the HUD output
+domain.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_rx``
+     - The line store ignores writes, clears its tags and drops an
+       announcement in flight. Its output side fails every beat until a
+       snapshot taken after the reset arrives (Output chapter, Resets).
+   * - ``rst_codec``
+     - ``cs_line_ready`` stays low, and a line completed before or during the
+       reset is never announced afterwards (Output chapter, Resets). A codec
+       or SRAM reset since a frame started keeps that frame from being
+       committed (specification, Buffer ownership).
+   * - ``rst_out``
+     - The output raster restarts at blanking line VA in hold and runs at its
+       nominal total until it locks again (Output chapter, Resets).
+   * - ``rst_sram``, ``rst_ctrl``
+     - Described by the memory and control chapters, which are not yet
+       written.
+
+Clock crossings
+---------------
+
+Every crossing is made with the cells of ``rtl/common``. ``scripts/crossings.py``
+lists them from the synthesized netlist. It walks back from the data, enable
+and synchronous reset inputs of every register and block RAM through the
+combinational cells, and a register whose cone reaches a register, RAM or pin
+of another clock is a crossing. Each crossing must be one of the following,
+and any other is an error.
+
+.. list-table:: Crossing kinds
+   :header-rows: 1
+
+   * - Kind
+     - Accepted when
+   * - ``sync_bit``
+     - the first stage of a ``sync_bit`` is fed directly by one register, pin
+       or PLL lock output, with no logic ahead of it
+   * - ``sync_word`` held data
+     - the destination register is in ``sync_word`` and every foreign source
+       is its held value
+   * - ``async_fifo`` read data and memory
+     - the RAM and its read register belong to an ``async_fifo`` instance
+   * - dual-clock RAM of a unit
+     - the RAM's instance prefix is listed in ``flow/ram_crossings.txt``,
+       because its reads are ordered by a line-granular handshake whose
+       control goes through the cells above
+   * - input register
+     - an I/O input register sampling its own pin
+   * - asynchronous reset
+     - the reset of a register comes from its own domain, or the register is
+       in ``reset_sync``
+
+The handshake protocols of the listed RAMs are verified by the testbenches of
+their units, not by this script. After place and route the script also reads
+nextpnr's detailed net timing. Every ``sync_bit`` input net must have a routed
+delay, at most the shorter of the two clock periods, and the worst
+cross-domain path that nextpnr reports between two clocks must also be shorter
+than the shorter period. This bounds the bit skew of the Gray-coded FIFO
+pointers to less than one source clock.
+
+The lists below come from the first place and route of the complete design.
+The counts are cells: one per synchronizer stage fed from the other clock, per
+held-data register, per FIFO read register and per block RAM. The routed delay
+is that of the net into the first synchronizer stage, and it is empty where the
+source is a pin or a PLL lock, or where the check rests on the worst
+cross-domain path instead.
+
+.. list-table:: Register crossings, first place and route of the complete design
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cells by kind
+     - Worst routed input delay (ns)
+   * - PLL locks
+     - clk_ctrl
+     - sync_bit (4)
+     -
+   * - clk_codec
+     - clk_out_cl
+     - sync_bit (1)
+     - 1.43
+   * - clk_codec
+     - clk_out_hud
+     - sync_bit (1)
+     - 1.18
+   * - clk_codec
+     - clk_rx_cl
+     - sync_bit (3)
+     - 2.48
+   * - clk_codec
+     - clk_rx_hud
+     - sync_bit (3)
+     - 3.29
+   * - clk_codec
+     - clk_sram
+     - sync_bit (70), sync_word (22)
+     - 1.53
+   * - clk_ctrl
+     - clk_out_cl
+     - sync_bit (2), sync_word (56)
+     - 1.22
+   * - clk_ctrl
+     - clk_out_hud
+     - async_fifo (31), sync_bit (7), sync_word (56)
+     - 1.38
+   * - clk_ctrl
+     - clk_rx_cl
+     - sync_bit (25)
+     - 1.58
+   * - clk_ctrl
+     - clk_rx_hud
+     - sync_bit (25)
+     - 1.61
+   * - clk_out_cl
+     - clk_codec
+     - sync_bit (2), sync_word (10)
+     - 1.11
+   * - clk_out_cl
+     - clk_ctrl
+     - sync_bit (4)
+     - 1.10
+   * - clk_out_cl
+     - clk_rx_cl
+     - sync_bit (1)
+     - 1.15
+   * - clk_out_hud
+     - clk_codec
+     - sync_bit (2), sync_word (10)
+     - 1.16
+   * - clk_out_hud
+     - clk_ctrl
+     - sync_bit (9)
+     - 1.41
+   * - clk_out_hud
+     - clk_out_cl
+     - sync_bit (1)
+     - 0.97
+   * - clk_out_hud
+     - clk_rx_hud
+     - sync_bit (1)
+     - 1.02
+   * - clk_rx_cl
+     - clk_codec
+     - sync_bit (3), sync_word (11)
+     - 3.17
+   * - clk_rx_cl
+     - clk_ctrl
+     - sync_bit (4), sync_word (38)
+     - 2.72
+   * - clk_rx_cl
+     - clk_out_cl
+     - sync_bit (18), sync_word (105)
+     - 4.05
+   * - clk_rx_hud
+     - clk_codec
+     - sync_bit (3), sync_word (11)
+     - 3.73
+   * - clk_rx_hud
+     - clk_ctrl
+     - sync_bit (4), sync_word (38)
+     - 1.31
+   * - clk_rx_hud
+     - clk_out_hud
+     - sync_bit (18), sync_word (105)
+     - 3.51
+   * - clk_sram
+     - clk_codec
+     - sync_bit (70), sync_word (26)
+     - 1.73
+   * - clk_sram
+     - clk_ctrl
+     - sync_bit (8)
+     - 1.60
+   * - clk_sram
+     - clk_out_cl
+     - sync_bit (1)
+     - 0.92
+   * - clk_sram
+     - clk_out_hud
+     - sync_bit (1)
+     - 0.93
+   * - input pins
+     - clk_ctrl
+     - sync_bit (4)
+     -
+
+.. list-table:: Dual-clock RAMs, first place and route of the complete design
+   :header-rows: 1
+
+   * - Clocks
+     - Block RAMs by kind
+   * - clk_codec and clk_sram
+     - async_fifo RAM (6), dual-clock RAM (6)
+   * - clk_codec and clk_out_cl
+     - dual-clock RAM (8)
+   * - clk_codec and clk_out_hud
+     - dual-clock RAM (6)
+   * - clk_codec and clk_rx_cl
+     - dual-clock RAM (12)
+   * - clk_codec and clk_rx_hud
+     - dual-clock RAM (12)
+   * - clk_out_cl and clk_out_hud
+     - dual-clock RAM (32)
+   * - clk_out_cl and clk_rx_cl
+     - dual-clock RAM (12)
+   * - clk_out_hud and clk_rx_hud
+     - dual-clock RAM (12)
+
+Floorplan
+---------
+
+The receivers, their framing and the write sides of the line stores sit along
+the left edge next to bank 7. The output timing, the live read side of the
+line stores, the compositors, the icon store and the transmitters sit along
+the right edge next to banks 2 and 3. The codec fills the centre, with the
+bank A slices (cluster slices 0 and 1, HUD slice 0) in the upper half near the
+top SRAM controller and the bank B slices in the lower half near the
+lower-left controller. No region constraints are applied yet. The placement
+pictures of the run records show where the placer put each unit.
+
+Implementation flow
+-------------------
+
+.. list-table:: Flow targets (mk/flow.mk)
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - In CI
+   * - ``lint-top``
+     - Verilator ``--lint-only -Wall`` on all of ``rtl/`` with ``bridge_top``
+       as top, the ``sim/ecp5`` models and the Yosys ECP5 blackboxes
+     - yes (``lint``)
+   * - ``unit-flow``
+     - the pin check, and the self-test of the pin, timing and crossing
+       checks on planted faults
+     - yes (``unit``)
+   * - ``synth``
+     - Yosys ``synth_ecp5 -nowidelut`` of all of ``rtl/`` at full size, the
+       utilization report and the netlist crossing check
+     - yes
+   * - ``pack``
+     - nextpnr place and route of the full netlist on the committed seed, the
+       routing check and ecppack
+     - yes
+   * - ``pnr``
+     - nextpnr with the static placer and router2 on the committed seed (1),
+       then the timing check, the crossing check with routed delays, the
+       placement picture and ecppack
+     - no (release)
+   * - ``pnr-seeds``
+     - ``pnr`` on the committed seed and seeds 2, 3 and 4, one after another
+     - no (release)
+
+The timing check fails on a net with loads and no routing, when any clock
+misses its constraint, when a clock of
+the clock plan is missing from the report, when a constraint is below the
+clock plan's figure, on any nextpnr error, on a hold violation, and when the
+placement, routing, Fmax or slack histogram section is missing from the log.
+nextpnr prints its hold section only when it finds a violation, so a log
+without that section passes hold. ``pnr-seeds`` passes when the committed
+seed and at least one of the other three pass, and it reports all four.
+
+CI packs a bitstream from a place and route. nextpnr also offers
+``--pack-only`` (packing and the checks of pins, PLL, edge clock and CLKDIVF
+sites, without placement) and ``--no-route``, but ecppack needs a routed
+configuration. The rule for CI is a bitstream when a place and route of the
+complete design takes under 15 minutes, and packing only otherwise. The first
+place and route of the complete design (48,756 LUTs) took 669 s with the
+static placer and router2, so ``pack`` runs that place and route on the
+committed seed and ecppack. It fails when routing does not finish, when a net
+is left unrouted or when ecppack fails. A clock miss does not stop it, because
+timing is the release check of ``pnr``. With router1 the same design was still
+routing after more than 20 minutes, so the flow uses router2. The first run of
+``make pack`` itself took 20 min 51 s, of which about 14 minutes were nextpnr
+on a machine shared with other jobs, so the margin to the 15-minute rule is
+small and CI is above its aim of twenty minutes. If a later run of the
+complete design passes 15 minutes, ``pack`` goes back to ``--pack-only``.

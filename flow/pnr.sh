@@ -1,0 +1,39 @@
+#!/bin/sh
+# flow/pnr.sh <netlist> <seed> <output folder>
+set -u
+netlist=$1
+seed=$2
+out=$3
+mkdir -p "$out"
+rm -f "$out/report.json" "$out/routed.json" "$out/bridge.config" "$out/bridge.bit" "$out/pnr.log" \
+    "$out/timing.md" "$out/crossings.md" "$out/placement.png" "$out/seconds"
+
+start=$(date +%s)
+${NEXTPNR:-nextpnr-ecp5} --85k --package CABGA381 --speed 8 \
+    --json "$netlist" --lpf constraints/bridge.lpf \
+    --placer static --router router2 --seed "$seed" --threads 2 \
+    --report "$out/report.json" --detailed-timing-report \
+    --write "$out/routed.json" --textcfg "$out/bridge.config" \
+    --log "$out/pnr.log" > /dev/null 2>&1
+pnr_status=$?
+echo $(( $(date +%s) - start )) > "$out/seconds"
+echo "nextpnr seed $seed exit $pnr_status after $(cat "$out/seconds") s"
+
+status=0
+[ $pnr_status -eq 0 ] || status=1
+
+python3 scripts/timing_check.py "$out/pnr.log" "$out/report.json" --routed "$out/routed.json" \
+    --markdown "$out/timing.md" || status=1
+python3 scripts/crossings.py "$netlist" --report "$out/report.json" \
+    --ram-allow flow/ram_crossings.txt --markdown "$out/crossings.md" || status=1
+python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" || status=1
+
+if [ -s "$out/bridge.config" ]; then
+    ${ECPPACK:-ecppack} --compress "$out/bridge.config" --bit "$out/bridge.bit" || status=1
+else
+    echo "no configuration written, nothing to pack"
+    status=1
+fi
+
+echo "seed $seed: $([ $status -eq 0 ] && echo PASS || echo FAIL)"
+exit $status
