@@ -17,6 +17,7 @@ lint-codec:
 	done; done
 
 $(CODEC_BUILD)/tb_w%/Vcodec_tb: $(CODEC_DEPS)
+	mkdir -p $(CODEC_BUILD)/tb_w$*
 	$(VERILATOR) --cc --exe --build -j 2 -Wall -Irtl/codec --top-module codec_tb -GWIDTH=$* \
 		--Mdir $(CODEC_BUILD)/tb_w$* -o Vcodec_tb -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
 		-CFLAGS "-O2 -std=c++17 -DTB_WIDTH=$* -I$(CURDIR)/model" \
