@@ -300,7 +300,12 @@ A reset of clk (rst high for at least one clock) abandons any line in
 progress and leaves the unit idle. It clears the line state, the rate control,
 the buffers and, in the decoder, the concealment state. The line RAM content
 is not cleared. Instead a flag marks it as zero, matching the model's
-SliceState::reset, until a line has been reconstructed in full. While rst is
+SliceState::reset, until a line has been reconstructed in full. The encoder
+also clears its left-neighbour registers and its above-left register with rst.
+Pixel 0 indexes its selection tables with the compares of these registers,
+and although every index gives the same entry there, an unknown value before
+the first line made a four-state simulation compute an unknown group size,
+which stopped the packer and the pixel input after the first groups. While rst is
 high no pixel or word is taken or offered and line_idle is low. The registers
 take rst on the clock edge, while the handshake outputs and line_idle are
 gated by rst directly, so they fall as soon as rst rises even in the clock
@@ -351,6 +356,11 @@ paths.
      - 2
      - 123.84 to 133.23 MHz
 
+The table predates the reset of the encoder's left-neighbour and above-left
+registers. After that change only enc_slice at WIDTH 640, seed 1, was run
+again: 127.13 MHz (129.75 before), 4,008 LUT4 and 1,368 FF. The other seeds
+and units were not run again.
+
 Every run meets the 93.6 MHz codec clock. The encoder meets 125 MHz on two of
 four seeds at each width, and its limit is the first clock of the prediction
 loop, from the left pixel through the compares to the rounded magnitude. The
@@ -380,5 +390,7 @@ group was coded.
 It prints "N passed, M failed" and fails on any mismatch, a time-out or a
 crash.
 
+The codec cells are also simulated inside the memory unit's testbench
+(four-state, Icarus, WIDTH 32), which compares decoded pixels with the model.
 Not run for the codec: formal proofs, netlist simulation, a four-state
-simulation and coverage measurement.
+simulation at WIDTH 480 or 640 and coverage measurement.

@@ -18,7 +18,14 @@ Beat ``k`` of slice ``j`` is read in feeder cycle ``k x S + j`` (``S`` = 4
 cluster or 2 HUD slices), so the feeder reads one beat per clock and a line
 takes 960 (cluster) or 1,280 (HUD) codec clocks. A pixel FIFO of eight entries
 sits in front of each encoder, and the feeder waits while any of them cannot
-take two more beats.
+take two more beats. The encoder takes at most one pixel every two clocks
+(``pix_valid``, ``pix_ready``), and every word it offers is taken in the clock
+in which it is offered. A line starts only when every encoder of the panel
+shows ``line_idle``, because ``enc_slice`` ignores a ``line_start`` during a
+line.
+
+Both beat indices, ``cs_rd_x`` and ``dl_rd_x``, are 11 bits wide, enough for
+the 1,280 beats of a full HUD line.
 
 Each slice has its own write FIFO (``async_fifo``, 1,024 x 17, codec to SRAM
 clock). Bit 16 marks a header word. A line header carries the line number in
@@ -76,8 +83,8 @@ Decode schedule
 ---------------
 
 At the output frame boundary the scheduler requests lines 0 and 1, the first
-request carrying the latch flag, and decodes line 0 as soon as it has arrived.
-At the start of output line ``m`` (``m`` below VA) it starts the decoders on
+request (line 0) carrying the latch flag, and decodes line 0 as soon as it has
+arrived. At the start of output line ``m`` (``m`` below VA) it starts the decoders on
 line ``m+1`` from staging slot ``(m+1) mod 2`` and requests line ``m+2`` into
 slot ``m mod 2``, which held line ``m``, decoded during line ``m-1``. Decoded
 line ``m+1`` is written into decoded slot ``(m+1) mod 2``, which held line
@@ -86,11 +93,31 @@ to be decoded. A line whose answer has not arrived when its decode starts is
 decoded as bad, and a slice whose line failed its CRC twice is decoded with
 ``line_bad`` set, so the decoder conceals it.
 
-The frame store latches the last good buffer when the request with the latch
-flag arrives, a few cycles after the boundary, so the latch and the fetches
-of the new frame are in order. ``dl_valid`` is the latched flag, forced low
-while the codec domain is in reset, synchronized to the output clock, and
-held low after an output reset until the next boundary.
+Each decoder start is held until the decoder shows ``line_idle``, because
+``dec_slice`` ignores a ``line_start`` during a line, and is then given as a
+one-clock pulse with the line number and the bad flag. A second decode
+request for the same decoder before the first has started is an error, and
+the simulation reports it. The staging memory is read one word ahead of the
+decoder port, so a word is offered in every clock from the clock after the
+start until the line's 240 or 320 words are taken. The decoder therefore runs
+at its fixed latency of 54 + 2k clocks for pixel k, and a line takes
+2 x WIDTH + 53 codec clocks (1,013 at full cluster size, 1,333 HUD, 117 in the
+CI rasters). A qp 0 group can need about 17 bits a clock (137 bits in eight
+clocks), which a source of one word every two clocks cannot give. Decoded line ``m+1`` must be complete
+before output line ``m+1`` starts. Its decode begins a few codec clocks after
+output line ``m`` starts, once the line start has crossed into the codec
+clock, so the decoder has one output line time less those clocks. That is
+2,080 codec clocks for a cluster line and 3,120 for a HUD line at full size,
+and 192 and 285 in the CI rasters.
+
+The decoder latch is set a few cycles after ``ot_boundary``, when the line 0
+fetch request with the latch flag reaches the frame store, so the latch and
+the fetches of the new frame are in order. ``dl_valid`` is the latched flag,
+forced low while the codec domain is in reset, and synchronized to the output
+clock. A codec reset clears the decoder latch, so ``dl_valid`` stays low until
+the next boundary sets it again. After an output reset ``dl_valid`` also stays
+low until the next boundary, because the decoded lines of the current frame
+are not in step with the restarted output timing.
 
 Address map
 -----------
@@ -269,7 +296,10 @@ the logic behind it cannot take.
      - Bank controllers, PHYs and frame stores restart. CE# and WE# are held
        high and DQ is released. The last good frame and the latch are lost
        (no last good frame until the next commit). The write FIFOs are
-       emptied, and a fetch in flight is given up at the next boundary.
+       emptied, and a fetch in flight is given up at the next boundary. A
+       reset during a write burst leaves the last two write commands without
+       data at the SRAM. They belong to the open frame, which is never
+       committed.
    * - ``rst_rx_cl``, ``rst_rx_hud``
      - Only the verdict crossing of that panel. A verdict in flight can be
        lost, and that frame is then not committed.
@@ -398,50 +428,101 @@ because the capture edge is chosen for the board delays.
 Verification
 ------------
 
-``make unit-mem`` runs, in about one minute:
+``make unit-mem`` runs, in about two and a half minutes on two cores:
 
+- ``tb/mem/codec_expect.cpp``, built with ``-O2`` against the codec model. It
+  codes and decodes 32 frames of the testbench's source pattern for both
+  panels, slice by slice, with ``encode_line`` and ``decode_line``, and writes
+  the decoded pixels to ``build/mem``. For cluster slice 0 it also writes lines
+  5 to 15 with line 5 concealed (``conceal_line``). It fails when a line is not
+  legal or the pattern gives no reserve group.
 - ``tb/mem/tb_frame_store.v`` (Icarus): commit rules, retirement counting,
   latch against writer, every Murphi counterexample as a directed case,
   SRAM and codec resets with a take in the first cycle after each.
-- ``tb/mem/tb_codec_core.v`` (Icarus, CI rasters, two SRAM models, behavioural
-  encoder and decoder stand-ins in ``tb/mem``): commits of good frames, no
-  commit of a bad frame, decoded pixels that all belong to one good frame, a
-  word bad on both reads (retry, fail, concealed slice line), a word bad on the
-  first read only (retry, no fail), a codec reset and an SRAM reset alone in
-  mid-frame with traffic running and an access in the first cycle after the
-  reset, a frame that starts while a write FIFO is not empty (skipped), a
-  verdict marker that finds its FIFO full (dropped, frame not committed),
-  a receiver reset over the verdict of a frame (not committed) and an
-  output reset in mid-frame (``dl_valid`` low until the next boundary), no
-  SRAM timing error or contention, no unknown SRAM pin after reset.
+- ``tb/mem/tb_codec_core.v`` (Icarus, four-state, CI rasters, the codec's own
+  ``enc_slice`` and ``dec_slice``, two SRAM models). It runs twice from
+  power-up, side by side, once for the data cases and once (``+resets``) for
+  the codec, SRAM, marker and output cases of the table below.
 - the I/O logic packing check.
 
-The stand-ins code a pixel pair into one word of green bytes, so the data
-through the memory can be checked without the codec model. The codec's own
-``enc_slice`` and ``dec_slice`` are linted with ``codec_core`` (``make
-lint-mem``). In a four-state Icarus run of ``codec_core`` with them, the
-encoder stopped taking pixels after 24 pixels of the first line, so no frame
-was stored; that run is not part of the unit tests.
+Every decoded pixel that the output side reads while ``dl_valid`` is high is
+compared with the model's pixel of the frame that was latched. The testbench
+finds that frame from the commit pulses and the latch request.
+
+.. list-table:: Cases of tb_codec_core
+   :header-rows: 1
+
+   * - Case
+     - Checked
+   * - steady input, both panels
+     - commits, last good frame, decoded pixels equal to the model
+   * - every line of both runs
+     - decoded line ``m`` complete at the start of output line ``m``, every
+       decoder line 117 clocks from start to ``line_done``, the 16 words of
+       every decoded slice line taken in 16 consecutive clocks, no encoder or
+       decoder start while the cell is busy, no unknown control output or
+       SRAM pin after reset, no SRAM timing error or bus contention
+   * - bad verdict
+     - not committed, commits resume
+   * - a word bad on both reads
+     - retry and fail, slice lines 5 to 15 equal to the model's concealment
+   * - a word bad on the first read only
+     - retry, no fail
+   * - frame start while a write FIFO is not empty
+     - the frame is skipped
+   * - receiver reset over a verdict
+     - not committed, commits resume
+   * - codec reset alone in mid-frame, line announced in the first cycle after
+     - not committed, last good frame kept, ``dl_valid`` low until the next
+       boundary, commits and decoded frames resume
+   * - SRAM reset alone in mid-frame
+     - last good frame dropped, at most two write commands per bank cut, not
+       committed, commits and decoded frames resume
+   * - verdict marker that finds its FIFO full
+     - dropped, not committed, commits resume
+   * - output reset alone in mid-frame
+     - ``dl_valid`` low in the reset and until the next boundary, decoded
+       frames resume
+
+The testbench reads some internal signals of ``mem_panel_codec`` (beat
+requests of the feeder, encoder and decoder starts, ``line_idle``,
+``line_done``, word transfers) and of ``codec_core`` (fetch requests).
+In simulation ``mem_panel_codec`` prints a line starting with ``ERROR`` when a
+decoder start meets a busy decoder or a second decode request comes before
+the first has started, and the summary counts each such line as a failure.
+The testbench does not run in Verilator, which resolves the tristate DQ bus
+in two states and reports bus contention at every turn of the SRAM model.
 
 Each check was shown once to fail on a bad input. A copy of the frame store
 that commits without the retirement counts fails three cases of
 ``tb_frame_store``. The copy of the PHY with the clock in phase makes the SRAM
 model report hold violations on address, control and write data, and
-``tb_codec_core`` then fails. The packing check fails when it expects 41 pins,
-and the summary fails on a missing log. ``make model`` fails unless every
-mutant of the model fails.
+``tb_codec_core`` then fails. With one model pixel changed in every frame and
+the concealment file missing, ``tb_codec_core`` reports the pixel and the
+missing file. A copy of the scheduler that starts the decoders without
+waiting for ``line_idle`` and offers one word every 16 clocks fails the
+latency, deadline and pixel checks and prints the start errors. A copy with
+one word every two clocks fails only the word check, because in the CI
+rasters the 16 words of a line arrive well within the decoder lead. A copy
+of ``codec_core`` whose ``dl_valid`` ignores the output reset fails the
+``dl_valid`` and pixel checks after the output reset. The packing
+check fails when it expects 41 pins, and the summary fails on a missing log.
+``make model`` fails unless every mutant of the model fails.
 
 Known limits
 ------------
 
-- At full size a HUD line has 1,280 beats, but ``cs_rd_x`` and ``dl_rd_x`` of
-  the specification's tables are 10 bits wide, so HUD beats 1,024 to 1,279
-  cannot be addressed. Both ports need 11 bits. The CI rasters are not
-  affected.
 - ``cs_frame_tag`` is not used, because the FIFO drain rule makes a frame tag
   unnecessary.
-- The full-size traffic and the fetch deadline were derived above but not
-  simulated. Only the CI rasters were simulated, with the behavioural codec
-  stand-ins.
+- The full-size traffic, the fetch deadline and the decode deadline were
+  derived above but not simulated. Only the CI rasters were simulated, where
+  a slice line is 32 pixels and most groups (41,481 of the 49,152 groups of the
+  model run) are reserve groups, because at that width the reserve test of
+  rate control leaves little room for normal groups. Normal groups at full
+  width are exercised by the codec's own unit test.
+- At full size the decode deadline also depends on the decoder lead of 48
+  clocks. A run of qp 0 groups long enough to use up the lead was not seen in
+  the CI rasters and was not constructed, so a late line at full size is not
+  ruled out by simulation.
 - The clock skew between the I/O registers of a bank and the best-case delays
   are not in the budget.

@@ -2,22 +2,31 @@ MEM_BUILD := $(BUILD)/mem
 MEM_RTL   := $(sort $(wildcard rtl/mem/*.v)) rtl/common/async_fifo.v rtl/common/reset_sync.v \
              rtl/common/sync_bit.v rtl/common/sync_pulse.v rtl/common/sync_word.v
 MEM_CELLS := sim/ecp5/BB.v sim/ecp5/IFS1P3DX.v sim/ecp5/ODDRX1F.v sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v
-MEM_STANDIN := tb/mem/enc_slice.v tb/mem/dec_slice.v
+MEM_CODEC := rtl/codec/enc_slice.v rtl/codec/dec_slice.v rtl/codec/codec_rate.v rtl/codec/codec_med.v \
+             rtl/codec/enc_predict.v rtl/codec/enc_quant.v rtl/codec/dec_recon.v
+MEM_LOGS  := $(MEM_BUILD)/tb_frame_store.log $(MEM_BUILD)/tb_codec_core_data.log \
+             $(MEM_BUILD)/tb_codec_core_resets.log $(MEM_BUILD)/iologic.log
 
 UNIT_TESTS   += unit-mem
 LINT_TARGETS += lint-mem
 
 .PHONY: unit-mem lint-mem mem-iologic
 
+# the two case groups of tb_codec_core run side by side, one core each
 unit-mem:
 	@mkdir -p $(MEM_BUILD)
+	rm -f $(MEM_LOGS)
+	$(CXX) -O2 -std=c++17 -Wall -Imodel -o $(MEM_BUILD)/codec_expect tb/mem/codec_expect.cpp model/codec.cpp
+	$(MEM_BUILD)/codec_expect $(MEM_BUILD)
 	$(IVERILOG) -g2012 -Wall -o $(MEM_BUILD)/tb_frame_store -Irtl/common tb/mem/tb_frame_store.v rtl/mem/mem_frame_store.v
-	$(IVERILOG) -g2012 -o $(MEM_BUILD)/tb_codec_core -Irtl/common -Irtl/mem \
-	    tb/mem/tb_codec_core.v $(MEM_RTL) $(MEM_CELLS) sim/sram/sram_zbt.v $(MEM_STANDIN)
+	$(IVERILOG) -g2012 -o $(MEM_BUILD)/tb_codec_core -Irtl/common -Irtl/mem -Irtl/codec -DEXPECT_DIR=\"$(MEM_BUILD)\" \
+	    tb/mem/tb_codec_core.v $(MEM_RTL) $(MEM_CELLS) sim/sram/sram_zbt.v $(MEM_CODEC)
 	vvp -n $(MEM_BUILD)/tb_frame_store > $(MEM_BUILD)/tb_frame_store.log 2>&1; grep -h "passed," $(MEM_BUILD)/tb_frame_store.log || true
-	timeout 300 vvp -n $(MEM_BUILD)/tb_codec_core > $(MEM_BUILD)/tb_codec_core.log 2>&1; grep -h "passed," $(MEM_BUILD)/tb_codec_core.log || true
+	timeout 300 vvp -n $(MEM_BUILD)/tb_codec_core +resets > $(MEM_BUILD)/tb_codec_core_resets.log 2>&1 & \
+	timeout 300 vvp -n $(MEM_BUILD)/tb_codec_core > $(MEM_BUILD)/tb_codec_core_data.log 2>&1; wait
+	grep -h "passed," $(MEM_BUILD)/tb_codec_core_data.log $(MEM_BUILD)/tb_codec_core_resets.log || true
 	$(MAKE) --no-print-directory mem-iologic > $(MEM_BUILD)/iologic.log 2>&1; tail -1 $(MEM_BUILD)/iologic.log
-	python3 tb/mem/summary.py $(MEM_BUILD)/tb_frame_store.log $(MEM_BUILD)/tb_codec_core.log $(MEM_BUILD)/iologic.log
+	python3 tb/mem/summary.py $(MEM_LOGS)
 
 # every sram pin register must land in the i/o logic
 mem-iologic:
@@ -29,5 +38,4 @@ mem-iologic:
 
 lint-mem:
 	$(VERILATOR) --lint-only -Wall -Wno-WIDTH -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-VARHIDDEN -Wno-SYNCASYNCNET \
-	    -Irtl/common -Irtl/mem -Irtl/codec --top-module codec_core $(MEM_RTL) $(MEM_CELLS) \
-	    $(filter-out rtl/codec/%_params.vh,$(wildcard rtl/codec/*.v))
+	    -Irtl/common -Irtl/mem -Irtl/codec --top-module codec_core $(MEM_RTL) $(MEM_CELLS) $(MEM_CODEC)

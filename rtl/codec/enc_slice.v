@@ -228,8 +228,12 @@ module enc_slice #(
             prep_state <= P_READ;
             prep_pixel <= 10'd0;
         end
-        if (rst)
+        if (rst) begin
             prep_state <= P_IDLE;
+            prev_b_y <= 12'sd0;
+            prev_b_co <= 12'sd0;
+            prev_b_cg <= 12'sd0;
+        end
     end
 
     always @(posedge clk) begin
@@ -403,6 +407,10 @@ module enc_slice #(
                     if (group_reserve && slot == 2'd0)
                         held[k] <= neg[k] ? -$signed({1'b0, mag[k][5:0]}) : $signed({1'b0, mag[k][5:0]});
                 end
+                // pixel 0 indexes its tables with the compares of left and
+                // corner, so both must be known before the first line
+                if (rst)
+                    left[k] <= 12'sd0;
             end
         end
     endgenerate

@@ -10,13 +10,13 @@ module codec_core #(
     input  wire [9:0]  cl_cs_line,
     input  wire        cl_cs_frame_tag,
     output wire [1:0]  cl_cs_rd_slot,
-    output wire [9:0]  cl_cs_rd_x,
+    output wire [10:0] cl_cs_rd_x,
     input  wire [47:0] cl_cs_rd_data,
     input  wire        hud_cs_line_ready,
     input  wire [9:0]  hud_cs_line,
     input  wire        hud_cs_frame_tag,
     output wire [1:0]  hud_cs_rd_slot,
-    output wire [9:0]  hud_cs_rd_x,
+    output wire [10:0] hud_cs_rd_x,
     input  wire [23:0] hud_cs_rd_data,
 
     input  wire        clk_rx_cl,
@@ -40,11 +40,11 @@ module codec_core #(
     input  wire        hud_ot_boundary,
 
     input  wire        cl_dl_rd_slot,
-    input  wire [9:0]  cl_dl_rd_x,
+    input  wire [10:0] cl_dl_rd_x,
     output wire [47:0] cl_dl_rd_data,
     output wire        cl_dl_valid,
     input  wire        hud_dl_rd_slot,
-    input  wire [9:0]  hud_dl_rd_x,
+    input  wire [10:0] hud_dl_rd_x,
     output wire [23:0] hud_dl_rd_data,
     output wire        hud_dl_valid,
 
@@ -491,10 +491,10 @@ module codec_core #(
     wire [47:0]  hud_dl_out;
     reg  [1:0]   cl_dl_pick;
     reg          hud_dl_pick;
-    wire [9:0]   cl_dl_local  = cl_dl_rd_x % CL_BEATS;
-    wire [1:0]   cl_dl_slice  = cl_dl_rd_x / CL_BEATS;
+    wire [10:0]  cl_dl_local  = cl_dl_rd_x % CL_BEATS;
+    wire [10:0]  cl_dl_slice  = cl_dl_rd_x / CL_BEATS;
     wire [10:0]  hud_dl_local = hud_dl_rd_x % HUD_BEATS;
-    wire         hud_dl_slice = hud_dl_rd_x / HUD_BEATS;
+    wire [10:0]  hud_dl_slice = hud_dl_rd_x / HUD_BEATS;
     wire [8:0]   cl_dl_raddr  = cl_dl_rd_slot * CL_BEATS + cl_dl_local;
     wire [10:0]  hud_dl_raddr = hud_dl_rd_slot * HUD_BEATS + hud_dl_local;
 
@@ -512,9 +512,9 @@ module codec_core #(
     endgenerate
 
     always @(posedge clk_out_cl)
-        cl_dl_pick <= cl_dl_slice;
+        cl_dl_pick <= cl_dl_slice[1:0];
     always @(posedge clk_out_hud)
-        hud_dl_pick <= hud_dl_slice;
+        hud_dl_pick <= hud_dl_slice[0];
 
     assign cl_dl_rd_data  = cl_dl_out[48*cl_dl_pick +: 48];
     assign hud_dl_rd_data = hud_dl_out[24*hud_dl_pick +: 24];

@@ -12,7 +12,7 @@ module mem_panel_codec #(
     input  wire                     cs_line_ready,
     input  wire [9:0]               cs_line,
     output wire [1:0]               cs_rd_slot,
-    output reg  [9:0]               cs_rd_x,
+    output reg  [10:0]              cs_rd_x,
     input  wire [24*PPC-1:0]        cs_rd_data,
 
     // verdict, already in this clock
@@ -88,7 +88,7 @@ module mem_panel_codec #(
             pending_line <= 10'd0;
             frame_skip   <= 1'b1;
             frame_start  <= 1'b0;
-            cs_rd_x      <= 10'd0;
+            cs_rd_x      <= 11'd0;
             beat_valid   <= 1'b0;
             enc_start    <= {SLICES{1'b0}};
         end else begin
@@ -297,57 +297,86 @@ module mem_panel_codec #(
     // decoders, one per slice, reading their staging memory
     generate
         for (j = 0; j < SLICES; j = j + 1) begin : g_decode
+            reg        waiting;
+            reg [9:0]  waiting_line;
+            reg        waiting_bad;
+            reg        start;
+            reg [9:0]  line_q;
+            reg        bad;
             reg        busy;
+            reg        fill;
             reg [8:0]  read_index;
             reg        word_valid;
-            reg        word_pending;
             wire       word_ready;
-            reg [9:0]  line_q;
-            reg        start;
-            reg        bad;
+            wire       line_idle;
+            wire       word_take = word_valid && word_ready;
+            wire       word_last = read_index == WORDS - 1;
 
-            assign stage_raddr[10*j +: 10] = {line_q[0], read_index};
+            // the read runs one word ahead, so a word can be taken every clock
+            wire [8:0] read_addr = read_index + {8'd0, word_take && !word_last};
+            assign stage_raddr[10*j +: 10] = {line_q[0], read_addr};
 
+            // a start waits for line_idle, because the decoder ignores it otherwise
             always @(posedge clk or posedge rst)
                 if (rst) begin
-                    busy         <= 1'b0;
-                    read_index   <= 9'd0;
-                    word_valid   <= 1'b0;
-                    word_pending <= 1'b0;
-                    line_q       <= 10'd0;
+                    waiting      <= 1'b0;
+                    waiting_line <= 10'd0;
+                    waiting_bad  <= 1'b0;
                     start        <= 1'b0;
+                    line_q       <= 10'd0;
                     bad          <= 1'b0;
                 end else begin
                     start <= 1'b0;
                     if (decode_go) begin
-                        busy         <= !decode_bad[j];
-                        read_index   <= 9'd0;
-                        word_valid   <= 1'b0;
-                        word_pending <= !decode_bad[j];
-                        line_q       <= decode_line;
-                        start        <= 1'b1;
-                        bad          <= decode_bad[j];
-                    end else if (busy) begin
-                        // registered read: the word shows one clock after its address
-                        if (word_pending) begin
-                            word_pending <= 1'b0;
-                            word_valid   <= 1'b1;
-                        end else if (word_valid && word_ready) begin
-                            word_valid <= 1'b0;
-                            if (read_index == WORDS - 1)
-                                busy <= 1'b0;
-                            else begin
-                                read_index   <= read_index + 1'b1;
-                                word_pending <= 1'b1;
-                            end
-                        end
+                        waiting      <= 1'b1;
+                        waiting_line <= decode_line;
+                        waiting_bad  <= decode_bad[j];
+                    end else if (waiting && line_idle && !start) begin
+                        waiting <= 1'b0;
+                        start   <= 1'b1;
+                        line_q  <= waiting_line;
+                        bad     <= waiting_bad;
                     end
                 end
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    busy       <= 1'b0;
+                    fill       <= 1'b0;
+                    read_index <= 9'd0;
+                    word_valid <= 1'b0;
+                end else if (start) begin
+                    busy       <= !bad;
+                    fill       <= !bad;
+                    read_index <= 9'd0;
+                    word_valid <= 1'b0;
+                end else if (busy) begin
+                    fill <= 1'b0;
+                    if (fill)
+                        word_valid <= 1'b1;
+                    else if (word_take) begin
+                        if (word_last) begin
+                            busy       <= 1'b0;
+                            word_valid <= 1'b0;
+                        end else
+                            read_index <= read_index + 1'b1;
+                    end
+                end
+
+`ifndef SYNTHESIS
+            always @(posedge clk)
+                if (!rst && start && !line_idle)
+                    $display("ERROR %m: decoder start at %0t while the line is busy", $time);
+            always @(posedge clk)
+                if (!rst && decode_go && waiting)
+                    $display("ERROR %m: decode of line %0d requested at %0t before line %0d started",
+                             decode_line, $time, waiting_line);
+`endif
 
             wire        pix_valid;
             wire [9:0]  pix_x;
             wire [23:0] pix_data;
-            wire        idle_unused, done_unused;
+            wire        done_unused;
 
             dec_slice #(.WIDTH(WIDTH)) u_dec (
                 .clk        (clk),
@@ -355,7 +384,7 @@ module mem_panel_codec #(
                 .line_start (start),
                 .line_num   (line_q),
                 .line_bad   (bad),
-                .line_idle  (idle_unused),
+                .line_idle  (line_idle),
                 .word_valid (word_valid),
                 .word_data  (stage_rdata[16*j +: 16]),
                 .word_ready (word_ready),

@@ -12,6 +12,9 @@ for log in sys.argv[1:]:
     for line in text.splitlines():
         if line.startswith("FAIL"):
             print(line)
+        elif line.startswith("ERROR"):
+            print(line)
+            failed += 1
     counts = re.findall(r"(\d+) passed, (\d+) failed", text)
     if counts:
         passed += int(counts[-1][0])

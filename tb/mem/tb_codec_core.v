@@ -15,21 +15,55 @@ module tb_codec_core;
 
     reg rst_codec = 1, rst_sram = 1, rst_rx_cl = 1, rst_rx_hud = 1, rst_out_cl = 1, rst_out_hud = 1;
 
-    // pixel of frame f, line l, column x: grey checks need only the green byte
+    // source pixel, the same function as codec_expect.cpp
     function [23:0] pixel;
-        input [7:0] f;
-        input [9:0] l;
+        input [1:0]  panel;
+        input [7:0]  f;
+        input [9:0]  l;
         input [10:0] x;
-        reg [7:0] g;
+        reg [31:0] u, hash, r, g, b, line, column;
         begin
-            g = f * 8'd7 + l * 8'd3 + x;
-            pixel = {8'h11, g, 8'h22};
+            u      = f & 31;
+            line   = l;
+            column = x;
+            hash   = (column * 32'd2654435761) ^ (line * 32'd40503 + u * 32'd9973 + panel * 32'd77);
+            hash   = hash ^ (hash >> 13);
+            hash   = hash * 32'd2246822519;
+            hash   = hash ^ (hash >> 16);
+            r = column * 3 + line * 5 + u * 9;
+            g = column * 2 + line * 3 + u * 21 + panel * 40;
+            b = ((column * column) >> 3) + line * 2 + u * 5;
+            if (line[2:0] < 3 && column[4:0] >= 12 && column[4:0] < 28) begin
+                r = hash;
+                g = hash >> 8;
+                b = hash >> 16;
+            end
+            pixel = {r[7:0], g[7:0], b[7:0]};
         end
     endfunction
 
+    // decoded frames of the codec model
+    localparam CL_PIXELS = 32 * VA * HA_CL, HUD_PIXELS = 32 * VA * HA_HUD, CONCEAL_PIXELS = 32 * 11 * 32;
+    reg [24:0] expect_cl [0:CL_PIXELS - 1];
+    reg [24:0] expect_hud [0:HUD_PIXELS - 1];
+    reg [24:0] expect_conceal [0:CONCEAL_PIXELS - 1];
+    integer    load_index;
+
+    initial begin
+        for (load_index = 0; load_index < CL_PIXELS; load_index = load_index + 1)
+            expect_cl[load_index] = 25'h1000000;
+        for (load_index = 0; load_index < HUD_PIXELS; load_index = load_index + 1)
+            expect_hud[load_index] = 25'h1000000;
+        for (load_index = 0; load_index < CONCEAL_PIXELS; load_index = load_index + 1)
+            expect_conceal[load_index] = 25'h1000000;
+        $readmemh({`EXPECT_DIR, "/expect_cl.hex"}, expect_cl);
+        $readmemh({`EXPECT_DIR, "/expect_hud.hex"}, expect_hud);
+        $readmemh({`EXPECT_DIR, "/expect_cl_conceal.hex"}, expect_conceal);
+    end
+
     // line store, codec side
     wire [1:0]  cl_rd_slot, hud_rd_slot;
-    wire [9:0]  cl_rd_x, hud_rd_x;
+    wire [10:0] cl_rd_x, hud_rd_x;
     reg  [47:0] cl_rd_data;
     reg  [23:0] hud_rd_data;
     reg  [7:0]  cl_slot_frame [0:3], hud_slot_frame [0:3];
@@ -37,17 +71,24 @@ module tb_codec_core;
     reg         cl_ready = 0, hud_ready = 0;
     reg  [9:0]  cl_line = 0, hud_line = 0;
 
+    // computed only for the beats that the feeder asks for, to save run time
     always @(posedge clk_codec) begin
-        cl_rd_data  <= {pixel(cl_slot_frame[cl_rd_slot], cl_slot_line[cl_rd_slot], 2 * cl_rd_x + 1),
-                        pixel(cl_slot_frame[cl_rd_slot], cl_slot_line[cl_rd_slot], 2 * cl_rd_x)};
-        hud_rd_data <= pixel(hud_slot_frame[hud_rd_slot], hud_slot_line[hud_rd_slot], hud_rd_x);
+        if (dut.u_cl_codec.beat_valid)
+            cl_rd_data  <= {pixel(0, cl_slot_frame[cl_rd_slot], cl_slot_line[cl_rd_slot], 2 * cl_rd_x + 1),
+                            pixel(0, cl_slot_frame[cl_rd_slot], cl_slot_line[cl_rd_slot], 2 * cl_rd_x)};
+        else
+            cl_rd_data  <= 48'hx;
+        if (dut.u_hud_codec.beat_valid)
+            hud_rd_data <= pixel(1, hud_slot_frame[hud_rd_slot], hud_slot_line[hud_rd_slot], hud_rd_x);
+        else
+            hud_rd_data <= 24'hx;
     end
 
     reg cl_verdict = 0, cl_good = 0, hud_verdict = 0, hud_good = 0;
     reg cl_ot_start = 0, cl_ot_boundary = 0, hud_ot_start = 0, hud_ot_boundary = 0;
     reg [9:0] cl_ot_line = 0, hud_ot_line = 0;
     reg        cl_dl_slot = 0, hud_dl_slot = 0;
-    reg  [9:0] cl_dl_x = 0, hud_dl_x = 0;
+    reg  [10:0] cl_dl_x = 0, hud_dl_x = 0;
     wire [47:0] cl_dl_data;
     wire [23:0] hud_dl_data;
     wire cl_dl_valid, hud_dl_valid;
@@ -105,11 +146,21 @@ module tb_codec_core;
     integer   cl_commits = 0, hud_commits = 0, cl_retries = 0, cl_fails = 0;
     integer   li, lj;
 
+    // the frame behind the last good buffer and behind the latch; a commit
+    // pulse comes one clock after the frame store took it, so it is seen first
+    reg [7:0] cl_lgf_frame = 0, hud_lgf_frame = 0, cl_latched_frame = 0, hud_latched_frame = 0;
+
     always @(posedge clk_sram) begin
         if (cl_commit)  cl_commits  = cl_commits + 1;
         if (hud_commit) hud_commits = hud_commits + 1;
         if (cl_retry)   cl_retries  = cl_retries + 1;
         if (cl_fail)    cl_fails    = cl_fails + 1;
+        if (cl_commit)  cl_lgf_frame  = cl_frame;
+        if (hud_commit) hud_lgf_frame = hud_frame;
+        if (!rst_sram && dut.cl_fetch_s && dut.cl_fetch_s_data[11])
+            cl_latched_frame = cl_lgf_frame;
+        if (!rst_sram && dut.hud_fetch_s && dut.hud_fetch_s_data[11])
+            hud_latched_frame = hud_lgf_frame;
     end
 
     initial begin : cluster_source
@@ -166,40 +217,139 @@ module tb_codec_core;
         end
     end
 
-    // output timing and decoded line checks, cluster
-    integer cl_x, cl_frames_checked = 0, cl_bad_pixels = 0, cl_wrong = 0;
-    reg [7:0] cl_shown;
-    reg       cl_shown_known;
-    reg [9:0] cl_check_line;
-    integer   ox;
+    // decoded pixels against the model
+    integer cl_x, cl_frames_checked = 0, cl_pixels = 0, cl_wrong = 0;
+    integer hx, hud_frames_checked = 0, hud_pixels = 0, hud_wrong = 0;
+    integer ox, hox;
+    reg     cl_conceal = 0;
 
-    task check_cl_pixel;
+    task check_pixel;
+        input        panel;
         input [23:0] value;
         input [9:0]  line;
         input [10:0] x;
-        reg [7:0] f;
+        reg   [24:0] want;
+        reg   [7:0]  f;
         begin
-`ifdef REAL_CODEC
-            // the real codec reconstructs approximately: pixels are not checked
-            if (0)
-`else
-            if (value == 24'h00ff00)
-`endif
-                cl_bad_pixels = cl_bad_pixels + 1;
-            else begin
-                // the frame whose pixels are shown
-                f = (value[15:8] - line * 8'd3 - x[7:0]) * 8'd183;
-                if (value[23:16] != value[15:8] || value[7:0] != value[15:8])
-                    cl_wrong = cl_wrong + 1;
-                else if (!cl_shown_known) begin
-                    cl_shown       = f;
-                    cl_shown_known = 1;
-                    if (!cl_frame_good[f]) cl_wrong = cl_wrong + 1;
-                end else if (f != cl_shown)
-                    cl_wrong = cl_wrong + 1;
+            f = panel ? hud_latched_frame : cl_latched_frame;
+            if (panel)
+                want = expect_hud[(f % 32 * VA + line) * HA_HUD + x];
+            else if (cl_conceal && x < 32 && line >= 5 && line <= 15)
+                want = expect_conceal[(f % 32 * 11 + line - 5) * 32 + x];
+            else
+                want = expect_cl[(f % 32 * VA + line) * HA_CL + x];
+            if (panel) hud_pixels = hud_pixels + 1;
+            else       cl_pixels  = cl_pixels + 1;
+            if (value !== want[23:0]) begin
+                if (panel) hud_wrong = hud_wrong + 1;
+                else       cl_wrong  = cl_wrong + 1;
+                if ((panel ? hud_wrong : cl_wrong) <= 5)
+                    $display("FAIL %0s frame %0d line %0d x %0d: %h, model %h at %0t",
+                             panel ? "hud" : "cluster", f, line, x, value, want, $time);
             end
         end
     endtask
+
+    // every slice must have finished line m when output line m starts
+    reg  [9:0] cl_finished [0:3];
+    reg  [9:0] hud_finished [0:1];
+    integer    cl_late = 0, hud_late = 0, late_shown = 0;
+
+    always @(posedge clk_codec) begin
+        if (dut.u_cl_codec.g_decode[0].u_dec.line_done) cl_finished[0] <= dut.u_cl_codec.g_decode[0].line_q;
+        if (dut.u_cl_codec.g_decode[1].u_dec.line_done) cl_finished[1] <= dut.u_cl_codec.g_decode[1].line_q;
+        if (dut.u_cl_codec.g_decode[2].u_dec.line_done) cl_finished[2] <= dut.u_cl_codec.g_decode[2].line_q;
+        if (dut.u_cl_codec.g_decode[3].u_dec.line_done) cl_finished[3] <= dut.u_cl_codec.g_decode[3].line_q;
+        if (dut.u_hud_codec.g_decode[0].u_dec.line_done) hud_finished[0] <= dut.u_hud_codec.g_decode[0].line_q;
+        if (dut.u_hud_codec.g_decode[1].u_dec.line_done) hud_finished[1] <= dut.u_hud_codec.g_decode[1].line_q;
+    end
+
+    task check_deadline;
+        input       panel;
+        input [9:0] line;
+        begin
+            if (panel ? (hud_finished[0] !== line || hud_finished[1] !== line)
+                      : (cl_finished[0] !== line || cl_finished[1] !== line
+                         || cl_finished[2] !== line || cl_finished[3] !== line)) begin
+                if (panel) hud_late = hud_late + 1;
+                else       cl_late  = cl_late + 1;
+                late_shown = late_shown + 1;
+                if (late_shown <= 5)
+                    $display("FAIL %0s decoded line %0d not complete at its output line start, %0t",
+                             panel ? "hud" : "cluster", line, $time);
+            end
+        end
+    endtask
+
+    // decoder starts never dropped, and the fixed decoder latency holds
+    localparam DEC_LATENCY = 2 * 32 + 53;
+    integer start_dropped = 0, latency_wrong = 0, latency_lines = 0;
+
+    // and the words of a line are taken in consecutive clocks
+    localparam DEC_WORDS = 16;
+    integer word_gaps = 0, word_lines = 0;
+
+    task decoder_watch;
+        input       start, idle, done, take;
+        inout integer since, words, first;
+        begin
+            if (start && !idle) start_dropped = start_dropped + 1;
+            if (start) words = 0;
+            if (take) begin
+                if (words == 0) first = since;
+                words = words + 1;
+                if (words == DEC_WORDS) word_lines = word_lines + 1;
+                if (words == DEC_WORDS && since - first != DEC_WORDS - 1) begin
+                    word_gaps = word_gaps + 1;
+                    if (word_gaps <= 5)
+                        $display("FAIL decoder words took %0d clocks, not %0d, at %0t",
+                                 since - first + 1, DEC_WORDS, $time);
+                end
+            end
+            if (start && idle) since = 0;
+            else if (since >= 0) since = since + 1;
+            if (done && since >= 0) begin
+                latency_lines = latency_lines + 1;
+                if (since != DEC_LATENCY) begin
+                    latency_wrong = latency_wrong + 1;
+                    if (latency_wrong <= 5)
+                        $display("FAIL decoder line took %0d clocks, not %0d, at %0t", since, DEC_LATENCY, $time);
+                end
+                since = -1;
+            end
+        end
+    endtask
+
+    integer since_cl0 = -1, since_cl1 = -1, since_cl2 = -1, since_cl3 = -1, since_hud0 = -1, since_hud1 = -1;
+    integer words_cl0, words_cl1, words_cl2, words_cl3, words_hud0, words_hud1;
+    integer first_cl0, first_cl1, first_cl2, first_cl3, first_hud0, first_hud1;
+    always @(posedge clk_codec)
+        if (rst_codec) begin
+            since_cl0 = -1; since_cl1 = -1; since_cl2 = -1; since_cl3 = -1; since_hud0 = -1; since_hud1 = -1;
+        end else begin
+            decoder_watch(dut.u_cl_codec.g_decode[0].start, dut.u_cl_codec.g_decode[0].line_idle,
+                          dut.u_cl_codec.g_decode[0].u_dec.line_done, dut.u_cl_codec.g_decode[0].word_take,
+                          since_cl0, words_cl0, first_cl0);
+            decoder_watch(dut.u_cl_codec.g_decode[1].start, dut.u_cl_codec.g_decode[1].line_idle,
+                          dut.u_cl_codec.g_decode[1].u_dec.line_done, dut.u_cl_codec.g_decode[1].word_take,
+                          since_cl1, words_cl1, first_cl1);
+            decoder_watch(dut.u_cl_codec.g_decode[2].start, dut.u_cl_codec.g_decode[2].line_idle,
+                          dut.u_cl_codec.g_decode[2].u_dec.line_done, dut.u_cl_codec.g_decode[2].word_take,
+                          since_cl2, words_cl2, first_cl2);
+            decoder_watch(dut.u_cl_codec.g_decode[3].start, dut.u_cl_codec.g_decode[3].line_idle,
+                          dut.u_cl_codec.g_decode[3].u_dec.line_done, dut.u_cl_codec.g_decode[3].word_take,
+                          since_cl3, words_cl3, first_cl3);
+            decoder_watch(dut.u_hud_codec.g_decode[0].start, dut.u_hud_codec.g_decode[0].line_idle,
+                          dut.u_hud_codec.g_decode[0].u_dec.line_done, dut.u_hud_codec.g_decode[0].word_take,
+                          since_hud0, words_hud0, first_hud0);
+            decoder_watch(dut.u_hud_codec.g_decode[1].start, dut.u_hud_codec.g_decode[1].line_idle,
+                          dut.u_hud_codec.g_decode[1].u_dec.line_done, dut.u_hud_codec.g_decode[1].word_take,
+                          since_hud1, words_hud1, first_hud1);
+            if (dut.u_cl_codec.enc_start & ~dut.u_cl_codec.enc_idle)
+                start_dropped = start_dropped + 1;
+            if (dut.u_hud_codec.enc_start & ~dut.u_hud_codec.enc_idle)
+                start_dropped = start_dropped + 1;
+        end
 
     initial begin : cluster_output
         @(negedge rst_out_cl);
@@ -209,7 +359,7 @@ module tb_codec_core;
                 cl_ot_line     <= ox;
                 cl_ot_start    <= 1;
                 cl_ot_boundary <= (ox == VA + 7);
-                if (ox == 0) cl_shown_known = 0;
+                if (ox < VA && cl_dl_valid && !rst_out_cl) check_deadline(0, ox);
                 @(posedge clk_out_cl);
                 cl_ot_start    <= 0;
                 cl_ot_boundary <= 0;
@@ -220,8 +370,8 @@ module tb_codec_core;
                         @(posedge clk_out_cl);
                         // no promise once dl_valid falls inside the line
                         if (cl_x > 0 && cl_dl_valid && !rst_out_cl) begin
-                            check_cl_pixel(cl_dl_data[23:0],  ox, 2 * (cl_x - 1));
-                            check_cl_pixel(cl_dl_data[47:24], ox, 2 * (cl_x - 1) + 1);
+                            check_pixel(0, cl_dl_data[23:0],  ox, 2 * (cl_x - 1));
+                            check_pixel(0, cl_dl_data[47:24], ox, 2 * (cl_x - 1) + 1);
                         end
                     end
                     if (ox == VA - 1) cl_frames_checked = cl_frames_checked + 1;
@@ -231,8 +381,6 @@ module tb_codec_core;
             end
     end
 
-    // hud output: timing only, with a light pixel check
-    integer hx, hud_wrong = 0, hud_frames_checked = 0, hox;
     initial begin : hud_output
         @(negedge rst_out_hud);
         forever
@@ -241,6 +389,7 @@ module tb_codec_core;
                 hud_ot_line     <= hox;
                 hud_ot_start    <= 1;
                 hud_ot_boundary <= (hox == VA + 7);
+                if (hox < VA && hud_dl_valid && !rst_out_hud) check_deadline(1, hox);
                 @(posedge clk_out_hud);
                 hud_ot_start    <= 0;
                 hud_ot_boundary <= 0;
@@ -249,12 +398,8 @@ module tb_codec_core;
                     for (hx = 0; hx <= HA_HUD; hx = hx + 1) begin
                         if (hx < HA_HUD) hud_dl_x <= hx;
                         @(posedge clk_out_hud);
-`ifndef REAL_CODEC
-                        if (hx > 0 && (hud_dl_data[23:16] != hud_dl_data[15:8] || hud_dl_data[7:0] != hud_dl_data[15:8]))
-`else
-                        if (0)
-`endif
-                            hud_wrong = hud_wrong + 1;
+                        if (hx > 0 && hud_dl_valid && !rst_out_hud)
+                            check_pixel(1, hud_dl_data, hox, hx - 1);
                     end
                     if (hox == VA - 1) hud_frames_checked = hud_frames_checked + 1;
                     repeat (HT_HUD - HA_HUD - 3) @(posedge clk_out_hud);
@@ -269,7 +414,32 @@ module tb_codec_core;
         if (!rst_sram && (^{sra_addr, sra_ce_n, sra_we_n, srb_addr, srb_ce_n, srb_we_n} === 1'bx))
             pin_unknown = pin_unknown + 1;
 
-    integer t0, c0, h0, r0, f0, frame_wait;
+    // other control outputs, each in its own clock
+    integer control_unknown = 0;
+    always @(posedge clk_codec)
+        if (!rst_codec && (^{cl_rd_slot, cl_rd_x, hud_rd_slot, hud_rd_x} === 1'bx))
+            control_unknown = control_unknown + 1;
+    always @(posedge clk_sram)
+        if (!rst_sram && (^{cl_commit, cl_lgf, cl_retry, cl_fail, hud_commit, hud_lgf, hud_retry, hud_fail} === 1'bx))
+            control_unknown = control_unknown + 1;
+    always @(posedge clk_out_cl)
+        if (!rst_out_cl && cl_dl_valid === 1'bx)
+            control_unknown = control_unknown + 1;
+    always @(posedge clk_out_hud)
+        if (!rst_out_hud && hud_dl_valid === 1'bx)
+            control_unknown = control_unknown + 1;
+
+    // dl_valid must stay low from a codec or output reset to the next boundary
+    reg     watch_dl = 0;
+    integer dl_early = 0;
+    always @(posedge clk_out_cl)
+        if (watch_dl) begin
+            if (cl_ot_boundary) watch_dl <= 0;
+            else if (cl_dl_valid) dl_early = dl_early + 1;
+        end
+
+    integer t0, c0, h0, r0, f0, p0, w0, e0, e1, frame_wait;
+    integer cut_errors_a = 0, cut_errors_b = 0;
     reg [15:0] saved;
     reg [12:0] corrupt_at;
 
@@ -291,14 +461,49 @@ module tb_codec_core;
         @(posedge clk_sram) rst_sram <= 0;
         @(posedge clk_codec) rst_codec <= 0;
 
+        check(!expect_cl[0][24] && !expect_cl[CL_PIXELS - 1][24] && !expect_hud[0][24]
+              && !expect_hud[HUD_PIXELS - 1][24] && !expect_conceal[0][24] && !expect_conceal[CONCEAL_PIXELS - 1][24],
+              "model output files loaded in full");
+
         // steady good input
-        wait_cl_frames(5);
-        check(cl_commits >= 3, "cluster frames are committed");
+        wait_cl_frames(4);
+        check(cl_commits >= 2, "cluster frames are committed");
         check(hud_commits >= 2, "hud frames are committed");
         check(cl_lgf && hud_lgf, "last good frame valid on both panels");
         check(cl_frames_checked >= 1 && hud_frames_checked >= 1, "decoded frames were shown");
-        check(cl_wrong == 0 && hud_wrong == 0 && cl_bad_pixels == 0, "decoded pixels belong to one good frame");
+        check(cl_pixels > 0 && hud_pixels > 0 && cl_wrong == 0 && hud_wrong == 0,
+              "decoded pixels equal the model on both panels");
+        check(cl_late == 0 && hud_late == 0, "every decoded line complete before its output line");
+        check(start_dropped == 0, "no encoder or decoder start dropped");
+        check(latency_lines > 0 && latency_wrong == 0, "decoder lines keep the fixed latency");
+        check(word_lines > 0 && word_gaps == 0, "decoder words offered in every clock");
 
+        // two groups of cases, each run from power-up in its own simulation
+        if ($test$plusargs("resets"))
+            reset_cases;
+        else
+            data_cases;
+
+        #(3 * HT_CL / 93.6 * 1000.0);
+        check(sra_errors == cut_errors_a && srb_errors == cut_errors_b, "no sram timing error or bus contention");
+        check(pin_unknown == 0, "sram pins known after reset");
+        check(cl_wrong == 0 && hud_wrong == 0, "every shown pixel equals the model");
+        check(cl_late == 0 && hud_late == 0, "no decoded line late over the whole run");
+        check(start_dropped == 0, "no start dropped over the whole run");
+        check(latency_wrong == 0, "fixed decoder latency over the whole run");
+        check(word_gaps == 0, "decoder words in every clock over the whole run");
+        check(control_unknown == 0, "no unknown control output after reset");
+
+        $display("cluster commits %0d, hud commits %0d, retries %0d, fails %0d, frames shown %0d/%0d",
+                 cl_commits, hud_commits, cl_retries, cl_fails, cl_frames_checked, hud_frames_checked);
+        $display("pixels checked %0d cluster, %0d hud, decoder lines timed %0d",
+                 cl_pixels, hud_pixels, latency_lines);
+        $display("codec core: %0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    task data_cases;
+    begin
         // a bad verdict is not committed
         cl_bad_next = 1;
         wait_cl_frames(1);
@@ -306,7 +511,7 @@ module tb_codec_core;
         c0 = cl_commits;
         wait_cl_frames(1);
         check(cl_commits == c0, "frame with a bad verdict is not committed");
-        wait_cl_frames(2);
+        wait (cl_commits > c0);
         check(cl_commits > c0, "commits resume after the bad frame");
         check(cl_wrong == 0, "no pixel of the bad frame is shown");
 
@@ -316,12 +521,14 @@ module tb_codec_core;
         saved = sram_a.mem[corrupt_at];
         sram_a.mem[corrupt_at] = saved ^ 16'h0100;
         r0 = cl_retries; f0 = cl_fails;
+        cl_conceal = 1;
+        p0 = cl_pixels; w0 = cl_wrong;
         wait (cl_ot_line == 8);
         check(cl_retries == r0 + 1 && cl_fails == f0 + 1, "a word bad on both reads gives retry and fail");
-`ifndef REAL_CODEC
-        check(cl_bad_pixels == 32, "the failed slice line is shown as bad to the decoder");
-`endif
         sram_a.mem[corrupt_at] = saved;
+        wait (cl_ot_line == 17);
+        cl_conceal = 0;
+        check(cl_pixels > p0 && cl_wrong == w0, "slice lines 5 to 15 are concealed as in the model");
 
         // crc: bad on the first read only
         wait (cl_ot_line == VA + 10);
@@ -334,44 +541,6 @@ module tb_codec_core;
         sram_a.mem[corrupt_at] = saved;
         wait (cl_ot_line == 8);
         check(cl_retries == r0 + 1 && cl_fails == f0, "a word bad once is read again and passes");
-
-        // codec reset alone in mid-frame
-        wait (cl_line == 10);
-        c0 = cl_commits;
-        t0 = cl_frame;
-        @(posedge clk_codec) rst_codec <= 1;
-        repeat (5) @(posedge clk_codec);
-        rst_codec <= 0;
-        // a line announced in the first cycle after the reset ends
-        @(posedge clk_codec);
-        cl_line  <= 11;
-        cl_ready <= 1;
-        @(posedge clk_codec);
-        cl_ready <= 0;
-        wait (cl_frame != t0);
-        #(3 * HT_CL / 93.6 * 1000.0);
-        check(cl_commits == c0, "frame cut by a codec reset is not committed");
-        check(cl_lgf, "a codec reset keeps the last good frame");
-        wait_cl_frames(2);
-        check(cl_commits > c0, "commits resume after the codec reset");
-
-        // sram reset alone in mid-frame
-        wait (cl_line == 12);
-        c0 = cl_commits;
-        @(posedge clk_sram) rst_sram <= 1;
-        repeat (5) @(posedge clk_sram);
-        rst_sram <= 0;
-        @(posedge clk_sram);
-        check(!cl_lgf && !hud_lgf, "an sram reset drops the last good frame");
-        t0 = cl_frame;
-        wait (cl_frame != t0);
-        #(3 * HT_CL / 93.6 * 1000.0);
-        check(cl_commits == c0, "frame cut by an sram reset is not committed");
-        wait_cl_frames(2);
-        check(cl_commits > c0 && cl_lgf, "commits resume after the sram reset");
-        f0 = cl_frames_checked;
-        wait_cl_frames(2);
-        check(cl_frames_checked > f0, "decoded frames are shown again after the sram reset");
 
         // a frame that starts while a write fifo still holds records is skipped
         wait (cl_line == 5);
@@ -386,19 +555,6 @@ module tb_codec_core;
         #(3 * HT_CL / 93.6 * 1000.0);
         check(cl_commits == c0 + 1, "frame started into a fifo that was not empty is skipped");
 
-        // a verdict marker that finds its fifo full is dropped
-        wait (cl_line == 5);
-        wait (cl_line == VA - 1);
-        c0 = cl_commits;
-        #(0.7 * HT_CL / 93.6 * 1000.0);
-        force dut.cl_fifo_wlevel[10:0] = 11'd1024;
-        #(2.5 * HT_CL / 93.6 * 1000.0);
-        release dut.cl_fifo_wlevel[10:0];
-        #(1.0 * HT_CL / 93.6 * 1000.0);
-        check(cl_commits == c0, "frame whose marker found a full fifo is not committed");
-        wait_cl_frames(2);
-        check(cl_commits > c0, "commits resume after the dropped marker");
-
         // receiver reset alone over the verdict of one frame
         wait (cl_line == 5);
         wait (cl_line == VA - 1);
@@ -410,8 +566,79 @@ module tb_codec_core;
         wait (cl_frame != t0);
         #(3 * HT_CL / 93.6 * 1000.0);
         check(cl_commits == c0, "frame whose verdict is lost to a receiver reset is not committed");
-        wait_cl_frames(2);
+        wait (cl_commits > c0);
         check(cl_commits > c0, "commits resume after the receiver reset");
+
+    end
+    endtask
+
+    task reset_cases;
+    begin
+        // codec reset alone in mid-frame
+        wait (cl_line == 10);
+        c0 = cl_commits;
+        t0 = cl_frame;
+        f0 = cl_frames_checked;
+        @(posedge clk_codec) rst_codec <= 1;
+        fork
+            begin
+                repeat (8) @(posedge clk_out_cl);
+                watch_dl <= 1;
+            end
+        join_none
+        repeat (5) @(posedge clk_codec);
+        rst_codec <= 0;
+        // a line announced in the first cycle after the reset ends
+        @(posedge clk_codec);
+        cl_line  <= 11;
+        cl_ready <= 1;
+        @(posedge clk_codec);
+        cl_ready <= 0;
+        wait (cl_frame != t0);
+        #(3 * HT_CL / 93.6 * 1000.0);
+        check(cl_commits == c0, "frame cut by a codec reset is not committed");
+        check(cl_lgf, "a codec reset keeps the last good frame");
+        wait (cl_commits > c0);
+        check(cl_commits > c0, "commits resume after the codec reset");
+        wait (cl_frames_checked > f0);
+        check(dl_early == 0, "dl_valid low from the codec reset to the next boundary");
+
+        // sram reset alone in mid-frame
+        wait (cl_line == 12);
+        c0 = cl_commits;
+        @(posedge clk_sram) rst_sram <= 1;
+        // the sram samples write data for the last two write commands after
+        // the bus is released, so up to two reports per bank are allowed here
+        e0 = sra_errors; e1 = srb_errors;
+        repeat (5) @(posedge clk_sram);
+        check(sra_errors - e0 <= 2 && srb_errors - e1 <= 2, "an sram reset cuts at most two writes per bank");
+        cut_errors_a = cut_errors_a + sra_errors - e0;
+        cut_errors_b = cut_errors_b + srb_errors - e1;
+        rst_sram <= 0;
+        @(posedge clk_sram);
+        check(!cl_lgf && !hud_lgf, "an sram reset drops the last good frame");
+        t0 = cl_frame;
+        wait (cl_frame != t0);
+        #(3 * HT_CL / 93.6 * 1000.0);
+        check(cl_commits == c0, "frame cut by an sram reset is not committed");
+        wait (cl_commits > c0);
+        check(cl_commits > c0 && cl_lgf, "commits resume after the sram reset");
+        f0 = cl_frames_checked;
+        wait (cl_frames_checked > f0);
+        check(cl_frames_checked > f0, "decoded frames are shown again after the sram reset");
+
+        // a verdict marker that finds its fifo full is dropped
+        wait (cl_line == 5);
+        wait (cl_line == VA - 1);
+        c0 = cl_commits;
+        #(0.7 * HT_CL / 93.6 * 1000.0);
+        force dut.cl_fifo_wlevel[10:0] = 11'd1024;
+        #(2.5 * HT_CL / 93.6 * 1000.0);
+        release dut.cl_fifo_wlevel[10:0];
+        #(1.0 * HT_CL / 93.6 * 1000.0);
+        check(cl_commits == c0, "frame whose marker found a full fifo is not committed");
+        wait (cl_commits > c0);
+        check(cl_commits > c0, "commits resume after the dropped marker");
 
         // output reset alone in mid-frame
         wait (cl_ot_line == 10);
@@ -420,23 +647,17 @@ module tb_codec_core;
         check(!cl_dl_valid, "dl_valid is low in the output reset");
         repeat (20) @(posedge clk_out_cl);
         rst_out_cl <= 0;
+        watch_dl <= 1;
         f0 = cl_frames_checked;
-        wait_cl_frames(3);
+        wait (cl_frames_checked > f0);
+        check(dl_early == 0, "dl_valid low from the output reset to the next boundary");
         check(cl_frames_checked > f0 && cl_dl_valid, "decoded frames are shown again after the output reset");
 
-        wait_cl_frames(1);
-        check(sra_errors == 0 && srb_errors == 0, "no sram timing error or bus contention");
-        check(pin_unknown == 0, "sram pins known after reset");
-        check(cl_wrong == 0 && hud_wrong == 0, "every shown pixel belongs to one good frame");
-
-        $display("cluster commits %0d, hud commits %0d, retries %0d, fails %0d, frames shown %0d/%0d",
-                 cl_commits, hud_commits, cl_retries, cl_fails, cl_frames_checked, hud_frames_checked);
-        $display("codec core: %0d passed, %0d failed", passed, failed);
-        $finish;
     end
+    endtask
 
     initial begin
-        #8000000;
+        #3000000;
         $display("FAIL time-out");
         $display("codec core: %0d passed, %0d failed", passed, failed + 1);
         $finish;
