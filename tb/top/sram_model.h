@@ -137,11 +137,15 @@ private:
         if (read_cycle_ && p.dq_en)
             contention(t, "FPGA drives DQ at the edge that ends a read data cycle");
 
-        // output schedule for this cycle
+        // output schedule for this cycle: a pipelined part registers its
+        // output at the edge after the address, so a read at edge k drives
+        // tCO after edge k+1 and the controller samples it at edge k+2, the
+        // same edge at which write data of edge k is taken
+        Command r = pipe_[0];
         drive_events_.clear();
-        if (c.valid && !c.write) {
-            uint16_t value = mem_[c.addr];
-            auto it = corrupt_.find(c.addr);
+        if (r.valid && !r.write) {
+            uint16_t value = mem_[r.addr];
+            auto it = corrupt_.find(r.addr);
             if (it != corrupt_.end())
                 value ^= it->second;
             reads++;
