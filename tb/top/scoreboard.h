@@ -34,6 +34,7 @@ public:
         faults_.push_back({t, why, clock_loss});
     }
     void store_reset(Time t) { store_resets_.push_back(t); }
+    void commit(Time t) { commits_.push_back(t); }
     void relock(Time t) { relocks_.push_back(t); }
     void alignment(Time t, bool aligned) { alignment_.push_back({t, aligned}); }
     void exempt(Time from, Time to) { exempt_.push_back({from, to}); }
@@ -525,6 +526,24 @@ public:
             if (has_corruption && frame_start > corrupt_time)
                 c.push_back({v.frame, decoded(v.frame, true), fmt("concealed frame %d", v.frame), true});
         }
+        // a frame skipped because the decoders held the free buffer leaves
+        // the last commit in place, even once the raster is locked again; the
+        // frame of that commit is the good verdict just before it
+        Time last_commit = -1;
+        for (Time ct : commits_)
+            if (ct < decide && ct > last_reset)
+                last_commit = ct;
+        if (last_commit >= 0) {
+            int committed = -1;
+            for (auto& v : verdicts_)
+                if (v.possibly_good && !v.store_reset && v.time <= last_commit + 2 * US)
+                    committed = v.frame;
+            bool listed = false;
+            for (auto& k : c)
+                listed = listed || k.frame == committed;
+            if (committed >= 0 && !listed)
+                c.push_back({committed, decoded(committed, false), fmt("committed frame %d", committed)});
+        }
         if (floor_frame < 0)
             c.push_back({-1, nullptr, "black"});
         return c;
@@ -666,6 +685,7 @@ private:
     std::vector<std::pair<Time, std::shared_ptr<IconStore>>> icon_history_;
     std::vector<Fault> faults_;
     std::vector<Time> store_resets_;
+    std::vector<Time> commits_;
     std::vector<Time> relocks_;
     std::vector<std::pair<Time, bool>> alignment_;
     std::vector<std::pair<Time, Time>> exempt_;

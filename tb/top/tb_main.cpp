@@ -381,8 +381,10 @@ private:
         receiver_[HUD]->sample(t, LinkPins{d.hud_tx_clk, d.hud_tx_data}, LinkPins{});
         for (int p = 0; p < 2; p++) {
             bool c = (d.commit >> p) & 1;
-            if (c && !commit_q_[p])
+            if (c && !commit_q_[p]) {
                 commits_[p].push_back(t);
+                board_[p]->commit(t);
+            }
             commit_q_[p] = c;
             bool v = (d.verdict_valid >> p) & 1;
             if (v && !verdict_q_[p])
