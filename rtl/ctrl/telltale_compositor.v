@@ -445,7 +445,9 @@ module telltale_compositor #(
                     r2_colour[24*k +: 24] <= 24'd0;
                 end else begin
                     r2_alpha[5*k +: 5]   <= {1'b0, coverage} + {4'd0, coverage[3]};
-                    r2_colour[24*k +: 24] <= palette[{r1_buf, pixel[4:0]}];
+                    // an uncovered pixel takes no palette entry, so a palette that
+                    // was never written cannot reach the video
+                    r2_colour[24*k +: 24] <= (coverage == 4'd0) ? 24'd0 : palette[{r1_buf, pixel[4:0]}];
                 end
         end
     endgenerate
