@@ -161,7 +161,7 @@ Training
 
 Training starts whenever rst_rx is released and whenever alignment is lost. It
 needs ordinary video with the specification's sync timing and no training
-pattern. Two checks are used throughout.
+pattern. Three checks are used.
 
 - The line check follows lane 2 (DE and HSYNC) and bit 6 of lane 3, which is
   always zero. A line passes when the HSYNC period is H_TOTAL/PPC beats, the
@@ -171,6 +171,8 @@ pattern. Two checks are used throughout.
 - The clock check (link B only) takes 64 words of the link B clock lane. It
   passes when every word is the same rotation of 1100011 (eye search) or when
   every word is exactly 1100011 (word boundary).
+- The lane 3 check (link B only) passes when bit 6 of lane 3 stays low for
+  H_ACTIVE/PPC beats with DE high. It fails after 65,536 cycles without them.
 
 The link clock pins of link A and of the HUD feed their PLLs and cannot also
 feed an IDDR71B (see Pin tests), so those links find their word boundary from
@@ -184,29 +186,55 @@ the control bits. Link B captures its clock lane as data.
      - Link B
    * - 1
      - Reload every DELAYF to 64 taps.
-     - Reload every DELAYF to 64 taps.
+     - Reload every DELAYF to 64 taps and wait until link A is aligned, so the
+       edge clock phase no longer moves.
    * - 2
      - Word boundary: slip all four lanes together (ALIGNWD) until the line
        check passes. After seven failed slips, step the PLL phase by eight
        steps (half a bit) and try again.
-     - Starting point: run the clock check for a rotation. On failure move all
-       five delays by 32 taps down, then 64 taps up, then restart.
+     - Clock lane eye: sweep the clock lane delay from 0 to 124 taps in steps
+       of 4 taps (100 ps) with the clock check (rotation), and pick a tap as
+       described below. Lanes 0 and 1 move with the clock lane.
    * - 3
      - Eye: step the CLKOS phase up until the line check fails (at most 15
        steps), return, step down until it fails, and settle in the middle.
-     - Eye: move the five delays together in units of 4 taps (100 ps) up and
-       down in the same way, at most 16 units each side, and settle in the
-       middle.
+     - Word boundary: slip all five lanes together until the clock lane reads
+       1100011.
    * - 4
      - Run the line check once more.
-     - Slip all five lanes together until the clock lane reads 1100011, then
-       run the line check on the data lanes.
+     - Lane 2 eye, then lane 3 eye: sweep the lane's own delay from 0 to 120
+       taps in steps of 8 taps (200 ps), with the line check on lane 2 alone
+       and then the lane 3 check, and pick a tap for each.
+   * - 5
+     -
+     - Run the line check on lanes 2 and 3.
+
+A link B sweep gives one pass or fail per step. An eye edge is a failing step
+next to a passing one. A data lane one whole bit off fails its check as well,
+so only these edges mark the eye. Edges repeat every bit, so each one is also
+counted 122 taps (one bit of 3.053 ns at the model's 25 ps a tap) earlier and
+later. The lane takes the swept tap farthest from every edge, among the taps
+within half a bit of a reference, and the tap nearest the reference on a tie.
+The reference is 64 taps for the clock lane and the clock lane's tap for lanes
+2 and 3, so a data lane is never placed a whole bit away from its clock lane.
+A sweep that finds no edge leaves the lane at the reference.
+
+Lanes 0 and 1 carry only picture bits and cannot be observed, so they keep the
+clock lane's tap on link B and the PLL phase on link A and the HUD. Lane 3 is
+observed only through bit 6, whose neighbours are picture bits (R6 of the
+previous beat and B7). A picture in which those bits never change shows no lane
+3 edge, and lane 3 then keeps the clock lane's tap. The link A clock lane feeds
+the PLL and is not observed at all. Link A and HUD lanes 2 and 3 are observed
+but share the PLL phase, and their own DELAYF cells stay at 64 taps.
 
 Every step waits 32 clk_rx cycles after a phase step, delay move or slip before
-it checks. A training run at link-up took 173 us (cluster) and 208 us (HUD) of
-simulated time on the CI rasters, 84 and 68 line times. The number of checks
-does not depend on the raster, so the same run would take about 2 ms at full
-size (estimated from the line times, not simulated).
+it checks. On the CI rasters the cluster was aligned 616 us after rst_rx was
+released in the unit bench with the seed 11 skews, about 300 line times, of
+which the link B lane 2 and lane 3 sweeps take about half. The HUD training run took
+208 us, 68 line times. The number of checks does not depend on the raster, but
+the lane 3 check waits through vertical blanking, which is a far larger share of
+the CI raster. At full size a cluster run is estimated at about 4 ms from the
+line times (not simulated).
 
 Once trained, the link keeps running the line check on every line. Four failed
 lines in a row, or eight link B clock words other than 1100011 in a row, drop
@@ -216,7 +244,8 @@ Link B alignment
 ----------------
 
 Links A and B are both deserialized on the link A edge clock, so link B needs
-no clock crossing. Its sampling point comes from its own delays, and the whole
+no clock crossing. Its sampling points come from its own delays, trained after
+link A has settled the edge clock phase, and the whole
 words of skew between the links are taken up by a delay line of eight words per
 link (rx_skew). After both links are trained, rx_skew measures the distance
 between the DE rises of the two links and delays the earlier link by that many
@@ -227,31 +256,79 @@ the skew lock are all up.
 Skew budget
 -----------
 
-The bit period is 3.053 ns on the cluster and 3.401 ns on the HUD. The budget
-below takes the IDDR71B model's aperture (100 ps setup and 100 ps hold, an
-assumed figure) and a peak jitter J of 40 ps on every edge.
+The receiver meets the skews below. Every figure in the table was met in the
+unit bench at its corners (see Verification). The jitter, the IDDR71B aperture
+and the DELAYF tap are assumed figures taken from the simulation models.
 
-The four data lanes of link A (or of the HUD) share one sampling phase, and
-training centres it between the eye edges of lanes 2 and 3, which are the lanes
-it can observe. Lanes 0 and 1 are then sampled correctly when every data lane
-of the link lies within a band S of::
+.. list-table::
+   :header-rows: 1
 
-   S <= UI/2 - aperture/2 - J - step/2
+   * - Skew
+     - Cluster link A
+     - Cluster link B
+     - HUD
+   * - data lane against the middle of lanes 2 and 3
+     - 0.8 ns either way
+     - no limit of its own
+     - 1.25 ns either way
+   * - data lane against the link's own clock lane
+     - no limit (absorbed by the PLL phase)
+     - 0.8 ns either way
+     - no limit (absorbed by the PLL phase)
+   * - link B clock lane against link A
+     - less than 7 words (149 ns) either way, met at 6 words and 0.45 bit
+     -
+     -
+   * - jitter on every edge, peak (assumed)
+     - 45 ps, each lane on its own
+     - 45 ps, each lane on its own
+     - 40 ps, common to all lanes
+   * - link clock frequency
+     - 100 ppm either way, drifting
+     - as link A
+     - 100 ppm either way, drifting
+   * - IDDR71B aperture (assumed)
+     - 100 ps setup, 100 ps hold
+     - as link A
+     - as link A
+   * - DELAYF tap (assumed)
+     - 25 ps, 128 taps
+     - as link A
+     - 25 ps, 128 taps
 
-which is 1.29 ns on the cluster and 1.45 ns on the HUD. A lane outside the band
-is not seen by training, because lanes 0 and 1 carry no fixed bits, and it shows
-up as CRC failures in the verdicts. A HUD run with lane 0 1.7 ns from the middle
-of lanes 2 and 3 trained and then failed the record and CRC checks of every
-frame.
+The bit period UI is 3.053 ns on the cluster and 3.401 ns on the HUD. A lane
+that sits S from its sampling point is sampled correctly while::
 
-The lanes of link B share the delay of the link B clock lane, so its data lanes
-must lie within 1.34 ns (half a bit, less the aperture, jitter and half a 100 ps
-delay unit) of that clock lane. The DELAYF cells of a link are moved together
-and give no per-lane deskew.
+   S <= UI/2 - aperture/2 - J - E
 
-Between the links, any fraction of a bit is absorbed by the link B delays,
-whose 127 taps (3.18 ns) span more than one bit. Whole words are absorbed by
-rx_skew up to seven words either way, 7 x 21.37 ns = 150 ns.
+where J is the peak jitter and E the centring error. With E equal to half a PLL
+phase step (95 ps cluster, 106 ps HUD) or one 100 ps delay step, this gives
+1.29 ns for link A, 1.28 ns for link B and 1.45 ns for the HUD. The unit bench
+did not reach these figures on the cluster. With lanes 1.1 ns from their
+reference, link A failed the CRC check of every frame and link B never finished
+training, so the centring error in simulation is larger than E, and the cluster
+budget is set at the 0.8 ns that was met.
+
+Link A and the HUD sample all four data lanes at one PLL phase, centred on the
+common eye of lanes 2 and 3. Lanes 0 and 1 cannot be observed, and a lane
+outside the budget shows up only as CRC failures in the verdicts. Link B centres
+its clock lane, lane 2 and lane 3 each with its own delay, and lanes 0 and 1
+keep the clock lane's delay, so the budget of link B is set against its clock
+lane. A lane 2 or lane 3 whose eye centre lies beyond the 127-tap delay range
+stays at the end of the range, which is closer to its centre than the clock
+lane's tap.
+
+Any fraction of a bit between the links is absorbed by the link B delays, since
+the clock lane's tap is chosen within half a bit of 64 taps and the range spans
+more than one bit. Whole bits are taken up by the link B word boundary, and
+whole words by rx_skew up to seven words either way.
+
+The top-level testbench draws each data lane within a quarter bit (0.76 ns) of
+its own clock lane, with link B a further 0.3 bit late, and 15 ps rms jitter
+clipped at 45 ps. On link B that is inside the budget. On link A and the HUD,
+lanes 0 and 1 can then lie up to half a bit from the middle of lanes 2 and 3,
+outside the budget. Seed 11 places link A lane 1 1.05 ns from that middle, and
+that run passed, but a seed with a wider spread can fail.
 
 Framing
 -------
@@ -398,7 +475,9 @@ against hardware:
   the selected offset. The ENCLK inputs are not modelled.
 - DELAYF has 128 taps of 25 ps. A rising MOVE adds a tap for DIRECTION 0 and
   removes one for DIRECTION 1, LOADN low reloads DEL_VALUE, and CFLAG flags the
-  end of the range in the present direction.
+  end of the range in the present direction. The delay is a transport delay
+  through a queue of 16 edges, because near the top of the range it is longer
+  than one bit.
 - CLKDIVF counts both edges of CLKI and divides by 3.5 or 2.0. ECLKSYNCB takes
   STOP only while ECLKI is low, so no pulse is cut short.
 
@@ -439,24 +518,29 @@ outside nextpnr's timing analysis.
    * - Figure
      - Value
    * - cluster clk_rx
-     - 88.39 MHz, constraint 46.81 MHz
+     - 80.44 MHz, constraint 46.81 MHz
    * - HUD clk_rx
-     - 101.01 MHz, constraint 42.00 MHz
+     - 97.74 MHz, constraint 42.00 MHz
    * - both receivers with the test wrapper
-     - 3,999 TRELLIS_COMB, 1,944 TRELLIS_FF, 13 IOLOGIC, 2 EHXPLLL
+     - 4,877 TRELLIS_COMB, 2,257 TRELLIS_FF, 13 IOLOGIC, 2 EHXPLLL
    * - cluster receiver, Yosys synth_ecp5 (make synth-rx)
-     - 2,115 LUT4, 1,295 TRELLIS_FF
+     - 2,551 LUT4, 1,523 TRELLIS_FF
    * - HUD receiver, Yosys synth_ecp5 (make synth-rx)
-     - 885 LUT4, 599 TRELLIS_FF
+     - 964 LUT4, 684 TRELLIS_FF
 
 Verification
 ------------
 
 make unit-rx builds tb/rx with Verilator (--binary --timing) and runs the
-cluster bench in one process and the HUD and loopback benches in another. The
-serializer model drives the pins at the real bit rates on the CI rasters, with
-fixed lane skew, up to 40 ps of jitter either way on every edge and a link clock that
-drifts in a triangle between -100 and +100 ppm.
+benches two processes at a time: the cluster bench with the HUD and loopback
+benches, then the seed 11 bench with the two corner benches. The serializer
+model drives the pins at the real bit rates on the CI rasters with a fixed skew
+per lane and a link clock that drifts in a triangle between -100 and +100 ppm.
+The cluster and HUD benches add up to 40 ps of jitter either way, common to all
+lanes. The skew benches add 15 ps rms jitter to each lane on its own, clipped at
+45 ps, as the top-level testbench does. Every pin delay of the serializer model
+stays below one bit, since Verilator loses edges of a longer intra-assignment
+delay.
 
 .. list-table::
    :header-rows: 1
@@ -481,25 +565,72 @@ drifts in a triangle between -100 and +100 ppm.
        cluster receiver; link-up and good frames; the transmitters' rst alone
        for 2 us in mid-frame, with the pins low during it and good frames after
        the receiver has locked and trained again
+   * - skew_seed11
+     - the top-level testbench's lane skews for seed 11 (link A +0.12, +0.25,
+       -0.11, -0.07 bit, link B +0.10, +0.42, +0.27, +0.08 bit and its clock
+       lane +0.30 bit, all against the link A clock lane), link B two words
+       late; link-up; good frames; rst_async alone in mid-frame, trained again
+       and good frames
+   * - skew_early
+     - link B data lanes 0.8 ns either way from its clock lane (lanes 0 and 2
+       late, 1 and 3 early), link B 6 words and 0.45 bit late, so its clock
+       tap lands near the bottom of the delay range and lane 2 at its end;
+       link-up and good frames
+   * - skew_late
+     - link A lanes 0 and 1 0.8 ns either way from the middle of lanes 2 and
+       3, link A 6 words late, the link B clock tap near the top of the delay
+       range; link-up and good frames
 
 Every pixel on pix_* is compared with the source, and every verdict is compared
 with the cause, counter and good bit expected for its frame. A verdict for a
 frame that never started is an error, and so is any pix_valid, verdict_valid or
 aligned during rst_rx or in the first cycle after it. The run ends with the
 line "N passed, M failed" and a non-zero exit on any failure, a missing closing
-line or a time-out. The last run gave 229 passed, 0 failed in about two minutes
-including the build.
+line or a time-out. The last run of make unit-rx gave 317 passed, 0 failed in 9 min 49 s
+including the build, most of it in the cluster bench.
+
+The top-level testbench was run on live_pass (seed 11, CI raster) with the
+receiver before and after per-lane centring, both with the earlier DELAYF model.
+The cluster verdicts, probed at the receiver, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Receiver
+     - Cluster aligned
+     - Cluster verdicts
+     - Cluster live frames
+   * - shared link B delays
+     - 270.6 us
+     - 17, of which 15 with cause 0x06 and counter 0
+     - 0
+   * - per-lane centring
+     - 635.7 us
+     - 14, the first with the timing cause, then 13 good
+     - 7
+
+The run with per-lane centring still failed on six output frames, on both
+panels, in which the output was black where a decoded frame was expected. The
+HUD receiver gave good verdicts in both runs. The top-level run was not repeated
+after the DELAYF model change.
 
 Each check was shown once to fail on a bad input in a scratch copy: a wrong
 expected pixel (20 failures on the HUD bench), a stuck rule weakened to one
 history entry in the RTL (three verdict failures on the cluster bench), a crashing
 testbench binary (no closing line), an unused register (lint), and a wrong
-expected PLL corner (pin test).
+expected PLL corner (pin test). The seed 11 bench was run against the receiver
+as it was before per-lane centring, in which link B trained its shared delays
+while link A still stepped the PLL phase and stopped its eye search 15 units
+from the start. It trained, then gave record and CRC causes with counter 0 on
+every frame, as the top-level testbench did. The corner benches failed at 1.1 ns
+(see Skew budget), and, before the DELAYF model had its queue, the late corner
+failed with CRC causes on every frame.
 
 The HUD bench was also run once in Icarus (iverilog -g2012, +hud), with 49
 passed, 0 failed in about four minutes. That run is not part of unit-rx.
 
-The following were not run: the cluster and loopback benches in Icarus, the
-gate-level netlist in simulation, full-size rasters in simulation, lane-to-lane
-skew near the budget above, and hardware. The lane
-fault is the only case that reaches the incomplete cause.
+The following were not run: the cluster, loopback and skew benches in Icarus,
+the gate-level netlist in simulation, full-size rasters in simulation, link A
+and link B corners together in one bench, skews between 0.8 ns and the derived
+figures, a picture without lane 3 edges, and hardware. The lane fault is the
+only case that reaches the incomplete cause.

@@ -2,10 +2,12 @@ module rx_link #(
     parameter CLOCK_LANE = 0,
     parameter HA_BEATS = 64,
     parameter HT_BEATS = 96,
-    parameter HSW_BEATS = 16
+    parameter HSW_BEATS = 16,
+    parameter BIT_TAPS = 122
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        enable,
     input  wire        eclk,
     input  wire        pin_clk,
     input  wire [3:0]  pin_data,
@@ -23,10 +25,12 @@ module rx_link #(
     localparam integer EYE_LIMIT = 15;
     localparam integer TAP_START = 64;
     localparam integer TAPS_PER_UNIT = 4;
+    localparam integer DE_WINDOW = HA_BEATS;
 
     // capture
     reg        delay_loadn;
     reg        delay_move;
+    reg  [LANES-1:0] move_mask;
     reg        delay_dir;
     reg        align_word;
     wire [LANES-1:0] pins;
@@ -50,7 +54,7 @@ module rx_link #(
                 .DEL_MODE("USER_DEFINED"),
                 .DEL_VALUE(TAP_START)
             ) u_delay (
-                .A(pins[lane]), .LOADN(delay_loadn), .MOVE(delay_move), .DIRECTION(delay_dir),
+                .A(pins[lane]), .LOADN(delay_loadn), .MOVE(delay_move && move_mask[lane]), .DIRECTION(delay_dir),
                 .Z(delayed), .CFLAG()
             );
 
@@ -80,6 +84,7 @@ module rx_link #(
 
     // line structure on the control lanes
     reg  check_clear;
+    reg  use_lane3;
     wire line_done;
     wire line_ok;
 
@@ -89,7 +94,7 @@ module rx_link #(
         .HSW_BEATS(HSW_BEATS)
     ) u_check (
         .clk(clk), .rst(rst), .clear(check_clear),
-        .de(lanes[20]), .hs(lanes[18]), .lane3_bit6(lanes[27]),
+        .de(lanes[20]), .hs(lanes[18]), .lane3_bit6(lanes[27] && use_lane3),
         .line_done(line_done), .line_ok(line_ok)
     );
 
@@ -107,17 +112,21 @@ module rx_link #(
 
     // step sequencer: one knob move or slip, a settling time, then a check
     localparam ACT_NONE = 2'd0, ACT_UP = 2'd1, ACT_DOWN = 2'd2, ACT_SLIP = 2'd3;
-    localparam CHK_NONE = 2'd0, CHK_LINES = 2'd1, CHK_ROTATION = 2'd2, CHK_EXACT = 2'd3;
+    localparam CHK_NONE = 3'd0, CHK_LINES = 3'd1, CHK_ROTATION = 3'd2, CHK_EXACT = 3'd3, CHK_LANE3 = 3'd4;
     localparam SEQ_IDLE = 3'd0, SEQ_ACT = 3'd1, SEQ_SETTLE = 3'd2, SEQ_CHECK = 3'd3, SEQ_DONE = 3'd4;
 
     reg [2:0] seq;
     reg       request;
     reg [1:0] req_action;
-    reg [1:0] req_check;
+    reg [2:0] req_check;
     reg [1:0] action;
-    reg [1:0] check;
+    reg [2:0] check;
     reg [7:0] count;
-    reg [2:0] pulses;
+    reg [15:0] watch;
+    reg [10:0] de_beats;
+    reg       taps_reload;
+    reg [3:0] pulses;
+    reg [3:0] step_taps;
     reg [1:0] lines_seen;
     reg       result;
     reg       done;
@@ -134,7 +143,9 @@ module rx_link #(
             action      <= ACT_NONE;
             check       <= CHK_NONE;
             count       <= 8'd0;
-            pulses      <= 3'd0;
+            watch       <= 16'd0;
+            de_beats    <= 11'd0;
+            pulses      <= 4'd0;
             lines_seen  <= 2'd0;
             result      <= 1'b0;
             done        <= 1'b0;
@@ -149,7 +160,7 @@ module rx_link #(
         end else begin
             done        <= 1'b0;
             check_clear <= 1'b0;
-            if (!delay_loadn)
+            if (!delay_loadn || taps_reload)
                 taps <= TAP_START;
             case (seq)
                 SEQ_IDLE:
@@ -159,13 +170,13 @@ module rx_link #(
                         action  <= req_action;
                         check   <= req_check;
                         count   <= 8'd0;
-                        pulses  <= 3'd0;
+                        pulses  <= 4'd0;
                         blocked <= 1'b0;
                         seq     <= SEQ_ACT;
                         // the delay line saturates, so a move past its end fails the check
-                        if (CLOCK_LANE && req_action == ACT_UP && taps > 127 - TAPS_PER_UNIT)
+                        if (CLOCK_LANE && req_action == ACT_UP && taps > 127 - step_taps)
                             blocked <= 1'b1;
-                        if (CLOCK_LANE && req_action == ACT_DOWN && taps < TAPS_PER_UNIT)
+                        if (CLOCK_LANE && req_action == ACT_DOWN && taps < step_taps)
                             blocked <= 1'b1;
                     end
 
@@ -189,7 +200,7 @@ module rx_link #(
                         if (count[1:0] == 2'd3) begin
                             pulses <= pulses + 1'b1;
                             taps   <= (action == ACT_UP) ? taps + 1'b1 : taps - 1'b1;
-                            if (pulses == TAPS_PER_UNIT - 1) begin
+                            if (pulses == step_taps - 1'b1) begin
                                 count <= 8'd0;
                                 seq   <= SEQ_SETTLE;
                             end
@@ -207,6 +218,8 @@ module rx_link #(
                     count <= count + 1'b1;
                     if (count == SETTLE - 1) begin
                         count       <= 8'd0;
+                        watch       <= 16'd0;
+                        de_beats    <= 11'd0;
                         lines_seen  <= 2'd0;
                         result      <= !blocked;
                         check_clear <= 1'b1;
@@ -222,6 +235,19 @@ module rx_link #(
                                 result <= 1'b0;
                             if (!line_ok || lines_seen == 2'd1)
                                 seq <= SEQ_DONE;
+                        end
+                    end else if (check == CHK_LANE3) begin
+                        // lane 3 bit 6 sits between two picture bits, so only DE beats count
+                        watch <= watch + 1'b1;
+                        if (lanes[27])
+                            result <= 1'b0;
+                        if (lanes[20])
+                            de_beats <= de_beats + 1'b1;
+                        if (lanes[20] && de_beats == DE_WINDOW - 1)
+                            seq <= SEQ_DONE;
+                        else if (&watch) begin
+                            result <= 1'b0;
+                            seq    <= SEQ_DONE;
                         end
                     end else begin
                         count <= count + 1'b1;
@@ -251,7 +277,14 @@ module rx_link #(
                ST_CENTER = 4'd6,
                ST_SLIP   = 4'd7,
                ST_VERIFY = 4'd8,
-               ST_LOCKED = 4'd9;
+               ST_LOCKED = 4'd9,
+               ST_LANE   = 4'd10,
+               ST_ZERO   = 4'd11,
+               ST_SWEEP  = 4'd12,
+               ST_PICK   = 4'd13,
+               ST_GOTO   = 4'd14;
+
+    localparam [2:0] SEL_CLOCK = 3'd4, SEL_LANE2 = 3'd2, SEL_LANE3 = 3'd3;
 
     reg [3:0]        state;
     reg              waiting;
@@ -266,7 +299,20 @@ module rx_link #(
     reg [3:0]        bad_clocks;
     reg [2:0]        loadn_count;
 
-    task start_step(input [1:0] act, input [1:0] chk);
+    // per-lane sweep of link B
+    reg [2:0]        lane_sel;
+    reg [31:0]       sweep_pass;
+    reg [31:0]       sweep_seen;
+    reg [7:0]        reference;
+    reg [4:0]        pick_unit;
+    reg [4:0]        pick_fail;
+    reg [7:0]        pick_min;
+    reg              best_valid;
+    reg [4:0]        best_unit;
+    reg [7:0]        best_dist;
+    reg [7:0]        best_off;
+
+    task start_step(input [1:0] act, input [2:0] chk);
         begin
             request    <= 1'b1;
             req_action <= act;
@@ -275,7 +321,29 @@ module rx_link #(
         end
     endtask
 
-    wire [1:0] eye_check = CLOCK_LANE ? CHK_ROTATION : CHK_LINES;
+    wire [2:0] eye_check = CLOCK_LANE ? CHK_ROTATION : CHK_LINES;
+    wire [2:0] lane_check = (lane_sel == SEL_CLOCK) ? CHK_ROTATION :
+                            (lane_sel == SEL_LANE2) ? CHK_LINES : CHK_LANE3;
+
+    // distance from a candidate tap to an eye edge, folded by one bit because
+    // edges repeat every bit period. an edge is a failing tap next to a passing
+    // one, since a data lane a whole bit off fails as well
+    wire [7:0] unit_taps = {1'b0, pick_unit, 2'b00};
+    wire [7:0] fail_taps = {1'b0, pick_fail, 2'b00};
+    wire [7:0] gap       = (unit_taps > fail_taps) ? unit_taps - fail_taps : fail_taps - unit_taps;
+    wire [7:0] wrapped   = (gap > BIT_TAPS) ? gap - BIT_TAPS : BIT_TAPS - gap;
+    wire [7:0] pair_dist = (wrapped < gap) ? wrapped : gap;
+    wire       fine_step = (step_taps == TAPS_PER_UNIT);
+    wire [4:0] fail_down = fine_step ? pick_fail - 5'd1 : pick_fail - 5'd2;
+    wire [4:0] fail_up   = fine_step ? pick_fail + 5'd1 : pick_fail + 5'd2;
+    wire       has_down  = fine_step ? (pick_fail != 5'd0) : (pick_fail > 5'd1);
+    wire       has_up    = fine_step ? (pick_fail != 5'd31) : (pick_fail < 5'd30);
+    wire       near_pass = (has_down && sweep_pass[fail_down]) || (has_up && sweep_pass[fail_up]);
+    wire       failed_at = sweep_seen[pick_fail] && !sweep_pass[pick_fail] && near_pass;
+    wire [7:0] dist_now  = (failed_at && pair_dist < pick_min) ? pair_dist : pick_min;
+    wire [7:0] off_now   = (unit_taps > reference) ? unit_taps - reference : reference - unit_taps;
+    wire       better    = sweep_seen[pick_unit] && (off_now <= BIT_TAPS / 2) &&
+                           (!best_valid || dist_now > best_dist || (dist_now == best_dist && off_now < best_off));
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -297,24 +365,54 @@ module rx_link #(
             aligned     <= 1'b0;
             delay_loadn <= 1'b0;
             loadn_count <= 3'd0;
+            move_mask   <= {LANES{1'b1}};
+            taps_reload <= 1'b0;
+            use_lane3   <= 1'b1;
+            lane_sel    <= SEL_CLOCK;
+            sweep_pass  <= 32'd0;
+            sweep_seen  <= 32'd0;
+            step_taps   <= TAPS_PER_UNIT;
+            reference   <= TAP_START;
+            pick_unit   <= 5'd0;
+            pick_fail   <= 5'd0;
+            pick_min    <= 8'hFF;
+            best_valid  <= 1'b0;
+            best_unit   <= 5'd0;
+            best_dist   <= 8'd0;
+            best_off    <= 8'd0;
         end else begin
             request       <= 1'b0;
             zero_position <= 1'b0;
+            taps_reload   <= 1'b0;
             if (waiting && done)
                 waiting <= 1'b0;
 
-            if (!waiting && !request) begin
+            // link B trains only on a settled edge clock, after link A
+            if (!enable && state != ST_INIT) begin
+                aligned     <= 1'b0;
+                loadn_count <= 3'd0;
+                state       <= ST_INIT;
+            end else if (!waiting && !request) begin
                 case (state)
                     ST_INIT: begin
                         aligned     <= 1'b0;
                         delay_loadn <= 1'b0;
-                        loadn_count <= loadn_count + 1'b1;
-                        if (loadn_count == 3'd7) begin
+                        move_mask   <= {LANES{1'b1}};
+                        use_lane3   <= 1'b1;
+                        if (loadn_count != 3'd7)
+                            loadn_count <= loadn_count + 1'b1;
+                        else if (enable) begin
                             delay_loadn <= 1'b1;
                             slips       <= 3'd0;
                             tries       <= 2'd0;
-                            start_step(ACT_NONE, eye_check);
-                            state       <= ST_FIRST;
+                            if (CLOCK_LANE) begin
+                                lane_sel  <= SEL_CLOCK;
+                                reference <= TAP_START;
+                                state     <= ST_LANE;
+                            end else begin
+                                start_step(ACT_NONE, eye_check);
+                                state <= ST_FIRST;
+                            end
                         end
                     end
 
@@ -325,16 +423,14 @@ module rx_link #(
                             above    <= 5'd0;
                             start_step(ACT_UP, eye_check);
                             state    <= ST_UP;
-                        end else if (!CLOCK_LANE && slips != 3'd6) begin
+                        end else if (slips != 3'd6) begin
                             slips <= slips + 1'b1;
                             start_step(ACT_SLIP, CHK_LINES);
-                        end else if (CLOCK_LANE && tries == 2'd2) begin
-                            state <= ST_INIT;
                         end else begin
                             slips   <= 3'd0;
                             tries   <= tries + 1'b1;
-                            jump_up <= !CLOCK_LANE || tries == 2'd1;
-                            moves   <= (CLOCK_LANE && tries == 2'd1) ? 5'd16 : 5'd8;
+                            jump_up <= 1'b1;
+                            moves   <= 5'd8;
                             state   <= ST_JUMP;
                         end
 
@@ -374,23 +470,96 @@ module rx_link #(
 
                     ST_CENTER:
                         if (position == target) begin
-                            slips <= 3'd0;
-                            if (CLOCK_LANE) begin
-                                start_step(ACT_NONE, CHK_EXACT);
-                                state <= ST_SLIP;
-                            end else begin
-                                start_step(ACT_NONE, CHK_LINES);
-                                state <= ST_VERIFY;
-                            end
+                            start_step(ACT_NONE, CHK_LINES);
+                            state <= ST_VERIFY;
                         end else
                             start_step(ACT_UP, CHK_NONE);
 
-                    // word boundary from the clock lane
-                    ST_SLIP:
-                        if (result) begin
+                    // link B, one lane at a time: clock lane, word boundary, lane 2, lane 3.
+                    // lanes 0 and 1 carry no fixed bits and keep the clock lane's delay
+                    ST_LANE: begin
+                        taps_reload <= 1'b1;
+                        sweep_pass  <= 32'd0;
+                        sweep_seen  <= 32'd0;
+                        use_lane3   <= 1'b0;
+                        // data lane checks take lines, so those lanes move in 200 ps steps
+                        step_taps   <= (lane_sel == SEL_CLOCK) ? TAPS_PER_UNIT : 2 * TAPS_PER_UNIT;
+                        case (lane_sel)
+                            SEL_CLOCK: move_mask <= 5'b10011;
+                            SEL_LANE2: move_mask <= 5'b00100;
+                            default:   move_mask <= 5'b01000;
+                        endcase
+                        state <= ST_ZERO;
+                    end
+
+                    ST_ZERO:
+                        if (taps_reload)
+                            state <= ST_ZERO;
+                        else if (taps == 8'd0) begin
+                            start_step(ACT_NONE, lane_check);
+                            state <= ST_SWEEP;
+                        end else
+                            start_step(ACT_DOWN, CHK_NONE);
+
+                    ST_SWEEP: begin
+                        sweep_pass[taps[6:2]] <= result;
+                        sweep_seen[taps[6:2]] <= 1'b1;
+                        if (taps > 127 - step_taps) begin
+                            pick_unit  <= 5'd0;
+                            pick_fail  <= 5'd0;
+                            pick_min   <= 8'hFF;
+                            best_valid <= 1'b0;
+                            state      <= ST_PICK;
+                        end else
+                            start_step(ACT_UP, lane_check);
+                    end
+
+                    // the tap farthest from every failure, within half a bit of the
+                    // reference, and nearest the reference on a tie
+                    ST_PICK: begin
+                        pick_fail <= pick_fail + 1'b1;
+                        pick_min  <= dist_now;
+                        if (pick_fail == 5'd31) begin
+                            pick_min  <= 8'hFF;
+                            pick_unit <= pick_unit + 1'b1;
+                            if (better) begin
+                                best_valid <= 1'b1;
+                                best_unit  <= pick_unit;
+                                best_dist  <= dist_now;
+                                best_off   <= off_now;
+                            end
+                            if (pick_unit == 5'd31)
+                                state <= ST_GOTO;
+                        end
+                    end
+
+                    ST_GOTO:
+                        if (taps[6:2] != best_unit)
+                            start_step(ACT_DOWN, CHK_NONE);
+                        else if (lane_sel == SEL_CLOCK) begin
+                            reference <= taps;
+                            lane_sel  <= SEL_LANE2;
+                            step_taps <= TAPS_PER_UNIT;
+                            slips     <= 3'd0;
+                            start_step(ACT_NONE, CHK_EXACT);
+                            state     <= ST_SLIP;
+                        end else if (lane_sel == SEL_LANE2) begin
+                            lane_sel <= SEL_LANE3;
+                            state    <= ST_LANE;
+                        end else begin
+                            move_mask <= {LANES{1'b1}};
+                            step_taps <= TAPS_PER_UNIT;
+                            use_lane3 <= 1'b1;
                             start_step(ACT_NONE, CHK_LINES);
-                            state <= ST_VERIFY;
-                        end else if (slips == 3'd6)
+                            state     <= ST_VERIFY;
+                        end
+
+                    // word boundary from the clock lane, before the data lanes are
+                    // swept, because their checks need whole words
+                    ST_SLIP:
+                        if (result)
+                            state <= ST_LANE;
+                        else if (slips == 3'd6)
                             state <= ST_INIT;
                         else begin
                             slips <= slips + 1'b1;

@@ -117,10 +117,13 @@ module rx_panel #(
     wire [27:0] a_words;
     wire [27:0] b_words;
 
+    // one bit of the cluster link in 25 ps delay taps
+    localparam BIT_TAPS = 122;
+
     rx_link #(
         .CLOCK_LANE(0), .HA_BEATS(HA_BEATS), .HT_BEATS(HT_BEATS), .HSW_BEATS(HSW_BEATS)
     ) u_link_a (
-        .clk(clk_rx), .rst(rst_rx), .eclk(clk_edge),
+        .clk(clk_rx), .rst(rst_rx), .enable(1'b1), .eclk(clk_edge),
         .pin_clk(1'b0), .pin_data(lvds_a_data),
         .phase_step(phase_step), .phase_dir(phase_dir),
         .lanes(a_lanes), .aligned(a_aligned)
@@ -129,9 +132,10 @@ module rx_panel #(
     generate
         if (DUAL) begin : g_link_b
             rx_link #(
-                .CLOCK_LANE(1), .HA_BEATS(HA_BEATS), .HT_BEATS(HT_BEATS), .HSW_BEATS(HSW_BEATS)
+                .CLOCK_LANE(1), .HA_BEATS(HA_BEATS), .HT_BEATS(HT_BEATS), .HSW_BEATS(HSW_BEATS),
+                .BIT_TAPS(BIT_TAPS)
             ) u_link_b (
-                .clk(clk_rx), .rst(rst_rx), .eclk(clk_edge),
+                .clk(clk_rx), .rst(rst_rx), .enable(a_aligned), .eclk(clk_edge),
                 .pin_clk(lvds_b_clk), .pin_data(lvds_b_data),
                 .phase_step(), .phase_dir(),
                 .lanes(b_lanes), .aligned(b_aligned)

@@ -37,8 +37,29 @@ module DELAYF (
                 taps = taps + 1;
         end
 
-    always @(A)
-        z_q <= #(taps * TAP_PS) A;
+    // a transport delay through a small queue. the delay can exceed the time
+    // between input edges, and an intra-assignment delay then loses edges in
+    // verilator
+    localparam integer QUEUE = 16;
+
+    real    edge_time [0:QUEUE-1];
+    reg     edge_value [0:QUEUE-1];
+    integer head = 0;
+    integer tail = 0;
+
+    always @(A) begin
+        edge_time[tail]  = $realtime + taps * TAP_PS;
+        edge_value[tail] = A;
+        tail = (tail + 1) % QUEUE;
+    end
+
+    always begin
+        wait (head != tail);
+        if (edge_time[head] > $realtime)
+            #(edge_time[head] - $realtime);
+        z_q  = edge_value[head];
+        head = (head + 1) % QUEUE;
+    end
 
     assign Z     = z_q;
     // the next move in this direction would pass the end of the range

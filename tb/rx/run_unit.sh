@@ -3,16 +3,26 @@
 binary=$1
 build=$2
 
-timeout 170 "$binary" +cluster > "$build/unit_cluster.log" 2>&1 &
-first=$!
-timeout 170 "$binary" +hud +loopback > "$build/unit_hud.log" 2>&1
-second_status=$?
-wait $first
-first_status=$?
+# two processes at a time
+run_pair() {
+    timeout 900 "$binary" $1 > "$build/unit_$3.log" 2>&1 &
+    first=$!
+    timeout 900 "$binary" $2 > "$build/unit_$4.log" 2>&1
+    second_status=$?
+    wait $first
+    first_status=$?
+    [ $first_status -eq 0 ] || status=1
+    [ $second_status -eq 0 ] || status=1
+}
+
+status=0
+run_pair "+cluster" "+hud +loopback" cluster hud
+run_pair "+skew_seed11" "+skew_early +skew_late" seed11 corners
 
 passed=0
 failed=0
-for log in "$build/unit_cluster.log" "$build/unit_hud.log"; do
+for name in cluster hud seed11 corners; do
+    log="$build/unit_$name.log"
     grep -E '^FAIL' "$log"
     line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log")
     if [ -z "$line" ]; then
@@ -23,8 +33,7 @@ for log in "$build/unit_cluster.log" "$build/unit_hud.log"; do
     passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
     failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
 done
-[ $first_status -eq 0 ] || [ $failed -ne 0 ] || failed=$((failed + 1))
-[ $second_status -eq 0 ] || [ $failed -ne 0 ] || failed=$((failed + 1))
+[ $status -eq 0 ] || [ $failed -ne 0 ] || failed=$((failed + 1))
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]

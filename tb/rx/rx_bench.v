@@ -10,7 +10,8 @@ module rx_bench #(
     parameter V_TOTAL = 60,
     parameter FRAME_REF_CYCLES = 3077,
     parameter real LINK_MHZ = 46.8,
-    parameter SHORT = 0
+    parameter SHORT = 0,
+    parameter SKEW_SET = 0
 ) (
     input  wire    run,
     output reg     finished,
@@ -210,15 +211,31 @@ module rx_bench #(
         end
     endtask
 
-    // lane skew as a transport delay per pin
+    // lane skew as a transport delay per pin, with its own near-gaussian jitter
+    // (a sum of twelve uniform draws) clipped at three sigma
+    integer lane_sigma_ps = 0;
+
+    function integer lane_jitter(input integer unused);
+        integer sum, n;
+        begin
+            sum = 0;
+            for (n = 0; n < 12; n = n + 1)
+                sum = sum + ($urandom % 1001) - 500;
+            lane_jitter = sum * lane_sigma_ps / 1000;
+            if (lane_jitter > 3 * lane_sigma_ps)
+                lane_jitter = 3 * lane_sigma_ps;
+            if (lane_jitter < -3 * lane_sigma_ps)
+                lane_jitter = -3 * lane_sigma_ps;
+        end
+    endfunction
 
     genvar pin;
     generate
         for (pin = 0; pin < 5; pin = pin + 1) begin : g_skew
             always @(a_raw[pin])
-                a_pins[pin] <= #(skew_a[pin]) a_raw[pin];
+                a_pins[pin] <= #(skew_a[pin] + lane_jitter(pin)) a_raw[pin];
             always @(b_raw[pin])
-                b_pins[pin] <= #(skew_b[pin]) b_raw[pin];
+                b_pins[pin] <= #(skew_b[pin] + lane_jitter(pin)) b_raw[pin];
         end
     endgenerate
 
@@ -377,6 +394,17 @@ module rx_bench #(
 
     always @(aligned)
         $display("%0s aligned %b at %0t ps", NAME, aligned, $time);
+
+    // link B delay taps, lanes 0 to 3 and the clock lane
+    generate
+        if (DUAL && !LOOPBACK) begin : g_taps
+            always @(posedge aligned)
+                $display("%0s link B taps %0d %0d %0d %0d clock %0d", NAME,
+                         dut.g_link_b.u_link_b.g_lane[0].u_delay.taps, dut.g_link_b.u_link_b.g_lane[1].u_delay.taps,
+                         dut.g_link_b.u_link_b.g_lane[2].u_delay.taps, dut.g_link_b.u_link_b.g_lane[3].u_delay.taps,
+                         dut.g_link_b.u_link_b.g_lane[4].u_delay.taps);
+        end
+    endgenerate
 
     // output checker
     integer    rx_frame = -1;
@@ -555,6 +583,32 @@ module rx_bench #(
         if (!DUAL) begin
             skew_a[0] = 1300; skew_a[1] = 700; skew_a[2] = 0; skew_a[3] = 100; skew_a[4] = 400;
         end
+        // the top-level testbench's draw for seed 11, 1 ns added to every pin, jitter per lane
+        if (SKEW_SET == 1) begin
+            skew_a[0] = 1369; skew_a[1] = 1762; skew_a[2] = 651;  skew_a[3] = 783;  skew_a[4] = 1000;
+            skew_b[0] = 1291; skew_b[1] = 2275; skew_b[2] = 1811; skew_b[3] = 1230; skew_b[4] = 1916;
+        end
+        // budget corners. early: link B data lanes 0.8 ns either way from their clock
+        // lane, link B 6 words and 0.45 bit late, its clock tap near the bottom of the
+        // delay range. late: link A lanes 0 and 1 0.8 ns either way from the middle of
+        // lanes 2 and 3, link A 6 words late, the link B clock tap near the top.
+        // every pin delay stays below one bit, because a longer transport delay
+        // loses edges in the simulator
+        if (SKEW_SET == 2) begin
+            skew_a[0] = 150;  skew_a[1] = 50;  skew_a[2] = 50;   skew_a[3] = 150;  skew_a[4] = 100;
+            skew_b[0] = 2274; skew_b[1] = 674; skew_b[2] = 2274; skew_b[3] = 674;  skew_b[4] = 1474;
+            b_word_delay = 6;
+        end
+        if (SKEW_SET == 3) begin
+            skew_a[0] = 900;  skew_a[1] = 2500; skew_a[2] = 1550; skew_a[3] = 1850; skew_a[4] = 1700;
+            skew_b[0] = 100;  skew_b[1] = 250;  skew_b[2] = 250;  skew_b[3] = 100;  skew_b[4] = 175;
+            a_word_delay = 6;
+            b_word_delay = 0;
+        end
+        if (SKEW_SET != 0) begin
+            jitter_ps     = 0;
+            lane_sigma_ps = 15;
+        end
         plan_counter = 32'd99;
         plan_bad_crc = 1'b0;
         plan_bad_record = 1'b0;
@@ -577,9 +631,20 @@ module rx_bench #(
         wait_aligned("training and alignment at link-up");
         good_verdicts_after(3, "good frames after link-up");
         if (DUAL && !LOOPBACK)
-            check(probe_a_delay == b_word_delay && probe_b_delay == 0, "link B skew measured in words");
+            check(probe_a_delay == b_word_delay && probe_b_delay == a_word_delay, "link skew measured in words");
 
-        if (!LOOPBACK && !SHORT) begin
+        if (SKEW_SET > 1)
+            good_verdicts_after(4, "good frames at the skew corner");
+        else if (SKEW_SET == 1) begin
+            // link-up and a retrain after a domain reset
+            good_verdicts_after(4, "good frames at the seed 11 skews");
+            wait_mid_frame;
+            rst_async = 1'b1;
+            #1000000;
+            rst_async = 1'b0;
+            wait_aligned("alignment after a reset at the seed 11 skews");
+            good_verdicts_after(3, "good frames after a reset at the seed 11 skews");
+        end else if (!LOOPBACK && !SHORT) begin
             // counter rules
             plan_frame(32'd1, 1'b0, 1'b0, -1, -1, 0);
             plan_frame(32'd1, 1'b0, 1'b0, -1, -1, 0);
@@ -631,7 +696,9 @@ module rx_bench #(
             good_frame;
         end
 
-        if (!LOOPBACK) begin
+        if (SKEW_SET != 0)
+            check(1'b1, "skew bench ends after its own cases");
+        else if (!LOOPBACK) begin
             // loss and return of the link clock in mid-frame
             wait_mid_frame;
             seen = verdicts;

@@ -2,24 +2,34 @@
 
 module tb_rx;
 
-    wire    cluster_done, hud_done, loop_done;
+    wire    cluster_done, hud_done, loop_done, seed_done, early_done, late_done;
 
-    // +cluster, +hud and +loopback pick benches, all run without any
-    reg run_cluster, run_hud, run_loop;
+    // +cluster, +hud, +loopback, +skew_seed11, +skew_early and +skew_late pick
+    // benches, all run without any
+    reg run_cluster, run_hud, run_loop, run_seed, run_early, run_late;
 
     initial begin
         run_cluster = $test$plusargs("cluster");
         run_hud     = $test$plusargs("hud");
         run_loop    = $test$plusargs("loopback");
-        if (!run_cluster && !run_hud && !run_loop) begin
+        run_seed    = $test$plusargs("skew_seed11");
+        run_early   = $test$plusargs("skew_early");
+        run_late    = $test$plusargs("skew_late");
+        if (!run_cluster && !run_hud && !run_loop && !run_seed && !run_early && !run_late) begin
             run_cluster = 1'b1;
             run_hud     = 1'b1;
             run_loop    = 1'b1;
+            run_seed    = 1'b1;
+            run_early   = 1'b1;
+            run_late    = 1'b1;
         end
     end
     integer cluster_passed, cluster_failed;
     integer hud_passed, hud_failed;
     integer loop_passed, loop_failed;
+    integer seed_passed, seed_failed;
+    integer early_passed, early_failed;
+    integer late_passed, late_failed;
 
     rx_bench #(
         .NAME("cluster"), .DUAL(1), .LOOPBACK(0),
@@ -39,18 +49,37 @@ module tb_rx;
         .FRAME_REF_CYCLES(3077), .LINK_MHZ(46.8)
     ) u_loop (.run(run_loop), .finished(loop_done), .passed(loop_passed), .failed(loop_failed));
 
+    rx_bench #(
+        .NAME("skew_seed11"), .DUAL(1), .LOOPBACK(0),
+        .H_ACTIVE(128), .H_TOTAL(192), .V_ACTIVE(32), .V_TOTAL(60),
+        .FRAME_REF_CYCLES(3077), .LINK_MHZ(46.8), .SKEW_SET(1)
+    ) u_seed (.run(run_seed), .finished(seed_done), .passed(seed_passed), .failed(seed_failed));
+
+    rx_bench #(
+        .NAME("skew_early"), .DUAL(1), .LOOPBACK(0),
+        .H_ACTIVE(128), .H_TOTAL(192), .V_ACTIVE(32), .V_TOTAL(60),
+        .FRAME_REF_CYCLES(3077), .LINK_MHZ(46.8), .SKEW_SET(2)
+    ) u_early (.run(run_early), .finished(early_done), .passed(early_passed), .failed(early_failed));
+
+    rx_bench #(
+        .NAME("skew_late"), .DUAL(1), .LOOPBACK(0),
+        .H_ACTIVE(128), .H_TOTAL(192), .V_ACTIVE(32), .V_TOTAL(60),
+        .FRAME_REF_CYCLES(3077), .LINK_MHZ(46.8), .SKEW_SET(3)
+    ) u_late (.run(run_late), .finished(late_done), .passed(late_passed), .failed(late_failed));
+
     localparam real TIMEOUT_PS = 60.0e9;
     integer total_passed, total_failed;
 
     initial begin
         fork
-            wait (cluster_done && hud_done && loop_done);
+            wait (cluster_done && hud_done && loop_done && seed_done && early_done && late_done);
             #(TIMEOUT_PS);
         join_any
-        total_passed = cluster_passed + hud_passed + loop_passed;
-        total_failed = cluster_failed + hud_failed + loop_failed;
-        if (!(cluster_done && hud_done && loop_done)) begin
-            $display("FAIL time-out, finished cluster %0d hud %0d loopback %0d", cluster_done, hud_done, loop_done);
+        total_passed = cluster_passed + hud_passed + loop_passed + seed_passed + early_passed + late_passed;
+        total_failed = cluster_failed + hud_failed + loop_failed + seed_failed + early_failed + late_failed;
+        if (!(cluster_done && hud_done && loop_done && seed_done && early_done && late_done)) begin
+            $display("FAIL time-out, finished cluster %0d hud %0d loopback %0d skew_seed11 %0d skew_early %0d skew_late %0d",
+                     cluster_done, hud_done, loop_done, seed_done, early_done, late_done);
             total_failed = total_failed + 1;
         end
         $display("%0d passed, %0d failed", total_passed, total_failed);
