@@ -4,7 +4,8 @@ TB_SOURCES  := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv) model/codec.cpp m
 TB_INCDIRS  := $(addprefix +incdir+,$(RTL_DIRS))
 
 # scenarios of the ci run, and the rest for a release
-TB_CI_SCENARIOS   := $(TB_SCEN)/live_pass.txt $(TB_SCEN)/crc_hold_return.txt $(TB_SCEN)/clock_loss_mid.txt
+TB_CI_SCENARIOS   := $(TB_SCEN)/live_pass.txt $(TB_SCEN)/crc_hold_return.txt $(TB_SCEN)/clock_loss_mid.txt \
+                     $(TB_SCEN)/crc_hold_return_late.txt $(TB_SCEN)/clock_loss_mid_late.txt
 TB_FULL_SCENARIOS := $(TB_CI_SCENARIOS) $(TB_SCEN)/clock_loss_phases.txt $(TB_SCEN)/counters_repeat.txt \
                      $(TB_SCEN)/frame_faults.txt $(TB_SCEN)/video_stop.txt $(TB_SCEN)/sram_corrupt.txt \
                      $(TB_SCEN)/store_reset.txt $(TB_SCEN)/telltale_random.txt $(TB_SCEN)/tolerance.txt \
@@ -56,7 +57,7 @@ tb-build: $(TB_DIR)/ci/tb_bridge
 
 tb: tb-selftest $(TB_DIR)/ci/tb_bridge
 	python3 tb/top/run_scenarios.py $(TB_DIR)/ci/tb_bridge $(TB_CI_SCENARIOS) \
-	    --jobs 2 --timeout $(TB_TIMEOUT) --logs $(TB_DIR)/ci/logs
+	    --jobs 3 --timeout $(TB_TIMEOUT) --logs $(TB_DIR)/ci/logs --known tests/known_misses.txt
 
 tb-full: tb-selftest $(TB_DIR)/ci/tb_bridge $(TB_DIR)/full/tb_bridge
 	python3 tb/top/run_scenarios.py $(TB_DIR)/ci/tb_bridge $(TB_FULL_SCENARIOS) \
