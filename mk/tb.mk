@@ -27,7 +27,7 @@ TB_VERILATOR_FLAGS := --cc --exe --build -j 2 --timing --pins-inout-enables --to
     --x-assign unique --x-initial unique \
     -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/tb/top -I$(CURDIR)" $(TB_INCDIRS) $(TB_RESET_PATHS)
 
-.PHONY: tb tb-full tb-selftest tb-build faults
+.PHONY: tb tb-full tb-selftest tb-build faults faults-ci
 
 $(TB_DIR)/self/tb_selftest: $(TB_SOURCES)
 	mkdir -p $(dir $@)
@@ -68,5 +68,12 @@ tb-full: tb-selftest $(TB_DIR)/ci/tb_bridge $(TB_DIR)/full/tb_bridge
 # planted faults, each in its own copy of the tree
 faults:
 	python3 scripts/plant_faults.py --apply --table tests/faults.tsv --work $(TB_DIR)/faults
+
+# the ci share: one constraint and two rtl faults, each against its first check
+FAULTS_CI_ROWS := 3,4,5
+faults-ci:
+	python3 scripts/plant_faults.py --apply --first-check --only $(FAULTS_CI_ROWS) \
+	    --table tests/faults.tsv --work $(TB_DIR)/faults-ci --timeout 900
+UNIT_TESTS += faults-ci
 
 RELEASE_TARGETS += tb-full

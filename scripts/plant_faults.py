@@ -284,9 +284,14 @@ def run_check(tree, build, command, timeout, log):
     return code, time.time() - start
 
 
+FIRST_CHECK_ONLY = False
+
+
 def split_checks(check):
-    # every part runs, and any failure catches the fault
-    return [c.strip() for c in check.split(";") if c.strip()]
+    # every part runs, and any failure catches the fault; the quick ci run
+    # keeps only the first, cheapest check of each row
+    checks = [c.strip() for c in check.split(";") if c.strip()]
+    return checks[:1] if FIRST_CHECK_ONLY else checks
 
 
 def make_command(command, build):
@@ -299,12 +304,12 @@ def apply(root, table, work, timeout, only):
     rows = read_table(table)
     active = [r for r in rows if not r["note"].startswith("equivalent")]
     errors = []
+    if only:
+        active = [r for r in active if r["id"] in only]
     if len(active) < 3:
         errors.append("%d active faults, at least 3 needed" % len(active))
     if not any(r["file"].startswith(("constraints/", "flow/")) for r in active):
         errors.append("no fault in the constraints or flow settings")
-    if only:
-        active = [r for r in active if r["id"] in only]
     os.makedirs(work, exist_ok=True)
 
     # the checks must pass on the unchanged tree first
@@ -383,7 +388,10 @@ def main():
     parser.add_argument("--work", default="build/tb/faults")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--only", default="", help="comma list of row ids")
+    parser.add_argument("--first-check", action="store_true", help="run only the first check of each row")
     args = parser.parse_args()
+    global FIRST_CHECK_ONLY
+    FIRST_CHECK_ONLY = args.first_check
     root = os.path.abspath(args.root)
     if args.draw:
         draw(root, os.path.join(root, args.table), args.draw, args.seed, args.kinds.split(","))
