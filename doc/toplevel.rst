@@ -506,7 +506,11 @@ line stores, the compositors, the icon store and the transmitters sit along
 the right edge next to banks 2 and 3. The codec fills the centre, with the
 bank A slices (cluster slices 0 and 1, HUD slice 0) in the upper half near the
 top SRAM controller and the bank B slices in the lower half near the
-lower-left controller. No region constraints are applied yet. The placement
+lower-left controller. No region constraints are applied. nextpnr-ecp5 0.11.1
+accepts them from a ``--pre-place`` script, but with the regions of this plan
+on the logic cells of the complete design neither the static placer nor HeAP
+finished placement (the static placer stayed in strict legalisation, HeAP in
+its first iteration), so the floorplan is left to the placer. The placement
 pictures of the run records show where the placer put each unit.
 
 Implementation flow
@@ -540,7 +544,8 @@ Implementation flow
        placement picture and ecppack
      - no (release)
    * - ``pnr-seeds``
-     - ``pnr`` on the committed seed and seeds 2, 3 and 4, one after another
+     - ``pnr`` on the committed seed and seeds 2, 3 and 4, three runs side by
+       side with one nextpnr thread each
      - no (release)
 
 The timing check fails on a net with loads and no routing, when any clock
@@ -565,5 +570,7 @@ timing is the release check of ``pnr``. With router1 the same design was still
 routing after more than 20 minutes, so the flow uses router2. The first run of
 ``make pack`` itself took 20 min 51 s, of which about 14 minutes were nextpnr
 on a machine shared with other jobs, so the margin to the 15-minute rule is
-small and CI is above its aim of twenty minutes. If a later run of the
-complete design passes 15 minutes, ``pack`` goes back to ``--pack-only``.
+small and CI is above its aim of twenty minutes. On a netlist that was
+already synthesized, ``make pack`` took 10 min 1 s in the closure runs. If a
+later run of the complete design passes 15 minutes, ``pack`` goes back to
+``--pack-only``.

@@ -11,7 +11,7 @@ rm -f "$out/report.json" "$out/routed.json" "$out/bridge.config" "$out/bridge.bi
 start=$(date +%s)
 ${NEXTPNR:-nextpnr-ecp5} --85k --package CABGA381 --speed 8 \
     --json "$netlist" --lpf constraints/bridge.lpf \
-    --placer static --router router2 --seed "$seed" --threads 2 \
+    --placer static --router router2 --seed "$seed" --threads "${FLOW_THREADS:-2}" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/bridge.config" \
     --log "$out/pnr.log" > /dev/null 2>&1

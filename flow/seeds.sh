@@ -7,12 +7,29 @@ shift 2
 committed=$1
 summary="$build/seeds.md"
 
+# at most three runs side by side, one thread each
+export FLOW_THREADS=1
+batch=""
+count=0
+for seed in "$@"; do
+    sh flow/pnr.sh "$netlist" "$seed" "$build/seed-$seed" > "$build/seed-$seed.out" 2>&1 &
+    batch="$batch $!"
+    count=$((count + 1))
+    if [ $count -eq 3 ]; then
+        wait $batch
+        batch=""
+        count=0
+    fi
+done
+wait $batch
+
 echo "| Seed | Result | Run time (s) |" > "$summary"
 echo "|---|---|---|" >> "$summary"
 committed_ok=0
 others_ok=0
 for seed in "$@"; do
-    if sh flow/pnr.sh "$netlist" "$seed" "$build/seed-$seed"; then
+    cat "$build/seed-$seed.out"
+    if grep -q "^seed $seed: PASS" "$build/seed-$seed.out"; then
         result=pass
         if [ "$seed" = "$committed" ]; then committed_ok=1; else others_ok=$((others_ok + 1)); fi
     else

@@ -1,5 +1,6 @@
 module enc_predict (
     input  wire signed [11:0] left,
+    input  wire signed [11:0] left_key,
     input  wire signed [11:0] above,
     input  wire signed [11:0] corner,
     input  wire        [15:0] pred_table,
@@ -27,7 +28,7 @@ module enc_predict (
 
     // the operand stage turns every static case into a table indexed by the
     // three compares against the left pixel, so one mux level follows them
-    wire [2:0] index = {corner >= left, corner <= left, left <= above};
+    wire [2:0] index = {corner >= left_key, corner <= left_key, left_key <= above};
     wire [1:0] pred_select = pred_table[{index, 1'b0} +: 2];
     wire [1:0] round_select = round_table[{index, 1'b0} +: 2];
 

@@ -354,6 +354,8 @@ module enc_slice #(
     reg  [1:0]  loop_state;
     reg  [9:0]  pixel;
     reg  signed [11:0] left [0:2];
+    // a copy of the left pixel for the three compares halves its fan-out
+    (* keep *) reg signed [11:0] left_key [0:2];
     reg  signed [11:0] pred [0:2];
     reg         [10:0] round [0:2];
     reg                neg [0:2];
@@ -380,7 +382,7 @@ module enc_slice #(
             wire        [6:0]  held_mag = held[k][6] ? -held[k] : held[k];
 
             enc_predict predict (
-                .left(left[k]), .above(pp_b[k]), .corner(pp_c[k]),
+                .left(left[k]), .left_key(left_key[k]), .above(pp_b[k]), .corner(pp_c[k]),
                 .pred_table(pp_pred_table[k]), .round_table(pp_round_table[k]),
                 .fixed_pred(pp_fixed[k]), .fixed_round(pp_fixed_round[k]), .fixed_neg(pp_fixed_neg[k]),
                 .x(pp_x[k]), .x_up(pp_x_up[k]), .x_down(pp_x_down[k]),
@@ -404,13 +406,16 @@ module enc_slice #(
                 end
                 if (loop_state == L_SECOND) begin
                     left[k] <= recon[k];
+                    left_key[k] <= recon[k];
                     if (group_reserve && slot == 2'd0)
                         held[k] <= neg[k] ? -$signed({1'b0, mag[k][5:0]}) : $signed({1'b0, mag[k][5:0]});
                 end
                 // pixel 0 indexes its tables with the compares of left and
                 // corner, so both must be known before the first line
-                if (rst)
+                if (rst) begin
                     left[k] <= 12'sd0;
+                    left_key[k] <= 12'sd0;
+                end
             end
         end
     endgenerate
@@ -629,15 +634,20 @@ module enc_slice #(
     reg         word_full;
     reg  [15:0] word_reg;
 
+    reg         pk_done;
+    reg         words_done;
+
+    // the group and word limits are flags, and the append test reads the
+    // count register, so the stall chain back to launch stays a few lut levels
     wire out_free = !word_full || word_ready;
-    wire flushing = pk_groups == GROUPS && !fr_valid && !fa_valid && !fb_valid;
-    wire emit = active && out_free && words_out != WORDS && (count >= 7'd16 || flushing);
+    wire flushing = pk_done && !fr_valid && !fa_valid && !fb_valid;
+    wire emit = active && out_free && !words_done && (count >= 7'd16 || flushing);
     wire [6:0] count_kept = !emit ? count : (count >= 7'd16 ? count - 7'd16 : 7'd0);
-    wire append = fb_valid && count_kept <= 7'd32;
+    wire append = fb_valid && (emit ? count <= 7'd48 : count <= 7'd32);
     wire fb_free = !fb_valid || append;
     wire fa_free = !fa_valid || fb_free;
     wire fr_free = !fr_valid || fa_free;
-    wire launch = grp_ready[pk_bank] && fr_free && pk_groups != GROUPS;
+    wire launch = grp_ready[pk_bank] && fr_free && !pk_done;
     wire last_field = grp_reserve[pk_bank] || pk_field == 3'd4;
 
     assign packer_release = launch && last_field;
@@ -676,6 +686,7 @@ module enc_slice #(
             pk_field <= 3'd0;
             pk_bank <= 2'd0;
             pk_groups <= 10'd0;
+            pk_done <= 1'b0;
             fr_valid <= 1'b0;
             fa_valid <= 1'b0;
             fb_valid <= 1'b0;
@@ -685,6 +696,7 @@ module enc_slice #(
                 if (last_field) begin
                     pk_bank <= pk_bank + 2'd1;
                     pk_groups <= pk_groups + 10'd1;
+                    pk_done <= pk_groups == GROUPS - 10'd1;
                 end
             end
             if (fr_free)
@@ -718,10 +730,12 @@ module enc_slice #(
             acc <= 64'd0;
             count <= 7'd0;
             words_out <= 9'd0;
+            words_done <= 1'b0;
             word_full <= 1'b0;
         end else begin
             if (emit) begin
                 words_out <= words_out + 9'd1;
+                words_done <= words_out == WORDS - 9'd1;
                 word_full <= 1'b1;
             end else if (word_ready)
                 word_full <= 1'b0;

@@ -94,6 +94,8 @@ module mem_bank #(
     localparam S_READ   = 3'd3;
     localparam S_WAIT   = 3'd4;
     localparam S_CHECK  = 3'd5;
+    localparam S_TAKE   = 3'd6;
+    localparam S_TAKEN  = 3'd7;
 
     reg  [2:0]  state;
     reg  [2:0]  pointer;
@@ -120,12 +122,23 @@ module mem_bank #(
     assign level[2] = wf_rlevel[32:22];
 
     // a line record waits until it is whole in its fifo
+    // the ready flags and the line offsets of the heads are registered, and a
+    // fifo popped in one cycle is not ready in the next, so a picked head has
+    // been still for a cycle and its offset belongs to it
     wire [2:0] write_ready;
+    reg  [2:0] write_ready_q;
+    reg  [20:0] head_offset [0:2];
     genvar g;
     generate
         for (g = 0; g < 3; g = g + 1) begin : g_ready
             wire [10:0] need = (g == 2) ? HUD_LEN : CL_LEN;
             assign write_ready[g] = !wf_rempty[g] && head[g][16] && (head[g][15] || level[g] >= need);
+
+            always @(posedge clk)
+                if (g == 2)
+                    head_offset[g] <= head[g][9:0] * HUD_LEN;
+                else
+                    head_offset[g] <= ({head[g][9:0], 1'b0} + g) * CL_LEN;
         end
     endgenerate
 
@@ -134,7 +147,7 @@ module mem_bank #(
     reg [9:0] cl_line_q, hud_line_q;
     reg       cl_slot_q, hud_slot_q;
 
-    wire [4:0] job_ready = {hud_pending, cl_pending, write_ready};
+    wire [4:0] job_ready = {hud_pending, cl_pending, write_ready_q};
 
     // round robin over the five jobs
     reg [2:0] pick;
@@ -150,14 +163,19 @@ module mem_bank #(
             end
     end
 
-    // take a write record at the frame store of its panel
-    wire        taking     = state == S_IDLE && pick_valid && pick <= 3'd2;
-    wire        take_cl    = taking && pick != 3'd2;
-    wire        take_hud   = taking && pick == 3'd2;
-    wire [16:0] take_head  = head[pick[1:0]];
+    // take a write record at the frame store of its panel, one cycle after
+    // the pick, and use the answer one cycle after the take
+    // the take does not wait for the fifo flag, because a fifo is emptied only
+    // by a codec reset, which the frame store sees for three more cycles and
+    // which ends every frame the take could open or extend
+    wire        fifo_lost  = wf_rempty[job[1:0]];
+    wire        taking     = state == S_TAKE;
+    wire        take_cl    = taking && job != 3'd2;
+    wire        take_hud   = taking && job == 3'd2;
+    wire [16:0] take_head  = head[job[1:0]];
 
     assign cl_take         = take_cl;
-    assign cl_take_slice   = {BANK[0], pick[0]};
+    assign cl_take_slice   = {BANK[0], job[0]};
     assign cl_take_marker  = take_head[15];
     assign cl_take_good    = take_head[14];
     assign cl_take_line    = take_head[9:0];
@@ -172,19 +190,29 @@ module mem_bank #(
     wire take_buf   = take_cl ? cl_take_buf   : hud_take_buf;
     wire [3:0] take_seq = take_cl ? cl_take_seq : hud_take_seq;
 
-    // word address of a slice line
-    function [20:0] line_base;
-        input       hud;
-        input       buffer;
-        input       sub;
-        input [9:0] line;
+    // word address of a slice line, from a registered line offset
+    function [20:0] buffer_base;
+        input hud;
+        input buffer;
         begin
             if (hud)
-                line_base = HUD_BASE + buffer * HUD_BUF + line * HUD_LEN;
+                buffer_base = buffer ? HUD_BASE + HUD_BUF : HUD_BASE;
             else
-                line_base = buffer * CL_BUF + (line * 2 + sub) * CL_LEN;
+                buffer_base = buffer ? CL_BUF : 0;
         end
     endfunction
+
+    reg  [20:0] take_base_0, take_base_1;
+    reg         taken_write, taken_buf;
+    reg  [3:0]  taken_seq;
+
+    always @(posedge clk) begin
+        take_base_0 <= buffer_base(job == 3'd2, 1'b0) + head_offset[job[1:0]];
+        take_base_1 <= buffer_base(job == 3'd2, 1'b1) + head_offset[job[1:0]];
+    end
+
+    // offsets of the requested lines, registered with the request
+    reg [20:0] cl_fetch_offset, hud_fetch_offset;
 
     // data and drive follow the command by two sram cycles
     reg [15:0] wdata_pipe [0:2];
@@ -205,13 +233,18 @@ module mem_bank #(
     wire [8:0] read_at   = read_index[READ_LATENCY];
 
     wire [15:0] write_word = (index == length - 1'b1) ? crc : head[job[1:0]][15:0];
-    wire        fifo_lost  = wf_rempty[job[1:0]];
 
     // fifo pops are combinational, the heads fall through
-    wire pop_take  = taking && take_done;
+    wire pop_take  = state == S_TAKEN;
     wire pop_write = state == S_WRITE && !fifo_lost && index != length - 1'b1;
     wire pop_drop  = state == S_DROP && !fifo_lost;
-    assign wf_ren  = pop_take ? (3'd1 << pick) : ((pop_write || pop_drop) ? (3'd1 << job) : 3'd0);
+    assign wf_ren  = (pop_take || pop_write || pop_drop) ? (3'd1 << job) : 3'd0;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            write_ready_q <= 3'd0;
+        else
+            write_ready_q <= write_ready & ~wf_ren;
 
     wire        job_hud    = job == 3'd2 || job == 3'd4;
     wire        frame_open = job_hud ? hud_frame_open : cl_frame_open;
@@ -238,6 +271,11 @@ module mem_bank #(
             hud_line_q     <= 10'd0;
             cl_slot_q      <= 1'b0;
             hud_slot_q     <= 1'b0;
+            cl_fetch_offset  <= 21'd0;
+            hud_fetch_offset <= 21'd0;
+            taken_write    <= 1'b0;
+            taken_buf      <= 1'b0;
+            taken_seq      <= 4'd0;
             phy_addr       <= 21'd0;
             phy_select     <= 1'b0;
             phy_write      <= 1'b0;
@@ -293,11 +331,13 @@ module mem_bank #(
                 cl_pending <= 1'b1;
                 cl_line_q  <= cl_fetch_line;
                 cl_slot_q  <= cl_fetch_slot;
+                cl_fetch_offset <= cl_fetch_line * (2 * CL_LEN);
             end
             if (hud_fetch) begin
                 hud_pending <= 1'b1;
                 hud_line_q  <= hud_fetch_line;
                 hud_slot_q  <= hud_fetch_slot;
+                hud_fetch_offset <= hud_fetch_line * HUD_LEN;
             end
 
             // a burst in flight no longer counts once a newer frame opens
@@ -336,21 +376,13 @@ module mem_bank #(
 
             case (state)
             S_IDLE:
-                if (pick_valid && (pick > 3'd2 || take_done)) begin
+                if (pick_valid) begin
                     pointer <= (pick == 3'd4) ? 3'd0 : pick + 1'b1;
                     job     <= pick;
                     index   <= 9'd0;
                     if (pick <= 3'd2) begin
-                        length       <= (pick == 3'd2) ? HUD_LEN : CL_LEN;
-                        base         <= line_base(pick == 3'd2, take_buf, pick[0], take_head[9:0]);
-                        crc          <= {take_seq, take_buf, 1'b0, take_head[9:0]};
-                        burst_counts <= 1'b1;
-                        if (take_head[15])
-                            state <= S_IDLE;
-                        else if (take_write)
-                            state <= S_WRITE;
-                        else
-                            state <= S_DROP;
+                        length <= (pick == 3'd2) ? HUD_LEN : CL_LEN;
+                        state  <= S_TAKE;
                     end else begin
                         if (pick == 3'd4) hud_pending <= 1'b0; else cl_pending <= 1'b0;
                         length     <= (pick == 3'd4) ? HUD_LEN : CL_LEN;
@@ -360,8 +392,8 @@ module mem_bank #(
                         retry      <= 1'b0;
                         bad        <= 2'b00;
                         if ((pick == 3'd4) ? hud_latch_valid : cl_latch_valid) begin
-                            base  <= line_base(pick == 3'd4, (pick == 3'd4) ? hud_latch_buf : cl_latch_buf,
-                                               1'b0, (pick == 3'd4) ? hud_line_q : cl_line_q);
+                            base  <= (pick == 3'd4) ? buffer_base(1'b1, hud_latch_buf) + hud_fetch_offset
+                                                    : buffer_base(1'b0, cl_latch_buf) + cl_fetch_offset;
                             crc   <= (pick == 3'd4) ? {hud_latch_seq, hud_latch_buf, 1'b0, hud_line_q}
                                                     : {cl_latch_seq, cl_latch_buf, 1'b0, cl_line_q};
                             state <= S_READ;
@@ -377,6 +409,28 @@ module mem_bank #(
                         end
                     end
                 end
+
+            S_TAKE:
+                if (take_done) begin
+                    taken_write <= take_write;
+                    taken_buf   <= take_buf;
+                    taken_seq   <= take_seq;
+                    state       <= S_TAKEN;
+                end else if (fifo_lost) begin
+                    state <= S_IDLE;
+                end
+
+            S_TAKEN: begin
+                base         <= taken_buf ? take_base_1 : take_base_0;
+                crc          <= {taken_seq, taken_buf, 1'b0, take_head[9:0]};
+                burst_counts <= !frame_open;
+                if (take_head[15])
+                    state <= S_IDLE;
+                else if (taken_write)
+                    state <= S_WRITE;
+                else
+                    state <= S_DROP;
+            end
 
             S_WRITE:
                 if (fifo_lost && index != length - 1'b1) begin
