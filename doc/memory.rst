@@ -173,7 +173,9 @@ FIFOs of its slices and the fetch requests of the two panels. A write job is
 ready when a marker is at the head of its FIFO or a whole line record is in
 it. A fetch of a cluster line reads both of the bank's cluster slices in turn.
 Every burst is preceded by at least one deselect cycle, so every change of
-bus direction has the deselect cycle that the I/O budget needs. A read burst
+bus direction has the deselect cycle that the I/O budget needs. A write record
+is taken over two cycles before its burst, so the frame store's answer and
+the base address come from registers. A read burst
 is followed by the drain of the read pipeline (five cycles) and a check cycle.
 
 The load is derived over one cluster input line time during active lines,
@@ -187,21 +189,21 @@ writes and reads two cluster slice lines and two thirds of a HUD slice line
    * - Traffic
      - Bursts
      - Cycles
-   * - cluster writes, 241 words plus 1 deselect
+   * - cluster writes, 241 words plus 1 deselect and 2 take cycles
      - 2
-     - 484
+     - 488
    * - cluster reads, 241 words plus 1 deselect, 5 drain, 1 check
      - 2
      - 496
-   * - HUD writes, 321 plus 1
+   * - HUD writes, 321 plus 3
      - 0.67
-     - 215
+     - 216
    * - HUD reads, 321 plus 7
      - 0.67
      - 219
    * - total
      -
-     - 1,414 of 2,911 (48.6%)
+     - 1,419 of 2,911 (48.7%)
 
 The data words alone are 1,392 cycles (47.8% of the bank's peak), against the
 requirement's 70% efficiency. A retry adds one burst for a failing line. Over
