@@ -70,7 +70,10 @@ Met:
 - Pins: every port has a pin and I/O standard, one VCCIO per bank, true LVDS
   outputs only on A/B sites, no configuration pin used (pin check).
 - Four-state start-up: 14 control outputs known from 64 cycles after reset
-  (runs/release-xcheck.md after 52c1968).
+  (make xcheck at 52c1968).
+- Resources of the complete design (runs/pnr-closure.md, b93d950): 54,884
+  LUT4 (66%), 24,822 flip-flops, 135 DP16KD, 18 MULT18X18D, 4 PLLs, 4 CLKDIVF,
+  148 package pins. The requirements estimate 50,900 LUTs and 146 block RAMs.
 
 Open (the known issues below give the reasons).
 
@@ -78,11 +81,20 @@ Open (the known issues below give the reasons).
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. Timing is not met on the device. The first complete place and route
-   (runs/pnr-full.md) reached clk_codec 64.93 MHz against 93.6 MHz and
-   clk_sram 38.62 MHz against 131 MHz. The SRAM path through the FIFO's
-   Gray conversion was fixed at de2476f; later runs are recorded in runs/pnr-*.md.
-   The four-seed release run has not been made on the complete design.
+1. Timing is not met on the device. Three attempts, each on the cause read
+   from the reports, have missed clk_codec (93.6 MHz) and clk_sram (131 MHz):
+   the first complete run (runs/pnr-full.md: 64.93 and 38.62 MHz), the
+   registered FIFO pointer conversion and the registered encoder packer and
+   SRAM take (runs/pnr-closure.md, runs A and B), and floorplan regions, which
+   this nextpnr did not legalise. The best figures, from the four-seed run on
+   the tree of b93d950, are clk_codec 78.93 MHz (seed 2) and clk_sram
+   67.15 MHz (seed 4); every other clock passes on all four seeds and no hold
+   violation was reported. What limits them: 75 to 80% of the worst codec
+   paths is routing across the die (the encoder's prediction compares, header
+   cost and packer, and the decoder's ring load, which close at about 8.5 ns
+   out of context); on clk_sram the frame store's record classification
+   (14 LUT levels), the FIFO block RAM read without an output register
+   (4.26 ns of the 7.63 ns cycle) and bank-to-FIFO paths that cross the die.
 2. Top-level scenarios crc_hold_return and clock_loss_mid fail for the cluster
    and are listed in tests/known_misses.txt: the cluster receiver trains for
    about 0.64 ms, and with seed 13 aligns only after 2.15 ms, so the cluster is
@@ -121,3 +133,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     panel vertical-total ranges, SRAM data-sheet figures and board strapping of
     the SRAM controls are assumed figures to be confirmed with the customer.
 13. The limp-home frame of the later field update is not built.
+14. The SRAM controller takes a write record without reading the FIFO's empty
+    flag, on the reasoning that a FIFO is emptied only by a codec reset, which
+    the frame store sees for three more clocks. No assertion checks it.
+15. The top-level testbench has not been run on full-size rasters.
