@@ -31,7 +31,8 @@ build packages and runs the test command:
 
 `make test` lints the RTL, runs every unit test, the planted-fault check and
 the short top-level testbench, synthesizes the full-size design and places,
-routes and packs it for the device. It takes about 40 minutes on 15 cores.
+routes and packs it for the device. A clean run took 18 minutes 46 seconds
+at 308d4ad.
 
 Runs outside CI:
 
