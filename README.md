@@ -104,10 +104,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    and 1 of every link and the link A clock lane cannot be observed by
    training, so a lane outside the budget shows only as CRC failures. Training
    at full size is estimated at about 4 ms and was not simulated.
-4. The release list of scenarios (clock loss at three more phases, repeated
-   counters, frame faults, video stop, SRAM corruption, domain resets,
-   telltales at random times, tolerance extremes, steady commits, full raster)
-   was not run on the final tree.
+4. The release list of top-level scenarios passes 7 of 21 on the CI rasters
+   (runs/tb-release-list.md, b93d950). Most cluster failures come from the
+   receiver's training time (item 2); three seeds put the cluster lanes
+   outside what training can centre (item 3); steady_commit finds a frame
+   skipped while the raster slews; an SRAM domain reset cuts the write data of
+   two commands already issued. full_raster was not run.
 5. The netlist smoke test did not complete (the Verilator build of the
    synthesized netlist was stopped after 5 minutes), and line coverage was
    measured only on an earlier tree and without the receiver benches
