@@ -5,8 +5,12 @@ The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. Every fault below was fixed
 in the plan before the units were designed, and no requirement was eased. The
-last column names the test or run that covers the case and its state at the
-commit that this table was last updated in (see the README).
+last column names the test or run that covers the case. Naming a test does
+not mean it passes: the top-level scenarios of the release list, among them
+telltale_random (DR-01), the clock-loss phases (DR-02), steady_commit (DR-03)
+and sram_reset_mid_frame (DR-04), failed in their last run, and the run record
+runs/tb-release-list.md gives each result and cause. The unit tests, the
+Murphi model, the quality run and the CI scenarios named here pass.
 
 Findings on the plan
 --------------------
