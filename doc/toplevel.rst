@@ -340,7 +340,7 @@ and any other is an error.
      - the reset of a register comes from its own domain, or the register is
        in ``reset_sync``
 
-The handshake protocols of the listed RAMs are verified by the testbenches of
+The handshake protocols of the listed RAMs are exercised by the testbenches of
 their units, not by this script. After place and route the script also reads
 nextpnr's detailed net timing. Every ``sync_bit`` input net must have a routed
 delay, at most the shorter of the two clock periods, and the worst
