@@ -31,8 +31,8 @@ build packages and runs the test command:
 
 `make test` lints the RTL, runs every unit test, the planted-fault check and
 the short top-level testbench, synthesizes the full-size design and places,
-routes and packs it for the device. A clean run took 18 minutes 46 seconds
-at 308d4ad.
+routes and packs it for the device. A clean run took 17 minutes 56 seconds
+at 3a8459e.
 
 Runs outside CI:
 
