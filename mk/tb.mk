@@ -27,7 +27,7 @@ TB_VERILATOR_FLAGS := --cc --exe --build -j 2 --timing --pins-inout-enables --to
     --x-assign unique --x-initial unique \
     -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/tb/top -I$(CURDIR)" $(TB_INCDIRS) $(TB_RESET_PATHS)
 
-.PHONY: tb tb-full tb-selftest tb-build faults faults-ci
+.PHONY: tb tb-full tb-full-raster tb-selftest tb-build faults faults-ci
 
 $(TB_DIR)/self/tb_selftest: $(TB_SOURCES)
 	mkdir -p $(dir $@)
@@ -62,8 +62,14 @@ tb: tb-selftest $(TB_DIR)/ci/tb_bridge
 tb-full: tb-selftest $(TB_DIR)/ci/tb_bridge $(TB_DIR)/full/tb_bridge
 	python3 tb/top/run_scenarios.py $(TB_DIR)/ci/tb_bridge $(TB_FULL_SCENARIOS) \
 	    --jobs 2 --timeout 3600 --logs $(TB_DIR)/full-ci/logs
-	python3 tb/top/run_scenarios.py $(TB_DIR)/full/tb_bridge $(TB_SCEN)/full_raster.txt \
-	    --jobs 1 --timeout 10800 --logs $(TB_DIR)/full/logs
+	$(MAKE) tb-full-raster
+
+# full rasters: start-up, crc fault with return, clock loss, each on its own core
+TB_FULL_RASTER := $(TB_SCEN)/full_raster.txt $(TB_SCEN)/full_raster_crc.txt $(TB_SCEN)/full_raster_clock.txt
+
+tb-full-raster: tb-selftest $(TB_DIR)/full/tb_bridge
+	python3 tb/top/run_scenarios.py $(TB_DIR)/full/tb_bridge $(TB_FULL_RASTER) \
+	    --jobs 3 --timeout 18000 --logs $(TB_DIR)/full/logs
 
 # planted faults, each in its own copy of the tree
 faults:
