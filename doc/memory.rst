@@ -7,7 +7,10 @@ the output scan. It contains, per panel, the slice feeder, the encoders and
 decoders of the codec chapter, the write FIFOs, the decode scheduler, the
 decoded line memories and the frame store, and, per bank, the bank controller
 with its arbiter, line CRC and PHY. The frame store of each panel decides which
-buffer a frame is written to and when it becomes the last good frame.
+buffer a frame is written to and when it becomes the last good frame. The
+SRAM side (write FIFOs, frame stores, bank controllers, fetch answers and
+staging memories) is the module ``mem_sram``, which ``codec_core`` connects to
+the two PHYs.
 
 Data flow
 ---------
@@ -28,8 +31,8 @@ Both beat indices, ``cs_rd_x`` and ``dl_rd_x``, are 11 bits wide, enough for
 the 1,280 beats of a full HUD line.
 
 Each slice has its own write FIFO (``async_fifo``, 1,024 x 17, codec to SRAM
-clock). Bit 16 marks a header word. A line header carries the line number in
-bits 9 to 0. A verdict marker has bit 15 set and the verdict in bit 14. The
+clock, with its empty flag from a register, ``REGISTERED_EMPTY``). Bit 16
+marks a header word. A line header carries the line number in bits 9 to 0. A verdict marker has bit 15 set and the verdict in bit 14. The
 writer pushes a line only when the FIFO has room for the whole record, and
 drops the line otherwise. It pushes the verdict marker of a frame behind the
 last line of that frame.
@@ -172,11 +175,58 @@ Each bank controller serves five jobs in round-robin order: the three write
 FIFOs of its slices and the fetch requests of the two panels. A write job is
 ready when a marker is at the head of its FIFO or a whole line record is in
 it. A fetch of a cluster line reads both of the bank's cluster slices in turn.
-Every burst is preceded by at least one deselect cycle, so every change of
-bus direction has the deselect cycle that the I/O budget needs. A write record
-is taken over two cycles before its burst, so the frame store's answer and
-the base address come from registers. A read burst
+A burst that starts at a pick follows two idle cycles, in which the pick is
+registered and taken, and the second slice of a cluster fetch follows the
+check cycle of the first, so every change of bus direction has the deselect
+cycle that the I/O budget needs. A read burst
 is followed by the drain of the read pipeline (five cycles) and a check cycle.
+
+Every signal between a bank controller and a frame store is a register at
+both ends, so the die is crossed there only by register-to-register routes.
+A write FIFO's head goes from the block RAM output straight into a bank
+register, its empty flag is a register at both ends, and its level passes
+only the FIFO's subtractor before the bank registers it. The bank's read
+enables are registers, which reach the FIFO's read address through two LUTs.
+Nothing in the bank starts at a block RAM output.
+
+A record is taken from the frame store by a request and answer handshake.
+
+.. list-table:: Take of a write record, bank clocks
+   :header-rows: 1
+
+   * - Clock
+     - Bank controller
+     - Frame store
+   * - 0, 1
+     - registers the round-robin pick (0) and takes it (1, ``S_IDLE``)
+     -
+   * - 2
+     - registers marker, verdict and line of the head and sends the one-clock
+       ``take`` (``S_ASK``)
+     -
+   * - 3 to 10
+     - holds the fields and waits (``S_TAKE``), forms the line offset and
+       both buffer bases meanwhile, registers the answer at the end of 9
+     - registers the request (3), marks it waiting (4), picks it (5),
+       compares the line with every slice's next line (6), selects the
+       slice's flags (7), decides and registers the answer (8), applies the
+       decision to its state (9)
+   * - 11
+     - chooses the base and seeds the CRC (``S_TAKEN``)
+     -
+   * - 12
+     - pops the header, then one word a clock
+     -
+   * - 15
+     - first write command, then one a clock, the CRC word last
+     -
+
+The store decides one take at a time and answers port A first when both
+banks wait, so a take can wait up to four more clocks behind the other bank's
+take, and a decision also waits while a commit is due. A verdict marker pops
+only its header after the answer, and a line that is not stored is popped and
+dropped. The testbench measures 13 to 16 clocks from the request on the wire
+to the first write command in the CI rasters.
 
 The load is derived over one cluster input line time during active lines,
 2,080 / 93.6 MHz = 22.22 us or 2,911 cycles at 131 MHz. In that time bank A
@@ -189,28 +239,30 @@ writes and reads two cluster slice lines and two thirds of a HUD slice line
    * - Traffic
      - Bursts
      - Cycles
-   * - cluster writes, 241 words plus 1 deselect and 2 take cycles
+   * - cluster writes, 241 words plus 2 idle, 10 take and 3 pipeline cycles
      - 2
-     - 488
-   * - cluster reads, 241 words plus 1 deselect, 5 drain, 1 check
+     - 512
+   * - cluster reads, 241 words plus 1 idle, 5 drain, 1 check, and 1 idle
+       and 1 base cycle per fetch
      - 2
-     - 496
-   * - HUD writes, 321 plus 3
+     - 498
+   * - HUD writes, 321 plus 15
      - 0.67
-     - 216
-   * - HUD reads, 321 plus 7
+     - 224
+   * - HUD reads, 321 plus 9
      - 0.67
-     - 219
+     - 220
    * - total
      -
-     - 1,419 of 2,911 (48.7%)
+     - 1,454 of 2,911 (49.9%)
 
 The data words alone are 1,392 cycles (47.8% of the bank's peak), against the
-requirement's 70% efficiency. A retry adds one burst for a failing line. Over
-a whole frame the blanking lines carry no writes, so the average traffic is
-the 962 Mb/s each way of the architecture. A fetch of a cluster line takes
-about 500 cycles in each bank (3.8 us), and may wait behind up to two other
-bursts, well inside the line time in which it must finish.
+requirement's 70% efficiency. A take that waits behind the other bank's take
+adds up to four cycles, about 11 per line time. A retry adds one burst for a
+failing line. Over a whole frame the blanking lines carry no writes, so the
+average traffic is the 962 Mb/s each way of the architecture. A fetch of a cluster line takes about 500 cycles in each bank
+(3.8 us), and may wait behind up to two other bursts, well inside the line
+time in which it must finish.
 
 Buffer ownership and commit
 ---------------------------
@@ -219,26 +271,30 @@ Each panel has two buffers. The frame store keeps the last good buffer
 (``lgf_valid``, buffer, sequence number), the buffer latched for the decoders,
 and the state of the open frame: buffer, stored flag, broken flag, and per
 slice the next expected line, the count of retired lines and the verdict.
-Records are taken one per cycle (bank A has priority, bank B waits a cycle).
-The state is read and written in the same cycle, so the frame store is not a
-pipeline and needs no cycle model beyond the message model below.
+The rules below are applied in the decision clock of a take.
 
 - A line 0 opens a new frame, unless the open frame is still waiting for this
   slice's first line, in which case the slice joins it. The new frame takes
   the buffer that is not the last good one (buffer 0 when there is none), and
   is stored only when that buffer is not latched. The sequence number
-  advances and every bank controller marks its burst in flight as not
-  counting.
+  advances.
 - A later line is written when it is the slice's next line. A line out of
   order breaks the frame, which is then not committed.
-- A line retires when its CRC word is at the SRAM pins. Only retirements of
-  counting bursts are counted.
-- A verdict marker sets the slice's verdict. Any bad verdict closes the frame.
-- The frame is committed in the cycle in which it is stored, not broken, and
-  every slice has a good verdict and VA retired lines (1,440 cluster and 480
-  HUD line writes per bank at full size). The commit sets the last good frame
-  and pulses ``st_commit``.
+- A line retires when its CRC word is at the SRAM pins. The retirement
+  carries the sequence number of its take and counts only when that number
+  is the open frame's, so a burst of an older frame never counts.
+- A verdict marker sets the slice's verdict. A bad verdict closes the frame.
+- The frame is committed when it is stored, not broken, and every slice has a
+  good verdict and VA retired lines (1,440 cluster and 480 HUD line writes per
+  bank at full size). The commit sets the last good frame and pulses
+  ``st_commit``.
 - A codec reset closes the open frame and clears the latch.
+
+The commit test reads per-slice flags that are registered one clock behind
+the counts and verdicts. A decision waits while those flags are one clock
+behind a change or a commit is due, so a frame that is ready is always
+committed before a take can open the next one. The commit therefore comes two
+to three clocks after its last retirement or verdict.
 
 The writer never starts a frame while any write FIFO of the panel holds a
 record: a frame that would start then is skipped as a whole. In normal
@@ -268,6 +324,38 @@ fail. The failures found while the model was written, and the design
 decisions they forced, are listed in the run record
 (``runs/murphi-frame_store.md``). Each has a directed test.
 
+The model's ``bank pop`` takes a record, classifies it and updates the frame
+store in one atomic step. The RTL spreads this over the handshake above and
+refines it as follows.
+
+- The store's state that classifies a take (next line and verdict per slice)
+  is written only by a decision, and the store works on one take at a time,
+  so the compare and select clocks read exactly the state of the decision
+  clock. The decision clock is the model's atomic step. Frame closure by a
+  codec reset, the latch and the commit are read in the decision clock itself.
+  The decision is written one clock later. In that clock no commit can
+  happen, and a codec reset that closes the frame is overridden by an open,
+  as it would be in the decision clock. A line accepted into a frame that the
+  reset closes in that clock never counts, because the frame is not active.
+- The FIFO head cannot change between the request and its pop, because the
+  bank pops only the record it asked about and only a codec reset empties a
+  FIFO. The bank sees that reset as an empty flag while the record should be
+  in the FIFO, and then gives the record up after the answer. A take decided
+  after such a reset can only open or extend a frame that never commits,
+  because its line is never retired.
+- The model's ``counts`` flag of a burst becomes the sequence number of its
+  take. The number differs from the open frame's exactly when a newer frame
+  has opened, as long as fewer than 16 frames open during one burst. Each open
+  needs a take of a line 0, and each bank makes at most one take per burst, so
+  at most three frames can open during a burst.
+- The model commits in the step that completes a frame. The RTL commits two to
+  three clocks later, and decisions wait for it, so no take is decided
+  between the completion and the commit.
+
+The new invariant of the RTL, that each bank has at most one take in flight at
+each store and a store answers one take at a time, is asserted in both
+testbenches.
+
 The model leaves out: more than three resets in a run, more than two slice
 streams and two lines per stream, the mode decision (it reads verdicts from
 the receiver and writes no frame store state), and the data path. It assumes
@@ -293,15 +381,16 @@ the logic behind it cannot take.
        FIFOs are emptied from both sides. The open frame is closed without
        commit and the latch is cleared, so ``dl_valid`` is low until the next
        boundary. The last good frame is kept. Lines of the frame in progress
-       are dropped until the next line 0.
+       are dropped until the next line 0. A take in flight for a record of
+       an emptied FIFO is answered and then given up.
    * - ``rst_sram``
-     - Bank controllers, PHYs and frame stores restart. CE# and WE# are held
-       high and DQ is released. The last good frame and the latch are lost
-       (no last good frame until the next commit). The write FIFOs are
-       emptied, and a fetch in flight is given up at the next boundary. A
-       reset during a write burst leaves the last two write commands without
-       data at the SRAM. They belong to the open frame, which is never
-       committed.
+     - Bank controllers, PHYs and frame stores restart. CE# and WE# go high
+       at once. The write data and drive registers of the banks and the data
+       pins stop three clocks later (``data_rst``), so the last two write
+       commands, which the SRAM has already sampled, get their data before DQ
+       is released. The last good frame and the latch are lost (no last good
+       frame until the next commit). The write FIFOs are emptied, and a fetch
+       in flight is given up at the next boundary.
    * - ``rst_rx_cl``, ``rst_rx_hud``
      - Only the verdict crossing of that panel. A verdict in flight can be
        lost, and that frame is then not committed.
@@ -316,7 +405,16 @@ SRAM I/O timing budget
 Each pin has its own register in the I/O logic: ``OFS1P3DX`` for address and
 write data, ``OFS1P3BX`` for CE#, WE# and the tristate control (so they reset
 high), ``IFS1P3DX`` for read data, and an explicit ``BB`` buffer so that the
-tristate register drives T without a LUT. The clock is forwarded by
+tristate register drives T without a LUT. The three registers of a data pin
+share one reset, because the I/O logic of a pin has one reset input. Each
+bank's PHY takes its own copy of the SRAM reset (``rst_sram_a`` or
+``rst_sram_b``), made by a synchronizer of its own from the same sources as
+``rst_sram``, so that no reset net runs from the centre of the die to both
+edges. A delay line of its own (``mem_data_reset``) delays it by three clocks
+for the data pins of that bank, as the banks do with ``data_rst``. Both copies assert with ``rst_sram``, and their
+synchronizers have two stages against the three of ``rst_sram``, so the pins
+are released in the same clock as the bank controllers or one clock earlier,
+never later. The clock is forwarded by
 ``ODDRX1F``. A place-and-route test (``make mem-iologic``) shows that
 nextpnr-ecp5 packs all 40 pins of a bank into I/O logic, the data pins in
 ``IREG_OREG`` mode with the TSREG flip-flop. Pin T3 has no I/O register and
@@ -430,7 +528,7 @@ because the capture edge is chosen for the board delays.
 Verification
 ------------
 
-``make unit-mem`` runs, in about two and a half minutes on two cores:
+``make unit-mem`` runs, in about three and a half minutes on two cores:
 
 - ``tb/mem/codec_expect.cpp``, built with ``-O2`` against the codec model. It
   codes and decodes 32 frames of the testbench's source pattern for both
@@ -438,9 +536,12 @@ Verification
   the decoded pixels to ``build/mem``. For cluster slice 0 it also writes lines
   5 to 15 with line 5 concealed (``conceal_line``). It fails when a line is not
   legal or the pattern gives no reserve group.
-- ``tb/mem/tb_frame_store.v`` (Icarus): commit rules, retirement counting,
-  latch against writer, every Murphi counterexample as a directed case,
-  SRAM and codec resets with a take in the first cycle after each.
+- ``tb/mem/tb_frame_store.v`` (Icarus): commit rules, retirement counting by
+  sequence number, latch against writer, every Murphi counterexample as a
+  directed case, SRAM and codec resets with a take in the first cycle after
+  each, takes of both ports in one cycle, and an assertion that a port never
+  has two takes in flight and that the store never answers both ports at
+  once.
 - ``tb/mem/tb_codec_core.v`` (Icarus, four-state, CI rasters, the codec's own
   ``enc_slice`` and ``dec_slice``, two SRAM models). It runs twice from
   power-up, side by side, once for the data cases and once (``+resets``) for
@@ -463,7 +564,8 @@ finds that frame from the commit pulses and the latch request.
        decoder line 117 clocks from start to ``line_done``, the 16 words of
        every decoded slice line taken in 16 consecutive clocks, no encoder or
        decoder start while the cell is busy, no unknown control output or
-       SRAM pin after reset, no SRAM timing error or bus contention
+       SRAM pin after reset, no SRAM timing error or bus contention, at most
+       one take in flight per bank at each frame store
    * - bad verdict
      - not committed, commits resume
    * - a word bad on both reads
@@ -477,8 +579,8 @@ finds that frame from the commit pulses and the latch request.
    * - codec reset alone in mid-frame, line announced in the first cycle after
      - not committed, last good frame kept, ``dl_valid`` low until the next
        boundary, commits and decoded frames resume
-   * - SRAM reset alone in mid-frame
-     - last good frame dropped, at most two write commands per bank cut, not
+   * - SRAM reset alone in mid-frame, in a write burst
+     - no issued write left without data, last good frame dropped, not
        committed, commits and decoded frames resume
    * - verdict marker that finds its FIFO full
      - dropped, not committed, commits resume
@@ -511,6 +613,35 @@ of ``codec_core`` whose ``dl_valid`` ignores the output reset fails the
 check fails when it expects 41 pins, and the summary fails on a missing log.
 ``make model`` fails unless every mutant of the model fails.
 
+The checks added with the take handshake were shown to fail in the same way
+on scratch copies. A frame store that counts a retirement without comparing
+its sequence number fails the stale-burst case of ``tb_frame_store``, and a
+frame store that answers port B on every decision fails its take assertion.
+A bank controller that holds its take request until the answer makes
+``tb_codec_core`` print the take protocol error from the first take on. A
+``mem_sram`` whose ``data_rst`` is the SRAM reset itself makes the SRAM model
+report write data not driven, and the SRAM reset case fails.
+``make ooc-mem`` fails with ``clk_sram`` constrained at 400 MHz, and a run
+whose nextpnr stopped with an error before placement failed on the exit code
+and the missing frequency lines.
+
+Out-of-context timing
+~~~~~~~~~~~~~~~~~~~~~
+
+``make ooc-mem`` synthesizes ``mem_sram`` at full size (``CI_RASTER`` 0) in
+the wrapper ``tests/cases/mem/mem_ooc_top.v``, which registers every port in
+its own clock, and places and routes it with nextpnr-ecp5 out of context on
+one thread, seed 1, with the static placer and router2 of the full flow. The
+clocks are constrained by ``tests/cases/mem/mem_ooc_clocks.py`` at 175 MHz
+(``clk_sram``, the specification's 131 MHz plus a third) and 125 MHz
+(``clk_codec``, 93.6 MHz plus a third). ``tb/mem/ooc_report.py`` prints each
+clock's target, its achieved frequency and the logic levels and ends of its
+critical path. It fails when a clock misses its target, when a clock or its
+critical path report is missing, when nextpnr exits with an error, and on any
+other error line of the log. The PHYs are not in the wrapper, because their
+I/O registers need pins; their timing is the I/O budget above. The results
+are in the run record ``runs/ooc-mem.md``.
+
 Known limits
 ------------
 
@@ -528,3 +659,13 @@ Known limits
   ruled out by simulation.
 - The clock skew between the I/O registers of a bank and the best-case delays
   are not in the budget.
+- The out-of-context timing covers ``mem_sram`` only. One place and route of
+  the complete design (seed 1) missed ``clk_sram`` at 97.26 MHz on the route
+  of ``rst_sram`` to the asynchronous reset of a bank B pin register, which
+  led to the per-bank pin resets above. The PHY's read data still reaches the read CRC and the staging write through
+  logic straight from the input registers at the pins.
+- An SRAM reset whose clock stops (loss of the upper-right PLL) leaves the
+  data pins as they were until the clock returns, because ``data_rst``
+  follows the reset by three clocks. The SRAM's own pipeline stops with the
+  same clock, and the deselect cycle between the two directions means that
+  the SRAM is not driving while the FPGA does. This case was not simulated.

@@ -269,6 +269,10 @@ released on its own clock by a ``reset_sync``.
    * - ``rst_sram``
      - ``clock_reset``
      - external reset, upper-right PLL lock
+   * - ``rst_sram_a``, ``rst_sram_b``
+     - ``clock_reset``
+     - the sources of ``rst_sram``, each through a synchronizer of its own,
+       for the pin registers of one bank
    * - ``rst_out_cl``
      - ``clock_reset``
      - external reset (through ``rst_ctrl``), upper-right PLL lock, the
@@ -304,8 +308,7 @@ domain.
      - The output raster restarts at blanking line VA in hold and runs at its
        nominal total until it locks again (Output chapter, Resets).
    * - ``rst_sram``, ``rst_ctrl``
-     - Described by the memory and control chapters, which are not yet
-       written.
+     - Described by the memory and control chapters (Resets).
 
 Clock crossings
 ---------------

@@ -39,3 +39,23 @@ mem-iologic:
 lint-mem:
 	$(VERILATOR) --lint-only -Wall -Wno-WIDTH -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-VARHIDDEN -Wno-SYNCASYNCNET \
 	    -Irtl/common -Irtl/mem -Irtl/codec --top-module codec_core $(MEM_RTL) $(MEM_CELLS) $(MEM_CODEC)
+
+# sram side of the unit at full size, out of context, one nextpnr thread
+MEM_OOC     ?= $(MEM_BUILD)/ooc
+MEM_OOC_CLOCKS ?= tests/cases/mem/mem_ooc_clocks.py
+MEM_OOC_RTL := rtl/mem/mem_sram.v rtl/mem/mem_bank.v rtl/mem/mem_scale.v rtl/mem/mem_frame_store.v rtl/mem/mem_dpram.v \
+               rtl/mem/mem_pulse_merge.v rtl/common/async_fifo.v rtl/common/reset_sync.v rtl/common/sync_bit.v \
+               rtl/common/sync_word.v tests/cases/mem/mem_ooc_top.v
+
+.PHONY: ooc-mem
+RELEASE_TARGETS += ooc-mem
+
+ooc-mem:
+	@mkdir -p $(MEM_OOC)
+	rm -f $(MEM_OOC)/mem.json $(MEM_OOC)/pnr.log $(MEM_OOC)/rc
+	$(YOSYS) -q -l $(MEM_OOC)/yosys.log -p "read_verilog -Irtl/common $(MEM_OOC_RTL)" \
+	    -p "synth_ecp5 -top mem_ooc_top -json $(MEM_OOC)/mem.json" -p "tee -o $(MEM_OOC)/mem.stat stat"
+	$(NEXTPNR) --85k --package CABGA381 --speed 8 --out-of-context --threads 1 --seed 1 \
+	    --placer static --router router2 --pre-pack $(MEM_OOC_CLOCKS) --json $(MEM_OOC)/mem.json \
+	    --report $(MEM_OOC)/report.json -l $(MEM_OOC)/pnr.log -q; echo $$? > $(MEM_OOC)/rc
+	python3 tb/mem/ooc_report.py $(MEM_OOC)/pnr.log $(MEM_OOC)/rc $(MEM_OOC_CLOCKS)

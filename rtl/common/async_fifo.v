@@ -1,6 +1,7 @@
 module async_fifo #(
     parameter WIDTH = 16,
-    parameter DEPTH_LOG2 = 9
+    parameter DEPTH_LOG2 = 9,
+    parameter REGISTERED_EMPTY = 0
 ) (
     input  wire             wclk,
     input  wire             wrst,
@@ -74,16 +75,42 @@ module async_fifo #(
             wptr_r <= gray2bin(wptr_gray_r);
 
     assign rlevel = wptr_r - rptr;
-    assign rempty = (wptr_r == rptr);
 
-    wire                  advance = ren && !rempty;
-    wire [DEPTH_LOG2:0]   rptr_next = advance ? rptr + 1'b1 : rptr;
+    wire                  advance;
+    wire [DEPTH_LOG2:0]   rptr_next;
     reg  [WIDTH-1:0]      rdata_q;
 
     always @(posedge rclk)
         rdata_q <= mem[rptr_next[DEPTH_LOG2-1:0]];
 
     assign rdata = rdata_q;
+
+    generate
+        if (REGISTERED_EMPTY) begin : g_empty_q
+            // the empty flag is a register that compares the write pointer
+            // one cycle late, so it can stay high one cycle longer; the read
+            // address is then two luts from ren
+            reg                 empty_q;
+            reg  [DEPTH_LOG2:0] rptr_plus;
+
+            assign rempty    = empty_q;
+            assign advance   = ren && !empty_q;
+            assign rptr_next = advance ? rptr_plus : rptr;
+
+            always @(posedge rclk or posedge rrst)
+                if (rrst) begin
+                    empty_q   <= 1'b1;
+                    rptr_plus <= 1;
+                end else begin
+                    empty_q   <= advance ? wptr_r == rptr_plus : wptr_r == rptr;
+                    rptr_plus <= advance ? rptr_plus + 1'b1 : rptr_plus;
+                end
+        end else begin : g_empty
+            assign rempty    = (wptr_r == rptr);
+            assign advance   = ren && !rempty;
+            assign rptr_next = advance ? rptr + 1'b1 : rptr;
+        end
+    endgenerate
 
     always @(posedge rclk or posedge rrst)
         if (rrst) begin

@@ -5,6 +5,8 @@ module codec_core #(
     input  wire        rst_codec,
     input  wire        clk_sram,
     input  wire        rst_sram,
+    input  wire        rst_sram_a,
+    input  wire        rst_sram_b,
 
     input  wire        cl_cs_line_ready,
     input  wire [9:0]  cl_cs_line,
@@ -181,310 +183,49 @@ module codec_core #(
         .stage_raddr(hud_stage_raddr), .stage_rdata(hud_stage_rdata),
         .dl_we(hud_dl_we), .dl_waddr(hud_dl_waddr), .dl_wdata(hud_dl_wdata));
 
-    // write fifos, reset from both sides together
-    wire [3:0]  cl_wf_rempty, cl_wf_ren;
-    wire [67:0] cl_wf_rdata;
-    wire [43:0] cl_wf_rlevel;
-    wire [1:0]  hud_wf_rempty, hud_wf_ren;
-    wire [33:0] hud_wf_rdata;
-    wire [21:0] hud_wf_rlevel;
+    // sram side: write fifos, frame stores, bank controllers, staging memories
+    wire         cl_dl_ok_s, hud_dl_ok_s;
+    wire [41:0]  phy_addr_v;
+    wire [1:0]   phy_select_v, phy_write_v, phy_drive_v;
+    wire [31:0]  phy_wdata_v, phy_rdata_v;
 
-    genvar i;
-    generate
-        for (i = 0; i < 4; i = i + 1) begin : g_cl_fifo
-            wire full_unused;
-            async_fifo #(.WIDTH(17), .DEPTH_LOG2(10)) u_fifo (
-                .wclk(clk_codec), .wrst(fifo_rst_c), .wen(cl_fifo_wen[i]), .wdata(cl_fifo_wdata[17*i +: 17]),
-                .wfull(full_unused), .wlevel(cl_fifo_wlevel[11*i +: 11]),
-                .rclk(clk_sram), .rrst(fifo_rst_s), .ren(cl_wf_ren[i]), .rdata(cl_wf_rdata[17*i +: 17]),
-                .rempty(cl_wf_rempty[i]), .rlevel(cl_wf_rlevel[11*i +: 11]));
-        end
-        for (i = 0; i < 2; i = i + 1) begin : g_hud_fifo
-            wire full_unused;
-            async_fifo #(.WIDTH(17), .DEPTH_LOG2(10)) u_fifo (
-                .wclk(clk_codec), .wrst(fifo_rst_c), .wen(hud_fifo_wen[i]), .wdata(hud_fifo_wdata[17*i +: 17]),
-                .wfull(full_unused), .wlevel(hud_fifo_wlevel[11*i +: 11]),
-                .rclk(clk_sram), .rrst(fifo_rst_s), .ren(hud_wf_ren[i]), .rdata(hud_wf_rdata[17*i +: 17]),
-                .rempty(hud_wf_rempty[i]), .rlevel(hud_wf_rlevel[11*i +: 11]));
-        end
-    endgenerate
+    mem_sram #(.CI_RASTER(CI_RASTER)) u_sram (
+        .clk_codec(clk_codec), .rst_codec(rst_codec), .clk_sram(clk_sram), .rst_sram(rst_sram),
+        .fifo_rst_c(fifo_rst_c), .fifo_rst_s(fifo_rst_s), .codec_rst_s(codec_rst_s), .sram_rst_c(sram_rst_c),
+        .cl_fifo_wen(cl_fifo_wen), .cl_fifo_wdata(cl_fifo_wdata), .cl_fifo_wlevel(cl_fifo_wlevel),
+        .hud_fifo_wen(hud_fifo_wen), .hud_fifo_wdata(hud_fifo_wdata), .hud_fifo_wlevel(hud_fifo_wlevel),
+        .cl_fetch_valid(cl_fetch_valid), .cl_fetch_data(cl_fetch_data), .cl_fetch_ready(cl_fetch_ready),
+        .hud_fetch_valid(hud_fetch_valid), .hud_fetch_data(hud_fetch_data), .hud_fetch_ready(hud_fetch_ready),
+        .cl_done_valid(cl_done_valid), .cl_done_data(cl_done_data),
+        .hud_done_valid(hud_done_valid), .hud_done_data(hud_done_data),
+        .cl_stage_raddr(cl_stage_raddr), .cl_stage_rdata(cl_stage_rdata),
+        .hud_stage_raddr(hud_stage_raddr), .hud_stage_rdata(hud_stage_rdata),
+        .cl_dl_ok_s(cl_dl_ok_s), .hud_dl_ok_s(hud_dl_ok_s),
+        .cl_st_commit(cl_st_commit), .cl_st_lgf_valid(cl_st_lgf_valid),
+        .cl_st_crc_retry(cl_st_crc_retry), .cl_st_crc_fail(cl_st_crc_fail),
+        .hud_st_commit(hud_st_commit), .hud_st_lgf_valid(hud_st_lgf_valid),
+        .hud_st_crc_retry(hud_st_crc_retry), .hud_st_crc_fail(hud_st_crc_fail),
+        .phy_addr_v(phy_addr_v), .phy_select_v(phy_select_v), .phy_write_v(phy_write_v),
+        .phy_wdata_v(phy_wdata_v), .phy_drive_v(phy_drive_v), .phy_rdata_v(phy_rdata_v));
 
-    // fetch requests into the sram clock, answers back
-    wire        cl_fetch_s, hud_fetch_s;
-    wire [11:0] cl_fetch_s_data, hud_fetch_s_data;
-    reg         cl_done_s, hud_done_s;
-    reg  [13:0] cl_done_s_data, hud_done_s_data;
-    wire        cl_done_ready, hud_done_ready;
+    // each bank's data pins reset three clocks after its own pin reset
+    wire data_rst_a, data_rst_b;
 
-    sync_word #(.WIDTH(12)) u_cl_fetch (
-        .src_clk(clk_codec), .src_rst(rst_codec | sram_rst_c),
-        .src_valid(cl_fetch_valid), .src_data(cl_fetch_data), .src_ready(cl_fetch_ready),
-        .dst_clk(clk_sram), .dst_rst(rst_sram),
-        .dst_valid(cl_fetch_s), .dst_data(cl_fetch_s_data));
+    mem_data_reset u_data_rst_a (.clk(clk_sram), .rst(rst_sram_a), .data_rst(data_rst_a));
+    mem_data_reset u_data_rst_b (.clk(clk_sram), .rst(rst_sram_b), .data_rst(data_rst_b));
 
-    sync_word #(.WIDTH(12)) u_hud_fetch (
-        .src_clk(clk_codec), .src_rst(rst_codec | sram_rst_c),
-        .src_valid(hud_fetch_valid), .src_data(hud_fetch_data), .src_ready(hud_fetch_ready),
-        .dst_clk(clk_sram), .dst_rst(rst_sram),
-        .dst_valid(hud_fetch_s), .dst_data(hud_fetch_s_data));
+    mem_phy u_phy_a (
+        .clk(clk_sram), .rst(rst_sram_a), .data_rst(data_rst_a),
+        .addr(phy_addr_v[20:0]), .select(phy_select_v[0]), .write(phy_write_v[0]),
+        .wdata(phy_wdata_v[15:0]), .drive(phy_drive_v[0]), .rdata(phy_rdata_v[15:0]),
+        .sr_addr(sra_addr), .sr_dq(sra_dq), .sr_clk(sra_clk), .sr_ce_n(sra_ce_n), .sr_we_n(sra_we_n));
 
-    sync_word #(.WIDTH(14)) u_cl_done (
-        .src_clk(clk_sram), .src_rst(rst_sram | codec_rst_s),
-        .src_valid(cl_done_s), .src_data(cl_done_s_data), .src_ready(cl_done_ready),
-        .dst_clk(clk_codec), .dst_rst(rst_codec),
-        .dst_valid(cl_done_valid), .dst_data(cl_done_data));
+    mem_phy u_phy_b (
+        .clk(clk_sram), .rst(rst_sram_b), .data_rst(data_rst_b),
+        .addr(phy_addr_v[41:21]), .select(phy_select_v[1]), .write(phy_write_v[1]),
+        .wdata(phy_wdata_v[31:16]), .drive(phy_drive_v[1]), .rdata(phy_rdata_v[31:16]),
+        .sr_addr(srb_addr), .sr_dq(srb_dq), .sr_clk(srb_clk), .sr_ce_n(srb_ce_n), .sr_we_n(srb_we_n));
 
-    sync_word #(.WIDTH(14)) u_hud_done (
-        .src_clk(clk_sram), .src_rst(rst_sram | codec_rst_s),
-        .src_valid(hud_done_s), .src_data(hud_done_s_data), .src_ready(hud_done_ready),
-        .dst_clk(clk_codec), .dst_rst(rst_codec),
-        .dst_valid(hud_done_valid), .dst_data(hud_done_data));
-
-    // frame stores
-    wire       cl_a_take, cl_b_take, hud_a_take, hud_b_take;
-    wire [1:0] cl_a_slice, cl_b_slice, hud_a_slice, hud_b_slice;
-    wire       cl_a_marker, cl_b_marker, hud_a_marker, hud_b_marker;
-    wire       cl_a_good, cl_b_good, hud_a_good, hud_b_good;
-    wire [9:0] cl_a_line, cl_b_line, hud_a_line, hud_b_line;
-    wire       cl_a_ready, cl_b_ready, hud_a_ready, hud_b_ready;
-    wire       cl_take_write, hud_take_write, cl_take_buf, hud_take_buf;
-    wire [3:0] cl_take_seq, hud_take_seq;
-    wire       cl_frame_open, hud_frame_open;
-    wire       cl_a_retire, cl_b_retire, hud_a_retire, hud_b_retire;
-    wire [1:0] cl_a_retire_slice, cl_b_retire_slice, hud_a_retire_slice, hud_b_retire_slice;
-    wire       cl_a_retire_counts, cl_b_retire_counts, hud_a_retire_counts, hud_b_retire_counts;
-    wire       cl_latch_valid, hud_latch_valid, cl_latch_buf, hud_latch_buf;
-    wire [3:0] cl_latch_seq, hud_latch_seq;
-
-    mem_frame_store #(.SLICES(4), .LINES(CL_LINES)) u_cl_store (
-        .clk(clk_sram), .rst(rst_sram), .codec_rst(codec_rst_s),
-        .a_take(cl_a_take), .a_slice(cl_a_slice), .a_marker(cl_a_marker), .a_good(cl_a_good),
-        .a_line(cl_a_line), .a_ready(cl_a_ready),
-        .b_take(cl_b_take), .b_slice(cl_b_slice), .b_marker(cl_b_marker), .b_good(cl_b_good),
-        .b_line(cl_b_line), .b_ready(cl_b_ready),
-        .take_write(cl_take_write), .take_buf(cl_take_buf), .take_seq(cl_take_seq),
-        .frame_open(cl_frame_open),
-        .a_retire(cl_a_retire), .a_retire_slice(cl_a_retire_slice), .a_retire_counts(cl_a_retire_counts),
-        .b_retire(cl_b_retire), .b_retire_slice(cl_b_retire_slice), .b_retire_counts(cl_b_retire_counts),
-        .latch(cl_fetch_s && cl_fetch_s_data[11]),
-        .latch_valid(cl_latch_valid), .latch_buf(cl_latch_buf), .latch_seq(cl_latch_seq),
-        .commit(cl_st_commit), .lgf_valid(cl_st_lgf_valid));
-
-    mem_frame_store #(.SLICES(2), .LINES(HUD_LINES)) u_hud_store (
-        .clk(clk_sram), .rst(rst_sram), .codec_rst(codec_rst_s),
-        .a_take(hud_a_take), .a_slice(hud_a_slice), .a_marker(hud_a_marker), .a_good(hud_a_good),
-        .a_line(hud_a_line), .a_ready(hud_a_ready),
-        .b_take(hud_b_take), .b_slice(hud_b_slice), .b_marker(hud_b_marker), .b_good(hud_b_good),
-        .b_line(hud_b_line), .b_ready(hud_b_ready),
-        .take_write(hud_take_write), .take_buf(hud_take_buf), .take_seq(hud_take_seq),
-        .frame_open(hud_frame_open),
-        .a_retire(hud_a_retire), .a_retire_slice(hud_a_retire_slice), .a_retire_counts(hud_a_retire_counts),
-        .b_retire(hud_b_retire), .b_retire_slice(hud_b_retire_slice), .b_retire_counts(hud_b_retire_counts),
-        .latch(hud_fetch_s && hud_fetch_s_data[11]),
-        .latch_valid(hud_latch_valid), .latch_buf(hud_latch_buf), .latch_seq(hud_latch_seq),
-        .commit(hud_st_commit), .lgf_valid(hud_st_lgf_valid));
-
-    // bank controllers and phys
-    wire [2:0]  a_stage_we, b_stage_we;
-    wire [9:0]  a_stage_addr, b_stage_addr;
-    wire [15:0] a_stage_data, b_stage_data;
-    wire        a_cl_done, b_cl_done, a_hud_done, b_hud_done;
-    wire [1:0]  a_cl_bad, b_cl_bad, a_hud_bad, b_hud_bad;
-    wire        a_cl_retry, b_cl_retry, a_cl_fail, b_cl_fail;
-    wire        a_hud_retry, b_hud_retry, a_hud_fail, b_hud_fail;
-
-    wire [1:0] cl_take_v;
-    wire [3:0] cl_slice_v;
-    wire [1:0] cl_marker_v;
-    wire [1:0] cl_good_v;
-    wire [19:0] cl_line_v;
-    wire [1:0] cl_retire_v;
-    wire [3:0] cl_retire_slice_v;
-    wire [1:0] cl_retire_counts_v;
-    wire [1:0] hud_take_v;
-    wire [3:0] hud_slice_v;
-    wire [1:0] hud_marker_v;
-    wire [1:0] hud_good_v;
-    wire [19:0] hud_line_v;
-    wire [1:0] hud_retire_v;
-    wire [3:0] hud_retire_slice_v;
-    wire [1:0] hud_retire_counts_v;
-    wire [1:0] cl_done_v;
-    wire [3:0] cl_bad_v;
-    wire [1:0] hud_done_v;
-    wire [3:0] hud_bad_v;
-    wire [5:0] stage_we_v;
-    wire [19:0] stage_addr_v;
-    wire [31:0] stage_data_v;
-    wire [1:0] cl_retry_v;
-    wire [1:0] cl_fail_v;
-    wire [1:0] hud_retry_v;
-    wire [1:0] hud_fail_v;
-
-    assign {cl_b_take, cl_a_take}       = cl_take_v;
-    assign {cl_b_slice, cl_a_slice}     = cl_slice_v;
-    assign {cl_b_marker, cl_a_marker}   = cl_marker_v;
-    assign {cl_b_good, cl_a_good}       = cl_good_v;
-    assign {cl_b_line, cl_a_line}       = cl_line_v;
-    assign {cl_b_retire, cl_a_retire}   = cl_retire_v;
-    assign {cl_b_retire_slice, cl_a_retire_slice}   = cl_retire_slice_v;
-    assign {cl_b_retire_counts, cl_a_retire_counts} = cl_retire_counts_v;
-    assign {hud_b_take, hud_a_take}     = hud_take_v;
-    assign {hud_b_slice, hud_a_slice}   = hud_slice_v;
-    assign {hud_b_marker, hud_a_marker} = hud_marker_v;
-    assign {hud_b_good, hud_a_good}     = hud_good_v;
-    assign {hud_b_line, hud_a_line}     = hud_line_v;
-    assign {hud_b_retire, hud_a_retire} = hud_retire_v;
-    assign {hud_b_retire_slice, hud_a_retire_slice}   = hud_retire_slice_v;
-    assign {hud_b_retire_counts, hud_a_retire_counts} = hud_retire_counts_v;
-    assign {b_cl_done, a_cl_done}       = cl_done_v;
-    assign {b_cl_bad, a_cl_bad}         = cl_bad_v;
-    assign {b_hud_done, a_hud_done}     = hud_done_v;
-    assign {b_hud_bad, a_hud_bad}       = hud_bad_v;
-    assign {b_stage_we, a_stage_we}     = stage_we_v;
-    assign {b_stage_addr, a_stage_addr} = stage_addr_v;
-    assign {b_stage_data, a_stage_data} = stage_data_v;
-    assign {b_cl_retry, a_cl_retry}     = cl_retry_v;
-    assign {b_cl_fail, a_cl_fail}       = cl_fail_v;
-    assign {b_hud_retry, a_hud_retry}   = hud_retry_v;
-    assign {b_hud_fail, a_hud_fail}     = hud_fail_v;
-
-    generate
-        for (i = 0; i < 2; i = i + 1) begin : g_bank
-            wire [20:0] phy_addr;
-            wire        phy_select, phy_write, phy_drive;
-            wire [15:0] phy_wdata, phy_rdata;
-            wire [2:0]  ren;
-
-            mem_bank #(.BANK(i), .CI_RASTER(CI_RASTER)) u_bank (
-                .clk(clk_sram), .rst(rst_sram),
-                .wf_rdata({hud_wf_rdata[17*i +: 17], cl_wf_rdata[34*i +: 34]}),
-                .wf_rempty({hud_wf_rempty[i], cl_wf_rempty[2*i +: 2]}),
-                .wf_rlevel({hud_wf_rlevel[11*i +: 11], cl_wf_rlevel[22*i +: 22]}),
-                .wf_ren(ren),
-                .cl_take(cl_take_v[1*i +: 1]),
-                .cl_take_slice(cl_slice_v[2*i +: 2]),
-                .cl_take_marker(cl_marker_v[1*i +: 1]),
-                .cl_take_good(cl_good_v[1*i +: 1]),
-                .cl_take_line(cl_line_v[10*i +: 10]),
-                .cl_take_ready(i ? cl_b_ready : cl_a_ready),
-                .cl_take_write(cl_take_write), .cl_take_buf(cl_take_buf), .cl_take_seq(cl_take_seq),
-                .cl_frame_open(cl_frame_open),
-                .cl_retire(cl_retire_v[1*i +: 1]),
-                .cl_retire_slice(cl_retire_slice_v[2*i +: 2]),
-                .cl_retire_counts(cl_retire_counts_v[1*i +: 1]),
-                .cl_latch_valid(cl_latch_valid), .cl_latch_buf(cl_latch_buf), .cl_latch_seq(cl_latch_seq),
-                .hud_take(hud_take_v[1*i +: 1]),
-                .hud_take_slice(hud_slice_v[2*i +: 2]),
-                .hud_take_marker(hud_marker_v[1*i +: 1]),
-                .hud_take_good(hud_good_v[1*i +: 1]),
-                .hud_take_line(hud_line_v[10*i +: 10]),
-                .hud_take_ready(i ? hud_b_ready : hud_a_ready),
-                .hud_take_write(hud_take_write), .hud_take_buf(hud_take_buf), .hud_take_seq(hud_take_seq),
-                .hud_frame_open(hud_frame_open),
-                .hud_retire(hud_retire_v[1*i +: 1]),
-                .hud_retire_slice(hud_retire_slice_v[2*i +: 2]),
-                .hud_retire_counts(hud_retire_counts_v[1*i +: 1]),
-                .hud_latch_valid(hud_latch_valid), .hud_latch_buf(hud_latch_buf), .hud_latch_seq(hud_latch_seq),
-                .cl_fetch(cl_fetch_s), .cl_fetch_line(cl_fetch_s_data[9:0]), .cl_fetch_slot(cl_fetch_s_data[10]),
-                .cl_fetch_done(cl_done_v[1*i +: 1]), .cl_fetch_bad(cl_bad_v[2*i +: 2]),
-                .hud_fetch(hud_fetch_s), .hud_fetch_line(hud_fetch_s_data[9:0]), .hud_fetch_slot(hud_fetch_s_data[10]),
-                .hud_fetch_done(hud_done_v[1*i +: 1]), .hud_fetch_bad(hud_bad_v[2*i +: 2]),
-                .stage_we(stage_we_v[3*i +: 3]),
-                .stage_addr(stage_addr_v[10*i +: 10]),
-                .stage_data(stage_data_v[16*i +: 16]),
-                .cl_crc_retry(cl_retry_v[1*i +: 1]), .cl_crc_fail(cl_fail_v[1*i +: 1]),
-                .hud_crc_retry(hud_retry_v[1*i +: 1]), .hud_crc_fail(hud_fail_v[1*i +: 1]),
-                .phy_addr(phy_addr), .phy_select(phy_select), .phy_write(phy_write),
-                .phy_wdata(phy_wdata), .phy_drive(phy_drive), .phy_rdata(phy_rdata));
-
-            if (i == 0) begin : g_pins_a
-                assign cl_wf_ren[1:0] = ren[1:0];
-                assign hud_wf_ren[0]  = ren[2];
-                mem_phy u_phy (
-                    .clk(clk_sram), .rst(rst_sram),
-                    .addr(phy_addr), .select(phy_select), .write(phy_write),
-                    .wdata(phy_wdata), .drive(phy_drive), .rdata(phy_rdata),
-                    .sr_addr(sra_addr), .sr_dq(sra_dq), .sr_clk(sra_clk), .sr_ce_n(sra_ce_n), .sr_we_n(sra_we_n));
-            end else begin : g_pins_b
-                assign cl_wf_ren[3:2] = ren[1:0];
-                assign hud_wf_ren[1]  = ren[2];
-                mem_phy u_phy (
-                    .clk(clk_sram), .rst(rst_sram),
-                    .addr(phy_addr), .select(phy_select), .write(phy_write),
-                    .wdata(phy_wdata), .drive(phy_drive), .rdata(phy_rdata),
-                    .sr_addr(srb_addr), .sr_dq(srb_dq), .sr_clk(srb_clk), .sr_ce_n(srb_ce_n), .sr_we_n(srb_we_n));
-            end
-        end
-    endgenerate
-
-    // both banks answer a fetch before the codec hears of it
-    reg       cl_a_seen, cl_b_seen, hud_a_seen, hud_b_seen;
-    reg [3:0] cl_bad_q;
-    reg [1:0] hud_bad_q;
-    reg [9:0] cl_line_q, hud_line_q;
-
-    always @(posedge clk_sram or posedge rst_sram)
-        if (rst_sram) begin
-            cl_a_seen <= 1'b0; cl_b_seen <= 1'b0; hud_a_seen <= 1'b0; hud_b_seen <= 1'b0;
-            cl_bad_q  <= 4'd0; hud_bad_q <= 2'd0;
-            cl_line_q <= 10'd0; hud_line_q <= 10'd0;
-            cl_done_s <= 1'b0; hud_done_s <= 1'b0;
-            cl_done_s_data <= 14'd0; hud_done_s_data <= 14'd0;
-        end else begin
-            cl_done_s  <= 1'b0;
-            hud_done_s <= 1'b0;
-            if (cl_fetch_s) begin
-                cl_line_q <= cl_fetch_s_data[9:0];
-                cl_a_seen <= 1'b0;
-                cl_b_seen <= 1'b0;
-            end else begin
-                if (a_cl_done) begin cl_a_seen <= 1'b1; cl_bad_q[1:0] <= a_cl_bad; end
-                if (b_cl_done) begin cl_b_seen <= 1'b1; cl_bad_q[3:2] <= b_cl_bad; end
-                if (cl_a_seen && cl_b_seen) begin
-                    cl_a_seen      <= 1'b0;
-                    cl_b_seen      <= 1'b0;
-                    cl_done_s      <= 1'b1;
-                    cl_done_s_data <= {cl_line_q, cl_bad_q};
-                end
-            end
-            if (hud_fetch_s) begin
-                hud_line_q <= hud_fetch_s_data[9:0];
-                hud_a_seen <= 1'b0;
-                hud_b_seen <= 1'b0;
-            end else begin
-                if (a_hud_done) begin hud_a_seen <= 1'b1; hud_bad_q[0] <= a_hud_bad[0]; end
-                if (b_hud_done) begin hud_b_seen <= 1'b1; hud_bad_q[1] <= b_hud_bad[0]; end
-                if (hud_a_seen && hud_b_seen) begin
-                    hud_a_seen      <= 1'b0;
-                    hud_b_seen      <= 1'b0;
-                    hud_done_s      <= 1'b1;
-                    hud_done_s_data <= {hud_line_q, 2'b00, hud_bad_q};
-                end
-            end
-        end
-
-    // crc status, the pulses of both banks merged
-    mem_pulse_merge u_cl_retry  (.clk(clk_sram), .rst(rst_sram), .a(a_cl_retry),  .b(b_cl_retry),  .pulse(cl_st_crc_retry));
-    mem_pulse_merge u_cl_fail   (.clk(clk_sram), .rst(rst_sram), .a(a_cl_fail),   .b(b_cl_fail),   .pulse(cl_st_crc_fail));
-    mem_pulse_merge u_hud_retry (.clk(clk_sram), .rst(rst_sram), .a(a_hud_retry), .b(b_hud_retry), .pulse(hud_st_crc_retry));
-    mem_pulse_merge u_hud_fail  (.clk(clk_sram), .rst(rst_sram), .a(a_hud_fail),  .b(b_hud_fail),  .pulse(hud_st_crc_fail));
-
-    // staging memories, written in the sram clock, read in the codec clock
-    generate
-        for (i = 0; i < 4; i = i + 1) begin : g_cl_stage
-            mem_dpram #(.WIDTH(16), .DEPTH_LOG2(10)) u_ram (
-                .wclk(clk_sram), .we(i < 2 ? a_stage_we[i % 2] : b_stage_we[i % 2]),
-                .waddr(i < 2 ? a_stage_addr : b_stage_addr), .wdata(i < 2 ? a_stage_data : b_stage_data),
-                .rclk(clk_codec), .raddr(cl_stage_raddr[10*i +: 10]), .rdata(cl_stage_rdata[16*i +: 16]));
-        end
-        for (i = 0; i < 2; i = i + 1) begin : g_hud_stage
-            mem_dpram #(.WIDTH(16), .DEPTH_LOG2(10)) u_ram (
-                .wclk(clk_sram), .we(i == 0 ? a_stage_we[2] : b_stage_we[2]),
-                .waddr(i == 0 ? a_stage_addr : b_stage_addr), .wdata(i == 0 ? a_stage_data : b_stage_data),
-                .rclk(clk_codec), .raddr(hud_stage_raddr[10*i +: 10]), .rdata(hud_stage_rdata[16*i +: 16]));
-        end
-    endgenerate
 
     // decoded lines, written in the codec clock, read in the output clock
     wire [191:0] cl_dl_out;
@@ -498,6 +239,7 @@ module codec_core #(
     wire [8:0]   cl_dl_raddr  = cl_dl_rd_slot * CL_BEATS + cl_dl_local;
     wire [10:0]  hud_dl_raddr = hud_dl_rd_slot * HUD_BEATS + hud_dl_local;
 
+    genvar i;
     generate
         for (i = 0; i < 4; i = i + 1) begin : g_cl_dl
             mem_dpram #(.WIDTH(48), .DEPTH_LOG2(9)) u_ram (
@@ -518,17 +260,6 @@ module codec_core #(
 
     assign cl_dl_rd_data  = cl_dl_out[48*cl_dl_pick +: 48];
     assign hud_dl_rd_data = hud_dl_out[24*hud_dl_pick +: 24];
-
-    // decoded lines are valid while a frame is latched and the codec runs
-    reg cl_dl_ok_s, hud_dl_ok_s;
-    always @(posedge clk_sram or posedge rst_sram)
-        if (rst_sram) begin
-            cl_dl_ok_s  <= 1'b0;
-            hud_dl_ok_s <= 1'b0;
-        end else begin
-            cl_dl_ok_s  <= cl_latch_valid && !codec_rst_s;
-            hud_dl_ok_s <= hud_latch_valid && !codec_rst_s;
-        end
 
     wire cl_dl_ok_o, hud_dl_ok_o;
     sync_bit u_cl_dl_valid  (.clk(clk_out_cl),  .rst(rst_out_cl),  .d(cl_dl_ok_s),  .q(cl_dl_ok_o));

@@ -5,44 +5,43 @@ module mem_bank #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        data_rst,
 
     // write fifos: cluster slices 2*BANK and 2*BANK+1, hud slice BANK
     input  wire [50:0] wf_rdata,
     input  wire [2:0]  wf_rempty,
     input  wire [32:0] wf_rlevel,
-    output wire [2:0]  wf_ren,
+    output reg  [2:0]  wf_ren,
 
     // frame store of each panel
-    output wire        cl_take,
+    output reg         cl_take,
     output wire [1:0]  cl_take_slice,
     output wire        cl_take_marker,
     output wire        cl_take_good,
     output wire [9:0]  cl_take_line,
-    input  wire        cl_take_ready,
-    input  wire        cl_take_write,
-    input  wire        cl_take_buf,
-    input  wire [3:0]  cl_take_seq,
-    input  wire        cl_frame_open,
-    output reg         cl_retire,
-    output reg  [1:0]  cl_retire_slice,
-    output reg         cl_retire_counts,
-    input  wire        cl_latch_valid,
-    input  wire        cl_latch_buf,
-    input  wire [3:0]  cl_latch_seq,
-
-    output wire        hud_take,
+    input  wire        cl_answer,
+    output reg         hud_take,
     output wire [1:0]  hud_take_slice,
     output wire        hud_take_marker,
     output wire        hud_take_good,
     output wire [9:0]  hud_take_line,
-    input  wire        hud_take_ready,
-    input  wire        hud_take_write,
-    input  wire        hud_take_buf,
-    input  wire [3:0]  hud_take_seq,
-    input  wire        hud_frame_open,
+    input  wire        hud_answer,
+    input  wire        cl_answer_write,
+    input  wire        cl_answer_buf,
+    input  wire [3:0]  cl_answer_seq,
+    input  wire        hud_answer_write,
+    input  wire        hud_answer_buf,
+    input  wire [3:0]  hud_answer_seq,
+
+    output reg         cl_retire,
+    output reg  [1:0]  cl_retire_slice,
     output reg         hud_retire,
     output reg  [1:0]  hud_retire_slice,
-    output reg         hud_retire_counts,
+    output reg  [3:0]  retire_seq,
+
+    input  wire        cl_latch_valid,
+    input  wire        cl_latch_buf,
+    input  wire [3:0]  cl_latch_seq,
     input  wire        hud_latch_valid,
     input  wire        hud_latch_buf,
     input  wire [3:0]  hud_latch_seq,
@@ -88,109 +87,179 @@ module mem_bank #(
     localparam HUD_BUF    = HUD_LINES * HUD_LEN;
     localparam HUD_BASE   = 2 * CL_BUF;
 
-    localparam S_IDLE   = 3'd0;
-    localparam S_WRITE  = 3'd1;
-    localparam S_DROP   = 3'd2;
-    localparam S_READ   = 3'd3;
-    localparam S_WAIT   = 3'd4;
-    localparam S_CHECK  = 3'd5;
-    localparam S_TAKE   = 3'd6;
-    localparam S_TAKEN  = 3'd7;
+    localparam S_IDLE   = 4'd0;
+    localparam S_ASK    = 4'd1;
+    localparam S_TAKE   = 4'd2;
+    localparam S_TAKEN  = 4'd3;
+    localparam S_WRITE  = 4'd4;
+    localparam S_DROP   = 4'd5;
+    localparam S_FETCH  = 4'd6;
+    localparam S_READ   = 4'd7;
+    localparam S_WAIT   = 4'd8;
+    localparam S_CHECK  = 4'd9;
 
-    reg  [2:0]  state;
+    reg  [3:0]  state;
     reg  [2:0]  pointer;
     reg  [2:0]  job;
+    reg  [2:0]  job_fifo;
+    reg         job_hud, job_hud_write, job_cluster_read;
     reg  [8:0]  index;
-    reg  [8:0]  length;
+    reg  [8:0]  last_index, before_last;
+    reg         index_last;
     reg  [20:0] base;
-    reg  [15:0] crc;
-    reg         burst_counts;
+    reg  [15:0] write_crc, read_crc, read_seed;
+    reg         seed_load;
     reg  [9:0]  burst_line;
     reg         burst_slot;
     reg         retry;
     reg         part;
     reg  [1:0]  bad;
+    wire        start_pops, fifo_lost;
 
-    // fifo heads
-    wire [16:0] head [0:2];
-    assign head[0] = wf_rdata[16:0];
-    assign head[1] = wf_rdata[33:17];
-    assign head[2] = wf_rdata[50:34];
-    wire [10:0] level [0:2];
-    assign level[0] = wf_rlevel[10:0];
-    assign level[1] = wf_rlevel[21:11];
-    assign level[2] = wf_rlevel[32:22];
+    // registered view of the fifo read sides, one cycle behind the fifos,
+    // so nothing here starts at a block ram output
+    reg  [16:0] head [0:2];
+    reg  [2:0]  empty;
+    reg  [32:0] level;
+    reg  [2:0]  whole;
+    integer i;
 
-    // a line record waits until it is whole in its fifo
-    // the ready flags and the line offsets of the heads are registered, and a
-    // fifo popped in one cycle is not ready in the next, so a picked head has
-    // been still for a cycle and its offset belongs to it
+    // the level is registered once more before its compare, so whole lags
+    // head and empty by a cycle
+    always @(posedge clk) begin
+        head[0] <= wf_rdata[16:0];
+        head[1] <= wf_rdata[33:17];
+        head[2] <= wf_rdata[50:34];
+        level   <= wf_rlevel;
+        whole[0] <= level[10:0]  >= CL_LEN;
+        whole[1] <= level[21:11] >= CL_LEN;
+        whole[2] <= level[32:22] >= HUD_LEN;
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            empty <= 3'b111;
+        else
+            empty <= wf_rempty;
+
+    // a line record waits until it is whole in its fifo; a fifo popped in
+    // the last three cycles may still show its old head or level, so it is
+    // not ready
     wire [2:0] write_ready;
     reg  [2:0] write_ready_q;
-    reg  [20:0] head_offset [0:2];
+    reg  [2:0] popped, popped_before;
     genvar g;
     generate
         for (g = 0; g < 3; g = g + 1) begin : g_ready
-            wire [10:0] need = (g == 2) ? HUD_LEN : CL_LEN;
-            assign write_ready[g] = !wf_rempty[g] && head[g][16] && (head[g][15] || level[g] >= need);
-
-            always @(posedge clk)
-                if (g == 2)
-                    head_offset[g] <= head[g][9:0] * HUD_LEN;
-                else
-                    head_offset[g] <= ({head[g][9:0], 1'b0} + g) * CL_LEN;
+            assign write_ready[g] = !empty[g] && head[g][16] && (head[g][15] || whole[g]);
         end
     endgenerate
 
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            write_ready_q <= 3'd0;
+            popped        <= 3'd0;
+            popped_before <= 3'd0;
+        end else begin
+            write_ready_q <= write_ready & ~wf_ren & ~popped & ~popped_before & (start_pops ? ~job_fifo : 3'b111);
+            popped        <= wf_ren;
+            popped_before <= popped;
+        end
+
     // fetch requests wait here until served
+    reg       cl_fetch_q, hud_fetch_q, cl_fetch_due, hud_fetch_due;
+    reg [9:0] cl_fetch_line_q, hud_fetch_line_q;
+    reg       cl_fetch_slot_q, hud_fetch_slot_q;
     reg       cl_pending, hud_pending;
     reg [9:0] cl_line_q, hud_line_q;
     reg       cl_slot_q, hud_slot_q;
 
     wire [4:0] job_ready = {hud_pending, cl_pending, write_ready_q};
 
-    // round robin over the five jobs
+    // round robin over the five jobs, one priority encoder per pointer value
+    reg [2:0] pick_from [0:4];
     reg [2:0] pick;
-    reg       pick_valid;
-    integer   k;
+    wire      pick_valid = |job_ready;
+    integer   p, k;
     always @(*) begin
-        pick       = 3'd0;
-        pick_valid = 1'b0;
-        for (k = 4; k >= 0; k = k - 1)
-            if (job_ready[(pointer + k) % 5]) begin
-                pick       = (pointer + k) % 5;
-                pick_valid = 1'b1;
-            end
+        for (p = 0; p < 5; p = p + 1) begin
+            pick_from[p] = 3'd0;
+            for (k = 4; k >= 0; k = k - 1)
+                if (job_ready[(p + k) % 5])
+                    pick_from[p] = (p + k) % 5;
+        end
+        pick = pick_from[pointer];
     end
 
-    // take a write record at the frame store of its panel, one cycle after
-    // the pick, and use the answer one cycle after the take
-    // the take does not wait for the fifo flag, because a fifo is emptied only
-    // by a codec reset, which the frame store sees for three more cycles and
-    // which ends every frame the take could open or extend
-    wire        fifo_lost  = wf_rempty[job[1:0]];
-    wire        taking     = state == S_TAKE;
-    wire        take_cl    = taking && job != 3'd2;
-    wire        take_hud   = taking && job == 3'd2;
-    wire [16:0] take_head  = head[job[1:0]];
+    // the pick is registered in the first idle cycle and used in the next,
+    // so a burst starts at least two cycles after the last one ends
+    reg [2:0] pick_q;
+    reg       pick_valid_q;
 
-    assign cl_take         = take_cl;
+    always @(posedge clk)
+        pick_q <= pick;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            pick_valid_q <= 1'b0;
+        else
+            pick_valid_q <= pick_valid && state == S_IDLE;
+
+    // store answers and latch state, registered at the boundary
+    reg        cl_answer_q, hud_answer_q;
+    reg        cl_answer_write_q, cl_answer_buf_q, hud_answer_write_q, hud_answer_buf_q;
+    reg [3:0]  cl_answer_seq_q, hud_answer_seq_q;
+    reg        cl_latch_valid_q, cl_latch_buf_q, hud_latch_valid_q, hud_latch_buf_q;
+    reg [3:0]  cl_latch_seq_q, hud_latch_seq_q;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            cl_answer_q       <= 1'b0;
+            hud_answer_q      <= 1'b0;
+            cl_latch_valid_q  <= 1'b0;
+            hud_latch_valid_q <= 1'b0;
+        end else begin
+            cl_answer_q       <= cl_answer;
+            hud_answer_q      <= hud_answer;
+            cl_latch_valid_q  <= cl_latch_valid;
+            hud_latch_valid_q <= hud_latch_valid;
+        end
+
+    always @(posedge clk) begin
+        cl_answer_write_q  <= cl_answer_write;
+        cl_answer_buf_q    <= cl_answer_buf;
+        cl_answer_seq_q    <= cl_answer_seq;
+        hud_answer_write_q <= hud_answer_write;
+        hud_answer_buf_q   <= hud_answer_buf;
+        hud_answer_seq_q   <= hud_answer_seq;
+        cl_latch_buf_q     <= cl_latch_buf;
+        cl_latch_seq_q     <= cl_latch_seq;
+        hud_latch_buf_q    <= hud_latch_buf;
+        hud_latch_seq_q    <= hud_latch_seq;
+    end
+
+    wire       answer_q       = job_hud_write ? hud_answer_q       : cl_answer_q;
+    wire       answer_write_q = job_hud_write ? hud_answer_write_q : cl_answer_write_q;
+    wire       answer_buf_q   = job_hud_write ? hud_answer_buf_q   : cl_answer_buf_q;
+    wire [3:0] answer_seq_q   = job_hud_write ? hud_answer_seq_q   : cl_answer_seq_q;
+
+    // take request, held from the request until the answer
+    reg        take_marker, take_good;
+    reg [9:0]  take_line;
+    reg        take_lost;
+    reg        taken_write, taken_buf;
+    reg [3:0]  taken_seq;
+
     assign cl_take_slice   = {BANK[0], job[0]};
-    assign cl_take_marker  = take_head[15];
-    assign cl_take_good    = take_head[14];
-    assign cl_take_line    = take_head[9:0];
-    assign hud_take        = take_hud;
+    assign cl_take_marker  = take_marker;
+    assign cl_take_good    = take_good;
+    assign cl_take_line    = take_line;
     assign hud_take_slice  = {1'b0, BANK[0]};
-    assign hud_take_marker = take_head[15];
-    assign hud_take_good   = take_head[14];
-    assign hud_take_line   = take_head[9:0];
+    assign hud_take_marker = take_marker;
+    assign hud_take_good   = take_good;
+    assign hud_take_line   = take_line;
 
-    wire take_done  = take_cl ? cl_take_ready : hud_take_ready;
-    wire take_write = take_cl ? cl_take_write : hud_take_write;
-    wire take_buf   = take_cl ? cl_take_buf   : hud_take_buf;
-    wire [3:0] take_seq = take_cl ? cl_take_seq : hud_take_seq;
-
-    // word address of a slice line, from a registered line offset
+    // line offset and both buffer bases while the store decides
     function [20:0] buffer_base;
         input hud;
         input buffer;
@@ -202,98 +271,191 @@ module mem_bank #(
         end
     endfunction
 
-    reg  [20:0] take_base_0, take_base_1;
-    reg         taken_write, taken_buf;
-    reg  [3:0]  taken_seq;
+    wire [20:0] cl_take_offset, hud_take_offset;
+    reg  [20:0] take_offset, take_base_0, take_base_1;
+
+    mem_scale #(.FACTOR(CL_LEN))  u_cl_take_scale  (.clk(clk), .x({take_line, job[0]}), .y(cl_take_offset));
+    mem_scale #(.FACTOR(HUD_LEN)) u_hud_take_scale (.clk(clk), .x({1'b0, take_line}),  .y(hud_take_offset));
 
     always @(posedge clk) begin
-        take_base_0 <= buffer_base(job == 3'd2, 1'b0) + head_offset[job[1:0]];
-        take_base_1 <= buffer_base(job == 3'd2, 1'b1) + head_offset[job[1:0]];
+        take_offset <= job_hud_write ? hud_take_offset : cl_take_offset;
+        take_base_0 <= buffer_base(job_hud_write, 1'b0) + take_offset;
+        take_base_1 <= buffer_base(job_hud_write, 1'b1) + take_offset;
     end
 
-    // offsets of the requested lines, registered with the request
-    reg [20:0] cl_fetch_offset, hud_fetch_offset;
+    // offsets of the requested lines two cycles after the request and both
+    // bases a cycle later, before the request can be picked
+    wire [20:0] cl_fetch_offset, hud_fetch_offset;
 
-    // data and drive follow the command by two sram cycles
-    reg [15:0] wdata_pipe [0:2];
-    reg [2:0]  drive_pipe;
+    always @(posedge clk) begin
+        cl_fetch_line_q  <= cl_fetch_line;
+        cl_fetch_slot_q  <= cl_fetch_slot;
+        hud_fetch_line_q <= hud_fetch_line;
+        hud_fetch_slot_q <= hud_fetch_slot;
+    end
+
+    mem_scale #(.FACTOR(2 * CL_LEN)) u_cl_fetch_scale  (.clk(clk), .x({1'b0, cl_fetch_line_q}),  .y(cl_fetch_offset));
+    mem_scale #(.FACTOR(HUD_LEN))    u_hud_fetch_scale (.clk(clk), .x({1'b0, hud_fetch_line_q}), .y(hud_fetch_offset));
+
+    reg [20:0] cl_fetch_base_0, cl_fetch_base_1, hud_fetch_base_0, hud_fetch_base_1;
+
+    always @(posedge clk) begin
+        cl_fetch_base_0  <= buffer_base(1'b0, 1'b0) + cl_fetch_offset;
+        cl_fetch_base_1  <= buffer_base(1'b0, 1'b1) + cl_fetch_offset;
+        hud_fetch_base_0 <= buffer_base(1'b1, 1'b0) + hud_fetch_offset;
+        hud_fetch_base_1 <= buffer_base(1'b1, 1'b1) + hud_fetch_offset;
+    end
+
+    // fifo pops come from registers: the header first, then the data words,
+    // which appear in word one cycle after their pop shows in head
+    reg        pop_on;
+    reg [8:0]  pops_left;
+    reg        pop_header;
+    reg        word_due, word_valid;
+    reg [15:0] word;
+    wire [8:0] pop_count;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            wf_ren     <= 3'd0;
+            pop_on     <= 1'b0;
+            pops_left  <= 9'd0;
+            pop_header <= 1'b0;
+            word_due   <= 1'b0;
+            word_valid <= 1'b0;
+        end else begin
+            word_due   <= pop_on && !pop_header;
+            word_valid <= word_due;
+            if (start_pops) begin
+                pop_on     <= 1'b1;
+                pops_left  <= pop_count;
+                pop_header <= 1'b1;
+                wf_ren     <= job_fifo;
+            end else if (pop_on) begin
+                pop_header <= 1'b0;
+                pops_left  <= pops_left - 1'b1;
+                if (pops_left == 9'd1 || take_lost) begin
+                    pop_on <= 1'b0;
+                    wf_ren <= 3'd0;
+                end
+            end
+        end
+
+    always @(posedge clk)
+        word <= head[job[1:0]][15:0];
+
+    // data and drive follow the command by two sram cycles; the last two
+    // stages reset late, so the writes already on the bus get their data
+    reg [15:0] write_data, write_data_1, write_data_2;
+    reg        write_drive, write_drive_1, write_drive_2;
+
+    always @(posedge clk or posedge data_rst)
+        if (data_rst) begin
+            write_data_1  <= 16'd0;
+            write_data_2  <= 16'd0;
+            write_drive_1 <= 1'b0;
+            write_drive_2 <= 1'b0;
+        end else begin
+            write_data_1  <= write_data;
+            write_data_2  <= write_data_1;
+            write_drive_1 <= write_drive;
+            write_drive_2 <= write_drive_1;
+        end
+
     reg [2:0]  last_pipe;
     reg        retire_pending;
     reg [2:0]  retire_job;
-    reg        retire_counts_q;
+    reg [3:0]  retire_seq_q;
 
-    assign phy_wdata = wdata_pipe[2];
-    assign phy_drive = drive_pipe[2];
+    assign phy_wdata = write_data_2;
+    assign phy_drive = write_drive_2;
 
     // read tags follow the command to the input registers
-    reg [READ_LATENCY:0] read_valid;
+    reg [READ_LATENCY:0] read_valid, read_last;
     reg [8:0]            read_index [0:READ_LATENCY];
 
     wire       read_here = read_valid[READ_LATENCY];
+    wire       read_crc_word = read_last[READ_LATENCY];
     wire [8:0] read_at   = read_index[READ_LATENCY];
 
-    wire [15:0] write_word = (index == length - 1'b1) ? crc : head[job[1:0]][15:0];
 
-    // fifo pops are combinational, the heads fall through
-    wire pop_take  = state == S_TAKEN;
-    wire pop_write = state == S_WRITE && !fifo_lost && index != length - 1'b1;
-    wire pop_drop  = state == S_DROP && !fifo_lost;
-    assign wf_ren  = (pop_take || pop_write || pop_drop) ? (3'd1 << job) : 3'd0;
+    // a whole record is in the fifo from the pick to its last pop, so an
+    // empty flag in that time means a codec reset emptied the fifo; the
+    // burst stops one cycle after the flag, before a word popped after the
+    // reset reaches a write command
+    assign fifo_lost = |(empty & job_fifo) && (state == S_TAKE || state == S_TAKEN || pop_on || |(popped & job_fifo));
 
     always @(posedge clk or posedge rst)
         if (rst)
-            write_ready_q <= 3'd0;
-        else
-            write_ready_q <= write_ready & ~wf_ren;
+            take_lost <= 1'b0;
+        else if (state == S_ASK)
+            take_lost <= |(empty & job_fifo);
+        else if (fifo_lost)
+            take_lost <= 1'b1;
+    wire burst_on = pop_on || word_due || word_valid;
 
-    wire        job_hud    = job == 3'd2 || job == 3'd4;
-    wire        frame_open = job_hud ? hud_frame_open : cl_frame_open;
+    assign start_pops = state == S_TAKEN && !take_lost;
+    assign pop_count  = take_marker ? 9'd1 : last_index + 1'b1;
 
-    integer i;
     always @(posedge clk or posedge rst)
         if (rst) begin
             state          <= S_IDLE;
             pointer        <= 3'd0;
             job            <= 3'd0;
+            job_fifo       <= 3'd0;
+            job_hud        <= 1'b0;
+            job_hud_write  <= 1'b0;
+            job_cluster_read <= 1'b0;
             index          <= 9'd0;
-            length         <= 9'd0;
+            last_index     <= 9'd0;
+            before_last    <= 9'd0;
+            index_last     <= 1'b0;
             base           <= 21'd0;
-            crc            <= 16'd0;
-            burst_counts   <= 1'b0;
+            write_crc      <= 16'd0;
+            read_crc       <= 16'd0;
+            read_seed      <= 16'd0;
+            seed_load      <= 1'b0;
             burst_line     <= 10'd0;
             burst_slot     <= 1'b0;
             retry          <= 1'b0;
             part           <= 1'b0;
             bad            <= 2'd0;
+            cl_fetch_q     <= 1'b0;
+            hud_fetch_q    <= 1'b0;
+            cl_fetch_due   <= 1'b0;
+            hud_fetch_due  <= 1'b0;
             cl_pending     <= 1'b0;
             hud_pending    <= 1'b0;
             cl_line_q      <= 10'd0;
             hud_line_q     <= 10'd0;
             cl_slot_q      <= 1'b0;
             hud_slot_q     <= 1'b0;
-            cl_fetch_offset  <= 21'd0;
-            hud_fetch_offset <= 21'd0;
+            cl_take        <= 1'b0;
+            hud_take       <= 1'b0;
+            take_marker    <= 1'b0;
+            take_good      <= 1'b0;
+            take_line      <= 10'd0;
             taken_write    <= 1'b0;
             taken_buf      <= 1'b0;
             taken_seq      <= 4'd0;
             phy_addr       <= 21'd0;
             phy_select     <= 1'b0;
             phy_write      <= 1'b0;
-            drive_pipe     <= 3'd0;
+            write_drive    <= 1'b0;
             last_pipe      <= 3'd0;
             retire_pending <= 1'b0;
             retire_job     <= 3'd0;
-            retire_counts_q <= 1'b0;
+            retire_seq_q   <= 4'd0;
             read_valid     <= 0;
+            read_last      <= 0;
             stage_we       <= 3'd0;
             stage_addr     <= 10'd0;
             stage_data     <= 16'd0;
             cl_retire      <= 1'b0;
             cl_retire_slice <= 2'd0;
-            cl_retire_counts <= 1'b0;
             hud_retire     <= 1'b0;
             hud_retire_slice <= 2'd0;
-            hud_retire_counts <= 1'b0;
+            retire_seq     <= 4'd0;
             cl_fetch_done  <= 1'b0;
             cl_fetch_bad   <= 2'd0;
             hud_fetch_done <= 1'b0;
@@ -302,14 +464,15 @@ module mem_bank #(
             cl_crc_fail    <= 1'b0;
             hud_crc_retry  <= 1'b0;
             hud_crc_fail   <= 1'b0;
-            for (i = 0; i < 3; i = i + 1)
-                wdata_pipe[i] <= 16'd0;
+            write_data     <= 16'd0;
             for (i = 0; i <= READ_LATENCY; i = i + 1)
                 read_index[i] <= 9'd0;
         end else begin
             phy_select     <= 1'b0;
             phy_write      <= 1'b0;
             stage_we       <= 3'd0;
+            cl_take        <= 1'b0;
+            hud_take       <= 1'b0;
             cl_retire      <= 1'b0;
             hud_retire     <= 1'b0;
             cl_fetch_done  <= 1'b0;
@@ -319,112 +482,100 @@ module mem_bank #(
             hud_crc_retry  <= 1'b0;
             hud_crc_fail   <= 1'b0;
 
-            wdata_pipe[1] <= wdata_pipe[0];
-            wdata_pipe[2] <= wdata_pipe[1];
-            drive_pipe    <= {drive_pipe[1:0], 1'b0};
+            write_drive   <= 1'b0;
             last_pipe     <= {last_pipe[1:0], 1'b0};
             read_valid    <= {read_valid[READ_LATENCY-1:0], 1'b0};
+            read_last     <= {read_last[READ_LATENCY-1:0], 1'b0};
             for (i = 1; i <= READ_LATENCY; i = i + 1)
                 read_index[i] <= read_index[i-1];
 
-            if (cl_fetch) begin
+            // fetch requests, registered before they are queued
+            cl_fetch_q    <= cl_fetch;
+            hud_fetch_q   <= hud_fetch;
+            cl_fetch_due  <= cl_fetch_q;
+            hud_fetch_due <= hud_fetch_q;
+            if (cl_fetch_due) begin
                 cl_pending <= 1'b1;
-                cl_line_q  <= cl_fetch_line;
-                cl_slot_q  <= cl_fetch_slot;
-                cl_fetch_offset <= cl_fetch_line * (2 * CL_LEN);
+                cl_line_q  <= cl_fetch_line_q;
+                cl_slot_q  <= cl_fetch_slot_q;
             end
-            if (hud_fetch) begin
+            if (hud_fetch_due) begin
                 hud_pending <= 1'b1;
-                hud_line_q  <= hud_fetch_line;
-                hud_slot_q  <= hud_fetch_slot;
-                hud_fetch_offset <= hud_fetch_line * HUD_LEN;
+                hud_line_q  <= hud_fetch_line_q;
+                hud_slot_q  <= hud_fetch_slot_q;
             end
-
-            // a burst in flight no longer counts once a newer frame opens
-            if (frame_open)
-                burst_counts <= 1'b0;
 
             // retirement once the crc word is at the pins
             if (last_pipe[2])
                 retire_pending <= 1'b1;
             if (retire_pending) begin
                 retire_pending <= 1'b0;
+                retire_seq     <= retire_seq_q;
                 if (retire_job == 3'd2) begin
-                    hud_retire        <= 1'b1;
-                    hud_retire_slice  <= {1'b0, BANK[0]};
-                    hud_retire_counts <= retire_counts_q && !hud_frame_open;
+                    hud_retire       <= 1'b1;
+                    hud_retire_slice <= {1'b0, BANK[0]};
                 end else begin
-                    cl_retire         <= 1'b1;
-                    cl_retire_slice   <= {BANK[0], retire_job[0]};
-                    cl_retire_counts  <= retire_counts_q && !cl_frame_open;
+                    cl_retire        <= 1'b1;
+                    cl_retire_slice  <= {BANK[0], retire_job[0]};
                 end
             end
-            if (retire_pending || last_pipe != 3'd0)
-                if ((retire_job == 3'd2 ? hud_frame_open : cl_frame_open))
-                    retire_counts_q <= 1'b0;
 
-            // read data into the staging memory, crc over the data words
+            // read data into the staging memory, crc over the data words; the
+            // seed is loaded a clock after it is chosen, before the first word
+            seed_load <= 1'b0;
+            if (seed_load)
+                read_crc <= read_seed;
             if (read_here) begin
-                if (read_at != length - 1'b1) begin
-                    crc        <= crc16_word(crc, phy_rdata);
-                    stage_we   <= (job == 3'd4) ? 3'b100 : (part ? 3'b010 : 3'b001);
+                if (!read_crc_word) begin
+                    read_crc   <= crc16_word(read_crc, phy_rdata);
+                    stage_we   <= job_hud ? 3'b100 : (part ? 3'b010 : 3'b001);
                     stage_addr <= {burst_slot, read_at};
                     stage_data <= phy_rdata;
-                end else if (phy_rdata != crc)
+                end else if (phy_rdata != read_crc)
                     bad[part] <= 1'b1;
             end
 
             case (state)
             S_IDLE:
-                if (pick_valid) begin
-                    pointer <= (pick == 3'd4) ? 3'd0 : pick + 1'b1;
-                    job     <= pick;
-                    index   <= 9'd0;
-                    if (pick <= 3'd2) begin
-                        length <= (pick == 3'd2) ? HUD_LEN : CL_LEN;
-                        state  <= S_TAKE;
+                if (pick_valid_q) begin
+                    pointer <= (pick_q == 3'd4) ? 3'd0 : pick_q + 1'b1;
+                    job     <= pick_q;
+                    job_fifo <= (pick_q <= 3'd2) ? 3'd1 << pick_q : 3'd0;
+                    job_hud  <= pick_q == 3'd2 || pick_q == 3'd4;
+                    job_hud_write    <= pick_q == 3'd2;
+                    job_cluster_read <= pick_q == 3'd3;
+                    if (pick_q <= 3'd2) begin
+                        state <= S_ASK;
                     end else begin
-                        if (pick == 3'd4) hud_pending <= 1'b0; else cl_pending <= 1'b0;
-                        length     <= (pick == 3'd4) ? HUD_LEN : CL_LEN;
-                        burst_line <= (pick == 3'd4) ? hud_line_q : cl_line_q;
-                        burst_slot <= (pick == 3'd4) ? hud_slot_q : cl_slot_q;
-                        part       <= 1'b0;
-                        retry      <= 1'b0;
-                        bad        <= 2'b00;
-                        if ((pick == 3'd4) ? hud_latch_valid : cl_latch_valid) begin
-                            base  <= (pick == 3'd4) ? buffer_base(1'b1, hud_latch_buf) + hud_fetch_offset
-                                                    : buffer_base(1'b0, cl_latch_buf) + cl_fetch_offset;
-                            crc   <= (pick == 3'd4) ? {hud_latch_seq, hud_latch_buf, 1'b0, hud_line_q}
-                                                    : {cl_latch_seq, cl_latch_buf, 1'b0, cl_line_q};
-                            state <= S_READ;
-                        end else begin
-                            // nothing latched: answer at once, every line bad
-                            if (pick == 3'd4) begin
-                                hud_fetch_done <= 1'b1;
-                                hud_fetch_bad  <= 2'b11;
-                            end else begin
-                                cl_fetch_done <= 1'b1;
-                                cl_fetch_bad  <= 2'b11;
-                            end
-                        end
+                        if (pick_q == 3'd4) hud_pending <= 1'b0; else cl_pending <= 1'b0;
+                        state <= S_FETCH;
                     end
                 end
 
+            // one take in flight: the request is held until the store answers
+            S_ASK: begin
+                last_index  <= (job_hud ? HUD_LEN : CL_LEN) - 1;
+                take_marker <= head[job[1:0]][15];
+                take_good   <= head[job[1:0]][14];
+                take_line   <= head[job[1:0]][9:0];
+                if (job_hud_write) hud_take <= 1'b1; else cl_take <= 1'b1;
+                state       <= S_TAKE;
+            end
+
             S_TAKE:
-                if (take_done) begin
-                    taken_write <= take_write;
-                    taken_buf   <= take_buf;
-                    taken_seq   <= take_seq;
+                if (answer_q) begin
+                    taken_write <= answer_write_q;
+                    taken_buf   <= answer_buf_q;
+                    taken_seq   <= answer_seq_q;
                     state       <= S_TAKEN;
-                end else if (fifo_lost) begin
-                    state <= S_IDLE;
                 end
 
+            // a record whose fifo was emptied by a codec reset is given up
             S_TAKEN: begin
-                base         <= taken_buf ? take_base_1 : take_base_0;
-                crc          <= {taken_seq, taken_buf, 1'b0, take_head[9:0]};
-                burst_counts <= !frame_open;
-                if (take_head[15])
+                index <= 9'd0;
+                base  <= taken_buf ? take_base_1 : take_base_0;
+                write_crc <= {taken_seq, taken_buf, 1'b0, take_line};
+                if (take_lost || take_marker)
                     state <= S_IDLE;
                 else if (taken_write)
                     state <= S_WRITE;
@@ -433,68 +584,105 @@ module mem_bank #(
             end
 
             S_WRITE:
-                if (fifo_lost && index != length - 1'b1) begin
-                    // the fifo was reset under the burst
+                if (take_lost) begin
                     state <= S_IDLE;
-                end else begin
+                end else if (word_valid) begin
                     phy_addr      <= base + index;
                     phy_select    <= 1'b1;
                     phy_write     <= 1'b1;
-                    wdata_pipe[0] <= write_word;
-                    drive_pipe[0] <= 1'b1;
-                    if (index != length - 1'b1) begin
-                        crc         <= crc16_word(crc, head[job[1:0]][15:0]);
-                        index       <= index + 1'b1;
-                    end else begin
-                        last_pipe[0]    <= 1'b1;
-                        retire_job      <= job;
-                        retire_counts_q <= burst_counts && !frame_open;
-                        state           <= S_IDLE;
-                    end
+                    write_data    <= word;
+                    write_drive   <= 1'b1;
+                    write_crc     <= crc16_word(write_crc, word);
+                    index         <= index + 1'b1;
+                end else if (!burst_on) begin
+                    phy_addr        <= base + index;
+                    phy_select      <= 1'b1;
+                    phy_write       <= 1'b1;
+                    write_data      <= write_crc;
+                    write_drive     <= 1'b1;
+                    last_pipe[0]    <= 1'b1;
+                    retire_job      <= job;
+                    retire_seq_q    <= taken_seq;
+                    state           <= S_IDLE;
                 end
 
+            // a line that is not stored is popped and dropped
             S_DROP:
-                if (fifo_lost || index == length - 2'd2)
+                if (take_lost || !pop_on)
                     state <= S_IDLE;
-                else
-                    index <= index + 1'b1;
+
+            S_FETCH: begin
+                index       <= 9'd0;
+                index_last  <= 1'b0;
+                last_index  <= (job_hud ? HUD_LEN : CL_LEN) - 1;
+                before_last <= (job_hud ? HUD_LEN : CL_LEN) - 2;
+                part  <= 1'b0;
+                retry <= 1'b0;
+                bad   <= 2'b00;
+                burst_line <= job_hud ? hud_line_q : cl_line_q;
+                burst_slot <= job_hud ? hud_slot_q : cl_slot_q;
+                if (job_hud ? hud_latch_valid_q : cl_latch_valid_q) begin
+                    base  <= job_hud ? (hud_latch_buf_q ? hud_fetch_base_1 : hud_fetch_base_0)
+                                     : (cl_latch_buf_q ? cl_fetch_base_1 : cl_fetch_base_0);
+                    read_seed <= job_hud ? {hud_latch_seq_q, hud_latch_buf_q, 1'b0, hud_line_q}
+                                         : {cl_latch_seq_q, cl_latch_buf_q, 1'b0, cl_line_q};
+                    seed_load <= 1'b1;
+                    state <= S_READ;
+                end else begin
+                    // nothing latched: answer at once, every line bad
+                    if (job_hud) begin
+                        hud_fetch_done <= 1'b1;
+                        hud_fetch_bad  <= 2'b11;
+                    end else begin
+                        cl_fetch_done <= 1'b1;
+                        cl_fetch_bad  <= 2'b11;
+                    end
+                    state <= S_IDLE;
+                end
+            end
 
             S_READ: begin
                 phy_addr      <= base + index;
                 phy_select    <= 1'b1;
                 read_valid[0] <= 1'b1;
+                read_last[0]  <= index_last;
                 read_index[0] <= index;
-                if (index == length - 1'b1)
+                if (index_last)
                     state <= S_WAIT;
-                else
-                    index <= index + 1'b1;
+                else begin
+                    index      <= index + 1'b1;
+                    index_last <= index == before_last;
+                end
             end
 
             S_WAIT:
-                if (read_here && read_at == length - 1'b1)
+                if (read_here && read_crc_word)
                     state <= S_CHECK;
 
             S_CHECK: begin
-                index <= 9'd0;
+                index      <= 9'd0;
+                index_last <= 1'b0;
                 if (bad[part] && !retry) begin
                     // read a failing line once more
                     retry     <= 1'b1;
                     bad[part] <= 1'b0;
-                    crc       <= {((job == 3'd4) ? hud_latch_seq : cl_latch_seq),
-                                  ((job == 3'd4) ? hud_latch_buf : cl_latch_buf), 1'b0, burst_line};
-                    if (job == 3'd4) hud_crc_retry <= 1'b1; else cl_crc_retry <= 1'b1;
+                    seed_load <= 1'b1;
+                    read_seed <= {(job_hud ? hud_latch_seq_q : cl_latch_seq_q),
+                                  (job_hud ? hud_latch_buf_q : cl_latch_buf_q), 1'b0, burst_line};
+                    if (job_hud) hud_crc_retry <= 1'b1; else cl_crc_retry <= 1'b1;
                     state     <= S_READ;
                 end else begin
                     if (bad[part])
-                        if (job == 3'd4) hud_crc_fail <= 1'b1; else cl_crc_fail <= 1'b1;
-                    if (job == 3'd3 && !part) begin
+                        if (job_hud) hud_crc_fail <= 1'b1; else cl_crc_fail <= 1'b1;
+                    if (job_cluster_read && !part) begin
                         part  <= 1'b1;
                         retry <= 1'b0;
                         base  <= base + CL_LEN;
-                        crc   <= {cl_latch_seq, cl_latch_buf, 1'b0, burst_line};
+                        read_seed <= {cl_latch_seq_q, cl_latch_buf_q, 1'b0, burst_line};
+                        seed_load <= 1'b1;
                         state <= S_READ;
                     end else begin
-                        if (job == 3'd4) begin
+                        if (job_hud) begin
                             hud_fetch_done <= 1'b1;
                             hud_fetch_bad  <= {1'b0, bad[0]};
                         end else begin

@@ -4,6 +4,7 @@ module mem_phy #(
 ) (
     input  wire                 clk,
     input  wire                 rst,
+    input  wire                 data_rst,
 
     input  wire [ADDR_BITS-1:0] addr,
     input  wire                 select,
@@ -19,7 +20,9 @@ module mem_phy #(
     output wire                 sr_we_n
 );
 
-    // every pin has its own register in the i/o logic
+    // every pin has its own register in the i/o logic; the three registers
+    // of a data pin share one reset, which is late, because the writes
+    // already issued must get their data
     genvar i;
     generate
         for (i = 0; i < ADDR_BITS; i = i + 1) begin : g_addr
@@ -28,9 +31,9 @@ module mem_phy #(
 
         for (i = 0; i < 16; i = i + 1) begin : g_dq
             wire out_q, tristate_q, pad_in;
-            OFS1P3DX u_out (.CD(rst), .D(wdata[i]), .SP(1'b1), .SCLK(clk), .Q(out_q));
-            OFS1P3BX u_ts  (.PD(rst), .D(~drive),   .SP(1'b1), .SCLK(clk), .Q(tristate_q));
-            IFS1P3DX u_in  (.CD(rst), .D(pad_in),   .SP(1'b1), .SCLK(clk), .Q(rdata[i]));
+            OFS1P3DX u_out (.CD(data_rst), .D(wdata[i]), .SP(1'b1), .SCLK(clk), .Q(out_q));
+            OFS1P3BX u_ts  (.PD(data_rst), .D(~drive),   .SP(1'b1), .SCLK(clk), .Q(tristate_q));
+            IFS1P3DX u_in  (.CD(data_rst), .D(pad_in),   .SP(1'b1), .SCLK(clk), .Q(rdata[i]));
 
             // explicit buffer, so the tristate register drives T with no lut between
             BB u_pad (.I(out_q), .T(tristate_q), .O(pad_in), .B(sr_dq[i]));

@@ -10,6 +10,8 @@ module clock_reset (
     output wire rst_codec,
     output wire clk_sram,
     output wire rst_sram,
+    output wire rst_sram_a,
+    output wire rst_sram_b,
 
     output wire eclk_out_cl,
     output wire clk_out_cl,
@@ -166,7 +168,16 @@ module clock_reset (
 
     // domain resets
     reset_sync u_rst_codec (.clk(clk_codec), .rst_in(rst_async | ~pll_ur_lock), .rst_out(rst_codec));
-    reset_sync u_rst_sram (.clk(clk_sram), .rst_in(rst_async | ~pll_ur_lock), .rst_out(rst_sram));
+    wire sram_rst_in = rst_async | ~pll_ur_lock;
+
+    reset_sync u_rst_sram (.clk(clk_sram), .rst_in(sram_rst_in), .rst_out(rst_sram));
+
+    // the pin registers of each bank get a synchronizer of their own next to
+    // them, because one reset net from the centre to both die edges missed
+    // the sram clock on its own; one stage fewer, so the pins are never
+    // released after the bank controllers
+    reset_sync #(.STAGES(2)) u_rst_sram_a (.clk(clk_sram), .rst_in(sram_rst_in), .rst_out(rst_sram_a));
+    reset_sync #(.STAGES(2)) u_rst_sram_b (.clk(clk_sram), .rst_in(sram_rst_in), .rst_out(rst_sram_b));
     reset_sync u_rst_out_cl (.clk(clk_out_cl), .rst_in(~cl_ready | ~pll_ur_lock), .rst_out(rst_out_cl));
     reset_sync u_rst_out_hud (.clk(clk_out_hud), .rst_in(~hud_ready | ~pll_lr_lock), .rst_out(rst_out_hud));
 

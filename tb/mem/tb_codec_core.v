@@ -101,6 +101,7 @@ module tb_codec_core;
 
     codec_core #(.CI_RASTER(1)) dut (
         .clk_codec(clk_codec), .rst_codec(rst_codec), .clk_sram(clk_sram), .rst_sram(rst_sram),
+        .rst_sram_a(rst_sram), .rst_sram_b(rst_sram),
         .cl_cs_line_ready(cl_ready), .cl_cs_line(cl_line), .cl_cs_frame_tag(1'b0),
         .cl_cs_rd_slot(cl_rd_slot), .cl_cs_rd_x(cl_rd_x), .cl_cs_rd_data(cl_rd_data),
         .hud_cs_line_ready(hud_ready), .hud_cs_line(hud_line), .hud_cs_frame_tag(1'b0),
@@ -157,9 +158,9 @@ module tb_codec_core;
         if (cl_fail)    cl_fails    = cl_fails + 1;
         if (cl_commit)  cl_lgf_frame  = cl_frame;
         if (hud_commit) hud_lgf_frame = hud_frame;
-        if (!rst_sram && dut.cl_fetch_s && dut.cl_fetch_s_data[11])
+        if (!rst_sram && dut.u_sram.cl_fetch_s && dut.u_sram.cl_fetch_s_data[11])
             cl_latched_frame = cl_lgf_frame;
-        if (!rst_sram && dut.hud_fetch_s && dut.hud_fetch_s_data[11])
+        if (!rst_sram && dut.u_sram.hud_fetch_s && dut.u_sram.hud_fetch_s_data[11])
             hud_latched_frame = hud_lgf_frame;
     end
 
@@ -414,6 +415,47 @@ module tb_codec_core;
         if (!rst_sram && (^{sra_addr, sra_ce_n, sra_we_n, srb_addr, srb_ce_n, srb_we_n} === 1'bx))
             pin_unknown = pin_unknown + 1;
 
+    // each bank has at most one take in flight at a frame store, and a store
+    // answers one take at a time
+    integer take_errors = 0;
+    integer cl_a_open = 0, cl_b_open = 0, hud_a_open = 0, hud_b_open = 0;
+    always @(posedge clk_sram)
+        if (rst_sram) begin
+            cl_a_open = 0; cl_b_open = 0; hud_a_open = 0; hud_b_open = 0;
+        end else begin
+            cl_a_open  = cl_a_open  + dut.u_sram.u_cl_store.a_take  - dut.u_sram.u_cl_store.a_answer;
+            cl_b_open  = cl_b_open  + dut.u_sram.u_cl_store.b_take  - dut.u_sram.u_cl_store.b_answer;
+            hud_a_open = hud_a_open + dut.u_sram.u_hud_store.a_take - dut.u_sram.u_hud_store.a_answer;
+            hud_b_open = hud_b_open + dut.u_sram.u_hud_store.b_take - dut.u_sram.u_hud_store.b_answer;
+            if (cl_a_open < 0 || cl_a_open > 1 || cl_b_open < 0 || cl_b_open > 1 ||
+                hud_a_open < 0 || hud_a_open > 1 || hud_b_open < 0 || hud_b_open > 1 ||
+                (dut.u_sram.u_cl_store.a_answer && dut.u_sram.u_cl_store.b_answer) ||
+                (dut.u_sram.u_hud_store.a_answer && dut.u_sram.u_hud_store.b_answer)) begin
+                take_errors = take_errors + 1;
+                $display("ERROR take protocol at %0t: cluster %0d %0d, hud %0d %0d", $time,
+                         cl_a_open, cl_b_open, hud_a_open, hud_b_open);
+            end
+        end
+
+    // bank a: clocks from a take request to the first write command of its
+    // burst, for the bank budget
+    integer take_clocks = 0, take_min = 1000000, take_max = 0;
+    reg     take_timing = 0;
+    always @(posedge clk_sram)
+        if (rst_sram)
+            take_timing = 0;
+        else begin
+            if (take_timing) take_clocks = take_clocks + 1;
+            if (dut.u_sram.g_bank[0].u_bank.cl_take || dut.u_sram.g_bank[0].u_bank.hud_take) begin
+                take_timing = 1;
+                take_clocks = 0;
+            end else if (take_timing && dut.u_sram.g_bank[0].u_bank.phy_write) begin
+                take_timing = 0;
+                if (take_clocks < take_min) take_min = take_clocks;
+                if (take_clocks > take_max) take_max = take_clocks;
+            end
+        end
+
     // other control outputs, each in its own clock
     integer control_unknown = 0;
     always @(posedge clk_codec)
@@ -493,11 +535,13 @@ module tb_codec_core;
         check(latency_wrong == 0, "fixed decoder latency over the whole run");
         check(word_gaps == 0, "decoder words in every clock over the whole run");
         check(control_unknown == 0, "no unknown control output after reset");
+        check(take_errors == 0, "never two takes in flight at a frame store");
 
         $display("cluster commits %0d, hud commits %0d, retries %0d, fails %0d, frames shown %0d/%0d",
                  cl_commits, hud_commits, cl_retries, cl_fails, cl_frames_checked, hud_frames_checked);
         $display("pixels checked %0d cluster, %0d hud, decoder lines timed %0d",
                  cl_pixels, hud_pixels, latency_lines);
+        $display("bank a take request to first write command: %0d to %0d clocks", take_min, take_max);
         $display("codec core: %0d passed, %0d failed", passed, failed);
         $finish;
     end
@@ -517,7 +561,7 @@ module tb_codec_core;
 
         // crc: one word of line 5, slice 0 of the latched buffer, read twice bad
         wait (cl_ot_line == 2);
-        corrupt_at = dut.u_cl_store.latch_buf * 1088 + (5 * 2 + 0) * 17 + 5;
+        corrupt_at = dut.u_sram.u_cl_store.latch_buf * 1088 + (5 * 2 + 0) * 17 + 5;
         saved = sram_a.mem[corrupt_at];
         sram_a.mem[corrupt_at] = saved ^ 16'h0100;
         r0 = cl_retries; f0 = cl_fails;
@@ -533,7 +577,7 @@ module tb_codec_core;
         // crc: bad on the first read only
         wait (cl_ot_line == VA + 10);
         wait (cl_ot_line == 2);
-        corrupt_at = dut.u_cl_store.latch_buf * 1088 + (5 * 2 + 0) * 17 + 5;
+        corrupt_at = dut.u_sram.u_cl_store.latch_buf * 1088 + (5 * 2 + 0) * 17 + 5;
         saved = sram_a.mem[corrupt_at];
         sram_a.mem[corrupt_at] = saved ^ 16'h0001;
         r0 = cl_retries; f0 = cl_fails;
@@ -606,14 +650,12 @@ module tb_codec_core;
         // sram reset alone in mid-frame
         wait (cl_line == 12);
         c0 = cl_commits;
+        wait (sram_a.we_n === 1'b0 || sram_b.we_n === 1'b0);
         @(posedge clk_sram) rst_sram <= 1;
-        // the sram samples write data for the last two write commands after
-        // the bus is released, so up to two reports per bank are allowed here
+        // the writes already issued get their data after the reset starts
         e0 = sra_errors; e1 = srb_errors;
         repeat (5) @(posedge clk_sram);
-        check(sra_errors - e0 <= 2 && srb_errors - e1 <= 2, "an sram reset cuts at most two writes per bank");
-        cut_errors_a = cut_errors_a + sra_errors - e0;
-        cut_errors_b = cut_errors_b + srb_errors - e1;
+        check(sra_errors == e0 && srb_errors == e1, "an sram reset in a write burst cuts no issued write");
         rst_sram <= 0;
         @(posedge clk_sram);
         check(!cl_lgf && !hud_lgf, "an sram reset drops the last good frame");

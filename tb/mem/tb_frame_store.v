@@ -10,25 +10,43 @@ module tb_frame_store;
     reg        a_take = 0, b_take = 0, a_marker = 0, b_marker = 0, a_good = 0, b_good = 0;
     reg [1:0]  a_slice = 0, b_slice = 0;
     reg [9:0]  a_line = 0, b_line = 0;
-    reg        a_retire = 0, b_retire = 0, a_counts = 0, b_counts = 0;
+    reg        a_retire = 0, b_retire = 0;
+    reg [3:0]  a_retire_seq = 0, b_retire_seq = 0;
     reg [1:0]  a_retire_slice = 0, b_retire_slice = 0;
     reg        latch = 0;
-    wire       a_ready, b_ready, take_write, take_buf, frame_open;
-    wire [3:0] take_seq, latch_seq;
+    wire       a_answer, b_answer, answer_write, answer_buf;
+    wire [3:0] answer_seq, latch_seq;
     wire       latch_valid, latch_buf, commit, lgf_valid;
 
     mem_frame_store #(.SLICES(4), .LINES(LINES)) dut (
         .clk(clk), .rst(rst), .codec_rst(codec_rst),
-        .a_take(a_take), .a_slice(a_slice), .a_marker(a_marker), .a_good(a_good), .a_line(a_line), .a_ready(a_ready),
-        .b_take(b_take), .b_slice(b_slice), .b_marker(b_marker), .b_good(b_good), .b_line(b_line), .b_ready(b_ready),
-        .take_write(take_write), .take_buf(take_buf), .take_seq(take_seq), .frame_open(frame_open),
-        .a_retire(a_retire), .a_retire_slice(a_retire_slice), .a_retire_counts(a_counts),
-        .b_retire(b_retire), .b_retire_slice(b_retire_slice), .b_retire_counts(b_counts),
+        .a_take(a_take), .a_slice(a_slice), .a_marker(a_marker), .a_good(a_good), .a_line(a_line),
+        .b_take(b_take), .b_slice(b_slice), .b_marker(b_marker), .b_good(b_good), .b_line(b_line),
+        .a_answer(a_answer), .b_answer(b_answer),
+        .answer_write(answer_write), .answer_buf(answer_buf), .answer_seq(answer_seq),
+        .a_retire(a_retire), .a_retire_slice(a_retire_slice), .a_retire_seq(a_retire_seq),
+        .b_retire(b_retire), .b_retire_slice(b_retire_slice), .b_retire_seq(b_retire_seq),
         .latch(latch), .latch_valid(latch_valid), .latch_buf(latch_buf), .latch_seq(latch_seq),
         .commit(commit), .lgf_valid(lgf_valid));
 
     integer passed = 0, failed = 0, commits = 0;
     always @(posedge clk) if (commit) commits = commits + 1;
+
+    // one take in flight per port, one decision at a time, every answer to
+    // a take that is waiting
+    integer a_open = 0, b_open = 0, protocol_errors = 0;
+    always @(posedge clk) begin
+        if (a_answer && b_answer) protocol_errors = protocol_errors + 1;
+        if (a_take) a_open = a_open + 1;
+        if (b_take) b_open = b_open + 1;
+        if (a_answer) a_open = a_open - 1;
+        if (b_answer) b_open = b_open - 1;
+        if (a_open < 0 || a_open > 1 || b_open < 0 || b_open > 1) begin
+            protocol_errors = protocol_errors + 1;
+            $display("FAIL takes in flight a %0d b %0d at %0t", a_open, b_open, $time);
+        end
+        if (rst) begin a_open = 0; b_open = 0; end
+    end
 
     task check;
         input        ok;
@@ -42,9 +60,30 @@ module tb_frame_store;
         end
     endtask
 
-    // one record through port a (slices 0, 1) or b (slices 2, 3)
+    // one record through port a (slices 0, 1) or b (slices 2, 3); the
+    // fields are held until the answer, as a bank controller holds them
     reg last_write, last_buf;
     reg [3:0] last_seq;
+    integer wait_cycles;
+    task wait_answer;
+        input port_b;
+        begin
+            wait_cycles = 0;
+            while (!(port_b ? b_answer : a_answer) && wait_cycles < 50) begin
+                @(posedge clk); #1;
+                wait_cycles = wait_cycles + 1;
+            end
+            if (wait_cycles >= 50) begin
+                failed = failed + 1;
+                $display("FAIL no answer to a take at %0t", $time);
+            end
+            last_write = answer_write; last_buf = answer_buf; last_seq = answer_seq;
+            // the decision is applied one clock after its answer
+            @(negedge clk);
+            @(negedge clk);
+        end
+    endtask
+
     task take;
         input [1:0] slice;
         input       marker;
@@ -57,22 +96,22 @@ module tb_frame_store;
             end else begin
                 b_take = 1; b_slice = slice; b_marker = marker; b_good = good; b_line = line;
             end
-            #1;
-            last_write = take_write; last_buf = take_buf; last_seq = take_seq;
             @(negedge clk);
             a_take = 0; b_take = 0;
+            wait_answer(slice >= 2);
         end
     endtask
 
+    // a retirement carries the sequence number of its take, or an older one
     task retire;
         input [1:0] slice;
         input       counts;
         begin
             @(negedge clk);
             if (slice < 2) begin
-                a_retire = 1; a_retire_slice = slice; a_counts = counts;
+                a_retire = 1; a_retire_slice = slice; a_retire_seq = counts ? last_seq : last_seq - 4'd1;
             end else begin
-                b_retire = 1; b_retire_slice = slice; b_counts = counts;
+                b_retire = 1; b_retire_slice = slice; b_retire_seq = counts ? last_seq : last_seq - 4'd1;
             end
             @(negedge clk);
             a_retire = 0; b_retire = 0;
@@ -85,10 +124,9 @@ module tb_frame_store;
             @(negedge clk);
             rst = 0;
             a_take = 1; a_slice = 0; a_marker = 0; a_good = 0; a_line = 0;
-            #1;
-            last_write = take_write; last_buf = take_buf; last_seq = take_seq;
             @(negedge clk);
             a_take = 0;
+            wait_answer(1'b0);
         end
     endtask
 
@@ -116,14 +154,14 @@ module tb_frame_store;
                 end
             for (s = 0; s < 4; s = s + 1)
                 take(s, 1, good, 0);
-            repeat (3) @(negedge clk);
+            repeat (6) @(negedge clk);
         end
     endtask
 
     integer earlier;
     reg     buf_first;
     initial begin
-        repeat (3) @(negedge clk);
+        repeat (6) @(negedge clk);
 
         // a take in the first cycle after reset
         take_after_reset;
@@ -135,7 +173,7 @@ module tb_frame_store;
             end
         earlier = commits;
         for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
-        repeat (3) @(negedge clk);
+        repeat (6) @(negedge clk);
         check(commits == earlier + 1 && lgf_valid, "good frame is committed");
         buf_first = dut.lgf_buf;
 
@@ -149,7 +187,7 @@ module tb_frame_store;
         frame(1, 1);
         check(commits == earlier, "no commit before bank b retired its last line");
         retire(3, 1);
-        repeat (3) @(negedge clk);
+        repeat (6) @(negedge clk);
         check(commits == earlier + 1, "commit once bank b retired the line");
 
         // bad verdict
@@ -165,10 +203,10 @@ module tb_frame_store;
                 if (!(l == LINES - 1 && s == 1)) retire(s, 1);
             end
         for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
-        repeat (3) @(negedge clk);
+        repeat (6) @(negedge clk);
         check(commits == earlier, "verdict alone does not commit");
         retire(1, 1);
-        repeat (3) @(negedge clk);
+        repeat (6) @(negedge clk);
         check(commits == earlier + 1, "commit at the last retirement after the verdict");
 
         // codec reset in mid-frame
@@ -180,7 +218,7 @@ module tb_frame_store;
         for (l = 2; l < LINES; l = l + 1)
             for (s = 0; s < 4; s = s + 1) begin take(s, 0, 0, l); retire(s, last_write); end
         for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
-        repeat (3) @(negedge clk);
+        repeat (6) @(negedge clk);
         check(commits == earlier, "no commit after a codec reset in mid-frame");
         earlier = commits;
         frame(1, 0);
@@ -192,7 +230,7 @@ module tb_frame_store;
             for (s = 0; s < 4; s = s + 1)
                 if (!(l == 1 && s == 2)) begin take(s, 0, 0, l); retire(s, last_write); end
         for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
-        repeat (3) @(negedge clk);
+        repeat (6) @(negedge clk);
         check(commits == earlier, "a frame with a missing line is not committed");
 
         // stale burst: a retirement flagged not counting is ignored
@@ -203,7 +241,7 @@ module tb_frame_store;
                 retire(s, !(l == 2 && s == 0));
             end
         for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
-        repeat (3) @(negedge clk);
+        repeat (6) @(negedge clk);
         check(commits == earlier, "a burst of an older frame is not counted");
 
         // latch versus writer: commit into x while y is latched, then a new frame
@@ -218,7 +256,7 @@ module tb_frame_store;
             for (s = 0; s < 4; s = s + 1) take(s, 0, 0, l);
         earlier = commits;
         for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
-        repeat (3) @(negedge clk);
+        repeat (6) @(negedge clk);
         check(commits == earlier, "frame on the latched buffer is not stored");
         boundary;
         check(latch_buf == dut.lgf_buf && latch_seq == dut.lgf_seq, "boundary latches the last good buffer");
@@ -233,17 +271,19 @@ module tb_frame_store;
         take(0, 1, 0, 0);
         for (l = 0; l < LINES; l = l + 1) begin take(3, 0, 0, l); retire(3, last_write); end
         take(1, 1, 1, 0); take(2, 1, 1, 0); take(3, 1, 1, 0);
-        repeat (3) @(negedge clk);
+        repeat (6) @(negedge clk);
         check(commits == earlier, "reopened frame of a lagging slice is not committed");
 
-        // both ports in one cycle: port b waits
+        // both ports in one cycle: port a is answered first, then port b
         @(negedge clk);
         a_take = 1; a_slice = 0; a_marker = 0; a_line = 0;
         b_take = 1; b_slice = 2; b_marker = 0; b_line = 0;
-        #1;
-        check(a_ready && !b_ready, "port b waits for port a");
         @(negedge clk);
         a_take = 0; b_take = 0;
+        wait_answer(1'b0);
+        check(!b_answer && b_open == 1, "port b waits for port a");
+        wait_answer(1'b1);
+        check(dut.next_line[2] == 10'd1, "port b is decided after port a");
 
         // sram reset loses the last good frame; a take in its first cycle after
         @(negedge clk); rst = 1;
@@ -257,9 +297,10 @@ module tb_frame_store;
         for (l = 1; l < LINES; l = l + 1)
             for (s = 0; s < 4; s = s + 1) begin take(s, 0, 0, l); retire(s, last_write); end
         for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
-        repeat (3) @(negedge clk);
+        repeat (6) @(negedge clk);
         check(commits == earlier + 1 && lgf_valid, "commit after the sram reset");
 
+        check(protocol_errors == 0, "never two takes in flight on a port or two answers at once");
         $display("frame store: %0d passed, %0d failed", passed, failed);
         $finish;
     end

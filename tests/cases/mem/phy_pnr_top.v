@@ -25,7 +25,7 @@ module phy_pnr_top (
     end
 
     mem_phy u_phy (
-        .clk(clk_in), .rst(rst_in),
+        .clk(clk_in), .rst(rst_in), .data_rst(rst_in),
         .addr(addr), .select(select), .write(write), .wdata(wdata), .drive(drive), .rdata(rdata),
         .sr_addr(sr_addr), .sr_dq(sr_dq), .sr_clk(sr_clk), .sr_ce_n(sr_ce_n), .sr_we_n(sr_we_n)
     );

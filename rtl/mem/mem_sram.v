@@ -1,0 +1,341 @@
+module mem_sram #(
+    parameter CI_RASTER = 0
+) (
+    input  wire         clk_codec,
+    input  wire         rst_codec,
+    input  wire         clk_sram,
+    input  wire         rst_sram,
+    input  wire         fifo_rst_c,
+    input  wire         fifo_rst_s,
+    input  wire         codec_rst_s,
+    input  wire         sram_rst_c,
+
+    // write records from the slice writers (codec clock)
+    input  wire [3:0]   cl_fifo_wen,
+    input  wire [67:0]  cl_fifo_wdata,
+    output wire [43:0]  cl_fifo_wlevel,
+    input  wire [1:0]   hud_fifo_wen,
+    input  wire [33:0]  hud_fifo_wdata,
+    output wire [21:0]  hud_fifo_wlevel,
+
+    // fetch requests and answers (codec clock)
+    input  wire         cl_fetch_valid,
+    input  wire [11:0]  cl_fetch_data,
+    output wire         cl_fetch_ready,
+    input  wire         hud_fetch_valid,
+    input  wire [11:0]  hud_fetch_data,
+    output wire         hud_fetch_ready,
+    output wire         cl_done_valid,
+    output wire [13:0]  cl_done_data,
+    output wire         hud_done_valid,
+    output wire [13:0]  hud_done_data,
+
+    // staged compressed lines (codec clock)
+    input  wire [39:0]  cl_stage_raddr,
+    output wire [63:0]  cl_stage_rdata,
+    input  wire [19:0]  hud_stage_raddr,
+    output wire [31:0]  hud_stage_rdata,
+
+    // frame store status (sram clock)
+    output reg          cl_dl_ok_s,
+    output reg          hud_dl_ok_s,
+    output wire         cl_st_commit,
+    output wire         cl_st_lgf_valid,
+    output wire         cl_st_crc_retry,
+    output wire         cl_st_crc_fail,
+    output wire         hud_st_commit,
+    output wire         hud_st_lgf_valid,
+    output wire         hud_st_crc_retry,
+    output wire         hud_st_crc_fail,
+
+    // phy of bank a in bits 0 up, bank b above
+    output wire [41:0]  phy_addr_v,
+    output wire [1:0]   phy_select_v,
+    output wire [1:0]   phy_write_v,
+    output wire [31:0]  phy_wdata_v,
+    output wire [1:0]   phy_drive_v,
+    input  wire [31:0]  phy_rdata_v
+);
+
+    // write data and drive stop three cycles into an sram reset, so the
+    // writes already issued to the sram get their data; the delay line
+    // samples a flag that the reset clears, not the reset net itself
+    reg       sram_running;
+    reg [2:0] reset_delay;
+
+    always @(posedge clk_sram or posedge rst_sram)
+        if (rst_sram)
+            sram_running <= 1'b0;
+        else
+            sram_running <= 1'b1;
+
+    always @(posedge clk_sram)
+        reset_delay <= {reset_delay[1:0], !sram_running};
+
+    wire data_rst = reset_delay[2];
+
+    localparam CL_LINES  = CI_RASTER ? 32 : 720;
+    localparam HUD_LINES = CI_RASTER ? 32 : 480;
+
+    genvar i;
+
+    // write fifos, reset from both sides together
+    wire [3:0]  cl_wf_rempty, cl_wf_ren;
+    wire [67:0] cl_wf_rdata;
+    wire [43:0] cl_wf_rlevel;
+    wire [1:0]  hud_wf_rempty, hud_wf_ren;
+    wire [33:0] hud_wf_rdata;
+    wire [21:0] hud_wf_rlevel;
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_cl_fifo
+            wire full_unused;
+            async_fifo #(.WIDTH(17), .DEPTH_LOG2(10), .REGISTERED_EMPTY(1)) u_fifo (
+                .wclk(clk_codec), .wrst(fifo_rst_c), .wen(cl_fifo_wen[i]), .wdata(cl_fifo_wdata[17*i +: 17]),
+                .wfull(full_unused), .wlevel(cl_fifo_wlevel[11*i +: 11]),
+                .rclk(clk_sram), .rrst(fifo_rst_s), .ren(cl_wf_ren[i]), .rdata(cl_wf_rdata[17*i +: 17]),
+                .rempty(cl_wf_rempty[i]), .rlevel(cl_wf_rlevel[11*i +: 11]));
+        end
+        for (i = 0; i < 2; i = i + 1) begin : g_hud_fifo
+            wire full_unused;
+            async_fifo #(.WIDTH(17), .DEPTH_LOG2(10), .REGISTERED_EMPTY(1)) u_fifo (
+                .wclk(clk_codec), .wrst(fifo_rst_c), .wen(hud_fifo_wen[i]), .wdata(hud_fifo_wdata[17*i +: 17]),
+                .wfull(full_unused), .wlevel(hud_fifo_wlevel[11*i +: 11]),
+                .rclk(clk_sram), .rrst(fifo_rst_s), .ren(hud_wf_ren[i]), .rdata(hud_wf_rdata[17*i +: 17]),
+                .rempty(hud_wf_rempty[i]), .rlevel(hud_wf_rlevel[11*i +: 11]));
+        end
+    endgenerate
+
+    // fetch requests into the sram clock, answers back
+    wire        cl_fetch_s, hud_fetch_s;
+    wire [11:0] cl_fetch_s_data, hud_fetch_s_data;
+    reg         cl_done_s, hud_done_s;
+    reg  [13:0] cl_done_s_data, hud_done_s_data;
+    wire        cl_done_ready, hud_done_ready;
+
+    sync_word #(.WIDTH(12)) u_cl_fetch (
+        .src_clk(clk_codec), .src_rst(rst_codec | sram_rst_c),
+        .src_valid(cl_fetch_valid), .src_data(cl_fetch_data), .src_ready(cl_fetch_ready),
+        .dst_clk(clk_sram), .dst_rst(rst_sram),
+        .dst_valid(cl_fetch_s), .dst_data(cl_fetch_s_data));
+
+    sync_word #(.WIDTH(12)) u_hud_fetch (
+        .src_clk(clk_codec), .src_rst(rst_codec | sram_rst_c),
+        .src_valid(hud_fetch_valid), .src_data(hud_fetch_data), .src_ready(hud_fetch_ready),
+        .dst_clk(clk_sram), .dst_rst(rst_sram),
+        .dst_valid(hud_fetch_s), .dst_data(hud_fetch_s_data));
+
+    sync_word #(.WIDTH(14)) u_cl_done (
+        .src_clk(clk_sram), .src_rst(rst_sram | codec_rst_s),
+        .src_valid(cl_done_s), .src_data(cl_done_s_data), .src_ready(cl_done_ready),
+        .dst_clk(clk_codec), .dst_rst(rst_codec),
+        .dst_valid(cl_done_valid), .dst_data(cl_done_data));
+
+    sync_word #(.WIDTH(14)) u_hud_done (
+        .src_clk(clk_sram), .src_rst(rst_sram | codec_rst_s),
+        .src_valid(hud_done_s), .src_data(hud_done_s_data), .src_ready(hud_done_ready),
+        .dst_clk(clk_codec), .dst_rst(rst_codec),
+        .dst_valid(hud_done_valid), .dst_data(hud_done_data));
+
+    // frame stores
+    wire [1:0]  cl_take_v, hud_take_v;
+    wire [3:0]  cl_slice_v, hud_slice_v;
+    wire [1:0]  cl_marker_v, hud_marker_v, cl_good_v, hud_good_v;
+    wire [19:0] cl_line_v, hud_line_v;
+    wire [1:0]  cl_answer_v, hud_answer_v;
+    wire        cl_answer_write, hud_answer_write, cl_answer_buf, hud_answer_buf;
+    wire [3:0]  cl_answer_seq, hud_answer_seq;
+    wire [1:0]  cl_retire_v, hud_retire_v;
+    wire [3:0]  cl_retire_slice_v, hud_retire_slice_v;
+    wire [7:0]  retire_seq_v;
+    wire        cl_latch_valid, hud_latch_valid, cl_latch_buf, hud_latch_buf;
+    wire [3:0]  cl_latch_seq, hud_latch_seq;
+
+    mem_frame_store #(.SLICES(4), .LINES(CL_LINES)) u_cl_store (
+        .clk(clk_sram), .rst(rst_sram), .codec_rst(codec_rst_s),
+        .a_take(cl_take_v[0]), .a_slice(cl_slice_v[1:0]), .a_marker(cl_marker_v[0]), .a_good(cl_good_v[0]),
+        .a_line(cl_line_v[9:0]),
+        .b_take(cl_take_v[1]), .b_slice(cl_slice_v[3:2]), .b_marker(cl_marker_v[1]), .b_good(cl_good_v[1]),
+        .b_line(cl_line_v[19:10]),
+        .a_answer(cl_answer_v[0]), .b_answer(cl_answer_v[1]),
+        .answer_write(cl_answer_write), .answer_buf(cl_answer_buf), .answer_seq(cl_answer_seq),
+        .a_retire(cl_retire_v[0]), .a_retire_slice(cl_retire_slice_v[1:0]), .a_retire_seq(retire_seq_v[3:0]),
+        .b_retire(cl_retire_v[1]), .b_retire_slice(cl_retire_slice_v[3:2]), .b_retire_seq(retire_seq_v[7:4]),
+        .latch(cl_fetch_s && cl_fetch_s_data[11]),
+        .latch_valid(cl_latch_valid), .latch_buf(cl_latch_buf), .latch_seq(cl_latch_seq),
+        .commit(cl_st_commit), .lgf_valid(cl_st_lgf_valid));
+
+    mem_frame_store #(.SLICES(2), .LINES(HUD_LINES)) u_hud_store (
+        .clk(clk_sram), .rst(rst_sram), .codec_rst(codec_rst_s),
+        .a_take(hud_take_v[0]), .a_slice(hud_slice_v[1:0]), .a_marker(hud_marker_v[0]), .a_good(hud_good_v[0]),
+        .a_line(hud_line_v[9:0]),
+        .b_take(hud_take_v[1]), .b_slice(hud_slice_v[3:2]), .b_marker(hud_marker_v[1]), .b_good(hud_good_v[1]),
+        .b_line(hud_line_v[19:10]),
+        .a_answer(hud_answer_v[0]), .b_answer(hud_answer_v[1]),
+        .answer_write(hud_answer_write), .answer_buf(hud_answer_buf), .answer_seq(hud_answer_seq),
+        .a_retire(hud_retire_v[0]), .a_retire_slice(hud_retire_slice_v[1:0]), .a_retire_seq(retire_seq_v[3:0]),
+        .b_retire(hud_retire_v[1]), .b_retire_slice(hud_retire_slice_v[3:2]), .b_retire_seq(retire_seq_v[7:4]),
+        .latch(hud_fetch_s && hud_fetch_s_data[11]),
+        .latch_valid(hud_latch_valid), .latch_buf(hud_latch_buf), .latch_seq(hud_latch_seq),
+        .commit(hud_st_commit), .lgf_valid(hud_st_lgf_valid));
+
+    // bank controllers
+    wire [5:0]  stage_we_v;
+    wire [19:0] stage_addr_v;
+    wire [31:0] stage_data_v;
+    wire [2:0]  a_stage_we = stage_we_v[2:0];
+    wire [2:0]  b_stage_we = stage_we_v[5:3];
+    wire [9:0]  a_stage_addr = stage_addr_v[9:0];
+    wire [9:0]  b_stage_addr = stage_addr_v[19:10];
+    wire [15:0] a_stage_data = stage_data_v[15:0];
+    wire [15:0] b_stage_data = stage_data_v[31:16];
+    wire [1:0]  cl_done_v, hud_done_v;
+    wire [3:0]  cl_bad_v, hud_bad_v;
+    wire [1:0]  cl_retry_v, cl_fail_v, hud_retry_v, hud_fail_v;
+
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : g_bank
+            wire [2:0] ren;
+
+            mem_bank #(.BANK(i), .CI_RASTER(CI_RASTER)) u_bank (
+                .clk(clk_sram), .rst(rst_sram), .data_rst(data_rst),
+                .wf_rdata({hud_wf_rdata[17*i +: 17], cl_wf_rdata[34*i +: 34]}),
+                .wf_rempty({hud_wf_rempty[i], cl_wf_rempty[2*i +: 2]}),
+                .wf_rlevel({hud_wf_rlevel[11*i +: 11], cl_wf_rlevel[22*i +: 22]}),
+                .wf_ren(ren),
+                .cl_take(cl_take_v[i]), .cl_take_slice(cl_slice_v[2*i +: 2]),
+                .cl_take_marker(cl_marker_v[i]), .cl_take_good(cl_good_v[i]), .cl_take_line(cl_line_v[10*i +: 10]),
+                .cl_answer(cl_answer_v[i]),
+                .hud_take(hud_take_v[i]), .hud_take_slice(hud_slice_v[2*i +: 2]),
+                .hud_take_marker(hud_marker_v[i]), .hud_take_good(hud_good_v[i]), .hud_take_line(hud_line_v[10*i +: 10]),
+                .hud_answer(hud_answer_v[i]),
+                .cl_answer_write(cl_answer_write), .cl_answer_buf(cl_answer_buf), .cl_answer_seq(cl_answer_seq),
+                .hud_answer_write(hud_answer_write), .hud_answer_buf(hud_answer_buf), .hud_answer_seq(hud_answer_seq),
+                .cl_retire(cl_retire_v[i]), .cl_retire_slice(cl_retire_slice_v[2*i +: 2]),
+                .hud_retire(hud_retire_v[i]), .hud_retire_slice(hud_retire_slice_v[2*i +: 2]),
+                .retire_seq(retire_seq_v[4*i +: 4]),
+                .cl_latch_valid(cl_latch_valid), .cl_latch_buf(cl_latch_buf), .cl_latch_seq(cl_latch_seq),
+                .hud_latch_valid(hud_latch_valid), .hud_latch_buf(hud_latch_buf), .hud_latch_seq(hud_latch_seq),
+                .cl_fetch(cl_fetch_s), .cl_fetch_line(cl_fetch_s_data[9:0]), .cl_fetch_slot(cl_fetch_s_data[10]),
+                .cl_fetch_done(cl_done_v[i]), .cl_fetch_bad(cl_bad_v[2*i +: 2]),
+                .hud_fetch(hud_fetch_s), .hud_fetch_line(hud_fetch_s_data[9:0]), .hud_fetch_slot(hud_fetch_s_data[10]),
+                .hud_fetch_done(hud_done_v[i]), .hud_fetch_bad(hud_bad_v[2*i +: 2]),
+                .stage_we(stage_we_v[3*i +: 3]), .stage_addr(stage_addr_v[10*i +: 10]),
+                .stage_data(stage_data_v[16*i +: 16]),
+                .cl_crc_retry(cl_retry_v[i]), .cl_crc_fail(cl_fail_v[i]),
+                .hud_crc_retry(hud_retry_v[i]), .hud_crc_fail(hud_fail_v[i]),
+                .phy_addr(phy_addr_v[21*i +: 21]), .phy_select(phy_select_v[i]), .phy_write(phy_write_v[i]),
+                .phy_wdata(phy_wdata_v[16*i +: 16]), .phy_drive(phy_drive_v[i]), .phy_rdata(phy_rdata_v[16*i +: 16]));
+
+            if (i == 0) begin : g_ren_a
+                assign cl_wf_ren[1:0] = ren[1:0];
+                assign hud_wf_ren[0]  = ren[2];
+            end else begin : g_ren_b
+                assign cl_wf_ren[3:2] = ren[1:0];
+                assign hud_wf_ren[1]  = ren[2];
+            end
+        end
+    endgenerate
+
+    // fetch answers of both banks, registered where they meet
+    reg       a_cl_done, b_cl_done, a_hud_done, b_hud_done;
+    reg [1:0] a_cl_bad, b_cl_bad, a_hud_bad, b_hud_bad;
+
+    always @(posedge clk_sram or posedge rst_sram)
+        if (rst_sram) begin
+            a_cl_done  <= 1'b0; b_cl_done  <= 1'b0;
+            a_hud_done <= 1'b0; b_hud_done <= 1'b0;
+        end else begin
+            {b_cl_done, a_cl_done}   <= cl_done_v;
+            {b_hud_done, a_hud_done} <= hud_done_v;
+        end
+
+    always @(posedge clk_sram) begin
+        {b_cl_bad, a_cl_bad}   <= cl_bad_v;
+        {b_hud_bad, a_hud_bad} <= hud_bad_v;
+    end
+
+    wire a_cl_retry = cl_retry_v[0], b_cl_retry = cl_retry_v[1];
+    wire a_cl_fail = cl_fail_v[0], b_cl_fail = cl_fail_v[1];
+    wire a_hud_retry = hud_retry_v[0], b_hud_retry = hud_retry_v[1];
+    wire a_hud_fail = hud_fail_v[0], b_hud_fail = hud_fail_v[1];
+    // both banks answer a fetch before the codec hears of it
+    reg       cl_a_seen, cl_b_seen, hud_a_seen, hud_b_seen;
+    reg [3:0] cl_bad_q;
+    reg [1:0] hud_bad_q;
+    reg [9:0] cl_line_q, hud_line_q;
+
+    always @(posedge clk_sram or posedge rst_sram)
+        if (rst_sram) begin
+            cl_a_seen <= 1'b0; cl_b_seen <= 1'b0; hud_a_seen <= 1'b0; hud_b_seen <= 1'b0;
+            cl_bad_q  <= 4'd0; hud_bad_q <= 2'd0;
+            cl_line_q <= 10'd0; hud_line_q <= 10'd0;
+            cl_done_s <= 1'b0; hud_done_s <= 1'b0;
+            cl_done_s_data <= 14'd0; hud_done_s_data <= 14'd0;
+        end else begin
+            cl_done_s  <= 1'b0;
+            hud_done_s <= 1'b0;
+            if (cl_fetch_s) begin
+                cl_line_q <= cl_fetch_s_data[9:0];
+                cl_a_seen <= 1'b0;
+                cl_b_seen <= 1'b0;
+            end else begin
+                if (a_cl_done) begin cl_a_seen <= 1'b1; cl_bad_q[1:0] <= a_cl_bad; end
+                if (b_cl_done) begin cl_b_seen <= 1'b1; cl_bad_q[3:2] <= b_cl_bad; end
+                if (cl_a_seen && cl_b_seen) begin
+                    cl_a_seen      <= 1'b0;
+                    cl_b_seen      <= 1'b0;
+                    cl_done_s      <= 1'b1;
+                    cl_done_s_data <= {cl_line_q, cl_bad_q};
+                end
+            end
+            if (hud_fetch_s) begin
+                hud_line_q <= hud_fetch_s_data[9:0];
+                hud_a_seen <= 1'b0;
+                hud_b_seen <= 1'b0;
+            end else begin
+                if (a_hud_done) begin hud_a_seen <= 1'b1; hud_bad_q[0] <= a_hud_bad[0]; end
+                if (b_hud_done) begin hud_b_seen <= 1'b1; hud_bad_q[1] <= b_hud_bad[0]; end
+                if (hud_a_seen && hud_b_seen) begin
+                    hud_a_seen      <= 1'b0;
+                    hud_b_seen      <= 1'b0;
+                    hud_done_s      <= 1'b1;
+                    hud_done_s_data <= {hud_line_q, 2'b00, hud_bad_q};
+                end
+            end
+        end
+
+    // crc status, the pulses of both banks merged
+    mem_pulse_merge u_cl_retry  (.clk(clk_sram), .rst(rst_sram), .a(a_cl_retry),  .b(b_cl_retry),  .pulse(cl_st_crc_retry));
+    mem_pulse_merge u_cl_fail   (.clk(clk_sram), .rst(rst_sram), .a(a_cl_fail),   .b(b_cl_fail),   .pulse(cl_st_crc_fail));
+    mem_pulse_merge u_hud_retry (.clk(clk_sram), .rst(rst_sram), .a(a_hud_retry), .b(b_hud_retry), .pulse(hud_st_crc_retry));
+    mem_pulse_merge u_hud_fail  (.clk(clk_sram), .rst(rst_sram), .a(a_hud_fail),  .b(b_hud_fail),  .pulse(hud_st_crc_fail));
+
+    // staging memories, written in the sram clock, read in the codec clock
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_cl_stage
+            mem_dpram #(.WIDTH(16), .DEPTH_LOG2(10)) u_ram (
+                .wclk(clk_sram), .we(i < 2 ? a_stage_we[i % 2] : b_stage_we[i % 2]),
+                .waddr(i < 2 ? a_stage_addr : b_stage_addr), .wdata(i < 2 ? a_stage_data : b_stage_data),
+                .rclk(clk_codec), .raddr(cl_stage_raddr[10*i +: 10]), .rdata(cl_stage_rdata[16*i +: 16]));
+        end
+        for (i = 0; i < 2; i = i + 1) begin : g_hud_stage
+            mem_dpram #(.WIDTH(16), .DEPTH_LOG2(10)) u_ram (
+                .wclk(clk_sram), .we(i == 0 ? a_stage_we[2] : b_stage_we[2]),
+                .waddr(i == 0 ? a_stage_addr : b_stage_addr), .wdata(i == 0 ? a_stage_data : b_stage_data),
+                .rclk(clk_codec), .raddr(hud_stage_raddr[10*i +: 10]), .rdata(hud_stage_rdata[16*i +: 16]));
+        end
+    endgenerate
+
+    // decoded lines are valid while a frame is latched and the codec runs
+    always @(posedge clk_sram or posedge rst_sram)
+        if (rst_sram) begin
+            cl_dl_ok_s  <= 1'b0;
+            hud_dl_ok_s <= 1'b0;
+        end else begin
+            cl_dl_ok_s  <= cl_latch_valid && !codec_rst_s;
+            hud_dl_ok_s <= hud_latch_valid && !codec_rst_s;
+        end
+
+
+endmodule

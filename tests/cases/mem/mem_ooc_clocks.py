@@ -1,0 +1,2 @@
+ctx.addClock("clk_sram", 175)
+ctx.addClock("clk_codec", 125)
