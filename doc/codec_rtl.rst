@@ -106,7 +106,11 @@ Ports
 
 A line_start in the clock in which line_done is high is taken, so lines can
 follow each other without a gap. Handshake outputs and line_idle are forced
-low while rst is high.
+low while rst is high. Every handshake output other than that gate comes from
+a register (pix_ready, word_valid and word_data of the encoder, word_ready,
+pix_valid, pix_x and pix_rgb of the decoder), and every data input goes into a
+register before any logic of the slice uses it, so the logic of codec_core
+never shares a path with the logic of a slice.
 
 Encoder
 -------
@@ -123,7 +127,7 @@ at the word port reaches the pixel port only when the buffers are full.
    * - input
      - 1
      - takes a pixel when none was taken in the clock before and fewer than
-       four pixels are in flight
+       four pixels are in flight, into an input register
    * - colour transform
      - 2
      - RGB to YCoCg-R (Co and t, then Cg and Y)
@@ -132,45 +136,77 @@ at the word port reaches the pixel port only when the buffers are full.
      - four converted pixels
    * - operand preparation
      - 2
-     - latches the pixel, the pixels above and above-left from the line RAM
-       and the group's step, then computes every term of the prediction that
-       does not depend on the left neighbour
+     - latches the pixel, the pixels above and above-left from the line RAM,
+       the fixed prediction and the group's step, then computes every term
+       of the prediction that does not depend on the left neighbour
    * - prediction loop
      - 2
-     - MED selection, rounded residual, reconstruction (see Two-clock loops)
+     - selection and rounded amount, then reconstruction and the compares for
+       the next pixel (see Two-clock loops)
    * - quantized values
      - 1
      - signed values into one of four group banks, running size of each
        component
+   * - size codes
+     - 1
+     - size codes and the cost of each component
    * - group close
      - 1
-     - size codes, the group header and the group cost for rate control
+     - group cost for rate control, header into the bank's tables
    * - packer
-     - 3
+     - 4
      - field read, field assembly (three components of a pixel in one field
-       of up to 29 bits), left alignment
+       of up to 29 bits), left alignment, alignment to the bit offset within
+       the word
+   * - field queue
+     - any
+     - eight aligned fields
    * - accumulator
      - 1
      - 64-bit bit accumulator; a word leaves when 16 bits are ready and the
-       output register is free
+       output stage has room
+   * - output
+     - 1
+     - output register and one skid register
+
+A line_start is taken in its own clock, and the line state is cleared and
+set from a register one clock later, because that clear reaches most of the
+slice. The pixel input counts from the start itself, so the first pixel can
+be taken in the clock after line_start as before.
+
+The packer stages run without stalls. A field is launched only when the field
+queue has a free place for it counting every field in the four stages, so no
+stall signal runs back from the accumulator to the group banks. Fields leave
+the queue already shifted to the bit offset that the accumulator will have,
+because words leave the accumulator whole and the offset within a word is the
+running sum of the field lengths. The accumulator then moves a field by whole
+words only. The skid register lets the accumulator emit a word while the
+output register waits, so word_ready drives only the two registers.
 
 Rate control (codec_rate, shared with the decoder) decides the step and mode
-of group g from the cost of group g-2. A decision takes four clocks from the
-arrival of that cost: the bits used and the cost tests, the threshold tests,
-the step, and the reserve test. The thresholds of the step tests and the reserve limit are kept as
-registers that move with the group index, so each test is a single compare.
-A decision is normally ready before the loop reaches the first pixel of its
-group. The operand stage waits if it is late, so the result never depends on
-this margin.
+of group g from the cost of group g-2. A decision takes three clocks from the
+arrival of that cost: the bits used and the cost tests, the threshold tests
+together with the candidate steps and their worst-case costs, and the step
+with its reserve test. The reserve test is made for each of the four steps
+that the thresholds can choose, so the last clock only selects. The
+thresholds of the step tests and the reserve limit are kept as registers that
+move with the group index, so each test is a single compare. The encoder
+makes the size codes and the cost of each component in one clock and adds
+them in the next, which the shorter decision makes up. By the count of these
+stages, at one pixel every two clocks a decision arrives in the clock in
+which the operand stage latches the first pixel of its group. The operand
+stage waits if it is late, so the result never depends on this margin.
 
 Four group banks let the packer fall up to three groups behind the loop. The
-loop starts a group only when its bank has been released by the packer.
+loop starts a group only when its bank has been released by the packer. The
+release reaches the loop one clock after the packer launches the group's last
+field.
 
 After the last group the accumulator is flushed and zero words are sent until
 the line holds WIDTH/2 words. Padding words leave at one a clock after the
 last coded bit, so a line that needs few bits takes longer than 2 x WIDTH
-clocks. At the full word rate a line takes 977 to 1,194 clocks at WIDTH 480
-and 1,296 to 1,588 clocks at WIDTH 640 in the unit test, against the line
+clocks. At the full word rate a line takes 980 to 1,197 clocks at WIDTH 480
+and 1,299 to 1,591 clocks at WIDTH 640 in the unit test, against the line
 times of 2,080 (cluster) and 3,124 (HUD) codec clocks.
 
 Decoder
@@ -182,6 +218,9 @@ Decoder
    * - Stage
      - Clocks
      - Function
+   * - port register
+     - 1
+     - the taken word and its index
    * - line buffer
      - any
      - the WIDTH/2 words of the line; the port takes a word in every clock in
@@ -192,8 +231,9 @@ Decoder
        read, and a 6-bit bit pointer
    * - unpacker
      - 3 per header, 1 per pixel
-     - header: window capture, size codes, pointer update and group cost;
-       pixel: window capture and pointer step by the group's bits per pixel
+     - header: window capture, code lengths and code fields, sizes and
+       pointer update; pixel: window capture and pointer step by the group's
+       bits per pixel
    * - extraction
      - 2
      - the Y sample, then the Co and Cg samples, sign-extended
@@ -211,18 +251,28 @@ Decoder
      - pix_valid, pix_x, pix_rgb
 
 A normal group takes seven clocks in the unpacker and eight in the loop, so
-the unpacker gains on the loop up to the depth of the sample FIFO. The loop
-waits a fixed lead of 48 clocks after line_start is taken before it starts
-pixel 0, and then takes one sample every two clocks. Pixel k therefore
+the unpacker gains on the loop up to the depth of the sample FIFO. The group
+cost reaches rate control two clocks after the sizes, which the decoder's
+margin of several groups absorbs. The three sizes that a size code can give
+relative to the previous size are limited to the step's range while the
+header waits for its window, so the parse only selects. The ring load tests
+the words that the pixel step or the header frees in the same clock from
+values computed before the step is decided, so the test is one mux behind
+pixel_go.
+
+The line state is set one clock after line_start is taken, as in the
+encoder, and the loop waits a fixed lead of 47 clocks from there before it
+starts pixel 0. It then takes one sample every two clocks. Pixel k therefore
 appears 54 + 2k clocks after line_start is taken, and line_done follows the
 last pixel by one clock, which gives 2 x WIDTH + 53 clocks a line (117, 1,013
 and 1,333 clocks at WIDTH 32, 480 and 640 in the unit test, on every line at
-the full word rate). The ring loads at most one word a clock, so a long run
-of groups above 128 bits can use up the lead. The loop then waits, and later
-pixels come late but never out of order. No such stall was seen in the unit
-test at the full word rate (see Verification). The port itself takes a word
-in every clock in which one is offered, so a slower word source delays only
-the pixels whose bits have not yet arrived.
+the full word rate). These figures are the same as before the pipeline
+changes. The ring loads at most one word a clock, so a long run of groups
+above 128 bits can use up the lead. The loop then waits, and later pixels
+come late but never out of order. No such stall was seen in the unit test at
+the full word rate (see Verification). The port itself takes a word in every
+clock in which one is offered, so a slower word source delays only the pixels
+whose bits have not yet arrived.
 
 Because the port fills the line buffer at its own rate, the padding has
 arrived by the time the last pixel leaves, and words after the last coded
@@ -241,32 +291,63 @@ is not bad ends the concealment.
 Two-clock loops
 ---------------
 
-The loop-carried value of the prediction loop is the reconstructed left
+The loop-carried value of each prediction loop is the reconstructed left
 neighbour. The loop has a register in its middle and a new pixel enters every
 second clock, so each half of it is an ordinary single-clock path. No
 multicycle or false path is used anywhere in the codec, and the timing runs
 constrain every path to one clock.
 
 In the encoder the operand stage computes x + h, x - h, b - c, x - (b - c)
-with and without h, and the full residual for the pixel above or the restart
-value, where x is the source sample and h half the step. It also folds every
+with and without h (each a single carry chain from carry-save terms), the
+full residual for the pixel above or the restart value, and the mask of the
+step, where x is the source sample and h half the step. It also reduces every
 static choice (first pixel, restart line, reuse of the reserve step, and the
-order of the pixels above and above-left) into two selection tables of eight
-entries per component. The first clock of the loop then needs only the three
-compares of the left neighbour with the pixels above and above-left, which
-index the tables, one subtraction per candidate and the selection. It
-registers the prediction, the rounded magnitude (abs(e) + h) and the sign.
-The second clock masks the magnitude to the step, adds or subtracts it in one
-carry chain and clamps the result with bit tests. Pixel 0 of a reserve group
-is limited to 15 (Y) or 31 (Co, Cg) in the second clock. With residuals of at
-most 255 and 510 only the positive side can reach the limit. Pixels 1 to 3 of a reserve group take the stored
-step of pixel 0 in the first clock.
+order of the pixels above and above-left) to six flags per component.
 
-In the decoder the first clock of the loop forms the MED prediction and the
-shifted sample, and the second clock adds them and clamps. The unpacking loop
-is the bit pointer: a header needs a window capture, a parse and a pointer
-update (three clocks), and a pixel moves the pointer by a constant of the
-group in one clock while its window is captured.
+The first clock of the loop decodes the flags with three order bits into
+one-hot selects. The order bits are the compares of the left neighbour with
+the pixels above and above-left, and the second clock of the previous pixel
+made them. The first clock therefore has only the subtractions of the left
+neighbour, whose signs leave the carry chains directly, and an and-or of the
+candidates, each already masked to the step and inverted by its own sign. It
+registers the prediction, the flipped amount, the sign and the reserve limit
+flag. Pixel 0 of a reserve group is limited to 15 (Y) or 31 (Co, Cg), and
+with residuals of at most 255 and 510 only the positive side can reach the
+limit. Pixels 1 to 3 of a reserve group take the stored step of pixel 0.
+
+The second clock adds the flipped amount to the prediction in one carry
+chain and clamps the result. The clamp tests are the signs of the same sum
+plus 255 (Co, Cg) and minus 256, two more carry chains beside it, so one LUT
+follows the chains. Beside them, the second clock also forms the
+differences of the next pixel's above and above-left values with the same sum
+in carry-save form, so those three chains run in parallel with the sum, and
+combines their signs with the clamp into the next order bits. The next
+pixel's values above come from the operand stage's latch registers, which
+hold them from the latch of that pixel until the latch of the one after it.
+When the operand stage has not latched the next pixel by the second clock,
+the loop spends one extra clock making the order bits from a copy of the left
+neighbour. That happens only when the operand stage is late, which the
+pixel input or a late rate decision can cause, and the encoder line times
+above include it wherever it occurred.
+
+The left neighbour, the prediction, the flipped amount, the sign and the
+limit flag feed many carry chains, so each group of chains has its own copy
+of the register. Synthesis merges identical registers even when they carry a
+keep attribute, so the copies differ in their reset value or their reset
+signal (rst or the line start). An inverted copy was not used, because it
+needs a LUT in front of every carry chain that it feeds. Keep attributes on
+a few intermediate nets fix the structure of the and-or of the first clock,
+so a signal from a carry chain passes at most three LUTs before its register.
+
+In the decoder the line RAM is read two pixels ahead in the second clock, so
+the next pixel above is in a register and the slope and the compare of the
+pixels above and above-left are made one pixel early. The first clock of the
+loop compares the left neighbour with the pixels above and above-left (signs
+of wider differences), decodes one-hot selects and forms the MED prediction
+and the shifted sample. The second clock adds them and clamps. The unpacking
+loop is the bit pointer: a header needs a window capture, a parse and a
+pointer update (three clocks), and a pixel moves the pointer by a constant of
+the group in one clock while its window is captured.
 
 Storage
 -------
@@ -283,6 +364,9 @@ Storage
    * - encoder group banks
      - 16 x 32 bits and 4-entry header tables
      - LUT RAM
+   * - encoder field queue
+     - 8 x 53 bits
+     - LUT RAM
    * - decoder line buffer
      - WIDTH/2 x 16 bits
      - DP16KD by inference, one block
@@ -291,7 +375,8 @@ Storage
      - LUT RAM
 
 The line RAM has one write port and one read port. The read runs one pixel
-ahead of the write, so a pixel above is always read before it is overwritten.
+(encoder) or two pixels (decoder) ahead of the write, so a pixel above is
+always read before it is overwritten.
 
 Reset
 -----
@@ -301,24 +386,29 @@ progress and leaves the unit idle. It clears the line state, the rate control,
 the buffers and, in the decoder, the concealment state. The line RAM content
 is not cleared. Instead a flag marks it as zero, matching the model's
 SliceState::reset, until a line has been reconstructed in full. The encoder
-also clears its left-neighbour registers and its above-left register with rst.
-Pixel 0 indexes its selection tables with the compares of these registers,
-and although every index gives the same entry there, an unknown value before
-the first line made a four-state simulation compute an unknown group size,
-which stopped the packer and the pixel input after the first groups. While rst is
-high no pixel or word is taken or offered and line_idle is low. The registers
-take rst on the clock edge, while the handshake outputs and line_idle are
-gated by rst directly, so they fall as soon as rst rises even in the clock
-before the first edge. A line_start in the first clock after rst falls is
-taken. The encoder and the decoder have
-no other clock, so a reset of clk is the only reset they see.
+also clears the order bits and the copies of the left neighbour that feed
+them with rst. Pixel 0 indexes its selects with the order bits, and although
+every value gives the same select there, an unknown value before the first
+line would make a four-state simulation compute an unknown group size. While
+rst is high no pixel or word is taken or offered and line_idle is low. The
+registers take rst on the clock edge, while the handshake outputs and
+line_idle are gated by rst directly, so they fall as soon as rst rises even
+in the clock before the first edge. The line state that is set one clock
+after line_start is overridden by rst in that clock. A line_start in the
+first clock after rst falls is taken. The encoder and the decoder have no
+other clock, so a reset of clk is the only reset they see.
 
 Measured figures
 ----------------
 
-Out-of-context place and route on the LFE5U-85F-8 at a 125 MHz constraint
-(make ooc-codec, seeds 1 to 4). LUT4 is nextpnr's TRELLIS_COMB count, which
-includes the carry cells and the LUT RAM logic. The run record
+Out-of-context place and route on the LFE5U-85F-8 at a 140 MHz constraint,
+the specification's 93.6 MHz codec clock with half again as margin, because
+the complete design takes back a third or more (make ooc-codec, seeds 1 to
+4). Each slice sits in a harness (tb/codec/ooc_boundary.v) that registers
+every port, as codec_core does, and is synthesized with synth_ecp5
+-nowidelut, as in the complete design. LUT4 is nextpnr's TRELLIS_COMB count,
+which includes the carry cells and the LUT RAM logic, and FF includes the
+harness registers (about 60 for each unit). The run record
 runs/ooc-codec-closure.md gives every seed and the history of the critical
 paths.
 
@@ -333,40 +423,49 @@ paths.
      - Fmax, worst to best seed
    * - enc_slice
      - 640
-     - 4,046
-     - 1,342
+     - 4,959
+     - 1,912
      - 2
-     - 118.05 to 129.75 MHz
+     - 149.81 to 156.84 MHz
    * - dec_slice
      - 640
-     - 2,647
-     - 894
+     - 2,829
+     - 1,159
      - 3
-     - 125.38 to 137.80 MHz
+     - 147.56 to 149.86 MHz
    * - enc_slice
      - 480
-     - 3,952
-     - 1,340
+     - 4,961
+     - 1,910
      - 1
-     - 122.62 to 127.47 MHz
+     - 148.50 to 156.81 MHz
    * - dec_slice
      - 480
-     - 2,593
-     - 893
+     - 2,826
+     - 1,157
      - 2
-     - 123.84 to 133.23 MHz
+     - 142.17 to 150.72 MHz
 
-The table predates the reset of the encoder's left-neighbour and above-left
-registers. After that change only enc_slice at WIDTH 640, seed 1, was run
-again: 127.13 MHz (129.75 before), 4,008 LUT4 and 1,368 FF. The other seeds
-and units were not run again.
+Every run meets 140 MHz. On seven of the eight encoder runs the worst path
+is the read of the line RAM into the operand latch (4.26 ns clock to output
+of the block RAM, which has no output register), and on the eighth the size
+codes of the group close. The decoder's worst paths are the pixel step of the
+unpacking loop into the ring load enable (four runs), the line RAM read into
+the registers above (three runs) and the FIFO ready flag (one run). The encoder takes 1,300 more LUT4 than before these changes (3,650 at
+WIDTH 640 in the same flow) and the decoder 290 more (2,537), which is 42 %
+and 13 % above the requirements' estimates of 3,500 and 2,500.
 
-Every run meets the 93.6 MHz codec clock. The encoder meets 125 MHz on two of
-four seeds at each width, and its limit is the first clock of the prediction
-loop, from the left pixel through the compares to the rounded magnitude. The
-decoder meets 125 MHz on four seeds at 640 and two at 480, and its limit is
-the load of the word ring, from the available bit count through the pixel
-step to the buffer read enable.
+The LUT level count of tb/codec/ooc_levels.py (see Verification) gives at
+most 6 levels outside the prediction loops in the encoder at both widths.
+The decoder has 7 levels on 8 (WIDTH 640) and 9 (WIDTH 480) register groups
+outside them, among them the header length, the third size code, the ring
+load enables and the reserve test of rate control, so make ooc-codec fails
+on the decoder's level count.
+
+The encoder figures were measured on the present rtl/codec. The decoder
+figures were measured before the last two encoder changes (the clamp chains
+and the registered magnitude less one). The two units share only
+codec_rate.v, which did not change in between. The complete design was not placed and routed with these units.
 
 Verification
 ------------
@@ -390,7 +489,26 @@ group was coded.
 It prints "N passed, M failed" and fails on any mismatch, a time-out or a
 crash.
 
-The codec cells are also simulated inside the memory unit's testbench
-(four-state, Icarus, WIDTH 32), which compares decoded pixels with the model.
-Not run for the codec: formal proofs, netlist simulation, a four-state
-simulation at WIDTH 480 or 640 and coverage measurement.
+The fixed-latency check caught a ring load that ignored the words freed in
+the same clock: at WIDTH 480 pixels of dense lines came late, and the unit
+test failed until the load test was made exact again.
+
+make ooc-codec places and routes every unit on the four seeds, then judges
+the logs with tb/codec/ooc_report.py, which fails when any seed of a unit
+misses the constraint or when a log, its Fmax line, a utilisation line or a
+synthesis report is missing. tb/codec/ooc_levels.py then counts LUT levels
+in each synthesized netlist (a LUT4 or a carry chain counts one level, the
+wide-function muxes none, and a LUT RAM read one) from every register,
+block RAM and port to every register and RAM input, and fails when a path
+that does not end in a register of the two prediction loops has more than
+6 levels. It also fails on a missing netlist or module and on a cell type it
+does not know.
+
+The codec cells are also simulated inside the memory unit's codec_core
+testbench (four-state, Icarus, WIDTH 32), which compares decoded pixels with
+the model, and inside the top-level testbench. On this revision make
+unit-codec and make lint-codec pass, the codec_core testbench passes both of
+its case groups (28 and 33 cases), and the five CI scenarios of the top-level
+testbench pass, including the two that tests/known_misses.txt lists as known
+misses. Not run for the codec: formal proofs, netlist simulation, a
+four-state simulation at WIDTH 480 or 640 and coverage measurement.

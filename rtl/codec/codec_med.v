@@ -5,40 +5,38 @@ module codec_med (
     input  wire signed [11:0] left,
     input  wire signed [11:0] above,
     input  wire signed [11:0] above_left,
-    output reg         [1:0]  select,
-    output reg  signed [11:0] prediction
+    input  wire signed [11:0] slope,
+    input  wire               corner_ge_above,
+    input  wire               corner_le_above,
+    output wire signed [11:0] prediction
 );
 
-    localparam SEL_INIT = 2'd0;
-    localparam SEL_LEFT = 2'd1;
-    localparam SEL_ABOVE = 2'd2;
-    localparam SEL_PLANE = 2'd3;
+    // the compares with the left pixel are the signs of wider differences,
+    // which leave the carry chains directly. The compares of the pixels above
+    // and the slope come from registers.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [12:0] above_minus_left = {above[11], above} - {left[11], left};
+    wire [12:0] corner_minus_left = {above_left[11], above_left} - {left[11], left};
+    wire [12:0] left_minus_corner = {left[11], left} - {above_left[11], above_left};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire left_le_above = !above_minus_left[12];
+    wire corner_ge_left = !corner_minus_left[12];
+    wire corner_le_left = !left_minus_corner[12];
+    wire signed [11:0] plane = left + slope;
 
-    // the compares run in parallel rather than through min and max
-    wire left_le_above = left <= above;
-    wire c_ge_left = above_left >= left;
-    wire c_ge_above = above_left >= above;
-    wire c_le_left = above_left <= left;
-    wire c_le_above = above_left <= above;
+    wire med = !restart && !first;
+    wire upper = corner_ge_left && corner_ge_above;
+    wire lower = corner_le_left && corner_le_above;
 
-    always @(*) begin
-        if (restart)
-            select = first ? SEL_INIT : SEL_LEFT;
-        else if (first)
-            select = SEL_ABOVE;
-        else if (c_ge_left && c_ge_above)
-            select = left_le_above ? SEL_LEFT : SEL_ABOVE;
-        else if (c_le_left && c_le_above)
-            select = left_le_above ? SEL_ABOVE : SEL_LEFT;
-        else
-            select = SEL_PLANE;
+    // one-hot selects, so a single and-or level follows them
+    (* keep *) wire use_init = restart && first;
+    (* keep *) wire use_left = (restart && !first)
+                               || (med && (upper ? left_le_above : lower && !left_le_above));
+    (* keep *) wire use_above = (!restart && first)
+                                || (med && (upper ? !left_le_above : lower && left_le_above));
+    (* keep *) wire use_plane = med && !upper && !lower;
 
-        case (select)
-        SEL_INIT:  prediction = init;
-        SEL_LEFT:  prediction = left;
-        SEL_ABOVE: prediction = above;
-        default:   prediction = left + (above - above_left);
-        endcase
-    end
+    assign prediction = ({12{use_init}} & init) | ({12{use_left}} & left)
+                        | ({12{use_above}} & above) | ({12{use_plane}} & plane);
 
 endmodule

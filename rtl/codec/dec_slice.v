@@ -27,7 +27,7 @@ module dec_slice #(
     localparam [9:0] LAST_GROUP = LAST_GROUP_INDEX[9:0];
     localparam [8:0] WORDS = WORD_COUNT[8:0];
     localparam WORD_BITS = $clog2(WORD_COUNT);
-    localparam LEAD = 48;
+    localparam LEAD = 47;
     localparam DEPTH = 32;
 
     // line control
@@ -35,10 +35,10 @@ module dec_slice #(
     reg restart;
     reg conceal;
     reg copy;
-    reg need_words;
     reg prev_zero;
     reg done_pulse;
     reg [5:0] lead_timer;
+    reg       lead_done;
     wire start = line_start && !active && !rst;
     wire start_restart = line_num[3:0] == 4'd0;
     wire start_copy = line_bad || (conceal && !start_restart);
@@ -46,14 +46,24 @@ module dec_slice #(
     assign line_idle = !active && !rst;
     assign line_done = done_pulse && !rst;
 
+    // the line state is set one clock after the start, from registers,
+    // because it reaches most of the slice. The lead counts from there.
+    reg begin_line;
+    reg begin_restart;
+    reg begin_copy;
+
     always @(posedge clk) begin
-        if (start) begin
-            restart <= start_restart;
-            copy <= start_copy;
-            need_words <= !line_bad;
+        begin_line <= start;
+        begin_restart <= start_restart;
+        begin_copy <= start_copy;
+        if (begin_line) begin
+            restart <= begin_restart;
+            copy <= begin_copy;
             lead_timer <= 6'd0;
+            lead_done <= 1'b0;
         end else if (lead_timer != LEAD) begin
             lead_timer <= lead_timer + 6'd1;
+            lead_done <= lead_timer == LEAD - 1;
         end
         if (rst)
             conceal <= 1'b0;
@@ -61,24 +71,45 @@ module dec_slice #(
             conceal <= start_copy;
     end
 
-    // the whole line is buffered, so the port never waits for the unpacker
+    // the whole line is buffered, so the port never waits for the unpacker.
+    // word_ready and the taken word are registers, so the port never shares
+    // a path with the slice.
     (* ram_style = "block" *) reg [15:0] line_words [0:WORD_COUNT-1];
     reg  [8:0]  port_words;
+    reg         ready_q;
+    reg         store;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [8:0]  store_index;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [15:0] store_data;
+    reg  [8:0]  stored_words;
     reg  [8:0]  load_index;
     reg  [15:0] load_q;
-    wire        port_open = active && need_words && port_words != WORDS;
 
-    assign word_ready = port_open && !rst;
+    assign word_ready = ready_q && !rst;
     wire port_take = word_valid && word_ready;
 
     always @(posedge clk) begin
-        if (port_take)
-            line_words[port_words[WORD_BITS-1:0]] <= word_data;
+        if (store)
+            line_words[store_index[WORD_BITS-1:0]] <= store_data;
         load_q <= line_words[load_index[WORD_BITS-1:0]];
-        if (rst || start)
+        store_index <= port_words;
+        store_data <= word_data;
+        if (rst || start) begin
             port_words <= 9'd0;
-        else
+            stored_words <= 9'd0;
+            store <= 1'b0;
+        end else begin
             port_words <= port_words + {8'd0, port_take};
+            stored_words <= port_words;
+            store <= port_take;
+        end
+        if (rst)
+            ready_q <= 1'b0;
+        else if (start)
+            ready_q <= !line_bad;
+        else if (port_take && port_words == WORDS - 9'd1)
+            ready_q <= 1'b0;
     end
 
     // word ring of four, loaded one clock after each buffer read. Past the end
@@ -92,17 +123,16 @@ module dec_slice #(
     reg         ring_write;
     reg         load_zero;
     wire        line_end = load_index == WORDS;
-    wire [2:0]  crossed;
-    wire        load = active && !copy && !unpack_done
-                       && held_words + {2'b00, ring_write} - crossed <= 3'd3
-                       && (line_end || load_index != port_words);
+    wire        room;
+    wire        load = active && !begin_line && !copy && !unpack_done && room
+                       && (line_end || load_index != stored_words);
 
     always @(posedge clk) begin
         if (ring_write)
             ring[ring_slot] <= load_zero ? 16'h0000 : load_q;
         ring_write <= load && !rst;
         load_zero <= line_end;
-        if (rst || start) begin
+        if (rst || begin_line) begin
             ring_slot <= 2'd0;
             load_index <= 9'd0;
         end else begin
@@ -127,7 +157,7 @@ module dec_slice #(
     reg  [7:0] cost;
 
     codec_rate #(.WIDTH(WIDTH)) rate (
-        .clk(clk), .rst(rst), .start(start),
+        .clk(clk), .rst(rst), .start(begin_line),
         .cost_valid(cost_valid), .cost(cost),
         .dec_valid(rc_valid), .dec_qp(rc_qp), .dec_reserve(rc_reserve),
         .dec_take(rc_take)
@@ -177,52 +207,143 @@ module dec_slice #(
         end
     endfunction
 
-    // the three sizes a prefix can give are limited before the code is known
+    // the three sizes that a prefix can give relative to the previous size
+    // are limited while the header waits, so the parse only selects
+    reg  [3:0]  limit_y, limit_c;
+    reg  [3:0]  same_y, same_co, same_cg;
+    reg  [3:0]  up_y, up_co, up_cg;
+    reg  [3:0]  down_y, down_co, down_cg;
+
     function [3:0] size_value;
         input [6:0] bits;
-        input [3:0] previous;
+        input [3:0] same;
+        input [3:0] up;
+        input [3:0] down;
         input [3:0] limit;
         begin
             if (!bits[6])
-                size_value = limited({1'b0, previous}, limit);
+                size_value = same;
             else if (!bits[5])
-                size_value = limited(previous + 5'd1, limit);
+                size_value = up;
             else if (!bits[4])
-                size_value = previous == 4'd0 ? 4'd0 : limited(previous - 5'd1, limit);
+                size_value = down;
             else
                 size_value = limited({1'b0, bits[3:0]}, limit);
         end
     endfunction
 
-    wire [3:0]  limit_y = codec_nmax_y(rc_qp);
-    wire [3:0]  limit_c = codec_nmax_c(rc_qp);
-    wire [2:0]  len_y = size_len(window[31:29]);
-    wire [31:0] after_y = window << len_y;
-    wire [2:0]  len_co = size_len(after_y[31:29]);
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [31:0] after_co = after_y << len_co;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [2:0]  len_cg = size_len(after_co[31:29]);
-    wire [3:0]  size_y = size_value(window[31:25], prev_n_y, limit_y);
-    wire [3:0]  size_co = size_value(after_y[31:25], prev_n_co, limit_c);
-    wire [3:0]  size_cg = size_value(after_co[31:25], prev_n_cg, limit_c);
-    wire [4:0]  parse_len = {2'b00, len_y} + {2'b00, len_co} + {2'b00, len_cg};
+    function [3:0] below_of;
+        input [3:0] previous;
+        input [3:0] limit;
+        begin
+            below_of = previous == 4'd0 ? 4'd0 : limited({1'b0, previous} - 5'd1, limit);
+        end
+    endfunction
+
+    wire [3:0]  rc_limit_y = codec_nmax_y(rc_qp);
+    wire [3:0]  rc_limit_c = codec_nmax_c(rc_qp);
+
+    always @(posedge clk) if (unpack_state == U_HEAD) begin
+        limit_y <= rc_limit_y;
+        limit_c <= rc_limit_c;
+        same_y <= limited({1'b0, prev_n_y}, rc_limit_y);
+        same_co <= limited({1'b0, prev_n_co}, rc_limit_c);
+        same_cg <= limited({1'b0, prev_n_cg}, rc_limit_c);
+        up_y <= limited({1'b0, prev_n_y} + 5'd1, rc_limit_y);
+        up_co <= limited({1'b0, prev_n_co} + 5'd1, rc_limit_c);
+        up_cg <= limited({1'b0, prev_n_cg} + 5'd1, rc_limit_c);
+        down_y <= below_of(prev_n_y, rc_limit_y);
+        down_co <= below_of(prev_n_co, rc_limit_c);
+        down_cg <= below_of(prev_n_cg, rc_limit_c);
+    end
+
+
+    // the third code starts at the sum of the first two lengths. That sum is
+    // decoded one-hot straight from the window, and the header length is
+    // selected among the nine offsets, each with the third code's length
+    // added, so the parse has no chain of shifts and no adder after a select.
+    function integer code_length;
+        input integer index;
+        begin
+            code_length = index == 0 ? 1 : (index == 1 ? 2 : (index == 2 ? 3 : 7));
+        end
+    endfunction
+
+    function [3:0] length_hot;
+        input [2:0] bits;
+        begin
+            length_hot = {bits == 3'b111, bits == 3'b110, bits[2:1] == 2'b10, !bits[2]};
+        end
+    endfunction
+
+    reg  [14:0] third_at;
+    reg  [6:0]  parse_co;
+    reg  [6:0]  parse_cg;
+    reg  [4:0]  parse_len;
+    reg  [2:0]  third_len;
+    reg  [3:0]  first_hot, second_hot;
+    integer first_code, second_code, offset;
+
+    always @(*) begin
+        first_hot = length_hot(window[31:29]);
+        third_at = 15'd0;
+        parse_co = 7'd0;
+        for (first_code = 0; first_code < 4; first_code = first_code + 1) begin
+            second_hot = length_hot(window[31 - code_length(first_code) -: 3]);
+            if (first_hot[first_code])
+                parse_co = parse_co | window[31 - code_length(first_code) -: 7];
+            for (second_code = 0; second_code < 4; second_code = second_code + 1)
+                if (first_hot[first_code] && second_hot[second_code])
+                    third_at[code_length(first_code) + code_length(second_code)] = 1'b1;
+        end
+        parse_cg = 7'd0;
+        parse_len = 5'd0;
+        // the length is taken outside the test, because offsets that no sum
+        // reaches would leave the function's result undriven in yosys
+        for (offset = 2; offset < 15; offset = offset + 1) begin
+            third_len = size_len(window[31 - offset -: 3]);
+            if (third_at[offset]) begin
+                parse_cg = parse_cg | window[31 - offset -: 7];
+                parse_len = parse_len | (offset[4:0] + {2'b00, third_len});
+            end
+        end
+    end
+
+    reg  [6:0]  code_y, code_co, code_cg;
+    reg         cost_ready;
+    wire [3:0]  size_y = size_value(code_y, same_y, up_y, down_y, limit_y);
+    wire [3:0]  size_co = size_value(code_co, same_co, up_co, down_co, limit_c);
+    wire [3:0]  size_cg = size_value(code_cg, same_cg, up_cg, down_cg, limit_c);
 
     wire head_go = unpack_state == U_HEAD && rc_valid && avail >= 7'd21;
     wire pixel_go = unpack_state == U_PIXEL && credit != DEPTH
                     && (reserve || avail >= {2'b00, n_sum});
-    wire [4:0] n_total = n_y + n_co + n_cg;
+    wire [4:0] n_total = {1'b0, size_y} + {1'b0, size_co} + {1'b0, size_cg};
     wire [4:0] consume = unpack_state == U_SIZE ? head_len
                        : (pixel_go && !reserve ? n_sum : 5'd0);
+    // the words that a pixel step or a header frees are known before the
+    // step is decided, so the room test of the ring load is one mux behind pixel_go
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [5:0] word_step = {2'b00, ptr[3:0]} + {1'b0, consume};
+    wire [5:0] pixel_step = {2'b00, ptr[3:0]} + {1'b0, n_sum};
+    wire [5:0] head_step = {2'b00, ptr[3:0]} + {1'b0, head_len};
     /* verilator lint_on UNUSEDSIGNAL */
-    assign crossed = {1'b0, word_step[5:4]};
+    wire [2:0] pixel_freed = reserve ? 3'd0 : {1'b0, pixel_step[5:4]};
+    wire [2:0] other_freed = unpack_state == U_SIZE ? {1'b0, head_step[5:4]} : 3'd0;
+    wire [2:0] held_after = held_words + {2'b00, ring_write};
+    wire       pixel_room = held_after - pixel_freed <= 3'd3;
+    wire       other_room = held_after - other_freed <= 3'd3;
+    wire [2:0] crossed = pixel_go ? pixel_freed : other_freed;
+
+    assign room = pixel_go ? pixel_room : other_room;
 
     assign rc_take = unpack_state == U_PARSE;
 
+    // the header is parsed for its code lengths and fields in one clock and
+    // sized in the next, and its cost follows one clock later
     always @(posedge clk) begin
-        cost_valid <= 1'b0;
+        cost_ready <= 1'b0;
+        cost_valid <= cost_ready;
+        cost <= {3'b000, head_len} + {1'b0, n_sum, 2'b00};
         if (head_go || pixel_go)
             window <= window_now;
 
@@ -233,14 +354,28 @@ module dec_slice #(
             slot <= 2'd0;
             reserve <= rc_reserve;
             unpack_state <= U_SIZE;
+            code_y <= window[31:25];
+            code_co <= parse_co;
+            code_cg <= parse_cg;
             if (rc_reserve) begin
                 held <= window[31:15];
                 s_y <= 3'd4;
                 s_c <= 3'd4;
+                head_len <= RESERVE_BITS[4:0];
+            end else begin
+                s_y <= codec_shift_y(rc_qp);
+                s_c <= codec_shift_c(rc_qp);
+                head_len <= parse_len;
+            end
+        end
+        U_SIZE: begin
+            cost_ready <= 1'b1;
+            unpack_state <= U_PIXEL;
+            if (reserve) begin
                 n_y <= 4'd0;
                 n_co <= 4'd0;
                 n_cg <= 4'd0;
-                head_len <= RESERVE_BITS[4:0];
+                n_sum <= 5'd0;
                 prev_n_y <= 4'd0;
                 prev_n_co <= 4'd0;
                 prev_n_cg <= 4'd0;
@@ -248,19 +383,11 @@ module dec_slice #(
                 n_y <= size_y;
                 n_co <= size_co;
                 n_cg <= size_cg;
-                s_y <= codec_shift_y(rc_qp);
-                s_c <= codec_shift_c(rc_qp);
-                head_len <= parse_len;
+                n_sum <= n_total;
                 prev_n_y <= size_y;
                 prev_n_co <= size_co;
                 prev_n_cg <= size_cg;
             end
-        end
-        U_SIZE: begin
-            cost_valid <= 1'b1;
-            cost <= {3'b000, head_len} + {1'b0, n_total, 2'b00};
-            n_sum <= n_total;
-            unpack_state <= U_PIXEL;
         end
         U_PIXEL: if (pixel_go) begin
             slot <= slot + 2'd1;
@@ -276,8 +403,8 @@ module dec_slice #(
         default: ;
         endcase
 
-        if (start) begin
-            unpack_state <= start_copy ? U_IDLE : U_HEAD;
+        if (begin_line) begin
+            unpack_state <= begin_copy ? U_IDLE : U_HEAD;
             unpack_done <= 1'b0;
             group <= 10'd0;
             prev_n_y <= 4'd0;
@@ -286,12 +413,13 @@ module dec_slice #(
         end
         if (rst) begin
             unpack_state <= U_IDLE;
+            cost_ready <= 1'b0;
             cost_valid <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (rst || start) begin
+        if (rst || begin_line) begin
             avail <= 7'd0;
             ptr <= 6'd0;
             held_words <= 3'd0;
@@ -348,20 +476,24 @@ module dec_slice #(
     reg [34:0] fifo [0:DEPTH-1];
     reg [4:0]  fifo_wr, fifo_rd;
     reg [5:0]  fifo_count;
+    reg        fifo_ready;
     wire [34:0] fifo_head = fifo[fifo_rd];
+    wire [5:0] fifo_next = fifo_count + {5'd0, ex2_valid} - {5'd0, pop_entry};
 
     always @(posedge clk) begin
         if (ex2_valid)
             fifo[fifo_wr] <= ex2_entry;
-        if (rst || start) begin
+        if (rst || begin_line) begin
             fifo_wr <= 5'd0;
             fifo_rd <= 5'd0;
             fifo_count <= 6'd0;
+            fifo_ready <= 1'b0;
             credit <= 6'd0;
         end else begin
             fifo_wr <= fifo_wr + ex2_valid;
             fifo_rd <= fifo_rd + pop_entry;
-            fifo_count <= fifo_count + ex2_valid - pop_entry;
+            fifo_count <= fifo_next;
+            fifo_ready <= fifo_next != 6'd0;
             credit <= credit + pixel_go - pop_entry;
         end
     end
@@ -397,37 +529,47 @@ module dec_slice #(
     reg  signed [11:0] left_y, left_co, left_cg;
     reg  signed [11:0] above_y, above_co, above_cg;
     reg  signed [11:0] corner_y, corner_co, corner_cg;
+    reg  signed [11:0] next_y, next_co, next_cg;
+    reg  signed [11:0] slope_y, slope_co, slope_cg;
+    reg         [2:0]  corner_ge, corner_le;
+    reg                first;
     reg  signed [11:0] pred_y, pred_co, pred_cg;
     reg  signed [11:0] step_y, step_co, step_cg;
     wire signed [11:0] head_y = {{3{fifo_head[34]}}, fifo_head[34:26]};
     wire signed [11:0] head_co = {{2{fifo_head[25]}}, fifo_head[25:16]};
     wire signed [11:0] head_cg = {{2{fifo_head[15]}}, fifo_head[15:6]};
 
-    wire go_first = loop_state == L_FIRST && (copy || fifo_count != 6'd0)
-                    && (pixel != 10'd0 || lead_timer == LEAD);
+    wire go_first = loop_state == L_FIRST && (copy || fifo_ready) && (!first || lead_done);
     assign pop_entry = go_first && !copy;
-    assign rd_addr = loop_state == L_PRIME ? 10'd0 : pixel + 10'd1;
+    // the line ram is read two pixels ahead in the second clock, so the next
+    // pixel above is in a register and the terms that do not need the left
+    // pixel are ready before the loop reaches it
+    assign rd_addr = loop_state == L_PRIME ? 10'd0 : (loop_state == L_SECOND ? pixel + 10'd2 : pixel + 10'd1);
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [1:0] sel_y, sel_co, sel_cg;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [11:0] ram_y = prev_zero ? 12'sd0 : {4'b0000, above_q[25:18]};
+    wire signed [11:0] ram_co = prev_zero ? 12'sd0 : {{3{above_q[17]}}, above_q[17:9]};
+    wire signed [11:0] ram_cg = prev_zero ? 12'sd0 : {{3{above_q[8]}}, above_q[8:0]};
+
     wire signed [11:0] med_y, med_co, med_cg;
 
     // a copied line takes the pixel above, which is the prediction at the first pixel
     codec_med med_luma (
-        .restart(restart && !copy), .first(pixel == 10'd0 || copy), .init(12'sd128),
-        .left(left_y), .above(above_y), .above_left(corner_y),
-        .select(sel_y), .prediction(med_y)
+        .restart(restart && !copy), .first(first || copy), .init(12'sd128),
+        .left(left_y), .above(above_y), .above_left(corner_y), .slope(slope_y),
+        .corner_ge_above(corner_ge[0]), .corner_le_above(corner_le[0]),
+        .prediction(med_y)
     );
     codec_med med_orange (
-        .restart(restart && !copy), .first(pixel == 10'd0 || copy), .init(12'sd0),
-        .left(left_co), .above(above_co), .above_left(corner_co),
-        .select(sel_co), .prediction(med_co)
+        .restart(restart && !copy), .first(first || copy), .init(12'sd0),
+        .left(left_co), .above(above_co), .above_left(corner_co), .slope(slope_co),
+        .corner_ge_above(corner_ge[1]), .corner_le_above(corner_le[1]),
+        .prediction(med_co)
     );
     codec_med med_green (
-        .restart(restart && !copy), .first(pixel == 10'd0 || copy), .init(12'sd0),
-        .left(left_cg), .above(above_cg), .above_left(corner_cg),
-        .select(sel_cg), .prediction(med_cg)
+        .restart(restart && !copy), .first(first || copy), .init(12'sd0),
+        .left(left_cg), .above(above_cg), .above_left(corner_cg), .slope(slope_cg),
+        .corner_ge_above(corner_ge[2]), .corner_le_above(corner_le[2]),
+        .prediction(med_cg)
     );
 
     wire signed [11:0] rec_y, rec_co, rec_cg;
@@ -488,22 +630,33 @@ module dec_slice #(
         default: ;
         endcase
 
-        if (loop_state == L_LOAD || loop_state == L_SECOND) begin
+        if (loop_state == L_FIRST) begin
+            next_y <= ram_y;
+            next_co <= ram_co;
+            next_cg <= ram_cg;
+        end
+        if (loop_state == L_LOAD) begin
+            above_y <= ram_y;
+            above_co <= ram_co;
+            above_cg <= ram_cg;
+            first <= 1'b1;
+        end
+        if (loop_state == L_SECOND) begin
             corner_y <= above_y;
             corner_co <= above_co;
             corner_cg <= above_cg;
-            if (prev_zero) begin
-                above_y <= 12'sd0;
-                above_co <= 12'sd0;
-                above_cg <= 12'sd0;
-            end else begin
-                above_y <= {4'b0000, above_q[25:18]};
-                above_co <= {{3{above_q[17]}}, above_q[17:9]};
-                above_cg <= {{3{above_q[8]}}, above_q[8:0]};
-            end
+            above_y <= next_y;
+            above_co <= next_co;
+            above_cg <= next_cg;
+            slope_y <= next_y - above_y;
+            slope_co <= next_co - above_co;
+            slope_cg <= next_cg - above_cg;
+            corner_ge <= {above_cg >= next_cg, above_co >= next_co, above_y >= next_y};
+            corner_le <= {above_cg <= next_cg, above_co <= next_co, above_y <= next_y};
+            first <= 1'b0;
         end
 
-        if (start) begin
+        if (begin_line) begin
             loop_state <= L_PRIME;
             pixel <= 10'd0;
         end
@@ -579,7 +732,7 @@ module dec_slice #(
                 pixels_done <= 1'b0;
             end else if (out_last)
                 pixels_done <= 1'b1;
-            if (active && (pixels_done || out_last) && !port_open && !done_pulse) begin
+            if (active && (pixels_done || out_last) && !ready_q && !done_pulse) begin
                 active <= 1'b0;
                 done_pulse <= 1'b1;
                 if (!copy)

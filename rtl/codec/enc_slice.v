@@ -22,7 +22,6 @@ module enc_slice #(
     localparam integer LAST_PIXEL = WIDTH - 1;
     localparam integer GROUP_COUNT = WIDTH / 4;
     localparam integer WORD_COUNT = WIDTH / 2;
-    localparam [9:0] PIXELS = WIDTH[9:0];
     localparam [9:0] LAST = LAST_PIXEL[9:0];
     localparam [9:0] GROUPS = GROUP_COUNT[9:0];
     localparam [8:0] WORDS = WORD_COUNT[8:0];
@@ -34,26 +33,48 @@ module enc_slice #(
     reg done_pulse;
     wire start = line_start && !active && !rst;
 
+    // the line state is cleared one clock after the start, from a register,
+    // because the clear reaches most of the slice
+    reg begin_line;
+    reg begin_restart;
+
+    always @(posedge clk) begin
+        begin_line <= start;
+        begin_restart <= line_num[3:0] == 4'd0;
+    end
+
     assign line_idle = !active && !rst;
     assign line_done = done_pulse && !rst;
 
     // pixel input, at most one every two clocks
-    reg [9:0] in_count;
-    reg       took;
-    reg [2:0] in_flight;
-    wire      pop_pixel;
+    reg [9:0]  in_count;
+    reg        in_more;
+    reg        ready_q;
+    reg [2:0]  in_flight;
+    reg        in_valid;
+    reg [23:0] in_rgb;
+    wire       pop_pixel;
 
-    assign pix_ready = active && !rst && in_count != PIXELS && !took && in_flight < 3'd4;
+    // pix_ready and the input pixel are registers, so the port never shares
+    // a path with the slice
+    assign pix_ready = ready_q && !rst;
     wire take = pix_valid && pix_ready;
+    wire more_next = start || (take ? in_count != LAST : in_more);
+    wire [2:0] flight_next = in_flight + {2'b00, take} - {2'b00, pop_pixel};
 
     always @(posedge clk) begin
         if (rst) begin
-            took <= 1'b0;
+            ready_q <= 1'b0;
+            in_more <= 1'b0;
             in_flight <= 3'd0;
+            in_valid <= 1'b0;
         end else begin
-            took <= take;
-            in_flight <= in_flight + take - pop_pixel;
+            ready_q <= (start || active) && more_next && !take && flight_next < 3'd4;
+            in_more <= more_next;
+            in_flight <= flight_next;
+            in_valid <= take;
         end
+        in_rgb <= pix_rgb;
         if (start)
             in_count <= 10'd0;
         else if (take)
@@ -66,9 +87,9 @@ module enc_slice #(
     /* verilator lint_off UNUSEDSIGNAL */
     reg signed [9:0]  stage2_y, stage2_co, stage2_cg;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [9:0] in_r = {2'b00, pix_rgb[23:16]};
-    wire signed [9:0] in_g = {2'b00, pix_rgb[15:8]};
-    wire signed [9:0] in_b = {2'b00, pix_rgb[7:0]};
+    wire signed [9:0] in_r = {2'b00, in_rgb[23:16]};
+    wire signed [9:0] in_g = {2'b00, in_rgb[15:8]};
+    wire signed [9:0] in_b = {2'b00, in_rgb[7:0]};
     wire signed [9:0] in_co = in_r - in_b;
     wire signed [9:0] stage1_cg = stage1_g - stage1_t;
 
@@ -77,7 +98,7 @@ module enc_slice #(
             stage1_valid <= 1'b0;
             stage2_valid <= 1'b0;
         end else begin
-            stage1_valid <= take;
+            stage1_valid <= in_valid;
             stage2_valid <= stage1_valid;
         end
         stage1_co <= in_co;
@@ -135,7 +156,7 @@ module enc_slice #(
     reg  [7:0] cost;
 
     codec_rate #(.WIDTH(WIDTH)) rate (
-        .clk(clk), .rst(rst), .start(start),
+        .clk(clk), .rst(rst), .start(begin_line),
         .cost_valid(cost_valid), .cost(cost),
         .dec_valid(rc_valid), .dec_qp(rc_qp), .dec_reserve(rc_reserve),
         .dec_take(rc_take)
@@ -183,6 +204,7 @@ module enc_slice #(
     reg signed [11:0] lt_x_y, lt_x_co, lt_x_cg;
     reg signed [11:0] lt_b_y, lt_b_co, lt_b_cg;
     reg signed [11:0] lt_c_y, lt_c_co, lt_c_cg;
+    reg signed [11:0] lt_fixed_y, lt_fixed_co, lt_fixed_cg;
     reg signed [11:0] prev_b_y, prev_b_co, prev_b_cg;
     wire signed [11:0] ram_y = prev_zero ? 12'sd0 : {4'b0000, above_q[25:18]};
     wire signed [11:0] ram_co = prev_zero ? 12'sd0 : {{3{above_q[17]}}, above_q[17:9]};
@@ -208,6 +230,9 @@ module enc_slice #(
             lt_b_y <= ram_y;
             lt_b_co <= ram_co;
             lt_b_cg <= ram_cg;
+            lt_fixed_y <= restart && prep_pixel == 10'd0 ? 12'sd128 : ram_y;
+            lt_fixed_co <= restart && prep_pixel == 10'd0 ? 12'sd0 : ram_co;
+            lt_fixed_cg <= restart && prep_pixel == 10'd0 ? 12'sd0 : ram_cg;
             lt_c_y <= prev_b_y;
             lt_c_co <= prev_b_co;
             lt_c_cg <= prev_b_cg;
@@ -224,7 +249,7 @@ module enc_slice #(
         default: ;
         endcase
 
-        if (start) begin
+        if (begin_line) begin
             prep_state <= P_READ;
             prep_pixel <= 10'd0;
         end
@@ -247,34 +272,24 @@ module enc_slice #(
         end
     end
 
-    // selection for each outcome of the compares {c >= a, c <= a, a <= b},
-    // two bits each: above or restart value, left, plane, reused step
-    function [15:0] select_table;
+    // selection flags of one pixel, decoded by the compares {c >= a, c <= a,
+    // a <= b} in the loop: fixed value (above or restart value), left,
+    // c >= max(a, b) possible, c <= min(a, b) possible, median case, reused step
+    function [5:0] select_flags;
         input first, restart_line, reuse, corner_ge_above, corner_le_above;
-        integer index;
-        reg [1:0] choice;
+        reg median;
         begin
-            for (index = 0; index < 8; index = index + 1) begin
-                if (first)
-                    choice = 2'd0;
-                else if (restart_line)
-                    choice = 2'd1;
-                else if (index[2] && corner_ge_above)
-                    choice = index[0] ? 2'd1 : 2'd0;
-                else if (index[1] && corner_le_above)
-                    choice = index[0] ? 2'd0 : 2'd1;
-                else
-                    choice = 2'd2;
-                select_table[2 * index +: 2] = reuse ? 2'd3 : choice;
-            end
+            median = !first && !restart_line && !reuse;
+            select_flags = {reuse, median, median && corner_le_above, median && corner_ge_above,
+                            !reuse && !first && restart_line, !reuse && first};
         end
     endfunction
 
     // terms of one component that do not depend on the left pixel
     reg signed [11:0] pp_b [0:2];
     reg signed [11:0] pp_c [0:2];
-    reg        [15:0] pp_pred_table [0:2];
-    reg        [15:0] pp_round_table [0:2];
+    reg        [5:0]  pp_pred_flags [0:2];
+    reg        [5:0]  pp_round_flags [0:2];
     reg signed [11:0] pp_fixed [0:2];
     reg        [10:0] pp_fixed_round [0:2];
     reg               pp_fixed_neg [0:2];
@@ -289,6 +304,40 @@ module enc_slice #(
     reg        [1:0]  pp_bank;
     reg        [1:0]  pp_slot;
     reg        [2:0]  pp_step_y, pp_step_c;
+    reg        [10:0] pp_mask_y, pp_mask_c;
+    reg               pp_limited;
+
+    // sums of three or four terms in carry-save form, so each is one carry
+    // chain; ones adds the carries in of the negated terms
+    function [11:0] sum3;
+        input [11:0] a, b, c;
+        input        one;
+        reg   [11:0] half;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [11:0] carry;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            half = a ^ b ^ c;
+            carry = (a & b) | (a & c) | (b & c);
+            sum3 = half + {carry[10:0], one};
+        end
+    endfunction
+
+    function [11:0] sum4;
+        input [11:0] a, b, c, d;
+        input [1:0]  ones;
+        reg   [11:0] half, carry, half2;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [11:0] carry2;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            half = a ^ b ^ c;
+            carry = {(a[10:0] & b[10:0]) | (a[10:0] & c[10:0]) | (b[10:0] & c[10:0]), ones[0]};
+            half2 = half ^ carry ^ d;
+            carry2 = (half & carry) | (half & d) | (carry & d);
+            sum4 = half2 + {carry2[10:0], ones[1]};
+        end
+    endfunction
 
     genvar k;
     generate
@@ -297,23 +346,19 @@ module enc_slice #(
             wire signed [11:0] b = k == 0 ? lt_b_y : (k == 1 ? lt_b_co : lt_b_cg);
             wire signed [11:0] c = k == 0 ? lt_c_y : (k == 1 ? lt_c_co : lt_c_cg);
             wire signed [11:0] h = {5'd0, half_of(k == 0 ? lt_step_y : lt_step_c)};
-            wire signed [11:0] init = k == 0 ? 12'sd128 : 12'sd0;
-            wire signed [11:0] fixed = lt_first && restart ? init : b;
+            wire signed [11:0] fixed = k == 0 ? lt_fixed_y : (k == 1 ? lt_fixed_co : lt_fixed_cg);
+            /* verilator lint_off UNUSEDSIGNAL */
             wire signed [11:0] fixed_e = x - fixed;
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire signed [11:0] fixed_up = fixed_e + h;
+            wire        [11:0] fixed_up = sum3(x, ~fixed, h, 1'b1);
+            wire        [11:0] fixed_down = sum3(h, ~x, fixed, 1'b1);
             /* verilator lint_on UNUSEDSIGNAL */
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire signed [11:0] fixed_down = h - fixed_e;
-            /* verilator lint_on UNUSEDSIGNAL */
-            wire signed [11:0] slope = b - c;
 
             always @(posedge clk) begin
                 if (prep_write) begin
                     pp_b[k] <= b;
                     pp_c[k] <= c;
-                    pp_pred_table[k] <= select_table(lt_first, restart, 1'b0, c >= b, c <= b);
-                    pp_round_table[k] <= select_table(lt_first, restart, lt_reserve && lt_slot != 2'd0,
+                    pp_pred_flags[k] <= select_flags(lt_first, restart, 1'b0, c >= b, c <= b);
+                    pp_round_flags[k] <= select_flags(lt_first, restart, lt_reserve && lt_slot != 2'd0,
                                                       c >= b, c <= b);
                     pp_fixed[k] <= fixed;
                     pp_fixed_neg[k] <= fixed_e[11];
@@ -321,10 +366,10 @@ module enc_slice #(
                     pp_x[k] <= x;
                     pp_x_up[k] <= x + h;
                     pp_x_down[k] <= x - h;
-                    pp_slope[k] <= slope;
-                    pp_plane_x[k] <= x - slope;
-                    pp_plane_up[k] <= x - slope + h;
-                    pp_plane_down[k] <= x - slope - h;
+                    pp_slope[k] <= b - c;
+                    pp_plane_x[k] <= sum3(x, ~b, c, 1'b1);
+                    pp_plane_up[k] <= sum4(x, ~b, c, h, 2'b01);
+                    pp_plane_down[k] <= sum4(x, ~b, c, ~h, 2'b11);
                 end
             end
         end
@@ -337,8 +382,11 @@ module enc_slice #(
             pp_reserve <= lt_reserve;
             pp_step_y <= lt_step_y;
             pp_step_c <= lt_step_c;
+            pp_mask_y <= 11'h7ff << lt_step_y;
+            pp_mask_c <= 11'h7ff << lt_step_c;
+            pp_limited <= lt_reserve && lt_slot == 2'd0;
         end
-        if (rst || start)
+        if (rst || begin_line)
             prep_valid <= 1'b0;
         else if (prep_write)
             prep_valid <= 1'b1;
@@ -353,21 +401,37 @@ module enc_slice #(
 
     reg  [1:0]  loop_state;
     reg  [9:0]  pixel;
+    // the left pixel, the prediction, the flipped amount, the sign and the
+    // limit flag are loop registers that feed many carry chains, so each group
+    // of chains gets its own copy. The copies differ in their reset, because
+    // synthesis merges identical registers even when they carry a keep
+    // attribute, and an inverted copy would cost a lut in front of every chain.
     reg  signed [11:0] left [0:2];
-    // a copy of the left pixel for the three compares halves its fan-out
-    (* keep *) reg signed [11:0] left_key [0:2];
+    (* keep *) reg [11:0] left_key [0:2];
+    (* keep *) reg [11:0] left_sign [0:2];
+    (* keep *) reg [11:0] left_chain [0:2];
     reg  signed [11:0] pred [0:2];
-    reg         [10:0] round [0:2];
+    (* keep *) reg [11:0] pred_order [0:2];
+    reg         [11:0] flip [0:2];
+    (* keep *) reg [11:0] flip_order [0:2];
+    (* keep *) reg [10:0] flip_level [0:2];
+    reg                sat [0:2];
+    (* keep *) reg     sat_order [0:2];
     reg                neg [0:2];
+    (* keep *) reg     neg_order [0:2];
+    reg         [2:0]  order [0:2];
+    reg                order_ok;
     reg  signed [6:0]  held [0:2];
     reg         [1:0]  slot;
     reg         [1:0]  bank;
     reg                group_reserve;
     reg         [2:0]  step_y, step_c;
-    reg         [10:0] mask_y, mask_c;
-    reg                limited;
 
-    assign go_first = loop_state == L_FIRST && prep_valid;
+    // the compares for the next pixel are made in the second clock when its
+    // pixels above are latched by then, and otherwise in an extra clock
+    wire order_late = loop_state == L_FIRST && prep_valid && !order_ok;
+
+    assign go_first = loop_state == L_FIRST && prep_valid && order_ok;
 
     wire signed [11:0] recon [0:2];
     wire        [9:0]  mag [0:2];
@@ -375,46 +439,77 @@ module enc_slice #(
     generate
         for (k = 0; k < 3; k = k + 1) begin : loop
             wire signed [11:0] p_pred;
-            wire        [10:0] p_round;
+            wire        [11:0] p_flip;
             wire               p_neg;
+            wire               p_sat;
             wire        [2:0]  step = k == 0 ? step_y : step_c;
-            wire        [10:0] mask = k == 0 ? mask_y : mask_c;
+            wire        [10:0] mask = k == 0 ? pp_mask_y : pp_mask_c;
             wire        [6:0]  held_mag = held[k][6] ? -held[k] : held[k];
+            wire signed [11:0] next_above = k == 0 ? lt_b_y : (k == 1 ? lt_b_co : lt_b_cg);
+            wire signed [11:0] next_corner = k == 0 ? lt_c_y : (k == 1 ? lt_c_co : lt_c_cg);
+            wire        [2:0]  next_order;
+            wire signed [11:0] key = $signed(left_key[k]);
 
-            enc_predict predict (
-                .left(left[k]), .left_key(left_key[k]), .above(pp_b[k]), .corner(pp_c[k]),
-                .pred_table(pp_pred_table[k]), .round_table(pp_round_table[k]),
+            enc_predict #(.CHROMA(k != 0)) predict (
+                .left(left[k]), .order(order[k]), .left_sign(left_sign[k]),
+                .left_chain(left_chain[k]),
+                .pred_flags(pp_pred_flags[k][4:0]), .round_flags(pp_round_flags[k]),
                 .fixed_pred(pp_fixed[k]), .fixed_round(pp_fixed_round[k]), .fixed_neg(pp_fixed_neg[k]),
                 .x(pp_x[k]), .x_up(pp_x_up[k]), .x_down(pp_x_down[k]),
                 .slope(pp_slope[k]), .plane_x(pp_plane_x[k]),
                 .plane_up(pp_plane_up[k]), .plane_down(pp_plane_down[k]),
                 .reuse_round({held_mag, 4'b0000}), .reuse_neg(held[k][6]),
-                .prediction(p_pred), .rounded(p_round), .negative(p_neg)
+                .mask(mask), .limited(pp_limited),
+                .prediction(p_pred), .flipped(p_flip), .negative(p_neg), .saturate(p_sat)
             );
 
             enc_quant #(.CHROMA(k != 0)) quant (
-                .prediction(pred[k]), .rounded(round[k]), .negative(neg[k]), .shift(step),
-                .mask(mask), .limited(limited),
-                .recon(recon[k]), .magnitude(mag[k])
+                .prediction(pred[k]), .prediction_order(pred_order[k]),
+                .flipped(flip[k]), .flipped_order(flip_order[k]), .flipped_level(flip_level[k]),
+                .negative(neg[k]), .negative_order(neg_order[k]),
+                .saturate(sat[k]), .saturate_order(sat_order[k]), .shift(step),
+                .next_above(next_above), .next_corner(next_corner),
+                .recon(recon[k]), .magnitude(mag[k]), .order(next_order)
             );
 
             always @(posedge clk) begin
                 if (go_first) begin
                     pred[k] <= p_pred;
-                    round[k] <= p_round;
+                    pred_order[k] <= p_pred;
+                    flip[k] <= p_flip;
+                    flip_order[k] <= p_flip;
+                    flip_level[k] <= p_flip[10:0];
+                    sat[k] <= p_sat;
+                    sat_order[k] <= p_sat;
                     neg[k] <= p_neg;
+                    neg_order[k] <= p_neg;
                 end
+                if (order_late)
+                    order[k] <= {pp_c[k] >= key, pp_c[k] <= key, key <= pp_b[k]};
                 if (loop_state == L_SECOND) begin
+                    order[k] <= next_order;
                     left[k] <= recon[k];
                     left_key[k] <= recon[k];
+                    left_sign[k] <= recon[k];
+                    left_chain[k] <= recon[k];
                     if (group_reserve && slot == 2'd0)
                         held[k] <= neg[k] ? -$signed({1'b0, mag[k][5:0]}) : $signed({1'b0, mag[k][5:0]});
                 end
-                // pixel 0 indexes its tables with the compares of left and
-                // corner, so both must be known before the first line
+                // pixel 0 decodes its selects with the order bits, so they
+                // must be known before the first line
                 if (rst) begin
+                    pred_order[k] <= 12'd0;
+                    flip_order[k] <= 12'd0;
+                    sat_order[k] <= 1'b0;
+                    neg_order[k] <= 1'b0;
+                    order[k] <= 3'd0;
                     left[k] <= 12'sd0;
-                    left_key[k] <= 12'sd0;
+                    left_key[k] <= 12'hfff;
+                end
+                if (begin_line) begin
+                    left_sign[k] <= 12'h000;
+                    left_chain[k] <= 12'hfff;
+                    flip_level[k] <= 11'd0;
                 end
             end
         end
@@ -426,6 +521,8 @@ module enc_slice #(
     reg        q_reserve;
     reg [9:0]  q_mag_y, q_mag_co, q_mag_cg;
     reg        q_neg_y, q_neg_co, q_neg_cg;
+    reg [9:0]  q_less_y, q_less_co, q_less_cg;
+    reg        q_zero_y, q_zero_co, q_zero_cg;
 
     always @(posedge clk) begin
         wr_en <= 1'b0;
@@ -437,9 +534,6 @@ module enc_slice #(
             bank <= pp_bank;
             group_reserve <= pp_reserve;
             step_y <= pp_step_y;
-            mask_y <= 11'h7ff << pp_step_y;
-            mask_c <= 11'h7ff << pp_step_c;
-            limited <= pp_reserve && pp_slot == 2'd0;
             step_c <= pp_step_c;
             loop_state <= L_SECOND;
         end
@@ -452,6 +546,12 @@ module enc_slice #(
             q_bank <= bank;
             q_reserve <= group_reserve;
             q_mag_y <= mag[0];
+            q_less_y <= mag[0] - 10'd1;
+            q_less_co <= mag[1] - 10'd1;
+            q_less_cg <= mag[2] - 10'd1;
+            q_zero_y <= mag[0] == 10'd0;
+            q_zero_co <= mag[1] == 10'd0;
+            q_zero_cg <= mag[2] == 10'd0;
             q_mag_co <= mag[1];
             q_mag_cg <= mag[2];
             q_neg_y <= neg[0];
@@ -459,14 +559,19 @@ module enc_slice #(
             q_neg_cg <= neg[2];
             pixel <= pixel + 10'd1;
             loop_state <= pixel == LAST ? L_IDLE : L_FIRST;
+            order_ok <= prep_valid || prep_state == P_CALC;
         end
         default: ;
         endcase
 
-        if (start) begin
+        if (order_late)
+            order_ok <= 1'b1;
+
+        if (begin_line) begin
             loop_state <= L_FIRST;
             pixel <= 10'd0;
-            restart <= line_num[3:0] == 4'd0;
+            order_ok <= 1'b1;
+            restart <= begin_restart;
         end
         if (rst) begin
             loop_state <= L_IDLE;
@@ -491,16 +596,19 @@ module enc_slice #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire signed [10:0] q_co = q_neg_co ? -$signed({1'b0, q_mag_co}) : $signed({1'b0, q_mag_co});
     wire signed [10:0] q_cg = q_neg_cg ? -$signed({1'b0, q_mag_cg}) : $signed({1'b0, q_mag_cg});
-    wire [9:0] f_y = q_neg_y && q_mag_y != 10'd0 ? q_mag_y - 10'd1 : q_mag_y;
-    wire [9:0] f_co = q_neg_co && q_mag_co != 10'd0 ? q_mag_co - 10'd1 : q_mag_co;
-    wire [9:0] f_cg = q_neg_cg && q_mag_cg != 10'd0 ? q_mag_cg - 10'd1 : q_mag_cg;
+
+    // the magnitude less one and its zero test come with the magnitude, so the
+    // running size has no carry chain
+    wire [9:0] f_y = q_neg_y && !q_zero_y ? q_less_y : q_mag_y;
+    wire [9:0] f_co = q_neg_co && !q_zero_co ? q_less_co : q_mag_co;
+    wire [9:0] f_cg = q_neg_cg && !q_zero_cg ? q_less_cg : q_mag_cg;
     wire       first_q = q_slot == 2'd0;
     wire [9:0] fold_y_next = (first_q ? 10'd0 : fold_y) | f_y;
     wire [9:0] fold_co_next = (first_q ? 10'd0 : fold_co) | f_co;
     wire [9:0] fold_cg_next = (first_q ? 10'd0 : fold_cg) | f_cg;
-    wire       any_y_next = (!first_q && any_y) || q_mag_y != 10'd0;
-    wire       any_co_next = (!first_q && any_co) || q_mag_co != 10'd0;
-    wire       any_cg_next = (!first_q && any_cg) || q_mag_cg != 10'd0;
+    wire       any_y_next = (!first_q && any_y) || !q_zero_y;
+    wire       any_co_next = (!first_q && any_co) || !q_zero_co;
+    wire       any_cg_next = (!first_q && any_cg) || !q_zero_cg;
 
     function [3:0] size_of;
         input [9:0] fold;
@@ -556,14 +664,72 @@ module enc_slice #(
         end
     endfunction
 
+    // size code and four values of one component
+    function [6:0] part_cost;
+        input [3:0] n;
+        input [3:0] previous;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [9:0] code;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            code = size_code(n, previous);
+            part_cost = {1'b0, n, 2'b00} + {4'd0, code[9:7]};
+        end
+    endfunction
+
     reg  [3:0] prev_n_y, prev_n_co, prev_n_cg;
-    wire [9:0] code_y = size_code(n_y, prev_n_y);
-    wire [9:0] code_co = size_code(n_co, prev_n_co);
-    wire [9:0] code_cg = size_code(n_cg, prev_n_cg);
-    wire [20:0] header = ((({14'd0, code_y[6:0]} << code_co[9:7]) | {14'd0, code_co[6:0]}) << code_cg[9:7])
-                         | {14'd0, code_cg[6:0]};
-    wire [4:0] header_len = {2'b00, code_y[9:7]} + {2'b00, code_co[9:7]} + {2'b00, code_cg[9:7]};
-    wire [4:0] triple_len = n_y + n_co + n_cg;
+    reg        gc_valid;
+    reg  [1:0] gc_bank;
+    reg        gc_reserve;
+    reg  [9:0] gc_code_y, gc_code_co, gc_code_cg;
+    reg  [3:0] gc_n_y, gc_n_co, gc_n_cg;
+    reg  [6:0] gc_part_y, gc_part_co, gc_part_cg;
+
+    // the size codes and the cost of each component are made in one clock,
+    // and the header and the group cost in the next
+    always @(posedge clk) begin
+        gc_valid <= 1'b0;
+        if (g_valid) begin
+            gc_valid <= 1'b1;
+            gc_bank <= g_bank;
+            gc_reserve <= g_reserve;
+            gc_code_y <= size_code(n_y, prev_n_y);
+            gc_code_co <= size_code(n_co, prev_n_co);
+            gc_code_cg <= size_code(n_cg, prev_n_cg);
+            gc_part_y <= part_cost(n_y, prev_n_y);
+            gc_part_co <= part_cost(n_co, prev_n_co);
+            gc_part_cg <= part_cost(n_cg, prev_n_cg);
+            gc_n_y <= n_y;
+            gc_n_co <= n_co;
+            gc_n_cg <= n_cg;
+            if (g_reserve) begin
+                prev_n_y <= 4'd0;
+                prev_n_co <= 4'd0;
+                prev_n_cg <= 4'd0;
+            end else begin
+                prev_n_y <= n_y;
+                prev_n_co <= n_co;
+                prev_n_cg <= n_cg;
+            end
+        end
+        cost_valid <= gc_valid;
+        cost <= gc_reserve ? RESERVE_BITS[7:0]
+                           : {1'b0, gc_part_y} + {1'b0, gc_part_co} + {1'b0, gc_part_cg};
+        if (begin_line) begin
+            prev_n_y <= 4'd0;
+            prev_n_co <= 4'd0;
+            prev_n_cg <= 4'd0;
+        end
+        if (rst) begin
+            cost_valid <= 1'b0;
+            gc_valid <= 1'b0;
+        end
+    end
+
+    wire [20:0] header = ((({14'd0, gc_code_y[6:0]} << gc_code_co[9:7]) | {14'd0, gc_code_co[6:0]})
+                          << gc_code_cg[9:7]) | {14'd0, gc_code_cg[6:0]};
+    wire [4:0] header_len = {2'b00, gc_code_y[9:7]} + {2'b00, gc_code_co[9:7]} + {2'b00, gc_code_cg[9:7]};
+    wire [4:0] triple_len = {1'b0, gc_n_y} + {1'b0, gc_n_co} + {1'b0, gc_n_cg};
 
     reg [20:0] grp_header [0:3];
     reg [4:0]  grp_header_len [0:3];
@@ -575,121 +741,134 @@ module enc_slice #(
     reg [3:0]  grp_reserve;
 
     always @(posedge clk) begin
-        cost_valid <= 1'b0;
-        if (g_valid) begin
-            cost_valid <= 1'b1;
-            grp_reserve[g_bank] <= g_reserve;
-            if (g_reserve) begin
-                grp_header[g_bank] <= {4'd0, grp_y[{g_bank, 2'd0}][4:0],
-                                         grp_co[{g_bank, 2'd0}][5:0], grp_cg[{g_bank, 2'd0}][5:0]};
-                grp_header_len[g_bank] <= RESERVE_BITS[4:0];
-                grp_len[g_bank] <= 5'd0;
-                cost <= RESERVE_BITS[7:0];
-                prev_n_y <= 4'd0;
-                prev_n_co <= 4'd0;
-                prev_n_cg <= 4'd0;
+        if (gc_valid) begin
+            grp_reserve[gc_bank] <= gc_reserve;
+            grp_n_y[gc_bank] <= gc_n_y;
+            grp_n_co[gc_bank] <= gc_n_co;
+            grp_n_cg[gc_bank] <= gc_n_cg;
+            if (gc_reserve) begin
+                grp_header[gc_bank] <= {4'd0, grp_y[{gc_bank, 2'd0}][4:0],
+                                          grp_co[{gc_bank, 2'd0}][5:0], grp_cg[{gc_bank, 2'd0}][5:0]};
+                grp_header_len[gc_bank] <= RESERVE_BITS[4:0];
+                grp_len[gc_bank] <= 5'd0;
             end else begin
-                grp_header[g_bank] <= header;
-                grp_header_len[g_bank] <= header_len;
-                grp_len[g_bank] <= triple_len;
-                grp_n_y[g_bank] <= n_y;
-                grp_n_co[g_bank] <= n_co;
-                grp_n_cg[g_bank] <= n_cg;
-                cost <= {3'b000, header_len} + {1'b0, triple_len, 2'b00};
-                prev_n_y <= n_y;
-                prev_n_co <= n_co;
-                prev_n_cg <= n_cg;
+                grp_header[gc_bank] <= header;
+                grp_header_len[gc_bank] <= header_len;
+                grp_len[gc_bank] <= triple_len;
             end
         end
-        if (start) begin
-            prev_n_y <= 4'd0;
-            prev_n_co <= 4'd0;
-            prev_n_cg <= 4'd0;
-        end
-        if (rst)
-            cost_valid <= 1'b0;
     end
 
-    // packer, field read, assembly and alignment
+    // packer: field read, assembly and two alignment stages run without
+    // stalls into a queue of eight fields, and a field is launched only against
+    // a free place in that queue, so no stall signal runs back through them
+    localparam [3:0] PLACES = 4'd8;
+
     reg  [2:0]  pk_field;
     reg  [1:0]  pk_bank;
     reg  [9:0]  pk_groups;
+    reg  [3:0]  credits;
+    reg         credit_ok;
     reg         fr_valid;
     reg         fr_header;
     reg  [20:0] fr_value;
     reg  [4:0]  fr_len;
+    reg  [4:0]  fr_pad;
     reg  [9:0]  fr_y;
     reg  [10:0] fr_co, fr_cg;
-    reg  [3:0]  fr_n_co, fr_n_cg;
+    reg  [3:0]  fr_n_cg;
+    reg  [4:0]  fr_n_low;
     reg         fa_valid;
     reg  [28:0] fa_value;
     reg  [4:0]  fa_len;
+    reg  [4:0]  fa_pad;
     reg         fb_valid;
     reg  [31:0] fb_bits;
-    reg  [5:0]  fb_len;
+    reg  [4:0]  fb_len;
+    reg  [3:0]  offset;
+    reg         fc_valid;
+    reg  [47:0] fc_bits;
+    reg  [4:0]  fc_len;
+    reg  [47:0] field_bits [0:7];
+    reg  [4:0]  field_len [0:7];
+    reg  [2:0]  field_wr, field_rd;
+    reg  [3:0]  field_count;
     reg  [63:0] acc;
     reg  [6:0]  count;
     reg  [8:0]  words_out;
-    reg         word_last;
-    reg         word_full;
-    reg  [15:0] word_reg;
-
     reg         pk_done;
+    reg         flush;
     reg         words_done;
+    reg         release_q;
+    reg  [1:0]  release_bank;
 
-    // the group and word limits are flags, and the append test reads the
-    // count register, so the stall chain back to launch stays a few lut levels
-    wire out_free = !word_full || word_ready;
-    wire flushing = pk_done && !fr_valid && !fa_valid && !fb_valid;
-    wire emit = active && out_free && !words_done && (count >= 7'd16 || flushing);
-    wire [6:0] count_kept = !emit ? count : (count >= 7'd16 ? count - 7'd16 : 7'd0);
-    wire append = fb_valid && (emit ? count <= 7'd48 : count <= 7'd32);
-    wire fb_free = !fb_valid || append;
-    wire fa_free = !fa_valid || fb_free;
-    wire fr_free = !fr_valid || fa_free;
-    wire launch = grp_ready[pk_bank] && fr_free && !pk_done;
+    // output register and skid register
+    reg         out_full, skid_full;
+    reg         out_last, skid_last;
+    reg  [15:0] out_data, skid_data;
+
+    wire launch = grp_ready[pk_bank] && credit_ok && !pk_done;
     wire last_field = grp_reserve[pk_bank] || pk_field == 3'd4;
+    wire field_ready = field_count != 4'd0;
+    wire emit = active && !skid_full && !words_done && (count[6:4] != 3'b000 || flush);
+    wire append = field_ready && (emit ? count <= 7'd48 : count <= 7'd32);
+    wire [3:0] credits_next = credits - {3'b000, launch} + {3'b000, append};
 
-    assign packer_release = launch && last_field;
-    assign packer_bank = pk_bank;
+    assign packer_release = release_q;
+    assign packer_bank = release_bank;
 
     wire [3:0]  pk_slot = {pk_bank, pk_field[1:0] - 2'd1};
     wire [3:0]  pn_y = grp_n_y[pk_bank];
     wire [3:0]  pn_co = grp_n_co[pk_bank];
     wire [3:0]  pn_cg = grp_n_cg[pk_bank];
+    wire [4:0]  pk_len = pk_field == 3'd0 ? grp_header_len[pk_bank] : grp_len[pk_bank];
     wire [9:0]  mv_y = grp_y[pk_slot] & ~(10'h3ff << pn_y);
     wire [10:0] mv_co = grp_co[pk_slot] & ~(11'h7ff << pn_co);
     wire [10:0] mv_cg = grp_cg[pk_slot] & ~(11'h7ff << pn_cg);
-    wire [28:0] triple = ((({19'd0, fr_y} << fr_n_co) | {18'd0, fr_co}) << fr_n_cg) | {18'd0, fr_cg};
+    wire [28:0] triple = ({19'd0, fr_y} << fr_n_low) | ({18'd0, fr_co} << fr_n_cg) | {18'd0, fr_cg};
 
+    // fields leave the queue at the bit offset that the accumulator has then,
+    // because words leave it whole
     always @(posedge clk) begin
-        if (launch) begin
-            fr_header <= pk_field == 3'd0;
-            fr_value <= grp_header[pk_bank];
-            fr_len <= pk_field == 3'd0 ? grp_header_len[pk_bank] : grp_len[pk_bank];
-            fr_y <= mv_y;
-            fr_co <= mv_co;
-            fr_cg <= mv_cg;
-            fr_n_co <= pn_co;
-            fr_n_cg <= pn_cg;
+        fr_header <= pk_field == 3'd0;
+        fr_value <= grp_header[pk_bank];
+        fr_len <= pk_len;
+        fr_pad <= 5'd29 - pk_len;
+        fr_y <= mv_y;
+        fr_co <= mv_co;
+        fr_cg <= mv_cg;
+        fr_n_cg <= pn_cg;
+        fr_n_low <= {1'b0, pn_co} + {1'b0, pn_cg};
+        fa_value <= fr_header ? {8'd0, fr_value} : triple;
+        fa_len <= fr_len;
+        fa_pad <= fr_pad;
+        fb_bits <= {fa_value, 3'b000} << fa_pad;
+        fb_len <= fa_len;
+        fc_bits <= {fb_bits, 16'h0000} >> offset;
+        fc_len <= fb_len;
+        if (fc_valid) begin
+            field_bits[field_wr] <= fc_bits;
+            field_len[field_wr] <= fc_len;
         end
-        if (fa_free && fr_valid) begin
-            fa_value <= fr_header ? {8'd0, fr_value} : triple;
-            fa_len <= fr_len;
-        end
-        if (fb_free && fa_valid) begin
-            fb_bits <= {fa_value, 3'b000} << (5'd29 - fa_len);
-            fb_len <= {1'b0, fa_len};
-        end
+        release_q <= launch && last_field && !rst;
+        release_bank <= pk_bank;
 
-        if (rst || start) begin
+        if (rst || begin_line) begin
             pk_field <= 3'd0;
             pk_bank <= 2'd0;
             pk_groups <= 10'd0;
             pk_done <= 1'b0;
+            credits <= PLACES;
+            credit_ok <= 1'b1;
+            flush <= 1'b0;
             fr_valid <= 1'b0;
             fa_valid <= 1'b0;
             fb_valid <= 1'b0;
+            fc_valid <= 1'b0;
+            offset <= 4'd0;
+            field_wr <= 3'd0;
+            field_rd <= 3'd0;
+            field_count <= 4'd0;
         end else begin
             if (launch) begin
                 pk_field <= last_field ? 3'd0 : pk_field + 3'd1;
@@ -699,51 +878,77 @@ module enc_slice #(
                     pk_done <= pk_groups == GROUPS - 10'd1;
                 end
             end
-            if (fr_free)
-                fr_valid <= launch;
-            if (fa_free)
-                fa_valid <= fr_valid;
-            if (fb_free)
-                fb_valid <= fa_valid;
+            credits <= credits_next;
+            credit_ok <= credits_next != 4'd0;
+            flush <= pk_done && credits_next == PLACES;
+            fr_valid <= launch;
+            fa_valid <= fr_valid;
+            fb_valid <= fa_valid;
+            fc_valid <= fb_valid;
+            if (fb_valid)
+                offset <= offset + fb_len[3:0];
+            field_wr <= field_wr + {2'b00, fc_valid};
+            field_rd <= field_rd + {2'b00, append};
+            field_count <= field_count + {3'b000, fc_valid} - {3'b000, append};
         end
     end
 
     always @(posedge clk) begin
-        if (rst || start) begin
+        if (rst || begin_line) begin
             grp_ready <= 4'b0000;
         end else begin
-            if (g_valid)
-                grp_ready[g_bank] <= 1'b1;
-            if (packer_release)
+            if (gc_valid)
+                grp_ready[gc_bank] <= 1'b1;
+            if (launch && last_field)
                 grp_ready[pk_bank] <= 1'b0;
         end
     end
 
+    // accumulator; the field only moves by whole words here
+    wire [1:0]  word_at = emit ? count[5:4] - 2'd1 : count[5:4];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] placed = {field_bits[field_rd], 16'h0000} >> {word_at, 4'b0000};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [6:0]  count_kept = !emit ? count : (count[6:4] != 3'b000 ? count - 7'd16 : 7'd0);
+
     always @(posedge clk) begin
-        acc <= (emit ? {acc[47:0], 16'h0000} : acc) | (append ? {fb_bits, 32'd0} >> count_kept : 64'd0);
-        count <= count_kept + (append ? {1'b0, fb_len} : 7'd0);
-        if (emit) begin
-            word_reg <= acc[63:48];
-            word_last <= words_out == WORDS - 9'd1;
-        end
-        if (rst || start) begin
+        if (emit)
+            acc <= {acc[47:0], 16'h0000} | (append ? placed : 64'd0);
+        else
+            acc <= acc | (append ? placed : 64'd0);
+        count <= count_kept + (append ? {2'b00, field_len[field_rd]} : 7'd0);
+        if (rst || begin_line) begin
             acc <= 64'd0;
             count <= 7'd0;
             words_out <= 9'd0;
             words_done <= 1'b0;
-            word_full <= 1'b0;
-        end else begin
-            if (emit) begin
-                words_out <= words_out + 9'd1;
-                words_done <= words_out == WORDS - 9'd1;
-                word_full <= 1'b1;
-            end else if (word_ready)
-                word_full <= 1'b0;
+        end else if (emit) begin
+            words_out <= words_out + 9'd1;
+            words_done <= words_out == WORDS - 9'd1;
         end
     end
 
-    assign word_valid = word_full && !rst;
-    assign word_data = word_reg;
+    // word port behind a skid register, so word_ready reaches only these registers
+    always @(posedge clk) begin
+        if (!out_full || word_ready) begin
+            out_data <= skid_full ? skid_data : acc[63:48];
+            out_last <= skid_full ? skid_last : words_out == WORDS - 9'd1;
+        end else if (emit) begin
+            skid_data <= acc[63:48];
+            skid_last <= words_out == WORDS - 9'd1;
+        end
+        if (rst || begin_line) begin
+            out_full <= 1'b0;
+            skid_full <= 1'b0;
+        end else if (!out_full || word_ready) begin
+            out_full <= skid_full || emit;
+            skid_full <= 1'b0;
+        end else if (emit)
+            skid_full <= 1'b1;
+    end
+
+    assign word_valid = out_full && !rst;
+    assign word_data = out_data;
 
     // line end
     always @(posedge clk) begin
@@ -754,7 +959,7 @@ module enc_slice #(
         end else begin
             if (start)
                 active <= 1'b1;
-            if (word_valid && word_ready && word_last) begin
+            if (word_valid && word_ready && out_last) begin
                 active <= 1'b0;
                 done_pulse <= 1'b1;
                 prev_zero <= 1'b0;

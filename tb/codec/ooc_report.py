@@ -8,6 +8,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--freq", type=float, required=True)
 parser.add_argument("--dir", required=True)
+parser.add_argument("--seeds", type=int, required=True)
 parser.add_argument("units", nargs="+")
 args = parser.parse_args()
 
@@ -44,9 +45,10 @@ for unit in args.units:
     stat = read(stat_path)
     synth = {c: count(stat, c, stat_path) for c in ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD")} if stat else {}
     logs = sorted(glob.glob(os.path.join(args.dir, f"{unit}.s*.log")))
-    if not logs:
-        errors.append(f"{unit}: no place and route log")
+    if len(logs) != args.seeds:
+        errors.append(f"{unit}: {len(logs)} place and route logs, expected {args.seeds}")
     best = None
+    worst = None
     for path in logs:
         text = read(path)
         seed = re.search(r"\.s(\d+)\.log$", path).group(1)
@@ -64,6 +66,8 @@ for unit in args.units:
         print(f"{unit:16} {seed:>4} {fmax:9.2f} {comb:6d} {ff:6d} {ramw:5d} {bram:6d}")
         if best is None or fmax > best[1]:
             best = (seed, fmax)
+        if worst is None or fmax < worst[1]:
+            worst = (seed, fmax)
     if synth:
         print(f"{unit:16} synth LUT4 {synth['LUT4']} CCU2C {synth['CCU2C']} FF {synth['TRELLIS_FF']} "
               f"DP16KD {synth['DP16KD']}")
@@ -71,10 +75,9 @@ for unit in args.units:
             if synth["DP16KD"] < 1:
                 errors.append(f"{unit}: previous line not in DP16KD")
     if best:
-        verdict = "met" if best[1] >= args.freq else "MISSED"
-        print(f"{unit:16} best seed {best[0]} {best[1]:.2f} MHz, {args.freq:.0f} MHz {verdict}")
-        if best[1] < args.freq:
-            errors.append(f"{unit}: best {best[1]:.2f} MHz below {args.freq:.0f} MHz")
+        print(f"{unit:16} worst seed {worst[0]} {worst[1]:.2f} MHz, best seed {best[0]} {best[1]:.2f} MHz")
+        if worst[1] < args.freq:
+            errors.append(f"{unit}: seed {worst[0]} at {worst[1]:.2f} MHz, below {args.freq:.0f} MHz")
 
 for e in errors:
     print("FAIL", e)

@@ -118,3 +118,128 @@ decoder were not tried.
 
 nextpnr with `--threads 1` still used about two cores, so the runs are
 sequential.
+
+## Registered boundary at 140 MHz
+
+The runs above left no margin for the complete design, where the best
+clk_codec was 78.93 MHz and routing made 75 to 80 % of each worst path. The
+out-of-context target was therefore raised to 140 MHz on every seed, and the
+flow was changed to see what the complete design sees. `make ooc-codec` now
+synthesizes each slice inside `tb/codec/ooc_boundary.v`, which registers
+every port as codec_core does, with `synth_ecp5 -nowidelut` as in the
+complete design, and places it at `--freq 140`. Before, the ports were left
+open and their paths were not timed. `tb/codec/ooc_report.py` now fails when
+any seed misses the constraint, and `tb/codec/ooc_levels.py` counts the LUT
+levels of every path outside the two prediction loops against a limit of 6.
+
+The starting tree (rtl/codec of a776ddd) was run through the new flow as a
+side run (`make ooc-codec CODEC_SRC=build/codec-base/rtl
+CODEC_BUILD=build/codec-base`) to give the before figures.
+
+### Causes and fixes
+
+Boundary. The combinational pix_ready and word_ready, the colour transform
+fed straight from pix_rgb and the line start that cleared most of the slice
+in the clock of line_start all put codec_core's logic on slice paths. Once
+the harness registered the ports, the start was the first limit:
+
+    clk-to-q 0.40 0.40 slice.active_TRELLIS_FF_Q.Q
+    logic 0.18 2.68 slice.rate.start_LUT4_Z.F
+    setup 0.00 8.46 slice.rate.dec_reserve_TRELLIS_FF_Q_DI_LUT4_D_C_TRELLIS_FF_Q_4.DI
+    1.48 ns logic, 6.99 ns routing
+
+pix_ready and word_ready are now registers, the pixel and the taken word go
+into input registers, the encoder's word port has a skid register, and the
+line state is set one clock after line_start from a register. The port
+behaviour and the decoder's latency (pixel k at 54 + 2k clocks) did not
+change, and the decoder's lead was shortened from 48 to 47 clocks to keep it.
+
+Register copies. The earlier `left_key` copy never existed in the netlist:
+Yosys merged it, and every other keep copy, back into `left`, as the bit
+numbers of the netlist showed (`left`, `left_key`, `left_sign` and
+`left_chain` all on bits 1990, 1992, 1996, ...). The copies now differ in
+their reset value or reset signal, which keeps them apart.
+
+Encoder loop. The compares of the left neighbour moved into the second clock
+of the previous pixel, where they are formed in carry-save form beside the
+reconstruction sum, so the first clock starts from registered order bits.
+Static choices became six flags decoded into one-hot selects, every candidate
+is masked and sign-flipped before an and-or, signs come from the top bit of
+a wider difference, and the clamp tests are two more carry chains beside the
+sum. The operand stage's three- and four-term sums became single chains.
+
+Encoder packer and group close. The stall chain from the accumulator back to
+the banks was replaced by a launch against free places in an eight-field
+queue, the fields are aligned to the word offset before the queue, and the
+accumulator moves them by whole words. The size codes and component costs
+are made one clock before the group cost, which rate control makes up by
+deciding in three clocks instead of four, with the reserve test made for each
+candidate step. The running size takes the magnitude less one from a
+register. The encoder's line time at the full rate is unchanged (980 to 1,197
+clocks at WIDTH 480, 977 to 1,194 before).
+
+Decoder. The ring load's room test is computed from values known before the
+pixel step is decided. The header parse decodes the start of the third size
+code one-hot from the window and selects the header length among the nine
+offsets, which removed the chain of shifts and the adder:
+
+    clk-to-q 0.40 0.40 slice.window_TRELLIS_FF_Q_30.Q
+    logic 0.18 6.30 slice.parse_len_CCU2C_S1_A0_LUT4_Z.F
+    logic 0.33 7.83 slice.parse_len_CCU2C_S0$CCU2_COMB0.F
+    ERROR: Max frequency for clock 'clk': 125.82 MHz (FAIL at 140.00 MHz)
+
+The sizes are limited while the header waits and made in the clock after
+the parse, the line RAM is read two pixels ahead so the slope and the compare
+of the pixels above are ready one pixel early, and the MED selection is
+one-hot.
+
+### Before and after
+
+Every figure is Fmax in MHz from `make ooc-codec` at 140 MHz, seeds 1 / 2 /
+3 / 4, with the harness and the flow above.
+
+| Unit | WIDTH | Before | After | LUT4 before / after | FF before / after |
+|---|---|---|---|---|---|
+| enc_slice | 640 | 121.82 / 123.73 / 115.87 / 120.60 | 152.18 / 156.84 / 151.08 / 149.81 | 3,650 / 4,959 | 1,422 / 1,912 |
+| dec_slice | 640 | 107.90 / 111.47 / 120.61 / 114.26 | 147.56 / 147.60 / 149.08 / 149.86 | 2,537 / 2,829 | 956 / 1,159 |
+| enc_slice | 480 | 122.38 / 126.29 / 117.25 / 122.74 | 154.08 / 148.50 / 156.81 / 151.61 | 3,654 / 4,961 | 1,420 / 1,910 |
+| dec_slice | 480 | 119.66 / 111.98 / 120.88 / 116.16 | 155.64 / 150.72 / 142.73 / 142.17 | 2,561 / 2,826 | 955 / 1,157 |
+
+LUT4 is nextpnr's TRELLIS_COMB count and FF includes about 60 harness
+registers. An intermediate sweep of the whole tree, after the packer, loop
+and rate-control changes but before the parse, clamp and running-size
+changes, gave 138.97 to 141.46 (encoder, 640), 135.72 to 148.48 (encoder,
+480), 135.98 to 142.01 (decoder, 640) and 125.82 to 140.47 MHz (decoder,
+480). Its worst paths (the loop's second clock and the running size in the
+encoder, the header parse in the decoder) set the last three changes.
+
+The deepest paths outside the prediction loops, counted by
+`tb/codec/ooc_levels.py` on the synthesized netlists, went from 10 (encoder)
+and 11 levels (decoder) in the before tree to 6 and 7. Every encoder path
+outside the loops is within 6 levels. The decoder has 7 levels on 8 (640)
+and 9 (480) register groups: the header length and third size code, the
+ring load and line-buffer store enables (behind the unpacking loop's pixel
+step), the reserve test and step choice of rate control, and a precomputed
+size candidate.
+
+### Not met or not checked
+
+The level limit of 6 is missed by the decoder, so `make ooc-codec` fails on
+its level step. The LUT count grew by 1,300 per encoder and 290 per decoder
+(about 9,600 LUT4 for the six of each), which moves the complete design from
+54,884 to roughly 64,500 TRELLIS_COMB cells (77 % of the device). That was
+estimated from the out-of-context counts and not synthesized. The encoder is
+now 42 % above the requirements' estimate of 3,500 LUTs and the decoder 13 %
+above 2,500.
+
+The level count is this script's model (a LUT4 or carry chain one level, a
+LUT RAM read one, the wide muxes none) on the pre-placement netlist, not a
+timing figure. The names of registers that it prints come from their output
+nets and are sometimes generated ones.
+
+The complete design was not placed and routed with these units, so the
+out-of-context margin is not yet shown to carry over. The decoder rows come
+from a sweep of the decoder alone after its last change, and the encoder
+rows from a sweep of the encoder alone after its last change. The two units
+share only codec_rate.v, which did not change between the two sweeps. nextpnr with
+`--threads 1` used up to two cores, so the runs were sequential.
