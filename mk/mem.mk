@@ -43,7 +43,7 @@ lint-mem:
 # sram side of the unit at full size, out of context, one nextpnr thread
 MEM_OOC     ?= $(MEM_BUILD)/ooc
 MEM_OOC_CLOCKS ?= tests/cases/mem/mem_ooc_clocks.py
-MEM_OOC_RTL := rtl/mem/mem_sram.v rtl/mem/mem_bank.v rtl/mem/mem_scale.v rtl/mem/mem_frame_store.v rtl/mem/mem_dpram.v \
+MEM_OOC_RTL := rtl/mem/mem_sram.v rtl/mem/mem_data_reset.v rtl/mem/mem_bank.v rtl/mem/mem_scale.v rtl/mem/mem_frame_store.v rtl/mem/mem_dpram.v \
                rtl/mem/mem_pulse_merge.v rtl/common/async_fifo.v rtl/common/reset_sync.v rtl/common/sync_bit.v \
                rtl/common/sync_word.v tests/cases/mem/mem_ooc_top.v
 

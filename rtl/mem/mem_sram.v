@@ -58,21 +58,10 @@ module mem_sram #(
 );
 
     // write data and drive stop three cycles into an sram reset, so the
-    // writes already issued to the sram get their data; the delay line
-    // samples a flag that the reset clears, not the reset net itself
-    reg       sram_running;
-    reg [2:0] reset_delay;
+    // writes already issued to the sram get their data
+    wire data_rst;
 
-    always @(posedge clk_sram or posedge rst_sram)
-        if (rst_sram)
-            sram_running <= 1'b0;
-        else
-            sram_running <= 1'b1;
-
-    always @(posedge clk_sram)
-        reset_delay <= {reset_delay[1:0], !sram_running};
-
-    wire data_rst = reset_delay[2];
+    mem_data_reset u_data_rst (.clk(clk_sram), .rst(rst_sram), .data_rst(data_rst));
 
     localparam CL_LINES  = CI_RASTER ? 32 : 720;
     localparam HUD_LINES = CI_RASTER ? 32 : 480;
