@@ -528,7 +528,9 @@ public:
         }
         // a frame skipped because the decoders held the free buffer leaves
         // the last commit in place, even once the raster is locked again; the
-        // frame of that commit is the good verdict just before it
+        // frame of that commit is the good verdict just before it. A record
+        // counts as sent at the end of its line, which can be most of a line
+        // after the receiver's verdict and the commit.
         Time last_commit = -1;
         for (Time ct : commits_)
             if (ct < decide && ct > last_reset)
@@ -536,7 +538,7 @@ public:
         if (last_commit >= 0) {
             int committed = -1;
             for (auto& v : verdicts_)
-                if (v.possibly_good && !v.store_reset && v.time <= last_commit + 2 * US)
+                if (v.possibly_good && !v.store_reset && v.time <= last_commit + Time(raster_.line_period_ps()))
                     committed = v.frame;
             bool listed = false;
             for (auto& k : c)
