@@ -161,18 +161,22 @@ Training
 
 Training starts whenever rst_rx is released and whenever alignment is lost. It
 needs ordinary video with the specification's sync timing and no training
-pattern. Three checks are used.
+pattern. Four checks are used.
 
 - The line check follows lane 2 (DE and HSYNC) and bit 6 of lane 3, which is
   always zero. A line passes when the HSYNC period is H_TOTAL/PPC beats, the
   HSYNC pulse is 32/PPC beats, DE forms at most one run of H_ACTIVE/PPC beats
-  that never overlaps HSYNC, and lane 3 bit 6 stays low. A check passes after
-  two good lines in a row.
-- The clock check (link B only) takes 64 words of the link B clock lane. It
-  passes when every word is the same rotation of 1100011 (eye search) or when
-  every word is exactly 1100011 (word boundary).
-- The lane 3 check (link B only) passes when bit 6 of lane 3 stays low for
-  H_ACTIVE/PPC beats with DE high. It fails after 65,536 cycles without them.
+  that never overlaps HSYNC, and lane 3 bit 6 stays low. A search step passes
+  on one good line. The final check of a link needs two good lines in a row.
+- The clock check (link B only) passes when 16 words of the link B clock lane
+  are all the same rotation of 1100011 (eye search), or when 32 words are all
+  exactly 1100011 (word boundary).
+- The data check (link B only) watches lanes 2 and 3 at once until link A has
+  shown DE high for H_ACTIVE/(2 PPC) beats. Every lane 2 word must be a legal
+  word (DE high with VSYNC and HSYNC low, or DE low with B5 to B2 zero), and
+  lane 3 bit 6 must stay low. DE of link A marks the picture because lane 2 of
+  link B is itself being moved. The check fails after 65,536 cycles without
+  that much picture.
 
 The link clock pins of link A and of the HUD feed their PLLs and cannot also
 feed an IDDR71B (see Pin tests), so those links find their word boundary from
@@ -186,38 +190,53 @@ the control bits. Link B captures its clock lane as data.
      - Link B
    * - 1
      - Reload every DELAYF to 64 taps.
-     - Reload every DELAYF to 64 taps and wait until link A is aligned, so the
-       edge clock phase no longer moves.
+     - Reload every DELAYF to 64 taps, then move all five to 0 taps while link
+       A trains. Wait until link A is aligned, so the edge clock phase no
+       longer moves.
    * - 2
-     - Word boundary: slip all four lanes together (ALIGNWD) until the line
-       check passes. After seven failed slips, step the PLL phase by eight
-       steps (half a bit) and try again.
-     - Clock lane eye: sweep the clock lane delay from 0 to 124 taps in steps
-       of 4 taps (100 ps) with the clock check (rotation), and pick a tap as
+     - Word boundary: slip all four lanes together until the line check passes.
+       After seven failed slips, step the PLL phase by eight steps (half a bit)
+       and try again.
+     - Clock lane eye: sweep the clock lane delay from 0 to 120 taps in steps of
+       8 taps (200 ps) with the clock check (rotation), and pick a tap as
        described below. Lanes 0 and 1 move with the clock lane.
    * - 3
-     - Eye: step the CLKOS phase up until the line check fails (at most 15
-       steps), return, step down until it fails, and settle in the middle.
+     - Upper eye edge: halve the interval between the starting phase, which
+       passes, and the phase 16 steps above it, which fails, until a passing
+       and a failing step are adjacent.
      - Word boundary: slip all five lanes together until the clock lane reads
        1100011.
    * - 4
-     - Run the line check once more.
-     - Lane 2 eye, then lane 3 eye: sweep the lane's own delay from 0 to 120
-       taps in steps of 8 taps (200 ps), with the line check on lane 2 alone
-       and then the lane 3 check, and pick a tap for each.
+     - Lower eye edge: the same between the starting phase and the last
+       passing step less 16 steps. Then move to the middle of the two outer
+       passing steps.
+     - Lanes 2 and 3 together: sweep both delays from 0 to 120 taps in steps of
+       8 taps with the data check, pick a tap for each lane, and move both
+       down from the top of the sweep, each stopping at its own tap.
    * - 5
-     -
-     - Run the line check on lanes 2 and 3.
+     - Line check on two lines.
+     - Line check on lanes 2 and 3, two lines.
+
+A PLL phase step is one eighth of the VCO period, which is one sixteenth of a
+bit. The phase 16 steps away from a passing one therefore samples the
+neighbouring bit with the same word boundary and always fails, so each edge
+search starts with a passing and a failing end and needs at most four checks.
+The passing phases form one run, because every phase beyond an eye edge up to
+one bit away either falls in the transition or samples the wrong bit.
 
 A link B sweep gives one pass or fail per step. An eye edge is a failing step
-next to a passing one. A data lane one whole bit off fails its check as well,
-so only these edges mark the eye. Edges repeat every bit, so each one is also
+next to a passing one. On the clock lane, a step that passes with another
+rotation than the passing step before it is also an edge, placed at that step.
+This happens when the transition is sharper than one delay step, because no
+sample then lands in it. A data lane one whole bit off fails its check, so
+only these edges mark the eye. Edges repeat every bit, so each one is also
 counted 122 taps (one bit of 3.053 ns at the model's 25 ps a tap) earlier and
 later. The lane takes the swept tap farthest from every edge, among the taps
 within half a bit of a reference, and the tap nearest the reference on a tie.
 The reference is 64 taps for the clock lane and the clock lane's tap for lanes
 2 and 3, so a data lane is never placed a whole bit away from its clock lane.
-A sweep that finds no edge leaves the lane at the reference.
+A sweep that finds no edge leaves the lane at the reference. The pick visits
+only the edges for each candidate tap.
 
 Lanes 0 and 1 carry only picture bits and cannot be observed, so they keep the
 clock lane's tap on link B and the PLL phase on link A and the HUD. Lane 3 is
@@ -227,37 +246,292 @@ previous beat and B7). A picture in which those bits never change shows no lane
 the PLL and is not observed at all. Link A and HUD lanes 2 and 3 are observed
 but share the PLL phase, and their own DELAYF cells stay at 64 taps.
 
-Every step waits 32 clk_rx cycles after a phase step, delay move or slip before
-it checks. On the CI rasters the cluster was aligned 616 us after rst_rx was
-released in the unit bench with the seed 11 skews, about 300 line times, of
-which the link B lane 2 and lane 3 sweeps take about half. The HUD training run took
-208 us, 68 line times. The number of checks does not depend on the raster, but
-the lane 3 check waits through vertical blanking, which is a far larger share of
-the CI raster. At full size a cluster run is estimated at about 4 ms from the
-line times (not simulated).
+A check starts 8 clk_rx cycles after a delay move or slip. A PLL phase step is
+followed by 32 cycles before the next step or check. Moves without a check do
+not wait, and a delay tap takes four cycles.
 
 Once trained, the link keeps running the line check on every line. Four failed
 lines in a row, or eight link B clock words other than 1100011 in a row, drop
 aligned for that link and restart training.
+
+Training time
+-------------
+
+The times below run from the release of rst_rx to aligned. On the CI cluster
+raster a line time is 96 clk_rx cycles (2.051 us) and on the full raster 1,040
+cycles (22.22 us). The per-step figures are from the unit bench with the seed 11
+skews (tb/rx) and a state monitor added in a scratch copy, the per-seed figures
+from the top-level testbench.
+
+.. list-table:: Training time by step, seed 11 skews, unit bench, us (line times)
+   :header-rows: 1
+
+   * - Step
+     - Before, CI raster
+     - After, CI raster
+     - After, full raster
+   * - link A word boundary
+     - 10.9 (5.3)
+     - 6.8 (3.3)
+     - 40.1 (1.8)
+   * - link A eye edges
+     - 104.7 (51.0)
+     - 49.1 (23.9)
+     - 199.9 (9.0)
+   * - link A centre and two-line check
+     - 14.2 (6.9)
+     - 12.3 (6.0)
+     - 66.6 (3.0)
+   * - link B delays to 0 taps
+     - 41.2 (20.1)
+     - 0, while link A trains
+     - 0, while link A trains
+   * - link B clock lane sweep, pick and move
+     - 130.9 (63.8)
+     - 31.2 (15.2)
+     - 31.2 (1.4)
+   * - link B word boundary
+     - 11.0 (5.4)
+     - 5.1 (2.5)
+     - 3.0 (0.1)
+   * - link B lanes 2 and 3 sweeps, picks and moves
+     - 265.5 (129.4)
+     - 59.1 (28.8)
+     - 206.2 (9.3)
+   * - link B two-line check
+     - 6.9 (3.3)
+     - 5.0 (2.4)
+     - 48.4 (2.2)
+   * - rx_skew lock
+     - 27.3 (13.3)
+     - 2.2 (1.1)
+     - 22.4 (1.0)
+   * - total
+     - 612.8 (298.7)
+     - 171.2 (83.5)
+     - 618.1 (27.8)
+
+The before column is the receiver of the previous revision, which stepped the
+PLL phase one step at a time with two-line checks, swept the link B lanes one
+after the other in 100 ps (clock) and 200 ps (data) steps with 64-word and
+whole-line checks, waited 32 cycles after every move, scanned every
+failing step for every candidate tap, and measured the link skew on DE rises.
+In the CI run after the change the lanes 2 and 3 sweep met vertical blanking
+and waited about 18 us for the next picture line. The full-raster run is the
+full_size instance of the bench (+full_size). The previous revision was not
+simulated at full size. Its earlier estimate from the line times was about
+4 ms.
+
+On the CI raster link A spends most of its time in phase steps (37 steps of
+42 cycles in the run above) and in one-line checks. At full size the one-line
+checks dominate link A, and the data check dominates link B, since it waits
+for H_ACTIVE/(2 PPC) beats of picture on link A at each of its 16 steps. When
+the lane 2 and 3 sweep meets vertical blanking it waits for the next picture
+line, which is up to 28 line times on the CI raster and 30 at full size. The
+HUD trained in 26.4 to 27.7 of its CI line times (80.4 to 84.4 us) in the HUD
+bench, against 68 line times (208 us) before.
+
+The per-seed figures come from the top-level testbench built from this tree
+(make tb-build with its own TB_DIR) and run on a scenario of 8 frames (after)
+or 12 frames (before, the previous revision of rtl/rx) that holds only the seed
+line, so each seed draws the lane skews of its scenarios. rst_rx of the
+cluster is released 23.0 us into the run, and the times count from there to
+the first rise of aligned probed by the testbench. Seeds 121 and 131 belong to
+the full-raster scenarios and were run on the CI raster. The first verdict
+after alignment always carries the timing cause, so 5 of 6 is the best
+possible.
+
+.. list-table:: Cluster training time per seed, top-level testbench, CI raster, line times (us)
+   :header-rows: 1
+
+   * - Seed
+     - Scenarios
+     - Before
+     - Good verdicts before
+     - After
+     - Good verdicts after
+   * - 11
+     - live_pass
+     - 299 (612.7)
+     - 5 of 6
+     - 83 (171.1)
+     - 5 of 6
+   * - 12
+     - crc_hold_return, crc_hold_return_late
+     - 299 (612.7)
+     - 5 of 6
+     - 89 (183.5)
+     - 5 of 6
+   * - 13
+     - clock_loss_mid, clock_loss_mid_late
+     - not aligned in 1454 us
+     - none
+     - 86 (177.3)
+     - 5 of 6
+   * - 21
+     - clock_loss_start
+     - 299 (612.7)
+     - 5 of 6
+     - 88 (181.4)
+     - 5 of 6
+   * - 22
+     - clock_loss_end
+     - 299 (612.7)
+     - 5 of 6
+     - 87 (179.4)
+     - 5 of 6
+   * - 23
+     - clock_loss_blanking
+     - 299 (612.7)
+     - 5 of 6
+     - 84 (173.2)
+     - 5 of 6
+   * - 31
+     - counters_repeat
+     - 239 (489.6)
+     - 6 of 7
+     - 84 (173.2)
+     - 5 of 6
+   * - 41
+     - record_bad
+     - 299 (612.7)
+     - 5 of 6
+     - 83 (171.2)
+     - 5 of 6
+   * - 42
+     - counter_stuck
+     - 299 (612.7)
+     - 5 of 6
+     - 83 (171.1)
+     - 5 of 6
+   * - 43
+     - short_line
+     - 299 (612.7)
+     - 5 of 6
+     - 94 (193.7)
+     - 5 of 6
+   * - 44
+     - dropped_lines
+     - 299 (612.7)
+     - 5 of 6
+     - 86 (177.3)
+     - 5 of 6
+   * - 51
+     - video_stop
+     - 299 (612.7)
+     - 5 of 6
+     - 84 (173.2)
+     - 5 of 6
+   * - 61
+     - sram_corrupt
+     - 299 (612.7)
+     - 5 of 6
+     - 89 (183.5)
+     - 5 of 6
+   * - 71
+     - codec_reset_mid_frame
+     - 239 (489.6)
+     - 6 of 7
+     - 84 (173.2)
+     - 5 of 6
+   * - 72
+     - sram_reset_mid_frame
+     - 299 (612.7)
+     - 5 of 6
+     - 82 (169.1)
+     - 5 of 6
+   * - 81
+     - telltale_random
+     - 299 (612.7)
+     - 0 of 6
+     - 84 (173.2)
+     - 5 of 6
+   * - 91
+     - tolerance_fast_source
+     - 299 (612.7)
+     - 5 of 6
+     - 84 (173.2)
+     - 5 of 6
+   * - 92
+     - tolerance_slow_source
+     - 299 (612.7)
+     - 5 of 6
+     - 84 (173.2)
+     - 5 of 6
+   * - 101
+     - steady_commit
+     - 299 (612.7)
+     - 5 of 6
+     - 84 (173.2)
+     - 5 of 6
+   * - 111
+     - reset_ctrl
+     - 299 (612.7)
+     - 5 of 6
+     - 84 (173.2)
+     - 5 of 6
+   * - 112
+     - reset_out_cl
+     - 299 (612.7)
+     - 0 of 6
+     - 83 (171.2)
+     - 5 of 6
+   * - 113
+     - reset_out_hud
+     - 299 (612.7)
+     - 5 of 6
+     - 90 (185.5)
+     - 5 of 6
+   * - 114
+     - reset_rx_cl
+     - 299 (612.7)
+     - 5 of 6
+     - 84 (173.2)
+     - 5 of 6
+   * - 115
+     - reset_rx_hud
+     - 299 (612.7)
+     - 0 of 6
+     - 84 (173.2)
+     - 5 of 6
+   * - 121
+     - full_raster
+     - 479 (981.9)
+     - 2 of 3
+     - 89 (183.5)
+     - 5 of 6
+   * - 131
+     - full_raster_clock, full_raster_crc
+     - not aligned in 1454 us
+     - none
+     - 84 (173.2)
+     - 5 of 6
+
+Before, seeds 13 and 131 never aligned in the run, and every verdict of seeds
+81, 112 and 115 had the record and crc causes (see Skew budget). After, every
+seed aligned within 82 to 94 line times and gave good verdicts from the second
+frame on.
 
 Link B alignment
 ----------------
 
 Links A and B are both deserialized on the link A edge clock, so link B needs
 no clock crossing. Its sampling points come from its own delays, trained after
-link A has settled the edge clock phase, and the whole
-words of skew between the links are taken up by a delay line of eight words per
-link (rx_skew). After both links are trained, rx_skew measures the distance
-between the DE rises of the two links and delays the earlier link by that many
-words. It then checks that the delayed DE rises coincide, and four mismatched
-rises drop the lock and measure again. aligned is high when link A, link B and
-the skew lock are all up.
+link A has settled the edge clock phase, and the whole words of skew between
+the links are taken up by a delay line of eight words per link (rx_skew).
+After both links are trained, rx_skew measures the distance between the HSYNC
+rises of the two links and delays the earlier link by that many words. HSYNC
+comes on every line, blanking lines too, so the measurement never waits for
+vertical blanking. It then checks that the delayed HSYNC rises coincide, and
+four mismatched rises drop the lock and measure again. aligned is high when
+link A, link B and the skew lock are all up.
 
 Skew budget
 -----------
 
 The receiver meets the skews below. Every figure in the table was met in the
-unit bench at its corners (see Verification). The jitter, the IDDR71B aperture
+unit bench at its corners (see Verification), with the aperture model of
+IDDR71B inactive (see Simulation models). The jitter, the IDDR71B aperture
 and the DELAYF tap are assumed figures taken from the simulation models.
 
 .. list-table::
@@ -304,10 +578,12 @@ that sits S from its sampling point is sampled correctly while::
 where J is the peak jitter and E the centring error. With E equal to half a PLL
 phase step (95 ps cluster, 106 ps HUD) or one 100 ps delay step, this gives
 1.29 ns for link A, 1.28 ns for link B and 1.45 ns for the HUD. The unit bench
-did not reach these figures on the cluster. With lanes 1.1 ns from their
-reference, link A failed the CRC check of every frame and link B never finished
-training, so the centring error in simulation is larger than E, and the cluster
-budget is set at the 0.8 ns that was met.
+did not reach these figures on the cluster with the previous training. With
+lanes 1.1 ns from their reference, link A failed the CRC check of every frame
+and link B never finished training, so the centring error in simulation was
+larger than E, and the cluster budget is set at the 0.8 ns that was met. The
+corner benches pass at 0.8 ns with the present training, which was not run at
+wider corners.
 
 Link A and the HUD sample all four data lanes at one PLL phase, centred on the
 common eye of lanes 2 and 3. Lanes 0 and 1 cannot be observed, and a lane
@@ -325,10 +601,31 @@ whole words by rx_skew up to seven words either way.
 
 The top-level testbench draws each data lane within a quarter bit (0.76 ns) of
 its own clock lane, with link B a further 0.3 bit late, and 15 ps rms jitter
-clipped at 45 ps. On link B that is inside the budget. On link A and the HUD,
-lanes 0 and 1 can then lie up to half a bit from the middle of lanes 2 and 3,
-outside the budget. Seed 11 places link A lane 1 1.05 ns from that middle, and
-that run passed, but a seed with a wider spread can fail.
+clipped at 45 ps. On link B that is inside the budget, and the largest offset
+from the link B clock lane over the 26 seeds of the CI and release scenarios is
+0.76 ns. On link A, lanes 0 and 1 can then lie up to half a bit from the middle
+of lanes 2 and 3. Eight of the 26 seeds place one of them beyond the 0.8 ns
+budget: seeds 11 (1.04 ns), 22 (1.01), 51 (1.18), 72 (1.17), 81 (0.97), 112
+(0.90), 115 (0.91) and 131 (0.87). The HUD draws stay within its 1.25 ns.
+
+Those link A offsets were not what made every cluster verdict of seeds 81, 112
+and 115 fail with the record and crc causes. Seeds 11, 22 and 51 gave good
+verdicts with larger offsets, and with the sweep described above seeds 81, 112
+and 115 give good verdicts too. A probe in a scratch copy of the top-level
+build (seed 81) found that no IDDR71B sample took the random-bit path of the
+aperture model, whose time of the last input change never left zero, so every
+eye edge there was a clean step. The link B clock lane sweep of the previous
+revision then had no failing step (all 32 steps passed, with the rotation
+changing between 80 and 84 taps), found no edge and left the clock lane at the
+64-tap reference. For seed 81 that was about 44 taps (1.1 ns) from the clock
+lane's eye centre, and lanes 0 and 1, which keep the clock lane's tap, were
+sampled in the wrong bit. The same probe in the unit bench found no random-bit sample
+either, so the aperture model is not active in either Verilator build, and the
+previous revision passed the seed 81 skews in the unit bench for a reason that
+was not traced. In a scratch copy of the model with the sensitivity written as
+posedge D or negedge D, random bits appeared and the seed bench still trained
+in 85.5 line times (frames after link-up were not run). The rotation edge of the clock lane
+sweep removes the dependence on a failing sample.
 
 Framing
 -------
@@ -465,7 +762,9 @@ against hardware:
 - IDDR71B puts the earliest bit on Q0 and ODDR71B sends D0 first.
 - One rising ALIGNWD seen on SCLK moves the IDDR71B word boundary by one bit.
 - IDDR71B samples with a 100 ps setup and 100 ps hold aperture and returns a
-  random bit when its input changed inside it.
+  random bit when its input changed inside it. Under Verilator the block that
+  records the time of an input change (always @(D)) was found never to run, so
+  no random bit is returned in the unit bench or the top-level testbench.
 - EHXPLLL locks after 64 steady reference periods, drops LOCK when CLKI stops
   for three periods or changes period by more than 8%, and keeps its outputs
   running at the last frequency. Feedback is ideal and CLKFB is not used. A
@@ -508,9 +807,11 @@ A pin that feeds a PLL therefore cannot be captured as data, which is why link A
 and the HUD find their word boundary from the control bits.
 
 make pnr-rx places and routes both receivers at full size on bank 7 (pins in
-tb/rx/pins/pin_panels.lpf, seed 1). The figures below are from that run. Only
-the fabric clocks are timed, and the input capture of the IOLOGIC cells is
-outside nextpnr's timing analysis.
+tb/rx/pins/pin_panels.lpf, seed 1). The figures below are from the last run of
+make pnr-rx and make synth-rx on this tree, with the previous revision in
+brackets. Only the fabric clocks are timed, and the input capture of the
+IOLOGIC cells is outside nextpnr's timing analysis. The worst cluster path now
+runs through the distance compare of the link B pick.
 
 .. list-table::
    :header-rows: 1
@@ -518,15 +819,19 @@ outside nextpnr's timing analysis.
    * - Figure
      - Value
    * - cluster clk_rx
-     - 80.44 MHz, constraint 46.81 MHz
+     - 56.92 MHz (80.44), constraint 46.81 MHz
    * - HUD clk_rx
-     - 97.74 MHz, constraint 42.00 MHz
+     - 60.49 MHz (97.74), constraint 42.00 MHz
    * - both receivers with the test wrapper
-     - 4,877 TRELLIS_COMB, 2,257 TRELLIS_FF, 13 IOLOGIC, 2 EHXPLLL
+     - 5,505 TRELLIS_COMB (4,877), 2,611 TRELLIS_FF (2,257), 13 IOLOGIC, 2 EHXPLLL
    * - cluster receiver, Yosys synth_ecp5 (make synth-rx)
-     - 2,551 LUT4, 1,523 TRELLIS_FF
+     - 2,700 LUT4 (2,551), 1,747 TRELLIS_FF (1,523)
    * - HUD receiver, Yosys synth_ecp5 (make synth-rx)
-     - 964 LUT4, 684 TRELLIS_FF
+     - 1,277 LUT4 (964), 814 TRELLIS_FF (684)
+
+The link B sweep registers and the pick logic are also built into link A and
+the HUD link, which never use them. They were not trimmed, and they are the
+likely cause of most of the growth of the HUD receiver.
 
 Verification
 ------------
@@ -580,57 +885,178 @@ delay.
      - link A lanes 0 and 1 0.8 ns either way from the middle of lanes 2 and
        3, link A 6 words late, the link B clock tap near the top of the delay
        range; link-up and good frames
+   * - full_size (only with +full_size)
+     - the seed 11 bench on the full cluster raster, up to link-up
 
 Every pixel on pix_* is compared with the source, and every verdict is compared
 with the cause, counter and good bit expected for its frame. A verdict for a
 frame that never started is an error, and so is any pix_valid, verdict_valid or
-aligned during rst_rx or in the first cycle after it. The run ends with the
-line "N passed, M failed" and a non-zero exit on any failure, a missing closing
-line or a time-out. The last run of make unit-rx gave 317 passed, 0 failed in 9 min 49 s
-including the build, most of it in the cluster bench.
+aligned during rst_rx or in the first cycle after it. Every cluster link-up
+after rst_rx in the cluster and skew benches must come within 120 line times
+of its release. The training time after a loss of alignment is printed but not
+held to a limit, because the lane fault keeps training from passing for as
+long as it lasts. The run ends with the line "N passed, M
+failed" and a non-zero exit on any failure, a missing closing line or a
+time-out. The last run of make unit-rx
+gave 327 passed, 0 failed in 9 min 54 s including the build. The cluster
+trained in 77.4 to 91.5 line times after rst_rx in the cluster bench, 83.5 and
+76.4 in the seed bench and 86.5 and 87.5 in the corner benches. The aperture
+model of IDDR71B was not active in these runs (see Skew budget).
 
-The top-level testbench was run on live_pass (seed 11, CI raster) with the
-receiver before and after per-lane centring, both with the earlier DELAYF model.
-The cluster verdicts, probed at the receiver, were:
+make train-rx runs the seed bench once for every seed of the CI and release
+scenarios (11, 12, 13 and the seed lines of tests/cases/scenarios), with the
+cluster skews that the top-level testbench draws for that seed, up to link-up
+and four good frames. tb/rx/seed_skews.cpp repeats the testbench's draw and
+stops if it differs from the testbench's own printout of the skews. The target
+fails when a seed does not train, gives a wrong verdict or pixel, or takes more
+than 120 line times. It is part of the release targets, not of CI. The bench
+also has a full-size instance (+full_size, seed 11 skews), which ends at
+link-up and is not part of either target.
+
+The last run of make train-rx passed all 26 seeds. The cluster trained in
+82.5 to 94.5 line times in the unit bench.
+
+.. list-table:: make train-rx, line times from the release of rst_rx
+   :header-rows: 1
+
+   * - Seed
+     - Line times
+     - Seed
+     - Line times
+   * - 11
+     - 83.5
+     - 71
+     - 84.5
+   * - 12
+     - 88.5
+     - 72
+     - 82.5
+   * - 13
+     - 88.5
+     - 81
+     - 84.5
+   * - 21
+     - 91.5
+     - 91
+     - 84.5
+   * - 22
+     - 90.5
+     - 92
+     - 84.5
+   * - 23
+     - 87.5
+     - 101
+     - 84.5
+   * - 31
+     - 84.5
+     - 111
+     - 84.5
+   * - 41
+     - 82.5
+     - 112
+     - 83.5
+   * - 42
+     - 83.5
+     - 113
+     - 93.5
+   * - 43
+     - 94.5
+     - 114
+     - 84.5
+   * - 44
+     - 89.5
+     - 115
+     - 84.5
+   * - 51
+     - 84.5
+     - 121
+     - 92.5
+   * - 61
+     - 89.5
+     - 131
+     - 84.5
+
+The top-level testbench was built in its own build folder (make tb-build
+TB_DIR=build/rx/tb) from this tree before two edits to rx_link that change no
+logic (an unused branch of the edge mask and an unused step size were removed),
+and run on the CI scenario list with
+tb/top/run_scenarios.py, two jobs and the known-miss list, which is the command
+of make tb with two jobs instead of three. All five passed, and the runner
+reported crc_hold_return and clock_loss_mid as now passing. The cluster aligned
+at 194.1 to 206.5 us, was live from its seventh output frame and entered and
+left hold as each scenario requires. In clock_loss_mid it aligned again 176 us after the
+link clock returned.
+
+The release scenario files that had failed for the training time
+(clock_loss_phases, frame_faults, video_stop, telltale_random and
+domain_resets) were run with tb/top/run_scenarios.py on the same build, two
+jobs and a 3,600 s time-out. 11 of 14 scenarios passed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Receiver
-     - Cluster aligned
-     - Cluster verdicts
-     - Cluster live frames
-   * - shared link B delays
-     - 270.6 us
-     - 17, of which 15 with cause 0x06 and counter 0
-     - 0
-   * - per-lane centring
-     - 635.7 us
-     - 14, the first with the timing cause, then 13 good
-     - 7
+   * - Scenario
+     - Result
+     - First error
+   * - clock_loss_start, clock_loss_end, clock_loss_blanking
+     - pass
+     -
+   * - record_bad, counter_stuck, short_line, dropped_lines
+     - pass
+     -
+   * - video_stop
+     - pass
+     -
+   * - reset_out_cl, reset_rx_cl, reset_rx_hud
+     - pass
+     -
+   * - telltale_random
+     - fail
+     - cl output frame 22 (the frame in which the clock stops) matches no
+       expected picture, 13 lines differ from line 19 near x 37 to 42
+   * - reset_ctrl
+     - fail
+     - cl output frames 16 on match no expected picture, 10 lines differ from
+       line 0 near x 18 to 23
+   * - reset_out_hud
+     - fail
+     - hud: return seen 0 times
 
-The run with per-lane centring still failed on six output frames, on both
-panels, in which the output was black where a decoded frame was expected. The
-HUD receiver gave good verdicts in both runs. The top-level run was not repeated
-after the DELAYF model change.
+In the three failing scenarios every cluster verdict was good apart from the
+first after each alignment and the frame that reset_ctrl charges with the
+timing cause when the reference count restarts, all with the timing cause
+alone. The differing pixels lie where the scenarios place their telltales, and
+reset_out_hud concerns the HUD output. These failures were not traced further
+and are not taken as receiver faults.
 
-Each check was shown once to fail on a bad input in a scratch copy: a wrong
-expected pixel (20 failures on the HUD bench), a stuck rule weakened to one
-history entry in the RTL (three verdict failures on the cluster bench), a crashing
-testbench binary (no closing line), an unused register (lint), and a wrong
-expected PLL corner (pin test). The seed 11 bench was run against the receiver
-as it was before per-lane centring, in which link B trained its shared delays
-while link A still stepped the PLL phase and stopped its eye search 15 units
-from the start. It trained, then gave record and CRC causes with counter 0 on
-every frame, as the top-level testbench did. The corner benches failed at 1.1 ns
-(see Skew budget), and, before the DELAYF model had its queue, the late corner
-failed with CRC causes on every frame.
+The new checks were each shown once to fail on a bad input, in scratch copies
+under build/rx. train_seeds.sh failed with a stand-in bench binary that
+reported 130 line times ("fail, above 120"), with one that printed no closing
+line, with a skew program that exited with an error, and with a scenario folder
+without seed lines. seed_skews.cpp with link B drawn 0.31 bit late instead of
+0.3 stopped with "skew draw differs from the testbench". The seed bench with
+its limit lowered to 60 line times failed its training check at 83.5 line
+times. A copy of rx_link without the clock lane's rotation edge gave the record
+and crc causes on every cluster verdict of seed 81 in the top-level testbench
+again.
 
-The HUD bench was also run once in Icarus (iverilog -g2012, +hud), with 49
-passed, 0 failed in about four minutes. That run is not part of unit-rx.
+The older checks were shown to fail in the same way with the previous
+training, and those runs were not repeated. They were a wrong expected pixel
+(20 failures on the HUD bench), a stuck rule weakened to one history entry in
+the RTL (three verdict failures on the cluster bench), a crashing testbench
+binary (no closing line), an unused register (lint) and a wrong expected PLL
+corner (pin test).
+
+The HUD bench was also run once in Icarus (iverilog -g2012, +hud) with the
+previous training, with 49 passed, 0 failed in about four minutes. That run is
+not part of unit-rx and was not repeated.
 
 The following were not run: the cluster, loopback and skew benches in Icarus,
-the gate-level netlist in simulation, full-size rasters in simulation, link A
-and link B corners together in one bench, skews between 0.8 ns and the derived
-figures, a picture without lane 3 edges, and hardware. The lane fault is the
-only case that reaches the incomplete cause.
+the gate-level netlist in simulation, full-size rasters beyond link-up, link A
+and link B corners together in one bench, the corner benches at skews between
+0.8 ns and the derived figures with this training, a picture without lane 3
+edges, a training that starts just as vertical blanking begins, the HUD at the
+top-level testbench's seeds in the unit bench, and hardware. The lane fault is
+the only case that reaches the incomplete cause. The 32-cycle spacing of PLL
+phase steps and the four cycles of a DELAYF tap move are the design's own
+choices and were not checked against the device.

@@ -11,6 +11,7 @@ module rx_link #(
     input  wire        eclk,
     input  wire        pin_clk,
     input  wire [3:0]  pin_data,
+    input  wire        de_reference,
     output reg         phase_step,
     output wire        phase_dir,
     output reg  [27:0] lanes,
@@ -20,12 +21,14 @@ module rx_link #(
     localparam LANES = CLOCK_LANE ? 5 : 4;
     localparam [6:0] CLOCK_WORD = 7'b1100011;
 
-    localparam integer SETTLE = 32;
-    localparam integer CLOCK_BEATS = 64;
-    localparam integer EYE_LIMIT = 15;
+    localparam integer SETTLE = 8;
+    localparam integer PHASE_GAP = 32;
+    localparam integer ROTATION_WORDS = 16;
+    localparam integer EXACT_WORDS = 32;
+    localparam signed [6:0] BIT_STEPS = 7'sd16;
     localparam integer TAP_START = 64;
     localparam integer TAPS_PER_UNIT = 4;
-    localparam integer DE_WINDOW = HA_BEATS;
+    localparam integer DE_WINDOW = HA_BEATS / 2;
 
     // capture
     reg        delay_loadn;
@@ -40,7 +43,7 @@ module rx_link #(
         if (CLOCK_LANE) begin : g_pins_clock
             assign pins = {pin_clk, pin_data};
         end else begin : g_pins
-            wire unused_clock = pin_clk;
+            wire unused_clock = pin_clk ^ de_reference;
             assign pins = pin_data;
         end
     endgenerate
@@ -110,9 +113,15 @@ module rx_link #(
         end
     endfunction
 
+    // a legal lane 2 word is picture with quiet sync bits or blanking with empty colour bits
+    function lane2_valid(input [6:0] w);
+        lane2_valid = (w[6] && w[5:4] == 2'b00) || (!w[6] && w[3:0] == 4'b0000);
+    endfunction
+
     // step sequencer: one knob move or slip, a settling time, then a check
     localparam ACT_NONE = 2'd0, ACT_UP = 2'd1, ACT_DOWN = 2'd2, ACT_SLIP = 2'd3;
-    localparam CHK_NONE = 3'd0, CHK_LINES = 3'd1, CHK_ROTATION = 3'd2, CHK_EXACT = 3'd3, CHK_LANE3 = 3'd4;
+    localparam CHK_NONE = 3'd0, CHK_LINES = 3'd1, CHK_ROTATION = 3'd2, CHK_EXACT = 3'd3, CHK_DATA = 3'd4,
+               CHK_LINE = 3'd5;
     localparam SEQ_IDLE = 3'd0, SEQ_ACT = 3'd1, SEQ_SETTLE = 3'd2, SEQ_CHECK = 3'd3, SEQ_DONE = 3'd4;
 
     reg [2:0] seq;
@@ -124,11 +133,12 @@ module rx_link #(
     reg [7:0] count;
     reg [15:0] watch;
     reg [10:0] de_beats;
-    reg       taps_reload;
+    reg       taps_zero;
     reg [3:0] pulses;
     reg [3:0] step_taps;
     reg [1:0] lines_seen;
     reg       result;
+    reg       result3;
     reg       done;
     reg [7:0] taps;
     reg       blocked;
@@ -136,6 +146,11 @@ module rx_link #(
     reg signed [6:0] position;
 
     assign phase_dir = (action == ACT_DOWN);
+
+    // the pll wants its steps spaced, a delay move or slip only waits for the capture pipeline
+    wire       phase_action = !CLOCK_LANE && (action == ACT_UP || action == ACT_DOWN);
+    wire [7:0] settle_len   = phase_action ? PHASE_GAP : (check == CHK_NONE) ? 8'd0 : SETTLE;
+    wire [7:0] clock_words  = (check == CHK_EXACT) ? EXACT_WORDS : ROTATION_WORDS;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -148,6 +163,7 @@ module rx_link #(
             pulses      <= 4'd0;
             lines_seen  <= 2'd0;
             result      <= 1'b0;
+            result3     <= 1'b0;
             done        <= 1'b0;
             phase_step  <= 1'b0;
             delay_move  <= 1'b0;
@@ -160,8 +176,10 @@ module rx_link #(
         end else begin
             done        <= 1'b0;
             check_clear <= 1'b0;
-            if (!delay_loadn || taps_reload)
+            if (!delay_loadn)
                 taps <= TAP_START;
+            if (taps_zero)
+                taps <= 8'd0;
             case (seq)
                 SEQ_IDLE:
                     if (request) begin
@@ -216,38 +234,43 @@ module rx_link #(
 
                 SEQ_SETTLE: begin
                     count <= count + 1'b1;
-                    if (count == SETTLE - 1) begin
+                    if (count + 8'd1 >= settle_len) begin
                         count       <= 8'd0;
                         watch       <= 16'd0;
                         de_beats    <= 11'd0;
                         lines_seen  <= 2'd0;
                         result      <= !blocked;
+                        result3     <= !blocked;
                         check_clear <= 1'b1;
                         seq         <= (check == CHK_NONE) ? SEQ_DONE : SEQ_CHECK;
                     end
                 end
 
                 SEQ_CHECK:
-                    if (check == CHK_LINES) begin
+                    if (check == CHK_LINES || check == CHK_LINE) begin
                         if (line_done) begin
                             lines_seen <= lines_seen + 1'b1;
                             if (!line_ok)
                                 result <= 1'b0;
-                            if (!line_ok || lines_seen == 2'd1)
+                            if (!line_ok || check == CHK_LINE || lines_seen == 2'd1)
                                 seq <= SEQ_DONE;
                         end
-                    end else if (check == CHK_LANE3) begin
-                        // lane 3 bit 6 sits between two picture bits, so only DE beats count
+                    end else if (check == CHK_DATA) begin
+                        // link A marks the picture, because lane 2 of this link is the one that moves.
+                        // lane 3 bit 6 sits between two picture bits, so only picture beats can fail it
                         watch <= watch + 1'b1;
-                        if (lanes[27])
+                        if (!lane2_valid(lanes[20:14]))
                             result <= 1'b0;
-                        if (lanes[20])
+                        if (lanes[27])
+                            result3 <= 1'b0;
+                        if (de_reference)
                             de_beats <= de_beats + 1'b1;
-                        if (lanes[20] && de_beats == DE_WINDOW - 1)
+                        if (de_reference && de_beats == DE_WINDOW - 1)
                             seq <= SEQ_DONE;
                         else if (&watch) begin
-                            result <= 1'b0;
-                            seq    <= SEQ_DONE;
+                            result  <= 1'b0;
+                            result3 <= 1'b0;
+                            seq     <= SEQ_DONE;
                         end
                     end else begin
                         count <= count + 1'b1;
@@ -256,7 +279,7 @@ module rx_link #(
                             result <= 1'b0;
                         if (check == CHK_EXACT && clock_word != CLOCK_WORD)
                             result <= 1'b0;
-                        if (count == CLOCK_BEATS - 1)
+                        if (count == clock_words - 1)
                             seq <= SEQ_DONE;
                     end
 
@@ -271,9 +294,9 @@ module rx_link #(
     localparam ST_INIT   = 4'd0,
                ST_FIRST  = 4'd1,
                ST_JUMP   = 4'd2,
-               ST_UP     = 4'd3,
-               ST_BACK   = 4'd4,
-               ST_DOWN   = 4'd5,
+               ST_SEARCH = 4'd3,
+               ST_MOVE   = 4'd4,
+               ST_JUDGE  = 4'd5,
                ST_CENTER = 4'd6,
                ST_SLIP   = 4'd7,
                ST_VERIFY = 4'd8,
@@ -293,22 +316,31 @@ module rx_link #(
     reg [4:0]        moves;
     reg              jump_up;
     reg signed [6:0] target;
-    reg [4:0]        above;
-    reg [4:0]        below;
     reg [2:0]        bad_lines;
     reg [3:0]        bad_clocks;
     reg [2:0]        loadn_count;
 
-    // per-lane sweep of link B
+    // eye edges of link A and the hud, searched up and then down from the starting point
+    reg              search_up;
+    reg signed [6:0] good;
+    reg signed [6:0] bad;
+    reg signed [6:0] goal;
+    reg signed [6:0] upper;
+
+    // per-lane sweeps of link B
     reg [2:0]        lane_sel;
     reg [31:0]       sweep_pass;
+    reg [31:0]       sweep_pass3;
     reg [31:0]       sweep_seen;
+    reg [6:0]        last_word;
+    reg              last_pass;
     reg [7:0]        reference;
     reg [4:0]        pick_unit;
-    reg [4:0]        pick_fail;
+    reg [31:0]       pick_done;
     reg [7:0]        pick_min;
     reg              best_valid;
     reg [4:0]        best_unit;
+    reg [4:0]        lane2_unit;
     reg [7:0]        best_dist;
     reg [7:0]        best_off;
 
@@ -321,29 +353,52 @@ module rx_link #(
         end
     endtask
 
-    wire [2:0] eye_check = CLOCK_LANE ? CHK_ROTATION : CHK_LINES;
-    wire [2:0] lane_check = (lane_sel == SEL_CLOCK) ? CHK_ROTATION :
-                            (lane_sel == SEL_LANE2) ? CHK_LINES : CHK_LANE3;
+    wire [2:0] eye_check  = CLOCK_LANE ? CHK_ROTATION : CHK_LINE;
+    wire [2:0] lane_check = (lane_sel == SEL_CLOCK) ? CHK_ROTATION : CHK_DATA;
 
-    // distance from a candidate tap to an eye edge, folded by one bit because
-    // edges repeat every bit period. an edge is a failing tap next to a passing
-    // one, since a data lane a whole bit off fails as well
+    // edge search by halving. the step one bit (16 steps) past a passing step samples
+    // the neighbouring bit and must fail, which bounds each search from the start
+    wire signed [6:0] span        = bad - good;
+    wire signed [6:0] half_goal   = good + (span >>> 1);
+    wire              search_done = (span <= 7'sd1) && (span >= -7'sd1);
+
+    // an eye edge is a failing step next to a passing one, two units away at 8 taps a step.
+    // a data lane a whole bit off fails as well, so only these edges mark the eye
+    reg [31:0] edges;
+    integer    e;
+
+    always @* begin
+        edges = 32'd0;
+        for (e = 0; e < 32; e = e + 1)
+            if (sweep_seen[e] && !sweep_pass[e])
+                edges[e] = (e > 1 && sweep_pass[(e+30)%32]) || (e < 30 && sweep_pass[(e+2)%32]);
+    end
+
+    wire [31:0] pending = edges & ~pick_done;
+    reg  [4:0]  pick_fail;
+    integer     f;
+
+    always @* begin
+        pick_fail = 5'd0;
+        for (f = 31; f >= 0; f = f - 1)
+            if (pending[f])
+                pick_fail = f;
+    end
+
+    // distance from a candidate tap to an edge, folded by one bit because edges repeat every bit
     wire [7:0] unit_taps = {1'b0, pick_unit, 2'b00};
     wire [7:0] fail_taps = {1'b0, pick_fail, 2'b00};
     wire [7:0] gap       = (unit_taps > fail_taps) ? unit_taps - fail_taps : fail_taps - unit_taps;
     wire [7:0] wrapped   = (gap > BIT_TAPS) ? gap - BIT_TAPS : BIT_TAPS - gap;
     wire [7:0] pair_dist = (wrapped < gap) ? wrapped : gap;
-    wire       fine_step = (step_taps == TAPS_PER_UNIT);
-    wire [4:0] fail_down = fine_step ? pick_fail - 5'd1 : pick_fail - 5'd2;
-    wire [4:0] fail_up   = fine_step ? pick_fail + 5'd1 : pick_fail + 5'd2;
-    wire       has_down  = fine_step ? (pick_fail != 5'd0) : (pick_fail > 5'd1);
-    wire       has_up    = fine_step ? (pick_fail != 5'd31) : (pick_fail < 5'd30);
-    wire       near_pass = (has_down && sweep_pass[fail_down]) || (has_up && sweep_pass[fail_up]);
-    wire       failed_at = sweep_seen[pick_fail] && !sweep_pass[pick_fail] && near_pass;
-    wire [7:0] dist_now  = (failed_at && pair_dist < pick_min) ? pair_dist : pick_min;
+    wire [7:0] dist_now  = (pending != 32'd0 && pair_dist < pick_min) ? pair_dist : pick_min;
     wire [7:0] off_now   = (unit_taps > reference) ? unit_taps - reference : reference - unit_taps;
     wire       better    = sweep_seen[pick_unit] && (off_now <= BIT_TAPS / 2) &&
                            (!best_valid || dist_now > best_dist || (dist_now == best_dist && off_now < best_off));
+
+    // a clock lane that turns to another rotation between two passing steps crossed a
+    // bit edge without a failing sample, so that step counts as the edge
+    wire rotation_moved = (lane_sel == SEL_CLOCK) && last_pass && result && (clock_word != last_word);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -358,32 +413,39 @@ module rx_link #(
             jump_up     <= 1'b0;
             zero_position <= 1'b0;
             target      <= 7'sd0;
-            above       <= 5'd0;
-            below       <= 5'd0;
             bad_lines   <= 3'd0;
             bad_clocks  <= 4'd0;
             aligned     <= 1'b0;
             delay_loadn <= 1'b0;
             loadn_count <= 3'd0;
             move_mask   <= {LANES{1'b1}};
-            taps_reload <= 1'b0;
+            taps_zero   <= 1'b0;
             use_lane3   <= 1'b1;
+            search_up   <= 1'b1;
+            good        <= 7'sd0;
+            bad         <= 7'sd0;
+            goal        <= 7'sd0;
+            upper       <= 7'sd0;
             lane_sel    <= SEL_CLOCK;
             sweep_pass  <= 32'd0;
+            sweep_pass3 <= 32'd0;
             sweep_seen  <= 32'd0;
+            last_word   <= 7'd0;
+            last_pass   <= 1'b0;
             step_taps   <= TAPS_PER_UNIT;
             reference   <= TAP_START;
             pick_unit   <= 5'd0;
-            pick_fail   <= 5'd0;
+            pick_done   <= 32'd0;
             pick_min    <= 8'hFF;
             best_valid  <= 1'b0;
             best_unit   <= 5'd0;
+            lane2_unit  <= 5'd0;
             best_dist   <= 8'd0;
             best_off    <= 8'd0;
         end else begin
             request       <= 1'b0;
             zero_position <= 1'b0;
-            taps_reload   <= 1'b0;
+            taps_zero     <= 1'b0;
             if (waiting && done)
                 waiting <= 1'b0;
 
@@ -395,21 +457,27 @@ module rx_link #(
             end else if (!waiting && !request) begin
                 case (state)
                     ST_INIT: begin
-                        aligned     <= 1'b0;
-                        delay_loadn <= 1'b0;
-                        move_mask   <= {LANES{1'b1}};
-                        use_lane3   <= 1'b1;
-                        if (loadn_count != 3'd7)
+                        aligned   <= 1'b0;
+                        move_mask <= {LANES{1'b1}};
+                        use_lane3 <= 1'b1;
+                        if (loadn_count != 3'd7) begin
+                            delay_loadn <= 1'b0;
                             loadn_count <= loadn_count + 1'b1;
-                        else if (enable) begin
+                        end else begin
                             delay_loadn <= 1'b1;
                             slips       <= 3'd0;
                             tries       <= 2'd0;
                             if (CLOCK_LANE) begin
-                                lane_sel  <= SEL_CLOCK;
-                                reference <= TAP_START;
-                                state     <= ST_LANE;
-                            end else begin
+                                // every delay goes to the bottom of its range while link A still trains
+                                step_taps <= 2 * TAPS_PER_UNIT;
+                                if (delay_loadn && taps != 8'd0)
+                                    start_step(ACT_DOWN, CHK_NONE);
+                                else if (delay_loadn && enable) begin
+                                    lane_sel  <= SEL_CLOCK;
+                                    reference <= TAP_START;
+                                    state     <= ST_LANE;
+                                end
+                            end else if (enable) begin
                                 start_step(ACT_NONE, eye_check);
                                 state <= ST_FIRST;
                             end
@@ -420,12 +488,14 @@ module rx_link #(
                     ST_FIRST:
                         if (result) begin
                             zero_position <= 1'b1;
-                            above    <= 5'd0;
-                            start_step(ACT_UP, eye_check);
-                            state    <= ST_UP;
+                            start_step(ACT_NONE, CHK_NONE);
+                            search_up <= 1'b1;
+                            good      <= 7'sd0;
+                            bad       <= BIT_STEPS;
+                            state     <= ST_SEARCH;
                         end else if (slips != 3'd6) begin
                             slips <= slips + 1'b1;
-                            start_step(ACT_SLIP, CHK_LINES);
+                            start_step(ACT_SLIP, CHK_LINE);
                         end else begin
                             slips   <= 3'd0;
                             tries   <= tries + 1'b1;
@@ -443,57 +513,67 @@ module rx_link #(
                             start_step(jump_up ? ACT_UP : ACT_DOWN, CHK_NONE);
                         end
 
-                    // eye edges on either side
-                    ST_UP:
-                        if (result && above != EYE_LIMIT) begin
-                            above <= above + 1'b1;
-                            start_step(ACT_UP, eye_check);
-                        end else
-                            state <= ST_BACK;
-
-                    ST_BACK:
-                        if (position == 7'sd0) begin
-                            below <= 5'd0;
-                            start_step(ACT_DOWN, eye_check);
-                            state <= ST_DOWN;
-                        end else
-                            start_step(ACT_DOWN, CHK_NONE);
-
-                    ST_DOWN:
-                        if (result && below != EYE_LIMIT) begin
-                            below <= below + 1'b1;
-                            start_step(ACT_DOWN, eye_check);
+                    // eye edges on either side, each step checked on one line
+                    ST_SEARCH:
+                        if (search_done) begin
+                            if (search_up) begin
+                                upper     <= good;
+                                search_up <= 1'b0;
+                                bad       <= good - BIT_STEPS;
+                                good      <= 7'sd0;
+                            end else begin
+                                target <= (upper + good) >>> 1;
+                                state  <= ST_CENTER;
+                            end
                         end else begin
-                            target <= ($signed({2'b00, above}) - $signed({2'b00, below})) >>> 1;
-                            state  <= ST_CENTER;
+                            goal  <= half_goal;
+                            state <= ST_MOVE;
                         end
 
+                    ST_MOVE:
+                        if (position == goal) begin
+                            start_step(ACT_NONE, CHK_LINE);
+                            state <= ST_JUDGE;
+                        end else
+                            start_step((position < goal) ? ACT_UP : ACT_DOWN, CHK_NONE);
+
+                    ST_JUDGE: begin
+                        if (result)
+                            good <= goal;
+                        else
+                            bad <= goal;
+                        state <= ST_SEARCH;
+                    end
+
+                    // the final decision is taken on two lines
                     ST_CENTER:
                         if (position == target) begin
                             start_step(ACT_NONE, CHK_LINES);
                             state <= ST_VERIFY;
                         end else
-                            start_step(ACT_UP, CHK_NONE);
+                            start_step((position < target) ? ACT_UP : ACT_DOWN, CHK_NONE);
 
-                    // link B, one lane at a time: clock lane, word boundary, lane 2, lane 3.
+                    // link B: clock lane, word boundary, then lanes 2 and 3 together.
                     // lanes 0 and 1 carry no fixed bits and keep the clock lane's delay
                     ST_LANE: begin
-                        taps_reload <= 1'b1;
                         sweep_pass  <= 32'd0;
+                        sweep_pass3 <= 32'd0;
                         sweep_seen  <= 32'd0;
+                        last_pass   <= 1'b0;
                         use_lane3   <= 1'b0;
-                        // data lane checks take lines, so those lanes move in 200 ps steps
-                        step_taps   <= (lane_sel == SEL_CLOCK) ? TAPS_PER_UNIT : 2 * TAPS_PER_UNIT;
-                        case (lane_sel)
-                            SEL_CLOCK: move_mask <= 5'b10011;
-                            SEL_LANE2: move_mask <= 5'b00100;
-                            default:   move_mask <= 5'b01000;
-                        endcase
+                        step_taps   <= 2 * TAPS_PER_UNIT;
+                        if (lane_sel == SEL_CLOCK)
+                            move_mask <= 5'b10011;
+                        else begin
+                            // lanes 2 and 3 were left at the bottom when the clock lane moved on its own
+                            taps_zero <= 1'b1;
+                            move_mask <= 5'b01100;
+                        end
                         state <= ST_ZERO;
                     end
 
                     ST_ZERO:
-                        if (taps_reload)
+                        if (taps_zero)
                             state <= ST_ZERO;
                         else if (taps == 8'd0) begin
                             start_step(ACT_NONE, lane_check);
@@ -502,11 +582,14 @@ module rx_link #(
                             start_step(ACT_DOWN, CHK_NONE);
 
                     ST_SWEEP: begin
-                        sweep_pass[taps[6:2]] <= result;
-                        sweep_seen[taps[6:2]] <= 1'b1;
+                        sweep_pass[taps[6:2]]  <= result && !rotation_moved;
+                        sweep_pass3[taps[6:2]] <= result3;
+                        sweep_seen[taps[6:2]]  <= 1'b1;
+                        last_word <= clock_word;
+                        last_pass <= result;
                         if (taps > 127 - step_taps) begin
                             pick_unit  <= 5'd0;
-                            pick_fail  <= 5'd0;
+                            pick_done  <= 32'd0;
                             pick_min   <= 8'hFF;
                             best_valid <= 1'b0;
                             state      <= ST_PICK;
@@ -514,13 +597,16 @@ module rx_link #(
                             start_step(ACT_UP, lane_check);
                     end
 
-                    // the tap farthest from every failure, within half a bit of the
-                    // reference, and nearest the reference on a tie
-                    ST_PICK: begin
-                        pick_fail <= pick_fail + 1'b1;
-                        pick_min  <= dist_now;
-                        if (pick_fail == 5'd31) begin
+                    // the tap farthest from every edge, within half a bit of the
+                    // reference, and nearest the reference on a tie. only the edges
+                    // are visited for each candidate tap
+                    ST_PICK:
+                        if (sweep_seen[pick_unit] && pending != 32'd0) begin
+                            pick_min  <= dist_now;
+                            pick_done <= pick_done | (32'd1 << pick_fail);
+                        end else begin
                             pick_min  <= 8'hFF;
+                            pick_done <= 32'd0;
                             pick_unit <= pick_unit + 1'b1;
                             if (better) begin
                                 best_valid <= 1'b1;
@@ -531,24 +617,34 @@ module rx_link #(
                             if (pick_unit == 5'd31)
                                 state <= ST_GOTO;
                         end
-                    end
 
                     ST_GOTO:
-                        if (taps[6:2] != best_unit)
-                            start_step(ACT_DOWN, CHK_NONE);
-                        else if (lane_sel == SEL_CLOCK) begin
-                            reference <= taps;
-                            lane_sel  <= SEL_LANE2;
-                            step_taps <= TAPS_PER_UNIT;
-                            slips     <= 3'd0;
-                            start_step(ACT_NONE, CHK_EXACT);
-                            state     <= ST_SLIP;
+                        if (lane_sel == SEL_CLOCK) begin
+                            if (taps[6:2] != best_unit)
+                                start_step(ACT_DOWN, CHK_NONE);
+                            else begin
+                                reference <= taps;
+                                lane_sel  <= SEL_LANE2;
+                                slips     <= 3'd0;
+                                start_step(ACT_NONE, CHK_EXACT);
+                                state     <= ST_SLIP;
+                            end
                         end else if (lane_sel == SEL_LANE2) begin
-                            lane_sel <= SEL_LANE3;
-                            state    <= ST_LANE;
+                            // lane 3 was swept alongside lane 2, its own pick follows
+                            lane2_unit <= best_unit;
+                            lane_sel   <= SEL_LANE3;
+                            sweep_pass <= sweep_pass3;
+                            pick_unit  <= 5'd0;
+                            pick_done  <= 32'd0;
+                            pick_min   <= 8'hFF;
+                            best_valid <= 1'b0;
+                            state      <= ST_PICK;
+                        end else if (taps[6:2] > best_unit || taps[6:2] > lane2_unit) begin
+                            // both lanes leave the top of the sweep together, each stops at its own tap
+                            move_mask <= {1'b0, taps[6:2] > best_unit, taps[6:2] > lane2_unit, 2'b00};
+                            start_step(ACT_DOWN, CHK_NONE);
                         end else begin
                             move_mask <= {LANES{1'b1}};
-                            step_taps <= TAPS_PER_UNIT;
                             use_lane3 <= 1'b1;
                             start_step(ACT_NONE, CHK_LINES);
                             state     <= ST_VERIFY;

@@ -124,7 +124,7 @@ module rx_panel #(
         .CLOCK_LANE(0), .HA_BEATS(HA_BEATS), .HT_BEATS(HT_BEATS), .HSW_BEATS(HSW_BEATS)
     ) u_link_a (
         .clk(clk_rx), .rst(rst_rx), .enable(1'b1), .eclk(clk_edge),
-        .pin_clk(1'b0), .pin_data(lvds_a_data),
+        .pin_clk(1'b0), .pin_data(lvds_a_data), .de_reference(1'b0),
         .phase_step(phase_step), .phase_dir(phase_dir),
         .lanes(a_lanes), .aligned(a_aligned)
     );
@@ -136,7 +136,7 @@ module rx_panel #(
                 .BIT_TAPS(BIT_TAPS)
             ) u_link_b (
                 .clk(clk_rx), .rst(rst_rx), .enable(a_aligned), .eclk(clk_edge),
-                .pin_clk(lvds_b_clk), .pin_data(lvds_b_data),
+                .pin_clk(lvds_b_clk), .pin_data(lvds_b_data), .de_reference(a_lanes[20]),
                 .phase_step(), .phase_dir(),
                 .lanes(b_lanes), .aligned(b_aligned)
             );

@@ -25,12 +25,12 @@ module rx_skew #(
         b_out  <= b_line[28*b_delay +: 28];
     end
 
-    // lane 2 bit 6 is DE
-    reg  a_de_q, b_de_q, a_out_q, b_out_q;
-    wire a_rise = a_in[20] && !a_de_q;
-    wire b_rise = b_in[20] && !b_de_q;
-    wire a_out_rise = a_out[20] && !a_out_q;
-    wire b_out_rise = b_out[20] && !b_out_q;
+    // lane 2 bit 4 is HSYNC, which comes on every line, blanking lines too
+    reg  a_hs_q, b_hs_q, a_out_q, b_out_q;
+    wire a_rise = a_in[18] && !a_hs_q;
+    wire b_rise = b_in[18] && !b_hs_q;
+    wire a_out_rise = a_out[18] && !a_out_q;
+    wire b_out_rise = b_out[18] && !b_out_q;
 
     localparam M_SEEK = 2'd0, M_COUNT = 2'd1, M_SETTLE = 2'd2, M_LOCKED = 2'd3;
 
@@ -41,8 +41,8 @@ module rx_skew #(
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            a_de_q  <= 1'b0;
-            b_de_q  <= 1'b0;
+            a_hs_q  <= 1'b0;
+            b_hs_q  <= 1'b0;
             a_out_q <= 1'b0;
             b_out_q <= 1'b0;
             mode    <= M_SEEK;
@@ -53,10 +53,10 @@ module rx_skew #(
             b_delay <= 0;
             locked  <= 1'b0;
         end else begin
-            a_de_q  <= a_in[20];
-            b_de_q  <= b_in[20];
-            a_out_q <= a_out[20];
-            b_out_q <= b_out[20];
+            a_hs_q  <= a_in[18];
+            b_hs_q  <= b_in[18];
+            a_out_q <= a_out[18];
+            b_out_q <= b_out[18];
 
             if (!enable) begin
                 mode   <= M_SEEK;

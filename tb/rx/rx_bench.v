@@ -11,7 +11,8 @@ module rx_bench #(
     parameter FRAME_REF_CYCLES = 3077,
     parameter real LINK_MHZ = 46.8,
     parameter SHORT = 0,
-    parameter SKEW_SET = 0
+    parameter SKEW_SET = 0,
+    parameter TRAIN_ONLY = 0
 ) (
     input  wire    run,
     output reg     finished,
@@ -395,6 +396,32 @@ module rx_bench #(
     always @(aligned)
         $display("%0s aligned %b at %0t ps", NAME, aligned, $time);
 
+    // training time in line times, from the end of rst_rx or from a loss of alignment.
+    // only a link-up after rst_rx is held to the limit, because a lane fault keeps
+    // training from passing for as long as it lasts
+    localparam real LINE_PS = 1.0e6 * HT_BEATS / LINK_MHZ;
+    localparam real TRAIN_LINES = 120.0;
+    real train_start = 0.0;
+    real train_lines;
+    reg  after_reset = 1'b0;
+
+    always @(negedge rst_rx) begin
+        train_start = $realtime;
+        after_reset = 1'b1;
+    end
+    always @(negedge aligned)
+        if (!rst_rx) begin
+            train_start = $realtime;
+            after_reset = 1'b0;
+        end
+    always @(posedge aligned) begin
+        train_lines = ($realtime - train_start) / LINE_PS;
+        $display("%0s trained in %0.1f line times, %0.1f us, %0s", NAME, train_lines,
+                 ($realtime - train_start) / 1.0e6, after_reset ? "after rst_rx" : "after a loss of alignment");
+        if (DUAL && !LOOPBACK && after_reset)
+            check(train_lines <= TRAIN_LINES, "training within 120 line times of rst_rx");
+    end
+
     // link B delay taps, lanes 0 to 3 and the clock lane
     generate
         if (DUAL && !LOOPBACK) begin : g_taps
@@ -522,6 +549,8 @@ module rx_bench #(
     reg [31:0] next_counter = 32'd100;
     integer    seen;
     integer    n;
+    integer    override;
+    integer    lane_index;
 
     task plan_frame(input [31:0] counter, input bad_crc, input bad_record,
                     input integer short_line, input integer missing_line, input integer extra_lines);
@@ -605,6 +634,14 @@ module rx_bench #(
             a_word_delay = 6;
             b_word_delay = 0;
         end
+        // the seed bench takes other skews from plusargs, in ps per pin (a0 to a4, b0 to b4)
+        if (SKEW_SET == 1)
+            for (lane_index = 0; lane_index < 5; lane_index = lane_index + 1) begin
+                if ($value$plusargs($sformatf("a%0d=%%d", lane_index), override))
+                    skew_a[lane_index] = override;
+                if ($value$plusargs($sformatf("b%0d=%%d", lane_index), override))
+                    skew_b[lane_index] = override;
+            end
         if (SKEW_SET != 0) begin
             jitter_ps     = 0;
             lane_sigma_ps = 15;
@@ -627,14 +664,25 @@ module rx_bench #(
         #2000000;
         rst_async = 1'b0;
 
+        // a full-size frame takes minutes to simulate, so that bench ends at link-up
+        if (TRAIN_ONLY) begin
+            wait (aligned);
+            #1000;
+            finished = 1'b1;
+            @(posedge never);
+        end
+
         // link-up
         wait_aligned("training and alignment at link-up");
         good_verdicts_after(3, "good frames after link-up");
         if (DUAL && !LOOPBACK)
             check(probe_a_delay == b_word_delay && probe_b_delay == a_word_delay, "link skew measured in words");
 
+        // +link_up_only ends the seed bench here
         if (SKEW_SET > 1)
             good_verdicts_after(4, "good frames at the skew corner");
+        else if (SKEW_SET == 1 && $test$plusargs("link_up_only"))
+            check(aligned, "still aligned at the end of the seed run");
         else if (SKEW_SET == 1) begin
             // link-up and a retrain after a domain reset
             good_verdicts_after(4, "good frames at the seed 11 skews");

@@ -2,11 +2,11 @@
 
 module tb_rx;
 
-    wire    cluster_done, hud_done, loop_done, seed_done, early_done, late_done;
+    wire    cluster_done, hud_done, loop_done, seed_done, early_done, late_done, full_done;
 
     // +cluster, +hud, +loopback, +skew_seed11, +skew_early and +skew_late pick
-    // benches, all run without any
-    reg run_cluster, run_hud, run_loop, run_seed, run_early, run_late;
+    // benches, all run without any. +full_size runs only when asked for
+    reg run_cluster, run_hud, run_loop, run_seed, run_early, run_late, run_full;
 
     initial begin
         run_cluster = $test$plusargs("cluster");
@@ -15,7 +15,8 @@ module tb_rx;
         run_seed    = $test$plusargs("skew_seed11");
         run_early   = $test$plusargs("skew_early");
         run_late    = $test$plusargs("skew_late");
-        if (!run_cluster && !run_hud && !run_loop && !run_seed && !run_early && !run_late) begin
+        run_full    = $test$plusargs("full_size");
+        if (!run_cluster && !run_hud && !run_loop && !run_seed && !run_early && !run_late && !run_full) begin
             run_cluster = 1'b1;
             run_hud     = 1'b1;
             run_loop    = 1'b1;
@@ -30,6 +31,7 @@ module tb_rx;
     integer seed_passed, seed_failed;
     integer early_passed, early_failed;
     integer late_passed, late_failed;
+    integer full_passed, full_failed;
 
     rx_bench #(
         .NAME("cluster"), .DUAL(1), .LOOPBACK(0),
@@ -67,19 +69,28 @@ module tb_rx;
         .FRAME_REF_CYCLES(3077), .LINK_MHZ(46.8), .SKEW_SET(3)
     ) u_late (.run(run_late), .finished(late_done), .passed(late_passed), .failed(late_failed));
 
+    // link-up at full size with the seed 11 skews, training only
+    rx_bench #(
+        .NAME("full_size"), .DUAL(1), .LOOPBACK(0),
+        .H_ACTIVE(1920), .H_TOTAL(2080), .V_ACTIVE(720), .V_TOTAL(750),
+        .FRAME_REF_CYCLES(416667), .LINK_MHZ(46.8), .SKEW_SET(1), .TRAIN_ONLY(1)
+    ) u_full (.run(run_full), .finished(full_done), .passed(full_passed), .failed(full_failed));
+
     localparam real TIMEOUT_PS = 60.0e9;
     integer total_passed, total_failed;
 
     initial begin
         fork
-            wait (cluster_done && hud_done && loop_done && seed_done && early_done && late_done);
+            wait (cluster_done && hud_done && loop_done && seed_done && early_done && late_done && full_done);
             #(TIMEOUT_PS);
         join_any
-        total_passed = cluster_passed + hud_passed + loop_passed + seed_passed + early_passed + late_passed;
-        total_failed = cluster_failed + hud_failed + loop_failed + seed_failed + early_failed + late_failed;
-        if (!(cluster_done && hud_done && loop_done && seed_done && early_done && late_done)) begin
-            $display("FAIL time-out, finished cluster %0d hud %0d loopback %0d skew_seed11 %0d skew_early %0d skew_late %0d",
-                     cluster_done, hud_done, loop_done, seed_done, early_done, late_done);
+        total_passed = cluster_passed + hud_passed + loop_passed + seed_passed + early_passed + late_passed +
+                       full_passed;
+        total_failed = cluster_failed + hud_failed + loop_failed + seed_failed + early_failed + late_failed +
+                       full_failed;
+        if (!(cluster_done && hud_done && loop_done && seed_done && early_done && late_done && full_done)) begin
+            $display("FAIL time-out, finished cluster %0d hud %0d loopback %0d skew_seed11 %0d skew_early %0d skew_late %0d full_size %0d",
+                     cluster_done, hud_done, loop_done, seed_done, early_done, late_done, full_done);
             total_failed = total_failed + 1;
         end
         $display("%0d passed, %0d failed", total_passed, total_failed);
