@@ -242,19 +242,19 @@ writes and reads two cluster slice lines and two thirds of a HUD slice line
    * - cluster writes, 241 words plus 2 idle, 10 take and 3 pipeline cycles
      - 2
      - 512
-   * - cluster reads, 241 words plus 1 idle, 5 drain, 1 check, and 1 idle
+   * - cluster reads, 241 words plus 1 idle, 6 drain, 1 check, and 1 idle
        and 1 base cycle per fetch
      - 2
-     - 498
+     - 500
    * - HUD writes, 321 plus 15
      - 0.67
      - 224
-   * - HUD reads, 321 plus 9
+   * - HUD reads, 321 plus 10
      - 0.67
-     - 220
+     - 221
    * - total
      -
-     - 1,454 of 2,911 (49.9%)
+     - 1,457 of 2,911 (50.1%)
 
 The data words alone are 1,392 cycles (47.8% of the bank's peak), against the
 requirement's 70% efficiency. A take that waits behind the other bank's take
@@ -498,8 +498,10 @@ SRAM 3.817 + 0.739 + 1.819 + 0.5 = 6.88 to 7.25 ns after the same edge.
 
 The clock is therefore forwarded inverted (``CLK_INVERT`` = 1). Read data of
 a command launched at edge ``n`` arrives at the input register at most
-``n x T`` + 19.36 ns and is captured at edge ``n+3``, so the bank controller
-sees it four cycles after its command register. Without the deselect cycle a
+``n x T`` + 19.36 ns and is captured at edge ``n+3``. The bank controller
+registers it once more in the fabric before the read CRC and the staging
+write, because the pins are at the die edge, so it uses the word five cycles
+after its command register (``READ_LATENCY``). Without the deselect cycle a
 write followed by a read would overlap the two drivers by 3.27 ns.
 
 The testbench simulates the PHY with the worst-case delays of this budget
@@ -662,8 +664,8 @@ Known limits
 - The out-of-context timing covers ``mem_sram`` only. One place and route of
   the complete design (seed 1) missed ``clk_sram`` at 97.26 MHz on the route
   of ``rst_sram`` to the asynchronous reset of a bank B pin register, which
-  led to the per-bank pin resets above. The PHY's read data still reaches the read CRC and the staging write through
-  logic straight from the input registers at the pins.
+  led to the per-bank pin resets above and to the fabric register on the
+  read data.
 - An SRAM reset whose clock stops (loss of the upper-right PLL) leaves the
   data pins as they were until the clock returns, because ``data_rst``
   follows the reset by three clocks. The SRAM's own pipeline stops with the

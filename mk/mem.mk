@@ -1,5 +1,6 @@
 MEM_BUILD := $(BUILD)/mem
 MEM_RTL   := $(sort $(wildcard rtl/mem/*.v)) rtl/common/async_fifo.v rtl/common/reset_sync.v \
+             rtl/common/reset_copy.v sim/ecp5/FD1S3BX.v \
              rtl/common/sync_bit.v rtl/common/sync_pulse.v rtl/common/sync_word.v
 MEM_CELLS := sim/ecp5/BB.v sim/ecp5/IFS1P3DX.v sim/ecp5/ODDRX1F.v sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v
 MEM_CODEC := rtl/codec/enc_slice.v rtl/codec/dec_slice.v rtl/codec/codec_rate.v rtl/codec/codec_med.v \

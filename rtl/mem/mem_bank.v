@@ -1,7 +1,7 @@
 module mem_bank #(
     parameter BANK         = 0,
     parameter CI_RASTER    = 0,
-    parameter READ_LATENCY = 4
+    parameter READ_LATENCY = 5
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -370,7 +370,14 @@ module mem_bank #(
     assign phy_wdata = write_data_2;
     assign phy_drive = write_drive_2;
 
-    // read tags follow the command to the input registers
+    // read data gets a fabric register after the input registers, because
+    // the pins sit at the die edge, away from the crc and the staging write
+    reg [15:0] read_word;
+
+    always @(posedge clk)
+        read_word <= phy_rdata;
+
+    // read tags follow the command to that register
     reg [READ_LATENCY:0] read_valid, read_last;
     reg [8:0]            read_index [0:READ_LATENCY];
 
@@ -527,11 +534,11 @@ module mem_bank #(
                 read_crc <= read_seed;
             if (read_here) begin
                 if (!read_crc_word) begin
-                    read_crc   <= crc16_word(read_crc, phy_rdata);
+                    read_crc   <= crc16_word(read_crc, read_word);
                     stage_we   <= job_hud ? 3'b100 : (part ? 3'b010 : 3'b001);
                     stage_addr <= {burst_slot, read_at};
-                    stage_data <= phy_rdata;
-                end else if (phy_rdata != read_crc)
+                    stage_data <= read_word;
+                end else if (read_word != read_crc)
                     bad[part] <= 1'b1;
             end
 

@@ -173,9 +173,15 @@ module mem_panel_codec #(
 
             wire        line_done_unused;
 
+            // each slice takes its own copy of the reset, one clock later, so
+            // that no reset net spans every slice of the die
+            wire        enc_rst;
+
+            reset_copy #(.STAGES(1)) u_enc_rst (.clk(clk), .rst_in(rst), .rst_out(enc_rst));
+
             enc_slice #(.WIDTH(WIDTH)) u_enc (
                 .clk        (clk),
-                .rst        (rst),
+                .rst        (enc_rst),
                 .line_start (enc_start[j]),
                 .line_num   (feed_line),
                 .line_idle  (enc_idle[j]),
@@ -377,10 +383,13 @@ module mem_panel_codec #(
             wire [9:0]  pix_x;
             wire [23:0] pix_data;
             wire        done_unused;
+            wire        dec_rst;
+
+            reset_copy #(.STAGES(1)) u_dec_rst (.clk(clk), .rst_in(rst), .rst_out(dec_rst));
 
             dec_slice #(.WIDTH(WIDTH)) u_dec (
                 .clk        (clk),
-                .rst        (rst),
+                .rst        (dec_rst),
                 .line_start (start),
                 .line_num   (line_q),
                 .line_bad   (bad),

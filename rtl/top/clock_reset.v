@@ -176,8 +176,8 @@ module clock_reset (
     // them, because one reset net from the centre to both die edges missed
     // the sram clock on its own; one stage fewer, so the pins are never
     // released after the bank controllers
-    reset_sync #(.STAGES(2)) u_rst_sram_a (.clk(clk_sram), .rst_in(sram_rst_in), .rst_out(rst_sram_a));
-    reset_sync #(.STAGES(2)) u_rst_sram_b (.clk(clk_sram), .rst_in(sram_rst_in), .rst_out(rst_sram_b));
+    reset_copy #(.STAGES(2)) u_rst_sram_a (.clk(clk_sram), .rst_in(sram_rst_in), .rst_out(rst_sram_a));
+    reset_copy #(.STAGES(2)) u_rst_sram_b (.clk(clk_sram), .rst_in(sram_rst_in), .rst_out(rst_sram_b));
     reset_sync u_rst_out_cl (.clk(clk_out_cl), .rst_in(~cl_ready | ~pll_ur_lock), .rst_out(rst_out_cl));
     reset_sync u_rst_out_hud (.clk(clk_out_hud), .rst_in(~hud_ready | ~pll_lr_lock), .rst_out(rst_out_hud));
 
