@@ -104,7 +104,7 @@ Findings on the plan
        loops.
      - One pixel every two codec clocks, with loops that may span two cycles,
        closed at 93.6 MHz.
-     - Out-of-context timing of the decoder (runs/ooc-codec-closure.md: 137.80 MHz best at width 640 against 125 MHz) and the model's deadline report (runs/quality-tuned.md).
+     - Out-of-context timing of the decoder inside a registered harness (runs/ooc-codec-closure.md: 142.17 to 155.64 MHz on four seeds at widths 480 and 640, against 140 MHz), the complete place and route (runs/pnr-closure2.md) and the model's deadline report (runs/quality-tuned.md).
 
 Cases found later
 -----------------

@@ -172,12 +172,31 @@ module mem_sram #(
     wire [5:0]  stage_we_v;
     wire [19:0] stage_addr_v;
     wire [31:0] stage_data_v;
-    wire [2:0]  a_stage_we = stage_we_v[2:0];
-    wire [2:0]  b_stage_we = stage_we_v[5:3];
-    wire [9:0]  a_stage_addr = stage_addr_v[9:0];
-    wire [9:0]  b_stage_addr = stage_addr_v[19:10];
-    wire [15:0] a_stage_data = stage_data_v[15:0];
-    wire [15:0] b_stage_data = stage_data_v[31:16];
+
+    // staging writes take one more register on their way, because a bank
+    // and its staging memories can be placed far apart; the fetch is
+    // answered several clocks after the last write
+    reg  [5:0]  stage_we_q;
+    reg  [19:0] stage_addr_q;
+    reg  [31:0] stage_data_q;
+
+    always @(posedge clk_sram or posedge rst_sram)
+        if (rst_sram)
+            stage_we_q <= 6'd0;
+        else
+            stage_we_q <= stage_we_v;
+
+    always @(posedge clk_sram) begin
+        stage_addr_q <= stage_addr_v;
+        stage_data_q <= stage_data_v;
+    end
+
+    wire [2:0]  a_stage_we = stage_we_q[2:0];
+    wire [2:0]  b_stage_we = stage_we_q[5:3];
+    wire [9:0]  a_stage_addr = stage_addr_q[9:0];
+    wire [9:0]  b_stage_addr = stage_addr_q[19:10];
+    wire [15:0] a_stage_data = stage_data_q[15:0];
+    wire [15:0] b_stage_data = stage_data_q[31:16];
     wire [1:0]  cl_done_v, hud_done_v;
     wire [3:0]  cl_bad_v, hud_bad_v;
     wire [1:0]  cl_retry_v, cl_fail_v, hud_retry_v, hud_fail_v;
