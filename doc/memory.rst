@@ -21,7 +21,14 @@ Beat ``k`` of slice ``j`` is read in feeder cycle ``k x S + j`` (``S`` = 4
 cluster or 2 HUD slices), so the feeder reads one beat per clock and a line
 takes 960 (cluster) or 1,280 (HUD) codec clocks. A pixel FIFO of eight entries
 sits in front of each encoder, and the feeder waits while any of them cannot
-take two more beats. The encoder takes at most one pixel every two clocks
+take two more beats. The beat read from the line store is registered once in
+the feeder before it is written into a FIFO, three clocks after its read was
+issued, because the line store's block RAM output would otherwise reach every
+slice across the die in one clock. A slice's next beat is chosen at least two
+clocks (HUD) or four clocks (cluster) later, so at most one beat of a slice is
+in flight when the feeder tests for room. Each encoder and decoder is reset
+from a copy of the codec reset of its own (``reset_copy``), one clock after
+the feeder, so that no reset net spans every slice. The encoder takes at most one pixel every two clocks
 (``pix_valid``, ``pix_ready``), and every word it offers is taken in the clock
 in which it is offered. A line starts only when every encoder of the panel
 shows ``line_idle``, because ``enc_slice`` ignores a ``line_start`` during a

@@ -120,23 +120,34 @@ module mem_panel_codec #(
             end
         end
 
-    // the beat arrives two clocks after its slice was chosen
-    reg [11:0] request_slice, beat_slice;
+    // the beat is registered once more after the line store's block ram,
+    // whose output would otherwise cross the die to every slice in the same
+    // clock, so it arrives three clocks after its slice was chosen
+    reg [11:0] request_slice, read_slice, beat_slice;
     always @(posedge clk or posedge rst)
         if (rst) begin
             request_slice <= 12'd0;
-            beat_slice  <= 12'd0;
+            read_slice    <= 12'd0;
+            beat_slice    <= 12'd0;
         end else begin
             request_slice <= feed_slice;
-            beat_slice  <= request_slice;
+            read_slice    <= request_slice;
+            beat_slice    <= read_slice;
         end
 
-    reg beat_ready;
+    reg beat_read, beat_ready;
     always @(posedge clk or posedge rst)
-        if (rst)
+        if (rst) begin
+            beat_read  <= 1'b0;
             beat_ready <= 1'b0;
-        else
-            beat_ready <= beat_valid;
+        end else begin
+            beat_read  <= beat_valid;
+            beat_ready <= beat_read;
+        end
+
+    reg [24*PPC-1:0] beat_data;
+    always @(posedge clk)
+        beat_data <= cs_rd_data;
 
     genvar j;
     generate
@@ -161,7 +172,7 @@ module mem_panel_codec #(
                 end else begin
                     if (beat_ready && beat_slice == j) begin
                         for (p = 0; p < PPC; p = p + 1)
-                            pixels[(put + p) % 8] <= cs_rd_data[24*p +: 24];
+                            pixels[(put + p) % 8] <= beat_data[24*p +: 24];
                         put <= put + PPC;
                     end
                     if (pix_valid && pix_ready)
