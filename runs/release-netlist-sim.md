@@ -42,8 +42,36 @@ and it was stopped after 6 minutes for the same reason. Whether Verilator keeps
 the pad model of tb/release/netlist_io.v rather than the library one is
 therefore not yet known.
 
+## Run on the tree of 61b5b15
+
+The whole target was run once more on the tree of 61b5b15 without stopping.
+Synthesis took 12 minutes, the Verilator elaboration 19 minutes and the C++
+compile of the testbench about 100 minutes (130 minutes for the build). The
+smoke scenario live_pass then ran in 19 minutes of one core (2,481.5 us
+simulated) and failed with 18 errors:
+
+```
+cl output frame 9 at 1253.3 us matches no expected picture (live 10, candidates
+  decoded frame 9 decoded frame 8); closest decoded frame 8: 22 lines differ,
+  first line 10 ( x 20: output 702e0a, expected 003911, x 21: output 107a00,
+  expected 008000, ...)
+cl: live seen 0 times, at least 4 needed
+hud: live seen 0 times, at least 4 needed
+```
+
+Both receivers aligned (cluster at 635.7 us, HUD at 214.2 us), both output
+rasters locked, 12 cluster and 10 HUD frames were committed, the supervisor
+went live (1,454.9 and 1,338.2 us), and the SRAM models saw 20,502 writes and
+17,340 reads per bank with no setup, hold or contention error. Every picture
+error lies inside the telltale slot that the scenario enables on that panel
+(cluster x 20, y 2 and HUD x 10, y 20), so the frames around the slot match
+but the blended pixels do not, and no frame is recognized as live. The netlist
+of the overlay path therefore differs from the RTL. The cause was not found
+in this run, and the check fails. The Verilator build keeps the pad model of
+tb/release/netlist_io.v (the SRAM models saw driven data on every write).
+
 ## Not checked
 
-The live pass-through scenario was not run on the netlist. Nothing is known yet
-about simulation and synthesis mismatches, and the SRAM pin timing of the
-netlist (pads without the sim/ecp5 delays) was not seen by the SRAM model.
+The netlist of the final tree was not simulated, because its build takes over
+two hours. The netlist's SRAM pads have no delays, so the SRAM model did not
+see the pin timing of the I/O budget there.

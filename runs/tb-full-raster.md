@@ -1,0 +1,64 @@
+# Top-level testbench on full rasters
+
+`make tb-full-raster` builds the top-level testbench with `CI_RASTER = 0`
+(1920 x 720 and 1280 x 480 at their real timing, Verilator 5.046) and runs
+three scenarios side by side, one core each: full_raster (start-up to live,
+9 cluster frame periods), full_raster_crc (a CRC fault on input frame 9 of
+both panels, hold, return after five good frames, 18 periods) and
+full_raster_clock (both link clocks stopped for 2 ms in the middle of input
+frame 9, 12 periods). All three use seed 131 and drifting link clocks. The
+model simulates about 20 us of a full-size raster per second of one core, so
+a run takes two to four hours.
+
+## First run, tree of 61b5b15
+
+full_raster and full_raster_clock ran to their end, and each reported one
+error, the same in both:
+
+```
+error: hud output frame 5 at 100041.7 us matches no expected picture (live 6,
+  candidates decoded frame 4 committed frame 2)
+    output line 0: 2212aa 2214ae 2212b2 2414b4 2412b8 2212ba 2414bc 2412c0
+    decoded frame 4 line 0: 3c4cb4 3c4eb8 3c4cbc 3e4ebe 3e4cc2 3c4cc4 3e4ec6 3e4cca
+    committed frame 2 line 0: 0adaa2 06d8a2 08d8a8 0adaaa 0ad8ae 08d8b0 0adab2 0ad8b6
+```
+
+The output frame was the first after raster lock, in hold, and the HUD
+writer had skipped input frame 4 because the decoders held its free buffer
+while the raster slewed, which the Memory chapter allows out of lock. The
+picture shown lies between frames 2 and 4 of the moving test picture and is
+frame 3, the last frame committed (66,054 us). The scoreboard matched each
+commit to the last record that ended no later than 2 us after it. A record
+counts as sent at the end of its line, and on the HUD raster that is 2.7 us
+after the receiver's verdict and the commit (records at 49,389.7 and
+66,056.3 us, commits at 49,387.0 and 66,054.0 us), so each commit was taken
+for the frame before and frame 3 was not a candidate. On the cluster raster
+the gap is 1.5 us, inside the margin. The scoreboard now allows one line
+period (caca58d), which is well short of the next record a frame later. The
+design's picture was right, so the error is a testbench fault.
+
+Everything else met the scenario requirements:
+
+| Figure | full_raster | full_raster_clock |
+|---|---|---|
+| simulated, wall time | 150.0 ms in 7,385 s | 200.0 ms in 9,659 s |
+| cluster, HUD aligned | 2,553.6 us, 1,287.6 us | 2,620.3 us, 1,420.9 us |
+| output raster locked | 100.0 ms (both) | 100.0 ms (both) |
+| cluster output modes | BBHHHL | BBHHHLLLH |
+| HUD output modes | BBHH?L | BBHH?LLLH |
+| live from | 116.2 ms (cluster), 116.3 ms (HUD) | the same |
+| clock stop | | 156.69 ms, both links unaligned; hold from the next boundary (166.2 and 166.3 ms), two lines fell back to decoded lines in the frame of the stop |
+| vertical totals, cluster | 900 900 900 859 749 748 | 900 900 900 859 749 748 748 797 900 |
+| vertical totals, HUD | 600 600 600 569 498 498 | 600 600 600 569 498 498 498 531 600 |
+| live latency | 1.03 to 2.82 lines (cluster), 0.50 to 2.37 (HUD) | 0.77 to 2.85, 0.39 to 2.39 |
+| SRAM setup, hold and contention errors | 0 | 0 |
+
+B is black (no last good frame yet), H hold, L live and ? the frame above.
+The output raster needs five frames to lock from its start-up phase (150 and
+100 blanking lines a frame), and the panels go live at the first boundary
+after the lock and a good verdict.
+
+The receiver of this tree trained for 2.55 ms at full size; the tree of
+38c51b6 trains in about 0.62 ms (Receiver chapter, Training time).
+
+full_raster_crc had not finished when this record was written.
