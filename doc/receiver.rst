@@ -235,8 +235,17 @@ later. The lane takes the swept tap farthest from every edge, among the taps
 within half a bit of a reference, and the tap nearest the reference on a tie.
 The reference is 64 taps for the clock lane and the clock lane's tap for lanes
 2 and 3, so a data lane is never placed a whole bit away from its clock lane.
-A sweep that finds no edge leaves the lane at the reference. The pick visits
-only the edges for each candidate tap.
+A sweep that finds no edge leaves the lane at the reference.
+
+The pick is built into link B only. It first shifts the edge mask out one unit
+a clock into a list and marks the candidates that were swept and lie within
+half a bit of the reference. It then feeds every pair of a marked candidate and
+a listed edge into a five-stage pipeline, one pair a clock, which folds the
+distance by one bit, keeps the nearest edge of each candidate and compares the
+candidate with the best so far. A pick with E edges and N marked candidates
+takes 76 + N(E-1) clk_rx cycles (76 with no edge), against 32 + 16E in the
+previous revision. That is at most 28 cycles more, reached when all 16 swept
+candidates are marked. A sweep step is recorded one cycle after its check ends.
 
 Lanes 0 and 1 carry only picture bits and cannot be observed, so they keep the
 clock lane's tap on link B and the PLL phase on link A and the HUD. Lane 3 is
@@ -261,7 +270,11 @@ The times below run from the release of rst_rx to aligned. On the CI cluster
 raster a line time is 96 clk_rx cycles (2.051 us) and on the full raster 1,040
 cycles (22.22 us). The per-step figures are from the unit bench with the seed 11
 skews (tb/rx) and a state monitor added in a scratch copy, the per-seed figures
-from the top-level testbench.
+from the top-level testbench. Both were measured before the pick was pipelined
+and before the aperture model of IDDR71B was active. The pipelined pick adds
+at most 84 cycles (0.9 line time) over the three picks of a link B training. With
+both changes the seed 11 bench trained in 84.5 and 77.4 line times instead of
+83.5 and 76.4, and the make train-rx figures are given under Verification.
 
 .. list-table:: Training time by step, seed 11 skews, unit bench, us (line times)
    :header-rows: 1
@@ -531,7 +544,7 @@ Skew budget
 
 The receiver meets the skews below. Every figure in the table was met in the
 unit bench at its corners (see Verification), with the aperture model of
-IDDR71B inactive (see Simulation models). The jitter, the IDDR71B aperture
+IDDR71B active (see Simulation models). The jitter, the IDDR71B aperture
 and the DELAYF tap are assumed figures taken from the simulation models.
 
 .. list-table::
@@ -620,12 +633,15 @@ changing between 80 and 84 taps), found no edge and left the clock lane at the
 64-tap reference. For seed 81 that was about 44 taps (1.1 ns) from the clock
 lane's eye centre, and lanes 0 and 1, which keep the clock lane's tap, were
 sampled in the wrong bit. The same probe in the unit bench found no random-bit sample
-either, so the aperture model is not active in either Verilator build, and the
-previous revision passed the seed 81 skews in the unit bench for a reason that
-was not traced. In a scratch copy of the model with the sensitivity written as
-posedge D or negedge D, random bits appeared and the seed bench still trained
-in 85.5 line times (frames after link-up were not run). The rotation edge of the clock lane
-sweep removes the dependence on a failing sample.
+either. The model recorded the input change in a block written always @(D),
+which Verilator never ran, so the aperture model was not active in either
+Verilator build, and the previous revision passed the seed 81 skews in the unit
+bench for a reason that was not traced. In a scratch copy of the model with the
+sensitivity written as posedge D or negedge D, random bits appeared. The model
+now uses that sensitivity, and every run of make unit-rx, make train-rx and the
+top-level testbench listed under Verification was made with it. The random bits
+were not counted in those runs. The rotation edge of the clock lane sweep
+removes the dependence on a failing sample.
 
 Framing
 -------
@@ -762,9 +778,10 @@ against hardware:
 - IDDR71B puts the earliest bit on Q0 and ODDR71B sends D0 first.
 - One rising ALIGNWD seen on SCLK moves the IDDR71B word boundary by one bit.
 - IDDR71B samples with a 100 ps setup and 100 ps hold aperture and returns a
-  random bit when its input changed inside it. Under Verilator the block that
-  records the time of an input change (always @(D)) was found never to run, so
-  no random bit is returned in the unit bench or the top-level testbench.
+  random bit when its input changed inside it. The time of an input change is
+  recorded on either edge of D (always @(posedge D or negedge D)), because
+  Verilator never ran the earlier always @(D). The model was not run in Icarus
+  with this change.
 - EHXPLLL locks after 64 steady reference periods, drops LOCK when CLKI stops
   for three periods or changes period by more than 8%, and keeps its outputs
   running at the last frequency. Feedback is ideal and CLKFB is not used. A
@@ -807,11 +824,11 @@ A pin that feeds a PLL therefore cannot be captured as data, which is why link A
 and the HUD find their word boundary from the control bits.
 
 make pnr-rx places and routes both receivers at full size on bank 7 (pins in
-tb/rx/pins/pin_panels.lpf, seed 1). The figures below are from the last run of
-make pnr-rx and make synth-rx on this tree, with the previous revision in
+tb/rx/pins/pin_panels.lpf, seed 1). The figures below are from make pnr-rx and
+make synth-rx on this tree (RX_BUILD=build/rx2), with the previous revision in
 brackets. Only the fabric clocks are timed, and the input capture of the
-IOLOGIC cells is outside nextpnr's timing analysis. The worst cluster path now
-runs through the distance compare of the link B pick.
+IOLOGIC cells is outside nextpnr's timing analysis. The targets were a third
+above each constraint, 62.5 MHz for the cluster and 56 MHz for the HUD.
 
 .. list-table::
    :header-rows: 1
@@ -819,19 +836,34 @@ runs through the distance compare of the link B pick.
    * - Figure
      - Value
    * - cluster clk_rx
-     - 56.92 MHz (80.44), constraint 46.81 MHz
+     - 85.46 MHz (56.92), constraint 46.81 MHz
    * - HUD clk_rx
-     - 60.49 MHz (97.74), constraint 42.00 MHz
+     - 106.44 MHz (60.49), constraint 42.00 MHz
    * - both receivers with the test wrapper
-     - 5,505 TRELLIS_COMB (4,877), 2,611 TRELLIS_FF (2,257), 13 IOLOGIC, 2 EHXPLLL
+     - 4,966 TRELLIS_COMB (5,505), 2,536 TRELLIS_FF (2,611), 13 IOLOGIC, 2 EHXPLLL
    * - cluster receiver, Yosys synth_ecp5 (make synth-rx)
-     - 2,700 LUT4 (2,551), 1,747 TRELLIS_FF (1,523)
+     - 2,777 LUT4 (2,700), 1,865 TRELLIS_FF (1,747)
    * - HUD receiver, Yosys synth_ecp5 (make synth-rx)
-     - 1,277 LUT4 (964), 814 TRELLIS_FF (684)
+     - 881 LUT4 (1,277), 621 TRELLIS_FF (814)
 
-The link B sweep registers and the pick logic are also built into link A and
-the HUD link, which never use them. They were not trimmed, and they are the
-likely cause of most of the growth of the HUD receiver.
+In the previous revision the worst cluster paths ran from the priority encoder
+of the pending edges through the distance subtracts and compares of the link B
+pick to the clock enables of the best tap, and in a complete-design run from
+the HSYNC rise of rx_skew through its state decode to a clock enable. The pick
+is now the pipeline described under Training, the sweep step is recorded from
+registered copies of its inputs, and rx_skew registers the four HSYNC rises and
+its enable, so both links see them one cycle later and the measured skew is
+unchanged. The sweep record and the pick sit in a generate block of rx_link
+that only link B builds, and the link B checks are gated by CLOCK_LANE, which
+takes them out of link A and the HUD link.
+
+The worst cluster path is now in rx_framer, from the DE register through the
+line count compare to a clock enable of the line counter (11.70 ns, 2.52 ns
+logic and 9.18 ns routing, six LUT levels and a carry chain). The worst HUD
+path is in the same block, from the horizontal count through two carry chains
+to a register input (9.40 ns, 3.25 ns logic). nextpnr reports one worst path
+per clock, so the other paths were not counted in LUT levels. The receivers
+were not run in a complete-design place and route after this change.
 
 Verification
 ------------
@@ -891,17 +923,24 @@ delay.
 Every pixel on pix_* is compared with the source, and every verdict is compared
 with the cause, counter and good bit expected for its frame. A verdict for a
 frame that never started is an error, and so is any pix_valid, verdict_valid or
-aligned during rst_rx or in the first cycle after it. Every cluster link-up
+aligned during rst_rx or in the first cycle after it. In reset the outputs are
+read at each clk_rx edge and 1 ps after it. A loss of PLL lock can raise rst_rx
+at a clk_rx edge, and the outputs that it clears at that instant then race the
+sample at the edge, so that one edge is judged only 1 ps after it. The loopback
+bench met this race once the aperture model was active. Every cluster link-up
 after rst_rx in the cluster and skew benches must come within 120 line times
 of its release. The training time after a loss of alignment is printed but not
 held to a limit, because the lane fault keeps training from passing for as
 long as it lasts. The run ends with the line "N passed, M
 failed" and a non-zero exit on any failure, a missing closing line or a
-time-out. The last run of make unit-rx
-gave 327 passed, 0 failed in 9 min 54 s including the build. The cluster
-trained in 77.4 to 91.5 line times after rst_rx in the cluster bench, 83.5 and
-76.4 in the seed bench and 86.5 and 87.5 in the corner benches. The aperture
-model of IDDR71B was not active in these runs (see Skew budget).
+time-out. The last run of make unit-rx (RX_BUILD=build/rx2) gave 327 passed,
+0 failed in about 11 minutes including the build, with the aperture model
+active. The cluster trained in 73.4 to 90.5 line times after rst_rx in the
+cluster bench, 84.5 and 77.4 in the seed bench and 85.5 (skew_early) and 79.5
+(skew_late) in the corner benches, and the HUD in 25.7 to 27.4 of its line
+times. A run of the same RTL and model before the reset check was changed gave
+one failure in the loopback bench, with aligned read high at the clk_rx edge
+where the loss of lock behind the transmitter reset raised rst_rx.
 
 make train-rx runs the seed bench once for every seed of the CI and release
 scenarios (11, 12, 13 and the seed lines of tests/cases/scenarios), with the
@@ -913,8 +952,15 @@ than 120 line times. It is part of the release targets, not of CI. The bench
 also has a full-size instance (+full_size, seed 11 skews), which ends at
 link-up and is not part of either target.
 
-The last run of make train-rx passed all 26 seeds. The cluster trained in
-82.5 to 94.5 line times in the unit bench.
+The last run of make train-rx (RX_BUILD=build/rx2) passed all 26 seeds in
+11 min 21 s, with the aperture model active. The cluster trained in 83.5 to
+95.5 line times in the unit bench, against 82.5 to 94.5 before this revision
+(in brackets). The mean growth is 1.0 line time (1.2%), and the largest is
+6.0 line times (7%, seed 114), while seed 21 trained 4.0 line times faster.
+The two changes of this revision, the pipelined pick and the active aperture
+model, were not run apart, so their shares of these differences are not known.
+The slowest seed (121) took 95.5 line times, one more than the slowest of the
+previous revision (seed 43, 94.5).
 
 .. list-table:: make train-rx, line times from the release of rst_rx
    :header-rows: 1
@@ -924,73 +970,72 @@ The last run of make train-rx passed all 26 seeds. The cluster trained in
      - Seed
      - Line times
    * - 11
-     - 83.5
+     - 84.5 (83.5)
      - 71
-     - 84.5
+     - 85.5 (84.5)
    * - 12
-     - 88.5
+     - 85.5 (88.5)
      - 72
-     - 82.5
+     - 84.5 (82.5)
    * - 13
-     - 88.5
+     - 89.5 (88.5)
      - 81
-     - 84.5
+     - 86.5 (84.5)
    * - 21
-     - 91.5
+     - 87.5 (91.5)
      - 91
-     - 84.5
+     - 85.5 (84.5)
    * - 22
-     - 90.5
+     - 92.5 (90.5)
      - 92
-     - 84.5
+     - 85.5 (84.5)
    * - 23
-     - 87.5
+     - 84.5 (87.5)
      - 101
-     - 84.5
+     - 85.5 (84.5)
    * - 31
-     - 84.5
+     - 85.5 (84.5)
      - 111
-     - 84.5
+     - 89.5 (84.5)
    * - 41
-     - 82.5
+     - 84.5 (82.5)
      - 112
-     - 83.5
+     - 84.5 (83.5)
    * - 42
-     - 83.5
+     - 83.5 (83.5)
      - 113
-     - 93.5
+     - 94.5 (93.5)
    * - 43
-     - 94.5
+     - 93.5 (94.5)
      - 114
-     - 84.5
+     - 90.5 (84.5)
    * - 44
-     - 89.5
+     - 90.5 (89.5)
      - 115
-     - 84.5
+     - 88.5 (84.5)
    * - 51
-     - 84.5
+     - 85.5 (84.5)
      - 121
-     - 92.5
+     - 95.5 (92.5)
    * - 61
-     - 89.5
+     - 86.5 (89.5)
      - 131
-     - 84.5
+     - 88.5 (84.5)
 
-The top-level testbench was built in its own build folder (make tb-build
-TB_DIR=build/rx/tb) from this tree before two edits to rx_link that change no
-logic (an unused branch of the edge mask and an unused step size were removed),
-and run on the CI scenario list with
-tb/top/run_scenarios.py, two jobs and the known-miss list, which is the command
-of make tb with two jobs instead of three. All five passed, and the runner
-reported crc_hold_return and clock_loss_mid as now passing. The cluster aligned
-at 194.1 to 206.5 us, was live from its seventh output frame and entered and
-left hold as each scenario requires. In clock_loss_mid it aligned again 176 us after the
-link clock returned.
+The top-level testbench was built from this tree in its own build folder
+(make tb-selftest tb-build TB_DIR=build/rx2/tb) and run on the CI scenario list
+(live_pass, crc_hold_return, clock_loss_mid, crc_hold_return_late and
+clock_loss_mid_late) with tb/top/run_scenarios.py, two jobs and a 900 s
+time-out, without the known-miss list. All five passed. The cluster aligned at
+196.2 to 200.3 us, was live from 963.5 us and entered and left hold as each
+scenario requires. In clock_loss_mid and clock_loss_mid_late it aligned again
+428 us after alignment was lost at the clock stop.
 
-The release scenario files that had failed for the training time
-(clock_loss_phases, frame_faults, video_stop, telltale_random and
-domain_resets) were run with tb/top/run_scenarios.py on the same build, two
-jobs and a 3,600 s time-out. 11 of 14 scenarios passed.
+With the previous revision of rtl/rx, the release scenario files that had
+failed for the training time (clock_loss_phases, frame_faults, video_stop,
+telltale_random and domain_resets) were run with tb/top/run_scenarios.py, two
+jobs and a 3,600 s time-out, and 11 of 14 scenarios passed. They were not run
+with this revision.
 
 .. list-table::
    :header-rows: 1
@@ -1029,9 +1074,13 @@ alone. The differing pixels lie where the scenarios place their telltales, and
 reset_out_hud concerns the HUD output. These failures were not traced further
 and are not taken as receiver faults.
 
-The new checks were each shown once to fail on a bad input, in scratch copies
-under build/rx. train_seeds.sh failed with a stand-in bench binary that
-reported 130 line times ("fail, above 120"), with one that printed no closing
+The reset check in its present form failed with "no output during or right
+after reset" on the HUD bench (36 passed, 5 failed) with a scratch copy of
+rx_panel whose aligned register has no reset, under build/rx2-work.
+
+The checks of the previous revision were each shown once to fail on a bad
+input, in scratch copies under build/rx. train_seeds.sh failed with a stand-in
+bench binary that reported 130 line times ("fail, above 120"), with one that printed no closing
 line, with a skew program that exited with an error, and with a scenario folder
 without seed lines. seed_skews.cpp with link B drawn 0.31 bit late instead of
 0.3 stopped with "skew draw differs from the testbench". The seed bench with
@@ -1051,7 +1100,12 @@ The HUD bench was also run once in Icarus (iverilog -g2012, +hud) with the
 previous training, with 49 passed, 0 failed in about four minutes. That run is
 not part of unit-rx and was not repeated.
 
-The following were not run: the cluster, loopback and skew benches in Icarus,
+The following were not run: a complete-design place and route with this
+revision, make train-rx with only one of its two changes, the full_size bench
+with this revision, a proof that the pipelined pick chooses the same tap as the
+previous pick (the simulations above only show that every seed still trains),
+the IDDR71B model in
+Icarus after its change, the cluster, loopback and skew benches in Icarus,
 the gate-level netlist in simulation, full-size rasters beyond link-up, link A
 and link B corners together in one bench, the corner benches at skews between
 0.8 ns and the derived figures with this training, a picture without lane 3

@@ -260,6 +260,16 @@ times are in microseconds after the sources start.
      - Full-size rasters (CI_RASTER = 0), start-up frames
      -
      - release
+   * - full_raster_crc
+     - Full-size rasters, a CRC fault on input frame 9 of both panels into
+       hold, return after five good frames
+     - DR-03
+     - release
+   * - full_raster_clock
+     - Full-size rasters, both link clocks stopped for 2 ms in input frame 9,
+       hold
+     - DR-06
+     - release
 
 DR-07 is also covered by the SRAM bus check, which runs in every scenario.
 DR-08 and DR-10 are outside the testbench (pin check and out-of-context
@@ -289,8 +299,11 @@ CI and release runs
      - Rows 3, 4 and 5 of the fault table against their first check (part
        of the test target)
    * - tb-full
-     - Every scenario on the CI rasters, then full_raster on a CI_RASTER = 0
-       build (part of release)
+     - Every scenario on the CI rasters, then tb-full-raster (part of
+       release)
+   * - tb-full-raster
+     - full_raster, full_raster_crc and full_raster_clock on a CI_RASTER = 0
+       build, one core each
    * - tb-selftest
      - The component self-test, without the design
    * - faults
@@ -386,10 +399,9 @@ the release scenarios have not all been run on one and the same design.
      - 0.28 to 1.38 lines at the pins in live video, line 0 lag 0.28 to 1.31
        lines (clock_loss_mid).
 
-The full-raster scenario (full_raster) was not run. A run of the design
-without the codec and memory unit at full rasters simulated 853 us in 9.8 s,
-so the scenario's nine frames would take about half an hour without them and
-longer with them.
+The full-raster scenarios simulate about 20 us per second of one core, so
+full_raster takes about two hours and full_raster_crc about four. Their runs
+are recorded in runs/tb-full-raster.md.
 
 The planted-fault run was tried twice. The pin check caught rows 3 and 6 and
 unit-codec caught row 4. Row 1 was not caught by unit-out and is now marked

@@ -255,7 +255,7 @@ module rx_link #(
                             if (!line_ok || check == CHK_LINE || lines_seen == 2'd1)
                                 seq <= SEQ_DONE;
                         end
-                    end else if (check == CHK_DATA) begin
+                    end else if (CLOCK_LANE && check == CHK_DATA) begin
                         // link A marks the picture, because lane 2 of this link is the one that moves.
                         // lane 3 bit 6 sits between two picture bits, so only picture beats can fail it
                         watch <= watch + 1'b1;
@@ -274,10 +274,10 @@ module rx_link #(
                         end
                     end else begin
                         count <= count + 1'b1;
-                        if (check == CHK_ROTATION &&
+                        if (CLOCK_LANE && check == CHK_ROTATION &&
                             (!is_rotation(clock_word) || (count != 0 && clock_word != clock_word_q)))
                             result <= 1'b0;
-                        if (check == CHK_EXACT && clock_word != CLOCK_WORD)
+                        if (CLOCK_LANE && check == CHK_EXACT && clock_word != CLOCK_WORD)
                             result <= 1'b0;
                         if (count == clock_words - 1)
                             seq <= SEQ_DONE;
@@ -329,20 +329,15 @@ module rx_link #(
 
     // per-lane sweeps of link B
     reg [2:0]        lane_sel;
-    reg [31:0]       sweep_pass;
-    reg [31:0]       sweep_pass3;
-    reg [31:0]       sweep_seen;
     reg [6:0]        last_word;
     reg              last_pass;
     reg [7:0]        reference;
-    reg [4:0]        pick_unit;
-    reg [31:0]       pick_done;
-    reg [7:0]        pick_min;
-    reg              best_valid;
-    reg [4:0]        best_unit;
     reg [4:0]        lane2_unit;
-    reg [7:0]        best_dist;
-    reg [7:0]        best_off;
+    reg              sweep_clear;
+    reg              sweep_write;
+    reg              sweep_swap;
+    wire             pick_finish;
+    wire [4:0]       best_unit;
 
     task start_step(input [1:0] act, input [2:0] chk);
         begin
@@ -361,44 +356,6 @@ module rx_link #(
     wire signed [6:0] span        = bad - good;
     wire signed [6:0] half_goal   = good + (span >>> 1);
     wire              search_done = (span <= 7'sd1) && (span >= -7'sd1);
-
-    // an eye edge is a failing step next to a passing one, two units away at 8 taps a step.
-    // a data lane a whole bit off fails as well, so only these edges mark the eye
-    reg [31:0] edges;
-    integer    e;
-
-    always @* begin
-        edges = 32'd0;
-        for (e = 0; e < 32; e = e + 1)
-            if (sweep_seen[e] && !sweep_pass[e])
-                edges[e] = (e > 1 && sweep_pass[(e+30)%32]) || (e < 30 && sweep_pass[(e+2)%32]);
-    end
-
-    wire [31:0] pending = edges & ~pick_done;
-    reg  [4:0]  pick_fail;
-    integer     f;
-
-    always @* begin
-        pick_fail = 5'd0;
-        for (f = 31; f >= 0; f = f - 1)
-            if (pending[f])
-                pick_fail = f;
-    end
-
-    // distance from a candidate tap to an edge, folded by one bit because edges repeat every bit
-    wire [7:0] unit_taps = {1'b0, pick_unit, 2'b00};
-    wire [7:0] fail_taps = {1'b0, pick_fail, 2'b00};
-    wire [7:0] gap       = (unit_taps > fail_taps) ? unit_taps - fail_taps : fail_taps - unit_taps;
-    wire [7:0] wrapped   = (gap > BIT_TAPS) ? gap - BIT_TAPS : BIT_TAPS - gap;
-    wire [7:0] pair_dist = (wrapped < gap) ? wrapped : gap;
-    wire [7:0] dist_now  = (pending != 32'd0 && pair_dist < pick_min) ? pair_dist : pick_min;
-    wire [7:0] off_now   = (unit_taps > reference) ? unit_taps - reference : reference - unit_taps;
-    wire       better    = sweep_seen[pick_unit] && (off_now <= BIT_TAPS / 2) &&
-                           (!best_valid || dist_now > best_dist || (dist_now == best_dist && off_now < best_off));
-
-    // a clock lane that turns to another rotation between two passing steps crossed a
-    // bit edge without a failing sample, so that step counts as the edge
-    wire rotation_moved = (lane_sel == SEL_CLOCK) && last_pass && result && (clock_word != last_word);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -427,23 +384,19 @@ module rx_link #(
             goal        <= 7'sd0;
             upper       <= 7'sd0;
             lane_sel    <= SEL_CLOCK;
-            sweep_pass  <= 32'd0;
-            sweep_pass3 <= 32'd0;
-            sweep_seen  <= 32'd0;
+            sweep_clear <= 1'b0;
+            sweep_write <= 1'b0;
+            sweep_swap  <= 1'b0;
             last_word   <= 7'd0;
             last_pass   <= 1'b0;
             step_taps   <= TAPS_PER_UNIT;
             reference   <= TAP_START;
-            pick_unit   <= 5'd0;
-            pick_done   <= 32'd0;
-            pick_min    <= 8'hFF;
-            best_valid  <= 1'b0;
-            best_unit   <= 5'd0;
             lane2_unit  <= 5'd0;
-            best_dist   <= 8'd0;
-            best_off    <= 8'd0;
         end else begin
             request       <= 1'b0;
+            sweep_clear   <= 1'b0;
+            sweep_write   <= 1'b0;
+            sweep_swap    <= 1'b0;
             zero_position <= 1'b0;
             taps_zero     <= 1'b0;
             if (waiting && done)
@@ -555,10 +508,8 @@ module rx_link #(
 
                     // link B: clock lane, word boundary, then lanes 2 and 3 together.
                     // lanes 0 and 1 carry no fixed bits and keep the clock lane's delay
-                    ST_LANE: begin
-                        sweep_pass  <= 32'd0;
-                        sweep_pass3 <= 32'd0;
-                        sweep_seen  <= 32'd0;
+                    ST_LANE: if (CLOCK_LANE) begin
+                        sweep_clear <= 1'b1;
                         last_pass   <= 1'b0;
                         use_lane3   <= 1'b0;
                         step_taps   <= 2 * TAPS_PER_UNIT;
@@ -573,7 +524,7 @@ module rx_link #(
                     end
 
                     ST_ZERO:
-                        if (taps_zero)
+                        if (!CLOCK_LANE || taps_zero)
                             state <= ST_ZERO;
                         else if (taps == 8'd0) begin
                             start_step(ACT_NONE, lane_check);
@@ -581,45 +532,24 @@ module rx_link #(
                         end else
                             start_step(ACT_DOWN, CHK_NONE);
 
-                    ST_SWEEP: begin
-                        sweep_pass[taps[6:2]]  <= result && !rotation_moved;
-                        sweep_pass3[taps[6:2]] <= result3;
-                        sweep_seen[taps[6:2]]  <= 1'b1;
-                        last_word <= clock_word;
-                        last_pass <= result;
-                        if (taps > 127 - step_taps) begin
-                            pick_unit  <= 5'd0;
-                            pick_done  <= 32'd0;
-                            pick_min   <= 8'hFF;
-                            best_valid <= 1'b0;
-                            state      <= ST_PICK;
-                        end else
+                    ST_SWEEP: if (CLOCK_LANE) begin
+                        sweep_write <= 1'b1;
+                        last_word   <= clock_word;
+                        last_pass   <= result;
+                        if (taps > 127 - step_taps)
+                            state <= ST_PICK;
+                        else
                             start_step(ACT_UP, lane_check);
                     end
 
-                    // the tap farthest from every edge, within half a bit of the
-                    // reference, and nearest the reference on a tie. only the edges
-                    // are visited for each candidate tap
                     ST_PICK:
-                        if (sweep_seen[pick_unit] && pending != 32'd0) begin
-                            pick_min  <= dist_now;
-                            pick_done <= pick_done | (32'd1 << pick_fail);
-                        end else begin
-                            pick_min  <= 8'hFF;
-                            pick_done <= 32'd0;
-                            pick_unit <= pick_unit + 1'b1;
-                            if (better) begin
-                                best_valid <= 1'b1;
-                                best_unit  <= pick_unit;
-                                best_dist  <= dist_now;
-                                best_off   <= off_now;
-                            end
-                            if (pick_unit == 5'd31)
-                                state <= ST_GOTO;
-                        end
+                        if (CLOCK_LANE && pick_finish)
+                            state <= ST_GOTO;
 
                     ST_GOTO:
-                        if (lane_sel == SEL_CLOCK) begin
+                        if (!CLOCK_LANE)
+                            state <= ST_INIT;
+                        else if (lane_sel == SEL_CLOCK) begin
                             if (taps[6:2] != best_unit)
                                 start_step(ACT_DOWN, CHK_NONE);
                             else begin
@@ -633,11 +563,7 @@ module rx_link #(
                             // lane 3 was swept alongside lane 2, its own pick follows
                             lane2_unit <= best_unit;
                             lane_sel   <= SEL_LANE3;
-                            sweep_pass <= sweep_pass3;
-                            pick_unit  <= 5'd0;
-                            pick_done  <= 32'd0;
-                            pick_min   <= 8'hFF;
-                            best_valid <= 1'b0;
+                            sweep_swap <= 1'b1;
                             state      <= ST_PICK;
                         end else if (taps[6:2] > best_unit || taps[6:2] > lane2_unit) begin
                             // both lanes leave the top of the sweep together, each stops at its own tap
@@ -653,7 +579,9 @@ module rx_link #(
                     // word boundary from the clock lane, before the data lanes are
                     // swept, because their checks need whole words
                     ST_SLIP:
-                        if (result)
+                        if (!CLOCK_LANE)
+                            state <= ST_INIT;
+                        else if (result)
                             state <= ST_LANE;
                         else if (slips == 3'd6)
                             state <= ST_INIT;
@@ -686,5 +614,290 @@ module rx_link #(
                 endcase
             end
         end
+
+    // link B sweep record and pick
+    generate
+        if (CLOCK_LANE) begin : g_pick
+            reg [31:0] sweep_pass;
+            reg [31:0] sweep_pass3;
+            reg [31:0] sweep_seen;
+            reg [4:0]  write_unit;
+            reg        write_pass;
+            reg        write_pass3;
+            reg        write_clock;
+            reg        write_last_pass;
+            reg [6:0]  write_word;
+            reg [6:0]  write_last_word;
+
+            // the step's inputs are copied every cycle and written one cycle after ST_SWEEP,
+            // which keeps the unit decode and the rotation compare off the state machine.
+            // a clock lane that turns to another rotation between two passing steps crossed
+            // a bit edge without a failing sample, so that step counts as the edge
+            wire write_moved = write_clock && write_last_pass && write_pass && (write_word != write_last_word);
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    sweep_pass      <= 32'd0;
+                    sweep_pass3     <= 32'd0;
+                    sweep_seen      <= 32'd0;
+                    write_unit      <= 5'd0;
+                    write_pass      <= 1'b0;
+                    write_pass3     <= 1'b0;
+                    write_clock     <= 1'b0;
+                    write_last_pass <= 1'b0;
+                    write_word      <= 7'd0;
+                    write_last_word <= 7'd0;
+                end else begin
+                    write_unit      <= taps[6:2];
+                    write_pass      <= result;
+                    write_pass3     <= result3;
+                    write_clock     <= (lane_sel == SEL_CLOCK);
+                    write_last_pass <= last_pass;
+                    write_word      <= clock_word;
+                    write_last_word <= last_word;
+                    if (sweep_clear) begin
+                        sweep_pass  <= 32'd0;
+                        sweep_pass3 <= 32'd0;
+                        sweep_seen  <= 32'd0;
+                    end else if (sweep_swap)
+                        sweep_pass <= sweep_pass3;
+                    else if (sweep_write) begin
+                        sweep_pass[write_unit]  <= write_pass && !write_moved;
+                        sweep_pass3[write_unit] <= write_pass3;
+                        sweep_seen[write_unit]  <= 1'b1;
+                    end
+                end
+
+            // an eye edge is a failing step next to a passing one, two units away at 8 taps a step.
+            // a data lane a whole bit off fails as well, so only these edges mark the eye
+            reg [31:0] edges;
+            integer    e;
+
+            always @* begin
+                edges = 32'd0;
+                for (e = 0; e < 32; e = e + 1)
+                    if (sweep_seen[e] && !sweep_pass[e])
+                        edges[e] = (e > 1 && sweep_pass[(e+30)%32]) || (e < 30 && sweep_pass[(e+2)%32]);
+            end
+
+            // the pick lists the edges, then streams every (candidate, edge) pair through a
+            // pipeline, one pair a clock, and keeps the candidate farthest from its nearest edge
+            localparam P_IDLE = 3'd0, P_LATCH = 3'd1, P_LIST = 3'd2, P_EVAL = 3'd3, P_DRAIN = 3'd4,
+                       P_DONE = 3'd5;
+
+            reg [2:0]  phase;
+            reg [5:0]  scan;
+            reg [31:0] edge_scan;
+            reg [31:0] seen_scan;
+            reg [79:0] edge_list;
+            reg [4:0]  edge_count;
+            reg [3:0]  last_index;
+            reg        no_edges;
+            reg        scan_valid;
+            reg        scan_seen;
+            reg [7:0]  scan_off;
+            reg [31:0] eligible;
+            reg [4:0]  unit;
+            reg [3:0]  index;
+            reg [2:0]  drain;
+
+            reg        valid1, last1, none1;
+            reg [4:0]  unit1, edge1;
+            reg        valid2, last2, none2;
+            reg [4:0]  unit2;
+            reg [7:0]  gap2, off2;
+            reg        valid3, last3, none3;
+            reg [4:0]  unit3;
+            reg [7:0]  gap3, wrap3, off3;
+            reg        valid4, last4;
+            reg [4:0]  unit4;
+            reg [7:0]  pair4, off4;
+            reg [7:0]  nearest;
+            reg        cand_valid;
+            reg [4:0]  cand_unit;
+            reg [7:0]  cand_dist, cand_off;
+            reg        best_valid;
+            reg [4:0]  best_tap_unit;
+            reg [7:0]  best_dist, best_off;
+
+            wire [7:0] scan_taps = {1'b0, scan[4:0], 2'b00};
+            wire [7:0] unit1_taps = {1'b0, unit1, 2'b00};
+            wire [4:0] unit_gap = (unit1 > edge1) ? unit1 - edge1 : edge1 - unit1;
+
+            assign pick_finish = (phase == P_DONE);
+            assign best_unit   = best_tap_unit;
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    phase      <= P_IDLE;
+                    scan       <= 6'd0;
+                    edge_scan  <= 32'd0;
+                    seen_scan  <= 32'd0;
+                    edge_list  <= 80'd0;
+                    edge_count <= 5'd0;
+                    last_index <= 4'd0;
+                    no_edges   <= 1'b1;
+                    scan_valid <= 1'b0;
+                    scan_seen  <= 1'b0;
+                    scan_off   <= 8'd0;
+                    eligible   <= 32'd0;
+                    unit       <= 5'd0;
+                    index      <= 4'd0;
+                    drain      <= 3'd0;
+                    valid1     <= 1'b0;
+                    last1      <= 1'b0;
+                    none1      <= 1'b0;
+                    unit1      <= 5'd0;
+                    edge1      <= 5'd0;
+                    valid2     <= 1'b0;
+                    last2      <= 1'b0;
+                    none2      <= 1'b0;
+                    unit2      <= 5'd0;
+                    gap2       <= 8'd0;
+                    off2       <= 8'd0;
+                    valid3     <= 1'b0;
+                    last3      <= 1'b0;
+                    none3      <= 1'b0;
+                    unit3      <= 5'd0;
+                    gap3       <= 8'd0;
+                    wrap3      <= 8'd0;
+                    off3       <= 8'd0;
+                    valid4     <= 1'b0;
+                    last4      <= 1'b0;
+                    unit4      <= 5'd0;
+                    pair4      <= 8'd0;
+                    off4       <= 8'd0;
+                    nearest    <= 8'hFF;
+                    cand_valid <= 1'b0;
+                    cand_unit  <= 5'd0;
+                    cand_dist  <= 8'd0;
+                    cand_off   <= 8'd0;
+                    best_valid <= 1'b0;
+                    best_tap_unit <= 5'd0;
+                    best_dist  <= 8'd0;
+                    best_off   <= 8'd0;
+                end else begin
+                    valid1     <= 1'b0;
+                    scan_valid <= 1'b0;
+
+                    // list the edges and mark the candidates within half a bit of the reference
+                    case (phase)
+                        P_IDLE:
+                            if (state == ST_PICK)
+                                phase <= P_LATCH;
+
+                        P_LATCH: begin
+                            edge_scan  <= edges;
+                            seen_scan  <= sweep_seen;
+                            scan       <= 6'd0;
+                            edge_count <= 5'd0;
+                            best_valid <= 1'b0;
+                            nearest    <= 8'hFF;
+                            unit       <= 5'd0;
+                            index      <= 4'd0;
+                            phase      <= P_LIST;
+                        end
+
+                        P_LIST: begin
+                            scan <= scan + 1'b1;
+                            if (!scan[5]) begin
+                                edge_scan  <= edge_scan >> 1;
+                                seen_scan  <= seen_scan >> 1;
+                                scan_valid <= 1'b1;
+                                scan_seen  <= seen_scan[0];
+                                scan_off   <= (scan_taps > reference) ? scan_taps - reference : reference - scan_taps;
+                                if (edge_scan[0]) begin
+                                    edge_list  <= {edge_list[74:0], scan[4:0]};
+                                    edge_count <= edge_count + 1'b1;
+                                end
+                            end
+                            if (scan == 6'd33) begin
+                                last_index <= edge_count - 1'b1;
+                                no_edges   <= (edge_count == 5'd0);
+                                phase      <= P_EVAL;
+                            end
+                        end
+
+                        P_EVAL: begin
+                            if (!eligible[0] || no_edges || index == last_index) begin
+                                index    <= 4'd0;
+                                unit     <= unit + 1'b1;
+                                eligible <= eligible >> 1;
+                                if (unit == 5'd31) begin
+                                    drain <= 3'd0;
+                                    phase <= P_DRAIN;
+                                end
+                            end else
+                                index <= index + 1'b1;
+                            valid1 <= eligible[0];
+                            last1  <= no_edges || index == last_index;
+                            none1  <= no_edges;
+                            unit1  <= unit;
+                            edge1  <= edge_list[5*index +: 5];
+                        end
+
+                        P_DRAIN: begin
+                            drain <= drain + 1'b1;
+                            if (drain == 3'd6)
+                                phase <= P_DONE;
+                        end
+
+                        default:
+                            if (state != ST_PICK)
+                                phase <= P_IDLE;
+                    endcase
+
+                    if (scan_valid)
+                        eligible <= {scan_seen && scan_off <= BIT_TAPS / 2, eligible[31:1]};
+
+                    // distance to the edge, folded by one bit because edges repeat every bit
+                    valid2 <= valid1;
+                    last2  <= last1;
+                    none2  <= none1;
+                    unit2  <= unit1;
+                    gap2   <= {1'b0, unit_gap, 2'b00};
+                    off2   <= (unit1_taps > reference) ? unit1_taps - reference : reference - unit1_taps;
+
+                    valid3 <= valid2;
+                    last3  <= last2;
+                    none3  <= none2;
+                    unit3  <= unit2;
+                    gap3   <= gap2;
+                    wrap3  <= (gap2 > BIT_TAPS) ? gap2 - BIT_TAPS : BIT_TAPS - gap2;
+                    off3   <= off2;
+
+                    valid4 <= valid3;
+                    last4  <= last3;
+                    unit4  <= unit3;
+                    pair4  <= none3 ? 8'hFF : (wrap3 < gap3) ? wrap3 : gap3;
+                    off4   <= off3;
+
+                    // nearest edge of each candidate
+                    cand_valid <= valid4 && last4;
+                    cand_unit  <= unit4;
+                    cand_off   <= off4;
+                    cand_dist  <= (pair4 < nearest) ? pair4 : nearest;
+                    if (valid4)
+                        nearest <= last4 ? 8'hFF : (pair4 < nearest) ? pair4 : nearest;
+
+                    // farthest candidate, nearest the reference on a tie
+                    if (cand_valid && (!best_valid || cand_dist > best_dist ||
+                                       (cand_dist == best_dist && cand_off < best_off))) begin
+                        best_valid    <= 1'b1;
+                        best_tap_unit <= cand_unit;
+                        best_dist     <= cand_dist;
+                        best_off      <= cand_off;
+                    end
+
+                    if (state != ST_PICK && phase != P_IDLE)
+                        phase <= P_IDLE;
+                end
+        end else begin : g_no_pick
+            wire unused_sweep = result3 ^ (^last_word) ^ last_pass ^ (^reference) ^ sweep_clear ^ sweep_write ^
+                                sweep_swap;
+            assign pick_finish = 1'b0;
+            assign best_unit   = 5'd0;
+        end
+    endgenerate
 
 endmodule

@@ -25,12 +25,11 @@ module rx_skew #(
         b_out  <= b_line[28*b_delay +: 28];
     end
 
-    // lane 2 bit 4 is HSYNC, which comes on every line, blanking lines too
+    // lane 2 bit 4 is HSYNC, which comes on every line, blanking lines too.
+    // the rises are registered, one cycle late on both links alike
     reg  a_hs_q, b_hs_q, a_out_q, b_out_q;
-    wire a_rise = a_in[18] && !a_hs_q;
-    wire b_rise = b_in[18] && !b_hs_q;
-    wire a_out_rise = a_out[18] && !a_out_q;
-    wire b_out_rise = b_out[18] && !b_out_q;
+    reg  a_rise, b_rise, a_out_rise, b_out_rise;
+    reg  enable_q;
 
     localparam M_SEEK = 2'd0, M_COUNT = 2'd1, M_SETTLE = 2'd2, M_LOCKED = 2'd3;
 
@@ -45,6 +44,11 @@ module rx_skew #(
             b_hs_q  <= 1'b0;
             a_out_q <= 1'b0;
             b_out_q <= 1'b0;
+            a_rise  <= 1'b0;
+            b_rise  <= 1'b0;
+            a_out_rise <= 1'b0;
+            b_out_rise <= 1'b0;
+            enable_q <= 1'b0;
             mode    <= M_SEEK;
             a_first <= 1'b0;
             offset  <= 0;
@@ -57,8 +61,13 @@ module rx_skew #(
             b_hs_q  <= b_in[18];
             a_out_q <= a_out[18];
             b_out_q <= b_out[18];
+            a_rise  <= a_in[18] && !a_hs_q;
+            b_rise  <= b_in[18] && !b_hs_q;
+            a_out_rise <= a_out[18] && !a_out_q;
+            b_out_rise <= b_out[18] && !b_out_q;
+            enable_q <= enable;
 
-            if (!enable) begin
+            if (!enable_q) begin
                 mode   <= M_SEEK;
                 locked <= 1'b0;
             end else

@@ -36,7 +36,7 @@ module IDDR71B (
         slip      = 0;
     end
 
-    always @(D)
+    always @(posedge D or negedge D)
         t_change = $realtime;
 
     // the capture runs HOLD_PS after ECLK, so a word read on SCLK never races

@@ -448,12 +448,16 @@ module rx_bench #(
     reg        aligned_q = 1'b0;
     reg        rst_rx_q = 1'b1;
     integer    quiet_errors = 0;
+    real       rst_rise_time = -1.0;
+    real       edge_time = 0.0;
+    reg        edge_busy = 1'b0;
     reg [4:0]  cause_expect;
     reg [31:0] counter_expect;
     reg [23:0] want;
     integer    i;
 
     always @(posedge rst_rx) begin
+        rst_rise_time = $realtime;
         rx_frame      = -1;
         first_pending = 1'b1;
         history_count = 0;
@@ -461,10 +465,21 @@ module rx_bench #(
         rst_rx_q      = 1'b1;
     end
 
+    // outputs in reset, at the edge and 1 ps after it. a lock loss can raise rst_rx at a
+    // clock edge, and the async clear then races the sample at that edge, so that one
+    // edge is judged after it only
+    always @(posedge clk_rx) begin
+        edge_time = $realtime;
+        edge_busy = pix_valid || verdict_valid || aligned;
+        #1;
+        if (rst_rx && (pix_valid || verdict_valid || aligned))
+            quiet_errors = quiet_errors + 1;
+        else if (rst_rx && edge_busy && rst_rise_time != edge_time)
+            quiet_errors = quiet_errors + 1;
+    end
+
     always @(posedge clk_rx)
         if (rst_rx) begin
-            if (pix_valid || verdict_valid || aligned)
-                quiet_errors = quiet_errors + 1;
             rst_rx_q = 1'b1;
         end else begin
             // first cycle after the reset ends
