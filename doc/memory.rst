@@ -186,7 +186,7 @@ A burst that starts at a pick follows two idle cycles, in which the pick is
 registered and taken, and the second slice of a cluster fetch follows the
 check cycle of the first, so every change of bus direction has the deselect
 cycle that the I/O budget needs. A read burst
-is followed by the drain of the read pipeline (five cycles) and a check cycle.
+is followed by the drain of the read pipeline (six cycles) and a check cycle.
 
 Every signal between a bank controller and a frame store is a register at
 both ends, so the die is crossed there only by register-to-register routes.
@@ -662,7 +662,7 @@ Known limits
   model run) are reserve groups, because at that width the reserve test of
   rate control leaves little room for normal groups. Normal groups at full
   width are exercised by the codec's own unit test.
-- At full size the decode deadline also depends on the decoder lead of 48
+- At full size the decode deadline also depends on the decoder lead of 47
   clocks. A run of qp 0 groups long enough to use up the lead was not seen in
   the CI rasters and was not constructed, so a late line at full size is not
   ruled out by simulation.

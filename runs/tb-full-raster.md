@@ -12,8 +12,8 @@ a run takes two to four hours.
 
 ## First run, tree of 61b5b15
 
-full_raster and full_raster_clock ran to their end, and each reported one
-error, the same in both:
+All three scenarios ran to their end, and each reported one error, the same
+in all three:
 
 ```
 error: hud output frame 5 at 100041.7 us matches no expected picture (live 6,
@@ -39,21 +39,24 @@ design's picture was right, so the error is a testbench fault.
 
 Everything else met the scenario requirements:
 
-| Figure | full_raster | full_raster_clock |
-|---|---|---|
-| simulated, wall time | 150.0 ms in 7,385 s | 200.0 ms in 9,659 s |
-| cluster, HUD aligned | 2,553.6 us, 1,287.6 us | 2,620.3 us, 1,420.9 us |
-| output raster locked | 100.0 ms (both) | 100.0 ms (both) |
-| cluster output modes | BBHHHL | BBHHHLLLH |
-| HUD output modes | BBHH?L | BBHH?LLLH |
-| live from | 116.2 ms (cluster), 116.3 ms (HUD) | the same |
-| clock stop | | 156.69 ms, both links unaligned; hold from the next boundary (166.2 and 166.3 ms), two lines fell back to decoded lines in the frame of the stop |
-| vertical totals, cluster | 900 900 900 859 749 748 | 900 900 900 859 749 748 748 797 900 |
-| vertical totals, HUD | 600 600 600 569 498 498 | 600 600 600 569 498 498 498 531 600 |
-| live latency | 1.03 to 2.82 lines (cluster), 0.50 to 2.37 (HUD) | 0.77 to 2.85, 0.39 to 2.39 |
-| SRAM setup, hold and contention errors | 0 | 0 |
+| Figure | full_raster | full_raster_crc | full_raster_clock |
+|---|---|---|---|
+| simulated, wall time | 150.0 ms in 7,385 s | 300.0 ms in 14,409 s | 200.0 ms in 9,659 s |
+| cluster, HUD aligned | 2,553.6 us, 1,287.6 us | 2,620.3 us, 1,420.9 us | 2,620.3 us, 1,420.9 us |
+| output raster locked | 100.0 ms (both) | 100.0 ms (both) | 100.0 ms (both) |
+| cluster output modes | BBHHHL | BBHHHLLLHHHHHLL | BBHHHLLLH |
+| HUD output modes | BBHH?L | BBHH?LLLHHHHHLL | BBHH?LLLH |
+| live from | 116.2 ms (cluster), 116.3 ms (HUD) | the same | the same |
+| fault | | CRC fault on the record of counter 10 (166.04 ms), hold from 166.23 and 166.33 ms, five good frames (counters 11 to 15), live again at 249.57 and 249.69 ms | clock stop at 156.69 ms, both links unaligned; hold from the next boundary (166.2 and 166.3 ms), two lines fell back to decoded lines in the frame of the stop |
+| commits | 5 a panel | 13 a panel, none for the faulty frame | 5 a panel |
+| vertical totals, cluster | 900 900 900 859 749 748 | 900 900 900 859, then 748 or 749 | 900 900 900 859 749 748 748 797 900 |
+| vertical totals, HUD | 600 600 600 569 498 498 | 600 600 600 569, then 498 or 499 | 600 600 600 569 498 498 498 531 600 |
+| live latency | 1.03 to 2.82 lines (cluster), 0.50 to 2.37 (HUD) | 0.77 to 2.85, 0.39 to 2.93 | 0.77 to 2.85, 0.39 to 2.39 |
+| SRAM setup, hold and contention errors | 0 | 0 | 0 |
 
 B is black (no last good frame yet), H hold, L live and ? the frame above.
+Every hold frame after the CRC fault matched the decoded last good frame
+pixel for pixel.
 The output raster needs five frames to lock from its start-up phase (150 and
 100 blanking lines a frame), and the panels go live at the first boundary
 after the lock and a good verdict.
@@ -61,4 +64,3 @@ after the lock and a good verdict.
 The receiver of this tree trained for 2.55 ms at full size; the tree of
 38c51b6 trains in about 0.62 ms (Receiver chapter, Training time).
 
-full_raster_crc had not finished when this record was written.

@@ -1,54 +1,45 @@
 # Release scenario list on the CI rasters
 
-The release scenarios of the top-level testbench (the `tb-full` list without
-`full_raster`) were run once on the tree of b93d950, with the CI-raster
-build of `make tb` and `tb/top/run_scenarios.py --jobs 5`. 7 of 21 scenarios
-passed.
+The scenarios of the `tb-full` list on the CI rasters (every file of
+`TB_FULL_SCENARIOS` in mk/tb.mk, 26 scenarios) were run once on the tree of
+213946c, with the CI-raster build of `make tb` and
+`tb/top/run_scenarios.py --jobs 3 --timeout 3600`. 23 of 26 passed. The run
+before, on the tree of b93d950, passed 7 of 21.
 
-| Scenario | Result | First error |
-|---|---|---|
-| counters_repeat | pass | |
-| counter_stuck | pass | |
-| sram_corrupt | pass | |
-| codec_reset_mid_frame | pass | |
-| tolerance_fast_source | pass | |
-| tolerance_slow_source | pass | |
-| reset_rx_cl | pass | |
-| clock_loss_start, clock_loss_end | fail | cl: return seen 0 times |
-| record_bad, short_line, dropped_lines | fail | cl: return seen 0 times |
-| video_stop | fail | cl: return seen 0 times |
-| reset_out_hud | fail | hud: return seen 0 times |
-| clock_loss_blanking | fail | cl output frame 30 is not live 7.1 frames after the fifth good verdict |
-| steady_commit | fail | cl input frame 9: no commit within six lines of its verdict |
-| sram_reset_mid_frame | fail | SRAM B: write data not driven on all 16 bits |
-| telltale_random, reset_out_cl, reset_rx_hud | fail | cluster output frames black where a decoded frame was expected |
+| Scenario | b93d950 | 213946c | First error at 213946c |
+|---|---|---|---|
+| live_pass, crc_hold_return_late, clock_loss_mid_late | pass | pass | |
+| crc_hold_return, clock_loss_mid | fail (known misses) | pass | |
+| clock_loss_start, clock_loss_end, clock_loss_blanking | fail | pass | |
+| counters_repeat, counter_stuck | pass | pass | |
+| record_bad, short_line, dropped_lines, video_stop | fail | pass | |
+| sram_corrupt, codec_reset_mid_frame | pass | pass | |
+| sram_reset_mid_frame | fail | pass | |
+| tolerance_fast_source, tolerance_slow_source | pass | pass | |
+| steady_commit | fail | pass | |
+| reset_out_cl, reset_rx_hud | fail | pass | |
+| reset_rx_cl | pass | pass | |
+| telltale_random | fail | fail | cl output frame 22: 13 lines differ from decoded frame 21, first line 19, x 37 (output 747678, expected 726f71) |
+| reset_ctrl | not run | fail | cl output frames 16 to 20: 10 lines differ, first line 0, x 18 (output f186f3, expected ff80ff) |
+| reset_out_hud | fail | fail | hud output frame 16 is not live 10.1 frames after the fifth good verdict; one line of frame 16 differs (line 9, x 0) |
 
 ## Causes
 
-Most cluster failures have one cause. The cluster receiver trains for about
-0.64 ms, five CI frames, and the first good cluster verdict comes at 948.6 us,
-so the cluster has only just gone live, or has not, when these scenarios apply
-their fault, and the testbench sees no return from live. The CI list carries
-two of them as known misses and runs the same faults later.
+The receiver's training time and the link B clock-lane centring caused most
+failures of the earlier run; the receiver now aligns in about 90 CI line
+times on every seed (Receiver chapter, Training time). sram_reset_mid_frame
+passes since the data pins finish the writes already issued. steady_commit
+passes on this tree; why the frame skip seen before no longer falls inside
+its commit windows was not traced.
 
-In telltale_random, reset_out_cl and reset_rx_hud every cluster verdict has the
-record and CRC causes (0x06, counter 0) from the start: with their seeds the
-lane offsets fall outside what the receiver's training can centre, because
-lanes 0 and 1 of link A cannot be observed. No cluster frame is committed, so
-the cluster output stays black.
-
-steady_commit found a good cluster frame without a commit, at the point where
-the output raster was still slewing and its boundary came before the commit
-of the previous frame, so the writer found the free buffer latched and skipped
-the frame, which the Memory chapter allows out of lock. The scenario requires
-every good frame to commit.
-
-sram_reset_mid_frame shows that an SRAM domain reset cuts the write data of
-the last two write commands already issued, which the SRAM model reports as
-a write with undriven data. The frame in progress is never committed, so no
-stored picture is affected, but the bus protocol is broken at that moment.
+The pixel errors of telltale_random and reset_ctrl lie inside telltale
+slots: the blended pixels differ from the blend rule while the picture
+around them matches. The netlist smoke run shows errors of the same kind
+(runs/release-netlist-sim.md). reset_out_hud does not return to live after
+the HUD output reset. None of the three causes was found in this run.
 
 ## Not run
 
-full_raster and the release checks of runs/release-*.md were not repeated on
-this tree.
+The full-raster scenarios are recorded in runs/tb-full-raster.md. The list
+was not run again on the tree of 06cf8c3, whose receiver differs from
+213946c in its pick pipeline and the IDDR71B model.
