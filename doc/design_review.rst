@@ -6,11 +6,11 @@ were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. Every fault below was fixed
 in the plan before the units were designed, and no requirement was eased. The
 last column names the test or run that covers the case. Naming a test does
-not mean it passes: the top-level scenarios of the release list, among them
-telltale_random (DR-01), the clock-loss phases (DR-02), steady_commit (DR-03)
-and sram_reset_mid_frame (DR-04), failed in their last run, and the run record
-runs/tb-release-list.md gives each result and cause. The unit tests, the
-Murphi model, the quality run and the CI scenarios named here pass.
+not mean it passes: of the top-level scenarios of the release list,
+telltale_random (DR-01), reset_ctrl and reset_out_hud failed in their last
+run, and the run record runs/tb-release-list.md gives each result. The unit
+tests, the Murphi model, the quality run, the CI scenarios and the other
+release scenarios named here pass.
 
 Findings on the plan
 --------------------
@@ -50,7 +50,7 @@ Findings on the plan
      - The verdict is issued at the end of the record line, period and
        vertical-total errors are charged to the frame that is starting, and the
        output boundary is the eighth blanking line.
-     - Frame store Murphi model (make model). Top-level scenarios crc_hold_return (CI) and steady_commit (release). The slewing case, in which a commit after a boundary makes the writer skip one frame, is specified in the Memory chapter.
+     - Frame store Murphi model (make model). Top-level scenarios crc_hold_return (CI), steady_commit (release) and full_raster_crc (full size, release). The slewing case, in which a commit after a boundary makes the writer skip one frame, is specified in the Memory chapter.
    * - DR-04
      - high
      - A PLL drop at input line 400 reset the codec and SRAM domains. The lost
@@ -73,7 +73,7 @@ Findings on the plan
        live with no input, 720 copies of the last line.
      - The decoders decode the last good frame in every mode, and lines that the
        receiver never delivers are replaced by decoded lines.
-     - Output unit test (undelivered lines replaced by decoded ones). Top-level clock-loss scenarios at four phases.
+     - Output unit test (undelivered lines replaced by decoded ones). Top-level clock-loss scenarios at four phases, and full_raster_clock at full size (release).
    * - DR-07
      - high
      - With the tristate register on the SRAM clock, write-to-read and

@@ -32,7 +32,8 @@ build packages and runs the test command:
 `make test` lints the RTL, runs every unit test, the planted-fault check and
 the short top-level testbench, synthesizes the full-size design and places,
 routes and packs it for the device. A clean run took 17 minutes 56 seconds
-at 3a8459e.
+at 3a8459e; the design has grown since, and one place and route now takes
+16 to 21 minutes of one core.
 
 Runs outside CI:
 
@@ -41,7 +42,8 @@ Runs outside CI:
 | `make model` | Murphi model of the frame store protocol and its broken-rule mutants (needs the Debian package rumur) |
 | `make quality` | codec quality, line budgets and decode deadlines on the rendered frames |
 | `make pnr`, `make pnr-seeds` | full place and route on the committed seed, and on four seeds |
-| `make release` | every release target: the above, out-of-context codec timing, full-raster output runs, the full scenario list, the four-state start-up check, netlist simulation, coverage and full-rate measurements |
+| `make tb-full-raster` | the top-level testbench on full-size rasters: start-up, a CRC fault with return, a clock loss (two to four hours) |
+| `make release` | every release target: the above, out-of-context timing of the codec, memory and receiver units, the receiver's training seeds, full-raster output runs, the full scenario list, the four-state start-up check, netlist simulation, coverage and full-rate measurements |
 
 ## Status
 
@@ -50,30 +52,55 @@ them. The README was last brought up to date at the commit that changes it.
 
 Met:
 
+- Timing on the device: every clock, hold included, on the committed seed
+  (2) and on seeds 3 and 4 of the tree of 06cf8c3; seed 1 missed clk_codec at
+  87.45 MHz. Seed 2: clk_codec 99.01 MHz against 93.61, clk_sram 140.33
+  against 131.01, clk_rx_cl 63.18 against 46.80, clk_rx_hud 72.76 against
+  42.00, clk_out_cl 63.37 against 46.80, clk_out_hud 44.21 against 42.00, no
+  hold violation, every crossing bounded in the routed delays
+  (runs/pnr-closure2.md). Seed 2 was made the committed seed after that run
+  (ca80ca1); with seed 1 committed, the rule was met on the tree of 213946c.
 - Codec quality on the 40 rendered tuning frames: mean PSNR 47.82 dB, minimum
   44.31 dB; held-out set 48.45 / 46.80 dB; every slice line within its budget;
   every line decoded before its deadline with 1,104 codec clocks of slack
   (runs/quality-tuned.md, model at 2357d37).
 - Frame store protocol: the Murphi model passes with 1,834,772 states and each
-  of five broken-rule mutants fails (runs/murphi-frame_store.md, 243b645).
-- Encoder and decoder bit-exact with the model at widths 32, 480 and 640, and
-  out of context above 125 MHz on their best seeds (129.75 and 137.80 MHz at
-  width 640, runs/ooc-codec-closure.md, 0c94d89).
+  of five broken-rule mutants fails (runs/murphi-frame_store.md; run again
+  on the pipelined frame store of e22a8d8 with the same result).
+- Encoder and decoder bit-exact with the model at widths 32, 480 and 640;
+  out of context in a registered harness at 140 MHz on four seeds the encoder
+  reaches 149.81 to 156.84 MHz and the decoder 142.17 to 155.64 MHz
+  (runs/ooc-codec-closure.md, aba0e49). The SRAM side of the memory unit
+  reaches 183.02 MHz against 175 out of context (runs/ooc-mem.md, a1ff408),
+  and the receivers 85.46 and 106.44 MHz (make pnr-rx, 06cf8c3).
+- Receiver training: the cluster aligns 83.5 to 95.5 CI line times after its
+  reset for every seed of the CI and release scenarios (make train-rx,
+  06cf8c3), about 0.62 ms at full size.
 - Raster lock with whole lines: live latency at most 3.03 lines at full size,
   line 0 placed 0.11 to 1.23 lines behind the input, every vertical total in
   the assumed panel ranges (unit-out and out-full, c67e3a3).
 - Top-level testbench on the CI rasters: live pass-through, a CRC fault into
   hold on the decoded last good frame with return to live after five good
   frames, and a lost clock into hold with return, on both panels
-  (live_pass, crc_hold_return_late, clock_loss_mid_late at 6cb0909).
+  (live_pass, crc_hold_return, clock_loss_mid and their later variants at
+  06cf8c3; no known misses are listed).
+- Top-level testbench on full-size rasters: start-up to live on both panels
+  and a mid-frame clock loss into hold (runs/tb-full-raster.md, 61b5b15, with
+  one scoreboard fault since fixed). On the same tree a CRC fault entered
+  hold on the decoded last good frame and returned after five good frames
+  on both panels (full_raster_crc).
+- Release scenario list on the CI rasters: 23 of 26 scenarios pass, among
+  them every clock-loss phase, the frame faults, video stop, SRAM corruption,
+  codec and SRAM resets in mid-frame, the clock tolerances and steady_commit
+  (runs/tb-release-list.md, 213946c).
 - Planted faults: a pin-constraint, a codec and an overlay fault are each
   caught in CI.
 - Pins: every port has a pin and I/O standard, one VCCIO per bank, true LVDS
   outputs only on A/B sites, no configuration pin used (pin check).
 - Four-state start-up: 14 control outputs known from 64 cycles after reset
-  (make xcheck at 52c1968).
-- Resources of the complete design (runs/pnr-closure.md, b93d950): 54,884
-  LUT4 (66%), 24,822 flip-flops, 135 DP16KD, 18 MULT18X18D, 4 PLLs, 4 CLKDIVF,
+  (make xcheck at d745ed4).
+- Resources of the complete design (runs/pnr-closure2.md, 06cf8c3): 64,331
+  LUT4 (76%), 30,271 flip-flops, 135 DP16KD, 10 MULT18X18D, 4 PLLs, 4 CLKDIVF,
   148 package pins. The requirements estimate 50,900 LUTs and 146 block RAMs.
 
 Open (the known issues below give the reasons).
@@ -82,61 +109,58 @@ Open (the known issues below give the reasons).
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. Timing is not met on the device. Three attempts, each on the cause read
-   from the reports, have missed clk_codec (93.6 MHz) and clk_sram (131 MHz):
-   the first complete run (runs/pnr-full.md: 64.93 and 38.62 MHz), the
-   registered FIFO pointer conversion and the registered encoder packer and
-   SRAM take (runs/pnr-closure.md, runs A and B), and floorplan regions, which
-   this nextpnr did not legalise. The best figures, from the four-seed run on
-   the tree of b93d950, are clk_codec 78.93 MHz (seed 2) and clk_sram
-   67.15 MHz (seed 4); every other clock passes on all four seeds and no hold
-   violation was reported. What limits them: 75 to 80% of the worst codec
-   paths is routing across the die (the encoder's prediction compares, header
-   cost and packer, and the decoder's ring load, which close at about 8.5 ns
-   out of context); on clk_sram the frame store's record classification
-   (14 LUT levels), the FIFO block RAM read without an output register
-   (4.26 ns of the 7.63 ns cycle) and bank-to-FIFO paths that cross the die.
-2. Top-level scenarios crc_hold_return and clock_loss_mid fail for the cluster
-   and are listed in tests/known_misses.txt: the cluster receiver trains for
-   about 0.64 ms, and with seed 13 aligns only after 2.15 ms, so the cluster is
-   not live when their faults come. The same faults placed later pass.
-3. The cluster receiver's stated skew budget is 0.8 ns lane to lane. Lanes 0
-   and 1 of every link and the link A clock lane cannot be observed by
-   training, so a lane outside the budget shows only as CRC failures. Training
-   at full size is estimated at about 4 ms and was not simulated.
-4. The release list of top-level scenarios passes 7 of 21 on the CI rasters
-   (runs/tb-release-list.md, b93d950). Most cluster failures come from the
-   receiver's training time (item 2); three seeds put the cluster lanes
-   outside what training can centre (item 3); steady_commit finds a frame
-   skipped while the raster slews; an SRAM domain reset cuts the write data of
-   two commands already issued. full_raster was not run.
-5. The netlist smoke test did not complete (the Verilator build of the
-   synthesized netlist was stopped after 5 minutes), and line coverage was
-   measured only on an earlier tree and without the receiver benches
-   (92.6% of 2,961 lines, runs/release-coverage.md), so neither release check
-   is met.
+1. Timing margin is small. On the committed seed clk_codec passes by 5.8%
+   (worst path rst_codec to a pixel FIFO's clock enables) and clk_out_hud by
+   5.3%. Seed 1 of the final tree missed clk_codec at 87.45 MHz on a placement
+   detour of a decoder read address, and seed 4 of 213946c missed it at
+   85.96 MHz on an encoder's reset logic routed 7.33 ns across one slice.
+2. Lanes 0 and 1 of every cluster link and the link A clock lane cannot be
+   observed by training. The testbench draws link A lanes 0 and 1 up to
+   1.18 ns from the middle of lanes 2 and 3 on 8 seeds, beyond the stated
+   0.8 ns budget, and those seeds pass because the simulated eyes are sharp.
+   The IDDR71B model's aperture check runs since 06cf8c3, but the random bits
+   it produces were not counted.
+3. The netlist smoke test fails: on the netlist of 61b5b15 live_pass ran
+   to its end in 19 minutes, with receivers aligned, rasters locked and frames
+   committed, but every picture error lies inside the enabled telltale slots,
+   so the netlist's overlay differs from the RTL (runs/release-netlist-sim.md).
+   NETLIST_LINE The netlist of the final tree was not simulated (its build
+   takes over two hours).
+4. telltale_random, reset_ctrl and reset_out_hud fail in the release list at
+   213946c: pixels inside telltale slots differ from the blend rule in the
+   first two, and the HUD does not return to live after its output reset in
+   the third. The causes were not found (runs/tb-release-list.md), and the
+   list was not run again on the final receiver of 06cf8c3.
+5. Line coverage was measured only on an earlier tree and without the
+   receiver benches (92.6% of 2,961 lines, runs/release-coverage.md), so the
+   coverage check is not met on the final tree.
 6. The full-rate run was stopped at 170.6 of 186.7 ms simulated: clocks, line
    rates, frame rates and live latency met their figures in the frames it
    completed, but the hold frame was not reached (runs/release-full-rates.md).
-7. The scoreboard accepts, as a hold picture, the frame of the last commit it
+   It was not repeated on the final tree.
+7. FULL_CRC_LINE
+8. make ooc-codec fails its own limit of six LUT levels outside the loops:
+   the decoder has seven levels on eight register groups at width 640 and
+   nine at width 480, although every seed meets 140 MHz.
+9. The scoreboard accepts, as a hold picture, the frame of the last commit it
    observes inside the design. A design that stopped committing would pass the
    picture check; only the steady_commit scenario (release list) catches it.
-8. At the CI slice width of 32 pixels most groups are reserve groups, so the
-   top-level test mainly exercises the reserve path of the codec; the normal
-   path is covered by unit-codec at widths 480 and 640.
-9. The decoder's fixed latency holds on every tested line but is not proven for
-   a long run of qp 0 groups; full-size traffic through the memory unit was
-   not simulated.
-10. Unit LUT counts exceed some estimates: six encoders about 23,900 LUTs
-    against 21,000, the two receivers 3,515 against 2,400. Nothing was padded
-    or cut.
-11. The top-level lint leaves width and unused-signal warnings to the units'
+10. At the CI slice width of 32 pixels most groups are reserve groups, so the
+    top-level test mainly exercises the reserve path of the codec; the normal
+    path is exercised by unit-codec at widths 480 and 640.
+11. The decoder's fixed latency holds on every tested line but is not proven
+    for a long run of qp 0 groups; full-size traffic through the memory unit
+    was simulated only by the full-raster runs.
+12. Unit LUT counts exceed the estimates: each encoder has about 4,960 LUTs
+    against 3,500 and each decoder about 2,830 against 2,500, and the design
+    65,358 against 50,900. Nothing was padded or cut.
+13. The top-level lint leaves width and unused-signal warnings to the units'
     own lint targets.
-12. The SoC link-clock tolerance (100 ppm), oscillator tolerance (50 ppm),
+14. The SoC link-clock tolerance (100 ppm), oscillator tolerance (50 ppm),
     panel vertical-total ranges, SRAM data-sheet figures and board strapping of
     the SRAM controls are assumed figures to be confirmed with the customer.
-13. The limp-home frame of the later field update is not built.
-14. The SRAM controller takes a write record without reading the FIFO's empty
-    flag, on the reasoning that a FIFO is emptied only by a codec reset, which
-    the frame store sees for three more clocks. No assertion checks it.
-15. The top-level testbench has not been run on full-size rasters.
+15. The limp-home frame of the later field update is not built.
+16. The refinement of the Murphi model's atomic take by the pipelined frame
+    store and the bound on sequence-number wrap are argued in the Memory
+    chapter, not model-checked; the one-take-in-flight invariant is checked
+    only in simulation.
