@@ -124,8 +124,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    to its end in 19 minutes, with receivers aligned, rasters locked and frames
    committed, but every picture error lies inside the enabled telltale slots,
    so the netlist's overlay differs from the RTL (runs/release-netlist-sim.md).
-   NETLIST_LINE The netlist of the final tree was not simulated (its build
-   takes over two hours).
+   The netlist of the final tree was not simulated (its build takes over two
+   hours).
 4. telltale_random, reset_ctrl and reset_out_hud fail in the release list at
    213946c: pixels inside telltale slots differ from the blend rule in the
    first two, and the HUD does not return to live after its output reset in
@@ -138,7 +138,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    rates, frame rates and live latency met their figures in the frames it
    completed, but the hold frame was not reached (runs/release-full-rates.md).
    It was not repeated on the final tree.
-7. FULL_CRC_LINE
+7. The full-raster runs were made on the tree of 61b5b15, before the memory,
+   codec and receiver changes of this round, and each reported one error from
+   a scoreboard fault since fixed (runs/tb-full-raster.md). They were started
+   again on the tree of caca58d and had not finished when this list was
+   written.
 8. make ooc-codec fails its own limit of six LUT levels outside the loops:
    the decoder has seven levels on eight register groups at width 640 and
    nine at width 480, although every seed meets 140 MHz.
