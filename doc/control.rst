@@ -356,6 +356,12 @@ and the icon queue writes in the clocks in which the HUD compositor does not
 read. A written word also restarts the render of line 0 on both panels, as
 described above.
 
+Every word of the store is zero (transparent) after configuration, and no
+reset clears it, so the rows of an icon that were never written draw nothing.
+The RTL relies on the configuration for this and has no initial block, because
+a 32,768-step initial loop adds about nine minutes to each Yosys elaboration
+of telltale_unit.
+
 Resources
 ---------
 
@@ -490,4 +496,38 @@ and make pnr-ctrl stops when a clock misses its constraint (clk_ctrl set to
 Not run: the all-slots case at the CI rasters (it cannot fit, see above), the
 frame store reset against the HUD status inputs (they use the same crossing
 cell and reset as the cluster's, which are tested), and any gate-level or
-four-state simulation of these units.
+four-state simulation of the supervisor.
+
+Netlist against RTL
+~~~~~~~~~~~~~~~~~~~
+
+make netlist-ctrl synthesizes telltale_unit on its own with
+tb/release/netlist.tcl, the script of the bridge_top netlist run (CI rasters,
+synth_ecp5 -nowidelut -nobram -nodsp, every memory in fabric cells). The
+testbench tb/ctrl/tb_netlist.v runs the netlist, with the Yosys ECP5 cell
+models, next to the RTL in Icarus. Both get the same rasters and the same slot
+and icon writes, and every output of the two is compared at each falling clock
+edge. A difference, or an unknown bit on either side, is an error. The
+stimulus contains the two slots of the live pass-through scenario over an icon
+written for 8 of its 64 rows, a full icon with slots clipped at the edges and
+random moves, an icon rewritten while shown, rst_out_cl alone in mid-frame with
+a slot write in the first cycle after it, rst_out_hud alone with an icon write
+right after it, and rst_ctrl alone. The run ends with NETLIST PASS or NETLIST
+FAIL, and the target fails unless the log ends in NETLIST PASS with exit code
+0. Synthesis takes about 4 minutes, the Icarus compile about 13 minutes, and
+the simulation is slow (see below).
+
+The netlist run of bridge_top showed telltale pixels below the written rows of
+an icon. The icon store had never been written there. The RTL simulation in
+Verilator starts the memory at zero, as configuration does on the device, but
+Yosys maps the uninitialized memory to TRELLIS_DPR16X4 cells with INITVAL all
+x, and the netlist testbench (--x-assign unique) turns those into arbitrary
+constants. tb/release/netlist.tcl now runs setundef -zero -params after
+synthesis, so every undefined cell parameter and constant of the netlist is
+zero, which is the state after configuration that the RTL simulation assumes.
+The RTL is unchanged.
+
+Not yet run to completion: the netlist-ctrl simulation. The Icarus run of the
+netlist before the fix printed nothing in 9 minutes and was stopped, so the
+comparison has no verdict yet on either netlist, and make netlist-ctrl was not
+run to its end.

@@ -478,6 +478,8 @@ and is clipped at the edges of the active area. A higher slot is drawn over a
 lower one: each pixel takes the highest enabled slot whose coverage there is not
 zero. With coverage c (0 to 15) and alpha = c + (c >> 3) (0 to 16), each colour
 channel becomes (colour x alpha + video x (16 - alpha) + 8) >> 4.
+Every word of the icon store is zero (transparent) after configuration, and no
+reset clears it, so an icon row that was never written draws nothing.
 
 Unit boundaries
 ---------------

@@ -56,3 +56,27 @@ pnr-ctrl:
 		grep 'Max frequency' $(CTRL_PNR)/pnr_$$top.log | tail -6; \
 		! grep -q 'FAIL at' $(CTRL_PNR)/pnr_$$top.log || exit 1; \
 	done
+
+# telltale unit netlist against its rtl, cycle by cycle in icarus, run outside CI
+CTRL_NET      := $(BUILD)/net
+CTRL_NET_ECP5  = $(shell $(YOSYS)-config --datdir)/ecp5
+
+RELEASE_TARGETS += netlist-ctrl
+
+.PHONY: netlist-ctrl
+
+$(CTRL_NET)/telltale_unit_netlist.v: $(CTRL_RTL) tb/release/netlist.tcl
+	mkdir -p $(CTRL_NET)
+	NETLIST_BUILD=$(CTRL_NET) NETLIST_TOP=telltale_unit NETLIST_OUT=$@ NETLIST_RTL="$(CTRL_RTL)" \
+	    NETLIST_INCDIRS="rtl/common rtl/ctrl" $(YOSYS) -q -l $(CTRL_NET)/synth.log -c tb/release/netlist.tcl > /dev/null
+
+$(CTRL_NET)/bench.vvp: $(CTRL_NET)/telltale_unit_netlist.v tb/ctrl/tb_netlist.v tb/ctrl/tb_raster.v $(CTRL_RTL)
+	test -f $(CTRL_NET_ECP5)/cells_sim.v
+	$(IVERILOG) -g2005 -Wno-timescale -DNO_INCLUDES -I$(CTRL_NET_ECP5) -s tb_netlist -o $@ \
+	    tb/ctrl/tb_netlist.v tb/ctrl/tb_raster.v $(CTRL_RTL) $< $(CTRL_NET_ECP5)/cells_sim.v \
+	    > $(CTRL_NET)/compile.log 2>&1 || { grep -v 'sensitive to all' $(CTRL_NET)/compile.log | tail -20; rm -f $@; exit 1; }
+
+netlist-ctrl: $(CTRL_NET)/bench.vvp
+	timeout 3600 vvp -n $< > $(CTRL_NET)/run.log 2>&1; echo "exit code $$?" >> $(CTRL_NET)/run.log
+	tail -14 $(CTRL_NET)/run.log
+	grep -q '^exit code 0$$' $(CTRL_NET)/run.log && grep -q '^NETLIST PASS$$' $(CTRL_NET)/run.log
