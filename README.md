@@ -120,12 +120,15 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    0.8 ns budget, and those seeds pass because the simulated eyes are sharp.
    The IDDR71B model's aperture check runs since 06cf8c3, but the random bits
    it produces were not counted.
-3. The netlist smoke test fails: on the netlist of 61b5b15 live_pass ran
+3. The netlist smoke test is not met: on the netlist of 61b5b15 live_pass ran
    to its end in 19 minutes, with receivers aligned, rasters locked and frames
-   committed, but every picture error lies inside the enabled telltale slots,
-   so the netlist's overlay differs from the RTL (runs/release-netlist-sim.md).
-   The netlist of the final tree was not simulated (its build takes over two
-   hours).
+   committed, but with picture errors on the icon rows that the scenario never
+   wrote (runs/release-netlist-sim.md). The icon store has no initial
+   contents, and the netlist's LUT RAM started at arbitrary values where the
+   RTL run and the device start at zero; the netlist flow now zeroes undefined
+   values (3dcd90f), but the netlist was not simulated again (its build takes
+   over two hours). The telltale netlist bench (make netlist-ctrl) was not run
+   to its end either.
 4. telltale_random, reset_ctrl and reset_out_hud fail in the release list at
    213946c: pixels inside telltale slots differ from the blend rule in the
    first two, and the HUD does not return to live after its output reset in

@@ -65,9 +65,19 @@ went live (1,454.9 and 1,338.2 us), and the SRAM models saw 20,502 writes and
 17,340 reads per bank with no setup, hold or contention error. Every picture
 error lies inside the telltale slot that the scenario enables on that panel
 (cluster x 20, y 2 and HUD x 10, y 20), so the frames around the slot match
-but the blended pixels do not, and no frame is recognized as live. The netlist
-of the overlay path therefore differs from the RTL. The cause was not found
-in this run, and the check fails. The Verilator build keeps the pad model of
+but the blended pixels do not, and no frame is recognized as live.
+
+The errors lie on the rows of the slots below the eight rows of icon 0 that
+the scenario wrote (cluster lines 10 to 31, HUD lines 28 to 31), and the
+coverage values that the failing pixels imply (7, 1, 4, 10, 6, 13) were never
+written. The icon store has no initial contents. Yosys maps it, in this flow,
+to TRELLIS_DPR16X4 cells whose initial value is undefined, and the Verilator
+build (`--x-assign unique`) turns those bits into arbitrary constants, while
+the RTL run and the configured device start at zero. tb/release/netlist.tcl
+now runs `setundef -zero -params` after synthesis (3dcd90f), and the
+specification states that the icon store is zero after configuration
+(Telltales). The netlist was not built and run again after that change, so
+the check still fails. The Verilator build keeps the pad model of
 tb/release/netlist_io.v (the SRAM models saw driven data on every write).
 
 ## Not checked
