@@ -85,8 +85,8 @@ Met:
   (live_pass, crc_hold_return, clock_loss_mid and their later variants at
   06cf8c3; no known misses are listed).
 - Top-level testbench on full-size rasters: start-up to live on both panels
-  and a mid-frame clock loss into hold (runs/tb-full-raster.md, 61b5b15, with
-  one scoreboard fault since fixed). On the same tree a CRC fault entered
+  (full_raster passes at caca58d) and a mid-frame clock loss into hold
+  (runs/tb-full-raster.md, 61b5b15, with one scoreboard fault since fixed). On the same tree a CRC fault entered
   hold on the decoded last good frame and returned after five good frames
   on both panels (full_raster_crc).
 - Release scenario list on the CI rasters: 23 of 26 scenarios pass, among
@@ -141,11 +141,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    rates, frame rates and live latency met their figures in the frames it
    completed, but the hold frame was not reached (runs/release-full-rates.md).
    It was not repeated on the final tree.
-7. The full-raster runs were made on the tree of 61b5b15, before the memory,
-   codec and receiver changes of this round, and each reported one error from
-   a scoreboard fault since fixed (runs/tb-full-raster.md). They were started
-   again on the tree of caca58d and had not finished when this list was
-   written.
+7. The full-raster CRC and clock-loss runs were made on the tree of 61b5b15,
+   before the memory, codec and receiver changes of this round, and each
+   reported one error from a scoreboard fault since fixed
+   (runs/tb-full-raster.md). On the tree of caca58d (pipelined memory and
+   codec, earlier receiver) full_raster passes; full_raster_crc was not run
+   again, and no full-raster run used the final receiver.
 8. make ooc-codec fails its own limit of six LUT levels outside the loops:
    the decoder has seven levels on eight register groups at width 640 and
    nine at width 480, although every seed meets 140 MHz.

@@ -64,3 +64,24 @@ after the lock and a good verdict.
 The receiver of this tree trained for 2.55 ms at full size; the tree of
 38c51b6 trains in about 0.62 ms (Receiver chapter, Training time).
 
+
+## Second run, tree of caca58d
+
+The tree of caca58d has the pipelined memory unit and codec and the
+scoreboard fix, and the receiver before its training change. full_raster
+passed:
+
+```
+simulated 150020.0 us in 7090.9 s, 1163386759 evaluations
+cl modes BBHHHL, hud modes BBHHHL
+SRAM A: 3006720 writes, 2507206 reads, 0 setup or hold violations, 0 contentions
+PASS full_raster
+```
+
+Its figures equal those of the first run (aligned at 2,553.6 and 1,287.6 us,
+locked at 100.0 ms, live from 116.2 and 116.3 ms, the same vertical totals
+and latencies), and the HUD frame at raster lock now matches the last
+committed frame. full_raster_clock on the same tree had not finished when
+this record was written, and full_raster_crc was not run again, because its
+four hours did not fit. Neither scenario was run with the receiver of
+38c51b6 or later.
