@@ -31,9 +31,10 @@ build packages and runs the test command:
 
 `make test` lints the RTL, runs every unit test, the planted-fault check and
 the short top-level testbench, synthesizes the full-size design and places,
-routes and packs it for the device. A clean run took 17 minutes 56 seconds
-at 3a8459e; the design has grown since, and one place and route now takes
-16 to 21 minutes of one core.
+routes and packs it for the device. A clean run from an empty home folder
+took 25 minutes 37 seconds at 56d9a85, above the aim of twenty minutes,
+because the place and route of the grown design took 15 minutes 21 seconds
+of it (Top level chapter, Implementation flow).
 
 Runs outside CI:
 
