@@ -44,7 +44,7 @@ Runs outside CI:
 | `make quality` | codec quality, line budgets and decode deadlines on the rendered frames |
 | `make pnr`, `make pnr-seeds` | full place and route on the committed seed, and on four seeds |
 | `make tb-full-raster` | the top-level testbench on full-size rasters: start-up, a CRC fault with return, a clock loss (two to four hours) |
-| `make release` | every release target: the above, out-of-context timing of the codec, memory and receiver units, the receiver's training seeds, full-raster output runs, the full scenario list, the four-state start-up check, netlist simulation, coverage and full-rate measurements |
+| `make release` | every release target: the above, out-of-context timing of the codec, memory and receiver units, the receiver's training seeds, the telltale netlist bench, full-raster output runs, the full scenario list, the four-state start-up check, netlist simulation, coverage and full-rate measurements |
 
 ## Status
 
@@ -83,13 +83,13 @@ Met:
 - Top-level testbench on the CI rasters: live pass-through, a CRC fault into
   hold on the decoded last good frame with return to live after five good
   frames, and a lost clock into hold with return, on both panels
-  (live_pass, crc_hold_return, clock_loss_mid and their later variants at
-  06cf8c3; no known misses are listed).
-- Top-level testbench on full-size rasters: start-up to live on both panels
-  (full_raster passes at caca58d) and a mid-frame clock loss into hold
-  (runs/tb-full-raster.md, 61b5b15, with one scoreboard fault since fixed). On the same tree a CRC fault entered
-  hold on the decoded last good frame and returned after five good frames
-  on both panels (full_raster_crc).
+  (live_pass, crc_hold_return, clock_loss_mid and their later variants in
+  the clean CI run at 56d9a85; no known misses are listed).
+- Top-level testbench on full-size rasters (runs/tb-full-raster.md): start-up
+  to live on both panels (full_raster passes at caca58d); on the tree of
+  61b5b15, a mid-frame clock loss into hold and a CRC fault into hold on the
+  decoded last good frame with return after five good frames, on both
+  panels, with one scoreboard fault in each run that has since been fixed.
 - Release scenario list on the CI rasters: 23 of 26 scenarios pass, among
   them every clock-loss phase, the frame faults, video stop, SRAM corruption,
   codec and SRAM resets in mid-frame, the clock tolerances and steady_commit
@@ -162,7 +162,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     was simulated only by the full-raster runs.
 12. Unit LUT counts exceed the estimates: each encoder has about 4,960 LUTs
     against 3,500 and each decoder about 2,830 against 2,500, and the design
-    65,358 against 50,900. Nothing was padded or cut.
+    64,331 against 50,900. Nothing was padded or cut.
 13. The top-level lint leaves width and unused-signal warnings to the units'
     own lint targets.
 14. The SoC link-clock tolerance (100 ppm), oscillator tolerance (50 ppm),
