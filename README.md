@@ -86,10 +86,10 @@ Met:
   (live_pass, crc_hold_return, clock_loss_mid and their later variants in
   the clean CI run at 56d9a85; no known misses are listed).
 - Top-level testbench on full-size rasters (runs/tb-full-raster.md): start-up
-  to live on both panels (full_raster passes at caca58d); on the tree of
-  61b5b15, a mid-frame clock loss into hold and a CRC fault into hold on the
-  decoded last good frame with return after five good frames, on both
-  panels, with one scoreboard fault in each run that has since been fixed.
+  to live and a mid-frame clock loss into hold on both panels (full_raster
+  and full_raster_clock pass at caca58d); on the tree of 61b5b15, a CRC fault
+  into hold on the decoded last good frame with return after five good frames
+  on both panels, whose run reported one scoreboard fault since fixed.
 - Release scenario list on the CI rasters: 23 of 26 scenarios pass, among
   them every clock-loss phase, the frame faults, video stop, SRAM corruption,
   codec and SRAM resets in mid-frame, the clock tolerances and steady_commit
@@ -142,12 +142,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    rates, frame rates and live latency met their figures in the frames it
    completed, but the hold frame was not reached (runs/release-full-rates.md).
    It was not repeated on the final tree.
-7. The full-raster CRC and clock-loss runs were made on the tree of 61b5b15,
-   before the memory, codec and receiver changes of this round, and each
-   reported one error from a scoreboard fault since fixed
-   (runs/tb-full-raster.md). On the tree of caca58d (pipelined memory and
-   codec, earlier receiver) full_raster passes; full_raster_crc was not run
-   again, and no full-raster run used the final receiver.
+7. The full-raster CRC run (full_raster_crc) was made only on the tree of
+   61b5b15, before the memory, codec and receiver changes of this round, and
+   failed on one error from a scoreboard fault since fixed
+   (runs/tb-full-raster.md); it takes four hours and was not repeated. No
+   full-raster run used the final receiver of 38c51b6 and later.
 8. make ooc-codec fails its own limit of six LUT levels outside the loops:
    the decoder has seven levels on eight register groups at width 640 and
    nine at width 480, although every seed meets 140 MHz.

@@ -81,7 +81,16 @@ PASS full_raster
 Its figures equal those of the first run (aligned at 2,553.6 and 1,287.6 us,
 locked at 100.0 ms, live from 116.2 and 116.3 ms, the same vertical totals
 and latencies), and the HUD frame at raster lock now matches the last
-committed frame. full_raster_clock on the same tree had not finished when
-this record was written, and full_raster_crc was not run again, because its
-four hours did not fit. Neither scenario was run with the receiver of
-38c51b6 or later.
+committed frame. full_raster_clock passed on the same tree:
+
+```
+simulated 200020.0 us in 9674.2 s, 1574532247 evaluations
+cl modes BBHHHLLLH, 2 lines fell back to decoded mid-line
+hud modes BBHHHLLLH, 2 lines fell back to decoded mid-line
+cl sv_hold 0.0:hold 116219.5:live 166232.7:hold
+PASS full_raster_clock
+```
+
+with the same clock stop, hold and return to alignment as in the first run.
+full_raster_crc was not run again, because its four hours did not fit. No
+full-raster scenario was run with the receiver of 38c51b6 or later.
