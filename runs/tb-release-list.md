@@ -40,6 +40,9 @@ the HUD output reset. None of the three causes was found in this run.
 
 ## Not run
 
-The full-raster scenarios are recorded in runs/tb-full-raster.md. The list
-was not run again on the tree of 06cf8c3, whose receiver differs from
-213946c in its pick pipeline and the IDDR71B model.
+The full-raster scenarios are recorded in runs/tb-full-raster.md. The whole
+list was not run again on the tree of 06cf8c3 or later, whose receiver
+differs from 213946c in its pick pipeline and the IDDR71B model. The
+coverage run on the tree of 57f0d9a ran the five CI scenarios, store_reset
+and domain_resets: all passed except reset_ctrl and reset_out_hud, with the
+same first errors as above.
