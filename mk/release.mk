@@ -58,7 +58,9 @@ COVERAGE_OUT_RUNS ?= steady_+fast steady_+slow hold loss_start_+fast loss_middle
 COVERAGE_STRUCTURAL := no always block, only instances and continuous assignments, which line coverage does not count
 COVERAGE_EXCLUDE := --exclude "rtl/mem/mem_phy.v=$(COVERAGE_STRUCTURAL)" \
                     --exclude "rtl/top/bridge_top.v=$(COVERAGE_STRUCTURAL)" \
-                    --exclude "rtl/top/clock_reset.v=$(COVERAGE_STRUCTURAL)"
+                    --exclude "rtl/top/clock_reset.v=$(COVERAGE_STRUCTURAL)" \
+                    --exclude "rtl/codec/codec_med.v=$(COVERAGE_STRUCTURAL)" \
+                    --exclude "rtl/common/reset_copy.v=$(COVERAGE_STRUCTURAL)"
 
 $(COVERAGE_DIR)/top/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(RELEASE_TB_DEPS) tb/release/coverage_hook.sv tb/release/coverage_hook.cpp
 	rm -rf $(COVERAGE_DIR)/top/obj

@@ -1,5 +1,33 @@
 # Line coverage
 
+## Run on the tree of 57f0d9a
+
+`make coverage BUILD=build COVERAGE_JOBS=4` in a copy of the tree of 57f0d9a,
+with `COVERAGE_SCENARIOS` set to the five CI scenarios, store_reset and
+domain_resets (12 top-level scenarios) instead of the full release list,
+which did not fit in the time left. The unit benches of the target (control,
+both receivers, the 26 output runs) ran as usual. The whole target took
+31 min 52 s. Its report first failed on two files without coverage data,
+rtl/codec/codec_med.v and rtl/common/reset_copy.v, which since this round
+have no always block, only continuous assignments and instances. They are
+now excluded for the same reason as the three files excluded before, and
+`make coverage-report` on the same counts gave:
+
+```
+total                           3614   3514  97.2%
+coverage: PASS, 97.2% of 3614 lines
+```
+
+The lowest files are rtl/codec/codec_params.vh (44.0%, tables of which the
+CI rasters use few entries), rtl/codec/codec_rate.v (91.4%) and
+rtl/out/line_store.v (94.5%). reset_ctrl and reset_out_hud failed their
+checks as in the release list, and their counts are included. The output
+unit's loss and reset runs each reported 2 failed checks in the coverage
+build, which unit-out does not report on the same runs; this was not
+investigated. The counts of the full release list were not measured.
+
+## Earlier run
+
 `make coverage RELEASE_VFLAGS="-j 1" COVERAGE_JOBS=1` with Verilator 5.046 and
 `COVERAGE_SCENARIOS` set to the three CI scenarios (live_pass, crc_hold_return,
 clock_loss_mid) instead of the full release list. The full list (24 scenarios)
