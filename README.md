@@ -94,6 +94,9 @@ Met:
   them every clock-loss phase, the frame faults, video stop, SRAM corruption,
   codec and SRAM resets in mid-frame, the clock tolerances and steady_commit
   (runs/tb-release-list.md, 213946c).
+- Line coverage: 97.2% of 3,614 RTL lines against the 90% target, from 12 of
+  the 26 release scenarios and the unit benches (runs/release-coverage.md,
+  57f0d9a).
 - Planted faults: a pin-constraint, a codec and an overlay fault are each
   caught in CI.
 - Pins: every port has a pin and I/O standard, one VCCIO per bank, true LVDS
@@ -135,11 +138,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    first two, and the HUD does not return to live after its output reset in
    the third. The causes were not found (runs/tb-release-list.md), and the
    list was not run again on the final receiver of 06cf8c3.
-5. Line coverage was measured on the tree of 57f0d9a with 12 of the 26
-   release scenarios and the unit benches, not the full release list: 97.2%
-   of 3,614 lines (runs/release-coverage.md). The output unit's loss and
-   reset runs reported two failed checks each in the coverage build, which
-   unit-out does not, and this was not investigated.
+5. Line coverage was measured with 12 of the 26 release scenarios, not the
+   full list, and the output unit's loss and reset runs reported two failed
+   checks each in the coverage build, which unit-out does not; this was not
+   investigated (runs/release-coverage.md).
 6. The full-rate run was stopped at 170.6 of 186.7 ms simulated: clocks, line
    rates, frame rates and live latency met their figures in the frames it
    completed, but the hold frame was not reached (runs/release-full-rates.md).
