@@ -242,10 +242,13 @@ the first source cycle after a source reset is still counted, because it
 arrives at least four cycles after the source reset was seen to end. An event
 less than six control cycles before a source reset asserts may be dropped.
 
-The SPI slave keeps a second synchronizer of CS# that resets low. A transaction
-is served only after CS# has been seen high through it, so a control reset in
-the middle of a transaction does not turn the remaining bits into a command,
-while a transaction that starts in the first cycle after the reset is served.
+The SPI slave keeps a second synchronizer of CS# that has no reset and keeps
+sampling through a control reset. A transaction is served only after CS# has
+been seen high through it, so a control reset in the middle of a transaction
+does not turn the remaining bits into a command, while a transaction whose
+CS# falls in the first cycle after the reset finds CS# seen high during the
+reset and is served. unit-ctrl starts such a read 2 ns after the first clock
+edge out of reset.
 
 The icon queue resets both of its sides whenever rst_ctrl or rst_out_hud is
 asserted, through one reset_sync per side, because a reset of one side alone

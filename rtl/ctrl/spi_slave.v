@@ -30,11 +30,14 @@ module spi_slave (
 
     // a transaction counts only if cs# was seen high first, so a reset in
     // the middle of one does not turn its remaining bits into a command.
-    // this copy resets low because the other one reads high during reset.
+    // this copy is not reset: it keeps sampling cs# through a reset, so a
+    // transaction that starts in the first cycle after the reset finds cs#
+    // seen high during the reset and is served, while one that was already
+    // running through the reset never sees cs# high and is ignored.
     wire cs_n_high;
     reg  armed;
 
-    sync_bit #(.RESET_VALUE(1'b0)) u_cs_arm (.clk(clk), .rst(rst), .d(spi_cs_n), .q(cs_n_high));
+    sync_bit #(.RESET_VALUE(1'b0)) u_cs_arm (.clk(clk), .rst(1'b0), .d(spi_cs_n), .q(cs_n_high));
 
     reg sck_q, cs_n_q;
 

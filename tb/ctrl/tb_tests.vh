@@ -456,8 +456,9 @@
         rst_ctrl = 1;
         #400;
         @(posedge clk_ctrl) #1 rst_ctrl = 0;
+        // cs# falls 2 ns after the first clock edge out of reset
         spi_align = 0;
-        @(posedge clk_ctrl) #2;
+        #1;
         spi_read32(A_ID, value);
         spi_align = 1;
         check(value == 32'h43444231, "access in the first cycle after the control reset");
