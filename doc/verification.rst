@@ -107,6 +107,14 @@ Checks
      - Slot writes take effect at the end of the CFG word transfer. A write
        that ended two lines and 4 us before output line 0 must show on every
        line of that frame. Later writes may show from any line on, in order.
+       On the CI rasters a line lasts 96 (cluster) or 128 (HUD) clocks, too
+       short for more than three or five covering slots (Control chapter), and
+       a render that is not done when its line starts is shown as far as it
+       got and raises the compositor's overrun pulse. An output line that
+       starts within half a line of an overrun pulse (tt_cl_overrun or
+       tt_hud_overrun, probed inside bridge_top) may show the slots below
+       some slot k whole, slot k from its left edge up to any column and no
+       slot above k. On the full rasters every overrun pulse fails the run.
    * - Output timing
      - Exactly VA picture lines of HA pixels, line starts exactly HT pixels
        apart, every HSYNC period HT pixels except one shorter line a frame,
@@ -143,10 +151,15 @@ rely on, and the require lines of each scenario fail when the receiver never
 aligns. Every edge of the codec and SRAM domain resets, the release after
 power-up included, is treated as a store reset. After an output domain reset,
 no fault is assumed, and the return to live may take the lock time of five
-frames.
+frames. Only the output frame in progress when the reset asserts is exempt
+from the checks; the restarted raster's frames are checked, so its hold frame
+is seen.
 
 A picture line that ends after a link failure inside its frame counts as not
-delivered. A picture line that was delivered whole but is being scanned within
+delivered, where a line ends one line period after its start. A line sent
+whole whose active part ended before the failure, less than a line before it,
+may be shown live, live falling back to decoded from any beat on, or decoded.
+A picture line that was delivered whole but is being scanned within
 two lines of a link failure (clock stop, frame timeout, receiver or control
 reset) may fall back to the decoded line from any beat on. A line one beat
 short may be shown live with any value in its last beat, or decoded. The Output chapter (Resets)

@@ -84,4 +84,8 @@ module bridge_top #(
     wire        hud_verdict_valid = 1'b0;
     wire        cl_dl_valid = 1'b0;
     wire        hud_dl_valid = 1'b0;
+    // compositor overruns are not probed on the netlist, so a scenario that
+    // overruns a compositor fails its picture check there
+    wire        tt_cl_overrun = 1'b0;
+    wire        tt_hud_overrun = 1'b0;
 endmodule

@@ -57,6 +57,31 @@ inline void overlay_line(const SlotTable& slots, const IconStore& icons, int y, 
     }
 }
 
+// a render cut short by the line start (compositor overrun): the slots below k drawn
+// whole, slot k drawn from its left edge up to some column, and no slot above k, since
+// the render walks the slots in index order and each slot's words from left to right
+inline bool truncated_render_matches(const SlotTable& slots, const IconStore& icons, int y, int width, int height,
+                                     const uint32_t* video, const uint32_t* seen) {
+    std::vector<uint32_t> below(static_cast<size_t>(width)), with(static_cast<size_t>(width));
+    SlotTable part{};
+    for (int k = 0; k < 32; k++) {
+        std::copy(video, video + width, below.begin());
+        overlay_line(part, icons, y, width, height, below.data());
+        part[size_t(k)] = slots[size_t(k)];
+        std::copy(video, video + width, with.begin());
+        overlay_line(part, icons, y, width, height, with.data());
+        int x = 0;
+        while (x < width && seen[x] == with[size_t(x)])
+            x++;
+        bool ok = true;
+        for (int i = x; i < width && ok; i++)
+            ok = seen[i] == below[size_t(i)];
+        if (ok)
+            return true;
+    }
+    return false;
+}
+
 inline bool slot_touches_line(const Slot& s, int y) { return s.enable && y >= s.y && y <= s.y + 63; }
 
 }

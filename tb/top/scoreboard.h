@@ -38,14 +38,24 @@ public:
     void relock(Time t) { relocks_.push_back(t); }
     void alignment(Time t, bool aligned) { alignment_.push_back({t, aligned}); }
     void exempt(Time from, Time to) { exempt_.push_back({from, to}); }
+    // an output-domain reset cuts only the frame in progress; the restarted raster is checked
+    void cut(Time from, Time to) { cuts_.push_back({from, to}); }
+    // a compositor overrun, probed at the control side of its crossing
+    void overrun(Time t) {
+        overruns_.push_back(t);
+        if (!overrun_allowed)
+            fail_.fail(fmt("%s: telltale compositor overrun at %.1f us on a full-width raster", panel_name(panel_), t / 1e6));
+    }
     void corruption(const Corruption& c) { corruptions_.push_back(c); }
 
     // settings
     double max_latency_lines = 4.0;
     int lock_frames = 5;
+    bool overrun_allowed = false;  // the ci rasters' lines are too short for more than a few covering slots
 
     // results
     int frames_checked = 0, live_frames = 0, hold_frames = 0, black_frames = 0;
+    int truncated_lines = 0;       // overrun lines that matched a render cut short in slot order
     int concealed_frames = 0;
     double latency_min = 1e9, latency_max = -1e9, line0_lag_min = 1e9, line0_lag_max = -1e9;
     std::vector<char> modes;  // 'L', 'H', 'B' per output frame
@@ -56,7 +66,10 @@ public:
     void check(OutFrame& out) {
         const Raster& r = raster_;
         frame_starts_.push_back(out.start);
-        bool exempt_frame = in_exempt(out.start - Time(r.frame_period_ps() * 1.5), out.start + Time(r.frame_period_ps()));
+        bool exempt_frame = in_exempt(out.start - Time(r.frame_period_ps() * 1.5), out.start + Time(r.frame_period_ps())) ||
+                            in_cut_frame(out.start);
+        bool prev_exempt = prev_exempt_;
+        prev_exempt_ = exempt_frame;
         if (out.index == 0) {
             // the first frame after reset starts wherever the raster was
             prev_ = out;
@@ -66,7 +79,7 @@ public:
         if (!exempt_frame)
             for (auto& e : out.errors)
                 fail_.fail(fmt("%s output frame %d: %s", panel_name(panel_), out.index, e.c_str()));
-        if (prev_valid_ && prev_.boundary < 0 && !exempt_frame)
+        if (prev_valid_ && prev_.boundary < 0 && !exempt_frame && !prev_exempt)
             fail_.fail(fmt("%s output frame %d: no boundary line", panel_name(panel_), out.index - 1));
         if (int(out.line_start.size()) < r.va || exempt_frame) {
             modes.push_back('x');
@@ -95,6 +108,9 @@ public:
             }
 
         std::vector<uint32_t> expect(r.ha);
+        std::vector<char> overrun_line(size_t(r.va), 0);
+        for (int y = 0; y < r.va; y++)
+            overrun_line[size_t(y)] = near_overrun(out.line_start[size_t(y)]);
         auto line_matches = [&](const uint32_t* video, int y, size_t& state_min) {
             for (size_t j = state_min; j < states.size(); j++) {
                 if (state_time[j] > out.line_start[y])
@@ -103,6 +119,11 @@ public:
                 overlay_line(*states[j], icons, y, r.ha, r.va, expect.data());
                 if (std::equal(expect.begin(), expect.end(), &out.picture.pixels[size_t(y) * r.ha])) {
                     state_min = j;
+                    return true;
+                }
+                if (overrun_line[size_t(y)] && truncated_matches(video, y, *states[j], icons, out)) {
+                    state_min = j;
+                    truncated_lines++;
                     return true;
                 }
             }
@@ -161,6 +182,17 @@ public:
                     const uint32_t* decoded_video = h.picture ? &h.picture->pixels[size_t(y) * r.ha] : black.data();
                     const uint32_t* video = delivered ? &live->picture.pixels[size_t(y) * r.ha] : decoded_video;
                     bool ok = line_matches(video, y, state_min);
+                    // a line sent whole, whose active part ended before the link failed but
+                    // less than a line before, may have reached the line store or not, and
+                    // if it did, the scan may fall back to the decoded line from any beat on
+                    if (!ok && !delivered && live->delivered[size_t(y)] != 0 && ended_before_failure(*live, y) &&
+                        (line_matches(&live->picture.pixels[size_t(y) * r.ha], y, state_min) ||
+                         spliced_matches(&live->picture.pixels[size_t(y) * r.ha], decoded_video, y, *states[state_min],
+                                         icons, out))) {
+                        ok = true;
+                        delivered = true;
+                        borderline_lines++;
+                    }
                     // a line in the scan when the link fails may fall back to the decoded line from any beat on
                     if (!ok && delivered && near_disruption(out.line_start[size_t(y)]) &&
                         spliced_matches(video, decoded_video, y, *states[state_min], icons, out)) {
@@ -254,7 +286,7 @@ public:
         prev_valid_ = true;
     }
 
-    int spliced_lines = 0, blanked_lines = 0;
+    int spliced_lines = 0, blanked_lines = 0, borderline_lines = 0;
 
     // output frames must keep coming, at most one longest frame apart
     void check_running(Time open_start, Time end) {
@@ -264,7 +296,7 @@ public:
             s.push_back(open_start);
         s.push_back(end);
         for (size_t k = 1; k < s.size(); k++)
-            if (double(s[k] - s[k - 1]) > longest && !in_exempt(s[k - 1], s[k]))
+            if (double(s[k] - s[k - 1]) > longest && !in_exempt(s[k - 1], s[k]) && !in_cut(s[k - 1], s[k]))
                 fail_.fail(fmt("%s: no output frame from %.1f us to %.1f us", panel_name(panel_), s[k - 1] / 1e6,
                                s[k] / 1e6));
         if (frame_starts_.empty())
@@ -324,6 +356,39 @@ private:
         return false;
     }
 
+    // the line's last active beat was sent before every link failure that cut_off counts against it
+    bool ended_before_failure(const SentFrame& f, int y) const {
+        Time line = Time(raster_.line_period_ps());
+        Time active_end = f.line_start[y] + Time(raster_.line_period_ps() * raster_.beats() / raster_.beats_total());
+        for (auto& x : faults_)
+            if (x.clock_loss && x.time > f.start - line && x.time < f.line_start[y] + line && x.time <= active_end)
+                return false;
+        return true;
+    }
+
+    // the output line that starts within half a line of an overrun probe
+    bool near_overrun(Time line_start) const {
+        Time half = Time(raster_.line_period_ps() / 2);
+        for (Time t : overruns_)
+            if (line_start > t - half && line_start < t + half)
+                return true;
+        return false;
+    }
+
+    bool truncated_matches(const uint32_t* video, int y, const SlotTable& slots, const IconStore& icons,
+                           const OutFrame& out) const {
+        return truncated_render_matches(slots, icons, y, raster_.ha, raster_.va, video,
+                                        &out.picture.pixels[size_t(y) * raster_.ha]);
+    }
+
+    bool in_cut_frame(Time start) const {
+        Time longest = Time(double(raster_.vt_max + 1) * raster_.line_period_ps());
+        for (auto& c : cuts_)
+            if (start <= c.second && start + longest >= c.first)
+                return true;
+        return false;
+    }
+
     bool near_disruption(Time line_start) const {
         Time line = Time(raster_.line_period_ps());
         for (auto& f : faults_)
@@ -350,6 +415,13 @@ private:
             if (seen[x] != b[size_t(x)])
                 return false;
         return true;
+    }
+
+    bool in_cut(Time from, Time to) const {
+        for (auto& c : cuts_)
+            if (c.second >= from && c.first <= to)
+                return true;
+        return false;
     }
 
     bool in_exempt(Time from, Time to) const {
@@ -691,6 +763,9 @@ private:
     std::vector<Time> relocks_;
     std::vector<std::pair<Time, bool>> alignment_;
     std::vector<std::pair<Time, Time>> exempt_;
+    std::vector<std::pair<Time, Time>> cuts_;
+    std::vector<Time> overruns_;
+    bool prev_exempt_ = false;
     std::vector<Corruption> corruptions_;
     std::vector<Verdict> verdicts_;
     std::deque<uint32_t> history_;

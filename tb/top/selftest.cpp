@@ -293,6 +293,45 @@ std::string overlay_checks() {
     return "";
 }
 
+// a render cut short by an overrun shows a prefix of the slots in index order
+std::string truncated_checks() {
+    IconStore icons;
+    for (uint32_t b = 0; b < 32; b++)
+        icons.write_byte(b, 0xFF);  // icon 0, row 0, all 64 columns full
+    SlotTable slots{};
+    slots[3] = Slot{true, 0, 0, 0, 0xFF0000};
+    slots[9] = Slot{true, 0, 32, 0, 0x0000FF};  // overlaps slot 3 from x 32, drawn over it
+    const int w = 128;
+    std::vector<uint32_t> video(w, 0x202020);
+    auto draw = [&](const SlotTable& t) {
+        std::vector<uint32_t> l(video);
+        overlay_line(t, icons, 0, w, 4, l.data());
+        return l;
+    };
+    auto accepted = [&](const std::vector<uint32_t>& seen) {
+        return truncated_render_matches(slots, icons, 0, w, 4, video.data(), seen.data());
+    };
+    SlotTable only3{}, only9{};
+    only3[3] = slots[3];
+    only9[9] = slots[9];
+    std::vector<uint32_t> part9 = draw(only3);  // slot 9 drawn up to x 48
+    for (int x = 32; x < 48; x++)
+        part9[size_t(x)] = 0x0000FF;
+    if (!accepted(draw(slots)) || !accepted(draw(only3)) || !accepted(video) || !accepted(part9))
+        return "a prefix of the slot order is rejected";
+    if (accepted(draw(only9)))
+        return "slot 9 without slot 3 is accepted";
+    std::vector<uint32_t> hole = draw(slots);
+    hole[70] = 0x202020;  // slot 9 missing in its middle, drawn again after
+    if (accepted(hole))
+        return "a gap inside a slot is accepted";
+    std::vector<uint32_t> colour = draw(slots);
+    colour[10] = 0xFF0001;
+    if (accepted(colour))
+        return "a wrong colour is accepted";
+    return "";
+}
+
 }
 
 int main(int argc, char** argv) {
@@ -309,6 +348,7 @@ int main(int argc, char** argv) {
     run("spi master mode 0", spi_checks);
     run("codec model round trip", codec_checks);
     run("overlay blend", overlay_checks);
+    run("overlay render cut short", truncated_checks);
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }

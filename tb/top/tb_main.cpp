@@ -73,6 +73,7 @@ public:
             source_[p]->set_ppm(0, 60, 1500);
             receiver_[p] = std::make_unique<PanelReceiver>(p, raster_[p]);
             board_[p] = std::make_unique<Scoreboard>(p, raster_[p], *source_[p], fail_);
+            board_[p]->overrun_allowed = TB_CI_RASTER != 0;
         }
         sram_[0] = std::make_unique<SramModel>("SRAM A", 21, seed * 3 + 1);
         sram_[1] = std::make_unique<SramModel>("SRAM B", 21, seed * 3 + 2);
@@ -306,7 +307,7 @@ private:
         case D_OUT_CL:
         case D_OUT_HUD: {
             int p = d == D_OUT_CL ? CLUSTER : HUD;
-            board_[p]->exempt(t, t + length + frame);
+            board_[p]->cut(t, t + length);
             board_[p]->relock(t + length);
             break;
         }
@@ -401,6 +402,12 @@ private:
                 state_log_[p].push_back(fmt("%.1f:%s%s%s", t / 1e6, state & 1 ? "aligned" : "unaligned",
                                             state & 2 ? "+locked" : "", state & 4 ? "+dl_valid" : ""));
             state_q_[p] = state;
+            bool ov = (d.overrun >> p) & 1;
+            if (ov && !overrun_q_[p]) {
+                overruns_[p]++;
+                board_[p]->overrun(t);
+            }
+            overrun_q_[p] = ov;
             bool h = (d.sv_hold >> p) & 1;
             if (h != hold_q_[p])
                 hold_log_[p].push_back({t, h});
@@ -586,6 +593,8 @@ private:
                         sb.black_frames, sb.concealed_frames, commits_[p].size());
             std::printf("  %s modes %s, %d lines fell back to decoded mid-line, %d black lines at a store reset\n",
                         panel_name(p), sb.mode_string().c_str(), sb.spliced_lines, sb.blanked_lines);
+            std::printf("  %s %d compositor overruns, %d lines matched a render cut short, %d lines sent just before a "
+                        "link failure shown live\n", panel_name(p), overruns_[p], sb.truncated_lines, sb.borderline_lines);
             std::printf("  %s lane skews in bits%s\n", panel_name(p), source_[p]->skews().c_str());
             std::string totals;
             for (int v : sb.vt)
@@ -650,6 +659,8 @@ private:
     std::vector<std::string> verdict_log_[2], state_log_[2];
     uint8_t reset_q_ = 0, force_ = 0;
     int access_after_reset_ = -1;
+    bool overrun_q_[2] = {};
+    int overruns_[2] = {};
     int telltale_writes_[2] = {};
     size_t stops_seen_[2] = {};
     double osc_ppm_ = 0;

@@ -41,7 +41,8 @@ module tb_top #(
     output wire [63:0] verdict_counter,
     output wire [1:0]  aligned,
     output wire [1:0]  locked,
-    output wire [1:0]  dl_valid
+    output wire [1:0]  dl_valid,
+    output wire [1:0]  overrun
 );
 
     // internal probes, for the report and the commit count only
@@ -56,6 +57,7 @@ module tb_top #(
     assign aligned = {dut.hud_aligned, dut.cl_aligned};
     assign locked  = {dut.hud_ot_locked, dut.cl_ot_locked};
     assign dl_valid = {dut.hud_dl_valid, dut.cl_dl_valid};
+    assign overrun  = {dut.tt_hud_overrun, dut.tt_cl_overrun};
 
     bridge_top #(.CI_RASTER(CI_RASTER)) dut (
         .osc_25m(osc_25m), .reset_n(reset_n),
