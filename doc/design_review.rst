@@ -5,12 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. Every fault below was fixed
 in the plan before the units were designed, and no requirement was eased. The
-last column names the test or run that covers the case. Naming a test does
-not mean it passes: of the top-level scenarios of the release list,
-telltale_random (DR-01), reset_ctrl and reset_out_hud failed in their last
-run, and the run record runs/tb-release-list.md gives each result. The unit
-tests, the Murphi model, the quality run, the CI scenarios and the other
-release scenarios named here pass.
+last column names the test or run that covers the case. All 26 top-level
+scenarios of the release list passed in their last run on the CI rasters, on
+the tree of 45b3b8d (runs/tb-release-list.md), and the unit tests, the Murphi
+model, the quality run and the CI scenarios named here pass.
 
 Findings on the plan
 --------------------

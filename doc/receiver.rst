@@ -1071,8 +1071,10 @@ In the three failing scenarios every cluster verdict was good apart from the
 first after each alignment and the frame that reset_ctrl charges with the
 timing cause when the reference count restarts, all with the timing cause
 alone. The differing pixels lie where the scenarios place their telltales, and
-reset_out_hud concerns the HUD output. These failures were not traced further
-and are not taken as receiver faults.
+reset_out_hud concerns the HUD output. They were later traced to the SPI
+slave's handling of a transaction in the first cycle after a control reset and
+to three scoreboard rules, none in the receiver, and all three pass on the tree
+of 45b3b8d (runs/tb-release-list.md).
 
 The reset check in its present form failed with "no output during or right
 after reset" on the HUD bench (36 passed, 5 failed) with a scratch copy of

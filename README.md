@@ -90,10 +90,11 @@ Met:
   and full_raster_clock pass at caca58d); on the tree of 61b5b15, a CRC fault
   into hold on the decoded last good frame with return after five good frames
   on both panels, whose run reported one scoreboard fault since fixed.
-- Release scenario list on the CI rasters: 23 of 26 scenarios pass, among
+- Release scenario list on the CI rasters: all 26 scenarios pass, among
   them every clock-loss phase, the frame faults, video stop, SRAM corruption,
-  codec and SRAM resets in mid-frame, the clock tolerances and steady_commit
-  (runs/tb-release-list.md, 213946c).
+  codec and SRAM resets in mid-frame, random telltale writes in live and
+  hold, each domain reset alone, the clock tolerances and steady_commit
+  (runs/tb-release-list.md, 45b3b8d).
 - Line coverage: 97.2% of 3,614 RTL lines against the 90% target, from 12 of
   the 26 release scenarios and the unit benches (runs/release-coverage.md,
   57f0d9a).
@@ -133,11 +134,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    values (3dcd90f), but the netlist was not simulated again (its build takes
    over two hours). The telltale netlist bench (make netlist-ctrl) was not run
    to its end either.
-4. telltale_random, reset_ctrl and reset_out_hud fail in the release list at
-   213946c: pixels inside telltale slots differ from the blend rule in the
-   first two, and the HUD does not return to live after its output reset in
-   the third. The causes were not found (runs/tb-release-list.md), and the
-   list was not run again on the final receiver of 06cf8c3.
+4. On the CI rasters a line holds only three (cluster) or five (HUD)
+   covering telltale slots, and the scoreboard accepts a render cut short in
+   slot order on the lines next to a compositor overrun pulse; telltale_random
+   has such lines (runs/tb-release-list.md). The all-slots case is checked
+   by unit-ctrl on full-width lines; no top-level scenario places 32 slots on
+   one full-width line, although any overrun on the full rasters fails.
 5. Line coverage was measured with 12 of the 26 release scenarios, not the
    full list, and the output unit's loss and reset runs reported two failed
    checks each in the coverage build, which unit-out does not; this was not

@@ -1,5 +1,29 @@
 # Release scenario list on the CI rasters
 
+## Run on the tree of 45b3b8d
+
+The 26 scenarios of the `tb-full` list (every file of `TB_FULL_SCENARIOS` in
+mk/tb.mk) ran once on the tree of 45b3b8d with the CI-raster build of
+`make tb` and `tb/top/run_scenarios.py --jobs 6 --timeout 3600`: 26 passed,
+0 failed, 4,682 s of simulation in all.
+
+The three failures of the run on 213946c below had these causes:
+
+| Scenario | Cause | Change |
+|---|---|---|
+| reset_ctrl | design: the SPI slave's CS# arming synchronizer was held low by the control reset, so the position word of the slot write that the scenario starts in the first control cycle after the reset was dropped and slot 30 was drawn at x 0, y 0 (a trace of the slot copies showed the RTL receiving `x 0 y 0` where the harness wrote `x 4 y 2`) | the synchronizer keeps sampling through the reset (4d52480); unit-ctrl now starts a read 2 ns after the first clock edge out of reset and failed on the old synchronizer |
+| telltale_random | testbench: the scenario puts up to 17 covering slots on lines of 96 (cluster) or 128 (HUD) clocks, which hold three or five (Control chapter); the compositor showed those renders cut short, as specified, and the scoreboard expected every slot. A trace showed every slot copy arriving in the compositor as written | the scoreboard accepts a render cut short in slot order on lines next to a compositor overrun pulse, and fails any overrun on the full rasters (45b3b8d) |
+| telltale_random (HUD) | testbench: HUD line 9 ended its active part before the link clock stopped at line 10 but less than a line before it, and was shown live up to its last beat; the scoreboard required it decoded | such a line may be shown live, spliced or decoded (45b3b8d) |
+| reset_out_hud | testbench: the HUD of seed 113 is live only from about 1,340 us, and the reset at 1,500 us came before any live HUD frame; the single hold frame after the reset was also inside the exempt window of one frame period and a half | the reset is at 2,000 us, and an output reset exempts only the frame in progress (45b3b8d) |
+
+In this run telltale_random had 204 overrun pulses on the cluster and 46 on
+the HUD; 141 and 18 output lines matched only as a render cut short, the rest
+matched the full overlay because the slots left out had no coverage on those
+rows. One HUD line was shown live after the clock stop. No other scenario
+had an overrun pulse.
+
+## Run on the tree of 213946c
+
 The scenarios of the `tb-full` list on the CI rasters (every file of
 `TB_FULL_SCENARIOS` in mk/tb.mk, 26 scenarios) were run once on the tree of
 213946c, with the CI-raster build of `make tb` and
@@ -23,7 +47,7 @@ before, on the tree of b93d950, passed 7 of 21.
 | reset_ctrl | not run | fail | cl output frames 16 to 20: 10 lines differ, first line 0, x 18 (output f186f3, expected ff80ff) |
 | reset_out_hud | fail | fail | hud output frame 16 is not live 10.1 frames after the fifth good verdict; one line of frame 16 differs (line 9, x 0) |
 
-## Causes
+### Causes
 
 The receiver's training time and the link B clock-lane centring caused most
 failures of the earlier run; the receiver now aligns in about 90 CI line
@@ -38,7 +62,7 @@ around them matches. The netlist smoke run shows errors of the same kind
 (runs/release-netlist-sim.md). reset_out_hud does not return to live after
 the HUD output reset. None of the three causes was found in this run.
 
-## Not run
+### Not run
 
 The full-raster scenarios are recorded in runs/tb-full-raster.md. The whole
 list was not run again on the tree of 06cf8c3 or later, whose receiver
