@@ -6,7 +6,9 @@ module codec_core #(
     input  wire        clk_sram,
     input  wire        rst_sram,
     input  wire        rst_sram_a,
+    input  wire        rst_sram_a_upper,
     input  wire        rst_sram_b,
+    input  wire        rst_sram_b_upper,
 
     input  wire        cl_cs_line_ready,
     input  wire [9:0]  cl_cs_line,
@@ -214,14 +216,14 @@ module codec_core #(
     mem_data_reset u_data_rst_a (.clk(clk_sram), .rst(rst_sram_a), .data_rst(data_rst_a));
     mem_data_reset u_data_rst_b (.clk(clk_sram), .rst(rst_sram_b), .data_rst(data_rst_b));
 
-    mem_phy u_phy_a (
-        .clk(clk_sram), .rst(rst_sram_a), .data_rst(data_rst_a),
+    mem_phy #(.UPPER_ADDR(13)) u_phy_a (
+        .clk(clk_sram), .rst(rst_sram_a), .rst_upper(rst_sram_a_upper), .data_rst(data_rst_a),
         .addr(phy_addr_v[20:0]), .select(phy_select_v[0]), .write(phy_write_v[0]),
         .wdata(phy_wdata_v[15:0]), .drive(phy_drive_v[0]), .rdata(phy_rdata_v[15:0]),
         .sr_addr(sra_addr), .sr_dq(sra_dq), .sr_clk(sra_clk), .sr_ce_n(sra_ce_n), .sr_we_n(sra_we_n));
 
-    mem_phy u_phy_b (
-        .clk(clk_sram), .rst(rst_sram_b), .data_rst(data_rst_b),
+    mem_phy #(.UPPER_ADDR(14)) u_phy_b (
+        .clk(clk_sram), .rst(rst_sram_b), .rst_upper(rst_sram_b_upper), .data_rst(data_rst_b),
         .addr(phy_addr_v[41:21]), .select(phy_select_v[1]), .write(phy_write_v[1]),
         .wdata(phy_wdata_v[31:16]), .drive(phy_drive_v[1]), .rdata(phy_rdata_v[31:16]),
         .sr_addr(srb_addr), .sr_dq(srb_dq), .sr_clk(srb_clk), .sr_ce_n(srb_ce_n), .sr_we_n(srb_we_n));

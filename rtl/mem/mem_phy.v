@@ -1,9 +1,11 @@
 module mem_phy #(
     parameter ADDR_BITS = 21,
+    parameter UPPER_ADDR = 21,
     parameter CLK_INVERT = 1
 ) (
     input  wire                 clk,
     input  wire                 rst,
+    input  wire                 rst_upper,
     input  wire                 data_rst,
 
     input  wire [ADDR_BITS-1:0] addr,
@@ -22,11 +24,12 @@ module mem_phy #(
 
     // every pin has its own register in the i/o logic; the three registers
     // of a data pin share one reset, which is late, because the writes
-    // already issued must get their data
+    // already issued must get their data. address bits from UPPER_ADDR on
+    // sit in the other i/o bank and take that bank's reset copy
     genvar i;
     generate
         for (i = 0; i < ADDR_BITS; i = i + 1) begin : g_addr
-            OFS1P3DX u_reg (.CD(rst), .D(addr[i]), .SP(1'b1), .SCLK(clk), .Q(sr_addr[i]));
+            OFS1P3DX u_reg (.CD(i >= UPPER_ADDR ? rst_upper : rst), .D(addr[i]), .SP(1'b1), .SCLK(clk), .Q(sr_addr[i]));
         end
 
         for (i = 0; i < 16; i = i + 1) begin : g_dq

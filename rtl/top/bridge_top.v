@@ -58,7 +58,7 @@ module bridge_top #(
     wire rst_async;
     wire clk_ctrl, rst_ctrl;
     wire clk_codec, rst_codec;
-    wire clk_sram, rst_sram, rst_sram_a, rst_sram_b;
+    wire clk_sram, rst_sram, rst_sram_a, rst_sram_a_upper, rst_sram_b, rst_sram_b_upper;
     wire eclk_out_cl, clk_out_cl, rst_out_cl;
     wire eclk_out_hud, clk_out_hud, rst_out_hud;
     wire pll_ur_lock, pll_lr_lock;
@@ -74,7 +74,9 @@ module bridge_top #(
         .clk_sram     (clk_sram),
         .rst_sram     (rst_sram),
         .rst_sram_a   (rst_sram_a),
+        .rst_sram_a_upper (rst_sram_a_upper),
         .rst_sram_b   (rst_sram_b),
+        .rst_sram_b_upper (rst_sram_b_upper),
         .eclk_out_cl  (eclk_out_cl),
         .clk_out_cl   (clk_out_cl),
         .rst_out_cl   (rst_out_cl),
@@ -283,7 +285,9 @@ module bridge_top #(
         .clk_sram           (clk_sram),
         .rst_sram           (rst_sram),
         .rst_sram_a         (rst_sram_a),
+        .rst_sram_a_upper   (rst_sram_a_upper),
         .rst_sram_b         (rst_sram_b),
+        .rst_sram_b_upper   (rst_sram_b_upper),
 
         .cl_cs_line_ready   (cl_cs_line_ready),
         .cl_cs_line         (cl_cs_line),

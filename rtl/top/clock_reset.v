@@ -11,7 +11,9 @@ module clock_reset (
     output wire clk_sram,
     output wire rst_sram,
     output wire rst_sram_a,
+    output wire rst_sram_a_upper,
     output wire rst_sram_b,
+    output wire rst_sram_b_upper,
 
     output wire eclk_out_cl,
     output wire clk_out_cl,
@@ -172,12 +174,14 @@ module clock_reset (
 
     reset_sync u_rst_sram (.clk(clk_sram), .rst_in(sram_rst_in), .rst_out(rst_sram));
 
-    // the pin registers of each bank get a synchronizer of their own next to
-    // them, because one reset net from the centre to both die edges missed
-    // the sram clock on its own; one stage fewer, so the pins are never
-    // released after the bank controllers
+    // the pin registers of each sram bank get synchronizers of their own next
+    // to them, one for each i/o bank that the sram bank uses, because one
+    // reset net across the die edge missed the sram clock; one stage fewer,
+    // so the pins are never released after the bank controllers
     reset_copy #(.STAGES(2)) u_rst_sram_a (.clk(clk_sram), .rst_in(sram_rst_in), .rst_out(rst_sram_a));
+    reset_copy #(.STAGES(2)) u_rst_sram_a_upper (.clk(clk_sram), .rst_in(sram_rst_in), .rst_out(rst_sram_a_upper));
     reset_copy #(.STAGES(2)) u_rst_sram_b (.clk(clk_sram), .rst_in(sram_rst_in), .rst_out(rst_sram_b));
+    reset_copy #(.STAGES(2)) u_rst_sram_b_upper (.clk(clk_sram), .rst_in(sram_rst_in), .rst_out(rst_sram_b_upper));
     reset_sync u_rst_out_cl (.clk(clk_out_cl), .rst_in(~cl_ready | ~pll_ur_lock), .rst_out(rst_out_cl));
     reset_sync u_rst_out_hud (.clk(clk_out_hud), .rst_in(~hud_ready | ~pll_lr_lock), .rst_out(rst_out_hud));
 

@@ -101,7 +101,7 @@ module tb_codec_core;
 
     codec_core #(.CI_RASTER(1)) dut (
         .clk_codec(clk_codec), .rst_codec(rst_codec), .clk_sram(clk_sram), .rst_sram(rst_sram),
-        .rst_sram_a(rst_sram), .rst_sram_b(rst_sram),
+        .rst_sram_a(rst_sram), .rst_sram_a_upper(rst_sram), .rst_sram_b(rst_sram), .rst_sram_b_upper(rst_sram),
         .cl_cs_line_ready(cl_ready), .cl_cs_line(cl_line), .cl_cs_frame_tag(1'b0),
         .cl_cs_rd_slot(cl_rd_slot), .cl_cs_rd_x(cl_rd_x), .cl_cs_rd_data(cl_rd_data),
         .hud_cs_line_ready(hud_ready), .hud_cs_line(hud_line), .hud_cs_frame_tag(1'b0),
