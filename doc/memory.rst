@@ -414,11 +414,17 @@ write data, ``OFS1P3BX`` for CE#, WE# and the tristate control (so they reset
 high), ``IFS1P3DX`` for read data, and an explicit ``BB`` buffer so that the
 tristate register drives T without a LUT. The three registers of a data pin
 share one reset, because the I/O logic of a pin has one reset input. Each
-bank's PHY takes its own copy of the SRAM reset (``rst_sram_a`` or
-``rst_sram_b``), made by a synchronizer of its own from the same sources as
-``rst_sram``, so that no reset net runs from the centre of the die to both
-edges. A delay line of its own (``mem_data_reset``) delays it by three clocks
-for the data pins of that bank, as the banks do with ``data_rst``. Both copies assert with ``rst_sram``, and their
+bank's PHY takes its own copies of the SRAM reset, made by synchronizers of
+their own from the same sources as ``rst_sram``, one for each I/O bank that
+its pins use, so that no reset net runs from the centre of the die to both
+edges or along a whole edge. ``rst_sram_a`` and ``rst_sram_b`` reset the
+pins of bank A in I/O bank 1 and of bank B in I/O bank 6, and
+``rst_sram_a_upper`` and ``rst_sram_b_upper`` reset the address bits that
+lie in the other I/O bank (A13 to A20 of bank A in I/O bank 0, A14 to A20 of
+bank B in I/O bank 8, parameter ``UPPER_ADDR`` of ``mem_phy``). A delay line
+of its own (``mem_data_reset``) delays ``rst_sram_a`` or ``rst_sram_b`` by
+three clocks for the data pins of that bank, as the banks do with
+``data_rst``. All four copies assert with ``rst_sram``, and their
 synchronizers have two stages against the three of ``rst_sram``, so the pins
 are released in the same clock as the bank controllers or one clock earlier,
 never later. The clock is forwarded by

@@ -269,10 +269,11 @@ released on its own clock by a ``reset_sync``.
    * - ``rst_sram``
      - ``clock_reset``
      - external reset, upper-right PLL lock
-   * - ``rst_sram_a``, ``rst_sram_b``
+   * - ``rst_sram_a``, ``rst_sram_a_upper``, ``rst_sram_b``,
+       ``rst_sram_b_upper``
      - ``clock_reset``
      - the sources of ``rst_sram``, each through a synchronizer of its own,
-       for the pin registers of one bank
+       for the pin registers of one SRAM bank in one I/O bank
    * - ``rst_out_cl``
      - ``clock_reset``
      - external reset (through ``rst_ctrl``), upper-right PLL lock, the

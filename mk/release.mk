@@ -53,8 +53,8 @@ netlist-sim: $(NETLIST_DIR)/tb_bridge
 COVERAGE_DIR := $(RELEASE_BUILD)/coverage
 COVERAGE_SCENARIOS ?= $(TB_FULL_SCENARIOS)
 COVERAGE_JOBS ?= 2
-COVERAGE_OUT_RUNS ?= steady_+fast steady_+slow hold loss_start_+fast loss_middle_+slow loss_end_+fast \
-                     loss_blank_+slow stop_+fast phases_+fast phases_+slow reset_rx reset_codec reset_out
+COVERAGE_OUT_RUNS ?= steady.+fast steady.+slow hold loss_start.+fast loss_middle.+slow loss_end.+fast \
+                     loss_blank.+slow stop.+fast phases.+fast phases.+slow reset_rx reset_codec reset_out
 COVERAGE_STRUCTURAL := no always block, only instances and continuous assignments, which line coverage does not count
 COVERAGE_EXCLUDE := --exclude "rtl/mem/mem_phy.v=$(COVERAGE_STRUCTURAL)" \
                     --exclude "rtl/top/bridge_top.v=$(COVERAGE_STRUCTURAL)" \
@@ -108,7 +108,7 @@ coverage: $(COVERAGE_BINARIES)
 	timeout 600 $(COVERAGE_DIR)/rx/tb_rx +hud +loopback +verilator+coverage+file+$(COVERAGE_DIR)/data/rx_hud.dat \
 	    > $(COVERAGE_DIR)/logs/rx_hud.log 2>&1; tail -1 $(COVERAGE_DIR)/logs/rx_hud.log
 	for panel in cl hud; do for run in $(COVERAGE_OUT_RUNS); do \
-	    args=$$(echo $$run | tr '_' ' '); scenario=$${args%% *}; options=$${args#$$scenario}; \
+	    args=$$(echo $$run | tr '.' ' '); scenario=$${args%% *}; options=$${args#$$scenario}; \
 	    timeout 1500 $(COVERAGE_DIR)/out/tb_$$panel +scenario=$$scenario $$options \
 	        +verilator+coverage+file+$(COVERAGE_DIR)/data/out_$${panel}_$$run.dat \
 	        > $(COVERAGE_DIR)/logs/out_$${panel}_$$run.log 2>&1; \
