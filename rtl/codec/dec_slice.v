@@ -28,7 +28,7 @@ module dec_slice #(
     localparam [8:0] WORDS = WORD_COUNT[8:0];
     localparam WORD_BITS = $clog2(WORD_COUNT);
     localparam LEAD = 47;
-    localparam DEPTH = 32;
+    localparam DEPTH = 64;
 
     // line control
     reg active;
@@ -181,7 +181,7 @@ module dec_slice #(
     reg  [2:0]  s_y, s_c;
     reg         reserve;
     reg  [16:0] held;
-    reg  [5:0]  credit;
+    reg  [6:0]  credit;
     wire        pop_entry;
 
     // code length from the prefix alone
@@ -316,7 +316,8 @@ module dec_slice #(
     wire [3:0]  size_cg = size_value(code_cg, same_cg, up_cg, down_cg, limit_c);
 
     wire head_go = unpack_state == U_HEAD && rc_valid && avail >= 7'd21;
-    wire pixel_go = unpack_state == U_PIXEL && credit != DEPTH
+    // credit never exceeds DEPTH, so its top bit alone says the fifo is full
+    wire pixel_go = unpack_state == U_PIXEL && !credit[6]
                     && (reserve || avail >= {2'b00, n_sum});
     wire [4:0] n_total = {1'b0, size_y} + {1'b0, size_co} + {1'b0, size_cg};
     wire [4:0] consume = unpack_state == U_SIZE ? head_len
@@ -473,27 +474,28 @@ module dec_slice #(
     end
 
     // samples waiting for the prediction loop
+    (* ram_style = "distributed" *)
     reg [34:0] fifo [0:DEPTH-1];
-    reg [4:0]  fifo_wr, fifo_rd;
-    reg [5:0]  fifo_count;
+    reg [5:0]  fifo_wr, fifo_rd;
+    reg [6:0]  fifo_count;
     reg        fifo_ready;
     wire [34:0] fifo_head = fifo[fifo_rd];
-    wire [5:0] fifo_next = fifo_count + {5'd0, ex2_valid} - {5'd0, pop_entry};
+    wire [6:0] fifo_next = fifo_count + {6'd0, ex2_valid} - {6'd0, pop_entry};
 
     always @(posedge clk) begin
         if (ex2_valid)
             fifo[fifo_wr] <= ex2_entry;
         if (rst || begin_line) begin
-            fifo_wr <= 5'd0;
-            fifo_rd <= 5'd0;
-            fifo_count <= 6'd0;
+            fifo_wr <= 6'd0;
+            fifo_rd <= 6'd0;
+            fifo_count <= 7'd0;
             fifo_ready <= 1'b0;
-            credit <= 6'd0;
+            credit <= 7'd0;
         end else begin
             fifo_wr <= fifo_wr + ex2_valid;
             fifo_rd <= fifo_rd + pop_entry;
             fifo_count <= fifo_next;
-            fifo_ready <= fifo_next != 6'd0;
+            fifo_ready <= fifo_next != 7'd0;
             credit <= credit + pixel_go - pop_entry;
         end
     end

@@ -24,7 +24,10 @@ module codec_tb #(
     output wire        dec_pix_valid,
     output wire [9:0]  dec_pix_x,
     output wire [23:0] dec_pix_rgb,
-    output wire        dec_line_done
+    output wire        dec_line_done,
+    output wire        dec_sample_push,
+    output wire        dec_cost_valid,
+    output wire [7:0]  dec_cost
 );
 
     enc_slice #(.WIDTH(WIDTH)) encoder (
@@ -43,5 +46,10 @@ module codec_tb #(
         .pix_valid(dec_pix_valid), .pix_x(dec_pix_x), .pix_rgb(dec_pix_rgb),
         .line_done(dec_line_done)
     );
+
+    // decoder internals for the latency checks, by hierarchical reference
+    assign dec_sample_push = decoder.ex2_valid;
+    assign dec_cost_valid = decoder.cost_valid;
+    assign dec_cost = decoder.cost;
 
 endmodule

@@ -2,7 +2,10 @@
 #include "verilated.h"
 
 #include "codec.h"
+#include "codec_params.h"
 
+#include <algorithm>
+#include <climits>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -29,10 +32,27 @@ void fail(const char* unit, long cycle, const char* what, int line, int index, l
                     unit, cycle, line, what, index, got, want);
 }
 
-enum Pattern { FLAT, HRAMP, VRAMP, NOISE, SATURATED, CHECKER, SOFT_NOISE, BURST, EDGES, PATTERNS, FRAME };
+enum Pattern { FLAT, HRAMP, VRAMP, NOISE, SATURATED, CHECKER, SOFT_NOISE, BURST, EDGES, PATTERNS, FRAME, WORST };
 
-const char* pattern_name[FRAME + 1] = {"flat", "hramp", "vramp", "noise", "saturated",
-                                       "checker", "soft_noise", "burst", "edges", "", "frame"};
+const char* pattern_name[WORST + 1] = {"flat", "hramp", "vramp", "noise", "saturated", "checker",
+                                       "soft_noise", "burst", "edges", "", "frame", "worst"};
+
+struct Group {
+    int mode;
+    int header;
+    int pixel_bits;
+    int cost;
+};
+
+struct Load {
+    int front;
+    int window;
+    int largest;
+    int ideal;
+    int margin;
+    int early;
+    std::vector<int> pushes;
+};
 
 struct Job {
     int line;
@@ -41,7 +61,20 @@ struct Job {
     std::vector<uint16_t> words;
     bool bad;
     bool garbage;
+    bool directed = false;
+    std::string name;
+    std::vector<Group> groups;
+    Load load;
 };
+
+// pixel k leaves the decoder LATENCY + 2k clocks after line_start is taken
+constexpr long LATENCY = 54;
+
+// largest excess of group bits over 8 words a group, over any run of groups
+constexpr int EXCESS_BOUND = 9;
+constexpr int GROUP_BITS = 128;
+constexpr int FIFO_DEPTH = 64;
+constexpr int SEARCH_ROUNDS = 20000;
 
 std::mt19937 rng;
 
@@ -120,6 +153,471 @@ bool read_frame(const std::string& path, int& frame_width, int& frame_height, st
     return ok;
 }
 
+// the groups of a legal line as the decoder reads them
+std::vector<Group> parse_groups(const uint16_t* words)
+{
+    const int groups = width / 4;
+    const int limit = 8 * width;
+    int position = 0;
+    auto get = [&](int n) {
+        int value = 0;
+        for (int k = 0; k < n; k++, position++) {
+            int bit = position < limit ? (words[position >> 4] >> (15 - (position & 15))) & 1 : 0;
+            value = (value << 1) | bit;
+        }
+        return value;
+    };
+
+    std::vector<Group> out;
+    int qp = cdb::QINIT;
+    int worst_previous = 0;
+    int previous[3] = {0, 0, 0};
+    for (int g = 0; g < groups; g++) {
+        // rate control
+        int used = 0, last = cdb::GROUP_TARGET, d = 0;
+        if (g >= 2) {
+            for (int k = 0; k <= g - 2; k++)
+                used += out[size_t(k)].cost;
+            last = out[size_t(g - 2)].cost;
+            d = used - cdb::GROUP_TARGET * (g - 1);
+        }
+        int step = 0;
+        if (d > cdb::D_HI2 && last > cdb::GROUP_TARGET)
+            step = 2;
+        else if (d > cdb::D_HI && last > cdb::GROUP_TARGET)
+            step = 1;
+        else if (d < cdb::D_LO && last < cdb::GROUP_TARGET)
+            step = -1;
+        qp = std::min(std::max(qp + step, 0), cdb::QP_MAX);
+        bool reserve = 8 * width - used - worst_previous - cdb::WORST[qp] < cdb::RESERVE_BITS * (groups - g - 1);
+        int mode = reserve ? cdb::QP_RESERVE : qp;
+        worst_previous = cdb::WORST[mode];
+
+        // sizes
+        Group group{mode, 0, 0, 0};
+        int start = position;
+        if (reserve) {
+            get(cdb::RESERVE_BITS);
+            for (int& n : previous)
+                n = 0;
+        } else {
+            for (int& n : previous) {
+                if (get(1) != 0) {
+                    if (get(1) == 0)
+                        n++;
+                    else if (get(1) == 0)
+                        n--;
+                    else
+                        n = get(4);
+                }
+                group.pixel_bits += n;
+            }
+        }
+        group.header = position - start;
+        position += 4 * group.pixel_bits;
+        group.cost = position - start;
+        out.push_back(group);
+    }
+    return out;
+}
+
+// the largest excess over 128 bits a group of any run of groups, over every
+// sequence of sizes up to those of qp 0, which covers every step and a reserve
+// group (sizes back to 0). A run starts after any sizes.
+int size_bound()
+{
+    const int ny = cdb::NMAX_Y[0] + 1, nc = cdb::NMAX_C[0] + 1;
+    auto code = [](int n, int previous) {
+        int delta = n - previous;
+        return delta == 0 ? 1 : (delta == 1 ? 2 : (delta == -1 ? 3 : 7));
+    };
+    std::vector<int> best(size_t(ny * nc * nc), INT_MIN);
+    int bound = INT_MIN;
+    for (int pass = 0; pass < 200; pass++) {
+        bool changed = false;
+        for (int s = 0; s < ny * nc * nc; s++) {
+            int y = s / (nc * nc), co = s / nc % nc, cg = s % nc;
+            int value = INT_MIN;
+            for (int p = 0; p < ny * nc * nc; p++) {
+                int cost = code(y, p / (nc * nc)) + code(co, p / nc % nc) + code(cg, p % nc) + 4 * (y + co + cg);
+                value = std::max(value, std::max(best[size_t(p)], 0) + cost - GROUP_BITS);
+            }
+            if (value != best[size_t(s)]) {
+                best[size_t(s)] = value;
+                changed = true;
+            }
+            bound = std::max(bound, value);
+        }
+        if (!changed)
+            return bound;
+    }
+    return INT_MAX;
+}
+
+// clock by clock, the word port, the ring of four words, the unpacker and the
+// fifo credit of dec_slice at the full word rate, with the loop taking sample
+// k at 49 + 2k or in the clock after it enters the fifo. Gives the clock in
+// which each sample enters the fifo, counted from line_start.
+std::vector<int> front_end(const std::vector<Group>& groups)
+{
+    enum { HEAD, PARSE, SIZE, PIXEL, IDLE };
+    const int words = width / 2;
+    std::vector<int> push(size_t(width), INT_MAX);
+    int load_index = 0, ring_write = 0, held = 0, avail = 0, ptr = 0;
+    int state = HEAD, group = 0, slot = 0, pixel = 0;
+    int credit = 0, popped = 0, last_pop = 47;
+    bool done = false;
+
+    for (int clock = 2; popped < width && clock < 40 * width; clock++) {
+        const Group& now = groups[size_t(group)];
+        bool reserve = now.mode == cdb::QP_RESERVE;
+        int stored = std::min(std::max(clock - 2, 0), words);
+        bool head_go = state == HEAD && avail >= 21;
+        bool pixel_go = state == PIXEL && credit != FIFO_DEPTH && (reserve || avail >= now.pixel_bits);
+        int consume = state == SIZE ? now.header : (pixel_go && !reserve ? now.pixel_bits : 0);
+        int pixel_freed = reserve ? 0 : ((ptr & 15) + now.pixel_bits) >> 4;
+        int other_freed = state == SIZE ? ((ptr & 15) + now.header) >> 4 : 0;
+        int crossed = pixel_go ? pixel_freed : other_freed;
+        bool room = held + ring_write - crossed <= 3;
+        bool line_end = load_index == words;
+        bool load = !done && room && (line_end || load_index != stored);
+        bool pop = push[size_t(popped)] < clock && clock >= last_pop + 2;
+
+        if (pop) {
+            last_pop = clock;
+            popped++;
+        }
+        credit += int(pixel_go) - int(pop);
+        if (load && !line_end)
+            load_index++;
+        avail += 16 * ring_write - consume;
+        held += ring_write - crossed;
+        ptr = (ptr + consume) & 63;
+        ring_write = load;
+
+        if (state == HEAD && head_go)
+            state = PARSE;
+        else if (state == PARSE)
+            state = SIZE;
+        else if (state == SIZE)
+            state = PIXEL;
+        else if (state == PIXEL && pixel_go) {
+            push[size_t(pixel++)] = clock + 3;
+            if (slot++ == 3) {
+                slot = 0;
+                if (++group == int(groups.size())) {
+                    group--;
+                    state = IDLE;
+                    done = true;
+                } else
+                    state = HEAD;
+            }
+        }
+    }
+    return push;
+}
+
+// bits beyond 8 words a group, before any group (front) and over any run of
+// groups (window), and the smallest margin of a sample before its fifo
+// deadline, with an ideal ring that loads every clock and with the front end
+// of dec_slice
+Load measure(const std::vector<Group>& groups)
+{
+    Load load{INT_MIN, INT_MIN, 0, INT_MAX, INT_MAX, 0, {}};
+    int sum = 0, run = 0;
+    for (size_t g = 0; g < groups.size(); g++) {
+        sum += groups[g].cost - GROUP_BITS;
+        run = std::max(run, 0) + groups[g].cost - GROUP_BITS;
+        load.front = std::max(load.front, sum);
+        load.window = std::max(load.window, run);
+        load.largest = std::max(load.largest, groups[g].cost);
+        if (4 * g < groups.size())
+            load.early += groups[g].cost;
+    }
+
+    // word j readable from clock 5 + j, a header waits for 21 bits and takes
+    // three clocks, a pixel one, and 32 samples at most in flight
+    auto readable = [](int bits) { return 4 + (bits + 15) / 16; };
+    int clock = 1, bits = 0, k = 0;
+    for (const Group& group : groups) {
+        clock = std::max(clock + 1, readable(bits + 21)) + 2;
+        bits += group.header;
+        for (int j = 0; j < 4; j++, k++) {
+            clock = std::max({clock + 1, readable(bits + group.pixel_bits), 2 * k - 14});
+            bits += group.pixel_bits;
+            load.ideal = std::min(load.ideal, 48 + 2 * k - (clock + 3));
+        }
+    }
+
+    load.pushes = front_end(groups);
+    for (int i = 0; i < width; i++)
+        load.margin = std::min(load.margin, 48 + 2 * i - load.pushes[size_t(i)]);
+    return load;
+}
+
+const cdb::Rgb corner[8] = {{0, 0, 0},     {255, 0, 0},   {0, 255, 0},   {0, 0, 255},
+                            {255, 255, 0}, {0, 255, 255}, {255, 0, 255}, {255, 255, 255}};
+
+enum Busy { BUSY_NOISE, BUSY_CORNERS, BUSY_CHECKER, BUSY_SOFT, BUSY_STRIPES, BUSY_KINDS };
+const char* busy_name[BUSY_KINDS] = {"noise", "corners", "checker", "soft", "stripes"};
+
+// each group of the stripes holds the steps red to cyan and green to magenta,
+// which give sizes 9, 10 and 10 at qp 0 and the largest pixel fields
+const cdb::Rgb stripe[4] = {{0, 255, 255}, {0, 255, 0}, {255, 0, 255}, {255, 0, 0}};
+
+// a prefix that steers qp (flat lowers it, soft noise holds it in the middle),
+// a busy run, and flat pixels after it
+void worst_line(std::mt19937& local, bool soft_prefix, int prefix_groups, int kind, int busy_groups,
+                std::vector<cdb::Rgb>& out)
+{
+    auto r = [&](int lo, int hi) { return std::uniform_int_distribution<int>(lo, hi)(local); };
+    cdb::Rgb level{uint8_t(r(0, 255)), uint8_t(r(0, 255)), uint8_t(r(0, 255))};
+    int pair = r(0, 7);
+    for (int x = 0; x < width; x++) {
+        int g = x / 4;
+        cdb::Rgb p = level;
+        if (g < prefix_groups && soft_prefix)
+            p = {byte_of(level.r + r(-8, 8)), byte_of(level.g + r(-8, 8)), byte_of(level.b + r(-8, 8))};
+        else if (g >= prefix_groups && g < prefix_groups + busy_groups) {
+            switch (kind) {
+            case BUSY_NOISE: p = {uint8_t(r(0, 255)), uint8_t(r(0, 255)), uint8_t(r(0, 255))}; break;
+            case BUSY_STRIPES: p = stripe[x % 4]; break;
+            case BUSY_CORNERS: p = corner[r(0, 7)]; break;
+            case BUSY_CHECKER:
+                if (x % 4 == 0)
+                    pair = r(0, 7);
+                p = corner[x & 1 ? 7 - pair : pair];
+                break;
+            default:
+                p = x & 1 ? corner[r(0, 7)] : cdb::Rgb{byte_of(level.r + r(-40, 40)), byte_of(level.g + r(-40, 40)),
+                                                       byte_of(level.b + r(-40, 40))};
+                break;
+            }
+        }
+        out[size_t(x)] = p;
+    }
+}
+
+// a restart line, or a line below a restart line (above) so that MED
+// prediction is used, each coding the same whatever came before it
+struct Candidate {
+    std::vector<cdb::Rgb> pixels;
+    std::vector<cdb::Rgb> above;
+    Load load;
+    std::string name;
+};
+
+Load load_of(const Candidate& c)
+{
+    cdb::SliceState state;
+    state.reset(width);
+    std::vector<uint16_t> words(size_t(cdb::line_words(width)));
+    if (!c.above.empty())
+        cdb::encode_line(width, 0, c.above.data(), state, words.data(), nullptr);
+    cdb::encode_line(width, c.above.empty() ? 0 : 1, c.pixels.data(), state, words.data(), nullptr);
+    return measure(parse_groups(words.data()));
+}
+
+bool front_first(const Load& a, const Load& b)
+{
+    if (a.front != b.front)
+        return a.front > b.front;
+    if (a.margin != b.margin)
+        return a.margin < b.margin;
+    if (a.window != b.window)
+        return a.window > b.window;
+    return a.early > b.early;
+}
+
+bool margin_first(const Load& a, const Load& b)
+{
+    if (a.margin != b.margin)
+        return a.margin < b.margin;
+    if (a.window != b.window)
+        return a.window > b.window;
+    return a.front > b.front;
+}
+
+bool window_first(const Load& a, const Load& b)
+{
+    if (a.window != b.window)
+        return a.window > b.window;
+    if (a.margin != b.margin)
+        return a.margin < b.margin;
+    return a.front > b.front;
+}
+
+enum Goal { FRONT, MARGIN, WINDOW, GOALS };
+const char* goal_name[GOALS] = {"search, front", "search, margin", "search, window"};
+bool (*const goal_order[GOALS])(const Load&, const Load&) = {front_first, margin_first, window_first};
+
+// hill climbing from the best family lines, keeping the best lines found
+std::vector<Candidate> search(std::vector<Candidate> population, int goal, int rounds)
+{
+    std::mt19937 local(seed * 31 + unsigned(width) + unsigned(goal));
+    auto r = [&](int lo, int hi) { return std::uniform_int_distribution<int>(lo, hi)(local); };
+    const int groups = width / 4;
+    auto better = goal_order[goal];
+    auto order = [&](const Candidate& a, const Candidate& b) { return better(a.load, b.load); };
+    std::sort(population.begin(), population.end(), order);
+
+    for (int round = 0; round < rounds; round++) {
+        Candidate child = population[size_t(r(0, int(population.size()) - 1))];
+        child.name = goal_name[goal];
+        int edits = r(1, 3);
+        for (int e = 0; e < edits; e++) {
+            std::vector<cdb::Rgb>& target = !child.above.empty() && r(0, 3) == 0 ? child.above : child.pixels;
+
+            // the front search edits early groups more often
+            int g = r(0, groups - 1);
+            if (goal == FRONT)
+                g = std::min(g, r(0, groups - 1));
+            cdb::Rgb* p = target.data() + 4 * g;
+            switch (r(0, 5)) {
+            case 0:
+                for (int j = 0; j < 4; j++)
+                    p[j] = corner[r(0, 7)];
+                break;
+            case 1:
+                for (int j = 0; j < 4; j++)
+                    p[j] = {uint8_t(r(0, 255)), uint8_t(r(0, 255)), uint8_t(r(0, 255))};
+                break;
+            case 2:
+                for (int j = 0; j < 4; j++)
+                    p[j] = g > 0 ? p[-1] : p[j];
+                break;
+            case 3:
+                p[r(0, 3)] = corner[r(0, 7)];
+                break;
+            case 4:
+                for (int j = 0; j < 4; j++)
+                    p[j] = stripe[j];
+                break;
+            default: {
+                int from = r(0, groups - 1);
+                std::copy(target.begin() + 4 * from, target.begin() + 4 * from + 4, p);
+                break;
+            }
+            }
+        }
+        child.load = load_of(child);
+        if (better(child.load, population.back().load)) {
+            population.back() = child;
+            std::sort(population.begin(), population.end(), order);
+        }
+    }
+    return population;
+}
+
+Job directed_job(int line, const std::vector<cdb::Rgb>& pixels, cdb::SliceState& state, const std::string& name)
+{
+    Job job;
+    job.line = line;
+    job.pattern = WORST;
+    job.pixels = pixels;
+    job.words.resize(size_t(cdb::line_words(width)));
+    cdb::encode_line(width, line, job.pixels.data(), state, job.words.data(), nullptr);
+    job.bad = false;
+    job.garbage = false;
+    job.directed = true;
+    job.name = name;
+    job.groups = parse_groups(job.words.data());
+    job.load = measure(job.groups);
+    return job;
+}
+
+void add_worst_jobs(std::vector<Job>& jobs)
+{
+    const int groups = width / 4;
+    std::vector<int> prefixes = {0, 1, 2, 4, 8, 11, 12, 13, 14, 16, 24, 32, groups / 4, groups / 2,
+                                 3 * groups / 4, groups - 16, groups - 8, groups - 4, groups - 2};
+    std::sort(prefixes.begin(), prefixes.end());
+    prefixes.erase(std::unique(prefixes.begin(), prefixes.end()), prefixes.end());
+
+    // families, the flat ones also below their own inverse
+    std::mt19937 local(seed * 17 + unsigned(width));
+    std::vector<Candidate> family;
+    for (int prefix : prefixes) {
+        if (prefix < 0 || prefix >= groups)
+            continue;
+        for (int soft = 0; soft < 2; soft++)
+            for (int kind = 0; kind < BUSY_KINDS; kind++)
+                for (int run : {groups, 32}) {
+                    Candidate c;
+                    c.pixels.resize(size_t(width));
+                    worst_line(local, soft != 0, prefix, kind, run, c.pixels);
+                    c.load = load_of(c);
+                    c.name = std::string(soft ? "soft " : "flat ") + std::to_string(prefix) + " groups, " +
+                             busy_name[kind] + " " + std::to_string(std::min(run, groups - prefix));
+                    family.push_back(c);
+                    if (soft)
+                        continue;
+                    for (const cdb::Rgb& p : c.pixels)
+                        c.above.push_back({uint8_t(255 - p.r), uint8_t(255 - p.g), uint8_t(255 - p.b)});
+                    c.load = load_of(c);
+                    c.name += " below its inverse";
+                    family.push_back(c);
+                }
+    }
+
+    // every flat prefix and length of stripes, keeping the lines of smallest margin
+    std::vector<Candidate> scan;
+    for (int prefix = 0; prefix < groups; prefix++)
+        for (int run = 1; prefix + run <= groups; run++) {
+            Candidate c;
+            c.pixels.resize(size_t(width));
+            worst_line(local, false, prefix, BUSY_STRIPES, run, c.pixels);
+            c.load = load_of(c);
+            c.name = "flat " + std::to_string(prefix) + " groups, stripes " +
+                     std::to_string(std::min(run, groups - prefix));
+            scan.push_back(c);
+        }
+    std::sort(scan.begin(), scan.end(),
+              [](const Candidate& a, const Candidate& b) { return margin_first(a.load, b.load); });
+    scan.resize(std::min<size_t>(scan.size(), 24));
+
+    // the step from the flat colour into the stripes sets the first header
+    for (size_t i = 0, kept = scan.size(); i < kept; i++)
+        for (const cdb::Rgb& level : corner) {
+            Candidate c = scan[i];
+            for (cdb::Rgb& p : c.pixels)
+                if (std::none_of(stripe, stripe + 4, [&](const cdb::Rgb& q) {
+                        return p.r == q.r && p.g == q.g && p.b == q.b;
+                    }))
+                    p = level;
+            c.load = load_of(c);
+            c.name += ", flat colour " + std::to_string(&level - corner);
+            scan.push_back(c);
+        }
+    std::sort(scan.begin(), scan.end(),
+              [](const Candidate& a, const Candidate& b) { return margin_first(a.load, b.load); });
+    scan.resize(std::min<size_t>(scan.size(), 24));
+    family.insert(family.end(), scan.begin(), scan.end());
+
+    std::vector<Candidate> chosen = family;
+    for (int goal = 0; goal < GOALS; goal++) {
+        std::vector<Candidate> seeds = family;
+        auto better = goal_order[goal];
+        std::sort(seeds.begin(), seeds.end(),
+                  [&](const Candidate& a, const Candidate& b) { return better(a.load, b.load); });
+        seeds.resize(std::min<size_t>(seeds.size(), 16));
+        std::vector<Candidate> found = search(seeds, goal, SEARCH_ROUNDS);
+        chosen.insert(chosen.end(), found.begin(), found.end());
+    }
+
+    cdb::SliceState state;
+    state.reset(width);
+    int line = 0;
+    for (const Candidate& c : chosen) {
+        if (!c.above.empty()) {
+            jobs.push_back(directed_job(line, c.above, state, c.name + ", above"));
+            jobs.push_back(directed_job(line + 1, c.pixels, state, c.name));
+        } else
+            jobs.push_back(directed_job(line, c.pixels, state, c.name));
+        line = (line + 16) % 720;
+    }
+}
+
 std::vector<Job> make_jobs()
 {
     std::vector<Job> jobs;
@@ -174,6 +672,7 @@ std::vector<Job> make_jobs()
             line = (line + 1) % 720;
         }
     }
+    add_worst_jobs(jobs);
     return jobs;
 }
 
@@ -200,6 +699,11 @@ struct Stream {
     std::vector<cdb::Rgb> expect_pixels;
     int lines_done = 0;
     int lines_reset = 0;
+    int pushes = 0;
+    int line_margin = 0;
+    int model_misses = 0;
+    int first_miss = 0;
+    std::vector<int> costs;
 
     void plan()
     {
@@ -213,11 +717,59 @@ struct Stream {
 };
 
 long latency_first = -1;
+long worst_late = 0;
+int directed_lines = 0;
+int smallest_margin = INT_MAX;
+std::string smallest_margin_line;
+int smallest_ideal = INT_MAX;
+int smallest_model = INT_MAX;
+int largest_front = INT_MIN;
+int largest_window = INT_MIN;
+std::string largest_window_line;
+int largest_group = 0;
+int groups_above = 0;
 long enc_full_min = 1L << 30, enc_full_max = 0;
 long dec_full_min = 1L << 30, dec_full_max = 0;
 long throughput_lines = 0;
 long reserve_groups = 0;
 int qp_low = 99, qp_high = -1;
+
+// one directed line at the full word rate: costs as parsed, every sample
+// counted, and the bit excess within the bound
+void check_directed(const Stream& dec, const Job& job, long cycle)
+{
+    directed_lines++;
+    const int groups = width / 4;
+    if (int(dec.costs.size()) != groups)
+        fail("dec", cycle, ("group costs seen, " + job.name).c_str(), job.line, 0, long(dec.costs.size()), groups);
+    for (int g = 0; g < groups && g < int(dec.costs.size()); g++)
+        if (dec.costs[size_t(g)] != job.groups[size_t(g)].cost)
+            fail("dec", cycle, ("group cost, " + job.name).c_str(), job.line, g, dec.costs[size_t(g)],
+                 job.groups[size_t(g)].cost);
+    if (dec.pushes != width)
+        fail("dec", cycle, ("samples seen, " + job.name).c_str(), job.line, 0, dec.pushes, width);
+    if (job.load.window > EXCESS_BOUND)
+        fail("dec", cycle, ("bit excess above the bound, " + job.name).c_str(), job.line, 0, job.load.window,
+             EXCESS_BOUND);
+
+    if (dec.line_margin < smallest_margin) {
+        smallest_margin = dec.line_margin;
+        smallest_margin_line = job.name;
+    }
+    smallest_ideal = std::min(smallest_ideal, job.load.ideal);
+    smallest_model = std::min(smallest_model, job.load.margin);
+    if (dec.model_misses)
+        fail("dec", cycle, ("fifo entry off the timing model, " + job.name).c_str(), job.line, dec.first_miss,
+             dec.model_misses, 0);
+    largest_front = std::max(largest_front, job.load.front);
+    if (job.load.window > largest_window) {
+        largest_window = job.load.window;
+        largest_window_line = job.name;
+    }
+    largest_group = std::max(largest_group, job.load.largest);
+    for (const Group& group : job.groups)
+        groups_above += group.cost > GROUP_BITS;
+}
 
 }
 
@@ -232,6 +784,12 @@ int main(int argc, char** argv)
             frames.push_back(argv[k + 1]);
     }
     rng.seed(seed);
+
+    int bound = size_bound();
+    if (bound != EXCESS_BOUND) {
+        std::printf("FAIL the sizes allow %d bits above 128 bits a group, not %d\n", bound, EXCESS_BOUND);
+        failed++;
+    }
 
     Verilated::commandArgs(argc, argv);
     Vcodec_tb* top = new Vcodec_tb;
@@ -384,10 +942,30 @@ int main(int argc, char** argv)
                 cdb::conceal_line(width, job.line, dec.state, dec.expect_pixels.data());
             else
                 cdb::decode_line(width, job.line, job.words.data(), dec.state, dec.expect_pixels.data());
+            if (job.directed) {
+                dec.throughput = true;
+                dec.p_in = 1.0;
+                dec.reset_at = -1;
+            }
+            dec.pushes = 0;
+            dec.line_margin = INT_MAX;
+            dec.model_misses = 0;
+            dec.costs.clear();
         } else if (dec.running && !top->dec_rst) {
             const Job& job = jobs[dec.next - 1];
             if (top->dec_word_valid && top->dec_word_ready)
                 dec.in_index++;
+
+            // sample k must enter the fifo by 48 + 2k clocks after the start to leave on time
+            if (job.directed && top->dec_sample_push) {
+                dec.line_margin = std::min(dec.line_margin, int(48 + 2L * dec.pushes - (cycle - dec.start_cycle)));
+                if (dec.pushes < width && cycle - dec.start_cycle != job.load.pushes[size_t(dec.pushes)] &&
+                    !dec.model_misses++)
+                    dec.first_miss = dec.pushes;
+                dec.pushes++;
+            }
+            if (job.directed && top->dec_cost_valid)
+                dec.costs.push_back(top->dec_cost);
             if (top->dec_pix_valid) {
                 if (dec.out_index >= width) {
                     fail("dec", cycle, "pixel beyond the line", job.line, dec.out_index, 0, 0);
@@ -405,9 +983,11 @@ int main(int argc, char** argv)
                         long latency = cycle - dec.start_cycle - 2L * dec.out_index;
                         if (latency_first < 0)
                             latency_first = latency;
-                        else if (latency != latency_first)
-                            fail("dec", cycle, "pixel late at full word rate", job.line, dec.out_index, latency,
-                                 latency_first);
+                        worst_late = std::max(worst_late, latency - LATENCY);
+                        if (latency != LATENCY)
+                            fail("dec", cycle, job.directed ? ("pixel off the fixed latency, " + job.name).c_str()
+                                                            : "pixel off the fixed latency at full word rate",
+                                 job.line, dec.out_index, latency, LATENCY);
                     }
                 }
                 dec.out_index++;
@@ -420,12 +1000,14 @@ int main(int argc, char** argv)
                     fail("dec", cycle, "line done early", job.line, dec.out_index, dec.in_index, words);
                 if (dec.throughput) {
                     throughput_lines++;
-                    if (latency_first >= 0 && cycle - dec.start_cycle != latency_first + 2L * width - 1)
+                    if (cycle - dec.start_cycle != LATENCY + 2L * width - 1)
                         fail("dec", cycle, "line longer than 2 x WIDTH plus the latency", job.line, 0,
-                             cycle - dec.start_cycle, latency_first + 2L * width - 1);
+                             cycle - dec.start_cycle, LATENCY + 2L * width - 1);
                     dec_full_min = std::min(dec_full_min, cycle - dec.start_cycle);
                     dec_full_max = std::max(dec_full_max, cycle - dec.start_cycle);
                 }
+                if (job.directed)
+                    check_directed(dec, job, cycle);
                 dec.running = false;
                 dec.lines_done++;
                 dec.plan();
@@ -469,6 +1051,10 @@ int main(int argc, char** argv)
         std::printf("FAIL no line ran at the full word rate\n");
         failed++;
     }
+    if (directed_lines == 0 || groups_above == 0) {
+        std::printf("FAIL %d directed lines, %d groups above %d bits\n", directed_lines, groups_above, GROUP_BITS);
+        failed++;
+    }
 
     std::printf("width %d: %d encoder lines, %d decoder lines, %d and %d reset mid-line\n", width,
                 enc.lines_done, dec.lines_done, enc.lines_reset, dec.lines_reset);
@@ -476,6 +1062,14 @@ int main(int argc, char** argv)
                 width, qp_low, qp_high, reserve_groups, throughput_lines, latency_first);
     std::printf("width %d: at full rate an encoder line takes %ld to %ld clocks, a decoder line %ld to %ld\n",
                 width, enc_full_min, enc_full_max, dec_full_min, dec_full_max);
+    std::printf("width %d: %d directed lines, worst lateness %ld clocks, smallest margin %d clocks (%s), "
+                "%d in the timing model, %d with an ideal ring\n",
+                width, directed_lines, worst_late, smallest_margin, smallest_margin_line.c_str(), smallest_model,
+                smallest_ideal);
+    std::printf("width %d: largest bit excess %d over a run of groups (%s, bound %d), %d before a group, "
+                "largest group %d bits, %d groups above %d bits\n",
+                width, largest_window, largest_window_line.c_str(), EXCESS_BOUND, largest_front, largest_group,
+                groups_above, GROUP_BITS);
     std::printf("%d passed, %d failed\n", passed, failed);
 
     top->final();
