@@ -318,8 +318,8 @@ needs its own rules in the model before these figures apply to it.
   boundary (start of output line VA+7), when the last good buffer is latched.
 - The decode of line j starts at the start of output line j-1, or when its
   record has arrived if later. Lines 0 and 1 may start from the boundary.
-  Each slice has its own decoder, which takes 2 codec clocks a pixel plus an
-  assumed latency of 16 clocks.
+  Each slice has its own decoder, which takes 2 codec clocks a pixel plus 53
+  clocks, as dec_slice does (Codec RTL chapter).
 - The deadline of line j is the start of output line j.
 - The bank serves whole records first come, first served, with one deselect
   cycle at every change of direction. Each encoder writes its record when the
@@ -342,43 +342,43 @@ cases), and reports the worst slack over every line of both panels.
      - Record in before decode start (lines 2 on), cluster / HUD
      - Bank load
    * - 93.6 MHz codec, 131 MHz SRAM
-     - 1,104
-     - 1,824
-     - 3,083 / 5,562
+     - 1,067
+     - 1,787
+     - 3,009 / 5,488
      - 940 / 1,799
      - 44.9%
    * - same, last blanking line cut to 0.05 line
-     - 1,104
-     - 1,824
-     - 1,191 / 2,613
+     - 1,067
+     - 1,787
+     - 1,117 / 2,539
      - 962 / 2,003
      - 44.9%
    * - same, every record read twice
-     - 1,104
-     - 1,824
-     - 1,874 / 4,584
+     - 1,067
+     - 1,787
+     - 1,800 / 4,510
      - 70 / 880
      - 65.9%
    * - 93.37 MHz codec, 130.71 MHz SRAM
-     - 1,104
-     - 1,828
-     - 3,176 / 5,543
+     - 1,067
+     - 1,791
+     - 3,102 / 5,469
      - 904 / 1,838
      - 44.9%
    * - same, last blanking line cut to 0.05 line
-     - 1,104
-     - 1,828
-     - 976 / 2,677
+     - 1,067
+     - 1,791
+     - 902 / 2,603
      - 831 / 1,964
      - 44.9%
    * - same, every record read twice
-     - 1,104
-     - 1,828
-     - 2,104 / 4,656
+     - 1,067
+     - 1,791
+     - 2,030 / 4,582
      - 12 / 765
      - 65.9%
 
-The steady-state slack is the line time less the decode time (2,080 - 976
+The steady-state slack is the line time less the decode time (2,080 - 1,013
 clocks on the cluster). Lines 0 and 1 are decoded from the boundary on, and
 both are ready before output line 0 even when the raster lock cuts the last
 blanking line to a twentieth of a line. With a CRC re-read of every record,
@@ -387,7 +387,7 @@ before its decode starts at the generated clocks. Every line's worst slack is
 written to build/model/quality_slack.csv, and every slice line's bits to
 build/model/line_bits.csv. A decoder that takes D codec clocks for a cluster
 line keeps a steady-state slack of 2,080 - D, and the margin of lines 0 and 1
-shrinks by twice the excess of D over 976. The schedule model has not been
+shrinks by twice the excess of D over 1,013. The schedule model has not been
 compared with the RTL scheduler.
 
 Bit-exact model

@@ -266,13 +266,16 @@ starts pixel 0. It then takes one sample every two clocks. Pixel k therefore
 appears 54 + 2k clocks after line_start is taken, and line_done follows the
 last pixel by one clock, which gives 2 x WIDTH + 53 clocks a line (117, 1,013
 and 1,333 clocks at WIDTH 32, 480 and 640 in the unit test, on every line at
-the full word rate). These figures are the same as before the pipeline
-changes. The ring loads at most one word a clock, so a long run of groups
-above 128 bits can use up the lead. The loop then waits, and later pixels
-come late but never out of order. No such stall was seen in the unit test at
-the full word rate (see Verification). The port itself takes a word in every
-clock in which one is offered, so a slower word source delays only the pixels
-whose bits have not yet arrived.
+the full word rate on which no pixel is late). These figures are the same as
+before the pipeline changes. The ring holds four words and a pixel step waits
+for its whole field, so a run of qp 0 groups with large fields takes more
+than eight clocks a group and drains the sample FIFO that the unpacker has
+filled ahead of the loop. The FIFO holds 64 samples, because with 32 a legal
+HUD-width line drained it and made its last pixels 3 clocks late (see
+Verification, Decoder latency). If the FIFO ever runs dry the loop waits,
+and later pixels come late but never out of order. The port itself takes a
+word in every clock in which one is offered, so a slower word source delays
+only the pixels whose bits have not yet arrived.
 
 Because the port fills the line buffer at its own rate, the padding has
 arrived by the time the last pixel leaves, and words after the last coded
@@ -493,6 +496,175 @@ The fixed-latency check caught a ring load that ignored the words freed in
 the same clock: at WIDTH 480 pixels of dense lines came late, and the unit
 test failed until the load test was made exact again.
 
+Decoder latency
+~~~~~~~~~~~~~~~
+
+At the full word rate the port takes word j in clock 1 + j after line_start,
+and the ring can use it from clock 5 + j. The loop takes pixel k in clock
+49 + 2k, so the unpacker must release the sample by clock 45 + 2k (three
+clocks of extraction and one for the FIFO flag). The first header waits for
+21 bits, which are in the ring at clock 6, and pixel 0 is released at clock 9,
+so a line starts with a margin of 36 clocks. When the FIFO is full the
+unpacker stops, and from then on the margin is 57 clocks with 32 samples and
+121 clocks with the 64 of dec_slice, two clocks a sample. The margin that
+matters in the middle of a line is therefore set by the FIFO depth, not by the
+lead.
+
+A group is four pixels, eight clocks of the loop and at most eight ring loads
+(128 bits). Only qp 0 to 3 can exceed that.
+
+.. list-table:: Largest group against eight words
+   :header-rows: 1
+
+   * - qp
+     - worst(q), bits
+     - Above 128 bits, one group
+     - Above 128 bits, any run of groups
+   * - 0
+     - 137
+     - 9
+     - 9
+   * - 1 to 3
+     - 129
+     - 1
+     - 1
+   * - 4 to 13
+     - 125 to 69
+     - none
+     - none
+   * - 14 (reserve)
+     - 17
+     - none
+     - none
+
+A group reaches worst(q) only with three escape codes, and an escape needs the
+size to move by at least 2, so the next group cannot also be at the largest
+sizes. The last column is the result of a search over every sequence of sizes
+up to nY and nC of the step, so any run of groups at qp 0 costs at most 128
+bits a group plus 9. make unit-codec repeats that search for the sizes of qp 0,
+which cover every step (size_bound in tb_codec.cpp), and the row for qp 1 to 3
+was computed once in the same way. A ring that loaded a word in every clock
+would therefore never lose more than one word of the margin, and the
+testbench's model of such a ring gives at least 36 clocks on every directed
+line.
+
+The ring of dec_slice does not load in every clock. It holds four words, a
+load waits for a free place, and a pixel step waits until its whole field is
+in the ring. In the header clocks the ring fills and stops, and the pixel steps
+then wait for words. The time of a group follows from its field size p
+(nY + nCo + nCg), here for a long run of equal groups with 3-bit headers.
+
+.. list-table:: Clocks a group in a long run
+   :header-rows: 1
+
+   * - Field, bits
+     - Group, bits
+     - Clocks a group
+   * - 23 or less
+     - 95 or less
+     - 8.0 or less
+   * - 24
+     - 99
+     - 8.26
+   * - 26
+     - 107
+     - 8.75
+   * - 27
+     - 111
+     - 9.0
+   * - 29
+     - 119
+     - 9.49
+
+The fields reach 29 bits only at qp 0 (sizes 9, 10 and 10), and rate control
+keeps qp at 0 under groups above 32 bits only while d is at most D_HI (-220).
+A flat group costs 3 bits and moves d by -29, and a 119-bit group moves it by
++87. A flat prefix of F groups thus buys about (29F - 220) / 87 such groups,
+each losing about 1.5 clocks. At WIDTH 640 the prefix and the run share 160
+groups, which allows about 38 such groups and a loss of about 57 clocks,
+more than the 57-clock margin of a 32-sample FIFO and about half the 121
+clocks of a 64-sample one. At WIDTH 480 they share 120 groups.
+
+With 32 samples the worst line found at WIDTH 640 was a restart line that is
+black for 119 groups (476 pixels) and then repeats cyan, green, magenta and
+red ((0,255,255), (0,255,0), (255,0,255), (255,0,0)) to the end, with four
+groups changed by the search. Groups 119 to 156 are at qp 0, group 157 at
+qp 1, and the last two are reserve groups. Pixels 628 to 639 came up to 3
+clocks late, and line_done came at 1,336 clocks instead of 1,333. The worst
+line at WIDTH 480 kept 13 clocks. With 64 samples no directed line is late,
+and the smallest margin at every width is that of the line start.
+
+Lateness has a loose bound. A clock in which the unpacker waits for bits holds
+fewer than 29 bits, so the ring either has room or is writing a word, and at
+the full word rate the line buffer is always ahead of the ring. Each of the at
+most WIDTH/2 + 4 words is loaded once and written once, so waiting adds at
+most WIDTH + 8 clocks, and no pixel can be later than that (488 clocks at
+WIDTH 480, 648 at 640). The decode schedule of the Codec chapter (Decode
+schedule), with the decode time of 2 x WIDTH + 53 clocks of dec_slice, leaves
+1,067 (cluster) and 1,787 (HUD) codec clocks of slack. The loose bound keeps
+579 and 1,139 of that, so late pixels could not miss the decode deadline even
+if the FIFO ran dry.
+
+make unit-codec adds directed lines at every width, decoded at the full word
+rate with no reset. They are restart lines with a flat or soft-noise prefix
+of 0 to N - 2 groups to set qp, then noise, cube corners, checkers, soft noise
+or stripes for 32 groups or to the end, and flat pixels after them. The lines
+with a flat prefix are also decoded below their own inverse, so that MED
+prediction is used. Every length of flat prefix and of stripes is scanned as
+well, keeping the 24 lines of smallest margin. Three hill-climbing searches of
+20,000 trials then keep 16 lines each: the most bits before a group, the
+smallest margin and the largest excess over a run of groups. The searches
+score lines with a clock-by-clock model of the port, ring, unpacker and FIFO
+credit of dec_slice (front_end in tb_codec.cpp), and the test fails when the
+RTL puts any sample into the FIFO in another clock than the model. It also
+fails on a late pixel, a group cost that differs from the parse of the line, a
+run of groups more than 9 bits above 128 bits a group, a size search that does
+not give 9, or a set of directed lines with no group above 128 bits.
+
+.. list-table:: Directed latency lines, make unit-codec
+   :header-rows: 1
+
+   * - WIDTH
+     - Lines
+     - Largest group, bits
+     - Largest excess over a run, bits
+     - Smallest margin, clocks
+     - Worst lateness, clocks
+     - Result
+   * - 32
+     - 320
+     - 129
+     - 1
+     - 35
+     - 0
+     - pass
+   * - 480
+     - 864
+     - 137
+     - 9
+     - 35
+     - 0
+     - pass
+   * - 640
+     - 880
+     - 137
+     - 9
+     - 35
+     - 0
+     - pass
+
+With the 32-sample FIFO the test failed at WIDTH 640 (864 lines, smallest
+margin -3 clocks, 26 lines late by up to 3 clocks, 4,693 checks passed and 306
+failed) and kept 13 clocks at WIDTH 480. With the FIFO credit of a scratch
+copy of that dec_slice cut from 32 to 24 samples, the latency check failed
+at WIDTH 480 with pixels 3 clocks late. The model compare,
+the cost compare, the excess bound, the size search and the group check each
+failed on a scratch testbench with one planted error. The search is not
+exhaustive, and the loss of about 57 clocks at WIDTH 640 is an estimate from
+rate control, not a bound, so a late line is not ruled out; only the loose
+bound limits it. The table of clocks
+a group was computed once with a copy of the timing model.
+
 make ooc-codec places and routes every unit on the four seeds, then judges
 the logs with tb/codec/ooc_report.py, which fails when any seed of a unit
 misses the constraint or when a log, its Fmax line, a utilisation line or a
@@ -507,8 +679,7 @@ does not know.
 The codec cells are also simulated inside the memory unit's codec_core
 testbench (four-state, Icarus, WIDTH 32), which compares decoded pixels with
 the model, and inside the top-level testbench. On this revision make
-unit-codec and make lint-codec pass, the codec_core testbench passes both of
-its case groups (28 and 33 cases), and the five CI scenarios of the top-level
-testbench pass, including the two that tests/known_misses.txt lists as known
-misses. Not run for the codec: formal proofs, netlist simulation, a
-four-state simulation at WIDTH 480 or 640 and coverage measurement.
+lint-codec and make unit-codec pass, the codec_core testbench passes both of
+its case groups, and the five CI scenarios of the top-level testbench pass
+with no known misses listed. Not run for the codec: formal proofs and a
+four-state simulation at WIDTH 480 or 640.

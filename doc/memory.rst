@@ -110,7 +110,9 @@ request for the same decoder before the first has started is an error, and
 the simulation reports it. The staging memory is read one word ahead of the
 decoder port, so a word is offered in every clock from the clock after the
 start until the line's 240 or 320 words are taken. The decoder therefore runs
-at its fixed latency of 54 + 2k clocks for pixel k, and a line takes
+at its latency of 54 + 2k clocks for pixel k, which held on every directed
+worst-case line of the unit test (Codec RTL chapter, Decoder latency), and a
+line takes
 2 x WIDTH + 53 codec clocks (1,013 at full cluster size, 1,333 HUD, 117 in the
 CI rasters). A qp 0 group can need about 17 bits a clock (137 bits in eight
 clocks), which a source of one word every two clocks cannot give. Decoded line ``m+1`` must be complete

@@ -22,7 +22,7 @@ struct ScheduleCase {
     int blanking_hud = 10;
     double last_line_fraction = 1; // length of the last blanking line, in lines
     bool crc_retry = false;        // every fetch is read twice
-    int decode_latency = 16;       // codec clocks added to 2 per pixel
+    int decode_latency = 53;       // codec clocks added to 2 per pixel, as in dec_slice
 };
 
 struct PanelSchedule {

@@ -10,19 +10,19 @@ Figures from the bit-exact model (`make quality`), codec constants QINIT = 3, D_
 
 | Schedule case | Cluster slack (codec clocks) | HUD slack (codec clocks) | Lines 0 and 1 ready before line 0, cluster / HUD | Record before decode start, cluster / HUD | Bank load |
 |---|---|---|---|---|---|
-| specification, 93.6 MHz codec, 131 MHz SRAM, 10 blanking lines | 1104 (line 706) | 1824 (line 470) | 3083 / 5562 | 940 / 1799 | 44.9% |
-| specification, 93.6 MHz codec, 131 MHz SRAM, last blanking line cut to 0.05 | 1104 (line 687) | 1824 (line 471) | 1191 / 2613 | 962 / 2003 | 44.9% |
-| specification, 93.6 MHz codec, 131 MHz SRAM, every record read twice | 1104 (line 706) | 1824 (line 470) | 1874 / 4584 | 70 / 880 | 65.9% |
-| generated, 93.37 MHz codec, 130.71 MHz SRAM, 10 blanking lines | 1104 (line 673) | 1828 (line 466) | 3176 / 5543 | 904 / 1838 | 44.9% |
-| generated, 93.37 MHz codec, 130.71 MHz SRAM, last blanking line cut to 0.05 | 1104 (line 675) | 1828 (line 466) | 976 / 2677 | 831 / 1964 | 44.9% |
-| generated, 93.37 MHz codec, 130.71 MHz SRAM, every record read twice | 1104 (line 673) | 1828 (line 466) | 2104 / 4656 | 12 / 765 | 65.9% |
+| specification, 93.6 MHz codec, 131 MHz SRAM, 10 blanking lines | 1067 (line 706) | 1787 (line 470) | 3009 / 5488 | 940 / 1799 | 44.9% |
+| specification, 93.6 MHz codec, 131 MHz SRAM, last blanking line cut to 0.05 | 1067 (line 687) | 1787 (line 471) | 1117 / 2539 | 962 / 2003 | 44.9% |
+| specification, 93.6 MHz codec, 131 MHz SRAM, every record read twice | 1067 (line 706) | 1787 (line 470) | 1800 / 4510 | 70 / 880 | 65.9% |
+| generated, 93.37 MHz codec, 130.71 MHz SRAM, 10 blanking lines | 1067 (line 673) | 1791 (line 140) | 3102 / 5469 | 904 / 1838 | 44.9% |
+| generated, 93.37 MHz codec, 130.71 MHz SRAM, last blanking line cut to 0.05 | 1067 (line 675) | 1791 (line 140) | 902 / 2603 | 831 / 1964 | 44.9% |
+| generated, 93.37 MHz codec, 130.71 MHz SRAM, every record read twice | 1067 (line 673) | 1791 (line 140) | 2030 / 4582 | 12 / 765 | 65.9% |
 
 | Target | Figure | Result |
 |---|---|---|
 | Mean PSNR >= 40 dB, tuning set | 47.82 dB | met |
 | No tuning frame below 34 dB | 44.31 dB | met |
 | Every line within budget | 0 lines over | met |
-| Every line decoded before its deadline | 976 clocks worst slack | met |
+| Every line decoded before its deadline | 902 clocks worst slack | met |
 
 | Frame | Set | PSNR (dB) | Slice-edge PSNR (dB) | Max line bits | Reserve groups | qp range |
 |---|---|---|---|---|---|---|
