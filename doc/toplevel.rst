@@ -543,12 +543,12 @@ Implementation flow
        routing check and ecppack
      - yes
    * - ``pnr``
-     - nextpnr with the static placer and router2 on the committed seed (2),
+     - nextpnr with the static placer and router2 on the committed seed (1),
        then the timing check, the crossing check with routed delays, the
        placement picture and ecppack
      - no (release)
    * - ``pnr-seeds``
-     - ``pnr`` on the committed seed and seeds 1, 3 and 4, three runs side by
+     - ``pnr`` on the committed seed and seeds 2, 3 and 4, three runs side by
        side with one nextpnr thread each
      - no (release)
 

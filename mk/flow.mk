@@ -1,5 +1,5 @@
 FLOW        := $(BUILD)/flow
-FLOW_SEED   ?= 2
+FLOW_SEED   ?= 1
 FLOW_SEEDS  ?= $(FLOW_SEED) $(filter-out $(FLOW_SEED),1 2 3 4)
 CI_RASTER   ?= 0
 ECP5_BB     := $(shell $(YOSYS)-config --datdir 2>/dev/null)/ecp5/cells_bb.v
