@@ -3,8 +3,37 @@
 `make full-rates` with Verilator 5.046: bridge_top with CI_RASTER = 0 in the
 top-level testbench, the pin monitor bound in, and the scenario
 tests/cases/release/full_rates.txt (11.2 cluster frame periods, 186.7 ms, 0 ppm
-everywhere, CRC fault on input frame 9 of both panels). The model simulated
-25 to 37 us per second of one core, so the whole run needs close to two hours.
+everywhere, CRC fault on input frame 9 of both panels).
+
+## Run on the tree of 6e5ea67
+
+The whole run completed on the tree of 6e5ea67, in 10,017 s of one core on
+a shared machine (about 19 us simulated a second), and the target passed:
+
+```
+simulated 186686.7 us in 10017 s
+cl   output pixel clock        46.6837 MHz         46.6837 MHz generated, 46.8 MHz link  +0 ppm
+cl   output line rate          44.888 kHz          2080 x 750 raster                     8202 full, 0 short lines
+cl   live latency at the pins  2.82 lines          at most 4.0
+hud  output pixel clock        41.8367 MHz         41.8367 MHz generated, 42.0 MHz link  +0 ppm
+hud  output line rate          29.883 kHz          1400 x 500 raster                     5461 full, 0 short lines
+hud  live latency at the pins  2.37 lines          at most 4.0
+full-rates: PASS, 0 problems
+PASS full_rates
+```
+
+Both panels showed BBHHHLLLH: the frame after the CRC fault's boundary is the
+hold frame that the earlier run did not reach (cluster 748 lines, HUD 498
+lines), the scoreboard matched every output pixel, 6 frames a panel were
+committed, and the SRAM models saw no setup, hold or contention error. The
+figures of the earlier run below are unchanged in this one, which adds 748
+cluster and 498 HUD lines of hold. The trees of 4d52480 and later were not
+run.
+
+## Earlier run
+
+The model simulated 25 to 37 us per second of one core, so the whole run
+needs close to two hours.
 
 The run was stopped at 170.6 ms of simulated time (exit code 143), after about
 100 minutes, to stay within the session. The testbench therefore printed no

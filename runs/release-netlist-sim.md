@@ -80,8 +80,29 @@ specification states that the icon store is zero after configuration
 the check still fails. The Verilator build keeps the pad model of
 tb/release/netlist_io.v (the SRAM models saw driven data on every write).
 
+## Run on the tree of 6e5ea67
+
+`make netlist-sim` ran on the tree of 6e5ea67, with the zeroed undefined
+values of 3dcd90f, on a machine shared with other long runs. Synthesis took
+13 minutes, the Verilator build 174 minutes and the smoke scenario 17
+minutes, and live_pass passed:
+
+```
+simulated 2481.5 us in 1046.6 s, 14193103 evaluations
+cl modes BBBHHHLLLLLLLLLLL, 0 lines fell back to decoded mid-line, 0 black lines at a store reset
+hud modes BBHHHLLLLLLL, 0 lines fell back to decoded mid-line, 0 black lines at a store reset
+SRAM A: 25398 writes, 22236 reads, 0 setup or hold violations, 0 contentions
+PASS live_pass
+```
+
+11 cluster and 7 HUD frames were live, with the telltale slots blended as
+the RTL run blends them, 16 and 11 frames were committed, and the supervisor
+went live at 963.4 and 1,169.9 us. The verdict and dl_valid probes are tied
+low in the netlist wrapper, so those harness logs are empty.
+
 ## Not checked
 
-The netlist of the final tree was not simulated, because its build takes over
-two hours. The netlist's SRAM pads have no delays, so the SRAM model did not
+The netlists of 4d52480 and later (the SPI slave's arming synchronizer, the
+SRAM pin reset copies and the decoder's 64-sample FIFO) were not simulated,
+because a build takes about three hours. The netlist's SRAM pads have no delays, so the SRAM model did not
 see the pin timing of the I/O budget there.

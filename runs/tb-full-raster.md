@@ -94,3 +94,34 @@ PASS full_raster_clock
 with the same clock stop, hold and return to alignment as in the first run.
 full_raster_crc was not run again, because its four hours did not fit. No
 full-raster scenario was run with the receiver of 38c51b6 or later.
+
+## Third run, tree of 6e5ea67
+
+`make tb-full-raster` on the tree of 6e5ea67, which has the final receiver
+and the RTL of 06cf8c3, ran the three
+scenarios side by side on a machine shared with up to fourteen other jobs.
+Later trees differ in the SPI slave's CS# arming synchronizer (4d52480), the
+SRAM pin reset copies (1c7bce5) and the decoder's 64-sample FIFO (c5ee626),
+none of which these scenarios were run with.
+
+```
+full_raster:       simulated 150020.0 us in 8326.8 s    PASS full_raster
+full_raster_clock: simulated 200020.0 us in 10496.2 s   PASS full_raster_clock
+```
+
+| Figure | full_raster | full_raster_clock |
+|---|---|---|
+| cluster, HUD aligned | 885.4 us, 754.2 us | 863.2 us, 854.2 us |
+| output raster locked | 100.0 ms (both) | 100.0 ms (both) |
+| cluster, HUD output modes | BBHHHL, BBHHHL | BBHHHLLLH, BBHHHLLLH |
+| live from | 116.2 ms (cluster), 116.3 ms (HUD) | the same |
+| fault | | clock stop at 156.69 ms, hold from 166.23 and 166.33 ms, aligned again at 159.37 and 159.35 ms, two lines a panel fell back to decoded lines in the frame of the stop |
+| commits | 5 a panel | 5 a panel |
+| vertical totals, cluster | 900 900 900 859 749 748 | 900 900 900 859 749 748 748 797 900 |
+| vertical totals, HUD | 600 600 600 569 498 498 | 600 600 600 569 498 498 498 531 600 |
+| live latency | 1.03 to 2.82 lines (cluster), 0.50 to 2.37 (HUD) | 0.77 to 2.85, 0.39 to 2.39 |
+| SRAM setup, hold and contention errors | 0 | 0 |
+
+The receivers now align within the first frame, but the panels still go live
+at 116 ms, because the output raster needs its five frames to lock from the
+start-up phase.

@@ -1,5 +1,12 @@
 # Release scenario list on the CI rasters
 
+## Run on the tree of 03bb59b
+
+The 26 scenarios of the `tb-full` list ran on the tree of 03bb59b, which adds
+the SRAM pin reset copies and the decoder's 64-sample FIFO, with the CI-raster
+build and `--jobs 5`: 26 passed, 0 failed, 3,726 s of simulation in all. The
+overrun counts of telltale_random are the same as in the run below.
+
 ## Run on the tree of 45b3b8d
 
 The 26 scenarios of the `tb-full` list (every file of `TB_FULL_SCENARIOS` in
