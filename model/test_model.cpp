@@ -570,15 +570,15 @@ void test_overlay()
 }
 
 // decode schedule at the specification's clocks, where the steady state is
-// one cluster line (2,080 clocks) less 480 pixels at 2 clocks and 16 of latency
+// one cluster line (2,080 clocks) less 480 pixels at 2 clocks and 53 of latency
 void test_schedule()
 {
     ScheduleCase c;
     c.clocks = ScheduleClocks{"specification", 93.6e6, 131e6, 93.6e6, 42.0e6};
     ScheduleResult r = run_schedule(c);
     check(r.phases == 1536, "schedule sweeps 1536 phases");
-    check(r.cluster.worst_slack > 1103.5 && r.cluster.worst_slack < 1104.5, "cluster steady-state slack is 1104");
-    check(r.hud.worst_slack > 1823.5 && r.hud.worst_slack < 1824.5, "hud steady-state slack is 1824");
+    check(r.cluster.worst_slack > 1066.5 && r.cluster.worst_slack < 1067.5, "cluster steady-state slack is 1067");
+    check(r.hud.worst_slack > 1786.5 && r.hud.worst_slack < 1787.5, "hud steady-state slack is 1787");
     check(r.cluster.worst_start_margin > 0 && r.hud.worst_start_margin > 0 && r.cluster.worst_fetch_margin > 0 &&
               r.hud.worst_fetch_margin > 0,
           "records arrive before their decode and lines 0 and 1 before output line 0");
