@@ -1,5 +1,27 @@
 # Line coverage
 
+## Run on the tree of 03bb59b
+
+`make coverage BUILD=build COVERAGE_JOBS=3` in a copy of the tree of 03bb59b
+ran the whole release list (26 top-level scenarios, all passed), the control
+bench (262 passed, 0 failed), both receiver benches (117 and 108 passed,
+0 failed) and the 26 output runs (all with 0 failed) in 46 min 39 s:
+
+```
+total                           3614   3524  97.5%
+coverage: PASS, 97.5% of 3614 lines
+```
+
+The output unit's loss and reset runs had reported two failed checks each in
+the coverage build of the runs below because the recipe split run names such
+as loss_start_+fast at every underscore and asked tb_out for an unknown
+scenario; the runs now name their options after a dot (0be807b) and pass as
+in unit-out. The lowest files are rtl/codec/codec_params.vh (44.0%, tables
+of which the CI rasters use few entries), rtl/codec/codec_rate.v (91.4%) and
+rtl/out/line_store.v (94.5%); every other file is at 97.7% or more. A run on
+the tree of 8a63ead with the full scenario list and the old recipe gave the
+same 97.5%.
+
 ## Run on the tree of 57f0d9a
 
 `make coverage BUILD=build COVERAGE_JOBS=4` in a copy of the tree of 57f0d9a,

@@ -60,6 +60,20 @@ Icarus compile took 12 min 57 s. The run on the netlist before the fix printed
 nothing in 9 minutes and was stopped. The run on the netlist of the dropped
 initial-block fix was stopped after 2 minutes, when that fix was taken out.
 
+## Run on the tree of 6e5ea67
+
+`make netlist-ctrl` on the tree of 6e5ea67 built the netlist with the flow
+fix and compiled the bench (about 17 minutes together), then stopped the run
+at its limit of 3,600 s with nothing printed:
+
+```
+exit code 124
+```
+
+The machine ran up to fourteen other jobs at the time. The same bench.vvp was
+started again with `timeout 10800 vvp -n` from the same tree and had not
+finished when this record was written.
+
 ## Not checked
 
 The bench has no verdict on either netlist, so the first differing signal was

@@ -7,6 +7,18 @@ be reported. The compile prints only warnings that an `@*` block is sensitive to
 a whole array (rtl/mem/mem_frame_store.v, lines 91 to 95). The run of 200 us
 takes about 20 s.
 
+
+## Run on the tree of d8e313c
+
+`make xcheck` on the tree of d8e313c (the SPI arming synchronizer, the SRAM
+pin reset copies and the decoder's 64-sample FIFO included) passed in 28 s:
+
+```
+checking from 4.540 us, 64 oscillator cycles after reset release
+XCHECK PASS 14 outputs known from 64 cycles after reset release to 200 us
+exit code 0
+```
+
 ## Result
 
 The check fails. The SRAM pins, fault_n, irq_n and spi_miso are known from

@@ -106,21 +106,27 @@ none of which these scenarios were run with.
 
 ```
 full_raster:       simulated 150020.0 us in 8326.8 s    PASS full_raster
+full_raster_crc:   simulated 300020.0 us in 15033.7 s   PASS full_raster_crc
 full_raster_clock: simulated 200020.0 us in 10496.2 s   PASS full_raster_clock
+3 passed, 0 failed
 ```
 
-| Figure | full_raster | full_raster_clock |
-|---|---|---|
-| cluster, HUD aligned | 885.4 us, 754.2 us | 863.2 us, 854.2 us |
-| output raster locked | 100.0 ms (both) | 100.0 ms (both) |
-| cluster, HUD output modes | BBHHHL, BBHHHL | BBHHHLLLH, BBHHHLLLH |
-| live from | 116.2 ms (cluster), 116.3 ms (HUD) | the same |
-| fault | | clock stop at 156.69 ms, hold from 166.23 and 166.33 ms, aligned again at 159.37 and 159.35 ms, two lines a panel fell back to decoded lines in the frame of the stop |
-| commits | 5 a panel | 5 a panel |
-| vertical totals, cluster | 900 900 900 859 749 748 | 900 900 900 859 749 748 748 797 900 |
-| vertical totals, HUD | 600 600 600 569 498 498 | 600 600 600 569 498 498 498 531 600 |
-| live latency | 1.03 to 2.82 lines (cluster), 0.50 to 2.37 (HUD) | 0.77 to 2.85, 0.39 to 2.39 |
-| SRAM setup, hold and contention errors | 0 | 0 |
+| Figure | full_raster | full_raster_crc | full_raster_clock |
+|---|---|---|---|
+| cluster, HUD aligned | 885.4 us, 754.2 us | 863.2 us, 854.2 us | 863.2 us, 854.2 us |
+| output raster locked | 100.0 ms (both) | 100.0 ms (both) | 100.0 ms (both) |
+| cluster, HUD output modes | BBHHHL, BBHHHL | BBHHHLLLHHHHHLL, the same | BBHHHLLLH, BBHHHLLLH |
+| live from | 116.2 ms (cluster), 116.3 ms (HUD) | the same | the same |
+| fault | | CRC fault on the record of counter 10 (166.04 and 166.06 ms, verdict cause 04), hold from 166.23 and 166.33 ms, five good verdicts (counters 11 to 15), live again at 249.57 and 249.69 ms | clock stop at 156.69 ms, hold from 166.23 and 166.33 ms, aligned again at 159.37 and 159.35 ms, two lines a panel fell back to decoded lines in the frame of the stop |
+| commits | 5 a panel | 13 a panel, none for the faulty frame | 5 a panel |
+| vertical totals, cluster | 900 900 900 859 749 748 | 900 900 900 859, then 748 or 749 | 900 900 900 859 749 748 748 797 900 |
+| vertical totals, HUD | 600 600 600 569 498 498 | 600 600 600 569, then 498 or 499 | 600 600 600 569 498 498 498 531 600 |
+| live latency | 1.03 to 2.82 lines (cluster), 0.50 to 2.37 (HUD) | 0.77 to 2.85, 0.39 to 2.93 | 0.77 to 2.85, 0.39 to 2.39 |
+| SRAM setup, hold and contention errors | 0 | 0 | 0 |
+
+In full_raster_crc every one of the eight hold frames of each panel matched
+the decoded last good frame pixel for pixel, five of them after the CRC
+fault, and the scoreboard error of the first run did not recur.
 
 The receivers now align within the first frame, but the panels still go live
 at 116 ms, because the output raster needs its five frames to lock from the
