@@ -147,7 +147,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    the tree of 6e5ea67. The RTL changes after it, the SPI slave's CS# arming
    synchronizer (4d52480), the SRAM pin reset copies (1c7bce5) and the
    decoder's 64-sample FIFO (c5ee626), were run only in the unit tests, the
-   CI-raster release list and the place and route.
+   CI-raster release list and the place and route. The testbench of those
+   runs also predates the compositor overrun probe and the scoreboard rules
+   of 45b3b8d, so the rule that any overrun fails a full-raster run has not
+   yet been applied in one.
 4. The telltale netlist bench (make netlist-ctrl, the telltale_unit netlist
    against its RTL in Icarus) has never finished. On the tree of 6e5ea67 it
    printed nothing within its limit of 3,600 s on a machine shared with other
