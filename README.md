@@ -108,7 +108,9 @@ Met:
   hold, each domain reset alone, the clock tolerances and steady_commit
   (runs/tb-release-list.md, 03bb59b).
 - Netlist smoke test: live_pass passes on the synthesized netlist of the tree
-  of 6e5ea67 (runs/release-netlist-sim.md).
+  of 6e5ea67 (runs/release-netlist-sim.md), and the telltale_unit netlist
+  matches its RTL on 189,687 compared samples in Icarus
+  (runs/release-netlist-ctrl.md).
 - Line coverage: 97.5% of 3,614 RTL lines against the 90% target, from all
   26 release scenarios and the unit benches, every run passing
   (runs/release-coverage.md, 03bb59b).
@@ -151,12 +153,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    runs also predates the compositor overrun probe and the scoreboard rules
    of 45b3b8d, so the rule that any overrun fails a full-raster run has not
    yet been applied in one.
-4. The telltale netlist bench (make netlist-ctrl, the telltale_unit netlist
-   against its RTL in Icarus) has never finished. On the tree of 6e5ea67 it
-   printed nothing within its limit of 3,600 s on a machine shared with other
-   long runs, and a second run of the same bench with a limit of three hours
-   had not finished when this README was written
-   (runs/release-netlist-ctrl.md).
+4. The telltale netlist bench timed out in make netlist-ctrl after 3,600 s
+   on the tree of 6e5ea67; the same bench then passed in a separate run of
+   about 64 minutes, and the target's limit is now 7,200 s, but the target
+   itself was not run again (runs/release-netlist-ctrl.md).
 5. On the CI rasters a line holds only three (cluster) or five (HUD)
    covering telltale slots, and the scoreboard accepts a render cut short in
    slot order on the lines next to a compositor overrun pulse; telltale_random

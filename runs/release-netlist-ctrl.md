@@ -71,13 +71,23 @@ exit code 124
 ```
 
 The machine ran up to fourteen other jobs at the time. The same bench.vvp was
-started again with `timeout 10800 vvp -n` from the same tree and had not
-finished when this record was written.
+started again with `timeout 10800 vvp -n` from the same tree, ran for about
+64 minutes and passed:
+
+```
+189687 samples compared, 0 mismatches, 0 unknown, 16277 overlay pixels drawn
+NETLIST PASS
+exit code 0
+```
+
+The target's limit is now 7,200 s. The netlist of the tree of 6e5ea67 has the
+telltale_unit RTL of every later tree, which changed only outside that unit.
 
 ## Not checked
 
-The bench has no verdict on either netlist, so the first differing signal was
-found from the failing report and the netlist contents, not from a
-cycle-by-cycle comparison. The make target netlist-ctrl was not run to its
-end. The full netlist run (`make netlist-sim`) was not repeated, so the fix is
-not yet shown on bridge_top.
+The bench gave no verdict on the two earlier netlists, so the first differing
+signal there was found from the failing report and the netlist contents, not
+from a cycle-by-cycle comparison. The make target itself has not been run to
+its end with the new limit; the passing run used the bench that it built.
+The fix is shown on bridge_top by the netlist smoke run of 6e5ea67
+(runs/release-netlist-sim.md).
