@@ -28,7 +28,10 @@ lint: $(LINT_TARGETS)
 
 unit: $(UNIT_TESTS)
 
-release: $(RELEASE_TARGETS)
+# the longest runs are started first
+RELEASE_FIRST = tb-full-raster netlist-sim full-rates netlist-ctrl coverage pnr-seeds
+
+release: $(RELEASE_FIRST) test $(filter-out $(RELEASE_FIRST),$(RELEASE_TARGETS))
 
 clean:
 	rm -rf $(BUILD)/*

@@ -5,6 +5,16 @@ Four simulation checks are run for a release in addition to CI. They are make
 targets in mk/release.mk, each one a member of RELEASE_TARGETS, so ``make
 release`` runs them with the place and route and the other full-size runs.
 Build products go to build/release. None of them is part of ``make test``.
+
+``make release`` runs ``make test`` and every member of RELEASE_TARGETS from
+one tree: the whole scenario list (tb-full), telltale_row on the full-width
+raster (tb-wide), the full-raster scenarios (tb-full-raster), the checks of
+this chapter, out-full, netlist-ctrl, the receiver's budget benches and
+training seeds, the out-of-context runs of the codec and memory units and
+pnr-seeds. The targets share no output folder, so a release is run as
+``make -k -j10 release`` from a clean checkout, and the longest runs
+(tb-full-raster, netlist-sim, full-rates) are started first. With ``-k`` a
+failing target does not stop the others, and make still ends with an error.
 Each target fails when its pass rule is missed and also when it cannot run: a
 missing tool, model or input file, a build error, a crash, a time-out and a
 missing result line all fail. A failing test is never turned into a pass.

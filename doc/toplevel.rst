@@ -821,7 +821,7 @@ Implementation flow
        check
      - no (release)
    * - ``pnr-seeds``
-     - ``pnr`` on the committed seed and seeds 2, 3 and 4, three runs side by
+     - ``pnr`` on the committed seed and seeds 2, 3 and 4, four runs side by
        side with one nextpnr thread each
      - no (release)
 

@@ -465,8 +465,8 @@ CI and release runs
      - Rows 3, 4 and 5 of the fault table against their first check (part
        of the test target)
    * - tb-full
-     - Every scenario on the CI rasters, then tb-full-raster (part of
-       release)
+     - Every scenario on the CI rasters, three at a time, each limited to
+       3,600 s, with no known misses (release)
    * - tb-full-raster
      - full_raster, full_raster_crc and full_raster_clock on a CI_RASTER = 0
        build, one core each

@@ -7,7 +7,7 @@ shift 2
 committed=$1
 summary="$build/seeds.md"
 
-# at most three runs side by side, one thread each
+# at most four runs side by side, one thread each
 export FLOW_THREADS=1
 batch=""
 count=0
@@ -15,7 +15,7 @@ for seed in "$@"; do
     sh flow/pnr.sh "$netlist" "$seed" "$build/seed-$seed" > "$build/seed-$seed.out" 2>&1 &
     batch="$batch $!"
     count=$((count + 1))
-    if [ $count -eq 3 ]; then
+    if [ $count -eq 4 ]; then
         wait $batch
         batch=""
         count=0

@@ -73,7 +73,7 @@ CODEC_LEVELS := 6
 
 # both steps run, and either one fails the target
 ooc-codec:
-	$(MAKE) -j1 $(CODEC_OOC_LOGS)
+	$(MAKE) -j4 $(CODEC_OOC_LOGS)
 	status=0; \
 	python3 tb/codec/ooc_report.py --freq $(CODEC_OOC_FREQ) --seeds $(words $(CODEC_OOC_SEEDS)) \
 		--dir $(CODEC_OOC) $(CODEC_OOC_UNITS) || status=1; \

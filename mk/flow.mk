@@ -18,7 +18,7 @@ endif
 
 LINT_TARGETS    += lint-top
 UNIT_TESTS      += unit-flow
-RELEASE_TARGETS += pnr pnr-seeds
+RELEASE_TARGETS += pnr-seeds
 
 .PHONY: lint-top unit-flow pincheck pnr pnr-seeds flow-inputs pack-check-plain
 
@@ -98,3 +98,4 @@ pnr: $(FLOW)/bridge.json pincheck
 pnr-seeds: $(FLOW)/bridge.json pincheck
 	NEXTPNR=$(NEXTPNR) ECPPACK=$(ECPPACK) PACK_FLAGS="$(PACK_FLAGS)" PACK_CHECK="$(PACK_CHECK)" \
 	    sh flow/seeds.sh $(FLOW)/bridge.json $(FLOW) $(FLOW_SEEDS)
+	cp $(FLOW)/seed-$(FLOW_SEED)/bridge.bit $(FLOW)/bridge.bit

@@ -71,11 +71,9 @@ tb: tb-selftest $(TB_DIR)/ci/tb_bridge
 	python3 tb/top/run_scenarios.py $(TB_DIR)/ci/tb_bridge $(TB_CI_SCENARIOS) \
 	    --jobs 3 --timeout $(TB_TIMEOUT) --logs $(TB_DIR)/ci/logs --known tests/known_misses.txt
 
-tb-full: tb-selftest $(TB_DIR)/ci/tb_bridge $(TB_DIR)/full/tb_bridge
+tb-full: tb-selftest $(TB_DIR)/ci/tb_bridge
 	python3 tb/top/run_scenarios.py $(TB_DIR)/ci/tb_bridge $(TB_FULL_SCENARIOS) \
-	    --jobs 2 --timeout 3600 --logs $(TB_DIR)/full-ci/logs
-	$(MAKE) tb-wide
-	$(MAKE) tb-full-raster
+	    --jobs 3 --timeout 3600 --logs $(TB_DIR)/full-ci/logs
 
 # 32 telltales on one full-width line of each panel, in live and in hold
 TB_WIDE := $(TB_SCEN)/telltale_row.txt
@@ -102,4 +100,4 @@ faults-ci:
 	    --table tests/faults.tsv --work $(TB_DIR)/faults-ci --timeout 900
 UNIT_TESTS += faults-ci
 
-RELEASE_TARGETS += tb-full
+RELEASE_TARGETS += tb-full tb-wide tb-full-raster
