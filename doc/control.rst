@@ -189,6 +189,10 @@ telltale_unit, uses the cells of rtl/common:
      - rx
      - ctrl
      - sync_bit
+   * - cl_pattern_fault, hud_pattern_fault
+     - rx
+     - ctrl
+     - sync_bit, one per bit
    * - clock monitor toggle
      - rx
      - ctrl
@@ -272,6 +276,11 @@ would leave the Gray pointers disagreeing and replay stale words.
 
 A pattern error comes at most once a record line, one frame apart, far above
 the few control cycles that pulse_cross needs between two pulses.
+
+The three pattern_fault bits of a receiver are registered in clk_rx and only
+ever rise until rst_rx, so each is taken as a level by its own sync_bit. No
+Gray code or handshake is needed, because STATUS presents them as independent
+bits and not as one value.
 
 No multicycle or false path is used inside any control clock domain.
 
@@ -543,7 +552,7 @@ in bridge_top, with models of both receivers, both output rasters, the frame
 store status and an SPI master. Every output pixel of both panels is compared
 with a reference of the specification's blend rule whenever the overlay check
 is on. It ends with "N passed, M failed" and exits non-zero on any failure or
-time-out. The last run gave 289 passed, 0 failed.
+time-out. The last run gave 316 passed, 0 failed.
 
 .. list-table::
    :header-rows: 1
@@ -594,8 +603,12 @@ time-out. The last run gave 289 passed, 0 failed.
    * - training status
      - pattern errors counted per panel, their IRQ_STATUS bits 8 and 9 and
        irq_n, a clear by write on one panel only, saturation at 65,535 (the
-       count is preset to 65,533 through the hierarchy), and STATUS bit 5 of
-       each panel following its lanes_centred input
+       count is preset to 65,533 through the hierarchy), STATUS bit 5 of
+       each panel following its lanes_centred input, and STATUS bits 18 to
+       16 of each panel following its pattern_fault input (each bit alone,
+       a different pattern on the other panel, read-only, falling with the
+       input, reserved bits 31 to 19, 15 to 11 and 7 to 6 zero, the bits shown again
+       after a control reset)
    * - resets
      - rst_ctrl in mid-transaction and with telltales shown, then a read in
        the first cycle after and the reset values of the registers; rst_rx_cl and rst_rx_hud, each with a verdict
@@ -616,9 +629,14 @@ the old colour, and two copies were not completed slots. A copy of the
 supervisor that does not restart a copy on a slot write gave three copies
 that were not completed slots, and the counting check fails with pulses two
 SRAM clocks apart.
+A supervisor with the cluster's pattern_fault bits 0 and 2 swapped in STATUS
+gave "313 passed, 3 failed" and exit 1, and one with the pattern_fault inputs
+of the two panels swapped gave "310 passed, 6 failed" and exit 1.
 
 Not run: a pattern error in the same cycle as the clear of its count, a
-pattern error during a receiver reset, the all-slots case at the CI rasters (it cannot fit, see above), the
+pattern error during a receiver reset, a check of the pattern_fault
+connections in bridge_top (the testbench drives the supervisor's inputs, and
+the top-level testbench does not read STATUS bits 18 to 16), the all-slots case at the CI rasters (it cannot fit, see above), the
 frame store reset against the HUD status inputs (they use the same crossing
 cell and reset as the cluster's, which are tested), and any gate-level or
 four-state simulation of the supervisor.

@@ -312,12 +312,27 @@ by bit 10 of PLL_STATUS, bit 4 of IRQ_STATUS and fault_n.
      - lanes centred (lanes_centred of the receiver's training)
    * - 10:8
      - consecutive good verdicts since the last fault, held at 5
+   * - 16
+     - pattern mismatch at a working tap (pattern_fault bit 0 of the receiver)
+   * - 17
+     - reversed bit order on lane 0 or 1 (pattern_fault bit 1)
+   * - 18
+     - lanes 0 and 1 swapped (pattern_fault bit 2)
 
 The receiver reports a pattern error once for every record line in which the
 training pattern did not match, and lanes_centred while every swept lane sits
-at its centred tap. Neither is part of the verdict or of the mode. In this
-release bridge_top ties both receiver outputs low, so the counts stay at zero
-and bit 5 reads 0.
+at its centred tap. Neither is part of the verdict or of the mode.
+
+Bits 18 to 16 tell apart the faults that the pattern error count lumps
+together. The receiver sets each of its pattern_fault bits on the record line
+that shows the fault and holds it until its own reset (rst_rx_cl or
+rst_rx_hud, which a link clock loss also asserts), so the bits cannot be
+cleared over SPI. Bit 16 is also set when a lane starts off its eye during a
+first sweep, so it can be set after a normal link-up, while bit 17 or 18
+points to a wiring or SoC fault. The three bits are independent levels,
+each synchronized on its own. A bit reaches the register two to three control
+clocks after the receiver sets it, so a read may see one bit set before another
+that the receiver set in the same cycle, and the next read shows both.
 
 .. list-table:: Panel FAULT causes
    :header-rows: 1
@@ -591,7 +606,9 @@ Resets at the ports
        copied again as disabled, so all telltales disappear within about
        40 us. The icon store keeps its content. A transaction that was in
        progress is ignored up to CS# rising, and a transaction whose CS#
-       falls in the first cycle after the release is served. Events from
+       falls in the first cycle after the release is served. The pattern
+       fault bits of STATUS read 0 during the reset and show the receivers'
+       bits again two control clocks after the release. Events from
        the other domains that reach the control clock within eight cycles
        after the release are not counted. A pending reboot request is
        released at once, so cfg_program_n returns to high impedance, and a
@@ -611,6 +628,8 @@ Resets at the ports
    * - rst_rx_cl, rst_rx_hud
      - The clock monitor of that panel stops counting, so the link clock
        reads as missing and the panel goes to hold at its next boundary.
+       The pattern fault bits of the panel's STATUS read 0 from three
+       control clocks after the reset asserts.
        A verdict in the first receiver cycle after the release is counted.
    * - rst_sram
      - No event is added by the reset. An event still owed by the memory
@@ -762,6 +781,12 @@ table is the clock of the module that resolves the meeting.
      - supervisor
    * - pattern error count cleared against a new error
      - The error wins, and the count reads 1 after the clear.
+     - supervisor
+   * - STATUS read against a pattern fault being set
+     - The capture takes each bit as synchronized in that clock. A bit set
+       less than three control clocks before the capture may be seen only
+       by the next read, so two bits set together may be seen one read
+       apart.
      - supervisor
 
 .. include:: pins.rst

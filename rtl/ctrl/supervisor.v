@@ -33,6 +33,7 @@ module supervisor #(
     input  wire        cl_aligned,
     input  wire        cl_pattern_error,
     input  wire        cl_lanes_centred,
+    input  wire [2:0]  cl_pattern_fault,
     input  wire        clk_out_cl,
     input  wire        rst_out_cl,
     input  wire        cl_ot_boundary,
@@ -50,6 +51,7 @@ module supervisor #(
     input  wire        hud_aligned,
     input  wire        hud_pattern_error,
     input  wire        hud_lanes_centred,
+    input  wire [2:0]  hud_pattern_fault,
     input  wire        clk_out_hud,
     input  wire        rst_out_hud,
     input  wire        hud_ot_boundary,
@@ -210,6 +212,19 @@ module supervisor #(
 
     sync_bit u_cl_centred  (.clk(clk_ctrl), .rst(rst_ctrl), .d(cl_lanes_centred),  .q(cl_centred_s));
     sync_bit u_hud_centred (.clk(clk_ctrl), .rst(rst_ctrl), .d(hud_lanes_centred), .q(hud_centred_s));
+
+    // sticky pattern faults
+    // each bit is synchronized alone, so a read can see one bit set before
+    // another that rose in the same receiver cycle
+    wire [2:0] cl_pattern_fault_s, hud_pattern_fault_s;
+
+    genvar fault_bit;
+    generate
+        for (fault_bit = 0; fault_bit < 3; fault_bit = fault_bit + 1) begin : pattern_fault_sync
+            sync_bit u_cl  (.clk(clk_ctrl), .rst(rst_ctrl), .d(cl_pattern_fault[fault_bit]),  .q(cl_pattern_fault_s[fault_bit]));
+            sync_bit u_hud (.clk(clk_ctrl), .rst(rst_ctrl), .d(hud_pattern_fault[fault_bit]), .q(hud_pattern_fault_s[fault_bit]));
+        end
+    endgenerate
 
     // a write clears a count, and an error in the same cycle still counts
     reg [15:0] cl_pattern_count, hud_pattern_count;
@@ -507,7 +522,7 @@ module supervisor #(
                 10'h003: reg_value = {22'd0, irq_status};
                 10'h004: reg_value = {22'd0, irq_enable};
                 10'h005: reg_value = USERCODE;
-                10'h040: reg_value = {16'd0, cl_status[15:6], cl_centred_s, cl_status[4:0]};
+                10'h040: reg_value = {13'd0, cl_pattern_fault_s, cl_status[15:6], cl_centred_s, cl_status[4:0]};
                 10'h041: reg_value = {24'd0, cl_fault};
                 10'h042: reg_value = cl_good;
                 10'h043: reg_value = cl_faults;
@@ -515,7 +530,7 @@ module supervisor #(
                 10'h045: reg_value = cl_fail;
                 10'h046: reg_value = cl_lgf;
                 10'h047: reg_value = {16'd0, cl_pattern_count};
-                10'h080: reg_value = {16'd0, hud_status[15:6], hud_centred_s, hud_status[4:0]};
+                10'h080: reg_value = {13'd0, hud_pattern_fault_s, hud_status[15:6], hud_centred_s, hud_status[4:0]};
                 10'h081: reg_value = {24'd0, hud_fault};
                 10'h082: reg_value = hud_good;
                 10'h083: reg_value = hud_faults;

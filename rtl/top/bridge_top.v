@@ -115,6 +115,7 @@ module bridge_top #(
     wire [31:0]             cl_verdict_counter;
     wire                    cl_aligned;
     wire                    cl_pattern_error, cl_lanes_centred;
+    wire [2:0]              cl_pattern_fault;
 
     rx_panel #(
         .DUAL             (1),
@@ -146,7 +147,7 @@ module bridge_top #(
         .aligned         (cl_aligned),
         .pattern_error   (cl_pattern_error),
         .lanes_centred   (cl_lanes_centred),
-        .pattern_fault   ()
+        .pattern_fault   (cl_pattern_fault)
     );
 
     // the hud link clock reaches the lower-left pll through the primary
@@ -166,6 +167,7 @@ module bridge_top #(
     wire [31:0]             hud_verdict_counter;
     wire                    hud_aligned;
     wire                    hud_pattern_error, hud_lanes_centred;
+    wire [2:0]              hud_pattern_fault;
 
     rx_panel #(
         .DUAL             (0),
@@ -197,7 +199,7 @@ module bridge_top #(
         .aligned         (hud_aligned),
         .pattern_error   (hud_pattern_error),
         .lanes_centred   (hud_lanes_centred),
-        .pattern_fault   ()
+        .pattern_fault   (hud_pattern_fault)
     );
 
     // line stores
@@ -593,6 +595,7 @@ module bridge_top #(
         .cl_aligned          (cl_aligned),
         .cl_pattern_error    (cl_pattern_error),
         .cl_lanes_centred    (cl_lanes_centred),
+        .cl_pattern_fault    (cl_pattern_fault),
         .clk_out_cl          (clk_out_cl),
         .rst_out_cl          (rst_out_cl),
         .cl_ot_boundary      (cl_ot_boundary),
@@ -610,6 +613,7 @@ module bridge_top #(
         .hud_aligned         (hud_aligned),
         .hud_pattern_error   (hud_pattern_error),
         .hud_lanes_centred   (hud_lanes_centred),
+        .hud_pattern_fault   (hud_pattern_fault),
         .clk_out_hud         (clk_out_hud),
         .rst_out_hud         (rst_out_hud),
         .hud_ot_boundary     (hud_ot_boundary),

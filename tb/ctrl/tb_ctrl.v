@@ -63,6 +63,7 @@ module tb_ctrl;
     reg  [31:0] hud_verdict_counter = 0;
     reg         cl_ot_locked = 1, hud_ot_locked = 1;
     reg         cl_pattern_error = 0, cl_lanes_centred = 0, hud_pattern_error = 0, hud_lanes_centred = 0;
+    reg  [2:0]  cl_pattern_fault = 0, hud_pattern_fault = 0;
     wire        reboot_request;
     wire        cl_ot_boundary, hud_ot_boundary;
     wire        cl_sv_hold, hud_sv_hold;
@@ -93,7 +94,7 @@ module tb_ctrl;
         .cl_verdict_valid(cl_verdict_valid), .cl_verdict_good(cl_verdict_good),
         .cl_verdict_cause(cl_verdict_cause), .cl_verdict_counter(cl_verdict_counter),
         .cl_frame_start(cl_frame_start), .cl_aligned(cl_aligned),
-        .cl_pattern_error(cl_pattern_error), .cl_lanes_centred(cl_lanes_centred),
+        .cl_pattern_error(cl_pattern_error), .cl_lanes_centred(cl_lanes_centred), .cl_pattern_fault(cl_pattern_fault),
         .clk_out_cl(clk_out_cl), .rst_out_cl(rst_out_cl),
         .cl_ot_boundary(cl_ot_boundary), .cl_ot_locked(cl_ot_locked), .cl_sv_hold(cl_sv_hold),
         .clk_rx_hud(clk_rx_hud), .rst_rx_hud(rst_rx_hud), .hud_rx_pll_lock(hud_rx_pll_lock),
@@ -101,6 +102,7 @@ module tb_ctrl;
         .hud_verdict_cause(hud_verdict_cause), .hud_verdict_counter(hud_verdict_counter),
         .hud_frame_start(hud_frame_start), .hud_aligned(hud_aligned),
         .hud_pattern_error(hud_pattern_error), .hud_lanes_centred(hud_lanes_centred),
+        .hud_pattern_fault(hud_pattern_fault),
         .clk_out_hud(clk_out_hud), .rst_out_hud(rst_out_hud),
         .hud_ot_boundary(hud_ot_boundary), .hud_ot_locked(hud_ot_locked), .hud_sv_hold(hud_sv_hold),
         .clk_sram(clk_sram), .rst_sram(rst_sram),

@@ -491,6 +491,11 @@
         spi_read32(A_ID, value);
         spi_align = 1;
         check(value == 32'h43444231, "access in the first cycle after the control reset");
+        spi_read32(A_STATUS, value);
+        spi_read32(panel_addr(1, A_STATUS), value2);
+        check(value[18:16] == 3'b101 && value2[18:16] == 3'b010, "pattern faults read again after the control reset");
+        cl_pattern_fault = 3'b000;
+        hud_pattern_fault = 3'b000;
         spi_read32(A_GOOD, value);
         check(value <= 1, "counters restart after the control reset");
         spi_read_burst(A_CONTROL, 16);

@@ -139,5 +139,40 @@
         spi_read32(panel_addr(1, A_STATUS), value2);
         check(value[5] == 1'b0 && value2[5] == 1'b1, "hud lanes centred");
         hud_lanes_centred = 0;
+
+        // sticky pattern faults in status bits 18 to 16
+        spi_read32(A_STATUS, value);
+        spi_read32(panel_addr(1, A_STATUS), value2);
+        check(value[31:16] == 16'd0 && value2[31:16] == 16'd0, "no pattern fault before a fault");
+        for (i = 0; i < 3; i = i + 1) begin
+            @(posedge clk_rx_cl) #1 cl_pattern_fault = 3'b001 << i;
+            @(posedge clk_rx_hud) #1 hud_pattern_fault = 3'b110 >> i;
+            #1000;
+            spi_read32(A_STATUS, value);
+            spi_read32(panel_addr(1, A_STATUS), value2);
+            check(value[31:16] == {13'd0, 3'b001 << i} && value2[31:16] == {13'd0, 3'b110 >> i},
+                  "pattern fault bits per panel");
+            check(value[15:11] == 5'd0 && value[7:5] == 3'd0 && value2[15:11] == 5'd0 && value2[7:5] == 3'd0,
+                  "pattern faults leave the other status bits");
+            if (value[18:16] != 3'b001 << i || value2[18:16] != 3'b110 >> i)
+                $display("pattern faults read %b and %b, driven %b and %b",
+                         value[18:16], value2[18:16], cl_pattern_fault, hud_pattern_fault);
+        end
+        @(posedge clk_rx_cl) #1 cl_pattern_fault = 3'b110;
+        @(posedge clk_rx_hud) #1 hud_pattern_fault = 3'b011;
+        #1000;
+        spi_write32(A_STATUS, 32'h0);
+        spi_write32(panel_addr(1, A_STATUS), 32'hFFFF_FFFF);
+        spi_read32(A_STATUS, value);
+        spi_read32(panel_addr(1, A_STATUS), value2);
+        check(value[18:16] == 3'b110 && value2[18:16] == 3'b011, "pattern fault bits are read-only");
+        @(posedge clk_rx_cl) #1 cl_pattern_fault = 3'b000;
+        #1000;
+        spi_read32(A_STATUS, value);
+        spi_read32(panel_addr(1, A_STATUS), value2);
+        check(value[18:16] == 3'b000 && value2[18:16] == 3'b011, "pattern fault bits follow the receiver");
+        cl_pattern_fault = 3'b101;
+        hud_pattern_fault = 3'b010;
+
         spi_write32(A_IRQ_ENABLE, 32'h0);
         spi_write32(A_IRQ_STATUS, 32'h3FF);
