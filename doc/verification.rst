@@ -156,8 +156,8 @@ Checks
 The receiver's training time after a link start is not specified. The
 testbench therefore reads the receiver's aligned level through an internal
 probe, and a frame counts as certainly good or bad only when the receiver was
-aligned from the VSYNC before the previous frame's line 0 to the frame's
-record line. The framer starts a frame at the first DE rise after a VSYNC and
+ready (Judged frames below) from the VSYNC before the previous frame's line 0
+to the frame's record line. The framer starts a frame at the first DE rise after a VSYNC and
 charges the first frame after alignment with a timing cause (Receiver
 chapter, Framing), so the previous frame must have been framed too.
 Other frames may be good or bad, and they neither start nor end a count of
@@ -180,6 +180,100 @@ reset) may fall back to the decoded line from any beat on. A line one beat
 short may be shown live with any value in its last beat, or decoded. The Output chapter (Resets)
 clears the line store's tags on a receiver reset, so such a line is no longer
 readable although the specification's ls_line_ok would still hold for it.
+
+Judged frames
+-------------
+
+A judged frame has a certain verdict, so the mode rules, the commit
+prediction and the frame that the corrupt command picks rely on it. A receiver
+is ready while its aligned probe is high and, on a panel whose lanes 0 and 1
+may read wrong bits before the first sweep ends, while lanes_centred is high
+as well. Until that sweep ends (about eleven frames on the CI rasters), lanes 0
+and 1 are sampled where the fast training leaves them. On cluster link A and
+the HUD that is the PLL phase trained on the middle of lanes 2 and 3, with
+every DELAYF at 64 taps. On link B it is the clock lane's tap, which lanes 0
+and 1 share (Receiver chapter, Training). The working tap of a clean lane
+moves during the sweep only to taps a guard inside those that passed the
+pattern (Receiver chapter, First sweep), so the design must keep it clean,
+and a wrong bit there fails the run. The testbench draws every
+skew itself, so it can tell before the run whether a lane is clean there.
+
+A lane 0 or 1 whose eye centre lies d from the reference of the sampling
+point reads clean bits when no edge of its bit comes within the aperture of
+the sampling edge, which holds for every bit when::
+
+   |d| <= D = UI/2 - A/2 - 2 (Jd + Jc) - S
+
+.. list-table:: Terms of the clean offset D
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Term
+     - Value and reason
+   * - UI
+     - Bit period, 3,052.5 ps (cluster) and 3,401.4 ps (HUD).
+   * - A/2
+     - 100 ps. The IDDR71B model in sim/ecp5 returns a random bit when its
+       input changed within 100 ps either side of the edge clock.
+   * - Jd
+     - 45 ps, the peak edge jitter of the data lane (three times the source's
+       r.m.s. jitter, at which it is clipped).
+   * - Jc
+     - 45 ps, the peak jitter of the sampling edge. The PLL model moves its
+       phase half way toward each reference edge, so its output follows a
+       weighted mean of the clock lane's jittered edges and stays within
+       their peak.
+   * - S
+     - Step of the fast training's search. On link A and the HUD a PLL phase
+       step of UI/16 (190.8 and 212.6 ps), on link B the 8-tap step of the
+       clock lane sweep (200 ps).
+
+The fast training places its point within S + Jd + Jc of the middle of the eye
+it searched. On link A and the HUD each halving search ends on a passing step
+next to a failing one, and the middle of the two passing steps is rounded down
+to a whole step, which together give up to S. A step is judged on one line,
+so a step in the band where the aperture catches only some of the jittered
+edges can pass by chance. That band is 2 (Jd + Jc) wide on each side and can
+move the middle by Jd + Jc. On link B the sweep marks each edge at the first
+step that fails, and the pick lies on the middle of the two edges or half a
+step from it, which gives the same bound. The clean half eye at the point
+itself is UI/2 - A/2 - (Jd + Jc), and D is that less the placement error.
+
+.. list-table:: Clean offset of lanes 0 and 1 at the fast-training point
+   :header-rows: 1
+
+   * - Link
+     - Reference of d
+     - D
+   * - cluster link A
+     - middle of lanes 2 and 3
+     - 1,526.3 - 100 - 180 - 190.8 = 1,055 ps
+   * - cluster link B
+     - link B clock lane
+     - 1,526.3 - 100 - 180 - 200 = 1,046 ps
+   * - HUD
+     - middle of lanes 2 and 3
+     - 1,700.7 - 100 - 180 - 212.6 = 1,208 ps
+
+The Receiver chapter's figure of about 1.3 ns (First sweep time) leaves out
+the sampling edge's jitter and takes half a step as the placement error. The
+testbench uses the smaller D above, so a frame that could read a wrong bit is
+never judged early. Terms below a picosecond are left out, such as the PLL's
+tracking lag under the drifting link clock.
+
+A panel is judged from alignment when every lane 0 and 1 of each of its links
+lies within D of its reference, and from lanes_centred otherwise. The offsets
+are the skews that the source drew, with lane_skew applied. A lane_drift
+moves a lane after the point was set, and alignment can come at any frame, so
+d is then the largest distance between the lane at one frame and its
+reference at any frame of the run. A wiring fault (lane_swap, bit_reverse) or
+beyond_budget on a panel always selects lanes_centred. Where the training
+status is not probed (the netlist build), frames are judged from alignment.
+Each log names the rule of each panel with every offset against D, for example
+"cl frames judged from alignment, lanes 0 and 1 from their fast-training point
+against the clean offset in ns: link A lane 0 0.30/1.06, ...". The mark
+"(beyond)" follows every lane of a link that selects lanes_centred, for its
+offset or for a wiring fault or beyond_budget.
 
 Commit prediction
 -----------------
@@ -240,9 +334,9 @@ show are dropped. Outside the windows below the prediction is a single frame.
    * - codec, SRAM and output reset edges
      - 0.05 line after the edge of the domain reset
      - The frame store sees the codec reset through its synchronizer.
-   * - verdict while the receiver's alignment is not known
+   * - verdict of a frame that is not judged
      - good or bad
-     - The training time is not specified (above).
+     - The training time is not specified (Judged frames).
    * - verdict of a frame whose period check spans a control reset
      - good or bad
      - The reference time of the period check restarts from zero at the
@@ -428,8 +522,8 @@ Every log gives, per panel, the random bits of the IDDR71B aperture model by
 link (a run fails when the counters of the 9 cluster and 4 HUD instances cannot
 be read), the lane offsets from their references with their budgets, the
 verdict causes before and after lanes_centred, the pattern_error pulses, the
-rises of lanes_centred and the DELAYF taps at the last frame start. Frames are
-judged once the receiver is aligned and its lanes_centred is high.
+rises of lanes_centred, the DELAYF taps at the last frame start and the rule
+by which the panel's frames are judged.
 
 DR-07 is also covered by the SRAM bus check, which runs in every scenario.
 The same SRAM model checks every control pin of both banks at every clock
@@ -515,11 +609,40 @@ is marked in its note column and stays, and another row is drawn.
 Status
 ------
 
-tb-selftest was run and passes (14 of 14). With a pixel of every rebuilt
+tb-selftest was run and passes (17 of 17). With a pixel of every rebuilt
 loopback frame spoiled (tb_selftest --spoil), the cluster and HUD loopback
 checks fail, as they must, and each ``--without`` run fails the case of its
 rule (runs/tb-commit-prediction.md). A scenario file with an unknown command fails its
 scenario, and the scenario runner fails when the testbench binary is missing.
+
+The rule of Judged frames was run on two bad inputs, each in a scratch copy
+of the tree (runs/tb-judged-frames.md). With bit R0 of cluster link A
+inverted in rx_panel while lanes_centred is low, counters_repeat fails with
+the rule (12 errors, the first "cl input frame 3: no commit from 456.2 to
+459.0 us, the commit rule stores it") and passed with the previous rule,
+which judged no frame before lanes_centred. With D raised to 3 ns,
+rx_skew_budget judges its lanes at 2.3 and 2.45 ns from alignment and fails
+with 32 errors. On the unchanged copy the rule selects lanes_centred there,
+and the scenario passes. A scenario with cluster link A lanes 0 and 1 at
+1.00 ns either way, link B lanes at their 0.78 ns budget and HUD lanes at
+1.15 ns, judged from alignment, passed with every verdict good from the second
+frame after alignment. It was run from outside tests/cases and is not in a
+list.
+
+The release list (TB_FULL_SCENARIOS, 33 scenarios) was run on the tree with
+this rule, three at a time with the known misses (runs/tb-judged-frames.md).
+29 passed, among them sram_corrupt, which had failed because no frame was
+judged before its clock stops, and 4 failed, each a listed known miss
+(clock_loss_end, clock_loss_blanking, record_bad and rx_clock_loss_sweep).
+lanes_centred was selected for both panels of rx_skew_budget,
+rx_clock_loss_sweep, rx_bit_order and rx_lane_swap, for the cluster of
+rx_lane_drift and rx_skew_beyond, and for the HUD of reset_ctrl and
+sram_reset_mid_frame, whose seeded draw put lane 1 1.24 ns from its
+reference. Every other panel was judged from alignment. telltale_row and the
+full-raster scenarios were not run with the rule.
+
+The paragraphs and the table below were written on earlier trees, before the
+receiver revision of release 1.0.
 
 tb was run on the whole design as it stood when this chapter was last
 updated. It takes 4 minutes 16 seconds on two cores, including 37 seconds of

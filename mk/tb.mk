@@ -12,7 +12,7 @@ TB_FULL_SCENARIOS := $(TB_CI_SCENARIOS) $(TB_SCEN)/clock_loss_phases.txt $(TB_SC
                      $(TB_SCEN)/store_reset.txt $(TB_SCEN)/telltale_random.txt $(TB_SCEN)/tolerance.txt \
                      $(TB_SCEN)/steady_commit.txt $(TB_SCEN)/domain_resets.txt $(TB_SCEN)/golden_reboot.txt \
                      $(TB_SCEN)/rx_skew_budget.txt $(TB_SCEN)/rx_skew_beyond.txt $(TB_SCEN)/rx_clock_loss_sweep.txt \
-                     $(TB_SCEN)/rx_lane_drift.txt
+                     $(TB_SCEN)/rx_lane_drift.txt $(TB_SCEN)/rx_judge_edge.txt
 TB_TIMEOUT  ?= 900
 
 # inputs of the reset synchronizers, forced for single domain resets

@@ -68,6 +68,16 @@ inline double skew_draw_ns(int panel, int link, int lane) {
     return panel == 1 ? 1.25 : 0.80;
 }
 
+// offset of a lane 0 or 1 from the fast training's sampling point within which it reads
+// clean bits, from the half bit less the aperture of the IDDR71B model (100 ps either side),
+// the edge jitter of the data lane and of the pll or clock lane (each its peak, 3 sigma),
+// and the placement error of the fast training, one search step plus one peak jitter
+// (Verification chapter, Judged frames)
+inline double fast_training_clean_ps(int link, double bit_ps, double jitter_peak_ps) {
+    double step = link == 1 ? 8 * 25.0 : bit_ps / 16;
+    return bit_ps / 2 - 100 - 4 * jitter_peak_ps - step;
+}
+
 // a wiring fault on lanes 0 and 1 of one link, from a frame on
 struct LaneFault {
     int from_frame = -1;
@@ -196,6 +206,7 @@ public:
         apply([](int, int lane) { return lane == 4; });
         apply([](int link, int lane) { return lane < 4 && (link == 1 || lane > 1); });
         apply([](int link, int lane) { return link == 0 && lane < 2; });
+        std::copy(&skew_ps_[0][0], &skew_ps_[0][0] + 10, &start_skew_ps_[0][0]);
         enabled_ = true;
         bit_time_ = double(t);
         begin_frame(true);
@@ -250,6 +261,47 @@ public:
             }
         }
         return out;
+    }
+
+    // largest offset of a lane 0 or 1 from its fast-training sampling point, the middle of
+    // lanes 2 and 3 on link a and the hud and the clock lane on link b. the point is set once
+    // at alignment, so a drifting lane is taken against its reference at every other frame
+    double fast_training_offset_ps(int link, int lane) const {
+        int frames = 1;
+        for (auto& d : drifts_)
+            frames = std::max(frames, d.to_frame + 1);
+        auto at = [&](int frame, int l) {
+            double v = start_skew_ps_[link][l];
+            for (auto& d : drifts_)
+                if (d.link == link && d.lane == l)
+                    v += d.step_ps * std::max(0, std::min(frame - d.from_frame + 1, d.to_frame - d.from_frame));
+            return v;
+        };
+        double worst = 0;
+        for (int f = 0; f < frames; f++)
+            for (int g = 0; g < frames; g++) {
+                double reference = link == 1 ? at(g, 4) : (at(g, 2) + at(g, 3)) / 2;
+                worst = std::max(worst, std::fabs(at(f, lane) - reference));
+            }
+        return worst;
+    }
+
+    // every lane 0 and 1 reads clean bits at the fast training's sampling point, so frames can
+    // be judged from alignment rather than from the end of the first sweep
+    bool clean_at_fast_training(std::string& why) const {
+        bool clean = true;
+        why.clear();
+        for (int link = 0; link < links_; link++) {
+            double limit = fast_training_clean_ps(link, bit_ps_, 3 * jitter_ps_);
+            for (int lane = 0; lane < 2; lane++) {
+                double offset = fast_training_offset_ps(link, lane);
+                bool ok = offset <= limit && lane_faults_[link].from_frame < 0 && beyond_budget_from_ < 0;
+                clean = clean && ok;
+                why += fmt("%s link %c lane %d %.2f/%.2f%s", why.empty() ? "" : ",", 'A' + link, lane, offset / 1000,
+                           limit / 1000, ok ? "" : " (beyond)");
+            }
+        }
+        return clean;
     }
 
 private:
@@ -467,6 +519,7 @@ private:
     int links_;
     double bit_ps_;
     double skew_ps_[2][5] = {};
+    double start_skew_ps_[2][5] = {};
     double skew_fraction_ = 1.0;
     std::vector<uint32_t> pattern_[2];
     Picture wire_picture_;  // as sent, before a lane fault

@@ -336,6 +336,7 @@ public:
     double latency_min = 1e9, latency_max = -1e9, line0_lag_min = 1e9, line0_lag_max = -1e9;
     std::vector<char> modes;  // 'L', 'H', 'B' per output frame
     std::vector<int> shown;   // input frame index shown, -1 for black
+    std::vector<char> shown_concealed;
     std::vector<int> vt;      // vertical totals
     int commits_seen = 0, skips_seen = 0, commits_either = 0;
     int open_frames = 0;  // output frames for which more than one last good frame was allowed
@@ -370,6 +371,7 @@ public:
         if (int(out.line_start.size()) < r.va || exempt_frame) {
             modes.push_back('x');
             shown.push_back(-2);
+            shown_concealed.push_back(0);
             vt.push_back(out.vt_lines);
             prev_ = out;
             return;
@@ -456,6 +458,7 @@ public:
         std::string best_detail;
         char mode = '?';
         int shown_frame = -3;
+        bool concealed_match = false;
 
         // every candidate is matched, so that the prediction keeps only the
         // branches whose last good frame the output agrees with
@@ -567,6 +570,7 @@ public:
                     shown_frame = h.frame;
                     if (h.concealed)
                         concealed_frames++;
+                    concealed_match = h.concealed;
                     matched.insert(h.frame);
                     continue;
                 }
@@ -582,6 +586,7 @@ public:
 
         modes.push_back(mode);
         shown.push_back(shown_frame);
+        shown_concealed.push_back(concealed_match);
         if (mode == '?') {
             std::string names;
             for (auto& h : holds)
@@ -793,9 +798,10 @@ private:
             v.possibly_good = v.seen && f.picture_whole && f.timing_ok && f.record_valid && f.crc_ok && !stuck &&
                               !f.after_restart;
             // the receiver's training time is not specified, so a frame is judged only
-            // when the receiver was aligned (internal probe) from before the vsync that
-            // starts the previous frame and stayed aligned to its record line, because the
-            // framer charges a timing cause to the first frame it starts after alignment
+            // when the receiver was ready (aligned, and where the harness asks for it with
+            // lanes_centred) from before the vsync that starts the previous frame to its
+            // record line, because the framer charges a timing cause to the first frame it
+            // starts after alignment
             Time previous_vsync = f.start - Time(raster_.frame_period_ps()) - lines(raster_.vt - raster_.va - 2);
             v.certain = aligned_through(previous_vsync, f.record_end);
             // a period measured across a control reset may fail
@@ -828,6 +834,8 @@ private:
         bool seen, possibly_good, certain = true, store_reset = false;
     };
 
+public:
+    // an input frame encoded and decoded by the codec model, with its corrupted lines concealed
     std::shared_ptr<Picture> decoded(int frame, bool concealed) {
         auto key = std::make_pair(frame, concealed);
         auto it = decoded_.find(key);
@@ -867,7 +875,6 @@ private:
         return out;
     }
 
-public:
     // encoded words of one slice line, to find it in the sram
     std::vector<uint16_t> encoded_line(int frame, int slice, int line) {
         const Raster& r = raster_;

@@ -426,8 +426,10 @@ public:
             return false;
         if (end == 0)
             end = start + 12 * frame;
-        for (int p = 0; p < 2; p++)
+        for (int p = 0; p < 2; p++) {
             source_[p]->start(start + p * 3 * US);
+            judge_from_alignment_[p] = source_[p]->clean_at_fast_training(judge_offsets_[p]);
+        }
 
         auto wall = std::chrono::steady_clock::now();
         loop(end);
@@ -765,39 +767,6 @@ private:
                                  panel_name(panel), found + word, 'A' + bank, t / 1e6, frame, slice, line));
     }
 
-    // decoded picture of an input frame, as the scoreboard's hold picture
-    std::shared_ptr<Picture> decoded_picture(int panel, int frame) {
-        auto& cache = decoded_[panel];
-        auto it = cache.find(frame);
-        if (it != cache.end())
-            return it->second;
-        const Raster& r = raster_[panel];
-        const Picture& in = source_[panel]->sent[size_t(frame)].picture;
-        auto out = std::make_shared<Picture>();
-        out->resize(r.ha, r.va);
-        int w = r.slice_width;
-        std::vector<cdb::Rgb> line_in(static_cast<size_t>(w)), line_out(static_cast<size_t>(w));
-        std::vector<uint16_t> words(cdb::line_words(w));
-        for (int s = 0; s < r.slices; s++) {
-            cdb::SliceState enc, dec;
-            enc.reset(w);
-            dec.reset(w);
-            for (int y = 0; y < r.va; y++) {
-                for (int x = 0; x < w; x++) {
-                    uint32_t p = in.at(s * w + x, y);
-                    line_in[size_t(x)] = cdb::Rgb{uint8_t(p >> 16), uint8_t(p >> 8), uint8_t(p)};
-                }
-                cdb::encode_line(w, y, line_in.data(), enc, words.data(), nullptr);
-                cdb::decode_line(w, y, words.data(), dec, line_out.data());
-                for (int x = 0; x < w; x++)
-                    out->at(s * w + x, y) = uint32_t(line_out[size_t(x)].r) << 16 | uint32_t(line_out[size_t(x)].g) << 8 |
-                                            line_out[size_t(x)].b;
-            }
-        }
-        cache[frame] = out;
-        return out;
-    }
-
     const SlotTable& slots_at(int panel, Time t) const {
         static const SlotTable empty{};
         const SlotTable* s = &empty;
@@ -819,7 +788,7 @@ private:
         if (mode == 'L')
             video = &source_[panel]->sent[size_t(frame)].picture;
         else if (mode == 'H')
-            video = (held = decoded_picture(panel, frame)).get();
+            video = (held = sb.decoded(frame, sb.shown_concealed.back() != 0)).get();
         else if (mode != 'B')
             return;
         if (out.line_start.size() < size_t(r.va))
@@ -934,10 +903,11 @@ private:
                                               unsigned((d.verdict_cause >> (5 * p)) & 31),
                                               unsigned(d.verdict_counter >> (32 * p))));
             verdict_q_[p] = v;
-            // frames are judged once the receiver is aligned and, where the training status is
-            // probed, its lanes are centred, because a lane far from the pll phase or the clock
-            // lane's tap reads wrong bits until its first sweep ends
-            bool al = (d.aligned >> p) & 1 && (!d.rx_status_probed || (d.lanes_centred >> p) & 1);
+            // a lane 0 or 1 drawn beyond the clean offset of its fast-training sampling point
+            // reads wrong bits until its first sweep ends, so that panel's frames are judged only
+            // once lanes_centred is high as well
+            bool centred = !d.rx_status_probed || (d.lanes_centred >> p) & 1;
+            bool al = (d.aligned >> p) & 1 && (judge_from_alignment_[p] || centred);
             if (al != aligned_q_[p])
                 board_[p]->alignment(t, al);
             aligned_q_[p] = al;
@@ -1274,6 +1244,11 @@ private:
             std::printf("  reboot keys written at %.1f and %.1f us, cfg_program_n changes (us:level)%s\n",
                         first_key_done_ / 1e6, second_key_done_ / 1e6, pin.c_str());
         }
+        for (int p = 0; p < 2; p++)
+            std::printf("  %s frames judged from %s, lanes 0 and 1 from their fast-training point against the clean "
+                        "offset in ns:%s\n", panel_name(p),
+                        judge_from_alignment_[p] ? "alignment" : top_->rx_status_probed ? "lanes_centred" : "alignment "
+                        "(lanes_centred not probed)", judge_offsets_[p].c_str());
         const PanelSource* sources[2] = {source_[0].get(), source_[1].get()};
         training_.report(sources);
         for (int b = 0; b < 2; b++)
@@ -1302,6 +1277,8 @@ private:
     bool commit_q_[2] = {}, latch_q_[2] = {}, hold_q_[2] = {}, verdict_q_[2] = {};
     uint8_t state_q_[2] = {};
     bool aligned_q_[2] = {};
+    bool judge_from_alignment_[2] = {};
+    std::string judge_offsets_[2];
     std::vector<std::string> verdict_log_[2], state_log_[2];
     uint8_t reset_q_ = 0, force_ = 0;
     int access_after_reset_ = -1;
@@ -1320,7 +1297,6 @@ private:
     bool latency_on_[2] = {};
     std::vector<std::pair<Time, SlotTable>> slot_log_[2];
     std::vector<TelltaleWrite> tt_writes_[2];
-    std::map<int, std::shared_ptr<Picture>> decoded_[2];
     size_t stops_seen_[2] = {};
     double osc_ppm_ = 0;
     uint8_t osc_ = 0, reset_n_ = 0;
