@@ -364,16 +364,22 @@ takes the end of the range as the edge, because the eye extends beyond the
 range there.
 
 Each record line ramps down from the working tap until the lower edge or tap 0
-is found, and then up until the upper edge or tap 127 is found. At full size
-the whole sweep fits in the first record line. On the CI rasters a record line
-covers about 26 taps, and the working tap then walks with the ramp. A lane that
-passed is moved to the end of its ramp less the guard (10 taps), kept a guard
-inside the taps that passed or inside an edge already found, so a clean lane
-stays clean. A lane that has not passed
-anywhere yet is failing already, and it moves to the end of its ramp. When both
-edges are known the lane goes to their middle, which is its picked tap. A sweep
-that reaches tap 127 without both edges starts again, so a lane with no eye in
-range never reports centred.
+is found, and then up until the upper edge or tap 127 is found. An end of the
+range counts as reached only once a beat sampled there has been compared,
+because a ramp can arrive at tap 0 or 127 in the last cycles of a record line,
+before the three-cycle lag brings a beat of that tap. At full size the whole
+sweep fits in the first record line. On the CI rasters a record line covers
+about 26 taps, and the working tap then walks with the ramp. A lane that passed
+is moved to the end of its ramp less the guard (10 taps), kept a guard inside
+the taps that passed or inside an edge already found, so a clean lane stays
+clean. When the downward ramp has ended, the lane is moved instead to a guard
+below the highest tap that passed, so the upward ramp resumes there and does
+not cross the passing taps again. Where the taps that passed span less than
+two guards, the lane goes to their middle. A lane that has not passed anywhere
+yet is failing already, and it moves to the end of its ramp. When both edges
+are known the lane goes to their middle, which is its picked tap. A sweep whose
+upward ramp fails at tap 127 without both edges starts again, so a lane with no
+eye in range never reports centred.
 
 lanes_centred rises once every swept lane of the panel sits on its picked tap.
 Measured first-sweep times are under Training time.
@@ -715,10 +721,13 @@ at the record line of the first or second frame after the link-up.
      - Line times (frames)
      - Run
    * - cluster, CI
-     - 662.1 and 660.1 (11.0)
-     - cluster bench, after link-up and after a domain reset
+     - 482.1 (8.0), against 662.1 (11.0) before the resumed upward ramp
+     - cluster bench, after link-up
+   * - hud_budget +half_budget, HUD CI, lanes 0 and 1 1.23 ns either way
+     - 442.5 (7.9)
+     - hud_budget bench with +half_budget
    * - skew_budget, CI, lanes 0 and 1 at the budget
-     - 672.2 (11.2)
+     - 672.2 (11.2), before the resumed upward ramp
      - skew_budget bench
    * - full_width (full cluster line, CI frame), seed 11 skews
      - not run
@@ -727,19 +736,33 @@ at the record line of the first or second frame after the link-up.
      - centred before aligned, 0.4 line times before it in skew_budget
      - skew_budget bench
 
-On the CI cluster raster the first sweep walks about 26 taps a record line, so
-a clean lane needs about eleven record lines, about eleven frames, to find both
-edges of its eye. A full cluster line covers the whole range in one record
-line (about 380 cycles for a ramp from 64 taps down to 0 and up to 127, of the
-956 pattern beats). The full_width bench that would show it was built but not
-run. At full size the fast training takes 35.8
-line times (full_size bench, seed 11 skews, up to aligned), and the first
+The rate of the first sweep on the CI rasters is set by the tap move of one tap
+every two clk_rx cycles, an assumed figure (see Simulation models), by the 51
+to 55 cycles of a record line after the working check, by the three-cycle lag
+and by the guard that the working tap keeps behind the end of each ramp. A
+record line then ramps about 26 taps (cluster) or 24 taps (HUD), and the
+working tap advances about 14 or 12 taps a record line. A sweep of an eye that
+covers the whole range ramps 64 taps down and then from a guard below tap 64 up
+to tap 127, which takes at most 12 record lines on the HUD CI raster and fewer
+on the cluster. With up to two frames before the first usable record line, the
+HUD case with lanes 0 and 1 at half their budget must be centred within 14
+frames of aligned. Neither a faster ramp nor a working tap left at the end of
+the ramp is used. The first needs a shorter move period than the assumed one,
+and the second would sample the picture lines at a tap that passed on two
+beats only, which can lie inside the sampling window of an eye edge.
+
+A full cluster line covers the whole range in one record line (about 380
+cycles for a ramp from 64 taps down to 0 and up to 127, of the 956 pattern
+beats), so the resumed upward ramp does not act there. The full_width bench
+that would show it was built but not run. At full size the fast training takes
+35.8 line times (full_size bench, seed 11 skews, up to aligned), and the first
 usable record line is the one of the frame after the next VSYNC, 748 to 1,494
 line times (16.6 to 33.2 ms) after alignment, depending on where in the frame
 the link aligns. Training to centred therefore takes one to two frames at full
-size, against about eleven on the CI rasters. The full_size bench was not run
-to lanes_centred on the final RTL, because that takes about 33 ms of
-simulated time (over an hour).
+size, against about eight on the CI rasters. The full_size bench was
+not run to lanes_centred on the final RTL, because that takes about 33 ms of
+simulated time (over an hour). The cluster and hud_budget figures above are
+from runs/rx-sweep-restart.md, the skew_budget figures from runs/rx-sweep.md.
 
 Link B alignment
 ----------------

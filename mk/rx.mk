@@ -31,9 +31,11 @@ $(RX_BUILD)/seed_skews: tb/rx/seed_skews.cpp tb/top/lvds.h tb/top/common.h
 	mkdir -p $(RX_BUILD)
 	$(CXX) -O2 -std=c++17 -Wall -Itb/top -o $@ tb/rx/seed_skews.cpp
 
+TRAIN_JOBS ?= 2
+
 train-rx: $(RX_BUILD)/obj_tb/tb_rx $(RX_BUILD)/seed_skews
 	mkdir -p $(RX_BUILD)/seeds
-	sh tb/rx/train_seeds.sh $(RX_BUILD)/obj_tb/tb_rx $(RX_BUILD)/seed_skews $(RX_BUILD)/seeds $(TB_SCEN)
+	sh tb/rx/train_seeds.sh $(RX_BUILD)/obj_tb/tb_rx $(RX_BUILD)/seed_skews $(RX_BUILD)/seeds $(TB_SCEN) $(TRAIN_JOBS)
 
 RELEASE_TARGETS += train-rx unit-rx-budget
 

@@ -49,7 +49,7 @@ module rx_sweep_lane #(
     reg        ran;
     reg        side;
     reg  [3:0] hold;
-    reg        lo_found, hi_found, down_done, any_pass;
+    reg        lo_found, hi_found, down_done, top_done, any_pass;
     reg  [6:0] lo, hi, pass_min, pass_max;
     reg  [1:0] run;
     reg  [2:0] streak;
@@ -92,8 +92,10 @@ module rx_sweep_lane #(
         if (sweeping) begin
             if (lo_found && hi_found)
                 next_work = centre;
-            else if (tap == TOP && (lo_found || down_done))
+            else if (top_done)
                 next_work = work;
+            else if (any_pass && (lo_found || down_done) && !narrow)
+                next_work = inner_high[6:0];
             else if (any_pass)
                 next_work = walk;
             else
@@ -178,6 +180,7 @@ module rx_sweep_lane #(
             lo_found   <= 1'b0;
             hi_found   <= 1'b0;
             down_done  <= 1'b0;
+            top_done   <= 1'b0;
             any_pass   <= 1'b0;
             lo         <= 7'd0;
             hi         <= 7'd0;
@@ -217,10 +220,6 @@ module rx_sweep_lane #(
                         ran     <= 1'b1;
                         phase <= sweeping ? P_RAMP : (TWO_SIDES || !side) ? P_UP : P_DOWN;
                     end
-
-                P_RAMP:
-                    if (!lo_found && !down_done && tap == 7'd0)
-                        down_done <= 1'b1;
 
                 P_UP, P_DOWN:
                     if (tap == target && !move) begin
@@ -289,6 +288,13 @@ module rx_sweep_lane #(
                     end
                 end
 
+                // an end of the range counts once a beat there has been compared, because a
+                // ramp can reach it in the last cycles of a record line
+                if (!r_pass && r_down && r_tap == 7'd0 && !lo_found)
+                    down_done <= 1'b1;
+                if (!r_pass && !r_down && r_tap == TOP && !hi_found && (lo_found || down_done))
+                    top_done <= 1'b1;
+
                 if (!r_pass) begin
                     if (run == RUN_PASS && r_down && !lo_found && (!hi_found || {1'b0, last_pass} + GUARD < hi)) begin
                         lo       <= last_pass;
@@ -312,10 +318,11 @@ module rx_sweep_lane #(
                         sweeping     <= 1'b0;
                         arrived      <= 1'b0;
                         misses       <= 2'd0;
-                    end else if (tap == TOP && (lo_found || down_done)) begin
+                    end else if (top_done) begin
                         lo_found  <= 1'b0;
                         hi_found  <= 1'b0;
                         down_done <= 1'b0;
+                        top_done  <= 1'b0;
                         any_pass  <= 1'b0;
                     end
                 end else if (check_fail) begin
@@ -326,6 +333,7 @@ module rx_sweep_lane #(
                         lo_found  <= 1'b0;
                         hi_found  <= 1'b0;
                         down_done <= 1'b0;
+                        top_done  <= 1'b0;
                         any_pass  <= 1'b0;
                         misses    <= 2'd0;
                     end
@@ -343,6 +351,7 @@ module rx_sweep_lane #(
                 lo_found  <= 1'b0;
                 hi_found  <= 1'b0;
                 down_done <= 1'b0;
+                top_done  <= 1'b0;
                 any_pass  <= 1'b0;
                 if (offset_valid) begin
                     sweeping <= 1'b0;

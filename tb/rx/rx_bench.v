@@ -840,6 +840,11 @@ module rx_bench #(
             skew_a[0] = 4950 - 3401; skew_a[1] = 50; skew_a[2] = 2450; skew_a[3] = 2550; skew_a[4] = 1000;
             bits_a[0] = 1;
         end
+        // +half_budget: the hud lanes 0 and 1 1.23 ns either way, half the budget, and lanes 2
+        // and 3 0.2 ns either way from the clock lane
+        if (SKEW_SET == 6 && $test$plusargs("half_budget")) begin
+            skew_a[0] = 3730 - 3401; skew_a[1] = 1270; skew_a[2] = 2300; skew_a[3] = 2700; skew_a[4] = 2500;
+        end
         // link A lane 0 sent in reversed bit order, later lanes 0 and 1 swapped
         if (SKEW_SET == 5)
             reverse_a0 = 1'b1;
@@ -921,7 +926,12 @@ module rx_bench #(
             check(pattern_fault[2] && !pattern_fault[1] && !lanes_centred && pattern_errors - seen > 4,
                   "lane swap caught");
         end else if (SKEW_SET == 4 || SKEW_SET == 6) begin
-            wait_centred(40, "lanes centred at the budget corners");
+            // a first sweep needs at most 12 record lines on the hud ci raster, and the first
+            // usable one comes up to two frames after aligned
+            if (SKEW_SET == 6 && $test$plusargs("half_budget"))
+                wait_centred(14, "lanes centred at half the budget within 14 frames");
+            else
+                wait_centred(40, "lanes centred at the budget corners");
             good_verdicts_after(4, "good frames at the budget corners");
         end else if (SKEW_SET > 1)
             good_verdicts_after(4, "good frames at the skew corner");

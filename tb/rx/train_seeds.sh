@@ -1,9 +1,10 @@
 #!/bin/sh
-# usage: train_seeds.sh <testbench binary> <skew program> <build folder> <scenario folder>
+# usage: train_seeds.sh <testbench binary> <skew program> <build folder> <scenario folder> [jobs]
 binary=$1
 skews=$2
 build=$3
 scenarios=$4
+jobs=${5:-2}
 limit=120
 
 # the ci seeds and every seed line of the scenarios
@@ -12,7 +13,7 @@ seeds=$(printf '11\n12\n13\n%s\n' "$(echo "$seed_lines" | cut -d' ' -f2)" | grep
 
 # one seed: link-up and four good frames at the top-level testbench's cluster skews
 run_seed() {
-    args=$("$skews" "$1") || { echo "FAIL seed $1: no skews" > "$build/seed_$1.log"; return; }
+    args=$("$skews" "$1" 2> "$build/seed_$1.log") || { echo "FAIL seed $1: no skews" >> "$build/seed_$1.log"; return; }
     timeout 600 "$binary" +skew_seed11 +link_up_only $args > "$build/seed_$1.log" 2>&1
     echo "exit $?" >> "$build/seed_$1.log"
 }
@@ -21,7 +22,7 @@ running=0
 for seed in $seeds; do
     run_seed "$seed" &
     running=$((running + 1))
-    if [ $running -eq 2 ]; then
+    if [ $running -eq "$jobs" ]; then
         wait
         running=0
     fi
