@@ -203,8 +203,8 @@ the control bits. Link B captures its clock lane as data.
        longer moves.
    * - 2
      - Word boundary: slip all four lanes together until the line check passes.
-       After seven failed slips, step the PLL phase by eight steps (half a bit)
-       and try again.
+       After seven failed slips, move the PLL phase to the next of the 16
+       phases of a bit (see below) and try again.
      - Clock lane eye: sweep the clock lane delay from 0 to 120 taps in steps of
        8 taps (200 ps) with the clock check (rotation), and pick a tap as
        described below. Lanes 0 and 1 move with the clock lane.
@@ -226,7 +226,27 @@ the control bits. Link B captures its clock lane as data.
      - Line check on lanes 2 and 3, two lines.
 
 A PLL phase step is one eighth of the VCO period, which is one sixteenth of a
-bit. The phase 16 steps away from a passing one therefore samples the
+bit. Step 2 visits the 16 phases in bit-reversed order, 0, 8, 4, 12, 2, 10, 6,
+14, 1, 9, 5, 13, 3, 11, 7 and 15 steps from the starting phase, and then starts
+over. Each phase is reached from the one before by 8 steps up, 4 down, 6 up, 3
+up or 1 up, which is the move between neighbours of that order taken modulo one
+bit. A move that ends one bit away from the listed phase shifts the word
+boundary by one bit, which the seven slips cover. The first two phases are
+those of the previous revision, so lanes 2 and 3 whose common eye is wider than
+half a bit train as before. Lanes 2 and 3 at opposite ends of their budget
+(Skew budget) leave a common eye of about one phase step, which only a search of
+every phase is sure to meet.
+
+Lane 3 bit 6 can only fail on a line whose neighbouring colour bits change, so
+a blanking line checks lane 2 alone. A check that falls in vertical blanking
+(27 of 60 lines on the CI cluster raster) therefore passes over the eye of lane
+2, and with lanes 2 and 3 far apart an edge search partly made in blanking can
+end away from their common eye. Link A then fails four picture lines in a row,
+drops aligned with no fault on the link and trains again. This is not yet
+removed. A check that waits for a line with picture would remove it, at the
+cost of up to one vertical blanking per check.
+
+Because 16 steps make one bit, the phase 16 steps away from a passing one samples the
 neighbouring bit with the same word boundary and always fails, so each edge
 search starts with a passing and a failing end and needs at most four checks.
 The passing phases form one run, because every phase beyond an eye edge up to
@@ -453,6 +473,51 @@ and before the aperture model of IDDR71B was active. The pipelined pick adds
 at most 84 cycles (0.9 line time) over the three picks of a link B training. With
 both changes the seed 11 bench trained in 84.5 and 77.4 line times instead of
 83.5 and 76.4, and the make train-rx figures are given under Verification.
+Those figures were all taken with lanes 2 and 3 close enough to train at one of
+the first two phases of the phase search, and they are unchanged by its later
+phases.
+
+The worst case of link A and the HUD is a common eye found only at the last of
+the 16 phases. A line check ends at the second HSYNC rise after it starts or
+after two line times without a rise, so it takes at most four line times. The
+search then costs 16 x 7 = 112 failing checks, at most 448 line times, 96
+phase steps of 42 cycles (4,032 cycles) and 112 slips of 12 cycles. The edge
+search adds eight checks (at most 32 line times) and 32 phase steps, and the
+final check up to four line times. Link B is taken at about 80 CI line times,
+its measured 50 with up to 28 spent waiting for the next picture line after
+vertical blanking, and at 45 line times at full size in the same way.
+
+.. list-table:: Worst case from the release of rst_rx to aligned, derived
+   :header-rows: 1
+
+   * - Raster
+     - Link A or HUD, line times
+     - Link B, line times
+     - Total
+   * - cluster, CI (96 cycles a line)
+     - 554
+     - 80
+     - 634 line times, 1.30 ms
+   * - HUD, CI (128 cycles a line)
+     - 537
+     - none
+     - 537 line times, 1.64 ms
+   * - cluster, full (1,040 cycles a line)
+     - 491
+     - 45
+     - 536 line times, 11.9 ms
+   * - HUD, full (1,400 cycles a line)
+     - 489
+     - none
+     - 489 line times, 16.3 ms
+
+At full size every link therefore reaches aligned within one frame of the
+release of rst_rx, whatever the phase of lanes 2 and 3 inside their budget,
+but see Training for the blanking lines, which can make it drop again. The bounds
+take every check at its longest. A failing check usually ends within one line,
+because a wrong word boundary or phase makes the line check see an HSYNC pulse
+of the wrong width or period. The search of all 16 phases has no run record
+of its own yet.
 
 .. list-table:: Training time by step, seed 11 skews, unit bench, us (line times)
    :header-rows: 1
@@ -875,11 +940,22 @@ simulation had met, with the aperture model of IDDR71B inactive, because
 Verilator never ran its always @(D). Lanes 0 and 1 of link A and the HUD were
 not trained at all then.
 
+Lanes 2 and 3 of link A and the HUD share the PLL phase. With each of them d
+from their middle, their common eye is 2 (h - d) wide, and at d = h - Ep
+(1,286 ps on the cluster, 1,449 ps on the HUD) it shrinks to one phase step,
+and only the phase step nearest its middle still samples both lanes. The phase
+search of the training visits every step of a bit and therefore meets it. A
+search of two phases half a bit apart was sure to meet the common eye only while
+it was wider than half a bit, for d up to 0.62 ns on the cluster and 0.71 ns on
+the HUD.
+
 The unit bench meets the table at its corners: skew_budget puts link A lane 0
 2.3 ns late and lane 1 2.3 ns early against the middle of lanes 2 and 3 and
 link B lanes 0 and 1 0.83 ns either way from their clock lane (clock tap 88,
 where the link B figure is larger than its worst case), hud_budget puts the
-HUD lanes 0 and 1 2.45 ns either way, and skew_early keeps link B lanes 0.8 ns
+HUD lanes 0 and 1 2.45 ns either way, train_budget and train_hud put lanes 2
+and 3 1.29 ns (cluster link A) and 1.45 ns (HUD) either way from their middle,
+and skew_early keeps link B lanes 0.8 ns
 either way from a clock lane on tap 8, where the figure toward the bottom of
 the range is 0.93 ns (see Verification). The worst case of link B, a clock tap
 at the very end of its window, was not simulated. The top-level testbench draws each data lane within a quarter
@@ -1122,7 +1198,8 @@ make unit-rx builds tb/rx with Verilator (--binary --timing) and runs the
 benches two processes at a time: the cluster bench with the HUD and loopback
 benches, then the seed 11 and wiring-fault benches with the two corner
 benches. make unit-rx-budget, a release target, runs the budget bench with the
-HUD budget bench, because both wait for the first sweep over many frames. The source sends the
+HUD budget bench, because both wait for the first sweep over many frames, and
+then the train_budget bench with the train_hud bench. The source sends the
 training pattern on every record line from its own bit-serial PRBS-15, whose
 first six words on each link are checked against the specification's test
 vectors. The serializer
@@ -1188,6 +1265,15 @@ whole bits of delay in the serializer and a pin delay below one bit.
    * - hud_budget
      - HUD lanes 0 and 1 2.45 ns either way from the middle of lanes 2 and 3;
        link-up, lanes centred, good frames
+   * - train_budget
+     - cluster link A lanes 2 and 3 1.29 ns either way from their middle, lanes
+       0 and 1 at the middle; link-up within 634 line times of rst_rx (the
+       derived worst case under Training time); 12 good frames with no loss of
+       alignment
+   * - train_hud
+     - HUD lanes 2 and 3 1.45 ns either way from their middle, lanes 0 and 1 at
+       the middle; link-up within 537 HUD line times; 12 good frames with no
+       loss of alignment
    * - full_size (only with +full_size)
      - the seed 11 bench on the full cluster raster, up to lanes centred
    * - full_width (only with +full_width)
@@ -1213,12 +1299,14 @@ at a clk_rx edge, and the outputs that it clears at that instant then race the
 sample at the edge, so that one edge is judged only 1 ps after it. The loopback
 bench met this race once the aperture model was active. Every cluster link-up
 after rst_rx in the cluster and skew benches must come within 120 line times
-of its release. The training time after a loss of alignment is printed but not
+of its release, except in train_budget and train_hud, which are held to the
+derived worst case. The training time after a loss of alignment is printed but not
 held to a limit, because the lane fault keeps training from passing for as
 long as it lasts. The run ends with the line "N passed, M
 failed" and a non-zero exit on any failure, a missing closing line or a
 time-out. The benches take plusargs beyond their names: +sweep_trace prints the
-link A sweep state after every record line, +no_pattern sends zeros instead of
+link A sweep state after every record line, +align_trace prints the link
+state and counters behind every loss of alignment, +no_pattern sends zeros instead of
 the pattern, +seed_a=<hex> replaces the link A seed, and +swap_first starts the
 wiring-fault bench with the lane swap.
 

@@ -338,7 +338,7 @@ module rx_link #(
     reg [3:0]        state;
     reg              waiting;
     reg [2:0]        slips;
-    reg [1:0]        tries;
+    reg [3:0]        tries;
     reg [4:0]        moves;
     reg              jump_up;
     reg signed [6:0] target;
@@ -391,7 +391,7 @@ module rx_link #(
             req_action  <= ACT_NONE;
             req_check   <= CHK_NONE;
             slips       <= 3'd0;
-            tries       <= 2'd0;
+            tries       <= 4'd0;
             moves       <= 5'd0;
             jump_up     <= 1'b0;
             zero_position <= 1'b0;
@@ -445,7 +445,7 @@ module rx_link #(
                         end else begin
                             delay_loadn <= 1'b1;
                             slips       <= 3'd0;
-                            tries       <= 2'd0;
+                            tries       <= 4'd0;
                             if (CLOCK_LANE) begin
                                 // every delay goes to the bottom of its range while link A still trains
                                 step_taps <= 2 * TAPS_PER_UNIT;
@@ -476,10 +476,14 @@ module rx_link #(
                             slips <= slips + 1'b1;
                             start_step(ACT_SLIP, CHK_LINE);
                         end else begin
+                            // phases in bit-reversed order (0, 8, 4, 12, 2, ...), so every sixteenth of a
+                            // bit is tried once and a common eye of lanes 2 and 3 narrower than half a bit
+                            // is found. a jump is taken modulo one bit, and the slips absorb the extra bit
                             slips   <= 3'd0;
                             tries   <= tries + 1'b1;
-                            jump_up <= 1'b1;
-                            moves   <= 5'd8;
+                            jump_up <= !(tries[1:0] == 2'b01);
+                            moves   <= !tries[0] ? 5'd8 : !tries[1] ? 5'd4 : !tries[2] ? 5'd6 :
+                                       !tries[3] ? 5'd3 : 5'd1;
                             state   <= ST_JUMP;
                         end
 

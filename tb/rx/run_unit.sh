@@ -19,8 +19,9 @@ run_pair() {
 status=0
 # the budget corners need the first sweep over many frames, so they run at a release
 if [ "$group" = budget ]; then
-    names="budget hud_budget"
+    names="budget hud_budget train_budget train_hud"
     run_pair "+skew_budget" "+budget_hud" budget hud_budget
+    run_pair "+train_budget" "+train_hud" train_budget train_hud
 else
     names="cluster hud seed11 corners"
     run_pair "+cluster" "+hud +loopback" cluster hud

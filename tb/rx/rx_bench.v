@@ -13,7 +13,8 @@ module rx_bench #(
     parameter SHORT = 0,
     parameter SKEW_SET = 0,
     parameter TRAIN_ONLY = 0,
-    parameter SWEEP_LOSS = 0
+    parameter SWEEP_LOSS = 0,
+    parameter real TRAIN_LIMIT = 120.0
 ) (
     input  wire    run,
     output reg     finished,
@@ -435,14 +436,26 @@ module rx_bench #(
 
     wire [2:0] probe_a_delay;
     wire [2:0] probe_b_delay;
+    wire       probe_b_aligned;
+    wire [2:0] probe_b_lines;
+    wire [3:0] probe_b_clocks;
+    wire       probe_skew_locked;
 
     generate
         if (DUAL) begin : g_probe
             assign probe_a_delay = dut.g_link_b.u_skew.a_delay;
             assign probe_b_delay = dut.g_link_b.u_skew.b_delay;
+            assign probe_b_aligned = dut.g_link_b.u_link_b.aligned;
+            assign probe_b_lines = dut.g_link_b.u_link_b.bad_lines;
+            assign probe_b_clocks = dut.g_link_b.u_link_b.bad_clocks;
+            assign probe_skew_locked = dut.g_link_b.u_skew.locked;
         end else begin : g_no_probe
             assign probe_a_delay = 3'd0;
             assign probe_b_delay = 3'd0;
+            assign probe_b_aligned = 1'b1;
+            assign probe_b_lines = 3'd0;
+            assign probe_b_clocks = 4'd0;
+            assign probe_skew_locked = 1'b1;
         end
     endgenerate
 
@@ -453,7 +466,7 @@ module rx_bench #(
     // only a link-up after rst_rx is held to the limit, because a lane fault keeps
     // training from passing for as long as it lasts
     localparam real LINE_PS = 1.0e6 * HT_BEATS / LINK_MHZ;
-    localparam real TRAIN_LINES = 120.0;
+    localparam real TRAIN_LINES = (SKEW_SET >= 7) ? TRAIN_LIMIT : 120.0;
     real train_start = 0.0;
     real train_lines;
     reg  after_reset = 1'b0;
@@ -471,9 +484,28 @@ module rx_bench #(
         train_lines = ($realtime - train_start) / LINE_PS;
         $display("%0s trained in %0.1f line times, %0.1f us, %0s", NAME, train_lines,
                  ($realtime - train_start) / 1.0e6, after_reset ? "after rst_rx" : "after a loss of alignment");
-        if (DUAL && !LOOPBACK && after_reset)
-            check(train_lines <= TRAIN_LINES, "training within 120 line times of rst_rx");
+        if (((DUAL && !LOOPBACK) || SKEW_SET >= 7) && after_reset)
+            check(train_lines <= TRAIN_LINES, "training within its limit of rst_rx");
     end
+
+    // losses of alignment outside rst_rx. +align_trace names the check that dropped it
+    integer drops = 0;
+    reg     align_trace = 1'b0;
+    initial align_trace = $test$plusargs("align_trace");
+
+    always @(negedge aligned)
+        if (!rst_rx) begin
+            drops = drops + 1;
+            if (align_trace)
+                $display("%0s aligned lost at %0t ps: link A %b bad lines %0d, link B %b bad lines %0d clock words %0d, skew lock %b",
+                         NAME, $time, dut.u_link_a.aligned, dut.u_link_a.bad_lines, probe_b_aligned,
+                         probe_b_lines, probe_b_clocks, probe_skew_locked);
+        end
+
+    always @(posedge dut.u_link_a.aligned)
+        if (align_trace)
+            $display("%0s link A aligned at %0t ps, phase tries %0d, centre %0d between %0d and %0d",
+                     NAME, $time, dut.u_link_a.tries, dut.u_link_a.target, dut.u_link_a.good, dut.u_link_a.upper);
 
     // link B delay taps, lanes 0 to 3 and the clock lane
     generate
@@ -845,6 +877,16 @@ module rx_bench #(
         if (SKEW_SET == 6 && $test$plusargs("half_budget")) begin
             skew_a[0] = 3730 - 3401; skew_a[1] = 1270; skew_a[2] = 2300; skew_a[3] = 2700; skew_a[4] = 2500;
         end
+        // lanes 2 and 3 at opposite ends of their derived budget from their middle, 1.29 ns on
+        // cluster link A and 1.45 ns on the hud, with lanes 0 and 1 at the middle
+        if (SKEW_SET == 7) begin
+            skew_a[0] = 1550; skew_a[1] = 1550; skew_a[2] = 1550 + 1290; skew_a[3] = 1550 - 1290;
+            skew_a[4] = 1000;
+        end
+        if (SKEW_SET == 8) begin
+            skew_a[0] = 1700; skew_a[1] = 1700; skew_a[2] = 1700 + 1450; skew_a[3] = 1700 - 1450;
+            skew_a[4] = 1000;
+        end
         // link A lane 0 sent in reversed bit order, later lanes 0 and 1 swapped
         if (SKEW_SET == 5)
             reverse_a0 = 1'b1;
@@ -933,6 +975,10 @@ module rx_bench #(
             else
                 wait_centred(40, "lanes centred at the budget corners");
             good_verdicts_after(4, "good frames at the budget corners");
+        end else if (SKEW_SET >= 7) begin
+            seen = drops;
+            good_verdicts_after(12, "good frames with lanes 2 and 3 at their budget");
+            check(drops == seen, "alignment kept with lanes 2 and 3 at their budget");
         end else if (SKEW_SET > 1)
             good_verdicts_after(4, "good frames at the skew corner");
         else if (SKEW_SET == 1 && $test$plusargs("link_up_only"))

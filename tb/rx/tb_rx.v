@@ -3,13 +3,13 @@
 module tb_rx;
 
     wire    cluster_done, hud_done, loop_done, seed_done, early_done, late_done, full_done;
-    wire    budget_done, faults_done, hud_budget_done, width_done;
+    wire    budget_done, faults_done, hud_budget_done, width_done, train_done, train_hud_done;
 
     // +cluster, +hud, +loopback, +skew_seed11, +skew_early, +skew_late, +skew_budget,
-    // +pattern_faults and +budget_hud pick benches, all run without any. +full_size and
-    // +full_width run only when asked for
+    // +pattern_faults, +budget_hud, +train_budget and +train_hud pick benches, all run without
+    // any. +full_size and +full_width run only when asked for
     reg run_cluster, run_hud, run_loop, run_seed, run_early, run_late, run_full;
-    reg run_budget, run_faults, run_hud_budget, run_width;
+    reg run_budget, run_faults, run_hud_budget, run_width, run_train, run_train_hud;
 
     initial begin
         run_cluster = $test$plusargs("cluster");
@@ -23,8 +23,10 @@ module tb_rx;
         run_faults  = $test$plusargs("pattern_faults");
         run_hud_budget = $test$plusargs("budget_hud");
         run_width   = $test$plusargs("full_width");
+        run_train   = $test$plusargs("train_budget");
+        run_train_hud = $test$plusargs("train_hud");
         if (!run_cluster && !run_hud && !run_loop && !run_seed && !run_early && !run_late && !run_full &&
-            !run_budget && !run_faults && !run_hud_budget && !run_width) begin
+            !run_budget && !run_faults && !run_hud_budget && !run_width && !run_train && !run_train_hud) begin
             run_cluster = 1'b1;
             run_hud     = 1'b1;
             run_loop    = 1'b1;
@@ -34,6 +36,8 @@ module tb_rx;
             run_budget  = 1'b1;
             run_faults  = 1'b1;
             run_hud_budget = 1'b1;
+            run_train   = 1'b1;
+            run_train_hud = 1'b1;
         end
     end
     integer cluster_passed, cluster_failed;
@@ -47,6 +51,8 @@ module tb_rx;
     integer faults_passed, faults_failed;
     integer hud_budget_passed, hud_budget_failed;
     integer width_passed, width_failed;
+    integer train_passed, train_failed;
+    integer train_hud_passed, train_hud_failed;
 
     rx_bench #(
         .NAME("cluster"), .DUAL(1), .LOOPBACK(0),
@@ -117,8 +123,22 @@ module tb_rx;
         .FRAME_REF_CYCLES(33333), .LINK_MHZ(46.8), .SKEW_SET(1), .TRAIN_ONLY(1)
     ) u_width (.run(run_width), .finished(width_done), .passed(width_passed), .failed(width_failed));
 
+    // lanes 2 and 3 at opposite ends of their budget, link-up within the worst case of the phase search
+    rx_bench #(
+        .NAME("train_budget"), .DUAL(1), .LOOPBACK(0),
+        .H_ACTIVE(128), .H_TOTAL(192), .V_ACTIVE(32), .V_TOTAL(60),
+        .FRAME_REF_CYCLES(3077), .LINK_MHZ(46.8), .SKEW_SET(7), .TRAIN_LIMIT(634.0)
+    ) u_train (.run(run_train), .finished(train_done), .passed(train_passed), .failed(train_failed));
+
+    rx_bench #(
+        .NAME("train_hud"), .DUAL(0), .LOOPBACK(0),
+        .H_ACTIVE(64), .H_TOTAL(128), .V_ACTIVE(32), .V_TOTAL(56),
+        .FRAME_REF_CYCLES(4267), .LINK_MHZ(42.0), .SHORT(1), .SKEW_SET(8), .TRAIN_LIMIT(537.0)
+    ) u_train_hud (.run(run_train_hud), .finished(train_hud_done), .passed(train_hud_passed),
+                   .failed(train_hud_failed));
+
     wire all_done = cluster_done && hud_done && loop_done && seed_done && early_done && late_done && full_done &&
-                    budget_done && faults_done && hud_budget_done && width_done;
+                    budget_done && faults_done && hud_budget_done && width_done && train_done && train_hud_done;
 
     localparam real TIMEOUT_PS = 60.0e9;
     integer total_passed, total_failed;
@@ -129,13 +149,15 @@ module tb_rx;
             #(TIMEOUT_PS);
         join_any
         total_passed = cluster_passed + hud_passed + loop_passed + seed_passed + early_passed + late_passed +
-                       full_passed + budget_passed + faults_passed + hud_budget_passed + width_passed;
+                       full_passed + budget_passed + faults_passed + hud_budget_passed + width_passed +
+                       train_passed + train_hud_passed;
         total_failed = cluster_failed + hud_failed + loop_failed + seed_failed + early_failed + late_failed +
-                       full_failed + budget_failed + faults_failed + hud_budget_failed + width_failed;
+                       full_failed + budget_failed + faults_failed + hud_budget_failed + width_failed +
+                       train_failed + train_hud_failed;
         if (!all_done) begin
-            $display("FAIL time-out, finished cluster %0d hud %0d loopback %0d skew_seed11 %0d skew_early %0d skew_late %0d full_size %0d skew_budget %0d pattern_faults %0d hud_budget %0d full_width %0d",
+            $display("FAIL time-out, finished cluster %0d hud %0d loopback %0d skew_seed11 %0d skew_early %0d skew_late %0d full_size %0d skew_budget %0d pattern_faults %0d hud_budget %0d full_width %0d train_budget %0d train_hud %0d",
                      cluster_done, hud_done, loop_done, seed_done, early_done, late_done, full_done,
-                     budget_done, faults_done, hud_budget_done, width_done);
+                     budget_done, faults_done, hud_budget_done, width_done, train_done, train_hud_done);
             total_failed = total_failed + 1;
         end
         $display("%0d passed, %0d failed", total_passed, total_failed);
