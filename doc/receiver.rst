@@ -175,7 +175,9 @@ training pattern, which only the record-line sweep reads. Four checks are used.
   always zero. A line passes when the HSYNC period is H_TOTAL/PPC beats, the
   HSYNC pulse is 32/PPC beats, DE forms at most one run of H_ACTIVE/PPC beats
   that never overlaps HSYNC, and lane 3 bit 6 stays low. A search step passes
-  on one good line. The final check of a link needs two good lines in a row.
+  on one good line with picture. The final check of a link needs two good
+  lines with picture in a row. A failing line ends a check at once, and a
+  passing blanking line is not counted (see below).
 - The clock check (link B only) passes when 16 words of the link B clock lane
   are all the same rotation of 1100011 (eye search), or when 32 words are all
   exactly 1100011 (word boundary).
@@ -238,13 +240,16 @@ half a bit train as before. Lanes 2 and 3 at opposite ends of their budget
 every phase is sure to meet.
 
 Lane 3 bit 6 can only fail on a line whose neighbouring colour bits change, so
-a blanking line checks lane 2 alone. A check that falls in vertical blanking
-(27 of 60 lines on the CI cluster raster) therefore passes over the eye of lane
-2, and with lanes 2 and 3 far apart an edge search partly made in blanking can
-end away from their common eye. Link A then fails four picture lines in a row,
-drops aligned with no fault on the link and trains again. This is not yet
-removed. A check that waits for a line with picture would remove it, at the
-cost of up to one vertical blanking per check.
+a blanking line checks lane 2 alone. A check that passed in vertical blanking
+(28 of 60 lines on the CI cluster raster) would pass over the eye of lane 2
+only, and with lanes 2 and 3 far apart an edge search partly made in blanking
+ended away from their common eye. Link A then failed four picture lines in a
+row, dropped aligned with no fault on the link and trained again (the HUD in
+clock_loss_blanking, the cluster in clock_loss_end). A line check therefore
+counts a passing line only when DE was high on it. A check that starts in
+vertical blanking waits for the first picture line, so a training can take up
+to one vertical blanking longer per link, and a link never aligns on video
+without picture.
 
 Because 16 steps make one bit, the phase 16 steps away from a passing one samples the
 neighbouring bit with the same word boundary and always fails, so each edge
@@ -483,7 +488,9 @@ after two line times without a rise, so it takes at most four line times. The
 search then costs 16 x 7 = 112 failing checks, at most 448 line times, 96
 phase steps of 42 cycles (4,032 cycles) and 112 slips of 12 cycles. The edge
 search adds eight checks (at most 32 line times) and 32 phase steps, and the
-final check up to four line times. Link B is taken at about 80 CI line times,
+final check up to four line times. A passing check can also wait for one
+vertical blanking (28 CI cluster, 24 CI HUD, 30 full cluster and 20 full HUD
+lines). Link B is taken at about 80 CI line times,
 its measured 50 with up to 28 spent waiting for the next picture line after
 vertical blanking, and at 45 line times at full size in the same way.
 
@@ -495,25 +502,24 @@ vertical blanking, and at 45 line times at full size in the same way.
      - Link B, line times
      - Total
    * - cluster, CI (96 cycles a line)
-     - 554
+     - 582
      - 80
-     - 634 line times, 1.30 ms
+     - 662 line times, 1.36 ms
    * - HUD, CI (128 cycles a line)
-     - 537
+     - 561
      - none
-     - 537 line times, 1.64 ms
+     - 561 line times, 1.71 ms
    * - cluster, full (1,040 cycles a line)
-     - 491
+     - 521
      - 45
-     - 536 line times, 11.9 ms
+     - 566 line times, 12.6 ms
    * - HUD, full (1,400 cycles a line)
-     - 489
+     - 509
      - none
-     - 489 line times, 16.3 ms
+     - 509 line times, 17.0 ms
 
 At full size every link therefore reaches aligned within one frame of the
-release of rst_rx, whatever the phase of lanes 2 and 3 inside their budget,
-but see Training for the blanking lines, which can make it drop again. The bounds
+release of rst_rx, whatever the phase of lanes 2 and 3 inside their budget. The bounds
 take every check at its longest. A failing check usually ends within one line,
 because a wrong word boundary or phase makes the line check see an HSYNC pulse
 of the wrong width or period. The search of all 16 phases has no run record
@@ -1267,12 +1273,12 @@ whole bits of delay in the serializer and a pin delay below one bit.
        link-up, lanes centred, good frames
    * - train_budget
      - cluster link A lanes 2 and 3 1.29 ns either way from their middle, lanes
-       0 and 1 at the middle; link-up within 634 line times of rst_rx (the
+       0 and 1 at the middle; link-up within 662 line times of rst_rx (the
        derived worst case under Training time); 12 good frames with no loss of
        alignment
    * - train_hud
      - HUD lanes 2 and 3 1.45 ns either way from their middle, lanes 0 and 1 at
-       the middle; link-up within 537 HUD line times; 12 good frames with no
+       the middle; link-up within 561 HUD line times; 12 good frames with no
        loss of alignment
    * - full_size (only with +full_size)
      - the seed 11 bench on the full cluster raster, up to lanes centred
@@ -1299,8 +1305,8 @@ at a clk_rx edge, and the outputs that it clears at that instant then race the
 sample at the edge, so that one edge is judged only 1 ps after it. The loopback
 bench met this race once the aperture model was active. Every cluster link-up
 after rst_rx in the cluster and skew benches must come within 120 line times
-of its release, except in train_budget and train_hud, which are held to the
-derived worst case. The training time after a loss of alignment is printed but not
+plus one vertical blanking per link (176 CI line times) of its release, except in train_budget and train_hud, which are held to the derived
+worst case. The training time after a loss of alignment is printed but not
 held to a limit, because the lane fault keeps training from passing for as
 long as it lasts. The run ends with the line "N passed, M
 failed" and a non-zero exit on any failure, a missing closing line or a

@@ -10,7 +10,8 @@ module rx_line_check #(
     input  wire       hs,
     input  wire       lane3_bit6,
     output reg        line_done,
-    output reg        line_ok
+    output reg        line_ok,
+    output reg        line_active
 );
 
     localparam CW = $clog2(2 * HT_BEATS + 1);
@@ -37,6 +38,7 @@ module rx_line_check #(
             de_runs   <= 2'd0;
             line_done <= 1'b0;
             line_ok   <= 1'b0;
+            line_active <= 1'b0;
         end else begin
             de_q      <= de;
             hs_q      <= hs;
@@ -49,6 +51,7 @@ module rx_line_check #(
                 // one line from hs rise to hs rise
                 line_done <= started;
                 line_ok   <= ok && (position == HT_BEATS - 1);
+                line_active <= (de_runs != 2'd0);
                 started   <= 1'b1;
                 ok        <= 1'b1;
                 position  <= {CW{1'b0}};
@@ -56,6 +59,7 @@ module rx_line_check #(
             end else if (position == 2 * HT_BEATS) begin
                 line_done <= 1'b1;
                 line_ok   <= 1'b0;
+                line_active <= 1'b0;
                 started   <= 1'b0;
                 position  <= {CW{1'b0}};
             end else

@@ -116,6 +116,7 @@ module rx_link #(
     reg  use_lane3;
     wire line_done;
     wire line_ok;
+    wire line_active;
 
     rx_line_check #(
         .HA_BEATS(HA_BEATS),
@@ -124,7 +125,7 @@ module rx_link #(
     ) u_check (
         .clk(clk), .rst(rst), .clear(check_clear),
         .de(lanes[20]), .hs(lanes[18]), .lane3_bit6(lanes[27] && use_lane3),
-        .line_done(line_done), .line_ok(line_ok)
+        .line_done(line_done), .line_ok(line_ok), .line_active(line_active)
     );
 
     function is_rotation(input [6:0] w);
@@ -274,7 +275,9 @@ module rx_link #(
 
                 SEQ_CHECK:
                     if (check == CHK_LINES || check == CHK_LINE) begin
-                        if (line_done) begin
+                        // a blanking line tests lane 2 alone, because lane 3 bit 6 can fail only
+                        // next to changing picture bits, so a training check passes only on picture
+                        if (line_done && (line_active || !line_ok)) begin
                             lines_seen <= lines_seen + 1'b1;
                             if (!line_ok)
                                 result <= 1'b0;

@@ -466,7 +466,8 @@ module rx_bench #(
     // only a link-up after rst_rx is held to the limit, because a lane fault keeps
     // training from passing for as long as it lasts
     localparam real LINE_PS = 1.0e6 * HT_BEATS / LINK_MHZ;
-    localparam real TRAIN_LINES = (SKEW_SET >= 7) ? TRAIN_LIMIT : 120.0;
+    // a passing training check waits for a picture line, so each link can lose one vertical blanking
+    localparam real TRAIN_LINES = (SKEW_SET >= 7) ? TRAIN_LIMIT : 120.0 + (DUAL ? 2.0 : 1.0) * (V_TOTAL - V_ACTIVE);
     real train_start = 0.0;
     real train_lines;
     reg  after_reset = 1'b0;

@@ -127,13 +127,13 @@ module tb_rx;
     rx_bench #(
         .NAME("train_budget"), .DUAL(1), .LOOPBACK(0),
         .H_ACTIVE(128), .H_TOTAL(192), .V_ACTIVE(32), .V_TOTAL(60),
-        .FRAME_REF_CYCLES(3077), .LINK_MHZ(46.8), .SKEW_SET(7), .TRAIN_LIMIT(634.0)
+        .FRAME_REF_CYCLES(3077), .LINK_MHZ(46.8), .SKEW_SET(7), .TRAIN_LIMIT(662.0)
     ) u_train (.run(run_train), .finished(train_done), .passed(train_passed), .failed(train_failed));
 
     rx_bench #(
         .NAME("train_hud"), .DUAL(0), .LOOPBACK(0),
         .H_ACTIVE(64), .H_TOTAL(128), .V_ACTIVE(32), .V_TOTAL(56),
-        .FRAME_REF_CYCLES(4267), .LINK_MHZ(42.0), .SHORT(1), .SKEW_SET(8), .TRAIN_LIMIT(537.0)
+        .FRAME_REF_CYCLES(4267), .LINK_MHZ(42.0), .SHORT(1), .SKEW_SET(8), .TRAIN_LIMIT(561.0)
     ) u_train_hud (.run(run_train_hud), .finished(train_hud_done), .passed(train_hud_passed),
                    .failed(train_hud_failed));
 
