@@ -16,12 +16,17 @@ run_pair() {
     [ $second_status -eq 0 ] || status=1
 }
 
+run_one() {
+    timeout 1800 "$binary" $1 > "$build/unit_$2.log" 2>&1 || status=1
+}
+
 status=0
 # the budget corners need the first sweep over many frames, so they run at a release
 if [ "$group" = budget ]; then
-    names="budget hud_budget train_budget train_hud"
+    names="budget hud_budget train_budget train_hud hud_half_budget"
     run_pair "+skew_budget" "+budget_hud" budget hud_budget
     run_pair "+train_budget" "+train_hud" train_budget train_hud
+    run_one "+budget_hud +half_budget" hud_half_budget
 else
     names="cluster hud seed11 corners"
     run_pair "+cluster" "+hud +loopback" cluster hud
