@@ -352,3 +352,86 @@ was eased.
        named.
      - The pin check's T3 rule and bank-capacity rule, and the count table
        of the pin plan.
+
+Cases found at the closure of release 1.0
+-----------------------------------------
+
+The release scenario list and the receiver benches of the release 1.0 tree
+showed the cases below. Each was fixed before the release run of aa0f275,
+except where the last column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C-01
+     - high
+     - Lanes 2 and 3 of link A or the HUD drawn in opposite directions (HUD
+       1.15 ns either side of their middle) have a common eye narrower than
+       half a bit. The training tried only two PLL phases half a bit apart,
+       so the HUD of record_bad aligned at 604.3 us and went live only after
+       the fault, and lanes at 1.29 ns never aligned.
+     - After seven failed slips the PLL phase moves to the next of all 16
+       phases of a bit in bit-reversed order, whose first two are the old
+       ones.
+     - record_bad and clock_loss_blanking (release list), train_budget and
+       train_hud (make unit-rx-budget). At the exact ends of the derived
+       budget the link aligns but loses alignment again, and both benches
+       fail (runs/rx-training-closure.md).
+   * - C-02
+     - high
+     - A blanking line tests lane 2 alone, because lane 3 bit 6 fails only
+       next to changing picture bits. Edge-search steps made in vertical
+       blanking centred link A outside the common eye of lanes 2 and 3, and
+       the HUD of clock_loss_blanking dropped alignment 8 to 21 us after each
+       training with no fault on the link.
+     - A training check counts a passing line only when DE was high on it.
+       Training can take one vertical blanking longer per link.
+     - clock_loss_blanking and clock_loss_end (release list), the receiver
+       unit benches with the limit of 120 line times plus one vertical
+       blanking per link (runs/rx-training-closure.md).
+   * - C-03
+     - high
+     - HUD lanes 0 and 1 at 1.23 ns either side of the PLL phase. The ramp of
+       lane 1 reached tap 127 in the last cycles of a record line, before a
+       beat there was compared, and the first sweep restarted and threw away
+       its lower edge every time, so lanes_centred never rose.
+     - An end of the tap range counts only on a compared beat there.
+     - rx_clock_loss_sweep (release list), tb_rx +budget_hud +half_budget
+       (make unit-rx-budget), which failed before the fix
+       (runs/rx-sweep-restart.md).
+   * - C-04
+     - medium
+     - The upward ramp of the first sweep crossed again every tap already
+       seen to pass, and the first sweep took eleven record lines on the CI
+       rasters.
+     - When the downward ramp ends the lane moves to a guard below the
+       highest passing tap and the upward ramp resumes there.
+     - Cluster unit bench, 482.1 line times (8.0 frames) from aligned to
+       centred against 662.1 (runs/rx-sweep-restart.md).
+   * - C-05
+     - medium
+     - The testbench judged frames only after lanes_centred, so no frame of
+       the first eleven CI frames was judged. sram_corrupt failed with no
+       last good frame to corrupt, and a design fault that corrupts a lane 0
+       bit before centring passed.
+     - A panel is judged from alignment when every lane 0 and 1 lies within
+       the derived clean offset of its fast-training point (Verification
+       chapter, Judged frames), and from lanes_centred otherwise.
+     - sram_corrupt (release list), the planted lane 0 fault caught by
+       counters_repeat, a clean offset raised to 3 ns failing rx_skew_budget
+       (runs/tb-judged-frames.md).
+   * - C-06
+     - low
+     - A reversed bit order or a swap of lanes 0 and 1 on a board showed over
+       SPI only as a rising pattern error count, which does not tell the two
+       apart or from a lane off its eye.
+     - The receivers' sticky pattern_fault bits are read in CL_STATUS and
+       HUD_STATUS bits 16 to 18, each bit synchronized on its own.
+     - Control unit test, nine checks, seen to fail with the bits or the
+       panels swapped. No top-level scenario reads the bits.
