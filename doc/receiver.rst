@@ -460,7 +460,8 @@ and four telling beats in a row are needed to report either error.
      - 3
      - sticky until rst_rx. Bit 0 a mismatch at a working tap (also set during a
        first sweep of a lane that starts off its eye), bit 1 a reversed bit
-       order, bit 2 a lane 0 and 1 swap
+       order, bit 2 a lane 0 and 1 swap. Read in CL_STATUS and HUD_STATUS
+       bits 16 to 18 (Interface chapter)
 
 Link B is at most seven words from link A, so its report is always in by the
 time the panel reports. A record line that one link does not recognize (a
@@ -778,8 +779,11 @@ First sweep time
 ~~~~~~~~~~~~~~~~
 
 Lanes 0 and 1 are centred by the first sweep after the link-up, and frames
-before that are sampled at the fast-training taps. A lane within about 1.3 ns
-of its reference is clean there and its frames are good. A lane further out
+before that are sampled at the fast-training taps. A lane within 1,055 ps
+(cluster link A), 1,046 ps (link B) or 1,208 ps (HUD) of its fast-training
+point is clean there and its frames are good. These offsets allow for the
+aperture, the jitter of both edges and the placement error of the fast
+training, and they are derived in the Verification chapter (Judged frames). A lane further out
 fails the CRC until it is centred, so at such skews the first good frame, and
 with it the return to live, comes after the first sweep. The sweep needs the
 record line of a frame whose VSYNC the link saw after alignment, so it starts

@@ -26,3 +26,15 @@ module TRELLIS_IO (
     endgenerate
 
 endmodule
+
+// without pads, yosys leaves the open-drain cfg_program_n as a tristate cell,
+// which the cell library does not define
+module \$_TBUF_ (
+    input  A,
+    input  E,
+    output Y
+);
+
+    assign Y = E ? A : 1'bz;
+
+endmodule
