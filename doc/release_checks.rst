@@ -99,7 +99,10 @@ uses no single domain reset. The verdict strobes and the dl_valid levels
 (cl_verdict_valid, hud_verdict_valid, cl_dl_valid, hud_dl_valid) were merged
 into other nets by synthesis, so the wrapper ties them low and the verdict and
 state logs of the report stay empty. No check of the smoke scenario reads
-them.
+them. The netlist keeps no receiver hierarchy either, so the testbench is built
+with TB_NO_RX_STATUS, judges frames from alignment and reads no training
+status. Synthesis leaves the open-drain cfg_program_n as a tristate cell
+($_TBUF_), which netlist_io.v also models.
 
 The fabric cells (LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4) are simulated with
 cells_sim.v of the Yosys installation, used where it lies, with NO_INCLUDES

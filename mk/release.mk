@@ -30,7 +30,7 @@ xcheck: $(XCHECK_DIR)/xcheck.vvp
 # smoke scenario on the synthesized netlist
 NETLIST_DIR := $(RELEASE_BUILD)/netlist
 NETLIST_SCENARIO = $(TB_SCEN)/live_pass.txt
-NETLIST_VFLAGS = $(filter-out $(TB_RESET_PATHS),$(TB_VERILATOR_FLAGS)) -Wno-MODDUP +define+NO_INCLUDES +incdir+$(YOSYS_ECP5)
+NETLIST_VFLAGS = $(filter-out $(TB_RESET_PATHS),$(TB_VERILATOR_FLAGS)) -Wno-MODDUP +define+NO_INCLUDES +define+TB_NO_RX_STATUS +incdir+$(YOSYS_ECP5)
 
 $(NETLIST_DIR)/bridge_netlist.v: $(RTL_FILES) tb/release/netlist.tcl
 	mkdir -p $(NETLIST_DIR)
