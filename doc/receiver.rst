@@ -1370,7 +1370,8 @@ cluster skews that the top-level testbench draws for that seed, up to link-up
 and four good frames. tb/rx/seed_skews.cpp repeats the testbench's draw and
 stops if it differs from the testbench's own printout of the skews. The target
 fails when a seed does not train, gives a wrong verdict or pixel, or takes more
-than 120 line times. It is part of the release targets, not of CI. The bench
+than 176 line times, the limit of the cluster benches (120 line times and one
+vertical blanking per link). It is part of the release targets, not of CI. The bench
 also has a full-size instance (+full_size, seed 11 skews), which ends at
 link-up and is not part of either target.
 

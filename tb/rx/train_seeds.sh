@@ -5,7 +5,8 @@ skews=$2
 build=$3
 scenarios=$4
 jobs=${5:-2}
-limit=120
+# 120 line times plus one vertical blanking (28 lines) of each cluster link
+limit=176
 
 # the ci seeds and every seed line of the scenarios
 seed_lines=$(grep -h '^seed ' "$scenarios"/*.txt) || { echo "FAIL no seed lines in $scenarios"; exit 1; }
