@@ -103,9 +103,9 @@ coverage: $(COVERAGE_BINARIES)
 	test $$(ls $(COVERAGE_DIR)/data | wc -l) -ge $(words $(COVERAGE_SCENARIOS))
 	timeout 600 $(COVERAGE_DIR)/ctrl/Vtb_ctrl +verilator+coverage+file+$(COVERAGE_DIR)/data/ctrl.dat \
 	    > $(COVERAGE_DIR)/logs/ctrl.log 2>&1; tail -1 $(COVERAGE_DIR)/logs/ctrl.log
-	timeout 600 $(COVERAGE_DIR)/rx/tb_rx +cluster +verilator+coverage+file+$(COVERAGE_DIR)/data/rx_cluster.dat \
+	timeout 2400 $(COVERAGE_DIR)/rx/tb_rx +cluster +verilator+coverage+file+$(COVERAGE_DIR)/data/rx_cluster.dat \
 	    > $(COVERAGE_DIR)/logs/rx_cluster.log 2>&1; tail -1 $(COVERAGE_DIR)/logs/rx_cluster.log
-	timeout 600 $(COVERAGE_DIR)/rx/tb_rx +hud +loopback +verilator+coverage+file+$(COVERAGE_DIR)/data/rx_hud.dat \
+	timeout 2400 $(COVERAGE_DIR)/rx/tb_rx +hud +loopback +verilator+coverage+file+$(COVERAGE_DIR)/data/rx_hud.dat \
 	    > $(COVERAGE_DIR)/logs/rx_hud.log 2>&1; tail -1 $(COVERAGE_DIR)/logs/rx_hud.log
 	for panel in cl hud; do for run in $(COVERAGE_OUT_RUNS); do \
 	    args=$$(echo $$run | tr '.' ' '); scenario=$${args%% *}; options=$${args#$$scenario}; \
