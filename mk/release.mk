@@ -57,10 +57,10 @@ COVERAGE_OUT_RUNS ?= steady.+fast steady.+slow hold loss_start.+fast loss_middle
                      loss_blank.+slow stop.+fast phases.+fast phases.+slow reset_rx reset_codec reset_out
 COVERAGE_STRUCTURAL := no always block, only instances and continuous assignments, which line coverage does not count
 COVERAGE_EXCLUDE := --exclude "rtl/mem/mem_phy.v=$(COVERAGE_STRUCTURAL)" \
-                    --exclude "rtl/top/bridge_top.v=$(COVERAGE_STRUCTURAL)" \
                     --exclude "rtl/top/clock_reset.v=$(COVERAGE_STRUCTURAL)" \
                     --exclude "rtl/codec/codec_med.v=$(COVERAGE_STRUCTURAL)" \
-                    --exclude "rtl/common/reset_copy.v=$(COVERAGE_STRUCTURAL)"
+                    --exclude "rtl/common/reset_copy.v=$(COVERAGE_STRUCTURAL)" \
+                    --exclude "rtl/top/release.vh=one define and no statement, which line coverage does not count"
 
 $(COVERAGE_DIR)/top/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(RELEASE_TB_DEPS) tb/release/coverage_hook.sv tb/release/coverage_hook.cpp
 	rm -rf $(COVERAGE_DIR)/top/obj
