@@ -12,9 +12,13 @@ raster (tb-wide), the full-raster scenarios (tb-full-raster), the checks of
 this chapter, out-full, netlist-ctrl, the receiver's budget benches and
 training seeds, the out-of-context runs of the codec and memory units and
 pnr-seeds. The targets share no output folder, so a release is run as
-``make -k -j10 release`` from a clean checkout, and the longest runs
-(tb-full-raster, netlist-sim, full-rates) are started first. With ``-k`` a
-failing target does not stop the others, and make still ends with an error.
+``make -k -j16 release`` from a clean checkout. The longest runs
+(tb-full-raster, netlist-sim, full-rates) are listed first, but make starts
+a target only when a job slot is free, and at ``-j10`` it left
+tb-full-raster waiting behind shorter targets. With ``-k`` a failing target
+does not stop the others, and make still ends with an error. The wall-clock
+limits of the benches were set on a quiet machine, so a release on a machine
+as loaded as the one of runs/release-1.0.md can miss them.
 Each target fails when its pass rule is missed and also when it cannot run: a
 missing tool, model or input file, a build error, a crash, a time-out and a
 missing result line all fail. A failing test is never turned into a pass.
