@@ -68,7 +68,7 @@ in the known issues with their causes.
 | whole scenario list on the CI rasters (tb-full) | 34 of 34 passed, no known misses |
 | telltale_row on the full-width raster (tb-wide) | pass |
 | full-raster scenarios (tb-full-raster) | full_raster passed: 150 ms simulated in 9,073 s, the cluster aligned at 774.3 us and the HUD at 1,020.9 us, lanes centred 31.9 and 31.7 ms after alignment, live from 116.2 and 116.3 ms. full_raster_clock and full_raster_crc were still running when this was written (known issue 2) |
-| full-rate run (full-rates) | fail, stopped by its 10,800 s limit with about 158 of 187 ms simulated, at about 15 us a second under the release's load. It needs close to two hours on a quiet machine and passed on 6e5ea67 (runs/release-full-rates.md) |
+| full-rate run (full-rates) | fail, stopped by its 10,800 s limit at 168.8 of 186.7 ms simulated, about 15 us a second under the release's load, before the hold frames after the CRC fault. The output pixel clocks (46.6837 and 41.8367 MHz), line rates, live frame rates (59.9842 and 60.0068 Hz) and live latency at the pins (2.82 and 2.37 lines against 4.0) were in. It needs close to two hours on a quiet machine and passed on 6e5ea67 (runs/release-full-rates.md) |
 | four-state start-up (xcheck) | pass, 26 outputs known from 64 cycles after reset |
 | netlist smoke test (netlist-sim) | fail, the build stopped on the tristate cell that synthesis leaves on cfg_program_n and then on the receiver probes of the testbench. Both fixed in the run's own files and built again from the release RTL, still running when this was written |
 | telltale netlist bench (netlist-ctrl) | pass, NETLIST PASS |

@@ -27,7 +27,7 @@ at a raised priority (nice -5) from 21:04 to keep their wall-clock limits.
 | tb-full | pass | 34 of 34 scenarios passed with no known misses, 20:53:40 to 22:02:29 |
 | tb-wide | pass | telltale_row, 20:54:11 to 21:41:57 |
 | tb-full-raster | see below | full_raster passed at 23:25:30: 150.0 ms simulated in 9,072.7 s. full_raster_clock and full_raster_crc were still running when this record was written |
-| full-rates | FAIL | stopped by its 10,800 s limit (23:53) with about 158 of 186.7 ms simulated, at about 15 us a second. On 6e5ea67, on a quieter machine, it needed close to two hours |
+| full-rates | FAIL | stopped by its 10,800 s limit at 23:53:29 (exit 124) at 168.8 of 186.7 ms simulated, about 15 us a second, before the hold frames after the CRC fault of frame 9. On 6e5ea67, on a quieter machine, it needed close to two hours. The figures that were in are below |
 | xcheck | pass | 26 outputs known from 64 cycles after reset release to 200 us |
 | netlist-sim | FAIL | the Verilator build stopped on the tristate cell that synthesis leaves on cfg_program_n (`$_TBUF_`, not in the cell library), see below |
 | netlist-ctrl | pass | NETLIST PASS at 22:49:49 |
@@ -38,6 +38,21 @@ at a raised priority (nice -5) from 21:04 to keep their wall-clock limits.
 | train-rx | FAIL | 33 seeds, 27 failed: seed 22 does not fit the skew bench (its pins span 2,995 ps against 2,953), and 26 seeds trained in 121.5 to 144.5 line times against the script's limit of 120, which had not been raised with the bench limit (176). Every seed but 22 passed its bench checks. |
 | ooc-codec | FAIL | dec_slice.640 seed 2 at 139.16 MHz against 140, and LUT levels of seven against six; enc_slice.640 148.02 to 154.51, dec_slice.480 142.92 to 154.63, enc_slice.480 148.32 to 161.45 MHz |
 | ooc-mem | FAIL | clk_sram 169.26 MHz against 175.00, worst path in the send counter of the HUD CRC event merge (u_sram.u_hud_fail, nine levels); clk_codec 180.86 against 125 |
+
+The full-rate run's check printed these lines before its failures (the run
+exited with code 124, has no result line and shows no hold frame after the
+two live frames):
+
+```
+cl   output pixel clock        46.6837 MHz     46.6837 MHz generated, 46.8 MHz link  +0 ppm
+cl   output line rate          44.888 kHz      2080 x 750 raster                     7454 full, 0 short lines
+cl   output frame rate, live   59.9842 Hz      60 Hz input                           3 frames
+cl   live latency at the pins  2.82 lines      at most 4.0
+hud  output pixel clock        41.8367 MHz     41.8367 MHz generated, 42.0 MHz link  +0 ppm
+hud  output line rate          29.883 kHz      1400 x 500 raster                     4963 full, 0 short lines
+hud  output frame rate, live   60.0068 Hz      60 Hz input                           3 frames
+hud  live latency at the pins  2.37 lines      at most 4.0
+```
 
 ## Runs after the release on the same RTL
 
