@@ -170,17 +170,18 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    release). The seeded draws of the scenarios keep lanes 2 and 3 within 0.8
    ns (cluster) and 1.25 ns (HUD), where clock_loss_blanking (1.11 ns) and
    record_bad (1.15 ns) pass.
-2. Release runs that did not pass on aa0f275 (runs/release-1.0.md): the full-
-   rate run (stopped by its three-hour limit under the load); the netlist
-   smoke test (its build failed on aa0f275 and was run again after fixes of
-   its own files); full_raster_clock and full_raster_crc, still running at the
-   time of writing, with full_raster_crc needing about 5.5 hours at the
-   release's speed against its limit of five; ooc-codec and ooc-mem (issue
-   11); train_budget and train_hud (issue 1); and, passing only when run again
-   alone or with a corrected limit, unit-mem, skew_budget, train-rx (seed 22
-   still fails, issue 6) and coverage (issue 25).
-3. The receiver with the sweep was simulated at full size only in the full-
-   raster scenarios. In full_raster of the release the cluster aligned 774.3
+2. Release runs that did not pass on aa0f275 (runs/release-1.0.md): the
+   full-rate run (stopped by its three-hour limit under the load at 168.8 of
+   186.7 ms); the netlist smoke test (its build failed on aa0f275 and was
+   started again after fixes of its own files); full_raster_clock and
+   full_raster_crc, still running at the time of writing, with
+   full_raster_crc needing about 5.5 hours at the release's speed against
+   its limit of five; ooc-codec and ooc-mem (issue 11); train_budget and
+   train_hud (issue 1); and, passing only when run again alone or with a
+   corrected limit, unit-mem, skew_budget, train-rx (seed 22 still fails,
+   issue 6) and coverage (issue 25).
+3. The receiver with the sweep was simulated at full size only in the
+   full-raster scenarios. In full_raster of the release the cluster aligned 774.3
    us and the HUD 1,020.9 us after the start, and their lanes were centred
    31.9 and 31.7 ms after alignment, about two frames, as the Receiver chapter
    derives. The full_width bench was not run, and the worst-case training
