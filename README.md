@@ -67,7 +67,7 @@ in the known issues with their causes.
 | lint, unit tests, planted faults, CI scenarios, synthesis, pack (`make test`) | pass except unit-mem, whose two codec-core benches hit their 300 s limit under the release's load. Run again alone in the same checkout: 108 passed, 0 failed |
 | whole scenario list on the CI rasters (tb-full) | 34 of 34 passed, no known misses |
 | telltale_row on the full-width raster (tb-wide) | pass |
-| full-raster scenarios (tb-full-raster) | full_raster passed: 150 ms simulated in 9,073 s, the cluster aligned at 774.3 us and the HUD at 1,020.9 us, lanes centred 31.9 and 31.7 ms after alignment, live from 116.2 and 116.3 ms. full_raster_clock and full_raster_crc were still running when this was written (known issue 2) |
+| full-raster scenarios (tb-full-raster) | full_raster passed: 150 ms simulated in 9,073 s, the cluster aligned at 774.3 us and the HUD at 1,020.9 us, lanes centred 31.9 and 31.7 ms after alignment, live from 116.2 and 116.3 ms. full_raster_clock passed: 200 ms in 12,304 s, the link clocks stopped at 156.69 ms, hold from 166.23 and 166.33 ms with two lines fallen back to decoded lines. full_raster_crc was still running when this was written (known issue 2) |
 | full-rate run (full-rates) | fail, stopped by its 10,800 s limit at 168.8 of 186.7 ms simulated, about 15 us a second under the release's load, before the hold frames after the CRC fault. The output pixel clocks (46.6837 and 41.8367 MHz), line rates, live frame rates (59.9842 and 60.0068 Hz) and live latency at the pins (2.82 and 2.37 lines against 4.0) were in. It needs close to two hours on a quiet machine and passed on 6e5ea67 (runs/release-full-rates.md) |
 | four-state start-up (xcheck) | pass, 26 outputs known from 64 cycles after reset |
 | netlist smoke test (netlist-sim) | fail, the build stopped on the tristate cell that synthesis leaves on cfg_program_n and then on the receiver probes of the testbench. Both fixed in the run's own files and built again from the release RTL, still running when this was written |
@@ -173,10 +173,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 2. Release runs that did not pass on aa0f275 (runs/release-1.0.md): the
    full-rate run (stopped by its three-hour limit under the load at 168.8 of
    186.7 ms); the netlist smoke test (its build failed on aa0f275 and was
-   started again after fixes of its own files); full_raster_clock and
-   full_raster_crc, still running at the time of writing, with
-   full_raster_crc needing about 5.5 hours at the release's speed against
-   its limit of five; ooc-codec and ooc-mem (issue 11); train_budget and
+   started again after fixes of its own files); full_raster_crc, still
+   running at the time of writing and needing about 5.5 hours at the
+   release's speed against its limit of five; ooc-codec and ooc-mem (issue 11); train_budget and
    train_hud (issue 1); and, passing only when run again alone or with a
    corrected limit, unit-mem, skew_budget, train-rx (seed 22 still fails,
    issue 6) and coverage (issue 25).

@@ -26,7 +26,7 @@ at a raised priority (nice -5) from 21:04 to keep their wall-clock limits.
 | synth, pack | pass | pack check PASS (USERCODE 0x43440100, boot address 0x200000, dual SPI, 38.8 MHz, compressed, 1,577,052 bytes in a 2 MiB slot); the plain repack fails all five settings |
 | tb-full | pass | 34 of 34 scenarios passed with no known misses, 20:53:40 to 22:02:29 |
 | tb-wide | pass | telltale_row, 20:54:11 to 21:41:57 |
-| tb-full-raster | see below | full_raster passed at 23:25:30: 150.0 ms simulated in 9,072.7 s. full_raster_clock and full_raster_crc were still running when this record was written |
+| tb-full-raster | see below | full_raster passed: 150.0 ms simulated in 9,072.7 s. full_raster_clock passed: 200.0 ms in 12,303.9 s. full_raster_crc was still running when this record was written |
 | full-rates | FAIL | stopped by its 10,800 s limit at 23:53:29 (exit 124) at 168.8 of 186.7 ms simulated, about 15 us a second, before the hold frames after the CRC fault of frame 9. On 6e5ea67, on a quieter machine, it needed close to two hours. The figures that were in are below |
 | xcheck | pass | 26 outputs known from 64 cycles after reset release to 200 us |
 | netlist-sim | FAIL | the Verilator build stopped on the tristate cell that synthesis leaves on cfg_program_n (`$_TBUF_`, not in the cell library), see below |
@@ -98,6 +98,18 @@ ns.
 
 ## Not run or not finished
 
-full_raster_clock (200 ms) and full_raster_crc (300 ms) were still running
-when this record was written. At the release's speed full_raster_crc needs
-about 5.5 hours against the 18,000 s limit of tb-full-raster.
+full_raster_clock stopped both link clocks at 156.69 ms and both panels held
+from the next boundary:
+
+```
+cl modes BBHHHLLLH, 2 lines fell back to decoded mid-line
+cl sv_hold 0.0:hold 116219.5:live 166232.7:hold
+hud modes BBHHHLLLH, 2 lines fell back to decoded mid-line
+hud sv_hold 0.0:hold 116338.4:live 166332.8:hold
+SRAM A: 3966397 writes, 3889623 reads, 0 timing or control violations, 0 contentions
+PASS full_raster_clock
+```
+
+full_raster_crc (300 ms) was still running when this record was written. At
+the release's speed it needs about 5.5 hours against the 18,000 s limit of
+tb-full-raster.
