@@ -70,7 +70,7 @@ in the known issues with their causes.
 | full-raster scenarios (tb-full-raster) | full_raster passed: 150 ms simulated in 9,073 s, the cluster aligned at 774.3 us and the HUD at 1,020.9 us, lanes centred 31.9 and 31.7 ms after alignment, live from 116.2 and 116.3 ms. full_raster_clock passed: 200 ms in 12,304 s, the link clocks stopped at 156.69 ms, hold from 166.23 and 166.33 ms with two lines fallen back to decoded lines. full_raster_crc was still running when this was written (known issue 2) |
 | full-rate run (full-rates) | fail, stopped by its 10,800 s limit at 168.8 of 186.7 ms simulated, about 15 us a second under the release's load, before the hold frames after the CRC fault. The output pixel clocks (46.6837 and 41.8367 MHz), line rates, live frame rates (59.9842 and 60.0068 Hz) and live latency at the pins (2.82 and 2.37 lines against 4.0) were in. It needs close to two hours on a quiet machine and passed on 6e5ea67 (runs/release-full-rates.md) |
 | four-state start-up (xcheck) | pass, 26 outputs known from 64 cycles after reset |
-| netlist smoke test (netlist-sim) | fail, the build stopped on the tristate cell that synthesis leaves on cfg_program_n and then on the receiver probes of the testbench. Both fixed in the run's own files and built again from the release RTL, still running when this was written |
+| netlist smoke test (netlist-sim) | fail, the build stopped on the tristate cell that synthesis leaves on cfg_program_n and then on the receiver probes of the testbench. Both fixed in the run's own files (ce3d20b, c726aa1) and built again from the release RTL. Its C++ compile had not ended after 3 hours, at 01:10, when this was written |
 | telltale netlist bench (netlist-ctrl) | pass, NETLIST PASS |
 | line coverage (coverage) | 97.3% of 4,065 RTL lines against 90%, after the cluster receiver bench, which hit its 600 s limit, was run again with 2,400 s and two stale exclusions were corrected (763c97c, 41351d2). The release run itself failed on the missing counts |
 | four seeds of place and route (pnr-seeds) | pass: seeds 1, 2 and 4 meet every clock and hold, seed 3 misses clk_codec at 90.56 MHz (runs/pnr-release-aa0f275.md) |

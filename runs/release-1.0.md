@@ -67,7 +67,7 @@ constraints/ or flow/.
 | tb_rx +skew_budget, alone in the release checkout | aa0f275 | 121 passed, 0 failed, 1,390 s |
 | the cluster receiver coverage bench with 2,400 s, then make coverage-report | aa0f275 with the exclusions of 41351d2 | 121 passed in 1,270 s; coverage PASS, 97.3% of 4,065 lines. The report had first failed because bridge_top.v, excluded as having no coverable line, now has one (the open-drain cfg_program_n), and release.vh, which holds one define, was not excluded |
 | make train-rx TRAIN_JOBS=4 on a clean clone | 78466af | 33 seeds, 1 failed: seed 22 does not fit the skew bench; the other 32 trained in 80.5 to 144.5 line times against the limit of 176, 28 minutes |
-| make netlist-sim on a clean clone, with the netlist synthesized from the same RTL | c726aa1 | the build was still running when this record was written |
+| make netlist-sim on a clean clone, with the netlist synthesized from the same RTL | c726aa1 | Verilator elaboration passed both earlier stops; the C++ compile of the testbench (one translation unit alone for over 2 h 40 min) had not ended when this record was written, about 3 hours after the start, so the smoke scenario has not run |
 
 The netlist run first stopped on `$_TBUF_`, the tristate cell that synthesis
 leaves on the open-drain cfg_program_n when no pads are inserted, which the
