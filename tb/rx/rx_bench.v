@@ -895,13 +895,18 @@ module rx_bench #(
             reverse_a0 = 1'b0;
             swap_a01   = 1'b1;
         end
-        // the seed bench takes other skews from plusargs, in ps per pin (a0 to a4, b0 to b4)
+        // the seed bench takes other skews from plusargs, in ps per pin (a0 to a4, b0 to b4),
+        // and whole bits of serializer delay per pin (bits_a0 to bits_b4)
         if (SKEW_SET == 1)
             for (lane_index = 0; lane_index < 5; lane_index = lane_index + 1) begin
                 if ($value$plusargs($sformatf("a%0d=%%d", lane_index), override))
                     skew_a[lane_index] = override;
                 if ($value$plusargs($sformatf("b%0d=%%d", lane_index), override))
                     skew_b[lane_index] = override;
+                if ($value$plusargs($sformatf("bits_a%0d=%%d", lane_index), override))
+                    bits_a[lane_index] = override;
+                if ($value$plusargs($sformatf("bits_b%0d=%%d", lane_index), override))
+                    bits_b[lane_index] = override;
             end
         // the wiring fault bench keeps the cluster bench's skews and common jitter
         if (SKEW_SET != 0 && SKEW_SET != 5) begin

@@ -50,25 +50,59 @@ int main(int argc, char** argv) {
         return 1;
     }
 
-    // one common delay centres the pins in the bench's range. a pin delay must stay positive
-    // and below one bit with the bench's lane jitter (three sigma of 15 ps), because a longer
-    // transport delay loses edges in the simulator
+    // one common delay centres the pins in the bench's range. a pin's transport delay must
+    // stay positive and below one bit with the bench's lane jitter (three sigma of 15 ps),
+    // because a longer transport delay loses edges in the simulator
     double low = 1e9, high = -1e9;
     for (int link = 0; link < 2; link++)
         for (int lane = 0; lane < 5; lane++) {
             low = std::min(low, skew[link][lane]);
             high = std::max(high, skew[link][lane]);
         }
-    double common = (bit_ps - low - high) / 2;
     const double jitter_ps = 45;
-    if (low + common < jitter_ps + 5 || high + common > bit_ps - jitter_ps - 5) {
-        std::fprintf(stderr, "skews of seed %llu span %.0f ps, more than the skew bench takes (%.0f ps)\n",
-                     (unsigned long long)seed, high - low, bit_ps - 2 * jitter_ps - 10);
-        return 1;
+    const double edge_ps = jitter_ps + 5;
+    double common = (bit_ps - low - high) / 2;
+    long delay[2][5] = {};
+    int bits[2][5] = {};
+    if (low + common < edge_ps || high + common > bit_ps - edge_ps) {
+        // a span wider than the bench's range: the late pins take whole bits of delay in the
+        // serializer (as the bench's lane 0/1 budget set does) and the rest as transport
+        // delay. the common delay is the one that leaves every pin's transport delay
+        // furthest from the range's ends; each pin excludes 2 * edge_ps of it, ten pins
+        // never the whole bit
+        double best_margin = -1;
+        for (int step = 0; step < 1000; step++) {
+            double trial = edge_ps - low + step * bit_ps / 1000;
+            double margin = 1e9;
+            for (int link = 0; link < 2; link++)
+                for (int lane = 0; lane < 5; lane++) {
+                    double total = trial + skew[link][lane];
+                    double frac = total - std::floor((total - edge_ps) / bit_ps) * bit_ps;
+                    margin = std::min({margin, frac - edge_ps, bit_ps - edge_ps - frac});
+                }
+            if (margin > best_margin) {
+                best_margin = margin;
+                common = trial;
+            }
+        }
+        if (best_margin < 0) {
+            std::fprintf(stderr, "skews of seed %llu span %.0f ps: no common delay fits the bench\n",
+                         (unsigned long long)seed, high - low);
+            return 1;
+        }
     }
     for (int link = 0; link < 2; link++)
-        for (int lane = 0; lane < 5; lane++)
-            std::printf("+%c%d=%ld ", link ? 'b' : 'a', lane, std::lround(common + skew[link][lane]));
+        for (int lane = 0; lane < 5; lane++) {
+            double total = common + skew[link][lane];
+            bits[link][lane] = (int)std::floor((total - edge_ps) / bit_ps);
+            delay[link][lane] = std::lround(total - bits[link][lane] * bit_ps);
+        }
+    for (int link = 0; link < 2; link++)
+        for (int lane = 0; lane < 5; lane++) {
+            std::printf("+%c%d=%ld ", link ? 'b' : 'a', lane, delay[link][lane]);
+            if (bits[link][lane])
+                std::printf("+bits_%c%d=%d ", link ? 'b' : 'a', lane, bits[link][lane]);
+        }
     std::printf("\n");
     return 0;
 }
