@@ -16,9 +16,15 @@ pnr-seeds. The targets share no output folder, so a release is run as
 (tb-full-raster, netlist-sim, full-rates) are listed first, but make starts
 a target only when a job slot is free, and at ``-j10`` it left
 tb-full-raster waiting behind shorter targets. With ``-k`` a failing target
-does not stop the others, and make still ends with an error. The wall-clock
-limits of the benches were set on a quiet machine, so a release on a machine
-as loaded as the one of runs/release-1.0.md can miss them.
+does not stop the others, and make still ends with an error. On 15 cores at
+-j16 the full-size models ran at about 15 us of simulated time a second
+(runs/release-1.0.md), and the wall-clock limits of the long runs are set for
+that speed: 18,000 s for full-rates (186.7 ms), 25,200 s for each
+tb-full-raster scenario (full_raster_crc simulates 300 ms), 3,600 s for each
+receiver unit bench and 900 s for each Icarus bench of unit-mem. The netlist
+build splits its C++ into 48 compile units and compiles eight at a time
+(NETLIST_GROUPS, NETLIST_JOBS), because the flattened netlist makes a few
+hundred megabytes of C++ and one unit of it did not compile in two hours.
 Each target fails when its pass rule is missed and also when it cannot run: a
 missing tool, model or input file, a build error, a crash, a time-out and a
 missing result line all fail. A failing test is never turned into a pass.
@@ -179,8 +185,9 @@ record per line, per VSYNC and per DE start. The scenario
 tests/cases/release/full_rates.txt runs 11.2 cluster frame periods at nominal
 clocks (0 ppm on every link and on the oscillator), with a CRC fault on input
 frame 9 of both panels so that the live frames are followed by hold. The model
-runs at about 25 to 35 us of simulated time per second of one core, so the run
-takes close to two hours. tb/release/rates_check.py compares the records with
+runs at about 25 to 35 us of simulated time per second of one core on a quiet
+machine, so the run takes close to two hours, and at about 15 us under the
+load of a whole release. tb/release/rates_check.py compares the records with
 the figures below.
 
 .. list-table::

@@ -30,7 +30,11 @@ xcheck: $(XCHECK_DIR)/xcheck.vvp
 # smoke scenario on the synthesized netlist
 NETLIST_DIR := $(RELEASE_BUILD)/netlist
 NETLIST_SCENARIO = $(TB_SCEN)/live_pass.txt
-NETLIST_VFLAGS = $(filter-out $(TB_RESET_PATHS),$(TB_VERILATOR_FLAGS)) -Wno-MODDUP +define+NO_INCLUDES +define+TB_NO_RX_STATUS +incdir+$(YOSYS_ECP5)
+# the flattened netlist makes a few hundred megabytes of C++: split it into many
+# compile units and build them side by side, or one unit takes hours at -O2
+NETLIST_JOBS ?= 8
+NETLIST_GROUPS ?= 48
+NETLIST_VFLAGS = $(filter-out $(TB_RESET_PATHS),$(TB_VERILATOR_FLAGS)) --build-jobs $(NETLIST_JOBS) --output-groups $(NETLIST_GROUPS) -Wno-MODDUP +define+NO_INCLUDES +define+TB_NO_RX_STATUS +incdir+$(YOSYS_ECP5)
 
 $(NETLIST_DIR)/bridge_netlist.v: $(RTL_FILES) tb/release/netlist.tcl
 	mkdir -p $(NETLIST_DIR)
@@ -138,7 +142,8 @@ $(RATES_DIR)/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(RELEASE_TB_DEPS) tb/release/
 	    $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp \
 	    > $(RATES_DIR)/build.log 2>&1 || { tail -30 $(RATES_DIR)/build.log; exit 1; }
 
+# 186.7 ms simulated at 14 to 20 us a second takes 2.6 to 3.7 hours; the limit is five
 full-rates: $(RATES_DIR)/tb_bridge
-	timeout 10800 $(RATES_DIR)/tb_bridge $(RATES_SCENARIO) > $(RATES_DIR)/run.log 2>&1; \
+	timeout 18000 $(RATES_DIR)/tb_bridge $(RATES_SCENARIO) > $(RATES_DIR)/run.log 2>&1; \
 	    echo $$? > $(RATES_DIR)/run.rc
 	python3 tb/release/rates_check.py $(RATES_DIR)/run.log --rc $(RATES_DIR)/run.rc

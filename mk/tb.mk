@@ -82,12 +82,14 @@ tb-wide: tb-selftest $(TB_DIR)/wide/tb_bridge
 	python3 tb/top/run_scenarios.py $(TB_DIR)/wide/tb_bridge $(TB_WIDE) \
 	    --jobs 1 --timeout 3600 --logs $(TB_DIR)/wide/logs
 
-# full rasters: start-up, crc fault with return, clock loss, each on its own core
+# full rasters: start-up, crc fault with return, clock loss, each on its own core.
+# full_raster_crc simulates 300 ms at 14 to 20 us a second (full_raster of
+# release 1.0: 150 ms in 9,073 s), four to six hours, so its limit is seven
 TB_FULL_RASTER := $(TB_SCEN)/full_raster.txt $(TB_SCEN)/full_raster_crc.txt $(TB_SCEN)/full_raster_clock.txt
 
 tb-full-raster: tb-selftest $(TB_DIR)/full/tb_bridge
 	python3 tb/top/run_scenarios.py $(TB_DIR)/full/tb_bridge $(TB_FULL_RASTER) \
-	    --jobs 3 --timeout 18000 --logs $(TB_DIR)/full/logs
+	    --jobs 3 --timeout 25200 --logs $(TB_DIR)/full/logs
 
 # planted faults, each in its own copy of the tree
 faults:

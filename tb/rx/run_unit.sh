@@ -6,9 +6,9 @@ group=${3:-ci}
 
 # two processes at a time
 run_pair() {
-    timeout 1800 "$binary" $1 > "$build/unit_$3.log" 2>&1 &
+    timeout 3600 "$binary" $1 > "$build/unit_$3.log" 2>&1 &
     first=$!
-    timeout 1800 "$binary" $2 > "$build/unit_$4.log" 2>&1
+    timeout 3600 "$binary" $2 > "$build/unit_$4.log" 2>&1
     second_status=$?
     wait $first
     first_status=$?
@@ -17,7 +17,7 @@ run_pair() {
 }
 
 run_one() {
-    timeout 1800 "$binary" $1 > "$build/unit_$2.log" 2>&1 || status=1
+    timeout 3600 "$binary" $1 > "$build/unit_$2.log" 2>&1 || status=1
 }
 
 status=0
