@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
-through it and reported the faults they could show. Every fault below was fixed
-in the plan before the units were designed, and no requirement was eased. The
-last column names the test or run that covers the case. The README says which
-of these runs were made on the final tree and which on an earlier one.
+through it and reported the faults they could show. The faults of the plan
+(DR-01 to DR-10) were fixed in the plan before the units were designed. Each
+later section says when its cases were found and fixed, and no requirement was
+eased. The last column names the test or run that covers the case. The README
+says which of these runs were made on the final tree and which on an earlier
+one.
 
 Findings on the plan
 --------------------
@@ -46,7 +48,7 @@ Findings on the plan
      - The verdict is issued at the end of the record line, period and
        vertical-total errors are charged to the frame that is starting, and the
        output boundary is the eighth blanking line.
-     - Frame store Murphi model (make model). Top-level scenarios crc_hold_return (CI), steady_commit (release) and full_raster_crc (full size, release). The slewing case, in which a commit after a boundary makes the writer skip one frame, is specified in the Memory chapter.
+     - Frame store Murphi model (make model). Top-level scenarios crc_hold_return (CI), steady_commit (release) and full_raster_crc (full size, release list, passed on 6e5ea67 in runs/tb-full-raster.md, still running when runs/release-1.0.md was written). The slewing case, in which a commit after a boundary makes the writer skip one frame, is specified in the Memory chapter.
    * - DR-04
      - high
      - A PLL drop at input line 400 reset the codec and SRAM domains. The lost
@@ -84,9 +86,11 @@ Findings on the plan
      - The bottom edge has only bank 8 (13 pins, all shared with
        configuration). Bank 6 and bank 8 less the flash pins give 42 pins, 41
        registrable, against 50 for a fully wired SRAM.
-     - 40 signals per SRAM, with the other controls strapped on the board as an
-       assumed board requirement.
-     - Pin check in unit-flow (every port has a pin and I/O standard, one VCCIO per bank, T3 and the configuration pins unused), and the I/O-logic packing check in unit-mem.
+     - Superseded by the revised pin plan of R-01 and RV-05 (bank A on all 51
+       pins of banks 0 and 1, bank B on the 42 usable pins of banks 6 and 8
+       with OE# on T3). The first fix took 40 signals per SRAM and strapped
+       the other controls on the board.
+     - Pin check in unit-flow (every port has a pin and I/O standard, one VCCIO per bank, only a constant output on T3, the configuration pins unused), and the I/O-logic packing check in unit-mem.
    * - DR-09
      - medium
      - With whole-line trims, line 0 started 1 to 2 lines behind and the lag
@@ -100,13 +104,15 @@ Findings on the plan
        loops.
      - One pixel every two codec clocks, with loops that may span two cycles,
        closed at 93.6 MHz.
-     - Out-of-context timing of the decoder inside a registered harness (runs/ooc-codec-closure.md: 142.17 to 155.64 MHz on four seeds at widths 480 and 640, against 140 MHz), the complete place and route (runs/pnr-closure2.md) and the model's deadline report (runs/quality-tuned.md).
+     - Out-of-context timing of the decoder inside a registered harness (make ooc-codec), which fails in the release with dec_slice.640 seed 2 at 139.16 MHz against 140 and seven LUT levels against six, dec_slice.480 reaching 142.92 to 154.63 MHz (runs/release-1.0.md). The complete place and route (runs/pnr-closure2.md) and the model's deadline report (runs/quality-tuned.md) also cover it.
 
 Cases found later
 -----------------
 
-A second reading of the plan against the requirements gave the cases below.
-Each was settled in the specification and the model before the unit was built.
+A second reading of the plan against the requirements gave S-01 to S-05, each
+settled in the specification and the model before the unit was built. S-06 to
+S-08 were found later in the built units and fixed in their RTL, and each of
+their tests failed on the earlier RTL.
 
 .. list-table::
    :header-rows: 1
@@ -284,8 +290,10 @@ was eased.
      - Local reset copies for every bank controller, frame store and
        codec-SRAM reset synchronizer, a registered decoder staging address,
        an early overlay line-buffer read with a registered word.
-     - runs/pnr-closure4.md (seeds 1 to 3 pass), make ooc-mem, unit tests,
-       domain_resets and store_reset, and the release place and route.
+     - runs/pnr-closure4.md (seeds 1 to 3 pass), unit tests, domain_resets
+       and store_reset, and the release place and route (clk_sram met on all
+       four seeds, runs/pnr-release-aa0f275.md). make ooc-mem fails in the
+       release, clk_sram at 169.26 MHz against its 175 MHz (runs/release-1.0.md).
    * - R-07
      - medium
      - The primitive models chose the IDDRX71B and ODDRX71B bit order,
@@ -300,10 +308,11 @@ was eased.
      - A lane drifting to a bit error rate of 1e-7 fails the CRC of 38% of
        frames, while the pattern at the working tap sees its first error only
        after about 1,500 frames.
-     - Every record line probes each swept lane at its working tap plus and
-       minus a guard of 10 taps (both sides at full size, alternate sides on
-       the CI raster) and moves the working tap a step away from a failing
-       probe.
+     - Each swept lane is probed at its working tap plus and minus a guard of
+       10 taps, both sides on every record line at full size and one side,
+       alternating, on the CI raster, and the working tap moves a step away
+       from a failing probe. The CI raster then follows at most 12.5 ps of
+       drift a frame.
      - rx_lane_drift (release): a lane drifted to +1.56 ns, followed by its
        tap, no CRC cause after centring. Unit bench skew_budget: 320 ps of
        drift over 40 frames, every verdict good.
@@ -328,8 +337,9 @@ was eased.
        picked offsets are kept through a loss of lock.
      - rx_clock_loss_sweep (release): both panels live again after exactly
        five good verdicts with the sweep running. Its HUD lanes_centred
-       check fails and is a listed miss. In rx_lane_drift live came before
-       the lanes were centred.
+       check failed until an end of the tap range counted only on a compared
+       beat (C-03), and it passes in the release with no known misses. In
+       rx_lane_drift live came before the lanes were centred.
    * - RV-04
      - high
      - BOOTADDR acts only at the next PROGRAMN or REFRESH, and the device boots
@@ -342,7 +352,11 @@ was eased.
        the Interface chapter gives the start, the fallback and the power
        cycle rule.
      - Control unit test (27 checks), top-level scenario golden_reboot
-       (release), planted single-key and wrong-USERCODE faults caught.
+       (release). A scratch copy of the supervisor that takes a single key as
+       the request failed the control unit test (281 passed, 8 failed,
+       Control chapter), and the pack check fails on the configuration packed
+       with USERCODE 0 (runs/pack-multiboot.md). Neither is a row of the
+       planted-fault table.
    * - RV-05
      - medium
      - Bank B's 42 pins include T3, which has no I/O register, so only 41 can

@@ -550,6 +550,13 @@ SRAM 3.817 + 0.739 + 1.819 + 0.5 = 6.88 to 7.25 ns after the same edge.
      - SRAM released at 10.25, FPGA drives from 18.64: gap 8.39
      - not used
 
+The inverted clock relies on the ODDRX1F order of the project's model (D0
+while SCLK is high), which no available source states. A device with the
+other order would forward the clock in phase, and address hold at the SRAM
+would then fail by 0.60 ns. Nothing in the design can detect this, so it must
+be checked at bring-up on the SRAM clock and address pins (Primitive models
+chapter, What training finds).
+
 The static controls need no budget. Their registers are loaded once at the
 end of configuration, thousands of SRAM clocks before the first access, so
 their setup and hold at the SRAM are met by any delay, and OE# of bank B on

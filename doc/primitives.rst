@@ -194,7 +194,10 @@ Some details of the models are there for the simulators rather than the
 device. IDDR71B records the time of each input change on either edge of D
 (``always @(posedge D or negedge D)``), because Verilator never ran the
 earlier ``always @(D)``, and with that form the aperture model was inactive in
-every Verilator build. The model has not been run in Icarus since that change.
+every Verilator build. make xcheck compiles every model of sim/ecp5 with
+Icarus and runs the design for 200 us (passed in the release of aa0f275), but
+its data lanes are idle, so there only the link B clock lane exercises the
+IDDR71B model, and no receiver aligns.
 DELAYF delays its input through a queue of 16 edges, because near the top of
 the range the delay is longer than one bit and an intra-assignment delay then
 loses edges in Verilator. EHXPLLL steps its outputs only when DPHASE_SOURCE is

@@ -412,17 +412,17 @@ Measured first-sweep times are under Training time.
 Guard probes
 ~~~~~~~~~~~~
 
-Once centred, every record line probes each swept lane at the working tap plus
-and minus the guard of 10 taps (250 ps), holding eight beats at each. A failing
-probe moves the working tap one tap away from it at the end of the line, while
-the working tap itself is still clean by the guard. Both probes failing leave
-it in place. The two probes, their moves and the three-cycle lag take about 80
-cycles, which fits at full size but not in the 51 to 55 cycles left after the
-working check on the CI rasters. There the record line probes one side,
-alternating, so each side is probed every second frame.
-The CI raster can then follow a drift of at most one tap in two frames on
-either side (12.5 ps a frame), and the full raster one tap a frame (25 ps at
-60 Hz, 1.5 ns/s).
+Once centred, each swept lane is probed at the working tap plus and minus the
+guard of 10 taps (250 ps), holding eight beats at each. A failing probe moves
+the working tap one tap away from it at the end of the line, while the working
+tap itself is still clean by the guard. Both probes failing leave it in place.
+The two probes, their moves and the three-cycle lag take about 80 cycles. At
+full size they fit, so every record line probes both sides and the lane can
+follow a drift of one tap a frame (25 ps at 60 Hz, 1.5 ns/s). The CI rasters
+leave only 51 to 55 cycles after the working check, so there a record line
+probes one side only, alternating, and each side is probed every second
+frame. The drift followed on the CI rasters is then at most one tap in two
+frames on either side (12.5 ps a frame).
 
 A lane whose working check fails on two record lines in a row has lost its eye,
 and it starts a new first sweep from its working tap. lanes_centred is low
@@ -520,11 +520,14 @@ vertical blanking, and at 45 line times at full size in the same way.
      - 509 line times, 17.0 ms
 
 At full size every link therefore reaches aligned within one frame of the
-release of rst_rx, whatever the phase of lanes 2 and 3 inside their budget. The bounds
+release of rst_rx wherever lanes 2 and 3 lie inside their budget. The bounds
 take every check at its longest. A failing check usually ends within one line,
 because a wrong word boundary or phase makes the line check see an HSYNC pulse
-of the wrong width or period. The search of all 16 phases has no run record
-of its own yet.
+of the wrong width or period. At the exact ends of the budget the link aligns
+but loses the alignment again within 12 frames (Skew budget). The worst case
+was not measured. With lanes 2 and 3 at the ends of their
+budget the unit benches train_budget and train_hud aligned 301.5 and 183.7 CI
+line times after the release of rst_rx (runs/rx-training-closure.md).
 
 .. list-table:: Training time by step, seed 11 skews, unit bench, us (line times)
    :header-rows: 1
@@ -959,19 +962,30 @@ search of two phases half a bit apart was sure to meet the common eye only while
 it was wider than half a bit, for d up to 0.62 ns on the cluster and 0.71 ns on
 the HUD.
 
-The unit bench meets the table at its corners: skew_budget puts link A lane 0
-2.3 ns late and lane 1 2.3 ns early against the middle of lanes 2 and 3 and
-link B lanes 0 and 1 0.83 ns either way from their clock lane (clock tap 88,
-where the link B figure is larger than its worst case), hud_budget puts the
-HUD lanes 0 and 1 2.45 ns either way, train_budget and train_hud put lanes 2
-and 3 1.29 ns (cluster link A) and 1.45 ns (HUD) either way from their middle,
-and skew_early keeps link B lanes 0.8 ns
-either way from a clock lane on tap 8, where the figure toward the bottom of
-the range is 0.93 ns (see Verification). The worst case of link B, a clock tap
-at the very end of its window, was not simulated. The top-level testbench draws each data lane within a quarter
-bit (0.76 ns) of its own clock lane, with link B a further 0.3 bit late, so its
-link A lanes 0 and 1 lie up to half a bit (1.53 ns) from the middle of lanes 2
-and 3, inside the budget.
+The unit benches meet the table at its corners for lanes 0 and 1. skew_budget
+puts link A lane 0 2.3 ns late and lane 1 2.3 ns early against the middle of
+lanes 2 and 3 and link B lanes 0 and 1 0.83 ns either way from their clock
+lane (clock tap 88, where the link B figure is larger than its worst case),
+hud_budget puts the HUD lanes 0 and 1 2.45 ns either way, and skew_early keeps
+link B lanes 0.8 ns either way from a clock lane on tap 8, where the figure
+toward the bottom of the range is 0.93 ns (see Verification). The worst case
+of link B, a clock tap at the very end of its window, was not simulated.
+
+Lanes 2 and 3 do not meet their budget at its exact ends. train_budget and
+train_hud put them 1.29 ns (cluster link A) and 1.45 ns (HUD) either way from
+their middle, where the common eye is about one PLL phase step wide. The fast
+training aligns there, 301.5 and 183.7 CI line times after the release of
+rst_rx, but loses the alignment again within 12 frames, and both benches fail
+in make unit-rx-budget (runs/rx-training-closure.md, runs/release-1.0.md).
+The scenario rx_skew_budget puts lanes 2 and 3 of link A and the HUD at half
+their budget only.
+
+The seeded draw of the top-level testbench keeps the middle of lanes 2 and 3
+of link A and the HUD within a quarter bit of the clock lane, and lanes 0 to 3
+within 0.8 ns (cluster) and 1.25 ns (HUD) of that middle, the reach that the
+fast training alone meets. Link B lanes are drawn within their budgets of their
+own clock lane, which is a further 0.3 bit late. The budget corners are set
+only by the receiver scenarios.
 
 Framing
 -------
@@ -1096,6 +1110,13 @@ pixel after reset is the one presented in the first clk cycle with rst low. A
 receiver behind a transmitter in reset loses its PLL lock, because the clock
 lane stops.
 
+The order in which the device's ODDR71B sends D0 to D6 is not stated by any
+available source. A device with the other order would reverse every output
+data lane while the clock lane, 1100011 either way, stays correct. Nothing in
+the design can detect this, so it must be checked at bring-up with an output
+link looped into an input link (Primitive models chapter, What training
+finds).
+
 .. list-table:: lvds_tx ports
    :header-rows: 1
 
@@ -1128,7 +1149,10 @@ Primitive models chapter. The simulated training depends on the bit order of
 IDDR71B (Q0 earliest) and ODDR71B (D0 first), one bit per ALIGNWD slip, the
 IDDR71B aperture of 100 ps setup and 100 ps hold, a PLL phase step of one
 eighth of the VCO period, and DELAYF taps of 25 ps. None of them was checked
-on hardware.
+on hardware. The receiver takes one bit as 122 taps and does not measure the
+tap size at training. With a device tap other than 25 ps the copies of each
+eye edge that the pick places one bit away are misplaced, and the guard of 10
+taps is no longer 250 ps.
 The record-line sweep moves a lane's DELAYF by one tap every second clk_rx
 cycle (MOVE high for one cycle, DIRECTION set a cycle before), and the fast
 training by one tap every four cycles. The vendor's limits on MOVE width and
@@ -1198,8 +1222,9 @@ on the cluster from the DE register through the horizontal count and the
 raster compares (10.79 ns, 2.44 ns logic and 8.35 ns routing), on the HUD from
 the horizontal count through its carry chains (9.83 ns, 3.12 ns logic). nextpnr
 reports one worst path per clock, so the sweep's own paths were not listed.
-The receivers were not run in a complete-design place and route after this
-change.
+Both receivers with the sweep are part of every complete-design place and
+route. In the release's four seeds clk_rx_cl reaches 59.72 to 66.56 MHz and
+clk_rx_hud 60.40 to 73.34 MHz (runs/pnr-release-aa0f275.md).
 
 Verification
 ------------
@@ -1536,15 +1561,17 @@ lower edge picked tap 120 for skew_early link A lane 1, and the frame after
 centring failed its verdict and pixel checks, with a pattern error after
 centring. An edge, once found, is now kept.
 
-The following were not run: a complete-design place and route with this
-revision, the full_size bench to lanes_centred (about 33 ms of simulated
-time), the top-level testbench with the training pattern in its source, a
-lane drifting on the full raster, a drift faster than the guard can follow, a
-lane beyond the budget in the unit bench, link B lanes 0 and 1 at 0.78 ns with
-the clock tap at the very end of its window, a proof that the pipelined pick
-chooses the same tap as the previous pick, the sweep and the IDDR71B model in
-Icarus, the gate-level netlist in simulation, a picture without lane 3 edges,
-a training that starts just as vertical blanking begins, the HUD at the
+The top-level testbench sends the training pattern on every record line, and
+the full-raster scenarios take both receivers through the sweep to
+lanes_centred at full size (runs/release-1.0.md, Full-size training). The
+following were not run: the full_size unit bench to lanes_centred (about 33 ms
+of simulated time), a lane drifting on the full raster, a drift faster than
+the guard can follow, a lane beyond the budget in the unit bench, link B lanes
+0 and 1 at 0.78 ns with the clock tap at the very end of its window, a proof
+that the pipelined pick chooses the same tap as the previous pick, the sweep
+in Icarus (make xcheck runs the IDDR71B model there with idle data lanes), the
+gate-level netlist in simulation, a picture without lane 3 edges, a training
+that starts just as vertical blanking begins, the HUD at the
 top-level testbench's seeds in the unit bench, and hardware. The lane fault is
 the only case that reaches the incomplete cause. The 32-cycle spacing of PLL
 phase steps, the four cycles of a training tap move and the two cycles of a

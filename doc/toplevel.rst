@@ -834,6 +834,12 @@ nextpnr prints its hold section only when it finds a violation, so a log
 without that section passes hold. ``pnr-seeds`` passes when the committed
 seed and at least one of the other three pass, and it reports all four.
 
+The output edge clocks ``eclk_out_cl`` and ``eclk_out_hud`` are constrained in
+the LPF (163.8 and 147.0 MHz) but are not in the clock list of the timing
+check, because nextpnr reports no Fmax for them (Clock plan). Their paths,
+which lie inside the I/O logic of the ODDR71B and CLKDIVF cells, are therefore
+not timed by any check of the flow.
+
 CI packs a bitstream from a place and route. nextpnr also offers
 ``--pack-only`` (packing and the checks of pins, PLL, edge clock and CLKDIVF
 sites, without placement) and ``--no-route``, but ecppack needs a routed

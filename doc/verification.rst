@@ -487,14 +487,21 @@ times are in microseconds after the sources start.
      - R-03
      - release
    * - rx_lane_drift
-     - One lane drifting slowly toward its eye edge, followed by the guard
-       probes, no CRC cause after centring
+     - One lane drifting 12 ps a frame toward its eye edge, just below the
+       12.5 ps a frame that the guard probes follow on the CI raster, no CRC
+       cause after centring
      - RV-01
      - release
    * - rx_clock_loss_sweep
      - Clock loss with the sweep running, return to live after exactly five
-       good verdicts (its HUD lanes_centred check is a listed miss)
-     - RV-03
+       good verdicts, lanes centred on both panels at the end
+     - RV-03, C-03
+     - release
+   * - judge_edge (file rx_judge_edge.txt)
+     - Cluster link A lanes 0 and 1 at 1.00 ns either way, link B lanes at
+       their 0.78 ns budget and HUD lanes at 1.15 ns, near the clean offset
+       of the fast-training point and judged from alignment
+     - C-05
      - release
    * - telltale_row
      - Full-width lines on 43-line frames (CI_RASTER = 2), all 32 slots of
@@ -579,11 +586,12 @@ tests/known_misses.txt is printed as a known miss with its reason and does not
 fail the run; a known miss that passes is printed as such.
 
 crc_hold_return and clock_loss_mid put their cluster fault at frames 10 and
-11. The cluster receiver trains for about 0.64 ms, and with seed 13 it aligns
-only after 2.15 ms, so the cluster is not live before those faults and no
-return from live is seen. Both stay in the CI list as known misses. The
-scenarios crc_hold_return_late and clock_loss_mid_late apply the same faults
-at frames 16 and 26, after the cluster has gone live.
+11. With an earlier receiver, which trained for about 0.64 ms and with seed 13
+aligned only after 2.15 ms, the cluster was not live before those faults, and
+both were known misses. With the present receiver both pass in the CI list
+(tb, 7 of 7 in runs/release-1.0.md), and tests/known_misses.txt lists no
+scenario. The scenarios crc_hold_return_late and clock_loss_mid_late apply
+the same faults at frames 16 and 26, after the cluster has gone live.
 
 Planted faults
 --------------
@@ -626,11 +634,13 @@ with 32 errors. On the unchanged copy the rule selects lanes_centred there,
 and the scenario passes. A scenario with cluster link A lanes 0 and 1 at
 1.00 ns either way, link B lanes at their 0.78 ns budget and HUD lanes at
 1.15 ns, judged from alignment, passed with every verdict good from the second
-frame after alignment. It was run from outside tests/cases and is not in a
-list.
+frame after alignment. It was run from outside tests/cases. The scenario
+judge_edge of the release list (tests/cases/scenarios/rx_judge_edge.txt) now
+sets the same lane offsets.
 
-The release list (TB_FULL_SCENARIOS, 33 scenarios) was run on the tree with
-this rule, three at a time with the known misses (runs/tb-judged-frames.md).
+The release list of that tree, 33 scenarios in 21 files before judge_edge was
+added, was run with this rule, three at a time with the known misses
+(runs/tb-judged-frames.md).
 29 passed, among them sram_corrupt, which had failed because no frame was
 judged before its clock stops, and 4 failed, each a listed known miss
 (clock_loss_end, clock_loss_blanking, record_bad and rx_clock_loss_sweep).
@@ -639,7 +649,10 @@ rx_clock_loss_sweep, rx_bit_order and rx_lane_swap, for the cluster of
 rx_lane_drift and rx_skew_beyond, and for the HUD of reset_ctrl and
 sram_reset_mid_frame, whose seeded draw put lane 1 1.24 ns from its
 reference. Every other panel was judged from alignment. telltale_row and the
-full-raster scenarios were not run with the rule.
+full-raster scenarios were not part of that run. TB_FULL_SCENARIOS now holds
+34 scenarios in 22 files, and the release of aa0f275, which has the rule,
+passed all 34 with no known misses, as well as telltale_row, full_raster and
+full_raster_clock (runs/release-1.0.md).
 
 The paragraphs and the table below were written on earlier trees, before the
 receiver revision of release 1.0.

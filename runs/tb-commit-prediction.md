@@ -3,9 +3,9 @@
 ## Change
 
 Until the tree of 4330165 the scoreboard accepted as a hold picture the frame
-of the last commit pulse that it probed inside the design (known issue 8). A
-design that stopped committing, or that committed the wrong buffer, then
-showed a picture that the scoreboard took as correct.
+of the last commit pulse that it probed inside the design. A design that
+stopped committing, or that committed the wrong buffer, then showed a picture
+that the scoreboard took as correct.
 
 The scoreboard now keeps a model of each panel's frame store and feeds it only
 with what the testbench sent and saw at the pins: the frames with their verdict
@@ -56,7 +56,7 @@ its retirement count never reaches VA and the commit test fails without the
 stored flag. A first version of fault a gated the commit itself rather than
 `commit_due`, so a due commit blocked every later take; both scoreboards then
 failed live_pass on decoded pictures that were broken, which is not the case
-of known issue 8.
+of a design that stops committing while its decoded pictures stay whole.
 
 ## Selftest
 
