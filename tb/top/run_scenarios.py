@@ -26,6 +26,14 @@ def run_one(binary, scenario, log_dir, timeout):
         results = [("FAIL", name, " no result line, exit code %d" % code)]
     if code != 0 and all(r[0] == "PASS" for r in results):
         results.append(("FAIL", name, " exit code %d" % code))
+
+    # every scenario of the file must report, so a run that ends early cannot pass on the others
+    with open(scenario) as f:
+        expected = re.findall(r"^scenario\s+(\S+)", f.read(), re.M)
+    reported = {r[1] for r in results}
+    for missing in expected:
+        if missing not in reported:
+            results.append(("FAIL", missing, " no result line, exit code %d" % code))
     return name, log, results
 
 
