@@ -65,7 +65,9 @@ Testbench architecture
      - Merges the testbench's own event times with the Verilator model's
        timing queue at 1 ps resolution, reads a scenario file, and prints one
        PASS or FAIL line per scenario and a closing line "N passed, M
-       failed". tb_top.sv forces the input of one domain's reset synchronizer
+       failed". The runner (run_scenarios.py) fails a scenario of the file
+       that printed no line, and a run that exits with an error or a time-out.
+       tb_top.sv forces the input of one domain's reset synchronizer
        so that each domain can be reset alone, and probes the domain resets,
        the commit pulses with the committed buffer, the decoder latch, sv_hold,
        the verdicts, aligned and ot_locked inside bridge_top. The probed
