@@ -609,7 +609,8 @@ With --apply, the script first runs every check on an unchanged copy of the
 tree, and each must pass. Each row is then applied to its own copy under
 build/tb/faults/<id>/, found by its text with white space collapsed, so that
 it follows a line that has moved. A Verilog mutant must still be read by Yosys. The row is caught when
-any of its checks fails. The run fails when a check fails on the unchanged
+any of its checks fails. A check that runs out of its time limit does not
+catch the row, and the run fails on it. The run fails when a check fails on the unchanged
 tree, a row's line is not found, a mutant does not build, or a row is not
 caught, and when fewer than three rows are active or none is in the
 constraints or flow. A row leaves the table only if it does not build or its

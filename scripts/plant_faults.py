@@ -353,12 +353,18 @@ def apply(root, table, work, timeout, only):
             errors.append("fault %s does not build: remove the row and draw another" % row["id"])
             continue
         caught_by = []
+        timed_out = []
         for command in split_checks(row["check"]):
             if not baseline_ok.get(command, False):
                 continue
             code, seconds = run_check(tree, build, make_command(command, build), timeout, log)
-            if code != 0:
+            # a check that runs out of time has not seen the fault
+            if code == "timeout":
+                timed_out.append(command)
+            elif code != 0:
                 caught_by.append("%s (exit %s, %.0f s)" % (command, code, seconds))
+        for command in timed_out:
+            errors.append("fault %s: check '%s' timed out after %d s (%s)" % (row["id"], command, timeout, log))
         where = "%s:%d" % (path, index + 1) + (" (moved)" if path != row["file"] else "")
         if caught_by:
             results.append((row, "CAUGHT", where + " by " + ", ".join(caught_by)))
