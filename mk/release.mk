@@ -104,7 +104,8 @@ coverage: $(COVERAGE_BINARIES)
 	mkdir -p $(COVERAGE_DIR)/data $(COVERAGE_DIR)/logs
 	RELEASE_COVERAGE_DIR=$(CURDIR)/$(COVERAGE_DIR)/data python3 tb/top/run_scenarios.py $(COVERAGE_DIR)/top/tb_bridge \
 	    $(COVERAGE_SCENARIOS) --jobs $(COVERAGE_JOBS) --timeout 3600 --logs $(COVERAGE_DIR)/logs | tail -40 || true
-	test $$(ls $(COVERAGE_DIR)/data | wc -l) -ge $(words $(COVERAGE_SCENARIOS))
+	test $$(ls $(COVERAGE_DIR)/data | grep -c '^tb_top\..*\.dat$$') -ge $$(cat $(COVERAGE_SCENARIOS) | grep -c '^scenario ') \
+	    || { echo "FAIL a scenario left no coverage counts"; exit 1; }
 	timeout 600 $(COVERAGE_DIR)/ctrl/Vtb_ctrl +verilator+coverage+file+$(COVERAGE_DIR)/data/ctrl.dat \
 	    > $(COVERAGE_DIR)/logs/ctrl.log 2>&1; tail -1 $(COVERAGE_DIR)/logs/ctrl.log
 	timeout 2400 $(COVERAGE_DIR)/rx/tb_rx +cluster +verilator+coverage+file+$(COVERAGE_DIR)/data/rx_cluster.dat \
