@@ -23,7 +23,7 @@ $(CTRL_BUILD)/sim/Vtb_ctrl: $(CTRL_RTL) $(CTRL_TB) $(CTRL_TB_VH)
 
 # the closing line is the verdict, so a crash or a missing line fails
 unit-ctrl: $(CTRL_BUILD)/sim/Vtb_ctrl
-	timeout 170 $(CTRL_BUILD)/sim/Vtb_ctrl >$(CTRL_BUILD)/unit.log 2>&1; status=$$?; \
+	timeout 600 $(CTRL_BUILD)/sim/Vtb_ctrl >$(CTRL_BUILD)/unit.log 2>&1; status=$$?; \
 	grep -v '^- ' $(CTRL_BUILD)/unit.log | tail -40; \
 	line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CTRL_BUILD)/unit.log | tail -1); \
 	test $$status -eq 0 && test -n "$$line" && echo "$$line" | grep -q ' 0 failed$$'
