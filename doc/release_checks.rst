@@ -23,7 +23,8 @@ that speed: 18,000 s for full-rates (186.7 ms), 25,200 s for each
 tb-full-raster scenario (full_raster_crc simulates 300 ms), 3,600 s for each
 receiver unit bench, 900 s for each Icarus bench of unit-mem and 600 s for
 unit-ctrl, which took 117 s at a load of 18 and timed out at its earlier 170 s
-in the first minutes of a release. The netlist
+in the first minutes of a release. netlist-ctrl has 14,400 s, because the
+Icarus run timed out at 7,200 s in a release with about 60% of a core. The netlist
 build splits its C++ into 48 compile units and compiles eight at a time
 (NETLIST_GROUPS, NETLIST_JOBS), because the flattened netlist makes a few
 hundred megabytes of C++ and one unit of it did not compile in two hours.

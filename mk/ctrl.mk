@@ -76,8 +76,9 @@ $(CTRL_NET)/bench.vvp: $(CTRL_NET)/telltale_unit_netlist.v tb/ctrl/tb_netlist.v 
 	    tb/ctrl/tb_netlist.v tb/ctrl/tb_raster.v $(CTRL_RTL) $< $(CTRL_NET_ECP5)/cells_sim.v \
 	    > $(CTRL_NET)/compile.log 2>&1 || { grep -v 'sensitive to all' $(CTRL_NET)/compile.log | tail -20; rm -f $@; exit 1; }
 
-# the bench took 64 minutes of one core on a loaded machine, past a 3,600 s limit
+# the bench took 64 minutes of one core on a loaded machine, and timed out at
+# 7,200 s in a whole release, where it had about 60% of a core
 netlist-ctrl: $(CTRL_NET)/bench.vvp
-	timeout 7200 vvp -n $< > $(CTRL_NET)/run.log 2>&1; echo "exit code $$?" >> $(CTRL_NET)/run.log
+	timeout 14400 vvp -n $< > $(CTRL_NET)/run.log 2>&1; echo "exit code $$?" >> $(CTRL_NET)/run.log
 	tail -14 $(CTRL_NET)/run.log
 	grep -q '^exit code 0$$' $(CTRL_NET)/run.log && grep -q '^NETLIST PASS$$' $(CTRL_NET)/run.log
