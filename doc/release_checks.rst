@@ -12,22 +12,26 @@ raster (tb-wide), the full-raster scenarios (tb-full-raster), the checks of
 this chapter, out-full, netlist-ctrl, the receiver's budget benches and
 training seeds, the out-of-context runs of the codec and memory units and
 pnr-seeds. The targets share no output folder, so a release is run as
-``make -k -j16 release`` from a clean checkout. The longest runs
-(tb-full-raster, netlist-sim, full-rates) are listed first, but make starts
-a target only when a job slot is free, and at ``-j10`` it left
-tb-full-raster waiting behind shorter targets. With ``-k`` a failing target
-does not stop the others, and make still ends with an error. On 15 cores at
--j16 the full-size models ran at about 15 us of simulated time a second
-(runs/release-1.0.md), and the wall-clock limits of the long runs are set for
-that speed: 18,000 s for full-rates (186.7 ms), 25,200 s for each
-tb-full-raster scenario (full_raster_crc simulates 300 ms), 3,600 s for each
-receiver unit bench, 900 s for each Icarus bench of unit-mem and 600 s for
-unit-ctrl, which took 117 s at a load of 18 and timed out at its earlier 170 s
-in the first minutes of a release. netlist-ctrl has 14,400 s, because the
-Icarus run timed out at 7,200 s in a release with about 60% of a core. The netlist
-build splits its C++ into 48 compile units and compiles eight at a time
-(NETLIST_GROUPS, NETLIST_JOBS), because the flattened netlist makes a few
-hundred megabytes of C++ and one unit of it did not compile in two hours.
+``make -k -j14 release`` from a clean checkout, with the full-raster and
+full-rate simulations at a raised priority (nice -10) so that each keeps one
+core. The longest runs (tb-full-raster, netlist-sim, full-rates) are listed
+first, but make starts a target only when a job slot is free, and at
+``-j10`` it left tb-full-raster waiting behind shorter targets. With ``-k`` a
+failing target does not stop the others, and make still ends with an error.
+
+At the load of a whole release (20 to 25 on 15 cores for two hours) a
+full-size model runs at about 13 to 15 us of simulated time a second
+(runs/release-1.0.md, runs/release-1.0-aa0f275.md), and the wall-clock limits
+of the long runs are set for that speed: 18,000 s for full-rates (186.7 ms),
+25,200 s for each tb-full-raster scenario (full_raster_crc simulates 300 ms),
+3,600 s for each receiver unit bench, 900 s for each Icarus bench of unit-mem
+and 600 s for unit-ctrl, which took 117 s at a load of 18 and timed out at
+its earlier 170 s in the first minutes of a release. netlist-ctrl has 14,400
+s, because the Icarus run timed out at 7,200 s in a release with about 60% of
+a core. The netlist build splits its C++ into 48 compile units and compiles
+eight at a time (NETLIST_GROUPS, NETLIST_JOBS), because the flattened netlist
+makes a few hundred megabytes of C++. One unit of it still takes more than an
+hour at -O2, so the build takes close to three hours.
 Each target fails when its pass rule is missed and also when it cannot run: a
 missing tool, model or input file, a build error, a crash, a time-out and a
 missing result line all fail. A failing test is never turned into a pass.

@@ -33,7 +33,7 @@ build packages and runs the test command:
 `make test` lints the RTL, runs every unit test, the planted-fault check and
 the short top-level testbench, synthesizes the full-size design and places,
 routes and packs it for the device. A clean run from an empty home folder
-took 37 minutes 29 seconds at 763c97c, with other runs on the machine, above
+took 51 minutes at f956888, with a release running on the machine, above
 the aim of twenty minutes (known issue 16).
 
 Runs outside CI:
@@ -43,9 +43,9 @@ Runs outside CI:
 | `make model` | Murphi model of the frame store protocol and its broken-rule mutants (needs the Debian package rumur) |
 | `make quality` | codec quality, line budgets and decode deadlines on the rendered frames |
 | `make pnr`, `make pnr-seeds` | full place and route on the committed seed, and on four seeds |
-| `make tb-full-raster` | the top-level testbench on full-size rasters: start-up, a CRC fault with return, a clock loss (three to six hours) |
+| `make tb-full-raster` | the top-level testbench on full-size rasters: start-up, a CRC fault with return, a clock loss (three to seven hours) |
 | `make tb-wide` | the telltale_row scenario on full-width lines (about 20 minutes) |
-| `make -k -j16 release` | `make test` and every release target: the above, out-of-context timing of the codec, memory and receiver units, the receiver's training seeds, the telltale netlist bench, full-raster output runs, the full scenario list, the four-state start-up check, netlist simulation, coverage and full-rate measurements |
+| `make -k -j14 release` | `make test` and every release target: the above, out-of-context timing of the codec, memory and receiver units, the receiver's training seeds, the telltale netlist bench, full-raster output runs, the full scenario list, the four-state start-up check, netlist simulation, coverage and full-rate measurements |
 
 ## Status
 
@@ -54,43 +54,48 @@ README was last brought up to date at the commit that changes it.
 
 ### Release 1.0
 
-The release tree is aa0f275. `make -k release` ran on a clean clone of it
-(runs/release-1.0.md). Its RTL, constraints and flow scripts are those of
-this commit. Later commits changed documents, run records and three release
-checks whose own files failed in the release: the netlist run's testbench
-files, the limit and exclusions of the coverage run, and the limit of make
-train-rx. Release 1.0 is not met in full. The checks marked fail below stand
-in the known issues with their causes.
+The release tree is a3e137d. `make -k -j14 release` ran on a clean clone of
+it (runs/release-1.0.md). Its RTL, constraints and flow settings are those of
+aa0f275, the tree of the first release run (runs/release-1.0-aa0f275.md),
+whose figures it repeats. Later commits change documents and run records,
+raise the limits of unit-ctrl and netlist-ctrl, and make three release checks
+stricter (the scenario runner, the planted faults and the coverage count),
+whose rules were applied by hand to the release's output. Release 1.0 is not
+met in full. The checks marked fail below stand in the known issues with
+their causes.
 
-| Check | Result on aa0f275 |
+| Check | Result on a3e137d |
 |---|---|
-| lint, unit tests, planted faults, CI scenarios, synthesis, pack (`make test`) | pass except unit-mem, whose two codec-core benches hit their 300 s limit under the release's load. Run again alone in the same checkout: 108 passed, 0 failed |
+| lint, unit tests, CI scenarios, synthesis, pack (`make test`) | pass except unit-ctrl, which timed out at its 170 s limit under the release's load; run again alone in the same checkout: 316 passed, 0 failed in 117 s. unit-rx 367 passed, unit-mem 108 passed, CI scenarios 7 of 7 |
+| planted faults (faults-ci) | fail in the release, because its baseline unit-ctrl timed out; run again in the same checkout: 3 caught, each by a failing check |
 | whole scenario list on the CI rasters (tb-full) | 34 of 34 passed, no known misses |
-| telltale_row on the full-width raster (tb-wide) | pass |
-| full-raster scenarios (tb-full-raster) | full_raster passed: 150 ms simulated in 9,073 s, the cluster aligned at 774.3 us and the HUD at 1,020.9 us, lanes centred 31.9 and 31.7 ms after alignment, live from 116.2 and 116.3 ms. full_raster_clock passed: 200 ms in 12,304 s, the link clocks stopped at 156.69 ms, hold from 166.23 and 166.33 ms with two lines fallen back to decoded lines. full_raster_crc was still running when this was written (known issue 2) |
-| full-rate run (full-rates) | fail, stopped by its 10,800 s limit at 168.8 of 186.7 ms simulated, about 15 us a second under the release's load, before the hold frames after the CRC fault. The output pixel clocks (46.6837 and 41.8367 MHz), line rates, live frame rates (59.9842 and 60.0068 Hz) and live latency at the pins (2.82 and 2.37 lines against 4.0) were in. It needs close to two hours on a quiet machine and passed on 6e5ea67 (runs/release-full-rates.md) |
+| telltale_row on the full-width raster (tb-wide) | pass: 32 slots of each panel on one line in live and in hold, no overrun, every touched row shown within 986.8 us (cluster) and 1,475.2 us (HUD) of its write, against a limit of one output frame and two lines (1,002.5 and 1,505.9 us on this raster) |
+| full-raster scenarios (tb-full-raster) | full_raster passed: 150 ms in 11,274 s, the cluster aligned at 774.3 us and the HUD at 1,020.9 us, lanes centred 31.9 and 31.7 ms after alignment, live from 116.2 and 116.3 ms. full_raster_clock passed: 200 ms in 14,555 s, the link clocks stopped at 156.69 ms, hold from 166.23 and 166.33 ms with two lines fallen back to decoded lines. full_raster_crc (300 ms) was still running when this was written (known issue 2) |
+| full-rate run (full-rates) | pass: 186.7 ms in 13,985 s. Output pixel clocks 46.6837 and 41.8367 MHz, line rates 44.888 and 29.883 kHz, live frame rates 59.9842 and 60.0068 Hz, live latency at the pins 2.82 and 2.37 lines against 4.0, hold frames after the CRC fault |
 | four-state start-up (xcheck) | pass, 26 outputs known from 64 cycles after reset |
-| netlist smoke test (netlist-sim) | fail, the build stopped on the tristate cell that synthesis leaves on cfg_program_n and then on the receiver probes of the testbench. Both fixed in the run's own files (ce3d20b, c726aa1) and built again from the release RTL. Its C++ compile had not ended after 3 hours, at 01:10, when this was written |
-| telltale netlist bench (netlist-ctrl) | pass, NETLIST PASS |
-| line coverage (coverage) | 97.3% of 4,065 RTL lines against 90%, after the cluster receiver bench, which hit its 600 s limit, was run again with 2,400 s and two stale exclusions were corrected (763c97c, 41351d2). The release run itself failed on the missing counts |
-| four seeds of place and route (pnr-seeds) | pass: seeds 1, 2 and 4 meet every clock and hold, seed 3 misses clk_codec at 90.56 MHz (runs/pnr-release-aa0f275.md) |
+| netlist smoke test (netlist-sim) | pass: live_pass on the synthesized netlist, 2,481.5 us simulated in 1,768.6 s, 10 live cluster and 6 live HUD frames, live from 1,086.8 and 1,338.2 us, no SRAM timing or control violation. The netlist build took 2 h 42 min |
+| telltale netlist bench (netlist-ctrl) | fail in the release, at its 7,200 s limit with about 60% of a core; run again alone in the same checkout: NETLIST PASS, 189,687 samples compared, 0 mismatches, in 1 h 27 min |
+| line coverage (coverage) | pass, 97.3% of 4,065 RTL lines against 90% |
+| four seeds of place and route (pnr-seeds) | pass: seeds 1, 2 and 4 meet every clock and hold, seed 3 misses clk_codec at 90.56 MHz (runs/pnr-release-a3e137d.md) |
 | multi-boot pack | every bitstream passes the pack check, the plain repack fails it |
 | output unit on full rasters (out-full) | 8 passed, 0 failed |
-| receiver budget benches (unit-rx-budget) | fail: train_budget and train_hud lose alignment with lanes 2 and 3 at the exact ends of their derived budget; skew_budget hit its 1,800 s limit under the load, and run again alone passed, 121 passed, 0 failed in 1,390 s |
-| receiver training seeds (train-rx) | fail on a limit of 120 line times that the script had kept. With the benches' limit of 176 (78466af): 32 of 33 seeds pass in 80.5 to 144.5 line times, and seed 22 does not fit the skew bench |
+| receiver budget benches (unit-rx-budget) | fail: train_budget and train_hud lose alignment with lanes 2 and 3 at the exact ends of their derived budget; skew_budget, hud_budget and hud_half_budget pass |
+| receiver training seeds (train-rx) | pass, 33 of 33 seeds in 80.5 to 144.5 line times against 176 |
 | out-of-context codec (ooc-codec) | fail, dec_slice.640 seed 2 at 139.16 MHz against 140, seven LUT levels against six |
 | out-of-context memory (ooc-mem) | fail, clk_sram 169.26 MHz against 175 on the CRC event merge |
 
-Clean CI runs from an empty home folder passed at aaa7006 (39 minutes 36 seconds) and at 763c97c (37 minutes 29 seconds), both while the release ran on the same machine.
+A clean CI run from an empty home folder passed at f956888 in 51 minutes
+(3,057 s) while the release ran on the same machine.
 
 ### Met
 
-- Timing on the device, release tree aa0f275 (runs/pnr-release-aa0f275.md):
-  seed 1 reaches clk_codec 114.60 MHz against 93.61, clk_sram 146.16 against
+- Timing on the device, release tree a3e137d (runs/pnr-release-a3e137d.md,
+  the same figures as aa0f275): seed 1 reaches clk_codec 114.60 MHz against 93.61, clk_sram 146.16 against
   131.01, clk_rx_cl 66.56 and clk_rx_hud 63.89 against 46.80 and 42.00,
   clk_out_cl 64.17 and clk_out_hud 66.18 against 46.80 and 42.00, with no
   hold violation and every crossing bound. Seeds 2 and 4 meet every clock as
-  well, and seed 3 misses clk_codec (known issue 12).
+  well, and seed 3 misses clk_codec (known issue 12). The output edge clocks
+  are not timed (known issue 26).
 - Resources (seed 1): 70,903 LUT4 (84%), 32,021 flip-flops, 744 LUT RAM
   blocks, 135 DP16KD, 10 MULT18X18D, 4 PLLs, 4 CLKDIVF, 132 ports. The
   requirements estimate 50,900 LUTs and 146 block RAMs.
@@ -113,14 +118,17 @@ Clean CI runs from an empty home folder passed at aaa7006 (39 minutes 36 seconds
   release). The guarded reboot request on cfg_program_n and the USERCODE
   read pass unit-ctrl (316 passed) and the scenario golden_reboot.
 - Receiver training: lanes 0 and 1 of every link are centred on their own
-  eyes by the record-line pattern, with guard probes on every record line;
+  eyes by the record-line pattern, with guard probes on both sides on every
+  record line at full size and on alternate sides on the CI rasters;
   the fast training searches all 16 PLL phases and counts only picture lines,
   so links with lanes 2 and 3 spread across most of their budget align
   promptly and stay aligned (runs/rx-training-closure.md). Reversed bit order
   and a swap of lanes 0 and 1 are caught and readable in CL_STATUS and
-  HUD_STATUS bits 16 to 18. unit-rx 367 passed in the release. rx_skew_budget,
-  rx_skew_beyond, rx_lane_drift, rx_clock_loss_sweep and rx_judge_edge pass
-  in the release list. On the CI rasters the first sweep takes about eight
+  HUD_STATUS bits 16 to 18. unit-rx 367 passed and train-rx 33 of 33 seeds
+  in the release. The scenarios rx_skew_budget, rx_skew_beyond,
+  rx_lane_drift, rx_clock_loss_sweep and judge_edge (file rx_judge_edge.txt)
+  pass in the release list. Lanes 2 and 3 at the exact ends of their budget
+  do not (known issue 1). On the CI rasters the first sweep takes about eight
   frames (runs/rx-sweep-restart.md).
 - Judged frames: the testbench judges a panel's frames from alignment when
   its lanes 0 and 1 lie within the derived clean offset of their
@@ -132,8 +140,9 @@ Clean CI runs from an empty home folder passed at aaa7006 (39 minutes 36 seconds
   stop committing or commit the wrong buffer fail live_pass
   (runs/tb-commit-prediction.md).
 - Telltales at full width: telltale_row puts all 32 slots of each panel on
-  one line of a full-width raster in live and in hold with no overrun (release
-  run; figures of its first run in runs/tb-telltale-row.md).
+  one line of a full-width raster in live and in hold with no overrun, and
+  every touched row is shown within one output frame and two lines of its
+  write (runs/release-1.0.md).
 - Codec quality on the 40 rendered tuning frames: mean PSNR 47.82 dB, minimum
   44.31 dB; held-out set 48.45 / 46.80 dB; every slice line within its budget;
   every line decoded before its deadline, with 1,067 codec clocks of slack
@@ -145,15 +154,21 @@ Clean CI runs from an empty home folder passed at aaa7006 (39 minutes 36 seconds
   CI run).
 - Four-state start-up: 26 control outputs known from 64 cycles after reset
   (xcheck in the release).
-- Planted faults: a pin-constraint, a codec and an overlay fault are each
-  caught in CI and in the release.
+- Planted faults: a pin-constraint, a codec and an overlay fault (faults-ci)
+  are each caught in CI and, run again after a time-out of the baseline, in
+  the release checkout. The whole table (make faults) is not part of the
+  release (known issue 30).
 - Concurrent requests: the Interface chapter states the outcome, or that the
   order is free, for every meeting of requests found in the RTL (Concurrent
   requests).
-- Primitive models: every choice of the sim/ecp5 models is compared with the
-  vendor's documents and the toolchain's files (Primitive models chapter).
+- Primitive models: the choices of the sim/ecp5 models are compared with the
+  vendor's documents that could be read and with the toolchain's files, and
+  the points they leave open are listed (Primitive models chapter; known
+  issues 4 and 27).
 - Design review: every finding of the plan, the landed design and the
-  closure has a row with its covering test in the Design review chapter.
+  closure has a row with its covering test in the Design review chapter. The
+  covers of C-01 (train_budget, train_hud), DR-10 (ooc-codec) and R-06
+  (ooc-mem) fail in the release, and the rows say so.
 
 Open (the known issues below give the reasons).
 
@@ -166,26 +181,32 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    Receiver chapter, Skew budget) the common eye is about one PLL phase step
    wide. The fast training then aligns (301.5 and 183.7 line times after
    rst_rx) but loses alignment again within 12 frames, and train_budget and
-   train_hud fail in make unit-rx-budget (runs/rx-training-closure.md, and the
-   release). The seeded draws of the scenarios keep lanes 2 and 3 within 0.8
-   ns (cluster) and 1.25 ns (HUD), where clock_loss_blanking (1.11 ns) and
-   record_bad (1.15 ns) pass.
-2. Release runs that did not pass on aa0f275 (runs/release-1.0.md): the
-   full-rate run (stopped by its three-hour limit under the load at 168.8 of
-   186.7 ms); the netlist smoke test (its build failed on aa0f275 and was
-   started again after fixes of its own files); full_raster_crc, still
-   running at the time of writing and needing about 5.5 hours at the
-   release's speed against its limit of five; ooc-codec and ooc-mem (issue 11); train_budget and
-   train_hud (issue 1); and, passing only when run again alone or with a
-   corrected limit, unit-mem, skew_budget, train-rx (seed 22 still fails,
-   issue 6) and coverage (issue 25).
+   train_hud fail in make unit-rx-budget (runs/rx-training-closure.md, and
+   both release runs). The seeded draws of the scenarios keep lanes 2 and 3
+   within 0.8 ns (cluster) and 1.25 ns (HUD), where clock_loss_blanking (1.11
+   ns) and record_bad (1.15 ns) pass, and rx_skew_budget puts them at half
+   their budget only.
+2. Release runs that did not pass on a3e137d (runs/release-1.0.md):
+   ooc-codec and ooc-mem (known issue 11), train_budget and train_hud (known
+   issue 1), and full_raster_crc, which was still running when this was
+   written (it passed on the earlier RTL of 6e5ea67, runs/tb-full-raster.md).
+   netlist-ctrl, unit-ctrl and, through its baseline, faults-ci timed out
+   under the release's load and passed when run again in the same checkout
+   (known issue 25).
 3. The receiver with the sweep was simulated at full size only in the
-   full-raster scenarios. In full_raster of the release the cluster aligned 774.3
-   us and the HUD 1,020.9 us after the start, and their lanes were centred
-   31.9 and 31.7 ms after alignment, about two frames, as the Receiver chapter
-   derives. The full_width bench was not run, and the worst-case training
-   times of the Receiver chapter (Training time: 662 and 561 CI line times,
-   12.6 and 17.0 ms at full size) are derived, not measured.
+   full-raster scenarios. In full_raster of the release the cluster aligned
+   774.3 us and the HUD 1,020.9 us after the start, and their lanes were
+   centred 31.9 and 31.7 ms after alignment, about two frames, as the Receiver
+   chapter derives. The worst-case training times of the Receiver chapter
+   (Training time: 662 and 561 CI line times, 12.6 and 17.0 ms at full size)
+   are derived, not measured. Not run (Receiver chapter, Verification): the
+   full_size and full_width unit benches to lanes_centred, a lane drifting on
+   the full raster, a drift faster than the guard can follow, a lane beyond
+   the budget in the unit bench, link B lanes 0 and 1 at 0.78 ns with the
+   clock tap at the very end of its window, a proof that the pipelined pick
+   chooses the same tap as the previous pick, the sweep in Icarus, a picture
+   without lane 3 edges and a training that starts just as vertical blanking
+   begins.
 4. The sweep moves a DELAYF tap every second clk_rx cycle, an assumed rate,
    since the vendor's limits on MOVE were not found. The vendor's DELAYF model
    acts on the falling MOVE edge with the direction of the previous move,
@@ -200,9 +221,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    and HUD_STATUS bits 16 to 18, but only the control unit test drives them;
    no top-level scenario reads them, so the bridge_top connections are not
    tested.
-6. make train-rx fails seed 22 of its 33 seeds: the pins of its drawn skews
-   span 2,995 ps, more than the skew bench can delay (one bit less the jitter,
-   2,953 ps), so the bench cannot run it. The other 32 seeds pass (78466af).
+6. On the CI rasters a record line probes one side of each swept lane only,
+   alternating, because the two probes do not fit in the cycles left after
+   the working check, so the CI rasters follow at most 12.5 ps of drift a
+   frame against 25 ps at full size (Receiver chapter, Guard probes).
+   rx_lane_drift drifts 12 ps a frame.
 7. The judged-frames rule of the testbench takes a 45 ps jitter peak for the
    PLL model's output from its loop, not from a measurement. It is decided
    once per panel for the whole run, so a drifting panel loses early judging
@@ -218,9 +241,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    probe the committed buffer and the latch, commits in the last output frame
    period of a run are not compared, and the corrupt command still picks its
    frame by the earlier rule.
-10. Coverage is line coverage only. The codec unit bench and the memory unit
-    tests (Icarus) add no counts, and rtl/codec/codec_params.vh is at 44.0%
-    (runs/release-coverage.md).
+10. Coverage is line coverage only (97.3% of 4,065 lines in the release).
+    The codec unit bench and the memory unit tests (Icarus) add no counts, and
+    rtl/codec/codec_params.vh is at 44.0% (runs/release-coverage.md).
 11. make ooc-codec fails its own limits: seven and nine LUT levels outside the
     decoder's loops against six (aba0e49), and two of four decoder seeds at
     width 640 at 139.16 and 139.24 MHz against its 140 MHz. make ooc-mem fails
@@ -230,11 +253,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     ns clock-to-output off the write FIFO's internal path, is not used. On the
     device clk_sram meets 131.01 MHz on every seed of the release.
 12. Seed 3 of the release place and route misses clk_codec at 90.56 MHz
-    against 93.61: the write pointer of the cluster slice 1 write FIFO and the
-    full flag of its encoder were placed apart, with 9.08 ns of routing on an
-    11.04 ns path (runs/pnr-release-aa0f275.md). The committed seed and seeds
-    2 and 4 meet it, so pnr-seeds passes, but nothing in the RTL keeps the two
-    together.
+    against 93.61. The path runs from the write pointer of the cluster slice 1
+    write FIFO through its level compare, across the die to two LUTs placed
+    beside the slice 3 encoder and back to a register of the slice 1 encoder's
+    word port, with 9.08 ns of routing on an 11.04 ns path
+    (runs/pnr-release-a3e137d.md). The logic of the two far LUTs was not
+    traced back to the RTL. The committed seed and seeds 2 and 4 meet the
+    clock, so pnr-seeds passes, but nothing in the RTL keeps the two together.
 13. The overlay's early line-buffer read merges a same-clock render write into
     the registered word. Its equivalence with the previous compositor was
     shown on three solver traces and the benches; the bounded proof was
@@ -251,14 +276,16 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     At the CI slice width most groups are reserve groups; telltale_row ran the
     codec at full slice width at the top level, with 8 hold frames per panel
     matched.
-16. A clean CI run from an empty home folder took 37 minutes 29 seconds at
-    763c97c, with the release running on the same machine, above the aim of
-    twenty, because the place and route and pack of the full design take about
-    20 minutes of it and the receiver's unit benches grew with the sweep.
+16. A clean CI run from an empty home folder took 51 minutes (3,057 s) at
+    f956888 and 37 minutes 29 seconds at 763c97c, both with a release running
+    on the same machine, above the aim of twenty. In the release's own
+    `make test` the synthesis took about 17 minutes and the full place and
+    route 43 minutes of the load, and the receiver's unit benches grew with
+    the sweep.
 17. Unit LUT counts exceed the estimates: each encoder about 4,960 LUTs
     against 3,500 and each decoder about 2,830 against 2,500 (aba0e49), the
     receivers about 2,400 more with the sweep, and the design 70,903 against
-    50,900 (runs/pnr-release-aa0f275.md). Nothing was padded or cut.
+    50,900 (runs/pnr-release-a3e137d.md). Nothing was padded or cut.
 18. The top-level lint leaves width and unused-signal warnings to the units'
     own lint targets.
 19. Assumed figures to confirm with the customer: the SoC link-clock tolerance
@@ -284,10 +311,40 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     store and the bound on sequence-number wrap are argued in the Memory
     chapter, not model-checked; the one-take-in-flight invariant is checked
     only in simulation.
-25. The release checks have wall-clock limits set on a quiet machine. Run at
-    make -j16 on 15 cores, unit-mem's codec-core benches (300 s) and the
-    skew_budget bench (1,800 s) timed out, and make started the longest runs
-    only once slots were free, so the release was stopped after 13 minutes and
-    started again at -j16 in the same checkout to get the full-raster runs
-    going. Some full-size runs then needed more than their limits (see issue
-    2).
+25. The wall-clock limits of the release checks were first set on a quiet
+    machine. In the first release run (-j16) unit-mem's codec-core benches,
+    skew_budget, the coverage bench of the cluster receiver and full-rates
+    timed out, and full_raster_crc needed more than its limit. The limits were
+    raised for the loaded speed before the release run of a3e137d (-j14, with
+    the full-size simulations at nice -10), where unit-ctrl (170 s) and
+    netlist-ctrl (7,200 s) still timed out and skew_budget took 3,443 s of its
+    3,600. The two limits were raised after the release. At that load a
+    full-size model ran at about 13 us of simulated time a second against
+    about 20 on a quieter machine.
+26. The output edge clocks (eclk_out_cl, eclk_out_hud) are constrained in the
+    LPF, but nextpnr reports no Fmax for them and the timing check does not
+    list them, so their paths into the ODDR71B cells are not timed (Top level
+    chapter).
+27. The order in which the device's ODDR71B sends its bits and the phase of
+    the forwarded SRAM clock from ODDRX1F were taken from the toolchain's
+    models. Nothing in the design can detect a reversed output bit order or an
+    in-phase SRAM clock, which would fail address hold by 0.60 ns, so both
+    need a check at bring-up. The receiver takes one bit as 122 DELAYF taps
+    and does not measure the tap size at training (Receiver chapter, Memory
+    chapter, Primitive models chapter).
+28. The four-state run covers reset, PLL start-up, the output rasters in hold
+    with black video, idle SRAM controllers and one SPI read, because the
+    receivers never align on its idle data lanes; live video, SRAM traffic and
+    telltales were not run in four-state simulation. Its testbench pulls the
+    SRAM parity pins up, so an undriven parity output would not show as
+    unknown there (runs/release-xcheck.md).
+29. The netlist simulation gives the SRAM pads no delays, so the SRAM model
+    does not see the pin timing of the I/O budget there, and the netlist
+    build does not probe the receivers' training status, the committed buffer
+    or the latch. Its C++ takes more than two hours to compile.
+30. The release runs only the three planted faults of faults-ci. The whole
+    table (make faults) is in no make target of the release, and rows 2, 6
+    and 7 have no catch recorded on the release tree. Three checks were made
+    stricter after the release (the scenario runner, the time-out rule of the
+    planted faults and the coverage count); their rules were applied by hand
+    to the release's output, not by the scripts themselves.

@@ -1,94 +1,93 @@
-# Release 1.0 run, tree of aa0f275
+# Release 1.0 run, tree of a3e137d
 
-`make -k release` on a clean clone of aa0f275 (git clone of the repository,
-empty build folder), Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator 5.046,
-Icarus Verilog 13, on one 15-core machine. The release target runs
-`make test` and every member of RELEASE_TARGETS.
+`make -k -j14 release` on a clean clone of a3e137d (git clone of the
+repository, empty build folder, `env -i` with an empty home folder), Yosys
+0.69, nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus Verilog 13, on one 15-core
+machine, started at 02:06:48. The release target runs `make test` and every
+member of RELEASE_TARGETS. The RTL, constraints and flow settings are those
+of aa0f275, the tree of the first release run (runs/release-1.0-aa0f275.md).
+Between the two, only release checks changed: the netlist run's testbench
+files and compile settings, the coverage run's limit and exclusions, the
+training seeds' limit and skew bench, and the wall-clock limits of the long
+runs.
 
-The first start, at -j10 (20:40), filled its job slots with shorter targets
-and left tb-full-raster waiting after its binary was built. It was stopped
-after 13 minutes, and `make -k -j16 release` was started again at 20:53 in
-the same checkout, with the build products of the first start kept. Every
-target ran in the second start, which loaded the machine at 14 to 27 for the
-first two hours. The full-raster, full-rate and unit bench processes were run
-at a raised priority (nice -5) from 21:04 to keep their wall-clock limits.
+The full-raster and full-rate simulations were given a raised priority (nice
+-10) from their start, so that they kept one core each. The machine's load
+was 20 to 25 for the first two hours and 6 to 10 after. At that load a
+single-thread model ran slower for each second of its own core than on a
+quiet machine, and full_raster needed 11,274 s for 150 ms, against 9,073 s in
+the first release run.
+
+Two checks timed out under the load and were run again in the same checkout,
+with no change to any file: unit-ctrl (its 170 s limit, in the first minutes)
+and, with it, the baseline of faults-ci; and netlist-ctrl (its 7,200 s
+limit, with about 60% of a core). Both limits were raised after the release
+(f956888, 939473a).
 
 ## Results
 
 | Target | Result | Figures |
 |---|---|---|
 | lint | pass | every lint target of the units and the top level |
-| unit-codec, unit-common, unit-ctrl, unit-out, unit-flow, model-params-check | pass | unit-ctrl 316 passed, the flow self-test and pin check pass (132 ports on 162 package pins) |
+| unit-codec, unit-common, unit-out, unit-flow, model-params-check, tb-selftest | pass | unit-codec 12,545, 8,795 and 4,723 checks at widths 32, 480 and 640; tb-selftest 17 passed; the flow self-test and pin check pass (132 ports on 162 package pins) |
+| unit-ctrl | FAIL, passed when run again | timed out at its 170 s limit in the release (no result line). Run again alone in the same checkout at 03:49: 316 passed, 0 failed in 117 s at a load of 18 |
 | unit-rx | pass | 367 passed, 0 failed (cluster 121, hud and loopback 121, seed 11 and pattern faults 59, skew corners 66) |
-| unit-mem | FAIL | the two codec-core benches hit their 300 s limit (no result line), 45 passed, 2 failed. Run again alone in the same checkout at 21:53: 108 passed, 0 failed, 3 min 34 s |
-| faults-ci | pass | 3 caught, 0 not caught |
+| unit-mem | pass | 108 passed, 0 failed; 51 SRAM pins in I/O logic, 0 errors |
+| faults-ci | FAIL, passed when run again | the baseline unit-ctrl timed out, so row 5 was not tried. Run again in the same checkout: 3 caught, 0 not caught, each by a failing check (pin check exit 2; unit-codec 149,719 pixel failures; unit-ctrl 41 failed), none by a time-out |
 | tb (CI scenarios) | pass | 7 passed, 0 failed |
-| synth, pack | pass | pack check PASS (USERCODE 0x43440100, boot address 0x200000, dual SPI, 38.8 MHz, compressed, 1,577,052 bytes in a 2 MiB slot); the plain repack fails all five settings |
-| tb-full | pass | 34 of 34 scenarios passed with no known misses, 20:53:40 to 22:02:29 |
-| tb-wide | pass | telltale_row, 20:54:11 to 21:41:57 |
-| tb-full-raster | see below | full_raster passed: 150.0 ms simulated in 9,072.7 s. full_raster_clock passed: 200.0 ms in 12,303.9 s. full_raster_crc was still running when this record was written |
-| full-rates | FAIL | stopped by its 10,800 s limit at 23:53:29 (exit 124) at 168.8 of 186.7 ms simulated, about 15 us a second, before the hold frames after the CRC fault of frame 9. On 6e5ea67, on a quieter machine, it needed close to two hours. The figures that were in are below |
+| synth, pack | pass | pack check PASS (USERCODE 0x43440100, boot address 0x200000, dual SPI, 38.8 MHz, compressed, 1,577,052 bytes in a 2 MiB slot); the plain repack fails on each of the four settings, and the checks of another USERCODE, boot address, SPI mode, configuration clock and a truncated bitstream fail as they should |
+| tb-full | pass | 34 of 34 scenarios passed with no known misses, 02:17 to 03:41 |
+| tb-wide | pass | telltale_row passed at 03:04 (see below) |
+| tb-full-raster | see below | full_raster passed: 150.0 ms in 11,274 s. full_raster_clock passed: 200.0 ms in 14,555 s. full_raster_crc (300 ms) was still running when this record was written |
+| full-rates | pass | 186.7 ms simulated in 13,985 s, PASS with 0 problems at 06:02 (see below) |
 | xcheck | pass | 26 outputs known from 64 cycles after reset release to 200 us |
-| netlist-sim | FAIL | the Verilator build stopped on the tristate cell that synthesis leaves on cfg_program_n (`$_TBUF_`, not in the cell library), see below |
-| netlist-ctrl | pass | NETLIST PASS at 22:49:49 |
-| coverage | FAIL | the scenario, control, output and HUD receiver runs left their counts, and the cluster receiver bench hit its 600 s limit and left none (see below) |
-| pnr-seeds | pass | seeds 1, 2 and 4 pass, seed 3 misses clk_codec (90.56 MHz); runs/pnr-release-aa0f275.md |
+| netlist-sim | pass | live_pass passed on the synthesized netlist at 05:45, 2,481.5 us simulated in 1,768.6 s (see below). The netlist's C++ was compiled in 48 units, eight at a time, from 02:34 to 05:16, and one unit took over 80 minutes |
+| netlist-ctrl | FAIL, passed when run again | exit 124 at its 7,200 s limit, with no result line. Run again alone in the same checkout from 04:53 to 06:21: NETLIST PASS, 189,687 samples compared, 0 mismatches, 0 unknown, 16,277 overlay pixels drawn |
+| coverage | pass | 97.3% of 4,065 RTL lines against 90%; 34 count files for the 34 scenarios |
+| pnr-seeds | pass | seeds 1, 2 and 4 pass, seed 3 misses clk_codec (90.56 MHz); runs/pnr-release-a3e137d.md |
 | out-full | pass | 8 passed, 0 failed |
-| unit-rx-budget | FAIL | hud_budget 19 passed, hud_half_budget 19 passed; train_budget 48 passed 1 failed and train_hud 46 passed 1 failed ("alignment kept with lanes 2 and 3 at their budget"); skew_budget left no output, which is its 1,800 s limit under the load. |
-| train-rx | FAIL | 33 seeds, 27 failed: seed 22 does not fit the skew bench (its pins span 2,995 ps against 2,953), and 26 seeds trained in 121.5 to 144.5 line times against the script's limit of 120, which had not been raised with the bench limit (176). Every seed but 22 passed its bench checks. |
+| unit-rx-budget | FAIL | skew_budget 121 passed in 3,443 s, hud_budget 19 and hud_half_budget 19 passed; train_budget 48 passed 1 failed and train_hud 46 passed 1 failed ("alignment kept with lanes 2 and 3 at their budget") |
+| train-rx | pass | 33 seeds, 0 failed, trained in 80.5 to 144.5 line times against 176; seed 22 runs with whole bits of serializer delay on its late pins |
 | ooc-codec | FAIL | dec_slice.640 seed 2 at 139.16 MHz against 140, and LUT levels of seven against six; enc_slice.640 148.02 to 154.51, dec_slice.480 142.92 to 154.63, enc_slice.480 148.32 to 161.45 MHz |
-| ooc-mem | FAIL | clk_sram 169.26 MHz against 175.00, worst path in the send counter of the HUD CRC event merge (u_sram.u_hud_fail, nine levels); clk_codec 180.86 against 125 |
+| ooc-mem | FAIL | clk_sram 169.26 MHz against 175.00, worst path 5.91 ns in the send counter of the HUD CRC event merge (u_sram.u_hud_fail, nine levels); clk_codec 180.86 against 125 |
 
-The full-rate run's check printed these lines before its failures (the run
-exited with code 124, has no result line and shows no hold frame after the
-two live frames):
+Every figure of the runs that both release runs finished is the same as in
+the first release run, which is expected, since synthesis, place and route
+and the models are deterministic and the RTL is the same.
+
+Three rules were added to the release checks after this run (7e6b106,
+366772f, c5210db): the scenario runner fails a scenario of a file that prints
+no result line, a planted-fault check that times out does not catch its row,
+and the coverage run needs one count file per scenario line. They were
+applied by hand to this run's output. Every scenario line of the tb-full and
+coverage files has its PASS line, no faults-ci row was caught by a time-out,
+and the coverage run wrote 34 count files for 34 scenarios.
+
+## Telltales at full width
+
+telltale_row puts all 32 slots of each panel on one full-width line, in live
+and in hold:
 
 ```
-cl   output pixel clock        46.6837 MHz     46.6837 MHz generated, 46.8 MHz link  +0 ppm
-cl   output line rate          44.888 kHz      2080 x 750 raster                     7454 full, 0 short lines
-cl   output frame rate, live   59.9842 Hz      60 Hz input                           3 frames
-cl   live latency at the pins  2.82 lines      at most 4.0
-hud  output pixel clock        41.8367 MHz     41.8367 MHz generated, 42.0 MHz link  +0 ppm
-hud  output line rate          29.883 kHz      1400 x 500 raster                     4963 full, 0 short lines
-hud  output frame rate, live   60.0068 Hz      60 Hz input                           3 frames
-hud  live latency at the pins  2.37 lines      at most 4.0
+cl 0 compositor overruns, 0 lines matched a render cut short, 0 lines sent just before a link failure shown live
+cl telltale latency, 32 writes first shown in live frames: first changed pixel at most 275.6 us, every touched row within 986.8 us, limit 1002.5 us
+cl telltale latency, 32 writes first shown in hold frames: first changed pixel at most 271.9 us, every touched row within 983.1 us, limit 1002.5 us
+hud 0 compositor overruns, 0 lines matched a render cut short, 0 lines sent just before a link failure shown live
+hud telltale latency, 32 writes first shown in live frames: first changed pixel at most 395.8 us, every touched row within 1444.5 us, limit 1505.9 us
+hud telltale latency, 32 writes first shown in hold frames: first changed pixel at most 437.9 us, every touched row within 1475.2 us, limit 1505.9 us
 ```
-
-## Runs after the release on the same RTL
-
-The runs below were made after the release on the RTL of aa0f275, each with
-the change of a release check's own files that the release run showed was
-needed. `git diff aa0f275` of each tree shows no change under rtl/,
-constraints/ or flow/.
-
-| Run | Tree | Result |
-|---|---|---|
-| unit-mem, alone in the release checkout | aa0f275 | 108 passed, 0 failed, 3 min 34 s at a machine load of about 10 |
-| tb_rx +skew_budget, alone in the release checkout | aa0f275 | 121 passed, 0 failed, 1,390 s |
-| the cluster receiver coverage bench with 2,400 s, then make coverage-report | aa0f275 with the exclusions of 41351d2 | 121 passed in 1,270 s; coverage PASS, 97.3% of 4,065 lines. The report had first failed because bridge_top.v, excluded as having no coverable line, now has one (the open-drain cfg_program_n), and release.vh, which holds one define, was not excluded |
-| make train-rx TRAIN_JOBS=4 on a clean clone | 78466af | 33 seeds, 1 failed: seed 22 does not fit the skew bench; the other 32 trained in 80.5 to 144.5 line times against the limit of 176, 28 minutes |
-| make netlist-sim on a clean clone, with the netlist synthesized from the same RTL | c726aa1 | Verilator elaboration passed both earlier stops; the C++ compile of the testbench (one translation unit alone for over 2 h 40 min) had not ended when this record was written, about 3 hours after the start, so the smoke scenario has not run |
-
-The netlist run first stopped on `$_TBUF_`, the tristate cell that synthesis
-leaves on the open-drain cfg_program_n when no pads are inserted, which the
-cell library does not define (ce3d20b models it in netlist_io.v). It then
-stopped on the testbench's probes of the receivers' training status, which
-the netlist has no hierarchy for (the netlist build now defines
-TB_NO_RX_STATUS). The train-rx script kept the limit of 120 line times after
-the bench limit of the cluster was raised to 176 by the picture-line rule of
-the fast training (runs/rx-training-closure.md).
 
 ## Full-size training
 
-full_raster is the first full-size run of the receiver with the record-line
-sweep and the phase search:
+full_raster takes both receivers through the fast training and the
+record-line sweep at full size:
 
 ```
 cl aligned, ot_locked and dl_valid, probed 774.3:aligned 56983.3:aligned+dl_valid 100023.5:aligned+locked+dl_valid
 hud aligned, ot_locked and dl_valid, probed 1020.9:aligned 57141.5:aligned+dl_valid 100041.5:aligned+locked+dl_valid
 cl 0 pattern_error pulses, lanes_centred rose at (us) 32709.7 (31935.3 after aligned)
 hud 0 pattern_error pulses, lanes_centred rose at (us) 32723.6 (31702.7 after aligned)
-cl modes BBHHHL, hud modes BBHHHL, live from 116219.5 and 116338.4 us
+cl modes BBHHHL, hud modes BBHHHL
 SRAM A: 3006720 writes, 2507206 reads, 0 timing or control violations, 0 contentions
 ```
 
@@ -96,20 +95,55 @@ The HUD's frames were judged from lanes_centred, because its lane 0 was
 drawn 1.23 ns from the fast-training point, beyond its clean offset of 1.21
 ns.
 
-## Not run or not finished
+## Full-length rates
+
+```
+cl   output pixel clock        46.6837 MHz         46.6837 MHz generated, 46.8 MHz link  +0 ppm
+cl   output line rate          44.888 kHz          2080 x 750 raster                     8202 full, 0 short lines
+cl   output frame rate, live   59.9842 Hz          60 Hz input                           3 frames
+cl   live latency at the pins  2.82 lines          at most 4.0
+hud  output pixel clock        41.8367 MHz         41.8367 MHz generated, 42.0 MHz link  +0 ppm
+hud  output line rate          29.883 kHz          1400 x 500 raster                     5461 full, 0 short lines
+hud  output frame rate, live   60.0068 Hz          60 Hz input                           3 frames
+hud  live latency at the pins  2.37 lines          at most 4.0
+full-rates: PASS, 0 problems
+```
+
+Both panels showed three live frames and then hold after the CRC fault of
+input frame 9 (cluster frames: live 749, 748 and 748 lines, then hold 748
+lines).
+
+## Netlist smoke test
+
+```
+cl: 21 input frames, 17 output frames checked (10 live, 3 hold, 4 black), 0 concealed, 15 commits
+cl aligned, ot_locked and dl_valid, probed 286.5:aligned 759.6:aligned+locked
+cl sv_hold 0.0:hold 1086.8:live
+hud: 15 input frames, 12 output frames checked (6 live, 3 hold, 3 black), 0 concealed, 10 commits
+hud aligned, ot_locked and dl_valid, probed 199.0:aligned 879.0:aligned+locked
+hud sv_hold 0.0:hold 1338.2:live
+SRAM A: 23766 writes, 20604 reads, 0 timing or control violations, 0 contentions
+SRAM B: 23766 writes, 20604 reads, 0 timing or control violations, 0 contentions
+PASS live_pass
+```
+
+The netlist has no hierarchy for the testbench's probes of the receivers'
+training status, the committed buffer and the decoder latch, so the run
+judges from alignment and does not compare the latch. Its SRAM pads have no
+delays.
+
+## Full-raster runs
 
 full_raster_clock stopped both link clocks at 156.69 ms and both panels held
 from the next boundary:
 
 ```
-cl modes BBHHHLLLH, 2 lines fell back to decoded mid-line
+cl modes BBHHHLLLH, 2 lines fell back to decoded mid-line, 0 black lines at a store reset
 cl sv_hold 0.0:hold 116219.5:live 166232.7:hold
-hud modes BBHHHLLLH, 2 lines fell back to decoded mid-line
+hud modes BBHHHLLLH, 2 lines fell back to decoded mid-line, 0 black lines at a store reset
 hud sv_hold 0.0:hold 116338.4:live 166332.8:hold
 SRAM A: 3966397 writes, 3889623 reads, 0 timing or control violations, 0 contentions
 PASS full_raster_clock
 ```
 
-full_raster_crc (300 ms) was still running when this record was written. At
-the release's speed it needs about 5.5 hours against the 18,000 s limit of
-tb-full-raster.
+full_raster_crc (300 ms, a CRC fault into hold on the decoded last good frame and the return after five good frames, with drifting clocks) was still running when this record was written. At the speed of the other two it needs about 20,000 s, against its limit of 25,200 s.

@@ -103,6 +103,7 @@ low in the netlist wrapper, so those harness logs are empty.
 ## Not checked
 
 The netlists of 4d52480 and later (the SPI slave's arming synchronizer, the
-SRAM pin reset copies and the decoder's 64-sample FIFO) were not simulated,
-because a build takes about three hours. The netlist's SRAM pads have no delays, so the SRAM model did not
+SRAM pin reset copies and the decoder's 64-sample FIFO) were not simulated
+here, because a build takes about three hours. The netlist of the release
+tree a3e137d passed live_pass in its release run (runs/release-1.0.md). The netlist's SRAM pads have no delays, so the SRAM model did not
 see the pin timing of the I/O budget there.
