@@ -185,7 +185,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    both release runs). The seeded draws of the scenarios keep lanes 2 and 3
    within 0.8 ns (cluster) and 1.25 ns (HUD), where clock_loss_blanking (1.11
    ns) and record_bad (1.15 ns) pass, and rx_skew_budget puts them at half
-   their budget only.
+   their budget only. In full_raster of the release the HUD's lanes 2 and 3
+   were drawn 1.24 ns either way and stayed aligned for the whole run.
 2. Release runs that did not pass on a3e137d (runs/release-1.0.md):
    ooc-codec and ooc-mem (known issue 11), train_budget and train_hud (known
    issue 1), and full_raster_crc, which was still running when this was
