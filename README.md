@@ -33,7 +33,7 @@ build packages and runs the test command:
 `make test` lints the RTL, runs every unit test, the planted-fault check and
 the short top-level testbench, synthesizes the full-size design and places,
 routes and packs it for the device. A clean run from an empty home folder
-took 51 minutes at f956888, with a release running on the machine, above
+took 42 minutes at d9b5452, with one other simulation on the machine, above
 the aim of twenty minutes (known issue 16).
 
 Runs outside CI:
@@ -84,8 +84,10 @@ their causes.
 | out-of-context codec (ooc-codec) | fail, dec_slice.640 seed 2 at 139.16 MHz against 140, seven LUT levels against six |
 | out-of-context memory (ooc-mem) | fail, clk_sram 169.26 MHz against 175 on the CRC event merge |
 
-A clean CI run from an empty home folder passed at f956888 in 51 minutes
-(3,057 s) while the release ran on the same machine.
+Clean CI runs from an empty home folder passed at f956888 in 51 minutes
+(3,057 s) while the release ran on the same machine, and at d9b5452 in 42
+minutes (2,552 s) with one full-size simulation running beside it. Later
+commits change documents only.
 
 ### Met
 
@@ -277,9 +279,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     At the CI slice width most groups are reserve groups; telltale_row ran the
     codec at full slice width at the top level, with 8 hold frames per panel
     matched.
-16. A clean CI run from an empty home folder took 51 minutes (3,057 s) at
-    f956888 and 37 minutes 29 seconds at 763c97c, both with a release running
-    on the same machine, above the aim of twenty. In the release's own
+16. A clean CI run from an empty home folder took 42 minutes (2,552 s) at
+    d9b5452 with one full-size simulation beside it, and 51 minutes at
+    f956888 with a release running, above the aim of twenty. In the release's own
     `make test` the synthesis took about 17 minutes and the full place and
     route 43 minutes of the load, and the receiver's unit benches grew with
     the sweep.
