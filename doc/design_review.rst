@@ -48,7 +48,7 @@ Findings on the plan
      - The verdict is issued at the end of the record line, period and
        vertical-total errors are charged to the frame that is starting, and the
        output boundary is the eighth blanking line.
-     - Frame store Murphi model (make model). Top-level scenarios crc_hold_return (CI), steady_commit (release) and full_raster_crc (full size, release list, passed on 6e5ea67 in runs/tb-full-raster.md, still running when runs/release-1.0.md was written). The slewing case, in which a commit after a boundary makes the writer skip one frame, is specified in the Memory chapter.
+     - Frame store Murphi model (make model). Top-level scenarios crc_hold_return (CI), steady_commit (release) and full_raster_crc (full size, release list, passed on the release tree a3e137d in runs/release-1.0.md). The slewing case, in which a commit after a boundary makes the writer skip one frame, is specified in the Memory chapter.
    * - DR-04
      - high
      - A PLL drop at input line 400 reset the codec and SRAM domains. The lost

@@ -705,9 +705,11 @@ the release scenarios have not all been run on one and the same design.
      - 0.28 to 1.38 lines at the pins in live video, line 0 lag 0.28 to 1.31
        lines (clock_loss_mid).
 
-The full-raster scenarios simulate about 20 us per second of one core, so
-full_raster takes about two hours and full_raster_crc about four. Their runs
-are recorded in runs/tb-full-raster.md.
+The full-raster scenarios simulate about 20 us per second of one core on a
+quiet machine and about 13 to 15 in a whole release, so full_raster takes
+two to three hours and full_raster_crc four to six (20,549 s in the release
+run of a3e137d). Their runs are recorded in runs/tb-full-raster.md and
+runs/release-1.0.md.
 
 The planted-fault run was tried twice. The pin check caught rows 3 and 6 and
 unit-codec caught row 4. Row 1 was not caught by unit-out and is now marked

@@ -70,7 +70,7 @@ their causes.
 | planted faults (faults-ci) | fail in the release, because its baseline unit-ctrl timed out; run again in the same checkout: 3 caught, each by a failing check |
 | whole scenario list on the CI rasters (tb-full) | 34 of 34 passed, no known misses |
 | telltale_row on the full-width raster (tb-wide) | pass: 32 slots of each panel on one line in live and in hold, no overrun, every touched row shown within 986.8 us (cluster) and 1,475.2 us (HUD) of its write, against a limit of one output frame and two lines (1,002.5 and 1,505.9 us on this raster) |
-| full-raster scenarios (tb-full-raster) | full_raster passed: 150 ms in 11,274 s, the cluster aligned at 774.3 us and the HUD at 1,020.9 us, lanes centred 31.9 and 31.7 ms after alignment, live from 116.2 and 116.3 ms. full_raster_clock passed: 200 ms in 14,555 s, the link clocks stopped at 156.69 ms, hold from 166.23 and 166.33 ms with two lines fallen back to decoded lines. full_raster_crc (300 ms) was still running when this was written (known issue 2) |
+| full-raster scenarios (tb-full-raster) | full_raster passed: 150 ms in 11,274 s, the cluster aligned at 774.3 us and the HUD at 1,020.9 us, lanes centred 31.9 and 31.7 ms after alignment, live from 116.2 and 116.3 ms. full_raster_clock passed: 200 ms in 14,555 s, the link clocks stopped at 156.69 ms, hold from 166.23 and 166.33 ms with two lines fallen back to decoded lines. full_raster_crc passed: 300 ms in 20,549 s, hold from 166.23 and 166.33 ms after the faulty record of input frame 10, live again from 249.57 and 249.69 ms after five good frames, every hold frame matched |
 | full-rate run (full-rates) | pass: 186.7 ms in 13,985 s. Output pixel clocks 46.6837 and 41.8367 MHz, line rates 44.888 and 29.883 kHz, live frame rates 59.9842 and 60.0068 Hz, live latency at the pins 2.82 and 2.37 lines against 4.0, hold frames after the CRC fault |
 | four-state start-up (xcheck) | pass, 26 outputs known from 64 cycles after reset |
 | netlist smoke test (netlist-sim) | pass: live_pass on the synthesized netlist, 2,481.5 us simulated in 1,768.6 s, 10 live cluster and 6 live HUD frames, live from 1,086.8 and 1,338.2 us, no SRAM timing or control violation. The netlist build took 2 h 42 min |
@@ -191,8 +191,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    were drawn 1.24 ns either way and stayed aligned for the whole run.
 2. Release runs that did not pass on a3e137d (runs/release-1.0.md):
    ooc-codec and ooc-mem (known issue 11), train_budget and train_hud (known
-   issue 1), and full_raster_crc, which was still running when this was
-   written (it passed on the earlier RTL of 6e5ea67, runs/tb-full-raster.md).
+   issue 1).
    netlist-ctrl, unit-ctrl and, through its baseline, faults-ci timed out
    under the release's load and passed when run again in the same checkout
    (known issue 25).

@@ -38,7 +38,7 @@ limit, with about 60% of a core). Both limits were raised after the release
 | synth, pack | pass | pack check PASS (USERCODE 0x43440100, boot address 0x200000, dual SPI, 38.8 MHz, compressed, 1,577,052 bytes in a 2 MiB slot); the plain repack fails on each of the four settings, and the checks of another USERCODE, boot address, SPI mode, configuration clock and a truncated bitstream fail as they should |
 | tb-full | pass | 34 of 34 scenarios passed with no known misses, 02:17 to 03:41 |
 | tb-wide | pass | telltale_row passed at 03:04 (see below) |
-| tb-full-raster | see below | full_raster passed: 150.0 ms in 11,274 s. full_raster_clock passed: 200.0 ms in 14,555 s. full_raster_crc (300 ms) was still running when this record was written |
+| tb-full-raster | pass | full_raster passed: 150.0 ms in 11,274 s. full_raster_clock passed: 200.0 ms in 14,555 s. full_raster_crc passed at 07:53: 300.0 ms in 20,549 s (see below) |
 | full-rates | pass | 186.7 ms simulated in 13,985 s, PASS with 0 problems at 06:02 (see below) |
 | xcheck | pass | 26 outputs known from 64 cycles after reset release to 200 us |
 | netlist-sim | pass | live_pass passed on the synthesized netlist at 05:45, 2,481.5 us simulated in 1,768.6 s (see below). The netlist's C++ was compiled in 48 units, eight at a time, from 02:34 to 05:16, and one unit took over 80 minutes |
@@ -146,4 +146,28 @@ SRAM A: 3966397 writes, 3889623 reads, 0 timing or control violations, 0 content
 PASS full_raster_clock
 ```
 
-full_raster_crc (300 ms, a CRC fault into hold on the decoded last good frame and the return after five good frames, with drifting clocks) was still running when this record was written. At the speed of the other two it needs about 20,000 s, against its limit of 25,200 s.
+full_raster_crc (300 ms: a CRC fault into hold on the decoded last good frame
+and the return after five good frames, with drifting clocks) passed at 07:53,
+300.0 ms simulated in 20,549 s, within its limit of 25,200 s. The faulty
+record of input frame 10 put both panels in hold from the next boundary, and
+both returned to live after five good frames:
+
+```
+cl: 19 input frames, 15 output frames checked (5 live, 8 hold, 2 black), 0 concealed, 13 commits
+cl modes BBHHHLLLHHHHHLL, 0 lines fell back to decoded mid-line, 0 black lines at a store reset
+cl 0 compositor overruns, 0 lines matched a render cut short, 0 lines sent just before a link failure shown live
+cl live latency 0.77 to 2.85 lines, line 0 lag 0.77 to 1.03 lines
+cl sv_hold 0.0:hold 116219.5:live 166232.7:hold 249573.2:live
+cl commit prediction: 11 commits and 2 skips as predicted, 1 frames either way, 1 output frames with two or more allowed frames, at most 8 branches, decoder latch -0.00 to 0.02 lines from the boundary at the pins
+hud: 18 input frames, 15 output frames checked (5 live, 8 hold, 2 black), 0 concealed, 13 commits
+hud live latency 0.39 to 2.93 lines, line 0 lag 0.39 to 1.07 lines
+hud sv_hold 0.0:hold 116338.4:live 166332.8:hold 249690.1:live
+cl random bits of the IDDR71B aperture model 84554 in 9 instances (g_link_b 46225 in 5, u_link_a 38329 in 4)
+hud random bits of the IDDR71B aperture model 14173 in 4 instances (u_link_a 14173 in 4)
+SRAM A: 7516800 writes, 7017286 reads, 0 timing or control violations, 0 contentions
+SRAM B: 7516800 writes, 7017286 reads, 0 timing or control violations, 0 contentions
+PASS full_raster_crc
+```
+
+With it the release's make ended at 07:53:42, 5 h 47 min after its start at
+02:06:48.
