@@ -394,9 +394,8 @@ except where the last column says otherwise.
        phases of a bit in bit-reversed order, whose first two are the old
        ones.
      - record_bad and clock_loss_blanking (release list), train_budget and
-       train_hud (make unit-rx-budget). At the exact ends of the derived
-       budget the link aligns but loses alignment again, and both benches
-       fail (runs/rx-training-closure.md).
+       train_hud (make unit-rx-budget), which align at the exact ends of the
+       derived budget and keep the alignment (runs/rx-training-closure.md).
    * - C-02
      - high
      - A blanking line tests lane 2 alone, because lane 3 bit 6 fails only
@@ -449,3 +448,16 @@ except where the last column says otherwise.
        HUD_STATUS bits 16 to 18, each bit synchronized on its own.
      - Control unit test, nine checks, seen to fail with the bits or the
        panels swapped. No top-level scenario reads the bits.
+   * - C-07
+     - medium
+     - The alignment check of train_budget and train_hud compared the count
+       of alignment losses with a variable that the good-frame task also
+       used for the verdict count, so both benches failed with no loss of
+       alignment, and lanes 2 and 3 were reported to miss the exact ends of
+       their budget.
+     - The check keeps the count of losses in a variable of its own and
+       prints the number of losses in the 14 frames after training.
+     - train_budget and train_hud (make unit-rx-budget) pass with no loss.
+       A scratch copy that moves lane 2 of the HUD 0.7 ns further after
+       training lost alignment and failed the check
+       (runs/rx-training-closure.md).

@@ -523,11 +523,10 @@ At full size every link therefore reaches aligned within one frame of the
 release of rst_rx wherever lanes 2 and 3 lie inside their budget. The bounds
 take every check at its longest. A failing check usually ends within one line,
 because a wrong word boundary or phase makes the line check see an HSYNC pulse
-of the wrong width or period. At the exact ends of the budget the link aligns
-but loses the alignment again within 12 frames (Skew budget). The worst case
-was not measured. With lanes 2 and 3 at the ends of their
-budget the unit benches train_budget and train_hud aligned 301.5 and 183.7 CI
-line times after the release of rst_rx (runs/rx-training-closure.md).
+of the wrong width or period. The worst case was not measured. With lanes 2
+and 3 at the exact ends of their budget the unit benches train_budget and
+train_hud aligned 301.5 and 183.7 CI line times after the release of rst_rx
+and kept the alignment (Skew budget, runs/rx-training-closure.md).
 
 .. list-table:: Training time by step, seed 11 skews, unit bench, us (line times)
    :header-rows: 1
@@ -971,13 +970,14 @@ link B lanes 0.8 ns either way from a clock lane on tap 8, where the figure
 toward the bottom of the range is 0.93 ns (see Verification). The worst case
 of link B, a clock tap at the very end of its window, was not simulated.
 
-Lanes 2 and 3 do not meet their budget at its exact ends. train_budget and
-train_hud put them 1.29 ns (cluster link A) and 1.45 ns (HUD) either way from
-their middle, where the common eye is about one PLL phase step wide. The fast
-training aligns there, 301.5 and 183.7 CI line times after the release of
-rst_rx, but loses the alignment again within 12 frames, and both benches fail
-in make unit-rx-budget (runs/rx-training-closure.md, runs/release-1.0.md).
-The scenario rx_skew_budget puts lanes 2 and 3 of link A and the HUD at half
+train_budget and train_hud put lanes 2 and 3 1.29 ns (cluster link A) and
+1.45 ns (HUD) either way from their middle, where the common eye is about one
+PLL phase step wide. The fast training aligns there, 301.5 and 183.7 CI line
+times after the release of rst_rx, and the link keeps its alignment with good
+frames for the 14 frames that follow (runs/rx-training-closure.md). Each
+bench places the phase grid of the PLL in one position against the common
+eye, so the other positions within half a phase step were not simulated. The
+scenario rx_skew_budget puts lanes 2 and 3 of link A and the HUD at half
 their budget only.
 
 The seeded draw of the top-level testbench keeps the middle of lanes 2 and 3

@@ -491,6 +491,7 @@ module rx_bench #(
 
     // losses of alignment outside rst_rx. +align_trace names the check that dropped it
     integer drops = 0;
+    integer drops_before;
     reg     align_trace = 1'b0;
     initial align_trace = $test$plusargs("align_trace");
 
@@ -982,9 +983,10 @@ module rx_bench #(
                 wait_centred(40, "lanes centred at the budget corners");
             good_verdicts_after(4, "good frames at the budget corners");
         end else if (SKEW_SET >= 7) begin
-            seen = drops;
+            drops_before = drops;
             good_verdicts_after(12, "good frames with lanes 2 and 3 at their budget");
-            check(drops == seen, "alignment kept with lanes 2 and 3 at their budget");
+            $display("%0s %0d losses of alignment in 14 frames after training", NAME, drops - drops_before);
+            check(drops == drops_before, "alignment kept with lanes 2 and 3 at their budget");
         end else if (SKEW_SET > 1)
             good_verdicts_after(4, "good frames at the skew corner");
         else if (SKEW_SET == 1 && $test$plusargs("link_up_only"))

@@ -42,19 +42,43 @@ line times plus one vertical blanking per link (176 CI line times).
 | tb_rx +hud +loopback | 115 passed | 121 passed |
 | tb_rx +skew_early +skew_late | 66 passed | 66 passed, trained in 128.5 and 137.5 line times |
 | tb_rx +skew_seed11 +pattern_faults | 59 passed | 59 passed, 125.4 to 139.5 line times |
-| tb_rx +train_budget (cluster link A lanes 2 and 3 at 1.29 ns either way) | no alignment in 11 minutes | aligned after 301.5 line times, alignment lost again within 12 frames, 48 passed, 1 failed |
-| tb_rx +train_hud (HUD lanes 2 and 3 at 1.45 ns either way) | not run | aligned after 183.7 line times, alignment lost again, 46 passed, 1 failed |
+| tb_rx +train_budget (cluster link A lanes 2 and 3 at 1.29 ns either way) | no alignment in 11 minutes | aligned after 301.5 line times, 48 passed, 1 failed (the check fault under Budget-end benches) |
+| tb_rx +train_hud (HUD lanes 2 and 3 at 1.45 ns either way) | not run | aligned after 183.7 line times, 46 passed, 1 failed (the check fault under Budget-end benches) |
 
 The scenarios ran side by side with run_scenarios.py on the CI-raster build
 (13 passed, 0 failed). With only the phase search, clock_loss_blanking still
 failed and the unit benches trained in 73.5 to 90.5 line times.
 
-## Not met
+## Budget-end benches
 
-At the exact ends of the derived budget of lanes 2 and 3 (1.29 ns cluster,
-1.45 ns HUD, either way from their middle) the common eye is about one phase
-step wide, the link aligns but does not keep its alignment for 12 frames, and
-train_budget and train_hud fail. These two benches are part of make
-unit-rx-budget (release), not of CI. The limits of 662 and 561 line times
-that they apply are the derived worst case of the Receiver chapter (Training
-time), which no run has measured.
+train_budget and train_hud failed their last check, "alignment kept with
+lanes 2 and 3 at their budget", in this record and in both release runs, and
+the failure was read as a loss of alignment. A monitor of link A's state,
+line checks and aligned, added to a scratch copy of the testbench, showed no
+failing line and no loss of alignment after training on the HUD. The check
+compared the loss count with the variable `seen`, which the good-frame task
+that runs just before it overwrites with the count of good verdicts, so it
+could never pass. The check now keeps its own count.
+
+Runs of the fixed bench on the RTL of a3e137d, one at a time beside other
+work (`build/rx/obj_tb/tb_rx +train_budget`, `+train_hud`):
+
+| Bench | Aligned after rst_rx | Lanes centred after rst_rx | Losses in 14 frames | Result |
+|---|---|---|---|---|
+| train_budget | 301.5 line times | 872.6 line times, taps A 61 61 B 77 68 | 0 | 49 passed, 0 failed, 596 s |
+| train_hud | 183.7 line times | 816.5 line times, taps A 64 64 | 0 | 47 passed, 0 failed, 599 s |
+
+A scratch copy of the bench that moves HUD lane 2 a further 0.7 ns after
+training lost alignment ("link A 0 bad lines 4"), printed one loss and
+failed the check, along with the verdict and picture checks of the frames
+that followed.
+
+Each bench places the PLL's phase grid in one position against the common
+eye of lanes 2 and 3, so the margin left at other positions within half a
+phase step was not simulated.
+
+## Not checked
+
+The limits of 662 and 561 line times that train_budget and train_hud apply
+are the derived worst case of the Receiver chapter (Training time), which no
+run has measured.
