@@ -447,7 +447,10 @@ except where the last column says otherwise.
      - The receivers' sticky pattern_fault bits are read in CL_STATUS and
        HUD_STATUS bits 16 to 18, each bit synchronized on its own.
      - Control unit test, nine checks, seen to fail with the bits or the
-       panels swapped. No top-level scenario reads the bits.
+       panels swapped. rx_bit_order and rx_lane_swap (CI) read both status
+       registers over SPI, clear before the first record line and with bit
+       17 or bit 18 set at the end, and fail with the two expected values
+       exchanged.
    * - C-07
      - medium
      - The alignment check of train_budget and train_hud compared the count

@@ -399,6 +399,12 @@ times are in microseconds after the sources start.
    * - reset domain us length_us; corrupt panel slice line word us
      - Domain reset (ctrl, codec, sram, out_cl, out_hud, rx_cl, rx_hud) and
        SRAM word corruption
+   * - spi_write us address value; reboot us; usercode_read us;
+       status_read panel us mask value
+     - A register write, the two reboot keys, a USERCODE read checked
+       against rtl/top/release.vh, and a read of CL_STATUS or HUD_STATUS
+       whose pattern_fault bits (18 to 16) under the mask must equal the
+       value
    * - require panel what [n]; commits panel from_us to_us; latency panel lines
      - End-of-run requirements (live, hold, black, concealed, checked,
        return, telltales), the commit check and the latency limit
@@ -476,7 +482,9 @@ times are in microseconds after the sources start.
      - release
    * - rx_bit_order, rx_lane_swap
      - Reversed bit order and a swap of lanes 0 and 1 on one link, caught and
-       reported by the pattern check, the panel never live
+       reported by the pattern check and in pattern_fault bits 17 and 18 of
+       CL_STATUS and HUD_STATUS over SPI (clear at 100 us), the panel never
+       live
      - R-03
      - CI
    * - rx_skew_budget

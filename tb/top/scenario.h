@@ -30,7 +30,7 @@ inline const std::map<std::string, int>& command_arity() {
         {"video_stop", 4}, {"icon", 3},       {"slot", 8},       {"slot_line", 9},        {"telltale_random", 4},
         {"reset", 3},      {"random_init", 1},      {"corrupt", 5},    {"require", 2},     {"commits", 3},     {"latency", 2},
         {"telltale_row", 5}, {"telltale_latency", 1},
-        {"spi_write", 3},  {"reboot", 1},     {"usercode_read", 1},
+        {"spi_write", 3},  {"reboot", 1},     {"usercode_read", 1}, {"status_read", 4},
         {"lane_skew", 4},  {"lane_drift", 6}, {"lane_swap", 5},   {"bit_reverse", 4}, {"beyond_budget", 1},
         {"pattern_errors", 2}, {"causes", 3},  {"centred", 1},     {"return_after", 2},
         {"recentred", 4},

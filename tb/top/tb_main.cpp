@@ -30,6 +30,7 @@ struct RegisterMap {
     uint32_t icon_base = 0x010000;
     uint32_t usercode = 0x000014;
     uint32_t reboot = 0x000018;
+    uint32_t status[2] = {0x000100, 0x000200};
     uint32_t reboot_key = 0x52424F54;
 };
 
@@ -630,6 +631,24 @@ private:
                                                usercode_));
                         });
                     }});
+                } else if (k == "status_read") {
+                    // pattern_fault, bits 18 to 16 of CL_STATUS or HUD_STATUS, against a mask and value
+                    uint32_t mask = uint32_t(std::stoul(a[2], nullptr, 0));
+                    uint32_t want = uint32_t(std::stoul(a[3], nullptr, 0));
+                    if (mask > 7 || (want & ~mask))
+                        return setup_error(fmt("line %d: status_read takes a mask and value of bits 18 to 16", c.line));
+                    for (int p : ps) {
+                        status_planned_++;
+                        actions_.push_back({at_us(a[1]), [this, p, mask, want] {
+                            spi_.read32(map_.status[p], now_, [this, p, mask, want](uint32_t value, Time done) {
+                                uint32_t fault = (value >> 16) & 7;
+                                status_log_.push_back(fmt(" %s %.1f:%08x", panel_name(p), done / 1e6, value));
+                                if ((fault & mask) != want)
+                                    fail_.fail(fmt("%s status read %08x at %.1f us, pattern_fault %u, expected %u under mask %u",
+                                                   panel_name(p), value, done / 1e6, fault, want, mask));
+                            });
+                        }});
+                    }
                 } else if (k == "require" || k == "commits" || k == "latency") {
                     checks_.push_back(c);
                     if (k == "latency")
@@ -1072,6 +1091,8 @@ private:
         // PROGRAMN released up to the second key, then held low to the end
         if (int(usercode_log_.size()) != usercode_planned_)
             fail_.fail(fmt("%zu of %d USERCODE reads completed", usercode_log_.size(), usercode_planned_));
+        if (int(status_log_.size()) != status_planned_)
+            fail_.fail(fmt("%zu of %d status reads completed", status_log_.size(), status_planned_));
         Time fall = -1;
         for (auto& e : program_n_log_) {
             if (e.second == 0 && fall < 0)
@@ -1235,6 +1256,9 @@ private:
             if (receiver_[p]->clock_errors())
                 std::printf("  %s output clock lane errors %d\n", panel_name(p), receiver_[p]->clock_errors());
         }
+        if (status_planned_)
+            std::printf("  status reads (panel us:value)%s\n",
+                        std::accumulate(status_log_.begin(), status_log_.end(), std::string()).c_str());
         if (usercode_planned_ || reboot_planned_) {
             std::string pin;
             for (auto& e : program_n_log_)
@@ -1305,11 +1329,13 @@ private:
     bool stopped_early_ = false;
     bool reboot_planned_ = false;
     int usercode_planned_ = 0;
+    int status_planned_ = 0;
     uint32_t usercode_ = 0;
     uint8_t program_n_q_ = 1;
     Time first_key_done_ = -1, second_key_done_ = -1;
     std::vector<std::pair<Time, uint8_t>> program_n_log_;
     std::vector<std::string> usercode_log_;
+    std::vector<std::string> status_log_;
     TrainingChecks training_;
     int frame_seen_[2] = {-1, -1};
     std::chrono::steady_clock::time_point heartbeat_ = std::chrono::steady_clock::now();
