@@ -22,7 +22,8 @@ all: test
 
 include $(sort $(wildcard mk/*.mk))
 
-test: lint unit tb synth pack
+# synthesis and the pack take the longest, so they start first
+test: synth pack lint unit tb
 
 lint: $(LINT_TARGETS)
 

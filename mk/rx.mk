@@ -19,7 +19,7 @@ $(RX_BUILD)/obj_tb/tb_rx: $(RX_TB) $(RX_RTL) $(RX_HDR) $(RX_COMMON) $(RX_PRIMS)
 	    -MAKEFLAGS "OPT_FAST=-O2" \
 	    --top-module tb_rx -Mdir $(RX_BUILD)/obj_tb -o tb_rx $(RX_TB) $(RX_RTL) $(RX_COMMON) $(RX_PRIMS)
 
-# benches in pairs of processes
+# ci benches side by side, budget benches in pairs
 unit-rx: $(RX_BUILD)/obj_tb/tb_rx
 	sh tb/rx/run_unit.sh $< $(RX_BUILD) ci
 

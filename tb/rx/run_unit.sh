@@ -20,6 +20,20 @@ run_one() {
     timeout 3600 "$binary" $1 > "$build/unit_$2.log" 2>&1 || status=1
 }
 
+# the ci benches all at once
+run_four() {
+    pids=""
+    for pair in "$@"; do
+        args=${pair%%:*}
+        name=${pair##*:}
+        timeout 3600 "$binary" $args > "$build/unit_$name.log" 2>&1 &
+        pids="$pids $!"
+    done
+    for pid in $pids; do
+        wait $pid || status=1
+    done
+}
+
 status=0
 # the budget corners need the first sweep over many frames, so they run at a release
 if [ "$group" = budget ]; then
@@ -29,8 +43,8 @@ if [ "$group" = budget ]; then
     run_one "+budget_hud +half_budget" hud_half_budget
 else
     names="cluster hud seed11 corners"
-    run_pair "+cluster" "+hud +loopback" cluster hud
-    run_pair "+skew_seed11 +pattern_faults" "+skew_early +skew_late" seed11 corners
+    run_four "+cluster:cluster" "+hud +loopback:hud" "+skew_seed11 +pattern_faults:seed11" \
+        "+skew_early +skew_late:corners"
 fi
 
 passed=0
