@@ -57,12 +57,14 @@ README was last brought up to date at the commit that changes it.
 The release tree is a3e137d. `make -k -j14 release` ran on a clean clone of
 it (runs/release-1.0.md). Its RTL, constraints and flow settings are those of
 aa0f275, the tree of the first release run (runs/release-1.0-aa0f275.md),
-whose figures it repeats. Later commits change documents and run records,
-raise the limits of unit-ctrl and netlist-ctrl, and make three release checks
-stricter (the scenario runner, the planted faults and the coverage count),
-whose rules were applied by hand to the release's output. Release 1.0 is not
-met in full. The checks marked fail below stand in the known issues with
-their causes.
+whose figures it repeats. Later commits change no RTL, constraint or flow
+setting. They change documents and run records, raise the limits of unit-ctrl
+and netlist-ctrl, make three release checks stricter (the scenario runner,
+the planted faults and the coverage count), whose rules were applied by hand
+to the release's output, mend the alignment check of the receiver's budget
+benches, add status reads to the CI scenarios rx_bit_order and rx_lane_swap,
+and reorder the CI jobs. Release 1.0 is not met in full. The two out-of-context
+checks marked fail below stand in the known issues with their causes.
 
 | Check | Result on a3e137d |
 |---|---|
@@ -79,7 +81,7 @@ their causes.
 | four seeds of place and route (pnr-seeds) | pass: seeds 1, 2 and 4 meet every clock and hold, seed 3 misses clk_codec at 90.56 MHz (runs/pnr-release-a3e137d.md) |
 | multi-boot pack | every bitstream passes the pack check, the plain repack fails it |
 | output unit on full rasters (out-full) | 8 passed, 0 failed |
-| receiver budget benches (unit-rx-budget) | fail: train_budget and train_hud lose alignment with lanes 2 and 3 at the exact ends of their derived budget; skew_budget, hud_budget and hud_half_budget pass |
+| receiver budget benches (unit-rx-budget) | fail in the release: train_budget and train_hud failed their alignment check, whose loss count a bench task overwrote, so it failed with no loss. With the check mended (22711dd) and the RTL unchanged, make unit-rx-budget passed: 255 passed, 0 failed in 2,431 s, train_budget and train_hud with no loss of alignment in the 14 frames after training (runs/rx-training-closure.md) |
 | receiver training seeds (train-rx) | pass, 33 of 33 seeds in 80.5 to 144.5 line times against 176 |
 | out-of-context codec (ooc-codec) | fail, dec_slice.640 seed 2 at 139.16 MHz against 140, seven LUT levels against six |
 | out-of-context memory (ooc-mem) | fail, clk_sram 169.26 MHz against 175 on the CRC event merge |
@@ -129,8 +131,10 @@ commits change documents only.
   HUD_STATUS bits 16 to 18. unit-rx 367 passed and train-rx 33 of 33 seeds
   in the release. The scenarios rx_skew_budget, rx_skew_beyond,
   rx_lane_drift, rx_clock_loss_sweep and judge_edge (file rx_judge_edge.txt)
-  pass in the release list. Lanes 2 and 3 at the exact ends of their budget
-  do not (known issue 1). On the CI rasters the first sweep takes about eight
+  pass in the release list. train_budget and train_hud put lanes 2 and 3 at
+  the exact ends of their budget, 1.29 ns (cluster) and 1.45 ns (HUD) either
+  way, align after 301.5 and 183.7 line times and keep the alignment
+  (runs/rx-training-closure.md). On the CI rasters the first sweep takes about eight
   frames (runs/rx-sweep-restart.md).
 - Judged frames: the testbench judges a panel's frames from alignment when
   its lanes 0 and 1 lie within the derived clean offset of their
@@ -169,8 +173,9 @@ commits change documents only.
   issues 4 and 27).
 - Design review: every finding of the plan, the landed design and the
   closure has a row with its covering test in the Design review chapter. The
-  covers of C-01 (train_budget, train_hud), DR-10 (ooc-codec) and R-06
-  (ooc-mem) fail in the release, and the rows say so.
+  covers of DR-10 (ooc-codec) and R-06 (ooc-mem) fail in the release, and
+  the rows say so. The cover of C-01 (train_budget, train_hud) failed in the
+  release through the bench fault of C-07 and passes with the check mended.
 
 Open (the known issues below give the reasons).
 
@@ -178,23 +183,23 @@ Open (the known issues below give the reasons).
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. At the exact ends of the derived budget of lanes 2 and 3 (1.29 ns on
-   cluster link A and 1.45 ns on the HUD, either way from their middle,
-   Receiver chapter, Skew budget) the common eye is about one PLL phase step
-   wide. The fast training then aligns (301.5 and 183.7 line times after
-   rst_rx) but loses alignment again within 12 frames, and train_budget and
-   train_hud fail in make unit-rx-budget (runs/rx-training-closure.md, and
-   both release runs). The seeded draws of the scenarios keep lanes 2 and 3
-   within 0.8 ns (cluster) and 1.25 ns (HUD), where clock_loss_blanking (1.11
-   ns) and record_bad (1.15 ns) pass, and rx_skew_budget puts them at half
-   their budget only. In full_raster of the release the HUD's lanes 2 and 3
-   were drawn 1.24 ns either way and stayed aligned for the whole run.
+1. Lanes 2 and 3 of link A and the HUD were simulated at the exact ends of
+   their derived budget only in the unit benches train_budget and train_hud,
+   each with one position of the PLL's phase grid against their common eye,
+   which is then about one phase step wide. Both failed in the two release
+   runs through a fault in their alignment check (design review C-07), not a
+   loss of alignment, and pass with the check mended (22711dd,
+   runs/rx-training-closure.md). The seeded draws of the scenarios keep
+   lanes 2 and 3 within 0.8 ns (cluster) and 1.25 ns (HUD), and
+   rx_skew_budget puts them at half their budget only. In full_raster of the
+   release the HUD's lanes 2 and 3 were drawn 1.24 ns either way and stayed
+   aligned for the whole run.
 2. Release runs that did not pass on a3e137d (runs/release-1.0.md):
-   ooc-codec and ooc-mem (known issue 11), train_budget and train_hud (known
-   issue 1).
-   netlist-ctrl, unit-ctrl and, through its baseline, faults-ci timed out
-   under the release's load and passed when run again in the same checkout
-   (known issue 25).
+   ooc-codec and ooc-mem (known issue 11). train_budget and train_hud failed
+   there through the bench fault of known issue 1 and passed on the same RTL
+   with the check mended. netlist-ctrl, unit-ctrl and, through its baseline,
+   faults-ci timed out under the release's load and passed when run again in
+   the same checkout (known issue 25).
 3. The receiver with the sweep was simulated at full size only in the
    full-raster scenarios. In full_raster of the release the cluster aligned
    774.3 us and the HUD 1,020.9 us after the start, and their lanes were
@@ -219,10 +224,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    the receivers' PLL feedback has no ECLKSYNCB in its path as the vendor's
    tool requires (Primitive models chapter). None was checked on hardware.
 5. A link swap, or a lane swap that involves lanes 2 and 3, is reported only
-   as a pattern mismatch. The sticky pattern_fault bits are read in CL_STATUS
-   and HUD_STATUS bits 16 to 18, but only the control unit test drives them;
-   no top-level scenario reads them, so the bridge_top connections are not
-   tested.
+   as a pattern mismatch. rx_bit_order and rx_lane_swap read the sticky
+   pattern_fault bits in CL_STATUS and HUD_STATUS over SPI (bit 17 or 18 set
+   at the end, clear at 100 us), on the CI raster only and not in the release
+   run, which predates the reads.
 6. On the CI rasters a record line probes one side of each swept lane only,
    alternating, because the two probes do not fit in the cycles left after
    the working check, so the CI rasters follow at most 12.5 ps of drift a

@@ -171,3 +171,18 @@ PASS full_raster_crc
 
 With it the release's make ended at 07:53:42, 5 h 47 min after its start at
 02:06:48.
+
+## After the release
+
+The receiver budget benches failed in this run through their own alignment
+check, which compared the loss count with a variable that the good-frame task
+overwrote. With the check mended (22711dd) and no RTL change, `make
+unit-rx-budget` ran again in a checkout of that commit beside other work:
+
+| Bench | Result |
+|---|---|
+| skew_budget | 121 passed, 0 failed, 1,473 s |
+| hud_budget, hud_half_budget | 19 and 19 passed |
+| train_budget | 49 passed, aligned after 301.5 line times, 0 losses of alignment in 14 frames |
+| train_hud | 47 passed, aligned after 183.7 line times, 0 losses of alignment in 14 frames |
+| unit-rx-budget | 255 passed, 0 failed in 2,431 s |
