@@ -306,12 +306,14 @@ measure it.
 Checks run
 ----------
 
-A place and route of the receiver pin test design (tb/rx/pins) with a DELAYF
-DEL_VALUE of 64 wrote ``IOLOGICA.DELAY.DEL_VALUE 1000000``,
-``IOLOGICA.IDDRXN.MODE IDDR71``, ``CLKDIV_L0.DIV 3.5`` and
-``DPHASE_SOURCE ENABLED`` into its configuration, and the same design with
-CLKDIVF DIV "4.0" stopped in packing with "Unsupported divider ratio '4.0'"
-(nextpnr-ecp5 0.11.1, LFE5U-85F, CABGA381, speed grade 8, in a scratch copy).
-The wrapper comments were read from ``ecppll -i 46.8 -o 163.8 --clkout1 163.8
---dynamic``, which chose the receiver's own dividers (CLKI_DIV 2, CLKFB_DIV 7,
-CLKOP_DIV 4, VCO 655.2 MHz). Nothing in this chapter was checked on hardware.
+``make pins-rx`` places and routes the receiver pin test design (tb/rx/pins)
+with a DELAYF DEL_VALUE of 64 and checks that its configuration holds
+``IOLOGICA.DELAY.DEL_VALUE 1000000``, ``IOLOGICA.IDDRXN.MODE IDDR71``,
+``CLKDIV_L0.DIV 3.5`` and ``DPHASE_SOURCE ENABLED``. The same design with
+CLKDIVF DIV "4.0" must stop in packing with "Unsupported divider ratio
+'4.0'", and ``ecppll -i 46.8 -o 163.8 --clkout1 163.8 --dynamic`` must choose
+the receiver's own dividers (CLKI_DIV 2, CLKFB_DIV 7, CLKOP_DIV 4 and
+CLKOS_DIV 4, VCO 655.2 MHz). With nextpnr-ecp5 0.11.1 for the LFE5U-85F,
+CABGA381, speed grade 8, every case passes, and a copy with a DEL_VALUE of 32
+fails on the first setting. The target is on the release list and ran after
+the release run. Nothing in this chapter was checked on hardware.

@@ -1183,6 +1183,13 @@ fails.
      - routed, PLL in the lower-left corner
    * - G3 also feeds an IDDR71B directly
      - refused as for A4
+   * - the A4 case with CLKDIVF DIV "4.0"
+     - refused: "Unsupported divider ratio '4.0'"
+
+The routed A4 case must also carry the DELAYF, IDDR71B, CLKDIVF and PLL
+settings that the primitive models assume in its configuration, and ecppll
+must choose the receiver's PLL dividers (Primitive models chapter, Checks
+run).
 
 A pin that feeds a PLL therefore cannot be captured as data, which is why link A
 and the HUD find their word boundary from the control bits.

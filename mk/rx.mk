@@ -37,7 +37,7 @@ train-rx: $(RX_BUILD)/obj_tb/tb_rx $(RX_BUILD)/seed_skews
 	mkdir -p $(RX_BUILD)/seeds
 	sh tb/rx/train_seeds.sh $(RX_BUILD)/obj_tb/tb_rx $(RX_BUILD)/seed_skews $(RX_BUILD)/seeds $(TB_SCEN) $(TRAIN_JOBS)
 
-RELEASE_TARGETS += train-rx unit-rx-budget
+RELEASE_TARGETS += train-rx unit-rx-budget pins-rx
 
 lint-rx:
 	$(VERILATOR) --lint-only $(RX_LINT) $(RX_VFLAGS) tb/rx/lint.vlt --top-module rx_panel -GDUAL=1 \

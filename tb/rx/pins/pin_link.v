@@ -1,5 +1,6 @@
 // CLOCK_AS_DATA also captures the link clock pin with IDDR71B,
-// LOWER_LEFT places the PLL at the lower-left corner
+// LOWER_LEFT places the PLL at the lower-left corner, DIVIDE_FOUR
+// asks CLKDIVF for a ratio that the device lacks
 module pin_link (
     input  wire       link_clk,
     input  wire [1:0] link_data,
@@ -25,7 +26,11 @@ module pin_link (
     );
 
     ECLKSYNCB u_eclk (.ECLKI(clk_edge_pll), .STOP(1'b0), .ECLKO(clk_edge));
+`ifdef DIVIDE_FOUR
+    CLKDIVF #(.DIV("4.0")) u_div (.CLKI(clk_edge), .RST(~lock), .ALIGNWD(1'b0), .CDIVX(clk_word));
+`else
     CLKDIVF #(.DIV("3.5")) u_div (.CLKI(clk_edge), .RST(~lock), .ALIGNWD(1'b0), .CDIVX(clk_word));
+`endif
 
 `ifdef CLOCK_AS_DATA
     wire [1:0] lanes = {link_data[0], link_clk};
@@ -42,7 +47,9 @@ module pin_link (
 `ifdef NO_DELAY
             assign delayed = lanes[lane];
 `else
-            DELAYF u_delay (.A(lanes[lane]), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0), .Z(delayed));
+            DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(64)) u_delay (
+                .A(lanes[lane]), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0), .Z(delayed)
+            );
 `endif
             IDDR71B u_iddr (
                 .D(delayed), .SCLK(clk_word), .ECLK(clk_edge), .RST(~lock), .ALIGNWD(1'b0),
