@@ -339,8 +339,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     need a check at bring-up. The receiver takes one bit as 122 DELAYF taps
     and does not measure the tap size at training (Receiver chapter, Memory
     chapter, Primitive models chapter). The toolchain checks of the Primitive
-    models chapter (Checks run) were run once in a scratch copy and have no
-    make target.
+    models chapter (Checks run) are in make pins-rx, which is on the release
+    list since after the release run and passed when run alone.
 28. The four-state run covers reset, PLL start-up, the output rasters in hold
     with black video, idle SRAM controllers and one SPI read, because the
     receivers never align on its idle data lanes; live video, SRAM traffic and
