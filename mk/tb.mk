@@ -93,7 +93,7 @@ tb-full-raster: tb-selftest $(TB_DIR)/full/tb_bridge
 
 # planted faults, each in its own copy of the tree
 faults:
-	python3 scripts/plant_faults.py --apply --table tests/faults.tsv --work $(TB_DIR)/faults
+	python3 scripts/plant_faults.py --apply --table tests/faults.tsv --work $(TB_DIR)/faults --timeout 3600
 
 # the ci share: one constraint and two rtl faults, each against its first check
 FAULTS_CI_ROWS := 3,4,5
