@@ -258,15 +258,25 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     on the send counter of the CRC event merge (u_sram.u_hud_fail, nine
     levels), and the DP16KD output register, which would take the RAM's 4.26
     ns clock-to-output off the write FIFO's internal path, is not used. On the
-    device clk_sram meets 131.01 MHz on every seed of the release.
+    device clk_sram meets 131.01 MHz on every seed of the release. A candidate
+    change after the release (runs/candidate-mem-timing.patch, not applied to
+    the tree) registers the merge's send and reaches 176.12 MHz on seed 1 of
+    make ooc-mem, 170.62 on a side run of seed 2 on a write FIFO's output stage
+    and 182.65 on seed 3 (runs/ooc-mem.md). Adopting it needs a new release
+    run.
 12. Seed 3 of the release place and route misses clk_codec at 90.56 MHz
     against 93.61. The path runs from the write pointer of the cluster slice 1
     write FIFO through its level compare, across the die to two LUTs placed
     beside the slice 3 encoder and back to a register of the slice 1 encoder's
     word port, with 9.08 ns of routing on an 11.04 ns path
-    (runs/pnr-release-a3e137d.md). The logic of the two far LUTs was not
-    traced back to the RTL. The committed seed and seeds 2 and 4 meet the
-    clock, so pnr-seeds passes, but nothing in the RTL keeps the two together.
+    (runs/pnr-release-a3e137d.md). A trace of the netlist after the release
+    found the writer's room compares and the panel's combinational emptiness
+    OR over every slice on one-clock paths from each FIFO pointer. The
+    committed seed and seeds 2 and 4 meet the clock, so pnr-seeds passes. The
+    candidate change of known issue 11 registers those flags beside each FIFO,
+    and with it seeds 1 and 3 of the full design reach clk_codec 108.01 and
+    104.52 MHz and meet every clock and hold; seeds 2 and 4 were not run
+    (runs/pnr-fifo-empty.md).
 13. The overlay's early line-buffer read merges a same-clock render write into
     the registered word. Its equivalence with the previous compositor was
     shown on three solver traces and the benches; the bounded proof was

@@ -123,3 +123,83 @@ which gave the clocks in an LPF file, stopped in nextpnr with "IO 'status[9]'
 is unconstrained in LPF" and failed on the exit code and the missing
 frequency and path lines, and a scratch copy of the clock script with
 clk_sram at 400 MHz failed with "clk_sram: 179.02 MHz misses 400.00 MHz".
+
+## CRC event merge, release tree a3e137d
+
+The fix below is a candidate change, not part of release 1.0. It is in
+runs/candidate-mem-timing.patch (with the registered FIFO empty flags of
+runs/pnr-fifo-empty.md), made with git diff against the release RTL, and the
+repository's RTL is still that of the release.
+
+On the release tree `make ooc-mem` failed with clk_sram at 169.26 MHz
+against 175 MHz. The worst path, 5.91 ns and nine logic levels, lay inside
+`mem_pulse_merge` of the HUD fail events (`u_sram.u_hud_fail`). There `send`
+was formed from the compares `gap == 0` and `owed != 0`, and it fed the
+adder of `owed_next` and its saturation back into `owed` in the same clock:
+
+    Info:   clk-to-q  0.40  0.40 Source u_sram.u_hud_fail.send_LUT4_D_Z_CCU2C_B1_CIN_TRELLIS_FF_Q.Q
+    Info:      logic  0.18  3.04 Source u_sram.u_hud_fail.send_LUT4_Z.F
+    Info:      logic  0.35  4.54 Source u_sram.u_hud_fail.send_LUT4_D_Z_CCU2C_B1$CCU2_COMB1.FCO
+    Info:      setup  0.00  5.91 Source u_sram.u_hud_fail.send_LUT4_D_Z_CCU2C_B1_A1_LUT4_Z_D_TRELLIS_FF_Q.DI
+    Info: 2.03 ns logic, 3.87 ns routing
+
+Seeds 2 and 3 of the same netlist, run as side runs, missed on the same
+logic (the HUD retry and the cluster retry merges, nine levels each).
+
+The merge now keeps every path inside one wide LUT. The send is the AND of
+two registers, `owed_any` (count nonzero) and `gap_done` (spacing over). The
+inputs and the send are registered together as a two-bit step of the count
+(+2, +1, 0 or -1), and the count and `owed_any` are formed from the count
+and that step only. The count therefore takes a send one clock after it is
+made, which the 16-clock spacing covers. An event that finds the merge idle
+leaves three SRAM clocks later, two more than before. The behaviour is
+otherwise unchanged: every event counted once, pulses at least 16 SRAM clocks
+apart, saturation at 15 and owed events lost at `rst_sram`. The merge holds 13
+register bits instead of 9. In the synthesized wrapper its longest path between
+flip-flops is a LUT4, a PFUMX and an L6MUX21, against eight cells with a
+carry chain before.
+
+The same netlist was placed and routed by `make ooc-mem` (seed 1) and, as
+side runs, by nextpnr with the same options and `--seed 2` and `--seed 3`.
+The side runs of the release netlist used the same commands on a netlist
+synthesized from the release RTL.
+
+| Seed | clk_sram before (MHz) | clk_sram after (MHz) | clk_codec before (MHz) | clk_codec after (MHz) |
+|---|---|---|---|---|
+| 1 (`make ooc-mem`) | 169.26 (fail) | 176.12 | 180.86 | 175.93 |
+| 2 (side run) | 168.04 (fail) | 170.62 (fail) | 180.34 | 186.43 |
+| 3 (side run) | 167.06 (fail) | 182.65 | 186.22 | 188.54 |
+
+| | Before | After |
+|---|---|---|
+| TRELLIS_FF | 3,706 | 3,730 |
+| LUT4, PFUMX, L6MUX21 | 2,088, 165, 0 | 2,153, 192, 9 |
+| CCU2C | 476 | 464 |
+| DP16KD | 12 | 12 |
+
+No merge path is the limiting path on any of the three seeds. On seeds 1 and
+2 the limit is now the output stage of a write FIFO (`async_fifo`,
+`OUTPUT_STAGE`), where `fetch` (`held < AHEAD` and `fptr != wptr_r`) feeds the
+11-bit increment of `fptr` in one clock, 14 cells with the carry chain:
+
+    Info:   clk-to-q  0.40  0.40 Source u_sram.g_hud_fifo[0].u_fifo.g_stage.fptr_TRELLIS_FF_Q_5.Q
+    Info:      logic  0.18  3.95 Source u_sram.g_hud_fifo[0].u_fifo.g_stage.fetch_LUT4_Z.F
+    Info:      logic  0.33  5.74 Source u_sram.g_hud_fifo[0].u_fifo.g_stage.fetch_CCU2C_A0_S1_CCU2C_S0$CCU2_COMB0.F
+    Info:      setup  0.00  5.86 Source u_sram.g_hud_fifo[0].u_fifo.g_sync[10].u_w2r.q_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.DI
+    Info: 1.84 ns logic, 4.02 ns routing
+
+On seed 3 it is a write FIFO's block RAM output into the output stage
+register, no logic (5.47 ns). Seed 2 therefore still misses 175 MHz by 2.5%,
+on that FIFO path, which was not changed here. Seed 1 passes with 0.6%
+margin, within the spread between seeds.
+
+Commands:
+
+    make BUILD=build ooc-mem
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --threads 1 --seed 2 \
+        --placer static --router router2 --pre-pack tests/cases/mem/mem_ooc_clocks.py \
+        --json build/mem/ooc/mem.json --report <folder>/report.json -l <folder>/pnr.log -q
+    python3 tb/mem/ooc_report.py <folder>/pnr.log <folder>/rc tests/cases/mem/mem_ooc_clocks.py
+
+The unit bench checks the merge (Memory chapter, Verification). Not done:
+seed 4 of the wrapper, and a fix of the FIFO output stage path of seed 2.
