@@ -239,7 +239,7 @@ Decoder
      - the Y sample, then the Co and Cg samples, sign-extended
    * - sample FIFO
      - any
-     - 32 entries of three samples and the two shifts
+     - 64 entries of three samples and the two shifts
    * - prediction loop
      - 2
      - MED prediction, then reconstruction (see Two-clock loops)
@@ -374,7 +374,7 @@ Storage
      - WIDTH/2 x 16 bits
      - DP16KD by inference, one block
    * - decoder sample FIFO
-     - 32 x 35 bits
+     - 64 x 35 bits
      - LUT RAM
 
 The line RAM has one write port and one read port. The read runs one pixel

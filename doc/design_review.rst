@@ -104,7 +104,7 @@ Findings on the plan
        loops.
      - One pixel every two codec clocks, with loops that may span two cycles,
        closed at 93.6 MHz.
-     - Out-of-context timing of the decoder inside a registered harness (make ooc-codec), which fails in the release with dec_slice.640 seed 2 at 139.16 MHz against 140 and seven LUT levels against six, dec_slice.480 reaching 142.92 to 154.63 MHz (runs/release-1.0.md). The complete place and route (runs/pnr-closure2.md) and the model's deadline report (runs/quality-tuned.md) also cover it.
+     - Out-of-context timing of the decoder inside a registered harness (make ooc-codec), which fails in the release with dec_slice.640 seed 2 at 139.16 MHz against 140 and seven LUT levels against six, dec_slice.480 reaching 142.92 to 154.63 MHz (runs/release-1.0.md). A candidate change kept outside the release RTL passes it on every seed, dec_slice 147.82 to 163.99 MHz with at most six levels (runs/ooc-codec-closure.md, Candidate change after the release). The complete place and route (runs/pnr-closure2.md) and the model's deadline report (runs/quality-tuned.md) also cover it.
 
 Cases found later
 -----------------
@@ -293,7 +293,7 @@ was eased.
      - runs/pnr-closure4.md (seeds 1 to 3 pass), unit tests, domain_resets
        and store_reset, and the release place and route (clk_sram met on all
        four seeds, runs/pnr-release-aa0f275.md). make ooc-mem fails in the
-       release, clk_sram at 169.26 MHz against its 175 MHz (runs/release-1.0.md).
+       release, clk_sram at 169.26 MHz against its 175 MHz (runs/release-1.0.md). A candidate change kept outside the release RTL reaches 176.12 MHz on seed 1 (runs/ooc-mem.md).
    * - R-07
      - medium
      - The primitive models chose the IDDRX71B and ODDRX71B bit order,

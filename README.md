@@ -251,9 +251,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 10. Coverage is line coverage only (97.3% of 4,065 lines in the release).
     The codec unit bench and the memory unit tests (Icarus) add no counts, and
     rtl/codec/codec_params.vh is at 44.0% (runs/release-coverage.md).
-11. make ooc-codec fails its own limits: seven and nine LUT levels outside the
-    decoder's loops against six (aba0e49), and two of four decoder seeds at
-    width 640 at 139.16 and 139.24 MHz against its 140 MHz. make ooc-mem fails
+11. make ooc-codec fails its own limits in the release: seven LUT levels on
+    13 decoder register groups outside the loops against six, and two of four
+    decoder seeds at width 640 at 139.16 and 139.24 MHz against its 140 MHz.
+    A candidate change after the release (runs/candidate-codec-timing.patch,
+    not applied to the tree) forms both outcomes of the decoder's pixel step
+    ahead, registers the ring-load tests and flattens the header parse, and
+    passes on every seed (dec_slice 147.82 to 163.99 MHz, at most six levels,
+    unit-codec and unit-mem passing, runs/ooc-codec-closure.md). make ooc-mem fails
     on seed 1 with clk_sram at 169.26 MHz against 175 (a third above 131.01),
     on the send counter of the CRC event merge (u_sram.u_hud_fail, nine
     levels), and the DP16KD output register, which would take the RAM's 4.26

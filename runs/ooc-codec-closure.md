@@ -243,3 +243,167 @@ from a sweep of the decoder alone after its last change, and the encoder
 rows from a sweep of the encoder alone after its last change. The two units
 share only codec_rate.v, which did not change between the two sweeps. nextpnr with
 `--threads 1` used up to two cores, so the runs were sequential.
+
+## Candidate change after the release
+
+The changes of this section are a candidate change, not part of release 1.0.
+They are in runs/candidate-codec-timing.patch, made with git diff against the
+release RTL and applied with `git apply`. The repository's RTL is still that
+of the release, and adopting the change needs the whole release run again.
+
+On the release tree (rtl/codec of a3e137d) `make ooc-codec` failed for two
+reasons. dec_slice at WIDTH 640 reached 139.16 MHz on seed 2 and 139.24 MHz
+on seed 4 against 140 MHz, and `tb/codec/ooc_levels.py` counted 7 LUT levels
+on 13 register groups of the decoder outside the prediction loops at each
+width, against its limit of 6. The encoder met both. With the candidate
+applied, the level-count miss of the section above is gone. The changes are in
+rtl/codec/dec_slice.v and in the compares of rtl/codec/codec_rate.v, which
+the encoder shares. The decoder's latency did not change (pixel k at 54 + 2k
+clocks after line_start, 1,013 and 1,333 clocks a line at WIDTH 480 and 640).
+
+### Causes
+
+Seeds 2 and 4 at WIDTH 640 failed on the pixel step of the unpacking loop.
+The compare of the bit count with the group's bits per pixel decided
+pixel_go, pixel_go chose the amount consumed, and that amount went through
+the adders of the pointer and the bit count:
+
+    clk-to-q  0.40  0.40 Source slice.n_sum_TRELLIS_FF_Q_3.Q
+    logic     0.33  2.19 Source $nextpnr_CCU2C_71$CCU2_COMB0.F
+    logic     0.18  3.48 Source slice.slot_LUT4_C_D_LUT4_Z.F
+    logic     0.18  4.93 Source slice.ptr_TRELLIS_FF_Q_DI_CCU2C_S1_2_A0_LUT4_Z.F
+    logic     0.33  7.07 Source slice.ptr_..._CCU2C_B0_S1_CCU2C_S0$CCU2_COMB0.F
+    setup     0.00  7.19 Source slice.avail_TRELLIS_FF_Q_6.DI
+    2.77 ns logic, 4.41 ns routing
+
+The ring load hung on the same decision. Its room test subtracted the freed
+words from the held count in carry chains behind pixel_go, and the load
+enable also compared the 9-bit load index with the stored-word count. The
+level count named three more causes. The header parse selected the third
+size code and the header length through a one-hot decode of the third
+code's place, which synthesis maps as chains of muxes (7 levels from the
+window). In codec_rate.v each greater-than became a carry chain and an
+equality tree of the same operands, and the step choice and the reserve test
+sat behind both (7 levels from the bits used and from the room). The escape
+size of each code was limited to the step's range in the size clock, in
+front of the size sum.
+
+### Fixes
+
+1. Unpacker and rate control. The pointer, the bit count and the held-word
+   count are formed for both outcomes of the pixel step, and pixel_go only
+   selects among them. pixel_go lost its reserve term, because a reserve
+   group has no bits per pixel. The room for a load after 0, 1 or 2 freed
+   words is a 16-entry table of the held count and the word in flight. The
+   load index compare became two registers (a stored word waiting, the line
+   fully loaded) made one clock ahead for both outcomes of the load. Every
+   compare of rate control is written as a less-than. The escape sizes are
+   limited in the parse at each place a code can start, and the sizes are
+   selected by a balanced mux on the prefix bits.
+2. Line RAM reads. After step 1 every worst path was a block RAM read
+   (4.26 ns clock to output) through two LUTs, the zero of the first line and
+   the load select, into the registers above (WIDTH 480, seed 1, 7.05 ns,
+   2.42 ns of it routing). The first line's zero now comes from the read
+   port's synchronous reset, and the registers above load only from the
+   registers of the next pixel, which one more priming clock fills before
+   pixel 0. The lead of 47 clocks hides that clock. The line buffer reads its
+   zero words past the end of the line through the same kind of reset.
+3. Header parse. The third code's prefix, its escape and the header length
+   are an and-or over 16 pair selects, one for each pair of first and second
+   prefixes, each decoded from at most six window bits. The third escape is
+   limited in the size clock from a flag that the parse makes.
+
+Step 1 was made as six edits checked by synthesis and the level count only
+(on the way, a priority mux for the parse gave 8 levels and the balanced mux
+7), then placed on all eight decoder runs. Steps 2 and 3 were each placed on
+all eight. `make unit-codec` passed after every step, bit-exact at WIDTH 32,
+480 and 640 with no decoder pixel late and every FIFO entry on the timing
+model's clock.
+
+Three faults planted in scratch copies of the candidate dec_slice.v each failed
+the WIDTH 480 run of `make unit-codec` (built with `CODEC_SRC` and
+`CODEC_BUILD` pointing at the copy):
+
+| Planted fault | What failed |
+|---|---|
+| waiting flag ignores the load of its own clock | every pixel from line 0 (got 0x808080), 1,210,313 checks |
+| registers above loaded from the RAM output, not from the next-pixel registers | pixel 0 of every line after the first, 66,169 checks |
+| room table keeps at most three words in the ring | FIFO entry off the timing model on directed lines, 900 checks |
+
+### Before and after
+
+Fmax in MHz at 140 MHz, seeds 1 / 2 / 3 / 4. The before figures of the
+encoder come from a side run of the release tree's rtl/codec, and the after
+figures from one `make ooc-codec` on the final tree. The encoder was not
+placed after steps 1 and 2 (blank cells).
+
+| Unit | WIDTH | Release tree | Step 1 | Step 2 | Final (step 3) |
+|---|---|---|---|---|---|
+| enc_slice | 640 | 154.51 / 154.25 / 148.02 / 148.48 | | | 152.09 / 155.67 / 154.20 / 155.86 |
+| dec_slice | 640 | 153.33 / 139.16 / 142.23 / 139.24 | 158.50 / 152.67 / 157.60 / 150.83 | 158.93 / 160.69 / 158.60 / 156.94 | 160.88 / 163.99 / 159.67 / 159.16 |
+| enc_slice | 480 | 149.57 / 148.32 / 161.45 / 152.46 | | | 150.67 / 153.94 / 152.84 / 153.99 |
+| dec_slice | 480 | 142.92 / 154.63 / 151.58 / 149.14 | 141.90 / 148.02 / 154.75 / 154.63 | 162.42 / 155.33 / 156.84 / 151.26 | 153.21 / 147.82 / 155.98 / 159.97 |
+
+| Unit | WIDTH | Deepest level outside the loops, before / after | Groups at 7, before / after | TRELLIS_COMB before / after | FF before / after |
+|---|---|---|---|---|---|
+| enc_slice | 640 | 6 / 6 | 0 / 0 | 4,964 / 4,912 | 1,912 / 1,912 |
+| dec_slice | 640 | 7 / 6 | 13 / 0 | 3,013 / 3,064 | 1,163 / 1,154 |
+| enc_slice | 480 | 6 / 6 | 0 / 0 | 4,964 / 4,908 | 1,910 / 1,910 |
+| dec_slice | 480 | 7 / 6 | 13 / 0 | 3,008 / 3,073 | 1,161 / 1,152 |
+
+After step 1 the level count found 7 levels on the header length (WIDTH
+640) and the third escape (WIDTH 480), and after step 2 on both at WIDTH 480.
+Step 3 removed them. `make ooc-codec` on the final tree passes:
+
+    dec_slice.640    worst seed 4 159.16 MHz, best seed 2 163.99 MHz
+    dec_slice.480    worst seed 2 147.82 MHz, best seed 4 159.97 MHz
+    dec_ooc: 1107 endpoint groups, deepest 6 levels
+    dec_ooc: 1042 endpoint groups, deepest 6 levels
+
+The decoder's worst paths are now the reconstruction sum and clamp of the
+second loop clock, which synthesis puts on the synchronous reset of wr_data
+(all four seeds at WIDTH 480, 6.76 ns on seed 2 with 4.42 ns of routing),
+and at WIDTH 640 the line buffer read into the ring, the ring into the
+window, the FIFO read into the shifted sample and the pixel step into the
+waiting flag, one seed each. Routing is 62 to 77 % of each of them, except
+the block RAM read (28 %).
+
+The decoder grew by 51 (WIDTH 640) and 65 (WIDTH 480) TRELLIS_COMB cells,
+about 2 %. Yosys counts 1,826 and 1,837 LUT4 against 1,833 and 1,820, and
+361 and 360 CCU2C against 343 and 345. The encoder shrank by 52 and 56
+cells (2,740 and 2,734 LUT4 against 2,792 and 2,794), because its rate
+control lost the equality trees. Its Fmax range moved from 148.02 to 161.45
+MHz to 150.67 to 155.86 MHz.
+
+Commands, from the worktree:
+
+    make unit-codec
+    make lint-codec
+    make -j1 build/codec/ooc/<unit>.s<seed>.log    # the 16 logs, one at a time
+    make ooc-codec
+    make unit-mem
+
+The release tree's encoder was run with `CODEC_SRC=build/codec-base/rtl
+CODEC_BUILD=build/codec-base` on its eight logs, and its decoder logs are
+those of the first run of this closure on the release tree.
+
+### Not met or not checked
+
+The level count follows the area recovery of ABC9, which turns balanced
+muxes into chains wherever the prediction loops leave it slack. In the final
+netlists 14 (WIDTH 640) and 12 (WIDTH 480) register groups of the decoder
+outside the loops sit at exactly 6 levels, among them the third escape and
+prefix, the header length, the waiting flag and the line RAM's read-write
+collision register, and the encoder has 48 and 52. An unrelated change can push one of
+them to 7, as edits of step 1 did twice.
+
+nextpnr with `--threads 1` used about 2.2 cores a run, so the logs were
+made one at a time (`make -j1`) before `make ooc-codec`, which then only
+judged them, to stay within three cores.
+
+The complete design was not placed and routed with these units. Formal
+checks, a four-state simulation of the decoder at WIDTH 480 or 640, the
+top-level testbench and the netlist simulation were not run for this change,
+so the zero words of the two read-port resets were simulated on the RTL
+only. `make unit-mem`, which
+runs the real slices inside codec_core, passed with 108 checks.
