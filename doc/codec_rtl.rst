@@ -413,7 +413,11 @@ every port, as codec_core does, and is synthesized with synth_ecp5
 which includes the carry cells and the LUT RAM logic, and FF includes the
 harness registers (about 60 for each unit). The run record
 runs/ooc-codec-closure.md gives every seed and the history of the critical
-paths.
+paths. The table is of the 140 MHz closure (runs/ooc-codec-closure.md,
+Registered boundary at 140 MHz). The decoder's sample FIFO was deepened to 64
+entries after it, and on the release tree a3e137d the decoder at WIDTH 640
+takes 3,013 TRELLIS_COMB and reaches 139.16 to 153.33 MHz, so make ooc-codec
+fails there (runs/release-1.0.md).
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +469,7 @@ outside them, among them the header length, the third size code, the ring
 load enables and the reserve test of rate control, so make ooc-codec fails
 on the decoder's level count.
 
-The encoder figures were measured on the present rtl/codec. The decoder
+The encoder figures were measured on the codec of that closure. The decoder
 figures were measured before the last two encoder changes (the clamp chains
 and the registered magnitude less one). The two units share only
 codec_rate.v, which did not change in between. The complete design was not placed and routed with these units.
@@ -680,6 +684,6 @@ The codec cells are also simulated inside the memory unit's codec_core
 testbench (four-state, Icarus, WIDTH 32), which compares decoded pixels with
 the model, and inside the top-level testbench. On this revision make
 lint-codec and make unit-codec pass, the codec_core testbench passes both of
-its case groups, and the five CI scenarios of the top-level testbench pass
-with no known misses listed. Not run for the codec: formal proofs and a
+its case groups, and the seven CI scenarios of the top-level testbench pass
+with no known misses listed (release run of a3e137d, runs/release-1.0.md). Not run for the codec: formal proofs and a
 four-state simulation at WIDTH 480 or 640.

@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and
-were given only the requirements and the plan. They worked concrete cases
-through it and reported the faults they could show. The faults of the plan
+The plan was checked against the requirements alone before design work, with
+concrete cases worked through it, and each fault is given as such a case. The
+faults of the plan
 (DR-01 to DR-10) were fixed in the plan before the units were designed. Each
 later section says when its cases were found and fixed, and no requirement was
 eased. The last column names the test or run that covers the case. The README
@@ -104,7 +104,7 @@ Findings on the plan
        loops.
      - One pixel every two codec clocks, with loops that may span two cycles,
        closed at 93.6 MHz.
-     - Out-of-context timing of the decoder inside a registered harness (make ooc-codec), which fails in the release with dec_slice.640 seed 2 at 139.16 MHz against 140 and seven LUT levels against six, dec_slice.480 reaching 142.92 to 154.63 MHz (runs/release-1.0.md). A candidate change kept outside the release RTL passes it on every seed, dec_slice 147.82 to 163.99 MHz with at most six levels (runs/ooc-codec-closure.md, Candidate change after the release). The complete place and route (runs/pnr-closure2.md) and the model's deadline report (runs/quality-tuned.md) also cover it.
+     - Out-of-context timing of the decoder inside a registered harness (make ooc-codec), which fails in the release with dec_slice.640 seed 2 at 139.16 MHz against 140 and seven LUT levels against six, dec_slice.480 reaching 142.92 to 154.63 MHz (runs/release-1.0.md). A candidate change kept outside the release RTL passes it on every seed, dec_slice 147.82 to 163.99 MHz with at most six levels (runs/ooc-codec-closure.md, Candidate change after the release). The complete place and route (runs/pnr-release-a3e137d.md) and the model's deadline report (runs/quality-tuned.md, an earlier tree with the same codec) also cover it.
 
 Cases found later
 -----------------
@@ -206,8 +206,8 @@ Findings on the landed design, release 1.0
 ------------------------------------------
 
 Reading the landed design gave the findings R-01 to R-07. The revised plan for
-the first three was then read by a reviewer who had no part in it, and its five
-faults (RV-01 to RV-05) were fixed in the plan before the work. No requirement
+the first three was then checked in the same way, and its five faults (RV-01
+to RV-05) were fixed in the plan before the work. No requirement
 was eased.
 
 .. list-table::
@@ -258,8 +258,9 @@ was eased.
        rx_skew_budget (lanes 0 and 1 at opposite extremes, release) and
        rx_skew_beyond (hold, never wrong pixels live, release), rx_bit_order
        and rx_lane_swap (CI), unit benches skew_budget, budget_hud and
-       pattern_faults (runs/rx-sweep.md). Lanes 2 and 3 at their derived
-       budget are not met (README known issues).
+       pattern_faults (runs/rx-sweep.md). train_budget and train_hud align
+       at the exact ends of the lanes 2 and 3 budget and keep the alignment
+       (C-01, C-07).
    * - R-04
      - medium
      - The scoreboard took the hold picture from the design's last commit, so
@@ -292,8 +293,8 @@ was eased.
        an early overlay line-buffer read with a registered word.
      - runs/pnr-closure4.md (seeds 1 to 3 pass), unit tests, domain_resets
        and store_reset, and the release place and route (clk_sram met on all
-       four seeds, runs/pnr-release-aa0f275.md). make ooc-mem fails in the
-       release, clk_sram at 169.26 MHz against its 175 MHz (runs/release-1.0.md). A candidate change kept outside the release RTL reaches 176.12 MHz on seed 1 (runs/ooc-mem.md).
+       four seeds, runs/pnr-release-a3e137d.md). make ooc-mem fails in the
+       release, clk_sram at 169.26 MHz against its 175 MHz (runs/release-1.0.md). A candidate change kept outside the release RTL reaches 176.12 MHz on seed 1, and its side run of seed 2 misses at 170.62 MHz on a write FIFO's output stage (runs/ooc-mem.md).
    * - R-07
      - medium
      - The primitive models chose the IDDRX71B and ODDRX71B bit order,
@@ -372,7 +373,8 @@ Cases found at the closure of release 1.0
 
 The release scenario list and the receiver benches of the release 1.0 tree
 showed the cases below. Each was fixed before the release run of aa0f275,
-except where the last column says otherwise.
+except C-07 and the status reads of C-06, which were added after the release
+run of a3e137d and change checks only.
 
 .. list-table::
    :header-rows: 1

@@ -973,8 +973,9 @@ of link B, a clock tap at the very end of its window, was not simulated.
 train_budget and train_hud put lanes 2 and 3 1.29 ns (cluster link A) and
 1.45 ns (HUD) either way from their middle, where the common eye is about one
 PLL phase step wide. The fast training aligns there, 301.5 and 183.7 CI line
-times after the release of rst_rx, and the link keeps its alignment with good
-frames for the 14 frames that follow (runs/rx-training-closure.md). Each
+times after the release of rst_rx, and in the 14 frames that follow it gives
+at least 12 good verdicts and never loses its alignment
+(runs/rx-training-closure.md). Each
 bench places the phase grid of the PLL in one position against the common
 eye, so the other positions within half a phase step were not simulated. The
 scenario rx_skew_budget puts lanes 2 and 3 of link A and the HUD at half
@@ -1231,17 +1232,18 @@ the horizontal count through its carry chains (9.83 ns, 3.12 ns logic). nextpnr
 reports one worst path per clock, so the sweep's own paths were not listed.
 Both receivers with the sweep are part of every complete-design place and
 route. In the release's four seeds clk_rx_cl reaches 59.72 to 66.56 MHz and
-clk_rx_hud 60.40 to 73.34 MHz (runs/pnr-release-aa0f275.md).
+clk_rx_hud 60.40 to 73.34 MHz (runs/pnr-release-a3e137d.md).
 
 Verification
 ------------
 
 make unit-rx builds tb/rx with Verilator (--binary --timing) and runs the
-benches two processes at a time: the cluster bench with the HUD and loopback
-benches, then the seed 11 and wiring-fault benches with the two corner
-benches. make unit-rx-budget, a release target, runs the budget bench with the
-HUD budget bench, because both wait for the first sweep over many frames, and
-then the train_budget bench with the train_hud bench. The source sends the
+four benches side by side: the cluster bench, the HUD and loopback benches,
+the seed 11 and wiring-fault benches, and the two corner benches. make
+unit-rx-budget, a release target, runs the budget bench with the HUD budget
+bench, because both wait for the first sweep over many frames, then the
+train_budget bench with the train_hud bench, and last the HUD bench at half
+the budget. The source sends the
 training pattern on every record line from its own bit-serial PRBS-15, whose
 first six words on each link are checked against the specification's test
 vectors. The serializer
@@ -1310,12 +1312,12 @@ whole bits of delay in the serializer and a pin delay below one bit.
    * - train_budget
      - cluster link A lanes 2 and 3 1.29 ns either way from their middle, lanes
        0 and 1 at the middle; link-up within 662 line times of rst_rx (the
-       derived worst case under Training time); 12 good frames with no loss of
-       alignment
+       derived worst case under Training time); at least 12 good verdicts and
+       no loss of alignment in the 14 frames after link-up
    * - train_hud
      - HUD lanes 2 and 3 1.45 ns either way from their middle, lanes 0 and 1 at
-       the middle; link-up within 561 HUD line times; 12 good frames with no
-       loss of alignment
+       the middle; link-up within 561 HUD line times; at least 12 good
+       verdicts and no loss of alignment in the 14 frames after link-up
    * - full_size (only with +full_size)
      - the seed 11 bench on the full cluster raster, up to lanes centred
    * - full_width (only with +full_width)
@@ -1355,7 +1357,10 @@ wiring-fault bench with the lane swap.
 The last run of all these benches together gave 501 passed, 0 failed in 33 min 38 s including the build,
 with the aperture model active (runs/rx-sweep.md). It ran before the last
 change to the edge rules of the first sweep (see make train-rx below) and was
-not repeated after it.
+not repeated after it. In the release run of a3e137d make unit-rx passed 367
+checks (cluster 121, HUD and loopback 121, seed 11 and wiring faults 59,
+corners 66), and after the release make unit-rx-budget passed 255 checks with
+the alignment check of train_budget and train_hud mended (runs/release-1.0.md).
 
 .. list-table:: make unit-rx with the record-line sweep
    :header-rows: 1
@@ -1413,7 +1418,7 @@ first sweep of link A: when a ramp down had found the lower edge and turned, a
 lucky run of passes in the sampling window of that edge marked the upper edge
 there as well (lower and upper edge 8 and 7 on lane 1 of seed 13, 0 and 0 on
 lane 0 of seed 31), and the lane was moved to that edge. This is the case the
-edge rules under First sweep now exclude. After it, make train-rx passed 26 of 26 seeds in 29 min 1 s. The cluster trained in 83.5 to 94.5 line times after rst_rx, as before the sweep, because the sweep starts only after alignment.
+edge rules under First sweep now exclude. After it, make train-rx passed 26 of 26 seeds in 29 min 1 s. The cluster trained in 83.5 to 94.5 line times after rst_rx, as before the sweep, because the sweep starts only after alignment. In the release run of a3e137d, with the seeds of the release scenarios and the phase search of all 16 phases, make train-rx passed 33 of 33 seeds in 80.5 to 144.5 line times against 176 (runs/release-1.0.md).
 
 .. list-table:: make train-rx, line times from the release of rst_rx, the revision before in brackets
    :header-rows: 1
@@ -1487,8 +1492,9 @@ scenario requires. In clock_loss_mid and clock_loss_mid_late it aligned again
 With the previous revision of rtl/rx, the release scenario files that had
 failed for the training time (clock_loss_phases, frame_faults, video_stop,
 telltale_random and domain_resets) were run with tb/top/run_scenarios.py, two
-jobs and a 3,600 s time-out, and 11 of 14 scenarios passed. They were not run
-with this revision.
+jobs and a 3,600 s time-out, and 11 of 14 scenarios passed. With the present
+revision they are part of the whole scenario list, which passed 34 of 34 in
+the release run of a3e137d (runs/release-1.0.md).
 
 .. list-table::
    :header-rows: 1
@@ -1577,7 +1583,8 @@ the guard can follow, a lane beyond the budget in the unit bench, link B lanes
 0 and 1 at 0.78 ns with the clock tap at the very end of its window, a proof
 that the pipelined pick chooses the same tap as the previous pick, the sweep
 in Icarus (make xcheck runs the IDDR71B model there with idle data lanes), the
-gate-level netlist in simulation, a picture without lane 3 edges, a training
+receivers' training status in the netlist simulation (which judges from
+alignment), a picture without lane 3 edges, a training
 that starts just as vertical blanking begins, the HUD at the
 top-level testbench's seeds in the unit bench, and hardware. The lane fault is
 the only case that reaches the incomplete cause. The 32-cycle spacing of PLL

@@ -9,8 +9,9 @@ Build products go to build/release. None of them is part of ``make test``.
 ``make release`` runs ``make test`` and every member of RELEASE_TARGETS from
 one tree: the whole scenario list (tb-full), telltale_row on the full-width
 raster (tb-wide), the full-raster scenarios (tb-full-raster), the checks of
-this chapter, out-full, netlist-ctrl, the receiver's budget benches and
-training seeds, the out-of-context runs of the codec and memory units and
+this chapter, out-full, netlist-ctrl, the receiver's budget benches,
+training seeds and pin tests (pins-rx, on the list since after the release
+run of a3e137d), the out-of-context runs of the codec and memory units and
 pnr-seeds. The targets share no output folder, so a release is run as
 ``make -k -j14 release`` from a clean checkout, with the full-raster and
 full-rate simulations at a raised priority (nice -10) so that each keeps one
@@ -127,9 +128,11 @@ defined so that its own I/O cell models are left out. Its TRELLIS_IO model
 compares T with Z, which Verilator rejects as a tristate that reaches the
 top-level ports. tb/release/netlist_io.v is therefore read ahead of the
 library, with the duplicate-module warning turned off, to take its place. It
-drives B from I when T is low and returns B on O. Which of the two definitions
-Verilator keeps has not been confirmed, because no netlist build has finished
-yet. synth_ecp5
+drives B from I when T is low and returns B on O. The netlist build of the
+release run of a3e137d finished in 2 h 42 min and live_pass passed on it
+(runs/release-1.0.md), which shows that the testbench elaborates with one of
+the two definitions. Which of them Verilator keeps was not looked up.
+synth_ecp5
 maps the SRAM pad cells of the memory unit (BB, IFS1P3DX, OFS1P3BX, OFS1P3DX)
 to TRELLIS_IO and TRELLIS_FF, so the netlist drives the SRAM address, control
 and data pins without the pad delays of the sim/ecp5 models. The remaining
@@ -161,7 +164,8 @@ run in Icarus, so neither adds counts. Their RTL is counted from the top-level
 runs only.
 
 The target fails unless the top-level runs leave at least as many counts files
-as there are scenario files, and every unit run leaves its own file. A unit
+as there are scenario lines in the listed files, one for each scenario, and
+every unit run leaves its own file. A unit
 bench that stops on a failed assertion writes no counts, so it fails the
 target. ``make coverage-report`` merges and judges the counts already in place
 without running anything.
@@ -171,10 +175,11 @@ merged counts as an lcov file. It lists every file under rtl/ with its
 coverable lines, the lines hit and the percentage, and it fails when a file
 has no counts without an exclusion, or when the total is below 90%. A test that
 fails still adds its counts, because the rule is about the lines that the
-testbench reaches. Three files are excluded: rtl/mem/mem_phy.v,
-rtl/top/bridge_top.v and rtl/top/clock_reset.v. They have no always block,
-only instances and continuous assignments, which Verilator line coverage does
-not count, so they have no coverable lines. An excluded file that gains
+testbench reaches. Five files are excluded: rtl/mem/mem_phy.v,
+rtl/top/clock_reset.v, rtl/codec/codec_med.v and rtl/common/reset_copy.v
+have no always block, only instances and continuous assignments, which
+Verilator line coverage does not count, and rtl/top/release.vh holds one
+define and no statement, so none has a coverable line. An excluded file that gains
 counts fails the check, so an exclusion cannot outlive its reason. Lines in
 included headers (crc.vh, vesa_map.vh, codec_params.vh) are counted under the
 header. The ECP5 models of sim/ecp5 and the testbench files are not RTL of the

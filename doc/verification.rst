@@ -569,9 +569,9 @@ CI and release runs
      - Content
    * - tb
      - tb-selftest, then live_pass, crc_hold_return, clock_loss_mid,
-       crc_hold_return_late and clock_loss_mid_late on the CI rasters, three
-       at a time, each limited to 900 s, with the known misses of
-       tests/known_misses.txt
+       crc_hold_return_late, clock_loss_mid_late, rx_bit_order and
+       rx_lane_swap on the CI rasters, three at a time, each limited to 900 s,
+       with the known misses of tests/known_misses.txt
    * - faults-ci
      - Rows 3, 4 and 5 of the fault table against their first check (part
        of the test target)
@@ -661,9 +661,9 @@ rx_lane_drift and rx_skew_beyond, and for the HUD of reset_ctrl and
 sram_reset_mid_frame, whose seeded draw put lane 1 1.24 ns from its
 reference. Every other panel was judged from alignment. telltale_row and the
 full-raster scenarios were not part of that run. TB_FULL_SCENARIOS now holds
-34 scenarios in 22 files, and the release of aa0f275, which has the rule,
-passed all 34 with no known misses, as well as telltale_row, full_raster and
-full_raster_clock (runs/release-1.0.md).
+34 scenarios in 22 files, and the release run of a3e137d, which has the
+rule, passed all 34 with no known misses, as well as telltale_row and the
+three full-raster scenarios (runs/release-1.0.md).
 
 The paragraphs and the table below were written on earlier trees, before the
 receiver revision of release 1.0.
@@ -672,8 +672,8 @@ tb was run on the whole design as it stood when this chapter was last
 updated. It takes 4 minutes 16 seconds on two cores, including 37 seconds of
 Verilator build, and all three scenarios fail. The design changed while the
 scenarios were being run, so the table below records each observation with
-the design it was made on. No scenario has passed on the final design, and
-the release scenarios have not all been run on one and the same design.
+the design it was made on. At that time no scenario had passed. The release
+run of a3e137d later passed the whole list on one tree (runs/release-1.0.md).
 
 .. list-table:: Observations at the pins
    :header-rows: 1

@@ -33,8 +33,8 @@ build packages and runs the test command:
 `make test` lints the RTL, runs every unit test, the planted-fault check and
 the short top-level testbench, synthesizes the full-size design and places,
 routes and packs it for the device. A clean run from an empty home folder
-took 42 minutes at d9b5452, with one other simulation on the machine, above
-the aim of twenty minutes (known issue 16).
+took 36 minutes at 94eeef6 beside other runs, above the aim of twenty
+minutes (known issue 16).
 
 Runs outside CI:
 
@@ -45,7 +45,7 @@ Runs outside CI:
 | `make pnr`, `make pnr-seeds` | full place and route on the committed seed, and on four seeds |
 | `make tb-full-raster` | the top-level testbench on full-size rasters: start-up, a CRC fault with return, a clock loss (three to seven hours) |
 | `make tb-wide` | the telltale_row scenario on full-width lines (about 20 minutes) |
-| `make -k -j14 release` | `make test` and every release target: the above, out-of-context timing of the codec, memory and receiver units, the receiver's training seeds, the telltale netlist bench, full-raster output runs, the full scenario list, the four-state start-up check, netlist simulation, coverage and full-rate measurements |
+| `make -k -j14 release` | `make test` and every release target: the above, out-of-context timing of the codec, memory and receiver units, the receiver's budget benches, training seeds and pin tests, the telltale netlist bench, full-raster output runs, the full scenario list, the four-state start-up check, netlist simulation, coverage and full-rate measurements |
 
 ## Status
 
@@ -57,14 +57,23 @@ README was last brought up to date at the commit that changes it.
 The release tree is a3e137d. `make -k -j14 release` ran on a clean clone of
 it (runs/release-1.0.md). Its RTL, constraints and flow settings are those of
 aa0f275, the tree of the first release run (runs/release-1.0-aa0f275.md),
-whose figures it repeats. Later commits change no RTL, constraint or flow
-setting. They change documents and run records, raise the limits of unit-ctrl
-and netlist-ctrl, make three release checks stricter (the scenario runner,
-the planted faults and the coverage count), whose rules were applied by hand
-to the release's output, mend the alignment check of the receiver's budget
-benches, add status reads to the CI scenarios rx_bit_order and rx_lane_swap,
-and reorder the CI jobs. Release 1.0 is not met in full. The two out-of-context
-checks marked fail below stand in the known issues with their causes.
+whose result figures it repeats. Later commits change no RTL, constraint or
+flow setting. They change checks, documents and run records: the limits of
+unit-ctrl, netlist-ctrl and make faults, three release checks made stricter
+(the scenario runner, the planted faults and the coverage count) whose rules
+were applied by hand to the release's output, the mended alignment check of
+the receiver's budget benches, status reads in the CI scenarios rx_bit_order
+and rx_lane_swap, the toolchain checks of make pins-rx, and the order and
+parallelism of the CI jobs. Two candidate changes for the out-of-context
+misses are kept as patches in runs/ and are not applied to the tree (known
+issue 11).
+
+Five checks failed in the release run. ooc-codec and ooc-mem missed their
+limits and stand in the known issues with their causes. unit-ctrl and
+netlist-ctrl timed out under the load, and faults-ci with its baseline, and
+unit-rx-budget failed on a fault in its own check. Each of these passed on
+the same RTL when run again, as the rows below give. Release 1.0 is
+therefore not met in full.
 
 | Check | Result on a3e137d |
 |---|---|
@@ -72,7 +81,7 @@ checks marked fail below stand in the known issues with their causes.
 | planted faults (faults-ci) | fail in the release, because its baseline unit-ctrl timed out; run again in the same checkout: 3 caught, each by a failing check |
 | whole scenario list on the CI rasters (tb-full) | 34 of 34 passed, no known misses |
 | telltale_row on the full-width raster (tb-wide) | pass: 32 slots of each panel on one line in live and in hold, no overrun, every touched row shown within 986.8 us (cluster) and 1,475.2 us (HUD) of its write, against a limit of one output frame and two lines (1,002.5 and 1,505.9 us on this raster) |
-| full-raster scenarios (tb-full-raster) | full_raster passed: 150 ms in 11,274 s, the cluster aligned at 774.3 us and the HUD at 1,020.9 us, lanes centred 31.9 and 31.7 ms after alignment, live from 116.2 and 116.3 ms. full_raster_clock passed: 200 ms in 14,555 s, the link clocks stopped at 156.69 ms, hold from 166.23 and 166.33 ms with two lines fallen back to decoded lines. full_raster_crc passed: 300 ms in 20,549 s, hold from 166.23 and 166.33 ms after the faulty record of input frame 10, live again from 249.57 and 249.69 ms after five good frames, every hold frame matched |
+| full-raster scenarios (tb-full-raster) | full_raster passed: 150 ms in 11,274 s, the cluster aligned at 774.3 us and the HUD at 1,020.9 us, lanes centred 31.9 and 31.7 ms after alignment, live from 116.2 and 116.3 ms. full_raster_clock passed: 200 ms in 14,555 s, the link clocks stopped at 156.69 ms, hold from 166.23 and 166.33 ms with two lines fallen back to decoded lines. full_raster_crc passed: 300 ms in 20,549 s, hold from 166.23 and 166.33 ms after the faulty record of input frame 9 (counted from 0), live again from 249.57 and 249.69 ms after five good frames, every hold frame matched |
 | full-rate run (full-rates) | pass: 186.7 ms in 13,985 s. Output pixel clocks 46.6837 and 41.8367 MHz, line rates 44.888 and 29.883 kHz, live frame rates 59.9842 and 60.0068 Hz, live latency at the pins 2.82 and 2.37 lines against 4.0, hold frames after the CRC fault |
 | four-state start-up (xcheck) | pass, 26 outputs known from 64 cycles after reset |
 | netlist smoke test (netlist-sim) | pass: live_pass on the synthesized netlist, 2,481.5 us simulated in 1,768.6 s, 10 live cluster and 6 live HUD frames, live from 1,086.8 and 1,338.2 us, no SRAM timing or control violation. The netlist build took 2 h 42 min |
@@ -81,15 +90,16 @@ checks marked fail below stand in the known issues with their causes.
 | four seeds of place and route (pnr-seeds) | pass: seeds 1, 2 and 4 meet every clock and hold, seed 3 misses clk_codec at 90.56 MHz (runs/pnr-release-a3e137d.md) |
 | multi-boot pack | every bitstream passes the pack check, the plain repack fails it |
 | output unit on full rasters (out-full) | 8 passed, 0 failed |
-| receiver budget benches (unit-rx-budget) | fail in the release: train_budget and train_hud failed their alignment check, whose loss count a bench task overwrote, so it failed with no loss. With the check mended (22711dd) and the RTL unchanged, make unit-rx-budget passed: 255 passed, 0 failed in 2,431 s, train_budget and train_hud with no loss of alignment in the 14 frames after training (runs/rx-training-closure.md) |
+| receiver budget benches (unit-rx-budget) | fail in the release: train_budget and train_hud failed their alignment check, whose loss count a bench task overwrote, so it failed with no loss. With the check mended (22711dd) and the RTL unchanged, make unit-rx-budget passed: 255 passed, 0 failed in 2,431 s, train_budget and train_hud with no loss of alignment in the 14 frames after training (runs/release-1.0.md, After the release; runs/rx-training-closure.md) |
 | receiver training seeds (train-rx) | pass, 33 of 33 seeds in 80.5 to 144.5 line times against 176 |
 | out-of-context codec (ooc-codec) | fail, dec_slice.640 seed 2 at 139.16 MHz against 140, seven LUT levels against six |
 | out-of-context memory (ooc-mem) | fail, clk_sram 169.26 MHz against 175 on the CRC event merge |
 
 Clean CI runs from an empty home folder passed at f956888 in 51 minutes
-(3,057 s) while the release ran on the same machine, and at d9b5452 in 42
-minutes (2,552 s) with one full-size simulation running beside it. Later
-commits change documents only.
+(3,057 s) while the release ran on the same machine, at d9b5452 in 42
+minutes (2,552 s) with one full-size simulation running beside it, and at
+94eeef6, the first with the reordered CI jobs, in 36 minutes (2,160 s) at a
+load of 12 to 16 (runs/release-1.0.md, After the release).
 
 ### Met
 
@@ -118,8 +128,8 @@ commits change documents only.
   configuration clock, USERCODE 0x43440100 from rtl/top/release.vh and
   compression, about 1.58 MB in a 2 MiB slot. The pack check confirms each
   setting in the bitstream and fails on the same configuration packed
-  without them (runs/pack-multiboot.md, every CI pack and every seed of the
-  release). The guarded reboot request on cfg_program_n and the USERCODE
+  without them (runs/pack-multiboot.md, every CI pack, and seeds 1, 2 and 4
+  of the release, whose timing passed). The guarded reboot request on cfg_program_n and the USERCODE
   read pass unit-ctrl (316 passed) and the scenario golden_reboot.
 - Receiver training: lanes 0 and 1 of every link are centred on their own
   eyes by the record-line pattern, with guard probes on both sides on every
@@ -206,14 +216,18 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    centred 31.9 and 31.7 ms after alignment, about two frames, as the Receiver
    chapter derives. The worst-case training times of the Receiver chapter
    (Training time: 662 and 561 CI line times, 12.6 and 17.0 ms at full size)
-   are derived, not measured. Not run (Receiver chapter, Verification): the
-   full_size and full_width unit benches to lanes_centred, a lane drifting on
+   are derived, not measured. After the release the full_width bench (full
+   cluster lines in the CI frame) aligned after 62.8 line times and centred
+   its lanes 90.1 line times later, 6 passed (runs/release-1.0.md, After the
+   release). Not run (Receiver chapter, Verification): the full_size unit
+   bench to lanes_centred, a lane drifting on
    the full raster, a drift faster than the guard can follow, a lane beyond
    the budget in the unit bench, link B lanes 0 and 1 at 0.78 ns with the
    clock tap at the very end of its window, a proof that the pipelined pick
    chooses the same tap as the previous pick, the sweep in Icarus, a picture
-   without lane 3 edges and a training that starts just as vertical blanking
-   begins.
+   without lane 3 edges, a training that starts just as vertical blanking
+   begins, the HUD at the top-level testbench's seeds in the unit bench, and
+   hardware.
 4. The sweep moves a DELAYF tap every second clk_rx cycle, an assumed rate,
    since the vendor's limits on MOVE were not found. The vendor's DELAYF model
    acts on the falling MOVE edge with the direction of the previous move,
@@ -266,14 +280,17 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     device clk_sram meets 131.01 MHz on every seed of the release. A candidate
     change after the release (runs/candidate-mem-timing.patch, not applied to
     the tree) registers the merge's send and reaches 176.12 MHz on seed 1 of
-    make ooc-mem, 170.62 on a side run of seed 2 on a write FIFO's output stage
-    and 182.65 on seed 3 (runs/ooc-mem.md). Adopting it needs a new release
+    make ooc-mem and 182.65 on a side run of seed 3, and the side run of seed
+    2 still misses at 170.62 MHz on a write FIFO's output stage, which it does
+    not change (runs/ooc-mem.md). Seed 4 of the wrapper was not run, the
+    wrapper leaves out the PHYs and the codec-clock logic of mem_panel_codec,
+    and its port registers are placed freely. Adopting it needs a new release
     run.
 12. Seed 3 of the release place and route misses clk_codec at 90.56 MHz
     against 93.61. The path runs from the write pointer of the cluster slice 1
     write FIFO through its level compare, across the die to two LUTs placed
-    beside the slice 3 encoder and back to a register of the slice 1 encoder's
-    word port, with 9.08 ns of routing on an 11.04 ns path
+    beside the slice 3 encoder and back to a register of the slice 1 writer
+    (the report names it after the encoder's out_full), with 9.08 ns of routing on an 11.04 ns path
     (runs/pnr-release-a3e137d.md). A trace of the netlist after the release
     found the writer's room compares and the panel's combinational emptiness
     OR over every slice on one-clock paths from each FIFO pointer. The
@@ -298,14 +315,16 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     At the CI slice width most groups are reserve groups; telltale_row ran the
     codec at full slice width at the top level, with 8 hold frames per panel
     matched.
-16. A clean CI run from an empty home folder took 42 minutes (2,552 s) at
-    d9b5452 with one full-size simulation beside it, and 51 minutes at
-    f956888 with a release running, above the aim of twenty. In the release's own
-    `make test` the synthesis took about 17 minutes and the full place and
-    route 43 minutes of the load, and the receiver's unit benches grew with
-    the sweep.
-17. Unit LUT counts exceed the estimates: each encoder about 4,960 LUTs
-    against 3,500 and each decoder about 2,830 against 2,500 (aba0e49), the
+16. A clean CI run from an empty home folder took 36 minutes (2,160 s) at
+    94eeef6 at a load of 12 to 16, 42 minutes at d9b5452 and 51 minutes at
+    f956888 with a release running, above the aim of twenty. Synthesis (10
+    min 46 s) and the pack's place and route (24 min) run one after the other
+    and set the time (runs/release-1.0.md, After the release). Since 94eeef6
+    they start first and the four CI receiver benches run side by side.
+17. Unit LUT counts exceed the estimates: each encoder 4,964 TRELLIS_COMB
+    against 3,500 and each decoder 3,013 (WIDTH 640) and 3,008 (WIDTH 480)
+    against 2,500 in the release's make ooc-codec (release-tree figures of
+    runs/ooc-codec-closure.md, Candidate change after the release), the
     receivers about 2,400 more with the sweep, and the design 70,903 against
     50,900 (runs/pnr-release-a3e137d.md). Nothing was padded or cut.
 18. The top-level lint leaves width and unused-signal warnings to the units'

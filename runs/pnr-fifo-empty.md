@@ -33,7 +33,7 @@ pointer, and the OR gathered them from every slice.
 Each writer now forms `fifo_idle`, `room_for_line` and `room_for_marker` as
 registers next to its FIFO's write side, and the panel's `fifos_empty` is a
 register of the AND of the writers' `fifo_idle` flags. The Memory chapter
-(Buffer ownership and commit) gives the argument that the skip decision at
+text of the patch (Buffer ownership and commit) gives the argument that the skip decision at
 line 0 still sees every word of the frame before and that the room checks
 count the same writes as before. The memory unit bench asserts that no
 `fifo_idle` and no `fifos_empty` is set while a FIFO of it holds a word that

@@ -58,8 +58,8 @@ write FIFO at (16,24), runs its level compare in a carry chain at (18,23) to
 (19,23), then crosses to two LUTs at (28,62) beside the slice 3 encoder and
 returns to (25,24), where it ends on a register of the slice 1 encoder's
 word port. The two long nets take 2.99 and 2.98 ns of the 9.08 ns of routing
-and the return 2.22 ns. The logic that the two far LUTs carry was not traced
-back to the RTL. The other three seeds keep the slices' logic together and
+and the return 2.22 ns. The logic that the two far LUTs carry was traced
+back to the RTL after the release (runs/pnr-fifo-empty.md). The other three seeds keep the slices' logic together and
 meet the clock by 11.7 to 22.4%.
 
 The four runs shared the machine with the rest of the release, so their run

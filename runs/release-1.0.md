@@ -51,8 +51,9 @@ limit, with about 60% of a core). Both limits were raised after the release
 | ooc-codec | FAIL | dec_slice.640 seed 2 at 139.16 MHz against 140, and LUT levels of seven against six; enc_slice.640 148.02 to 154.51, dec_slice.480 142.92 to 154.63, enc_slice.480 148.32 to 161.45 MHz |
 | ooc-mem | FAIL | clk_sram 169.26 MHz against 175.00, worst path 5.91 ns in the send counter of the HUD CRC event merge (u_sram.u_hud_fail, nine levels); clk_codec 180.86 against 125 |
 
-Every figure of the runs that both release runs finished is the same as in
-the first release run, which is expected, since synthesis, place and route
+Every result figure of the runs that both release runs finished is the same
+as in the first release run, and only the run times differ with the load,
+which is expected, since synthesis, place and route
 and the models are deterministic and the RTL is the same.
 
 Three rules were added to the release checks after this run (7e6b106,
@@ -93,7 +94,12 @@ SRAM A: 3006720 writes, 2507206 reads, 0 timing or control violations, 0 content
 
 The HUD's frames were judged from lanes_centred, because its lane 0 was
 drawn 1.23 ns from the fast-training point, beyond its clean offset of 1.21
-ns.
+ns. Its lanes 2 and 3 lay 1.24 ns either way from their middle, against
+their budget of 1.45 ns, and the HUD stayed aligned for the whole run:
+
+```
+hud lane offsets from their reference and budgets in ns: link A -1.23/2.45 +0.11/2.45 -1.24/1.45 +1.24/1.45
+```
 
 ## Full-length rates
 
@@ -149,7 +155,7 @@ PASS full_raster_clock
 full_raster_crc (300 ms: a CRC fault into hold on the decoded last good frame
 and the return after five good frames, with drifting clocks) passed at 07:53,
 300.0 ms simulated in 20,549 s, within its limit of 25,200 s. The faulty
-record of input frame 10 put both panels in hold from the next boundary, and
+record of input frame 9 (counted from 0) put both panels in hold from the next boundary, and
 both returned to live after five good frames:
 
 ```
@@ -186,3 +192,38 @@ unit-rx-budget` ran again in a checkout of that commit beside other work:
 | train_budget | 49 passed, aligned after 301.5 line times, 0 losses of alignment in 14 frames |
 | train_hud | 47 passed, aligned after 183.7 line times, 0 losses of alignment in 14 frames |
 | unit-rx-budget | 255 passed, 0 failed in 2,431 s |
+
+The CI scenarios rx_bit_order and rx_lane_swap read CL_STATUS and HUD_STATUS
+over SPI since 9638129. Run alone on the CI build of that commit (RTL of
+a3e137d), both passed:
+
+```
+status reads (panel us:value) cl 138.1:00000010 hud 156.8:00000010 cl 1638.1:0003001a hud 1656.8:0003001a
+PASS rx_bit_order
+status reads (panel us:value) cl 138.1:00000010 hud 156.8:00000010 cl 1638.1:0005001a hud 1656.8:0005001a
+PASS rx_lane_swap
+```
+
+A copy of rx_bit_order that expects bit 18 instead of bit 17 failed with "cl
+status read 0003001a at 1638.1 us, pattern_fault 3, expected 4 under mask 6".
+
+make pins-rx with the toolchain checks of a496996 passed every case in 22 s
+(the DELAYF, IDDR71, CLKDIVF and PLL settings in the routed configuration,
+the refused 4.0 divider and the ecppll dividers), and a copy of the test
+design with a DEL_VALUE of 32 failed with 'no "IOLOGICA.DELAY.DEL_VALUE
+1000000" in the configuration'.
+
+The full_width receiver bench (`tb_rx +full_width`, full cluster lines in the
+CI frame, seed 11 skews) ran once on the RTL of a3e137d in 792 s:
+
+```
+full_width trained in 62.8 line times, 1395.9 us, after rst_rx
+full_width lanes centred 152.9 line times (3.398 ms) after rst_rx, 90.1 after aligned, taps A 43 36 B 45 25
+full_width random bits 24274
+6 passed, 0 failed
+```
+
+A clean CI run (`bash .ci/run` on a clone of 94eeef6, empty home folder, six
+make jobs) passed in 2,160 s beside other place and route runs and
+simulations, at a load of 12 to 16 on 15 cores. Its synthesis took 10 min 46 s and the pack's place and route
+24 min, which set the run time.
