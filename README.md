@@ -297,8 +297,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     committed seed and seeds 2 and 4 meet the clock, so pnr-seeds passes. The
     candidate change of known issue 11 registers those flags beside each FIFO,
     and with it seeds 1 and 3 of the full design reach clk_codec 108.01 and
-    104.52 MHz and meet every clock and hold; seeds 2 and 4 were not run
-    (runs/pnr-fifo-empty.md).
+    104.52 MHz and meet every clock and hold (runs/pnr-fifo-empty.md). With
+    both candidate patches applied, seeds 1, 3 and 4 meet every clock and
+    hold, and seed 2 misses clk_codec at 90.24 MHz on a path from a slice
+    encoder's reset copy, through its idle output, into the feeder's line
+    decision (runs/pnr-candidates.md). The combined candidates passed
+    unit-codec, unit-mem and the CI scenarios, and no longer run was made on
+    them.
 13. The overlay's early line-buffer read merges a same-clock render write into
     the registered word. Its equivalence with the previous compositor was
     shown on three solver traces and the benches; the bounded proof was
