@@ -302,8 +302,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     hold, and seed 2 misses clk_codec at 90.24 MHz on a path from a slice
     encoder's reset copy, through its idle output, into the feeder's line
     decision (runs/pnr-candidates.md). The combined candidates passed
-    unit-codec, unit-mem and the CI scenarios, and no longer run was made on
-    them.
+    unit-codec, unit-mem and the CI scenarios, and none of the longer release
+    runs was made on them.
 13. The overlay's early line-buffer read merges a same-clock render write into
     the registered word. Its equivalence with the previous compositor was
     shown on three solver traces and the benches; the bounded proof was
