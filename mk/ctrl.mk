@@ -82,3 +82,36 @@ netlist-ctrl: $(CTRL_NET)/bench.vvp
 	timeout 14400 vvp -n $< > $(CTRL_NET)/run.log 2>&1; echo "exit code $$?" >> $(CTRL_NET)/run.log
 	tail -14 $(CTRL_NET)/run.log
 	grep -q '^exit code 0$$' $(CTRL_NET)/run.log && grep -q '^NETLIST PASS$$' $(CTRL_NET)/run.log
+
+# equivalence with the compositor before be935b7, run outside CI. the old file
+# is read from the history, so a clone without it fails here
+FORMAL_COMP     := $(BUILD)/formal/compositor
+COMPOSITOR_NEXT ?= rtl/ctrl/telltale_compositor.v
+
+RELEASE_TARGETS += formal-compositor
+
+.PHONY: formal-compositor
+
+formal-compositor:
+	mkdir -p $(FORMAL_COMP)
+	git show be935b7^:rtl/ctrl/telltale_compositor.v > $(FORMAL_COMP)/previous_source.v
+	sed 's/^module telltale_compositor #(/module telltale_compositor_prev #(/' \
+	    $(FORMAL_COMP)/previous_source.v > $(FORMAL_COMP)/telltale_compositor_prev.v
+	grep -q '^module telltale_compositor_prev #(' $(FORMAL_COMP)/telltale_compositor_prev.v
+
+	sed 's/reg \[35:0\] mem \[0:511\];/reg [35:0] mem [0:7];/' rtl/ctrl/overlay_buffer.v > $(FORMAL_COMP)/overlay_buffer_words8.v
+	grep -q 'mem \[0:7\];' $(FORMAL_COMP)/overlay_buffer_words8.v
+
+	sed 's/= hit_we\[l\] ? hit_data\[9\*l +: 9\] : lb_q/= lb_q/' $(COMPOSITOR_NEXT) > $(FORMAL_COMP)/telltale_compositor_nomerge.v
+	grep -q 'merged\[9\*l +: 9\] = lb_q\[b\]\[9\*l +: 9\];' $(FORMAL_COMP)/telltale_compositor_nomerge.v
+
+	rm -f $(FORMAL_COMP)/run_*/status
+	COMPOSITOR_BUILD=$(abspath $(FORMAL_COMP)) COMPOSITOR_NEXT=$(abspath $(COMPOSITOR_NEXT)) \
+	    timeout 1800 sby -f -j 3 --prefix $(FORMAL_COMP)/run formal/compositor/compositor.sby prove prove_ppc1 nomerge \
+	    > $(FORMAL_COMP)/sby.log 2>&1; echo "sby exit code $$?" >> $(FORMAL_COMP)/sby.log
+	grep -a 'summary\|DONE\|exit code' $(FORMAL_COMP)/sby.log
+
+	grep -q '^PASS' $(FORMAL_COMP)/run_prove/status
+	grep -q '^PASS' $(FORMAL_COMP)/run_prove_ppc1/status
+	grep -q '^FAIL' $(FORMAL_COMP)/run_nomerge/status
+	grep -aq 'failed assertion compositor_miter\.out_' $(FORMAL_COMP)/run_nomerge/logfile.txt
