@@ -448,7 +448,11 @@ addressed from vid_x, one clock ahead of the input register, and the word read
 is registered before the lane select and the palette, which takes the buffer's
 read time out of the palette path. A render write to the same word in the
 clock of that early read is merged into the registered word, so the pixel is
-the one that a read in the old clock would have given.
+the one that a read in the old clock would have given. make formal-compositor
+proves this compositor equivalent, at every output and in every clock, to the
+one that read the buffer a clock later, by k-induction on a 32 x 4 raster
+with eight-word buffers for PPC 1 and 2, and a copy without the merge fails
+it (runs/formal-compositor.md).
 
 Icon store
 ----------

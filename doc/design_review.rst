@@ -293,7 +293,10 @@ was eased.
        an early overlay line-buffer read with a registered word.
      - runs/pnr-closure4.md (seeds 1 to 3 pass), unit tests, domain_resets
        and store_reset, and the release place and route (clk_sram met on all
-       four seeds, runs/pnr-release-a3e137d.md). make ooc-mem fails in the
+       four seeds, runs/pnr-release-a3e137d.md). make formal-compositor
+       proves the early line-buffer read equivalent to the previous
+       compositor (k-induction, PPC 2 and 1, runs/formal-compositor.md), and
+       a copy without the merge fails it at step 19. make ooc-mem fails in the
        release, clk_sram at 169.26 MHz against its 175 MHz (runs/release-1.0.md). A candidate change kept outside the release RTL reaches 176.12 MHz on seed 1, and its side run of seed 2 misses at 170.62 MHz on a write FIFO's output stage (runs/ooc-mem.md).
    * - R-07
      - medium

@@ -11,7 +11,8 @@ one tree: the whole scenario list (tb-full), telltale_row on the full-width
 raster (tb-wide), the full-raster scenarios (tb-full-raster), the checks of
 this chapter, out-full, netlist-ctrl, the receiver's budget benches,
 training seeds and pin tests (pins-rx, on the list since after the release
-run of a3e137d), the out-of-context runs of the codec and memory units and
+run of a3e137d), the compositor equivalence proof (formal-compositor, also
+added after it), the out-of-context runs of the codec and memory units and
 pnr-seeds. The targets share no output folder, so a release is run as
 ``make -k -j14 release`` from a clean checkout, with the full-raster and
 full-rate simulations at a raised priority (nice -10) so that each keeps one

@@ -45,6 +45,7 @@ Runs outside CI:
 | `make pnr`, `make pnr-seeds` | full place and route on the committed seed, and on four seeds |
 | `make tb-full-raster` | the top-level testbench on full-size rasters: start-up, a CRC fault with return, a clock loss (three to seven hours) |
 | `make tb-wide` | the telltale_row scenario on full-width lines (about 20 minutes) |
+| `make formal-compositor` | equivalence proof of the compositor's early line-buffer read against the compositor before it (SymbiYosys, about 140 s, needs the history of the repository) |
 | `make -k -j14 release` | `make test` and every release target: the above, out-of-context timing of the codec, memory and receiver units, the receiver's budget benches, training seeds and pin tests, the telltale netlist bench, full-raster output runs, the full scenario list, the four-state start-up check, netlist simulation, coverage and full-rate measurements |
 
 ## Status
@@ -163,6 +164,11 @@ load of 12 to 16 (runs/release-1.0.md, After the release).
   44.31 dB; held-out set 48.45 / 46.80 dB; every slice line within its budget;
   every line decoded before its deadline, with 1,067 codec clocks of slack
   (runs/quality-tuned.md, c6f1f9b). The codec RTL is unchanged since.
+- Compositor early read: k-induction with smtbmc z3 proves the early
+  line-buffer read equivalent to the previous compositor at every output for
+  PPC 2 and 1 at small size, and a copy without the merge fails at step 19
+  (make formal-compositor, runs/formal-compositor.md, on the RTL of the
+  release).
 - Frame store protocol: the Murphi model passes with 1,834,772 states and each
   of five broken-rule mutants fails (runs/murphi-frame_store.md).
 - Encoder and decoder bit-exact with the model at widths 32, 480 and 640, no
@@ -304,12 +310,16 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     decision (runs/pnr-candidates.md). The combined candidates passed
     unit-codec, unit-mem and the CI scenarios, and none of the longer release
     runs was made on them.
-13. The overlay's early line-buffer read merges a same-clock render write into
-    the registered word. Its equivalence with the previous compositor was
-    shown on three solver traces and the benches; the bounded proof was
-    stopped at depth 14, and unit-ctrl never reaches the merge case. The
-    decoder staging address check prints its error only in the memory unit
-    bench.
+13. The overlay's early line-buffer read, which merges a same-clock render
+    write into the registered word, is proven equivalent to the previous
+    compositor at every output in every clock only at small size: PPC 2 and
+    1, a 32 x 4 raster, line buffers cut to eight words, and equal memory
+    content at power-up, so the proof does not show that never-written
+    palette entries or buffer words stay unseen (make formal-compositor,
+    runs/formal-compositor.md). The icon store is a free input there, the
+    target needs the repository's history, and it ran after the release run.
+    unit-ctrl never reaches the merge case. The decoder staging address check
+    prints its error only in the memory unit bench.
 14. The CRC event merge spaces its pulses by 16 SRAM clocks, derived for 130.7
     MHz against 25 MHz. Its owed-count bound (at most 8, saturating at 15) is
     argued in the Memory chapter, not proven, owed events are lost at an SRAM

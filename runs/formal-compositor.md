@@ -39,7 +39,7 @@ SBY 10:58:40 [build/formal/compositor/run_prove] DONE (PASS, rc=0)
 | Assumption | Reason |
 |---|---|
 | `rst` is asserted in the first clock | both designs start from reset. `rst` is free afterwards, so resets in mid-traffic are covered |
-| `vid_x` < H_ACTIVE while `vid_de` is high | `vid_x` is the column of the beat's first pixel during active pixels (Control interface chapter, Unit ports) |
+| `vid_x` < H_ACTIVE while `vid_de` is high | `vid_x` is the column of the beat's first pixel during active pixels (Interface chapter, Unit ports) |
 | the slot tables, palettes and buffer words 0 to 7 hold the same content in both designs in the first clock | these memories have no reset, and the two designs are compared from one power-up state |
 
 `slot_*`, `icon_changed`, `icon_rd_data` and the rest of the `vid_*` stream are
