@@ -307,9 +307,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     both candidate patches applied, seeds 1, 3 and 4 meet every clock and
     hold, and seed 2 misses clk_codec at 90.24 MHz on a path from a slice
     encoder's reset copy, through its idle output, into the feeder's line
-    decision (runs/pnr-candidates.md). The combined candidates passed
-    unit-codec, unit-mem and the CI scenarios, and none of the longer release
-    runs was made on them.
+    decision. With the encoders' idle flags registered in the feeder as well,
+    all four seeds meet every clock and hold, clk_codec at 102.75 to 108.05
+    MHz and clk_sram at 139.02 to 149.34 (runs/pnr-candidates.md). The
+    combined candidates passed unit-codec, unit-mem and the CI scenarios,
+    and none of the longer release runs was made on them.
 13. The overlay's early line-buffer read, which merges a same-clock render
     write into the registered word, is proven equivalent to the previous
     compositor at every output in every clock only at small size: PPC 2 and

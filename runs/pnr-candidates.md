@@ -42,11 +42,44 @@ Info: 1.12 ns logic, 9.97 ns routing
 ```
 
 The feeder starts a line only when every encoder is idle (`&enc_idle` in
-mem_panel_codec), and an encoder's idle output depends on its reset, so each
-slice's reset copy reaches the feeder in one clock. A registered idle flag
-was not tried. Placement picture of seed 2, drawn by
-scripts/placement_png.py: pnr-candidates-seed2.png.
+mem_panel_codec), and an encoder's idle output is `!active && !rst`, so each
+slice's reset copy reached the feeder in one clock. Placement picture of seed
+2, drawn by scripts/placement_png.py: pnr-candidates-seed2.png.
 
-Not run on the combined candidate: the scenario list beyond CI, the
+## Registered idle flags
+
+The feeder now takes the encoders' idle outputs through a register of its
+own (`slices_idle`), so a line starts one codec clock after the last encoder
+has become idle. The change is part of runs/candidate-mem-timing.patch,
+whose Memory chapter text gives the rule. With both patches applied as
+before, `make -j2 unit-mem tb` passed (120 passed, CI scenarios 7 of 7), and
+a new synthesis and `make pnr-seeds` met every clock and hold on all four
+seeds, 1,445 to 1,648 s each, with the crossing and pack checks passing:
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_codec | 93.61 | 103.24 | 102.75 | 108.05 | 104.64 |
+| clk_sram | 131.01 | 139.02 | 139.14 | 146.71 | 149.34 |
+| clk_out_cl | 46.80 | 66.42 | 68.70 | 63.02 | 62.52 |
+| clk_out_hud | 42.00 | 61.04 | 60.10 | 59.98 | 62.66 |
+| clk_rx_cl | 46.80 | 63.98 | 53.82 | 61.17 | 62.81 |
+| clk_rx_hud | 42.00 | 67.77 | 61.90 | 71.04 | 66.56 |
+| osc_25m | 25.00 | 51.04 | 51.75 | 52.70 | 49.64 |
+
+The clk_codec limit of every seed is now inside a decoder, from its bit-sum
+or pointer register to the registered `waiting` flag of the ring load, 9.26
+to 9.73 ns with 6.6 to 7.3 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_codec.u_cl_codec.g_decode[0].u_dec.n_sum_TRELLIS_FF_Q.Q
+Info:      setup  0.00  9.73 Source u_codec.u_cl_codec.g_decode[0].u_dec.waiting_TRELLIS_FF_Q.DI
+Info: 2.45 ns logic, 7.28 ns routing
+```
+
+Seed 1 uses 71,245 TRELLIS_COMB (85%). clk_codec keeps 9.8 to 15.4% margin
+and clk_sram 6.1 to 14.0%, less than the release's seed 1 (22.4% and 11.6%).
+Placement picture of seed 2: pnr-candidates-idle-seed2.png.
+
+Not run on the combined candidates: the scenario list beyond CI, the
 full-raster and full-rate runs, the netlist runs, coverage and the
 four-state run.
