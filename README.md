@@ -67,8 +67,8 @@ the receiver's budget benches, status reads in the CI scenarios rx_bit_order
 and rx_lane_swap, the toolchain checks of make pins-rx, and the order and
 parallelism of the CI jobs. Two candidate changes for the out-of-context
 misses are kept as patches in runs/ and are not applied to the tree. Applied
-together they pass both out-of-context limits, unit-codec, unit-mem and the
-CI scenarios, and all four place and route seeds meet every clock, but
+together they pass make ooc-codec, make ooc-mem (whose side run of seed 2
+still misses), unit-codec, unit-mem and the CI scenarios, and all four place and route seeds meet every clock, but
 adopting them needs the whole release run again (known issues 11 and 12).
 The patches applied to the tree at the commit that last changed this
 paragraph, and no CI check applies them.
