@@ -274,6 +274,7 @@ def run_check(tree, build, command, timeout, log):
     with open(log, "a") as f:
         f.write("$ %s\n" % command)
         f.flush()
+        offset = f.tell()
         try:
             proc = subprocess.run(command, shell=True, cwd=tree, env=env, stdout=f, stderr=subprocess.STDOUT,
                                   timeout=timeout)
@@ -281,6 +282,12 @@ def run_check(tree, build, command, timeout, log):
         except subprocess.TimeoutExpired:
             f.write("time-out after %d s\n" % timeout)
             code = "timeout"
+    # a scenario that ran out of its own time has not seen the fault either
+    if code not in (0, "timeout"):
+        with open(log) as f:
+            f.seek(offset)
+            if re.search(r"^FAIL \S+: time-out after \d+ s", f.read(), re.M):
+                code = "timeout"
     return code, time.time() - start
 
 
@@ -364,7 +371,7 @@ def apply(root, table, work, timeout, only):
             elif code != 0:
                 caught_by.append("%s (exit %s, %.0f s)" % (command, code, seconds))
         for command in timed_out:
-            errors.append("fault %s: check '%s' timed out after %d s (%s)" % (row["id"], command, timeout, log))
+            errors.append("fault %s: check '%s' or one of its scenarios timed out (%s)" % (row["id"], command, log))
         where = "%s:%d" % (path, index + 1) + (" (moved)" if path != row["file"] else "")
         if caught_by:
             results.append((row, "CAUGHT", where + " by " + ", ".join(caught_by)))
