@@ -807,8 +807,11 @@ at the record line of the first or second frame after the link-up.
      - 672.2 (11.2), before the resumed upward ramp
      - skew_budget bench
    * - full_width (full cluster line, CI frame), seed 11 skews
-     - not run
-     - full_width bench
+     - 90.1 (1.5)
+     - full_width bench, after the release (runs/release-1.0.md)
+   * - full_size (full cluster raster), seed 11 skews
+     - 1,435.1 (1.9)
+     - full_size bench, after the release (runs/release-1.0.md)
    * - after a loss of lock, picked offsets kept
      - centred before aligned, 0.4 line times before it in skew_budget
      - skew_budget bench
@@ -830,15 +833,17 @@ beats only, which can lie inside the sampling window of an eye edge.
 
 A full cluster line covers the whole range in one record line (about 380
 cycles for a ramp from 64 taps down to 0 and up to 127, of the 956 pattern
-beats), so the resumed upward ramp does not act there. The full_width bench
-that would show it was built but not run. At full size the fast training takes
+beats), so the resumed upward ramp does not act there, and the full_width
+bench centred its lanes 90.1 line times after aligned, in the first usable
+record line. At full size the fast training takes
 35.8 line times (full_size bench, seed 11 skews, up to aligned), and the first
 usable record line is the one of the frame after the next VSYNC, 748 to 1,494
 line times (16.6 to 33.2 ms) after alignment, depending on where in the frame
 the link aligns. Training to centred therefore takes one to two frames at full
-size, against about eight on the CI rasters. The full_size bench was
-not run to lanes_centred on the final RTL, because that takes about 33 ms of
-simulated time (over an hour). The cluster and hud_budget figures above are
+size, against about eight on the CI rasters. The full_size bench, run to
+lanes_centred on the release RTL after the release, aligned 35.8 line times
+(795.9 us) after rst_rx and centred its lanes 1,435.1 line times (1.9 frames)
+later, 32.7 ms after rst_rx, in 9,574 s of simulation (runs/release-1.0.md). The cluster and hud_budget figures above are
 from runs/rx-sweep-restart.md, the skew_budget figures from runs/rx-sweep.md.
 
 Link B alignment
@@ -1577,8 +1582,7 @@ centring. An edge, once found, is now kept.
 The top-level testbench sends the training pattern on every record line, and
 the full-raster scenarios take both receivers through the sweep to
 lanes_centred at full size (runs/release-1.0.md, Full-size training). The
-following were not run: the full_size unit bench to lanes_centred (about 33 ms
-of simulated time), a lane drifting on the full raster, a drift faster than
+following were not run: a lane drifting on the full raster, a drift faster than
 the guard can follow, a lane beyond the budget in the unit bench, link B lanes
 0 and 1 at 0.78 ns with the clock tap at the very end of its window, a proof
 that the pipelined pick chooses the same tap as the previous pick, the sweep

@@ -220,8 +220,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    with the check mended. netlist-ctrl, unit-ctrl and, through its baseline,
    faults-ci timed out under the release's load and passed when run again in
    the same checkout (known issue 25).
-3. The receiver with the sweep was simulated at full size only in the
-   full-raster scenarios. In full_raster of the release the cluster aligned
+3. The receiver with the sweep was simulated at full size in the
+   full-raster scenarios and one unit bench. In full_raster of the release the cluster aligned
    774.3 us and the HUD 1,020.9 us after the start, and their lanes were
    centred 31.9 and 31.7 ms after alignment, about two frames, as the Receiver
    chapter derives. The worst-case training times of the Receiver chapter
@@ -229,8 +229,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    are derived, not measured. After the release the full_width bench (full
    cluster lines in the CI frame) aligned after 62.8 line times and centred
    its lanes 90.1 line times later, 6 passed (runs/release-1.0.md, After the
-   release). Not run (Receiver chapter, Verification): the full_size unit
-   bench to lanes_centred, a lane drifting on
+   release), and the full_size bench (the full cluster raster) aligned after
+   35.8 line times and centred its lanes 1,435.1 line times (1.9 frames)
+   later, 32.7 ms after rst_rx, 6 passed. Not run (Receiver chapter,
+   Verification): a lane drifting on
    the full raster, a drift faster than the guard can follow, a lane beyond
    the budget in the unit bench, link B lanes 0 and 1 at 0.78 ns with the
    clock tap at the very end of its window, a proof that the pipelined pick

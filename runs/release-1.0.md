@@ -223,6 +223,16 @@ full_width random bits 24274
 6 passed, 0 failed
 ```
 
+The full_size receiver bench (`tb_rx +full_size`, the full cluster raster,
+seed 11 skews) ran once on the same RTL in 9,574 s:
+
+```
+full_size trained in 35.8 line times, 795.9 us, after rst_rx
+full_size lanes centred 1470.9 line times (32.687 ms) after rst_rx, 1435.1 after aligned, taps A 44 37 B 45 25
+full_size random bits 21079
+6 passed, 0 failed
+```
+
 A clean CI run (`bash .ci/run` on a clone of 94eeef6, empty home folder, six
 make jobs) passed in 2,160 s beside other place and route runs and
 simulations, at a load of 12 to 16 on 15 cores. Its synthesis took 10 min 46 s and the pack's place and route
