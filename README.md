@@ -46,7 +46,7 @@ Runs outside CI:
 | `make tb-full-raster` | the top-level testbench on full-size rasters: start-up, a CRC fault with return, a clock loss (three to seven hours) |
 | `make tb-wide` | the telltale_row scenario on full-width lines (about 20 minutes) |
 | `make formal-compositor` | equivalence proof of the compositor's early line-buffer read against the compositor before it (SymbiYosys, about 140 s, needs the history of the repository) |
-| `make -k -j14 release` | `make test` and every release target: the above, out-of-context timing of the codec, memory and receiver units, the receiver's budget benches, training seeds and pin tests, the telltale netlist bench, full-raster output runs, the full scenario list, the four-state start-up check, netlist simulation, coverage and full-rate measurements |
+| `make -k -j14 release` | `make test` and every release target: pnr-seeds, tb-full-raster, tb-wide and formal-compositor from above, the full scenario list, out-of-context timing of the codec and memory units, the receiver's budget benches, training seeds and pin tests, the telltale netlist bench, the output unit on full rasters, the four-state start-up check, netlist simulation, coverage and full-rate measurements. make model and make quality are not on the list |
 
 ## Status
 
