@@ -33,8 +33,8 @@ build packages and runs the test command:
 `make test` lints the RTL, runs every unit test, the planted-fault check and
 the short top-level testbench, synthesizes the full-size design and places,
 routes and packs it for the device. A clean run from an empty home folder
-took 36 minutes at 94eeef6 beside other runs, above the aim of twenty
-minutes (known issue 16).
+took 29 minutes (1,768 s) at c9c7f2a, with a planted-fault run beside it,
+above the aim of twenty minutes (known issue 16).
 
 Runs outside CI:
 
@@ -104,7 +104,9 @@ Clean CI runs from an empty home folder passed at f956888 in 51 minutes
 (3,057 s) while the release ran on the same machine, at d9b5452 in 42
 minutes (2,552 s) with one full-size simulation running beside it, and at
 94eeef6, the first with the reordered CI jobs, in 36 minutes (2,160 s) at a
-load of 12 to 16 (runs/release-1.0.md, After the release).
+load of 12 to 16, and at c9c7f2a, the last commit that changes a check, in
+29 minutes (1,768 s) with a planted-fault run beside it (runs/release-1.0.md,
+After the release). Later commits change documents and run records only.
 
 ### Met
 
@@ -338,11 +340,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     At the CI slice width most groups are reserve groups; telltale_row ran the
     codec at full slice width at the top level, with 8 hold frames per panel
     matched.
-16. A clean CI run from an empty home folder took 36 minutes (2,160 s) at
-    94eeef6 at a load of 12 to 16, 42 minutes at d9b5452 and 51 minutes at
-    f956888 with a release running, above the aim of twenty. Synthesis (10
-    min 46 s) and the pack's place and route (24 min) run one after the other
-    and set the time (runs/release-1.0.md, After the release). Since 94eeef6
+16. A clean CI run from an empty home folder took 29 minutes (1,768 s) at
+    c9c7f2a with a planted-fault run beside it, 36 minutes at 94eeef6 at a
+    load of 12 to 16, 42 minutes at d9b5452 and 51 minutes at f956888 with a
+    release running, above the aim of twenty. Synthesis (9 to 11 min) and
+    the pack's place and route (20 to 24 min) run one after the other and
+    set the time (runs/release-1.0.md, After the release). Since 94eeef6
     they start first and the four CI receiver benches run side by side.
 17. Unit LUT counts exceed the estimates: each encoder 4,964 TRELLIS_COMB
     against 3,500 and each decoder 3,013 (WIDTH 640) and 3,008 (WIDTH 480)

@@ -237,3 +237,8 @@ A clean CI run (`bash .ci/run` on a clone of 94eeef6, empty home folder, six
 make jobs) passed in 2,160 s beside other place and route runs and
 simulations, at a load of 12 to 16 on 15 cores. Its synthesis took 10 min 46 s and the pack's place and route
 24 min, which set the run time.
+
+A clean CI run on a clone of c9c7f2a, the last commit that changes a check,
+passed in 1,768 s beside a make faults run: synthesis 9 min 20 s, the pack's
+place and route 20 min, unit-rx 367 passed, unit-ctrl 316 passed, faults-ci
+3 caught, CI scenarios 7 of 7.
