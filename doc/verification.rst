@@ -723,8 +723,12 @@ The planted-fault run was tried twice. The pin check caught rows 3 and 6 and
 unit-codec caught row 4. Row 1 was not caught by unit-out and is now marked
 equivalent, with row 7 drawn in its place. Row 2's line had been reformatted,
 and rows are now matched with white space collapsed. tb, pack and unit-ctrl
-failed on the unchanged tree, so rows 2, 5 and 7 have not been checked, and
-the faults target fails. It takes several minutes per row and is not part of
-the test target. The test target runs faults-ci instead, which plants rows 3,
+failed on the unchanged tree then. On the release RTL (c9c7f2a) every check
+passed on the unchanged tree, rows 3 to 7 were each caught by every check of
+their row, and row 2 passed every check. Row 2 is marked equivalent, because
+the reset value of p1_addr reaches only p2_addr, which the buffers take only
+with p2_we, and p2_we is zero in the clock after reset (runs/release-1.0.md).
+A check whose scenario runs out of its own time does not catch its row. The
+target took 5,118 s and is not part of the test target. The test target runs faults-ci instead, which plants rows 3,
 4 and 5 and checks each with its first check only (the pin check, unit-codec
 and unit-ctrl); all three were caught in 3 minutes.

@@ -184,8 +184,10 @@ After the release). Later commits change documents and run records only.
   (xcheck in the release).
 - Planted faults: a pin-constraint, a codec and an overlay fault (faults-ci)
   are each caught in CI and, run again after a time-out of the baseline, in
-  the release checkout. The whole table (make faults) is not part of the
-  release (known issue 30).
+  the release checkout. The whole table (make faults) ran after the release
+  on the release RTL at c9c7f2a: every check passed on the unchanged tree,
+  and rows 3 to 7 were caught, each by every check of its row, in 5,118 s
+  (runs/release-1.0.md, After the release).
 - Concurrent requests: the Interface chapter states the outcome, or that the
   order is free, for every meeting of requests found in the RTL (Concurrent
   requests).
@@ -412,8 +414,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     build does not probe the receivers' training status, the committed buffer
     or the latch. Its C++ takes more than two hours to compile.
 30. The release runs only the three planted faults of faults-ci. The whole
-    table (make faults) is in no make target of the release, and rows 2, 6
-    and 7 have no catch recorded on the release tree. Three checks were made
-    stricter after the release (the scenario runner, the time-out rule of the
-    planted faults and the coverage count); their rules were applied by hand
-    to the release's output, not by the scripts themselves.
+    table (make faults) is in no make target of the release and ran after
+    it. Its row 2 passed every check and is marked equivalent, because
+    p1_addr's reset value never reaches a buffer write, and no row was drawn
+    in its place, so five rows are active. A run of the table beside a
+    second copy of itself had counted a make tb failure as the catch of row
+    2, and its logs were lost. Until c9c7f2a a scenario that ran out of its
+    own time counted as a catch. Three checks were made stricter after the
+    release (the scenario runner, the time-out rule of the planted faults and
+    the coverage count); their rules were applied by hand to the release's
+    output, not by the scripts themselves.

@@ -242,3 +242,25 @@ A clean CI run on a clone of c9c7f2a, the last commit that changes a check,
 passed in 1,768 s beside a make faults run: synthesis 9 min 20 s, the pack's
 place and route 20 min, unit-rx 367 passed, unit-ctrl 316 passed, faults-ci
 3 caught, CI scenarios 7 of 7.
+
+`make faults` ran on a clean clone of c9c7f2a (RTL of a3e137d, row 2 marked
+equivalent, every check limited to 3,600 s) in 5,118 s:
+
+```
+baseline make pack                                                    passes (1803 s)
+baseline make pincheck                                                passes (0 s)
+baseline make tb                                                      passes (539 s)
+baseline make unit-codec                                              passes (71 s)
+baseline make unit-ctrl                                               passes (84 s)
+3    CAUGHT          pin_constraint       constraints/bridge.lpf:89 by make pincheck (exit 2, 0 s), make pack (exit 2, 478 s)
+4    CAUGHT          invert_condition     rtl/codec/codec_med.v:28 by make unit-codec (exit 2, 53 s), make tb (exit 2, 492 s)
+5    CAUGHT          invert_condition     rtl/ctrl/overlay_buffer.v:14 by make unit-ctrl (exit 2, 99 s), make tb (exit 2, 499 s)
+6    CAUGHT          pin_constraint       constraints/bridge.lpf:36 by make pincheck (exit 2, 0 s), make pack (exit 2, 448 s)
+7    CAUGHT          and_or               rtl/codec/enc_predict.v:107 by make unit-codec (exit 2, 48 s), make tb (exit 2, 504 s)
+5 caught, 0 not caught
+```
+
+A run of c9c7f2a's parent, with row 2 still active, passed every check with
+row 2 planted (unit-ctrl 316 passed, CI scenarios 7 of 7), so row 2 was
+missed. It had run beside a second copy of itself in the same work folder,
+and its other rows are not counted here.
