@@ -260,7 +260,7 @@ baseline make unit-ctrl                                               passes (84
 5 caught, 0 not caught
 ```
 
-A run of c9c7f2a's parent, with row 2 still active, passed every check with
+A run at 5751ee4, with row 2 still active, passed every check with
 row 2 planted (unit-ctrl 316 passed, CI scenarios 7 of 7), so row 2 was
 missed. It had run beside a second copy of itself in the same work folder,
 and its other rows are not counted here.
