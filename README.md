@@ -64,12 +64,15 @@ unit-ctrl, netlist-ctrl and make faults, three release checks made stricter
 (the scenario runner, the planted faults and the coverage count) whose rules
 were applied by hand to the release's output, the mended alignment check of
 the receiver's budget benches, status reads in the CI scenarios rx_bit_order
-and rx_lane_swap, the toolchain checks of make pins-rx, and the order and
-parallelism of the CI jobs. Two candidate changes for the out-of-context
+and rx_lane_swap, the toolchain checks of make pins-rx, the compositor
+equivalence proof of make formal-compositor, and the order and parallelism
+of the CI jobs. The checks added after the release ran on the release RTL
+and are listed under Met. Two candidate changes for the out-of-context
 misses are kept as patches in runs/ and are not applied to the tree. Applied
 together they pass make ooc-codec, make ooc-mem (whose side run of seed 2
-still misses), unit-codec, unit-mem and the CI scenarios, and all four place and route seeds meet every clock, but
-adopting them needs the whole release run again (known issues 11 and 12).
+still misses), unit-codec, unit-mem and the CI scenarios, and all four place
+and route seeds meet every clock, but adopting them needs the whole release
+run again (known issues 11 and 12).
 The patches applied to the tree at the commit that last changed this
 paragraph, and no CI check applies them.
 
@@ -93,7 +96,7 @@ therefore not met in full.
 | telltale netlist bench (netlist-ctrl) | fail in the release, at its 7,200 s limit with about 60% of a core; run again alone in the same checkout: NETLIST PASS, 189,687 samples compared, 0 mismatches, in 1 h 27 min |
 | line coverage (coverage) | pass, 97.3% of 4,065 RTL lines against 90% |
 | four seeds of place and route (pnr-seeds) | pass: seeds 1, 2 and 4 meet every clock and hold, seed 3 misses clk_codec at 90.56 MHz (runs/pnr-release-a3e137d.md) |
-| multi-boot pack | every bitstream passes the pack check, the plain repack fails it |
+| multi-boot pack | the CI pack's bitstream and those of seeds 1, 2 and 4 pass the pack check, the plain repack fails it |
 | output unit on full rasters (out-full) | 8 passed, 0 failed |
 | receiver budget benches (unit-rx-budget) | fail in the release: train_budget and train_hud failed their alignment check, whose loss count a bench task overwrote, so it failed with no loss. With the check mended (22711dd) and the RTL unchanged, make unit-rx-budget passed: 255 passed, 0 failed in 2,431 s, train_budget and train_hud with no loss of alignment in the 14 frames after training (runs/release-1.0.md, After the release; runs/rx-training-closure.md) |
 | receiver training seeds (train-rx) | pass, 33 of 33 seeds in 80.5 to 144.5 line times against 176 |
