@@ -255,10 +255,21 @@ the unpacker gains on the loop up to the depth of the sample FIFO. The group
 cost reaches rate control two clocks after the sizes, which the decoder's
 margin of several groups absorbs. The three sizes that a size code can give
 relative to the previous size are limited to the step's range while the
-header waits for its window, so the parse only selects. The ring load tests
-the words that the pixel step or the header frees in the same clock from
-values computed before the step is decided, so the test is one mux behind
-pixel_go.
+header waits for its window. The parse finds the second code from the first
+prefix and the third code from one of 16 pair selects, one for each pair of
+first and second prefixes, and forms the third prefix, the third escape and
+the header length as an and-or over the pairs. The escape sizes of the first
+two codes are limited in the parse at every place the code can start. The
+third is limited in the size clock from a flag that the parse makes, so the
+sizes only select.
+
+The pointer, the bit count and the held-word count are formed for both
+outcomes of the pixel step from registers, and pixel_go only selects among
+them. The ring load looks up the room left after the words that the same
+clock frees in a table of the held count and the word in flight. Whether a
+stored word is waiting and whether the whole line has been loaded are
+registers, made one clock ahead for both outcomes of the load, so the load
+enable has no counter compare.
 
 The line state is set one clock after line_start is taken, as in the
 encoder, and the loop waits a fixed lead of 47 clocks from there before it
@@ -280,7 +291,8 @@ only the pixels whose bits have not yet arrived.
 Because the port fills the line buffer at its own rate, the padding has
 arrived by the time the last pixel leaves, and words after the last coded
 bit are never read. A pointer that runs past the end of the line reads
-zeros, as in the model, so a line whose words are not legal still takes
+zeros, as in the model (the line buffer's read port is held in reset there),
+so a line whose words are not legal still takes
 exactly WIDTH/2 words and gives WIDTH pixels. Those pixels equal the model's
 output, because sizes above the range of the step are limited in the same
 way. The RTL has no output that flags an illegal line.
@@ -350,7 +362,10 @@ of wider differences), decodes one-hot selects and forms the MED prediction
 and the shifted sample. The second clock adds them and clamps. The unpacking
 loop is the bit pointer: a header needs a window capture, a parse and a
 pointer update (three clocks), and a pixel moves the pointer by a constant of
-the group in one clock while its window is captured.
+the group in one clock while its window is captured. The pixel above goes
+from the line RAM into the register of the next pixel and from there into
+the register above, so the block RAM output drives registers with no logic
+between. Pixel 0 takes one more priming clock for this, which the lead hides.
 
 Storage
 -------
@@ -388,7 +403,8 @@ A reset of clk (rst high for at least one clock) abandons any line in
 progress and leaves the unit idle. It clears the line state, the rate control,
 the buffers and, in the decoder, the concealment state. The line RAM content
 is not cleared. Instead a flag marks it as zero, matching the model's
-SliceState::reset, until a line has been reconstructed in full. The encoder
+SliceState::reset, until a line has been reconstructed in full. In the
+decoder the flag holds the read port of the line RAM in reset. The encoder
 also clears the order bits and the copies of the left neighbour that feed
 them with rst. Pixel 0 indexes its selects with the order bits, and although
 every value gives the same select there, an unknown value before the first
@@ -413,11 +429,7 @@ every port, as codec_core does, and is synthesized with synth_ecp5
 which includes the carry cells and the LUT RAM logic, and FF includes the
 harness registers (about 60 for each unit). The run record
 runs/ooc-codec-closure.md gives every seed and the history of the critical
-paths. The table is of the 140 MHz closure (runs/ooc-codec-closure.md,
-Registered boundary at 140 MHz). The decoder's sample FIFO was deepened to 64
-entries after it, and on the release tree a3e137d the decoder at WIDTH 640
-takes 3,013 TRELLIS_COMB and reaches 139.16 to 153.33 MHz, so make ooc-codec
-fails there (runs/release-1.0.md).
+paths.
 
 .. list-table::
    :header-rows: 1
@@ -430,49 +442,52 @@ fails there (runs/release-1.0.md).
      - Fmax, worst to best seed
    * - enc_slice
      - 640
-     - 4,959
+     - 4,912
      - 1,912
      - 2
-     - 149.81 to 156.84 MHz
+     - 152.09 to 155.86 MHz
    * - dec_slice
      - 640
-     - 2,829
-     - 1,159
+     - 3,064
+     - 1,154
      - 3
-     - 147.56 to 149.86 MHz
+     - 159.16 to 163.99 MHz
    * - enc_slice
      - 480
-     - 4,961
+     - 4,908
      - 1,910
      - 1
-     - 148.50 to 156.81 MHz
+     - 150.67 to 153.99 MHz
    * - dec_slice
      - 480
-     - 2,826
-     - 1,157
+     - 3,073
+     - 1,152
      - 2
-     - 142.17 to 150.72 MHz
+     - 147.82 to 159.97 MHz
 
-Every run meets 140 MHz. On seven of the eight encoder runs the worst path
-is the read of the line RAM into the operand latch (4.26 ns clock to output
-of the block RAM, which has no output register), and on the eighth the size
-codes of the group close. The decoder's worst paths are the pixel step of the
-unpacking loop into the ring load enable (four runs), the line RAM read into
-the registers above (three runs) and the FIFO ready flag (one run). The encoder takes 1,300 more LUT4 than before these changes (3,650 at
-WIDTH 640 in the same flow) and the decoder 290 more (2,537), which is 42 %
-and 13 % above the requirements' estimates of 3,500 and 2,500.
+Every run meets 140 MHz. The encoder's worst path is the read of the line
+RAM into the operand latch on five of its eight runs (4.26 ns clock to output
+of the block RAM, which has no output register), and on the other three the
+first loop clock, the size codes of the group close and the pixel input's
+ready register. The decoder's worst paths are the reconstruction sum and
+clamp of the second loop clock (all four runs at WIDTH 480), and at WIDTH
+640 the line buffer read into the ring, the ring into the window, the FIFO
+read into the shifted sample and the pixel step into the waiting flag.
+Routing makes 62 to 77 % of each decoder path but the block RAM read. The
+encoder is
+40 % and the decoder 23 % above the requirements' estimates of 3,500 and
+2,500 LUTs.
 
 The LUT level count of tb/codec/ooc_levels.py (see Verification) gives at
-most 6 levels outside the prediction loops in the encoder at both widths.
-The decoder has 7 levels on 8 (WIDTH 640) and 9 (WIDTH 480) register groups
-outside them, among them the header length, the third size code, the ring
-load enables and the reserve test of rate control, so make ooc-codec fails
-on the decoder's level count.
+most 6 levels outside the prediction loops in both units at both widths.
+Synthesis maps some balanced muxes as chains where the loops leave slack, so
+several register groups sit at exactly 6 (14 and 12 in the decoder at WIDTH
+640 and 480).
 
-The encoder figures were measured on the codec of that closure. The decoder
-figures were measured before the last two encoder changes (the clamp chains
-and the registered magnitude less one). The two units share only
-codec_rate.v, which did not change in between. The complete design was not placed and routed with these units.
+All figures come from one run of make ooc-codec on this revision, made before it
+was committed (runs/ooc-codec-closure.md, section Candidate change after the
+release). The complete design was placed and routed with these units on four
+seeds before the commit (runs/pnr-candidates.md).
 
 Verification
 ------------
@@ -683,7 +698,8 @@ does not know.
 The codec cells are also simulated inside the memory unit's codec_core
 testbench (four-state, Icarus, WIDTH 32), which compares decoded pixels with
 the model, and inside the top-level testbench. On this revision make
-lint-codec and make unit-codec pass, the codec_core testbench passes both of
-its case groups, and the seven CI scenarios of the top-level testbench pass
-with no known misses listed (release run of a3e137d, runs/release-1.0.md). Not run for the codec: formal proofs and a
-four-state simulation at WIDTH 480 or 640.
+lint-codec, make unit-codec and make unit-mem pass, the last with both case
+groups of the codec_core testbench. The CI scenarios of the top-level
+testbench and the netlist simulation were not run after this change
+of the decoder. Not run for the codec: formal proofs and a four-state
+simulation at WIDTH 480 or 640.

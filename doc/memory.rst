@@ -182,13 +182,19 @@ toggle crossing into the 25 MHz control clock. That crossing misses a pulse
 that follows the previous one within one control period, so the merge sends
 its pulses at least 16 SRAM clocks (122 ns) apart and keeps a count of the
 events still owed. Events of the two banks in the same or nearby cycles are
-therefore all counted. An event of one kind comes at most once per stored
-slice line read on each bank, at least 17 SRAM clocks apart on the CI
+therefore all counted. The send is the AND of two registered flags (owed
+count nonzero, spacing done), and the inputs are registered together with
+the send as a step of the owed count, so the send never passes through the
+count's adder in the same clock. The count takes each send one clock later,
+which the spacing covers. An event that finds the merge idle leaves as a
+pulse three SRAM clocks later. An event of one kind comes at most once per
+stored slice line read on each bank, at least 17 SRAM clocks apart on the CI
 rasters and 241 at full size, so the merge falls behind only while both
 banks fail line after line. The fetches of lines 0 and 1 at a boundary give
-at most eight events of one kind, and the last of them leaves at most 112
-SRAM clocks (0.86 us) after it arrives. The count saturates at 15, which
-these rates do not reach. Owed events are lost when ``rst_sram`` asserts.
+at most eight events of one kind, and the last of them leaves at most
+3 + 7 x 16 = 115 SRAM clocks (0.88 us) after the first arrives. The count
+saturates at 15, which these rates do not reach. Owed events are lost when
+``rst_sram`` asserts.
 
 Arbitration and bank load
 -------------------------
@@ -330,6 +336,41 @@ record: a frame that would start then is skipped as a whole. In normal
 operation the FIFOs are empty long before the next line 0. When the decoders
 hold the buffer that the writer would need, the frame is not stored, and its
 verdict still reaches the supervisor directly from the receiver.
+
+The skip is decided in the codec clock ``t`` in which the feeder starts line
+0, from the panel's flag ``fifos_empty``. That flag is a register, set at the
+end of ``t-1`` when every writer's registered flag ``fifo_idle`` is set and no
+verdict arrives in ``t-1``. Each ``fifo_idle`` is formed next to its FIFO's
+write side at the end of ``t-2``. It is set only when the FIFO level is zero,
+the write register ``fifo_wen`` is clear, no line starts, the writer is not
+in a line, no verdict marker is due after the last line and no verdict
+arrives. No path therefore runs from a FIFO pointer to the feeder or the
+encoders within one clock.
+
+The feeder also takes the encoders' idle outputs through a register of its
+own, because each of them follows its slice's reset copy, so a line starts
+one codec clock after the last encoder of the panel has become idle and no
+reset copy reaches the feeder's decision within one clock.
+
+The decision still sees every word of the frame before. The level is the
+write pointer less the read pointer after its synchronizer, so in ``t-2`` it
+counts every word already written, and ``fifo_wen`` counts the word being
+written. A later write of the frame before needs a line in progress, a line
+start or a due marker in ``t-2``, each of which clears ``fifo_idle``, or a
+verdict in ``t-2`` or ``t-1``, whose marker could otherwise follow the
+decision and which clears ``fifo_idle`` or ``fifos_empty``. A verdict in
+``t`` is dropped by the frame start. Line starts are at least one feeder line
+apart (64 codec clocks on the CI rasters), so no other line starts in these
+clocks. A read reaches the level only after the pointer crossing and two more
+clocks of flags, which can only make the panel skip a frame whose FIFOs
+drained just before line 0.
+
+The writer's room checks are registered the same way. ``room_for_line``
+(level at most 1,024 - WORDS - 1 before a line's header) and the marker's
+check for one free word are formed from the level and ``fifo_wen`` one clock
+ahead of their use. They count the same writes as the level in the clock of
+use and see reads one clock later, so they can only drop a line or a marker
+that would have fitted in that clock.
 
 Murphi model
 ~~~~~~~~~~~~
@@ -643,7 +684,7 @@ every SRAM control output.
 Verification
 ------------
 
-``make unit-mem`` runs, in about three and a half minutes on two cores:
+``make unit-mem`` runs, in about five minutes on three cores:
 
 - ``tb/mem/codec_expect.cpp``, built with ``-O2`` against the codec model. It
   codes and decodes 32 frames of the testbench's source pattern for both
@@ -680,7 +721,9 @@ finds that frame from the commit pulses and the latch request.
        every decoded slice line taken in 16 consecutive clocks, no encoder or
        decoder start while the cell is busy, no unknown control output or
        SRAM pin after reset, no SRAM timing error or bus contention, at most
-       one take in flight per bank at each frame store
+       one take in flight per bank at each frame store, no writer's
+       ``fifo_idle`` and no panel's ``fifos_empty`` set while a FIFO of it
+       holds a word that its bank has not popped
    * - bad verdict
      - not committed, commits resume
    * - a word bad on both reads
@@ -704,8 +747,13 @@ finds that frame from the commit pulses and the latch request.
        frames resume
    * - both runs, 200 pairs of CRC events of the two banks 0 to 3 SRAM
        clocks apart, through ``mem_pulse_merge`` and ``sync_pulse`` into a
-       25 MHz clock
-     - all 400 events counted
+       25 MHz clock, then both banks together for 4 and for 10 clocks, then
+       8 events with a merge reset after the second pulse and one event in
+       the first clock after the reset
+     - all 400 events counted, 8 of 8 and 16 of 20 (one sent at once, 15
+       owed at saturation), 3 pulses around the reset, every pulse at least
+       16 SRAM clocks after the one before, 3 SRAM clocks from an event into
+       an idle merge to its pulse
 
 The testbench reads some internal signals of ``mem_panel_codec`` (beat
 requests of the feeder, encoder and decoder starts, ``line_idle``,
@@ -732,7 +780,12 @@ of ``codec_core`` whose ``dl_valid`` ignores the output reset fails the
 check fails when it expects 41 pins, and the summary fails on a missing log.
 ``make model`` fails unless every mutant of the model fails. With the earlier
 ``mem_pulse_merge``, which sent owed pulses in consecutive SRAM clocks, the
-CRC event case counted 132 of 400 events and failed in both runs.
+CRC event case counted 132 of 400 events and failed in both runs. A copy of
+the present merge with a gap of 3 instead of 15 fails the count, burst,
+saturation, reset and spacing checks of that case, and a copy of
+``mem_slice_writer`` whose ``fifo_idle`` is the registered level alone, or
+one that leaves out the due marker and the verdict, fails the empty flag
+check of the data run.
 
 The checks added with the take handshake were shown to fail in the same way
 on scratch copies. A frame store that counts a retirement without comparing
@@ -780,6 +833,10 @@ Known limits
   ruled out by simulation.
 - The clock skew between the I/O registers of a bank and the best-case delays
   are not in the budget.
+- Out of context, ``clk_sram`` meets 175 MHz on seeds 1 and 3 and misses it
+  on seed 2 (170.62 MHz) in the output stage of a write FIFO, where the
+  fetch compare feeds the increment of the fetch pointer in one clock
+  (``runs/ooc-mem.md``).
 - The out-of-context timing covers ``mem_sram`` only. One place and route of
   the complete design (seed 1) missed ``clk_sram`` at 97.26 MHz on the route
   of ``rst_sram`` to the asynchronous reset of a bank B pin register, which

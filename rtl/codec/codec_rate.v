@@ -83,12 +83,18 @@ module codec_rate #(
                          | ({4{go_same}} & qp);
     wire [7:0] worst_next = ({8{go_up2}} & worst_up2) | ({8{go_up1}} & worst_up1)
                             | ({8{go_down}} & worst_down) | ({8{go_same}} & worst_same);
-    wire reserve_up2 = $signed({8'd0, worst_up2}) > room;
-    wire reserve_up1 = $signed({8'd0, worst_up1}) > room;
-    wire reserve_down = $signed({8'd0, worst_down}) > room;
-    wire reserve_same = $signed({8'd0, worst_same}) > room;
+    // these tests are written as less-than, which is the carry of one chain.
+    // A greater-than also builds an equality tree of its operands in yosys.
+    wire reserve_up2 = room < $signed({8'd0, worst_up2});
+    wire reserve_up1 = room < $signed({8'd0, worst_up1});
+    wire reserve_down = room < $signed({8'd0, worst_down});
+    wire reserve_same = room < $signed({8'd0, worst_same});
     wire reserve_next = (go_up2 && reserve_up2) || (go_up1 && reserve_up1) || (go_down && reserve_down)
                         || (go_same && reserve_same);
+
+    wire over_hi2 = above_hi2 < $signed({1'b0, used});
+    wire over_hi = above_hi < $signed({1'b0, used});
+    wire under_lo = $signed({1'b0, used}) < below_lo;
 
     always @(posedge clk) begin
         if (rst || start) begin
@@ -117,11 +123,10 @@ module codec_rate #(
 
             // the thresholds move with the target, so each test is one compare
             if (stage[0]) begin
-                go_up2 <= cost_high && $signed({1'b0, used}) > above_hi2;
-                go_up1 <= cost_high && !($signed({1'b0, used}) > above_hi2) && $signed({1'b0, used}) > above_hi;
-                go_down <= cost_low && $signed({1'b0, used}) < below_lo;
-                go_same <= !(cost_high && ($signed({1'b0, used}) > above_hi2 || $signed({1'b0, used}) > above_hi))
-                           && !(cost_low && $signed({1'b0, used}) < below_lo);
+                go_up2 <= cost_high && over_hi2;
+                go_up1 <= cost_high && !over_hi2 && over_hi;
+                go_down <= cost_low && under_lo;
+                go_same <= !(cost_high && (over_hi2 || over_hi)) && !(cost_low && under_lo);
                 room <= $signed({1'b0, limit}) - $signed({2'b00, used}) - $signed({8'd0, worst_previous});
                 qp_up2 <= qp >= QP_MAX - 1 ? QP_MAX[3:0] : qp + 4'd2;
                 qp_up1 <= qp == QP_MAX ? QP_MAX[3:0] : qp + 4'd1;

@@ -82,9 +82,9 @@ module dec_slice #(
     reg  [8:0]  store_index;
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [15:0] store_data;
-    reg  [8:0]  stored_words;
     reg  [8:0]  load_index;
     reg  [15:0] load_q;
+    reg         line_end;
 
     assign word_ready = ready_q && !rst;
     wire port_take = word_valid && word_ready;
@@ -92,16 +92,19 @@ module dec_slice #(
     always @(posedge clk) begin
         if (store)
             line_words[store_index[WORD_BITS-1:0]] <= store_data;
-        load_q <= line_words[load_index[WORD_BITS-1:0]];
+        // past the end of the line the read port is held in reset, so the
+        // zero word needs no mux behind the block ram
+        if (line_end)
+            load_q <= 16'h0000;
+        else
+            load_q <= line_words[load_index[WORD_BITS-1:0]];
         store_index <= port_words;
         store_data <= word_data;
         if (rst || start) begin
             port_words <= 9'd0;
-            stored_words <= 9'd0;
             store <= 1'b0;
         end else begin
             port_words <= port_words + {8'd0, port_take};
-            stored_words <= port_words;
             store <= port_take;
         end
         if (rst)
@@ -112,8 +115,7 @@ module dec_slice #(
             ready_q <= 1'b0;
     end
 
-    // word ring of four, loaded one clock after each buffer read. Past the end
-    // of the line it loads zeros.
+    // word ring of four, loaded one clock after each buffer read
     reg  [15:0] ring [0:3];
     reg  [1:0]  ring_slot;
     reg  [6:0]  avail;
@@ -121,25 +123,39 @@ module dec_slice #(
     reg         unpack_done;
     reg  [2:0]  held_words;
     reg         ring_write;
-    reg         load_zero;
-    wire        line_end = load_index == WORDS;
+    reg         waiting;
     wire        room;
-    wire        load = active && !begin_line && !copy && !unpack_done && room
-                       && (line_end || load_index != stored_words);
+    wire        load = active && !begin_line && !copy && !unpack_done && room && (line_end || waiting);
+    wire        load_next = load && !line_end;
 
+    // line_end (load_index at WORDS) and waiting (a stored word not yet
+    // loaded) are registers made for both outcomes of the load, so no counter
+    // compare sits in front of it. No load happens in the clock of start.
     always @(posedge clk) begin
         if (ring_write)
-            ring[ring_slot] <= load_zero ? 16'h0000 : load_q;
+            ring[ring_slot] <= load_q;
         ring_write <= load && !rst;
-        load_zero <= line_end;
         if (rst || begin_line) begin
             ring_slot <= 2'd0;
             load_index <= 9'd0;
+            line_end <= 1'b0;
         end else begin
             ring_slot <= ring_slot + {1'b0, ring_write};
-            if (load && !line_end)
+            if (load_next)
                 load_index <= load_index + 9'd1;
+            if (load_next && load_index == WORDS - 9'd1)
+                line_end <= 1'b1;
         end
+        if (rst)
+            waiting <= 1'b0;
+        else if (start)
+            waiting <= load_index != 9'd0;
+        else if (begin_line)
+            waiting <= port_words != 9'd0;
+        else if (load_next)
+            waiting <= load_index + 9'd1 != port_words;
+        else
+            waiting <= load_index != port_words;
     end
 
     wire [63:0]  ring_bits = {ring[0], ring[1], ring[2], ring[3]};
@@ -184,26 +200,11 @@ module dec_slice #(
     reg  [6:0]  credit;
     wire        pop_entry;
 
-    // code length from the prefix alone
-    function [2:0] size_len;
-        input [2:0] bits;
-        begin
-            if (!bits[2])
-                size_len = 3'd1;
-            else if (!bits[1])
-                size_len = 3'd2;
-            else if (!bits[0])
-                size_len = 3'd3;
-            else
-                size_len = 3'd7;
-        end
-    endfunction
-
     function [3:0] limited;
         input [4:0] value;
         input [3:0] limit;
         begin
-            limited = value > {1'b0, limit} ? limit : value[3:0];
+            limited = {1'b0, limit} < value ? limit : value[3:0];
         end
     endfunction
 
@@ -215,20 +216,13 @@ module dec_slice #(
     reg  [3:0]  down_y, down_co, down_cg;
 
     function [3:0] size_value;
-        input [6:0] bits;
+        input [2:0] prefix;
         input [3:0] same;
         input [3:0] up;
         input [3:0] down;
-        input [3:0] limit;
+        input [3:0] escape;
         begin
-            if (!bits[6])
-                size_value = same;
-            else if (!bits[5])
-                size_value = up;
-            else if (!bits[4])
-                size_value = down;
-            else
-                size_value = limited({1'b0, bits[3:0]}, limit);
+            size_value = prefix[2] && prefix[1] ? (prefix[0] ? escape : down) : (prefix[2] ? up : same);
         end
     endfunction
 
@@ -257,11 +251,49 @@ module dec_slice #(
         down_cg <= below_of(prev_n_cg, rc_limit_c);
     end
 
+    // a size code prefix selects among four values. The mux is balanced on
+    // the prefix bits, because a priority chain maps to one LUT level per bit.
+    function [6:0] by_prefix;
+        input [2:0] prefix;
+        input [6:0] one;
+        input [6:0] two;
+        input [6:0] three;
+        input [6:0] seven;
+        begin
+            by_prefix = prefix[2] && prefix[1] ? (prefix[0] ? seven : three) : (prefix[2] ? two : one);
+        end
+    endfunction
 
-    // the third code starts at the sum of the first two lengths. That sum is
-    // decoded one-hot straight from the window, and the header length is
-    // selected among the nine offsets, each with the third code's length
-    // added, so the parse has no chain of shifts and no adder after a select.
+    // field of the code that follows the one at the top of bits
+    function [6:0] next_field;
+        input [13:0] bits;
+        begin
+            next_field = by_prefix(bits[13:11], bits[12:6], bits[11:5], bits[10:4], bits[6:0]);
+        end
+    endfunction
+
+    // escape size of the second code, limited at each of its four places
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [6:0] next_escape;
+        input [13:0] bits;
+        input [3:0] limit;
+        begin
+            next_escape = by_prefix(bits[13:11], {3'b000, limited({1'b0, bits[9:6]}, limit)},
+                                    {3'b000, limited({1'b0, bits[8:5]}, limit)},
+                                    {3'b000, limited({1'b0, bits[7:4]}, limit)},
+                                    {3'b000, limited({1'b0, bits[3:0]}, limit)});
+        end
+    endfunction
+
+    // the second code starts at bit 30, 29, 28 or 24 of the window
+    wire [6:0]  parse_co = next_field(window[31:18]);
+    wire [6:0]  parse_escape_co = next_escape(window[31:18], limit_c);
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // the third code starts at one of 16 places, one for each pair of first
+    // and second prefixes. Each pair has its own select, decoded from at most
+    // six window bits, and every third-code value is an and-or over the pairs,
+    // which maps as a balanced tree.
     function integer code_length;
         input integer index;
         begin
@@ -269,71 +301,105 @@ module dec_slice #(
         end
     endfunction
 
-    function [3:0] length_hot;
+    function prefix_is;
         input [2:0] bits;
+        input integer index;
         begin
-            length_hot = {bits == 3'b111, bits == 3'b110, bits[2:1] == 2'b10, !bits[2]};
+            prefix_is = index == 0 ? !bits[2] : (index == 1 ? bits[2:1] == 2'b10
+                      : (index == 2 ? bits == 3'b110 : bits == 3'b111));
         end
     endfunction
 
-    reg  [14:0] third_at;
-    reg  [6:0]  parse_co;
-    reg  [6:0]  parse_cg;
+    function [4:0] length_at;
+        input [2:0] bits;
+        input [4:0] offset;
+        begin
+            length_at = offset + (!bits[2] ? 5'd1 : (!bits[1] ? 5'd2 : (!bits[0] ? 5'd3 : 5'd7)));
+        end
+    endfunction
+
+    reg  [2:0]  parse_prefix_cg;
+    reg  [3:0]  parse_escape_cg;
+    reg         parse_over_cg;
     reg  [4:0]  parse_len;
-    reg  [2:0]  third_len;
-    reg  [3:0]  first_hot, second_hot;
-    integer first_code, second_code, offset;
+    reg         pair;
+    integer     first_code, second_code, third_at;
 
     always @(*) begin
-        first_hot = length_hot(window[31:29]);
-        third_at = 15'd0;
-        parse_co = 7'd0;
-        for (first_code = 0; first_code < 4; first_code = first_code + 1) begin
-            second_hot = length_hot(window[31 - code_length(first_code) -: 3]);
-            if (first_hot[first_code])
-                parse_co = parse_co | window[31 - code_length(first_code) -: 7];
-            for (second_code = 0; second_code < 4; second_code = second_code + 1)
-                if (first_hot[first_code] && second_hot[second_code])
-                    third_at[code_length(first_code) + code_length(second_code)] = 1'b1;
-        end
-        parse_cg = 7'd0;
+        parse_prefix_cg = 3'd0;
+        parse_escape_cg = 4'd0;
+        parse_over_cg = 1'b0;
         parse_len = 5'd0;
-        // the length is taken outside the test, because offsets that no sum
-        // reaches would leave the function's result undriven in yosys
-        for (offset = 2; offset < 15; offset = offset + 1) begin
-            third_len = size_len(window[31 - offset -: 3]);
-            if (third_at[offset]) begin
-                parse_cg = parse_cg | window[31 - offset -: 7];
-                parse_len = parse_len | (offset[4:0] + {2'b00, third_len});
+        for (first_code = 0; first_code < 4; first_code = first_code + 1)
+            for (second_code = 0; second_code < 4; second_code = second_code + 1) begin
+                third_at = code_length(first_code) + code_length(second_code);
+                pair = prefix_is(window[31:29], first_code)
+                       && prefix_is(window[31 - code_length(first_code) -: 3], second_code);
+                parse_prefix_cg = parse_prefix_cg | ({3{pair}} & window[31 - third_at -: 3]);
+                parse_escape_cg = parse_escape_cg | ({4{pair}} & window[28 - third_at -: 4]);
+                parse_over_cg = parse_over_cg | (pair && limit_c < window[28 - third_at -: 4]);
+                parse_len = parse_len | ({5{pair}} & length_at(window[31 - third_at -: 3], third_at[4:0]));
             end
-        end
     end
 
-    reg  [6:0]  code_y, code_co, code_cg;
+    reg  [2:0]  prefix_y, prefix_co, prefix_cg;
+    reg  [3:0]  escape_y, escape_co, escape_cg;
+    reg         over_cg;
     reg         cost_ready;
-    wire [3:0]  size_y = size_value(code_y, same_y, up_y, down_y, limit_y);
-    wire [3:0]  size_co = size_value(code_co, same_co, up_co, down_co, limit_c);
-    wire [3:0]  size_cg = size_value(code_cg, same_cg, up_cg, down_cg, limit_c);
+    wire [3:0]  size_y = size_value(prefix_y, same_y, up_y, down_y, escape_y);
+    wire [3:0]  size_co = size_value(prefix_co, same_co, up_co, down_co, escape_co);
+    // the third escape is limited here from a flag of the parse, which
+    // keeps the compare out of the parse's longest select
+    wire [3:0]  size_cg = prefix_cg == 3'b111 && over_cg ? limit_c
+                        : size_value(prefix_cg, same_cg, up_cg, down_cg, escape_cg);
 
-    wire head_go = unpack_state == U_HEAD && rc_valid && avail >= 7'd21;
-    // credit never exceeds DEPTH, so its top bit alone says the fifo is full
-    wire pixel_go = unpack_state == U_PIXEL && !credit[6]
-                    && (reserve || avail >= {2'b00, n_sum});
     wire [4:0] n_total = {1'b0, size_y} + {1'b0, size_co} + {1'b0, size_cg};
-    wire [4:0] consume = unpack_state == U_SIZE ? head_len
-                       : (pixel_go && !reserve ? n_sum : 5'd0);
-    // the words that a pixel step or a header frees are known before the
-    // step is decided, so the room test of the ring load is one mux behind pixel_go
+    wire head_go = unpack_state == U_HEAD && rc_valid && avail >= 7'd21;
+    // credit never exceeds DEPTH, so its top bit alone says the fifo is full.
+    // n_sum is zero in a reserve group, so the bit test needs no reserve term.
+    wire pixel_go = unpack_state == U_PIXEL && !credit[6] && avail >= {2'b00, n_sum};
+
+    // the pointer, the bit count and the held words are formed for both
+    // outcomes of the pixel step from registers, and pixel_go only selects
+    // among them, so no adder follows the step decision
+    wire        head_consume = unpack_state == U_SIZE;
+    wire [6:0]  avail_in = avail + (ring_write ? 7'd16 : 7'd0);
+    wire [6:0]  avail_pixel = avail_in - {2'b00, n_sum};
+    wire [6:0]  avail_other = head_consume ? avail_in - {2'b00, head_len} : avail_in;
+    wire [5:0]  ptr_pixel = ptr + {1'b0, n_sum};
+    wire [5:0]  ptr_other = head_consume ? ptr + {1'b0, head_len} : ptr;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [5:0] pixel_step = {2'b00, ptr[3:0]} + {1'b0, n_sum};
-    wire [5:0] head_step = {2'b00, ptr[3:0]} + {1'b0, head_len};
+    wire [5:0]  pixel_step = {2'b00, ptr[3:0]} + {1'b0, n_sum};
+    wire [5:0]  head_step = {2'b00, ptr[3:0]} + {1'b0, head_len};
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [2:0] pixel_freed = reserve ? 3'd0 : {1'b0, pixel_step[5:4]};
-    wire [2:0] other_freed = unpack_state == U_SIZE ? {1'b0, head_step[5:4]} : 3'd0;
-    wire [2:0] held_after = held_words + {2'b00, ring_write};
-    wire       pixel_room = held_after - pixel_freed <= 3'd3;
-    wire       other_room = held_after - other_freed <= 3'd3;
-    wire [2:0] crossed = pixel_go ? pixel_freed : other_freed;
+    wire [2:0]  held_in = held_words + {2'b00, ring_write};
+    wire [2:0]  held_pixel = held_in - {1'b0, pixel_step[5:4]};
+    wire [2:0]  held_other = head_consume ? held_in - {1'b0, head_step[5:4]} : held_in;
+
+    // a load needs a free slot after the words that the same clock frees.
+    // The slot test for 0, 1 and 2 freed words is a table of the held count
+    // and the word in flight, so no carry chain sits in front of the load.
+    function room_after;
+        input [3:0] held_write;
+        input [1:0] freed;
+        begin
+            room_after = held_write[3:1] + {2'b00, held_write[0]} - {1'b0, freed} <= 3'd3;
+        end
+    endfunction
+
+    reg  [2:0]  room_if;
+    integer     held_case;
+
+    always @(*) begin
+        room_if = 3'b000;
+        for (held_case = 0; held_case < 16; held_case = held_case + 1)
+            if ({held_words, ring_write} == held_case[3:0])
+                room_if = {room_after(held_case[3:0], 2'd2), room_after(held_case[3:0], 2'd1),
+                           room_after(held_case[3:0], 2'd0)};
+    end
+
+    wire        pixel_room = room_if[pixel_step[5:4]];
+    wire        other_room = head_consume ? room_if[head_step[5:4]] : room_if[0];
 
     assign room = pixel_go ? pixel_room : other_room;
 
@@ -355,9 +421,13 @@ module dec_slice #(
             slot <= 2'd0;
             reserve <= rc_reserve;
             unpack_state <= U_SIZE;
-            code_y <= window[31:25];
-            code_co <= parse_co;
-            code_cg <= parse_cg;
+            prefix_y <= window[31:29];
+            prefix_co <= parse_co[6:4];
+            prefix_cg <= parse_prefix_cg;
+            escape_y <= limited({1'b0, window[28:25]}, limit_y);
+            escape_co <= parse_escape_co[3:0];
+            escape_cg <= parse_escape_cg;
+            over_cg <= parse_over_cg;
             if (rc_reserve) begin
                 held <= window[31:15];
                 s_y <= 3'd4;
@@ -425,9 +495,9 @@ module dec_slice #(
             ptr <= 6'd0;
             held_words <= 3'd0;
         end else begin
-            avail <= avail + (ring_write ? 7'd16 : 7'd0) - {2'b00, consume};
-            ptr <= ptr + consume;
-            held_words <= held_words + ring_write - crossed;
+            avail <= pixel_go ? avail_pixel : avail_other;
+            ptr <= pixel_go ? ptr_pixel : ptr_other;
+            held_words <= pixel_go ? held_pixel : held_other;
         end
     end
 
@@ -515,16 +585,22 @@ module dec_slice #(
     always @(posedge clk) begin
         if (wr_en)
             above_ram[wr_addr[ADDR_BITS-1:0]] <= wr_data;
-        above_q <= above_ram[rd_addr[ADDR_BITS-1:0]];
+        // the line above the first line reads as zero through the read
+        // port reset, so the block ram output drives the registers directly
+        if (prev_zero)
+            above_q <= 26'd0;
+        else
+            above_q <= above_ram[rd_addr[ADDR_BITS-1:0]];
     end
 
     // prediction loop, two clocks a pixel
     localparam L_IDLE = 3'd0;
     localparam L_PRIME = 3'd1;
-    localparam L_LOAD = 3'd2;
-    localparam L_FIRST = 3'd3;
-    localparam L_SECOND = 3'd4;
-    localparam L_END = 3'd5;
+    localparam L_FETCH = 3'd2;
+    localparam L_LOAD = 3'd3;
+    localparam L_FIRST = 3'd4;
+    localparam L_SECOND = 3'd5;
+    localparam L_END = 3'd6;
 
     reg  [2:0]  loop_state;
     reg  [9:0]  pixel;
@@ -548,9 +624,9 @@ module dec_slice #(
     // pixel are ready before the loop reaches it
     assign rd_addr = loop_state == L_PRIME ? 10'd0 : (loop_state == L_SECOND ? pixel + 10'd2 : pixel + 10'd1);
 
-    wire signed [11:0] ram_y = prev_zero ? 12'sd0 : {4'b0000, above_q[25:18]};
-    wire signed [11:0] ram_co = prev_zero ? 12'sd0 : {{3{above_q[17]}}, above_q[17:9]};
-    wire signed [11:0] ram_cg = prev_zero ? 12'sd0 : {{3{above_q[8]}}, above_q[8:0]};
+    wire signed [11:0] ram_y = {4'b0000, above_q[25:18]};
+    wire signed [11:0] ram_co = {{3{above_q[17]}}, above_q[17:9]};
+    wire signed [11:0] ram_cg = {{3{above_q[8]}}, above_q[8:0]};
 
     wire signed [11:0] med_y, med_co, med_cg;
 
@@ -596,6 +672,8 @@ module dec_slice #(
 
         case (loop_state)
         L_PRIME:
+            loop_state <= L_FETCH;
+        L_FETCH:
             loop_state <= L_LOAD;
         L_LOAD:
             loop_state <= L_FIRST;
@@ -632,15 +710,18 @@ module dec_slice #(
         default: ;
         endcase
 
-        if (loop_state == L_FIRST) begin
+        // the pixel above reaches above_* only through next_*, one clock
+        // after the read, so no mux sits behind the block ram. The extra
+        // priming clock is hidden in the lead.
+        if (loop_state == L_FETCH || loop_state == L_LOAD || loop_state == L_FIRST) begin
             next_y <= ram_y;
             next_co <= ram_co;
             next_cg <= ram_cg;
         end
         if (loop_state == L_LOAD) begin
-            above_y <= ram_y;
-            above_co <= ram_co;
-            above_cg <= ram_cg;
+            above_y <= next_y;
+            above_co <= next_co;
+            above_cg <= next_cg;
             first <= 1'b1;
         end
         if (loop_state == L_SECOND) begin

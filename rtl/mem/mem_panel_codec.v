@@ -64,20 +64,32 @@ module mem_panel_codec #(
     wire [11:0] feed_slice = feed_count % SLICES;
     wire [11:0] feed_beat  = feed_count / SLICES;
 
-    // the panel skips a frame when any fifo still holds the one before
-    reg fifos_empty;
-    integer s;
-    always @(*) begin
-        fifos_empty = 1'b1;
-        for (s = 0; s < SLICES; s = s + 1)
-            if (fifo_wlevel[11*s +: 11] != 11'd0)
-                fifos_empty = 1'b0;
-    end
+    // the panel skips a frame when any fifo still holds the one before. the
+    // flag lags the fifos by two clocks, so each writer's idle flag also
+    // excludes the writes it can still make, and a verdict clears it because
+    // its marker could otherwise follow the decision
+    wire [SLICES-1:0] fifo_idle;
+    reg               fifos_empty;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            fifos_empty <= 1'b0;
+        else
+            fifos_empty <= &fifo_idle && !verdict;
 
     reg              beat_valid;
     reg [SLICES-1:0] enc_start;
     wire [SLICES-1:0] enc_idle;
     wire [SLICES-1:0] pixel_room;
+
+    // each slice's idle output follows its own reset copy, so it is
+    // registered here before the feeder takes it
+    reg [SLICES-1:0] slices_idle;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            slices_idle <= {SLICES{1'b0}};
+        else
+            slices_idle <= enc_idle;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -101,7 +113,7 @@ module mem_panel_codec #(
                 pending_line <= cs_line;
             end
 
-            if (!feeding && (feed_pending || cs_line_ready) && &enc_idle) begin
+            if (!feeding && (feed_pending || cs_line_ready) && &slices_idle) begin
                 feeding      <= 1'b1;
                 feed_pending <= 1'b0;
                 feed_count   <= 12'd0;
@@ -218,7 +230,8 @@ module mem_panel_codec #(
                 .frame_start  (frame_start),
                 .fifo_wen     (fifo_wen[j]),
                 .fifo_wdata   (fifo_wdata[17*j +: 17]),
-                .fifo_wlevel  (fifo_wlevel[11*j +: 11])
+                .fifo_wlevel  (fifo_wlevel[11*j +: 11]),
+                .fifo_idle    (fifo_idle[j])
             );
         end
     endgenerate

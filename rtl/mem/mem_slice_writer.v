@@ -17,7 +17,8 @@ module mem_slice_writer #(
 
     output reg         fifo_wen,
     output reg  [16:0] fifo_wdata,
-    input  wire [10:0] fifo_wlevel
+    input  wire [10:0] fifo_wlevel,
+    output reg         fifo_idle
 );
 
     localparam DEPTH = 1024;
@@ -29,7 +30,30 @@ module mem_slice_writer #(
     reg        marker_good;
     reg        skipped;
 
-    wire room_for_line = fifo_wlevel <= DEPTH - WORDS - 1;
+    // fifo state as registers beside the fifo's write side, because the
+    // level is a carry chain from the write pointer. a write in the write
+    // register is counted with the level, and a read is seen one clock later,
+    // which only leaves less room
+    reg room_for_line;
+    reg room_for_marker;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            room_for_line   <= 1'b1;
+            room_for_marker <= 1'b1;
+        end else begin
+            room_for_line   <= fifo_wen ? (fifo_wlevel <= DEPTH - WORDS - 2) : (fifo_wlevel <= DEPTH - WORDS - 1);
+            room_for_marker <= fifo_wen ? (fifo_wlevel < DEPTH - 1) : (fifo_wlevel < DEPTH);
+        end
+
+    // idle only while the fifo is empty and no write can follow within two
+    // clocks, so the panel's registered flag never shows a word as absent
+    always @(posedge clk or posedge rst)
+        if (rst)
+            fifo_idle <= 1'b1;
+        else
+            fifo_idle <= fifo_wlevel == 11'd0 && !fifo_wen && !line_start && !active &&
+                         !(marker_due && frame_done) && !verdict;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -73,7 +97,7 @@ module mem_slice_writer #(
             end else if (!active && marker_due && frame_done && !frame_start) begin
                 // marker behind the last line of the frame
                 marker_due <= 1'b0;
-                if (!skipped && fifo_wlevel < DEPTH) begin
+                if (!skipped && room_for_marker) begin
                     fifo_wen   <= 1'b1;
                     fifo_wdata <= {1'b1, 1'b1, marker_good, 14'd0};
                 end

@@ -472,6 +472,31 @@ module tb_codec_core;
             end
         end
 
+    // the registered empty flags of the writers and of each panel must never
+    // show a fifo as empty while it holds a word that the bank has not popped
+    integer empty_errors = 0, empty_clocks = 0;
+    always @(posedge clk_codec)
+        if (!rst_codec) begin
+            if ((dut.u_cl_codec.g_slice[0].u_writer.fifo_idle || dut.u_cl_codec.fifos_empty)
+                    && dut.u_sram.g_cl_fifo[0].u_fifo.wptr !== dut.u_sram.g_cl_fifo[0].u_fifo.rptr
+                || (dut.u_cl_codec.g_slice[1].u_writer.fifo_idle || dut.u_cl_codec.fifos_empty)
+                    && dut.u_sram.g_cl_fifo[1].u_fifo.wptr !== dut.u_sram.g_cl_fifo[1].u_fifo.rptr
+                || (dut.u_cl_codec.g_slice[2].u_writer.fifo_idle || dut.u_cl_codec.fifos_empty)
+                    && dut.u_sram.g_cl_fifo[2].u_fifo.wptr !== dut.u_sram.g_cl_fifo[2].u_fifo.rptr
+                || (dut.u_cl_codec.g_slice[3].u_writer.fifo_idle || dut.u_cl_codec.fifos_empty)
+                    && dut.u_sram.g_cl_fifo[3].u_fifo.wptr !== dut.u_sram.g_cl_fifo[3].u_fifo.rptr
+                || (dut.u_hud_codec.g_slice[0].u_writer.fifo_idle || dut.u_hud_codec.fifos_empty)
+                    && dut.u_sram.g_hud_fifo[0].u_fifo.wptr !== dut.u_sram.g_hud_fifo[0].u_fifo.rptr
+                || (dut.u_hud_codec.g_slice[1].u_writer.fifo_idle || dut.u_hud_codec.fifos_empty)
+                    && dut.u_sram.g_hud_fifo[1].u_fifo.wptr !== dut.u_sram.g_hud_fifo[1].u_fifo.rptr) begin
+                if (empty_errors < 10)
+                    $display("ERROR fifo empty flag at %0t while a fifo holds a word", $time);
+                empty_errors = empty_errors + 1;
+            end
+            if (dut.u_cl_codec.fifos_empty && dut.u_hud_codec.fifos_empty)
+                empty_clocks = empty_clocks + 1;
+        end
+
     // other control outputs, each in its own clock
     integer control_unknown = 0;
     always @(posedge clk_codec)
@@ -552,6 +577,7 @@ module tb_codec_core;
         check(word_gaps == 0, "decoder words in every clock over the whole run");
         check(control_unknown == 0, "no unknown control output after reset");
         check(take_errors == 0, "never two takes in flight at a frame store");
+        check(empty_errors == 0 && empty_clocks > 0, "fifo empty flags never show a held word as absent");
 
         $display("cluster commits %0d, hud commits %0d, retries %0d, fails %0d, frames shown %0d/%0d",
                  cl_commits, hud_commits, cl_retries, cl_fails, cl_frames_checked, hud_frames_checked);
@@ -721,7 +747,7 @@ module tb_codec_core;
 
     reg     merge_rst = 1, merge_a = 0, merge_b = 0;
     wire    merge_pulse, merge_seen;
-    integer merge_sent = 0, merge_counted = 0, merge_index;
+    integer merge_sent = 0, merge_counted = 0, merge_index, merge_base;
 
     mem_pulse_merge u_merge (.clk(clk_sram), .rst(merge_rst), .a(merge_a), .b(merge_b), .pulse(merge_pulse));
 
@@ -731,6 +757,41 @@ module tb_codec_core;
     always @(posedge clk_ctrl)
         if (merge_seen)
             merge_counted = merge_counted + 1;
+
+    // spacing of the merged pulses and the latency of an event into an idle
+    // merge, in sram clocks
+    integer merge_clock = 0, merge_last = -1000, merge_close = 0, merge_spacing = 1000;
+    integer merge_pulses = 0, merge_event = -1, merge_latency = -1;
+    always @(posedge clk_sram) begin
+        merge_clock = merge_clock + 1;
+        if (merge_rst)
+            merge_last = -1000;
+        if ((merge_a || merge_b) && merge_event < 0)
+            merge_event = merge_clock;
+        if (merge_pulse) begin
+            if (merge_latency < 0)
+                merge_latency = merge_clock - merge_event;
+            if (merge_clock - merge_last < 16)
+                merge_close = merge_close + 1;
+            if (merge_clock - merge_last < merge_spacing)
+                merge_spacing = merge_clock - merge_last;
+            merge_last   = merge_clock;
+            merge_pulses = merge_pulses + 1;
+        end
+    end
+
+    task merge_burst;
+        input integer clocks;
+        begin
+            merge_a <= 1'b1;
+            merge_b <= 1'b1;
+            repeat (clocks) @(posedge clk_sram);
+            merge_a <= 1'b0;
+            merge_b <= 1'b0;
+            merge_sent = merge_sent + 2 * clocks;
+            repeat (20 * 16) @(posedge clk_sram);
+        end
+    endtask
 
     initial begin : merge_case
         #200;
@@ -754,6 +815,41 @@ module tb_codec_core;
         repeat (200) @(posedge clk_sram);
         $display("crc events of both banks: %0d sent, %0d counted in the control clock", merge_sent, merge_counted);
         check(merge_counted == merge_sent, "crc events of both banks all reach the control clock");
+
+        // both banks in four consecutive clocks, the most a boundary gives
+        merge_base = merge_counted;
+        merge_burst(4);
+        $display("burst of 8 events: %0d counted", merge_counted - merge_base);
+        check(merge_counted - merge_base == 8, "a burst of 8 simultaneous events is counted whole");
+
+        // twenty events: one leaves at once and fifteen are owed
+        merge_base = merge_counted;
+        merge_burst(10);
+        $display("burst of 20 events: %0d counted", merge_counted - merge_base);
+        check(merge_counted - merge_base == 16, "the owed count saturates at 15");
+
+        // a reset drops the owed events, and an event in the first clock
+        // after it is sent
+        merge_base = merge_pulses;
+        merge_a <= 1'b1;
+        merge_b <= 1'b1;
+        repeat (4) @(posedge clk_sram);
+        merge_a <= 1'b0;
+        merge_b <= 1'b0;
+        repeat (20) @(posedge clk_sram);
+        merge_rst <= 1'b1;
+        repeat (3) @(posedge clk_sram);
+        merge_rst <= 1'b0;
+        merge_a   <= 1'b1;
+        @(posedge clk_sram);
+        merge_a   <= 1'b0;
+        repeat (10 * 16) @(posedge clk_sram);
+        $display("8 events with a reset after the second pulse, then 1 event: %0d pulses", merge_pulses - merge_base);
+        check(merge_pulses - merge_base == 3, "owed events are dropped at the reset, a new one is sent");
+
+        $display("merged pulses at least %0d sram clocks apart, latency %0d clocks", merge_spacing, merge_latency);
+        check(merge_close == 0, "merged pulses at least 16 sram clocks apart");
+        check(merge_latency == 3, "an event into an idle merge leaves 3 clocks later");
     end
 
     initial begin
