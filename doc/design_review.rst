@@ -104,7 +104,7 @@ Findings on the plan
        loops.
      - One pixel every two codec clocks, with loops that may span two cycles,
        closed at 93.6 MHz.
-     - Out-of-context timing of the decoder inside a registered harness (make ooc-codec), which fails in the release with dec_slice.640 seed 2 at 139.16 MHz against 140 and seven LUT levels against six, dec_slice.480 reaching 142.92 to 154.63 MHz (runs/release-1.0.md). A candidate change kept outside the release RTL passes it on every seed, dec_slice 147.82 to 163.99 MHz with at most six levels (runs/ooc-codec-closure.md, Candidate change after the release). The complete place and route (runs/pnr-release-a3e137d.md) and the model's deadline report (runs/quality-tuned.md, an earlier tree with the same codec) also cover it.
+     - Out-of-context timing of the decoder inside a registered harness (make ooc-codec), which fails in the release with dec_slice.640 seed 2 at 139.16 MHz against 140 and seven LUT levels against six, dec_slice.480 reaching 142.92 to 154.63 MHz (runs/release-1.0.md). The change committed at bcc8a1c passed it on every seed before the commit, dec_slice 147.82 to 163.99 MHz with at most six levels (runs/ooc-codec-closure.md, Candidate change after the release); the release run of bcc8a1c is not recorded yet. The complete place and route (runs/pnr-release-a3e137d.md) and the model's deadline report (runs/quality-tuned.md, an earlier tree with the same codec) also cover it.
 
 Cases found later
 -----------------
@@ -297,7 +297,7 @@ was eased.
        proves the early line-buffer read equivalent to the previous
        compositor (k-induction, PPC 2 and 1, runs/formal-compositor.md), and
        a copy without the merge fails it at step 19. make ooc-mem fails in the
-       release, clk_sram at 169.26 MHz against its 175 MHz (runs/release-1.0.md). A candidate change kept outside the release RTL reaches 176.12 MHz on seed 1, and its side run of seed 2 misses at 170.62 MHz on a write FIFO's output stage (runs/ooc-mem.md).
+       release, clk_sram at 169.26 MHz against its 175 MHz (runs/release-1.0.md). The change committed at bcc8a1c reached 176.12 MHz on seed 1 before the commit, and its side run of seed 2 misses at 170.62 MHz on a write FIFO's output stage (runs/ooc-mem.md); the release run of bcc8a1c is not recorded yet.
    * - R-07
      - medium
      - The primitive models chose the IDDRX71B and ODDRX71B bit order,

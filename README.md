@@ -55,6 +55,15 @@ README was last brought up to date at the commit that changes it.
 
 ### Release 1.0
 
+At bcc8a1c the tree takes the two timing changes of known issues 11 and 12
+(registered FIFO, idle and CRC-event flags in the memory unit, and the
+restructured decoder pixel step and header parse). Their figures come from
+runs made on the same changes before that commit (runs/ooc-codec-closure.md,
+runs/ooc-mem.md, runs/pnr-candidates.md). A release run of bcc8a1c on a clean
+clone has been started and is not recorded yet. Until its record is in runs/,
+release 1.0 stands on a3e137d as below, and the RTL of main differs from it
+in those two changes.
+
 The release tree is a3e137d. `make -k -j14 release` ran on a clean clone of
 it (runs/release-1.0.md). Its RTL, constraints and flow settings are those of
 aa0f275, the tree of the first release run (runs/release-1.0-aa0f275.md),
@@ -67,14 +76,11 @@ the receiver's budget benches, status reads in the CI scenarios rx_bit_order
 and rx_lane_swap, the toolchain checks of make pins-rx, the compositor
 equivalence proof of make formal-compositor, and the order and parallelism
 of the CI jobs. The checks added after the release ran on the release RTL
-and are listed under Met. Two candidate changes for the out-of-context
-misses are kept as patches in runs/ and are not applied to the tree. Applied
-together they pass make ooc-codec, make ooc-mem (whose side run of seed 2
-still misses), unit-codec, unit-mem and the CI scenarios, and all four place
-and route seeds meet every clock, but adopting them needs the whole release
-run again (known issues 11 and 12).
-The patches applied to the tree at the commit that last changed this
-paragraph, and no CI check applies them.
+and are listed under Met. The two timing changes for the out-of-context
+misses were then committed at bcc8a1c (see above); before the commit, with
+both applied, make ooc-codec, make ooc-mem (whose side run of seed 2 still
+misses), unit-codec, unit-mem and the CI scenarios passed, and all four
+place and route seeds met every clock (known issues 11 and 12).
 
 Five checks failed in the release run. ooc-codec and ooc-mem missed their
 limits and stand in the known issues with their causes. unit-ctrl and
@@ -172,7 +178,9 @@ After the release). Later commits change documents and run records only.
 - Codec quality on the 40 rendered tuning frames: mean PSNR 47.82 dB, minimum
   44.31 dB; held-out set 48.45 / 46.80 dB; every slice line within its budget;
   every line decoded before its deadline, with 1,067 codec clocks of slack
-  (runs/quality-tuned.md, c6f1f9b). The codec RTL is unchanged since.
+  (runs/quality-tuned.md, c6f1f9b). The figures are the model's; the codec
+  RTL changed at bcc8a1c in its timing only and stays bit-exact with the model
+  in unit-codec.
 - Compositor early read: k-induction with smtbmc z3 proves the early
   line-buffer read equivalent to the previous compositor at every output for
   PPC 2 and 1 at small size, and a copy without the merge fails at step 19
@@ -287,24 +295,23 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 11. make ooc-codec fails its own limits in the release: seven LUT levels on
     13 decoder register groups outside the loops against six, and two of four
     decoder seeds at width 640 at 139.16 and 139.24 MHz against its 140 MHz.
-    A candidate change after the release (runs/candidate-codec-timing.patch,
-    not applied to the tree) forms both outcomes of the decoder's pixel step
+    The change committed at bcc8a1c forms both outcomes of the decoder's pixel step
     ahead, registers the ring-load tests and flattens the header parse, and
     passes on every seed (dec_slice 147.82 to 163.99 MHz, at most six levels,
-    unit-codec and unit-mem passing, runs/ooc-codec-closure.md). make ooc-mem fails
+    unit-codec and unit-mem passing, runs/ooc-codec-closure.md, run before the
+    commit). make ooc-mem fails
     on seed 1 with clk_sram at 169.26 MHz against 175 (a third above 131.01),
     on the send counter of the CRC event merge (u_sram.u_hud_fail, nine
     levels), and the DP16KD output register, which would take the RAM's 4.26
     ns clock-to-output off the write FIFO's internal path, is not used. On the
-    device clk_sram meets 131.01 MHz on every seed of the release. A candidate
-    change after the release (runs/candidate-mem-timing.patch, not applied to
-    the tree) registers the merge's send and reaches 176.12 MHz on seed 1 of
+    device clk_sram meets 131.01 MHz on every seed of the release. The change
+    committed at bcc8a1c registers the merge's send and reaches 176.12 MHz on seed 1 of
     make ooc-mem and 182.65 on a side run of seed 3, and the side run of seed
     2 still misses at 170.62 MHz on a write FIFO's output stage, which it does
     not change (runs/ooc-mem.md). Seed 4 of the wrapper was not run, the
     wrapper leaves out the PHYs and the codec-clock logic of mem_panel_codec,
-    and its port registers are placed freely. Adopting it needs a new release
-    run.
+    and its port registers are placed freely. make ooc-mem runs seed 1
+    only, so the seed 2 miss is not in any make target.
 12. Seed 3 of the release place and route misses clk_codec at 90.56 MHz
     against 93.61. The path runs from the write pointer of the cluster slice 1
     write FIFO through its level compare, across the die to two LUTs placed
@@ -314,17 +321,17 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     found the writer's room compares and the panel's combinational emptiness
     OR over every slice on one-clock paths from each FIFO pointer. The
     committed seed and seeds 2 and 4 meet the clock, so pnr-seeds passes. The
-    candidate change of known issue 11 registers those flags beside each FIFO,
+    change of known issue 11, committed at bcc8a1c, registers those flags beside each FIFO,
     and with it seeds 1 and 3 of the full design reach clk_codec 108.01 and
     104.52 MHz and meet every clock and hold (runs/pnr-fifo-empty.md). With
-    both candidate patches applied, seeds 1, 3 and 4 meet every clock and
+    both changes applied, seeds 1, 3 and 4 meet every clock and
     hold, and seed 2 misses clk_codec at 90.24 MHz on a path from a slice
     encoder's reset copy, through its idle output, into the feeder's line
     decision. With the encoders' idle flags registered in the feeder as well,
     all four seeds meet every clock and hold, clk_codec at 102.75 to 108.05
     MHz and clk_sram at 139.02 to 149.34 (runs/pnr-candidates.md). The
-    combined candidates passed unit-codec, unit-mem and the CI scenarios,
-    and none of the longer release runs was made on them.
+    combined changes passed unit-codec, unit-mem and the CI scenarios before
+    the commit, and the release run of bcc8a1c is not recorded yet.
 13. The overlay's early line-buffer read, which merges a same-clock render
     write into the registered word, is proven equivalent to the previous
     compositor at every output in every clock only at small size: PPC 2 and

@@ -246,10 +246,11 @@ share only codec_rate.v, which did not change between the two sweeps. nextpnr wi
 
 ## Candidate change after the release
 
-The changes of this section are a candidate change, not part of release 1.0.
+The changes of this section were a candidate change, not part of release 1.0.
 They are in runs/candidate-codec-timing.patch, made with git diff against the
-release RTL and applied with `git apply`. The repository's RTL is still that
-of the release, and adopting the change needs the whole release run again.
+release RTL and applied with `git apply`. The repository's RTL was then still
+that of the release. Its RTL and bench changes were committed unchanged at bcc8a1c, which
+removed the patch file; git show bcc8a1c gives its text.
 
 On the release tree (rtl/codec of a3e137d) `make ooc-codec` failed for two
 reasons. dec_slice at WIDTH 640 reached 139.16 MHz on seed 2 and 139.24 MHz

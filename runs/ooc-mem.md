@@ -126,10 +126,12 @@ clk_sram at 400 MHz failed with "clk_sram: 179.02 MHz misses 400.00 MHz".
 
 ## CRC event merge, release tree a3e137d
 
-The fix below is a candidate change, not part of release 1.0. It is in
+The fix below was a candidate change, not part of release 1.0. It was in
 runs/candidate-mem-timing.patch (with the registered FIFO empty flags of
 runs/pnr-fifo-empty.md), made with git diff against the release RTL, and the
-repository's RTL is still that of the release.
+repository's RTL was then still that of the release. Its RTL and bench changes were
+committed unchanged at bcc8a1c, which removed the patch file; git show
+bcc8a1c gives its text.
 
 On the release tree `make ooc-mem` failed with clk_sram at 169.26 MHz
 against 175 MHz. The worst path, 5.91 ns and nine logic levels, lay inside

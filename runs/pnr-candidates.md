@@ -2,9 +2,10 @@
 
 Both candidate patches (runs/candidate-mem-timing.patch and
 runs/candidate-codec-timing.patch) were applied with `git apply` to a clone
-of 210e93f, whose RTL is that of the release tree a3e137d. Neither patch is
-applied to the repository. In that clone `make -j2 unit-codec unit-mem tb`
-passed (unit-codec 12,545, 8,795 and 4,723 checks at widths 32, 480 and 640,
+of 210e93f, whose RTL is that of the release tree a3e137d. Neither patch was
+then applied to the repository. Their RTL and bench changes were committed
+unchanged at bcc8a1c, which removed the two patch files; git show bcc8a1c
+gives their text. In that clone `make -j2 unit-codec unit-mem tb` passed (unit-codec 12,545, 8,795 and 4,723 checks at widths 32, 480 and 640,
 latency 54, no pixel late; unit-mem with codec core 35 and 40, frame store
 24, SRAM model 16 and FIFO 4 passed and 51 SRAM pins in I/O logic; CI
 scenarios 7 of 7), and `make synth` followed by `make pnr-seeds` placed and

@@ -1,11 +1,13 @@
 # Registered FIFO empty flags, full place and route on seeds 1 and 3
 
-This record is of a candidate change that is not part of release 1.0. Its
-RTL, bench and Memory chapter changes are in runs/candidate-mem-timing.patch,
+This record is of a candidate change that was not part of release 1.0. Its
+RTL, bench and Memory chapter changes were in runs/candidate-mem-timing.patch,
 made with git diff against the RTL of the release tree a3e137d, and are
 applied with `git apply runs/candidate-mem-timing.patch`. The RTL of the
-repository is still that of the release. Adopting the change needs the whole
-release run again.
+repository was then still that of the release. Its RTL and bench changes, with the
+registered encoder idle flags of runs/pnr-candidates.md, were committed
+unchanged at bcc8a1c, which removed the patch file; git show bcc8a1c gives
+its text.
 
 Seed 3 of the release tree a3e137d missed clk_codec at 90.56 MHz against
 93.61 (runs/pnr-release-a3e137d.md). The path left the write pointer of the
@@ -33,7 +35,7 @@ pointer, and the OR gathered them from every slice.
 Each writer now forms `fifo_idle`, `room_for_line` and `room_for_marker` as
 registers next to its FIFO's write side, and the panel's `fifos_empty` is a
 register of the AND of the writers' `fifo_idle` flags. The Memory chapter
-text of the patch (Buffer ownership and commit) gives the argument that the skip decision at
+text (Buffer ownership and commit) gives the argument that the skip decision at
 line 0 still sees every word of the frame before and that the room checks
 count the same writes as before. The memory unit bench asserts that no
 `fifo_idle` and no `fifos_empty` is set while a FIFO of it holds a word that
