@@ -60,9 +60,13 @@ At bcc8a1c the tree takes the two timing changes of known issues 11 and 12
 restructured decoder pixel step and header parse). Their figures come from
 runs made on the same changes before that commit (runs/ooc-codec-closure.md,
 runs/ooc-mem.md, runs/pnr-candidates.md). A release run of bcc8a1c on a clean
-clone has been started and is not recorded yet. Until its record is in runs/,
+clone is partly recorded in runs/release-1.0-bcc8a1c.md: every check that had
+finished when it was written passes, ooc-codec, ooc-mem and all four seeds of
+pnr-seeds included, and the netlist runs, the full-rate run and the
+full-raster scenarios were still running. Until that record is complete,
 release 1.0 stands on a3e137d as below, and the RTL of main differs from it
-in those two changes.
+in those two changes. A clean CI run of 0124626 (RTL of bcc8a1c) passed in
+1,413 s beside the release run.
 
 The release tree is a3e137d. `make -k -j14 release` ran on a clean clone of
 it (runs/release-1.0.md). Its RTL, constraints and flow settings are those of
