@@ -104,7 +104,7 @@ Findings on the plan
        loops.
      - One pixel every two codec clocks, with loops that may span two cycles,
        closed at 93.6 MHz.
-     - Out-of-context timing of the decoder inside a registered harness (make ooc-codec), which fails in the release with dec_slice.640 seed 2 at 139.16 MHz against 140 and seven LUT levels against six, dec_slice.480 reaching 142.92 to 154.63 MHz (runs/release-1.0.md). The change committed at bcc8a1c passed it on every seed before the commit, dec_slice 147.82 to 163.99 MHz with at most six levels (runs/ooc-codec-closure.md, Candidate change after the release); the release run of bcc8a1c is not recorded yet. The complete place and route (runs/pnr-release-a3e137d.md) and the model's deadline report (runs/quality-tuned.md, an earlier tree with the same codec) also cover it.
+     - Out-of-context timing of the decoder inside a registered harness (make ooc-codec), which failed in the release run of a3e137d with dec_slice.640 seed 2 at 139.16 MHz against 140 and seven LUT levels against six (runs/release-1.0.md). With the decoder change of bcc8a1c it passes in the release run of that tree on every seed, dec_slice 147.82 to 163.99 MHz with at most six levels (runs/release-1.0-bcc8a1c.md; causes and fixes in runs/ooc-codec-closure.md, Candidate change after the release). The complete place and route (runs/pnr-release-bcc8a1c.md) and the model's deadline report (runs/quality-tuned.md, an earlier tree; the change of bcc8a1c keeps the decoder's latency of 54 + 2k clocks for pixel k, runs/ooc-codec-closure.md) also cover it.
 
 Cases found later
 -----------------
@@ -293,11 +293,17 @@ was eased.
        an early overlay line-buffer read with a registered word.
      - runs/pnr-closure4.md (seeds 1 to 3 pass), unit tests, domain_resets
        and store_reset, and the release place and route (clk_sram met on all
-       four seeds, runs/pnr-release-a3e137d.md). make formal-compositor
+       four seeds, runs/pnr-release-a3e137d.md and
+       runs/pnr-release-bcc8a1c.md). make formal-compositor
        proves the early line-buffer read equivalent to the previous
        compositor (k-induction, PPC 2 and 1, runs/formal-compositor.md), and
-       a copy without the merge fails it at step 19. make ooc-mem fails in the
-       release, clk_sram at 169.26 MHz against its 175 MHz (runs/release-1.0.md). The change committed at bcc8a1c reached 176.12 MHz on seed 1 before the commit, and its side run of seed 2 misses at 170.62 MHz on a write FIFO's output stage (runs/ooc-mem.md); the release run of bcc8a1c is not recorded yet.
+       a copy without the merge fails it at step 19. make ooc-mem failed in the
+       release run of a3e137d, clk_sram at 169.26 MHz against its 175 MHz
+       (runs/release-1.0.md). With the registered CRC event merge and FIFO
+       flags of bcc8a1c it passes in the release run of that tree at 176.12
+       MHz on seed 1, the only seed of the target; a side run of seed 2
+       before the commit missed at 170.62 MHz on a write FIFO's output stage
+       (runs/release-1.0-bcc8a1c.md, runs/ooc-mem.md).
    * - R-07
      - medium
      - The primitive models chose the IDDRX71B and ODDRX71B bit order,
