@@ -40,10 +40,10 @@ clean CI run of 0124626 (RTL of bcc8a1c) ran beside it from 15:57.
 | train-rx | pass | 33 seeds, 0 failed, trained in 80.5 to 144.5 line times against 176 |
 | out-full | pass | 8 passed, 0 failed |
 | coverage | pass | 97.3% of 4,121 RTL lines against 90%, at 16:25; one count file for each of the 34 scenarios |
-| netlist-ctrl | running | |
-| netlist-sim | running | |
-| full-rates | running | |
-| tb-full-raster | running | full_raster, full_raster_clock and full_raster_crc started at 14:21:43 |
+| netlist-ctrl | pass | NETLIST PASS at 16:10, 189,687 samples compared, 0 mismatches, 0 unknown, 16,277 overlay pixels drawn, in 1 h 18 min of its 4 h limit |
+| netlist-sim | pass | live_pass passed on the synthesized netlist at 17:10, 2,481.5 us simulated in 841.1 s (see below). The netlist's C++ was built from 14:39 to 16:56 |
+| full-rates | pass | 186.7 ms simulated in 9,910 s, PASS with 0 problems at 17:03 (see below) |
+| tb-full-raster | running | full_raster, full_raster_clock and full_raster_crc started at 14:21:43. full_raster passed: 150.0 ms in 7,885 s. full_raster_clock passed: 200.0 ms in 10,184 s. full_raster_crc was still running when this was written |
 
 ## Telltales at full width
 
@@ -62,6 +62,74 @@ hud telltale latency, 32 writes first shown in hold frames: first changed pixel 
 The figures are those of the release run of a3e137d: the hold frames are
 decoded by the changed decoder, and its pixels are bit-exact with the model
 in both trees.
+
+## Full-size training
+
+full_raster takes both receivers through the fast training and the
+record-line sweep at full size. Every figure below is the same as in the
+release run of a3e137d, whose receiver RTL is the same:
+
+```
+cl aligned, ot_locked and dl_valid, probed 774.3:aligned 56983.3:aligned+dl_valid 100023.5:aligned+locked+dl_valid
+hud aligned, ot_locked and dl_valid, probed 1020.9:aligned 57141.5:aligned+dl_valid 100041.5:aligned+locked+dl_valid
+cl 0 pattern_error pulses, lanes_centred rose at (us) 32709.7 (31935.3 after aligned)
+hud 0 pattern_error pulses, lanes_centred rose at (us) 32723.6 (31702.7 after aligned)
+cl modes BBHHHL, hud modes BBHHHL
+cl random bits of the IDDR71B aperture model 55858 in 9 instances (g_link_b 43309 in 5, u_link_a 12549 in 4)
+hud random bits of the IDDR71B aperture model 23657 in 4 instances (u_link_a 23657 in 4)
+hud lane offsets from their reference and budgets in ns: link A -1.23/2.45 +0.11/2.45 -1.24/1.45 +1.24/1.45
+SRAM A: 3006720 writes, 2507206 reads, 0 timing or control violations, 0 contentions
+```
+
+The HUD's frames were judged from lanes_centred, because its lane 0 was
+drawn 1.23 ns from the fast-training point, beyond its clean offset of 1.21
+ns, and its lanes 2 and 3 lay 1.24 ns either way from their middle, against
+their budget of 1.45 ns.
+
+full_raster_clock stopped both link clocks at 156.69 ms and both panels held
+from the next boundary:
+
+```
+cl modes BBHHHLLLH, 2 lines fell back to decoded mid-line, 0 black lines at a store reset
+cl sv_hold 0.0:hold 116219.5:live 166232.7:hold
+hud modes BBHHHLLLH, 2 lines fell back to decoded mid-line, 0 black lines at a store reset
+hud sv_hold 0.0:hold 116338.4:live 166332.8:hold
+SRAM A: 3966397 writes, 3889623 reads, 0 timing or control violations, 0 contentions
+PASS full_raster_clock
+```
+
+## Full-length rates
+
+```
+cl   output pixel clock        46.6837 MHz         46.6837 MHz generated, 46.8 MHz link  +0 ppm
+cl   output line rate          44.888 kHz          2080 x 750 raster                     8202 full, 0 short lines
+cl   output frame rate, live   59.9842 Hz          60 Hz input                           3 frames
+cl   live latency at the pins  2.82 lines          at most 4.0
+hud  output pixel clock        41.8367 MHz         41.8367 MHz generated, 42.0 MHz link  +0 ppm
+hud  output line rate          29.883 kHz          1400 x 500 raster                     5461 full, 0 short lines
+hud  output frame rate, live   60.0068 Hz          60 Hz input                           3 frames
+hud  live latency at the pins  2.37 lines          at most 4.0
+full-rates: PASS, 0 problems
+```
+
+## Netlist smoke test
+
+```
+cl: 21 input frames, 17 output frames checked (10 live, 3 hold, 4 black), 0 concealed, 15 commits
+cl aligned, ot_locked and dl_valid, probed 286.5:aligned 759.6:aligned+locked
+cl sv_hold 0.0:hold 1086.8:live
+hud: 15 input frames, 12 output frames checked (6 live, 3 hold, 3 black), 0 concealed, 10 commits
+hud aligned, ot_locked and dl_valid, probed 199.0:aligned 879.0:aligned+locked
+hud sv_hold 0.0:hold 1338.2:live
+SRAM A: 23766 writes, 20604 reads, 0 timing or control violations, 0 contentions
+SRAM B: 23766 writes, 20604 reads, 0 timing or control violations, 0 contentions
+PASS live_pass
+```
+
+The netlist has no hierarchy for the testbench's probes of the receivers'
+training status, the committed buffer and the decoder latch, so the run
+judges from alignment and does not compare the latch. Its SRAM pads have no
+delays.
 
 ## Clean CI beside the release
 
