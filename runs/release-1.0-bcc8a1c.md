@@ -63,6 +63,18 @@ The figures are those of the release run of a3e137d: the hold frames are
 decoded by the changed decoder, and its pixels are bit-exact with the model
 in both trees.
 
+## Against the release run of a3e137d
+
+The scenario reports of this run were compared with those of the release run
+of a3e137d, whose build folder was still on the machine, with diff after
+leaving out the progress, run-time and rate-trace lines. The reports of all
+34 scenarios of tb-full, of telltale_row, of the netlist run's live_pass and
+of full_raster and full_raster_clock are identical, except for the status
+reads that rx_bit_order and rx_lane_swap gained after that run (9638129).
+The timing changes of bcc8a1c therefore change no pixel, commit, mode or
+frame time that the scoreboard reports, hold frames included, which the
+changed decoder produces.
+
 ## Full-size training
 
 full_raster takes both receivers through the fast training and the
