@@ -48,7 +48,7 @@ Findings on the plan
      - The verdict is issued at the end of the record line, period and
        vertical-total errors are charged to the frame that is starting, and the
        output boundary is the eighth blanking line.
-     - Frame store Murphi model (make model). Top-level scenarios crc_hold_return (CI), steady_commit (release) and full_raster_crc (full size, release list, passed on the release tree a3e137d in runs/release-1.0.md). The slewing case, in which a commit after a boundary makes the writer skip one frame, is specified in the Memory chapter.
+     - Frame store Murphi model (make model). Top-level scenarios crc_hold_return (CI), steady_commit (release) and full_raster_crc (full size, release list, passed on the release trees a3e137d and bcc8a1c in runs/release-1.0.md and runs/release-1.0-bcc8a1c.md). The slewing case, in which a commit after a boundary makes the writer skip one frame, is specified in the Memory chapter.
    * - DR-04
      - high
      - A PLL drop at input line 400 reset the codec and SRAM domains. The lost
@@ -406,7 +406,9 @@ run of a3e137d and change checks only.
        ones.
      - record_bad and clock_loss_blanking (release list), train_budget and
        train_hud (make unit-rx-budget), which align at the exact ends of the
-       derived budget and keep the alignment (runs/rx-training-closure.md).
+       derived budget and keep the alignment (runs/rx-training-closure.md;
+       all four pass in the release run of bcc8a1c,
+       runs/release-1.0-bcc8a1c.md).
    * - C-02
      - high
      - A blanking line tests lane 2 alone, because lane 3 bit 6 fails only

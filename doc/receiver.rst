@@ -1366,6 +1366,9 @@ not repeated after it. In the release run of a3e137d make unit-rx passed 367
 checks (cluster 121, HUD and loopback 121, seed 11 and wiring faults 59,
 corners 66), and after the release make unit-rx-budget passed 255 checks with
 the alignment check of train_budget and train_hud mended (runs/release-1.0.md).
+In the release run of bcc8a1c make unit-rx passed 367 checks and make
+unit-rx-budget 255, and make train-rx passed 33 of 33 seeds
+(runs/release-1.0-bcc8a1c.md).
 
 .. list-table:: make unit-rx with the record-line sweep
    :header-rows: 1
@@ -1499,7 +1502,8 @@ failed for the training time (clock_loss_phases, frame_faults, video_stop,
 telltale_random and domain_resets) were run with tb/top/run_scenarios.py, two
 jobs and a 3,600 s time-out, and 11 of 14 scenarios passed. With the present
 revision they are part of the whole scenario list, which passed 34 of 34 in
-the release run of a3e137d (runs/release-1.0.md).
+the release runs of a3e137d and bcc8a1c (runs/release-1.0.md,
+runs/release-1.0-bcc8a1c.md).
 
 .. list-table::
    :header-rows: 1

@@ -131,8 +131,9 @@ top-level ports. tb/release/netlist_io.v is therefore read ahead of the
 library, with the duplicate-module warning turned off, to take its place. It
 drives B from I when T is low and returns B on O. The netlist build of the
 release run of a3e137d finished in 2 h 42 min and live_pass passed on it
-(runs/release-1.0.md), which shows that the testbench elaborates with one of
-the two definitions. Which of them Verilator keeps was not looked up.
+(runs/release-1.0.md), and that of bcc8a1c in 2 h 16 min
+(runs/release-1.0-bcc8a1c.md), which shows that the testbench elaborates
+with one of the two definitions. Which of them Verilator keeps was not looked up.
 synth_ecp5
 maps the SRAM pad cells of the memory unit (BB, IFS1P3DX, OFS1P3BX, OFS1P3DX)
 to TRELLIS_IO and TRELLIS_FF, so the netlist drives the SRAM address, control

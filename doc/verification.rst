@@ -673,7 +673,8 @@ updated. It takes 4 minutes 16 seconds on two cores, including 37 seconds of
 Verilator build, and all three scenarios fail. The design changed while the
 scenarios were being run, so the table below records each observation with
 the design it was made on. At that time no scenario had passed. The release
-run of a3e137d later passed the whole list on one tree (runs/release-1.0.md).
+run of a3e137d later passed the whole list on one tree (runs/release-1.0.md),
+and so did that of bcc8a1c (runs/release-1.0-bcc8a1c.md).
 
 .. list-table:: Observations at the pins
    :header-rows: 1
@@ -716,7 +717,7 @@ run of a3e137d later passed the whole list on one tree (runs/release-1.0.md).
 The full-raster scenarios simulate about 20 us per second of one core on a
 quiet machine and about 13 to 15 in a whole release, so full_raster takes
 two to three hours and full_raster_crc four to six (20,549 s in the release
-run of a3e137d). Their runs are recorded in runs/tb-full-raster.md and
+run of a3e137d, 15,126 s in that of bcc8a1c at a lower load). Their runs are recorded in runs/tb-full-raster.md and
 runs/release-1.0.md.
 
 The planted-fault run was tried twice. The pin check caught rows 3 and 6 and

@@ -33,8 +33,8 @@ build packages and runs the test command:
 `make test` lints the RTL, runs every unit test, the planted-fault check and
 the short top-level testbench, synthesizes the full-size design and places,
 routes and packs it for the device. A clean run from an empty home folder
-took 29 minutes (1,768 s) at c9c7f2a, with a planted-fault run beside it,
-above the aim of twenty minutes (known issue 16).
+took 24 minutes (1,413 s) at 0124626, beside the release run, above the
+aim of twenty minutes (known issue 16).
 
 Runs outside CI:
 
@@ -55,84 +55,65 @@ README was last brought up to date at the commit that changes it.
 
 ### Release 1.0
 
-At bcc8a1c the tree takes the two timing changes of known issues 11 and 12
-(registered FIFO, idle and CRC-event flags in the memory unit, and the
-restructured decoder pixel step and header parse). Their figures come from
-runs made on the same changes before that commit (runs/ooc-codec-closure.md,
-runs/ooc-mem.md, runs/pnr-candidates.md). A release run of bcc8a1c on a clean
-clone is partly recorded in runs/release-1.0-bcc8a1c.md: every check that had
-finished when it was written passes, ooc-codec, ooc-mem and all four seeds of
-pnr-seeds included, and the netlist runs, the full-rate run and the
-full-raster scenarios were still running. Until that record is complete,
-release 1.0 stands on a3e137d as below, and the RTL of main differs from it
-in those two changes. A clean CI run of 0124626 (RTL of bcc8a1c) passed in
-1,413 s beside the release run.
+The release tree is bcc8a1c. `make -k -j14 release` ran on a clean clone of
+it and every check passed (runs/release-1.0-bcc8a1c.md). bcc8a1c is the first
+tree with the two timing changes of the memory and codec units (registered
+FIFO, idle and CRC-event flags in the memory unit; the decoder's pixel step,
+ring load and header parse split to at most six LUT levels); every other
+RTL, constraint and flow file is that of the earlier release tree a3e137d,
+and the release checks are those of c9c7f2a, with the stricter scenario,
+planted-fault and coverage rules in the scripts, and the flag checks that
+bcc8a1c adds to the memory unit bench. Later commits change
+documents and run records only. Every scenario report of the run is the same
+as in the release run of a3e137d (runs/release-1.0.md), apart from the
+status reads added to rx_bit_order and rx_lane_swap after it.
 
-The release tree is a3e137d. `make -k -j14 release` ran on a clean clone of
-it (runs/release-1.0.md). Its RTL, constraints and flow settings are those of
-aa0f275, the tree of the first release run (runs/release-1.0-aa0f275.md),
-whose result figures it repeats. Later commits change no RTL, constraint or
-flow setting. They change checks, documents and run records: the limits of
-unit-ctrl, netlist-ctrl and make faults, three release checks made stricter
-(the scenario runner, the planted faults and the coverage count) whose rules
-were applied by hand to the release's output, the mended alignment check of
-the receiver's budget benches, status reads in the CI scenarios rx_bit_order
-and rx_lane_swap, the toolchain checks of make pins-rx, the compositor
-equivalence proof of make formal-compositor, and the order and parallelism
-of the CI jobs. The checks added after the release ran on the release RTL
-and are listed under Met. The two timing changes for the out-of-context
-misses were then committed at bcc8a1c (see above); before the commit, with
-both applied, make ooc-codec, make ooc-mem (whose side run of seed 2 still
-misses), unit-codec, unit-mem and the CI scenarios passed, and all four
-place and route seeds met every clock (known issues 11 and 12).
-
-Five checks failed in the release run. ooc-codec and ooc-mem missed their
-limits and stand in the known issues with their causes. unit-ctrl and
-netlist-ctrl timed out under the load, and faults-ci with its baseline, and
-unit-rx-budget failed on a fault in its own check. Each of these passed on
-the same RTL when run again, as the rows below give. Release 1.0 is
-therefore not met in full.
-
-| Check | Result on a3e137d |
+| Check | Result on bcc8a1c |
 |---|---|
-| lint, unit tests, CI scenarios, synthesis, pack (`make test`) | pass except unit-ctrl, which timed out at its 170 s limit under the release's load; run again alone in the same checkout: 316 passed, 0 failed in 117 s. unit-rx 367 passed, unit-mem 108 passed, CI scenarios 7 of 7 |
-| planted faults (faults-ci) | fail in the release, because its baseline unit-ctrl timed out; run again in the same checkout: 3 caught, each by a failing check |
+| lint, unit tests, CI scenarios, synthesis, pack (`make test`) | pass: unit-ctrl 316 passed, unit-rx 367, unit-mem 120, unit-codec 12,545, 8,795 and 4,723 checks at widths 32, 480 and 640, CI scenarios 7 of 7 |
+| planted faults (faults-ci) | pass: 3 caught, each by a failing check, none by a time-out |
 | whole scenario list on the CI rasters (tb-full) | 34 of 34 passed, no known misses |
 | telltale_row on the full-width raster (tb-wide) | pass: 32 slots of each panel on one line in live and in hold, no overrun, every touched row shown within 986.8 us (cluster) and 1,475.2 us (HUD) of its write, against a limit of one output frame and two lines (1,002.5 and 1,505.9 us on this raster) |
-| full-raster scenarios (tb-full-raster) | full_raster passed: 150 ms in 11,274 s, the cluster aligned at 774.3 us and the HUD at 1,020.9 us, lanes centred 31.9 and 31.7 ms after alignment, live from 116.2 and 116.3 ms. full_raster_clock passed: 200 ms in 14,555 s, the link clocks stopped at 156.69 ms, hold from 166.23 and 166.33 ms with two lines fallen back to decoded lines. full_raster_crc passed: 300 ms in 20,549 s, hold from 166.23 and 166.33 ms after the faulty record of input frame 9 (counted from 0), live again from 249.57 and 249.69 ms after five good frames, every hold frame matched |
-| full-rate run (full-rates) | pass: 186.7 ms in 13,985 s. Output pixel clocks 46.6837 and 41.8367 MHz, line rates 44.888 and 29.883 kHz, live frame rates 59.9842 and 60.0068 Hz, live latency at the pins 2.82 and 2.37 lines against 4.0, hold frames after the CRC fault |
+| full-raster scenarios (tb-full-raster) | full_raster passed: 150 ms in 7,885 s, the cluster aligned at 774.3 us and the HUD at 1,020.9 us, lanes centred 31.9 and 31.7 ms after alignment, live from 116.2 and 116.3 ms. full_raster_clock passed: 200 ms in 10,184 s, the link clocks stopped at 156.69 ms, hold from 166.23 and 166.33 ms with two lines fallen back to decoded lines. full_raster_crc passed: 300 ms in 15,126 s, hold from 166.23 and 166.33 ms after the faulty record of input frame 9 (counted from 0), live again from 249.57 and 249.69 ms after five good frames, every hold frame matched |
+| full-rate run (full-rates) | pass: 186.7 ms in 9,910 s. Output pixel clocks 46.6837 and 41.8367 MHz, line rates 44.888 and 29.883 kHz, live frame rates 59.9842 and 60.0068 Hz, live latency at the pins 2.82 and 2.37 lines against 4.0, hold frames after the CRC fault |
 | four-state start-up (xcheck) | pass, 26 outputs known from 64 cycles after reset |
-| netlist smoke test (netlist-sim) | pass: live_pass on the synthesized netlist, 2,481.5 us simulated in 1,768.6 s, 10 live cluster and 6 live HUD frames, live from 1,086.8 and 1,338.2 us, no SRAM timing or control violation. The netlist build took 2 h 42 min |
-| telltale netlist bench (netlist-ctrl) | fail in the release, at its 7,200 s limit with about 60% of a core; run again alone in the same checkout: NETLIST PASS, 189,687 samples compared, 0 mismatches, in 1 h 27 min |
-| line coverage (coverage) | pass, 97.3% of 4,065 RTL lines against 90% |
-| four seeds of place and route (pnr-seeds) | pass: seeds 1, 2 and 4 meet every clock and hold, seed 3 misses clk_codec at 90.56 MHz (runs/pnr-release-a3e137d.md) |
-| multi-boot pack | the CI pack's bitstream and those of seeds 1, 2 and 4 pass the pack check, the plain repack fails it |
+| netlist smoke test (netlist-sim) | pass: live_pass on the synthesized netlist, 2,481.5 us simulated in 841 s, 10 live cluster and 6 live HUD frames, live from 1,086.8 and 1,338.2 us, no SRAM timing or control violation. The netlist build took 2 h 16 min |
+| telltale netlist bench (netlist-ctrl) | pass: NETLIST PASS, 189,687 samples compared, 0 mismatches, in 1 h 18 min |
+| line coverage (coverage) | pass, 97.3% of 4,121 RTL lines against 90% |
+| four seeds of place and route (pnr-seeds) | pass: all four seeds meet every clock and hold, clk_codec 102.75 to 108.05 MHz against 93.61, clk_sram 139.02 to 149.34 against 131.01 (runs/pnr-release-bcc8a1c.md) |
+| multi-boot pack | the CI pack's bitstream and those of all four seeds pass the pack check, the plain repack fails it on each of the four settings |
 | output unit on full rasters (out-full) | 8 passed, 0 failed |
-| receiver budget benches (unit-rx-budget) | fail in the release: train_budget and train_hud failed their alignment check, whose loss count a bench task overwrote, so it failed with no loss. With the check mended (22711dd) and the RTL unchanged, make unit-rx-budget passed: 255 passed, 0 failed in 2,431 s, train_budget and train_hud with no loss of alignment in the 14 frames after training (runs/release-1.0.md, After the release; runs/rx-training-closure.md) |
+| receiver budget benches (unit-rx-budget) | pass: 255 passed, 0 failed; train_budget and train_hud with no loss of alignment in the 14 frames after training |
 | receiver training seeds (train-rx) | pass, 33 of 33 seeds in 80.5 to 144.5 line times against 176 |
-| out-of-context codec (ooc-codec) | fail, dec_slice.640 seed 2 at 139.16 MHz against 140, seven LUT levels against six |
-| out-of-context memory (ooc-mem) | fail, clk_sram 169.26 MHz against 175 on the CRC event merge |
+| receiver primitive and pin checks (pins-rx) | pass |
+| compositor equivalence proof (formal-compositor) | pass: k-induction for PPC 2 and 1, and the copy without the merge fails at step 19 |
+| out-of-context codec (ooc-codec) | pass: dec_slice 147.82 to 163.99 MHz and enc_slice 150.67 to 155.86 MHz against 140 on four seeds at both widths, at most six LUT levels |
+| out-of-context memory (ooc-mem) | pass: clk_sram 176.12 MHz against 175 on seed 1, the target's only seed (known issue 11) |
 
-Clean CI runs from an empty home folder passed at f956888 in 51 minutes
-(3,057 s) while the release ran on the same machine, at d9b5452 in 42
-minutes (2,552 s) with one full-size simulation running beside it, and at
-94eeef6, the first with the reordered CI jobs, in 36 minutes (2,160 s) at a
-load of 12 to 16, and at c9c7f2a, the last commit that changes a check, in
-29 minutes (1,768 s) with a planted-fault run beside it (runs/release-1.0.md,
-After the release). Later commits change documents and run records only.
+A clean CI run of 0124626 (RTL of bcc8a1c) from an empty home folder passed
+in 24 minutes (1,413 s) beside the release run at a load of 5 to 7. Earlier
+clean CI runs passed at c9c7f2a in 29 minutes (1,768 s) with a planted-fault
+run beside it, and at 94eeef6, d9b5452 and f956888 in 36, 42 and 51 minutes
+under heavier load (runs/release-1.0.md, After the release).
+
+The earlier release run of a3e137d (runs/release-1.0.md) missed ooc-codec,
+ooc-mem and seed 3 of pnr-seeds, and four of its checks failed through
+time-outs under load or a bench fault and passed when run again. The changes
+of bcc8a1c were made for those misses.
 
 ### Met
 
-- Timing on the device, release tree a3e137d (runs/pnr-release-a3e137d.md,
-  the same figures as aa0f275): seed 1 reaches clk_codec 114.60 MHz against 93.61, clk_sram 146.16 against
-  131.01, clk_rx_cl 66.56 and clk_rx_hud 63.89 against 46.80 and 42.00,
-  clk_out_cl 64.17 and clk_out_hud 66.18 against 46.80 and 42.00, with no
-  hold violation and every crossing bound. Seeds 2 and 4 meet every clock as
-  well, and seed 3 misses clk_codec (known issue 12). The output edge clocks
-  are not timed (known issue 26).
-- Resources (seed 1): 70,903 LUT4 (84%), 32,021 flip-flops, 744 LUT RAM
-  blocks, 135 DP16KD, 10 MULT18X18D, 4 PLLs, 4 CLKDIVF, 132 ports. The
-  requirements estimate 50,900 LUTs and 146 block RAMs.
+- Timing on the device, release tree bcc8a1c (runs/pnr-release-bcc8a1c.md):
+  seed 1 reaches clk_codec 103.24 MHz against 93.61, clk_sram 139.02 against
+  131.01, clk_rx_cl 63.98 and clk_rx_hud 67.77 against 46.80 and 42.00,
+  clk_out_cl 66.42 and clk_out_hud 61.04 against 46.80 and 42.00, with no
+  hold violation and every crossing bound. Seeds 2, 3 and 4 meet every clock
+  and hold as well; the least margins over the four seeds are 9.8% on
+  clk_codec, 6.1% on clk_sram and 15.0% on clk_rx_cl (known issue 12). The
+  output edge clocks are not timed (known issue 26).
+- Resources (seed 1 of bcc8a1c): 71,245 LUT4 (85%), 32,017 flip-flops, 744
+  LUT RAM blocks, 135 DP16KD, 10 MULT18X18D, 4 PLLs, 4 CLKDIVF, 132 ports.
+  The requirements estimate 50,900 LUTs and 146 block RAMs.
 - Pins: every port has a pin and I/O standard, 132 ports on 162 package pins.
   Bank A of the SRAM is wired on all 51 pins left in banks 0 and 1, bank B on
   all 42 usable pins of banks 6 and 8 with OE# held low on T3, the only
@@ -149,7 +130,7 @@ After the release). Later commits change documents and run records only.
   compression, about 1.58 MB in a 2 MiB slot. The pack check confirms each
   setting in the bitstream and fails on the same configuration packed
   without them (runs/pack-multiboot.md, every CI pack, and seeds 1, 2 and 4
-  of the release, whose timing passed). The guarded reboot request on cfg_program_n and the USERCODE
+  of the release run of a3e137d and all four seeds of that of bcc8a1c). The guarded reboot request on cfg_program_n and the USERCODE
   read pass unit-ctrl (316 passed) and the scenario golden_reboot.
 - Receiver training: lanes 0 and 1 of every link are centred on their own
   eyes by the record-line pattern, with guard probes on both sides on every
@@ -159,7 +140,7 @@ After the release). Later commits change documents and run records only.
   promptly and stay aligned (runs/rx-training-closure.md). Reversed bit order
   and a swap of lanes 0 and 1 are caught and readable in CL_STATUS and
   HUD_STATUS bits 16 to 18. unit-rx 367 passed and train-rx 33 of 33 seeds
-  in the release. The scenarios rx_skew_budget, rx_skew_beyond,
+  in both release runs. The scenarios rx_skew_budget, rx_skew_beyond,
   rx_lane_drift, rx_clock_loss_sweep and judge_edge (file rx_judge_edge.txt)
   pass in the release list. train_budget and train_hud put lanes 2 and 3 at
   the exact ends of their budget, 1.29 ns (cluster) and 1.45 ns (HUD) either
@@ -178,7 +159,7 @@ After the release). Later commits change documents and run records only.
 - Telltales at full width: telltale_row puts all 32 slots of each panel on
   one line of a full-width raster in live and in hold with no overrun, and
   every touched row is shown within one output frame and two lines of its
-  write (runs/release-1.0.md).
+  write (runs/release-1.0-bcc8a1c.md).
 - Codec quality on the 40 rendered tuning frames: mean PSNR 47.82 dB, minimum
   44.31 dB; held-out set 48.45 / 46.80 dB; every slice line within its budget;
   every line decoded before its deadline, with 1,067 codec clocks of slack
@@ -188,21 +169,22 @@ After the release). Later commits change documents and run records only.
 - Compositor early read: k-induction with smtbmc z3 proves the early
   line-buffer read equivalent to the previous compositor at every output for
   PPC 2 and 1 at small size, and a copy without the merge fails at step 19
-  (make formal-compositor, runs/formal-compositor.md, on the RTL of the
-  release).
+  (make formal-compositor, runs/formal-compositor.md, and the release run of
+  bcc8a1c).
 - Frame store protocol: the Murphi model passes with 1,834,772 states and each
   of five broken-rule mutants fails (runs/murphi-frame_store.md).
 - Encoder and decoder bit-exact with the model at widths 32, 480 and 640, no
   decoder pixel late on the directed worst-case lines (unit-codec, in every
   CI run).
 - Four-state start-up: 26 control outputs known from 64 cycles after reset
-  (xcheck in the release).
+  (xcheck in both release runs).
 - Planted faults: a pin-constraint, a codec and an overlay fault (faults-ci)
-  are each caught in CI and, run again after a time-out of the baseline, in
-  the release checkout. The whole table (make faults) ran after the release
-  on the release RTL at c9c7f2a: every check passed on the unchanged tree,
-  and rows 3 to 7 were caught, each by every check of its row, in 5,118 s
-  (runs/release-1.0.md, After the release).
+  are each caught in CI and in the release run of bcc8a1c. The whole table
+  (make faults) ran on the RTL of a3e137d at c9c7f2a: every check passed on
+  the unchanged tree, and rows 3 to 7 were caught, each by every check of
+  its row, in 5,118 s (runs/release-1.0.md, After the release). None of its
+  rows lies in a file that bcc8a1c changed, and it was not run again on
+  bcc8a1c.
 - Concurrent requests: the Interface chapter states the outcome, or that the
   order is free, for every meeting of requests found in the RTL (Concurrent
   requests).
@@ -211,10 +193,10 @@ After the release). Later commits change documents and run records only.
   the points they leave open are listed (Primitive models chapter; known
   issues 4 and 27).
 - Design review: every finding of the plan, the landed design and the
-  closure has a row with its covering test in the Design review chapter. The
-  covers of DR-10 (ooc-codec) and R-06 (ooc-mem) fail in the release, and
-  the rows say so. The cover of C-01 (train_budget, train_hud) failed in the
-  release through the bench fault of C-07 and passes with the check mended.
+  closure has a row with its covering test in the Design review chapter.
+  Every covering run of the release list passes in the release run of
+  bcc8a1c, the covers of DR-10 (ooc-codec), R-06 (ooc-mem) and C-01
+  (train_budget, train_hud) included, which had failed in that of a3e137d.
 
 Open (the known issues below give the reasons).
 
@@ -225,27 +207,29 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 1. Lanes 2 and 3 of link A and the HUD were simulated at the exact ends of
    their derived budget only in the unit benches train_budget and train_hud,
    each with one position of the PLL's phase grid against their common eye,
-   which is then about one phase step wide. Both failed in the two release
-   runs through a fault in their alignment check (design review C-07), not a
-   loss of alignment, and pass with the check mended (22711dd,
-   runs/rx-training-closure.md). The seeded draws of the scenarios keep
+   which is then about one phase step wide. Both failed in the release runs
+   of aa0f275 and a3e137d through a fault in their alignment check (design
+   review C-07), not a loss of alignment, and pass with the check mended
+   (22711dd, runs/rx-training-closure.md) and in the release run of
+   bcc8a1c. The seeded draws of the scenarios keep
    lanes 2 and 3 within 0.8 ns (cluster) and 1.25 ns (HUD), and
    rx_skew_budget puts them at half their budget only. In full_raster of the
    release the HUD's lanes 2 and 3 were drawn 1.24 ns either way and stayed
    aligned for the whole run.
-2. Release runs that did not pass on a3e137d (runs/release-1.0.md):
-   ooc-codec and ooc-mem (known issue 11). train_budget and train_hud failed
-   there through the bench fault of known issue 1 and passed on the same RTL
-   with the check mended. netlist-ctrl, unit-ctrl and, through its baseline,
-   faults-ci timed out under the release's load and passed when run again in
-   the same checkout (known issue 25).
+2. The release run of bcc8a1c passed every check, but each check ran once
+   on one machine. In the earlier release run of a3e137d
+   (runs/release-1.0.md) ooc-codec and ooc-mem missed their limits, which
+   the timing changes of bcc8a1c close (known issue 11); train_budget and
+   train_hud failed through the bench fault of known issue 1; and
+   netlist-ctrl, unit-ctrl and, through its baseline, faults-ci timed out
+   under that run's heavier load (known issue 25).
 3. The receiver with the sweep was simulated at full size in the
-   full-raster scenarios and one unit bench. In full_raster of the release the cluster aligned
+   full-raster scenarios and one unit bench. In full_raster of both release runs the cluster aligned
    774.3 us and the HUD 1,020.9 us after the start, and their lanes were
    centred 31.9 and 31.7 ms after alignment, about two frames, as the Receiver
    chapter derives. The worst-case training times of the Receiver chapter
    (Training time: 662 and 561 CI line times, 12.6 and 17.0 ms at full size)
-   are derived, not measured. After the release the full_width bench (full
+   are derived, not measured. After the release run of a3e137d the full_width bench (full
    cluster lines in the CI frame) aligned after 62.8 line times and centred
    its lanes 90.1 line times later, 6 passed (runs/release-1.0.md, After the
    release), and the full_size bench (the full cluster raster) aligned after
@@ -271,8 +255,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 5. A link swap, or a lane swap that involves lanes 2 and 3, is reported only
    as a pattern mismatch. rx_bit_order and rx_lane_swap read the sticky
    pattern_fault bits in CL_STATUS and HUD_STATUS over SPI (bit 17 or 18 set
-   at the end, clear at 100 us), on the CI raster only and not in the release
-   run, which predates the reads.
+   at the end, clear at 100 us), on the CI raster only; the release run of
+   bcc8a1c ran them in tb and tb-full.
 6. On the CI rasters a record line probes one side of each swept lane only,
    alternating, because the two probes do not fit in the cycles left after
    the working check, so the CI rasters follow at most 12.5 ps of drift a
@@ -293,49 +277,40 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    probe the committed buffer and the latch, commits in the last output frame
    period of a run are not compared, and the corrupt command still picks its
    frame by the earlier rule.
-10. Coverage is line coverage only (97.3% of 4,065 lines in the release).
-    The codec unit bench and the memory unit tests (Icarus) add no counts, and
-    rtl/codec/codec_params.vh is at 44.0% (runs/release-coverage.md).
-11. make ooc-codec fails its own limits in the release: seven LUT levels on
-    13 decoder register groups outside the loops against six, and two of four
-    decoder seeds at width 640 at 139.16 and 139.24 MHz against its 140 MHz.
-    The change committed at bcc8a1c forms both outcomes of the decoder's pixel step
-    ahead, registers the ring-load tests and flattens the header parse, and
-    passes on every seed (dec_slice 147.82 to 163.99 MHz, at most six levels,
-    unit-codec and unit-mem passing, runs/ooc-codec-closure.md, run before the
-    commit). make ooc-mem fails
-    on seed 1 with clk_sram at 169.26 MHz against 175 (a third above 131.01),
-    on the send counter of the CRC event merge (u_sram.u_hud_fail, nine
-    levels), and the DP16KD output register, which would take the RAM's 4.26
-    ns clock-to-output off the write FIFO's internal path, is not used. On the
-    device clk_sram meets 131.01 MHz on every seed of the release. The change
-    committed at bcc8a1c registers the merge's send and reaches 176.12 MHz on seed 1 of
-    make ooc-mem and 182.65 on a side run of seed 3, and the side run of seed
-    2 still misses at 170.62 MHz on a write FIFO's output stage, which it does
-    not change (runs/ooc-mem.md). Seed 4 of the wrapper was not run, the
-    wrapper leaves out the PHYs and the codec-clock logic of mem_panel_codec,
-    and its port registers are placed freely. make ooc-mem runs seed 1
-    only, so the seed 2 miss is not in any make target.
-12. Seed 3 of the release place and route misses clk_codec at 90.56 MHz
-    against 93.61. The path runs from the write pointer of the cluster slice 1
-    write FIFO through its level compare, across the die to two LUTs placed
-    beside the slice 3 encoder and back to a register of the slice 1 writer
-    (the report names it after the encoder's out_full), with 9.08 ns of routing on an 11.04 ns path
-    (runs/pnr-release-a3e137d.md). A trace of the netlist after the release
-    found the writer's room compares and the panel's combinational emptiness
-    OR over every slice on one-clock paths from each FIFO pointer. The
-    committed seed and seeds 2 and 4 meet the clock, so pnr-seeds passes. The
-    change of known issue 11, committed at bcc8a1c, registers those flags beside each FIFO,
-    and with it seeds 1 and 3 of the full design reach clk_codec 108.01 and
-    104.52 MHz and meet every clock and hold (runs/pnr-fifo-empty.md). With
-    both changes applied, seeds 1, 3 and 4 meet every clock and
-    hold, and seed 2 misses clk_codec at 90.24 MHz on a path from a slice
-    encoder's reset copy, through its idle output, into the feeder's line
-    decision. With the encoders' idle flags registered in the feeder as well,
-    all four seeds meet every clock and hold, clk_codec at 102.75 to 108.05
-    MHz and clk_sram at 139.02 to 149.34 (runs/pnr-candidates.md). The
-    combined changes passed unit-codec, unit-mem and the CI scenarios before
-    the commit, and the release run of bcc8a1c is not recorded yet.
+10. Coverage is line coverage only (97.3% of 4,121 lines in the release run
+    of bcc8a1c). The codec unit bench and the memory unit tests (Icarus) add
+    no counts, and rtl/codec/codec_params.vh is at 44.0% there, tables of
+    which the scenarios use few entries (runs/release-coverage.md gives the
+    exclusions).
+11. make ooc-codec and make ooc-mem pass in the release run of bcc8a1c, and
+    both failed in that of a3e137d (seven decoder LUT levels against six and
+    dec_slice.640 at 139.16 MHz against 140; clk_sram at 169.26 MHz against
+    175 on the CRC event merge). The decoder's pixel step now forms both
+    outcomes ahead, the ring-load tests are registered and the header parse
+    is flat (runs/ooc-codec-closure.md, Candidate change after the release);
+    the memory unit registers the merge's send, the writers' FIFO flags and
+    the encoders' idle flags (runs/ooc-mem.md, runs/pnr-fifo-empty.md). The
+    least margin in make ooc-codec is dec_slice.480 seed 2 at 147.82 MHz, 5.6%
+    above its 140 MHz. make ooc-mem runs seed 1 only, which passes at 176.12
+    MHz with 0.6% to spare. Side runs before the commit, whose seed 1 gave
+    the same figures as the release run, passed seed 3 at 182.65 MHz and
+    missed seed 2 at 170.62 MHz on a write FIFO's output stage, which the
+    change does not touch (runs/ooc-mem.md); seed 4 was not run, and the
+    DP16KD output register, which would take the RAM's 4.26 ns
+    clock-to-output off that path, is not used. The wrapper leaves out the
+    PHYs and the codec-clock logic of mem_panel_codec, and its port registers
+    are placed freely. On the device clk_sram meets 131.01 MHz on every seed.
+12. On the device all four seeds of bcc8a1c meet every clock and hold, with
+    less margin than seed 1 of a3e137d: clk_codec 9.8 to 15.4% (seed 1 of
+    a3e137d: 22.4%) and clk_sram 6.1 to 14.0% (11.6%). The clk_codec limit
+    of every seed is a decoder's ring-load `waiting` flag, 9.26 to 9.73 ns
+    with 6.6 to 7.3 ns of routing, and the clk_sram limit the Gray-to-binary
+    conversion behind a write FIFO's pointer synchronizer
+    (runs/pnr-release-bcc8a1c.md). Seed 3 of a3e137d had missed clk_codec at
+    90.56 MHz on a path from a write FIFO's pointer through the writer's
+    room compares and the panel's combinational emptiness OR, across the
+    die and back, which the registered flags of bcc8a1c remove
+    (runs/pnr-fifo-empty.md, runs/pnr-candidates.md).
 13. The overlay's early line-buffer read, which merges a same-clock render
     write into the registered word, is proven equivalent to the previous
     compositor at every output in every clock only at small size: PPC 2 and
@@ -343,7 +318,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     content at power-up, so the proof does not show that never-written
     palette entries or buffer words stay unseen (make formal-compositor,
     runs/formal-compositor.md). The icon store is a free input there, the
-    target needs the repository's history, and it ran after the release run.
+    target needs the repository's history, and it passed in the release run
+    of bcc8a1c.
     unit-ctrl never reaches the merge case. The decoder staging address check
     prints its error only in the memory unit bench.
 14. The CRC event merge spaces its pulses by 16 SRAM clocks, derived for 130.7
@@ -356,19 +332,20 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     At the CI slice width most groups are reserve groups; telltale_row ran the
     codec at full slice width at the top level, with 8 hold frames per panel
     matched.
-16. A clean CI run from an empty home folder took 29 minutes (1,768 s) at
-    c9c7f2a with a planted-fault run beside it, 36 minutes at 94eeef6 at a
+16. A clean CI run from an empty home folder took 24 minutes (1,413 s) at
+    0124626 beside the release run at a load of 5 to 7, 29 minutes (1,768 s)
+    at c9c7f2a with a planted-fault run beside it, 36 minutes at 94eeef6 at a
     load of 12 to 16, 42 minutes at d9b5452 and 51 minutes at f956888 with a
     release running, above the aim of twenty. Synthesis (9 to 11 min) and
     the pack's place and route (20 to 24 min) run one after the other and
     set the time (runs/release-1.0.md, After the release). Since 94eeef6
     they start first and the four CI receiver benches run side by side.
-17. Unit LUT counts exceed the estimates: each encoder 4,964 TRELLIS_COMB
-    against 3,500 and each decoder 3,013 (WIDTH 640) and 3,008 (WIDTH 480)
-    against 2,500 in the release's make ooc-codec (release-tree figures of
-    runs/ooc-codec-closure.md, Candidate change after the release), the
-    receivers about 2,400 more with the sweep, and the design 70,903 against
-    50,900 (runs/pnr-release-a3e137d.md). Nothing was padded or cut.
+17. Unit LUT counts exceed the estimates: each encoder 4,912 (WIDTH 640) and
+    4,908 (WIDTH 480) TRELLIS_COMB against 3,500 and each decoder 3,064 and
+    3,073 against 2,500 in make ooc-codec of the release run of bcc8a1c
+    (runs/release-1.0-bcc8a1c.md), the receivers about 2,400 more with the
+    sweep, and the design 71,245 against 50,900
+    (runs/pnr-release-bcc8a1c.md). Nothing was padded or cut.
 18. The top-level lint leaves width and unused-signal warnings to the units'
     own lint targets.
 19. Assumed figures to confirm with the customer: the SoC link-clock tolerance
@@ -401,9 +378,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     raised for the loaded speed before the release run of a3e137d (-j14, with
     the full-size simulations at nice -10), where unit-ctrl (170 s) and
     netlist-ctrl (7,200 s) still timed out and skew_budget took 3,443 s of its
-    3,600. The two limits were raised after the release. At that load a
+    3,600. The two limits were raised after that run. At that load a
     full-size model ran at about 13 us of simulated time a second against
-    about 20 on a quieter machine.
+    about 20 on a quieter machine. In the release run of bcc8a1c (load 18 to
+    24 for the first 75 minutes, 5 to 7 after) no check timed out; the
+    limits were not tried at the heavier load again.
 26. The output edge clocks (eclk_out_cl, eclk_out_hud) are constrained in the
     LPF, but nextpnr reports no Fmax for them and the timing check does not
     list them, so their paths into the ODDR71B cells are not timed (Top level
@@ -415,8 +394,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     need a check at bring-up. The receiver takes one bit as 122 DELAYF taps
     and does not measure the tap size at training (Receiver chapter, Memory
     chapter, Primitive models chapter). The toolchain checks of the Primitive
-    models chapter (Checks run) are in make pins-rx, which is on the release
-    list since after the release run and passed when run alone.
+    models chapter (Checks run) are in make pins-rx, which passed in the
+    release run of bcc8a1c.
 28. The four-state run covers reset, PLL start-up, the output rasters in hold
     with black video, idle SRAM controllers and one SPI read, because the
     receivers never align on its idle data lanes; live video, SRAM traffic and
@@ -428,13 +407,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     build does not probe the receivers' training status, the committed buffer
     or the latch. Its C++ takes more than two hours to compile.
 30. The release runs only the three planted faults of faults-ci. The whole
-    table (make faults) is in no make target of the release and ran after
-    it. Its row 2 passed every check and is marked equivalent, because
+    table (make faults) is in no make target of the release and ran on the
+    RTL of a3e137d after its release run. Its row 2 passed every check and is marked equivalent, because
     p1_addr's reset value never reaches a buffer write, and no row was drawn
     in its place, so five rows are active. A run of the table beside a
     second copy of itself had counted a make tb failure as the catch of row
     2, and its logs were lost. Until c9c7f2a a scenario that ran out of its
     own time counted as a catch. Three checks were made stricter after the
-    release (the scenario runner, the time-out rule of the planted faults and
-    the coverage count); their rules were applied by hand to the release's
-    output, not by the scripts themselves.
+    release run of a3e137d (the scenario runner, the time-out rule of the
+    planted faults and the coverage count); their rules were applied by hand
+    to that run's output, and by the scripts themselves in the release run of
+    bcc8a1c.

@@ -9,7 +9,8 @@ changes of the memory and codec units; every other RTL, constraint and flow
 file is that of the earlier release tree a3e137d (runs/release-1.0.md), and
 the release checks are those of c9c7f2a, which include the stricter rules
 added after that run (the scenario runner's result-line rule, the planted
-faults' time-out rule and the coverage count).
+faults' time-out rule and the coverage count), with the flag checks that
+bcc8a1c adds to the memory unit bench (tb/mem/tb_codec_core.v).
 
 The full-raster and full-rate simulations were given a raised priority (nice
 -10) from their start, so that they kept one core each. The machine's load
@@ -43,7 +44,7 @@ clean CI run of 0124626 (RTL of bcc8a1c) ran beside it from 15:57.
 | netlist-ctrl | pass | NETLIST PASS at 16:10, 189,687 samples compared, 0 mismatches, 0 unknown, 16,277 overlay pixels drawn, in 1 h 18 min of its 4 h limit |
 | netlist-sim | pass | live_pass passed on the synthesized netlist at 17:10, 2,481.5 us simulated in 841.1 s (see below). The netlist's C++ was built from 14:39 to 16:56 |
 | full-rates | pass | 186.7 ms simulated in 9,910 s, PASS with 0 problems at 17:03 (see below) |
-| tb-full-raster | running | full_raster, full_raster_clock and full_raster_crc started at 14:21:43. full_raster passed: 150.0 ms in 7,885 s. full_raster_clock passed: 200.0 ms in 10,184 s. full_raster_crc was still running when this was written |
+| tb-full-raster | pass | the three scenarios started at 14:21:43. full_raster passed: 150.0 ms in 7,885 s. full_raster_clock passed: 200.0 ms in 10,184 s. full_raster_crc passed at 18:33: 300.0 ms in 15,126 s, within its limit of 25,200 s (see below) |
 
 ## Telltales at full width
 
@@ -69,7 +70,7 @@ The scenario reports of this run were compared with those of the release run
 of a3e137d, whose build folder was still on the machine, with diff after
 leaving out the progress, run-time and rate-trace lines. The reports of all
 34 scenarios of tb-full, of telltale_row, of the netlist run's live_pass and
-of full_raster and full_raster_clock are identical, except for the status
+of full_raster, full_raster_clock and full_raster_crc are identical, except for the status
 reads that rx_bit_order and rx_lane_swap gained after that run (9638129).
 The timing changes of bcc8a1c therefore change no pixel, commit, mode or
 frame time that the scoreboard reports, hold frames included, which the
@@ -142,6 +143,33 @@ The netlist has no hierarchy for the testbench's probes of the receivers'
 training status, the committed buffer and the decoder latch, so the run
 judges from alignment and does not compare the latch. Its SRAM pads have no
 delays.
+
+full_raster_crc (300 ms: a CRC fault into hold on the decoded last good frame
+and the return after five good frames, with drifting clocks) passed at
+18:33:51. The faulty record of input frame 9 (counted from 0) put both
+panels in hold from the next boundary, and both returned to live after five
+good frames:
+
+```
+cl: 19 input frames, 15 output frames checked (5 live, 8 hold, 2 black), 0 concealed, 13 commits
+cl modes BBHHHLLLHHHHHLL, 0 lines fell back to decoded mid-line, 0 black lines at a store reset
+cl 0 compositor overruns, 0 lines matched a render cut short, 0 lines sent just before a link failure shown live
+cl live latency 0.77 to 2.85 lines, line 0 lag 0.77 to 1.03 lines
+cl sv_hold 0.0:hold 116219.5:live 166232.7:hold 249573.2:live
+cl commit prediction: 11 commits and 2 skips as predicted, 1 frames either way, 1 output frames with two or more allowed frames, at most 8 branches, decoder latch -0.00 to 0.02 lines from the boundary at the pins
+hud: 18 input frames, 15 output frames checked (5 live, 8 hold, 2 black), 0 concealed, 13 commits
+hud live latency 0.39 to 2.93 lines, line 0 lag 0.39 to 1.07 lines
+hud sv_hold 0.0:hold 116338.4:live 166332.8:hold 249690.1:live
+cl random bits of the IDDR71B aperture model 84554 in 9 instances (g_link_b 46225 in 5, u_link_a 38329 in 4)
+hud random bits of the IDDR71B aperture model 14173 in 4 instances (u_link_a 14173 in 4)
+SRAM A: 7516800 writes, 7017286 reads, 0 timing or control violations, 0 contentions
+SRAM B: 7516800 writes, 7017286 reads, 0 timing or control violations, 0 contentions
+PASS full_raster_crc
+```
+
+With it the release's make ended at 18:33:51 with exit code 0, 4 h 19 min
+after its start at 14:14:27. Every target of the release passed in this one
+run, and no check was run again.
 
 ## Clean CI beside the release
 
