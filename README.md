@@ -33,8 +33,8 @@ build packages and runs the test command:
 `make test` lints the RTL, runs every unit test, the planted-fault check and
 the short top-level testbench, synthesizes the full-size design and places,
 routes and packs it for the device. A clean run from an empty home folder
-took 24 minutes (1,413 s) at 0124626, beside the release run, above the
-aim of twenty minutes (known issue 16).
+took 22 minutes (1,341 s) at 2a0b60e on an otherwise idle machine, above
+the aim of twenty minutes (known issue 16).
 
 Runs outside CI:
 
@@ -91,7 +91,9 @@ status reads added to rx_bit_order and rx_lane_swap after it.
 | out-of-context memory (ooc-mem) | pass: clk_sram 176.12 MHz against 175 on seed 1, the target's only seed (known issue 11) |
 
 A clean CI run of 0124626 (RTL of bcc8a1c) from an empty home folder passed
-in 24 minutes (1,413 s) beside the release run at a load of 5 to 7. Earlier
+in 24 minutes (1,413 s) beside the release run at a load of 5 to 7, and one
+of 2a0b60e, after the release run, in 22 minutes (1,341 s) on an otherwise
+idle machine. Earlier
 clean CI runs passed at c9c7f2a in 29 minutes (1,768 s) with a planted-fault
 run beside it, and at 94eeef6, d9b5452 and f956888 in 36, 42 and 51 minutes
 under heavier load (runs/release-1.0.md, After the release).
@@ -213,8 +215,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    (22711dd, runs/rx-training-closure.md) and in the release run of
    bcc8a1c. The seeded draws of the scenarios keep
    lanes 2 and 3 within 0.8 ns (cluster) and 1.25 ns (HUD), and
-   rx_skew_budget puts them at half their budget only. In full_raster of the
-   release the HUD's lanes 2 and 3 were drawn 1.24 ns either way and stayed
+   rx_skew_budget puts them at half their budget only. In full_raster of both
+   release runs the HUD's lanes 2 and 3 were drawn 1.24 ns either way and stayed
    aligned for the whole run.
 2. The release run of bcc8a1c passed every check, but each check ran once
    on one machine. In the earlier release run of a3e137d
@@ -332,8 +334,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     At the CI slice width most groups are reserve groups; telltale_row ran the
     codec at full slice width at the top level, with 8 hold frames per panel
     matched.
-16. A clean CI run from an empty home folder took 24 minutes (1,413 s) at
-    0124626 beside the release run at a load of 5 to 7, 29 minutes (1,768 s)
+16. A clean CI run from an empty home folder took 22 minutes (1,341 s) at
+    2a0b60e on an otherwise idle machine, 24 minutes (1,413 s) at 0124626
+    beside the release run at a load of 5 to 7, 29 minutes (1,768 s)
     at c9c7f2a with a planted-fault run beside it, 36 minutes at 94eeef6 at a
     load of 12 to 16, 42 minutes at d9b5452 and 51 minutes at f956888 with a
     release running, above the aim of twenty. Synthesis (9 to 11 min) and

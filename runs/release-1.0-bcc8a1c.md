@@ -174,4 +174,6 @@ run, and no check was run again.
 ## Clean CI beside the release
 
 `.ci/run` on a clean clone of 0124626 with an empty home folder, from 15:57
-while the release ran (load 5 to 7): exit 0 in 1,413 s (23.6 minutes).
+while the release ran (load 5 to 7): exit 0 in 1,413 s (23.6 minutes). The
+same on 2a0b60e (documents changed only) after the release run had ended,
+with nothing else running: exit 0 in 1,341 s (22.4 minutes).
