@@ -68,6 +68,21 @@ module supervisor #(
     input  wire        hud_st_lgf_valid,
     input  wire        hud_st_crc_retry,
     input  wire        hud_st_crc_fail,
+    input  wire        cl_limp_latched,
+    input  wire        cl_limp_latched_index,
+    input  wire        hud_limp_latched,
+    input  wire        hud_limp_latched_index,
+    input  wire        cl_limp_committed,
+    input  wire        hud_limp_committed,
+
+    output wire        cl_limp_show,
+    output wire        cl_limp_show_index,
+    output wire        hud_limp_show,
+    output wire        hud_limp_show_index,
+    output wire [1:0]  lh_fifo_wen,
+    output wire [18:0] lh_fifo_wdata,
+    input  wire [1:0]  lh_fifo_full,
+    input  wire [1:0]  lh_fifo_idle,
 
     output reg         tt_cl_slot_valid,
     input  wire        tt_cl_slot_ready,
@@ -148,6 +163,9 @@ module supervisor #(
     wire wr_cl_pattern = wr_reg && wr_addr[11:2] == 10'h047;
     wire wr_hud_fault  = wr_reg && wr_addr[11:2] == 10'h081;
     wire wr_hud_pattern = wr_reg && wr_addr[11:2] == 10'h087;
+    wire wr_lh_command = wr_reg && wr_addr[11:2] == 10'h008;
+    wire wr_lh_crc     = wr_reg && wr_addr[11:2] == 10'h009;
+    wire wr_lh_window  = wr_strobe && wr_addr[23:21] == 3'b001;
 
     always @(posedge clk_ctrl or posedge rst_ctrl)
         if (rst_ctrl) begin
@@ -372,6 +390,39 @@ module supervisor #(
         .mode_change     (hud_mode_change)
     );
 
+    // limp-home loader
+    wire [23:0] lh_status;
+    wire        sram_rst_seen;
+
+    reset_sync u_sram_rst_seen (.clk(clk_ctrl), .rst_in(rst_sram), .rst_out(sram_rst_seen));
+
+    limp_loader #(.CI_RASTER(CI_RASTER)) u_limp (
+        .clk               (clk_ctrl),
+        .rst               (rst_ctrl),
+        .wr_command        (wr_lh_command),
+        .wr_crc            (wr_lh_crc),
+        .wr_word           (wr_word),
+        .wr_window         (wr_lh_window),
+        .wr_offset         (wr_addr[20:0]),
+        .wr_data           (wr_data),
+        .cl_committed      (cl_limp_committed),
+        .hud_committed     (hud_limp_committed),
+        .sram_rst          (sram_rst_seen),
+        .cl_latched        (cl_limp_latched),
+        .cl_latched_index  (cl_limp_latched_index),
+        .hud_latched       (hud_limp_latched),
+        .hud_latched_index (hud_limp_latched_index),
+        .fifo_wen          (lh_fifo_wen),
+        .fifo_wdata        (lh_fifo_wdata),
+        .fifo_full         (lh_fifo_full),
+        .fifo_idle         (lh_fifo_idle),
+        .cl_show           (cl_limp_show),
+        .cl_show_index     (cl_limp_show_index),
+        .hud_show          (hud_limp_show),
+        .hud_show_index    (hud_limp_show_index),
+        .status            (lh_status)
+    );
+
     // shadow slot table, word {copy, panel, slot, cfg}
     // a slot_cfg write completes its slot. the position written before it is
     // read in the same cycle and saved in the next one as the copy position,
@@ -522,6 +573,7 @@ module supervisor #(
                 10'h003: reg_value = {22'd0, irq_status};
                 10'h004: reg_value = {22'd0, irq_enable};
                 10'h005: reg_value = USERCODE;
+                10'h00A: reg_value = {8'd0, lh_status};
                 10'h040: reg_value = {13'd0, cl_pattern_fault_s, cl_status[15:6], cl_centred_s, cl_status[4:0]};
                 10'h041: reg_value = {24'd0, cl_fault};
                 10'h042: reg_value = cl_good;

@@ -40,11 +40,16 @@ module mem_bank #(
     output reg  [3:0]  retire_seq,
 
     input  wire        cl_latch_valid,
-    input  wire        cl_latch_buf,
+    input  wire [1:0]  cl_latch_code,
     input  wire [3:0]  cl_latch_seq,
     input  wire        hud_latch_valid,
-    input  wire        hud_latch_buf,
+    input  wire [1:0]  hud_latch_code,
     input  wire [3:0]  hud_latch_seq,
+
+    // limp-home loader fifo {first, panel, target, word}
+    input  wire        load_empty,
+    input  wire [18:0] load_data,
+    output wire        load_ren,
 
     // line fetches for the decoders
     input  wire        cl_fetch,
@@ -97,6 +102,11 @@ module mem_bank #(
     localparam S_READ   = 4'd7;
     localparam S_WAIT   = 4'd8;
     localparam S_CHECK  = 4'd9;
+    localparam S_LOAD   = 4'd10;
+
+    localparam [20:0] CL_LIMP_BASE  = 21'd1048576;
+    localparam [20:0] HUD_LIMP_BASE = 21'd1395616;
+    localparam [20:0] LIMP_STRIDE   = 21'd501120;
 
     reg  [3:0]  state;
     reg  [2:0]  pointer;
@@ -179,7 +189,7 @@ module mem_bank #(
     // round robin over the five jobs, one priority encoder per pointer value
     reg [2:0] pick_from [0:4];
     reg [2:0] pick;
-    wire      pick_valid = |job_ready;
+    wire      pick_valid = |job_ready || !load_empty;
     integer   p, k;
     always @(*) begin
         for (p = 0; p < 5; p = p + 1) begin
@@ -188,7 +198,7 @@ module mem_bank #(
                 if (job_ready[(p + k) % 5])
                     pick_from[p] = (p + k) % 5;
         end
-        pick = pick_from[pointer];
+        pick = |job_ready ? pick_from[pointer] : 3'd5;
     end
 
     // the pick is registered in the first idle cycle and used in the next,
@@ -209,7 +219,8 @@ module mem_bank #(
     reg        cl_answer_q, hud_answer_q;
     reg        cl_answer_write_q, cl_answer_buf_q, hud_answer_write_q, hud_answer_buf_q;
     reg [3:0]  cl_answer_seq_q, hud_answer_seq_q;
-    reg        cl_latch_valid_q, cl_latch_buf_q, hud_latch_valid_q, hud_latch_buf_q;
+    reg        cl_latch_valid_q, hud_latch_valid_q;
+    reg [1:0]  cl_latch_code_q, hud_latch_code_q;
     reg [3:0]  cl_latch_seq_q, hud_latch_seq_q;
 
     always @(posedge clk or posedge rst)
@@ -232,9 +243,9 @@ module mem_bank #(
         hud_answer_write_q <= hud_answer_write;
         hud_answer_buf_q   <= hud_answer_buf;
         hud_answer_seq_q   <= hud_answer_seq;
-        cl_latch_buf_q     <= cl_latch_buf;
+        cl_latch_code_q    <= cl_latch_code;
         cl_latch_seq_q     <= cl_latch_seq;
-        hud_latch_buf_q    <= hud_latch_buf;
+        hud_latch_code_q   <= hud_latch_code;
         hud_latch_seq_q    <= hud_latch_seq;
     end
 
@@ -297,13 +308,25 @@ module mem_bank #(
     mem_scale #(.FACTOR(2 * CL_LEN)) u_cl_fetch_scale  (.clk(clk), .x({1'b0, cl_fetch_line_q}),  .y(cl_fetch_offset));
     mem_scale #(.FACTOR(HUD_LEN))    u_hud_fetch_scale (.clk(clk), .x({1'b0, hud_fetch_line_q}), .y(hud_fetch_offset));
 
-    reg [20:0] cl_fetch_base_0, cl_fetch_base_1, hud_fetch_base_0, hud_fetch_base_1;
+    // one base per panel, from the latched buffer code
+    function [20:0] latched_base;
+        input       hud;
+        input [1:0] code;
+        begin
+            case (code)
+                2'd0:    latched_base = buffer_base(hud, 1'b0);
+                2'd1:    latched_base = buffer_base(hud, 1'b1);
+                2'd2:    latched_base = hud ? HUD_LIMP_BASE : CL_LIMP_BASE;
+                default: latched_base = hud ? HUD_LIMP_BASE + LIMP_STRIDE : CL_LIMP_BASE + LIMP_STRIDE;
+            endcase
+        end
+    endfunction
+
+    reg [20:0] cl_fetch_base, hud_fetch_base;
 
     always @(posedge clk) begin
-        cl_fetch_base_0  <= buffer_base(1'b0, 1'b0) + cl_fetch_offset;
-        cl_fetch_base_1  <= buffer_base(1'b0, 1'b1) + cl_fetch_offset;
-        hud_fetch_base_0 <= buffer_base(1'b1, 1'b0) + hud_fetch_offset;
-        hud_fetch_base_1 <= buffer_base(1'b1, 1'b1) + hud_fetch_offset;
+        cl_fetch_base  <= latched_base(1'b0, cl_latch_code_q) + cl_fetch_offset;
+        hud_fetch_base <= latched_base(1'b1, hud_latch_code_q) + hud_fetch_offset;
     end
 
     // the fetch base is chosen from the registered pick in the idle cycle
@@ -312,8 +335,7 @@ module mem_bank #(
     reg [20:0] fetch_base;
 
     always @(posedge clk)
-        fetch_base <= pick_q == 3'd4 ? (hud_latch_buf_q ? hud_fetch_base_1 : hud_fetch_base_0)
-                                     : (cl_latch_buf_q ? cl_fetch_base_1 : cl_fetch_base_0);
+        fetch_base <= pick_q == 3'd4 ? hud_fetch_base : cl_fetch_base;
 
     // fifo pops come from registers: the header first, then the data words,
     // which appear in word one cycle after their pop shows in head
@@ -370,6 +392,14 @@ module mem_bank #(
             write_drive_1 <= write_drive;
             write_drive_2 <= write_drive_1;
         end
+
+    // loader address, armed by the first word of a load; a word that
+    // follows an sram reset without its first word is dropped
+    reg  [20:0] load_addr;
+    reg         load_armed;
+    wire [20:0] load_base = (load_data[17] ? HUD_LIMP_BASE : CL_LIMP_BASE) + (load_data[16] ? LIMP_STRIDE : 21'd0);
+
+    assign load_ren = state == S_LOAD && !load_empty;
 
     reg [2:0]  last_pipe;
     reg        retire_pending;
@@ -481,6 +511,8 @@ module mem_bank #(
             hud_crc_retry  <= 1'b0;
             hud_crc_fail   <= 1'b0;
             write_data     <= 16'd0;
+            load_addr      <= 21'd0;
+            load_armed     <= 1'b0;
             for (i = 0; i <= READ_LATENCY; i = i + 1)
                 read_index[i] <= 9'd0;
         end else begin
@@ -560,7 +592,10 @@ module mem_bank #(
                     job_hud  <= pick_q == 3'd2 || pick_q == 3'd4;
                     job_hud_write    <= pick_q == 3'd2;
                     job_cluster_read <= pick_q == 3'd3;
-                    if (pick_q <= 3'd2) begin
+                    if (pick_q == 3'd5) begin
+                        pointer <= pointer;
+                        state   <= S_LOAD;
+                    end else if (pick_q <= 3'd2) begin
                         state <= S_ASK;
                     end else begin
                         if (pick_q == 3'd4) hud_pending <= 1'b0; else cl_pending <= 1'b0;
@@ -639,8 +674,8 @@ module mem_bank #(
                 burst_slot <= job_hud ? hud_slot_q : cl_slot_q;
                 if (job_hud ? hud_latch_valid_q : cl_latch_valid_q) begin
                     base  <= fetch_base;
-                    read_seed <= job_hud ? {hud_latch_seq_q, hud_latch_buf_q, 1'b0, hud_line_q}
-                                         : {cl_latch_seq_q, cl_latch_buf_q, 1'b0, cl_line_q};
+                    read_seed <= job_hud ? {hud_latch_seq_q, hud_latch_code_q[0], hud_latch_code_q[1], hud_line_q}
+                                         : {cl_latch_seq_q, cl_latch_code_q[0], cl_latch_code_q[1], cl_line_q};
                     seed_load <= 1'b1;
                     state <= S_READ;
                 end else begin
@@ -683,7 +718,8 @@ module mem_bank #(
                     bad[part] <= 1'b0;
                     seed_load <= 1'b1;
                     read_seed <= {(job_hud ? hud_latch_seq_q : cl_latch_seq_q),
-                                  (job_hud ? hud_latch_buf_q : cl_latch_buf_q), 1'b0, burst_line};
+                                  (job_hud ? hud_latch_code_q[0] : cl_latch_code_q[0]),
+                                  (job_hud ? hud_latch_code_q[1] : cl_latch_code_q[1]), burst_line};
                     if (job_hud) hud_crc_retry <= 1'b1; else cl_crc_retry <= 1'b1;
                     state     <= S_READ;
                 end else begin
@@ -693,7 +729,7 @@ module mem_bank #(
                         part  <= 1'b1;
                         retry <= 1'b0;
                         base  <= base + CL_LEN;
-                        read_seed <= {cl_latch_seq_q, cl_latch_buf_q, 1'b0, burst_line};
+                        read_seed <= {cl_latch_seq_q, cl_latch_code_q[0], cl_latch_code_q[1], burst_line};
                         seed_load <= 1'b1;
                         state <= S_READ;
                     end else begin
@@ -708,6 +744,23 @@ module mem_bank #(
                     end
                 end
             end
+
+            // limp-home words, back to back while the fifo has any
+            S_LOAD:
+                if (load_empty)
+                    state <= S_IDLE;
+                else begin
+                    if (load_data[18] || load_armed) begin
+                        phy_addr    <= load_data[18] ? load_base : load_addr;
+                        phy_select  <= 1'b1;
+                        phy_write   <= 1'b1;
+                        write_data  <= load_data[15:0];
+                        write_drive <= 1'b1;
+                    end
+                    load_addr <= (load_data[18] ? load_base : load_addr) + 1'b1;
+                    if (load_data[18])
+                        load_armed <= 1'b1;
+                end
 
             default:
                 state <= S_IDLE;

@@ -31,10 +31,13 @@ module mem_frame_store #(
     input  wire [1:0]                b_retire_slice,
     input  wire [3:0]                b_retire_seq,
 
-    // decoder latch at the output frame boundary
+    // decoder latch at the output frame boundary; codes 2 and 3 are the
+    // limp-home buffers, taken only while no last good frame exists
     input  wire                      latch,
+    input  wire                      limp_show,
+    input  wire                      limp_index,
     output reg                       latch_valid,
-    output reg                       latch_buf,
+    output reg  [1:0]                latch_code,
     output reg  [3:0]                latch_seq,
 
     output reg                       commit,
@@ -109,8 +112,9 @@ module mem_frame_store #(
     wire verdicts = cur_marker && w_active && sel_none;
 
     // buffer and stored flag of a frame that opens now
-    wire open_buf    = lgf_valid ? ~lgf_buf : (latch_valid ? ~latch_buf : 1'b0);
-    wire open_stored = !(latch_valid && latch_buf == open_buf);
+    wire latch_frame = latch_valid && !latch_code[1];
+    wire open_buf    = lgf_valid ? ~lgf_buf : (latch_frame ? ~latch_code[0] : 1'b0);
+    wire open_stored = !(latch_frame && latch_code[0] == open_buf);
 
     integer s;
     always @(posedge clk or posedge rst)
@@ -162,7 +166,7 @@ module mem_frame_store #(
             lgf_buf      <= 1'b0;
             lgf_seq      <= 4'd0;
             latch_valid  <= 1'b0;
-            latch_buf    <= 1'b0;
+            latch_code   <= 2'd0;
             latch_seq    <= 4'd0;
             commit       <= 1'b0;
             w_active     <= 1'b0;
@@ -208,9 +212,9 @@ module mem_frame_store #(
             if (codec_rst)
                 latch_valid <= 1'b0;
             else if (latch) begin
-                latch_valid <= lgf_valid;
-                latch_buf   <= lgf_buf;
-                latch_seq   <= lgf_seq;
+                latch_valid <= lgf_valid || limp_show;
+                latch_code  <= lgf_valid ? {1'b0, lgf_buf} : {1'b1, limp_index};
+                latch_seq   <= lgf_valid ? lgf_seq : 4'd0;
             end
 
             // only lines taken for the open frame count

@@ -9,6 +9,24 @@ module mem_sram #(
     input  wire         fifo_rst_s,
     input  wire         codec_rst_s,
     input  wire         sram_rst_c,
+    input  wire         clk_ctrl,
+    input  wire         rst_ctrl,
+
+    // limp-home loader words and picture levels (control clock)
+    input  wire [1:0]   lh_fifo_wen,
+    input  wire [18:0]  lh_fifo_wdata,
+    output wire [1:0]   lh_fifo_full,
+    output wire [1:0]   lh_fifo_idle,
+    input  wire         cl_limp_show,
+    input  wire         cl_limp_show_index,
+    input  wire         hud_limp_show,
+    input  wire         hud_limp_show_index,
+    output reg          cl_limp_latched,
+    output reg          cl_limp_latched_index,
+    output reg          hud_limp_latched,
+    output reg          hud_limp_latched_index,
+    output reg          cl_limp_committed,
+    output reg          hud_limp_committed,
 
     // write records from the slice writers (codec clock)
     input  wire [3:0]   cl_fifo_wen,
@@ -131,10 +149,76 @@ module mem_sram #(
     wire [1:0]  cl_retire_v, hud_retire_v;
     wire [3:0]  cl_retire_slice_v, hud_retire_slice_v;
     wire [7:0]  retire_seq_v;
-    wire        cl_latch_valid, hud_latch_valid, cl_latch_buf, hud_latch_buf;
+    wire        cl_latch_valid, hud_latch_valid;
+    wire [1:0]  cl_latch_code, hud_latch_code;
     wire [3:0]  cl_latch_seq, hud_latch_seq;
 
     wire cl_store_rst, hud_store_rst;
+
+    // limp-home levels from the control clock; each changes one bit at a
+    // time except at a control reset, which masks them until it has passed
+    wire ctrl_rst_s, cl_show_raw, hud_show_raw, cl_show_index_s, hud_show_index_s;
+
+    reset_sync u_ctrl_in_sram (.clk(clk_sram), .rst_in(rst_ctrl), .rst_out(ctrl_rst_s));
+    sync_bit u_cl_show        (.clk(clk_sram), .rst(rst_sram), .d(cl_limp_show),        .q(cl_show_raw));
+    sync_bit u_cl_show_index  (.clk(clk_sram), .rst(rst_sram), .d(cl_limp_show_index),  .q(cl_show_index_s));
+    sync_bit u_hud_show       (.clk(clk_sram), .rst(rst_sram), .d(hud_limp_show),       .q(hud_show_raw));
+    sync_bit u_hud_show_index (.clk(clk_sram), .rst(rst_sram), .d(hud_limp_show_index), .q(hud_show_index_s));
+
+    // committed since power-up: set by the first commit of a panel and
+    // cleared only by a control reset. it lives here, beside the latch,
+    // because a commit pulse on its way to the control clock is lost to an
+    // sram reset in its first clocks, which would bring the limp-home frame
+    // back after a good frame
+    always @(posedge clk_sram or posedge ctrl_rst_s)
+        if (ctrl_rst_s) begin
+            cl_limp_committed  <= 1'b0;
+            hud_limp_committed <= 1'b0;
+        end else begin
+            if (cl_st_commit)
+                cl_limp_committed <= 1'b1;
+            if (hud_st_commit)
+                hud_limp_committed <= 1'b1;
+        end
+
+    wire cl_show_s  = cl_show_raw && !ctrl_rst_s && !cl_limp_committed;
+    wire hud_show_s = hud_show_raw && !ctrl_rst_s && !hud_limp_committed;
+
+    // latch reports back to the control clock
+    always @(posedge clk_sram or posedge rst_sram)
+        if (rst_sram) begin
+            cl_limp_latched        <= 1'b0;
+            cl_limp_latched_index  <= 1'b0;
+            hud_limp_latched       <= 1'b0;
+            hud_limp_latched_index <= 1'b0;
+        end else begin
+            cl_limp_latched        <= cl_latch_valid && cl_latch_code[1];
+            cl_limp_latched_index  <= cl_latch_code[0];
+            hud_limp_latched       <= hud_latch_valid && hud_latch_code[1];
+            hud_limp_latched_index <= hud_latch_code[0];
+        end
+
+    // loader fifos, one per bank, reset from both sides together
+    wire        lh_rst_c, lh_rst_s;
+    wire [1:0]  lh_rempty, lh_ren;
+    wire [37:0] lh_rdata;
+
+    reset_sync u_lh_rst_c (.clk(clk_ctrl), .rst_in(rst_ctrl | rst_sram), .rst_out(lh_rst_c));
+    reset_sync u_lh_rst_s (.clk(clk_sram), .rst_in(rst_ctrl | rst_sram), .rst_out(lh_rst_s));
+
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : g_lh_fifo
+            wire [4:0] wlevel, rlevel_unused;
+
+            async_fifo #(.WIDTH(19), .DEPTH_LOG2(4), .REGISTERED_EMPTY(1)) u_fifo (
+                .wclk(clk_ctrl), .wrst(lh_rst_c), .wen(lh_fifo_wen[i]), .wdata(lh_fifo_wdata),
+                .wfull(lh_fifo_full[i]), .wlevel(wlevel),
+                .rclk(clk_sram), .rrst(lh_rst_s), .ren(lh_ren[i]), .rdata(lh_rdata[19*i +: 19]),
+                .rempty(lh_rempty[i]), .rlevel(rlevel_unused));
+
+            assign lh_fifo_idle[i] = wlevel == 5'd0;
+        end
+    endgenerate
 
     reset_copy #(.STAGES(1)) u_cl_store_rst (.clk(clk_sram), .rst_in(rst_sram), .rst_out(cl_store_rst));
     reset_copy #(.STAGES(1)) u_hud_store_rst (.clk(clk_sram), .rst_in(rst_sram), .rst_out(hud_store_rst));
@@ -149,8 +233,8 @@ module mem_sram #(
         .answer_write(cl_answer_write), .answer_buf(cl_answer_buf), .answer_seq(cl_answer_seq),
         .a_retire(cl_retire_v[0]), .a_retire_slice(cl_retire_slice_v[1:0]), .a_retire_seq(retire_seq_v[3:0]),
         .b_retire(cl_retire_v[1]), .b_retire_slice(cl_retire_slice_v[3:2]), .b_retire_seq(retire_seq_v[7:4]),
-        .latch(cl_fetch_s && cl_fetch_s_data[11]),
-        .latch_valid(cl_latch_valid), .latch_buf(cl_latch_buf), .latch_seq(cl_latch_seq),
+        .latch(cl_fetch_s && cl_fetch_s_data[11]), .limp_show(cl_show_s), .limp_index(cl_show_index_s),
+        .latch_valid(cl_latch_valid), .latch_code(cl_latch_code), .latch_seq(cl_latch_seq),
         .commit(cl_st_commit), .lgf_valid(cl_st_lgf_valid));
 
     mem_frame_store #(.SLICES(2), .LINES(HUD_LINES)) u_hud_store (
@@ -163,8 +247,8 @@ module mem_sram #(
         .answer_write(hud_answer_write), .answer_buf(hud_answer_buf), .answer_seq(hud_answer_seq),
         .a_retire(hud_retire_v[0]), .a_retire_slice(hud_retire_slice_v[1:0]), .a_retire_seq(retire_seq_v[3:0]),
         .b_retire(hud_retire_v[1]), .b_retire_slice(hud_retire_slice_v[3:2]), .b_retire_seq(retire_seq_v[7:4]),
-        .latch(hud_fetch_s && hud_fetch_s_data[11]),
-        .latch_valid(hud_latch_valid), .latch_buf(hud_latch_buf), .latch_seq(hud_latch_seq),
+        .latch(hud_fetch_s && hud_fetch_s_data[11]), .limp_show(hud_show_s), .limp_index(hud_show_index_s),
+        .latch_valid(hud_latch_valid), .latch_code(hud_latch_code), .latch_seq(hud_latch_seq),
         .commit(hud_st_commit), .lgf_valid(hud_st_lgf_valid));
 
     // bank controllers
@@ -233,8 +317,9 @@ module mem_sram #(
                 .cl_retire(cl_retire_v[i]), .cl_retire_slice(cl_retire_slice_v[2*i +: 2]),
                 .hud_retire(hud_retire_v[i]), .hud_retire_slice(hud_retire_slice_v[2*i +: 2]),
                 .retire_seq(retire_seq_v[4*i +: 4]),
-                .cl_latch_valid(cl_latch_valid), .cl_latch_buf(cl_latch_buf), .cl_latch_seq(cl_latch_seq),
-                .hud_latch_valid(hud_latch_valid), .hud_latch_buf(hud_latch_buf), .hud_latch_seq(hud_latch_seq),
+                .cl_latch_valid(cl_latch_valid), .cl_latch_code(cl_latch_code), .cl_latch_seq(cl_latch_seq),
+                .hud_latch_valid(hud_latch_valid), .hud_latch_code(hud_latch_code), .hud_latch_seq(hud_latch_seq),
+                .load_empty(lh_rempty[i]), .load_data(lh_rdata[19*i +: 19]), .load_ren(lh_ren[i]),
                 .cl_fetch(cl_fetch_s), .cl_fetch_line(cl_fetch_s_data[9:0]), .cl_fetch_slot(cl_fetch_s_data[10]),
                 .cl_fetch_done(cl_done_v[i]), .cl_fetch_bad(cl_bad_v[2*i +: 2]),
                 .hud_fetch(hud_fetch_s), .hud_fetch_line(hud_fetch_s_data[9:0]), .hud_fetch_slot(hud_fetch_s_data[10]),

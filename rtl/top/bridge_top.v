@@ -302,6 +302,13 @@ module bridge_top #(
     wire [24*HUD_PPC-1:0]   hud_dl_rd_data;
     wire                    hud_st_commit, hud_st_lgf_valid, hud_st_crc_retry, hud_st_crc_fail;
 
+    // limp-home loader between the supervisor and the bank controllers
+    wire                    cl_limp_latched, cl_limp_latched_index, hud_limp_latched, hud_limp_latched_index;
+    wire                    cl_limp_committed, hud_limp_committed;
+    wire                    cl_limp_show, cl_limp_show_index, hud_limp_show, hud_limp_show_index;
+    wire [1:0]              lh_fifo_wen, lh_fifo_full, lh_fifo_idle;
+    wire [18:0]             lh_fifo_wdata;
+
     codec_core #(
         .CI_RASTER (CI_RASTER)
     ) u_codec (
@@ -313,6 +320,23 @@ module bridge_top #(
         .rst_sram_a_upper   (rst_sram_a_upper),
         .rst_sram_b         (rst_sram_b),
         .rst_sram_b_upper   (rst_sram_b_upper),
+        .clk_ctrl           (clk_ctrl),
+        .rst_ctrl           (rst_ctrl),
+
+        .lh_fifo_wen            (lh_fifo_wen),
+        .lh_fifo_wdata          (lh_fifo_wdata),
+        .lh_fifo_full           (lh_fifo_full),
+        .lh_fifo_idle           (lh_fifo_idle),
+        .cl_limp_show           (cl_limp_show),
+        .cl_limp_show_index     (cl_limp_show_index),
+        .hud_limp_show          (hud_limp_show),
+        .hud_limp_show_index    (hud_limp_show_index),
+        .cl_limp_latched        (cl_limp_latched),
+        .cl_limp_latched_index  (cl_limp_latched_index),
+        .hud_limp_latched       (hud_limp_latched),
+        .hud_limp_latched_index (hud_limp_latched_index),
+        .cl_limp_committed      (cl_limp_committed),
+        .hud_limp_committed     (hud_limp_committed),
 
         .cl_cs_line_ready   (cl_cs_line_ready),
         .cl_cs_line         (cl_cs_line),
@@ -630,6 +654,20 @@ module bridge_top #(
         .hud_st_lgf_valid    (hud_st_lgf_valid),
         .hud_st_crc_retry    (hud_st_crc_retry),
         .hud_st_crc_fail     (hud_st_crc_fail),
+        .cl_limp_latched        (cl_limp_latched),
+        .cl_limp_latched_index  (cl_limp_latched_index),
+        .hud_limp_latched       (hud_limp_latched),
+        .hud_limp_latched_index (hud_limp_latched_index),
+        .cl_limp_committed      (cl_limp_committed),
+        .hud_limp_committed     (hud_limp_committed),
+        .cl_limp_show           (cl_limp_show),
+        .cl_limp_show_index     (cl_limp_show_index),
+        .hud_limp_show          (hud_limp_show),
+        .hud_limp_show_index    (hud_limp_show_index),
+        .lh_fifo_wen            (lh_fifo_wen),
+        .lh_fifo_wdata          (lh_fifo_wdata),
+        .lh_fifo_full           (lh_fifo_full),
+        .lh_fifo_idle           (lh_fifo_idle),
 
         .tt_cl_slot_valid    (tt_cl_slot_valid),
         .tt_cl_slot_ready    (tt_cl_slot_ready),

@@ -70,6 +70,12 @@ module tb_ctrl;
 
     reg         cl_st_commit = 0, cl_st_lgf_valid = 0, cl_st_crc_retry = 0, cl_st_crc_fail = 0;
     reg         hud_st_commit = 0, hud_st_lgf_valid = 0, hud_st_crc_retry = 0, hud_st_crc_fail = 0;
+    reg         cl_limp_latched = 0, cl_limp_latched_index = 0, hud_limp_latched = 0, hud_limp_latched_index = 0;
+    reg         cl_limp_committed = 0, hud_limp_committed = 0;
+    reg  [1:0]  lh_fifo_full = 2'b00, lh_fifo_idle = 2'b11;
+    wire        cl_limp_show, cl_limp_show_index, hud_limp_show, hud_limp_show_index;
+    wire [1:0]  lh_fifo_wen;
+    wire [18:0] lh_fifo_wdata;
 
     wire        tt_cl_slot_valid, tt_cl_slot_ready, tt_hud_slot_valid, tt_hud_slot_ready;
     wire [4:0]  tt_slot_index;
@@ -110,6 +116,12 @@ module tb_ctrl;
         .cl_st_crc_retry(cl_st_crc_retry), .cl_st_crc_fail(cl_st_crc_fail),
         .hud_st_commit(hud_st_commit), .hud_st_lgf_valid(hud_st_lgf_valid),
         .hud_st_crc_retry(hud_st_crc_retry), .hud_st_crc_fail(hud_st_crc_fail),
+        .cl_limp_latched(cl_limp_latched), .cl_limp_latched_index(cl_limp_latched_index),
+        .hud_limp_latched(hud_limp_latched), .hud_limp_latched_index(hud_limp_latched_index),
+        .cl_limp_committed(cl_limp_committed), .hud_limp_committed(hud_limp_committed),
+        .cl_limp_show(cl_limp_show), .cl_limp_show_index(cl_limp_show_index),
+        .hud_limp_show(hud_limp_show), .hud_limp_show_index(hud_limp_show_index),
+        .lh_fifo_wen(lh_fifo_wen), .lh_fifo_wdata(lh_fifo_wdata), .lh_fifo_full(lh_fifo_full), .lh_fifo_idle(lh_fifo_idle),
         .tt_cl_slot_valid(tt_cl_slot_valid), .tt_cl_slot_ready(tt_cl_slot_ready),
         .tt_hud_slot_valid(tt_hud_slot_valid), .tt_hud_slot_ready(tt_hud_slot_ready),
         .tt_slot_index(tt_slot_index), .tt_slot_data(tt_slot_data),

@@ -3,6 +3,59 @@
     localparam [23:0] A_STATUS = 24'h000100, A_FAULT = 24'h000104, A_GOOD = 24'h000108;
     localparam [23:0] A_FAULTS = 24'h00010C, A_RETRY = 24'h000110, A_FAIL = 24'h000114;
     localparam [23:0] A_LGF = 24'h000118, A_SLOT = 24'h001000, A_ICON = 24'h010000;
+    localparam [23:0] A_LH_COMMAND = 24'h000020, A_LH_CRC = 24'h000024, A_LH_STATUS = 24'h000028;
+    localparam [23:0] A_LH_DATA = 24'h200000;
+    localparam integer LH_HUD_BYTES = 2176;
+
+    // limp-home stream bytes, a fixed pattern, and their crc-32
+    function [7:0] limp_byte(input integer offset);
+        limp_byte = (offset * 37 + (offset >> 8) * 11 + 5) & 8'hFF;
+    endfunction
+
+    reg [31:0] limp_crc;
+    reg [7:0]  limp_value;
+    integer    limp_k, limp_b, sink_bank;
+
+    task limp_send(input integer offset, input integer count);
+        begin
+            for (limp_k = 0; limp_k < count; limp_k = limp_k + 1)
+                burst[limp_k] = limp_byte(offset + limp_k);
+            spi_write_burst(A_LH_DATA + offset, count);
+        end
+    endtask
+
+    // the stream in transactions of 544 bytes with a status read between
+    reg        sink_target;
+    integer    sink_count [0:1];
+    integer    sink_errors;
+    task limp_stream(input target);
+        begin
+            sink_count[0] = 0; sink_count[1] = 0; sink_errors = 0; sink_target = target;
+            limp_crc = 32'hFFFF_FFFF;
+            for (limp_k = 0; limp_k < LH_HUD_BYTES; limp_k = limp_k + 1) begin
+                limp_value = limp_byte(limp_k);
+                for (limp_b = 7; limp_b >= 0; limp_b = limp_b - 1)
+                    limp_crc = {limp_crc[30:0], 1'b0} ^
+                               ((limp_crc[31] ^ limp_value[limp_b]) ? 32'h04C11DB7 : 32'd0);
+            end
+            for (limp_b = 0; limp_b < LH_HUD_BYTES; limp_b = limp_b + 544) begin
+                limp_send(limp_b, 544);
+                spi_read32(A_LH_STATUS, value2);
+            end
+        end
+    endtask
+
+    // loader fifo words: even words to bank a, odd to bank b
+    always @(posedge clk_ctrl)
+        for (sink_bank = 0; sink_bank < 2; sink_bank = sink_bank + 1)
+            if (lh_fifo_wen[sink_bank]) begin
+                if (lh_fifo_wdata[18] != (sink_count[sink_bank] == 0) || lh_fifo_wdata[17] != 1'b1 ||
+                    lh_fifo_wdata[16] != sink_target ||
+                    lh_fifo_wdata[15:0] != {limp_byte(4 * sink_count[sink_bank] + 2 * sink_bank),
+                                            limp_byte(4 * sink_count[sink_bank] + 2 * sink_bank + 1)})
+                    sink_errors = sink_errors + 1;
+                sink_count[sink_bank] = sink_count[sink_bank] + 1;
+            end
     localparam [23:0] A_USERCODE = 24'h000014, A_REBOOT = 24'h000018, A_PATTERN = 24'h00011C;
     localparam [31:0] REBOOT_KEY = 32'h5242_4F54;
 
@@ -465,6 +518,7 @@
         commit_enable = 1;
 
         `include "tb_tests_boot.vh"
+        `include "tb_tests_limp.vh"
 
         if ($test$plusargs("trace")) $display("%0t %s", $time, "control reset alone during");
         // control reset alone during a transfer, then access at once

@@ -107,6 +107,10 @@ module tb_codec_core;
     codec_core #(.CI_RASTER(1)) dut (
         .clk_codec(clk_codec), .rst_codec(rst_codec), .clk_sram(clk_sram), .rst_sram(rst_sram),
         .rst_sram_a(rst_sram), .rst_sram_a_upper(rst_sram), .rst_sram_b(rst_sram), .rst_sram_b_upper(rst_sram),
+        .clk_ctrl(1'b0), .rst_ctrl(1'b0), .lh_fifo_wen(2'b00), .lh_fifo_wdata(19'd0), .lh_fifo_full(), .lh_fifo_idle(),
+        .cl_limp_show(1'b0), .cl_limp_show_index(1'b0), .hud_limp_show(1'b0), .hud_limp_show_index(1'b0),
+        .cl_limp_latched(), .cl_limp_latched_index(), .hud_limp_latched(), .hud_limp_latched_index(),
+        .cl_limp_committed(), .hud_limp_committed(),
         .cl_cs_line_ready(cl_ready), .cl_cs_line(cl_line), .cl_cs_frame_tag(1'b0),
         .cl_cs_rd_slot(cl_rd_slot), .cl_cs_rd_x(cl_rd_x), .cl_cs_rd_data(cl_rd_data),
         .hud_cs_line_ready(hud_ready), .hud_cs_line(hud_line), .hud_cs_frame_tag(1'b0),
@@ -603,7 +607,7 @@ module tb_codec_core;
 
         // crc: one word of line 5, slice 0 of the latched buffer, read twice bad
         wait (cl_ot_line == 2);
-        corrupt_at = dut.u_sram.u_cl_store.latch_buf * 1088 + (5 * 2 + 0) * 17 + 5;
+        corrupt_at = dut.u_sram.u_cl_store.latch_code[0] * 1088 + (5 * 2 + 0) * 17 + 5;
         saved = sram_a.mem[corrupt_at];
         sram_a.mem[corrupt_at] = saved ^ 16'h0100;
         r0 = cl_retries; f0 = cl_fails;
@@ -619,7 +623,7 @@ module tb_codec_core;
         // crc: bad on the first read only
         wait (cl_ot_line == VA + 10);
         wait (cl_ot_line == 2);
-        corrupt_at = dut.u_sram.u_cl_store.latch_buf * 1088 + (5 * 2 + 0) * 17 + 5;
+        corrupt_at = dut.u_sram.u_cl_store.latch_code[0] * 1088 + (5 * 2 + 0) * 17 + 5;
         saved = sram_a.mem[corrupt_at];
         sram_a.mem[corrupt_at] = saved ^ 16'h0001;
         r0 = cl_retries; f0 = cl_fails;

@@ -16,7 +16,10 @@ module tb_frame_store;
     reg        latch = 0;
     wire       a_answer, b_answer, answer_write, answer_buf;
     wire [3:0] answer_seq, latch_seq;
-    wire       latch_valid, latch_buf, commit, lgf_valid;
+    wire       latch_valid, commit, lgf_valid;
+    wire [1:0] latch_code;
+    wire       latch_buf = latch_code[0];
+    reg        limp_show = 0, limp_index = 0;
 
     mem_frame_store #(.SLICES(4), .LINES(LINES)) dut (
         .clk(clk), .rst(rst), .codec_rst(codec_rst),
@@ -26,7 +29,8 @@ module tb_frame_store;
         .answer_write(answer_write), .answer_buf(answer_buf), .answer_seq(answer_seq),
         .a_retire(a_retire), .a_retire_slice(a_retire_slice), .a_retire_seq(a_retire_seq),
         .b_retire(b_retire), .b_retire_slice(b_retire_slice), .b_retire_seq(b_retire_seq),
-        .latch(latch), .latch_valid(latch_valid), .latch_buf(latch_buf), .latch_seq(latch_seq),
+        .latch(latch), .limp_show(limp_show), .limp_index(limp_index),
+        .latch_valid(latch_valid), .latch_code(latch_code), .latch_seq(latch_seq),
         .commit(commit), .lgf_valid(lgf_valid));
 
     integer passed = 0, failed = 0, commits = 0;
@@ -162,6 +166,25 @@ module tb_frame_store;
     reg     buf_first;
     initial begin
         repeat (6) @(negedge clk);
+
+        // limp-home latch before any commit
+        @(negedge clk); rst = 0;
+        boundary;
+        check(!latch_valid, "nothing latched without a frame or a limp-home frame");
+        limp_show = 1; limp_index = 1;
+        boundary;
+        check(latch_valid && latch_code == 2'd3 && latch_seq == 4'd0, "limp-home buffer 1 latched as code 3 with seq 0");
+        limp_index = 0;
+        check(latch_code == 2'd3, "latched limp-home buffer held until the boundary");
+        boundary;
+        check(latch_valid && latch_code == 2'd2, "limp-home buffer 0 latched as code 2");
+        @(negedge clk); codec_rst = 1;
+        @(negedge clk); codec_rst = 0;
+        check(!latch_valid, "codec reset releases a latched limp-home buffer");
+        boundary;
+        limp_show = 0;
+        @(negedge clk); rst = 1;
+        repeat (2) @(negedge clk);
 
         // a take in the first cycle after reset
         take_after_reset;
@@ -299,6 +322,21 @@ module tb_frame_store;
         for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
         repeat (6) @(negedge clk);
         check(commits == earlier + 1 && lgf_valid, "commit after the sram reset");
+
+        // the last good frame wins over a limp-home frame, and a writer
+        // beside a latched limp-home buffer may use either frame buffer
+        limp_show = 1; limp_index = 1;
+        boundary;
+        check(latch_valid && latch_code == {1'b0, dut.lgf_buf}, "last good frame latched before a valid limp-home frame");
+        @(negedge clk); rst = 1;
+        @(negedge clk); rst = 0;
+        boundary;
+        check(latch_valid && latch_code == 2'd3, "limp-home frame latched after the last good frame is lost");
+        take(0, 0, 0, 0);
+        check(last_write && last_buf == 1'b0, "frame opens buffer 0 beside a latched limp-home buffer");
+        limp_show = 0;
+        boundary;
+        check(!latch_valid, "black once the limp-home level falls");
 
         check(protocol_errors == 0, "never two takes in flight on a port or two answers at once");
         $display("frame store: %0d passed, %0d failed", passed, failed);

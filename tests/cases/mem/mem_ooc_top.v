@@ -6,6 +6,15 @@ module mem_ooc_top (
     input  wire         rst_codec,
     input  wire         clk_sram,
     input  wire         rst_sram,
+    input  wire         clk_ctrl,
+    input  wire         rst_ctrl,
+
+    input  wire [1:0]   lh_fifo_wen,
+    input  wire [18:0]  lh_fifo_wdata,
+    output reg  [1:0]   lh_fifo_full,
+    output reg  [1:0]   lh_fifo_idle,
+    input  wire [3:0]   limp_show,
+    output reg  [5:0]   limp_latched,
 
     input  wire [3:0]   cl_fifo_wen,
     input  wire [67:0]  cl_fifo_wdata,
@@ -89,8 +98,23 @@ module mem_ooc_top (
         hud_stage_rdata   <= hud_stage_rdata_w;
     end
 
+    // control side
+    reg  [1:0]  lh_fifo_wen_q;
+    reg  [18:0] lh_fifo_wdata_q;
+    reg  [3:0]  limp_show_q;
+    wire [1:0]  lh_fifo_full_w, lh_fifo_idle_w;
+
+    always @(posedge clk_ctrl) begin
+        lh_fifo_wen_q   <= lh_fifo_wen;
+        lh_fifo_wdata_q <= lh_fifo_wdata;
+        limp_show_q     <= limp_show;
+        lh_fifo_full    <= lh_fifo_full_w;
+        lh_fifo_idle    <= lh_fifo_idle_w;
+    end
+
     // sram side
     reg  [31:0] phy_rdata_q;
+    wire [5:0]  limp_latched_w;
     wire [41:0] phy_addr_w;
     wire [1:0]  phy_select_w, phy_write_w, phy_drive_w;
     wire [31:0] phy_wdata_w;
@@ -104,11 +128,20 @@ module mem_ooc_top (
         phy_wdata   <= phy_wdata_w;
         phy_drive   <= phy_drive_w;
         status      <= status_w;
+        limp_latched <= limp_latched_w;
     end
 
     mem_sram #(.CI_RASTER(0)) u_sram (
         .clk_codec(clk_codec), .rst_codec(rst_codec), .clk_sram(clk_sram), .rst_sram(rst_sram),
         .fifo_rst_c(fifo_rst_c), .fifo_rst_s(fifo_rst_s), .codec_rst_s(codec_rst_s), .sram_rst_c(sram_rst_c),
+        .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl),
+        .lh_fifo_wen(lh_fifo_wen_q), .lh_fifo_wdata(lh_fifo_wdata_q),
+        .lh_fifo_full(lh_fifo_full_w), .lh_fifo_idle(lh_fifo_idle_w),
+        .cl_limp_show(limp_show_q[0]), .cl_limp_show_index(limp_show_q[1]),
+        .hud_limp_show(limp_show_q[2]), .hud_limp_show_index(limp_show_q[3]),
+        .cl_limp_latched(limp_latched_w[0]), .cl_limp_latched_index(limp_latched_w[1]),
+        .hud_limp_latched(limp_latched_w[2]), .hud_limp_latched_index(limp_latched_w[3]),
+        .cl_limp_committed(limp_latched_w[4]), .hud_limp_committed(limp_latched_w[5]),
         .cl_fifo_wen(cl_fifo_wen_q), .cl_fifo_wdata(cl_fifo_wdata_q), .cl_fifo_wlevel(cl_fifo_wlevel_w),
         .hud_fifo_wen(hud_fifo_wen_q), .hud_fifo_wdata(hud_fifo_wdata_q), .hud_fifo_wlevel(hud_fifo_wlevel_w),
         .cl_fetch_valid(cl_fetch_valid_q), .cl_fetch_data(cl_fetch_data_q), .cl_fetch_ready(cl_fetch_ready_w),
