@@ -434,6 +434,120 @@ line 0 (the verdict crossing takes a few cycles, the blanking lines about
 28 line times) and that the encoder finishes a line before the next one
 starts.
 
+Limp-home buffer ownership
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loader and the latch share the two limp-home buffers of a panel. A start
+targets the buffer that is not valid (buffer 0 when none is), the loader
+writes only while the target is free, and a commit makes the target valid
+only after every word of the load has been retired to the SRAM pins. At a
+boundary without a last good frame the latch takes a limp-home buffer only
+when the valid level from the control domain is set and the panel's
+committed-since-power-up bit is clear, and takes the buffer of the index that
+comes with the level. The protocol is model-checked in
+``formal/murphi/limp_home.m`` (``make model``).
+
+The committed-since-power-up bit (``cl_limp_committed``,
+``hud_limp_committed``) is kept in the SRAM clock beside the latch. The frame
+store's commit sets it, and only the control reset clears it, through its
+synchronized copy in the SRAM clock, which is asserted asynchronously. An
+SRAM reset leaves the bit set, so after a good commit an SRAM reset that
+discards the last good frame gives black and never the limp-home frame. The
+supervisor sends valid and index ungated and reports a synchronized copy of
+the bit in LH_STATUS bits 18 and 22. The bit is not kept in the control
+domain because a commit pulse crossing to the control clock is dropped by an
+SRAM reset in its first clocks, which would leave the bit clear after the
+first good frame.
+
+The model contains the supervisor's limp-home state and the shared loader in
+the control clock, the level crossing to the frame store, the latch report
+back, the committed bit and its status copy, one loader FIFO, one bank
+controller with its address counter, the latch, and resets of the codec,
+SRAM and control domains. The controller may send a start, a data word or a
+commit at any time, including a start at once after a commit, a start while
+the target is latched, a commit during a load and data before free. A
+crossing may lag by any number of steps, and a message that a state does not
+expect is an error. The model checks that:
+
+- no loader word is written into a latched buffer;
+- a commit finds every word of the target written by that load at its own
+  offset, and the valid and the latched limp-home buffers hold the words of
+  exactly one committed load;
+- the latch takes a limp-home buffer only when it is valid, or while the
+  level of a change is still crossing, and never after a good commit since
+  the last control reset;
+- without a last good frame, the latch gives black only while the valid
+  level has not crossed yet or after a good commit since the last control
+  reset;
+- the status copy of the committed bit is set only after a good commit since
+  the last control reset;
+- a load whose controller waits for free, sends the whole stream and commits
+  always completes when no domain reset comes (liveness).
+
+.. list-table:: Limp-home model, one panel, two words per buffer, loader FIFO of three words, four resets
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``limp_home``
+     - pass, 186,670 states, 1 s
+   * - twelve mutants, one broken rule each
+     - every one fails
+
+The mutants and the counterexamples found while the model was written are
+listed in the run record (``runs/murphi-limp-home.md``), and each
+counterexample names the directed scenario of the limp-home bench that
+covers it.
+
+The RTL must keep the following rules, on which the model relies.
+
+- Free is reported no earlier than one round trip after the start. The level
+  present at the start must have crossed into the SRAM clock, and the report
+  of every latch taken before it must have crossed back. A start at once
+  after a commit or a control reset otherwise finds nothing latched while the
+  frame store still holds the old level, which latches the new target at the
+  next boundary. The 8 control clocks of the settle must therefore cover the
+  level's synchronizer, one latch and the report's synchronizer, and they are
+  counted from the start rather than waited for as a change of the report.
+- The control domain sees an SRAM reset as soon as it is asserted, from an
+  asynchronously asserted copy, so the load fails in the step in which the
+  FIFO loses its words and a commit never finds the FIFO empty because of the
+  reset.
+- The bank's address counter holds no valid address after an SRAM reset and
+  after the last word of a buffer. A loader word without the first flag never
+  arrives while the counter is in that state, and a bench assertion should
+  check it.
+- A start abandons a running load without touching the FIFO. The words left
+  in it are written to the same target, because the target depends only on
+  the valid buffer, and the first word of the new load then reloads the
+  address counter.
+- A data word while a commit waits for the drain is taken as any other data
+  word in the model, and the count is checked when the FIFO is empty. The
+  controller may also not send it, so a supervisor that ignores such a word
+  is covered as well.
+- The level and the latch report cross as whole words, and an SRAM reset
+  clears the frame store's copy of the level. Two bits synchronized one by
+  one are equivalent when only one of them changes at a time, or when both
+  have settled before free is believed.
+- The committed bit is set in the clock of the frame store's commit and
+  gates the level at the latch itself. A gate that waits for any crossing
+  after the commit, or a bit that an SRAM reset clears, shows the limp-home
+  frame after a good frame (mutants latch-gate-from-status and
+  sram-reset-clears-committed).
+
+The panel shows the new limp-home frame from the first boundary after the
+level of the commit has crossed, a few SRAM clocks after the commit.
+
+The model leaves out the second bank and its FIFO (they share no state with
+the first), the second panel, more than two words per buffer and four resets
+in a run, offset faults and the CRC-32, and the decoders' readback CRC. A
+control reset is one step that clears the committed bit and the supervisor
+together. The synchronized control reset is released in the SRAM clock a few
+clocks after the control domain leaves reset, and a good frame committed in
+those clocks does not set the bit. The model leaves the old level in the
+frame store after a control reset, where the RTL masks it with the
+synchronized reset, which allows more behaviour than the RTL has.
+
 Reset behaviour
 ---------------
 

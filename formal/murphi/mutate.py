@@ -1,7 +1,9 @@
+import os
 import sys
 
 model, table, out = sys.argv[1:4]
 text = open(model).read()
+stem = os.path.splitext(os.path.basename(model))[0]
 names = []
 for row in open(table):
     row = row.rstrip("\n")
@@ -12,6 +14,6 @@ for row in open(table):
     new = new.replace("\\n", "\n")
     if text.count(old) != 1:
         sys.exit(f"mutant {name}: the line to change is not found exactly once")
-    open(f"{out}/frame_store_{name}.m", "w").write(text.replace(old, new))
+    open(f"{out}/{stem}_{name}.m", "w").write(text.replace(old, new))
     names.append(name)
 print(" ".join(names))
