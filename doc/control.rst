@@ -5,7 +5,8 @@ The control units are the supervisor, which runs on the 25 MHz control clock,
 and telltale_unit, which draws the telltales on both output clocks. The
 supervisor holds the SPI slave and register file, one panel monitor per panel
 (clock monitor, frame timeout, fault causes, counters and mode machine), the
-shadow slot table and the generator of ref_time_gray. telltale_unit holds the
+shadow slot table, the limp-home loader and the generator of ref_time_gray.
+telltale_unit holds the
 active slot tables, the shared icon store and one compositor per panel. What is
 seen at their pins, registers and ports is given in the Control interface
 chapter.
@@ -18,6 +19,8 @@ chapter.
    * - rtl/ctrl/supervisor.v
      - register file, shadow slot table and slot sender, PLL and interrupt
        logic, ref_time_gray, USERCODE and reboot request, training status
+   * - rtl/ctrl/limp_loader.v
+     - limp-home state, load checks, word packing, CRC-32, free and commit
    * - rtl/ctrl/spi_slave.v
      - SPI framing, byte-level read and write strobes
    * - rtl/ctrl/panel_monitor.v
@@ -249,6 +252,22 @@ telltale_unit, uses the cells of rtl/common:
      - ctrl
      - pin (PROGRAMN)
      - registered, open drain in bridge_top
+   * - limp-home words
+     - ctrl
+     - sram
+     - async_fifo per bank, 16 x 19 bits, in the memory unit
+   * - limp-home show and show index
+     - ctrl
+     - sram
+     - sync_bit each, in the memory unit
+   * - limp-home latch reports
+     - sram
+     - ctrl
+     - sync_bit each, in limp_loader
+   * - limp-home committed since power-up
+     - sram
+     - ctrl
+     - sync_bit each, in limp_loader
 
 pulse_cross wraps sync_pulse because a reset of one side alone clears one
 toggle flop and not the other, which reads as one event. The toggle is seen
@@ -306,6 +325,8 @@ rst_sram.
        cleared), every slot of both panels is marked for copying, and the
        sender copies 64 disabled slots, one every few clocks. The icon
        queue is emptied. The icon store and the compositors keep running.
+       The limp-home loader returns to idle with every field at its reset
+       value, and the loader FIFOs are emptied from both sides.
    * - rst_out_cl, rst_out_hud
      - The compositor of that panel resets. Its active slots are marked
        unwritten, all three line buffers are queued for clearing, and no
@@ -319,7 +340,9 @@ rst_sram.
    * - rst_sram
      - Pulses from the frame store are filtered as described under
        Crossings, and st_lgf_valid follows the frame store. CRC events that
-       the memory unit's merge still owes are lost.
+       the memory unit's merge still owes are lost. A running limp-home load
+       fails with the sram reset cause, and the loader FIFOs are emptied. The
+       limp-home state is kept.
 
 The testbench applies each reset alone in mid-traffic and checks the access in
 the first cycle after it (see Verification).
@@ -347,6 +370,166 @@ board's pull-up or another driver.
 The pattern error counts are 16-bit counters that stop at 65,535. A write to
 the count register loads the error of the same cycle, so an error is never
 lost to a clear.
+
+Limp-home loader
+----------------
+
+The limp-home loader (``limp_loader``) sits in the supervisor and runs on the
+control clock. It holds the limp-home state of each panel (valid, valid index)
+and the one loader that both panels share (loading, committing, panel,
+target, free, causes, byte count and CRC-32). It passes the stream words to
+one loader FIFO per bank in the memory unit and drives the levels that tell
+each frame store which limp-home buffer is valid. The committed-since-power-up
+bit of each panel is kept in the memory unit, beside the latch. What
+the controller sees is given in the Control interface chapter (Limp-home
+frame).
+
+Window decode. LH_COMMAND (register word 0x008) and LH_CRC (word 0x009) are
+ordinary registers, written with their last byte from the register assembly
+of the supervisor. Every write byte whose address bits 23 to 21 are 001 is a
+window byte, and its address bits 20 to 0 are its offset. Window bytes also
+pass the register assembly, which is harmless because no register lies in
+the window, and they count as writes elsewhere for the reboot guard. LH_STATUS
+is register word 0x00A of the read path, {8'd0, status}.
+
+Offset check. A window byte is a data byte while a load runs and no commit is
+pending. One 22-bit subtraction of the byte count from the offset gives its
+order: a borrow is a repeat, any other nonzero result a gap. A data byte after
+the whole stream is an overrun, and one before free is a not-free failure.
+The stream size is 8 x LINES x LEN bytes for the cluster and 4 x LINES x LEN
+for the HUD (1,388,160 and 616,320, or 4,352 and 2,176 on the CI rasters). The
+checks and their order are those of the failure table in the Control
+interface chapter, and a failure loads the cause register with exactly one
+bit.
+
+Word packing. An accepted byte at an even count is kept as the high byte. The
+byte at the next, odd count completes the word, which is written to a loader
+FIFO in the same clock as {first, panel, target, high byte, low byte}, 19
+bits. Count bit 1 selects the bank, so stream word 2n goes to bank A and
+stream word 2n+1 to bank B, and each bank receives the words of its own buffer
+in address order. The overflow check looks at the full flag of that bank's
+FIFO when the word's second byte arrives. The first flag of each bank is set
+by a start and cleared when the first word for that bank is written, so it
+marks the first word of a load in each FIFO, from which the bank controller
+takes the buffer base.
+
+CRC-32. The stream CRC is computed one bit a clock. An accepted byte is loaded
+into an 8-bit shift register with a bit count of eight, and each of the
+following eight control clocks shifts one bit, most significant first, into
+the CRC register with the polynomial 0x04C11DB7. Bytes arrive at least 50
+control clocks apart at the 4 MHz SCK limit, so the shift has ended long
+before the next byte. The serial form is used because the supervisor may
+grow by no more than a tenth in LUT4s at release 1.1, and it needs only the
+shift register, its count and one row of XOR gates. The byte count and the CRC register have no reset: a start
+sets the count to zero and the CRC to 0xFFFFFFFF, and they are read only
+while a load runs, so the flip-flops' own synchronous set and reset take the
+start and no LUT is spent on it. The expected value (LH_CRC) is cleared by the
+control reset. The commit is checked when both FIFOs are
+idle and the last byte has been shifted in.
+
+Settle and free. A start clears free and a 3-bit settle count, which then
+counts up to seven and stays there. Free is a register, set in each clock in
+which a load runs, the settle count is seven and the panel's latch report
+does not show the target latched (limp-home buffer latched, with an index
+equal to the target). It is thus first set nine control clocks after the
+clock of the start. Once set, free holds until the load ends. The target is
+not valid, so no boundary can latch it again, and the two report bits are
+synchronized one by one, so a boundary that changes both (a good commit that
+takes the latch from a limp-home buffer to a stored frame) can show the pair
+torn for one clock, which would otherwise drop free for that clock and fail
+a data byte as not free. The settle is needed because the report can trail the
+start. A start at once after a commit, or after a control reset, finds the
+frame store still holding the previous level, and a boundary in the next few
+clocks can latch the buffer that is now the target. The eight clocks cover
+the level's synchronizer into the SRAM clock (up to three SRAM clocks), the
+latch and its report register (two SRAM clocks) and the report's synchronizer
+back into the control clock (up to three control clocks), about 160 ns in
+all against the 320 ns of the settle. They are counted from the start rather
+than waited for as a change of the report (Memory chapter, Limp-home buffer
+ownership).
+
+Commit. A commit that is accepted sets committing. When both FIFOs read
+empty on their write side (every word popped by its bank controller) and the
+CRC shift has ended, the loader checks the count and then the CRC-32 against
+LH_CRC. On a match the panel's valid bit is set and its valid index takes the
+target, and loading and committing clear. A word popped by a bank is at the
+SRAM pins three SRAM clocks later, well before the pop has crossed back
+through the FIFO's pointer synchronizer.
+
+Committed since power-up. The bit of each panel (``cl_limp_committed``,
+``hud_limp_committed``) is a register of ``mem_sram`` in the SRAM clock. The
+frame store's commit sets it, and only rst_ctrl clears it, through a
+reset_sync copy in the SRAM clock, so an SRAM reset leaves it set. It is not
+kept in the control clock because the commit pulse on its way there is
+dropped by an SRAM reset in its first clocks, which would leave the bit clear
+after a good frame and bring the limp-home frame back (Memory chapter,
+Limp-home buffer ownership). The loader synchronizes the bit with sync_bit
+for LH_STATUS bits 18 and 22 only.
+
+Levels and reports. The loader drives two levels per panel into the memory
+unit: show (the valid bit, not gated) and show index (the valid index). A
+commit of a load changes only one of them at a time. The memory unit
+synchronizes each with a sync_bit in the SRAM clock, reset by rst_sram, gates
+show with the committed bit, and masks it with the reset_sync copy of
+rst_ctrl, so no limp-home buffer is latched during a control reset or in the
+three SRAM clocks after it. Back in the other direction, the memory unit
+registers per panel whether its latch holds a limp-home buffer and the index
+of the latched code, and the loader synchronizes both with sync_bit. They are
+LH_STATUS bits 19 and 23 and the input of free. The SRAM reset reaches the loader through a reset_sync,
+which asserts at once, so a load fails in the clock in which its loader FIFOs
+are reset.
+
+.. list-table:: limp_loader ports, clk_ctrl unless stated
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - wr_command, wr_crc
+     - 1 each
+     - in
+     - LH_COMMAND or LH_CRC written, with wr_word
+   * - wr_word
+     - 32
+     - in
+     - the register value being written
+   * - wr_window, wr_offset, wr_data
+     - 1, 21, 8
+     - in
+     - a window byte, its offset and its value
+   * - sram_rst
+     - 1
+     - in
+     - rst_sram through reset_sync
+   * - cl_committed, hud_committed
+     - 1 each
+     - in
+     - committed since power-up, clk_sram levels, synchronized here
+   * - cl_latched, cl_latched_index, hud_latched, hud_latched_index
+     - 1 each
+     - in
+     - latch reports, clk_sram levels, synchronized here
+   * - fifo_wen
+     - 2
+     - out
+     - write of a loader FIFO, bank A in bit 0
+   * - fifo_wdata
+     - 19
+     - out
+     - {first, panel, target, word[15:0]}
+   * - fifo_full, fifo_idle
+     - 2 each
+     - in
+     - write-side flags of the loader FIFOs (idle when the level is zero)
+   * - cl_show, cl_show_index, hud_show, hud_show_index
+     - 1 each
+     - out
+     - levels to the frame stores
+   * - status
+     - 24
+     - out
+     - LH_STATUS bits 23 to 0
 
 Slot copies
 -----------
@@ -500,7 +683,8 @@ Yosys 0.69 synth_ecp5 of each unit on its own (make synth-ctrl):
      - 38
      - 9
 
-The supervisor's block RAM is the shadow slot table. telltale_unit uses 32 block
+These figures are those of release 1.0 and do not include the limp-home
+loader. The supervisor's block RAM is the shadow slot table. telltale_unit uses 32 block
 RAMs for icons and six, in 512 x 36 pseudo dual-port mode, for overlay line
 buffers. The distributed RAM holds the palettes, the active slot tables and the
 icon queue. The nine multipliers are the blends (six for the cluster's two

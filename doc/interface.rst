@@ -3,10 +3,10 @@ Control interface
 
 The safety controller reaches the bridge through an SPI slave on the 25 MHz
 control clock. Through it, the controller reads the state of each panel, clears
-fault causes, forces a panel into hold, places up to 32 telltales per panel and
-loads the shared icon store. Two outputs (fault_n and irq_n) report the state
-without polling. The controller also reads the USERCODE of the running image
-and starts a field update with a reboot request, which drives PROGRAMN through
+fault causes, forces a panel into hold, places up to 32 telltales per panel,
+loads the shared icon store and loads a limp-home frame per panel. Two outputs
+(fault_n and irq_n) report the state without polling. The controller also
+reads the USERCODE of the running image and starts a field update with a reboot request, which drives PROGRAMN through
 cfg_program_n. This chapter gives everything that is seen at
 these pins and at the ports between the control units and the rest of the design.
 The supervisor and compositor internals are described in the Control chapter.
@@ -183,7 +183,7 @@ read zero.
    * - 0x000014
      - USERCODE
      - RO
-     - 0x43440100
+     - 0x43440101
      - [31:0] USERCODE of the running image, see Configuration and field
        update
    * - 0x000018
@@ -191,6 +191,22 @@ read zero.
      - WO
      - 0x00000000
      - [31:0] reboot key 0x52424F54, see Configuration and field update
+   * - 0x000020
+     - LH_COMMAND
+     - WO
+     - 0x00000000
+     - [1:0] 1 start, 2 commit, 0 and 3 ignored; [4] panel of a start
+       (0 cluster, 1 HUD), see Limp-home frame
+   * - 0x000024
+     - LH_CRC
+     - WO
+     - keeps its value
+     - [31:0] expected CRC-32 of the load stream, compared at the commit
+   * - 0x000028
+     - LH_STATUS
+     - RO
+     - 0x00000000
+     - loader and limp-home frame state, see Limp-home frame
    * - 0x000100
      - CL_STATUS
      - RO
@@ -262,6 +278,11 @@ read zero.
      - WO
      - keeps its content
      - 2,048 bytes of coverage, see Icon memory
+   * - 0x200000 + n
+     - LH_DATA[n], n = 0 to 0x1FFFFF
+     - WO
+     -
+     - byte n of the limp-home load stream, see Limp-home frame
 
 The counters are 32 bits wide and wrap. They and the last good frame counter
 return to zero only at a reset of the control clock domain. The pattern error
@@ -443,12 +464,291 @@ because it drains one word every few HUD clocks while SPI delivers one word
 every 4 us. A word that completes within four control clocks after the release
 of rst_out_hud may also be refused, and is then flagged in the same way.
 
+Limp-home frame
+---------------
+
+Each panel has two limp-home buffers in the SRAM, and the safety controller
+can load a stored picture into one of them over SPI. While the panel has no
+last good frame and no frame of it has been committed since power-up, its
+hold picture is the valid limp-home frame, with the telltales drawn over it (Cluster display bridge
+specification, Hold picture). The controller produces the load stream
+offline with the project's host command, which codes the picture for one
+panel and one target index and reports the stream's CRC-32 (Cluster display
+bridge specification, Limp-home load stream). One loader serves both panels,
+so one load runs at a time.
+
+A load writes the buffer that is not valid (index 0 when neither is), and its
+commit makes that buffer the valid one. The buffer on show therefore stays
+whole during a reload, and a failed reload leaves it valid. The panel keeps
+showing the previous limp-home frame until the first output frame boundary
+after the commit.
+
+.. list-table:: LH_COMMAND values
+   :header-rows: 1
+
+   * - Value written
+     - Action
+   * - 0x00000001
+     - start a cluster load
+   * - 0x00000011
+     - start a HUD load
+   * - 0x00000002
+     - commit the running load
+   * - bits [1:0] 0 or 3
+     - ignored
+
+Only bits 1 to 0 and, for a start, bit 4 are decoded. A commit is ignored
+when no load runs or a commit is already pending. LH_CRC holds the value
+last written, is read as zero and is not cleared by a control reset, so it
+must be written in every load.
+
+.. list-table:: LH_STATUS fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - loading: a load runs, from its start until its commit completes or it
+       fails
+   * - 1
+     - free: the target buffer is not latched by the panel's decoders, and
+       data bytes are accepted
+   * - 2
+     - panel of the current or last load (0 cluster, 1 HUD)
+   * - 3
+     - target index of the current or last load (0 for buffer code 2, 1 for
+       code 3)
+   * - 4
+     - committing: a commit was accepted and waits for the loader FIFOs to
+       drain
+   * - 8
+     - gap: a data byte at an offset above the expected one
+   * - 9
+     - repeat: a data byte at an offset below the expected one
+   * - 10
+     - overrun: a data byte after the whole stream had arrived
+   * - 11
+     - not free: a data byte before the target was free
+   * - 12
+     - short: a commit with fewer bytes than the stream
+   * - 13
+     - crc: a commit with a CRC-32 different from LH_CRC
+   * - 14
+     - overflow: a loader FIFO was full when a word was due
+   * - 15
+     - sram reset: the SRAM domain was in reset during the load
+   * - 16
+     - cluster limp-home frame valid
+   * - 17
+     - cluster valid index (0 until the first successful cluster load)
+   * - 18
+     - cluster committed since power-up: a good frame has been committed
+       since the last control reset, so the limp-home frame is not shown
+   * - 19
+     - the cluster decoders have a limp-home buffer latched
+   * - 20
+     - HUD limp-home frame valid
+   * - 21
+     - HUD valid index
+   * - 22
+     - HUD committed since power-up
+   * - 23
+     - the HUD decoders have a limp-home buffer latched
+
+Bits 15 to 8 are the cause of the last failed load. A failure sets exactly
+one of them, and the next start clears them. Bits 18, 19, 22 and 23 come
+from the SRAM clock, where the committed bits are kept beside the latch, and
+change a few control clocks after the commit or the boundary that sets
+them. A panel shows its limp-home frame in hold when its valid bit
+is set, its committed bit is clear and it has no last good frame (STATUS
+bit 2).
+
+Load protocol
+~~~~~~~~~~~~~
+
+1. Read USERCODE and go on only if it is 0x43440101 or a later release. The
+   golden image ignores every limp-home access (see Golden image below).
+2. Write LH_COMMAND with 0x00000001 (cluster) or 0x00000011 (HUD). The start
+   sets loading, clears the cause bits, the byte count and the CRC-32, and
+   picks the target: the index that is not valid, or index 0 when the panel
+   has no valid limp-home frame. A load that was running is abandoned
+   without a cause, and its target stays invalid.
+3. Read LH_STATUS. Bits 2 and 3 give the panel and the target index, and the
+   stream made for that index must be sent. Poll until free (bit 1) is set.
+   Free is reported no earlier than nine control clocks after the start, at
+   once when the target is not latched, and otherwise after the boundary
+   that releases it, which comes at most one output frame later. Once set,
+   free stays set until the load ends.
+4. Write the stream bytes to 0x200000 + n, in order from offset 0, in any
+   number of write transactions of any length. Other register accesses may
+   come between the transactions.
+5. Write LH_CRC with the stream's CRC-32, in a transaction before the
+   commit.
+6. Write LH_COMMAND with 0x00000002. The commit waits until both loader FIFOs
+   have been emptied by their bank controllers, so that every word has been
+   issued to the SRAM, and then checks the byte count and the CRC-32. When
+   both match, the target becomes the valid buffer of the panel and the other
+   buffer is invalid. loading and committing then clear.
+7. Poll LH_STATUS until loading is clear. A good load shows the panel's valid
+   bit set, the valid index equal to the target and no cause bit. A failed
+   load shows its cause, and the previous valid buffer, if any, stays valid.
+
+The bytes of a failed load, bytes while no load runs and bytes after a commit
+was accepted are ignored without a cause. A commit written before the last
+byte therefore fails as short.
+
+Failure causes
+~~~~~~~~~~~~~~
+
+Each failure ends the load at once, sets its cause bit and clears loading,
+free and committing. The failing byte is not stored, and the valid buffer is
+not touched. When several conditions hold in one control clock, the first of
+the table is reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Precedence
+     - Cause
+     - Checked
+   * - 1
+     - sram reset (15)
+     - in every control clock while loading, the commit included, as soon as
+       the SRAM reset asserts
+   * - 2
+     - overrun (10)
+     - at a data byte, when the whole stream has arrived, whatever its offset
+   * - 3
+     - not free (11)
+     - at a data byte, when free is clear
+   * - 4
+     - repeat (9)
+     - at a data byte, when its offset is below the byte count
+   * - 5
+     - gap (8)
+     - at a data byte, when its offset is above the byte count
+   * - 6
+     - overflow (14)
+     - at the second byte of a word, when the loader FIFO of the word's bank
+       is full
+   * - 7
+     - short (12)
+     - at the commit, after the drain, when the byte count is below the
+       stream size
+   * - 8
+     - crc (13)
+     - at the commit, after the drain, when the CRC-32 of the received bytes
+       differs from LH_CRC
+
+A start while the SRAM domain is still in reset, or within three control
+clocks after its release, fails at once with the sram reset cause, so the
+controller should start a load only when the bridge is running. Overflow
+cannot occur at the 4 MHz SCK limit (Memory chapter, Limp-home loader).
+
+Load time
+~~~~~~~~~
+
+Each byte takes eight SCK periods, 2 us at 4 MHz. A write transaction adds the
+command byte and three address bytes, and CS# must stay high for at least
+250 ns between transactions, with 125 ns before the first and after the last
+SCK edge (SPI protocol). A stream of B bytes sent in transactions of N data
+bytes therefore takes
+
+  T = (B + 4 x ceil(B / N)) x 8 / f_SCK + ceil(B / N) x 0.5 us.
+
+.. list-table:: Load time at 4 MHz, transactions of 4,096 data bytes
+   :header-rows: 1
+
+   * - Panel
+     - Stream bytes
+     - Transactions
+     - Command and address bytes
+     - Data only
+     - Total
+   * - cluster
+     - 1,388,160
+     - 339
+     - 1,356
+     - 2.776 s
+     - 2.779 s
+   * - HUD
+     - 616,320
+     - 151
+     - 604
+     - 1.233 s
+     - 1.234 s
+   * - both
+     - 2,004,480
+     - 490
+     - 1,960
+     - 4.009 s
+     - 4.013 s
+
+The start, the LH_CRC and commit writes and the status polls add a few
+transactions of 8 or 9 bytes each, and the wait for free adds at most one
+output frame. The commit's drain takes at most a few tens of microseconds.
+A load of both
+panels thus takes about 4.0 s, and the telltales stay live throughout.
+
+Resets and the limp-home frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset alone
+     - Effect on a load and on a valid limp-home frame
+   * - rst_ctrl
+     - Every limp-home field returns to its reset value: no load runs, no
+       frame is valid, both committed bits and all cause bits are clear, so
+       LH_STATUS reads zero apart from bits 19 and 23, which show the latch
+       again two control clocks after the release. The loader is idle and
+       both loader FIFOs are emptied, so words in them are not written. The
+       frame store sees no limp-home frame from the start of the reset, and
+       the next boundary latches the last good frame or nothing. A limp-home
+       frame must be loaded again.
+   * - rst_sram
+     - A running load fails with the sram reset cause and the loader FIFOs
+       are emptied. A valid limp-home frame stays valid, because its words
+       are written only during a load and the decoders check the CRC of every
+       line they read. The committed bits are kept. The last good frame is
+       lost, so the next boundary latches the limp-home frame when no good
+       frame has been committed since power-up, and black after the first
+       commit.
+   * - rst_codec
+     - The load goes on, and the limp-home state is unchanged. The frame
+       store releases its latch until the next boundary, so the panel shows
+       black until then and bits 19 and 23 read zero.
+   * - rst_rx_cl, rst_rx_hud, rst_out_cl, rst_out_hud
+     - No effect on a load or on a valid limp-home frame. After an output
+       reset the panel shows black until the next boundary, as for any hold
+       picture.
+
+The committed bits are cleared through a copy of the control reset in the
+SRAM clock, which is released a few SRAM clocks after rst_ctrl. A good frame
+committed in those clocks does not set the bit (Memory chapter, Limp-home
+buffer ownership).
+
+Golden image
+~~~~~~~~~~~~
+
+Release 1.0 has none of these registers. There an unnamed address reads zero
+and ignores writes, so LH_COMMAND, LH_CRC and the data window ignore every
+byte and LH_STATUS reads zero, which looks like an idle loader with no valid
+frame and no cause. A load sent to the golden image is thus lost without a
+sign of failure. The controller must read USERCODE 0x43440101 (or a later
+release) before a load and again after every reconfiguration, because the
+golden image runs after a power cycle or a failed update. A window write also
+clears a first reboot key in both releases, like every other write.
+
 Configuration and field update
 ------------------------------
 
-The configuration flash holds this image, the golden image, at address 0 and
+The configuration flash holds the golden image, release 1.0, at address 0 and
 a field update at 0x200000 (flash map in the Top level chapter, Configuration
-and field update). The device loads the golden image at every power-up. The
+and field update). Release 1.1, which this manual describes, ships as that
+field update. The device loads the golden image at every power-up. The
 golden image is packed with the boot address 0x200000, which the device uses
 only at the next PROGRAMN pulse or REFRESH command, and it never requests a
 reboot by itself. An update therefore runs only after the safety controller
@@ -460,15 +760,19 @@ has requested it.
    * - Bits
      - Field
      - Release 1.0
+     - Release 1.1
    * - 31:16
      - product, "CD"
+     - 0x4344
      - 0x4344
    * - 15:8
      - major release
      - 0x01
+     - 0x01
    * - 7:0
      - minor release
      - 0x00
+     - 0x01
 
 The register returns the value synthesized into the running image. The pack
 step writes the same value, from the same source file, as the bitstream's
@@ -513,7 +817,10 @@ always loads from address 0. The controller must check USERCODE and request
 the update boot again, once, if the update was marked good.
 
 The update image must be packed with the same configuration clock and SPI
-mode, its own USERCODE and no boot address. Its multi-boot flag is then clear,
+mode, its own USERCODE and no boot address. Release 1.1 is packed for the
+update slot with USERCODE 0x43440101, the golden image's configuration clock
+(38.8 MHz) and SPI read mode (dual SPI), compressed, and with no boot
+address. Its multi-boot flag is then clear,
 so a PROGRAMN pulse or REFRESH while it runs loads the golden image from
 address 0 and never jumps onwards. It must keep the USERCODE register and must
 not request a reboot by itself either.
@@ -613,7 +920,8 @@ Resets at the ports
        after the release are not counted. A pending reboot request is
        released at once, so cfg_program_n returns to high impedance, and a
        first reboot key is forgotten. The controller must write both keys
-       again to reboot.
+       again to reboot. Every limp-home field returns to its reset value
+       (Limp-home frame).
    * - rst_out_cl, rst_out_hud
      - The panel's compositor drives ovl_* low during the reset, and its slot
        copy port is not ready. After the release it passes video without
@@ -635,7 +943,8 @@ Resets at the ports
      - No event is added by the reset. An event still owed by the memory
        unit (at most 0.86 us old) or sent within six control clocks before
        the reset asserts may be lost. An event in the first cycle after the
-       release is counted.
+       release is counted. A running limp-home load fails with the sram
+       reset cause (Limp-home frame).
 
 Concurrent requests
 -------------------
@@ -788,5 +1097,51 @@ table is the clock of the module that resolves the meeting.
        by the next read, so two bits set together may be seen one read
        apart.
      - supervisor
+   * - a limp-home commit and an output frame boundary
+     - The commit changes one of the two levels that cross into the SRAM
+       clock (valid, index), and the latch takes the
+       buffer that the levels give in the SRAM clock of the boundary. The
+       boundary therefore latches the old or the new limp-home buffer, never
+       a mix, and a boundary that takes the old one is followed by one that
+       takes the new one.
+     - limp_loader, mem_frame_store
+   * - a start and a latched target
+     - Free stays clear until a boundary has released the target and its
+       latch report has reached the control clock, at most one output frame
+       later. A start at once after a commit or a control reset waits the
+       same way for a boundary that still latches the old buffer.
+     - limp_loader
+   * - a good-frame commit and a running load
+     - The load goes on and can complete. The committed bit is set in the
+       SRAM clock with the commit, so the limp-home frame is no longer shown
+       from the next boundary on, and the last good frame is shown instead.
+     - limp_loader, mem_sram
+   * - a start and a running load
+     - The running load is abandoned without a cause, its target stays
+       invalid, and the new load starts with a new target. Words of the old
+       load still in a loader FIFO are written to the old target, which is
+       neither valid nor latched, and the first word of the new load in each
+       bank loads that bank's address again. A start in the clock in which a
+       commit would complete also abandons that load.
+     - limp_loader, mem_bank
+   * - data bytes and register writes in one transaction
+     - Every byte acts by its own address, as if it came alone. The data
+       window and the registers are 2 MB apart, so a transaction reaches
+       both only by writing every address between them, the icon store
+       included, which the controller must not do.
+     - supervisor
+   * - an LH_CRC write and a commit
+     - The count and the CRC-32 are checked when the loader FIFOs have
+       drained, which can be within a few control clocks after the commit.
+       An LH_CRC write after the commit can therefore come too late, and a
+       transaction that starts at LH_COMMAND writes the commit before
+       LH_CRC.
+     - limp_loader
+   * - data bytes and a commit
+     - Bytes after the commit's last byte are ignored and not counted.
+     - limp_loader
+   * - an SRAM reset and a commit check in one control clock
+     - the reset wins, and the load fails with the sram reset cause
+     - limp_loader
 
 .. include:: pins.rst

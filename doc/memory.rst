@@ -85,6 +85,18 @@ slice.
    * - ``dl_valid``
      - SRAM, output
      - ``sync_bit``
+   * - limp-home loader words
+     - control, SRAM
+     - ``async_fifo`` per bank, 16 x 19 bits, reset from both sides
+   * - limp-home show and show index, per panel
+     - control, SRAM
+     - ``sync_bit`` each
+   * - control reset (masks the show levels)
+     - control, SRAM
+     - ``reset_sync``
+   * - limp-home latch reports, per panel
+     - SRAM, control
+     - registered here, ``sync_bit`` in the supervisor
    * - other domains' resets
      - any
      - ``reset_sync``
@@ -137,29 +149,54 @@ Address map
 The word address of line ``l`` of slice ``s`` of buffer ``k`` is
 ``base(panel, k) + (l x S + s') x L``, where ``S`` is the number of the panel's
 slices in the bank (2 cluster, 1 HUD), ``s'`` the slice's index within the
-bank and ``L`` the record length.
+bank and ``L`` the record length. Codes 0 and 1 are the buffers of stored
+frames and codes 2 and 3 the limp-home buffers.
 
 .. list-table:: Buffer bases per bank, words
    :header-rows: 1
 
    * - Buffer
+     - Code
      - Base, full size
      - Base, CI rasters
    * - cluster 0
      - 0
      - 0
+     - 0
    * - cluster 1
+     - 1
      - 347,040
      - 1,088
    * - HUD 0
+     - 0
      - 694,080
      - 2,176
    * - HUD 1
+     - 1
      - 848,160
      - 2,720
-   * - free
-     - 1,002,240
-     - 3,264
+   * - cluster limp-home 0
+     - 2
+     - 1,048,576
+     - 1,048,576
+   * - HUD limp-home 0
+     - 2
+     - 1,395,616
+     - 1,395,616
+   * - cluster limp-home 1
+     - 3
+     - 1,549,696
+     - 1,549,696
+   * - HUD limp-home 1
+     - 3
+     - 1,896,736
+     - 1,896,736
+
+The limp-home bases are constants of the bank controller and do not depend on
+the raster, so on the CI rasters a limp-home buffer uses only its first 1,088
+(cluster) or 544 (HUD) words. Index 1 lies 501,120 words above index 0. At
+full size the limp-home buffers end at word 2,050,816, and 46,336 words stay
+free below 1,048,576 and above 2,050,816.
 
 Bank A holds cluster slices 0 and 1 and HUD slice 0, bank B cluster slices 2
 and 3 and HUD slice 1. In the CI rasters every record is 16 data words and a
@@ -168,11 +205,16 @@ CRC word.
 Line record and CRC
 -------------------
 
-A record is the slice line's data words followed by one CRC word. The CRC is
-CRC-16/CCITT (``crc16_word`` of ``crc.vh``) over the data words, with the
-initial value ``{seq[3:0], k, l[10:0]}``. ``seq`` is the frame store's 4-bit
-sequence number, advanced when a frame opens and saved with the buffer at
-commit. A read computes the CRC with the seed of the latched buffer. A line
+A record is the slice line's data words followed by one CRC word. The CRC is CRC-16/CCITT (``crc16_word`` of ``crc.vh``) over the data words,
+with the initial value ``{seq[3:0], k[0], k[1], l[9:0]}``. A slice write seeds
+it with ``{seq, buffer, 1'b0, line}``, which is the same value for codes 0 and
+1, and a fetch with the sequence number and the code of the latched buffer.
+Limp-home records carry sequence number 0, and their CRC words come with the
+load stream, so the bank computes no CRC on a loader write.
+``seq`` is the frame store's 4-bit sequence number, advanced when a frame
+opens and saved with the buffer at commit. Bit 11 of the seed holds bit 0 of
+the code and bit 10 its bit 1, so the records of codes 0 and 1 are those of
+release 1.0 bit for bit. A line
 whose check fails is read once more (``st_crc_retry``); if it fails again the
 slice is marked bad in the answer and ``st_crc_fail`` pulses.
 
@@ -299,6 +341,153 @@ average traffic is the 962 Mb/s each way of the architecture. A fetch of a clust
 (3.8 us), and may wait behind up to two other bursts, well inside the line
 time in which it must finish.
 
+Limp-home loader
+----------------
+
+The supervisor packs the load stream into 16-bit words and writes them, in
+the control clock, into one loader FIFO per bank (Control chapter, Limp-home
+loader). Stream word 2n goes to bank A and stream word 2n+1 to bank B, so each
+bank receives the words of its own copy of the target buffer in address
+order. The bank controller writes them to the SRAM as a job of its own.
+
+Loader FIFO
+~~~~~~~~~~~
+
+Each FIFO is an ``async_fifo`` of 16 words of 19 bits, written in the control
+clock and read in the SRAM clock, with Gray-coded pointers and a registered
+empty flag. It has no output stage, so its 16 words fit LUT RAM and no block
+RAM is used.
+
+.. list-table:: Loader FIFO word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 18
+     - first: the first word of a load in this bank
+   * - 17
+     - panel (0 cluster, 1 HUD)
+   * - 16
+     - target index (0 for code 2, 1 for code 3)
+   * - 15:0
+     - the word, as it stands in the stream
+
+Both sides of both FIFOs are reset whenever ``rst_ctrl`` or ``rst_sram`` is
+asserted, through one ``reset_sync`` per side, because a reset of one side
+alone would leave the Gray pointers disagreeing and replay stale words. The
+supervisor reads the write side's level as ``fifo_idle`` (level zero, so every
+word written has been popped) and its full flag as ``fifo_full``.
+
+Bank job
+~~~~~~~~
+
+The loader is the bank controller's lowest-priority job. It is picked only in
+an idle clock in which none of the five other jobs (three write FIFOs, two
+fetch requests) is ready and its FIFO is not empty, and its pick is
+registered and taken like any other, so it also starts after two idle
+clocks. The round-robin pointer does not move for it. In state ``S_LOAD`` the
+controller pops one word and issues one write command in every clock in which
+the FIFO is not empty, with the data and drive two clocks after the command
+as for slice writes, and returns to ``S_IDLE`` in the first clock that finds
+the FIFO empty. A grant therefore writes every word in the FIFO back to back,
+and the burst is bounded by the FIFO's content at the grant, because the next
+word of the same bank arrives only 8 us later. The two idle clocks of the
+pick give the deselect cycle before the loader's writes after a read, and the
+exit clock and the next pick give it before a read after them.
+
+A word with the first flag writes at the base of its panel and target, and
+every later word at the address counter, which advances by one per word. The
+address counter has no valid value after an SRAM reset, when it is zero, which
+lies inside cluster buffer 0. An armed flag is therefore cleared by the SRAM
+reset and set by a word with the first flag, and a word without it that comes
+while the flag is clear is popped and dropped without a write. The
+supervisor fails a running load at an SRAM reset and the FIFOs are emptied by
+it, so such a word does not occur in normal operation, but a normal buffer can
+never be written by the loader.
+
+FIFO depth
+~~~~~~~~~~
+
+At the 4 MHz SCK limit a 16-bit word leaves the SPI slave every 4 us, and the
+words alternate between the banks, so each bank receives at most one word
+every 8 us. The FIFO must hold every word that arrives while the bank is busy
+with other jobs. That time is bounded from the bank cycles of the Arbitration
+and bank load table, with each job released at most once per line time of its
+source.
+
+.. list-table:: Jobs of bank A at full size, SRAM clocks at 131 MHz
+   :header-rows: 1
+
+   * - Job
+     - Clocks per burst
+     - Period
+   * - cluster writes, slices 0 and 1
+     - 2 x 256
+     - input line, 2,911
+   * - cluster fetch, both slices
+     - 500
+     - output line, 2,919
+   * - HUD write, slice 0
+     - 336
+     - input line, 4,367
+   * - HUD fetch
+     - 331
+     - output line, 4,383
+
+These jobs take 50.0% of the bank. As a conservative case, every job is taken
+to have two bursts ready at once, one of them early by up to a line, and a
+further burst at each period after it. The bank is then busy for the first
+3,358 clocks, which pass the cluster period, so the cluster jobs add 1,012
+clocks. The total of 4,370 passes the HUD period, so the HUD jobs add 667, and
+the total of 5,037 clocks ends before the next cluster release at 5,822. The
+bank is therefore never busy for more than 5,037 clocks (38.5 us) without an
+idle pick, and at most 1 + 38.5 / 8, that is 5 words, are in a loader FIFO
+at its grant. The FIFO of 16 words cannot overflow. Even if every word went to
+one bank, one every 4 us, at most 10 words would wait.
+
+With every fetched slice line read twice after a CRC failure, the cluster
+fetch takes about 1,000 clocks and the HUD fetch 662, and the jobs take 74.6%
+of the bank. The same construction then gives at most 11,552 clocks
+(88.2 us), and at most 12 words are in the FIFO at a grant, which still fits.
+With the jobs released exactly once per period, the two cases give 12.8 us
+and 19.2 us, and at most 2 and 3 words.
+
+Bank time and decode deadlines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In one cluster line time (22.22 us) a bank receives at most three loader
+words. A grant of a single word takes the two pick clocks, one write clock
+and the exit clock, so the loader adds at most 12 clocks to the 2,911 of a
+line time (0.4%), and the bank load of the table above becomes at most 1,469
+of 2,911 (50.5%). Longer bursts cost less per word.
+
+The loader cannot hold off a job for more than one burst, because it is
+picked only when no job is ready, and no further loader grant comes while a
+job waits. A write or fetch that becomes ready just after a loader pick waits
+for the burst of n words, its exit clock and the pick, at most n + 3 SRAM
+clocks. With the bounds above that is at most 8 SRAM clocks (5.7 codec
+clocks at 93.37 MHz) in normal operation and 15 SRAM clocks (10.7 codec
+clocks) with every line read twice. The smallest margins between a record's
+arrival and the start of its decode in the Codec chapter (Decode schedule)
+are 831 codec clocks at the generated clocks, and 12 with every record read
+twice, so no fetch misses its decode start and the decode slack of 1,067
+(cluster) and 1,791 (HUD) codec clocks is unchanged. The case of every record
+read twice keeps about one codec clock under this bound. The schedule model
+of the Codec chapter serves records first come, first served, and does not
+contain the loader.
+
+Fetch base
+~~~~~~~~~~
+
+Each bank forms one fetch base per panel from the latched buffer code: codes
+0 and 1 give the bases of the stored frames, code 2 the limp-home base of the
+panel and code 3 that base plus 501,120. The base and the line offset are
+added in a register a cycle before the pick can take the fetch, and the pick
+chooses between the panel bases, as it chose between the two buffers of each
+panel at release 1.0. The read seed takes the latched sequence number and the
+two code bits, so a fetch of a limp-home buffer reads and checks its lines
+exactly as those of a last good frame, with the same retry and concealment.
+
 Buffer ownership and commit
 ---------------------------
 
@@ -324,6 +513,32 @@ The rules below are applied in the decision clock of a take.
   bank at full size). The commit sets the last good frame and pulses
   ``st_commit``.
 - A codec reset closes the open frame and clears the latch.
+- At the latch, the store takes the last good frame when there is one
+  (``latch_code`` = {0, buffer}, its sequence number). Otherwise it takes the
+  limp-home buffer of the show index when the panel's gated show level is
+  set (``latch_code`` = {1, index}, sequence number 0), and otherwise
+  nothing, so ``dl_valid`` stays low and the panel is black. A codec reset clears the
+  latch until the next boundary, whichever buffer it held.
+- The writer's rule against the latch looks only at a latched normal buffer:
+  the writer never opens a normal buffer that is latched, and a latched
+  limp-home buffer does not hold it back. The writer never writes a limp-home
+  buffer.
+- The store reports, in a register in the SRAM clock, whether its latch holds
+  a limp-home buffer (latch valid and code bit 1) and the index (code bit 0).
+  The supervisor derives free from this report.
+
+The show level (the supervisor's valid bit) and the show index come from the
+supervisor through one ``sync_bit`` each. A commit of a load changes only one
+of the two, so the latch of a boundary takes either the old or the new
+limp-home buffer. ``mem_sram`` gates the show level with the panel's
+committed-since-power-up bit (Limp-home buffer ownership), which the frame
+store's commit sets in the same clock as the last good frame, so no boundary
+after a good commit can take a limp-home buffer. A control reset changes both
+levels, and ``mem_sram`` masks the show level with a ``reset_sync`` copy of
+``rst_ctrl``, so no limp-home buffer is latched from the assertion of the
+control reset until three SRAM clocks after its release. The ``sync_bit`` cells are reset
+by ``rst_sram``, so after an SRAM reset the store first sees the show level
+two SRAM clocks after the release.
 
 The commit test reads per-slice flags that are registered one clock behind
 the counts and verdicts. A decision waits while those flags are one clock
@@ -583,6 +798,27 @@ the logic behind it cannot take.
      - Only the output timing crossings and ``dl_valid`` of that panel.
        ``dl_valid`` stays low and no fetches are requested until the next
        boundary.
+
+.. list-table:: Reset behaviour, additions at release 1.1
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_codec``
+     - The latch is cleared whether it holds a normal or a limp-home buffer.
+       The loader FIFOs and loader writes are not affected.
+   * - ``rst_sram``
+     - The loader FIFOs are emptied from both sides, the bank's armed flag is
+       cleared and the latch reports read zero. The committed-since-power-up
+       bits are kept. The words already issued get
+       their data as for slice writes. The limp-home buffers keep their
+       content, and the next boundary latches a valid limp-home buffer when
+       the supervisor's show level is set.
+   * - ``rst_ctrl``
+     - The loader FIFOs are emptied from both sides, the committed-since-power-up
+       bits are cleared, and the show level is masked from the assertion until
+       three SRAM clocks after the release.
+       A latched limp-home buffer stays latched until the next boundary.
 
 SRAM I/O timing budget
 ----------------------

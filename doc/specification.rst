@@ -8,7 +8,9 @@ Every incoming frame is compressed to 8 bits per pixel and written to two extern
 SRAM banks. A frame that arrives whole, on time, with a matching CRC and a valid
 counter becomes the last good frame once all of it is stored. When the input
 fails, each output switches at its next frame boundary to its decoded last good
-frame, and it returns to live video after five good frames. The device is an
+frame, and it returns to live video after five good frames. Until the first
+good frame of a panel has been stored, its hold picture is a limp-home frame
+that the safety controller has loaded over SPI. The device is an
 LFE5U-85F, speed grade 8, in the CABGA381 package.
 
 The units are described in their own chapters: the codec (Codec chapter), SRAM
@@ -284,7 +286,7 @@ Each panel has its own mode, and the panels never force each other's mode.
      - Output picture
      - Entered at a frame boundary when
    * - hold
-     - decoded last good frame, or black if none exists
+     - the hold picture (see below)
      - power-up, or a fault since the previous boundary
    * - live
      - line store, with undelivered lines replaced by decoded ones
@@ -292,10 +294,30 @@ Each panel has its own mode, and the panels never force each other's mode.
        raster is locked
 
 The output frame boundary is the start of output line VA+7 (the eighth vertical
-blanking line). There the mode is decided and the frame store latches the last
-good buffer for the decoders. The new mode applies from output line 0 of the
-next frame. The telltale overlay is blended after the mode selection, so it is
-drawn in both modes.
+blanking line). There the mode is decided and the frame store latches the
+buffer of the hold picture for the decoders. The new mode applies from output
+line 0 of the next frame. The telltale overlay is blended after the mode
+selection, so it is drawn in both modes.
+
+Hold picture
+~~~~~~~~~~~~
+
+The frame store's latch at each output frame boundary chooses the picture
+that the decoders read until the next boundary:
+
+1. the last good frame, if one exists;
+2. otherwise the valid limp-home frame of the panel, if no frame of that panel
+   has been committed since power-up (the last control reset);
+3. otherwise nothing, and the panel shows black.
+
+Decoded lines of this picture replace undelivered lines in live mode as well,
+and telltales are drawn over it in every mode. A limp-home frame is valid once
+a load of it has been committed (Control interface chapter, Limp-home frame).
+The first commit of a good frame of a panel hides its limp-home frame until
+the next control reset, so once a good frame has been stored the panel does
+not return to the limp-home picture. After an SRAM reset discards the last
+good frame it shows black, as in release 1.0. The rules for entering and leaving
+live mode are not changed by the limp-home frame.
 
 Raster lock
 -----------
@@ -483,39 +505,126 @@ its budget in words followed by one CRC word: 241 words for a cluster slice and
      - lower left and bottom, banks 6 and 8
      - cluster 2 and 3, HUD 1
 
-The word address of line l of slice s of buffer k in a bank is
+Each panel has four buffers in each bank, identified by the buffer code k.
+Codes 0 and 1 are the two buffers of stored input frames, and codes 2 and 3
+are the two limp-home buffers (limp-home index 0 and 1, k = 2 + index). The
+word address of line l of slice s of buffer k in a bank is
 base(panel, k) + (l x S + s') x L, where S is the number of the panel's slices
 in the bank (2 cluster, 1 HUD), s' the slice's index within the bank and L the
-record length (241 or 321).
+record length (241 or 321). The limp-home buffers have exactly the format of
+stored frames.
 
-.. list-table:: Buffer bases, words
+.. list-table:: Buffer bases at full size, words, the same in both banks
    :header-rows: 1
 
    * - Buffer
+     - Code k
      - Base
      - Length
    * - cluster 0
      - 0
+     - 0
      - 347,040
    * - cluster 1
+     - 1
      - 347,040
      - 347,040
    * - HUD 0
+     - 0
      - 694,080
      - 154,080
    * - HUD 1
+     - 1
      - 848,160
      - 154,080
    * - free
+     -
      - 1,002,240
-     - 1,094,912
+     - 46,336
+   * - cluster limp-home 0
+     - 2
+     - 1,048,576
+     - 347,040
+   * - HUD limp-home 0
+     - 2
+     - 1,395,616
+     - 154,080
+   * - cluster limp-home 1
+     - 3
+     - 1,549,696
+     - 347,040
+   * - HUD limp-home 1
+     - 3
+     - 1,896,736
+     - 154,080
+   * - free
+     -
+     - 2,050,816
+     - 46,336
+
+The limp-home buffers of index 1 lie 501,120 words (one cluster and one HUD
+buffer) above those of index 0. Their bases are the same on the CI rasters,
+where only the record length (17 words) and the line count (32) shrink, so a
+cluster limp-home buffer uses 1,088 words and a HUD one 544 words of each bank
+there. The bases of the normal buffers on the CI rasters are in the Memory
+chapter (Address map).
 
 The line CRC is CRC-16/CCITT (polynomial 0x1021, no reflection, no final XOR)
 over the data words of the record, most significant bit first, with the initial
-value {seq[3:0], k, l[10:0]}. seq is the frame's store sequence number, a 4-bit
-count per panel that the frame store advances each time it starts to store a
-frame, and k the buffer. A line left over from an older frame, or written to the
-other buffer, fails its check with high probability.
+value {seq[3:0], k[0], k[1], l[9:0]}. seq is the frame's store sequence number,
+a 4-bit count per panel that the frame store advances each time it starts to
+store a frame, and l the line. Limp-home records use seq = 0, so their seed
+bits 11 and 10 are 0 and 1 (k = 2) or 1 and 1 (k = 3). Bit 11 carries k[0] and
+bit 10 carries k[1] so that the records of buffers 0 and 1 are bit-identical
+to release 1.0, whose seed had the buffer in bit 11 and a zero in bit 10. A
+line left over from an older frame, or read from another buffer, fails its
+check with high probability.
+
+Limp-home load stream
+~~~~~~~~~~~~~~~~~~~~~
+
+A limp-home frame is produced offline from a picture by the project's host
+command (``limp_stream``, on the codec model), which writes the load stream for
+one panel and one target index and reports its CRC-32. The bridge stores the
+words as they come, so the host command does all the coding.
+
+The stream carries the words of the target buffer of both banks in turn:
+stream word 2n is word n of the buffer in bank A and stream word 2n+1 is word n
+of the buffer in bank B, each counted from the buffer's base in its bank. Each
+word is sent as two bytes, the high byte first. Because the seeds depend on
+the buffer code, a stream is valid only for the index it was made for, and the
+controller reads the target index from LH_STATUS after the start (Control
+interface chapter, Limp-home frame).
+
+.. list-table:: Stream sizes
+   :header-rows: 1
+
+   * - Panel
+     - Words per bank
+     - Stream words
+     - Stream bytes
+     - Bytes, CI rasters
+   * - cluster
+     - 347,040
+     - 694,080
+     - 1,388,160
+     - 4,352
+   * - HUD
+     - 154,080
+     - 308,160
+     - 616,320
+     - 2,176
+   * - both
+     -
+     - 1,002,240
+     - 2,004,480
+     - 6,528
+
+The stream CRC-32 uses the polynomial 0x04C11DB7, most significant bit first,
+no reflection, initial value 0xFFFFFFFF and no final XOR, over every byte of
+the stream in order. This is the convention of ``crc32_byte`` in
+``rtl/common/crc.vh``. Note that it differs from the frame record's CRC-32
+(Frame record line), which has a final XOR.
 
 Telltales
 ---------
@@ -664,8 +773,9 @@ be decoded into the same slot.
      - the beat, one clock after the address
    * - dl_valid
      - 1
-     - level, the frame store has a last good frame latched for this output
-       frame (otherwise the output shows black in place of decoded lines)
+     - level, the frame store has a last good frame or a limp-home frame
+       latched for this output frame (otherwise the output shows black in
+       place of decoded lines)
 
 Supervisor to the output (crossing owned by the output).
 

@@ -92,7 +92,9 @@ module limp_loader #(
     wire        data_byte   = wr_window && loading && !committing;
 
     // a latch report can trail a start by a few clocks, so free is believed
-    // only once settle has counted out the crossing both ways
+    // only once settle has counted out the crossing both ways. free then
+    // holds, because the target is not valid and cannot be latched again,
+    // and the two report bits may disagree for a clock when both change
     wire target_latched = panel ? (latched_s_hud && latched_index_s_hud == target)
                                 : (latched_s_cl && latched_index_s_cl == target);
 
@@ -145,10 +147,14 @@ module limp_loader #(
             first_a       <= 1'b0;
             first_b       <= 1'b0;
             cause         <= 8'd0;
+            expected      <= 32'd0;
         end else begin
+            if (wr_crc)
+                expected <= wr_word;
+
             if (settle != 3'd7)
                 settle <= settle + 3'd1;
-            free <= loading && settle == 3'd7 && !target_latched;
+            free <= loading && (free || (settle == 3'd7 && !target_latched));
 
             if (start) begin
                 loading    <= 1'b1;
@@ -193,9 +199,6 @@ module limp_loader #(
     // are set by every start and read only while a load runs, so a start
     // can use the flip-flops' own synchronous set and reset
     always @(posedge clk) begin
-        if (wr_crc)
-            expected <= wr_word;
-
         if (start) begin
             count    <= 21'd0;
             crc      <= 32'hFFFF_FFFF;

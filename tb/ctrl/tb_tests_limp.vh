@@ -81,6 +81,13 @@
         spi_write32(A_LH_COMMAND, 32'h11);
         spi_read32(A_LH_STATUS, value);
         check(value[4:0] == 5'b01111 && value[23] == 1'b1, "reload targets buffer 1, free beside latched buffer 0");
+        // a report pair seen torn for a clock, as when both bits change at a
+        // boundary, leaves free set
+        @(posedge clk_ctrl) #1 hud_limp_latched_index = 1;
+        @(posedge clk_ctrl) #1 hud_limp_latched_index = 0;
+        #1000;
+        spi_read32(A_LH_STATUS, value);
+        check(value[1:0] == 2'b11, "free holds once set");
         limp_stream(1);
         check(sink_errors == 0, "reload words carry target 1");
         spi_write32(A_LH_CRC, limp_crc);
