@@ -20,7 +20,7 @@ LINT_TARGETS    += lint-top
 UNIT_TESTS      += unit-flow
 RELEASE_TARGETS += pnr-seeds
 
-.PHONY: lint-top unit-flow pincheck pnr pnr-seeds flow-inputs pack-check-plain
+.PHONY: lint-top unit-flow pincheck pnr pnr-seeds flow-inputs pack-check-plain pack-check-golden golden
 
 # lint
 lint-top:
@@ -51,17 +51,26 @@ synth: $(FLOW)/bridge.json
 	python3 scripts/crossings.py $(FLOW)/bridge.json --ram-allow flow/ram_crossings.txt \
 	    --markdown $(FLOW)/crossings-synth.md
 
-# multi-boot settings of the golden image, with the boot address and slot size
-# of the flash map (Top level chapter, Configuration and field update)
+# pack settings by image (Top level chapter, Configuration and field update).
+# the update image takes the configuration clock and spi mode of the golden one,
+# its own usercode and no boot address, so a reload from it goes back to address 0
 RELEASE_USERCODE := $(shell sed -n "s/^.define BRIDGE_USERCODE 32'h\([0-9A-Fa-f_]*\).*/0x\1/p" rtl/top/release.vh | tr -d _)
+GOLDEN_USERCODE  := 0x43440100
 PACK_BOOTADDR := 0x200000
 PACK_SLOT     := 0x200000
 PACK_FREQ     := 38.8
 PACK_SPIMODE  := dual-spi
-PACK_FLAGS     = --compress --freq $(PACK_FREQ) --spimode $(PACK_SPIMODE) \
-                 --bootaddr $$(($(PACK_BOOTADDR))) --usercode $$(($(RELEASE_USERCODE)))
-PACK_CHECK     = python3 scripts/pack_check.py --usercode-file rtl/top/release.vh --bootaddr $(PACK_BOOTADDR) \
-                 --freq $(PACK_FREQ) --spimode $(PACK_SPIMODE) --compress --slot $(PACK_SLOT)
+PACK_COMMON    = --freq $(PACK_FREQ) --spimode $(PACK_SPIMODE) --compress --slot $(PACK_SLOT)
+
+# update image
+PACK_FLAGS     = --compress --freq $(PACK_FREQ) --spimode $(PACK_SPIMODE) --usercode $$(($(RELEASE_USERCODE)))
+PACK_CHECK     = python3 scripts/pack_check.py --mode update --usercode-file rtl/top/release.vh \
+                 --golden-usercode $(GOLDEN_USERCODE) $(PACK_COMMON)
+
+# golden image, for pack-check-golden and the check of a rebuilt golden image
+PACK_FLAGS_GOLDEN  = --compress --freq $(PACK_FREQ) --spimode $(PACK_SPIMODE) \
+                     --bootaddr $$(($(PACK_BOOTADDR))) --usercode $$(($(GOLDEN_USERCODE)))
+PACK_CHECK_GOLDEN  = python3 scripts/pack_check.py --mode golden --bootaddr $(PACK_BOOTADDR) $(PACK_COMMON)
 
 # ci pack step: a place and route of the full design took 669 s to 14 minutes,
 # under the 15 minutes of the ci rule, so ci packs a bitstream from it. timing is the
@@ -70,7 +79,8 @@ PACK_CHECK     = python3 scripts/pack_check.py --usercode-file rtl/top/release.v
 pack: $(FLOW)/bridge.json pincheck
 	test -n "$(RELEASE_USERCODE)"
 	mkdir -p $(FLOW)/pack
-	rm -f $(FLOW)/pack/bridge.config $(FLOW)/pack/bridge.bit $(FLOW)/pack/routed.json $(FLOW)/pack/plain.bit
+	rm -f $(FLOW)/pack/bridge.config $(FLOW)/pack/bridge.bit $(FLOW)/pack/routed.json $(FLOW)/pack/plain.bit \
+	    $(FLOW)/pack/golden.bit
 	-$(NEXTPNR) --85k --package CABGA381 --speed 8 --json $(FLOW)/bridge.json \
 	    --lpf constraints/bridge.lpf --placer static --router router2 --seed $(FLOW_SEED) --threads 2 \
 	    --write $(FLOW)/pack/routed.json --textcfg $(FLOW)/pack/bridge.config \
@@ -78,16 +88,43 @@ pack: $(FLOW)/bridge.json pincheck
 	python3 scripts/timing_check.py $(FLOW)/pack/pnr.log --routing-only --routed $(FLOW)/pack/routed.json
 	$(ECPPACK) $(PACK_FLAGS) $(FLOW)/pack/bridge.config --bit $(FLOW)/pack/bridge.bit
 	$(PACK_CHECK) $(FLOW)/pack/bridge.bit
-	$(MAKE) --no-print-directory pack-check-plain
+	$(MAKE) --no-print-directory pack-check-plain pack-check-golden
 
-# the same configuration packed without the multi-boot settings must fail the check
+# the same configuration packed without the update settings must fail the check
 pack-check-plain:
 	$(ECPPACK) --compress $(FLOW)/pack/bridge.config --bit $(FLOW)/pack/plain.bit
 	if $(PACK_CHECK) $(FLOW)/pack/plain.bit > $(FLOW)/pack/plain-check.txt 2>&1; then \
-	    cat $(FLOW)/pack/plain-check.txt; echo "pack check passed a bitstream without the multi-boot settings"; exit 1; fi
+	    cat $(FLOW)/pack/plain-check.txt; echo "pack check passed a bitstream without the update settings"; exit 1; fi
 	cat $(FLOW)/pack/plain-check.txt
-	for setting in usercode 'boot address' 'spi mode' 'configuration clock'; do \
+	for setting in usercode 'spi mode' 'configuration clock'; do \
 	    grep -q "^packcheck: FAIL $$setting" $(FLOW)/pack/plain-check.txt || { echo "no failure on $$setting"; exit 1; }; done
+
+# packed with the golden settings, it must pass the golden check and fail the
+# update check on the usercode and the boot address
+pack-check-golden:
+	$(ECPPACK) $(PACK_FLAGS_GOLDEN) $(FLOW)/pack/bridge.config --bit $(FLOW)/pack/golden.bit
+	$(PACK_CHECK_GOLDEN) --usercode $(GOLDEN_USERCODE) $(FLOW)/pack/golden.bit
+	if $(PACK_CHECK) $(FLOW)/pack/golden.bit > $(FLOW)/pack/golden-check.txt 2>&1; then \
+	    cat $(FLOW)/pack/golden-check.txt; echo "pack check passed a bitstream with the golden settings"; exit 1; fi
+	cat $(FLOW)/pack/golden-check.txt
+	for setting in usercode 'boot address'; do \
+	    grep -q "^packcheck: FAIL $$setting" $(FLOW)/pack/golden-check.txt || { echo "no failure on $$setting"; exit 1; }; done
+
+# golden image, rebuilt from the release 1.0 tree with that tree's own flow and
+# pack settings. the digest is that of the release run's image, and it holds
+# only with the same yosys, nextpnr-ecp5 and ecppack versions
+GOLDEN_COMMIT := bcc8a1c3d2dd154fee2b4591972397d260f50842
+GOLDEN_SHA256 := 69931b58ec9d7e32bb384066847b39aad92c658dd514cbd16d8ae89cfba4a596
+GOLDEN        := $(BUILD)/golden
+
+golden:
+	rm -rf $(GOLDEN)
+	mkdir -p $(GOLDEN)/tree
+	git archive $(GOLDEN_COMMIT) | tar -x -C $(GOLDEN)/tree
+	MAKEFLAGS= $(MAKE) -C $(GOLDEN)/tree BUILD=build YOSYS=$(YOSYS) NEXTPNR=$(NEXTPNR) ECPPACK=$(ECPPACK) pnr
+	cp $(GOLDEN)/tree/build/flow/bridge.bit $(GOLDEN)/bridge.bit
+	$(PACK_CHECK_GOLDEN) --usercode $(GOLDEN_USERCODE) $(GOLDEN)/bridge.bit
+	echo "$(GOLDEN_SHA256)  $(GOLDEN)/bridge.bit" | sha256sum -c -
 
 # place and route, outside ci
 pnr: $(FLOW)/bridge.json pincheck

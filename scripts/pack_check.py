@@ -45,8 +45,12 @@ def read_usercode(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("bitstream")
-    parser.add_argument("--usercode-file", required=True)
-    parser.add_argument("--bootaddr", required=True)
+    parser.add_argument("--mode", choices=("golden", "update"), default="golden")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--usercode-file")
+    source.add_argument("--usercode")
+    parser.add_argument("--golden-usercode")
+    parser.add_argument("--bootaddr")
     parser.add_argument("--freq", required=True, choices=sorted(FREQ_CODES))
     parser.add_argument("--spimode", required=True)
     parser.add_argument("--compress", action="store_true")
@@ -55,14 +59,26 @@ def main():
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
 
+    # the golden image boots onwards to the update slot, an update image never does
+    if args.mode == "golden" and args.bootaddr is None:
+        parser.error("golden mode needs --bootaddr")
+    if args.mode == "update" and args.bootaddr is not None:
+        parser.error("update mode takes no --bootaddr")
+    if args.mode == "golden" and args.golden_usercode is not None:
+        parser.error("--golden-usercode is for update mode")
+
     failures = []
-    bootaddr = int(args.bootaddr, 0)
+    bootaddr = int(args.bootaddr, 0) if args.bootaddr else 0
     slot = int(args.slot, 0)
 
-    usercode = read_usercode(args.usercode_file)
-    if usercode is None:
-        print(f"packcheck: FAIL no BRIDGE_USERCODE define in {args.usercode_file}")
-        return 1
+    if args.usercode_file:
+        usercode = read_usercode(args.usercode_file)
+        if usercode is None:
+            print(f"packcheck: FAIL no BRIDGE_USERCODE define in {args.usercode_file}")
+            return 1
+    else:
+        usercode = int(args.usercode, 0)
+    golden_usercode = int(args.golden_usercode, 0) if args.golden_usercode else None
     if not os.path.isfile(args.bitstream):
         print(f"packcheck: FAIL no bitstream {args.bitstream}")
         return 1
@@ -110,6 +126,8 @@ def main():
 
     if "usercode" in found and int(found["usercode"], 16) != usercode:
         failures.append(f"usercode {found['usercode']}, expected 0x{usercode:08x}")
+    if golden_usercode is not None and usercode <= golden_usercode:
+        failures.append(f"usercode 0x{usercode:08x} expected, not above the golden image's 0x{golden_usercode:08x}")
 
     if found.get("spimode") != args.spimode:
         failures.append(f"spi mode {found.get('spimode', 'not set')}, expected {args.spimode}")
@@ -120,20 +138,25 @@ def main():
         names = [name for name, value in FREQ_CODES.items() if value == code]
         if code != FREQ_CODES[args.freq]:
             failures.append(f"configuration clock {names[0] if names else hex(code)} MHz, expected {args.freq} MHz")
-        if not control & MULTIBOOT_FLAG:
+        if args.mode == "golden" and not control & MULTIBOOT_FLAG:
             failures.append("boot address: multi-boot flag of control register 0 is clear")
+        if args.mode == "update" and control & MULTIBOOT_FLAG:
+            failures.append("boot address: multi-boot flag of control register 0 is set")
         rest = control & ~(FREQ_MASK | MULTIBOOT_FLAG)
         if rest != CONTROL_BASE:
             failures.append(f"control register 0 is 0x{control:08x}, unexpected bits 0x{rest ^ CONTROL_BASE:08x}")
 
-    # a zero word is left out of the textual configuration
+    # a zero word is left out of the textual configuration, and an image packed
+    # without --bootaddr has none
     tile = re.search(r"^\.tile " + re.escape(BOOTADDR_TILE) + r"\n(.*?)(?:\n\n|\Z)", config_text, re.M | re.S)
     word = re.search(r"^word: BOOTADDR ([01]{8})$", tile.group(1), re.M) if tile else None
     unpacked_bootaddr = int(word.group(1), 2) << 16 if word else 0
     if not config_text:
         failures.append("unpacker wrote no configuration")
-    elif unpacked_bootaddr != bootaddr:
+    elif args.mode == "golden" and unpacked_bootaddr != bootaddr:
         failures.append(f"boot address 0x{unpacked_bootaddr:06x}, expected 0x{bootaddr:06x}")
+    elif args.mode == "update" and word:
+        failures.append(f"boot address 0x{unpacked_bootaddr:06x}, expected none")
 
     if args.compress and "compressed" not in found:
         failures.append("compression: bitstream is not compressed")
@@ -147,7 +170,8 @@ def main():
         for failure in failures:
             print(f"packcheck: FAIL {failure}")
         return 1
-    print(f"packcheck: PASS, usercode 0x{usercode:08x}, boot address 0x{bootaddr:06x}, {args.spimode}, "
+    boot = f"boot address 0x{bootaddr:06x}" if args.mode == "golden" else "no boot address"
+    print(f"packcheck: PASS, {args.mode} image, usercode 0x{usercode:08x}, {boot}, {args.spimode}, "
           f"{args.freq} MHz, {'compressed' if args.compress else 'uncompressed'}, "
           f"{size} bytes in a slot of {slot} ({100.0 * size / slot:.1f}%)")
     return 0
