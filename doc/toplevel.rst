@@ -695,10 +695,10 @@ pulse or REFRESH command.
      - Content
    * - 0x000000 to 0x1FFFFF
      - 2 MiB
-     - golden image, release 1.0, 1,515,791 bytes compressed
+     - golden image, release 1.0 (bcc8a1c), 1,576,352 bytes compressed
    * - 0x200000 to 0x3FFFFF
      - 2 MiB
-     - update image, at most 2 MiB
+     - update image, release 1.1 and later, at most 2 MiB
    * - 0x400000 to 0x7FFFFF
      - 4 MiB
      - unused, kept erased
@@ -707,24 +707,24 @@ The flash is assumed to be a 64 Mbit SPI NOR part with 3-byte addressing,
 64 KB erase blocks, block protection and the dual output fast read, such as
 a W25Q64JV. The part and its size are assumed and must be confirmed against
 the board, and so is the read command (0x3B) that the device issues in
-dual-spi mode. An uncompressed LFE5U-85F bitstream with the
-SPI mode command is 1,927,729 bytes (15,421,832 bits), 92% of a 2 MiB slot, so
-each slot holds an image whether it is compressed or not. The golden image
-is compressed and takes 1,515,791 bytes (72.3% of its slot,
-runs/pack-multiboot.md). The boot address register holds address bits 23 to 16,
+dual-spi mode. The configuration of this design packed uncompressed takes
+2,240,659 bytes, more than a 2 MiB slot, because its initialized block RAMs
+add frames, so both images must be compressed, and the pack check requires
+it. The golden image of bcc8a1c takes 1,576,352 bytes (75.2% of its slot,
+runs/pack-update.md). The boot address register holds address bits 23 to 16,
 so the boot address must be a multiple of 64 KB below 16 MiB, and 0x200000 is.
 The controller must never erase the golden slot, and the flash's block
 protection should lock it.
 
-.. list-table:: Pack settings of the golden image (mk/flow.mk)
+.. list-table:: Pack settings of the golden image (release 1.0) and the update image (mk/flow.mk)
    :header-rows: 1
 
    * - ecppack option
      - Value
      - Reason
    * - ``--bootaddr``
-     - 0x200000
-     - start of the update slot
+     - 0x200000 in the golden image, none in the update image
+     - start of the update slot, and no further jump from the update
    * - ``--spimode``
      - dual-spi
      - the flash keeps D0 and D1, while D2 (Y2) and D3 (W1) carry SRAM B
@@ -733,8 +733,8 @@ protection should lock it.
      - 38.8 MHz
      - the fastest setting below 62.0 MHz
    * - ``--usercode``
-     - 0x43440100
-     - release 1.0, from ``BRIDGE_USERCODE`` in ``rtl/top/release.vh``
+     - 0x43440100 (golden), 0x43440101 (update)
+     - the release, from ``BRIDGE_USERCODE`` in ``rtl/top/release.vh`` of its tree
    * - ``--compress``
      - on
      - shorter load, and room in the slot
@@ -749,8 +749,12 @@ which carries the clock code and the multi-boot flag, at the start of the
 bitstream, so the device reads the start of every image at its default clock
 and read command.
 
-The update image is packed with the same ``--freq`` and ``--spimode``, its
-own USERCODE and no ``--bootaddr``. With the multi-boot flag clear, a PROGRAMN
+This tree packs the update image: the same ``--freq``, ``--spimode`` and
+compression, its own USERCODE and no ``--bootaddr``. Its control register 0
+reads 0x40000038 against 0x40100038 in the golden image (runs/pack-update.md).
+The golden image is rebuilt from its own tree with ``make golden``, which
+extracts bcc8a1c, runs that tree's ``make pnr`` with its own settings and
+compares the digest of the result with the release image's. With the multi-boot flag clear, a PROGRAMN
 pulse or REFRESH while it runs loads the golden image from address 0, so no
 chain of images can form. The USERCODE numbering is given in the Control
 interface chapter (major release in bits 15 to 8, minor in bits 7 to 0, under
@@ -780,9 +784,11 @@ clock code and multi-boot flag of control register 0, the boot address in
 the configuration, the compression and the size against the slot. It fails
 on any line of the unpacker's log that it does not know, on a missing line,
 on an unpacker error or time-out, and when the define cannot be read.
-``make pack`` runs it on the golden image, then packs the same configuration
-without the multi-boot settings and requires the check to fail on the
-USERCODE, boot address, SPI mode and clock. The check takes about 10 s, so
+It has a golden and an update mode. ``make pack`` runs the update check on
+the update image, then packs the same configuration without the multi-boot
+settings and requires the check to fail on the USERCODE, SPI mode and clock,
+and packs it with the golden settings and requires the update check to fail
+on the USERCODE and the boot address while the golden check passes. The check takes about 10 s, so
 the two checks and the second pack add about 21 s to CI. ``unit-flow`` packs
 a small design with each setting wrong in turn and with a truncated
 bitstream, and requires each to fail, which adds about 43 s (unit-flow took
