@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import difflib
 import os
 import random
 import re
@@ -181,7 +182,27 @@ def checks_for(path):
     return TOP_CHECK
 
 
-def draw(root, table, count, seed, kinds):
+def added_lines(root, path, since):
+    """Stripped text of the lines of path that are not in revision since."""
+    if subprocess.run(["git", "-C", root, "cat-file", "-e", since + "^{commit}"],
+                      stderr=subprocess.DEVNULL).returncode != 0:
+        raise SystemExit("%s is not a revision of the repository at %s" % (since, root))
+    old = []
+    if subprocess.run(["git", "-C", root, "cat-file", "-e", "%s:%s" % (since, path)],
+                      stderr=subprocess.DEVNULL).returncode == 0:
+        old = subprocess.run(["git", "-C", root, "show", "%s:%s" % (since, path)], stdout=subprocess.PIPE,
+                             text=True, check=True).stdout.splitlines()
+    with open(os.path.join(root, path)) as f:
+        new = f.read().splitlines()
+    found = set()
+    matcher = difflib.SequenceMatcher(None, [l.strip() for l in old], [l.strip() for l in new], autojunk=False)
+    for tag, _, _, first, last in matcher.get_opcodes():
+        if tag in ("replace", "insert"):
+            found.update(l.strip() for l in new[first:last])
+    return found
+
+
+def draw(root, table, count, seed, kinds, only_files=(), since="", note=""):
     rows = read_table(table)
     taken = {(r["file"], r["line"]) for r in rows}
     rng = random.Random(seed)
@@ -191,6 +212,25 @@ def draw(root, table, count, seed, kinds):
         "constraints": (source_files(root, CONSTRAINT_FILES, (".lpf",)), CONSTRAINT_OPERATORS),
         "flow": (source_files(root, FLOW_FILES, (".tcl",)), FLOW_OPERATORS),
     }
+
+    # a restricted draw keeps only the named files, and with since only their new lines
+    if only_files:
+        missing = [f for f in only_files if not os.path.exists(os.path.join(root, f))]
+        if missing:
+            raise SystemExit("no such file: %s" % ", ".join(missing))
+        pools = {k: ([f for f in files if f in only_files], ops) for k, (files, ops) in pools.items()}
+    allowed = {}
+    if since:
+        for kind in pools:
+            for path in pools[kind][0]:
+                allowed[path] = added_lines(root, path, since)
+        pools = {k: ([f for f in files if allowed[f]], ops) for k, (files, ops) in pools.items()}
+
+    how = "drawn with seed %d from " % seed
+    if only_files:
+        how += ("the lines added since %s in " % since if since else "") + ", ".join(only_files)
+    else:
+        how += ("the lines added since %s in every file of its kind" % since if since else "every file of its kind")
     added = []
     for n in range(count):
         kind = kinds[n % len(kinds)]
@@ -200,9 +240,13 @@ def draw(root, table, count, seed, kinds):
         for _ in range(1000):
             path = rng.choice(files)
             lines = code_lines(root, path)
-            if not lines:
+            if since:
+                candidates = [l for l in lines if l in allowed[path]]
+            else:
+                candidates = lines
+            if not candidates:
                 continue
-            text = rng.choice(lines)
+            text = rng.choice(candidates)
             if (path, text) in taken or sum(1 for l in lines if l == text) != 1:
                 continue
             applicable = [o for o in operators if OPERATORS[o](text) not in (None, text)]
@@ -210,7 +254,8 @@ def draw(root, table, count, seed, kinds):
                 continue
             operator = rng.choice(applicable)
             row = {"id": str(next_id), "file": path, "line": text, "operator": operator,
-                   "replacement": OPERATORS[operator](text), "check": checks_for(path), "note": "-"}
+                   "replacement": OPERATORS[operator](text), "check": checks_for(path),
+                   "note": (note + ", " if note else "") + how}
             rows.append(row)
             added.append(row)
             taken.add((path, text))
@@ -397,6 +442,9 @@ def main():
     parser.add_argument("--draw", type=int, default=0, help="add this many rows")
     parser.add_argument("--kinds", default="rtl", help="comma list of rtl, constraints, flow")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--files", default="", help="comma list of files a draw is restricted to")
+    parser.add_argument("--added-since", default="", help="draw only lines added since this git revision")
+    parser.add_argument("--note", default="", help="reason for the draw, put in the note of its rows")
     parser.add_argument("--apply", action="store_true")
     parser.add_argument("--work", default="build/tb/faults")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -407,7 +455,8 @@ def main():
     FIRST_CHECK_ONLY = args.first_check
     root = os.path.abspath(args.root)
     if args.draw:
-        draw(root, os.path.join(root, args.table), args.draw, args.seed, args.kinds.split(","))
+        draw(root, os.path.join(root, args.table), args.draw, args.seed, args.kinds.split(","),
+             [f for f in args.files.split(",") if f], args.added_since, args.note)
     if args.apply:
         only = set(x for x in args.only.split(",") if x)
         return apply(root, os.path.join(root, args.table), os.path.abspath(args.work), args.timeout, only)
