@@ -189,6 +189,15 @@ states it.
      - the Yosys models (TRELLIS_FF and TRELLIS_IO) have the same function and
        start every register at its set or reset value
      - agrees, with FD1S3BX unknown until its first PD or clock
+   * - DP16KD, output register of port B
+     - models only the write FIFOs' use: 1024 x 18, port A writes, port B
+       reads with REGMODE_B OUTREG, the read word one clock in the latch and
+       one in the output register; only the netlist simulation uses it,
+       because the RTL keeps its array outside synthesis
+     - the Yosys cell library has a black box only, and its block RAM rules
+       infer no output register; ecppack accepts OUTREG in the routed
+       configuration (runs/ooc-mem-outreg.md)
+     - left open: no vendor model or data sheet timing was read
 
 Some details of the models are there for the simulators rather than the
 device. IDDR71B records the time of each input change on either edge of D

@@ -46,9 +46,14 @@ lint-mem:
 	$(VERILATOR) --lint-only -Wall -Wno-WIDTH -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-VARHIDDEN -Wno-SYNCASYNCNET \
 	    -Irtl/common -Irtl/mem -Irtl/codec --top-module codec_core $(MEM_RTL) $(MEM_CELLS) $(MEM_CODEC)
 
-# sram side of the unit at full size, out of context, one nextpnr thread
+# sram side of the unit at full size, out of context, four seeds side by side
+# with one nextpnr thread each. the committed seed and at least one other must
+# meet every clock, because one seed alone has passed by less than the spread
+# between seeds
 MEM_OOC     ?= $(MEM_BUILD)/ooc
 MEM_OOC_CLOCKS ?= tests/cases/mem/mem_ooc_clocks.py
+MEM_OOC_SEED   := 1
+MEM_OOC_SEEDS  := 1 2 3 4
 MEM_OOC_RTL := rtl/mem/mem_sram.v rtl/mem/mem_data_reset.v rtl/mem/mem_bank.v rtl/mem/mem_scale.v rtl/mem/mem_frame_store.v rtl/mem/mem_dpram.v \
                rtl/mem/mem_pulse_merge.v rtl/common/async_fifo.v rtl/common/reset_sync.v rtl/common/reset_copy.v rtl/common/sync_bit.v \
                rtl/common/sync_word.v tests/cases/mem/mem_ooc_top.v
@@ -58,10 +63,32 @@ RELEASE_TARGETS += ooc-mem
 
 ooc-mem:
 	@mkdir -p $(MEM_OOC)
-	rm -f $(MEM_OOC)/mem.json $(MEM_OOC)/pnr.log $(MEM_OOC)/rc
+	rm -rf $(MEM_OOC)/mem.json $(addprefix $(MEM_OOC)/seed,$(MEM_OOC_SEEDS))
 	$(YOSYS) -q -l $(MEM_OOC)/yosys.log -p "read_verilog -Irtl/common $(MEM_OOC_RTL)" \
 	    -p "synth_ecp5 -top mem_ooc_top -json $(MEM_OOC)/mem.json" -p "tee -o $(MEM_OOC)/mem.stat stat"
-	$(NEXTPNR) --85k --package CABGA381 --speed 8 --out-of-context --threads 1 --seed 1 \
-	    --placer static --router router2 --pre-pack $(MEM_OOC_CLOCKS) --json $(MEM_OOC)/mem.json \
-	    --report $(MEM_OOC)/report.json -l $(MEM_OOC)/pnr.log -q; echo $$? > $(MEM_OOC)/rc
-	python3 tb/mem/ooc_report.py $(MEM_OOC)/pnr.log $(MEM_OOC)/rc $(MEM_OOC_CLOCKS)
+	for seed in $(MEM_OOC_SEEDS); do \
+	    mkdir -p $(MEM_OOC)/seed$$seed; \
+	    ( $(NEXTPNR) --85k --package CABGA381 --speed 8 --out-of-context --threads 1 --seed $$seed \
+	        --placer static --router router2 --pre-pack $(MEM_OOC_CLOCKS) --json $(MEM_OOC)/mem.json \
+	        --report $(MEM_OOC)/seed$$seed/report.json -l $(MEM_OOC)/seed$$seed/pnr.log -q; \
+	      echo $$? > $(MEM_OOC)/seed$$seed/rc ) & \
+	done; wait
+	@passed=""; committed=no; \
+	for seed in $(MEM_OOC_SEEDS); do \
+	    python3 tb/mem/ooc_report.py $(MEM_OOC)/seed$$seed/pnr.log $(MEM_OOC)/seed$$seed/rc $(MEM_OOC_CLOCKS) \
+	        > $(MEM_OOC)/seed$$seed/report.txt 2>&1; \
+	    status=$$?; \
+	    echo "seed $$seed"; \
+	    grep -v '^ooc-mem: PASS$$' $(MEM_OOC)/seed$$seed/report.txt; \
+	    if [ $$status = 0 ]; then \
+	        passed="$$passed $$seed"; \
+	        if [ $$seed = $(MEM_OOC_SEED) ]; then committed=yes; fi; \
+	    fi; \
+	done; \
+	count=$$(echo $$passed | wc -w); \
+	echo "ooc-mem: $$count of $(words $(MEM_OOC_SEEDS)) seeds meet every clock (seeds:$${passed:- none})"; \
+	if [ $$committed = yes ] && [ $$count -ge 2 ]; then \
+	    echo "ooc-mem: PASS"; \
+	else \
+	    echo "ooc-mem: FAIL, seed $(MEM_OOC_SEED) and at least one other seed must meet every clock"; exit 1; \
+	fi
