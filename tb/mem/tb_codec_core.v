@@ -525,6 +525,34 @@ module tb_codec_core;
             else if (cl_dl_valid) dl_early = dl_early + 1;
         end
 
+    // a verdict offered in a codec reset must not be taken by its crossing
+    // source, reach the codec clock or leave a marker, and the empty flags of
+    // the panels must not fall before the first line announced after the reset
+    reg     watch_verdict = 0, cl_announced = 0, hud_announced = 0;
+    integer verdict_taken = 0, verdict_seen = 0, marker_written = 0, empty_dropped = 0, since_release = 0;
+    integer marker_slice;
+    always @(posedge clk_codec)
+        if (watch_verdict) begin
+            if (rst_codec && (dut.u_cl_verdict.req || dut.u_hud_verdict.req))
+                verdict_taken = verdict_taken + 1;
+            if (dut.cl_verdict_c || dut.hud_verdict_c)
+                verdict_seen = verdict_seen + 1;
+            for (marker_slice = 0; marker_slice < 4; marker_slice = marker_slice + 1)
+                if (dut.cl_fifo_wen[marker_slice] && dut.cl_fifo_wdata[17 * marker_slice + 15 +: 2] == 2'b11)
+                    marker_written = marker_written + 1;
+            for (marker_slice = 0; marker_slice < 2; marker_slice = marker_slice + 1)
+                if (dut.hud_fifo_wen[marker_slice] && dut.hud_fifo_wdata[17 * marker_slice + 15 +: 2] == 2'b11)
+                    marker_written = marker_written + 1;
+            if (!rst_codec) begin
+                since_release = since_release + 1;
+                if (cl_ready)  cl_announced  = 1;
+                if (hud_ready) hud_announced = 1;
+                if (since_release > 1 && since_release <= 8
+                        && (!cl_announced && !dut.u_cl_codec.fifos_empty || !hud_announced && !dut.u_hud_codec.fifos_empty))
+                    empty_dropped = empty_dropped + 1;
+            end
+        end
+
     integer t0, c0, h0, r0, f0, p0, w0, e0, e1, frame_wait;
     integer cut_errors_a = 0, cut_errors_b = 0;
     reg [15:0] saved;
@@ -740,6 +768,42 @@ module tb_codec_core;
         wait (cl_frames_checked > f0);
         check(dl_early == 0, "dl_valid low from the output reset to the next boundary");
         check(cl_frames_checked > f0 && cl_dl_valid, "decoded frames are shown again after the output reset");
+
+        // verdicts of both panels offered in a codec reset alone, mid-frame
+        // and away from the sources' own verdicts
+        wait (cl_line == 10 && lj < VA - 2);
+        @(negedge cl_ready);
+        c0 = cl_commits;
+        h0 = hud_commits;
+        @(posedge clk_codec) rst_codec <= 1;
+        watch_verdict <= 1;
+        fork
+            begin
+                @(posedge clk_rx_cl);
+                cl_verdict <= 1;
+                cl_good    <= 1;
+                @(posedge clk_rx_cl);
+                cl_verdict <= 0;
+            end
+            begin
+                @(posedge clk_rx_hud);
+                hud_verdict <= 1;
+                hud_good    <= 1;
+                @(posedge clk_rx_hud);
+                hud_verdict <= 0;
+            end
+        join
+        repeat (3) @(posedge clk_codec);
+        rst_codec <= 0;
+        repeat (100) @(posedge clk_codec);
+        watch_verdict <= 0;
+        check(verdict_taken == 0, "no verdict is taken in a codec reset");
+        check(verdict_seen == 0, "no verdict reaches the codec clock after a codec reset");
+        check(marker_written == 0 && cl_commits == c0 && hud_commits == h0,
+              "a verdict in a codec reset writes no marker and commits nothing");
+        check(empty_dropped == 0, "fifo empty flags held after a codec reset");
+        wait (cl_commits > c0 && hud_commits > h0);
+        check(cl_commits > c0 && hud_commits > h0, "commits resume after the verdicts in a codec reset");
 
     end
     endtask
