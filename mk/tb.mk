@@ -1,18 +1,22 @@
 TB_DIR      := $(BUILD)/tb
 TB_SCEN     := tests/cases/scenarios
-TB_SOURCES  := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv) model/codec.cpp model/codec.h $(RTL_HEADERS)
+TB_SOURCES  := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv) model/codec.cpp model/codec.h model/limp.cpp model/limp.h \
+               $(RTL_HEADERS)
 TB_INCDIRS  := $(addprefix +incdir+,$(RTL_DIRS))
 
 # scenarios of the ci run, and the rest for a release
 TB_CI_SCENARIOS   := $(TB_SCEN)/live_pass.txt $(TB_SCEN)/crc_hold_return.txt $(TB_SCEN)/clock_loss_mid.txt \
                      $(TB_SCEN)/crc_hold_return_late.txt $(TB_SCEN)/clock_loss_mid_late.txt \
-                     $(TB_SCEN)/rx_lane_faults.txt
+                     $(TB_SCEN)/rx_lane_faults.txt $(TB_SCEN)/limp_ci.txt
 TB_FULL_SCENARIOS := $(TB_CI_SCENARIOS) $(TB_SCEN)/clock_loss_phases.txt $(TB_SCEN)/counters_repeat.txt \
                      $(TB_SCEN)/frame_faults.txt $(TB_SCEN)/video_stop.txt $(TB_SCEN)/sram_corrupt.txt \
                      $(TB_SCEN)/store_reset.txt $(TB_SCEN)/telltale_random.txt $(TB_SCEN)/tolerance.txt \
                      $(TB_SCEN)/steady_commit.txt $(TB_SCEN)/domain_resets.txt $(TB_SCEN)/golden_reboot.txt \
                      $(TB_SCEN)/rx_skew_budget.txt $(TB_SCEN)/rx_skew_beyond.txt $(TB_SCEN)/rx_clock_loss_sweep.txt \
-                     $(TB_SCEN)/rx_lane_drift.txt $(TB_SCEN)/rx_judge_edge.txt
+                     $(TB_SCEN)/rx_lane_drift.txt $(TB_SCEN)/rx_judge_edge.txt \
+                     $(TB_SCEN)/limp_powerup.txt $(TB_SCEN)/limp_faults.txt $(TB_SCEN)/limp_reload.txt \
+                     $(TB_SCEN)/limp_causes.txt $(TB_SCEN)/limp_sram_black.txt $(TB_SCEN)/limp_resets.txt \
+                     $(TB_SCEN)/limp_live_load.txt $(TB_SCEN)/sram_phase.txt
 TB_TIMEOUT  ?= 900
 
 # inputs of the reset synchronizers, forced for single domain resets
@@ -34,7 +38,7 @@ TB_VERILATOR_FLAGS := --cc --exe --build -j 2 --timing --pins-inout-enables --to
 
 $(TB_DIR)/self/tb_selftest: $(TB_SOURCES)
 	mkdir -p $(dir $@)
-	$(CXX) -O2 -std=c++17 -Wall -o $@ tb/top/selftest.cpp model/codec.cpp
+	$(CXX) -O2 -std=c++17 -Wall -o $@ tb/top/selftest.cpp model/codec.cpp model/limp.cpp
 
 tb-selftest: $(TB_DIR)/self/tb_selftest
 	$(TB_DIR)/self/tb_selftest
@@ -45,7 +49,7 @@ $(TB_DIR)/ci/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(TB_SOURCES)
 	mkdir -p $(TB_DIR)/ci
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) -GCI_RASTER=1 -CFLAGS -DTB_CI_RASTER=1 \
 	    --Mdir $(TB_DIR)/ci/obj -o ../tb_bridge \
-	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp \
+	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp $(CURDIR)/model/limp.cpp \
 	    > $(TB_DIR)/ci/build.log 2>&1 || { tail -30 $(TB_DIR)/ci/build.log; exit 1; }
 
 $(TB_DIR)/full/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(TB_SOURCES)
@@ -53,7 +57,7 @@ $(TB_DIR)/full/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(TB_SOURCES)
 	mkdir -p $(TB_DIR)/full
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) -GCI_RASTER=0 -CFLAGS -DTB_CI_RASTER=0 \
 	    --Mdir $(TB_DIR)/full/obj -o ../tb_bridge \
-	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp \
+	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp $(CURDIR)/model/limp.cpp \
 	    > $(TB_DIR)/full/build.log 2>&1 || { tail -30 $(TB_DIR)/full/build.log; exit 1; }
 
 # full-width lines on 43-line frames (CI_RASTER = 2)
@@ -62,7 +66,7 @@ $(TB_DIR)/wide/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(TB_SOURCES)
 	mkdir -p $(TB_DIR)/wide
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) -GCI_RASTER=2 -CFLAGS -DTB_CI_RASTER=2 \
 	    --Mdir $(TB_DIR)/wide/obj -o ../tb_bridge \
-	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp \
+	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp $(CURDIR)/model/limp.cpp \
 	    > $(TB_DIR)/wide/build.log 2>&1 || { tail -30 $(TB_DIR)/wide/build.log; exit 1; }
 
 tb-build: $(TB_DIR)/ci/tb_bridge
@@ -94,6 +98,7 @@ tb-full-raster: tb-selftest $(TB_DIR)/full/tb_bridge
 # planted faults, each in its own copy of the tree
 faults:
 	python3 scripts/plant_faults.py --apply --table tests/faults.tsv --work $(TB_DIR)/faults --timeout 3600
+RELEASE_TARGETS += faults
 
 # the ci share: one constraint and two rtl faults, each against its first check
 FAULTS_CI_ROWS := 3,4,5

@@ -128,6 +128,24 @@ inline Picture make_picture(const Raster& r, uint32_t seed) {
     return p;
 }
 
+// limp-home test picture: tiles in four colours turned by the seed, a ramp and a white
+// border, so it differs from every input picture and from black
+inline Picture make_limp_picture(const Raster& r, uint32_t seed) {
+    static const uint32_t colours[4] = {0xC02020, 0x20A040, 0x2040C0, 0xC0A020};
+    Picture p;
+    p.resize(r.ha, r.va);
+    for (int y = 0; y < r.va; y++)
+        for (int x = 0; x < r.ha; x++) {
+            uint32_t c = colours[(uint32_t(x / 8 + y / 4) + seed) % 4];
+            uint32_t ramp = uint32_t((x * 2 + y * 3 + int(seed) * 17) & 63);
+            c = (c + (ramp << 16 | ramp << 8 | ramp)) & 0xFFFFFF;
+            if (x < 2 || y < 2 || x >= r.ha - 2 || y >= r.va - 2)
+                c = 0xF0F0F0;
+            p.at(x, y) = c;
+        }
+    return p;
+}
+
 inline uint32_t picture_crc32(const Picture& p) {
     uint32_t crc = 0xFFFFFFFFu;
     for (uint32_t px : p.pixels) {

@@ -98,6 +98,7 @@ public:
 
     std::deque<OutFrame> done;
     long words_seen = 0;
+    Time boundary_seen = -1;  // start of the latest line VA+7
     Time open_start() const { return frame_open_ ? current_.start : -1; }
     int clock_errors() const { return link_a_.clock_errors + link_b_.clock_errors; }
     std::vector<std::string> stream_errors;
@@ -212,8 +213,10 @@ private:
             if (x_ != r.beats())
                 current_.errors.push_back(fmt("line %d has %d active pixels", line_, x_ * r.ppc));
         }
-        if (frame_open_ && n - frame_start_beat_ == long(r.va + 7) * bt)
+        if (frame_open_ && n - frame_start_beat_ == long(r.va + 7) * bt) {
             current_.boundary = t;
+            boundary_seen = t;
+        }
         if (hs && !prev_hs_ && frame_open_)
             hs_rise_.push_back(n);
         if (vs && frame_open_)

@@ -22,6 +22,16 @@ def run_one(binary, scenario, log_dir, timeout):
     with open(log, "w") as f:
         f.write(text)
     results = re.findall(r"^(PASS|FAIL) (\S+?)(?::|$)(.*)$", text, re.M)
+
+    # an ERROR line that the design's simulation checks print fails the scenario it is in
+    errors = {}
+    for section in re.split(r"^(?=scenario \S+)", text, flags=re.M):
+        head = re.match(r"scenario (\S+)", section)
+        first = re.search(r"^ERROR.*$", section, re.M)
+        if head and first:
+            errors[head.group(1)] = first.group(0)
+    results = [("FAIL", r[1], " design message: " + errors[r[1]]) if r[0] == "PASS" and r[1] in errors else r
+               for r in results]
     if not results:
         results = [("FAIL", name, " no result line, exit code %d" % code)]
     if code != 0 and all(r[0] == "PASS" for r in results):

@@ -17,11 +17,16 @@ namespace tb {
 // every order of the events whose windows overlap kept as a branch
 class StorePrediction {
 public:
-    enum Kind { OPEN, COMMIT, BOUNDARY, CODEC_RESET, SRAM_RESET, OUTPUT_RESET };
+    enum Kind { OPEN, COMMIT, BOUNDARY, CODEC_RESET, SRAM_RESET, OUTPUT_RESET, LIMP_COMMIT, LIMP_CLEAR };
 
     // rules that the selftest switches off one at a time to see its case fail
-    enum Rule { RULE_VERDICT = 1, RULE_LATCHED = 2, RULE_RESET = 4, RULE_WINDOW = 8 };
-    unsigned rules = RULE_VERDICT | RULE_LATCHED | RULE_RESET | RULE_WINDOW;
+    enum Rule { RULE_VERDICT = 1, RULE_LATCHED = 2, RULE_RESET = 4, RULE_WINDOW = 8, RULE_LIMP = 16, RULE_STICKY = 32 };
+    unsigned rules = RULE_VERDICT | RULE_LATCHED | RULE_RESET | RULE_WINDOW | RULE_LIMP | RULE_STICKY;
+
+    // limp-home pictures are shown as frame numbers from LIMP_FRAME down
+    static constexpr int LIMP_FRAME = -100;
+    static int limp_frame(int picture) { return LIMP_FRAME - picture; }
+    static bool is_limp(int frame) { return frame <= LIMP_FRAME; }
 
     // outcomes of a commit, as a mask
     enum { NOT_COMMITTED = 1, COMMITTED_0 = 2, COMMITTED_1 = 4 };
@@ -136,10 +141,13 @@ private:
         bool open_stored = false;
         bool codec_reset = false, sram_reset = false;
         int shown = -1;
+        // control-domain limp-home level: the valid picture and the sticky committed bit
+        bool limp_valid = false, committed = false;
+        int limp_picture = -1;
         std::vector<int> pending, spoiled;
         auto key() const {
             return std::tie(lgf, lgf_buf, latch_valid, latch_buf, open, open_buf, open_stored, codec_reset, sram_reset,
-                            shown, pending, spoiled);
+                            shown, limp_valid, committed, limp_picture, pending, spoiled);
         }
         bool operator<(const State& o) const { return key() < o.key(); }
     };
@@ -197,6 +205,7 @@ private:
                 c.lgf = e.frame;
                 c.lgf_buf = s.open_buf;
                 c.open = -1;
+                c.committed = true;
                 outcome[e.frame] |= c.lgf_buf ? COMMITTED_1 : COMMITTED_0;
                 out.push_back(c);
             }
@@ -207,11 +216,24 @@ private:
             }
             return out;
         }
-        case BOUNDARY:
+        case BOUNDARY: {
             s.latch_valid = s.lgf >= 0 && !reset;
             if (!reset)
                 s.latch_buf = s.lgf_buf;
-            s.shown = s.latch_valid ? s.lgf : -1;
+            // else the limp-home buffer, while no frame was committed since the control reset
+            bool sticky = s.committed && (rules & RULE_STICKY);
+            bool limp = !s.latch_valid && !reset && s.limp_valid && !sticky && (rules & RULE_LIMP);
+            s.shown = s.latch_valid ? s.lgf : limp ? limp_frame(s.limp_picture) : -1;
+            break;
+        }
+        case LIMP_COMMIT:
+            s.limp_valid = true;
+            s.limp_picture = e.frame;
+            break;
+        case LIMP_CLEAR:
+            s.limp_valid = false;
+            s.limp_picture = -1;
+            s.committed = false;
             break;
         case CODEC_RESET:
             s.codec_reset = e.asserted;
@@ -294,13 +316,25 @@ public:
         } else
             boundary(t + lines(7));
     }
-    // the reference time of the period check restarts with the control domain
+    // the reference time of the period check restarts with the control domain, and
+    // every limp-home field returns to its reset value
     void control_reset(Time t, bool asserted) {
-        if (asserted)
+        if (asserted) {
             control_resets_.push_back({t, INT64_MAX});
-        else if (!control_resets_.empty())
+            prediction.add({StorePrediction::LIMP_CLEAR, t, t + lines(0.1)});
+        } else if (!control_resets_.empty())
             control_resets_.back().second = t;
     }
+    // a limp-home load that became valid between early and late, shown from the boundary after it
+    int limp_picture(std::shared_ptr<Picture> picture) {
+        limp_pictures_.push_back(picture);
+        return int(limp_pictures_.size()) - 1;
+    }
+    void limp_commit(Time early, Time late, int picture) {
+        StorePrediction::Event e{StorePrediction::LIMP_COMMIT, early, late, picture};
+        prediction.add(e);
+    }
+
     // the design's commit pulse and the buffer it made the last good one, -1 when not probed
     void commit(Time t, int buffer = -1) { commits_.push_back({t, buffer}); }
     void latch(Time t) { latches_.push_back(t); }
@@ -328,13 +362,14 @@ public:
     bool latch_probed = false;      // the netlist build has no frame store to probe
     int lock_frames = 5;
     bool overrun_allowed = false;  // the ci rasters' lines are too short for more than a few covering slots
+    bool decoded_unchecked = false;  // the stored frames are known to be spoilt, so only live frames are compared
 
     // results
-    int frames_checked = 0, live_frames = 0, hold_frames = 0, black_frames = 0;
+    int frames_checked = 0, live_frames = 0, hold_frames = 0, black_frames = 0, limp_frames = 0, unchecked_frames = 0;
     int truncated_lines = 0;       // overrun lines that matched a render cut short in slot order
     int concealed_frames = 0;
     double latency_min = 1e9, latency_max = -1e9, line0_lag_min = 1e9, line0_lag_max = -1e9;
-    std::vector<char> modes;  // 'L', 'H', 'B' per output frame
+    std::vector<char> modes;  // 'L', 'H', 'B', 'P' (limp-home) per output frame
     std::vector<int> shown;   // input frame index shown, -1 for black
     std::vector<char> shown_concealed;
     std::vector<int> vt;      // vertical totals
@@ -566,7 +601,7 @@ public:
                     continue;
                 }
                 if (bad == 0) {
-                    mode = h.picture ? 'H' : 'B';
+                    mode = StorePrediction::is_limp(h.frame) ? 'P' : h.picture ? 'H' : 'B';
                     shown_frame = h.frame;
                     if (h.concealed)
                         concealed_frames++;
@@ -584,6 +619,10 @@ public:
             prediction.observed(matched);
         check_commits();
 
+        if (mode == '?' && decoded_unchecked) {
+            mode = 'u';
+            unchecked_frames++;
+        }
         modes.push_back(mode);
         shown.push_back(shown_frame);
         shown_concealed.push_back(concealed_match);
@@ -603,6 +642,8 @@ public:
             hold_frames++;
         else if (mode == 'B')
             black_frames++;
+        else if (mode == 'P')
+            limp_frames++;
 
         check_mode_rules(out, decide, mode);
         prev_ = out;
@@ -924,6 +965,12 @@ public:
         double period = raster_.frame_period_ps();
         for (auto it = frames.rbegin(); it != frames.rend(); ++it) {
             int frame = *it;
+            if (StorePrediction::is_limp(frame)) {
+                int picture = StorePrediction::LIMP_FRAME - frame;
+                if (picture < int(limp_pictures_.size()))
+                    c.push_back({frame, limp_pictures_[size_t(picture)], fmt("limp-home picture %d", picture)});
+                continue;
+            }
             if (frame < 0) {
                 c.push_back({-1, nullptr, "black"});
                 continue;
@@ -1065,8 +1112,10 @@ private:
                     lost_clock = true;
             double period = raster_.frame_period_ps();
             Time deadline = t5 + Time((lost_clock ? 2 + lock_frames : 2) * period * 1.01);
+            // an output reset that ends after the boundary before this frame restarts its raster
+            // and decides the frame again at the restarted boundary, so it counts from its release
             for (Time t : relocks_)
-                if (t < decide)
+                if (t < out.start)
                     deadline = std::max(deadline, t + Time((2 + lock_frames) * period * 1.01));
             if (decide > deadline)
                 fail_.fail(fmt("%s output frame %d is not live %.1f frames after the fifth good verdict",
@@ -1152,6 +1201,7 @@ private:
     std::deque<uint32_t> history_;
     size_t classified_ = 0;
     std::map<std::pair<int, bool>, std::shared_ptr<Picture>> decoded_;
+    std::vector<std::shared_ptr<Picture>> limp_pictures_;
     std::vector<Time> boundaries_;
     OutFrame prev_;
     bool prev_valid_ = false;

@@ -2,6 +2,7 @@
 #include "sram_model.h"
 #include "spi_master.h"
 #include "../../model/codec.h"
+#include "../../model/limp.h"
 
 #include <cstring>
 #include <functional>
@@ -679,14 +680,122 @@ std::string store_resets() {
         return "a codec reset over line 0 of frame 2 gives " + frames_text(e2);
     return "";
 }
+
+// the limp-home picture from the boundary after its commit, the older one until then,
+// black once a frame was committed and lost, and nothing after a control reset
+std::string store_limp() {
+    StoreCase c(store_rules);
+    int a = c.board.limp_picture(nullptr), b = c.board.limp_picture(nullptr);
+    c.board.limp_commit(c.at(0, 10), c.at(0, 11), a);
+    c.board.boundary(c.at(0, c.r.va + 7.5));
+    c.board.limp_commit(c.at(1, 10), c.at(1, 11), b);
+    c.board.boundary(c.at(1, c.r.va + 7.5));
+    auto s0 = c.board.predicted_frames(c.at(1, 0.5)), s1 = c.board.predicted_frames(c.at(1, 20));
+    auto s2 = c.board.predicted_frames(c.at(2, 0.5));
+    std::set<int> pa{StorePrediction::limp_frame(a)}, pb{StorePrediction::limp_frame(b)};
+    if (s0 != pa || s1 != pa || s2 != pb)
+        return fmt("two limp-home commits give %s, %s and %s", frames_text(s0).c_str(), frames_text(s1).c_str(),
+                   frames_text(s2).c_str());
+
+    StoreCase g(store_rules);
+    int p = g.board.limp_picture(nullptr);
+    g.board.limp_commit(g.at(0, -30), g.at(0, -29), p);
+    g.add();
+    g.add();
+    g.board.store_reset(g.at(1, g.r.va + 3), true, true);
+    g.board.store_reset(g.at(1, g.r.va + 4), true, false);
+    auto g0 = g.after(0), g1 = g.after(1);
+    if (g0 != std::set<int>{0} || g1 != std::set<int>{-1})
+        return fmt("an sram reset after a commit with a valid limp-home frame gives %s and %s", frames_text(g0).c_str(),
+                   frames_text(g1).c_str());
+
+    StoreCase k(store_rules);
+    int q = k.board.limp_picture(nullptr);
+    k.board.limp_commit(k.at(0, 10), k.at(0, 11), q);
+    k.board.boundary(k.at(0, k.r.va + 7.5));
+    k.board.control_reset(k.at(1, 10), true);
+    k.board.control_reset(k.at(1, 11), false);
+    k.board.boundary(k.at(1, k.r.va + 7.5));
+    auto k0 = k.after(0), k1 = k.after(1);
+    if (k0 != std::set<int>{StorePrediction::limp_frame(q)} || k1 != std::set<int>{-1})
+        return fmt("a control reset after a limp-home commit gives %s and %s", frames_text(k0).c_str(),
+                   frames_text(k1).c_str());
+    return "";
+}
+
+// the model's load stream against the stored format, with this file's own crcs and addresses
+std::string limp_stream_checks(bool spoil) {
+    const size_t full[2] = {1388160, 616320};
+    const uint32_t bases[2][2] = {{1048576, 1549696}, {1395616, 1896736}};
+    for (int p : {CLUSTER, HUD}) {
+        if (cdb::limp_geometry(p, 0).stream_bytes() != full[p])
+            return fmt("%s full-size stream of %zu bytes", panel_name(p), cdb::limp_geometry(p, 0).stream_bytes());
+        Raster r = raster_for(p, 1);
+        Picture picture = make_limp_picture(r, 5);
+        std::vector<cdb::Rgb> rgb(picture.pixels.size());
+        for (size_t i = 0; i < rgb.size(); i++)
+            rgb[i] = cdb::Rgb{uint8_t(picture.pixels[i] >> 16), uint8_t(picture.pixels[i] >> 8), uint8_t(picture.pixels[i])};
+        for (int index : {0, 1}) {
+            cdb::LimpStream st = cdb::limp_stream(p, 1, index, rgb);
+            int per_bank = p == CLUSTER ? 2 : 1, len = 17, lines = 32;
+            size_t bank_words = size_t(lines * per_bank * len);
+            if (st.words.size() != 2 * bank_words || st.bytes.size() != 4 * bank_words)
+                return fmt("%s stream of %zu words and %zu bytes", panel_name(p), st.words.size(), st.bytes.size());
+            uint32_t crc = 0xFFFFFFFFu;
+            for (uint8_t byte : st.bytes)
+                crc = crc32_byte(crc, byte);
+            if (crc != st.crc32)
+                return fmt("%s stream crc-32 %08x, the model gives %08x", panel_name(p), crc, st.crc32);
+            auto addresses = cdb::limp_word_addresses(st.geometry, index);
+            int code = 2 + index;
+            for (int bank = 0; bank < 2; bank++)
+                for (int line = 0; line < lines; line++)
+                    for (int slot = 0; slot < per_bank; slot++) {
+                        // the stream takes the words of bank A and bank B in turn
+                        size_t first = size_t((line * per_bank + slot) * len);
+                        uint16_t seed = uint16_t((code & 1) << 11 | (code >> 1 & 1) << 10 | line);
+                        uint16_t c = seed, last = 0;
+                        for (int w = 0; w < len; w++) {
+                            size_t n = 2 * (first + size_t(w)) + size_t(bank);
+                            last = st.words[n];
+                            uint32_t address = bases[p][index] + uint32_t(line * per_bank * len + slot * len + w);
+                            if (addresses[n] != address)
+                                return fmt("%s word %zu at %u, %u expected", panel_name(p), n, addresses[n], address);
+                            if (st.bytes[2 * n] != st.words[n] >> 8 || st.bytes[2 * n + 1] != (st.words[n] & 255))
+                                return fmt("%s word %zu is not sent high byte first", panel_name(p), n);
+                            if (w < len - 1)
+                                c = crc16_word(c, st.words[n]);
+                        }
+                        if (c != last)
+                            return fmt("%s line %d slot %d bank %d: crc word %04x, %04x expected", panel_name(p), line,
+                                       slot, bank, last, c);
+                    }
+            auto bytes = st.bytes;
+            if (spoil)
+                bytes[100] ^= 0x10;
+            cdb::LimpCheck check = cdb::limp_decode(p, 1, index, bytes);
+            if (!check.ok())
+                return fmt("%s stream decodes with %d crc errors and %d illegal lines", panel_name(p), check.crc_errors,
+                           check.illegal_lines);
+            for (size_t i = 0; i < rgb.size(); i++)
+                if (check.decoded[i].r != st.decoded[i].r || check.decoded[i].g != st.decoded[i].g ||
+                    check.decoded[i].b != st.decoded[i].b)
+                    return fmt("%s decode differs from the stream's picture at pixel %zu", panel_name(p), i);
+            bytes[101] ^= 0x01;
+            if (cdb::limp_decode(p, 1, index, bytes).crc_errors == 0)
+                return fmt("%s a changed stream byte passes the record crc", panel_name(p));
+        }
+    }
+    return "";
+}
 }
 
 int main(int argc, char** argv) {
     bool spoil = argc > 1 && std::strcmp(argv[1], "--spoil") == 0;
     // switch one rule of the commit prediction off, to see its case fail
     if (argc > 2 && std::strcmp(argv[1], "--without") == 0) {
-        const char* names[] = {"verdict", "latched", "reset", "window"};
-        for (int k = 0; k < 4; k++)
+        const char* names[] = {"verdict", "latched", "reset", "window", "limp", "sticky"};
+        for (int k = 0; k < 6; k++)
             if (std::strcmp(argv[2], names[k]) == 0)
                 store_rules &= ~(1u << k);
         if (store_rules == ~0u) {
@@ -715,6 +824,8 @@ int main(int argc, char** argv) {
     run("store prediction latched buffer", store_latched);
     run("store prediction windows", store_window);
     run("store prediction resets", store_resets);
+    run("store prediction limp-home", store_limp);
+    run("limp-home stream format", [&] { return limp_stream_checks(spoil); });
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }

@@ -39,28 +39,41 @@ public:
     }
 
     void read(uint32_t addr, int bytes, Time not_before,
-              std::function<void(const std::vector<uint8_t>&, Time)> done) {
+              std::function<void(const std::vector<uint8_t>&, Time)> done, bool first = false) {
         Transfer t;
         t.out = {0x03, uint8_t(addr >> 16), uint8_t(addr >> 8), uint8_t(addr), 0x00};
         t.read_bytes = bytes;
         t.not_before = not_before;
         t.done = done;
-        queue_.push_back(t);
+        if (first)
+            queue_.push_front(t);
+        else
+            queue_.push_back(t);
+    }
+
+    // ahead of every queued transfer, for an access at a chosen instant
+    void read32_first(uint32_t addr, Time not_before, std::function<void(uint32_t, Time)> done) {
+        read(addr, 4, not_before, [done](const std::vector<uint8_t>& d, Time t) {
+            done(uint32_t(d[0]) << 24 | uint32_t(d[1]) << 16 | uint32_t(d[2]) << 8 | d[3], t);
+        }, true);
     }
 
     bool idle() const { return !active_ && queue_.empty(); }
+    bool busy() const { return active_; }
+    // duration of a transfer of this many bytes, CS# fall to CS# rise
+    Time duration(int bytes) const { return Time(bytes) * 16 * half_ + half_; }
 
     Time next_time() const {
         if (active_)
             return next_;
-        if (queue_.empty())
+        if (queue_.empty() || held)
             return INT64_MAX;
         return std::max(queue_.front().not_before, gap_until_);
     }
 
     void fire(Time t, uint8_t miso) {
         if (!active_) {
-            if (queue_.empty() || t < std::max(queue_.front().not_before, gap_until_))
+            if (held || queue_.empty() || t < std::max(queue_.front().not_before, gap_until_))
                 return;
             current_ = queue_.front();
             queue_.pop_front();
@@ -106,6 +119,7 @@ public:
 
     uint8_t sck = 0, cs_n = 1, mosi = 0;
     long transfers = 0;
+    bool held = false;  // no new transfer starts, the one in progress ends
 
 private:
     uint8_t out_bit(int bit) const {

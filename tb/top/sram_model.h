@@ -42,9 +42,16 @@ public:
     uint16_t peek(uint32_t addr) const { return mem_[addr & mask_]; }
     const std::vector<uint16_t>& memory() const { return mem_; }
 
+    // the forwarded clock in phase with the fpga launch edge, as a device with the other
+    // ODDRX1F order would give: the part then clocks on the falling edge of the pin as the
+    // bench drives it, and an address bit that changes within the hold time is captured
+    // at a random value
+    bool in_phase = false;
+    long address_hold_failures = 0, corrupted_commands = 0;
+
     // after every evaluation
     void observe(Time t, const SramPins& p) {
-        bool rising = p.clk && !last_.clk;
+        bool rising = in_phase ? !p.clk && last_.clk : p.clk && !last_.clk;
         if (p.addr != last_.addr)
             addr_change_ = t;
         if (p.ce_n != last_.ce_n)
@@ -69,7 +76,15 @@ public:
 
         // hold after the previous edge
         if (last_edge_ >= 0 && t < last_edge_ + timing_.hold && t > last_edge_) {
-            if (edge_ce_ && (addr_change_ == t || we_change_ == t))
+            if (in_phase && edge_ce_ && addr_change_ == t) {
+                address_hold_failures++;
+                uint32_t differ = (p.addr ^ last_.addr) & mask_;
+                uint32_t pick = differ & rng_.u32();
+                if (pipe_[0].valid && pick) {
+                    pipe_[0].addr = (pipe_[0].addr & ~pick) | (p.addr & pick & mask_);
+                    corrupted_commands++;
+                }
+            } else if (edge_ce_ && (addr_change_ == t || we_change_ == t))
                 violation(t, "address or WE# changed within the hold time");
             if (ce_change_ == t)
                 violation(t, "CE# changed within the hold time");

@@ -2,6 +2,7 @@
 #include "scenario.h"
 #include "sram_model.h"
 #include "spi_master.h"
+#include "../../model/limp.h"
 
 #include "Vtb_top.h"
 #include "verilated.h"
@@ -32,6 +33,66 @@ struct RegisterMap {
     uint32_t reboot = 0x000018;
     uint32_t status[2] = {0x000100, 0x000200};
     uint32_t reboot_key = 0x52424F54;
+    uint32_t lh_command = 0x000020, lh_crc = 0x000024, lh_status = 0x000028, lh_data = 0x200000;
+};
+
+// cause bits 15 to 8 of LH_STATUS
+const char* limp_causes[8] = {"gap", "repeat", "overrun", "not_free", "short", "crc", "overflow", "sram_reset"};
+
+int limp_cause_bit(const std::string& name) {
+    for (int b = 0; b < 8; b++)
+        if (name == limp_causes[b])
+            return b;
+    return -1;
+}
+
+// what LH_STATUS should read, from the loads and resets that the testbench made
+struct LimpModel {
+    bool loading = false;
+    int load = -1, panel = 0, target = 0;
+    unsigned causes = 0;
+    bool valid[2] = {};
+    int index[2] = {};
+
+    // bits that the model knows: loading, panel, target, causes, valid and valid index
+    void expected(uint32_t& value, uint32_t& mask) const {
+        value = uint32_t(loading) | causes << 8;
+        mask = 0x1 | 0xFF00;
+        if (load >= 0) {
+            value |= uint32_t(panel) << 2 | uint32_t(target) << 3;
+            mask |= 0x4 | 0x8;
+        }
+        for (int p = 0; p < 2; p++) {
+            value |= uint32_t(valid[p]) << (16 + 4 * p);
+            mask |= 1u << (16 + 4 * p);
+            if (valid[p]) {
+                value |= uint32_t(index[p]) << (17 + 4 * p);
+                mask |= 1u << (17 + 4 * p);
+            }
+        }
+    }
+};
+
+// one load of the limp-home sequence
+struct LimpLoad {
+    int line = 0, panel = 0;
+    Time at = -1;
+    bool chained = false;       // starts when the load before it ends
+    int chunk = 256, reads = 1;
+    uint32_t seed = 1;
+    std::string fault = "none", expect;
+    bool sync = false;          // commit right after an output boundary of the panel
+
+    int target = 0, picture = -1;
+    cdb::LimpStream stream;
+    std::vector<std::pair<uint32_t, std::vector<uint8_t>>> transfers;  // offset and bytes
+    size_t next = 0;
+    int fault_transfer = -1;
+    unsigned fault_cause = 0;
+    Time begun = -1, start_done = -1, free_at = -1, data_end = -1, commit_done = -1, end = -1;
+    int polls = 0, reads_checked = 0;
+    bool committed = false, cancelled = false, finished = false;
+    std::string outcome;
 };
 
 // the usercode that synthesis and the pack step take from the same file
@@ -397,6 +458,7 @@ public:
             if (c.keyword == "seed")
                 seed = uint64_t(to_long(c.args[0]));
         rng_ = Rng(seed);
+        seed_ = uint32_t(seed);
 
         // flip-flops and block rams start at zero after configuration, as on the device
         int random_init = 0;
@@ -428,7 +490,10 @@ public:
         if (end == 0)
             end = start + 12 * frame;
         for (int p = 0; p < 2; p++) {
-            source_[p]->start(start + p * 3 * US);
+            // a source started later keeps its link clock low until then
+            Time begin = input_start_[p] == -1 ? start + p * 3 * US : input_start_[p];
+            if (begin >= 0)
+                source_[p]->start(begin);
             judge_from_alignment_[p] = source_[p]->clean_at_fast_training(judge_offsets_[p]);
         }
 
@@ -467,7 +532,8 @@ private:
             std::vector<int> ps = panels(a[0]);
             bool panel_command = k != "run_frames" && k != "seed" && k != "raster" && k != "osc_ppm" && k != "skew" &&
                                  k != "jitter" && k != "icon" && k != "reset" && k != "random_init" &&
-                                 k != "spi_write" && k != "reboot" && k != "usercode_read";
+                                 k != "spi_write" && k != "reboot" && k != "usercode_read" && k != "limp_status" &&
+                                 k != "sram_phase";
             if (panel_command && ps.empty())
                 return setup_error(fmt("line %d: unknown panel '%s'", c.line, a[0].c_str()));
             try {
@@ -596,7 +662,19 @@ private:
                         return setup_error(fmt("line %d: unknown domain '%s'", c.line, a[0].c_str()));
                     Time t = at_us(a[1]);
                     Time length = Time(to_double(a[2]) * 1e6);
-                    actions_.push_back({t, [this, d, t, length] { domain_reset(d, t, length); }});
+                    // an LH_STATUS read in the first control cycle after the reset ends, and
+                    // whether a limp-home load must be running when it asserts
+                    int access = 0;
+                    if (a.size() > 3) {
+                        if (a[3] != "status" || (a.size() > 4 && a[4] != "load" && a[4] != "idle"))
+                            return setup_error(fmt("line %d: reset takes 'status' and then 'load' or 'idle'", c.line));
+                        access = a.size() > 4 ? (a[4] == "load" ? 2 : 3) : 1;
+                    }
+                    actions_.push_back({t, [this, d, t, length, access] {
+                        domain_reset(d, t, length);
+                        if (access)
+                            reset_access(d, t, access);
+                    }});
                     actions_.push_back({t + length, [this, d] { force_ &= uint8_t(~(1u << d)); }});
                 } else if (k == "corrupt") {
                     for (int p : ps) {
@@ -649,6 +727,98 @@ private:
                             });
                         }});
                     }
+                } else if (k == "input") {
+                    for (int p : ps)
+                        input_start_[p] = a[1] == "off" ? -2 : at_us(a[1]);
+                } else if (k == "limp_load") {
+                    if (ps.size() != 1)
+                        return setup_error(fmt("line %d: a limp-home load is for one panel", c.line));
+                    LimpLoad l;
+                    l.line = c.line;
+                    l.panel = ps[0];
+                    l.chained = a[1] == "next";
+                    if (!l.chained)
+                        l.at = at_us(a[1]);
+                    else if (loads_.empty())
+                        return setup_error(fmt("line %d: no load before this one", c.line));
+                    l.seed = uint32_t(loads_.size() + 1 + seed_ * 7);
+                    for (size_t i = 2; i < a.size(); i++) {
+                        auto eq = a[i].find('=');
+                        std::string key = a[i].substr(0, eq), value = eq == std::string::npos ? "" : a[i].substr(eq + 1);
+                        if (key == "chunk")
+                            l.chunk = int(to_long(value));
+                        else if (key == "reads")
+                            l.reads = int(to_long(value));
+                        else if (key == "picture")
+                            l.seed = uint32_t(to_long(value));
+                        else if (key == "fault")
+                            l.fault = value;
+                        else if (key == "expect")
+                            l.expect = value;
+                        else if (key == "sync" && value == "boundary")
+                            l.sync = true;
+                        else
+                            return setup_error(fmt("line %d: unknown limp_load option '%s'", c.line, a[i].c_str()));
+                    }
+                    static const std::set<std::string> faults = {"none", "gap", "repeat", "overrun", "early", "short", "crc"};
+                    if (!faults.count(l.fault))
+                        return setup_error(fmt("line %d: unknown load fault '%s'", c.line, l.fault.c_str()));
+                    if (!l.expect.empty() && l.expect != "ok" && l.expect != "cleared" && l.expect != "abandoned" &&
+                        limp_cause_bit(l.expect) < 0)
+                        return setup_error(fmt("line %d: unknown load outcome '%s'", c.line, l.expect.c_str()));
+                    if (l.chunk < 1 || l.reads < 0)
+                        return setup_error(fmt("line %d: chunk must be positive and reads not negative", c.line));
+                    int index = int(loads_.size());
+                    loads_.push_back(l);
+                    if (!l.chained)
+                        actions_.push_back({l.at, [this, index] { limp_begin(index); }});
+                } else if (k == "sram_phase") {
+                    if (a[0] != "in" && a[0] != "inverted")
+                        return setup_error(fmt("line %d: sram_phase is 'in' or 'inverted'", c.line));
+                    for (int b = 0; b < 2; b++)
+                        sram_[b]->in_phase = a[0] == "in";
+                    for (int p = 0; p < 2; p++)
+                        board_[p]->decoded_unchecked = a[0] == "in";
+                } else if (k == "crc_counters") {
+                    // CL_CRC_RETRY and CL_CRC_FAIL, or the hud copies, against a range each
+                    long range[4];
+                    for (int i = 0; i < 4; i++)
+                        range[i] = to_long(a[2 + i]);
+                    int line = c.line;
+                    for (int p : ps) {
+                        counter_reads_planned_ += 2;
+                        for (int which = 0; which < 2; which++) {
+                            uint32_t address = map_.status[p] + 0x10 + uint32_t(4 * which);
+                            long least = range[2 * which], most = range[2 * which + 1];
+                            actions_.push_back({at_us(a[1]), [this, p, which, address, least, most, line] {
+                                spi_.read32(address, now_, [this, p, which, least, most, line](uint32_t v, Time done) {
+                                    counter_reads_done_++;
+                                    counter_log_.push_back(fmt(" %s_%s %.1f:%u", panel_name(p), which ? "CRC_FAIL" : "CRC_RETRY",
+                                                               done / 1e6, v));
+                                    if (long(v) < least || long(v) > most)
+                                        fail_.fail(fmt("line %d: %s %s read %u at %.1f us, %ld to %ld expected", line,
+                                                       panel_name(p), which ? "CRC_FAIL" : "CRC_RETRY", v, done / 1e6,
+                                                       least, most));
+                                });
+                            }});
+                        }
+                    }
+                } else if (k == "limp_status") {
+                    uint32_t mask = uint32_t(std::stoul(a[1], nullptr, 0));
+                    uint32_t want = uint32_t(std::stoul(a[2], nullptr, 0));
+                    if (want & ~mask)
+                        return setup_error(fmt("line %d: limp_status value outside its mask", c.line));
+                    limp_status_planned_++;
+                    int line = c.line;
+                    actions_.push_back({at_us(a[0]), [this, mask, want, line] {
+                        spi_.read32(map_.lh_status, now_, [this, mask, want, line](uint32_t value, Time done) {
+                            limp_status_done_++;
+                            limp_log_.push_back(fmt(" %.1f:%08x", done / 1e6, value));
+                            if ((value & mask) != want)
+                                fail_.fail(fmt("line %d: LH_STATUS read %08x at %.1f us, %08x expected under mask %08x",
+                                               line, value, done / 1e6, want, mask));
+                        });
+                    }});
                 } else if (k == "require" || k == "commits" || k == "latency") {
                     checks_.push_back(c);
                     if (k == "latency")
@@ -668,6 +838,297 @@ private:
         }
         std::sort(actions_.begin(), actions_.end(), [](const Action& x, const Action& y) { return x.time < y.time; });
         return true;
+    }
+
+
+    // limp-home load: start, poll for free, the stream in transfers of chunk bytes with
+    // status reads between them, LH_CRC and commit, then poll until loading clears
+    void limp_begin(int k) {
+        LimpLoad& l = loads_[size_t(k)];
+        if (active_load_ >= 0 && !loads_[size_t(active_load_)].finished) {
+            LimpLoad& old = loads_[size_t(active_load_)];
+            old.cancelled = true;
+            old.finished = true;
+            old.end = now_;
+            old.outcome = "abandoned";
+            limp_check_outcome(old);
+        }
+        active_load_ = k;
+        l.begun = now_;
+        int p = l.panel;
+        l.target = limp_.valid[p] ? !limp_.index[p] : 0;
+        const Raster& r = raster_[p];
+        Picture picture = make_limp_picture(r, l.seed);
+        std::vector<cdb::Rgb> rgb(picture.pixels.size());
+        for (size_t i = 0; i < rgb.size(); i++)
+            rgb[i] = cdb::Rgb{uint8_t(picture.pixels[i] >> 16), uint8_t(picture.pixels[i] >> 8), uint8_t(picture.pixels[i])};
+        l.stream = cdb::limp_stream(p, TB_CI_RASTER, l.target, rgb);
+        if (l.stream.bytes.empty() || l.stream.decoded.size() != rgb.size()) {
+            fail_.fail(fmt("line %d: the model gives no limp-home stream for %s", l.line, panel_name(p)));
+            limp_finish(k);
+            return;
+        }
+        auto shown = std::make_shared<Picture>();
+        shown->resize(r.ha, r.va);
+        for (size_t i = 0; i < rgb.size(); i++)
+            shown->pixels[i] = uint32_t(l.stream.decoded[i].r) << 16 | uint32_t(l.stream.decoded[i].g) << 8 |
+                               l.stream.decoded[i].b;
+        l.picture = board_[p]->limp_picture(shown);
+
+        // transfers of the stream, with the fault placed half way
+        uint32_t size = uint32_t(l.stream.bytes.size());
+        uint32_t half = size / 2 & ~1u;
+        auto add = [&](uint32_t from, uint32_t to) {
+            for (uint32_t o = from; o < to; o += uint32_t(l.chunk)) {
+                uint32_t e = std::min(to, o + uint32_t(l.chunk));
+                l.transfers.push_back({o, std::vector<uint8_t>(l.stream.bytes.begin() + o, l.stream.bytes.begin() + e)});
+            }
+        };
+        if (l.fault == "gap" || l.fault == "repeat") {
+            add(0, half);
+            l.fault_transfer = int(l.transfers.size());
+            l.fault_cause = l.fault == "gap" ? 1u : 2u;
+            add(l.fault == "gap" ? half + 1 : half - 2, size);
+        } else if (l.fault == "short")
+            add(0, size - 2);
+        else
+            add(0, size);
+        if (l.fault == "overrun") {
+            l.fault_transfer = int(l.transfers.size());
+            l.fault_cause = 4;
+            l.transfers.push_back({size, {0x5A}});
+        }
+        if (l.fault == "early") {
+            l.fault_transfer = 0;
+            l.fault_cause = 8;
+        }
+        // one transfer after the fault shows that the rest is ignored
+        if (l.fault_transfer >= 0 && l.transfers.size() > size_t(l.fault_transfer + 2))
+            l.transfers.resize(size_t(l.fault_transfer + 2));
+        spi_.write32(map_.lh_command, p == HUD ? 0x11 : 0x01, now_, [this, k](const std::vector<uint8_t>&, Time t) {
+            LimpLoad& l = loads_[size_t(k)];
+            if (l.cancelled)
+                return;
+            l.start_done = t;
+            limp_.loading = true;
+            limp_.load = k;
+            limp_.panel = l.panel;
+            limp_.target = l.target;
+            limp_.causes = 0;
+            if (l.fault == "early")
+                limp_send(k);
+            else
+                limp_poll_free(k);
+        });
+    }
+
+    void limp_poll_free(int k) {
+        LimpLoad& l = loads_[size_t(k)];
+        Time not_before = l.polls ? now_ + 4 * US : now_;
+        spi_.read32(map_.lh_status, not_before, [this, k](uint32_t v, Time t) {
+            LimpLoad& l = loads_[size_t(k)];
+            if (l.cancelled)
+                return;
+            l.polls++;
+            limp_check_read(v, t, fmt("line %d, poll for free", l.line));
+            if (!limp_.loading || limp_.load != k) {
+                limp_send(k);
+                return;
+            }
+            if (v >> 1 & 1) {
+                l.free_at = t;
+                limp_send(k);
+                return;
+            }
+            // free comes at the first boundary that releases the target, at most one output frame
+            Time limit = Time(2.2 * raster_[l.panel].frame_period_ps());
+            if (t - l.start_done > limit) {
+                fail_.fail(fmt("line %d: %s target %d not free %.1f us after the start", l.line, panel_name(l.panel),
+                               l.target, (t - l.start_done) / 1e6));
+                l.outcome = "not free";
+                limp_finish(k);
+                return;
+            }
+            limp_poll_free(k);
+        });
+    }
+
+    void limp_send(int k) {
+        LimpLoad& l = loads_[size_t(k)];
+        if (l.next >= l.transfers.size()) {
+            l.data_end = now_;
+            if (l.sync) {
+                Time after = now_;
+                int p = l.panel;
+                waits_.push_back({[this, p, after] { return receiver_[p]->boundary_seen > after; },
+                                  [this, k] { limp_commit(k); }});
+            } else
+                limp_commit(k);
+            return;
+        }
+        auto& tr = l.transfers[l.next];
+        spi_.write(map_.lh_data + tr.first, tr.second, now_, [this, k](const std::vector<uint8_t>&, Time t) {
+            LimpLoad& l = loads_[size_t(k)];
+            if (l.cancelled)
+                return;
+            if (int(l.next) == l.fault_transfer && limp_.loading && limp_.load == k) {
+                limp_.loading = false;
+                limp_.causes = l.fault_cause;
+            }
+            l.next++;
+            // a load failed or cleared by a reset gets one more transfer, which must be ignored
+            if ((!limp_.loading || limp_.load != k) && l.transfers.size() > l.next + 1)
+                l.transfers.resize(l.next + 1);
+            if (l.reads && l.next % size_t(l.reads) == 0 && l.next < l.transfers.size())
+                spi_.read32(map_.lh_status, now_, [this, k](uint32_t v, Time t) {
+                    LimpLoad& l = loads_[size_t(k)];
+                    if (l.cancelled)
+                        return;
+                    limp_check_read(v, t, fmt("line %d, read after %zu transfers", l.line, l.next));
+                    l.reads_checked++;
+                    if (limp_.loading && limp_.load == k && !(v >> 1 & 1) && limp_read_checked(t))
+                        fail_.fail(fmt("line %d: LH_STATUS %08x at %.1f us, free low during the load", l.line, v, t / 1e6));
+                    limp_send(k);
+                });
+            else
+                limp_send(k);
+            (void)t;
+        });
+    }
+
+    void limp_commit(int k) {
+        LimpLoad& l = loads_[size_t(k)];
+        uint32_t crc = l.stream.crc32 ^ (l.fault == "crc" ? 0x00010000u : 0u);
+        spi_.write32(map_.lh_crc, crc, now_);
+        spi_.write32(map_.lh_command, 0x02, now_, [this, k](const std::vector<uint8_t>&, Time t) {
+            LimpLoad& l = loads_[size_t(k)];
+            if (l.cancelled)
+                return;
+            l.commit_done = t;
+            if (limp_.loading && limp_.load == k) {
+                limp_.loading = false;
+                if (l.fault == "short")
+                    limp_.causes = 16;
+                else if (l.fault == "crc")
+                    limp_.causes = 32;
+                else {
+                    limp_.valid[l.panel] = true;
+                    limp_.index[l.panel] = l.target;
+                    l.committed = true;
+                    board_[l.panel]->limp_commit(t, t + LIMP_COMMIT_TIME, l.picture);
+                }
+            }
+            limp_poll_done(k);
+        });
+    }
+
+    void limp_poll_done(int k) {
+        LimpLoad& l = loads_[size_t(k)];
+        spi_.read32(map_.lh_status, now_, [this, k](uint32_t v, Time t) {
+            LimpLoad& l = loads_[size_t(k)];
+            if (l.cancelled)
+                return;
+            l.polls++;
+            // the snapshot is taken when the first data byte is fetched, 8 us before the end
+            Time snapshot = t - 8 * US;
+            if ((v & 0x11) && snapshot < l.commit_done + LIMP_COMMIT_TIME) {
+                limp_poll_done(k);
+                return;
+            }
+            if ((v & 0x11) && limp_read_checked(t))
+                fail_.fail(fmt("line %d: LH_STATUS %08x at %.1f us, loading or committing %.1f us after the commit",
+                               l.line, v, t / 1e6, (snapshot - l.commit_done) / 1e6));
+            limp_check_read(v, t, fmt("line %d, after the commit", l.line));
+            l.outcome = limp_.causes ? limp_causes[__builtin_ctz(limp_.causes)] : l.committed ? "ok" : "cleared";
+            if (l.committed)
+                limp_check_sram(l);
+            l.end = t;
+            limp_check_outcome(l);
+            limp_finish(k);
+        });
+    }
+
+    void limp_finish(int k) {
+        LimpLoad& l = loads_[size_t(k)];
+        l.finished = true;
+        if (active_load_ == k)
+            active_load_ = -1;
+        if (size_t(k + 1) < loads_.size() && loads_[size_t(k + 1)].chained)
+            limp_begin(k + 1);
+    }
+
+    void limp_check_outcome(const LimpLoad& l) {
+        std::string want = l.expect.empty() ? (l.fault == "none" ? "ok" : l.fault == "early" ? "not_free" : l.fault) : l.expect;
+        if (l.outcome != want)
+            fail_.fail(fmt("line %d: the %s load ended %s, %s expected", l.line, panel_name(l.panel), l.outcome.c_str(),
+                           want.c_str()));
+    }
+
+    // a read that overlaps a control or sram reset may see either side of it
+    bool limp_read_checked(Time done) const {
+        Time from = done - spi_.duration(9);
+        for (auto& r : limp_resets_)
+            if (from < r.second && done > r.first)
+                return false;
+        return true;
+    }
+
+    void limp_check_read(uint32_t v, Time t, const std::string& what) {
+        uint32_t want, mask;
+        limp_.expected(want, mask);
+        limp_reads_++;
+        if (limp_log_.size() < 60)
+            limp_log_.push_back(fmt(" %.1f:%08x", t / 1e6, v));
+        if (!limp_read_checked(t)) {
+            limp_unchecked_++;
+            return;
+        }
+        if ((v & mask) != want)
+            fail_.fail(fmt("%s: LH_STATUS %08x at %.1f us, %08x expected under mask %08x", what.c_str(), v, t / 1e6, want,
+                           mask));
+    }
+
+    // every word of a committed load is in its buffer at the SRAM model
+    void limp_check_sram(const LimpLoad& l) {
+        int wrong = 0;
+        for (size_t n = 0; n < l.stream.words.size(); n++) {
+            cdb::LimpAddress at = cdb::limp_word_address(l.stream.geometry, l.target, n);
+            uint16_t seen = sram_[at.bank & 1]->peek(at.address);
+            if (seen != l.stream.words[n] && wrong++ < 3)
+                fail_.fail(fmt("line %d: %s limp-home word %zu at SRAM %c %u is %04x after the commit, %04x loaded", l.line,
+                               panel_name(l.panel), n, 'A' + (at.bank & 1), at.address, seen, l.stream.words[n]));
+        }
+        if (wrong > 3)
+            fail_.fail(fmt("line %d: %d limp-home words wrong in the SRAM after the commit", l.line, wrong));
+    }
+
+    // the access after a domain reset is a status read, which waits for the release
+    void reset_access(int d, Time t, int access) {
+        if (access == 2 && !limp_.loading)
+            fail_.fail(fmt("%s reset at %.1f us: no limp-home load is running", domain_names[d], t / 1e6));
+        if (access == 3 && limp_.loading)
+            fail_.fail(fmt("%s reset at %.1f us: a limp-home load is running", domain_names[d], t / 1e6));
+        spi_.held = true;
+        status_access_ |= uint8_t(1u << d);
+    }
+
+    void status_access(int d, Time t) {
+        if (spi_.busy())
+            fail_.fail(fmt("%s reset ended at %.1f us during an SPI transfer, so the first-cycle access cannot start",
+                           domain_names[d], t / 1e6));
+        spi_.held = false;
+        Time released = t;
+        spi_.read32_first(map_.lh_status, now_, [this, d, released](uint32_t v, Time done) {
+            Time cs = done - spi_.duration(9);
+            access_log_.push_back(fmt(" %s %.3f:%08x", domain_names[d], cs / 1e6, v));
+            if (cs - released > 40 * NS)
+                fail_.fail(fmt("status read after the %s reset: CS# fell %.0f ns after the release", domain_names[d],
+                               double(cs - released) / 1e3));
+            limp_check_read(v, done, fmt("first cycle after the %s reset", domain_names[d]));
+            // every field at its reset value, bits 19 and 23 show the latch
+            if (d == D_CTRL && (v & ~0x00880000u))
+                fail_.fail(fmt("LH_STATUS %08x after the control reset, zero apart from bits 19 and 23 expected", v));
+        });
     }
 
     void icon_command(int icon, int rows, int pattern, Time start) {
@@ -948,6 +1409,37 @@ private:
         }
         uint8_t resets = d.domain_reset;
         uint8_t ended = uint8_t(reset_q_ & ~resets);
+        uint8_t started = uint8_t(resets & ~reset_q_);
+        // a control reset returns every limp-home field to its reset value, and an
+        // sram reset fails a running load
+        if (started >> D_CTRL & 1) {
+            limp_ = LimpModel{};
+            limp_resets_.push_back({t, INT64_MAX});
+        }
+        if (started >> D_SRAM & 1) {
+            if (limp_.loading) {
+                limp_.loading = false;
+                limp_.causes = 0x80;
+            }
+            limp_resets_.push_back({t, INT64_MAX});
+        }
+        for (int k : {D_CTRL, D_SRAM})
+            if (ended >> k & 1)
+                for (auto& r : limp_resets_)
+                    if (r.second == INT64_MAX)
+                        r.second = t;
+        for (int k = 0; k < DOMAINS; k++)
+            if ((ended >> k & 1) && (status_access_ >> k & 1) && !(force_ >> k & 1)) {
+                status_access_ &= uint8_t(~(1u << k));
+                status_access(k, t);
+            }
+        for (size_t w = 0; w < waits_.size();)
+            if (waits_[w].first()) {
+                auto then = waits_[w].second;
+                waits_.erase(waits_.begin() + long(w));
+                then();
+            } else
+                w++;
         // every codec or sram reset edge, power-up included, goes to the commit prediction
         for (int d : {D_CODEC, D_SRAM})
             if ((resets ^ reset_q_) >> d & 1)
@@ -1084,9 +1576,24 @@ private:
         for (int p = 0; p < 2; p++)
             for (auto& e : receiver_[p]->stream_errors)
                 fail_.fail(fmt("%s output: %s", panel_name(p), e.c_str()));
+        // with the clock in phase the bus checks are reported, and the line crcs must find it
         for (int b = 0; b < 2; b++)
             for (auto& m : sram_[b]->messages)
-                fail_.fail(m);
+                if (sram_[b]->in_phase)
+                    std::printf("  %s\n", m.c_str());
+                else
+                    fail_.fail(m);
+        if (counter_reads_done_ != counter_reads_planned_)
+            fail_.fail(fmt("%d of %d CRC counter reads completed", counter_reads_done_, counter_reads_planned_));
+
+        for (auto& l : loads_)
+            if (!l.finished)
+                fail_.fail(fmt("line %d: the %s limp-home load did not end by the end of the run", l.line,
+                               panel_name(l.panel)));
+        if (limp_status_done_ != limp_status_planned_)
+            fail_.fail(fmt("%d of %d limp_status reads completed", limp_status_done_, limp_status_planned_));
+        if (status_access_)
+            fail_.fail("a reset with a status access did not end by the end of the run");
 
         // PROGRAMN released up to the second key, then held low to the end
         if (int(usercode_log_.size()) != usercode_planned_)
@@ -1128,6 +1635,8 @@ private:
                     count = sb.hold_frames;
                 else if (what == "black")
                     count = sb.black_frames;
+                else if (what == "limp")
+                    count = sb.limp_frames;
                 else if (what == "concealed")
                     count = sb.concealed_frames;
                 else if (what == "checked")
@@ -1181,11 +1690,32 @@ private:
             std::printf("  %s\n", l.c_str());
         for (int p = 0; p < 2; p++) {
             Scoreboard& sb = *board_[p];
-            std::printf("  %s: %zu input frames, %d output frames checked (%d live, %d hold, %d black), %d concealed, %zu commits\n",
-                        panel_name(p), source_[p]->sent.size(), sb.frames_checked, sb.live_frames, sb.hold_frames,
-                        sb.black_frames, sb.concealed_frames, commits_[p].size());
+            std::printf("  %s: %zu input frames, %d output frames checked (%d live, %d hold, %d black, %d limp-home), "
+                        "%d concealed, %zu commits\n", panel_name(p), source_[p]->sent.size(), sb.frames_checked,
+                        sb.live_frames, sb.hold_frames, sb.black_frames, sb.limp_frames, sb.concealed_frames,
+                        commits_[p].size());
             std::printf("  %s modes %s, %d lines fell back to decoded mid-line, %d black lines at a store reset\n",
                         panel_name(p), sb.mode_string().c_str(), sb.spliced_lines, sb.blanked_lines);
+            if (sb.limp_frames) {
+                // runs of the picture shown in hold, from the first output frame of each run
+                std::string runs;
+                auto kind = [&](size_t k) {
+                    int f = sb.shown[k];
+                    return StorePrediction::is_limp(f) || f == -1 ? f : f >= 0 ? 0 : -2;
+                };
+                for (size_t k = 0; k < sb.shown.size(); k++) {
+                    int f = kind(k);
+                    if (k && f == kind(k - 1))
+                        continue;
+                    size_t n = k;
+                    while (n < sb.shown.size() && kind(n) == f)
+                        n++;
+                    std::string what = StorePrediction::is_limp(f) ? fmt("limp-home %d", StorePrediction::LIMP_FRAME - f)
+                                       : f == -1 ? std::string("black") : f == 0 ? std::string("input") : std::string("other");
+                    runs += fmt(" %s from %zu (%zu)", what.c_str(), k, n - k);
+                }
+                std::printf("  %s pictures by output frame:%s\n", panel_name(p), runs.c_str());
+            }
             std::printf("  %s %d compositor overruns, %d lines matched a render cut short, %d lines sent just before a "
                         "link failure shown live\n", panel_name(p), overruns_[p], sb.truncated_lines, sb.borderline_lines);
             std::printf("  %s lane skews in bits%s\n", panel_name(p), source_[p]->skews().c_str());
@@ -1256,6 +1786,29 @@ private:
             if (receiver_[p]->clock_errors())
                 std::printf("  %s output clock lane errors %d\n", panel_name(p), receiver_[p]->clock_errors());
         }
+        for (auto& l : loads_)
+            std::printf("  limp-home load of line %d: %s target %d, %zu bytes in %zu transfers, fault %s, start %.1f, "
+                        "free %.1f, data end %.1f, commit %.1f, end %.1f us, %d polls, %s\n", l.line, panel_name(l.panel),
+                        l.target, l.stream.bytes.size(), l.transfers.size(), l.fault.c_str(), l.start_done / 1e6,
+                        l.free_at / 1e6, l.data_end / 1e6, l.commit_done / 1e6, l.end / 1e6, l.polls,
+                        l.outcome.empty() ? "no outcome" : l.outcome.c_str());
+        if (limp_reads_ || limp_status_planned_)
+            std::printf("  LH_STATUS reads %d, %d not checked across a reset (us:value)%s\n", limp_reads_, limp_unchecked_,
+                        std::accumulate(limp_log_.begin(), limp_log_.end(), std::string()).c_str());
+        if (!counter_log_.empty())
+            std::printf("  line CRC counters read (us:value)%s\n",
+                        std::accumulate(counter_log_.begin(), counter_log_.end(), std::string()).c_str());
+        for (int b = 0; b < 2; b++)
+            if (sram_[b]->in_phase)
+                std::printf("  SRAM %c clocked in phase: %ld address hold failures, %ld commands at a corrupted address\n",
+                            'A' + b, sram_[b]->address_hold_failures, sram_[b]->corrupted_commands);
+        for (int p = 0; p < 2; p++)
+            if (board_[p]->unchecked_frames)
+                std::printf("  %s: %d output frames with decoded lines not compared\n", panel_name(p),
+                            board_[p]->unchecked_frames);
+        if (!access_log_.empty())
+            std::printf("  LH_STATUS reads in the first cycle after a reset (domain us:value)%s\n",
+                        std::accumulate(access_log_.begin(), access_log_.end(), std::string()).c_str());
         if (status_planned_)
             std::printf("  status reads (panel us:value)%s\n",
                         std::accumulate(status_log_.begin(), status_log_.end(), std::string()).c_str());
@@ -1338,6 +1891,18 @@ private:
     std::vector<std::string> status_log_;
     TrainingChecks training_;
     int frame_seen_[2] = {-1, -1};
+    uint32_t seed_ = 1;
+    Time input_start_[2] = {-1, -1};  // -1 at the usual time, -2 never
+    static constexpr Time LIMP_COMMIT_TIME = 20 * US;
+    LimpModel limp_;
+    std::vector<LimpLoad> loads_;
+    int active_load_ = -1;
+    std::vector<std::pair<Time, Time>> limp_resets_;
+    std::vector<std::pair<std::function<bool()>, std::function<void()>>> waits_;
+    uint8_t status_access_ = 0;
+    int limp_status_planned_ = 0, limp_status_done_ = 0, limp_reads_ = 0, limp_unchecked_ = 0;
+    std::vector<std::string> limp_log_, access_log_, counter_log_;
+    int counter_reads_planned_ = 0, counter_reads_done_ = 0;
     std::chrono::steady_clock::time_point heartbeat_ = std::chrono::steady_clock::now();
 };
 

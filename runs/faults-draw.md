@@ -1,0 +1,83 @@
+# Planted-fault draw for the limp-home frame
+
+Rows 1 and 2 of the planted-fault table are equivalent and stay listed, and no
+row had been drawn in place of either, so the table had five active rows. Its
+last full run was on the RTL of a3e137d, before the limp-home frame. Four rows
+were drawn and written into tests/faults.tsv before any of them ran: two in
+place of rows 1 and 2 from every RTL file, and two from the lines that the
+limp-home frame adds to the control and memory units. make faults is now a
+release target.
+
+## Draw
+
+The draw gained two restrictions. `--files` keeps only the named files, and
+`--added-since REV` keeps only the lines of those files that differ from
+revision REV, which for the limp-home rows is release 1.0 (bcc8a1c). The note
+of each drawn row records its seed and its restriction. The seeds were fixed
+before the first draw.
+
+```
+python3 scripts/plant_faults.py --draw 1 --seed 2 --note "in place of row 1, which is equivalent"
+python3 scripts/plant_faults.py --draw 1 --seed 3 --note "in place of row 2, which is equivalent"
+python3 scripts/plant_faults.py --draw 1 --seed 4 --note "limp-home logic" --added-since bcc8a1c \
+    --files rtl/ctrl/limp_loader.v,rtl/ctrl/supervisor.v,rtl/ctrl/panel_monitor.v
+python3 scripts/plant_faults.py --draw 1 --seed 5 --note "limp-home logic" --added-since bcc8a1c \
+    --files rtl/mem/mem_sram.v,rtl/mem/mem_bank.v,rtl/mem/mem_frame_store.v
+```
+
+| Row | Line | Operator | Checks |
+|---|---|---|---|
+| 8 | rtl/mem/codec_core.v, `reset_sync u_codec_rx_cl` with `.rst_in(rst_codec \| rst_rx_cl)` | drop_reset_term | make unit-mem, make tb |
+| 9 | rtl/mem/mem_pulse_merge.v, `owed <= 4'd0;` | constant_plus_one | make unit-mem, make tb |
+| 10 | rtl/ctrl/limp_loader.v, `count <= count + 21'd1;` | constant_plus_one | make unit-ctrl, make tb |
+| 11 | rtl/mem/mem_frame_store.v, `wire latch_frame = latch_valid && !latch_code[1];` | and_or | make unit-mem, make tb |
+
+## Run of the new rows
+
+The new rows ran once on a copy of the working tree with the limp-home RTL,
+taken before the draw and unchanged by it, on three cores. The table and the
+script of that copy are exactly those of ef5a673, which was committed after
+the run had started.
+
+```
+python3 scripts/plant_faults.py --apply --only 8,9,10,11 --table tests/faults.tsv --work build/faults/run --timeout 3600
+```
+
+Every check passed on the unchanged copy: make tb 7 passed (530 s), unit-ctrl
+338 passed (117 s), unit-mem 129 passed (271 s).
+
+| Row | unit check | make tb | Verdict |
+|---|---|---|---|
+| 8 | unit-mem 129 passed, 0 failed | 7 passed, 0 failed | missed |
+| 9 | unit-mem 123 passed, 6 failed | 7 passed, 0 failed | caught by unit-mem |
+| 10 | unit-ctrl 325 passed, 13 failed | 7 passed, 0 failed | caught by unit-ctrl |
+| 11 | unit-mem, frame store 27 passed, 6 failed | 7 passed, 0 failed | caught by unit-mem |
+
+```
+8    MISSED          drop_reset_term      rtl/mem/codec_core.v rtl/mem/codec_core.v:127
+9    CAUGHT          constant_plus_one    rtl/mem/mem_pulse_merge.v rtl/mem/mem_pulse_merge.v:54 by make unit-mem (exit 2, 266 s)
+10   CAUGHT          constant_plus_one    rtl/ctrl/limp_loader.v rtl/ctrl/limp_loader.v:206 by make unit-ctrl (exit 2, 117 s)
+11   CAUGHT          and_or               rtl/mem/mem_frame_store.v rtl/mem/mem_frame_store.v:115 by make unit-mem (exit 2, 324 s)
+error: no fault in the constraints or flow settings
+error: fault 8 was not caught (build/faults/run/8/checks.log)
+3 caught, 1 not caught
+```
+
+The error on the constraints and flow is expected of a run restricted to
+these rows. Every failure above is a test verdict, and no check timed out. Row 9 failed
+the pulse merge cases of the codec core bench, for example "owed events are
+dropped at the reset, a new one is sent". Row 10 failed the loader cases,
+beginning with "every word to its bank with its first flag, panel and target"
+and "crc mismatch fails the commit". Row 11 failed six frame store cases, from
+"take in the first cycle after reset is accepted" to "first take after the
+sram reset opens buffer 0", because an empty latch then counts as a latched frame
+buffer 0, so the first frame after a reset opens buffer 1.
+
+Row 8 stops a codec reset alone from reaching the cluster receive side of the
+verdict crossing, so a verdict in flight at a codec reset is not cleared on
+that side. Neither unit-mem nor the CI scenarios fail with it. The
+domain_resets scenario of the full list was not run on it. The row stays in
+the table as a miss and is not shown to be equivalent.
+
+The CI scenario list of that copy held no limp-home scenario, so make tb could
+not see rows 10 and 11, and none of the new rows was caught by make tb.
