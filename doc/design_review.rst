@@ -477,3 +477,114 @@ run of a3e137d and change checks only.
        A scratch copy that moves lane 2 of the HUD 0.7 ns further after
        training lost alignment and failed the check
        (runs/rx-training-closure.md).
+
+Findings on the release 1.1 revision
+------------------------------------
+
+The limp-home revision of the plan was checked in the same way before its
+RTL, and its three faults (LH-01 to LH-03) were fixed in the plan. LH-04 and
+LH-05 were found while the limp-home RTL was built, LH-04 by the Murphi model
+of the limp-home ownership and LH-05 by reading the RTL against its chapters,
+and both were fixed in the RTL before the top-level scenarios ran. U-08 to
+U-10 were found by reading release 1.0 (bcc8a1c). No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - LH-01
+     - medium
+     - With one limp-home buffer, a reload while the frame is shown cleared
+       its valid flag, so the panel was black for the whole load (2.78 s
+       cluster, 1.23 s HUD), and a reload that then failed left the old
+       picture partly overwritten and the panel black.
+     - Two limp-home buffers per panel, with buffer codes 2 and 3 in a
+       two-bit code of the line CRC seed. A load writes the buffer that is
+       not valid, and the commit swaps them.
+     - Control unit test (reload into buffer 1 beside a latched buffer 0, the
+       swap at the commit, an overrun that keeps buffer 1). Murphi model
+       mutant start-targets-valid. Top-level scenarios limp_reload and
+       limp_causes (release list).
+   * - LH-02
+     - low
+     - A short loss of lock of the upper-right PLL during good live video
+       reset the SRAM domain, discarded the last good frame and left the
+       limp-home valid flag set, so the next boundary showed the limp-home
+       frame for a frame or two although good frames had arrived since
+       power-up.
+     - A sticky committed-since-power-up bit per panel, set by the first
+       commit and cleared only by a control reset, gates the limp-home level
+       at the latch, so after a commit an SRAM reset gives black.
+     - Top-level scenarios limp_sram_black and limp_powerup (release list).
+       Murphi model mutants latch-ignores-committed and
+       sram-reset-clears-committed.
+   * - LH-03
+     - low
+     - A control reset was listed as a load failure with a cause bit, but the
+       control reset clears every control register, the cause bit included,
+       so that cause could never be read.
+     - A control reset returns the loader to idle with every limp-home field
+       at its reset value, which the controller reads as no frame valid and
+       no load running.
+     - Control unit test (a control reset in a load, LH_STATUS read in the
+       first cycle after it reads zero). Top-level scenario limp_resets
+       (release list).
+   * - LH-04
+     - medium
+     - The first RTL set the committed-since-power-up bit in the control
+       clock from the commit pulse of the frame store. The pulse crossing
+       drops a pulse while it sees the source reset, so an SRAM reset in the
+       first control clocks after the first commit since power-up lost the
+       bit, and the limp-home frame came back after a good frame until the
+       next commit (Murphi trace: load and commit, good commit, SRAM reset,
+       boundary latches the limp-home buffer).
+     - The bit is kept in the SRAM clock beside the latch, set by the frame
+       store's commit, cleared only by the control reset synchronized into
+       the SRAM clock, and it gates the limp-home level there. LH_STATUS
+       shows a synchronized copy.
+     - Murphi model of the limp-home ownership (make model), its mutants
+       sram-reset-clears-committed and latch-gate-from-status.
+   * - LH-05
+     - low
+     - The latch report crosses to the control clock as two bits, each
+       synchronized alone. A boundary that changes both (a good commit that
+       takes the latch from a limp-home buffer to a stored frame) could show
+       the pair torn for one control clock, drop free for that clock and fail
+       a data byte of a running load as not free.
+     - Free holds from its first setting until the load ends, because the
+       target is not valid and no boundary can latch it again.
+     - Control unit test (a torn report pair after free leaves free set).
+   * - U-08
+     - medium
+     - Rows 1 and 2 of the planted-fault table were marked equivalent and no
+       row was drawn in place of either, so five rows were active, and the
+       whole table was in no release target and last ran on the RTL of
+       a3e137d.
+     - Two rows drawn in their place from every RTL file and two from the
+       limp-home lines (rows 8 to 11, a draw restricted to the lines added
+       since bcc8a1c), and make faults is a release target.
+     - make faults (release list); the first run of rows 8 to 11
+       (runs/faults-draw.md).
+   * - U-09
+     - medium
+     - make ooc-mem ran one seed and passed with 0.6% to spare, a run of seed
+       2 missed at 170.62 MHz on a write FIFO output stage, and clk_sram kept
+       6.1% on the device, where the loader adds a client to the arbiter.
+     - The write FIFO output stage takes the DP16KD output register, and its
+       fetch pointer is loaded from a precomputed increment. make ooc-mem runs
+       four seeds and reports all four.
+     - make ooc-mem, four seeds pass at 186.92 to 202.96 MHz against 175
+       (runs/ooc-mem-outreg.md). make pnr-seeds (release list).
+   * - U-10
+     - low
+     - Nothing in the design was known to detect an in-phase forwarded SRAM
+       clock, which fails address hold by 0.60 ns.
+     - A hold failure on the address corrupts stored lines, which the
+       readback line CRCs count in the retry and fail counters.
+     - Top-level scenario sram_phase (release list), with the SRAM model's
+       clock phase reversed and the counters read over SPI.

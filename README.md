@@ -5,7 +5,11 @@ passes the SoC's 7:1 LVDS video to a 1920 x 720 cluster panel and a 1280 x 480
 head-up display with at most four lines of latency, draws up to 32 safety
 telltales per panel over both, compresses every frame to 8 bits per pixel into
 two external SRAMs, and shows each panel's decoded last good frame when the
-video fails. All RTL is Verilog.
+video fails. Release 1.1 adds a limp-home frame per panel, loaded over SPI by
+the safety controller into spare SRAM and shown in hold while no good frame
+has arrived since power-up. Release 1.0 (bcc8a1c) stays the golden image in
+the configuration flash, and this tree builds the field update image. All
+RTL is Verilog.
 
 The design is described as a reference manual in doc/:
 
@@ -40,18 +44,59 @@ Runs outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make model` | Murphi model of the frame store protocol and its broken-rule mutants (needs the Debian package rumur) |
+| `make model` | Murphi models of the frame store protocol and of the limp-home buffer ownership, and their broken-rule mutants (needs the Debian package rumur) |
+| `make unit-size` | per-unit synthesis of the tree and of bcc8a1c (from the history), failing when a unit of the slicing table grows by more than a tenth in LUT4s or block RAMs |
+| `make limp-bench` | the load path of the control and memory units at full size: both panels' limp-home frames loaded over SPI at 4 MHz, committed, fetched and read back (about 10 minutes) |
+| `make faults` | the whole planted-fault table, each row against every check of its row (about two hours) |
+| `make golden` | rebuilds the golden image of release 1.0 from bcc8a1c with that tree's own flow and settings and compares its digest with the release image (about 30 minutes, needs the history) |
 | `make quality` | codec quality, line budgets and decode deadlines on the rendered frames |
 | `make pnr`, `make pnr-seeds` | full place and route on the committed seed, and on four seeds |
 | `make tb-full-raster` | the top-level testbench on full-size rasters: start-up, a CRC fault with return, a clock loss (three to seven hours) |
 | `make tb-wide` | the telltale_row scenario on full-width lines (about 20 minutes) |
 | `make formal-compositor` | equivalence proof of the compositor's early line-buffer read against the compositor before it (SymbiYosys, about 140 s, needs the history of the repository) |
-| `make -k -j14 release` | `make test` and every release target: pnr-seeds, tb-full-raster, tb-wide and formal-compositor from above, the full scenario list, out-of-context timing of the codec and memory units, the receiver's budget benches, training seeds and pin tests, the telltale netlist bench, the output unit on full rasters, the four-state start-up check, netlist simulation, coverage and full-rate measurements. make model and make quality are not on the list |
+| `make -k -j14 release` | `make test` and every release target: pnr-seeds, tb-full-raster, tb-wide, formal-compositor, unit-size, limp-bench and faults from above, the full scenario list, out-of-context timing of the codec and memory units, the receiver's budget benches, training seeds and pin tests, the telltale netlist bench, the output unit on full rasters, the four-state start-up check, netlist simulation, coverage and full-rate measurements. make model and make quality are not on the list |
 
 ## Status
 
 Figures below name their run record in runs/ and the tree that made them. The
 README was last brought up to date at the commit that changes it.
+
+### Release 1.1
+
+Release 1.1 adds the limp-home frame (Specification chapter, Hold picture;
+Control interface chapter, Limp-home frame) and ships as the field update
+image, USERCODE 0x43440101, beside the golden image of release 1.0. It is
+not cut yet: its release run from one clean checkout has not completed
+(known issue 31). The figures below come from the runs named, on the trees
+named.
+
+| Check | Result |
+|---|---|
+| per-unit growth against bcc8a1c (make unit-size) | pass on the tree of 2394f10's RTL before the committed-bit move: every unit within a tenth; supervisor +163 LUT4 (+6.6%) of its 2,477, SRAM unit +265 (+4.3%) of 6,151, no block RAM added (runs/unit-size-bcc8a1c.md for the reference) |
+| limp-home scenarios on the CI rasters | 12 of 12 pass at 5b65bc7, limp_ci in CI (runs/tb-limp-home.md) |
+| load path at full size (make limp-bench) | pass: HUD 616,320 bytes in 1,232.96 ms and cluster 1,388,160 bytes in 2,776.97 ms of SPI at 4 MHz, committed, every line fetched with no CRC retry, both regions read back word for word; on the RTL before 2394f10's commit (runs/limp-bench.md) |
+| load time, both panels | 4.013 s at the 4 MHz SCK limit with 4,096-byte transactions, 2.779 s cluster and 1.234 s HUD (Control interface chapter, Load time) |
+| Murphi models (make model) | frame store 1,834,772 states, limp-home ownership 186,670 states, both pass, every one of 5 and 12 mutants fails (runs/murphi-limp-home.md) |
+| control and memory unit tests | unit-ctrl 339 passed at b7786fa, unit-mem 134 passed at 35b6452 |
+| host command and test pictures (make unit-limp) | 16 streams pass; warning screen 47.60 dB (cluster) and 45.41 dB (HUD), noise 12.29 and 12.82 dB, every line within budget (runs/limp-stream.md) |
+| out-of-context memory timing (make ooc-mem) | four seeds pass, clk_sram 186.92 to 202.96 MHz against 175 (runs/ooc-mem-outreg.md) |
+| four seeds of place and route | all four meet every clock and hold at 5b65bc7, clk_sram 143.39 to 155.59 MHz, clk_codec 95.68 to 108.24 MHz (runs/pnr-5b65bc7.md) |
+| update pack | every seed's bitstream passes the update check at 5b65bc7; the golden pack fails it on USERCODE and boot address, the plain pack on USERCODE, SPI mode and clock (runs/pack-update.md) |
+| pins, clocks, PLLs, constraints | unchanged from bcc8a1c: `git diff bcc8a1c -- constraints rtl/top/clock_reset.v rtl/top/eclk_start.v flow` shows only the new flow/unit_size.tcl, and bridge_top has the same ports |
+| planted faults | rows 8 to 11 drawn; rows 9, 10 and 11 caught on the limp-home RTL, row 8 caught by a unit-mem check added after (runs/faults-draw.md); make faults not run on the final tree |
+
+Rebuilding the golden image: the golden image at flash address 0 is the
+release 1.0 image of bcc8a1c and is never built from this tree, which packs
+the update image. `make golden` extracts bcc8a1c with git archive into
+`$(BUILD)/golden/tree`, runs that tree's own `make pnr` with its own flow,
+seed 1 and pack settings (boot address 0x200000, dual SPI, 38.8 MHz, USERCODE
+0x43440100, compression), checks the result with the golden pack check and
+compares its SHA-256 with the release image's
+(69931b58ec9d7e32bb384066847b39aad92c658dd514cbd16d8ae89cfba4a596). It took
+31 minutes on two cores and matched byte for byte (runs/pack-update.md). The
+digest matches only with the release run's tools (Yosys 0.69, nextpnr-ecp5
+0.11.1, ecppack 1.4-12-ge821bcb), and the target needs the history of
+bcc8a1c, so a shallow clone cannot run it.
 
 ### Release 1.0
 
@@ -289,30 +334,30 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     dec_slice.640 at 139.16 MHz against 140; clk_sram at 169.26 MHz against
     175 on the CRC event merge). The decoder's pixel step now forms both
     outcomes ahead, the ring-load tests are registered and the header parse
-    is flat (runs/ooc-codec-closure.md, Candidate change after the release);
-    the memory unit registers the merge's send, the writers' FIFO flags and
-    the encoders' idle flags (runs/ooc-mem.md, runs/pnr-fifo-empty.md). The
-    least margin in make ooc-codec is dec_slice.480 seed 2 at 147.82 MHz, 5.6%
-    above its 140 MHz. make ooc-mem runs seed 1 only, which passes at 176.12
-    MHz with 0.6% to spare. Side runs before the commit, whose seed 1 gave
-    the same figures as the release run, passed seed 3 at 182.65 MHz and
-    missed seed 2 at 170.62 MHz on a write FIFO's output stage, which the
-    change does not touch (runs/ooc-mem.md); seed 4 was not run, and the
-    DP16KD output register, which would take the RAM's 4.26 ns
-    clock-to-output off that path, is not used. The wrapper leaves out the
-    PHYs and the codec-clock logic of mem_panel_codec, and its port registers
-    are placed freely. On the device clk_sram meets 131.01 MHz on every seed.
-12. On the device all four seeds of bcc8a1c meet every clock and hold, with
-    less margin than seed 1 of a3e137d: clk_codec 9.8 to 15.4% (seed 1 of
-    a3e137d: 22.4%) and clk_sram 6.1 to 14.0% (11.6%). The clk_codec limit
-    of every seed is a decoder's ring-load `waiting` flag, 9.26 to 9.73 ns
-    with 6.6 to 7.3 ns of routing, and the clk_sram limit the Gray-to-binary
-    conversion behind a write FIFO's pointer synchronizer
-    (runs/pnr-release-bcc8a1c.md). Seed 3 of a3e137d had missed clk_codec at
-    90.56 MHz on a path from a write FIFO's pointer through the writer's
-    room compares and the panel's combinational emptiness OR, across the
-    die and back, which the registered flags of bcc8a1c remove
-    (runs/pnr-fifo-empty.md, runs/pnr-candidates.md).
+    is flat (runs/ooc-codec-closure.md); the memory unit registers the
+    merge's send, the writers' FIFO flags and the encoders' idle flags
+    (runs/ooc-mem.md, runs/pnr-fifo-empty.md). The least margin in make
+    ooc-codec is dec_slice.480 seed 2 at 147.82 MHz, 5.6% above its 140 MHz,
+    at bcc8a1c. make ooc-mem ran seed 1 only at bcc8a1c (176.12 MHz, 0.6% to
+    spare) and missed seed 2 at 170.62 MHz in a side run. Release 1.1 puts
+    the write FIFO's output stage on the DP16KD output register, and make
+    ooc-mem now runs four seeds and passes on all four at 186.92 to 202.96
+    MHz, the least margin 6.8% on bank logic (runs/ooc-mem-outreg.md); that
+    run was on the RTL of bcc8a1c with the FIFO change and without the
+    loader, and ooc-mem has not run on the release 1.1 RTL. The wrapper
+    leaves out the PHYs and the codec-clock logic of mem_panel_codec, and
+    its port registers are placed freely.
+12. On the device all four seeds of 5b65bc7, the first tree with the loader,
+    meet every clock and hold: clk_codec 95.68 to 108.24 MHz (2.2 to 15.6%)
+    and clk_sram 143.39 to 155.59 MHz (9.4 to 18.8%) (runs/pnr-5b65bc7.md),
+    against clk_codec 9.8 to 15.4% and clk_sram 6.1 to 14.0% at bcc8a1c
+    (runs/pnr-release-bcc8a1c.md). The clk_codec limit of seed 4 is the
+    rst_codec register driving an encoder's take logic across the die (9.70
+    ns of routing), a path release 1.1 does not change, and seeds 1 to 3 are
+    limited by a decoder's held_words carry chain. At bcc8a1c the clk_codec
+    limit of every seed was a decoder's ring-load `waiting` flag and the
+    clk_sram limit the Gray-to-binary conversion behind a write FIFO's
+    pointer synchronizer.
 13. The overlay's early line-buffer read, which merges a same-clock render
     write into the registered word, is proven equivalent to the previous
     compositor at every output in every clock only at small size: PPC 2 and
@@ -369,7 +414,25 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 22. The plan accounts for 166 pins against the customer's approximate 168;
     banks 0, 1, 6 and 8 have no usable pin left, so a further control that the
     board routes to the FPGA cannot be wired.
-23. The limp-home frame of the later field update is not built.
+23. The limp-home frame of release 1.1 is built and tested on the CI rasters
+    and in the full-size load bench, with these limits. Its full-raster
+    scenario (full_raster_limp) preloads the SRAM models and sets the
+    loader's end state instead of sending the 2 MB over SPI, because a load
+    takes 4.0 s of simulated time. The loader FIFO overflow cause was not
+    provoked at the top level, since no pin can hold the bank off the loader
+    for the 64 us it needs; it fails a load only in the control unit test,
+    with a forced full flag. make limp-bench loads with no slice traffic, so
+    the loader's lowest priority is not exercised there, and it ran on the
+    RTL before the committed bit moved beside the latch (runs/limp-bench.md).
+    A good frame committed in the few SRAM clocks in which the synchronized
+    control reset is still asserted does not set the committed-since-power-up
+    bit, so an SRAM reset before the next commit could then show a limp-home
+    frame loaded after that control reset (Memory chapter, Limp-home buffer
+    ownership). With every fetched record read twice, the loader's added wait
+    (at most 10.7 codec clocks) leaves about one codec clock of the smallest
+    margin from a record's arrival to its decode start (12 codec clocks), and
+    the schedule model of the Codec chapter does not contain the loader
+    (Memory chapter, Bank time and decode deadlines).
 24. The refinement of the Murphi model's atomic take by the pipelined frame
     store and the bound on sequence-number wrap are argued in the Memory
     chapter, not model-checked; the one-take-in-flight invariant is checked
@@ -392,13 +455,18 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     chapter).
 27. The order in which the device's ODDR71B sends its bits and the phase of
     the forwarded SRAM clock from ODDRX1F were taken from the toolchain's
-    models. Nothing in the design can detect a reversed output bit order or an
-    in-phase SRAM clock, which would fail address hold by 0.60 ns, so both
-    need a check at bring-up. The receiver takes one bit as 122 DELAYF taps
-    and does not measure the tap size at training (Receiver chapter, Memory
-    chapter, Primitive models chapter). The toolchain checks of the Primitive
-    models chapter (Checks run) are in make pins-rx, which passed in the
-    release run of bcc8a1c.
+    models. Nothing in the design can detect a reversed output bit order, so
+    it needs a check at bring-up. An in-phase SRAM clock, which would fail
+    address hold by 0.60 ns, corrupts stored lines, and the scenario
+    sram_phase shows the readback line CRCs counting it over SPI: with the
+    SRAM model's clock in phase CL_RETRY and CL_FAIL read 1,672 and the HUD's
+    580, and 0 with the inverted clock of the design (runs/tb-limp-home.md).
+    That SRAM model corrupts only the address; write data and CE# hold
+    failures are reported but not modelled. The receiver takes one bit as 122
+    DELAYF taps and does not measure the tap size at training (Receiver
+    chapter, Memory chapter, Primitive models chapter). The toolchain checks
+    of the Primitive models chapter (Checks run) are in make pins-rx, which
+    passed in the release run of bcc8a1c.
 28. The four-state run covers reset, PLL start-up, the output rasters in hold
     with black video, idle SRAM controllers and one SPI read, because the
     receivers never align on its idle data lanes; live video, SRAM traffic and
@@ -409,15 +477,30 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     does not see the pin timing of the I/O budget there, and the netlist
     build does not probe the receivers' training status, the committed buffer
     or the latch. Its C++ takes more than two hours to compile.
-30. The release runs only the three planted faults of faults-ci. The whole
-    table (make faults) is in no make target of the release and ran on the
-    RTL of a3e137d after its release run. Its row 2 passed every check and is marked equivalent, because
-    p1_addr's reset value never reaches a buffer write, and no row was drawn
-    in its place, so five rows are active. A run of the table beside a
-    second copy of itself had counted a make tb failure as the catch of row
-    2, and its logs were lost. Until c9c7f2a a scenario that ran out of its
-    own time counted as a catch. Three checks were made stricter after the
-    release run of a3e137d (the scenario runner, the time-out rule of the
-    planted faults and the coverage count); their rules were applied by hand
-    to that run's output, and by the scripts themselves in the release run of
-    bcc8a1c.
+30. make faults is now on the release list, but the whole table has not run
+    on a release 1.1 tree. Rows 8 to 11 were drawn for it (two in place of
+    the equivalent rows 1 and 2, two in the limp-home lines), and a run of
+    these four alone caught rows 9, 10 and 11 by their unit tests and missed
+    row 8; the CI scenarios caught none of the four. A unit-mem check added
+    afterwards fails on row 8 (runs/faults-draw.md). That run started before
+    the rows were committed, with the same table content. The whole table
+    last ran on the RTL of a3e137d after its release run, where a scenario
+    that ran out of its own time still counted as a catch until c9c7f2a.
+31. Release 1.1 is not cut. Its release run from one clean checkout of the
+    final tree has not completed; the figures of the Release 1.1 table come
+    from separate runs on the trees they name. full_raster_crc, the longest
+    release check (4.2 hours in the release run of bcc8a1c), has not run on
+    any release 1.1 tree.
+32. The Murphi model of the limp-home ownership was written at the same time
+    as its RTL and committed after it, not before. Its first version found
+    the lost commit report (design review LH-04), which moved the
+    committed-since-power-up bit into the SRAM clock before any top-level
+    scenario of the limp-home frame ran. The model covers one panel, one bank
+    standing for both, two words per buffer and a FIFO of three words, and
+    leaves out offset faults, the CRC-32 and the decoders' readback CRC
+    (runs/murphi-limp-home.md).
+33. The write FIFO's block RAM is placed by hand as a DP16KD with its output
+    register only in synthesis; simulation of the RTL uses the array. The
+    DP16KD model that the netlist simulation uses (sim/ecp5/DP16KD.v) models
+    only that mode and was not checked against a vendor model (Primitive
+    models chapter).
