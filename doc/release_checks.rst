@@ -1,10 +1,13 @@
 Release checks
 ==============
 
-Four simulation checks are run for a release in addition to CI. They are make
-targets in mk/release.mk, each one a member of RELEASE_TARGETS, so ``make
-release`` runs them with the place and route and the other full-size runs.
-Build products go to build/release. None of them is part of ``make test``.
+Six checks are run for a release in addition to CI: four simulations of the
+whole design (mk/release.mk), the full-size load path bench of the limp-home
+frame (mk/limp_bench.mk) and the per-unit growth check of release 1.1
+(mk/units.mk). Each is a member of RELEASE_TARGETS, so ``make release`` runs
+them with the place and route and the other full-size runs. Build products go
+to build/release, build/limp_bench and build/units. None of them is part of
+``make test``.
 
 ``make release`` runs ``make test`` and every member of RELEASE_TARGETS from
 one tree: the whole scenario list (tb-full), telltale_row on the full-width
@@ -12,8 +15,10 @@ raster (tb-wide), the full-raster scenarios (tb-full-raster), the checks of
 this chapter, out-full, netlist-ctrl, the receiver's budget benches,
 training seeds and pin tests (pins-rx, on the list since after the release
 run of a3e137d), the compositor equivalence proof (formal-compositor, also
-added after it), the out-of-context runs of the codec and memory units and
-pnr-seeds. The targets share no output folder, so a release is run as
+added after it), the out-of-context runs of the codec and memory units
+(ooc-mem on four seeds side by side), the planted-fault run (faults, added
+for release 1.1, Verification chapter, Planted faults) and pnr-seeds. make
+golden, make model and make quality are not on the list. The targets share no output folder, so a release is run as
 ``make -k -j14 release`` from a clean checkout, with the full-raster and
 full-rate simulations at a raised priority (nice -10) so that each keeps one
 core. The longest runs (tb-full-raster, netlist-sim, full-rates) are listed
@@ -26,14 +31,17 @@ full-size model runs at about 13 to 15 us of simulated time a second
 (runs/release-1.0.md, runs/release-1.0-aa0f275.md), and the wall-clock limits
 of the long runs are set for that speed: 18,000 s for full-rates (186.7 ms),
 25,200 s for each tb-full-raster scenario (full_raster_crc simulates 300 ms),
-3,600 s for each receiver unit bench, 900 s for each Icarus bench of unit-mem
+3,600 s for each receiver unit bench and for each run of limp-bench, 3,600 s
+for each check of a planted-fault row, 900 s for each Icarus bench of unit-mem
 and 600 s for unit-ctrl, which took 117 s at a load of 18 and timed out at
 its earlier 170 s in the first minutes of a release. netlist-ctrl has 14,400
 s, because the Icarus run timed out at 7,200 s in a release with about 60% of
 a core. The netlist build splits its C++ into 48 compile units and compiles
 eight at a time (NETLIST_GROUPS, NETLIST_JOBS), because the flattened netlist
 makes a few hundred megabytes of C++. One unit of it still takes more than an
-hour at -O2, so the build takes close to three hours.
+hour at -O2, so the build takes close to three hours. limp-bench runs its
+three simulations side by side and ooc-mem its four seeds, so each holds three
+or four cores while it runs.
 Each target fails when its pass rule is missed and also when it cannot run: a
 missing tool, model or input file, a build error, a crash, a time-out and a
 missing result line all fail. A failing test is never turned into a pass.
@@ -63,6 +71,18 @@ missing result line all fail. A failing test is never turned into a pass.
        frames
      - output clocks, line and frame timing, live latency and the testbench's
        own checks, as listed below
+   * - limp-bench
+     - Verilator, supervisor and mem_sram at full size, the HUD and cluster
+       limp-home streams loaded over SPI at 4 MHz, and a HUD stream with one
+       changed byte
+     - both good runs print their PASS line and exit 0, and the bad run
+       prints FAIL, exits 1 and reports the one changed word and the
+       decoders' CRC error on its line
+   * - unit-size
+     - Yosys ``synth_ecp5 -nowidelut -noflatten`` at full size, of the tree
+       and of bcc8a1c, summed per unit of the slicing table
+     - no unit grows by more than a tenth of its release 1.0 figure in LUT4s
+       or in DP16KD block RAMs
 
 Four-state run
 --------------
@@ -141,6 +161,15 @@ and data pins without the pad delays of the sim/ecp5 models. The remaining
 primitives (ODDRX1F, IDDR71B, ODDR71B, DELAYF, EHXPLLL, ECLKSYNCB, CLKDIVF,
 DCCA) are the project's models from sim/ecp5, as in the RTL simulation.
 
+Since 5b65bc7 the write FIFOs of the SRAM side instantiate DP16KD with
+``REGMODE_B`` set to ``OUTREG`` in synthesis, and ``-nobram`` leaves an
+instance in place, so the netlist holds those block RAMs. The cells_sim.v
+DP16KD is a black box, and the netlist build reads the project's model
+sim/ecp5/DP16KD.v ahead of it (Primitive models chapter). In a test of one
+FIFO netlist the model read ahead of the library was the one used
+(runs/ooc-mem-outreg.md). netlist-sim has not run on a tree with the
+instance.
+
 The smoke scenario is the testbench's live pass-through run
 (tests/cases/scenarios/live_pass.txt), judged by the testbench's own result
 line.
@@ -155,7 +184,9 @@ writes the counts of the running model to its own file. Counts gathered in the
 last 50 us of a run are lost. The harness creates a new model for each
 scenario, so each scenario gets its own file. The scenarios are those of the
 testbench's release list (TB_FULL_SCENARIOS in mk/tb.mk), and COVERAGE_SCENARIOS
-can name fewer.
+can name fewer. For release 1.1 that list holds the limp-home
+scenarios, and the control unit bench holds its loader tests, so the loader
+(rtl/ctrl/limp_loader.v) is counted from both.
 
 The unit tests that are built with Verilator are rebuilt with
 ``--coverage-line`` and run again: the control unit bench (tb_ctrl), both
@@ -243,3 +274,211 @@ over every picture line of a live frame. The mode of an output frame is the
 sv_hold level at the VSYNC that follows its picture lines. The run also fails
 unless the testbench's own result line for the scenario is a pass, which adds
 its pixel checks and its own latency limit of 4.0 lines.
+
+Load path at full size
+----------------------
+
+tb/limp holds the supervisor and mem_sram at full size (CI_RASTER = 0), wired
+to each other as bridge_top and codec_core wire them, with the receiver,
+output and codec-side ports idle. The control clock runs at 25 MHz, the SRAM
+clock at 130.72 MHz and the codec clock at 93.37 MHz. The C++ main drives SPI
+in mode 0 at 4 MHz SCK and models both SRAM banks as arrays of 2M words at
+the phy ports of mem_sram. The arrays start with pseudo-random contents, so
+every word of the target region must come over SPI. The stream, its CRC-32
+and the word addresses come from the model library (limp_stream,
+limp_word_address) for a generated test picture and limp index 0. Each run
+makes these steps:
+
+1. a start, then LH_STATUS polled until free, with loading, panel and target
+   checked
+2. the stream in 65,536-byte writes to the LH_DATA window, each followed by
+   an LH_STATUS read that must show loading and no cause
+3. LH_CRC and the commit, then LH_STATUS polled until loading is low, which
+   must show the panel valid with index 0 and no cause
+4. a fetch of every line of the panel through the bank controllers, the first
+   one with the latch bit, with no bad line, no CRC retry and no CRC failure,
+   and the latched bit set in LH_STATUS
+5. the whole target region of both arrays compared with the stream, every word
+   written exactly once, none outside the region, and the data driven
+   exactly in the write data cycles
+
+A changed byte gives a stream with a matching CRC-32, so its commit succeeds
+and the fault must be found in the array and by the decoders' line CRC.
+
+.. list-table:: make limp-bench on the working tree on top of 530ba32 (runs/limp-bench.md)
+   :header-rows: 1
+
+   * - Run
+     - Stream bytes
+     - SPI load
+     - Simulated
+     - Wall time
+     - Result
+   * - HUD
+     - 616,320
+     - 1,232.96 ms
+     - 1,234.31 ms
+     - 198 s
+     - pass
+   * - cluster
+     - 1,388,160
+     - 2,776.97 ms
+     - 2,779.88 ms
+     - 527 s
+     - pass
+   * - HUD, byte 308,261 changed
+     - 616,320
+     - 1,232.96 ms
+     - 1,234.32 ms
+     - 206 s
+     - fails, as it must: one word wrong and one CRC failure at line 240
+   * - HUD, index 1 stream to index 0 (by hand)
+     - 616,320
+     - 1,232.96 ms
+     - 1,235.52 ms
+     - 214 s
+     - fails, as it must: all 480 lines
+
+The whole target took 8 min 58 s with its build, on a machine shared with
+other jobs. That run was made before the limp-home RTL was committed
+(2394f10), while the committed-since-power-up bit was still kept in the
+supervisor, and limp-bench has not run on a later tree. The SRAM pins,
+mem_phy and the pin timing of the SRAM model are not in the bench. No slice
+write or fetch competes with the loader, so the loader's lowest priority and
+the overflow cause are not exercised, and the target is never latched, so
+free comes at once. The bad inputs were run on the HUD only.
+
+Unit growth
+-----------
+
+make unit-size synthesizes the RTL of the tree and that of bcc8a1c, taken from
+the history with git archive, with ``synth_ecp5 -nowidelut -noflatten`` at full
+size (flow/unit_size.tcl). scripts/unit_size.py sums each unit of the slicing
+table over the hierarchy and fails when a unit grows by more than a tenth of
+its release 1.0 figure in LUT4s (LUT4 cells plus two per CCU2C) or in DP16KD.
+The SRAM unit is codec_core without its encoders and decoders. The synthesis
+keeps the hierarchy, so its design total (63,072 LUT4 at bcc8a1c) is not the
+flattened figure of place and route.
+
+.. list-table:: Release 1.0 figures of make unit-size-ref at bcc8a1c (runs/unit-size-bcc8a1c.md)
+   :header-rows: 1
+
+   * - Unit
+     - LUT4 total
+     - Tenth
+     - DP16KD
+   * - LVDS receiver, framing, frame check
+     - 8,197
+     - 819
+     - 0
+   * - Line store and raster lock
+     - 726
+     - 72
+     - 48
+   * - Slice encoder with line rate control
+     - 25,632
+     - 2,563
+     - 8
+   * - Slice decoder
+     - 15,794
+     - 1,579
+     - 14
+   * - SRAM bank controller, arbiter, line CRC
+     - 6,151
+     - 615
+     - 26
+   * - Telltale compositor, shared icon store
+     - 2,673
+     - 267
+     - 38
+   * - Output timing, mode switch, LVDS transmitter
+     - 1,382
+     - 138
+     - 0
+   * - Fault supervisor, SPI registers, clock monitors
+     - 2,477
+     - 247
+     - 1
+
+The supervisor has the least room of any unit. A baseline table with the
+supervisor cut by a sixth makes the check fail on the supervisor row. No run
+of make unit-size on a release 1.1 tree is recorded in runs/.
+
+Update and golden images
+------------------------
+
+This tree packs the update image of release 1.1 (Top level chapter,
+Configuration and field update). The pack step of ``make test`` and every seed
+of pnr-seeds check it with scripts/pack_check.py in update mode: USERCODE
+0x43440101 from rtl/top/release.vh and above the golden 0x43440100, no boot
+address and the multi-boot flag of control register 0 clear, dual-spi, 38.8
+MHz, compressed, and within the 2 MiB slot. In ``make test`` the same
+configuration is packed twice more and must fail that check:
+pack-check-plain (no settings) on USERCODE, SPI mode and configuration clock,
+and pack-check-golden (the golden settings, which must pass the golden check)
+on USERCODE and boot address.
+
+make golden extracts bcc8a1c with git archive, runs that tree's own ``make
+pnr`` with its own seed and pack settings, checks the result in golden mode
+and compares its SHA-256 with the image of the release run of bcc8a1c. The
+digest holds only with that run's tools (Yosys 0.69, nextpnr-ecp5 0.11.1,
+ecppack 1.4-12-ge821bcb), and the target needs the history, so it is not on
+the release list.
+
+.. list-table:: Image checks
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - update pack of the routed configuration of bcc8a1c (runs/pack-update.md)
+     - pass, 1,576,351 bytes (75.2% of the slot), control register 0
+       0x40000038 against 0x40100038 in the golden image
+   * - the same configuration, plain and golden packs
+     - the update check fails on each as it must, and the golden pack passes
+       the golden check
+   * - make golden (runs/pack-update.md)
+     - pass in 31 minutes on two cores, the release image byte for byte
+   * - pnr-seeds on a clean clone of 5b65bc7 (runs/pnr-5b65bc7.md)
+     - the update check passes on every seed's bitstream, 1,589,500 bytes
+       (75.8% of the slot)
+
+Release 1.1 status
+------------------
+
+Release 1.1 has had no release run, so no member of RELEASE_TARGETS has passed
+on one tree for it. The table gives the latest run of each on a release 1.1
+tree, or the lack of one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Latest run for release 1.1
+   * - tb-full
+     - the 12 limp-home scenarios pass at 5b65bc7, and the CI scenarios,
+       domain_resets and store_reset at 7ef8e20 (runs/tb-limp-home.md). The
+       other scenarios of the list have not run on a release 1.1 tree
+   * - tb-wide, tb-full-raster, xcheck, netlist-sim, coverage, full-rates
+     - not run. full_raster_limp has not run, and netlist-sim has not run
+       with the DP16KD model
+   * - limp-bench
+     - pass on the working tree on top of 530ba32 (Load path at full size)
+   * - unit-size
+     - no run recorded
+   * - ooc-mem
+     - four of four seeds meet both clocks, clk_sram 186.92 to 202.96 MHz
+       against 175, on the SRAM side of bcc8a1c with the new write FIFO
+       output stage (runs/ooc-mem-outreg.md)
+   * - pnr-seeds
+     - every seed meets every clock and hold on a clean clone of 5b65bc7,
+       clk_sram 143.39 to 155.59 MHz and clk_codec 95.68 to 108.24 MHz, and
+       the crossing check passes with 998 crossing cells
+       (runs/pnr-5b65bc7.md). That was not the release run
+   * - faults
+     - rows 8 to 11 alone on a copy of the working tree with the limp-home
+       RTL: rows 9, 10 and 11 caught and row 8 missed (runs/faults-draw.md).
+       The whole table has not run on a release 1.1 tree
+   * - ooc-codec, netlist-ctrl, formal-compositor, out-full, train-rx,
+       unit-rx-budget, pins-rx
+     - no run on a release 1.1 tree is recorded in runs/

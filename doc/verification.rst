@@ -3,8 +3,8 @@ Verification
 
 The top-level testbench drives bridge_top with the CI rasters (CI_RASTER = 1)
 at its pins. Serialized frames enter on the three LVDS input links, two
-SRAM models answer the bank controllers, an SPI master places telltales, and
-panel receivers rebuild every output frame. A scoreboard predicts every output
+SRAM models answer the bank controllers, an SPI master places telltales and
+loads limp-home frames, and panel receivers rebuild every output frame. A scoreboard predicts every output
 pixel from what the sources sent, the C++ codec model and the telltale writes,
 and it checks the output timing and the mode rules of the specification
 (Cluster display bridge specification, Faults and modes). The testbench is
@@ -47,10 +47,17 @@ Testbench architecture
        DQ together, and flags an FPGA drive at the edge that starts or ends a
        read data cycle. Read data is driven between clock-to-out and output
        hold, with a scrambled value outside that window and on a floating bus.
-       A chosen stored word can be corrupted on every read.
+       A chosen stored word can be corrupted on every read. With sram_phase
+       in, the models take their edges from the falling edge of the
+       forwarded clock pin, as with an SRAM clock in phase, and an address
+       bit that changes within its hold time is captured at random. The bus
+       checks are then printed rather than failed, and the stored pictures
+       are not compared.
    * - SPI master (spi_master.h)
      - Mode 0 at 4 MHz, command 0x02 write and 0x03 read, 24-bit address, one
-       turnaround byte before read data. It writes icons and slots.
+       turnaround byte before read data. It writes icons and slots, reads
+       the status registers and loads limp-home frames (Limp-home loads
+       below).
    * - Panel receivers (panel_rx.h)
      - Find the word boundary from the falling edge of the clock lane, sample
        each bit at its centre, pair the cluster link A and B words, and rebuild
@@ -58,15 +65,20 @@ Testbench architecture
        periods, the vertical total and the time at which line VA+7 starts.
    * - Scoreboard (scoreboard.h)
      - Per panel. It derives the verdict that the receiver should give for
-       every sent frame, the faults, the frame store's last good frame (Commit
-       prediction below) and the expected overlay, and it classifies each
-       output frame as live, hold or black by matching every pixel.
+       every sent frame, the faults, the frame store's last good frame and
+       limp-home picture (Commit prediction below) and the expected overlay,
+       and it classifies each output frame as live, hold, limp-home or black
+       by matching every pixel.
    * - Harness (tb_main.cpp, tb_top.sv)
      - Merges the testbench's own event times with the Verilator model's
        timing queue at 1 ps resolution, reads a scenario file, and prints one
        PASS or FAIL line per scenario and a closing line "N passed, M
        failed". The runner (run_scenarios.py) fails a scenario of the file
        that printed no line, and a run that exits with an error or a time-out.
+       It also fails a scenario whose log holds an ERROR line of the
+       design's own simulation checks in mem_panel_codec (a decoder start on
+       a busy line, a fetch out of order), so a late decode fails every
+       scenario whatever its pixels show.
        tb_top.sv forces the input of one domain's reset synchronizer
        so that each domain can be reset alone, and probes the domain resets,
        the commit pulses with the committed buffer, the decoder latch, sv_hold,
@@ -81,9 +93,12 @@ compares every pixel and the record fields, checks the CRC definitions against
 their standard check values, runs legal and illegal SRAM cycle scripts, decodes
 the SPI master's bits, and runs the codec model and the blend rule. Its store
 prediction cases feed a scoreboard with made-up frames, boundaries and resets
-and check the predicted frames and the comparison with made-up commits.
-``tb_selftest --without verdict`` (or latched, reset, window) switches one rule
-of the prediction off, and the case of that rule must then fail.
+and check the predicted frames and the comparison with made-up commits. Its
+limp-home cases check the load stream of the host command's library against
+the stored-frame records and the limp-home rule of the prediction.
+``tb_selftest --without verdict`` (or latched, reset, window, limp, sticky)
+switches one rule of the prediction off, and the case of that rule must then
+fail.
 
 Checks
 ------
@@ -154,6 +169,19 @@ Checks
        the buffer and the latch are not probed. With a
        commits command, each good input frame in the window also has a pulse
        from two lines before to six lines after its record line ends.
+   * - Limp-home picture
+     - A frame for which the prediction latches a limp-home buffer shows the
+       model's decode of the stream loaded into that buffer, bit for bit,
+       with the overlay.
+   * - Limp-home status
+     - Every LH_STATUS read equals the testbench's own record of the loads
+       and resets in loading, panel, target, the cause bits and the valid bit
+       and index of both panels. A read that overlaps a control or SRAM reset
+       is logged and not compared. A poll that starts more than 20 us after
+       the commit write must show loading and committing clear.
+   * - Limp-home words
+     - After a good commit every word of the stream is in the SRAM models at
+       its address in the target buffer (Memory chapter, Address map).
 
 The receiver's training time after a link start is not specified. The
 testbench therefore reads the receiver's aligned level through an internal
@@ -283,8 +311,9 @@ Commit prediction
 The scoreboard keeps a model of each panel's frame store and feeds it only
 with what the testbench itself drove or saw at the pins: the frames that the
 source sent, with the verdict conditions above, the boundaries that the panel
-receiver measures at output line VA+7, and the edges of the codec, SRAM,
-output and control domain resets. The model applies the commit rule of the Memory chapter (Buffer
+receiver measures at output line VA+7, the edges of the codec, SRAM,
+output and control domain resets, and the limp-home commits that its SPI
+master sent. The model applies the commit rule of the Memory chapter (Buffer
 ownership and commit):
 
 - A frame opens at its line 0 in the buffer that is not the last good one
@@ -293,8 +322,14 @@ ownership and commit):
 - A stored frame with a good verdict is committed, and becomes the last good
   frame, when no codec or SRAM reset came since its line 0. A line 0 that
   arrives during a store reset is dropped with its frame.
-- Each boundary latches the last good frame for the next output frame, and
-  latches nothing while the codec or SRAM domain is in reset.
+- Each boundary latches the last good frame for the next output frame, else
+  the valid limp-home picture while no frame has been committed since the
+  last control reset, else nothing. It latches nothing while the codec or
+  SRAM domain is in reset.
+- A good limp-home commit makes its target the panel's valid limp-home
+  picture. Every commit of a frame sets the panel's committed-since-power-up
+  bit, and a control reset clears that bit and the valid picture. An SRAM
+  reset leaves both (Specification, Hold picture).
 - A codec reset closes the open frame and clears the latch. An SRAM reset
   also clears the last good frame. After either, and after an output reset,
   the decoded lines are black until the next boundary.
@@ -336,6 +371,11 @@ show are dropped. Outside the windows below the prediction is a single frame.
    * - codec, SRAM and output reset edges
      - 0.05 line after the edge of the domain reset
      - The frame store sees the codec reset through its synchronizer.
+   * - limp-home commit
+     - end of the commit write to 20 us after it
+     - The commit waits until both loader FIFOs have drained before it
+       checks the count and the CRC-32 (Control interface chapter, Load
+       protocol).
    * - verdict of a frame that is not judged
      - good or bad
      - The training time is not specified (Judged frames).
@@ -349,6 +389,25 @@ the prediction after it is made, and are never used to make it. The model
 leaves out the writer's skip of a frame whose line 0 finds a write FIFO still
 holding a record, which needs an overflowing FIFO. Commits of the last output
 frame period of a run are not compared.
+
+Limp-home loads
+---------------
+
+The testbench loads a limp-home frame as the safety controller does (Control
+interface chapter, Load protocol). It writes a start to LH_COMMAND, polls
+LH_STATUS until free, sends the stream in write transactions to the LH_DATA
+window at 4 MHz SCK with status reads between them, writes LH_CRC and the
+commit, and polls until loading clears. The stream and its CRC-32 come from
+the host command's library (model/limp.h), encoded for the target index that
+the start reported. The test picture (make_limp_picture in common.h) is made
+of tiles, a ramp and a white border, so it cannot be mistaken for an input
+frame. The expected limp-home picture is the model's decode of the stream.
+
+On the CI rasters a limp-home buffer holds 1,088 (cluster) or 544 (HUD) words
+a bank, so a stream is 4,352 or 2,176 bytes and takes at least 8.7 or 4.4 ms
+at 4 MHz SCK. The
+full-size load path is checked outside this testbench (Limp-home frame outside
+the top level below).
 
 Scenarios
 ---------
@@ -396,18 +455,43 @@ times are in microseconds after the sources start.
        telltale_random panel count from_us to_us
      - Icon and slot writes over SPI, at a time, when the source reaches a
        line, or at random times
-   * - reset domain us length_us; corrupt panel slice line word us
+   * - reset domain us length_us [status load|idle]; corrupt panel slice
+       line word us
      - Domain reset (ctrl, codec, sram, out_cl, out_hud, rx_cl, rx_hud) and
-       SRAM word corruption
+       SRAM word corruption. With status, an LH_STATUS read whose CS# falls
+       in the first control cycle after the reset ends is checked against the
+       record, no transfer starts during the reset, and one still running at
+       its end fails the run. load or idle says whether a load must be running
+       when the reset asserts
    * - spi_write us address value; reboot us; usercode_read us;
        status_read panel us mask value
      - A register write, the two reboot keys, a USERCODE read checked
        against rtl/top/release.vh, and a read of CL_STATUS or HUD_STATUS
        whose pattern_fault bits (18 to 16) under the mask must equal the
        value
+   * - input panel off|us
+     - The panel's source starts at that time, or never
+   * - limp_load panel us|next [chunk=n] [reads=n] [picture=n] [fault=f]
+       [expect=e] [sync=boundary]
+     - A limp-home load at a time, or when the load before it ends, in data
+       transfers of n bytes (256) with a status read after every n transfers
+       (1), of the test picture of seed n. A fault (gap, repeat, overrun,
+       early for data before free, short or crc) is placed half way with one
+       transfer after it. expect gives the outcome where a reset decides it
+       (ok, cleared or a cause name), and sync=boundary sends the commit right
+       after an output boundary of the panel
+   * - limp_status us mask value; crc_counters panel us retry_min retry_max
+       fail_min fail_max
+     - An LH_STATUS read whose bits under the mask must equal the value, and
+       a read of the panel's CRC_RETRY and CRC_FAIL counters against a range
+       each
+   * - sram_phase in|inverted
+     - SRAM models clocked in phase with the forwarded clock, or inverted as
+       designed (SRAM models above)
    * - require panel what [n]; commits panel from_us to_us; latency panel lines
      - End-of-run requirements (live, hold, black, concealed, checked,
-       return, telltales), the commit check and the latency limit
+       return, telltales, limp for at least n frames showing a limp-home
+       picture), the commit check and the latency limit
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +597,56 @@ times are in microseconds after the sources start.
        of the fast-training point and judged from alignment
      - C-05
      - release
+   * - limp_ci
+     - No input, one HUD load with status reads between its transfers, the
+       limp-home frame shown bit-exact with a telltale
+     - LH-02
+     - CI
+   * - limp_powerup
+     - No input, a HUD then a cluster load, both limp-home frames bit-exact
+       with a telltale
+     - LH-02
+     - release
+   * - limp_faults
+     - Both loads, then input: live after five good frames, then clock loss,
+       short line, CRC and stuck counter each into hold on the last good
+       frame, never the limp-home frame, and back after exactly five
+     -
+     - release
+   * - limp_reload
+     - Reload with the commit right after a boundary, a start right after
+       that commit while its target is latched (not free), a reload that
+       fails on its CRC
+     - LH-01
+     - release
+   * - limp_fail_none, limp_fail_kept (file limp_causes.txt)
+     - Gap, repeat and short with no valid frame, black throughout. A good
+       load, then overrun and crc, the first picture kept
+     - LH-01
+     - release
+   * - limp_sram_black
+     - HUD load, input, live, clock stop, SRAM reset: black and never the
+       limp-home frame, which stays valid
+     - LH-02
+     - release
+   * - limp_resets_load, limp_reset_ctrl (file limp_resets.txt)
+     - Codec, output, receiver and SRAM resets during a HUD load (the SRAM
+       reset fails it) and after the commit of a second load. A control
+       reset during a load (cleared) and after a commit (no longer valid,
+       black). Each reset has a status read in the first control cycle after
+       it
+     - LH-03
+     - release
+   * - limp_live_load
+     - Cluster load during live video, every good frame committed on time,
+       hold bit-exact after it
+     -
+     - release
+   * - sram_phase_in, sram_phase_inverted (file sram_phase.txt)
+     - SRAM models clocked in phase, line CRC retries and failures counted
+       over SPI. The same run with the clock inverted counts none
+     - U-10
+     - release
    * - telltale_row
      - Full-width lines on 43-line frames (CI_RASTER = 2), all 32 slots of
        each panel on line 0 written in live and again in hold, any overrun
@@ -534,13 +668,23 @@ times are in microseconds after the sources start.
        hold
      - DR-06
      - release
+   * - full_raster_limp
+     - Full-size rasters, a limp-home frame shown. The SRAM models are
+       preloaded with the stream's words and the loader's end state is set
+       in place of a load over SPI, which would take 4.0 s of simulated time
+     - LH-02
+     - release
 
 Every log gives, per panel, the random bits of the IDDR71B aperture model by
 link (a run fails when the counters of the 9 cluster and 4 HUD instances cannot
 be read), the lane offsets from their references with their budgets, the
 verdict causes before and after lanes_centred, the pattern_error pulses, the
 rises of lanes_centred, the DELAYF taps at the last frame start and the rule
-by which the panel's frames are judged.
+by which the panel's frames are judged. The logs of the limp-home scenarios
+also give the picture of every output frame by run (for example "hud pictures
+by output frame: black from 0 (27) limp-home 0 from 27 (28) limp-home 1 from
+55 (33)"), every limp-home load with its outcome, and each LH_STATUS read
+in the first cycle after a reset.
 
 DR-07 is also covered by the SRAM bus check, which runs in every scenario.
 The same SRAM model checks every control pin of both banks at every clock
@@ -556,7 +700,10 @@ After the control domain reset, a slot write starts in the first control
 cycle after rst_ctrl is released. The codec, SRAM, output and receiver
 domain resets are released while video flows, so their first cycle after
 the reset carries traffic, but the testbench does not place a transfer in
-that exact cycle.
+that exact cycle of the domain's own clock. The limp-home reset scenarios
+(limp_resets) place an LH_STATUS read whose CS# falls in the first control
+cycle after each of these resets and the control reset ends, once during a
+load and once after a commit.
 
 CI and release runs
 -------------------
@@ -569,22 +716,25 @@ CI and release runs
      - Content
    * - tb
      - tb-selftest, then live_pass, crc_hold_return, clock_loss_mid,
-       crc_hold_return_late, clock_loss_mid_late, rx_bit_order and
-       rx_lane_swap on the CI rasters, three at a time, each limited to 900 s,
-       with the known misses of tests/known_misses.txt
+       crc_hold_return_late, clock_loss_mid_late, rx_bit_order, rx_lane_swap
+       and limp_ci (TB_CI_SCENARIOS, 8 scenarios in 7 files) on the CI
+       rasters, three at a time, each limited to 900 s, with the known misses
+       of tests/known_misses.txt
    * - faults-ci
      - Rows 3, 4 and 5 of the fault table against their first check (part
        of the test target)
    * - tb-full
-     - Every scenario on the CI rasters, three at a time, each limited to
-       3,600 s, with no known misses (release)
+     - Every scenario on the CI rasters (TB_FULL_SCENARIOS, 46 scenarios in
+       31 files), three at a time, each limited to 3,600 s, with no known
+       misses (release)
    * - tb-full-raster
-     - full_raster, full_raster_crc and full_raster_clock on a CI_RASTER = 0
-       build, one core each
+     - The scenarios of TB_FULL_RASTER (full_raster, full_raster_crc,
+       full_raster_clock and full_raster_limp) on a CI_RASTER = 0 build, one
+       core each (release)
    * - tb-selftest
      - The component self-test, without the design
    * - faults
-     - The planted-fault run below
+     - The planted-fault run below (release)
 
 Logs are written to build/tb/ci/logs, build/tb/full-ci/logs and
 build/tb/full/logs. Each log ends with the run's figures: frames checked per
@@ -603,6 +753,72 @@ both were known misses. With the present receiver both pass in the CI list
 scenario. The scenarios crc_hold_return_late and clock_loss_mid_late apply
 the same faults at frames 16 and 26, after the cluster has gone live.
 
+limp_ci adds about 165 s to one of the three jobs of tb. The other limp-home
+scenarios and sram_phase take about 5,500 s of simulation together and run
+in tb-full only.
+
+Limp-home frame outside the top level
+-------------------------------------
+
+The scenarios above run the limp-home frame on the CI rasters. The rest of
+the feature is checked by the tests below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Test
+     - Content
+     - Run
+   * - make unit-ctrl (tb/ctrl/tb_tests_limp.vh)
+     - The supervisor's loader on the CI raster's HUD stream: LH_STATUS zero
+       after a control reset, a start with its target, not free while the
+       target is latched, each failure cause with its one cause bit (data
+       before free, gap, repeat, a full loader FIFO forced by the bench, SRAM
+       reset, short, CRC mismatch), every word to its bank with its first
+       flag, panel and target, a commit that waits for the FIFOs, a reload
+       into buffer 1 beside a latched buffer 0 and the swap at its commit,
+       free holding once set, an overrun that keeps buffer 1, the
+       committed-since-power-up bits, a control reset that clears every
+       limp-home field and a load after it
+     - CI
+   * - make unit-mem (tb/mem/tb_frame_store.v)
+     - The frame store's latch: nothing latched without a frame or a
+       limp-home frame, limp-home buffers latched as codes 2 and 3 with seq 0
+       and held until the boundary, released by a codec reset, the last good
+       frame ahead of a valid limp-home frame, the limp-home frame once the
+       last good frame is lost, a frame written beside a latched limp-home
+       buffer, black once the limp-home level falls
+     - CI
+   * - make unit-limp
+     - The host command's 16 streams (both indices of a warning screen and a
+       noise picture for each panel, at full size and on the CI rasters),
+       decoded with the decoder model against the frame model, with their
+       record CRCs, seeds, addresses and sizes, and two bad streams that must
+       fail (runs/limp-stream.md)
+     - CI
+   * - make limp-bench
+     - The load path of the supervisor and the SRAM side at full size over SPI
+       (Release checks chapter, Load path at full size)
+     - release
+   * - make model
+     - Murphi model of the limp-home buffer ownership beside that of the frame
+       store, and their mutants (Memory chapter, Limp-home buffer ownership)
+     - outside CI and the release list
+   * - full_raster_limp
+     - The display of a limp-home frame at full size, from preloaded SRAM
+       models (Scenarios above)
+     - release (tb-full-raster)
+
+No test provokes a loader FIFO overflow through the bank. At 4 MHz SCK a word
+arrives every 4 us, so a 16-deep FIFO fills only if the bank refuses the
+loader for about 64 us, which no pin-level stimulus causes (an SRAM clock stop
+comes with the SRAM reset, whose cause has precedence). The overflow cause is
+checked only in unit-ctrl, with the full flag forced. No test loads a
+full-size limp-home frame over SPI and displays it in one run: limp-bench
+loads and fetches it without an output, and full_raster_limp displays it
+without the load.
+
 Planted faults
 --------------
 
@@ -611,22 +827,218 @@ scripts, and picks a fault for each from a fixed list of operators: invert a
 condition, swap two operands, add one to a constant, drop a reset term, swap
 a logical AND and OR, scale a clock constraint, or change a pin constraint
 (site or I/O type). Each row of tests/faults.tsv gives the file, the line text,
-the operator, the replacement line and the checks that must catch it.
+the operator, the replacement line and the checks that must catch it. The
+checks follow the folder of the line.
+
+A draw appends rows with a given seed and never changes the rows before it.
+It can be restricted to named files (--files) and to the lines that differ
+from an earlier revision (--added-since), which is how the rows of a new
+feature are drawn. The note of each drawn row records its seed and its
+restriction. A row leaves the table only if it does not build or its logic is
+deleted. A row shown to be equivalent is marked in its note column and stays,
+and another row is drawn.
 
 With --apply, the script first runs every check on an unchanged copy of the
 tree, and each must pass. Each row is then applied to its own copy under
 build/tb/faults/<id>/, found by its text with white space collapsed, so that
-it follows a line that has moved. A Verilog mutant must still be read by Yosys. The row is caught when
-any of its checks fails. A check that runs out of its time limit does not
-catch the row, and the run fails on it. The run fails when a check fails on the unchanged
-tree, a row's line is not found, a mutant does not build, or a row is not
-caught, and when fewer than three rows are active or none is in the
-constraints or flow. A row leaves the table only if it does not build or its
-logic is deleted, and later draws only add rows. A row shown to be equivalent
-is marked in its note column and stays, and another row is drawn.
+it follows a line that has moved. A Verilog mutant must still be read by
+Yosys. The row is caught when any of its checks fails. A check that runs out
+of its time limit does not catch the row, and the run fails on it. The run
+fails when a check fails on the unchanged tree, a row's line is not found, a
+mutant does not build or a row is not caught, and when fewer than three rows
+are active or none is in the constraints or flow.
+
+The table has eleven rows. Rows 1 and 2 are equivalent, and rows 8 and 9 were
+drawn in their place from every RTL file (seeds 2 and 3). Rows 10 and 11 were
+drawn from the lines that the limp-home frame adds to the control and memory
+units since bcc8a1c (seeds 4 and 5).
+
+.. list-table:: Planted-fault table
+   :header-rows: 1
+   :widths: 6 30 18 16 30
+
+   * - Row
+     - Line
+     - Operator
+     - Checks
+     - Last result
+   * - 1
+     - rtl/out/out_panel.v, reset of x_1
+     - constant_plus_one
+     - unit-out, tb
+     - equivalent
+   * - 2
+     - rtl/ctrl/telltale_compositor.v, reset of p1_addr
+     - constant_plus_one
+     - unit-ctrl, tb
+     - equivalent
+   * - 3
+     - constraints/bridge.lpf, IO_TYPE of hud_tx_clk
+     - pin_constraint
+     - pincheck, pack
+     - caught at c9c7f2a, and in faults-ci
+   * - 4
+     - rtl/codec/codec_med.v, wire upper
+     - invert_condition
+     - unit-codec, tb
+     - caught at c9c7f2a, and in faults-ci
+   * - 5
+     - rtl/ctrl/overlay_buffer.v, write of mem[waddr][17:9]
+     - invert_condition
+     - unit-ctrl, tb
+     - caught at c9c7f2a, and in faults-ci
+   * - 6
+     - constraints/bridge.lpf, SITE of cl_b_rx_clk
+     - pin_constraint
+     - pincheck, pack
+     - caught at c9c7f2a
+   * - 7
+     - rtl/codec/enc_predict.v, wire fixed_big
+     - and_or
+     - unit-codec, tb
+     - caught at c9c7f2a
+   * - 8
+     - rtl/mem/codec_core.v, rst_in of u_codec_rx_cl
+     - drop_reset_term
+     - unit-mem, tb
+     - missed in the run of rows 8 to 11, fails three checks of unit-mem
+       since 35b6452
+   * - 9
+     - rtl/mem/mem_pulse_merge.v, reset of owed
+     - constant_plus_one
+     - unit-mem, tb
+     - caught by unit-mem (6 failed)
+   * - 10
+     - rtl/ctrl/limp_loader.v, increment of count
+     - constant_plus_one
+     - unit-ctrl, tb
+     - caught by unit-ctrl (13 failed)
+   * - 11
+     - rtl/mem/mem_frame_store.v, wire latch_frame
+     - and_or
+     - unit-mem, tb
+     - caught by unit-mem (6 failed)
+
+Row 8 removes the codec reset from the cluster receive side of the verdict
+crossing, so a verdict offered during a codec reset alone is not cleared on
+that side. The first run of rows 8 to 11 (runs/faults-draw.md) missed it, and
+make tb caught none of the four rows, because its CI list then held no
+limp-home scenario. The codec core bench of unit-mem has since gained a case
+in which both panels offer a verdict during a codec reset alone. It must not
+be taken by its crossing, reach the codec clock, write a marker or commit, and
+the FIFO empty flags must stay set until the first line after the reset. With
+row 8 applied, three checks of unit-mem fail. make faults is in the release
+list, but it has not run on the final tree.
 
 Status
 ------
+
+Release 1.1 has had no release run. The limp-home scenarios ran on two trees
+(runs/tb-limp-home.md): the working tree at 7ef8e20 (RTL of 2394f10 with an
+async_fifo.v change in progress), three at a time, and the tree of 5b65bc7
+(loader and write FIFOs on the DP16KD output register), four at a time. On
+release 1.0 (the tree of 363a5cb) only limp_ci was run, and it failed at its
+first poll, as every limp-home scenario must, because LH_STATUS reads zero
+there. No log has an ERROR line.
+
+.. list-table:: Limp-home scenarios, simulated time and wall time
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Scenario
+     - Release 1.0
+     - 1.1 at 7ef8e20
+     - 1.1 at 5b65bc7
+   * - limp_powerup
+     - not run
+     - pass, 16.0 ms in 466 s
+     - pass, 16.0 ms in 424 s
+   * - limp_faults
+     - not run
+     - pass, 22.4 ms in 852 s
+     - pass, 22.4 ms in 797 s
+   * - limp_reload
+     - not run
+     - pass, 15.4 ms in 441 s
+     - pass, 15.4 ms in 413 s
+   * - limp_fail_none
+     - not run
+     - pass, 12.3 ms in 375 s
+     - pass, 12.3 ms in 328 s
+   * - limp_fail_kept
+     - not run
+     - pass, 14.5 ms in 420 s
+     - pass, 14.5 ms in 384 s
+   * - limp_sram_black
+     - not run
+     - pass, 13.3 ms in 673 s
+     - pass, 13.3 ms in 624 s
+   * - limp_resets_load
+     - not run
+     - pass, 13.8 ms in 732 s
+     - pass, 13.8 ms in 694 s
+   * - limp_reset_ctrl
+     - not run
+     - pass, 8.4 ms in 247 s
+     - pass, 8.4 ms in 219 s
+   * - limp_live_load
+     - not run
+     - pass, 12.3 ms in 667 s
+     - pass, 12.3 ms in 613 s
+   * - limp_ci
+     - fail, as it must
+     - pass, 5.7 ms in 174 s
+     - pass, 6.2 ms in 163 s
+   * - sram_phase_in
+     - not run
+     - pass, 2.5 ms in 140 s
+     - pass, 2.5 ms in 121 s
+   * - sram_phase_inverted
+     - not run
+     - pass, 2.5 ms in 131 s
+     - pass, 2.5 ms in 120 s
+
+With the clock in phase, sram_phase_in read 1,672 line CRC retries and 1,672
+failures on the cluster and 580 of each on the HUD, and its SRAM A model
+counted 61,152 address hold failures. The inverted clock gave none. The CI
+scenarios, domain_resets and store_reset pass with the changed testbench on
+the tree of 7ef8e20 and were not run again on 5b65bc7. The self-test passes
+its 19 cases there. The other scenarios of the release list, telltale_row and
+the full-raster scenarios, full_raster_limp included, have not run on a
+release 1.1 tree.
+
+.. list-table:: Limp-home checks seen to fail
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Check
+     - Bad input
+     - Result
+   * - every LH_STATUS field and load outcome
+     - the design of release 1.0
+     - limp_ci fails, first at its first poll ("LH_STATUS 00000000 at 118.0
+       us, 00000005 expected under mask 0011ff0d")
+   * - limp-home rule of the prediction
+     - ``tb_selftest --without limp``
+     - the limp-home store prediction case fails
+   * - committed-since-power-up gate
+     - ``tb_selftest --without sticky``
+     - an SRAM reset after a commit gives the limp-home frame, and the case
+       fails
+   * - load stream against the stored-frame records
+     - ``tb_selftest --spoil`` (one stream byte changed)
+     - the limp-home stream format case fails on a CRC error
+   * - words in the SRAM after a commit
+     - a copy of the testbench comparing at the other index's addresses
+     - limp_ci reports 1,088 limp-home words wrong
+   * - line CRC counters
+     - the inverted clock run against the in-phase range
+     - the counters read 0, below the range
+   * - ERROR lines of the design
+     - a made-up log with one ERROR line
+     - the runner fails that scenario only
+
+The paragraphs below were written on release 1.0 trees.
 
 tb-selftest was run and passes (17 of 17). With a pixel of every rebuilt
 loopback frame spoiled (tb_selftest --spoil), the cluster and HUD loopback
@@ -724,8 +1136,8 @@ The planted-fault run was tried twice. The pin check caught rows 3 and 6 and
 unit-codec caught row 4. Row 1 was not caught by unit-out and is now marked
 equivalent, with row 7 drawn in its place. Row 2's line had been reformatted,
 and rows are now matched with white space collapsed. tb, pack and unit-ctrl
-failed on the unchanged tree then. On the release RTL (c9c7f2a) every check
-passed on the unchanged tree, rows 3 to 7 were each caught by every check of
+failed on the unchanged tree then. On a clean clone of c9c7f2a (RTL of
+a3e137d) every check passed on the unchanged tree, rows 3 to 7 were each caught by every check of
 their row, and row 2 passed every check. Row 2 is marked equivalent, because
 the reset value of p1_addr reaches only p2_addr, which the buffers take only
 with p2_we, and p2_we is zero in the clock after reset (runs/release-1.0.md).

@@ -72,7 +72,7 @@ named.
 
 | Check | Result |
 |---|---|
-| per-unit growth against bcc8a1c (make unit-size) | pass on the tree of 2394f10's RTL before the committed-bit move: every unit within a tenth; supervisor +163 LUT4 (+6.6%) of its 2,477, SRAM unit +265 (+4.3%) of 6,151, no block RAM added (runs/unit-size-bcc8a1c.md for the reference) |
+| per-unit growth against bcc8a1c (make unit-size) | pass on the RTL of 5b65bc7: every unit within a tenth; supervisor +169 LUT4 (+6.8%) of its 2,477, SRAM unit +265 (+4.3%) of 6,151, no block RAM added (runs/unit-size-5b65bc7.md) |
 | limp-home scenarios on the CI rasters | 12 of 12 pass at 5b65bc7, limp_ci in CI (runs/tb-limp-home.md) |
 | load path at full size (make limp-bench) | pass: HUD 616,320 bytes in 1,232.96 ms and cluster 1,388,160 bytes in 2,776.97 ms of SPI at 4 MHz, committed, every line fetched with no CRC retry, both regions read back word for word; on the RTL before 2394f10's commit (runs/limp-bench.md) |
 | load time, both panels | 4.013 s at the 4 MHz SCK limit with 4,096-byte transactions, 2.779 s cluster and 1.234 s HUD (Control interface chapter, Load time) |
@@ -83,7 +83,7 @@ named.
 | four seeds of place and route | all four meet every clock and hold at 5b65bc7, clk_sram 143.39 to 155.59 MHz, clk_codec 95.68 to 108.24 MHz (runs/pnr-5b65bc7.md) |
 | update pack | every seed's bitstream passes the update check at 5b65bc7; the golden pack fails it on USERCODE and boot address, the plain pack on USERCODE, SPI mode and clock (runs/pack-update.md) |
 | pins, clocks, PLLs, constraints | unchanged from bcc8a1c: `git diff bcc8a1c -- constraints rtl/top/clock_reset.v rtl/top/eclk_start.v flow` shows only the new flow/unit_size.tcl, and bridge_top has the same ports |
-| planted faults | rows 8 to 11 drawn; rows 9, 10 and 11 caught on the limp-home RTL, row 8 caught by a unit-mem check added after (runs/faults-draw.md); make faults not run on the final tree |
+| planted faults | rows 8 to 11 drawn; rows 9, 10 and 11 caught on the limp-home RTL, row 8 caught by a unit-mem check added after (runs/faults-draw.md, After the draw); make faults not run on the final tree |
 
 Rebuilding the golden image: the golden image at flash address 0 is the
 release 1.0 image of bcc8a1c and is never built from this tree, which packs

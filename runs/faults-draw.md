@@ -81,3 +81,28 @@ the table as a miss and is not shown to be equivalent.
 
 The CI scenario list of that copy held no limp-home scenario, so make tb could
 not see rows 10 and 11, and none of the new rows was caught by make tb.
+
+## After the draw
+
+Row 8 was missed because no check drove a verdict during a codec reset
+alone. A case added to the +resets run of the memory unit bench
+(tb/mem/tb_codec_core.v) offers a good verdict on both receiver clocks
+during a codec reset and checks that the crossing takes neither, that no
+verdict reaches the codec clock, that no marker or commit follows and that
+the FIFO empty flags stay set after the release. On the unchanged RTL the run
+gave `codec core: 45 passed, 0 failed`, and with row 8 applied in a scratch
+copy of the tree
+
+```
+FAIL no verdict is taken in a codec reset at 1630978000
+FAIL no verdict reaches the codec clock after a codec reset at 1630978000
+FAIL fifo empty flags held after a codec reset at 1630978000
+codec core: 42 passed, 3 failed
+```
+
+The mutant takes the verdict, holds it and delivers it four codec clocks
+after the reset, when the slice writers are still in reset, so no marker is
+written. Its one effect at the ports is a low `fifos_empty` for one clock,
+which skips a frame whose line 0 starts feeding in exactly that clock.
+`make unit-mem` on the unchanged tree then gave 134 passed, 0 failed. The
+whole table was not run again with the new check.
