@@ -16,7 +16,7 @@ TB_FULL_SCENARIOS := $(TB_CI_SCENARIOS) $(TB_SCEN)/clock_loss_phases.txt $(TB_SC
                      $(TB_SCEN)/rx_lane_drift.txt $(TB_SCEN)/rx_judge_edge.txt \
                      $(TB_SCEN)/limp_powerup.txt $(TB_SCEN)/limp_faults.txt $(TB_SCEN)/limp_reload.txt \
                      $(TB_SCEN)/limp_causes.txt $(TB_SCEN)/limp_sram_black.txt $(TB_SCEN)/limp_resets.txt \
-                     $(TB_SCEN)/limp_live_load.txt $(TB_SCEN)/sram_phase.txt
+                     $(TB_SCEN)/limp_live_load.txt $(TB_SCEN)/sram_phase.txt $(TB_SCEN)/limp_preload_ci.txt
 TB_TIMEOUT  ?= 900
 
 # inputs of the reset synchronizers, forced for single domain resets
@@ -86,10 +86,13 @@ tb-wide: tb-selftest $(TB_DIR)/wide/tb_bridge
 	python3 tb/top/run_scenarios.py $(TB_DIR)/wide/tb_bridge $(TB_WIDE) \
 	    --jobs 1 --timeout 3600 --logs $(TB_DIR)/wide/logs
 
-# full rasters: start-up, crc fault with return, clock loss, each on its own core.
-# full_raster_crc simulates 300 ms at 14 to 20 us a second (full_raster of
-# release 1.0: 150 ms in 9,073 s), four to six hours, so its limit is seven
-TB_FULL_RASTER := $(TB_SCEN)/full_raster.txt $(TB_SCEN)/full_raster_crc.txt $(TB_SCEN)/full_raster_clock.txt
+# full rasters: start-up, crc fault with return, clock loss and the preloaded
+# limp-home frame, on three cores. full_raster_crc simulates 300 ms at 14 to 20 us
+# a second (full_raster of release 1.0: 150 ms in 9,073 s), four to six hours, so
+# its limit is seven. full_raster_limp (220 ms) starts on the core that the
+# shortest one frees
+TB_FULL_RASTER := $(TB_SCEN)/full_raster.txt $(TB_SCEN)/full_raster_crc.txt $(TB_SCEN)/full_raster_clock.txt \
+                  $(TB_SCEN)/full_raster_limp.txt
 
 tb-full-raster: tb-selftest $(TB_DIR)/full/tb_bridge
 	python3 tb/top/run_scenarios.py $(TB_DIR)/full/tb_bridge $(TB_FULL_RASTER) \

@@ -34,7 +34,7 @@ inline const std::map<std::string, int>& command_arity() {
         {"lane_skew", 4},  {"lane_drift", 6}, {"lane_swap", 5},   {"bit_reverse", 4}, {"beyond_budget", 1},
         {"pattern_errors", 2}, {"causes", 3},  {"centred", 1},     {"return_after", 2},
         {"recentred", 4},
-        {"input", 2},      {"limp_load", 2},  {"limp_status", 3}, {"sram_phase", 1}, {"crc_counters", 6},
+        {"input", 2},      {"limp_load", 2},  {"limp_preload", 2},  {"limp_status", 3}, {"sram_phase", 1}, {"crc_counters", 6},
     };
     return table;
 }

@@ -40,6 +40,7 @@ public:
     void clear_corruption() { corrupt_.clear(); }
 
     uint16_t peek(uint32_t addr) const { return mem_[addr & mask_]; }
+    void poke(uint32_t addr, uint16_t value) { mem_[addr & mask_] = value; }
     const std::vector<uint16_t>& memory() const { return mem_; }
 
     // the forwarded clock in phase with the fpga launch edge, as a device with the other

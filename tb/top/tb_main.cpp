@@ -95,6 +95,19 @@ struct LimpLoad {
     std::string outcome;
 };
 
+// a limp-home frame written straight into the sram models, with the loader's end
+// state set after the power-up control reset, as a committed load leaves them
+struct LimpPreload {
+    int line = 0, panel = 0, index = 0;
+    uint32_t seed = 1;
+    bool wrong_index = false;   // the loader gets the other index than the one written
+    int picture = -1;
+    size_t words = 0;
+    Time set = -1;
+    bool checked = false;
+    int state = -1;
+};
+
 // the usercode that synthesis and the pack step take from the same file
 bool release_usercode(uint32_t& value) {
     std::ifstream in("rtl/top/release.vh");
@@ -772,6 +785,32 @@ private:
                     loads_.push_back(l);
                     if (!l.chained)
                         actions_.push_back({l.at, [this, index] { limp_begin(index); }});
+                } else if (k == "limp_preload") {
+                    if (ps.size() != 1)
+                        return setup_error(fmt("line %d: a limp-home preload is for one panel", c.line));
+                    LimpPreload l;
+                    l.line = c.line;
+                    l.panel = ps[0];
+                    l.index = int(to_long(a[1]));
+                    l.seed = uint32_t(preloads_.size() + 101 + seed_ * 7);
+                    for (size_t i = 2; i < a.size(); i++) {
+                        auto eq = a[i].find('=');
+                        std::string key = a[i].substr(0, eq), value = eq == std::string::npos ? "" : a[i].substr(eq + 1);
+                        if (key == "picture")
+                            l.seed = uint32_t(to_long(value));
+                        else if (key == "fault" && value == "index")
+                            l.wrong_index = true;
+                        else
+                            return setup_error(fmt("line %d: unknown limp_preload option '%s'", c.line, a[i].c_str()));
+                    }
+                    if (l.index != 0 && l.index != 1)
+                        return setup_error(fmt("line %d: limp index is 0 or 1", c.line));
+                    for (auto& other : preloads_)
+                        if (other.panel == l.panel)
+                            return setup_error(fmt("line %d: one preload per panel", c.line));
+                    if (!limp_preload(l))
+                        return false;
+                    preloads_.push_back(l);
                 } else if (k == "sram_phase") {
                     if (a[0] != "in" && a[0] != "inverted")
                         return setup_error(fmt("line %d: sram_phase is 'in' or 'inverted'", c.line));
@@ -841,6 +880,68 @@ private:
     }
 
 
+    // the stream of a limp-home test picture and the picture that the panel shows
+    bool limp_picture_stream(int p, int index, uint32_t seed, cdb::LimpStream& stream, int& picture) {
+        const Raster& r = raster_[p];
+        Picture source = make_limp_picture(r, seed);
+        std::vector<cdb::Rgb> rgb(source.pixels.size());
+        for (size_t i = 0; i < rgb.size(); i++)
+            rgb[i] = cdb::Rgb{uint8_t(source.pixels[i] >> 16), uint8_t(source.pixels[i] >> 8), uint8_t(source.pixels[i])};
+        stream = cdb::limp_stream(p, TB_CI_RASTER, index, rgb);
+        if (stream.bytes.empty() || stream.decoded.size() != rgb.size())
+            return false;
+        auto shown = std::make_shared<Picture>();
+        shown->resize(r.ha, r.va);
+        for (size_t i = 0; i < rgb.size(); i++)
+            shown->pixels[i] = uint32_t(stream.decoded[i].r) << 16 | uint32_t(stream.decoded[i].g) << 8 | stream.decoded[i].b;
+        picture = board_[p]->limp_picture(shown);
+        return true;
+    }
+
+    // every stream word at its address in both banks, before the simulation starts
+    bool limp_preload(LimpPreload& l) {
+        cdb::LimpStream stream;
+        if (!limp_picture_stream(l.panel, l.index, l.seed, stream, l.picture))
+            return setup_error(fmt("line %d: the model gives no limp-home stream for %s", l.line, panel_name(l.panel)));
+        for (size_t n = 0; n < stream.words.size(); n++) {
+            cdb::LimpAddress at = cdb::limp_word_address(stream.geometry, l.index, n);
+            sram_[at.bank & 1]->poke(at.address, stream.words[n]);
+        }
+        l.words = stream.words.size();
+        return true;
+    }
+
+    // loader state of every preload once the power-up control reset ends, and the
+    // same state in the status record and the store prediction as a commit gives
+    void limp_preset(Time t, uint8_t ended) {
+        if (ended >> D_CTRL & 1 && !(force_ >> D_CTRL & 1))
+            for (auto& l : preloads_)
+                if (l.set < 0) {
+                    l.set = t;
+                    int design = l.wrong_index ? !l.index : l.index;
+                    preset_ |= uint8_t(1u << l.panel);
+                    preset_state_ |= uint8_t((1u | unsigned(design) << 1) << (2 * l.panel));
+                    limp_.valid[l.panel] = true;
+                    limp_.index[l.panel] = l.index;
+                    board_[l.panel]->limp_commit(t, t, l.picture);
+                    if (receiver_[l.panel]->boundary_seen >= 0)
+                        fail_.fail(fmt("line %d: %s preload set at %.1f us, after the first output boundary", l.line,
+                                       panel_name(l.panel), t / 1e6));
+                }
+        for (auto& l : preloads_)
+            if (l.set >= 0 && !l.checked && t >= l.set + US) {
+                l.checked = true;
+                l.state = (top_->limp_state >> (2 * l.panel)) & 3;
+                int design = l.wrong_index ? !l.index : l.index;
+                if (l.state != (1 | design << 1))
+                    fail_.fail(fmt("line %d: %s loader state %d after the preset, valid and index %d written", l.line,
+                                   panel_name(l.panel), l.state, design));
+                else
+                    std::printf("  %s loader valid, index %d at %.1f us\n", panel_name(l.panel), l.state >> 1, t / 1e6);
+                std::fflush(stdout);
+            }
+    }
+
     // limp-home load: start, poll for free, the stream in transfers of chunk bytes with
     // status reads between them, LH_CRC and commit, then poll until loading clears
     void limp_begin(int k) {
@@ -857,23 +958,11 @@ private:
         l.begun = now_;
         int p = l.panel;
         l.target = limp_.valid[p] ? !limp_.index[p] : 0;
-        const Raster& r = raster_[p];
-        Picture picture = make_limp_picture(r, l.seed);
-        std::vector<cdb::Rgb> rgb(picture.pixels.size());
-        for (size_t i = 0; i < rgb.size(); i++)
-            rgb[i] = cdb::Rgb{uint8_t(picture.pixels[i] >> 16), uint8_t(picture.pixels[i] >> 8), uint8_t(picture.pixels[i])};
-        l.stream = cdb::limp_stream(p, TB_CI_RASTER, l.target, rgb);
-        if (l.stream.bytes.empty() || l.stream.decoded.size() != rgb.size()) {
+        if (!limp_picture_stream(p, l.target, l.seed, l.stream, l.picture)) {
             fail_.fail(fmt("line %d: the model gives no limp-home stream for %s", l.line, panel_name(p)));
             limp_finish(k);
             return;
         }
-        auto shown = std::make_shared<Picture>();
-        shown->resize(r.ha, r.va);
-        for (size_t i = 0; i < rgb.size(); i++)
-            shown->pixels[i] = uint32_t(l.stream.decoded[i].r) << 16 | uint32_t(l.stream.decoded[i].g) << 8 |
-                               l.stream.decoded[i].b;
-        l.picture = board_[p]->limp_picture(shown);
 
         // transfers of the stream, with the fault placed half way
         uint32_t size = uint32_t(l.stream.bytes.size());
@@ -1350,6 +1439,8 @@ private:
         d.sra_dqp = sram_[0]->bus_parity(d.sra_dqp__out, d.sra_dqp__en);
         d.srb_dq = sram_[1]->bus(d.srb_dq__out, d.srb_dq__en);
         d.force_reset = force_;
+        d.limp_preset = preset_;
+        d.limp_preset_state = preset_state_;
     }
 
     void observe(Time t) {
@@ -1452,6 +1543,8 @@ private:
             if ((resets ^ reset_q_) >> D_CTRL & 1)
                 board_[p]->control_reset(t, (resets >> D_CTRL) & 1);
         }
+        if (!preloads_.empty())
+            limp_preset(t, ended);
         if (ended && access_after_reset_ >= 0 && (ended >> access_after_reset_) & 1 && !(force_ >> access_after_reset_ & 1)) {
             // a slot write that starts in the first control cycle after the reset ends
             Slot s;
@@ -1590,6 +1683,9 @@ private:
             if (!l.finished)
                 fail_.fail(fmt("line %d: the %s limp-home load did not end by the end of the run", l.line,
                                panel_name(l.panel)));
+        for (auto& l : preloads_)
+            if (!l.checked)
+                fail_.fail(fmt("line %d: the %s limp-home preload was never set", l.line, panel_name(l.panel)));
         if (limp_status_done_ != limp_status_planned_)
             fail_.fail(fmt("%d of %d limp_status reads completed", limp_status_done_, limp_status_planned_));
         if (status_access_)
@@ -1792,6 +1888,11 @@ private:
                         l.target, l.stream.bytes.size(), l.transfers.size(), l.fault.c_str(), l.start_done / 1e6,
                         l.free_at / 1e6, l.data_end / 1e6, l.commit_done / 1e6, l.end / 1e6, l.polls,
                         l.outcome.empty() ? "no outcome" : l.outcome.c_str());
+        for (auto& l : preloads_)
+            std::printf("  limp-home preload of line %d: %s index %d, picture %u, %zu words written into the SRAM models "
+                        "at time zero, loader valid and index %d set at %.1f us, not loaded over SPI%s\n", l.line,
+                        panel_name(l.panel), l.index, l.seed, l.words, l.wrong_index ? !l.index : l.index, l.set / 1e6,
+                        l.wrong_index ? ", the other index given to the loader" : "");
         if (limp_reads_ || limp_status_planned_)
             std::printf("  LH_STATUS reads %d, %d not checked across a reset (us:value)%s\n", limp_reads_, limp_unchecked_,
                         std::accumulate(limp_log_.begin(), limp_log_.end(), std::string()).c_str());
@@ -1896,6 +1997,8 @@ private:
     static constexpr Time LIMP_COMMIT_TIME = 20 * US;
     LimpModel limp_;
     std::vector<LimpLoad> loads_;
+    std::vector<LimpPreload> preloads_;
+    uint8_t preset_ = 0, preset_state_ = 0;
     int active_load_ = -1;
     std::vector<std::pair<Time, Time>> limp_resets_;
     std::vector<std::pair<std::function<bool()>, std::function<void()>>> waits_;

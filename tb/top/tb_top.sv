@@ -44,6 +44,9 @@ module tb_top #(
     output wire        irq_n,
     output wire        cfg_program_n,
     input  wire [6:0]  force_reset,
+    input  wire [1:0]  limp_preset,
+    input  wire [3:0]  limp_preset_state,
+    output wire [3:0]  limp_state,
     output wire [6:0]  domain_reset,
     output wire [1:0]  commit,
     output wire        store_probed,
@@ -87,6 +90,26 @@ module tb_top #(
     assign locked  = {dut.hud_ot_locked, dut.cl_ot_locked};
     assign dl_valid = {dut.hud_dl_valid, dut.cl_dl_valid};
     assign overrun  = {dut.tt_hud_overrun, dut.tt_cl_overrun};
+
+    // limp-home loader state, {hud index, hud valid, cl index, cl valid}. a preload
+    // of the sram models comes with this state written into the loader registers on
+    // the rising edge of the panel's preset bit, in place of the load over spi
+`ifdef NO_INCLUDES
+    assign limp_state = 4'd0;
+`else
+    assign limp_state = {dut.u_supervisor.u_limp.hud_index, dut.u_supervisor.u_limp.hud_valid,
+                         dut.u_supervisor.u_limp.cl_index, dut.u_supervisor.u_limp.cl_valid};
+
+    always @(posedge limp_preset[0]) begin
+        dut.u_supervisor.u_limp.cl_valid <= limp_preset_state[0];
+        dut.u_supervisor.u_limp.cl_index <= limp_preset_state[1];
+    end
+
+    always @(posedge limp_preset[1]) begin
+        dut.u_supervisor.u_limp.hud_valid <= limp_preset_state[2];
+        dut.u_supervisor.u_limp.hud_index <= limp_preset_state[3];
+    end
+`endif
 
     // training status, probed inside rx_panel. TB_NO_RX_STATUS builds the testbench
     // against a receiver that has no such ports, and the checks on it then fail
