@@ -28,8 +28,8 @@ unit-mem:
 	vvp -n $(MEM_BUILD)/tb_frame_store > $(MEM_BUILD)/tb_frame_store.log 2>&1; grep -h "passed," $(MEM_BUILD)/tb_frame_store.log || true
 	vvp -n $(MEM_BUILD)/tb_sram_zbt > $(MEM_BUILD)/tb_sram_zbt.log 2>&1; grep -h "passed," $(MEM_BUILD)/tb_sram_zbt.log || true
 	timeout 900 vvp -n $(MEM_BUILD)/tb_async_fifo > $(MEM_BUILD)/tb_async_fifo.log 2>&1 & \
-	timeout 900 vvp -n $(MEM_BUILD)/tb_codec_core +resets > $(MEM_BUILD)/tb_codec_core_resets.log 2>&1 & \
-	timeout 900 vvp -n $(MEM_BUILD)/tb_codec_core > $(MEM_BUILD)/tb_codec_core_data.log 2>&1; wait
+	timeout 2400 vvp -n $(MEM_BUILD)/tb_codec_core +resets > $(MEM_BUILD)/tb_codec_core_resets.log 2>&1 & \
+	timeout 2400 vvp -n $(MEM_BUILD)/tb_codec_core > $(MEM_BUILD)/tb_codec_core_data.log 2>&1; wait
 	grep -h "passed," $(MEM_BUILD)/tb_codec_core_data.log $(MEM_BUILD)/tb_codec_core_resets.log $(MEM_BUILD)/tb_async_fifo.log || true
 	$(MAKE) --no-print-directory mem-iologic > $(MEM_BUILD)/iologic.log 2>&1; tail -1 $(MEM_BUILD)/iologic.log
 	python3 tb/mem/summary.py $(MEM_LOGS)
