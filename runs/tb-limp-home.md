@@ -31,6 +31,7 @@ tiles, a ramp and a white border, unlike any input picture.
 | limp_status us mask value | LH_STATUS read, the bits under the mask must equal the value |
 | reset domain us length status [load\|idle] | an LH_STATUS read whose CS# falls in the first control cycle after the reset ends, checked against the record; no transfer starts during the reset, and one still running at its end fails the run; load or idle says whether a load must be running when the reset asserts |
 | require panel limp n | at least n output frames showing a limp-home picture |
+| limp_preload panel index [picture=n] [fault=index] | the panel's stream written into both SRAM models before the run and the loader's valid and index set when the power-up control reset ends, instead of a load over SPI (runs/tb-full-raster-limp.md) |
 | sram_phase in\|inverted | SRAM models clocked on the falling edge of the forwarded clock pin (the clock in phase), an address bit that changes within the hold time captured at random, the bus checks printed rather than failed, and the stored pictures not compared |
 | crc_counters panel us retry_min retry_max fail_min fail_max | CL_CRC_RETRY and CL_CRC_FAIL (or the HUD ones) read over SPI against a range each |
 
