@@ -66,24 +66,33 @@ README was last brought up to date at the commit that changes it.
 Release 1.1 adds the limp-home frame (Specification chapter, Hold picture;
 Control interface chapter, Limp-home frame) and ships as the field update
 image, USERCODE 0x43440101, beside the golden image of release 1.0. It is
-not cut yet: its release run from one clean checkout has not completed
-(known issue 31). The figures below come from the runs named, on the trees
-named.
+not cut: `make -k -j14 release` ran on a clean clone of fa6b8b8, the first
+tree with every part of the limp-home frame, and several of its checks ran
+out of their limits at a load of 25 to 40, three testbench builds missed the
+limp-home model, and the longest checks had not finished when this README
+was written (runs/release-1.1-fa6b8b8.md, known issue 31). c56eda3 mends
+the builds with the RTL, constraints and flow of fa6b8b8, and the failed
+checks were run again on a clean clone of it. Later commits change the
+testbench's preload command, records and documents only.
 
 | Check | Result |
 |---|---|
-| per-unit growth against bcc8a1c (make unit-size) | pass on the RTL of 5b65bc7: every unit within a tenth; supervisor +169 LUT4 (+6.8%) of its 2,477, SRAM unit +265 (+4.3%) of 6,151, no block RAM added (runs/unit-size-5b65bc7.md) |
-| limp-home scenarios on the CI rasters | 12 of 12 pass at 5b65bc7, limp_ci in CI (runs/tb-limp-home.md) |
-| load path at full size (make limp-bench) | pass: HUD 616,320 bytes in 1,232.96 ms and cluster 1,388,160 bytes in 2,776.97 ms of SPI at 4 MHz, committed, every line fetched with no CRC retry, both regions read back word for word; on the RTL before 2394f10's commit (runs/limp-bench.md) |
+| per-unit growth against bcc8a1c (make unit-size) | pass in the release run of fa6b8b8: every unit within a tenth; supervisor +169 LUT4 (+6.8%) of its 2,477, SRAM unit +265 (+4.3%) of 6,151, no block RAM added (runs/unit-size-5b65bc7.md, the same figures) |
+| whole scenario list with the limp-home scenarios (tb-full) | 46 of 46 pass in the release run of fa6b8b8; limp_ci is in CI (runs/tb-limp-home.md) |
+| load path at full size (make limp-bench) | pass in the release run of fa6b8b8: HUD 616,320 bytes in 1,232.96 ms and cluster 1,388,160 bytes in 2,776.97 ms of SPI at 4 MHz, committed, every line fetched with no CRC retry, both regions read back word for word (runs/limp-bench.md) |
 | load time, both panels | 4.013 s at the 4 MHz SCK limit with 4,096-byte transactions, 2.779 s cluster and 1.234 s HUD (Control interface chapter, Load time) |
-| Murphi models (make model) | frame store 1,834,772 states, limp-home ownership 186,670 states, both pass, every one of 5 and 12 mutants fails (runs/murphi-limp-home.md) |
-| control and memory unit tests | unit-ctrl 339 passed at b7786fa, unit-mem 134 passed at 35b6452 |
-| host command and test pictures (make unit-limp) | 16 streams pass; warning screen 47.60 dB (cluster) and 45.41 dB (HUD), noise 12.29 and 12.82 dB, every line within budget (runs/limp-stream.md) |
-| out-of-context memory timing (make ooc-mem) | four seeds pass, clk_sram 186.92 to 202.96 MHz against 175 (runs/ooc-mem-outreg.md) |
-| four seeds of place and route | all four meet every clock and hold at 5b65bc7, clk_sram 143.39 to 155.59 MHz, clk_codec 95.68 to 108.24 MHz (runs/pnr-5b65bc7.md) |
-| update pack | every seed's bitstream passes the update check at 5b65bc7; the golden pack fails it on USERCODE and boot address, the plain pack on USERCODE, SPI mode and clock (runs/pack-update.md) |
-| pins, clocks, PLLs, constraints | unchanged from bcc8a1c: `git diff bcc8a1c -- constraints rtl/top/clock_reset.v rtl/top/eclk_start.v flow` shows only the new flow/unit_size.tcl, and bridge_top has the same ports |
-| planted faults | rows 8 to 11 drawn; rows 9, 10 and 11 caught on the limp-home RTL, row 8 caught by a unit-mem check added after (runs/faults-draw.md, After the draw); make faults not run on the final tree |
+| full-raster limp-home scenario (full_raster_limp) | written with the SRAM models preloaded and the loader's end state set instead of an SPI load (runs/tb-full-raster-limp.md); its full-size run on the binary of 49bd373 had not finished when this README was written, and limp_preload_ci passes on the CI raster |
+| Murphi models (make model) | frame store 1,834,772 states, limp-home ownership 186,670 states, both pass, every one of 5 and 12 mutants fails (runs/murphi-limp-home.md); not on the release list |
+| out-of-context timing (ooc-mem, ooc-codec) | pass in the release run of fa6b8b8: ooc-mem 4 of 4 seeds, clk_sram 178.09 to 183.25 MHz against 175; ooc-codec every seed at both widths, at most six LUT levels |
+| four seeds of place and route | all four meet every clock and hold, clk_sram 143.39 to 155.59 MHz, clk_codec 95.68 to 108.24 MHz, the same routed configurations in the release run of fa6b8b8 and the earlier run of 5b65bc7 (runs/pnr-5b65bc7.md) |
+| update pack | every seed's bitstream passes the update check; the golden pack fails it on USERCODE and boot address, the plain pack on USERCODE, SPI mode and clock (runs/pack-update.md) |
+| pins, clocks, PLLs, constraints | unchanged from bcc8a1c: `git diff bcc8a1c fa6b8b8 -- constraints rtl/top/clock_reset.v rtl/top/eclk_start.v flow` shows only the new flow/unit_size.tcl, and bridge_top has the same ports (runs/release-1.1-fa6b8b8.md) |
+| unit tests, CI scenarios, faults-ci, synthesis, pack | pass in the release run of fa6b8b8 apart from unit-mem and unit-rx, which ran out of their limits there and pass on c56eda3 (134 and 367 passed) |
+| telltale_row (tb-wide) | time-out in the release run, pass on c56eda3 |
+| formal-compositor, xcheck, pins-rx, out-full | pass in the release run of fa6b8b8 |
+| unit-rx-budget, train-rx | time-outs in the release run (train_budget; seeds 22 and 23 at 600 s, 42 of 44 seeds pass), not run again; the receiver RTL and its benches are those of bcc8a1c, where both passed |
+| planted faults (make faults) | running in the release run of fa6b8b8: the unchanged tree passed every check, and rows 3 to 8 had been applied, row 8 failing three checks of unit-mem; rows 9 to 11 had not finished when this README was written |
+| full-rates, coverage, netlist-sim, full_raster, full_raster_clock, full_raster_crc, netlist-ctrl | not finished (known issue 31) |
 
 Rebuilding the golden image: the golden image at flash address 0 is the
 release 1.0 image of bcc8a1c and is never built from this tree, which packs
@@ -422,8 +431,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     provoked at the top level, since no pin can hold the bank off the loader
     for the 64 us it needs; it fails a load only in the control unit test,
     with a forced full flag. make limp-bench loads with no slice traffic, so
-    the loader's lowest priority is not exercised there, and it ran on the
-    RTL before the committed bit moved beside the latch (runs/limp-bench.md).
+    the loader's lowest priority is not exercised there (runs/limp-bench.md).
+    With the loader, the least out-of-context clk_sram margin is 1.8% (seed
+    2, 178.09 MHz against 175), on the loader's address path from its FIFO
+    word through two carry chains (runs/release-1.1-fa6b8b8.md).
     A good frame committed in the few SRAM clocks in which the synchronized
     control reset is still asserted does not set the committed-since-power-up
     bit, so an SRAM reset before the next commit could then show a limp-home
@@ -486,11 +497,20 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     the rows were committed, with the same table content. The whole table
     last ran on the RTL of a3e137d after its release run, where a scenario
     that ran out of its own time still counted as a catch until c9c7f2a.
-31. Release 1.1 is not cut. Its release run from one clean checkout of the
-    final tree has not completed; the figures of the Release 1.1 table come
-    from separate runs on the trees they name. full_raster_crc, the longest
-    release check (4.2 hours in the release run of bcc8a1c), has not run on
-    any release 1.1 tree.
+31. Release 1.1 is not cut. `make -k -j14 release` on a clean clone of
+    fa6b8b8 ran beside other runs at a load of 25 to 40 for its first hour
+    and a half: unit-mem, unit-rx, tb-wide, unit-rx-budget and train-rx (seeds
+    22 and 23) ran out of their wall-clock limits, and the testbench builds of
+    full-rates, coverage and netlist-sim failed at their link because
+    mk/release.mk did not link the limp-home model. c56eda3 fixes the link
+    and raises the unit-mem limits, and unit-mem, unit-rx and tb-wide pass
+    on a clean clone of it; full-rates, coverage and netlist-sim were started
+    there and had not finished, nor had the full-raster scenarios, make faults
+    and netlist-ctrl of the release run, when this README was written
+    (runs/release-1.1-fa6b8b8.md). full_raster_crc (4.2 hours in the release
+    run of bcc8a1c) has not run to its end on any release 1.1 tree. The next
+    release run must start on an otherwise idle machine, from one clean
+    checkout of one tree.
 32. The Murphi model of the limp-home ownership was written at the same time
     as its RTL and committed after it, not before. Its first version found
     the lost commit report (design review LH-04), which moved the
