@@ -397,6 +397,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     the pack's place and route (20 to 24 min) run one after the other and
     set the time (runs/release-1.0.md, After the release). Since 94eeef6
     they start first and the four CI receiver benches run side by side.
+    Release 1.1 adds unit-limp, the limp-home loader and latch unit tests,
+    the longer unit-mem resets bench and limp_ci (about 165 s on one of the
+    three scenario jobs) to CI; a clean CI run of the release 1.1 tree on an
+    idle machine has not been timed. The parts of make test passed at dd902fe
+    in a clean run beside the release run before it was stopped to free the
+    machine (lint, every unit test but unit-rx, faults-ci, synthesis and the
+    CI scenarios, 8 of 8), and unit-rx and the pack passed in the release runs.
 17. Unit LUT counts exceed the estimates: each encoder 4,912 (WIDTH 640) and
     4,908 (WIDTH 480) TRELLIS_COMB against 3,500 and each decoder 3,064 and
     3,073 against 2,500 in make ooc-codec of the release run of bcc8a1c
