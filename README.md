@@ -89,10 +89,10 @@ testbench's preload command, records and documents only.
 | pins, clocks, PLLs, constraints | unchanged from bcc8a1c: `git diff bcc8a1c fa6b8b8 -- constraints rtl/top/clock_reset.v rtl/top/eclk_start.v flow` shows only the new flow/unit_size.tcl, and bridge_top has the same ports (runs/release-1.1-fa6b8b8.md) |
 | unit tests, CI scenarios, faults-ci, synthesis, pack | pass in the release run of fa6b8b8 apart from unit-mem and unit-rx, which ran out of their limits there and pass on c56eda3 (134 and 367 passed) |
 | telltale_row (tb-wide) | time-out in the release run, pass on c56eda3 |
-| formal-compositor, xcheck, pins-rx, out-full | pass in the release run of fa6b8b8 |
+| formal-compositor, xcheck, pins-rx, out-full, netlist-ctrl, full_raster | pass in the release run of fa6b8b8; netlist-ctrl 189,687 samples, 0 mismatches; full_raster live from 116.2 and 116.3 ms, as at bcc8a1c |
 | unit-rx-budget, train-rx | time-outs in the release run (train_budget; seeds 22 and 23 at 600 s, 42 of 44 seeds pass), not run again; the receiver RTL and its benches are those of bcc8a1c, where both passed |
 | planted faults (make faults) | running in the release run of fa6b8b8: the unchanged tree passed every check, and rows 3 to 8 had been applied, row 8 failing three checks of unit-mem; rows 9 to 11 had not finished when this README was written |
-| full-rates, coverage, netlist-sim, full_raster, full_raster_clock, full_raster_crc, netlist-ctrl | not finished (known issue 31) |
+| full-rates, coverage, netlist-sim, full_raster_clock, full_raster_crc | not finished (known issue 31) |
 
 Rebuilding the golden image: the golden image at flash address 0 is the
 release 1.0 image of bcc8a1c and is never built from this tree, which packs
@@ -512,8 +512,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     mk/release.mk did not link the limp-home model. c56eda3 fixes the link
     and raises the unit-mem limits, and unit-mem, unit-rx and tb-wide pass
     on a clean clone of it; full-rates, coverage and netlist-sim were started
-    there and had not finished, nor had the full-raster scenarios, make faults
-    and netlist-ctrl of the release run, when this README was written
+    there and had not finished, nor had full_raster_clock, full_raster_crc and
+    make faults of the release run, when this README was written
     (runs/release-1.1-fa6b8b8.md). full_raster_crc (4.2 hours in the release
     run of bcc8a1c) has not run to its end on any release 1.1 tree. The next
     release run must start on an otherwise idle machine, from one clean
