@@ -91,7 +91,7 @@ testbench's preload command, records and documents only.
 | telltale_row (tb-wide) | time-out in the release run, pass on c56eda3 |
 | formal-compositor, xcheck, pins-rx, out-full, netlist-ctrl, full_raster | pass in the release run of fa6b8b8; netlist-ctrl 189,687 samples, 0 mismatches; full_raster live from 116.2 and 116.3 ms, as at bcc8a1c |
 | unit-rx-budget, train-rx | time-outs in the release run (train_budget; seeds 22 and 23 at 600 s, 42 of 44 seeds pass), not run again; the receiver RTL and its benches are those of bcc8a1c, where both passed |
-| planted faults (make faults) | running in the release run of fa6b8b8: the unchanged tree passed every check, and rows 3 to 8 had been applied, row 8 failing three checks of unit-mem; rows 9 to 11 had not finished when this README was written |
+| planted faults (make faults) | running in the release run of fa6b8b8: the unchanged tree passed every check, rows 8 and 9 failed three and six checks of unit-mem, and rows 10 and 11 had not run when this README was written |
 | full-rates, coverage, netlist-sim, full_raster_clock, full_raster_crc | not finished (known issue 31) |
 
 Rebuilding the golden image: the golden image at flash address 0 is the

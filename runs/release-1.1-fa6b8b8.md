@@ -37,8 +37,8 @@ command in the testbench, and documents.
 | receiver training seeds (train-rx) | fail: 42 of 44 seeds pass, seeds 22 and 23 ran out of their 600 s (exit 124) | started, stopped unfinished to free the machine |
 | output unit on full rasters (out-full) | pass, 8 passed, 0 failed | - |
 | full-rates, coverage, netlist-sim | fail: the testbench builds did not link the limp-home model | started at 23:47, not finished when this record was written |
-| full-raster scenarios (tb-full-raster) | full_raster pass (150 ms, finished at 01:15, about 3 h): cluster aligned at 774.3 us and HUD at 1,020.9 us, lanes centred about 31.9 and 31.7 ms later, live from 116.2 and 116.3 ms, as at bcc8a1c; full_raster_clock and full_raster_crc not finished when this record was written | full_raster_limp, run on the binary built from the sources of 49bd373: not finished when this record was written |
-| planted faults (faults) | running: the unchanged tree passed every check (unit-mem 134, unit-ctrl 339, CI scenarios 8 of 8), and rows 3 to 9 had been applied, row 8 failing three checks of unit-mem; rows 9 to 11 had not finished | - |
+| full-raster scenarios (tb-full-raster) | full_raster pass (150 ms, finished at 01:15, about 3 h): cluster aligned at 774.3 us and HUD at 1,020.9 us, lanes centred about 31.9 and 31.7 ms later, live from 116.2 and 116.3 ms, as at bcc8a1c; full_raster_clock and full_raster_crc not finished when this record was written | full_raster_limp, run on the binary built from the sources of 49bd373 since 22:32: not finished when this record was written |
+| planted faults (faults) | running: the unchanged tree passed every check (unit-mem 134, unit-ctrl 339, CI scenarios 8 of 8); row 8 failed three checks of unit-mem (131 passed, 3 failed) and row 9 six (128 passed, 6 failed), while the CI scenarios passed on both; rows 10 and 11 had not run, and the run prints its row verdicts only at its end | - |
 | receiver primitive and pin checks (pins-rx) | pass, all pin cases as expected, ecppll dividers checked | - |
 | telltale netlist bench (netlist-ctrl) | pass: NETLIST PASS, 189,687 samples compared, 0 mismatches | - |
 
