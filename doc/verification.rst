@@ -724,8 +724,8 @@ CI and release runs
      - Rows 3, 4 and 5 of the fault table against their first check (part
        of the test target)
    * - tb-full
-     - Every scenario on the CI rasters (TB_FULL_SCENARIOS, 46 scenarios in
-       31 files), three at a time, each limited to 3,600 s, with no known
+     - Every scenario on the CI rasters (TB_FULL_SCENARIOS, 47 scenarios in
+       32 files), three at a time, each limited to 3,600 s, with no known
        misses (release)
    * - tb-full-raster
      - The scenarios of TB_FULL_RASTER (full_raster, full_raster_crc,

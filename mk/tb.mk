@@ -87,16 +87,17 @@ tb-wide: tb-selftest $(TB_DIR)/wide/tb_bridge
 	    --jobs 1 --timeout 3600 --logs $(TB_DIR)/wide/logs
 
 # full rasters: start-up, crc fault with return, clock loss and the preloaded
-# limp-home frame, on three cores. full_raster_crc simulates 300 ms at 14 to 20 us
-# a second (full_raster of release 1.0: 150 ms in 9,073 s), four to six hours, so
-# its limit is seven. full_raster_limp (220 ms) starts on the core that the
-# shortest one frees
+# limp-home frame, each on its own core from the start. full_raster_crc
+# simulates 300 ms at 14 to 20 us a second (full_raster of release 1.0: 150 ms
+# in 9,073 s), four to six hours, so its limit is seven. full_raster_limp
+# (220 ms, about 12 us a second once the input runs) needs three to four hours
+# and waited 2.6 hours for a free job when the list ran on three
 TB_FULL_RASTER := $(TB_SCEN)/full_raster.txt $(TB_SCEN)/full_raster_crc.txt $(TB_SCEN)/full_raster_clock.txt \
                   $(TB_SCEN)/full_raster_limp.txt
 
 tb-full-raster: tb-selftest $(TB_DIR)/full/tb_bridge
 	python3 tb/top/run_scenarios.py $(TB_DIR)/full/tb_bridge $(TB_FULL_RASTER) \
-	    --jobs 3 --timeout 25200 --logs $(TB_DIR)/full/logs
+	    --jobs 4 --timeout 25200 --logs $(TB_DIR)/full/logs
 
 # planted faults, each in its own copy of the tree
 faults:
