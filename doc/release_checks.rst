@@ -445,40 +445,45 @@ the release list.
 Release 1.1 status
 ------------------
 
-Release 1.1 has had no release run, so no member of RELEASE_TARGETS has passed
-on one tree for it. The table gives the latest run of each on a release 1.1
-tree, or the lack of one.
+The release tree of release 1.1 is 6a62f66. ``make -k -j14 release`` ran on
+a clean clone of it (runs/release-1.1-6a62f66.md); an earlier release run of
+fa6b8b8, with the same RTL, constraints and flow, is in
+runs/release-1.1-fa6b8b8.md. The table gives each target's result in the
+release run of 6a62f66.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Target
-     - Latest run for release 1.1
-   * - tb-full
-     - the 12 limp-home scenarios pass at 5b65bc7, and the CI scenarios,
-       domain_resets and store_reset at 7ef8e20 (runs/tb-limp-home.md). The
-       other scenarios of the list have not run on a release 1.1 tree
-   * - tb-wide, tb-full-raster, xcheck, netlist-sim, coverage, full-rates
-     - not run. full_raster_limp has not run, and netlist-sim has not run
-       with the DP16KD model
+     - Release run of 6a62f66
+   * - test (lint, unit tests, faults-ci, CI scenarios, synthesis, pack)
+     - pass; unit-ctrl 339, unit-mem 134, unit-rx 367 passed, CI scenarios
+       8 of 8
+   * - tb-full, tb-wide
+     - pass, 47 of 47 scenarios, telltale_row
+   * - tb-full-raster
+     - full_raster pass. full_raster_clock pass. full_raster_crc pass (300 ms in 19,098 s, hold after the CRC fault and live again after five good frames). full_raster_limp had not
+       finished when the run was recorded
+   * - xcheck, netlist-sim, netlist-ctrl
+     - pass: 26 outputs known 64 cycles after reset release, live_pass on
+       the synthesized netlist with the DP16KD model, NETLIST PASS
+   * - coverage
+     - pass, 97.4% of 4,271 RTL lines against 90%
+   * - full-rates
+     - pass, 0 problems, live latency at the pins 2.82 and 2.37 lines
    * - limp-bench
-     - pass on the working tree on top of 530ba32 (Load path at full size)
+     - pass, both panels loaded over SPI at 4 MHz and read back
    * - unit-size
-     - no run recorded
-   * - ooc-mem
-     - four of four seeds meet both clocks, clk_sram 186.92 to 202.96 MHz
-       against 175, on the SRAM side of bcc8a1c with the new write FIFO
-       output stage (runs/ooc-mem-outreg.md)
+     - pass, supervisor +6.8% and SRAM unit +4.3% in LUT4, no block RAM added
+   * - ooc-mem, ooc-codec
+     - pass, four of four seeds each, clk_sram 178.09 to 183.25 MHz against
+       175
    * - pnr-seeds
-     - every seed meets every clock and hold on a clean clone of 5b65bc7,
-       clk_sram 143.39 to 155.59 MHz and clk_codec 95.68 to 108.24 MHz, and
-       the crossing check passes with 998 crossing cells
-       (runs/pnr-5b65bc7.md). That was not the release run
+     - pass, every clock and hold on all four seeds, 998 crossing cells,
+       the update check on every bitstream
    * - faults
-     - rows 8 to 11 alone on a copy of the working tree with the limp-home
-       RTL: rows 9, 10 and 11 caught and row 8 missed (runs/faults-draw.md).
-       The whole table has not run on a release 1.1 tree
-   * - ooc-codec, netlist-ctrl, formal-compositor, out-full, train-rx,
-       unit-rx-budget, pins-rx
-     - no run on a release 1.1 tree is recorded in runs/
+     - pass, the unchanged tree passes every check and all nine active rows
+       are caught
+   * - formal-compositor, out-full, train-rx, unit-rx-budget, pins-rx
+     - pass

@@ -37,8 +37,9 @@ build packages and runs the test command:
 `make test` lints the RTL, runs every unit test, the planted-fault check and
 the short top-level testbench, synthesizes the full-size design and places,
 routes and packs it for the device. A clean run from an empty home folder
-took 22 minutes (1,341 s) at 2a0b60e on an otherwise idle machine, above
-the aim of twenty minutes (known issue 16).
+took 22 minutes (1,341 s) at 2a0b60e on an otherwise idle machine and 26
+minutes (1,582 s) for the release 1.1 tree 6a62f66, above the aim of twenty
+minutes (known issue 16).
 
 Runs outside CI:
 
@@ -46,12 +47,12 @@ Runs outside CI:
 |---|---|
 | `make model` | Murphi models of the frame store protocol and of the limp-home buffer ownership, and their broken-rule mutants (needs the Debian package rumur) |
 | `make unit-size` | per-unit synthesis of the tree and of bcc8a1c (from the history), failing when a unit of the slicing table grows by more than a tenth in LUT4s or block RAMs |
-| `make limp-bench` | the load path of the control and memory units at full size: both panels' limp-home frames loaded over SPI at 4 MHz, committed, fetched and read back (about 10 minutes) |
-| `make faults` | the whole planted-fault table, each row against every check of its row (about two hours) |
+| `make limp-bench` | the load path of the control and memory units at full size: both panels' limp-home frames loaded over SPI at 4 MHz, committed, fetched and read back (about 10 minutes alone, 17 in a release) |
+| `make faults` | the whole planted-fault table, each row against every check of its row (about two hours alone, three and a half in a release) |
 | `make golden` | rebuilds the golden image of release 1.0 from bcc8a1c with that tree's own flow and settings and compares its digest with the release image (about 30 minutes, needs the history) |
 | `make quality` | codec quality, line budgets and decode deadlines on the rendered frames |
 | `make pnr`, `make pnr-seeds` | full place and route on the committed seed, and on four seeds |
-| `make tb-full-raster` | the top-level testbench on full-size rasters: start-up, a CRC fault with return, a clock loss (three to seven hours) |
+| `make tb-full-raster` | the top-level testbench on full-size rasters: start-up, a CRC fault with return, a clock loss and the preloaded limp-home frame, four at a time (four to six hours) |
 | `make tb-wide` | the telltale_row scenario on full-width lines (about 20 minutes) |
 | `make formal-compositor` | equivalence proof of the compositor's early line-buffer read against the compositor before it (SymbiYosys, about 140 s, needs the history of the repository) |
 | `make -k -j14 release` | `make test` and every release target: pnr-seeds, tb-full-raster, tb-wide, formal-compositor, unit-size, limp-bench and faults from above, the full scenario list, out-of-context timing of the codec and memory units, the receiver's budget benches, training seeds and pin tests, the telltale netlist bench, the output unit on full rasters, the four-state start-up check, netlist simulation, coverage and full-rate measurements. make model and make quality are not on the list |
@@ -65,34 +66,34 @@ README was last brought up to date at the commit that changes it.
 
 Release 1.1 adds the limp-home frame (Specification chapter, Hold picture;
 Control interface chapter, Limp-home frame) and ships as the field update
-image, USERCODE 0x43440101, beside the golden image of release 1.0. It is
-not cut: `make -k -j14 release` ran on a clean clone of fa6b8b8, the first
-tree with every part of the limp-home frame, and several of its checks ran
-out of their limits at a load of 25 to 40, three testbench builds missed the
-limp-home model, and the longest checks had not finished when this README
-was written (runs/release-1.1-fa6b8b8.md, known issue 31). c56eda3 mends
-the builds with the RTL, constraints and flow of fa6b8b8, and the failed
-checks were run again on a clean clone of it. Later commits change the
-testbench's preload command, records and documents only.
+image, USERCODE 0x43440101, beside the golden image of release 1.0. Its
+release tree is 6a62f66, and it is not cut yet: `make -k -j14 release` ran
+on a clean clone of 6a62f66 from 02:01, on a machine that carried nothing
+else for its first three hours, and passed every release target whose runs
+ended, but full_raster_limp had not finished when this README was written
+(runs/release-1.1-6a62f66.md, known issue 31).
+6a62f66 has the RTL, constraints and flow of fa6b8b8, whose earlier release
+run is in runs/release-1.1-fa6b8b8.md. Later commits change records,
+documents and the job count of make tb-full-raster only.
 
 | Check | Result |
 |---|---|
-| per-unit growth against bcc8a1c (make unit-size) | pass in the release run of fa6b8b8: every unit within a tenth; supervisor +169 LUT4 (+6.8%) of its 2,477, SRAM unit +265 (+4.3%) of 6,151, no block RAM added (runs/unit-size-5b65bc7.md, the same figures) |
-| whole scenario list with the limp-home scenarios (tb-full) | 46 of 46 pass in the release run of fa6b8b8; limp_ci is in CI (runs/tb-limp-home.md) |
-| load path at full size (make limp-bench) | pass in the release run of fa6b8b8: HUD 616,320 bytes in 1,232.96 ms and cluster 1,388,160 bytes in 2,776.97 ms of SPI at 4 MHz, committed, every line fetched with no CRC retry, both regions read back word for word (runs/limp-bench.md) |
+| per-unit growth against bcc8a1c (make unit-size) | pass: every unit within a tenth; supervisor +169 LUT4 (+6.8%) of its 2,477, SRAM unit +265 (+4.3%) of 6,151, receivers +17 (+0.2%), no block RAM added; the growth table is in runs/release-1.1-6a62f66.md |
+| whole scenario list with the limp-home scenarios (tb-full) | 47 of 47 pass; limp_ci is in CI (runs/tb-limp-home.md) |
+| load path at full size (make limp-bench) | pass: HUD 616,320 bytes in 1,232.96 ms and cluster 1,388,160 bytes in 2,776.97 ms of SPI at 4 MHz, committed, every line fetched with no CRC retry, both regions read back word for word (runs/limp-bench.md) |
 | load time, both panels | 4.013 s at the 4 MHz SCK limit with 4,096-byte transactions, 2.779 s cluster and 1.234 s HUD (Control interface chapter, Load time) |
-| full-raster limp-home scenario (full_raster_limp) | written with the SRAM models preloaded and the loader's end state set instead of an SPI load (runs/tb-full-raster-limp.md); its full-size run on the binary of 49bd373 had not finished when this README was written, and limp_preload_ci passes on the CI raster |
+| full-raster scenarios (tb-full-raster) | full_raster pass (150 ms in 9,444 s, live from 116.2 and 116.3 ms, as at bcc8a1c); full_raster_clock pass (200 ms in 12,986 s, hold after the clock stop, receivers aligned again); full_raster_crc pass (300 ms in 19,098 s, hold after the CRC fault and live again after five good frames); full_raster_limp not finished (known issue 31) |
 | Murphi models (make model) | frame store 1,834,772 states, limp-home ownership 186,670 states, both pass, every one of 5 and 12 mutants fails (runs/murphi-limp-home.md); not on the release list |
-| out-of-context timing (ooc-mem, ooc-codec) | pass in the release run of fa6b8b8: ooc-mem 4 of 4 seeds, clk_sram 178.09 to 183.25 MHz against 175; ooc-codec every seed at both widths, at most six LUT levels |
-| four seeds of place and route | all four meet every clock and hold, clk_sram 143.39 to 155.59 MHz, clk_codec 95.68 to 108.24 MHz, the same routed configurations in the release run of fa6b8b8 and the earlier run of 5b65bc7 (runs/pnr-5b65bc7.md) |
+| out-of-context timing (ooc-mem, ooc-codec) | pass: ooc-mem 4 of 4 seeds, clk_sram 178.09 to 183.25 MHz against 175; ooc-codec every seed at both widths, 147.82 to 163.99 MHz against 140 |
+| four seeds of place and route | all four meet every clock and hold: clk_sram 143.39 to 155.59 MHz against 131.01, clk_codec 95.68 to 108.24 MHz against 93.61; the routed configurations are byte for byte those of the run of 5b65bc7, whose placement pictures stand (runs/pnr-5b65bc7.md) |
 | update pack | every seed's bitstream passes the update check; the golden pack fails it on USERCODE and boot address, the plain pack on USERCODE, SPI mode and clock (runs/pack-update.md) |
-| pins, clocks, PLLs, constraints | unchanged from bcc8a1c: `git diff bcc8a1c fa6b8b8 -- constraints rtl/top/clock_reset.v rtl/top/eclk_start.v flow` shows only the new flow/unit_size.tcl, and bridge_top has the same ports (runs/release-1.1-fa6b8b8.md) |
-| unit tests, CI scenarios, faults-ci, synthesis, pack | pass in the release run of fa6b8b8 apart from unit-mem and unit-rx, which ran out of their limits there and pass on c56eda3 (134 and 367 passed) |
-| telltale_row (tb-wide) | time-out in the release run, pass on c56eda3 |
-| formal-compositor, xcheck, pins-rx, out-full, netlist-ctrl, full_raster | pass in the release run of fa6b8b8; netlist-ctrl 189,687 samples, 0 mismatches; full_raster live from 116.2 and 116.3 ms, as at bcc8a1c |
-| unit-rx-budget, train-rx | time-outs in the release run (train_budget; seeds 22 and 23 at 600 s, 42 of 44 seeds pass), not run again; the receiver RTL and its benches are those of bcc8a1c, where both passed |
-| planted faults (make faults) | running in the release run of fa6b8b8: the unchanged tree passed every check, rows 8 and 9 failed three and six checks of unit-mem, and rows 10 and 11 had not run when this README was written |
-| full-rates, coverage, netlist-sim, full_raster_clock, full_raster_crc | not finished (known issue 31) |
+| pins, clocks, PLLs, constraints | unchanged from bcc8a1c: `git diff bcc8a1c 6a62f66 -- constraints rtl/top/clock_reset.v rtl/top/eclk_start.v flow` shows only the new flow/unit_size.tcl, and bridge_top has the same ports |
+| line coverage | 97.4% of 4,271 RTL lines against 90%; limp_loader.v, mem_frame_store.v and mem_sram.v every line |
+| netlist smoke and four-state run | netlist-sim live_pass passes on the synthesized netlist; xcheck: 26 outputs known from 64 cycles after reset |
+| planted faults (make faults) | the unchanged tree passes every check; all 9 active rows caught, rows 8, 9 and 11 by unit-mem only, row 10 by unit-ctrl and the CI scenarios |
+| full-rates | 186.7 ms simulated, 0 problems; live latency at the pins 2.82 lines (cluster) and 2.37 (HUD) against 4 |
+| unit tests, CI scenarios, faults-ci, unit-rx-budget, train-rx, pins-rx, out-full, tb-wide, formal-compositor, netlist-ctrl, synthesis, pack | pass; unit-ctrl 339, unit-mem 134, unit-rx 367, train-rx 46 seeds, netlist-ctrl NETLIST PASS |
+| clean CI run | 2,409 s beside the release run at a load of 10 to 22; 1,582 s when 6a62f66 landed (known issue 16) |
 
 Rebuilding the golden image: the golden image at flash address 0 is the
 release 1.0 image of bcc8a1c and is never built from this tree, which packs
@@ -399,11 +400,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     they start first and the four CI receiver benches run side by side.
     Release 1.1 adds unit-limp, the limp-home loader and latch unit tests,
     the longer unit-mem resets bench and limp_ci (about 165 s on one of the
-    three scenario jobs) to CI; a clean CI run of the release 1.1 tree on an
-    idle machine has not been timed. The parts of make test passed at dd902fe
-    in a clean run beside the release run before it was stopped to free the
-    machine (lint, every unit test but unit-rx, faults-ci, synthesis and the
-    CI scenarios, 8 of 8), and unit-rx and the pack passed in the release runs.
+    three scenario jobs) to CI. The CI run of the release 1.1 tree 6a62f66
+    when it landed passed in 26 minutes (1,582 s), with the load beside it
+    not recorded, and a clean CI run of the same commit beside its release
+    run (load 10 to 22) in 40 minutes (2,409 s) (runs/release-1.1-6a62f66.md).
 17. Unit LUT counts exceed the estimates: each encoder 4,912 (WIDTH 640) and
     4,908 (WIDTH 480) TRELLIS_COMB against 3,500 and each decoder 3,064 and
     3,073 against 2,500 in make ooc-codec of the release run of bcc8a1c
@@ -466,7 +466,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     full-size model ran at about 13 us of simulated time a second against
     about 20 on a quieter machine. In the release run of bcc8a1c (load 18 to
     24 for the first 75 minutes, 5 to 7 after) no check timed out; the
-    limits were not tried at the heavier load again.
+    limits were not tried at the heavier load again. In the release run of
+    fa6b8b8, beside other runs at a load of 25 to 40, unit-mem, unit-rx,
+    tb-wide, unit-rx-budget and two train-rx seeds timed out; in that of
+    6a62f66 (load 20 to 26, then 4 to 10, receiver benches at nice -5) none
+    did, but the cluster receiver's coverage bench took 2,108 s of its 2,400
+    (runs/release-1.1-6a62f66.md).
 26. The output edge clocks (eclk_out_cl, eclk_out_hud) are constrained in the
     LPF, but nextpnr reports no Fmax for them and the timing check does not
     list them, so their paths into the ODDR71B cells are not timed (Top level
@@ -495,29 +500,27 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     does not see the pin timing of the I/O budget there, and the netlist
     build does not probe the receivers' training status, the committed buffer
     or the latch. Its C++ takes more than two hours to compile.
-30. make faults is now on the release list, but the whole table has not run
-    on a release 1.1 tree. Rows 8 to 11 were drawn for it (two in place of
-    the equivalent rows 1 and 2, two in the limp-home lines), and a run of
-    these four alone caught rows 9, 10 and 11 by their unit tests and missed
-    row 8; the CI scenarios caught none of the four. A unit-mem check added
-    afterwards fails on row 8 (runs/faults-draw.md). That run started before
-    the rows were committed, with the same table content. The whole table
-    last ran on the RTL of a3e137d after its release run, where a scenario
-    that ran out of its own time still counted as a catch until c9c7f2a.
-31. Release 1.1 is not cut. `make -k -j14 release` on a clean clone of
-    fa6b8b8 ran beside other runs at a load of 25 to 40 for its first hour
-    and a half: unit-mem, unit-rx, tb-wide, unit-rx-budget and train-rx (seeds
-    22 and 23) ran out of their wall-clock limits, and the testbench builds of
-    full-rates, coverage and netlist-sim failed at their link because
-    mk/release.mk did not link the limp-home model. c56eda3 fixes the link
-    and raises the unit-mem limits, and unit-mem, unit-rx and tb-wide pass
-    on a clean clone of it; full-rates, coverage and netlist-sim were started
-    there and had not finished, nor had full_raster_clock, full_raster_crc and
-    make faults of the release run, when this README was written
-    (runs/release-1.1-fa6b8b8.md). full_raster_crc (4.2 hours in the release
-    run of bcc8a1c) has not run to its end on any release 1.1 tree. The next
-    release run must start on an otherwise idle machine, from one clean
-    checkout of one tree.
+30. The planted-fault table ran whole in the release run of 6a62f66 and
+    caught all nine active rows (runs/release-1.1-6a62f66.md). Rows 8, 9
+    and 11 are caught by unit-mem alone: the CI scenarios (make tb), the
+    other check of each of those rows, pass with each of them, so a fault of
+    that kind in the SRAM unit's reset, CRC-event merge or frame-store latch
+    logic is found only by the unit bench. Rows 1 and 2 stay marked
+    equivalent and are not run.
+31. Release 1.1 is not cut, because full_raster_limp, the full-raster
+    limp-home scenario, has not run to its end. The release run of 6a62f66
+    (runs/release-1.1-6a62f66.md) passed every other release target,
+    full_raster, full_raster_clock and full_raster_crc included
+    (full_raster_crc: 300 ms in 19,098 s of its 25,200 s). full_raster_limp
+    could start only at 04:49, when full_raster freed one of the target's
+    three jobs, and simulates 220 ms at about 12 to 16 us a second once the
+    input runs, three to four hours; it was still running, and make had not
+    ended, when this README was written, so no result of it is known. A
+    build of the same testbench with Verilator --threads 4 ran slower than
+    the single-threaded one (20 against 31 us a second over the first 1.8
+    ms) and was stopped. The job count is now four (8f10089), so the four
+    scenarios start together. To cut the release, full_raster_limp must pass
+    on a clean clone of 6a62f66.
 32. The Murphi model of the limp-home ownership was written at the same time
     as its RTL and committed after it, not before. Its first version found
     the lost commit report (design review LH-04), which moved the

@@ -93,3 +93,8 @@ about three hours longer.
 
 The full-size limp-home display, live and hold of full_raster_limp were not
 seen. The full-size load over SPI is not simulated by any scenario.
+
+In the release run of 6a62f66 (runs/release-1.1-6a62f66.md) full_raster_limp
+started at 04:49, after full_raster had freed a job, and had not finished
+when that record was written. A copy on the same binary ran at 31 us of
+simulated time a second before the input starts and at about 12 after it.
