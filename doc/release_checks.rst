@@ -463,8 +463,9 @@ release run of 6a62f66.
    * - tb-full, tb-wide
      - pass, 47 of 47 scenarios, telltale_row
    * - tb-full-raster
-     - full_raster pass. full_raster_clock pass. full_raster_crc pass (300 ms in 19,098 s, hold after the CRC fault and live again after five good frames). full_raster_limp had not
-       finished when the run was recorded
+     - full_raster pass. full_raster_clock pass. full_raster_crc pass (300 ms in 19,098 s, hold after the CRC fault and live again after five good frames). full_raster_limp did not
+       end inside the run; alone on a fresh clean clone of 6a62f66 it
+       passed, 220 ms in 15,026 s
    * - xcheck, netlist-sim, netlist-ctrl
      - pass: 26 outputs known 64 cycles after reset release, live_pass on
        the synthesized netlist with the DP16KD model, NETLIST PASS

@@ -67,11 +67,11 @@ README was last brought up to date at the commit that changes it.
 Release 1.1 adds the limp-home frame (Specification chapter, Hold picture;
 Control interface chapter, Limp-home frame) and ships as the field update
 image, USERCODE 0x43440101, beside the golden image of release 1.0. Its
-release tree is 6a62f66, and it is not cut yet: `make -k -j14 release` ran
-on a clean clone of 6a62f66 from 02:01, on a machine that carried nothing
-else for its first three hours, and passed every release target whose runs
-ended, but full_raster_limp had not finished when this README was written
-(runs/release-1.1-6a62f66.md, known issue 31).
+release tree is 6a62f66: `make -k -j14 release` ran on a clean clone of
+6a62f66 from 02:01, on a machine that carried nothing else for its first
+three hours, and passed every release target whose runs ended;
+full_raster_limp, which had not finished in that run, then ran alone on a
+fresh clean clone of 6a62f66 and passed (runs/release-1.1-6a62f66.md).
 6a62f66 has the RTL, constraints and flow of fa6b8b8, whose earlier release
 run is in runs/release-1.1-fa6b8b8.md. Later commits change records,
 documents and the job count of make tb-full-raster only.
@@ -82,7 +82,7 @@ documents and the job count of make tb-full-raster only.
 | whole scenario list with the limp-home scenarios (tb-full) | 47 of 47 pass; limp_ci is in CI (runs/tb-limp-home.md) |
 | load path at full size (make limp-bench) | pass: HUD 616,320 bytes in 1,232.96 ms and cluster 1,388,160 bytes in 2,776.97 ms of SPI at 4 MHz, committed, every line fetched with no CRC retry, both regions read back word for word (runs/limp-bench.md) |
 | load time, both panels | 4.013 s at the 4 MHz SCK limit with 4,096-byte transactions, 2.779 s cluster and 1.234 s HUD (Control interface chapter, Load time) |
-| full-raster scenarios (tb-full-raster) | full_raster pass (150 ms in 9,444 s, live from 116.2 and 116.3 ms, as at bcc8a1c); full_raster_clock pass (200 ms in 12,986 s, hold after the clock stop, receivers aligned again); full_raster_crc pass (300 ms in 19,098 s, hold after the CRC fault and live again after five good frames); full_raster_limp not finished (known issue 31) |
+| full-raster scenarios (tb-full-raster) | full_raster pass (150 ms in 9,444 s, live from 116.2 and 116.3 ms, as at bcc8a1c); full_raster_clock pass (200 ms in 12,986 s, hold after the clock stop, receivers aligned again); full_raster_crc pass (300 ms in 19,098 s, hold after the CRC fault and live again after five good frames); full_raster_limp pass on a clean clone of 6a62f66 run alone (220 ms in 15,026 s): on each panel 11 output frames checked, 3 limp-home (bit-exact with telltales), 3 live and 5 hold on the last good frame, 0 black, 7 commits as predicted, 0 SRAM timing or control violations (runs/release-1.1-6a62f66.md) |
 | Murphi models (make model) | frame store 1,834,772 states, limp-home ownership 186,670 states, both pass, every one of 5 and 12 mutants fails (runs/murphi-limp-home.md); not on the release list |
 | out-of-context timing (ooc-mem, ooc-codec) | pass: ooc-mem 4 of 4 seeds, clk_sram 178.09 to 183.25 MHz against 175; ooc-codec every seed at both widths, 147.82 to 163.99 MHz against 140 |
 | four seeds of place and route | all four meet every clock and hold: clk_sram 143.39 to 155.59 MHz against 131.01, clk_codec 95.68 to 108.24 MHz against 93.61; the routed configurations are byte for byte those of the run of 5b65bc7, whose placement pictures stand (runs/pnr-5b65bc7.md) |
@@ -404,6 +404,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     when it landed passed in 26 minutes (1,582 s), with the load beside it
     not recorded, and a clean CI run of the same commit beside its release
     run (load 10 to 22) in 40 minutes (2,409 s) (runs/release-1.1-6a62f66.md).
+    The CI run of f272cde, which changes only records and the job count of
+    the full-raster target, passed in 34 minutes (2,062 s) when it landed.
 17. Unit LUT counts exceed the estimates: each encoder 4,912 (WIDTH 640) and
     4,908 (WIDTH 480) TRELLIS_COMB against 3,500 and each decoder 3,064 and
     3,073 against 2,500 in make ooc-codec of the release run of bcc8a1c
@@ -507,20 +509,19 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     that kind in the SRAM unit's reset, CRC-event merge or frame-store latch
     logic is found only by the unit bench. Rows 1 and 2 stay marked
     equivalent and are not run.
-31. Release 1.1 is not cut, because full_raster_limp, the full-raster
-    limp-home scenario, has not run to its end. The release run of 6a62f66
-    (runs/release-1.1-6a62f66.md) passed every other release target,
-    full_raster, full_raster_clock and full_raster_crc included
-    (full_raster_crc: 300 ms in 19,098 s of its 25,200 s). full_raster_limp
-    could start only at 04:49, when full_raster freed one of the target's
-    three jobs, and simulates 220 ms at about 12 to 16 us a second once the
-    input runs, three to four hours; it was still running, and make had not
-    ended, when this README was written, so no result of it is known. A
-    build of the same testbench with Verilator --threads 4 ran slower than
-    the single-threaded one (20 against 31 us a second over the first 1.8
-    ms) and was stopped. The job count is now four (8f10089), so the four
-    scenarios start together. To cut the release, full_raster_limp must pass
-    on a clean clone of 6a62f66.
+31. full_raster_limp, the full-raster limp-home scenario, did not end inside
+    the release run of 6a62f66: it could start only at 04:49, when
+    full_raster freed one of the target's three jobs, and was still running
+    when that run was recorded. It passed afterwards on its own clean clone
+    of 6a62f66 (env -i, empty home folder, the testbench built there, the
+    release target's command line), 220 ms simulated in 15,026 s, so the
+    release's result for tb-full-raster comes from two runs, not one make
+    release. Four-hour full-raster runs leave the release run little room
+    (full_raster_crc: 300 ms in 19,098 s of its 25,200 s). A build with
+    Verilator --threads 4 ran slower than the single-threaded one (20
+    against 31 us a second over the first 1.8 ms). The job count is now
+    four (8f10089), so the four scenarios start together in a later release
+    run; that count has not been run in a release yet.
 32. The Murphi model of the limp-home ownership was written at the same time
     as its RTL and committed after it, not before. Its first version found
     the lost commit report (design review LH-04), which moved the

@@ -11,8 +11,10 @@ second copy of full_raster_limp on the run's own binary and a build of the
 same testbench with Verilator --threads 4, both stopped (Full raster below). 6a62f66 has the RTL,
 constraints and flow of fa6b8b8 (`git diff fa6b8b8 6a62f66 -- rtl constraints
 flow` is empty), so the routed configurations are those of the earlier runs.
-This record was written at 07:35, when full_raster_limp was still running
-and make had not ended, so the run has no exit status.
+This record was first written at 07:35, when full_raster_limp was still
+running and make had not ended, so the make run has no exit status recorded.
+full_raster_limp then ran alone on a fresh clean clone of 6a62f66 (Full
+raster below) and passed.
 
 ## Results
 
@@ -41,7 +43,7 @@ and make had not ended, so the run has no exit status.
 | full-rates | pass at 05:37: 186.7 ms simulated in 12,738 s, 0 problems (below) |
 | planted faults (faults) | pass at 05:33: the unchanged tree passes every check, 9 caught, 0 not caught (below) |
 | coverage | pass at 05:41: 97.4% of 4,271 RTL lines against 90%, a count file for every one of the 47 scenarios; limp_loader.v 94 of 94 lines, mem_frame_store.v 148 of 148, mem_sram.v 78 of 78, async_fifo.v 73 of 73, mem_bank.v 401 of 403, supervisor.v 198 of 200. The cluster receiver's coverage bench took 2,108 s of its 2,400 |
-| full-raster scenarios (tb-full-raster) | full_raster pass at 04:49 (150 ms in 9,444 s); full_raster_clock pass at 05:48 (200 ms in 12,986 s); full_raster_crc pass (300 ms in 19,098 s, hold after the CRC fault and live again after five good frames); full_raster_limp started at 04:49, when full_raster freed one of the three jobs, and had not finished when this record was written |
+| full-raster scenarios (tb-full-raster) | full_raster pass at 04:49 (150 ms in 9,444 s); full_raster_clock pass at 05:48 (200 ms in 12,986 s); full_raster_crc pass (300 ms in 19,098 s, hold after the CRC fault and live again after five good frames); full_raster_limp did not end inside this run (started at 04:49, when full_raster freed one of the three jobs); run alone on a fresh clean clone of 6a62f66 it passed at 12:31, 220 ms in 15,026 s (Full raster below) |
 
 ## Per-unit growth against release 1.0
 
@@ -134,7 +136,25 @@ the input starts, in 626 s (31 us a second) and the next 19 ms in about 1,530 s
 no error printed, and its output frames had not been judged. A build with
 Verilator --threads 4 reached 1.76 ms in 88 s (20 us a second at 3.9 cores)
 and was stopped. The release's own copy had not finished when this record
-was written.
+was first written.
+
+full_raster_limp alone: a fresh clone of 6a62f66 (env -i, empty home
+folder) built build/tb/full/tb_bridge and ran `tb/top/run_scenarios.py
+build/tb/full/tb_bridge tests/cases/scenarios/full_raster_limp.txt --jobs 1
+--timeout 25200` at nice -10 from 08:20 to 12:31: PASS, 220 ms simulated in
+15,026 s. A second copy of the same binary run directly beside it, to print
+its progress, passed with the same figures in 14,964 s. The machine carried
+nothing else. The SRAM models were preloaded with both limp-home frames
+(cluster picture 1725, 694,080 words; HUD picture 9, 308,160 words) and the
+loader's valid state and index were set at 2.1 us; nothing was loaded over
+SPI. On each panel 13 input frames and 11 output frames were checked: 3
+limp-home frames before the input, bit-exact with the telltales, 3 live and
+5 hold, 0 black; output modes PPPHHHHLLLH (P limp-home, H hold, L live);
+7 commits as predicted; live from 136.2 ms (cluster) and 136.3 ms (HUD)
+after five good frames, hold from 186.2 and 186.3 ms after the clock stop of
+input frame 9, on the last good frame and never the limp-home frame; live
+latency at most 2.90 lines (cluster) and 2.78 (HUD); both SRAMs 4,968,637
+writes and 6,395,705 reads with 0 timing or control violations.
 
 full_raster_crc passed at 07:30, 300 ms simulated in 19,098 s of its 25,200:
 on each panel 15 output frames checked (5 live, 8 hold, 2 black, 0

@@ -89,12 +89,15 @@ release run (`tb-full-raster`). TB_FULL_RASTER now has four scenarios on three j
 full_raster_limp starts when the first of the others ends and the target takes
 about three hours longer.
 
+## Result on the release tree
+
+full_raster_limp passed on a clean clone of 6a62f66, run alone: 220 ms
+simulated in 15,026 s, on each panel 3 limp-home, 3 live and 5 hold output
+frames checked, 7 commits as predicted (runs/release-1.1-6a62f66.md, Full
+raster).
+
 ## Not done
 
-The full-size limp-home display, live and hold of full_raster_limp were not
-seen. The full-size load over SPI is not simulated by any scenario.
-
-In the release run of 6a62f66 (runs/release-1.1-6a62f66.md) full_raster_limp
-started at 04:49, after full_raster had freed a job, and had not finished
-when that record was written. A copy on the same binary ran at 31 us of
-simulated time a second before the input starts and at about 12 after it.
+The SRAM models are preloaded and the loader's end state is set; the
+full-size load over SPI is not simulated by any scenario (make limp-bench
+covers it in the control and memory units).
