@@ -177,8 +177,15 @@ module mem_panel_codec #(
 
             assign pixel_room[j] = used <= 8 - 3 * PPC;
 
-            always @(posedge clk or posedge rst)
-                if (rst) begin
+            // each slice takes its own copy of the reset, one clock later, so
+            // that no reset net spans every slice of the die. the feeder
+            // cannot send a beat until two clocks after its own release
+            wire        enc_rst;
+
+            reset_copy #(.STAGES(1)) u_enc_rst (.clk(clk), .rst_in(rst), .rst_out(enc_rst));
+
+            always @(posedge clk or posedge enc_rst)
+                if (enc_rst) begin
                     put <= 4'd0;
                     get <= 4'd0;
                 end else begin
@@ -195,12 +202,6 @@ module mem_panel_codec #(
             wire [15:0] word_data;
 
             wire        line_done_unused;
-
-            // each slice takes its own copy of the reset, one clock later, so
-            // that no reset net spans every slice of the die
-            wire        enc_rst;
-
-            reset_copy #(.STAGES(1)) u_enc_rst (.clk(clk), .rst_in(rst), .rst_out(enc_rst));
 
             enc_slice #(.WIDTH(WIDTH)) u_enc (
                 .clk        (clk),
@@ -351,9 +352,15 @@ module mem_panel_codec #(
 
             assign stage_raddr[10*j +: 10] = {line_q[0], read_addr};
 
+            // the slice's own reset copy, as for the encoders. a decode request
+            // needs a fetch answer, so none comes in the clock of the later release
+            wire       dec_rst;
+
+            reset_copy #(.STAGES(1)) u_dec_rst (.clk(clk), .rst_in(rst), .rst_out(dec_rst));
+
             // a start waits for line_idle, because the decoder ignores it otherwise
-            always @(posedge clk or posedge rst)
-                if (rst) begin
+            always @(posedge clk or posedge dec_rst)
+                if (dec_rst) begin
                     waiting      <= 1'b0;
                     waiting_line <= 10'd0;
                     waiting_bad  <= 1'b0;
@@ -374,8 +381,8 @@ module mem_panel_codec #(
                     end
                 end
 
-            always @(posedge clk or posedge rst)
-                if (rst) begin
+            always @(posedge clk or posedge dec_rst)
+                if (dec_rst) begin
                     busy       <= 1'b0;
                     fill       <= 1'b0;
                     read_index <= 9'd0;
@@ -423,9 +430,6 @@ module mem_panel_codec #(
             wire [9:0]  pix_x;
             wire [23:0] pix_data;
             wire        done_unused;
-            wire        dec_rst;
-
-            reset_copy #(.STAGES(1)) u_dec_rst (.clk(clk), .rst_in(rst), .rst_out(dec_rst));
 
             dec_slice #(.WIDTH(WIDTH)) u_dec (
                 .clk        (clk),
@@ -453,8 +457,8 @@ module mem_panel_codec #(
             assign dl_waddr[11*j +: 11]           = waddr;
             assign dl_wdata[24*PPC*j +: 24*PPC]   = wdata;
 
-            always @(posedge clk or posedge rst)
-                if (rst) begin
+            always @(posedge clk or posedge dec_rst)
+                if (dec_rst) begin
                     beat  <= 0;
                     we    <= 1'b0;
                     waddr <= 11'd0;
