@@ -20,7 +20,7 @@ LINT_TARGETS    += lint-top
 UNIT_TESTS      += unit-flow
 RELEASE_TARGETS += pnr-seeds
 
-.PHONY: lint-top unit-flow pincheck pnr pnr-seeds flow-inputs pack-check-plain pack-check-golden golden
+.PHONY: lint-top unit-flow pincheck pnr pnr-seeds flow-inputs pack-check-plain pack-check-golden pack-check-previous golden
 
 # lint
 lint-top:
@@ -56,6 +56,7 @@ synth: $(FLOW)/bridge.json
 # its own usercode and no boot address, so a reload from it goes back to address 0
 RELEASE_USERCODE := $(shell sed -n "s/^.define BRIDGE_USERCODE 32'h\([0-9A-Fa-f_]*\).*/0x\1/p" rtl/top/release.vh | tr -d _)
 GOLDEN_USERCODE  := 0x43440100
+PREVIOUS_USERCODE := 0x43440101
 PACK_BOOTADDR := 0x200000
 PACK_SLOT     := 0x200000
 PACK_FREQ     := 38.8
@@ -80,7 +81,7 @@ pack: $(FLOW)/bridge.json pincheck
 	test -n "$(RELEASE_USERCODE)"
 	mkdir -p $(FLOW)/pack
 	rm -f $(FLOW)/pack/bridge.config $(FLOW)/pack/bridge.bit $(FLOW)/pack/routed.json $(FLOW)/pack/plain.bit \
-	    $(FLOW)/pack/golden.bit
+	    $(FLOW)/pack/golden.bit $(FLOW)/pack/previous.bit
 	-$(NEXTPNR) --85k --package CABGA381 --speed 8 --json $(FLOW)/bridge.json \
 	    --lpf constraints/bridge.lpf --placer static --router router2 --seed $(FLOW_SEED) --threads 2 \
 	    --write $(FLOW)/pack/routed.json --textcfg $(FLOW)/pack/bridge.config \
@@ -88,7 +89,7 @@ pack: $(FLOW)/bridge.json pincheck
 	python3 scripts/timing_check.py $(FLOW)/pack/pnr.log --routing-only --routed $(FLOW)/pack/routed.json
 	$(ECPPACK) $(PACK_FLAGS) $(FLOW)/pack/bridge.config --bit $(FLOW)/pack/bridge.bit
 	$(PACK_CHECK) $(FLOW)/pack/bridge.bit
-	$(MAKE) --no-print-directory pack-check-plain pack-check-golden
+	$(MAKE) --no-print-directory pack-check-plain pack-check-golden pack-check-previous
 
 # the same configuration packed without the update settings must fail the check
 pack-check-plain:
@@ -109,6 +110,17 @@ pack-check-golden:
 	cat $(FLOW)/pack/golden-check.txt
 	for setting in usercode 'boot address'; do \
 	    grep -q "^packcheck: FAIL $$setting" $(FLOW)/pack/golden-check.txt || { echo "no failure on $$setting"; exit 1; }; done
+
+# packed with the update settings of the previous release, it must fail the
+# update check on the usercode alone
+pack-check-previous:
+	$(ECPPACK) --compress --freq $(PACK_FREQ) --spimode $(PACK_SPIMODE) --usercode $$(($(PREVIOUS_USERCODE))) \
+	    $(FLOW)/pack/bridge.config --bit $(FLOW)/pack/previous.bit
+	if $(PACK_CHECK) $(FLOW)/pack/previous.bit > $(FLOW)/pack/previous-check.txt 2>&1; then \
+	    cat $(FLOW)/pack/previous-check.txt; echo "pack check passed a bitstream with the previous release's settings"; exit 1; fi
+	cat $(FLOW)/pack/previous-check.txt
+	grep -q "^packcheck: FAIL usercode" $(FLOW)/pack/previous-check.txt || { echo "no failure on usercode"; exit 1; }
+	test "$$(grep -c '^packcheck: FAIL' $(FLOW)/pack/previous-check.txt)" = 1 || { echo "failures beyond the usercode"; exit 1; }
 
 # golden image, rebuilt from the release 1.0 tree with that tree's own flow and
 # pack settings. the digest is that of the release run's image, and it holds
