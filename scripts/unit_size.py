@@ -19,6 +19,18 @@ UNITS = [
 ]
 OUTSIDE = "Clocks, resets and top level"
 
+# functions of the bring-up and production test revision, each against its
+# allowance in LUT4s (Top level chapter, Device budget)
+FUNCTIONS = [
+    ("Test pattern generators", ["out_pattern"], 400),
+    ("Output frame signature engines", ["out_signature"], 1000),
+    ("SRAM board test engines", ["mem_board_test"], 1300),
+    ("Supervisor test registers", ["bringup_regs"], 300),
+]
+
+# device ceiling of the revision, 90% of the LFE5U-85F's 83,640 LUT4s
+DEVICE_CEILING = 75276
+
 COLUMNS = ["LUT4", "CCU2C", "LUT4 total", "FF", "LUT RAM", "DP16KD", "MULT18X18D"]
 
 
@@ -60,7 +72,9 @@ def main():
     parser.add_argument("--json", help="write the unit table here")
     parser.add_argument("--markdown", help="write the unit table as markdown here")
     parser.add_argument("--baseline", help="unit table of the reference tree to compare against")
-    parser.add_argument("--limit", type=float, default=0.10, help="growth limit per unit")
+    parser.add_argument("--limit", type=float, help="growth limit per unit, not judged when left out")
+    parser.add_argument("--functions", action="store_true",
+                        help="judge the test functions against their allowances and the design against the ceiling")
     args = parser.parse_args()
 
     with open(args.stat) as handle:
@@ -118,9 +132,7 @@ def main():
 
     walk(top, 1)
 
-    rows = []
-    accounted = dict.fromkeys(COLUMNS, 0)
-    for unit, roots, excluded in UNITS:
+    def sum_roots(roots):
         figure = dict.fromkeys(COLUMNS, 0)
         count = 0
         for name, number in instances.items():
@@ -128,6 +140,12 @@ def main():
                 for _ in range(number):
                     add(figure, subtree(name))
                 count += number
+        return figure, count
+
+    rows = []
+    accounted = dict.fromkeys(COLUMNS, 0)
+    for unit, roots, excluded in UNITS:
+        figure, count = sum_roots(roots)
         if count == 0:
             sys.exit("unit_size: no instance of %s" % ", ".join(roots))
         for name, number in instances.items():
@@ -161,15 +179,42 @@ def main():
                 share = grown / before[key] if before[key] else (0.0 if grown <= 0 else float("inf"))
                 cells.append("{:+,} ({:+.1%})".format(grown, share))
                 judged = row["unit"] not in (OUTSIDE, "Design")
-                if judged and grown > args.limit * before[key]:
+                if key == "DP16KD" and grown > 0:
+                    failures.append("%s: %d block RAMs added" % (row["unit"], grown))
+                elif judged and args.limit is not None and grown > args.limit * before[key]:
                     failures.append("%s: %s grew by %d against %d at the reference (limit %.0f%%)"
                                     % (row["unit"], key, grown, before[key], 100 * args.limit))
         lines.append("| " + " | ".join(cells) + " |")
+    function_rows = []
+    for function, roots, allowance in FUNCTIONS:
+        figure, count = sum_roots(roots)
+        function_rows.append({"function": function, "modules": " + ".join(roots), "instances": count,
+                              "allowance": allowance, **figure})
+    lines += ["", "| Function | Modules | Instances | LUT4 total | FF | LUT RAM | DP16KD | Allowance (LUT4) | Result |",
+              "|---|---|---|---|---|---|---|---|---|"]
+    for row in function_rows:
+        if row["instances"] == 0:
+            result = "absent"
+        elif row["LUT4 total"] > row["allowance"] or row["DP16KD"] > 0:
+            result = "over"
+        else:
+            result = "within"
+        if args.functions and result != "within":
+            failures.append("%s: %s (%d LUT4 against %d)" % (row["function"], result, row["LUT4 total"],
+                                                              row["allowance"]))
+        lines.append("| %s | %s | %d | %s | %s | %s | %d | %s | %s |" % (
+            row["function"], row["modules"], row["instances"], "{:,}".format(row["LUT4 total"]),
+            "{:,}".format(row["FF"]), "{:,}".format(row["LUT RAM"]), row["DP16KD"],
+            "{:,}".format(row["allowance"]), result))
+    if args.functions and design_total["LUT4 total"] > DEVICE_CEILING:
+        failures.append("design: %d LUT4 in synthesis against the ceiling of %d"
+                        % (design_total["LUT4 total"], DEVICE_CEILING))
     table = "\n".join(lines) + "\n"
     print(table, end="")
     if args.json:
         with open(args.json, "w") as handle:
-            json.dump(rows, handle, indent=1)
+            json.dump(rows + [dict(row, unit="function: " + row["function"]) for row in function_rows],
+                      handle, indent=1)
     if args.markdown:
         with open(args.markdown, "w") as handle:
             handle.write(table)
