@@ -6,7 +6,7 @@ seed=$2
 out=$3
 mkdir -p "$out"
 rm -f "$out/report.json" "$out/routed.json" "$out/bridge.config" "$out/bridge.bit" "$out/pnr.log" \
-    "$out/timing.md" "$out/crossings.md" "$out/placement.png" "$out/seconds"
+    "$out/timing.md" "$out/crossings.md" "$out/edge_clocks.md" "$out/placement.png" "$out/seconds"
 
 start=$(date +%s)
 ${NEXTPNR:-nextpnr-ecp5} --85k --package CABGA381 --speed 8 \
@@ -26,6 +26,7 @@ python3 scripts/timing_check.py "$out/pnr.log" "$out/report.json" --routed "$out
     --markdown "$out/timing.md" || status=1
 python3 scripts/crossings.py "$netlist" --report "$out/report.json" \
     --ram-allow flow/ram_crossings.txt --markdown "$out/crossings.md" || status=1
+python3 scripts/edge_clocks.py "$out/routed.json" --markdown "$out/edge_clocks.md" || status=1
 python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" || status=1
 
 if [ -s "$out/bridge.config" ]; then

@@ -87,6 +87,7 @@ pack: $(FLOW)/bridge.json pincheck
 	    --write $(FLOW)/pack/routed.json --textcfg $(FLOW)/pack/bridge.config \
 	    --log $(FLOW)/pack/pnr.log > /dev/null 2>&1
 	python3 scripts/timing_check.py $(FLOW)/pack/pnr.log --routing-only --routed $(FLOW)/pack/routed.json
+	python3 scripts/edge_clocks.py $(FLOW)/pack/routed.json
 	$(ECPPACK) $(PACK_FLAGS) $(FLOW)/pack/bridge.config --bit $(FLOW)/pack/bridge.bit
 	$(PACK_CHECK) $(FLOW)/pack/bridge.bit
 	$(MAKE) --no-print-directory pack-check-plain pack-check-golden pack-check-previous
