@@ -73,17 +73,17 @@ PACK_FLAGS_GOLDEN  = --compress --freq $(PACK_FREQ) --spimode $(PACK_SPIMODE) \
                      --bootaddr $$(($(PACK_BOOTADDR))) --usercode $$(($(GOLDEN_USERCODE)))
 PACK_CHECK_GOLDEN  = python3 scripts/pack_check.py --mode golden --bootaddr $(PACK_BOOTADDR) $(PACK_COMMON)
 
-# ci pack step: a place and route of the full design took 669 s to 14 minutes,
-# under the 15 minutes of the ci rule, so ci packs a bitstream from it. timing is the
+# ci pack step: ci packs a bitstream from a full place and route. timing is the
 # release check, so a clock miss does not stop this step, but an unfinished or
-# incomplete routing does
+# incomplete routing does. the placement and routing here are not timing driven,
+# which took 548 s against 1,038 s for the same netlist side by side
 pack: $(FLOW)/bridge.json pincheck
 	test -n "$(RELEASE_USERCODE)"
 	mkdir -p $(FLOW)/pack
 	rm -f $(FLOW)/pack/bridge.config $(FLOW)/pack/bridge.bit $(FLOW)/pack/routed.json $(FLOW)/pack/plain.bit \
 	    $(FLOW)/pack/golden.bit $(FLOW)/pack/previous.bit
 	-$(NEXTPNR) --85k --package CABGA381 --speed 8 --json $(FLOW)/bridge.json \
-	    --lpf constraints/bridge.lpf --placer static --router router2 --seed $(FLOW_SEED) --threads 2 \
+	    --lpf constraints/bridge.lpf --placer static --router router2 --seed $(FLOW_SEED) --threads 2 --no-tmdriv \
 	    --write $(FLOW)/pack/routed.json --textcfg $(FLOW)/pack/bridge.config \
 	    --log $(FLOW)/pack/pnr.log > /dev/null 2>&1
 	python3 scripts/timing_check.py $(FLOW)/pack/pnr.log --routing-only --routed $(FLOW)/pack/routed.json
