@@ -1,5 +1,5 @@
 MODEL_DIR := $(BUILD)/mem/murphi
-MODELS := frame_store limp_home
+MODELS := frame_store limp_home board_test
 
 .PHONY: model model-mutants
 
