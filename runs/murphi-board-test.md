@@ -2,8 +2,10 @@
 
 Model `formal/murphi/board_test.m`, run by `make model` after the frame store
 and limp-home models (rumur 2025.02.02, C output compiled with
-`gcc -O2 -mcx16`, two threads). It was written before the board test changes
-of the frame store, and its rules are listed below for that RTL.
+`gcc -O2 -mcx16`, two threads). It was committed before the board test
+changes of the frame store, but that RTL was written at the same time from the
+same entry rules, not from this model's results, and was compared with the
+rules listed below afterwards.
 
 The model has the supervisor's start and stop commands (with and without the
 key and a bank), its limp-home valid flags and a cluster limp-home load of one
