@@ -39,3 +39,8 @@ model-frames: $(MODEL_BUILD)/framegen $(MODEL_FRAMES)
 quality: model-params-check model-frames $(MODEL_BUILD)/quality
 	$(MODEL_BUILD)/quality $(MODEL_FRAMES) $(MODEL_BUILD)/frames $(MODEL_BUILD)/quality.txt \
 		runs/quality-$(QUALITY_RUN).md $(MODEL_BUILD)/line_bits.csv
+
+# the decode schedule alone, with the limp-home loader and the board test
+.PHONY: schedule
+schedule: $(MODEL_BUILD)/quality
+	$(MODEL_BUILD)/quality --schedule-only $(MODEL_BUILD)/schedule.txt

@@ -59,6 +59,89 @@ double edge_psnr(const Raster& raster, const Image& a, const Image& b)
     return sum == 0 ? 99.0 : 10.0 * std::log10(255.0 * 255.0 * count / sum);
 }
 
+// decode schedule cases
+std::vector<ScheduleRow> schedule_rows()
+{
+    std::vector<ScheduleRow> rows;
+    ScheduleClocks spec{"specification, 93.6 MHz codec, 131 MHz SRAM", 93.6e6, 131e6, 93.6e6, 42.0e6};
+    ScheduleClocks generated{"generated, 93.37 MHz codec, 130.71 MHz SRAM", 25e6 / 7 * 183 / 7, 25e6 / 7 * 183 / 5,
+                             25e6 / 7 * 183 / 7, 25e6 * 41 / 7 / 3.5};
+    std::vector<ScheduleClocks> schedule_clocks = {spec, generated};
+    for (const ScheduleClocks& clocks : schedule_clocks) {
+        ScheduleCase c;
+        c.clocks = clocks;
+        rows.push_back({clocks.name + ", 10 blanking lines", run_schedule(c)});
+        c.last_line_fraction = 0.05;
+        rows.push_back({clocks.name + ", last blanking line cut to 0.05", run_schedule(c)});
+        c.last_line_fraction = 1;
+        c.crc_retry = true;
+        rows.push_back({clocks.name + ", every record read twice", run_schedule(c)});
+    }
+
+    // limp-home loader at the full spi rate, each burst placed before the job
+    // that it delays most, then mem_bank's own arbitration
+    {
+        ScheduleCase c;
+        c.clocks = generated;
+        c.crc_retry = true;
+        c.loader = LOADER_WORST;
+        rows.push_back({generated.name + ", every record read twice, loader", run_schedule(c)});
+        c.loader_priority = LOADER_FETCH_FIRST;
+        rows.push_back({generated.name + ", every record read twice, loader after fetches", run_schedule(c)});
+
+        ScheduleCase bank;
+        bank.clocks = generated;
+        bank.arbiter = ARBITER_BANK;
+        rows.push_back({generated.name + ", bank round robin", run_schedule(bank)});
+        bank.crc_retry = true;
+        rows.push_back({generated.name + ", bank round robin, every record read twice", run_schedule(bank)});
+        bank.loader = LOADER_WORST;
+        rows.push_back({generated.name + ", bank round robin, every record read twice, loader", run_schedule(bank)});
+        bank.loader_priority = LOADER_FETCH_FIRST;
+        rows.push_back({generated.name + ", bank round robin, every record read twice, loader after fetches",
+                        run_schedule(bank)});
+        bank.loader = LOADER_OFF;
+        bank.board_test_line = 200;
+        rows.push_back({generated.name + ", bank round robin, every record read twice, board test from cluster "
+                                         "line 200",
+                        run_schedule(bank)});
+    }
+
+    return rows;
+}
+
+std::string schedule_text(const std::vector<ScheduleRow>& rows)
+{
+    std::ostringstream report;
+    char buffer[512];
+    report << "schedule, worst over " << rows[0].result.phases
+           << " raster phases (slack in codec clocks, decode end to output line start)\n";
+    for (const ScheduleRow& row : rows) {
+        const ScheduleResult& r = row.result;
+        std::snprintf(buffer, sizeof buffer,
+                      "%s\n  cluster slack %.0f (line %d), fetch margin %.1f, lines 0 and 1 ready %.0f before "
+                      "line 0, fetch wait %.0f sram cycles\n"
+                      "  hud     slack %.0f (line %d), fetch margin %.1f, lines 0 and 1 ready %.0f before line 0, "
+                      "fetch wait %.0f sram cycles\n"
+                      "  bank load %.1f%%, late records %d, loader bursts %d of at most %d words, held a job "
+                      "%.0f sram cycles\n",
+                      row.label.c_str(), r.cluster.worst_slack, r.cluster.worst_line, r.cluster.worst_fetch_margin,
+                      r.cluster.worst_start_margin, r.cluster.worst_fetch_wait, r.hud.worst_slack, r.hud.worst_line,
+                      r.hud.worst_fetch_margin, r.hud.worst_start_margin, r.hud.worst_fetch_wait,
+                      100 * r.bank_load, r.cluster.late_records + r.hud.late_records, r.loader_bursts,
+                      r.loader_most_words, r.loader_longest_hold);
+        report << buffer;
+        if (r.test_entry_wait >= 0) {
+            std::snprintf(buffer, sizeof buffer,
+                          "  board test entry %.1f cluster lines after the request, %d bus jobs while it owns "
+                          "the bank, %d fetches answered at once over all phases\n",
+                          r.test_entry_wait, r.bus_jobs_under_test, r.cluster.failed_at_once + r.hud.failed_at_once);
+            report << buffer;
+        }
+    }
+    return report.str();
+}
+
 const double MEAN_TARGET = 40.0;
 const double MIN_TARGET = 34.0;
 
@@ -66,6 +149,21 @@ const double MIN_TARGET = 34.0;
 
 int main(int argc, char** argv)
 {
+    // --schedule-only runs the decode schedule alone
+    if (argc == 3 && std::string(argv[1]) == "--schedule-only") {
+        std::vector<ScheduleRow> rows = schedule_rows();
+        std::string text = schedule_text(rows);
+        std::ofstream out(argv[2]);
+        out << text;
+        std::printf("%s", text.c_str());
+        bool ok = !!out;
+        for (const ScheduleRow& row : rows)
+            ok = ok && row.result.cluster.worst_slack >= 0 && row.result.hud.worst_slack >= 0 &&
+                 row.result.cluster.late_records + row.result.hud.late_records == 0 &&
+                 row.result.bus_jobs_under_test == 0;
+        return ok ? 0 : 3;
+    }
+
     // --tune-only reads the tuning set alone and skips the schedule
     bool tune_only = argc == 7 && std::string(argv[6]) == "--tune-only";
     if (argc != 6 && !tune_only) {
@@ -187,23 +285,9 @@ int main(int argc, char** argv)
     }
 
     // decode schedule
-    ScheduleClocks spec{"specification, 93.6 MHz codec, 131 MHz SRAM", 93.6e6, 131e6, 93.6e6, 42.0e6};
-    ScheduleClocks generated{"generated, 93.37 MHz codec, 130.71 MHz SRAM", 25e6 / 7 * 183 / 7, 25e6 / 7 * 183 / 5,
-                             25e6 / 7 * 183 / 7, 25e6 * 41 / 7 / 3.5};
     std::vector<ScheduleRow> rows;
-    std::vector<ScheduleClocks> schedule_clocks = {spec, generated};
-    if (tune_only)
-        schedule_clocks.clear();
-    for (const ScheduleClocks& clocks : schedule_clocks) {
-        ScheduleCase c;
-        c.clocks = clocks;
-        rows.push_back({clocks.name + ", 10 blanking lines", run_schedule(c)});
-        c.last_line_fraction = 0.05;
-        rows.push_back({clocks.name + ", last blanking line cut to 0.05", run_schedule(c)});
-        c.last_line_fraction = 1;
-        c.crc_retry = true;
-        rows.push_back({clocks.name + ", every record read twice", run_schedule(c)});
-    }
+    if (!tune_only)
+        rows = schedule_rows();
 
     // worst slack of every line, per schedule case
     std::string slack_path = argv[3];
@@ -236,7 +320,12 @@ int main(int argc, char** argv)
     bool mean_ok = tune.mean >= MEAN_TARGET;
     bool min_ok = tune.minimum >= MIN_TARGET;
     bool budget_ok = over == 0;
-    bool deadline_ok = worst_slack >= 0;
+    int late = 0, under_test = 0;
+    for (const ScheduleRow& row : rows) {
+        late += row.result.cluster.late_records + row.result.hud.late_records;
+        under_test += row.result.bus_jobs_under_test;
+    }
+    bool deadline_ok = worst_slack >= 0 && late == 0 && under_test == 0;
 
     // report
     std::ostringstream report;
@@ -261,22 +350,7 @@ int main(int argc, char** argv)
                     tune.reserve, tune.max_bits, over, tune.edge_minimum);
         return over == 0 && !broken ? 0 : 1;
     }
-    report << "\nschedule, worst over " << rows[0].result.phases
-           << " raster phases (slack in codec clocks, decode end to output line start)\n";
-    for (const ScheduleRow& row : rows) {
-        const ScheduleResult& r = row.result;
-        std::snprintf(buffer, sizeof buffer,
-                      "%s\n  cluster slack %.0f (line %d), fetch margin %.0f, lines 0 and 1 ready %.0f before "
-                      "line 0, fetch wait %.0f sram cycles\n"
-                      "  hud     slack %.0f (line %d), fetch margin %.0f, lines 0 and 1 ready %.0f before line 0, "
-                      "fetch wait %.0f sram cycles\n"
-                      "  bank load %.1f%%\n",
-                      row.label.c_str(), r.cluster.worst_slack, r.cluster.worst_line, r.cluster.worst_fetch_margin,
-                      r.cluster.worst_start_margin, r.cluster.worst_fetch_wait, r.hud.worst_slack, r.hud.worst_line,
-                      r.hud.worst_fetch_margin, r.hud.worst_start_margin, r.hud.worst_fetch_wait,
-                      100 * r.bank_load);
-        report << buffer;
-    }
+    report << "\n" << schedule_text(rows);
     std::snprintf(buffer, sizeof buffer,
                   "\ntargets\n  tuning mean PSNR >= 40 dB: %.2f %s\n  tuning minimum PSNR >= 34 dB: %.2f %s\n"
                   "  every line within budget: %d over %s\n  every line decoded before its deadline: worst slack "
@@ -336,7 +410,9 @@ int main(int argc, char** argv)
     record << "\nEvery slice line's bits are in build/model/line_bits.csv and every line's worst slack in "
               "build/model/quality_slack.csv. The frames are the project's own renderings, and no photograph or SoC "
               "capture was run. The schedule comes from the model's bank arbiter and decode rules (Codec chapter, "
-              "Decode schedule), not from the RTL.\n";
+              "Decode schedule), not from the RTL. The bank round robin rows take mem_bank's job costs, immediate "
+              "re-reads and fetch crossings, and the loader rows place every loader burst before the job that it "
+              "delays most.\n";
     if (!record) {
         std::fprintf(stderr, "quality: cannot write %s\n", argv[4]);
         return 1;
