@@ -27,6 +27,7 @@ module telltale_compositor #(
     output wire                ovl_hs,
     output wire                ovl_vs,
     output wire [24*PPC-1:0]   ovl_data,
+    output wire                ovl_drawn,
 
     output reg                 overrun
 );
@@ -505,17 +506,18 @@ module telltale_compositor #(
     endfunction
 
     reg  [24*PPC-1:0]  r3_data;
-    reg                r3_de, r3_hs, r3_vs;
+    reg                r3_de, r3_hs, r3_vs, r3_drawn;
     integer            p, c;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            r3_de <= 1'b0; r3_hs <= 1'b0; r3_vs <= 1'b0;
+            r3_de <= 1'b0; r3_hs <= 1'b0; r3_vs <= 1'b0; r3_drawn <= 1'b0;
             r3_data <= {24*PPC{1'b0}};
         end else begin
             r3_de <= r2_de;
             r3_hs <= r2_hs;
             r3_vs <= r2_vs;
+            r3_drawn <= |r2_alpha;
             for (p = 0; p < PPC; p = p + 1)
                 for (c = 0; c < 3; c = c + 1)
                     r3_data[24*p + 8*c +: 8] <= blend(r2_colour[24*p + 8*c +: 8],
@@ -526,18 +528,18 @@ module telltale_compositor #(
     // extra latency beyond the four stages
     generate
         if (OV_LATENCY > 4) begin : g_delay
-            reg [24*PPC+2:0] delay [0:OV_LATENCY-5];
+            reg [24*PPC+3:0] delay [0:OV_LATENCY-5];
             integer d;
 
             always @(posedge clk) begin
-                delay[0] <= {r3_de, r3_hs, r3_vs, r3_data};
+                delay[0] <= {r3_drawn, r3_de, r3_hs, r3_vs, r3_data};
                 for (d = 1; d <= OV_LATENCY - 5; d = d + 1)
                     delay[d] <= delay[d-1];
             end
 
-            assign {ovl_de, ovl_hs, ovl_vs, ovl_data} = delay[OV_LATENCY-5];
+            assign {ovl_drawn, ovl_de, ovl_hs, ovl_vs, ovl_data} = delay[OV_LATENCY-5];
         end else begin : g_direct
-            assign {ovl_de, ovl_hs, ovl_vs, ovl_data} = {r3_de, r3_hs, r3_vs, r3_data};
+            assign {ovl_drawn, ovl_de, ovl_hs, ovl_vs, ovl_data} = {r3_drawn, r3_de, r3_hs, r3_vs, r3_data};
         end
     endgenerate
 

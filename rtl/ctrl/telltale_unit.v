@@ -18,6 +18,7 @@ module telltale_unit #(
     output wire        cl_ovl_hs,
     output wire        cl_ovl_vs,
     output wire [47:0] cl_ovl_data,
+    output wire        cl_ovl_drawn,
 
     input  wire        clk_out_hud,
     input  wire        rst_out_hud,
@@ -31,6 +32,7 @@ module telltale_unit #(
     output wire        hud_ovl_hs,
     output wire        hud_ovl_vs,
     output wire [23:0] hud_ovl_data,
+    output wire        hud_ovl_drawn,
 
     input  wire        clk_ctrl,
     input  wire        rst_ctrl,
@@ -168,6 +170,7 @@ module telltale_unit #(
         .ovl_hs       (cl_ovl_hs),
         .ovl_vs       (cl_ovl_vs),
         .ovl_data     (cl_ovl_data),
+        .ovl_drawn    (cl_ovl_drawn),
         .overrun      (cl_overrun)
     );
 
@@ -196,6 +199,7 @@ module telltale_unit #(
         .ovl_hs       (hud_ovl_hs),
         .ovl_vs       (hud_ovl_vs),
         .ovl_data     (hud_ovl_data),
+        .ovl_drawn    (hud_ovl_drawn),
         .overrun      (hud_overrun)
     );
 

@@ -7,6 +7,11 @@ module out_panel #(
 ) (
     input  wire                        clk_out,
     input  wire                        rst_out,
+    input  wire                        clk_ctrl,
+    input  wire                        rst_ctrl,
+
+    input  wire [2:0]                  pattern_select,
+    input  wire [23:0]                 pattern_colour,
 
     output wire [9:0]                  ls_rd_line,
     output wire [10:0]                 ls_rd_x,
@@ -18,6 +23,7 @@ module out_panel #(
     output wire [10:0]                 dl_rd_x,
     input  wire [(DUAL ? 48 : 24)-1:0] dl_rd_data,
     input  wire                        dl_valid,
+    input  wire                        dl_limp,
 
     output reg                         ot_line_start,
     output wire [9:0]                  ot_line,
@@ -32,7 +38,10 @@ module out_panel #(
     output reg                         vid_vs,
     output reg  [10:0]                 vid_x,
     output reg  [9:0]                  vid_y,
-    output reg  [(DUAL ? 48 : 24)-1:0] vid_data
+    output reg  [(DUAL ? 48 : 24)-1:0] vid_data,
+
+    output reg  [2:0]                  frame_source,
+    output reg                         frame_live_complete
 );
 
     localparam PPC      = DUAL ? 2 : 1;
@@ -283,6 +292,58 @@ module out_panel #(
             use_decoded_q <= use_decoded;
         end
 
+    // test pattern
+    wire             pattern_on;
+    wire [WIDTH-1:0] pattern_data;
+
+    out_pattern #(
+        .PPC      (PPC),
+        .H_ACTIVE (H_ACTIVE)
+    ) u_pattern (
+        .clk_ctrl       (clk_ctrl),
+        .rst_ctrl       (rst_ctrl),
+        .pattern_select (pattern_select),
+        .pattern_colour (pattern_colour),
+        .clk_out        (clk_out),
+        .rst_out        (rst_out),
+        .boundary       (ot_boundary),
+        .active         (de_1),
+        .enable         (pattern_on),
+        .pixel          (pattern_data)
+    );
+
+    // frame source and completeness
+    // the source is taken as line 0 starts, with the mode of the frame. it is
+    // not taken at the boundary, because dl_valid and dl_limp follow the
+    // latch made there only some clocks later
+    localparam SOURCE_BLACK = 3'd0, SOURCE_LIVE = 3'd1, SOURCE_HOLD = 3'd2,
+               SOURCE_LIMP = 3'd3, SOURCE_PATTERN = 3'd4;
+
+    reg frame_begin;
+
+    always @(posedge clk_out or posedge rst_out)
+        if (rst_out) begin
+            frame_begin         <= 1'b0;
+            frame_source        <= SOURCE_BLACK;
+            frame_live_complete <= 1'b1;
+        end else begin
+            frame_begin <= new_frame;
+            if (frame_begin) begin
+                frame_live_complete <= 1'b1;
+                if (pattern_on)
+                    frame_source <= SOURCE_PATTERN;
+                else if (!hold)
+                    frame_source <= SOURCE_LIVE;
+                else if (!dl_valid)
+                    frame_source <= SOURCE_BLACK;
+                else if (dl_limp)
+                    frame_source <= SOURCE_LIMP;
+                else
+                    frame_source <= SOURCE_HOLD;
+            end else if (de_1 && !use_live && frame_source == SOURCE_LIVE)
+                frame_live_complete <= 1'b0;
+        end
+
     // overlay stream
 
     always @(posedge clk_out or posedge rst_out)
@@ -301,6 +362,8 @@ module out_panel #(
             vid_y  <= y_1;
             if (!de_1)
                 vid_data <= {WIDTH{1'b0}};
+            else if (pattern_on)
+                vid_data <= pattern_data;
             else if (use_live)
                 vid_data <= ls_rd_data;
             else if (use_decoded)

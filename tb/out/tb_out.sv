@@ -23,9 +23,12 @@ module tb_out;
     localparam real F_OUT   = CLUSTER ? (25.0 * 183.0 / 7.0 / 4.0 / 3.5) : (25.0 * 41.0 / 7.0 / 3.5);
     localparam real F_CODEC = 25.0 * 183.0 / 7.0 / 7.0;
 
+    `include "pattern_model.svh"
+
     // scenario and results
 
     string scenario;
+    string planted = "";
     int    passes;
     int    failures;
     int    fail_prints;
@@ -75,11 +78,16 @@ module tb_out;
         clk_codec = ~clk_codec;
     end
 
+    bit clk_ctrl = 1'b0;
+
+    always #20.0 clk_ctrl = ~clk_ctrl;
+
     // resets, asserted asynchronously and released on the domain clock
 
     bit rst_rx    = 1'b1;
     bit rst_out   = 1'b1;
     bit rst_codec = 1'b1;
+    bit rst_ctrl  = 1'b1;
 
     task automatic release_rx();
         @(posedge clk_rx);
@@ -221,6 +229,11 @@ module tb_out;
     wire [10:0]      dl_rd_x;
     bit  [WIDTH-1:0] dl_rd_data = '0;
     bit              dl_valid   = 1'b1;
+    bit              dl_limp    = 1'b0;
+    bit  [2:0]       pattern_select = 3'd0;
+    bit  [23:0]      pattern_colour = 24'd0;
+    wire [2:0]       frame_source;
+    wire             frame_live_complete;
 
     wire             ot_line_start;
     wire [9:0]       ot_line;
@@ -276,6 +289,10 @@ module tb_out;
     ) u_panel (
         .clk_out            (clk_out),
         .rst_out            (rst_out),
+        .clk_ctrl           (clk_ctrl),
+        .rst_ctrl           (rst_ctrl),
+        .pattern_select     (pattern_select),
+        .pattern_colour     (pattern_colour),
         .ls_rd_line         (ls_rd_line),
         .ls_rd_x            (ls_rd_x),
         .ls_rd_data         (ls_rd_data),
@@ -285,6 +302,7 @@ module tb_out;
         .dl_rd_x            (dl_rd_x),
         .dl_rd_data         (dl_rd_data),
         .dl_valid           (dl_valid),
+        .dl_limp            (dl_limp),
         .ot_line_start      (ot_line_start),
         .ot_line            (ot_line),
         .ot_boundary        (ot_boundary),
@@ -296,7 +314,31 @@ module tb_out;
         .vid_vs             (vid_vs),
         .vid_x              (vid_x),
         .vid_y              (vid_y),
-        .vid_data           (vid_data)
+        .vid_data            (vid_data),
+        .frame_source        (frame_source),
+        .frame_live_complete (frame_live_complete)
+    );
+
+    wire        sig_valid;
+    wire [52:0] sig_data;
+    bit         draw_frame = 1'b0;
+    wire        drawn = vid_de && draw_frame && vid_y == 3 && vid_x == 11'(2 * PPC);
+
+    out_signature #(
+        .PPC (PPC)
+    ) u_signature (
+        .clk_out             (clk_out),
+        .rst_out             (rst_out),
+        .de                  (vid_de),
+        .vs                  (vid_vs),
+        .data                (vid_data),
+        .drawn               (drawn),
+        .frame_source        (frame_source),
+        .frame_live_complete (frame_live_complete),
+        .clk_ctrl            (clk_ctrl),
+        .rst_ctrl            (rst_ctrl),
+        .sig_valid           (sig_valid),
+        .sig_data            (sig_data)
     );
 
     // decoded line buffer, two slots, one clock read latency
@@ -329,8 +371,11 @@ module tb_out;
                 good += accepted_starts - seen_start;
             seen_start = accepted_starts;
             sv_hold <= !(good >= 5 && ot_locked) || force_hold;
-            if (hold_dl_toggle)
+            if (hold_dl_toggle) begin
                 dl_valid <= ~dl_valid;
+                if (dl_valid)
+                    dl_limp <= ~dl_limp;
+            end
         end
 
     // disturbances mark the next frames as not steady
@@ -476,7 +521,18 @@ module tb_out;
                 if (vid_vs != (vid_y >= VA + 3 && vid_y <= VA + 5))
                     check(1'b0, "VSYNC position");
 
-            if (vid_de) begin
+            if (vid_de && frame_pattern != 0) begin
+                de_clocks++;
+                line_class = 4;
+                for (int k = 0; k < PPC; k++)
+                    if (vid_data[24*k +: 24] != 24'(pattern_pixel(frame_pattern, pattern_colour, HA, CLUSTER, vid_x + k))) begin
+                        line_bad = 1'b1;
+                        if (fail_prints < 40)
+                            $display("  line %0d column %0d: pixel %06x, pattern %0d", vid_y, vid_x + k,
+                                     vid_data[24*k +: 24], frame_pattern);
+                    end
+                pattern_beats++;
+            end else if (vid_de) begin
                 de_clocks++;
                 for (int k = 0; k < PPC; k++) begin
                     bit [23:0] p;
@@ -523,6 +579,119 @@ module tb_out;
             end
         end
     end
+
+    // pattern expected in the frame, taken at the boundary
+    int frame_pattern = 0;
+    int pattern_beats = 0;
+
+    always @(posedge clk_out)
+        if (rst_out)
+            frame_pattern = 0;
+        else if (ot_boundary)
+            frame_pattern = pattern_select >= 1 && pattern_select <= 4 ? pattern_select : 0;
+
+    // signature sets expected from the frames seen
+
+    typedef struct {
+        bit [31:0] crc;
+        bit [15:0] frame;
+        bit [2:0]  source;
+        bit        drawn;
+        bit        complete;
+    } set_t;
+
+    set_t      sig_expected[$];
+    bit [31:0] sig_crc      = 32'hFFFFFFFF;
+    bit        sig_drawn    = 1'b0;
+    bit        sig_pixels   = 1'b0;
+    bit        sig_fallback = 1'b0;
+    bit        sig_hold     = 1'b1;
+    bit        sig_dl       = 1'b0;
+    bit        sig_limp     = 1'b0;
+    int        sig_frame    = 0;
+    int        sig_pushed   = 0;
+    bit        sig_vs_q     = 1'b0;
+    int        sig_sources[0:7];
+    int        sig_incomplete = 0;
+
+    initial
+        for (int i = 0; i < 8; i++)
+            sig_sources[i] = 0;
+
+    always @(posedge clk_out)
+        if (rst_out) begin
+            sig_crc      = 32'hFFFFFFFF;
+            sig_drawn    = 1'b0;
+            sig_pixels   = 1'b0;
+            sig_fallback = 1'b0;
+            sig_frame    = 0;
+            sig_vs_q     = 1'b0;
+            draw_frame  <= 1'b0;
+            sig_expected.delete();
+        end else begin
+            if (vid_de) begin
+                if (vid_x == 0 && vid_y == 0) begin
+                    sig_hold = sv_hold || !ot_locked;
+                    sig_dl   = dl_valid;
+                    sig_limp = dl_limp;
+                end
+                sig_pixels = 1'b1;
+                for (int k = 0; k < PPC; k++) begin
+                    sig_crc = crc32_pixel_model(sig_crc, vid_data[24*k +: 24]);
+                    if (vid_data[24*k +: 24] == 24'd0 || vid_data[24*k + 23])
+                        sig_fallback = 1'b1;
+                end
+                if (drawn)
+                    sig_drawn = 1'b1;
+            end
+            if (vid_vs && !sig_vs_q && sig_pixels) begin
+                set_t e;
+                e.crc      = ~sig_crc;
+                e.frame    = 16'(sig_frame);
+                e.source   = frame_pattern != 0 ? 3'd4 : !sig_hold ? 3'd1 : !sig_dl ? 3'd0 : sig_limp ? 3'd3 : 3'd2;
+                e.drawn    = sig_drawn;
+                e.complete = e.source != 3'd1 || !sig_fallback;
+                if (planted == "complete" && e.source == 3'd1)
+                    e.complete = ~e.complete;
+                if (planted == "source" && e.source == 3'd1 && sig_frame == 12)
+                    e.source = 3'd2;
+                sig_sources[e.source]++;
+                if (!e.complete)
+                    sig_incomplete++;
+                sig_expected.push_back(e);
+                sig_pushed++;
+                sig_frame++;
+                sig_crc      = 32'hFFFFFFFF;
+                sig_drawn    = 1'b0;
+                sig_pixels   = 1'b0;
+                sig_fallback = 1'b0;
+                draw_frame  <= sig_frame % 4 == 1;
+            end
+            sig_vs_q = vid_vs;
+        end
+
+    int sig_sets = 0;
+
+    always @(posedge clk_ctrl)
+        if (!rst_ctrl && sig_valid) begin
+            sig_sets++;
+            if (sig_expected.size() == 0)
+                check(1'b0, "signature set without a frame");
+            else begin
+                set_t e;
+                e = sig_expected.pop_front();
+                check(sig_data[31:0] == e.crc, $sformatf("signature crc %08x, expected %08x, frame %0d",
+                                                         sig_data[31:0], e.crc, e.frame));
+                check(sig_data[47:32] == e.frame, $sformatf("signature frame %0d, expected %0d",
+                                                           sig_data[47:32], e.frame));
+                check(sig_data[50:48] == e.source, $sformatf("signature source %0d, expected %0d, frame %0d",
+                                                            sig_data[50:48], e.source, e.frame));
+                check(sig_data[51] == e.drawn, $sformatf("signature drawn %0d, expected %0d, frame %0d",
+                                                        sig_data[51], e.drawn, e.frame));
+                check(sig_data[52] == e.complete, $sformatf("signature complete %0d, expected %0d, frame %0d",
+                                                           sig_data[52], e.complete, e.frame));
+            end
+        end
 
     int frame_pulses = 0;
 
@@ -689,6 +858,7 @@ module tb_out;
         int n;
         if (!$value$plusargs("scenario=%s", scenario))
             scenario = "steady";
+        void'($value$plusargs("fault=%s", planted));
         if ($test$plusargs("fast")) begin
             rx_ppm = 100.0;
             osc_ppm = -50.0;
@@ -708,6 +878,7 @@ module tb_out;
             release_rx();
             release_out();
             release_codec();
+            begin @(posedge clk_ctrl); #10.0 rst_ctrl = 1'b0; end
         join
         repeat (20) @(posedge clk_rx);
         in_aligned = 1'b1;
@@ -723,6 +894,25 @@ module tb_out;
         case (scenario)
             "steady": begin
                 wait_frames(12);
+            end
+
+            "pattern_live": begin
+                // bars over live video, then off again; the lock and the mode run on
+                wait_out_line(VA / 2);
+                @(posedge clk_ctrl);
+                pattern_select = 3'd2;
+                wait_frames(4);
+                check(!sv_hold && ot_locked, "live and locked under the pattern");
+                wait_out_line(VA / 2);
+                @(posedge clk_ctrl);
+                pattern_select = 3'd4;
+                wait_frames(3);
+                wait_out_line(VA / 2);
+                @(posedge clk_ctrl);
+                pattern_select = 3'd0;
+                wait_frames(4);
+                check(pattern_beats >= 5 * VA * HA_CLK, $sformatf("pattern beats %0d", pattern_beats));
+                check(sig_sources[4] >= 5, "pattern frames signed as source 4");
             end
 
             "hold": begin
@@ -850,6 +1040,13 @@ module tb_out;
         check(live_lines > 0, "live lines seen");
         check(missed_lines == 0 || scenario != "steady", "every line announced");
         check(codec_reads > 0, "codec reads");
+        check(sig_sets >= sig_pushed - 1 && sig_expected.size() <= 1 && sig_sets > 5,
+              $sformatf("signature sets %0d of %0d frames", sig_sets, sig_pushed));
+        check(sig_sources[1] > 0, "live frames signed");
+        if (scenario == "hold")
+            check(sig_sources[0] > 0 && sig_sources[2] > 0 && sig_sources[3] > 0, "black, hold and limp-home frames signed");
+        if (scenario == "loss_middle" || scenario == "stop")
+            check(sig_incomplete > 0, "live frames with lines from the decoder signed incomplete");
         if (scenario != "reset_out")
             check(frame_pulses == accepted_starts || frame_pulses + 1 == accepted_starts, "frame start pulses");
         $display("scenario %s, input %0.0f ppm, oscillator %0.0f ppm: frames %0d, lines live %0d, cut %0d, decoded %0d, black %0d, locked frames %0d",
@@ -858,6 +1055,8 @@ module tb_out;
                  vt_min_seen, vt_max_seen, min_lag, max_lag, max_latency, lock_frames_worst, announced, codec_reads);
         $display("  frame start pulse at most %.1f output clocks after the first beat, announcement at most %.1f codec clocks after the last beat",
                  start_delay_max, announce_delay_max);
+        $display("  signature sets %0d, sources black %0d, live %0d, hold %0d, limp-home %0d, pattern %0d, incomplete %0d",
+                 sig_sets, sig_sources[0], sig_sources[1], sig_sources[2], sig_sources[3], sig_sources[4], sig_incomplete);
         $display("RESULT %s %0d passed, %0d failed", scenario, passes, failures);
         $finish;
     end

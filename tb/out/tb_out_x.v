@@ -21,6 +21,12 @@ module tb_out_x;
     reg rst_rx    = 1'b1;
     reg rst_out   = 1'b1;
     reg rst_codec = 1'b1;
+    reg clk_ctrl  = 1'b0;
+    reg rst_ctrl  = 1'b1;
+
+    always #20.0 clk_ctrl = ~clk_ctrl;
+
+    reg [2:0] pattern_select = 3'd0;
 
     // source
 
@@ -80,6 +86,8 @@ module tb_out_x;
     wire [10:0] vid_x;
     wire [9:0]  vid_y;
     wire [47:0] vid_data;
+    wire [2:0]  frame_source;
+    wire        frame_live_complete;
 
     line_store #(
         .DUAL     (1),
@@ -122,6 +130,10 @@ module tb_out_x;
     ) u_panel (
         .clk_out            (clk_out),
         .rst_out            (rst_out),
+        .clk_ctrl           (clk_ctrl),
+        .rst_ctrl           (rst_ctrl),
+        .pattern_select     (pattern_select),
+        .pattern_colour     (24'h5A00C3),
         .ls_rd_line         (ls_rd_line),
         .ls_rd_x            (ls_rd_x),
         .ls_rd_data         (ls_rd_data),
@@ -131,6 +143,7 @@ module tb_out_x;
         .dl_rd_x            (dl_rd_x),
         .dl_rd_data         (dl_rd_data),
         .dl_valid           (1'b1),
+        .dl_limp            (1'b0),
         .ot_line_start      (ot_line_start),
         .ot_line            (ot_line),
         .ot_boundary        (ot_boundary),
@@ -142,7 +155,28 @@ module tb_out_x;
         .vid_vs             (vid_vs),
         .vid_x              (vid_x),
         .vid_y              (vid_y),
-        .vid_data           (vid_data)
+        .vid_data           (vid_data),
+        .frame_source        (frame_source),
+        .frame_live_complete (frame_live_complete)
+    );
+
+    wire        sig_valid;
+    wire [52:0] sig_data;
+    integer     sets = 0;
+
+    out_signature #(.PPC(2)) u_signature (
+        .clk_out             (clk_out),
+        .rst_out             (rst_out),
+        .de                  (vid_de),
+        .vs                  (vid_vs),
+        .data                (vid_data),
+        .drawn               (1'b0),
+        .frame_source        (frame_source),
+        .frame_live_complete (frame_live_complete),
+        .clk_ctrl            (clk_ctrl),
+        .rst_ctrl            (rst_ctrl),
+        .sig_valid           (sig_valid),
+        .sig_data            (sig_data)
     );
 
     // checks
@@ -167,6 +201,23 @@ module tb_out_x;
             end
             if (vid_de && vid_data[22:0] != 23'h5a5a5a)
                 live = live + 1;
+            if (^{frame_source, frame_live_complete} === 1'bx) begin
+                failures = failures + 1;
+                if (failures < 10)
+                    $display("FAIL %0t unknown frame source", $time);
+            end
+        end
+
+    always @(posedge clk_ctrl)
+        if (!rst_ctrl) begin
+            if (sig_valid === 1'bx || (sig_valid && ^sig_data === 1'bx)) begin
+                failures = failures + 1;
+                if (failures < 10)
+                    $display("FAIL %0t unknown signature", $time);
+            end else
+                passes = passes + 1;
+            if (sig_valid === 1'b1)
+                sets = sets + 1;
         end
 
     always @(posedge clk_codec)
@@ -187,12 +238,21 @@ module tb_out_x;
         @(posedge clk_rx)    #2 rst_rx    = 1'b0;
         @(posedge clk_out)   #2 rst_out   = 1'b0;
         @(posedge clk_codec) #2 rst_codec = 1'b0;
+        @(posedge clk_ctrl)  #2 rst_ctrl  = 1'b0;
         #500 in_aligned = 1'b1;
         #(8 * VT * HT_CLK * 21.4) sv_hold = 1'b0;
         #(6 * VT * HT_CLK * 21.4);
         if (live == 0) begin
             failures = failures + 1;
             $display("FAIL no live beat seen");
+        end
+        pattern_select = 3'd4;
+        #(3 * VT * HT_CLK * 21.4);
+        pattern_select = 3'd1;
+        #(3 * VT * HT_CLK * 21.4);
+        if (sets < 12) begin
+            failures = failures + 1;
+            $display("FAIL %0d signature sets", sets);
         end
         $display("RESULT x %0d passed, %0d failed", passes, failures);
         $finish;
