@@ -13,6 +13,10 @@ module limp_loader #(
 
     input  wire        sram_rst,
 
+    // board test start accepted, and a test entering or running
+    input  wire        test_start,
+    input  wire        test_busy,
+
     // latch reports and committed-since-power-up, sram clock levels
     input  wire        cl_committed,
     input  wire        hud_committed,
@@ -31,7 +35,7 @@ module limp_loader #(
     output wire        cl_show_index,
     output wire        hud_show,
     output wire        hud_show_index,
-    output wire [23:0] status
+    output wire [25:0] status
 );
 
     localparam CL_LINES  = CI_RASTER ? 32 : 720;
@@ -46,7 +50,8 @@ module limp_loader #(
     localparam [31:0] POLY = 32'h04C1_1DB7;
 
     localparam C_GAP = 0, C_REPEAT = 1, C_OVERRUN = 2, C_NOT_FREE = 3,
-               C_SHORT = 4, C_CRC = 5, C_OVERFLOW = 6, C_SRAM = 7;
+               C_SHORT = 4, C_CRC = 5, C_OVERFLOW = 6, C_SRAM = 7,
+               C_TEST_STARTED = 8, C_TEST_RUNNING = 9;
 
     wire latched_s_cl, latched_index_s_cl, latched_s_hud, latched_index_s_hud;
 
@@ -79,10 +84,12 @@ module limp_loader #(
     reg [31:0] crc, expected;
     reg [7:0]  crc_data;
     reg [3:0]  crc_bits;
-    reg [7:0]  cause;
+    reg [9:0]  cause;
 
-    wire start  = wr_command && wr_word[1:0] == 2'd1;
-    wire commit = wr_command && wr_word[1:0] == 2'd2 && loading && !committing;
+    // a start during a board test is refused and changes nothing but the cause
+    wire start   = wr_command && wr_word[1:0] == 2'd1 && !test_busy;
+    wire refused = wr_command && wr_word[1:0] == 2'd1 && test_busy;
+    wire commit  = wr_command && wr_word[1:0] == 2'd2 && loading && !committing;
 
     wire [20:0] total = panel ? HUD_TOTAL : CL_TOTAL;
     wire        full_count = count == total;
@@ -100,12 +107,14 @@ module limp_loader #(
 
     wire drained = fifo_idle == 2'b11 && crc_bits == 4'd0;
 
-    reg [7:0] fail;
+    reg [9:0] fail;
 
     always @(*) begin
-        fail = 8'd0;
+        fail = 10'd0;
         if (loading && sram_rst)
             fail[C_SRAM] = 1'b1;
+        else if (loading && test_start)
+            fail[C_TEST_STARTED] = 1'b1;
         else if (data_byte) begin
             if (full_count)
                 fail[C_OVERRUN] = 1'b1;
@@ -125,12 +134,12 @@ module limp_loader #(
         end
     end
 
-    wire accept = data_byte && fail == 8'd0;
+    wire accept = data_byte && fail == 10'd0;
 
     // even words to bank a, odd words to bank b
     assign fifo_wen   = {2{accept && count[0]}} & {count[1], !count[1]};
     assign fifo_wdata = {count[1] ? first_b : first_a, panel, target, high_byte, wr_data};
-    wire done   = committing && drained && fail == 8'd0;
+    wire done   = committing && drained && fail == 10'd0;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -146,7 +155,7 @@ module limp_loader #(
             settle        <= 3'd0;
             first_a       <= 1'b0;
             first_b       <= 1'b0;
-            cause         <= 8'd0;
+            cause         <= 10'd0;
             expected      <= 32'd0;
         end else begin
             if (wr_crc)
@@ -165,8 +174,10 @@ module limp_loader #(
                 settle     <= 3'd0;
                 first_a    <= 1'b1;
                 first_b    <= 1'b1;
-                cause      <= 8'd0;
-            end else if (fail != 8'd0) begin
+                cause      <= 10'd0;
+            end else if (refused) begin
+                cause      <= 10'd1 << C_TEST_RUNNING;
+            end else if (fail != 10'd0) begin
                 loading    <= 1'b0;
                 committing <= 1'b0;
                 free       <= 1'b0;
@@ -192,6 +203,12 @@ module limp_loader #(
                     else
                         first_a <= 1'b0;
                 end
+            end
+
+            // the board test overwrites both panels' limp-home buffers
+            if (test_start) begin
+                cl_valid  <= 1'b0;
+                hud_valid <= 1'b0;
             end
         end
 
@@ -220,8 +237,8 @@ module limp_loader #(
             high_byte <= wr_data;
     end
 
-    assign status = {latched_s_hud, committed_s_hud, hud_index, hud_valid,
+    assign status = {cause[9:8], latched_s_hud, committed_s_hud, hud_index, hud_valid,
                      latched_s_cl, committed_s_cl, cl_index, cl_valid,
-                     cause, 3'd0, committing, target, panel, free, loading};
+                     cause[7:0], 3'd0, committing, target, panel, free, loading};
 
 endmodule

@@ -84,6 +84,18 @@ module supervisor #(
     input  wire [1:0]  lh_fifo_full,
     input  wire [1:0]  lh_fifo_idle,
 
+    output wire [2:0]  cl_pattern_select,
+    output wire [23:0] cl_pattern_colour,
+    output wire [2:0]  hud_pattern_select,
+    output wire [23:0] hud_pattern_colour,
+    input  wire        cl_sig_valid,
+    input  wire [52:0] cl_sig_data,
+    input  wire        hud_sig_valid,
+    input  wire [52:0] hud_sig_data,
+    output wire [1:0]  bt_run,
+    input  wire [1:0]  bt_status_valid,
+    input  wire [159:0] bt_status,
+
     output reg         tt_cl_slot_valid,
     input  wire        tt_cl_slot_ready,
     output reg         tt_hud_slot_valid,
@@ -391,8 +403,9 @@ module supervisor #(
     );
 
     // limp-home loader
-    wire [23:0] lh_status;
+    wire [25:0] lh_status;
     wire        sram_rst_seen;
+    wire        test_start, test_busy;
 
     reset_sync u_sram_rst_seen (.clk(clk_ctrl), .rst_in(rst_sram), .rst_out(sram_rst_seen));
 
@@ -408,6 +421,8 @@ module supervisor #(
         .cl_committed      (cl_limp_committed),
         .hud_committed     (hud_limp_committed),
         .sram_rst          (sram_rst_seen),
+        .test_start        (test_start),
+        .test_busy         (test_busy),
         .cl_latched        (cl_limp_latched),
         .cl_latched_index  (cl_limp_latched_index),
         .hud_latched       (hud_limp_latched),
@@ -421,6 +436,35 @@ module supervisor #(
         .hud_show          (hud_limp_show),
         .hud_show_index    (hud_limp_show_index),
         .status            (lh_status)
+    );
+
+    // test pattern, signature and board test registers
+    wire [31:0] bringup_value;
+    wire        fetch_head = rd_strobe && (rd_first || rd_addr[1:0] == 2'd0);
+
+    bringup_regs u_bringup (
+        .clk                (clk_ctrl),
+        .rst                (rst_ctrl),
+        .write              (wr_reg),
+        .write_addr         (wr_addr[11:2]),
+        .write_word         (wr_word),
+        .fetch              (fetch_head),
+        .fetch_addr         (rd_addr),
+        .read_value         (bringup_value),
+        .sram_rst           (sram_rst_seen),
+        .cl_pattern_select  (cl_pattern_select),
+        .cl_pattern_colour  (cl_pattern_colour),
+        .hud_pattern_select (hud_pattern_select),
+        .hud_pattern_colour (hud_pattern_colour),
+        .cl_sig_valid       (cl_sig_valid),
+        .cl_sig_data        (cl_sig_data),
+        .hud_sig_valid      (hud_sig_valid),
+        .hud_sig_data       (hud_sig_data),
+        .bt_run             (bt_run),
+        .bt_status_valid    (bt_status_valid),
+        .bt_status          (bt_status),
+        .test_start         (test_start),
+        .test_busy          (test_busy)
     );
 
     // shadow slot table, word {copy, panel, slot, cfg}
@@ -573,7 +617,7 @@ module supervisor #(
                 10'h003: reg_value = {22'd0, irq_status};
                 10'h004: reg_value = {22'd0, irq_enable};
                 10'h005: reg_value = USERCODE;
-                10'h00A: reg_value = {8'd0, lh_status};
+                10'h00A: reg_value = {6'd0, lh_status};
                 10'h040: reg_value = {13'd0, cl_pattern_fault_s, cl_status[15:6], cl_centred_s, cl_status[4:0]};
                 10'h041: reg_value = {24'd0, cl_fault};
                 10'h042: reg_value = cl_good;
@@ -592,6 +636,9 @@ module supervisor #(
                 10'h087: reg_value = {16'd0, hud_pattern_count};
                 default: reg_value = 32'd0;
             endcase
+
+        // bring-up registers come from read images taken at the fetch itself
+        reg_value = reg_value | bringup_value;
         if (read_slot)
             reg_value = shadow_valid[read_addr[8:2]] ? shadow_q : 32'd0;
     end

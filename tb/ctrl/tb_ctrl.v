@@ -77,6 +77,14 @@ module tb_ctrl;
     wire [1:0]  lh_fifo_wen;
     wire [18:0] lh_fifo_wdata;
 
+    reg         cl_sig_valid = 0, hud_sig_valid = 0;
+    reg  [52:0] cl_sig_data = 0, hud_sig_data = 0;
+    reg  [1:0]  bt_status_valid = 0;
+    reg  [159:0] bt_status = 0;
+    wire [2:0]  cl_pattern_select, hud_pattern_select;
+    wire [23:0] cl_pattern_colour, hud_pattern_colour;
+    wire [1:0]  bt_run;
+
     wire        tt_cl_slot_valid, tt_cl_slot_ready, tt_hud_slot_valid, tt_hud_slot_ready;
     wire [4:0]  tt_slot_index;
     wire [50:0] tt_slot_data;
@@ -122,6 +130,10 @@ module tb_ctrl;
         .cl_limp_show(cl_limp_show), .cl_limp_show_index(cl_limp_show_index),
         .hud_limp_show(hud_limp_show), .hud_limp_show_index(hud_limp_show_index),
         .lh_fifo_wen(lh_fifo_wen), .lh_fifo_wdata(lh_fifo_wdata), .lh_fifo_full(lh_fifo_full), .lh_fifo_idle(lh_fifo_idle),
+        .cl_pattern_select(cl_pattern_select), .cl_pattern_colour(cl_pattern_colour),
+        .hud_pattern_select(hud_pattern_select), .hud_pattern_colour(hud_pattern_colour),
+        .cl_sig_valid(cl_sig_valid), .cl_sig_data(cl_sig_data), .hud_sig_valid(hud_sig_valid), .hud_sig_data(hud_sig_data),
+        .bt_run(bt_run), .bt_status_valid(bt_status_valid), .bt_status(bt_status),
         .tt_cl_slot_valid(tt_cl_slot_valid), .tt_cl_slot_ready(tt_cl_slot_ready),
         .tt_hud_slot_valid(tt_hud_slot_valid), .tt_hud_slot_ready(tt_hud_slot_ready),
         .tt_slot_index(tt_slot_index), .tt_slot_data(tt_slot_data),

@@ -288,6 +288,8 @@
         end
     endtask
 
+    `include "tb_tests_bringup.vh"
+
     initial begin
         for (i = 0; i < 1024; i = i + 1) begin
             cl_plan[i] = 0;
@@ -306,7 +308,9 @@
         cl_rx_enable = 1;
         hud_rx_enable = 1;
 
-        if (!$test$plusargs("overlay")) begin
+        if ($test$plusargs("bringup")) begin
+            bringup_tests;
+        end else if (!$test$plusargs("overlay")) begin
         // first power-up return to live, counters 1, 1, 2, 2
         f = frame_of(0);
         n = frame_of(1);
@@ -519,6 +523,7 @@
 
         `include "tb_tests_boot.vh"
         `include "tb_tests_limp.vh"
+        bringup_tests;
 
         if ($test$plusargs("trace")) $display("%0t %s", $time, "control reset alone during");
         // control reset alone during a transfer, then access at once
@@ -572,7 +577,9 @@
               "both panels live again after the control reset");
 
         end
-        `include "tb_tests_overlay.vh"
+        if (!$test$plusargs("bringup")) begin
+            `include "tb_tests_overlay.vh"
+        end
 
         $display("spi to panel, worst telltale latency %0.1f us", worst_latency / 1000.0);
         $display("%0d passed, %0d failed", passed, failed);
