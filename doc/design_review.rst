@@ -588,3 +588,94 @@ U-10 were found by reading release 1.0 (bcc8a1c). No requirement was eased.
        readback line CRCs count in the retry and fail counters.
      - Top-level scenario sram_phase (release list), with the SRAM model's
        clock phase reversed and the counters read over SPI.
+
+Findings on the release 1.2 revision
+------------------------------------
+
+The bring-up and production test revision of the plan was checked in the
+same way before its RTL, against the requirements, the whole plan and the
+reference manual of release 1.1, and its five faults (BT-01 to BT-05) were
+fixed in the plan. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - BT-01
+     - high
+     - The cluster showed buffer 1 or a limp-home buffer in hold when a
+       test of bank A started at output line 200. No fetch was in flight
+       between two line fetches, so the test took the bank while the latch
+       still held that buffer until the next boundary. The first march
+       element overwrote it, and lines 202 to 719 waited or failed their CRC
+       twice and were concealed.
+     - Entry clears the last good frames and the limp-home show levels,
+       then waits for the next boundary of both panels and for every write
+       and fetch of the bank to retire before the engine gets the bank. A
+       fetch that still arrives is answered as a failed line without using
+       the bus.
+     - Scenarios board_test_entry_hold and board_test_entry_limp (test
+       started mid-frame while the panels show held frames, then limp-home
+       frames, no test write to a latched buffer, hold black from a
+       boundary). Murphi model board_test (make model) of the test's
+       ownership, whose mutant of a hand-over before the boundaries fails.
+   * - BT-02
+     - high
+     - Line 719 of frame n had been written and its verdict was about a line
+       away when a test started. The verdict was taken after the test and
+       committed frame n, whose buffer then held test data. Every line
+       failed twice with the least decode margin, hold showed concealment,
+       and the committed-since-power-up bit kept a reloaded limp-home frame
+       off the panel.
+     - Entry closes the open frame without a commit, as a codec reset does.
+       The encoders drop lines until the first line 0 after the test, and a
+       commit needs a frame that started after the test ended.
+     - Scenario board_test_entry_verdict (test started between the last
+       line and the verdict, that frame not committed, the next whole frame
+       committed).
+   * - BT-03
+     - medium
+     - On bank B the parity pins are pulled down, the byte write enables
+       tied low and 16 data pins face 21 address bits, so walking ones over
+       18 bits, the byte write check and address-unique data could not run
+       there. Bank A's parity pins had no input register and its BW# were
+       fixed levels.
+     - A fault list per bank. Both banks cover the address lines, the wired
+       data lines, CE1#, WE# and write data hold. Bank A adds parity, with
+       input registers on its parity pins, and BWa# and BWb# driven by the
+       controller. Bank B's strapped pins are listed as beyond reach.
+       Address-unique data is written in two passes, L(a) with the low and
+       H(a) with the high five address bits.
+     - Scenarios board_test_faults_a, board_test_faults_b and the five
+       board_test_sweep scenarios, with each fault class of each bank
+       planted in the SRAM model. Full-bank runs of make mem-bt-full.
+   * - BT-04
+     - medium
+     - With links A and B of the cluster exchanged, or lane i of A with lane
+       i of B, the 40-pixel bands of the bit-identification pattern held
+       equal even and odd pixels, so the picture did not change. The
+       signature, taken before the serializer, could not see it either.
+     - In that pattern link B (the odd columns) carries the complement of
+       link A, so a link or lane pair exchange inverts bits on the panel.
+     - make unit-bringup (the pattern with each of 25 lane reversals, lane
+       exchanges, lane pair exchanges and link exchanges differs from the
+       correct picture, and without the complement the 5 link and lane pair
+       exchanges do not).
+   * - BT-05
+     - medium
+     - The plan capped the device at 90% while its budget table still held
+       the first estimate of 50,900 LUT4 (61%). Release 1.0 routed at 71,245
+       (85%) and release 1.1 added about 450, so about 3,600 remained, and
+       the plan asked for four seeds with clk_codec at 2.2% on seed 4.
+     - The budget is restated from the routed count, about 3,000 LUT4 for
+       the three functions, split per function and counted as each is
+       written. Closure is on the committed seed and at least one of three
+       others, all four reported. The codec reset is replicated per region
+       before the new logic is placed.
+     - make unit-size with the per-function allowances. make pnr-seeds
+       (release list).

@@ -4,7 +4,10 @@ Control interface
 The safety controller reaches the bridge through an SPI slave on the 25 MHz
 control clock. Through it, the controller reads the state of each panel, clears
 fault causes, forces a panel into hold, places up to 32 telltales per panel,
-loads the shared icon store and loads a limp-home frame per panel. Two outputs
+loads the shared icon store and loads a limp-home frame per panel. For
+bring-up and production test it selects a test pattern per panel, reads a
+signature of every output frame and runs an at-speed test of each SRAM bank.
+Two outputs
 (fault_n and irq_n) report the state without polling. The controller also
 reads the USERCODE of the running image and starts a field update with a reboot request, which drives PROGRAMN through
 cfg_program_n. This chapter gives everything that is seen at
@@ -183,7 +186,7 @@ read zero.
    * - 0x000014
      - USERCODE
      - RO
-     - 0x43440101
+     - 0x43440102
      - [31:0] USERCODE of the running image, see Configuration and field
        update
    * - 0x000018
@@ -207,6 +210,43 @@ read zero.
      - RO
      - 0x00000000
      - loader and limp-home frame state, see Limp-home frame
+   * - 0x000030
+     - BT_COMMAND
+     - WO
+     - 0x00000000
+     - [31:16] key 0x4254; [1:0] 1 start, 2 stop, 0 and 3 ignored; [8] bank
+       A, [9] bank B, see Board test registers
+   * - 0x000034
+     - BT_STATUS
+     - RO
+     - 0x00000000
+     - [7:0] bank A, [15:8] bank B, [23:16] causes of the last refused
+       command, see Board test registers
+   * - 0x000040
+     - BT_A_ERRORS
+     - RO
+     - 0x00000000
+     - [15:0] errors, held at 65,535; [27:24] element of the first failure
+   * - 0x000044
+     - BT_A_ADDR
+     - RO
+     - 0x00000000
+     - [20:0] word address of the first failure
+   * - 0x000048
+     - BT_A_EXPECT
+     - RO
+     - 0x00000000
+     - [17:0] expected word of the first failure
+   * - 0x00004C
+     - BT_A_READ
+     - RO
+     - 0x00000000
+     - [17:0] word read at the first failure
+   * - 0x000050 to 0x00005C
+     - BT_B_ERRORS to BT_B_READ
+     - RO
+     - 0x00000000
+     - as bank A, with bits 17:16 of the words zero
    * - 0x000100
      - CL_STATUS
      - RO
@@ -248,11 +288,32 @@ read zero.
      - 0x00000000
      - [15:0] record lines with a training pattern error, held at 65,535.
        Any write clears the count.
-   * - 0x000200 to 0x00021C
-     - HUD_STATUS to HUD_PATTERN_ERRORS
+   * - 0x000120
+     - CL_PATTERN
+     - RW
+     - 0x00000000
+     - [2:0] test pattern selection, see Test pattern registers
+   * - 0x000124
+     - CL_PATTERN_COLOUR
+     - RW
+     - 0x00000000
+     - [23:0] colour {R, G, B} of the solid pattern
+   * - 0x000128
+     - CL_SIGNATURE
+     - RO
+     - 0x00000000
+     - [15:0] frame, [18:16] source, [20] drawn, [21] complete, [24] valid,
+       see Signature registers
+   * - 0x00012C
+     - CL_SIGNATURE_CRC
+     - RO
+     - 0x00000000
+     - [31:0] crc of the signature in the read shadow
+   * - 0x000200 to 0x00022C
+     - HUD_STATUS to HUD_SIGNATURE_CRC
      - as above
      - as above
-     - the HUD copies of 0x000100 to 0x00011C
+     - the HUD copies of 0x000100 to 0x00012C
    * - 0x001000 + 8s
      - CL_SLOT_POS[s], s = 0 to 31
      - RW
@@ -554,9 +615,15 @@ must be written in every load.
      - HUD committed since power-up
    * - 23
      - the HUD decoders have a limp-home buffer latched
+   * - 24
+     - board test started: a board test was accepted while the load ran
+   * - 25
+     - board test running: a start while a board test was entering or
+       running
 
-Bits 15 to 8 are the cause of the last failed load. A failure sets exactly
-one of them, and the next start clears them. Bits 18, 19, 22 and 23 come
+Bits 15 to 8, 24 and 25 are the cause of the last failed
+or refused load. A failure or a refused start sets exactly one of them, and
+the next accepted start clears them. Bits 18, 19, 22 and 23 come
 from the SRAM clock, where the committed bits are kept beside the latch, and
 change a few control clocks after the commit or the boundary that sets
 them. A panel shows its limp-home frame in hold when its valid bit
@@ -572,7 +639,10 @@ Load protocol
    sets loading, clears the cause bits, the byte count and the CRC-32, and
    picks the target: the index that is not valid, or index 0 when the panel
    has no valid limp-home frame. A load that was running is abandoned
-   without a cause, and its target stays invalid.
+   without a cause, and its target stays invalid. A start while a board
+   test is entering or running is refused. It sets only the cause board test
+   running and leaves loading clear, and the load must be started again
+   after the test.
 3. Read LH_STATUS. Bits 2 and 3 give the panel and the target index, and the
    stream made for that index must be sent. Poll until free (bit 1) is set.
    Free is reported no earlier than nine control clocks after the start, at
@@ -616,26 +686,30 @@ the table is reported.
      - in every control clock while loading, the commit included, as soon as
        the SRAM reset asserts
    * - 2
+     - board test started (24)
+     - in the control clock in which a board test start is accepted, the
+       commit included
+   * - 3
      - overrun (10)
      - at a data byte, when the whole stream has arrived, whatever its offset
-   * - 3
+   * - 4
      - not free (11)
      - at a data byte, when free is clear
-   * - 4
+   * - 5
      - repeat (9)
      - at a data byte, when its offset is below the byte count
-   * - 5
+   * - 6
      - gap (8)
      - at a data byte, when its offset is above the byte count
-   * - 6
+   * - 7
      - overflow (14)
      - at the second byte of a word, when the loader FIFO of the word's bank
        is full
-   * - 7
+   * - 8
      - short (12)
      - at the commit, after the drain, when the byte count is below the
        stream size
-   * - 8
+   * - 9
      - crc (13)
      - at the commit, after the drain, when the CRC-32 of the received bytes
        differs from LH_CRC
@@ -742,13 +816,132 @@ release) before a load and again after every reconfiguration, because the
 golden image runs after a power cycle or a failed update. A window write also
 clears a first reboot key in both releases, like every other write.
 
+Bring-up and production test registers
+---------------------------------------
+
+The test pattern, the output frame signature and the board test are
+specified in the Cluster display bridge specification (Bring-up and
+production test), with the board test protocol, its refusals and the
+effect of each reset. This section gives their register fields. Every field
+reads zero after a control reset.
+
+Test pattern registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: CL_PATTERN and HUD_PATTERN, bits 2 to 0
+   :header-rows: 1
+
+   * - Value
+     - Pattern
+   * - 0
+     - off
+   * - 1
+     - solid colour from CL_PATTERN_COLOUR (HUD_PATTERN_COLOUR)
+   * - 2
+     - eight colour bars
+   * - 3
+     - horizontal grey ramp
+   * - 4
+     - bit identification
+   * - 5, 6, 7
+     - off, read back as written
+
+The output takes the selection and the colour together at its next frame
+boundary. Both registers read back the value last written.
+
+Signature registers
+~~~~~~~~~~~~~~~~~~~
+
+CL_SIGNATURE and CL_SIGNATURE_CRC return the read shadow, which a read's
+snapshot of CL_SIGNATURE (SPI protocol) fills with the newest set
+(Cluster display bridge specification, Output frame signature).
+
+.. list-table:: CL_SIGNATURE and HUD_SIGNATURE fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - frame number of the set
+   * - 18:16
+     - source: 0 black, 1 live, 2 hold, 3 limp-home, 4 pattern
+   * - 20
+     - drawn: a telltale pixel was drawn in the frame
+   * - 21
+     - complete: every line of a live frame came from the line store (1 in
+       the other sources)
+   * - 24
+     - valid: a set has arrived since the control reset
+
+CL_SIGNATURE_CRC holds the crc of the same set in bits 31 to 0. While valid
+is clear, both read zero.
+
+Board test registers
+~~~~~~~~~~~~~~~~~~~~
+
+A write of BT_COMMAND is decoded as a whole when its last byte arrives.
+
+.. list-table:: BT_STATUS fields
+   :header-rows: 1
+
+   * - Bank A
+     - Bank B
+     - Field
+   * - 0
+     - 8
+     - entering: the frame store is releasing the bank to the test
+   * - 1
+     - 9
+     - running: the test owns the bank
+   * - 2
+     - 10
+     - done: the march has ended
+   * - 3
+     - 11
+     - pass: done with no error
+   * - 4
+     - 12
+     - aborted: ended by a stop or an SRAM reset
+
+.. list-table:: BT_STATUS causes of the last refused command
+   :header-rows: 1
+
+   * - Bit
+     - Cause
+   * - 16
+     - wrong key
+   * - 17
+     - a test of either bank is entering or running
+   * - 18
+     - the SRAM domain is in reset
+   * - 19
+     - a start with no bank selected
+
+Entering, running, done and aborted exclude each other, and a bank with none
+of them set is idle. A start of one bank leaves the status and results of
+the other as they were. The result registers are valid when the error count
+is above zero, and the element field holds 0 to 8 for E0 to E8.
+
+Earlier images
+~~~~~~~~~~~~~~
+
+Releases 1.0 and 1.1 have none of these registers. There an unnamed address
+reads zero and ignores writes, so BT_COMMAND, CL_PATTERN and the colour
+registers ignore every write, and BT_STATUS, the result registers and the
+signature registers read zero. The image then looks like one with no test run,
+no pattern selected and no signature yet (valid clear), and a start or a
+selection sent to it is lost without a sign. USERCODE tells the images apart
+(0x43440100, 0x43440101 and 0x43440102), and the controller must read it
+after every reconfiguration before it uses these registers. A write to any of
+them also clears a first reboot key, as every other write does.
+
 Configuration and field update
 ------------------------------
 
 The configuration flash holds the golden image, release 1.0, at address 0 and
 a field update at 0x200000 (flash map in the Top level chapter, Configuration
-and field update). Release 1.1, which this manual describes, ships as that
-field update. The device loads the golden image at every power-up. The
+and field update). Release 1.2, which this manual describes, ships as that
+field update in place of release 1.1. The device loads the golden image at every power-up. The
 golden image is packed with the boot address 0x200000, which the device uses
 only at the next PROGRAMN pulse or REFRESH command, and it never requests a
 reboot by itself. An update therefore runs only after the safety controller
@@ -761,18 +954,22 @@ has requested it.
      - Field
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - 31:16
      - product, "CD"
+     - 0x4344
      - 0x4344
      - 0x4344
    * - 15:8
      - major release
      - 0x01
      - 0x01
+     - 0x01
    * - 7:0
      - minor release
      - 0x00
      - 0x01
+     - 0x02
 
 The register returns the value synthesized into the running image. The pack
 step writes the same value, from the same source file, as the bitstream's
@@ -817,10 +1014,10 @@ always loads from address 0. The controller must check USERCODE and request
 the update boot again, once, if the update was marked good.
 
 The update image must be packed with the same configuration clock and SPI
-mode, its own USERCODE and no boot address. Release 1.1 is packed for the
-update slot with USERCODE 0x43440101, the golden image's configuration clock
-(38.8 MHz) and SPI read mode (dual SPI), compressed, and with no boot
-address. Its multi-boot flag is then clear,
+mode, its own USERCODE and no boot address. Release 1.2 is packed for the
+update slot as release 1.1 was, with USERCODE 0x43440102, the golden image's
+configuration clock (38.8 MHz) and SPI read mode (dual SPI), compressed, and
+with no boot address. Its multi-boot flag is then clear,
 so a PROGRAMN pulse or REFRESH while it runs loads the golden image from
 address 0 and never jumps onwards. It must keep the USERCODE register and must
 not request a reboot by itself either.
@@ -898,6 +1095,53 @@ as for codec_core. vid_y must hold the output line during every active pixel,
 and vid_x the column of the beat's first pixel. The compositor takes its line
 events from the edges of vid_de, so it needs no other timing input.
 
+The supervisor's register block for bring-up and production test
+(``bringup_regs``) is connected by the ports below. The levels that it drives
+are held in clk_ctrl, and each receiving unit takes them into its own clock.
+telltale_unit also gains cl_ovl_drawn and hud_ovl_drawn, aligned with
+ovl_data and set in a clock in which a telltale pixel of that beat has
+coverage above zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From, to
+     - Meaning
+   * - pattern_select, per panel
+     - 3
+     - supervisor, out_panel
+     - level, the selection of CL_PATTERN or HUD_PATTERN
+   * - pattern_colour, per panel
+     - 24
+     - supervisor, out_panel
+     - level, the colour {R, G, B} of the solid pattern
+   * - sig_valid, per panel
+     - 1
+     - out_signature, supervisor
+     - pulse in clk_ctrl, a new signature set
+   * - sig_data, per panel
+     - 53
+     - out_signature, supervisor
+     - {complete, drawn, source[2:0], frame[15:0], crc[31:0]}, held until
+       the next set
+   * - bt_run
+     - 2
+     - supervisor, codec_core
+     - level per bank (bit 0 bank A), a rise starts a test and a fall before
+       its end stops it
+   * - bt_status_valid
+     - 2
+     - codec_core, supervisor
+     - pulse per bank in clk_ctrl, a new bank state
+   * - bt_status
+     - 160
+     - codec_core, supervisor
+     - per bank 80 bits (bank A in 79:0) of {element[3:0], read[17:0],
+       expect[17:0], addr[20:0], errors[15:0], state[2:0]}, state 0 idle,
+       1 entering, 2 running, 3 done, 4 stopped
+
 Resets at the ports
 -------------------
 
@@ -921,7 +1165,10 @@ Resets at the ports
        released at once, so cfg_program_n returns to high impedance, and a
        first reboot key is forgotten. The controller must write both keys
        again to reboot. Every limp-home field returns to its reset value
-       (Limp-home frame).
+       (Limp-home frame). The pattern selections return to off, the
+       signature registers read zero, and a board test stops without a
+       status (Cluster display bridge specification, Resets and the bring-up
+       functions).
    * - rst_out_cl, rst_out_hud
      - The panel's compositor drives ovl_* low during the reset, and its slot
        copy port is not ready. After the release it passes video without
@@ -932,7 +1179,8 @@ Resets at the ports
        release can show an incomplete overlay and set the overrun bit,
        because the line buffers are still being cleared. rst_out_hud also
        refuses icon writes (IRQ_STATUS bit 5) until four control clocks
-       after its release.
+       after its release. The panel takes its pattern again at its first
+       boundary, and its signature frame count restarts.
    * - rst_rx_cl, rst_rx_hud
      - The clock monitor of that panel stops counting, so the link clock
        reads as missing and the panel goes to hold at its next boundary.
@@ -944,7 +1192,8 @@ Resets at the ports
        unit (at most 0.86 us old) or sent within six control clocks before
        the reset asserts may be lost. An event in the first cycle after the
        release is counted. A running limp-home load fails with the sram
-       reset cause (Limp-home frame).
+       reset cause (Limp-home frame). A board test that is entering or
+       running aborts, and BT_STATUS shows aborted for its bank.
 
 Concurrent requests
 -------------------
@@ -1143,5 +1392,82 @@ table is the clock of the module that resolves the meeting.
    * - an SRAM reset and a commit check in one control clock
      - the reset wins, and the load fails with the sram reset cause
      - limp_loader
+   * - a pattern write and a panel's frame boundary
+     - The output takes the pair of selection and colour that has reached
+       the output clock by the boundary, so a frame shows the old or the
+       new pattern wholly. A write that has not crossed by then, a few
+       output clocks after its last byte, acts at the following boundary.
+     - bringup_regs, out_pattern
+   * - a selection and a colour written in separate transactions
+     - The pair is sent again at each change, so a boundary between the two
+       writes takes the new value of one with the old value of the other
+       for one frame. Writing the colour before the solid pattern is
+       selected avoids that frame.
+     - bringup_regs
+   * - a signature read and the end of a frame
+     - The copy into the read shadow takes the newest set in the clock in
+       which the first byte of CL_SIGNATURE is fetched, including a set that
+       arrives in that clock. A set that arrives later is copied by the next
+       read.
+     - bringup_regs
+   * - two frame ends and no read between them
+     - The newer set replaces the older one, and the frame numbers of two
+       reads show the frames that were not read.
+     - bringup_regs
+   * - a frame end and a set still crossing
+     - The new set is dropped, so the control side holds a whole set. At
+       one set a frame this does not occur in steady operation.
+     - out_signature
+   * - a board test start and a running limp-home load
+     - The start is accepted, and the load fails with the cause board test
+       started, also when its commit is waiting for the drain or is
+       checked in the same control clock. No limp-home buffer becomes valid.
+     - bringup_regs, limp_loader
+   * - a limp-home start and a board test that is entering or running
+     - The limp-home start is refused with the cause board test running, and
+       the test goes on.
+     - limp_loader
+   * - a board test start and a frame being written or waiting for its
+       verdict
+     - The open frame is closed without a commit, and a verdict that
+       arrives later commits nothing. A commit in the SRAM clock in which the
+       start arrives is undone by the clearing of the last good frames.
+     - mem_frame_store
+   * - a board test start and a latched buffer
+     - The test waits for the next boundary of both panels, which latches
+       nothing, and for every write and fetch of the bank to retire. A fetch
+       that arrives while the test owns the bank is answered as a failed
+       line without using the bus.
+     - mem_frame_store, mem_sram
+   * - two board test starts
+     - The second is refused with cause 17 while the first test is entering
+       or running, or stopped and not yet confirmed by the SRAM side, and
+       accepted after it has ended. A start in the control clock in which
+       the report of the end arrives is still refused.
+     - bringup_regs
+   * - a stop during entry
+     - The test ends before the engine has written the bank, and the bank
+       shows aborted. The last good frames and the limp-home frames were
+       already cleared by the start, so hold stays black until a new good
+       frame. When the stop reaches the SRAM clock in the clock in which the
+       engine would get the bank, the stop wins and nothing is written.
+     - mem_sram, mem_board_test
+   * - a stop and the end of the march
+     - The control side decides. A stop in the control clock in which the
+       report of the end arrives, or later, finds the test over, and the
+       bank shows done. An earlier stop shows aborted at once. In both cases
+       the results are those of the engine's last report, which can arrive
+       a few control clocks after aborted.
+     - bringup_regs
+   * - a board test start and an SRAM reset
+     - A start while the SRAM domain is in reset is refused with cause 18. A
+       reset that asserts after the start has been accepted aborts the test.
+     - bringup_regs
+   * - a result read and a status update
+     - Each register is captured whole with its first byte. While a test
+       runs, the registers of a bank can come from different reports. Once
+       done is read they no longer change, and after a stop they change
+       only once more, with the engine's last report.
+     - bringup_regs
 
 .. include:: pins.rst

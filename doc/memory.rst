@@ -763,6 +763,57 @@ those clocks does not set the bit. The model leaves the old level in the
 frame store after a control reset, where the RTL masks it with the
 synchronized reset, which allows more behaviour than the RTL has.
 
+Board test
+----------
+
+Each bank has a board test engine (``mem_board_test``) inside ``mem_sram``,
+which runs the march of the specification (Cluster display bridge
+specification, Board test) as a client of the bank controller. The
+controller picks it only while the test owns the bank and no other job is
+ready, and runs each burst of up to K words in a state of its own
+(``S_TEST_WRITE``, ``S_TEST_READ``), one command a clock. Every burst follows
+the two pick clocks, and a read burst waits for its last word
+(``S_TEST_WAIT``), so the deselect cycles and the I/O timing are those of
+normal traffic. While a test owns the bank no other burst is made, because
+the frame store has stopped writes and fetches and the loader is idle.
+
+The frame store grants the bank in the order of the specification's entry
+rules. At the synchronized rise of ``bt_run`` it clears both panels'
+``lgf_valid``, closes the open frame as a codec reset does and ignores the
+limp-home show levels. It then waits for the next boundary of both panels,
+where the latch takes nothing, and for the bank's write and fetch jobs to
+retire, and only then starts the engine. A fetch that arrives while the
+engine owns the bank is answered at once with every slice bad, without a
+burst. The test's ownership of the buffers is model-checked in Murphi with
+both frame stores, the limp-home loader and the decoders
+(``formal/murphi/board_test.m``).
+
+From release 1.2 the PHY of bank A has an ``IFS1P3DX`` input register on
+each parity pin, as on the data pins, and drives BWa# and BWb# from the
+controller through their ``OFS1P3DX`` registers, low for every normal write
+and high for the byte that an E8 write leaves alone. Bank A is then 18 bits
+wide for the test, with ``sra_dqp[1:0]`` as bits 17 and 16. The PHY of bank
+B is unchanged, and its test is 16 bits wide.
+
+.. list-table:: Crossings of the board test, per bank
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Cell
+   * - ``bt_run``
+     - control, SRAM
+     - ``sync_bit``
+   * - bank state and results, 80 bits
+     - SRAM, control
+     - ``sync_word``, loaded whenever the state changes and the previous
+       word has been taken
+
+An SRAM reset restarts the engine idle and returns the bank to the frame
+store, and the control side records the abort. A codec reset does not touch
+the engine. A control reset drops ``bt_run``, which stops the test as a stop
+command does.
+
 Reset behaviour
 ---------------
 
@@ -846,23 +897,27 @@ bank controller and each frame store takes a one-stage copy of ``rst_sram``
 after ``rst_sram``, and the pins are released one to three clocks before the
 bank controllers, never later. The clock is forwarded by ``ODDRX1F``.
 
-The static controls (CEN#, OE#, ADV/LD#, BWa#, BWb#, ZZ, MODE, CE2 and CE3#
-of bank A, and CEN# of bank B) are registers in the I/O logic with a constant
+The static controls (CEN#, OE#, ADV/LD#, ZZ, MODE, CE2 and CE3# of bank A,
+and CEN# of bank B) are registers in the I/O logic with a constant
 input and no reset (``OFS1P3DX``, or ``OFS1P3BX`` for CE2, which is high). The
 global set and reset at the end of configuration loads their levels, and they
 never change after it. CEN# in particular stays low through an SRAM reset, so
 the deselect cycles of the reset are clocked and the part's read pipeline
-drains. The parity pins of bank A (DQPa, DQPb) are data pins with an output
-register fixed at 0 and the tristate register of the data pins, and have no
-input register, because the parity is never read. Parameter ``FULL_CONTROLS``
+drains. BWa# and BWb# of bank A are output registers (``OFS1P3DX``) driven by
+the bank controller, low for every write of the traffic and one byte at a time
+in the board test, and cleared to low by the bank's upper reset. The parity
+pins of bank A (DQPa, DQPb) are data pins with an output register, a tristate
+register and an input register (``IFS1P3DX``) like the data pins; the traffic
+writes them as 0 and only the board test reads them. Parameter ``FULL_CONTROLS``
 of ``mem_phy`` is 1 for bank A and 0 for bank B, whose PHY then builds only
 CEN# of the static controls. OE# of bank B is pin T3, which has no I/O
 register, and ``bridge_top`` drives it with a constant low from the fabric.
 
 A place-and-route test (``make mem-iologic``) shows that nextpnr-ecp5 packs
 all 51 pins of a full-control PHY into I/O logic, the data pins in
-``IREG_OREG`` mode with the TSREG flip-flop, the parity pins with the OREG and
-TSREG flip-flops, and each static control with its OREG flip-flop. The test
+``IREG_OREG`` mode with the TSREG flip-flop, the parity pins in the same mode
+(the check requires their input flip-flop since release 1.2), and each control
+with its OREG flip-flop. The test
 places the pins on its own sites, not on those of the pin plan.
 
 The SRAM is a pipelined ZBT part: address and control are sampled on edge
@@ -955,8 +1010,9 @@ T3 is a fabric constant whose path delay does not matter for the same reason.
 The SRAM model still checks their setup and hold, which therefore only
 confirms that they never move. The parity pins of bank A are data pins. Their
 output and tristate registers are the same cells as those of the data pins,
-so the write data and bus turn figures above cover them. Their read data is
-not captured, so the read data rows do not apply to them.
+so the write data, bus turn and read data figures above cover them. BWa# and
+BWb# leave the same output register type as WE#, so the control figures cover
+them.
 
 The clock is therefore forwarded inverted (``CLK_INVERT`` = 1). Read data of
 a command launched at edge ``n`` arrives at the input register at most

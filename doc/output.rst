@@ -325,6 +325,73 @@ when ``sv_hold`` is low, because only a locked start bounds the live latency.
 ``dl_valid`` is sampled at the first beat of each line. The decoded line m is
 read from slot m mod 2.
 
+Test pattern and signature
+--------------------------
+
+The test pattern generator (``out_pattern``) sits inside ``out_panel`` and
+replaces ``vid_data`` after the line choice, so the compositor draws the
+telltales over it and the raster, the line choice and the mode run on
+unchanged underneath. It takes ``pattern_select`` and ``pattern_colour`` from
+the control clock through one ``sync_word``, which the control side loads
+whenever the pair differs from the last one sent, and keeps the newest pair
+that has arrived. At ``ot_boundary`` that pair becomes the pattern of the
+next frame. The pixel values of the specification (Cluster display bridge
+specification, Test pattern) come from counters that start with each line
+and step with the beat, and on the cluster each beat holds an even and an
+odd column, so the complement of link B is formed within the beat.
+
+The signature engine (``out_signature``, one per panel in ``bridge_top``)
+takes the compositor's output stream, the telltale coverage flag and the
+frame information of ``out_panel``, and computes the CRC-32 of the active
+pixels, six bytes a clock on the cluster and three on the HUD. At the rising
+edge of the overlay's VSYNC it forms the signature set and offers it to the
+control clock through a ``sync_word``. ``out_panel`` decides the frame source
+as line 0 starts, from the pattern and the mode of the frame and from the
+synchronized ``dl_valid`` and ``dl_limp``, and clears the live-complete flag
+at the first beat of a live frame that is not taken from the line store.
+Both hold until the VSYNC of that frame, which the engine sees OV_LATENCY
+clocks later.
+
+.. list-table:: Ports added at release 1.2
+   :header-rows: 1
+
+   * - Module, port
+     - Width
+     - Clock
+     - Meaning
+   * - out_panel clk_ctrl, rst_ctrl
+     - 1
+     - ctrl
+     - control clock and reset of the pattern crossing
+   * - out_panel pattern_select, pattern_colour
+     - 3, 24
+     - ctrl
+     - levels from the supervisor
+   * - out_panel dl_limp
+     - 1
+     - unsynchronized
+     - the frame store has a limp-home buffer latched, valid with
+       ``dl_valid`` and synchronized like it
+   * - out_panel frame_source, frame_live_complete
+     - 3, 1
+     - out
+     - the frame source code and the live-complete flag, stable from the
+       first active pixel of a frame until its VSYNC
+   * - out_signature de, vs, data, drawn
+     - 1, 1, 24 x PPC, 1
+     - out
+     - overlay output (``cl_ovl_*``, ``hud_ovl_*``) and its coverage flag
+   * - out_signature sig_valid, sig_data
+     - 1, 53
+     - ctrl
+     - pulse per new set, and the set held until the next one
+
+A control reset clears the pair on the control side, and the output takes
+the cleared pair at its next boundary. An output reset clears the engine and
+the pattern register, and the pair is taken again at the first boundary,
+which comes before the first picture line after the reset. Every crossing
+uses the cells of rtl/common.
+
 Resets
 ------
 

@@ -10,7 +10,9 @@ counter becomes the last good frame once all of it is stored. When the input
 fails, each output switches at its next frame boundary to its decoded last good
 frame, and it returns to live video after five good frames. Until the first
 good frame of a panel has been stored, its hold picture is a limp-home frame
-that the safety controller has loaded over SPI. The device is an
+that the safety controller has loaded over SPI. For bring-up and production
+test, each output can show a test pattern and reports a signature of every
+frame, and each SRAM bank can be tested at speed. The device is an
 LFE5U-85F, speed grade 8, in the CABGA381 package.
 
 The units are described in their own chapters: the codec (Codec chapter), SRAM
@@ -488,7 +490,8 @@ Stored frames
 -------------
 
 Each bank is a 2M x 18 pipelined synchronous SRAM with no bus-turnaround cycles.
-Bits 15 to 0 carry data and the parity bits are unused. A stored slice line is
+Bits 15 to 0 carry data. The stored frames do not use the parity bits, which
+only the board test of bank A writes and reads (Board test). A stored slice line is
 its budget in words followed by one CRC word: 241 words for a cluster slice and
 321 for a HUD slice (17 and 17 in the CI rasters).
 
@@ -638,6 +641,803 @@ zero. With coverage c (0 to 15) and alpha = c + (c >> 3) (0 to 16), each colour
 channel becomes (colour x alpha + video x (16 - alpha) + 8) >> 4.
 Every word of the icon store is zero (transparent) after configuration, and no
 reset clears it, so an icon row that was never written draws nothing.
+
+Bring-up and production test
+----------------------------
+
+Release 1.2 adds three functions for the bring-up of a board and for its
+production test, which cannot be had from outside the FPGA. Each output can
+show a test pattern, each output reports a signature of every frame that it
+sends, and each SRAM bank can be tested at speed through its own pins. While
+no pattern is selected and no board test runs, the rules of the sections
+above hold unchanged. The registers are described in the Control interface
+chapter (Bring-up and production test registers).
+
+Test pattern
+~~~~~~~~~~~~
+
+Each panel has a pattern selection and a colour for the solid pattern, both
+kept in the control domain. The output takes the newest selection and colour
+at each output frame boundary and applies them from line 0 of the next frame,
+so a frame never changes pattern part-way. The pattern replaces the picture at
+the compositor's input in live and in hold, and the telltales are drawn over
+it as in every mode. The mode state machine, verdict counting, commits,
+fetches and the raster lock run on underneath, so clearing the selection
+returns the panel at the next boundary to whatever mode it is in by then.
+
+A pixel is {R, G, B} with R in bits 23 to 16, x is the active column from 0
+to W - 1, and W is the active width HA (1920 cluster, 1280 HUD, 128 and 64 on
+the CI rasters). Every line of a pattern is the same.
+
+.. list-table:: Pattern selection
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Selection
+     - Pattern
+     - Pixel at column x
+   * - 0, 5, 6, 7
+     - off
+     - the picture of the panel's mode
+   * - 1
+     - solid colour
+     - the pattern colour
+   * - 2
+     - eight colour bars
+     - bar b = x / (W / 8), in the order FFFFFF, FFFF00, 00FFFF, 00FF00,
+       FF00FF, FF0000, 0000FF, 000000 for b = 0 to 7 (bars of 240 pixels on
+       the cluster and 160 on the HUD)
+   * - 3
+     - horizontal grey ramp
+     - {g, g, g} with g = floor(256 x / W)
+   * - 4
+     - bit identification
+     - the bands of the table below
+
+Bit identification
+~~~~~~~~~~~~~~~~~~
+
+In the bit-identification pattern each colour bit is set alone in one band of
+columns and cleared alone in a second band. Band k covers the columns kB to
+kB + B - 1 for k = 0 to 47. Band k below 24 carries only bit 23 - k, with the
+value 1 << (23 - k), and band 24 + k carries every bit but bit 23 - k, with
+the value FFFFFF ^ (1 << (23 - k)). Columns from 48B on are black.
+
+On the cluster, every odd column x, which link B carries, holds the
+complement of the even column x - 1 beside it (FFFFFF ^ its value), so the
+black columns are white in their odd columns. Without the complement, bands
+of even width hold equal even and odd pixels, and a swap of the links or of a
+lane pair would leave the picture unchanged. The cluster band is made even
+for the same reason, so that every band holds whole pixel pairs. The HUD has
+a single link and no complement.
+
+.. list-table:: Band width
+   :header-rows: 1
+
+   * - Raster
+     - Band width B
+     - Band columns
+     - Black columns
+   * - cluster, W = 1920
+     - 2 x floor(1920 / 96) = 40
+     - 0 to 1,919 (48 x 40 = 1,920)
+     - none
+   * - HUD, W = 1280
+     - floor(1280 / 48) = 26
+     - 0 to 1,247 (48 x 26 = 1,248)
+     - 1,248 to 1,279
+   * - cluster, CI, W = 128
+     - 2 x floor(128 / 96) = 2
+     - 0 to 95
+     - 96 to 127
+   * - HUD, CI, W = 64
+     - floor(64 / 48) = 1
+     - 0 to 47
+     - 48 to 63
+
+The table gives each band's value on link A and on the HUD, with the lane and
+lane bit that carry the colour bit in the VESA 24-bit mapping (Video formats,
+bit 6 sent first). On the cluster the odd columns of band k carry the value
+of band 24 + k and those of band 24 + k the value of band k. Band k spans the
+columns 40k to 40k + 39 on the cluster and 26k to 26k + 25 on the HUD.
+
+.. list-table:: Bit-identification bands
+   :header-rows: 1
+
+   * - Band, bit set
+     - Colour bit
+     - Lane, lane bit
+     - Value
+     - Band, bit cleared
+     - Value
+   * - 0
+     - R7 (bit 23)
+     - 3, bit 1
+     - 800000
+     - 24
+     - 7FFFFF
+   * - 1
+     - R6 (bit 22)
+     - 3, bit 0
+     - 400000
+     - 25
+     - BFFFFF
+   * - 2
+     - R5 (bit 21)
+     - 0, bit 5
+     - 200000
+     - 26
+     - DFFFFF
+   * - 3
+     - R4 (bit 20)
+     - 0, bit 4
+     - 100000
+     - 27
+     - EFFFFF
+   * - 4
+     - R3 (bit 19)
+     - 0, bit 3
+     - 080000
+     - 28
+     - F7FFFF
+   * - 5
+     - R2 (bit 18)
+     - 0, bit 2
+     - 040000
+     - 29
+     - FBFFFF
+   * - 6
+     - R1 (bit 17)
+     - 0, bit 1
+     - 020000
+     - 30
+     - FDFFFF
+   * - 7
+     - R0 (bit 16)
+     - 0, bit 0
+     - 010000
+     - 31
+     - FEFFFF
+   * - 8
+     - G7 (bit 15)
+     - 3, bit 3
+     - 008000
+     - 32
+     - FF7FFF
+   * - 9
+     - G6 (bit 14)
+     - 3, bit 2
+     - 004000
+     - 33
+     - FFBFFF
+   * - 10
+     - G5 (bit 13)
+     - 1, bit 4
+     - 002000
+     - 34
+     - FFDFFF
+   * - 11
+     - G4 (bit 12)
+     - 1, bit 3
+     - 001000
+     - 35
+     - FFEFFF
+   * - 12
+     - G3 (bit 11)
+     - 1, bit 2
+     - 000800
+     - 36
+     - FFF7FF
+   * - 13
+     - G2 (bit 10)
+     - 1, bit 1
+     - 000400
+     - 37
+     - FFFBFF
+   * - 14
+     - G1 (bit 9)
+     - 1, bit 0
+     - 000200
+     - 38
+     - FFFDFF
+   * - 15
+     - G0 (bit 8)
+     - 0, bit 6
+     - 000100
+     - 39
+     - FFFEFF
+   * - 16
+     - B7 (bit 7)
+     - 3, bit 5
+     - 000080
+     - 40
+     - FFFF7F
+   * - 17
+     - B6 (bit 6)
+     - 3, bit 4
+     - 000040
+     - 41
+     - FFFFBF
+   * - 18
+     - B5 (bit 5)
+     - 2, bit 3
+     - 000020
+     - 42
+     - FFFFDF
+   * - 19
+     - B4 (bit 4)
+     - 2, bit 2
+     - 000010
+     - 43
+     - FFFFEF
+   * - 20
+     - B3 (bit 3)
+     - 2, bit 1
+     - 000008
+     - 44
+     - FFFFF7
+   * - 21
+     - B2 (bit 2)
+     - 2, bit 0
+     - 000004
+     - 45
+     - FFFFFB
+   * - 22
+     - B1 (bit 1)
+     - 1, bit 6
+     - 000002
+     - 46
+     - FFFFFD
+   * - 23
+     - B0 (bit 0)
+     - 1, bit 5
+     - 000001
+     - 47
+     - FFFFFE
+
+A fault between the transmitter's input and the panel moves colour bits to
+other lane positions. The band of a colour bit then shows the bit that the
+fault put in its position, so the bands of the bits involved appear
+exchanged. A frame grabber that decodes the VESA 24-bit mapping reads every
+value of the table exactly. On a panel the bands of the upper bits of each
+colour are plainly coloured, while those of the lowest bits look black (bit
+set alone) or white (bit cleared alone), so a panel shows the faults that
+reach the upper bits and a frame grabber shows all of them. A fault on
+link B alone shows only in the odd columns, on the complement values.
+
+.. list-table:: Link faults in the bit-identification pattern
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Fault
+     - Colour bits read in each other's band
+     - Seen as
+   * - lane 0 bit order reversed
+     - R0 and G0, R1 and R5, R2 and R4
+     - R3 in place
+   * - lane 1 bit order reversed
+     - G1 and B1, G2 and B0, G3 and G5
+     - G4 in place
+   * - lane 2 bit order reversed
+     - B2, B3 and B4 with DE, VSYNC and HSYNC
+     - no stable picture, because the timing is lost
+   * - lane 3 bit order reversed
+     - R7 and B7, G6 and B6, and R6 with the reserved bit
+     - R6 reads 0, so band 1 is black. G7 in place
+   * - lanes 0 and 1 of one link exchanged
+     - R0 and G1, R1 and G2, R2 and G3, R3 and G4, R4 and G5, R5 and B0,
+       G0 and B1
+     - all 14 bands of the two lanes moved
+   * - lanes 0 and 3 of one link exchanged
+     - R0 and R6, R1 and R7, R2 and G6, R3 and G7, R4 and B6, R5 and B7, and
+       G0 with the reserved bit
+     - G0 reads 0, so band 15 is black
+   * - lanes 1 and 3 of one link exchanged
+     - G1 and R6, G2 and R7, G3 and G6, G4 and G7, G5 and B6, B0 and B7, and
+       B1 with the reserved bit
+     - B1 reads 0, so band 22 is black
+   * - lane 2 exchanged with any other lane of its link
+     - DE, HSYNC and VSYNC moved
+     - no stable picture
+   * - lane i of link A exchanged with lane i of link B (cluster)
+     - every colour bit of lane i inverted in every column, that is every
+       pixel XOR 3F0100 (lane 0), 003E03 (lane 1), 00003C (lane 2) or
+       C0C0C0 (lane 3)
+     - a tint over the whole pattern. The timing is kept, because DE, HSYNC
+       and VSYNC are the same on both links
+   * - links A and B exchanged (cluster)
+     - every pixel inverted
+     - the pattern in negative, band k looking like band 24 + k
+
+A lane reversed alone points to the board or the panel. A transmitter whose
+serializer sent its lane words in the other order (Receiver chapter,
+Transmitter) would reverse every lane, lane 2 included, and would show as no
+stable picture on every pattern.
+
+Output frame signature
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each panel computes a CRC-32 of every active pixel of each output frame at
+the transmitter's input, after the telltales. It has exactly the definition
+of the frame record's CRC-32 (Frame record line) and runs over the bytes R, G,
+B of the pixels in raster order, the cluster's columns taken as x = 0, 1, 2
+and so on, which interleaves links A and B as in the record.
+
+A frame, for the signature, is the active pixels between two rising edges of
+the output VSYNC. At each rising edge that follows at least one active pixel,
+the panel forms the set of the table below for the frame that ends there and
+sends it to the control domain as one word. A rising edge with no active
+pixel since the previous one or since the output domain's reset gives no set.
+The control side keeps the newest set. A set is dropped when the one before
+it has not yet been taken into the control domain, so the control side always
+holds one whole set, and a dropped set shows as a gap in the frame numbers.
+
+.. list-table:: Signature set
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - Field
+     - Bits
+     - Meaning
+   * - crc
+     - 32
+     - CRC-32 of the frame's active pixels
+   * - frame
+     - 16
+     - the number of the frame, counted from 0 at the first frame after the
+       output domain's reset and wrapping at 65,536
+   * - source
+     - 3
+     - the frame source of the table below
+   * - drawn
+     - 1
+     - a telltale pixel with coverage above zero was drawn in the frame
+   * - complete
+     - 1
+     - in a live frame, every line came from the line store. Set in every
+       other source
+
+.. list-table:: Frame source
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Source
+     - The frame is
+   * - 4
+     - pattern
+     - a frame for which a pattern was selected, in any mode
+   * - 1
+     - live
+     - otherwise, a frame that the output shows live (sv_hold low and
+       line 0 started locked)
+   * - 3
+     - limp-home
+     - otherwise, a frame for which the latch took a limp-home buffer
+   * - 2
+     - hold
+     - otherwise, a frame for which the latch took the last good frame
+   * - 0
+     - black
+     - otherwise, a frame for which the latch took no buffer
+
+The source is decided as line 0 of the frame starts, from the mode that the
+output applies to the frame and the buffer latched at the boundary before
+it. A frame whose line 0 does not start locked is therefore reported as
+hold, limp-home or black, as it is shown (Raster lock). A hold frame whose
+latch a codec reset clears during the frame keeps its source, and its CRC
+covers the black lines that follow the reset.
+
+The control side copies the newest set into a read shadow when a read takes
+its snapshot of CL_SIGNATURE (HUD_SIGNATURE), that is at the fetch of the
+register's first byte or of the first byte of a transaction that starts
+inside it, and both CL_SIGNATURE and CL_SIGNATURE_CRC return the shadow. A
+read of the eight bytes from CL_SIGNATURE on, in one transaction or in two
+with CL_SIGNATURE first, therefore gives one set. A read that starts at
+CL_SIGNATURE_CRC does not refill the shadow, so its CRC can belong to an
+older set than a later read of CL_SIGNATURE shows.
+
+In a live frame with complete set and drawn clear, the CRC equals the record
+CRC-32 of the input frame shown, so a production test station can compare it
+with the CRC that its own source put in the record, without a camera. For
+hold, limp-home and pattern frames the bit-exact model predicts the CRC, and
+its host command ``bringup_signatures`` prints each pattern's signature for a
+raster and a colour. A telltale changes the CRC of every frame in which it is
+drawn, and drawn says so.
+
+The signature is taken before the serializer. It cannot see the bit order of
+a lane, a lane, lane pair or link exchange, the LVDS pins, the board or the
+panel, which the bit-identification pattern shows. It covers the active
+pixels only, so blanking, sync timing and the vertical total are not in it.
+A frame whose set is dropped or overwritten before it is read is not checked,
+and the frame numbers show it. Two different frames give the same CRC with a
+probability of 2^-32.
+
+Board test
+~~~~~~~~~~
+
+Each SRAM bank has a test engine that is a client of its bank controller. It
+uses the controller's burst jobs and turnaround, so the test runs at the SRAM
+clock on the real pins and wiring. A test owns the whole bank while it runs,
+and the frame store gives the bank up to it only after every buffer that a
+decoder could read has been released (Entry and exit below).
+
+Protocol
+^^^^^^^^
+
+Every command is a write of BT_COMMAND with the key 0x4254 in bits 31 to 16.
+
+.. list-table:: BT_COMMAND words
+   :header-rows: 1
+
+   * - Word
+     - Command
+   * - 0x42540101
+     - start a test of bank A
+   * - 0x42540201
+     - start a test of bank B
+   * - 0x42540301
+     - start a test of both banks
+   * - 0x42540002
+     - stop every test that is entering or running, whatever bits 9 and 8
+       hold
+
+A test of both banks must be started by one command, because a start is
+refused while any test is entering or running. The controller proceeds as
+follows.
+
+1. Read USERCODE and go on only if it is 0x43440102 or a later release.
+   Releases 1.0 and 1.1 ignore every access to the board test registers
+   (Control interface chapter, Earlier images).
+2. Write the start word. BT_STATUS shows entering for each started bank, or
+   a refusal cause. The start clears the results of the started banks, ends
+   a running limp-home load and makes both panels' limp-home frames invalid.
+3. Poll BT_STATUS until each started bank shows done or aborted. Entry takes
+   up to one output frame and the march about 131 ms (Test time).
+4. A bank passed when it shows pass. Otherwise BT_A_ERRORS (BT_B_ERRORS)
+   holds the error count and the element of the first failure, and
+   BT_A_ADDR, BT_A_EXPECT and BT_A_READ give its address and its expected
+   and read words.
+5. Load the limp-home frames again if they are needed.
+
+The stop word ends every test that is entering or running, and each of them
+shows aborted. The results of a bank stay readable until the next accepted
+start of that bank or a control reset. State and results cross from the SRAM
+clock as one word, so a read that shows done finds the final results in the
+result registers. A stop shows aborted at once, and the results then take the
+engine's last report a few control clocks later. During a test the results
+are a copy at most a few control clocks old, and the registers of a bank can
+come from different copies.
+
+A command that is not accepted changes nothing but the cause bits of
+BT_STATUS. A refused start or stop replaces them with every cause of the
+table that holds for it. A command with 0 or 3 in bits 1 to 0 is ignored
+whatever its key, and a stop with the right key while no test is entering or
+running is ignored without a cause. The causes clear at the next accepted
+start and at a control reset.
+
+.. list-table:: Refused commands
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Cause bit
+     - Refused when
+     - Note
+   * - 16, wrong key
+     - a start or stop carries a key other than 0x4254
+     -
+   * - 17, a test runs
+     - a start while a test of either bank is entering or running, or has
+       been stopped and its end has not yet come back from the SRAM clock
+     - decided on the state before the clock of the write
+   * - 18, SRAM in reset
+     - a start while the SRAM domain is in reset
+     -
+   * - 19, no bank
+     - a start with bits 9 and 8 both clear
+     -
+
+Two limp-home requests meet a board test. A limp-home start while a test is
+entering or running is refused with the LH_STATUS cause board test running.
+A load that is running when a test is accepted fails with the LH_STATUS
+cause board test started (Control interface chapter, Limp-home frame).
+
+March
+^^^^^
+
+The engine tests a bank of N = 2^TEST_BITS words at word addresses a
+(21 bits), with TEST_BITS = 21 at full size and 10 on the CI rasters. The
+word width W is 18 on bank A (dq[15:0], with dqp[1:0] as bits 17 and 16) and
+16 on bank B, whose parity pins are strapped. Two address-unique words are
+used, because the data bus is narrower than the address.
+
+- L(a) has bit i equal to a[i], so it carries the low W address bits.
+- H(a) has bit i equal to a[16 + (i mod 5)], so it carries the high five
+  address bits, repeated.
+- ~ is the complement over W bits.
+
+.. list-table:: March elements
+   :header-rows: 1
+   :widths: 8 16 52 12 12
+
+   * - Element
+     - Address order
+     - Operations
+     - Reads
+     - Writes
+   * - E0
+     - ascending
+     - write L(a)
+     -
+     - N
+   * - E1
+     - ascending
+     - read, expect L(a), then write ~L(a)
+     - N
+     - N
+   * - E2
+     - descending
+     - read, expect ~L(a), then write H(a)
+     - N
+     - N
+   * - E3
+     - descending
+     - read, expect H(a), then write ~H(a)
+     - N
+     - N
+   * - E4
+     - ascending
+     - read, expect ~H(a)
+     - N
+     -
+   * - E5
+     - i = 0 to W - 1
+     - walking ones, write 1 << i at address i, then read the W words back
+     - W
+     - W
+   * - E6
+     - i = 0 to W - 1
+     - walking zeros, write ~(1 << i) at address i, then read back
+     - W
+     - W
+   * - E7
+     - 0, then 1 << j for j = 0 to 20
+     - write 0 at address 0 and j + 1 at address 1 << j, then read address 0
+       and the 21 others back in the same order
+     - 22
+     - 22
+   * - E8
+     - address 0, bank A only
+     - write 0 with both bytes, write 3FFFF with byte b only (BWb#, dq[15:8]
+       and dqp[1]), read and expect 2FF00, write 0 with both bytes, write
+       3FFFF with byte a only (BWa#, dq[7:0] and dqp[0]), read and expect
+       100FF
+     - 2
+     - 4
+
+E1 to E4 run in blocks of K = min(256, N) consecutive addresses. Each block
+is read whole in the element's address order and then written in the same
+order, so that every burst keeps one direction of the bus. A read compares
+all W bits, and every word that differs counts one error, up to 65,535. The
+first mismatch in time records its element, address, expected word and read
+word. On bank B the expected and read words have bits 17 and 16 zero.
+
+Fault classes
+^^^^^^^^^^^^^
+
+The fault list of each bank is set by what the FPGA can reach. Both banks
+wire 21 address lines, their data lines, the clock, CE1# and WE#, and the
+march covers them. Bank A also wires its parity pins, which have input
+registers from release 1.2 on, and its byte write enables BWa# and BWb#,
+which its controller drives (both low for normal writes). The other controls
+of bank A (CEN#, OE#, ADV/LD#, CE2, CE3#, ZZ, MODE) and CEN# and OE# of bank
+B are constant levels. Such a control stuck at its enabling level cannot be
+seen and changes nothing, and one stuck at its disabling level stops the
+reads or the part, which fails E1 or E2 in every bit.
+
+Bank B's strapped pins are beyond the FPGA's reach: DQPa and DQPb (pull-down
+resistors), CE2 (tied high), CE3#, ADV/LD#, BWa#, BWb#, ZZ and MODE (tied
+low), as listed in the Top level chapter (SRAM pins). A strap at its
+disabling level fails the whole bank without naming the pin, and no other
+fault of these pins can be found.
+
+Several arguments recur in the table. E1 and E2 expect complementary words
+at every address, so a word that no write reaches fails in every bit in one
+of them. L(a) takes both values on every bit and differs between any two
+addresses in the low W bits. When a fault makes two addresses share one word,
+the later write of E0 leaves the lower address a wrong word if they differ
+below bit W, and otherwise the complement that E1 writes at the lower address
+is read at the upper one. Only the first failure in time is recorded, so
+for most faults it is in E1, and the table says how its address and words
+point to the line. E5 to E8 find the faults that pass E0 to E4.
+
+.. list-table:: Fault classes and the elements that find them
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Fault
+     - Banks
+     - Found by
+   * - address line j stuck at 0 or 1
+     - A, B
+     - E1. The first failure is at address 0 with the read word 1 << j for
+       j below W, or at address 1 << j above it. On the CI rasters, where
+       E0 to E4 reach only lines 0 to 9, E7 finds the others, and its first
+       failure reads j + 1 at address 0
+   * - two address lines shorted
+     - A, B
+     - E1 and E7, by the same aliasing
+   * - data line i stuck at 0 or 1 (parity lines of bank A included)
+     - A, B
+     - E1, with expected and read words differing in bit i (E2 for the
+       parity lines on the CI rasters, where L has them 0)
+   * - two data lines shorted
+     - A, B
+     - E1 at the first address whose L differs in the two bits, or E5 and
+       E6 where L never differs in them (the parity pair on the CI
+       rasters)
+   * - write data that misses its hold time
+     - A, B
+     - E1. Each word of a burst is written with the next word's data, and
+       L(a) differs from L(a + 1)
+   * - CE1# stuck high
+     - A, B
+     - E1 or E2, because no write reaches the SRAM
+   * - CE1# stuck low
+     - A, B
+     - not found. The idle and deselect cycles become reads (WE# is high
+       in them), which change no word and whose data falls in clocks that
+       the bank does not capture. The only sign is the 3.27 ns drive
+       overlap after each write-to-read turn that the deselect cycle
+       otherwise avoids (Memory chapter, SRAM I/O timing budget), which the
+       SRAM model reports and the engine cannot see
+   * - WE# stuck high
+     - A, B
+     - E1 or E2, because no write takes effect
+   * - WE# stuck low
+     - A, B
+     - E1, because every read becomes a write and no read returns data
+   * - BWa# or BWb# stuck high
+     - A
+     - E1 or E2, because that byte is never written
+   * - BWa# or BWb# stuck low
+     - A
+     - E8 only, which reads 3FFFF in place of 2FF00 or 100FF. Every other
+       write enables both bytes, so this fault is harmless in service
+   * - BWa# and BWb# exchanged or shorted
+     - A
+     - E8
+   * - byte write enables, parity and other straps
+     - B
+     - beyond reach, see above
+
+Test time
+^^^^^^^^^
+
+The engine uses the bank controller's burst states (Memory chapter, Board
+test). Every burst follows the two pick clocks of the controller, and a read
+burst also waits six clocks for its last word before the next pick, so a
+write burst of n words takes n + 2 clocks and a read burst n + 8. A block of
+E1 to E3 is one read and one write burst of K words, and the block
+turnaround is therefore 10 clocks. E0 writes and E4 reads in bursts of K, E5
+to E7 make one burst each way, and each half of E8 is a write burst of two
+words and a read burst of one. No other traffic uses the bank during a test.
+
+.. list-table:: Clocks of a full-bank test, N = 2,097,152, K = 256, N / K = 8,192
+   :header-rows: 1
+
+   * - Element
+     - Clocks
+     - Full size
+   * - E0
+     - N + 2 N / K
+     - 2,113,536
+   * - E1, E2, E3, each
+     - 2N + 10 N / K
+     - 4,276,224
+   * - E4
+     - N + 8 N / K
+     - 2,162,688
+   * - E5 and E6, each
+     - (W + 2) + (W + 8)
+     - 46 (A), 42 (B)
+   * - E7
+     - (22 + 2) + (22 + 8)
+     - 54
+   * - E8
+     - 2 x ((2 + 2) + (1 + 8))
+     - 26 (A only)
+   * - total
+     - 8N + 40 N / K plus E5 to E8
+     - 17,105,068 (A), 17,105,034 (B)
+
+At the specification's 131.01 MHz the march takes 17,105,068 / 131.01 MHz
+= 130.56 ms on bank A and the same within 1 us on bank B, and at the
+generated 130.71 MHz it takes 130.86 ms. The banks have their own engines
+and buses, so a test of both banks takes the same time. Entry adds at most
+one output frame, 900 lines x 22.28 us = 20.1 ms on the cluster and
+600 x 33.46 us = 20.1 ms on the HUD, so a test ends within about 151 ms of
+its start. On the CI rasters (N = 1,024, N / K = 4) the march takes
+8,524 clocks on bank A and 8,490 on bank B, about 65 us.
+
+Entry and exit
+^^^^^^^^^^^^^^
+
+An accepted start enters the test in three steps.
+
+1. The frame store clears both panels' last good frames and closes the frame
+   being written without a commit, as a codec reset does, so a verdict that
+   arrives later commits nothing. The encoders drop lines until the first
+   input line 0 after no test is entering or running, and a commit needs a
+   frame that started after that. The limp-home show levels are ignored, and
+   the supervisor clears both limp-home valid flags.
+2. The frame store waits for the next output frame boundary of both panels,
+   where the latch takes no buffer and the decoders stop fetching, and for
+   every write and fetch of the bank to retire.
+3. The engine then owns the bank and runs the march.
+
+No buffer that a decoder has latched is therefore ever written by the test.
+A fetch that still arrives while a test owns the bank is answered as a
+failed line without using the bus. Both panels are affected by a test of
+either bank, because every stored frame spans both banks, and a bank that
+is not tested carries no traffic while the other is tested.
+
+The test ends when the march is done, at a stop, or at an SRAM reset, and
+the bank then returns to normal traffic. Live video, the telltales and the
+mode state machine run on throughout. Hold shows black with the telltales
+from the boundary of step 2 until a good frame that started after the test
+has been committed. The limp-home frames stay invalid until they are loaded
+again, and a reloaded one is shown only while no good frame has been
+committed since power-up (Hold picture).
+
+Resets and the bring-up functions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Reset alone
+     - Pattern
+     - Signature
+     - Board test
+   * - rst_ctrl
+     - Selection and colour return to zero, and the output shows the mode's
+       picture from its next boundary.
+     - The newest set, the shadow and the valid bit clear, and the registers
+       read zero. The next frame end after the release delivers a set.
+     - Every bt_run falls and every test stops. BT_STATUS and the results
+       read zero, and the stop is not reported. The bank returns to normal
+       traffic once the engine sees bt_run fall. The limp-home frames are
+       invalid, as after every control reset.
+   * - rst_sram
+     - No effect.
+     - Later frames show the loss of the last good frame (black, or
+       limp-home while no frame has been committed since power-up).
+     - A running or entering test aborts and the engine restarts idle. The
+       control side marks the bank aborted and drops bt_run, and the
+       results that had arrived stay readable. A start during the reset is
+       refused (cause 18).
+   * - rst_codec
+     - No effect.
+     - A hold frame keeps its source and shows black from the reset to the
+       next boundary, as its CRC does.
+     - No effect. The test runs on, and no frame is stored until the first
+       line 0 after the test.
+   * - rst_rx_cl, rst_rx_hud
+     - No effect.
+     - The live frame in progress has complete clear, and the panel's later
+       frames are hold until it returns to live.
+     - No effect.
+   * - rst_out_cl, rst_out_hud
+     - The output takes the selection and colour again at its first
+       boundary after the reset, seven lines after the release and before
+       its first picture line, so every whole frame shows the pattern.
+     - The frame cut by the reset gives no set, and the first set after the
+       reset carries frame 0.
+     - A test that runs goes on. A test in entry waits for that panel's
+       boundary, which comes seven lines after the release. While an output
+       clock is stopped, entry waits until a stop ends it.
 
 Unit boundaries
 ---------------

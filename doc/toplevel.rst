@@ -138,7 +138,7 @@ contention. The other nine signals of bank B are strapped on the board.
      - ``sra_dq[15:0]``
      - ``srb_dq[15:0]``
    * - DQPa, DQPb
-     - written as 0, not read
+     - written as 0 in traffic, written and read by the board test
      - ``sra_dqp[1:0]``
      - strap, pull-down resistor to ground
    * - CLK
@@ -174,7 +174,7 @@ contention. The other nine signals of bank B are strapped on the board.
      - ``sra_adv_ld_n``
      - strap, tied low
    * - BWa#, BWb#
-     - low
+     - low, one byte at a time in the board test
      - ``sra_bw_n[1:0]``
      - strap, tied low
    * - ZZ
@@ -400,6 +400,29 @@ limit on it, and it ignores ``set_false_path``. Gearing paths between an edge
 clock and its CLKDIVF output are inside the I/O logic and are not timed by
 nextpnr, so the edge clocks appear in the log with their constraints but not
 in the Fmax list.
+
+The output edge clocks reach no fabric cell. In every routed design
+scripts/edge_clocks.py follows ``eclk_out_cl`` and ``eclk_out_hud`` through
+their edge clock buffers and fails on any load other than an ODDR71B
+serializer's ECLK pin, a CLKDIVF input or an ECLKBUF, and on a serializer whose
+register clock is not its output's pixel clock. Its result for each seed of
+0de901b was the same:
+
+.. code-block:: text
+
+   edgeclocks: eclk_out_cl CLKDIVF.CLKI x1
+   edgeclocks: eclk_out_cl IOLOGIC.ECLK x10
+   edgeclocks: eclk_out_cl TRELLIS_ECLKBUF.ECLKI x2
+   edgeclocks: eclk_out_hud CLKDIVF.CLKI x1
+   edgeclocks: eclk_out_hud IOLOGIC.ECLK x5
+   edgeclocks: eclk_out_hud TRELLIS_ECLKBUF.ECLKI x1
+   edgeclocks: PASS, the output edge clocks reach only serializer, divider and buffer clock pins
+
+The fabric paths into the serializers end on the data inputs of the I/O logic,
+which nextpnr-ecp5 times against the cell's CLK pin (0.1 ns of setup in its
+architecture model), and CLK is ``clk_out_cl`` or ``clk_out_hud``. These paths
+are therefore in the pixel clocks' Fmax figures, and no path of the design is
+timed against an edge clock.
 
 Reset plan
 ----------

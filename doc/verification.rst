@@ -409,6 +409,93 @@ at 4 MHz SCK. The
 full-size load path is checked outside this testbench (Limp-home frame outside
 the top level below).
 
+Bring-up and production test
+----------------------------
+
+The testbench drives the three functions of release 1.2 over SPI as a
+production test station would, and checks them against its own models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Command
+     - Action and check
+   * - pattern
+     - Writes a panel's colour and selection, at a time or right after the
+       panel's next output boundary. The scoreboard predicts the pattern
+       frames from the model's pattern function (model/bringup.h) with the
+       telltales drawn over them, and keeps the mode rules running under the
+       pattern. A write may take effect at the boundary that follows it by
+       0.5 us before to 1.5 us after its last SCK edge.
+   * - signature
+     - Reads CL_SIGNATURE and CL_SIGNATURE_CRC (or the HUD pair) in one
+       transaction and checks the set against the frame whose VSYNC came
+       near the copy: the CRC against the scoreboard's own CRC-32 of the
+       captured frame, the frame number counted from 0 after the output
+       domain's reset, the source, drawn and complete. record=1 requires a
+       live frame with no telltale and every line delivered and its CRC
+       equal to the input record's, model=1 the model's pattern signature.
+       sync=end with sweep=ns aims the reads across frame ends.
+   * - board_test, bt_faults
+     - Plants one SRAM fault (or none), starts the test with the key, polls
+       BT_STATUS and reads the four result registers of each bank, then
+       removes the fault. The expected error count and first failure come
+       from the testbench's own march of the Specification chapter (Board
+       test) with 10 address bits on the CI rasters, driven through the SRAM
+       model's pin behaviour. bt_faults chains one test per fault of a class.
+   * - bt_command, bt_status, commit_of
+     - Raw command words and status reads, and whether a given input frame
+       was committed.
+
+Two checks run in every scenario: no SRAM write of any client lands in a
+buffer that a decoder has latched (off in sram_phase_in, which moves
+addresses on purpose), and an accepted board test start clears the last good
+frames and the limp-home frames and drops the frames that start during the
+test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Scenarios
+   * - bringup_pattern_ci (CI)
+     - Bars and bit identification from a boundary, then solid and ramp,
+       then off, over live video with telltales
+   * - bringup_patterns
+     - Every pattern in live and in hold with telltales and 5 acting as off;
+       a CRC fault and the return to live under a pattern; an output reset
+       keeping the pattern and a control reset clearing it
+   * - bringup_signature_ci (CI)
+     - Live frames equal to the records' CRCs on both panels, then a frame
+       with a telltale drawn
+   * - bringup_signatures
+     - Live, telltale and hold frames; limp-home, black and pattern frames
+       against the model; reads aimed across frame ends in 100 and 160 ns
+       steps; the frame count after an output reset
+   * - bringup_test_ci (CI)
+     - Both banks on good SRAM models, then one fault on each bank
+   * - bringup_test_banks
+     - Each bank alone and both, a stop, refused starts and their causes, a
+       running load failing and a load refused during a test
+   * - bringup_test_faults, bringup_sweep_a_addr, _a_data, _b_addr,
+       _b_data, _controls
+     - A fault of every class on each bank, then all 236 faults one at a
+       time, each with its predicted first failure
+   * - bringup_test_entry
+     - A mid-frame start while both panels hold their last good frames, the
+       same with limp-home frames, and a start between a frame's last line
+       and its verdict (BT-01, BT-02)
+   * - bringup_test_resets
+     - Each domain reset alone during a test, with a BT_STATUS read in the
+       first control cycle after it ends
+   * - bringup_test_live
+     - Live video, telltales and record-equal signatures through two tests
+   * - fault_catch_latch_code, fault_catch_crc_counters (CI)
+     - A codec reset right after a commit, and the CRC counters around an
+       SRAM reset, which catch planted-fault rows 11 and 9 at the top level
+
 Scenarios
 ---------
 
@@ -716,16 +803,17 @@ CI and release runs
      - Content
    * - tb
      - tb-selftest, then live_pass, crc_hold_return, clock_loss_mid,
-       crc_hold_return_late, clock_loss_mid_late, rx_bit_order, rx_lane_swap
-       and limp_ci (TB_CI_SCENARIOS, 8 scenarios in 7 files) on the CI
+       crc_hold_return_late, clock_loss_mid_late, rx_bit_order, rx_lane_swap,
+       limp_ci, pattern_ci, signature_ci, board_test_ci and the two planted
+       fault catches (TB_CI_SCENARIOS, 13 scenarios in 12 files) on the CI
        rasters, three at a time, each limited to 900 s, with the known misses
        of tests/known_misses.txt
    * - faults-ci
      - Rows 3, 4 and 5 of the fault table against their first check (part
        of the test target)
    * - tb-full
-     - Every scenario on the CI rasters (TB_FULL_SCENARIOS, 47 scenarios in
-       32 files), three at a time, each limited to 3,600 s, with no known
+     - Every scenario on the CI rasters (TB_FULL_SCENARIOS, 75 scenarios in
+       49 files), three at a time, each limited to 3,600 s, with no known
        misses (release)
    * - tb-full-raster
      - The scenarios of TB_FULL_RASTER (full_raster, full_raster_crc,
