@@ -5,16 +5,19 @@ MEM_RTL   := $(sort $(wildcard rtl/mem/*.v)) rtl/common/async_fifo.v rtl/common/
 MEM_CELLS := sim/ecp5/BB.v sim/ecp5/IFS1P3DX.v sim/ecp5/ODDRX1F.v sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v
 MEM_CODEC := rtl/codec/enc_slice.v rtl/codec/dec_slice.v rtl/codec/codec_rate.v rtl/codec/codec_med.v \
              rtl/codec/enc_predict.v rtl/codec/enc_quant.v rtl/codec/dec_recon.v
+MEM_BT    := tb/mem/tb_board_test.v rtl/mem/mem_bank.v rtl/mem/mem_board_test.v rtl/mem/mem_scale.v rtl/mem/mem_phy.v \
+             rtl/mem/mem_data_reset.v $(MEM_CELLS) sim/sram/sram_zbt.v
+MEM_BT_GROUPS := good-0 traffic-0 faults-0 faults-1
 MEM_LOGS  := $(MEM_BUILD)/tb_frame_store.log $(MEM_BUILD)/tb_codec_core_data.log \
-             $(MEM_BUILD)/tb_codec_core_resets.log $(MEM_BUILD)/iologic.log $(MEM_BUILD)/tb_sram_zbt.log \
-             $(MEM_BUILD)/tb_async_fifo.log
+             $(MEM_BUILD)/tb_codec_core_resets.log $(MEM_BUILD)/tb_codec_core_board.log $(MEM_BUILD)/iologic.log $(MEM_BUILD)/tb_sram_zbt.log \
+             $(MEM_BUILD)/tb_async_fifo.log $(foreach group,$(MEM_BT_GROUPS),$(MEM_BUILD)/tb_board_test_$(group).log)
 
 UNIT_TESTS   += unit-mem
 LINT_TARGETS += lint-mem
 
-.PHONY: unit-mem lint-mem mem-iologic
+.PHONY: unit-mem lint-mem mem-iologic mem-bt-full
 
-# the two case groups of tb_codec_core run side by side, one core each
+# the three case groups of tb_codec_core run side by side, one core each
 unit-mem:
 	@mkdir -p $(MEM_BUILD)
 	rm -f $(MEM_LOGS)
@@ -25,12 +28,20 @@ unit-mem:
 	    tb/mem/tb_codec_core.v $(MEM_RTL) $(MEM_CELLS) sim/sram/sram_zbt.v $(MEM_CODEC)
 	$(IVERILOG) -g2012 -Wall -o $(MEM_BUILD)/tb_sram_zbt tb/mem/tb_sram_zbt.v sim/sram/sram_zbt.v
 	$(IVERILOG) -g2012 -Wall -o $(MEM_BUILD)/tb_async_fifo tb/mem/tb_async_fifo.v rtl/common/async_fifo.v rtl/common/sync_bit.v
+	$(IVERILOG) -g2012 -o $(MEM_BUILD)/tb_board_test -Irtl/common $(MEM_BT)
 	vvp -n $(MEM_BUILD)/tb_frame_store > $(MEM_BUILD)/tb_frame_store.log 2>&1; grep -h "passed," $(MEM_BUILD)/tb_frame_store.log || true
 	vvp -n $(MEM_BUILD)/tb_sram_zbt > $(MEM_BUILD)/tb_sram_zbt.log 2>&1; grep -h "passed," $(MEM_BUILD)/tb_sram_zbt.log || true
 	timeout 900 vvp -n $(MEM_BUILD)/tb_async_fifo > $(MEM_BUILD)/tb_async_fifo.log 2>&1 & \
+	for group in $(MEM_BT_GROUPS); do \
+	    timeout 900 vvp -n $(MEM_BUILD)/tb_board_test +group=$${group%-*} +bank=$${group#*-} \
+	        > $(MEM_BUILD)/tb_board_test_$$group.log 2>&1 & \
+	done; \
 	timeout 2400 vvp -n $(MEM_BUILD)/tb_codec_core +resets > $(MEM_BUILD)/tb_codec_core_resets.log 2>&1 & \
+	timeout 2400 vvp -n $(MEM_BUILD)/tb_codec_core +board > $(MEM_BUILD)/tb_codec_core_board.log 2>&1 & \
 	timeout 2400 vvp -n $(MEM_BUILD)/tb_codec_core > $(MEM_BUILD)/tb_codec_core_data.log 2>&1; wait
-	grep -h "passed," $(MEM_BUILD)/tb_codec_core_data.log $(MEM_BUILD)/tb_codec_core_resets.log $(MEM_BUILD)/tb_async_fifo.log || true
+	grep -h "passed," $(MEM_BUILD)/tb_codec_core_data.log $(MEM_BUILD)/tb_codec_core_resets.log \
+	    $(MEM_BUILD)/tb_codec_core_board.log $(MEM_BUILD)/tb_async_fifo.log \
+	    $(foreach group,$(MEM_BT_GROUPS),$(MEM_BUILD)/tb_board_test_$(group).log) || true
 	$(MAKE) --no-print-directory mem-iologic > $(MEM_BUILD)/iologic.log 2>&1; tail -1 $(MEM_BUILD)/iologic.log
 	python3 tb/mem/summary.py $(MEM_LOGS)
 
@@ -41,6 +52,21 @@ mem-iologic:
 	$(NEXTPNR) --85k --package CABGA381 --speed 8 --seed 1 --json $(MEM_BUILD)/phy_pnr/phy.json \
 	    --lpf tests/cases/mem/phy_pnr.lpf --write $(MEM_BUILD)/phy_pnr/phy_routed.json > $(MEM_BUILD)/phy_pnr/pnr.log 2>&1
 	python3 tb/mem/check_iologic.py $(MEM_BUILD)/phy_pnr/phy_routed.json 51
+
+# board test of a whole bank at full size, each case on its own core
+MEM_BT_FULL := a-good:0:0:0 b-good:1:0:0 a-a20-high:0:2:20 a-dq7-short:0:6:7
+
+mem-bt-full:
+	@mkdir -p $(MEM_BUILD)/bt_full
+	rm -f $(MEM_BUILD)/bt_full/*.log
+	$(IVERILOG) -g2012 -o $(MEM_BUILD)/bt_full/tb_board_test -Ptb_board_test.TEST_BITS=21 -Irtl/common $(MEM_BT)
+	for run in $(MEM_BT_FULL); do \
+	    set -- $$(echo $$run | tr : ' '); \
+	    timeout 7200 vvp -n $(MEM_BUILD)/bt_full/tb_board_test +group=one +bank=$$2 +fault=$$3 +line=$$4 \
+	        > $(MEM_BUILD)/bt_full/$$1.log 2>&1 & \
+	done; wait
+	grep -h "passed,\|SRAM clocks\|derived" $(MEM_BUILD)/bt_full/*.log || true
+	python3 tb/mem/summary.py $(addprefix $(MEM_BUILD)/bt_full/,$(addsuffix .log,$(foreach run,$(MEM_BT_FULL),$(word 1,$(subst :, ,$(run))))))
 
 lint-mem:
 	$(VERILATOR) --lint-only -Wall -Wno-WIDTH -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-VARHIDDEN -Wno-SYNCASYNCNET \
@@ -54,7 +80,8 @@ MEM_OOC     ?= $(MEM_BUILD)/ooc
 MEM_OOC_CLOCKS ?= tests/cases/mem/mem_ooc_clocks.py
 MEM_OOC_SEED   := 1
 MEM_OOC_SEEDS  := 1 2 3 4
-MEM_OOC_RTL := rtl/mem/mem_sram.v rtl/mem/mem_data_reset.v rtl/mem/mem_bank.v rtl/mem/mem_scale.v rtl/mem/mem_frame_store.v rtl/mem/mem_dpram.v \
+MEM_OOC_RTL := rtl/mem/mem_sram.v rtl/mem/mem_data_reset.v rtl/mem/mem_bank.v rtl/mem/mem_board_test.v rtl/mem/mem_scale.v \
+               rtl/mem/mem_frame_store.v rtl/mem/mem_dpram.v \
                rtl/mem/mem_pulse_merge.v rtl/common/async_fifo.v rtl/common/reset_sync.v rtl/common/reset_copy.v rtl/common/sync_bit.v \
                rtl/common/sync_word.v tests/cases/mem/mem_ooc_top.v
 

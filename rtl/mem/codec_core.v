@@ -27,6 +27,10 @@ module codec_core #(
     output wire        cl_limp_committed,
     output wire        hud_limp_committed,
 
+    input  wire [1:0]   bt_run,
+    output wire [1:0]   bt_status_valid,
+    output wire [159:0] bt_status,
+
     input  wire        cl_cs_line_ready,
     input  wire [9:0]  cl_cs_line,
     input  wire        cl_cs_frame_tag,
@@ -64,10 +68,12 @@ module codec_core #(
     input  wire [10:0] cl_dl_rd_x,
     output wire [47:0] cl_dl_rd_data,
     output wire        cl_dl_valid,
+    output wire        cl_dl_limp,
     input  wire        hud_dl_rd_slot,
     input  wire [10:0] hud_dl_rd_x,
     output wire [23:0] hud_dl_rd_data,
     output wire        hud_dl_valid,
+    output wire        hud_dl_limp,
 
     output wire        cl_st_commit,
     output wire        cl_st_lgf_valid,
@@ -181,6 +187,21 @@ module codec_core #(
         .src_clk(clk_out_hud), .src_rst(hud_codec_rst_out), .src_pulse(hud_ot_boundary),
         .dst_clk(clk_codec), .dst_rst(hud_boundary_rst_c), .dst_pulse(hud_boundary_c));
 
+    // board test hold into the codec clock and back. the synchronizer and
+    // the copy going back leave a codec reset high, so a line 0 in the first
+    // clocks after the reset is never written during a test, and the copy
+    // follows the writers' flags by two clocks
+    wire       bt_hold, bt_hold_c;
+    reg  [1:0] bt_hold_seen;
+
+    sync_bit #(.RESET_VALUE(1'b1)) u_bt_hold (.clk(clk_codec), .rst(rst_codec), .d(bt_hold), .q(bt_hold_c));
+
+    always @(posedge clk_codec or posedge rst_codec)
+        if (rst_codec)
+            bt_hold_seen <= 2'b11;
+        else
+            bt_hold_seen <= {bt_hold_seen[0], bt_hold_c};
+
     // codec side of both panels
     wire [3:0]  cl_fifo_wen;
     wire [67:0] cl_fifo_wdata;
@@ -211,7 +232,7 @@ module codec_core #(
         .cs_line_ready(cl_cs_line_ready), .cs_line(cl_cs_line),
         .cs_rd_slot(cl_cs_rd_slot), .cs_rd_x(cl_cs_rd_x), .cs_rd_data(cl_cs_rd_data),
         .verdict(cl_verdict_c), .verdict_good(cl_verdict_good_c),
-        .line_start(cl_line_c), .line(cl_line_num_c), .boundary(cl_boundary_c),
+        .line_start(cl_line_c), .line(cl_line_num_c), .boundary(cl_boundary_c), .test_hold(bt_hold_c),
         .fifo_wen(cl_fifo_wen), .fifo_wdata(cl_fifo_wdata), .fifo_wlevel(cl_fifo_wlevel),
         .fetch_valid(cl_fetch_valid), .fetch_data(cl_fetch_data), .fetch_ready(cl_fetch_ready),
         .done_valid(cl_done_valid), .done_data(cl_done_data),
@@ -223,7 +244,7 @@ module codec_core #(
         .cs_line_ready(hud_cs_line_ready), .cs_line(hud_cs_line),
         .cs_rd_slot(hud_cs_rd_slot), .cs_rd_x(hud_cs_rd_x), .cs_rd_data(hud_cs_rd_data),
         .verdict(hud_verdict_c), .verdict_good(hud_verdict_good_c),
-        .line_start(hud_line_c), .line(hud_line_num_c), .boundary(hud_boundary_c),
+        .line_start(hud_line_c), .line(hud_line_num_c), .boundary(hud_boundary_c), .test_hold(bt_hold_c),
         .fifo_wen(hud_fifo_wen), .fifo_wdata(hud_fifo_wdata), .fifo_wlevel(hud_fifo_wlevel),
         .fetch_valid(hud_fetch_valid), .fetch_data(hud_fetch_data), .fetch_ready(hud_fetch_ready),
         .done_valid(hud_done_valid), .done_data(hud_done_data),
@@ -231,7 +252,8 @@ module codec_core #(
         .dl_we(hud_dl_we), .dl_waddr(hud_dl_waddr), .dl_wdata(hud_dl_wdata));
 
     // sram side: write fifos, frame stores, bank controllers, staging memories
-    wire         cl_dl_ok_s, hud_dl_ok_s;
+    wire         cl_dl_ok_s, hud_dl_ok_s, cl_dl_limp_s, hud_dl_limp_s;
+    wire [1:0]   phy_wdatap_a, phy_rdatap_a, phy_bw_n_a;
     wire [41:0]  phy_addr_v;
     wire [1:0]   phy_select_v, phy_write_v, phy_drive_v;
     wire [31:0]  phy_wdata_v, phy_rdata_v;
@@ -246,6 +268,8 @@ module codec_core #(
         .cl_limp_latched(cl_limp_latched), .cl_limp_latched_index(cl_limp_latched_index),
         .hud_limp_latched(hud_limp_latched), .hud_limp_latched_index(hud_limp_latched_index),
         .cl_limp_committed(cl_limp_committed), .hud_limp_committed(hud_limp_committed),
+        .bt_run(bt_run), .bt_status_valid(bt_status_valid), .bt_status(bt_status),
+        .bt_hold(bt_hold), .bt_hold_seen(bt_hold_seen[1]),
         .cl_fifo_wen(cl_fifo_wen), .cl_fifo_wdata(cl_fifo_wdata), .cl_fifo_wlevel(cl_fifo_wlevel),
         .hud_fifo_wen(hud_fifo_wen), .hud_fifo_wdata(hud_fifo_wdata), .hud_fifo_wlevel(hud_fifo_wlevel),
         .cl_fetch_valid(cl_fetch_valid), .cl_fetch_data(cl_fetch_data), .cl_fetch_ready(cl_fetch_ready),
@@ -254,13 +278,14 @@ module codec_core #(
         .hud_done_valid(hud_done_valid), .hud_done_data(hud_done_data),
         .cl_stage_raddr(cl_stage_raddr), .cl_stage_rdata(cl_stage_rdata),
         .hud_stage_raddr(hud_stage_raddr), .hud_stage_rdata(hud_stage_rdata),
-        .cl_dl_ok_s(cl_dl_ok_s), .hud_dl_ok_s(hud_dl_ok_s),
+        .cl_dl_ok_s(cl_dl_ok_s), .hud_dl_ok_s(hud_dl_ok_s), .cl_dl_limp_s(cl_dl_limp_s), .hud_dl_limp_s(hud_dl_limp_s),
         .cl_st_commit(cl_st_commit), .cl_st_lgf_valid(cl_st_lgf_valid),
         .cl_st_crc_retry(cl_st_crc_retry), .cl_st_crc_fail(cl_st_crc_fail),
         .hud_st_commit(hud_st_commit), .hud_st_lgf_valid(hud_st_lgf_valid),
         .hud_st_crc_retry(hud_st_crc_retry), .hud_st_crc_fail(hud_st_crc_fail),
         .phy_addr_v(phy_addr_v), .phy_select_v(phy_select_v), .phy_write_v(phy_write_v),
-        .phy_wdata_v(phy_wdata_v), .phy_drive_v(phy_drive_v), .phy_rdata_v(phy_rdata_v));
+        .phy_wdata_v(phy_wdata_v), .phy_drive_v(phy_drive_v), .phy_rdata_v(phy_rdata_v),
+        .phy_wdatap_a(phy_wdatap_a), .phy_rdatap_a(phy_rdatap_a), .phy_bw_n_a(phy_bw_n_a));
 
     // each bank's data pins reset three clocks after its own pin reset
     wire data_rst_a, data_rst_a_upper, data_rst_b;
@@ -274,13 +299,14 @@ module codec_core #(
         .data_rst(data_rst_a), .data_rst_upper(data_rst_a_upper),
         .addr(phy_addr_v[20:0]), .select(phy_select_v[0]), .write(phy_write_v[0]),
         .wdata(phy_wdata_v[15:0]), .drive(phy_drive_v[0]), .rdata(phy_rdata_v[15:0]),
+        .wparity(phy_wdatap_a), .rparity(phy_rdatap_a), .bw_n(phy_bw_n_a),
         .sr_addr(sra_addr), .sr_dq(sra_dq), .sr_dqp(sra_dqp), .sr_clk(sra_clk),
         .sr_ce_n(sra_ce_n), .sr_we_n(sra_we_n), .sr_cen_n(sra_cen_n), .sr_oe_n(sra_oe_n),
         .sr_adv_ld_n(sra_adv_ld_n), .sr_bw_n(sra_bw_n), .sr_zz(sra_zz), .sr_mode(sra_mode),
         .sr_ce2(sra_ce2), .sr_ce3_n(sra_ce3_n));
 
     // bank b wires only cen# of the static controls, the board straps the rest
-    wire [1:0] b_dqp_open, b_bw_n_open;
+    wire [1:0] b_dqp_open, b_bw_n_open, b_rparity_open;
     wire       b_oe_n_open, b_adv_ld_n_open, b_zz_open, b_mode_open, b_ce2_open, b_ce3_n_open;
 
     mem_phy #(.UPPER_ADDR(14), .FULL_CONTROLS(0)) u_phy_b (
@@ -288,6 +314,7 @@ module codec_core #(
         .data_rst(data_rst_b), .data_rst_upper(data_rst_b),
         .addr(phy_addr_v[41:21]), .select(phy_select_v[1]), .write(phy_write_v[1]),
         .wdata(phy_wdata_v[31:16]), .drive(phy_drive_v[1]), .rdata(phy_rdata_v[31:16]),
+        .wparity(2'b00), .rparity(b_rparity_open), .bw_n(2'b00),
         .sr_addr(srb_addr), .sr_dq(srb_dq), .sr_dqp(b_dqp_open), .sr_clk(srb_clk),
         .sr_ce_n(srb_ce_n), .sr_we_n(srb_we_n), .sr_cen_n(srb_cen_n), .sr_oe_n(b_oe_n_open),
         .sr_adv_ld_n(b_adv_ld_n_open), .sr_bw_n(b_bw_n_open), .sr_zz(b_zz_open), .sr_mode(b_mode_open),
@@ -347,5 +374,13 @@ module codec_core #(
 
     assign cl_dl_valid  = cl_dl_ok_o && cl_dl_armed;
     assign hud_dl_valid = hud_dl_ok_o && hud_dl_armed;
+
+    // latched limp-home buffer, crossed beside dl_valid
+    wire cl_dl_limp_o, hud_dl_limp_o;
+    sync_bit u_cl_dl_limp  (.clk(clk_out_cl),  .rst(rst_out_cl),  .d(cl_dl_limp_s),  .q(cl_dl_limp_o));
+    sync_bit u_hud_dl_limp (.clk(clk_out_hud), .rst(rst_out_hud), .d(hud_dl_limp_s), .q(hud_dl_limp_o));
+
+    assign cl_dl_limp  = cl_dl_limp_o && cl_dl_armed;
+    assign hud_dl_limp = hud_dl_limp_o && hud_dl_armed;
 
 endmodule

@@ -1,7 +1,8 @@
 module mem_bank #(
     parameter BANK         = 0,
     parameter CI_RASTER    = 0,
-    parameter READ_LATENCY = 5
+    parameter READ_LATENCY = 5,
+    parameter TEST_BITS    = 21
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -55,13 +56,13 @@ module mem_bank #(
     input  wire        cl_fetch,
     input  wire [9:0]  cl_fetch_line,
     input  wire        cl_fetch_slot,
-    output reg         cl_fetch_done,
-    output reg  [1:0]  cl_fetch_bad,
+    output wire        cl_fetch_done,
+    output wire [1:0]  cl_fetch_bad,
     input  wire        hud_fetch,
     input  wire [9:0]  hud_fetch_line,
     input  wire        hud_fetch_slot,
-    output reg         hud_fetch_done,
-    output reg  [1:0]  hud_fetch_bad,
+    output wire        hud_fetch_done,
+    output wire [1:0]  hud_fetch_bad,
 
     // staging memories, one per slice
     output reg  [2:0]  stage_we,
@@ -73,13 +74,26 @@ module mem_bank #(
     output reg         hud_crc_retry,
     output reg         hud_crc_fail,
 
+    // board test
+    input  wire        test_own,
+    output wire        test_done,
+    output wire [15:0] test_errors,
+    output wire [20:0] test_fail_addr,
+    output wire [17:0] test_fail_expect,
+    output wire [17:0] test_fail_read,
+    output wire [3:0]  test_fail_element,
+    output reg         bank_quiet,
+
     // phy side
     output reg  [20:0] phy_addr,
     output reg         phy_select,
     output reg         phy_write,
+    output reg  [1:0]  phy_bw_n,
     output wire [15:0] phy_wdata,
+    output wire [1:0]  phy_wparity,
     output wire        phy_drive,
-    input  wire [15:0] phy_rdata
+    input  wire [15:0] phy_rdata,
+    input  wire [1:0]  phy_rparity
 );
 
     `include "crc.vh"
@@ -103,6 +117,9 @@ module mem_bank #(
     localparam S_WAIT   = 4'd8;
     localparam S_CHECK  = 4'd9;
     localparam S_LOAD   = 4'd10;
+    localparam S_TEST_WRITE = 4'd11;
+    localparam S_TEST_READ  = 4'd12;
+    localparam S_TEST_WAIT  = 4'd13;
 
     localparam [20:0] CL_LIMP_BASE  = 21'd1048576;
     localparam [20:0] HUD_LIMP_BASE = 21'd1395616;
@@ -125,6 +142,20 @@ module mem_bank #(
     reg         part;
     reg  [1:0]  bad;
     wire        start_pops, fifo_lost;
+
+    // board test ownership, registered next to the controller, and the
+    // engine's commands
+    reg         test_own_q;
+    wire        test_burst_ready, test_write, test_last;
+    wire [20:0] test_addr;
+    wire [17:0] test_data;
+    wire [1:0]  test_bw_n;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            test_own_q <= 1'b0;
+        else
+            test_own_q <= test_own;
 
     // registered view of the fifo read sides, one cycle behind the fifos,
     // so nothing here starts at a block ram output
@@ -171,13 +202,25 @@ module mem_bank #(
             popped        <= 3'd0;
             popped_before <= 3'd0;
         end else begin
-            write_ready_q <= write_ready & ~wf_ren & ~popped & ~popped_before & (start_pops ? ~job_fifo : 3'b111);
+            write_ready_q <= write_ready & ~wf_ren & ~popped & ~popped_before & (start_pops ? ~job_fifo : 3'b111)
+                             & {3{!test_own_q}};
             popped        <= wf_ren;
             popped_before <= popped;
         end
 
+    // fetch answers of the state machine, and those given at once while
+    // the board test owns the bank, as lines that failed twice and without
+    // the bus
+    reg       cl_fetch_read_done, hud_fetch_read_done, cl_fetch_test_done, hud_fetch_test_done;
+    reg [1:0] cl_fetch_read_bad, hud_fetch_read_bad;
+
+    assign cl_fetch_done  = cl_fetch_read_done || cl_fetch_test_done;
+    assign cl_fetch_bad   = cl_fetch_test_done ? 2'b11 : cl_fetch_read_bad;
+    assign hud_fetch_done = hud_fetch_read_done || hud_fetch_test_done;
+    assign hud_fetch_bad  = hud_fetch_test_done ? 2'b01 : hud_fetch_read_bad;
+
     // fetch requests wait here until served
-    reg       cl_fetch_q, hud_fetch_q, cl_fetch_due, hud_fetch_due;
+    reg       cl_fetch_q, hud_fetch_q;
     reg [9:0] cl_fetch_line_q, hud_fetch_line_q;
     reg       cl_fetch_slot_q, hud_fetch_slot_q;
     reg       cl_pending, hud_pending;
@@ -186,10 +229,11 @@ module mem_bank #(
 
     wire [4:0] job_ready = {hud_pending, cl_pending, write_ready_q};
 
-    // round robin over the five jobs, one priority encoder per pointer value
+    // round robin over the five jobs, one priority encoder per pointer value.
+    // the loader and the board test are picked only when no job is ready
     reg [2:0] pick_from [0:4];
     reg [2:0] pick;
-    wire      pick_valid = |job_ready || !load_empty;
+    wire      pick_valid = |job_ready || (!load_empty && !test_own_q) || (test_burst_ready && test_own_q);
     integer   p, k;
     always @(*) begin
         for (p = 0; p < 5; p = p + 1) begin
@@ -198,13 +242,17 @@ module mem_bank #(
                 if (job_ready[(p + k) % 5])
                     pick_from[p] = (p + k) % 5;
         end
-        pick = |job_ready ? pick_from[pointer] : 3'd5;
+        pick = |job_ready ? pick_from[pointer] : test_own_q ? 3'd6 : 3'd5;
     end
 
     // the pick is registered in the first idle cycle and used in the next,
-    // so a burst starts at least two cycles after the last one ends
+    // so a burst starts at least two cycles after the last one ends. a
+    // loader pick gives way to a fetch request that arrives in the same
+    // cycle, which is then picked in the next
     reg [2:0] pick_q;
     reg       pick_valid_q;
+    reg       cl_fetch_due, hud_fetch_due;
+    wire      load_yield = !(|job_ready) && !test_own_q && (cl_fetch_due || hud_fetch_due);
 
     always @(posedge clk)
         pick_q <= pick;
@@ -213,7 +261,7 @@ module mem_bank #(
         if (rst)
             pick_valid_q <= 1'b0;
         else
-            pick_valid_q <= pick_valid && state == S_IDLE;
+            pick_valid_q <= pick_valid && state == S_IDLE && !load_yield;
 
     // store answers and latch state, registered at the boundary
     reg        cl_answer_q, hud_answer_q;
@@ -378,43 +426,71 @@ module mem_bank #(
     // data and drive follow the command by two sram cycles; the last two
     // stages reset late, so the writes already on the bus get their data
     reg [15:0] write_data, write_data_1, write_data_2;
+    reg [1:0]  write_parity, write_parity_1, write_parity_2;
     reg        write_drive, write_drive_1, write_drive_2;
 
     always @(posedge clk or posedge data_rst)
         if (data_rst) begin
-            write_data_1  <= 16'd0;
-            write_data_2  <= 16'd0;
-            write_drive_1 <= 1'b0;
-            write_drive_2 <= 1'b0;
+            write_data_1   <= 16'd0;
+            write_data_2   <= 16'd0;
+            write_parity_1 <= 2'd0;
+            write_parity_2 <= 2'd0;
+            write_drive_1  <= 1'b0;
+            write_drive_2  <= 1'b0;
         end else begin
-            write_data_1  <= write_data;
-            write_data_2  <= write_data_1;
-            write_drive_1 <= write_drive;
-            write_drive_2 <= write_drive_1;
+            write_data_1   <= write_data;
+            write_data_2   <= write_data_1;
+            write_parity_1 <= write_parity;
+            write_parity_2 <= write_parity_1;
+            write_drive_1  <= write_drive;
+            write_drive_2  <= write_drive_1;
         end
 
     // loader address, armed by the first word of a load; a word that
     // follows an sram reset without its first word is dropped
     reg  [20:0] load_addr;
     reg         load_armed;
-    wire [20:0] load_base = (load_data[17] ? HUD_LIMP_BASE : CL_LIMP_BASE) + (load_data[16] ? LIMP_STRIDE : 21'd0);
+    reg  [20:0] load_base;
 
-    assign load_ren = state == S_LOAD && !load_empty;
+    // four constants, so the base is one lut level from the fifo output
+    always @(*)
+        case (load_data[17:16])
+            2'b00:   load_base = CL_LIMP_BASE;
+            2'b01:   load_base = CL_LIMP_BASE + LIMP_STRIDE;
+            2'b10:   load_base = HUD_LIMP_BASE;
+            default: load_base = HUD_LIMP_BASE + LIMP_STRIDE;
+        endcase
+
+    // a loader burst ends when a fetch waits or the board test owns the
+    // bank; the flag follows the fetch requests into their pending flags
+    reg load_stop;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            load_stop <= 1'b0;
+        else
+            load_stop <= cl_fetch_due || hud_fetch_due || cl_pending || hud_pending || test_own;
+
+    assign load_ren = state == S_LOAD && !load_empty && !load_stop;
 
     reg [2:0]  last_pipe;
     reg        retire_pending;
     reg [2:0]  retire_job;
     reg [3:0]  retire_seq_q;
 
-    assign phy_wdata = write_data_2;
-    assign phy_drive = write_drive_2;
+    assign phy_wdata   = write_data_2;
+    assign phy_wparity = write_parity_2;
+    assign phy_drive   = write_drive_2;
 
     // read data gets a fabric register after the input registers, because
     // the pins sit at the die edge, away from the crc and the staging write
     reg [15:0] read_word;
+    reg [1:0]  read_parity;
 
-    always @(posedge clk)
-        read_word <= phy_rdata;
+    always @(posedge clk) begin
+        read_word   <= phy_rdata;
+        read_parity <= phy_rparity;
+    end
 
     // read tags follow the command to that register
     reg [READ_LATENCY:0] read_valid, read_last;
@@ -487,7 +563,9 @@ module mem_bank #(
             phy_addr       <= 21'd0;
             phy_select     <= 1'b0;
             phy_write      <= 1'b0;
+            phy_bw_n       <= 2'b00;
             write_drive    <= 1'b0;
+            write_parity   <= 2'b00;
             last_pipe      <= 3'd0;
             retire_pending <= 1'b0;
             retire_job     <= 3'd0;
@@ -502,10 +580,10 @@ module mem_bank #(
             hud_retire     <= 1'b0;
             hud_retire_slice <= 2'd0;
             retire_seq     <= 4'd0;
-            cl_fetch_done  <= 1'b0;
-            cl_fetch_bad   <= 2'd0;
-            hud_fetch_done <= 1'b0;
-            hud_fetch_bad  <= 2'd0;
+            cl_fetch_read_done  <= 1'b0;
+            cl_fetch_read_bad   <= 2'd0;
+            hud_fetch_read_done <= 1'b0;
+            hud_fetch_read_bad  <= 2'd0;
             cl_crc_retry   <= 1'b0;
             cl_crc_fail    <= 1'b0;
             hud_crc_retry  <= 1'b0;
@@ -518,13 +596,15 @@ module mem_bank #(
         end else begin
             phy_select     <= 1'b0;
             phy_write      <= 1'b0;
+            phy_bw_n       <= 2'b00;
+            write_parity   <= 2'b00;
             stage_we       <= 3'd0;
             cl_take        <= 1'b0;
             hud_take       <= 1'b0;
             cl_retire      <= 1'b0;
             hud_retire     <= 1'b0;
-            cl_fetch_done  <= 1'b0;
-            hud_fetch_done <= 1'b0;
+            cl_fetch_read_done  <= 1'b0;
+            hud_fetch_read_done <= 1'b0;
             cl_crc_retry   <= 1'b0;
             cl_crc_fail    <= 1'b0;
             hud_crc_retry  <= 1'b0;
@@ -543,12 +623,12 @@ module mem_bank #(
             cl_fetch_due  <= cl_fetch_q;
             hud_fetch_due <= hud_fetch_q;
             if (cl_fetch_due) begin
-                cl_pending <= 1'b1;
+                cl_pending <= !test_own_q;
                 cl_line_q  <= cl_fetch_line_q;
                 cl_slot_q  <= cl_fetch_slot_q;
             end
             if (hud_fetch_due) begin
-                hud_pending <= 1'b1;
+                hud_pending <= !test_own_q;
                 hud_line_q  <= hud_fetch_line_q;
                 hud_slot_q  <= hud_fetch_slot_q;
             end
@@ -592,7 +672,10 @@ module mem_bank #(
                     job_hud  <= pick_q == 3'd2 || pick_q == 3'd4;
                     job_hud_write    <= pick_q == 3'd2;
                     job_cluster_read <= pick_q == 3'd3;
-                    if (pick_q == 3'd5) begin
+                    if (pick_q == 3'd6) begin
+                        pointer <= pointer;
+                        state   <= test_write ? S_TEST_WRITE : S_TEST_READ;
+                    end else if (pick_q == 3'd5) begin
                         pointer <= pointer;
                         state   <= S_LOAD;
                     end else if (pick_q <= 3'd2) begin
@@ -672,20 +755,21 @@ module mem_bank #(
                 bad   <= 2'b00;
                 burst_line <= job_hud ? hud_line_q : cl_line_q;
                 burst_slot <= job_hud ? hud_slot_q : cl_slot_q;
-                if (job_hud ? hud_latch_valid_q : cl_latch_valid_q) begin
+                if ((job_hud ? hud_latch_valid_q : cl_latch_valid_q) && !test_own_q) begin
                     base  <= fetch_base;
                     read_seed <= job_hud ? {hud_latch_seq_q, hud_latch_code_q[0], hud_latch_code_q[1], hud_line_q}
                                          : {cl_latch_seq_q, cl_latch_code_q[0], cl_latch_code_q[1], cl_line_q};
                     seed_load <= 1'b1;
                     state <= S_READ;
                 end else begin
-                    // nothing latched: answer at once, every line bad
+                    // nothing latched or the bank under test: answer at
+                    // once, every line bad
                     if (job_hud) begin
-                        hud_fetch_done <= 1'b1;
-                        hud_fetch_bad  <= 2'b11;
+                        hud_fetch_read_done <= 1'b1;
+                        hud_fetch_read_bad  <= 2'b11;
                     end else begin
-                        cl_fetch_done <= 1'b1;
-                        cl_fetch_bad  <= 2'b11;
+                        cl_fetch_read_done <= 1'b1;
+                        cl_fetch_read_bad  <= 2'b11;
                     end
                     state <= S_IDLE;
                 end
@@ -734,20 +818,21 @@ module mem_bank #(
                         state <= S_READ;
                     end else begin
                         if (job_hud) begin
-                            hud_fetch_done <= 1'b1;
-                            hud_fetch_bad  <= {1'b0, bad[0]};
+                            hud_fetch_read_done <= 1'b1;
+                            hud_fetch_read_bad  <= {1'b0, bad[0]};
                         end else begin
-                            cl_fetch_done <= 1'b1;
-                            cl_fetch_bad  <= bad;
+                            cl_fetch_read_done <= 1'b1;
+                            cl_fetch_read_bad  <= bad;
                         end
                         state <= S_IDLE;
                     end
                 end
             end
 
-            // limp-home words, back to back while the fifo has any
+            // limp-home words, back to back while the fifo has any and no
+            // fetch waits
             S_LOAD:
-                if (load_empty)
+                if (load_empty || load_stop)
                     state <= S_IDLE;
                 else begin
                     if (load_data[18] || load_armed) begin
@@ -762,9 +847,71 @@ module mem_bank #(
                         load_armed <= 1'b1;
                 end
 
+            // board test bursts, one command a clock from the engine; a
+            // burst cut by the end of the test still drains its reads
+            S_TEST_WRITE:
+                if (!test_own_q)
+                    state <= S_IDLE;
+                else begin
+                    phy_addr     <= test_addr;
+                    phy_select   <= 1'b1;
+                    phy_write    <= 1'b1;
+                    phy_bw_n     <= test_bw_n;
+                    write_data   <= test_data[15:0];
+                    write_parity <= test_data[17:16];
+                    write_drive  <= 1'b1;
+                    if (test_last)
+                        state <= S_IDLE;
+                end
+
+            S_TEST_READ:
+                if (!test_own_q) begin
+                    read_last[0] <= 1'b1;
+                    state        <= S_TEST_WAIT;
+                end else begin
+                    phy_addr     <= test_addr;
+                    phy_select   <= 1'b1;
+                    read_last[0] <= test_last;
+                    if (test_last)
+                        state <= S_TEST_WAIT;
+                end
+
+            S_TEST_WAIT:
+                if (read_last[READ_LATENCY])
+                    state <= S_IDLE;
+
             default:
                 state <= S_IDLE;
             endcase
         end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            cl_fetch_test_done  <= 1'b0;
+            hud_fetch_test_done <= 1'b0;
+        end else begin
+            cl_fetch_test_done  <= cl_fetch_due && test_own_q;
+            hud_fetch_test_done <= hud_fetch_due && test_own_q;
+        end
+
+    // board test engine
+    wire        test_take = test_own_q && (state == S_TEST_WRITE || state == S_TEST_READ);
+
+    mem_board_test #(.BANK(BANK), .TEST_BITS(TEST_BITS), .READ_LATENCY(READ_LATENCY)) u_test (
+        .clk(clk), .rst(rst), .own(test_own_q),
+        .burst_ready(test_burst_ready), .burst_write(test_write), .take(test_take),
+        .command_addr(test_addr), .command_data(test_data), .command_bw_n(test_bw_n), .command_last(test_last),
+        .read_data({read_parity, read_word}),
+        .done(test_done), .errors(test_errors), .fail_addr(test_fail_addr), .fail_expect(test_fail_expect),
+        .fail_read(test_fail_read), .fail_element(test_fail_element));
+
+    // no slice write, fetch or loader burst queued or in flight
+    always @(posedge clk or posedge rst)
+        if (rst)
+            bank_quiet <= 1'b0;
+        else
+            bank_quiet <= (state == S_IDLE || state >= S_TEST_WRITE) && !(pick_valid_q && pick_q != 3'd6)
+                          && &empty && load_empty && !cl_fetch_q && !cl_fetch_due && !cl_pending
+                          && !hud_fetch_q && !hud_fetch_due && !hud_pending && !retire_pending && !(|last_pipe);
 
 endmodule

@@ -6,6 +6,10 @@ module mem_frame_store #(
     input  wire                      rst,
     input  wire                      codec_rst,
 
+    // board test of either bank entering or running: no last good frame,
+    // no open frame, nothing stored or latched
+    input  wire                      test_hold,
+
     // take requests, one in flight per port, port a first when both wait
     input  wire                      a_take,
     input  wire [1:0]                a_slice,
@@ -97,7 +101,7 @@ module mem_frame_store #(
     // a strobe of a frame that an open replaces in the same clock is dropped
     reg [SLICES-1:0] count_strobe;
 
-    wire commit_due = w_active && w_stored && !w_broken && (&slice_done) && !changed;
+    wire commit_due = w_active && w_stored && !w_broken && (&slice_done) && !changed && !test_hold;
 
     // a decision waits for current flags and for a due commit, so a commit
     // is never lost to a frame that opens in the same cycle
@@ -105,7 +109,7 @@ module mem_frame_store #(
 
     // classify the record
     wire joins    = w_active && sel_zero && sel_none;
-    wire opens    = !cur_marker && cur_line_zero && !joins;
+    wire opens    = !cur_marker && cur_line_zero && !joins && !test_hold;
     wire in_order = w_active && sel_equal;
     wire accepts  = !cur_marker && !opens && in_order;
     wire breaks   = !cur_marker && !cur_line_zero && w_active && !in_order;
@@ -212,7 +216,7 @@ module mem_frame_store #(
             if (codec_rst)
                 latch_valid <= 1'b0;
             else if (latch) begin
-                latch_valid <= lgf_valid || limp_show;
+                latch_valid <= !test_hold && (lgf_valid || limp_show);
                 latch_code  <= lgf_valid ? {1'b0, lgf_buf} : {1'b1, limp_index};
                 latch_seq   <= lgf_valid ? lgf_seq : 4'd0;
             end
@@ -260,7 +264,7 @@ module mem_frame_store #(
             if (decide) begin
                 a_answer     <= !cur_port;
                 b_answer     <= cur_port;
-                answer_write <= opens ? open_stored : (accepts && w_stored && !w_broken);
+                answer_write <= !test_hold && (opens ? open_stored : (accepts && w_stored && !w_broken));
                 answer_buf   <= opens ? open_buf : w_buf;
                 answer_seq   <= opens ? seq + 4'd1 : seq;
             end
@@ -274,18 +278,23 @@ module mem_frame_store #(
             if (apply_break)
                 w_broken <= 1'b1;
 
-            if (apply_open) begin
+            // a test start closes the open frame as a codec reset does. an
+            // open decided in the clock before it still takes its sequence
+            // number, so the burst that its answer started never counts
+            if (apply_open)
+                seq <= seq + 4'd1;
+
+            if (apply_open && !test_hold) begin
                 w_active <= 1'b1;
                 w_stored <= apply_stored;
                 w_broken <= 1'b0;
                 w_buf    <= apply_buf;
-                seq      <= seq + 4'd1;
                 for (s = 0; s < SLICES; s = s + 1) begin
                     next_line[s] <= (s == cur_slice) ? 10'd1 : 10'd0;
                     retired[s]   <= 11'd0;
                     verdict[s]   <= V_NONE;
                 end
-            end else if (codec_rst || (apply_verdict && !cur_good)) begin
+            end else if (codec_rst || test_hold || (apply_verdict && !cur_good)) begin
                 w_active <= 1'b0;
             end else if (commit_due) begin
                 w_active  <= 1'b0;
@@ -294,6 +303,9 @@ module mem_frame_store #(
                 lgf_seq   <= seq;
                 commit    <= 1'b1;
             end
+
+            if (test_hold)
+                lgf_valid <= 1'b0;
         end
 
 endmodule

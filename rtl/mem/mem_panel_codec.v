@@ -24,6 +24,9 @@ module mem_panel_codec #(
     input  wire [9:0]               line,
     input  wire                     boundary,
 
+    // board test hold, already in this clock
+    input  wire                     test_hold,
+
     // write fifos
     output wire [SLICES-1:0]        fifo_wen,
     output wire [17*SLICES-1:0]     fifo_wdata,
@@ -229,6 +232,7 @@ module mem_panel_codec #(
                 .verdict      (verdict),
                 .verdict_good (verdict_good),
                 .frame_start  (frame_start),
+                .hold         (test_hold),
                 .fifo_wen     (fifo_wen[j]),
                 .fifo_wdata   (fifo_wdata[17*j +: 17]),
                 .fifo_wlevel  (fifo_wlevel[11*j +: 11]),

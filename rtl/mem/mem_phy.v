@@ -13,9 +13,12 @@ module mem_phy #(
     input  wire [ADDR_BITS-1:0] addr,
     input  wire                 select,
     input  wire                 write,
+    input  wire [1:0]           bw_n,
     input  wire [15:0]          wdata,
+    input  wire [1:0]           wparity,
     input  wire                 drive,
     output wire [15:0]          rdata,
+    output wire [1:0]           rparity,
 
     output wire [ADDR_BITS-1:0] sr_addr,
     inout  wire [15:0]          sr_dq,
@@ -67,20 +70,23 @@ module mem_phy #(
         if (FULL_CONTROLS) begin : g_full
             OFS1P3DX u_oe     (.CD(1'b0), .D(1'b0), .SP(1'b1), .SCLK(clk), .Q(sr_oe_n));
             OFS1P3DX u_adv_ld (.CD(1'b0), .D(1'b0), .SP(1'b1), .SCLK(clk), .Q(sr_adv_ld_n));
-            OFS1P3DX u_bw_a   (.CD(1'b0), .D(1'b0), .SP(1'b1), .SCLK(clk), .Q(sr_bw_n[0]));
-            OFS1P3DX u_bw_b   (.CD(1'b0), .D(1'b0), .SP(1'b1), .SCLK(clk), .Q(sr_bw_n[1]));
+
+            // byte write enables come with the command, from the upper i/o bank's reset
+            OFS1P3DX u_bw_a   (.CD(rst_upper), .D(bw_n[0]), .SP(1'b1), .SCLK(clk), .Q(sr_bw_n[0]));
+            OFS1P3DX u_bw_b   (.CD(rst_upper), .D(bw_n[1]), .SP(1'b1), .SCLK(clk), .Q(sr_bw_n[1]));
+
             OFS1P3DX u_zz     (.CD(1'b0), .D(1'b0), .SP(1'b1), .SCLK(clk), .Q(sr_zz));
             OFS1P3DX u_mode   (.CD(1'b0), .D(1'b0), .SP(1'b1), .SCLK(clk), .Q(sr_mode));
             OFS1P3BX u_ce2    (.PD(1'b0), .D(1'b1), .SP(1'b1), .SCLK(clk), .Q(sr_ce2));
             OFS1P3DX u_ce3    (.CD(1'b0), .D(1'b0), .SP(1'b1), .SCLK(clk), .Q(sr_ce3_n));
 
-            // parity bits are written as zero and never read back; they are
-            // released with the data pins, because the sram drives them in reads
+            // parity pins are data pins of the upper i/o bank
             for (i = 0; i < 2; i = i + 1) begin : g_dqp
-                wire out_q, tristate_q, pad_unused;
-                OFS1P3DX u_out (.CD(data_rst_upper), .D(1'b0),   .SP(1'b1), .SCLK(clk), .Q(out_q));
-                OFS1P3BX u_ts  (.PD(data_rst_upper), .D(~drive), .SP(1'b1), .SCLK(clk), .Q(tristate_q));
-                BB u_pad (.I(out_q), .T(tristate_q), .O(pad_unused), .B(sr_dqp[i]));
+                wire out_q, tristate_q, pad_in;
+                OFS1P3DX u_out (.CD(data_rst_upper), .D(wparity[i]), .SP(1'b1), .SCLK(clk), .Q(out_q));
+                OFS1P3BX u_ts  (.PD(data_rst_upper), .D(~drive),     .SP(1'b1), .SCLK(clk), .Q(tristate_q));
+                IFS1P3DX u_in  (.CD(data_rst_upper), .D(pad_in),     .SP(1'b1), .SCLK(clk), .Q(rparity[i]));
+                BB u_pad (.I(out_q), .T(tristate_q), .O(pad_in), .B(sr_dqp[i]));
             end
         end else begin : g_strapped
             // the board straps these pins at the same levels, and the
@@ -92,6 +98,7 @@ module mem_phy #(
             assign sr_mode     = 1'b0;
             assign sr_ce2      = 1'b1;
             assign sr_ce3_n    = 1'b0;
+            assign rparity     = 2'b00;
         end
     endgenerate
 

@@ -15,6 +15,10 @@ module mem_slice_writer #(
     input  wire        verdict_good,
     input  wire        frame_start,
 
+    // board test: no line starts and no marker from the rise until the
+    // first line 0 after the fall; a line already started is finished
+    input  wire        hold,
+
     output reg         fifo_wen,
     output reg  [16:0] fifo_wdata,
     input  wire [10:0] fifo_wlevel,
@@ -77,12 +81,14 @@ module mem_slice_writer #(
                 marker_due  <= 1'b1;
                 marker_good <= verdict_good;
             end
+            if (hold)
+                skipped <= 1'b1;
 
             if (line_start) begin
                 // a line that does not fit is dropped whole
-                active <= !(frame_start ? frame_skip : skipped) && room_for_line;
+                active <= !(frame_start ? frame_skip : skipped) && !hold && room_for_line;
                 count  <= 9'd0;
-                if (!(frame_start ? frame_skip : skipped) && room_for_line) begin
+                if (!(frame_start ? frame_skip : skipped) && !hold && room_for_line) begin
                     fifo_wen   <= 1'b1;
                     fifo_wdata <= {1'b1, 6'd0, line};
                 end
@@ -97,7 +103,7 @@ module mem_slice_writer #(
             end else if (!active && marker_due && frame_done && !frame_start) begin
                 // marker behind the last line of the frame
                 marker_due <= 1'b0;
-                if (!skipped && room_for_marker) begin
+                if (!skipped && !hold && room_for_marker) begin
                     fifo_wen   <= 1'b1;
                     fifo_wdata <= {1'b1, 1'b1, marker_good, 14'd0};
                 end

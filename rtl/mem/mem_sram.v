@@ -28,6 +28,16 @@ module mem_sram #(
     output reg          cl_limp_committed,
     output reg          hud_limp_committed,
 
+    // board test runs and status per bank (control clock)
+    input  wire [1:0]   bt_run,
+    output wire [1:0]   bt_status_valid,
+    output wire [159:0] bt_status,
+
+    // board test hold for the writers (sram clock), and the writers' copy
+    // of it coming back (codec clock)
+    output reg          bt_hold,
+    input  wire         bt_hold_seen,
+
     // write records from the slice writers (codec clock)
     input  wire [3:0]   cl_fifo_wen,
     input  wire [67:0]  cl_fifo_wdata,
@@ -57,6 +67,8 @@ module mem_sram #(
     // frame store status (sram clock)
     output reg          cl_dl_ok_s,
     output reg          hud_dl_ok_s,
+    output reg          cl_dl_limp_s,
+    output reg          hud_dl_limp_s,
     output wire         cl_st_commit,
     output wire         cl_st_lgf_valid,
     output wire         cl_st_crc_retry,
@@ -72,7 +84,12 @@ module mem_sram #(
     output wire [1:0]   phy_write_v,
     output wire [31:0]  phy_wdata_v,
     output wire [1:0]   phy_drive_v,
-    input  wire [31:0]  phy_rdata_v
+    input  wire [31:0]  phy_rdata_v,
+
+    // parity pins and byte write enables of bank a
+    output wire [1:0]   phy_wdatap_a,
+    input  wire [1:0]   phy_rdatap_a,
+    output wire [1:0]   phy_bw_n_a
 );
 
     localparam CL_LINES  = CI_RASTER ? 32 : 720;
@@ -160,6 +177,12 @@ module mem_sram #(
     wire ctrl_rst_s, cl_show_raw, hud_show_raw, cl_show_index_s, hud_show_index_s;
 
     reset_sync u_ctrl_in_sram (.clk(clk_sram), .rst_in(rst_ctrl), .rst_out(ctrl_rst_s));
+
+    // a second copy for the clocked uses of the status senders, because one
+    // net may not serve as an asynchronous reset and as data
+    wire ctrl_rst_level;
+
+    reset_sync u_ctrl_level (.clk(clk_sram), .rst_in(rst_ctrl), .rst_out(ctrl_rst_level));
     sync_bit u_cl_show        (.clk(clk_sram), .rst(rst_sram), .d(cl_limp_show),        .q(cl_show_raw));
     sync_bit u_cl_show_index  (.clk(clk_sram), .rst(rst_sram), .d(cl_limp_show_index),  .q(cl_show_index_s));
     sync_bit u_hud_show       (.clk(clk_sram), .rst(rst_sram), .d(hud_limp_show),       .q(hud_show_raw));
@@ -181,8 +204,29 @@ module mem_sram #(
                 hud_limp_committed <= 1'b1;
         end
 
-    wire cl_show_s  = cl_show_raw && !ctrl_rst_s && !cl_limp_committed;
-    wire hud_show_s = hud_show_raw && !ctrl_rst_s && !hud_limp_committed;
+    // a board test start blocks a show level that is still set until the
+    // level has been seen low, so the latch takes no limp-home buffer until
+    // a new load has been committed after the start
+    wire [1:0] bank_start;
+    reg        cl_limp_block, hud_limp_block;
+
+    always @(posedge clk_sram or posedge rst_sram)
+        if (rst_sram) begin
+            cl_limp_block  <= 1'b0;
+            hud_limp_block <= 1'b0;
+        end else begin
+            if (!cl_show_raw)
+                cl_limp_block <= 1'b0;
+            else if (|bank_start)
+                cl_limp_block <= 1'b1;
+            if (!hud_show_raw)
+                hud_limp_block <= 1'b0;
+            else if (|bank_start)
+                hud_limp_block <= 1'b1;
+        end
+
+    wire cl_show_s  = cl_show_raw && !ctrl_rst_s && !cl_limp_committed && !cl_limp_block;
+    wire hud_show_s = hud_show_raw && !ctrl_rst_s && !hud_limp_committed && !hud_limp_block;
 
     // latch reports back to the control clock
     always @(posedge clk_sram or posedge rst_sram)
@@ -224,7 +268,7 @@ module mem_sram #(
     reset_copy #(.STAGES(1)) u_hud_store_rst (.clk(clk_sram), .rst_in(rst_sram), .rst_out(hud_store_rst));
 
     mem_frame_store #(.SLICES(4), .LINES(CL_LINES)) u_cl_store (
-        .clk(clk_sram), .rst(cl_store_rst), .codec_rst(codec_rst_s),
+        .clk(clk_sram), .rst(cl_store_rst), .codec_rst(codec_rst_s), .test_hold(bt_hold),
         .a_take(cl_take_v[0]), .a_slice(cl_slice_v[1:0]), .a_marker(cl_marker_v[0]), .a_good(cl_good_v[0]),
         .a_line(cl_line_v[9:0]),
         .b_take(cl_take_v[1]), .b_slice(cl_slice_v[3:2]), .b_marker(cl_marker_v[1]), .b_good(cl_good_v[1]),
@@ -238,7 +282,7 @@ module mem_sram #(
         .commit(cl_st_commit), .lgf_valid(cl_st_lgf_valid));
 
     mem_frame_store #(.SLICES(2), .LINES(HUD_LINES)) u_hud_store (
-        .clk(clk_sram), .rst(hud_store_rst), .codec_rst(codec_rst_s),
+        .clk(clk_sram), .rst(hud_store_rst), .codec_rst(codec_rst_s), .test_hold(bt_hold),
         .a_take(hud_take_v[0]), .a_slice(hud_slice_v[1:0]), .a_marker(hud_marker_v[0]), .a_good(hud_good_v[0]),
         .a_line(hud_line_v[9:0]),
         .b_take(hud_take_v[1]), .b_slice(hud_slice_v[3:2]), .b_marker(hud_marker_v[1]), .b_good(hud_good_v[1]),
@@ -250,6 +294,53 @@ module mem_sram #(
         .latch(hud_fetch_s && hud_fetch_s_data[11]), .limp_show(hud_show_s), .limp_index(hud_show_index_s),
         .latch_valid(hud_latch_valid), .latch_code(hud_latch_code), .latch_seq(hud_latch_seq),
         .commit(hud_st_commit), .lgf_valid(hud_st_lgf_valid));
+
+    // board test runs. the synchronizers leave an sram reset high and the
+    // previous level resets high, so a run level still high from before
+    // the reset starts nothing; the control side drops it at the reset
+    localparam BT_IDLE    = 3'd0;
+    localparam BT_ENTER   = 3'd1;
+    localparam BT_RUN     = 3'd2;
+    localparam BT_DONE    = 3'd3;
+    localparam BT_STOPPED = 3'd4;
+
+    // clocks of quiet bank, drained write fifos and writers on hold before
+    // the engine takes the bank; they cover the write pointer crossing of a
+    // record started just before the writers saw the hold
+    localparam QUIET_CLOCKS = 4'd8;
+
+    wire [1:0] run_s;
+    reg  [1:0] run_q;
+
+    sync_bit #(.RESET_VALUE(1'b1)) u_run_a (.clk(clk_sram), .rst(rst_sram), .d(bt_run[0]), .q(run_s[0]));
+    sync_bit #(.RESET_VALUE(1'b1)) u_run_b (.clk(clk_sram), .rst(rst_sram), .d(bt_run[1]), .q(run_s[1]));
+
+    always @(posedge clk_sram or posedge rst_sram)
+        if (rst_sram)
+            run_q <= 2'b11;
+        else
+            run_q <= run_s;
+
+    wire hold_seen_s;
+    reg  writes_drained;
+
+    sync_bit u_hold_seen (.clk(clk_sram), .rst(rst_sram), .d(bt_hold_seen), .q(hold_seen_s));
+
+    always @(posedge clk_sram or posedge rst_sram)
+        if (rst_sram)
+            writes_drained <= 1'b0;
+        else
+            writes_drained <= &{cl_wf_rempty, hud_wf_rempty};
+
+    wire       cl_latch_strobe  = cl_fetch_s && cl_fetch_s_data[11];
+    wire       hud_latch_strobe = hud_fetch_s && hud_fetch_s_data[11];
+    wire [1:0] bank_busy;
+
+    always @(posedge clk_sram or posedge rst_sram)
+        if (rst_sram)
+            bt_hold <= 1'b0;
+        else
+            bt_hold <= |bank_busy;
 
     // bank controllers
     wire [5:0]  stage_we_v;
@@ -283,6 +374,11 @@ module mem_sram #(
     wire [1:0]  cl_done_v, hud_done_v;
     wire [3:0]  cl_bad_v, hud_bad_v;
     wire [1:0]  cl_retry_v, cl_fail_v, hud_retry_v, hud_fail_v;
+    wire [3:0]  phy_bw_n_v, phy_wparity_v;
+
+    // bank b's parity pins and byte write enables are strapped on the board
+    assign phy_wdatap_a = phy_wparity_v[1:0];
+    assign phy_bw_n_a   = phy_bw_n_v[1:0];
 
     generate
         for (i = 0; i < 2; i = i + 1) begin : g_bank
@@ -300,7 +396,124 @@ module mem_sram #(
             // the writes already issued to the sram get their data
             mem_data_reset u_data_rst (.clk(clk_sram), .rst(bank_rst), .data_rst(data_rst));
 
-            mem_bank #(.BANK(i), .CI_RASTER(CI_RASTER)) u_bank (
+            // board test entry: the start clears the frame stores through
+            // bt_hold, then the next boundary of each panel passes with
+            // nothing latched, then the bank, every write fifo and the
+            // writers stay quiet for QUIET_CLOCKS, and only then the engine
+            // owns the bank. it ends at done, at a falling run level or at
+            // an sram reset
+            reg  [2:0] test_state;
+            reg  [79:0] status_q, status_sent;
+            reg        cl_boundary_seen, hud_boundary_seen;
+            reg        test_own;
+            reg  [3:0] quiet_count;
+            wire       test_done, bank_quiet;
+            wire [15:0] test_errors;
+            wire [20:0] test_fail_addr;
+            wire [17:0] test_fail_expect, test_fail_read;
+            wire [3:0]  test_fail_element;
+
+            wire boundaries_seen = cl_boundary_seen && hud_boundary_seen;
+            wire entry_quiet     = boundaries_seen && bank_quiet && writes_drained && hold_seen_s;
+
+            assign bank_start[i] = test_state == BT_IDLE && run_s[i] && !run_q[i];
+            assign bank_busy[i]  = test_state == BT_ENTER || test_state == BT_RUN;
+
+            always @(posedge clk_sram or posedge bank_rst)
+                if (bank_rst) begin
+                    test_state        <= BT_IDLE;
+                    cl_boundary_seen  <= 1'b0;
+                    hud_boundary_seen <= 1'b0;
+                    test_own          <= 1'b0;
+                    quiet_count       <= 4'd0;
+                end else begin
+                    if (test_state != BT_ENTER || !entry_quiet)
+                        quiet_count <= 4'd0;
+                    else if (quiet_count != QUIET_CLOCKS)
+                        quiet_count <= quiet_count + 1'b1;
+
+                    case (test_state)
+                    BT_IDLE:
+                        if (bank_start[i]) begin
+                            test_state        <= BT_ENTER;
+                            cl_boundary_seen  <= 1'b0;
+                            hud_boundary_seen <= 1'b0;
+                        end
+
+                    // a boundary counts once the store holds, because only
+                    // then does its latch take nothing
+                    BT_ENTER:
+                        if (!run_s[i])
+                            test_state <= BT_STOPPED;
+                        else begin
+                            if (cl_latch_strobe && bt_hold)
+                                cl_boundary_seen <= 1'b1;
+                            if (hud_latch_strobe && bt_hold)
+                                hud_boundary_seen <= 1'b1;
+                            if (quiet_count == QUIET_CLOCKS) begin
+                                test_own   <= 1'b1;
+                                test_state <= BT_RUN;
+                            end
+                        end
+
+                    BT_RUN:
+                        if (!run_s[i]) begin
+                            test_own   <= 1'b0;
+                            test_state <= BT_STOPPED;
+                        end else if (test_done) begin
+                            test_own   <= 1'b0;
+                            test_state <= BT_DONE;
+                        end
+
+                    // done or stopped until the control side drops the run and
+                    // the state has gone out, because a stop drops the run first
+                    // and the stopped state would otherwise last one clock
+                    default:
+                        if (!run_s[i] && status_sent[2:0] == test_state)
+                            test_state <= BT_IDLE;
+                    endcase
+                end
+
+            // state and results to the control clock whenever they change.
+            // changes in a control reset are not sent, because the control
+            // side clears its copy there
+            wire [17:0] status_read   = i == 0 ? test_fail_read   : {2'b00, test_fail_read[15:0]};
+            wire [17:0] status_expect = i == 0 ? test_fail_expect : {2'b00, test_fail_expect[15:0]};
+            wire [79:0] status = {test_fail_element, status_read, status_expect, test_fail_addr, test_errors,
+                                  test_state};
+            reg  [7:0]  status_parts;
+            reg         status_changed;
+            wire        status_ready;
+            wire        status_send = status_changed && !ctrl_rst_level;
+            integer     part;
+
+            // the 80-bit compare takes two registered stages, ten bits a part
+            // and then the parts, so the send decision and the hold register's
+            // enable start from flip-flops. the flag lags the sent copy by two
+            // clocks, well inside the handshake that follows a send, so a
+            // stale flag can at most resend a word that was already sent
+            always @(posedge clk_sram or posedge bank_rst)
+                if (bank_rst) begin
+                    status_q       <= 80'd0;
+                    status_sent    <= 80'd0;
+                    status_parts   <= 8'd0;
+                    status_changed <= 1'b0;
+                end else begin
+                    status_q <= status;
+                    for (part = 0; part < 8; part = part + 1)
+                        status_parts[part] <= status_q[10*part +: 10] != status_sent[10*part +: 10];
+                    status_changed <= |status_parts;
+                    if (ctrl_rst_level || (status_send && status_ready))
+                        status_sent <= status_q;
+                end
+
+            sync_word #(.WIDTH(80)) u_status (
+                .src_clk(clk_sram), .src_rst(bank_rst | ctrl_rst_s),
+                .src_valid(status_send), .src_data(status_q), .src_ready(status_ready),
+                .dst_clk(clk_ctrl), .dst_rst(rst_ctrl),
+                .dst_valid(bt_status_valid[i]), .dst_data(bt_status[80*i +: 80]));
+
+            mem_bank #(.BANK(i), .CI_RASTER(CI_RASTER), .TEST_BITS(CI_RASTER ? 10 : 21)) u_bank (
                 .clk(clk_sram), .rst(bank_rst), .data_rst(data_rst),
                 .wf_rdata({hud_wf_rdata[17*i +: 17], cl_wf_rdata[34*i +: 34]}),
                 .wf_rempty({hud_wf_rempty[i], cl_wf_rempty[2*i +: 2]}),
@@ -328,8 +541,13 @@ module mem_sram #(
                 .stage_data(stage_data_v[16*i +: 16]),
                 .cl_crc_retry(cl_retry_v[i]), .cl_crc_fail(cl_fail_v[i]),
                 .hud_crc_retry(hud_retry_v[i]), .hud_crc_fail(hud_fail_v[i]),
+                .test_own(test_own), .test_done(test_done), .test_errors(test_errors),
+                .test_fail_addr(test_fail_addr), .test_fail_expect(test_fail_expect),
+                .test_fail_read(test_fail_read), .test_fail_element(test_fail_element), .bank_quiet(bank_quiet),
                 .phy_addr(phy_addr_v[21*i +: 21]), .phy_select(phy_select_v[i]), .phy_write(phy_write_v[i]),
-                .phy_wdata(phy_wdata_v[16*i +: 16]), .phy_drive(phy_drive_v[i]), .phy_rdata(phy_rdata_v[16*i +: 16]));
+                .phy_bw_n(phy_bw_n_v[2*i +: 2]), .phy_wdata(phy_wdata_v[16*i +: 16]),
+                .phy_wparity(phy_wparity_v[2*i +: 2]), .phy_drive(phy_drive_v[i]),
+                .phy_rdata(phy_rdata_v[16*i +: 16]), .phy_rparity(i == 0 ? phy_rdatap_a : 2'b00));
 
             if (i == 0) begin : g_ren_a
                 assign cl_wf_ren[1:0] = ren[1:0];
@@ -434,11 +652,15 @@ module mem_sram #(
     // decoded lines are valid while a frame is latched and the codec runs
     always @(posedge clk_sram or posedge rst_sram)
         if (rst_sram) begin
-            cl_dl_ok_s  <= 1'b0;
-            hud_dl_ok_s <= 1'b0;
+            cl_dl_ok_s    <= 1'b0;
+            hud_dl_ok_s   <= 1'b0;
+            cl_dl_limp_s  <= 1'b0;
+            hud_dl_limp_s <= 1'b0;
         end else begin
-            cl_dl_ok_s  <= cl_latch_valid && !codec_rst_s;
-            hud_dl_ok_s <= hud_latch_valid && !codec_rst_s;
+            cl_dl_ok_s    <= cl_latch_valid && !codec_rst_s;
+            hud_dl_ok_s   <= hud_latch_valid && !codec_rst_s;
+            cl_dl_limp_s  <= cl_latch_valid && cl_latch_code[1] && !codec_rst_s;
+            hud_dl_limp_s <= hud_latch_valid && hud_latch_code[1] && !codec_rst_s;
         end
 
 

@@ -9,7 +9,11 @@ module sram_zbt #(
     parameter real TKQLZ = 1.3,
     parameter real TKQHZ = 3.0,
     parameter real TRACE = 0.5,
-    parameter PARITY_WIRED = 1
+    parameter PARITY_WIRED = 1,
+    parameter BYTE_WRITES  = 0,
+    parameter FAULT        = 0,
+    parameter FAULT_LINE   = 0,
+    parameter FAULT_NAME   = "sram"
 ) (
     input  wire                 clk,
     input  wire [ADDR_BITS-1:0] addr,
@@ -32,6 +36,119 @@ module sram_zbt #(
     reg [15:0] mem [0:(1 << ADDR_BITS) - 1];
     reg [1:0]  parity [0:(1 << ADDR_BITS) - 1];
 
+    // a word not written since the last erase reads as the fill value,
+    // unknown unless a fill is set
+    reg [15:0] stamp [0:(1 << ADDR_BITS) - 1];
+    reg [15:0] epoch;
+    reg [17:0] fill;
+
+    // planted faults, one at a time: the line is an address line, a data
+    // line (16 and 17 are DQPa and DQPb) or a byte write enable (0 BWa#,
+    // 1 BWb#). a short is a wired AND of the line and the one above it
+    localparam F_NONE         = 0;
+    localparam F_ADDR_LOW     = 1;
+    localparam F_ADDR_HIGH    = 2;
+    localparam F_ADDR_SHORT   = 3;
+    localparam F_DATA_LOW     = 4;
+    localparam F_DATA_HIGH    = 5;
+    localparam F_DATA_SHORT   = 6;
+    localparam F_CE_OFF       = 7;
+    localparam F_WE_OFF       = 8;
+    localparam F_BW_ON        = 9;
+    localparam F_BW_OFF       = 10;
+    localparam F_HOLD         = 11;
+
+    integer fault_kind, fault_line;
+
+    initial begin
+        epoch      = 16'd0;
+        fill       = 18'hxxxxx;
+        fault_kind = FAULT;
+        fault_line = FAULT_LINE;
+        if ($value$plusargs({FAULT_NAME, "_fault=%d"}, fault_kind)) ;
+        if ($value$plusargs({FAULT_NAME, "_fault_line=%d"}, fault_line)) ;
+        if ($value$plusargs({FAULT_NAME, "_fill=%h"}, fill)) ;
+        if (fault_kind != F_NONE)
+            $display("SRAM %m: fault %0d on line %0d", fault_kind, fault_line);
+    end
+
+    task plant;
+        input integer kind;
+        input integer line;
+        begin
+            fault_kind = kind;
+            fault_line = line;
+        end
+    endtask
+
+    task erase;
+        input [17:0] value;
+        begin
+            epoch = epoch + 1'b1;
+            fill  = value;
+        end
+    endtask
+
+    function [ADDR_BITS-1:0] faulty_addr;
+        input [ADDR_BITS-1:0] where;
+        reg both;
+        begin
+            faulty_addr = where;
+            if (fault_line >= 0 && fault_line < ADDR_BITS)
+                case (fault_kind)
+                    F_ADDR_LOW:  faulty_addr[fault_line] = 1'b0;
+                    F_ADDR_HIGH: faulty_addr[fault_line] = 1'b1;
+                    F_ADDR_SHORT:
+                        if (fault_line + 1 < ADDR_BITS) begin
+                            both = where[fault_line] & where[fault_line + 1];
+                            faulty_addr[fault_line]     = both;
+                            faulty_addr[fault_line + 1] = both;
+                        end
+                endcase
+        end
+    endfunction
+
+    // data lines as both the sram and the fpga see them
+    function [17:0] faulty_data;
+        input [17:0] value;
+        reg both;
+        begin
+            faulty_data = value;
+            if (fault_line >= 0 && fault_line < 18)
+                case (fault_kind)
+                    F_DATA_LOW:  faulty_data[fault_line] = 1'b0;
+                    F_DATA_HIGH: faulty_data[fault_line] = 1'b1;
+                    F_DATA_SHORT:
+                        if (fault_line < 17) begin
+                            both = value[fault_line] & value[fault_line + 1];
+                            faulty_data[fault_line]     = both;
+                            faulty_data[fault_line + 1] = both;
+                        end
+                endcase
+        end
+    endfunction
+
+    task store;
+        input [ADDR_BITS-1:0] where;
+        input [1:0]           enables_n;
+        input [17:0]          value;
+        begin
+            if (stamp[where] !== epoch) begin
+                mem[where]    = fill[15:0];
+                parity[where] = fill[17:16];
+                stamp[where]  = epoch;
+            end
+            if (!enables_n[0]) begin
+                mem[where][7:0]  = value[7:0];
+                parity[where][0] = value[16];
+            end
+            if (!enables_n[1]) begin
+                mem[where][15:8] = value[15:8];
+                parity[where][1] = value[17];
+            end
+        end
+    endtask
+
     // pins as the sram sees them, after the board trace
     reg                 clk_pin;
     reg [ADDR_BITS-1:0] addr_pin;
@@ -50,6 +167,12 @@ module sram_zbt #(
     // an always block can miss, and the static controls never move after it
     wire       ce2_pin, ce3_n_pin, adv_ld_n_pin, cen_n_pin, oe_n_pin, zz_pin, mode_pin;
     wire [1:0] bw_n_pin;
+
+    // controls as the part obeys them
+    wire       ce_n_seen = fault_kind == F_CE_OFF ? 1'b1 : ce_n_pin;
+    wire       we_n_seen = fault_kind == F_WE_OFF ? 1'b1 : we_n_pin;
+    wire [1:0] bw_n_seen = fault_kind == F_BW_ON  ? bw_n_pin & ~(2'b01 << fault_line)
+                         : fault_kind == F_BW_OFF ? bw_n_pin |  (2'b01 << fault_line) : bw_n_pin;
 
     assign #(TRACE) ce2_pin      = ce2;
     assign #(TRACE) ce3_n_pin    = ce3_n;
@@ -105,8 +228,8 @@ module sram_zbt #(
             control("CE2", ce2_pin, selected ? 1'b0 : 1'bx);
             control("CE3#", ce3_n_pin, selected ? 1'b1 : 1'bx);
             if (selected && we_n_pin === 1'b0) begin
-                control("BWa#", bw_n_pin[0], 1'b1);
-                control("BWb#", bw_n_pin[1], 1'b1);
+                control("BWa#", bw_n_pin[0], BYTE_WRITES ? 1'bx : 1'b1);
+                control("BWb#", bw_n_pin[1], BYTE_WRITES ? 1'bx : 1'b1);
             end
         end
 
@@ -131,6 +254,33 @@ module sram_zbt #(
 
     realtime last_write_edge;
     initial last_write_edge = -100.0;
+
+    // with the hold fault a write takes the bus of the next edge, where a
+    // released line still holds its last level
+    reg [17:0]          kept;
+    reg                 hold_due;
+    reg [ADDR_BITS-1:0] hold_addr;
+    reg [1:0]           hold_enables_n;
+    integer             line;
+
+    initial hold_due = 1'b0;
+
+    wire [17:0] bus_pin = {dqp_pin, dq_pin};
+
+    always @(bus_pin)
+        if (fault_kind == F_HOLD)
+            for (line = 0; line < 18; line = line + 1)
+                if (bus_pin[line] === 1'b0 || bus_pin[line] === 1'b1)
+                    kept[line] = bus_pin[line];
+
+    function [17:0] bus_now;
+        input dummy;
+        integer k;
+        begin
+            for (k = 0; k < 18; k = k + 1)
+                bus_now[k] = bus_pin[k] === 1'b0 || bus_pin[k] === 1'b1 ? bus_pin[k] : kept[k];
+        end
+    endfunction
 
     always @(dq_pin or dqp_pin) begin
         last_data = $realtime;
@@ -167,7 +317,7 @@ module sram_zbt #(
     integer release_tag;
     initial release_tag = 0;
 
-    wire command_valid = !ce_n_pin && ce2_pin === 1'b1 && ce3_n_pin === 1'b0 && adv_ld_n_pin === 1'b0
+    wire command_valid = !ce_n_seen && ce2_pin === 1'b1 && ce3_n_pin === 1'b0 && adv_ld_n_pin === 1'b0
                          && zz_pin === 1'b0;
 
     always @(posedge clk_pin)
@@ -175,6 +325,11 @@ module sram_zbt #(
         if (cen_n_pin !== 1'b1) begin
             if ($realtime - last_control < TSU)
                 report("address or control setup");
+
+            if (hold_due) begin
+                store(hold_addr, hold_enables_n, faulty_data(bus_now(1'b0)));
+                hold_due = 1'b0;
+            end
 
             // write data of the command two edges back
             if (write_pipe[1]) begin
@@ -184,14 +339,12 @@ module sram_zbt #(
                     report("write data not driven");
                 if (PARITY_WIRED && ^dqp_pin === 1'bx)
                     report("parity bits not driven in a write");
-                if (!bw_pipe[1][0]) begin
-                    mem[addr_pipe[1]][7:0] = dq_pin[7:0];
-                    parity[addr_pipe[1]][0] = dqp_pin[0];
-                end
-                if (!bw_pipe[1][1]) begin
-                    mem[addr_pipe[1]][15:8] = dq_pin[15:8];
-                    parity[addr_pipe[1]][1] = dqp_pin[1];
-                end
+                if (fault_kind == F_HOLD) begin
+                    hold_due       = 1'b1;
+                    hold_addr      = addr_pipe[1];
+                    hold_enables_n = bw_pipe[1];
+                end else
+                    store(addr_pipe[1], bw_pipe[1], faulty_data(bus_pin));
                 last_write_edge = $realtime;
             end
             last_edge = $realtime;
@@ -205,19 +358,19 @@ module sram_zbt #(
             end else if (read_pipe[1])
                 stop_read;
 
-            write_pipe   = {write_pipe[0], command_valid && !we_n_pin};
-            read_pipe    = {read_pipe[0],  command_valid &&  we_n_pin};
+            write_pipe   = {write_pipe[0], command_valid && !we_n_seen};
+            read_pipe    = {read_pipe[0],  command_valid &&  we_n_seen};
             addr_pipe[1] = addr_pipe[0];
-            addr_pipe[0] = addr_pin;
+            addr_pipe[0] = faulty_addr(addr_pin);
             bw_pipe[1]   = bw_pipe[0];
-            bw_pipe[0]   = bw_n_pin;
+            bw_pipe[0]   = bw_n_seen;
         end
 
     task start_read;
         input [ADDR_BITS-1:0] where;
         reg [17:0] value;
         begin
-            value = {parity[where], mem[where]};
+            value = faulty_data(stamp[where] === epoch ? {parity[where], mem[where]} : fill);
             release_tag = release_tag + 1;
             fork
                 begin

@@ -19,7 +19,7 @@ for name, cell in sorted(sites.items()):
     if ".g_dq[" in name:
         need = {"OUTREG.OUTREGMODE": "FF", "TSREG.OUTREGMODE": "FF", "FF.INREGMODE": "FF"}
     elif ".g_dqp[" in name:
-        need = {"OUTREG.OUTREGMODE": "FF", "TSREG.OUTREGMODE": "FF"}
+        need = {"OUTREG.OUTREGMODE": "FF", "TSREG.OUTREGMODE": "FF", "FF.INREGMODE": "FF"}
     elif "sr_clk" in name:
         need = {"MODE": "IDDRX1_ODDRX1"}
     else:

@@ -15,6 +15,10 @@ module tb_codec_core;
 
     reg rst_codec = 1, rst_sram = 1, rst_rx_cl = 1, rst_rx_hud = 1, rst_out_cl = 1, rst_out_hud = 1;
 
+    // 25 mhz control clock of the board test and of the crc event case
+    reg clk_ctrl = 0, rst_ctrl = 1;
+    always #20.0 clk_ctrl = !clk_ctrl;
+
     // source pixel, the same function as codec_expect.cpp
     function [23:0] pixel;
         input [1:0]  panel;
@@ -91,7 +95,11 @@ module tb_codec_core;
     reg  [10:0] cl_dl_x = 0, hud_dl_x = 0;
     wire [47:0] cl_dl_data;
     wire [23:0] hud_dl_data;
-    wire cl_dl_valid, hud_dl_valid;
+    wire cl_dl_valid, hud_dl_valid, cl_dl_limp, hud_dl_limp;
+    reg  [1:0]   bt_run = 2'b00;
+    wire [1:0]   bt_status_valid;
+    wire [159:0] bt_status;
+    reg          cl_show = 0, hud_show = 0;
     wire cl_commit, cl_lgf, cl_retry, cl_fail, hud_commit, hud_lgf, hud_retry, hud_fail;
 
     wire [20:0] sra_addr, srb_addr;
@@ -107,10 +115,12 @@ module tb_codec_core;
     codec_core #(.CI_RASTER(1)) dut (
         .clk_codec(clk_codec), .rst_codec(rst_codec), .clk_sram(clk_sram), .rst_sram(rst_sram),
         .rst_sram_a(rst_sram), .rst_sram_a_upper(rst_sram), .rst_sram_b(rst_sram), .rst_sram_b_upper(rst_sram),
-        .clk_ctrl(1'b0), .rst_ctrl(1'b0), .lh_fifo_wen(2'b00), .lh_fifo_wdata(19'd0), .lh_fifo_full(), .lh_fifo_idle(),
-        .cl_limp_show(1'b0), .cl_limp_show_index(1'b0), .hud_limp_show(1'b0), .hud_limp_show_index(1'b0),
+        .clk_ctrl(clk_ctrl), .rst_ctrl(rst_ctrl), .lh_fifo_wen(2'b00), .lh_fifo_wdata(19'd0), .lh_fifo_full(),
+        .lh_fifo_idle(),
+        .cl_limp_show(cl_show), .cl_limp_show_index(1'b0), .hud_limp_show(hud_show), .hud_limp_show_index(1'b0),
         .cl_limp_latched(), .cl_limp_latched_index(), .hud_limp_latched(), .hud_limp_latched_index(),
         .cl_limp_committed(), .hud_limp_committed(),
+        .bt_run(bt_run), .bt_status_valid(bt_status_valid), .bt_status(bt_status),
         .cl_cs_line_ready(cl_ready), .cl_cs_line(cl_line), .cl_cs_frame_tag(1'b0),
         .cl_cs_rd_slot(cl_rd_slot), .cl_cs_rd_x(cl_rd_x), .cl_cs_rd_data(cl_rd_data),
         .hud_cs_line_ready(hud_ready), .hud_cs_line(hud_line), .hud_cs_frame_tag(1'b0),
@@ -122,7 +132,9 @@ module tb_codec_core;
         .clk_out_hud(clk_out_hud), .rst_out_hud(rst_out_hud), .hud_ot_line_start(hud_ot_start), .hud_ot_line(hud_ot_line),
         .hud_ot_boundary(hud_ot_boundary),
         .cl_dl_rd_slot(cl_dl_slot), .cl_dl_rd_x(cl_dl_x), .cl_dl_rd_data(cl_dl_data), .cl_dl_valid(cl_dl_valid),
+        .cl_dl_limp(cl_dl_limp),
         .hud_dl_rd_slot(hud_dl_slot), .hud_dl_rd_x(hud_dl_x), .hud_dl_rd_data(hud_dl_data), .hud_dl_valid(hud_dl_valid),
+        .hud_dl_limp(hud_dl_limp),
         .cl_st_commit(cl_commit), .cl_st_lgf_valid(cl_lgf), .cl_st_crc_retry(cl_retry), .cl_st_crc_fail(cl_fail),
         .hud_st_commit(hud_commit), .hud_st_lgf_valid(hud_lgf), .hud_st_crc_retry(hud_retry), .hud_st_crc_fail(hud_fail),
         .sra_addr(sra_addr), .sra_dq(sra_dq), .sra_dqp(sra_dqp), .sra_clk(sra_clk),
@@ -132,7 +144,7 @@ module tb_codec_core;
         .srb_addr(srb_addr), .srb_dq(srb_dq), .srb_clk(srb_clk), .srb_ce_n(srb_ce_n), .srb_we_n(srb_we_n),
         .srb_cen_n(srb_cen_n));
 
-    sram_zbt #(.ADDR_BITS(13)) sram_a (
+    sram_zbt #(.ADDR_BITS(13), .BYTE_WRITES(1)) sram_a (
         .clk(sra_clk), .addr(sra_addr[12:0]), .dq(sra_dq), .dqp(sra_dqp),
         .ce_n(sra_ce_n), .ce2(sra_ce2), .ce3_n(sra_ce3_n), .we_n(sra_we_n), .bw_n(sra_bw_n),
         .adv_ld_n(sra_adv_ld_n), .cen_n(sra_cen_n), .oe_n(sra_oe_n), .zz(sra_zz), .mode(sra_mode),
@@ -163,6 +175,8 @@ module tb_codec_core;
     reg       hud_frame_good [0:255];
     reg       cl_bad_next = 0;
     reg       input_on = 1;
+    time      cl_start_time [0:255];
+    time      hud_start_time [0:255];
     integer   cl_commits = 0, hud_commits = 0, cl_retries = 0, cl_fails = 0;
     integer   li, lj;
 
@@ -188,6 +202,7 @@ module tb_codec_core;
         forever begin
             cl_frame = cl_frame + 1;
             cl_frame_good[cl_frame] = !cl_bad_next;
+            cl_start_time[cl_frame] = $time;
             for (li = 0; li < VT_CL; li = li + 1) begin
                 #(HT_CL / 93.6 * 1000.0);
                 if (li < VA && input_on) begin
@@ -215,6 +230,7 @@ module tb_codec_core;
         forever begin
             hud_frame = hud_frame + 1;
             hud_frame_good[hud_frame] = 1;
+            hud_start_time[hud_frame] = $time;
             for (lj = 0; lj < VT_HUD; lj = lj + 1) begin
                 #(HT_HUD / 42.0 * 1000.0);
                 if (lj < VA && input_on) begin
@@ -389,7 +405,8 @@ module tb_codec_core;
                         if (cl_x < HA_CL / 2) cl_dl_x <= cl_x;
                         @(posedge clk_out_cl);
                         // no promise once dl_valid falls inside the line
-                        if (cl_x > 0 && cl_dl_valid && !rst_out_cl) begin
+                        // a limp-home buffer has no model frame here
+                        if (cl_x > 0 && cl_dl_valid && !cl_dl_limp && !rst_out_cl) begin
                             check_pixel(0, cl_dl_data[23:0],  ox, 2 * (cl_x - 1));
                             check_pixel(0, cl_dl_data[47:24], ox, 2 * (cl_x - 1) + 1);
                         end
@@ -418,7 +435,7 @@ module tb_codec_core;
                     for (hx = 0; hx <= HA_HUD; hx = hx + 1) begin
                         if (hx < HA_HUD) hud_dl_x <= hx;
                         @(posedge clk_out_hud);
-                        if (hx > 0 && hud_dl_valid && !rst_out_hud)
+                        if (hx > 0 && hud_dl_valid && !hud_dl_limp && !rst_out_hud)
                             check_pixel(1, hud_dl_data, hox, hx - 1);
                     end
                     if (hox == VA - 1) hud_frames_checked = hud_frames_checked + 1;
@@ -461,8 +478,9 @@ module tb_codec_core;
     // burst, for the bank budget
     integer take_clocks = 0, take_min = 1000000, take_max = 0;
     reg     take_timing = 0;
+    // a take in a board test writes nothing, so it is not timed
     always @(posedge clk_sram)
-        if (rst_sram)
+        if (rst_sram || dut.u_sram.bt_hold)
             take_timing = 0;
         else begin
             if (take_timing) take_clocks = take_clocks + 1;
@@ -571,7 +589,7 @@ module tb_codec_core;
 
     initial begin
         #100;
-        rst_rx_cl = 0; rst_rx_hud = 0; rst_out_cl = 0; rst_out_hud = 0;
+        rst_rx_cl = 0; rst_rx_hud = 0; rst_out_cl = 0; rst_out_hud = 0; rst_ctrl = 0;
         #50;
         @(posedge clk_sram) rst_sram <= 0;
         @(posedge clk_codec) rst_codec <= 0;
@@ -596,6 +614,8 @@ module tb_codec_core;
         // two groups of cases, each run from power-up in its own simulation
         if ($test$plusargs("resets"))
             reset_cases;
+        else if ($test$plusargs("board"))
+            board_cases;
         else
             data_cases;
 
@@ -619,6 +639,305 @@ module tb_codec_core;
         $display("codec core: %0d passed, %0d failed", passed, failed);
         $finish;
     end
+
+    // board test: the control side of bringup_regs, reduced to its run
+    // levels; a run is dropped when its bank reports done
+    reg [79:0] bt_word [0:1];
+    reg [7:0]  bt_seen [0:1];
+    integer    bt_words = 0;
+    always @(posedge clk_ctrl) begin
+        if (bt_status_valid[0]) begin
+            bt_word[0] <= bt_status[79:0];
+            bt_seen[0] <= bt_seen[0] | (8'd1 << bt_status[2:0]);
+            if (bt_status[2:0] == 3'd3) bt_run[0] <= 1'b0;
+        end
+        if (bt_status_valid[1]) begin
+            bt_word[1] <= bt_status[159:80];
+            bt_seen[1] <= bt_seen[1] | (8'd1 << bt_status[82:80]);
+            if (bt_status[82:80] == 3'd3) bt_run[1] <= 1'b0;
+        end
+        if (|bt_status_valid) bt_words = bt_words + 1;
+    end
+
+    wire [1:0] bt_own = {dut.u_sram.g_bank[1].test_own, dut.u_sram.g_bank[0].test_own};
+
+    // the test's ownership: nothing latched, black on both panels, no
+    // fetch burst on the owned bank, every fetch answered failed, no
+    // write record written, and the bank taken only after an output
+    // boundary of each panel that followed the start
+    integer own_latched = 0, own_shown = 0, own_staged = 0, own_fetches = 0, own_fetch_good = 0, own_records = 0;
+    integer own_early = 0, own_rises = 0, hold_commits = 0, old_commits = 0;
+    time    bt_start_time [0:1];
+    reg [1:0] cl_boundary_after = 0, hud_boundary_after = 0, own_q = 0;
+    time    hold_fall_time = 0;
+    reg     hold_q = 0;
+
+    always @(posedge clk_sram) begin
+        own_q <= bt_own;
+        hold_q <= dut.u_sram.bt_hold;
+        if (hold_q && !dut.u_sram.bt_hold) hold_fall_time = $time;
+        if (|bt_own) begin
+            if (dut.u_sram.u_cl_store.latch_valid || dut.u_sram.u_hud_store.latch_valid)
+                own_latched = own_latched + 1;
+            if (dut.u_sram.cl_done_s) begin
+                own_fetches = own_fetches + 1;
+                if (dut.u_sram.cl_done_s_data[3:0] != 4'hf) own_fetch_good = own_fetch_good + 1;
+            end
+            if (dut.u_sram.hud_done_s) begin
+                own_fetches = own_fetches + 1;
+                if (dut.u_sram.hud_done_s_data[1:0] != 2'b11) own_fetch_good = own_fetch_good + 1;
+            end
+        end
+        if (bt_own[0] && |dut.u_sram.g_bank[0].u_bank.stage_we) own_staged = own_staged + 1;
+        if (bt_own[1] && |dut.u_sram.g_bank[1].u_bank.stage_we) own_staged = own_staged + 1;
+        if (bt_own[0] && !own_q[0] || bt_own[1] && !own_q[1]) begin
+            own_rises = own_rises + 1;
+            if (bt_own[0] && !own_q[0] && !(cl_boundary_after[0] && hud_boundary_after[0])
+                || bt_own[1] && !own_q[1] && !(cl_boundary_after[1] && hud_boundary_after[1])) begin
+                own_early = own_early + 1;
+                $display("FAIL bank taken before a boundary of each panel after the start, %0t", $time);
+            end
+        end
+        if ((cl_commit || hud_commit) && dut.u_sram.bt_hold) hold_commits = hold_commits + 1;
+        if (cl_commit && cl_start_time[cl_frame] < hold_fall_time
+            || hud_commit && hud_start_time[hud_frame] < hold_fall_time) begin
+            old_commits = old_commits + 1;
+            $display("FAIL commit of a frame that started before the end of a test, %0t", $time);
+        end
+    end
+
+    always @(posedge clk_out_cl) begin
+        if (cl_ot_boundary) cl_boundary_after <= bt_run;
+        if (|bt_own && cl_dl_valid) own_shown = own_shown + 1;
+    end
+    always @(posedge clk_out_hud) begin
+        if (hud_ot_boundary) hud_boundary_after <= bt_run;
+        if (|bt_own && hud_dl_valid) own_shown = own_shown + 1;
+    end
+    always @(posedge clk_codec)
+        if (|bt_own && (|dut.cl_fifo_wen || |dut.hud_fifo_wen))
+            own_records = own_records + 1;
+
+    task bt_start;
+        input bank;
+        begin
+            @(posedge clk_ctrl);
+            bt_seen[bank] <= 8'd0;
+            bt_run[bank]  <= 1'b1;
+            cl_boundary_after[bank] = 1'b0;
+            hud_boundary_after[bank] = 1'b0;
+        end
+    endtask
+
+    task bt_stop;
+        input bank;
+        begin
+            @(posedge clk_ctrl);
+            bt_run[bank] <= 1'b0;
+        end
+    endtask
+
+    integer bt_wait;
+    task wait_own;
+        input bank;
+        begin
+            bt_wait = 0;
+            while (!bt_own[bank] && bt_wait < 400000) begin
+                @(posedge clk_sram);
+                bt_wait = bt_wait + 1;
+            end
+        end
+    endtask
+
+    task wait_idle;
+        input bank;
+        begin
+            bt_wait = 0;
+            while ((bt_run[bank] || dut.u_sram.bt_hold || bt_word[bank][2:0] != 3'd0) && bt_wait < 400000) begin
+                @(posedge clk_sram);
+                bt_wait = bt_wait + 1;
+            end
+        end
+    endtask
+
+    // a control reset seen by the control side; it drops the runs
+    task control_sees_sram_reset;
+        begin
+            @(posedge rst_sram);
+            @(posedge clk_ctrl);
+            bt_run <= 2'b00;
+        end
+    endtask
+
+    integer rises, k0;
+    task board_cases;
+    begin
+        bt_seen[0] = 0; bt_seen[1] = 0; bt_word[0] = 0; bt_word[1] = 0;
+
+        // bank a started in mid-frame while both panels show a held frame,
+        // with a codec reset alone while the test owns the bank
+        wait (cl_ot_line == 10);
+        check(dut.u_sram.u_cl_store.latch_valid && dut.u_sram.u_hud_store.latch_valid && cl_dl_valid,
+              "both panels show a held frame before the test");
+        c0 = cl_commits; h0 = hud_commits;
+        bt_start(0);
+        repeat (20) @(posedge clk_sram);
+        check(!cl_lgf && !hud_lgf && dut.u_sram.u_cl_store.latch_valid, "the start drops the last good frames, the latch holds");
+        wait_own(0);
+        check(bt_own[0] && cl_boundary_after[0] && hud_boundary_after[0], "bank a taken after a boundary of each panel");
+        check(!dut.u_sram.u_cl_store.latch_valid && !dut.u_sram.u_hud_store.latch_valid, "nothing latched once the test owns the bank");
+        repeat (300) @(posedge clk_sram);
+        wait (cl_ready);
+        @(posedge clk_codec) rst_codec <= 1;
+        repeat (5) @(posedge clk_codec);
+        rst_codec <= 0;
+        @(posedge clk_codec);
+        cl_line  <= 0;
+        cl_ready <= 1;
+        @(posedge clk_codec);
+        cl_ready <= 0;
+        wait_idle(0);
+        check(bt_seen[0][1] && bt_seen[0][2] && bt_seen[0][3], "bank a reports entering, running and done");
+        check(bt_word[0][2:0] == 3'd0 && bt_word[0][18:3] == dut.u_sram.g_bank[0].test_errors
+              && bt_word[0][39:19] == dut.u_sram.g_bank[0].test_fail_addr
+              && bt_word[0][79:76] == dut.u_sram.g_bank[0].test_fail_element, "bank a status word carries the results");
+        // the sram models keep 13 address bits, so the address line element
+        // finds lines 13 to 20 aliased onto address 0, which holds 21
+        check(bt_word[0][18:3] == 16'd8 && bt_word[0][79:76] == 4'd7 && bt_word[0][39:19] == 21'd0
+              && bt_word[0][57:40] == 18'd0 && bt_word[0][75:58] == 18'd21,
+              "bank a march fails only on the address lines the model lacks");
+        check(cl_commits == c0 && hud_commits == h0, "no commit during the test");
+        wait (cl_commits > c0 && hud_commits > h0);
+        check(cl_lgf && hud_lgf, "commits resume after the test of bank a");
+
+        // stop while entering: the bank is never taken
+        rises = own_rises;
+        bt_start(0);
+        repeat (3) @(posedge clk_ctrl);
+        bt_stop(0);
+        wait_idle(0);
+        check(own_rises == rises && bt_seen[0][1] && !bt_seen[0][2], "a stop while entering never gives the bank to the test");
+
+        // bank b started between the last line and the verdict, a hud
+        // output reset alone while it enters, stopped while it runs
+        wait (cl_line == VA - 1 && cl_ready);
+        #(0.5 * HT_CL / 93.6 * 1000.0);
+        c0 = cl_commits; t0 = cl_frame;
+        bt_start(1);
+        #(0.2 * HT_CL / 93.6 * 1000.0);
+        @(posedge clk_out_hud) rst_out_hud <= 1;
+        repeat (20) @(posedge clk_out_hud);
+        rst_out_hud <= 0;
+        wait_own(1);
+        check(bt_own[1], "bank b is taken after the hud output reset");
+        check(cl_commits == c0, "the frame whose verdict followed the start is not committed");
+        repeat (2000) @(posedge clk_sram);
+        bt_stop(1);
+        repeat (4) @(posedge clk_sram);
+        check(!bt_own[1], "a stop ends the test at once");
+        wait_idle(1);
+        check(bt_seen[1][4] && !bt_seen[1][3], "bank b reports stopped");
+        check(bt_word[1][57:56] == 2'b00 && bt_word[1][75:74] == 2'b00, "bank b status has 16-bit words");
+        wait (cl_commits > c0 && hud_commits > h0);
+        check(cl_frame > t0 + 1, "the next whole frame after the test commits");
+
+        // sram reset alone while entering, then a start in the first control
+        // cycle after the control side sees the reset end
+        wait (cl_ot_line == 30);
+        rises = own_rises;
+        bt_start(0);
+        repeat (40) @(posedge clk_sram);
+        fork control_sees_sram_reset; join_none
+        @(posedge clk_sram) rst_sram <= 1;
+        repeat (5) @(posedge clk_sram);
+        rst_sram <= 0;
+        check(own_rises == rises && !dut.u_sram.bt_hold, "an sram reset while entering ends the test");
+        repeat (3) @(posedge clk_ctrl);
+        bt_start(0);
+        wait_own(0);
+        check(own_rises == rises + 1, "a start in the first control cycle after the sram reset takes the bank");
+        repeat (200) @(posedge clk_sram);
+        bt_stop(0);
+        wait_idle(0);
+        check(bt_seen[0][2] && bt_seen[0][4], "the test after the sram reset runs and stops");
+
+        // sram reset alone while the test runs, the run level left high after it
+        bt_start(1);
+        wait_own(1);
+        repeat (500) @(posedge clk_sram);
+        rises = own_rises;
+        @(posedge clk_sram) rst_sram <= 1;
+        repeat (5) @(posedge clk_sram);
+        rst_sram <= 0;
+        repeat (60) @(posedge clk_sram);
+        check(!bt_own[1] && !dut.u_sram.bt_hold && dut.u_sram.g_bank[1].test_state == 3'd0,
+              "an sram reset ends a running test, and the run level left high starts nothing");
+        bt_stop(1);
+        repeat (200) @(posedge clk_sram);
+        check(own_rises == rises && dut.u_sram.g_bank[1].test_state == 3'd0, "the late drop of the run starts nothing");
+
+        // codec reset alone while entering, a line announced in the first cycle after
+        bt_start(1);
+        repeat (30) @(posedge clk_sram);
+        @(posedge clk_codec) rst_codec <= 1;
+        repeat (5) @(posedge clk_codec);
+        rst_codec <= 0;
+        @(posedge clk_codec);
+        cl_line  <= 0;
+        cl_ready <= 1;
+        @(posedge clk_codec);
+        cl_ready <= 0;
+        wait_own(1);
+        check(bt_own[1], "the test takes the bank after a codec reset while entering");
+        repeat (200) @(posedge clk_sram);
+        bt_stop(1);
+        wait_idle(1);
+        c0 = cl_commits; h0 = hud_commits;
+        wait (cl_commits > c0 && hud_commits > h0);
+        check(cl_commits > c0 && hud_commits > h0, "commits resume after the sram and codec resets in tests");
+
+        // limp-home frame shown when the test starts, input off: the test
+        // shows black, and the latch takes no limp-home buffer until the
+        // level has been low
+        input_on = 0;
+        cl_show  = 1;
+        @(posedge clk_ctrl) rst_ctrl <= 1;
+        repeat (3) @(posedge clk_ctrl);
+        rst_ctrl <= 0;
+        @(posedge clk_sram) rst_sram <= 1;
+        repeat (5) @(posedge clk_sram);
+        rst_sram <= 0;
+        wait (cl_ot_line == 5);
+        wait (cl_ot_line == 3);
+        check(cl_dl_limp && cl_dl_valid, "cl_dl_limp high while a limp-home buffer is latched");
+        bt_start(0);
+        wait_own(0);
+        check(!cl_dl_limp && !cl_dl_valid, "the test shows black instead of the limp-home frame");
+        repeat (200) @(posedge clk_sram);
+        bt_stop(0);
+        wait_idle(0);
+        wait (cl_ot_line == 5);
+        wait (cl_ot_line == 3);
+        check(!cl_dl_limp && !cl_dl_valid, "no limp-home buffer latched after the test while the old level stays");
+        cl_show = 0;
+        repeat (10) @(posedge clk_ctrl);
+        cl_show = 1;
+        wait (cl_ot_line == 5);
+        wait (cl_ot_line == 3);
+        check(cl_dl_limp && cl_dl_valid, "a limp-home level that comes back is latched again");
+        cl_show  = 0;
+        input_on = 1;
+
+        check(own_latched == 0, "nothing latched while a test owns a bank");
+        check(own_shown == 0, "both panels black while a test owns a bank");
+        check(own_staged == 0, "no fetch burst on a bank that a test owns");
+        check(own_fetches > 0 && own_fetch_good == 0, "every fetch while a test owns a bank is answered failed");
+        check(own_records == 0, "no write record while a test owns a bank");
+        check(own_early == 0 && own_rises == 6, "each bank taken only after a boundary of each panel after its start");
+        check(hold_commits == 0 && old_commits == 0, "no commit in a test or of a frame that started before its end");
+        $display("board test: %0d status words, %0d fetches answered while a bank was owned", bt_words, own_fetches);
+    end
+    endtask
 
     task data_cases;
     begin
@@ -810,8 +1129,6 @@ module tb_codec_core;
 
     // crc events of both banks, 0 to 3 sram clocks apart, counted in the
     // 25 mhz control clock through the toggle crossing of pulse_cross
-    reg     clk_ctrl = 0;
-    always #20.0 clk_ctrl = !clk_ctrl;
 
     reg     merge_rst = 1, merge_a = 0, merge_b = 0;
     wire    merge_pulse, merge_seen;
@@ -921,7 +1238,7 @@ module tb_codec_core;
     end
 
     initial begin
-        #3000000;
+        #(3000000 + ($test$plusargs("board") ? 1500000 : 0));
         $display("FAIL time-out");
         $display("codec core: %0d passed, %0d failed", passed, failed + 1);
         $finish;

@@ -6,7 +6,7 @@ module tb_frame_store;
     reg clk = 1'b0;
     always #3.8 clk = !clk;
 
-    reg        rst = 1'b1, codec_rst = 1'b0;
+    reg        rst = 1'b1, codec_rst = 1'b0, test_hold = 1'b0;
     reg        a_take = 0, b_take = 0, a_marker = 0, b_marker = 0, a_good = 0, b_good = 0;
     reg [1:0]  a_slice = 0, b_slice = 0;
     reg [9:0]  a_line = 0, b_line = 0;
@@ -22,7 +22,7 @@ module tb_frame_store;
     reg        limp_show = 0, limp_index = 0;
 
     mem_frame_store #(.SLICES(4), .LINES(LINES)) dut (
-        .clk(clk), .rst(rst), .codec_rst(codec_rst),
+        .clk(clk), .rst(rst), .codec_rst(codec_rst), .test_hold(test_hold),
         .a_take(a_take), .a_slice(a_slice), .a_marker(a_marker), .a_good(a_good), .a_line(a_line),
         .b_take(b_take), .b_slice(b_slice), .b_marker(b_marker), .b_good(b_good), .b_line(b_line),
         .a_answer(a_answer), .b_answer(b_answer),
@@ -164,6 +164,146 @@ module tb_frame_store;
 
     integer earlier;
     reg     buf_first;
+
+    // board test entry and exit
+    integer stored_during_test;
+    reg [3:0] seq_before;
+    // an answer is seen one clock after its decision, so it is judged by
+    // the hold of that clock
+    reg hold_at_decision = 0;
+    always @(posedge clk) begin
+        if (hold_at_decision && (a_answer || b_answer) && answer_write)
+            stored_during_test = stored_during_test + 1;
+        hold_at_decision = test_hold;
+    end
+
+    task board_test_cases;
+        begin
+            stored_during_test = 0;
+            limp_show = 0;
+
+            // a held frame latched and a frame open in mid-frame when the test starts
+            earlier = commits;
+            frame(1, 0);
+            boundary;
+            check(commits == earlier + 1 && latch_valid && !latch_code[1], "frame committed and latched before the test");
+            for (l = 0; l < 2; l = l + 1)
+                for (s = 0; s < 4; s = s + 1) begin take(s, 0, 0, l); retire(s, last_write); end
+            @(negedge clk); test_hold = 1;
+            @(negedge clk);
+            check(!lgf_valid && !dut.w_active, "a test start clears the last good frame and closes the open frame");
+            check(latch_valid && !latch_code[1], "the latched frame is held until the boundary");
+            take(0, 0, 0, 2);
+            check(!last_write, "a line of the closed frame is not stored");
+            limp_show = 1; limp_index = 0;
+            boundary;
+            check(!latch_valid, "the boundary in a test latches nothing, even with a limp-home level");
+            limp_show = 0;
+
+            // a line 0 in the test opens nothing
+            seq_before = dut.seq;
+            take(0, 0, 0, 0);
+            check(!last_write && !dut.w_active && dut.seq == seq_before, "a line 0 in a test opens no frame");
+            @(negedge clk); test_hold = 0;
+
+            // a verdict that arrives after the start commits nothing
+            earlier = commits;
+            for (l = 0; l < LINES; l = l + 1)
+                for (s = 0; s < 4; s = s + 1) begin take(s, 0, 0, l); retire(s, last_write); end
+            @(negedge clk); test_hold = 1;
+            repeat (3) @(negedge clk);
+            for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
+            @(negedge clk); test_hold = 0;
+            repeat (6) @(negedge clk);
+            check(commits == earlier && !lgf_valid, "a verdict after the test start commits nothing");
+
+            // the rest of a frame that started before the end commits nothing
+            @(negedge clk); test_hold = 1;
+            for (s = 0; s < 4; s = s + 1) begin take(s, 0, 0, 0); retire(s, last_write); end
+            @(negedge clk); test_hold = 0;
+            for (l = 1; l < LINES; l = l + 1)
+                for (s = 0; s < 4; s = s + 1) begin take(s, 0, 0, l); retire(s, last_write); end
+            for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
+            repeat (6) @(negedge clk);
+            check(commits == earlier && !lgf_valid, "a frame that started before the end of the test commits nothing");
+
+            // the next whole frame after the end commits and is latched
+            frame(1, 0);
+            check(commits == earlier + 1 && lgf_valid && frame_written, "the next whole frame after the test commits");
+            boundary;
+            check(latch_valid && latch_code == {1'b0, dut.lgf_buf}, "the frame after the test is latched");
+
+            // an open decided in the clock before the start keeps its
+            // sequence number, so its burst never counts
+            seq_before = dut.seq;
+            @(negedge clk);
+            a_take = 1; a_slice = 0; a_marker = 0; a_good = 0; a_line = 0;
+            @(negedge clk);
+            a_take = 0;
+            while (!a_answer) begin @(posedge clk); #1; end
+            test_hold = 1;
+            last_write = answer_write; last_seq = answer_seq;
+            repeat (2) @(negedge clk);
+            check(last_write && last_seq == seq_before + 4'd1 && !dut.w_active && dut.seq == seq_before + 4'd1,
+                  "an open answered in the clock before the start is closed with its number");
+            @(negedge clk); test_hold = 0;
+            take(0, 0, 0, 0);
+            check(last_write && last_seq == seq_before + 4'd2, "the first open after the test takes a new number");
+            retire(0, 0);
+            repeat (3) @(negedge clk);
+            check(dut.retired[0] == 0, "the burst answered before the start is not counted");
+            retire(0, 1);
+            for (s = 1; s < 4; s = s + 1) begin take(s, 0, 0, 0); retire(s, last_write); end
+            for (l = 1; l < LINES; l = l + 1)
+                for (s = 0; s < 4; s = s + 1) begin take(s, 0, 0, l); retire(s, last_write); end
+            earlier = commits;
+            for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
+            repeat (6) @(negedge clk);
+            check(commits == earlier + 1, "the frame opened after the test commits");
+
+            // a line decided in the clock in which the test starts is not stored
+            boundary;
+            take(0, 0, 0, 0);
+            check(last_write, "line 0 of a stored frame before the test");
+            @(negedge clk);
+            a_take = 1; a_slice = 0; a_marker = 0; a_good = 0; a_line = 1;
+            @(negedge clk);
+            a_take = 0;
+            while (!dut.decide) @(negedge clk);
+            test_hold = 1;
+            wait_answer(1'b0);
+            check(!last_write, "a line decided as the test starts is not stored");
+            @(negedge clk); test_hold = 0;
+
+            // codec reset in a test, a line 0 in the first cycle after it
+            @(negedge clk); test_hold = 1;
+            repeat (2) @(negedge clk);
+            codec_rst = 1;
+            @(negedge clk);
+            codec_rst = 0;
+            a_take = 1; a_slice = 0; a_marker = 0; a_good = 0; a_line = 0;
+            @(negedge clk);
+            a_take = 0;
+            wait_answer(1'b0);
+            check(!last_write && !dut.w_active && !latch_valid, "a line 0 after a codec reset in a test opens nothing");
+
+            // sram reset in a test ends it; a line 0 in the first cycle after
+            @(negedge clk); rst = 1; test_hold = 0;
+            take_after_reset;
+            check(last_write && dut.w_active, "a line 0 after an sram reset in a test opens a frame");
+            for (s = 1; s < 4; s = s + 1) begin take(s, 0, 0, 0); end
+            retire(0, 1); retire(1, 1); retire(2, 1); retire(3, 1);
+            for (l = 1; l < LINES; l = l + 1)
+                for (s = 0; s < 4; s = s + 1) begin take(s, 0, 0, l); retire(s, last_write); end
+            earlier = commits;
+            for (s = 0; s < 4; s = s + 1) take(s, 1, 1, 0);
+            repeat (6) @(negedge clk);
+            check(commits == earlier + 1, "commit after the sram reset that ended a test");
+
+            check(stored_during_test == 0, "no take stored while a test holds the store");
+        end
+    endtask
+
     initial begin
         repeat (6) @(negedge clk);
 
@@ -337,6 +477,8 @@ module tb_frame_store;
         limp_show = 0;
         boundary;
         check(!latch_valid, "black once the limp-home level falls");
+
+        board_test_cases;
 
         check(protocol_errors == 0, "never two takes in flight on a port or two answers at once");
         $display("frame store: %0d passed, %0d failed", passed, failed);

@@ -41,6 +41,16 @@ module mem_ooc_top (
 
     output reg  [9:0]   status,
 
+    input  wire [1:0]   bt_run,
+    output reg  [1:0]   bt_status_valid,
+    output reg  [159:0] bt_status,
+    output reg          bt_hold,
+    input  wire         bt_hold_seen,
+    output reg  [1:0]   dl_limp,
+    output reg  [1:0]   phy_wdatap_a,
+    input  wire [1:0]   phy_rdatap_a,
+    output reg  [1:0]   phy_bw_n_a,
+
     output reg  [41:0]  phy_addr,
     output reg  [1:0]   phy_select,
     output reg  [1:0]   phy_write,
@@ -104,7 +114,29 @@ module mem_ooc_top (
     reg  [3:0]  limp_show_q;
     wire [1:0]  lh_fifo_full_w, lh_fifo_idle_w;
 
+    reg  [1:0]   bt_run_q;
+    wire [1:0]   bt_status_valid_w;
+    wire [159:0] bt_status_w;
+    reg          bt_hold_seen_q;
+    wire         bt_hold_w;
+    wire [1:0]   dl_limp_w, phy_wdatap_a_w, phy_bw_n_a_w;
+    reg  [1:0]   phy_rdatap_a_q;
+
+    always @(posedge clk_codec)
+        bt_hold_seen_q <= bt_hold_seen;
+
+    always @(posedge clk_sram) begin
+        bt_hold        <= bt_hold_w;
+        dl_limp        <= dl_limp_w;
+        phy_wdatap_a   <= phy_wdatap_a_w;
+        phy_bw_n_a     <= phy_bw_n_a_w;
+        phy_rdatap_a_q <= phy_rdatap_a;
+    end
+
     always @(posedge clk_ctrl) begin
+        bt_run_q        <= bt_run;
+        bt_status_valid <= bt_status_valid_w;
+        bt_status       <= bt_status_w;
         lh_fifo_wen_q   <= lh_fifo_wen;
         lh_fifo_wdata_q <= lh_fifo_wdata;
         limp_show_q     <= limp_show;
@@ -156,6 +188,10 @@ module mem_ooc_top (
         .hud_st_commit(status_w[6]), .hud_st_lgf_valid(status_w[7]),
         .hud_st_crc_retry(status_w[8]), .hud_st_crc_fail(status_w[9]),
         .phy_addr_v(phy_addr_w), .phy_select_v(phy_select_w), .phy_write_v(phy_write_w),
-        .phy_wdata_v(phy_wdata_w), .phy_drive_v(phy_drive_w), .phy_rdata_v(phy_rdata_q));
+        .phy_wdata_v(phy_wdata_w), .phy_drive_v(phy_drive_w), .phy_rdata_v(phy_rdata_q),
+        .bt_run(bt_run_q), .bt_status_valid(bt_status_valid_w), .bt_status(bt_status_w),
+        .bt_hold(bt_hold_w), .bt_hold_seen(bt_hold_seen_q),
+        .cl_dl_limp_s(dl_limp_w[0]), .hud_dl_limp_s(dl_limp_w[1]),
+        .phy_wdatap_a(phy_wdatap_a_w), .phy_rdatap_a(phy_rdatap_a_q), .phy_bw_n_a(phy_bw_n_a_w));
 
 endmodule

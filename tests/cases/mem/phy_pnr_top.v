@@ -23,6 +23,7 @@ module phy_pnr_top (
     reg [15:0] wdata;
     reg        select, write, drive;
     wire [15:0] rdata;
+    wire [1:0]  rparity;
 
     always @(posedge clk_in) begin
         addr   <= addr + 1'b1;
@@ -30,12 +31,13 @@ module phy_pnr_top (
         select <= addr[3];
         write  <= addr[4];
         drive  <= addr[5];
-        sum    <= ^rdata;
+        sum    <= ^{rdata, rparity};
     end
 
     mem_phy u_phy (
         .clk(clk_in), .rst(rst_in), .rst_upper(rst_in), .data_rst(rst_in), .data_rst_upper(rst_in),
-        .addr(addr), .select(select), .write(write), .wdata(wdata), .drive(drive), .rdata(rdata),
+        .addr(addr), .select(select), .write(write), .bw_n(addr[7:6]), .wdata(wdata), .wparity(wdata[1:0] ^ addr[9:8]),
+        .drive(drive), .rdata(rdata), .rparity(rparity),
         .sr_addr(sr_addr), .sr_dq(sr_dq), .sr_dqp(sr_dqp), .sr_clk(sr_clk), .sr_ce_n(sr_ce_n), .sr_we_n(sr_we_n),
         .sr_cen_n(sr_cen_n), .sr_oe_n(sr_oe_n), .sr_adv_ld_n(sr_adv_ld_n), .sr_bw_n(sr_bw_n), .sr_zz(sr_zz),
         .sr_mode(sr_mode), .sr_ce2(sr_ce2), .sr_ce3_n(sr_ce3_n)
