@@ -302,6 +302,17 @@ module bridge_top #(
     wire [24*HUD_PPC-1:0]   hud_dl_rd_data;
     wire                    hud_st_commit, hud_st_lgf_valid, hud_st_crc_retry, hud_st_crc_fail;
 
+    // bring-up and production test
+    wire                    cl_dl_limp, hud_dl_limp;
+    wire [2:0]              cl_pattern_select, hud_pattern_select;
+    wire [23:0]             cl_pattern_colour, hud_pattern_colour;
+    wire [2:0]              cl_frame_source, hud_frame_source;
+    wire                    cl_frame_live_complete, hud_frame_live_complete;
+    wire                    cl_sig_valid, hud_sig_valid;
+    wire [52:0]             cl_sig_data, hud_sig_data;
+    wire [1:0]              bt_run, bt_status_valid;
+    wire [159:0]            bt_status;
+
     // limp-home loader between the supervisor and the bank controllers
     wire                    cl_limp_latched, cl_limp_latched_index, hud_limp_latched, hud_limp_latched_index;
     wire                    cl_limp_committed, hud_limp_committed;
@@ -327,6 +338,9 @@ module bridge_top #(
         .lh_fifo_wdata          (lh_fifo_wdata),
         .lh_fifo_full           (lh_fifo_full),
         .lh_fifo_idle           (lh_fifo_idle),
+        .bt_run                 (bt_run),
+        .bt_status_valid        (bt_status_valid),
+        .bt_status              (bt_status),
         .cl_limp_show           (cl_limp_show),
         .cl_limp_show_index     (cl_limp_show_index),
         .hud_limp_show          (hud_limp_show),
@@ -357,6 +371,7 @@ module bridge_top #(
         .cl_dl_rd_x         (cl_dl_rd_x),
         .cl_dl_rd_data      (cl_dl_rd_data),
         .cl_dl_valid        (cl_dl_valid),
+        .cl_dl_limp         (cl_dl_limp),
         .cl_st_commit       (cl_st_commit),
         .cl_st_lgf_valid    (cl_st_lgf_valid),
         .cl_st_crc_retry    (cl_st_crc_retry),
@@ -381,6 +396,7 @@ module bridge_top #(
         .hud_dl_rd_x        (hud_dl_rd_x),
         .hud_dl_rd_data     (hud_dl_rd_data),
         .hud_dl_valid       (hud_dl_valid),
+        .hud_dl_limp        (hud_dl_limp),
         .hud_st_commit      (hud_st_commit),
         .hud_st_lgf_valid   (hud_st_lgf_valid),
         .hud_st_crc_retry   (hud_st_crc_retry),
@@ -437,6 +453,13 @@ module bridge_top #(
         .dl_rd_x        (cl_dl_rd_x),
         .dl_rd_data     (cl_dl_rd_data),
         .dl_valid       (cl_dl_valid),
+        .dl_limp        (cl_dl_limp),
+        .clk_ctrl       (clk_ctrl),
+        .rst_ctrl       (rst_ctrl),
+        .pattern_select (cl_pattern_select),
+        .pattern_colour (cl_pattern_colour),
+        .frame_source   (cl_frame_source),
+        .frame_live_complete (cl_frame_live_complete),
         .ot_line_start  (cl_ot_line_start),
         .ot_line        (cl_ot_line),
         .ot_boundary    (cl_ot_boundary),
@@ -474,6 +497,13 @@ module bridge_top #(
         .dl_rd_x        (hud_dl_rd_x),
         .dl_rd_data     (hud_dl_rd_data),
         .dl_valid       (hud_dl_valid),
+        .dl_limp        (hud_dl_limp),
+        .clk_ctrl       (clk_ctrl),
+        .rst_ctrl       (rst_ctrl),
+        .pattern_select (hud_pattern_select),
+        .pattern_colour (hud_pattern_colour),
+        .frame_source   (hud_frame_source),
+        .frame_live_complete (hud_frame_live_complete),
         .ot_line_start  (hud_ot_line_start),
         .ot_line        (hud_ot_line),
         .ot_boundary    (hud_ot_boundary),
@@ -502,6 +532,7 @@ module bridge_top #(
     wire [14:0]             tt_icon_addr;
     wire [15:0]             tt_icon_data;
     wire                    tt_cl_overrun, tt_hud_overrun;
+    wire                    cl_ovl_drawn, hud_ovl_drawn;
 
     telltale_unit #(
         .CI_RASTER (CI_RASTER)
@@ -518,6 +549,7 @@ module bridge_top #(
         .cl_ovl_hs    (cl_ovl_hs),
         .cl_ovl_vs    (cl_ovl_vs),
         .cl_ovl_data  (cl_ovl_data),
+        .cl_ovl_drawn (cl_ovl_drawn),
         .clk_out_hud  (clk_out_hud),
         .rst_out_hud  (rst_out_hud),
         .hud_vid_de   (hud_vid_de),
@@ -530,6 +562,7 @@ module bridge_top #(
         .hud_ovl_hs   (hud_ovl_hs),
         .hud_ovl_vs   (hud_ovl_vs),
         .hud_ovl_data (hud_ovl_data),
+        .hud_ovl_drawn (hud_ovl_drawn),
         .clk_ctrl     (clk_ctrl),
         .rst_ctrl     (rst_ctrl),
         .tt_cl_slot_valid  (tt_cl_slot_valid),
@@ -581,6 +614,37 @@ module bridge_top #(
         .rgb     (hud_ovl_data),
         .tx_clk  (hud_tx_clk),
         .tx_data (hud_tx_data)
+    );
+
+    // output frame signatures at the transmitter inputs
+    out_signature #(.PPC(CL_PPC)) u_sig_cl (
+        .clk_out             (clk_out_cl),
+        .rst_out             (rst_out_cl),
+        .de                  (cl_ovl_de),
+        .vs                  (cl_ovl_vs),
+        .data                (cl_ovl_data),
+        .drawn               (cl_ovl_drawn),
+        .frame_source        (cl_frame_source),
+        .frame_live_complete (cl_frame_live_complete),
+        .clk_ctrl            (clk_ctrl),
+        .rst_ctrl            (rst_ctrl),
+        .sig_valid           (cl_sig_valid),
+        .sig_data            (cl_sig_data)
+    );
+
+    out_signature #(.PPC(HUD_PPC)) u_sig_hud (
+        .clk_out             (clk_out_hud),
+        .rst_out             (rst_out_hud),
+        .de                  (hud_ovl_de),
+        .vs                  (hud_ovl_vs),
+        .data                (hud_ovl_data),
+        .drawn               (hud_ovl_drawn),
+        .frame_source        (hud_frame_source),
+        .frame_live_complete (hud_frame_live_complete),
+        .clk_ctrl            (clk_ctrl),
+        .rst_ctrl            (rst_ctrl),
+        .sig_valid           (hud_sig_valid),
+        .sig_data            (hud_sig_data)
     );
 
     // fault supervisor and spi registers
@@ -680,7 +744,18 @@ module bridge_top #(
         .tt_icon_addr        (tt_icon_addr),
         .tt_icon_data        (tt_icon_data),
         .tt_cl_overrun       (tt_cl_overrun),
-        .tt_hud_overrun      (tt_hud_overrun)
+        .tt_hud_overrun      (tt_hud_overrun),
+        .cl_pattern_select   (cl_pattern_select),
+        .cl_pattern_colour   (cl_pattern_colour),
+        .hud_pattern_select  (hud_pattern_select),
+        .hud_pattern_colour  (hud_pattern_colour),
+        .cl_sig_valid        (cl_sig_valid),
+        .cl_sig_data         (cl_sig_data),
+        .hud_sig_valid       (hud_sig_valid),
+        .hud_sig_data        (hud_sig_data),
+        .bt_run              (bt_run),
+        .bt_status_valid     (bt_status_valid),
+        .bt_status           (bt_status)
     );
 
 endmodule
