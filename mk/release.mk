@@ -7,7 +7,7 @@ RELEASE_TARGETS += xcheck netlist-sim coverage full-rates
 
 # this file is read before mk/rx.mk and mk/tb.mk, so their variables are
 # used in recipes and deferred assignments only
-RELEASE_TB_DEPS := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv) model/codec.cpp model/codec.h model/limp.cpp model/limp.h
+RELEASE_TB_DEPS := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv) $(foreach m,codec limp bridge image bringup,model/$(m).cpp model/$(m).h)
 RELEASE_RX_DEPS := $(wildcard rtl/rx/*.v rtl/rx/*.vh tb/rx/*.v) $(wildcard rtl/common/*)
 
 .PHONY: xcheck netlist-sim coverage coverage-report full-rates
@@ -47,7 +47,7 @@ $(NETLIST_DIR)/tb_bridge: $(NETLIST_DIR)/bridge_netlist.v tb/release/netlist_top
 	$(VERILATOR) $(NETLIST_VFLAGS) $(RELEASE_VFLAGS) -GCI_RASTER=1 -CFLAGS -DTB_CI_RASTER=1 \
 	    --Mdir $(NETLIST_DIR)/obj -o ../tb_bridge \
 	    tb/top/tb_top.sv tb/release/netlist_top.v $(NETLIST_DIR)/bridge_netlist.v $(SIM_PRIMS) \
-	    tb/release/netlist_io.v $(YOSYS_ECP5)/cells_sim.v $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp $(CURDIR)/model/limp.cpp \
+	    tb/release/netlist_io.v $(YOSYS_ECP5)/cells_sim.v $(CURDIR)/tb/top/tb_main.cpp $(addprefix $(CURDIR)/,$(TB_MODEL)) \
 	    > $(NETLIST_DIR)/build.log 2>&1 || { tail -30 $(NETLIST_DIR)/build.log; exit 1; }
 
 netlist-sim: $(NETLIST_DIR)/tb_bridge
@@ -72,7 +72,7 @@ $(COVERAGE_DIR)/top/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(RELEASE_TB_DEPS) tb/r
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) $(RELEASE_VFLAGS) --coverage-line -GCI_RASTER=1 -CFLAGS -DTB_CI_RASTER=1 \
 	    --Mdir $(COVERAGE_DIR)/top/obj -o ../tb_bridge \
 	    tb/top/tb_top.sv tb/release/coverage_hook.sv $(RTL_FILES) $(SIM_PRIMS) \
-	    $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp $(CURDIR)/model/limp.cpp $(CURDIR)/tb/release/coverage_hook.cpp \
+	    $(CURDIR)/tb/top/tb_main.cpp $(addprefix $(CURDIR)/,$(TB_MODEL)) $(CURDIR)/tb/release/coverage_hook.cpp \
 	    > $(COVERAGE_DIR)/top/build.log 2>&1 || { tail -30 $(COVERAGE_DIR)/top/build.log; exit 1; }
 
 $(COVERAGE_DIR)/ctrl/Vtb_ctrl: $(CTRL_RTL) $(CTRL_TB) $(CTRL_TB_VH)
@@ -140,7 +140,7 @@ $(RATES_DIR)/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(RELEASE_TB_DEPS) tb/release/
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) $(RELEASE_VFLAGS) -GCI_RASTER=0 -CFLAGS -DTB_CI_RASTER=0 \
 	    --Mdir $(RATES_DIR)/obj -o ../tb_bridge \
 	    tb/top/tb_top.sv tb/release/rate_monitor.sv $(RTL_FILES) $(SIM_PRIMS) \
-	    $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp $(CURDIR)/model/limp.cpp \
+	    $(CURDIR)/tb/top/tb_main.cpp $(addprefix $(CURDIR)/,$(TB_MODEL)) \
 	    > $(RATES_DIR)/build.log 2>&1 || { tail -30 $(RATES_DIR)/build.log; exit 1; }
 
 # 186.7 ms simulated at 14 to 20 us a second takes 2.6 to 3.7 hours; the limit is five

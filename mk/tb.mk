@@ -1,13 +1,15 @@
 TB_DIR      := $(BUILD)/tb
 TB_SCEN     := tests/cases/scenarios
-TB_SOURCES  := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv) model/codec.cpp model/codec.h model/limp.cpp model/limp.h \
-               $(RTL_HEADERS)
+TB_MODEL    := model/codec.cpp model/limp.cpp model/bridge.cpp model/image.cpp model/bringup.cpp
+TB_SOURCES  := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv) $(TB_MODEL) $(TB_MODEL:.cpp=.h) $(RTL_HEADERS)
 TB_INCDIRS  := $(addprefix +incdir+,$(RTL_DIRS))
 
 # scenarios of the ci run, and the rest for a release
 TB_CI_SCENARIOS   := $(TB_SCEN)/live_pass.txt $(TB_SCEN)/crc_hold_return.txt $(TB_SCEN)/clock_loss_mid.txt \
                      $(TB_SCEN)/crc_hold_return_late.txt $(TB_SCEN)/clock_loss_mid_late.txt \
-                     $(TB_SCEN)/rx_lane_faults.txt $(TB_SCEN)/limp_ci.txt
+                     $(TB_SCEN)/rx_lane_faults.txt $(TB_SCEN)/limp_ci.txt \
+                     $(TB_SCEN)/bringup_pattern_ci.txt $(TB_SCEN)/bringup_signature_ci.txt $(TB_SCEN)/bringup_test_ci.txt \
+                     $(TB_SCEN)/fault_catch_latch_code.txt $(TB_SCEN)/fault_catch_crc_counters.txt
 TB_FULL_SCENARIOS := $(TB_CI_SCENARIOS) $(TB_SCEN)/clock_loss_phases.txt $(TB_SCEN)/counters_repeat.txt \
                      $(TB_SCEN)/frame_faults.txt $(TB_SCEN)/video_stop.txt $(TB_SCEN)/sram_corrupt.txt \
                      $(TB_SCEN)/store_reset.txt $(TB_SCEN)/telltale_random.txt $(TB_SCEN)/tolerance.txt \
@@ -16,7 +18,12 @@ TB_FULL_SCENARIOS := $(TB_CI_SCENARIOS) $(TB_SCEN)/clock_loss_phases.txt $(TB_SC
                      $(TB_SCEN)/rx_lane_drift.txt $(TB_SCEN)/rx_judge_edge.txt \
                      $(TB_SCEN)/limp_powerup.txt $(TB_SCEN)/limp_faults.txt $(TB_SCEN)/limp_reload.txt \
                      $(TB_SCEN)/limp_causes.txt $(TB_SCEN)/limp_sram_black.txt $(TB_SCEN)/limp_resets.txt \
-                     $(TB_SCEN)/limp_live_load.txt $(TB_SCEN)/sram_phase.txt $(TB_SCEN)/limp_preload_ci.txt
+                     $(TB_SCEN)/limp_live_load.txt $(TB_SCEN)/sram_phase.txt $(TB_SCEN)/limp_preload_ci.txt \
+                     $(TB_SCEN)/bringup_patterns.txt $(TB_SCEN)/bringup_signatures.txt $(TB_SCEN)/bringup_test_banks.txt \
+                     $(TB_SCEN)/bringup_test_faults.txt $(TB_SCEN)/bringup_test_entry.txt \
+                     $(TB_SCEN)/bringup_test_resets.txt $(TB_SCEN)/bringup_test_live.txt \
+                     $(TB_SCEN)/bringup_sweep_a_addr.txt $(TB_SCEN)/bringup_sweep_a_data.txt $(TB_SCEN)/bringup_sweep_b_addr.txt \
+                     $(TB_SCEN)/bringup_sweep_b_data.txt $(TB_SCEN)/bringup_sweep_controls.txt
 TB_TIMEOUT  ?= 900
 
 # inputs of the reset synchronizers, forced for single domain resets
@@ -38,7 +45,7 @@ TB_VERILATOR_FLAGS := --cc --exe --build -j 2 --timing --pins-inout-enables --to
 
 $(TB_DIR)/self/tb_selftest: $(TB_SOURCES)
 	mkdir -p $(dir $@)
-	$(CXX) -O2 -std=c++17 -Wall -o $@ tb/top/selftest.cpp model/codec.cpp model/limp.cpp
+	$(CXX) -O2 -std=c++17 -Wall -o $@ tb/top/selftest.cpp $(TB_MODEL)
 
 tb-selftest: $(TB_DIR)/self/tb_selftest
 	$(TB_DIR)/self/tb_selftest
@@ -49,7 +56,7 @@ $(TB_DIR)/ci/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(TB_SOURCES)
 	mkdir -p $(TB_DIR)/ci
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) -GCI_RASTER=1 -CFLAGS -DTB_CI_RASTER=1 \
 	    --Mdir $(TB_DIR)/ci/obj -o ../tb_bridge \
-	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp $(CURDIR)/model/limp.cpp \
+	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(addprefix $(CURDIR)/,$(TB_MODEL)) \
 	    > $(TB_DIR)/ci/build.log 2>&1 || { tail -30 $(TB_DIR)/ci/build.log; exit 1; }
 
 $(TB_DIR)/full/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(TB_SOURCES)
@@ -57,7 +64,7 @@ $(TB_DIR)/full/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(TB_SOURCES)
 	mkdir -p $(TB_DIR)/full
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) -GCI_RASTER=0 -CFLAGS -DTB_CI_RASTER=0 \
 	    --Mdir $(TB_DIR)/full/obj -o ../tb_bridge \
-	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp $(CURDIR)/model/limp.cpp \
+	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(addprefix $(CURDIR)/,$(TB_MODEL)) \
 	    > $(TB_DIR)/full/build.log 2>&1 || { tail -30 $(TB_DIR)/full/build.log; exit 1; }
 
 # full-width lines on 43-line frames (CI_RASTER = 2)
@@ -66,7 +73,7 @@ $(TB_DIR)/wide/tb_bridge: $(RTL_FILES) $(SIM_PRIMS) $(TB_SOURCES)
 	mkdir -p $(TB_DIR)/wide
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) -GCI_RASTER=2 -CFLAGS -DTB_CI_RASTER=2 \
 	    --Mdir $(TB_DIR)/wide/obj -o ../tb_bridge \
-	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(CURDIR)/model/codec.cpp $(CURDIR)/model/limp.cpp \
+	    tb/top/tb_top.sv $(RTL_FILES) $(SIM_PRIMS) $(CURDIR)/tb/top/tb_main.cpp $(addprefix $(CURDIR)/,$(TB_MODEL)) \
 	    > $(TB_DIR)/wide/build.log 2>&1 || { tail -30 $(TB_DIR)/wide/build.log; exit 1; }
 
 tb-build: $(TB_DIR)/ci/tb_bridge

@@ -9,6 +9,7 @@ struct OutFrame {
     int index = 0;
     Time start = 0;              // line 0, first beat
     Time boundary = -1;          // start of line VA+7
+    Time vs_rise = -1;           // first VSYNC beat after the active lines
     std::vector<Time> line_start;
     Picture picture;
     int lines_seen = 0;
@@ -100,6 +101,10 @@ public:
     long words_seen = 0;
     Time boundary_seen = -1;  // start of the latest line VA+7
     Time open_start() const { return frame_open_ ? current_.start : -1; }
+    // start of line y of the frame in progress, -1 before it
+    Time open_line(int y) const {
+        return frame_open_ && y < int(current_.line_start.size()) ? current_.line_start[size_t(y)] : -1;
+    }
     int clock_errors() const { return link_a_.clock_errors + link_b_.clock_errors; }
     std::vector<std::string> stream_errors;
 
@@ -219,8 +224,11 @@ private:
         }
         if (hs && !prev_hs_ && frame_open_)
             hs_rise_.push_back(n);
-        if (vs && frame_open_)
+        if (vs && frame_open_) {
+            if (!vs_seen_ && current_.lines_seen >= r.va)
+                current_.vs_rise = t;
             vs_seen_ = true;
+        }
         prev_de_ = de;
         prev_hs_ = hs;
     }

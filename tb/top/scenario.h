@@ -35,6 +35,8 @@ inline const std::map<std::string, int>& command_arity() {
         {"pattern_errors", 2}, {"causes", 3},  {"centred", 1},     {"return_after", 2},
         {"recentred", 4},
         {"input", 2},      {"limp_load", 2},  {"limp_preload", 2},  {"limp_status", 3}, {"sram_phase", 1}, {"crc_counters", 6},
+        {"pattern", 3},    {"signature", 2},  {"board_test", 2},  {"bt_faults", 2},    {"bt_command", 2},  {"bt_status", 1},
+        {"commit_of", 3},
     };
     return table;
 }

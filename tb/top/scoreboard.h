@@ -2,6 +2,7 @@
 
 #include "panel_rx.h"
 #include "overlay.h"
+#include "bringup.h"
 #include "../../model/codec.h"
 #include <map>
 #include <memory>
@@ -17,11 +18,13 @@ namespace tb {
 // every order of the events whose windows overlap kept as a branch
 class StorePrediction {
 public:
-    enum Kind { OPEN, COMMIT, BOUNDARY, CODEC_RESET, SRAM_RESET, OUTPUT_RESET, LIMP_COMMIT, LIMP_CLEAR };
+    enum Kind { OPEN, COMMIT, BOUNDARY, CODEC_RESET, SRAM_RESET, OUTPUT_RESET, LIMP_COMMIT, LIMP_CLEAR, TEST_START,
+                TEST_END };
 
     // rules that the selftest switches off one at a time to see its case fail
-    enum Rule { RULE_VERDICT = 1, RULE_LATCHED = 2, RULE_RESET = 4, RULE_WINDOW = 8, RULE_LIMP = 16, RULE_STICKY = 32 };
-    unsigned rules = RULE_VERDICT | RULE_LATCHED | RULE_RESET | RULE_WINDOW | RULE_LIMP | RULE_STICKY;
+    enum Rule { RULE_VERDICT = 1, RULE_LATCHED = 2, RULE_RESET = 4, RULE_WINDOW = 8, RULE_LIMP = 16, RULE_STICKY = 32,
+                RULE_TEST = 64 };
+    unsigned rules = RULE_VERDICT | RULE_LATCHED | RULE_RESET | RULE_WINDOW | RULE_LIMP | RULE_STICKY | RULE_TEST;
 
     // limp-home pictures are shown as frame numbers from LIMP_FRAME down
     static constexpr int LIMP_FRAME = -100;
@@ -144,10 +147,11 @@ private:
         // control-domain limp-home level: the valid picture and the sticky committed bit
         bool limp_valid = false, committed = false;
         int limp_picture = -1;
+        int test = 0;  // the board test entering or running, by its number
         std::vector<int> pending, spoiled;
         auto key() const {
             return std::tie(lgf, lgf_buf, latch_valid, latch_buf, open, open_buf, open_stored, codec_reset, sram_reset,
-                            shown, limp_valid, committed, limp_picture, pending, spoiled);
+                            shown, limp_valid, committed, limp_picture, test, pending, spoiled);
         }
         bool operator<(const State& o) const { return key() < o.key(); }
     };
@@ -189,7 +193,7 @@ private:
         case OPEN:
             // the writer takes the buffer that is not the last good one, and
             // stores into it only while the decoders have not latched it
-            if (reset || spoiled) {
+            if (reset || spoiled || s.test) {
                 s.open = -1;
                 break;
             }
@@ -234,6 +238,21 @@ private:
             s.limp_valid = false;
             s.limp_picture = -1;
             s.committed = false;
+            break;
+        case TEST_START:
+            if (!(rules & RULE_TEST))
+                break;
+            // both last good frames cleared, the open frame closed without a commit and
+            // the limp-home frames invalid; the latch keeps its buffer to the next boundary
+            s.lgf = -1;
+            s.open = -1;
+            s.limp_valid = false;
+            s.limp_picture = -1;
+            s.test = e.frame;
+            break;
+        case TEST_END:
+            if (s.test == e.frame)
+                s.test = 0;
             break;
         case CODEC_RESET:
             s.codec_reset = e.asserted;
@@ -322,6 +341,8 @@ public:
         if (asserted) {
             control_resets_.push_back({t, INT64_MAX});
             prediction.add({StorePrediction::LIMP_CLEAR, t, t + lines(0.1)});
+            pattern_write(t, t + lines(0.1), 0, 0);
+            pattern_write(t, t + lines(0.1), 1, 0);
         } else if (!control_resets_.empty())
             control_resets_.back().second = t;
     }
@@ -333,6 +354,59 @@ public:
     void limp_commit(Time early, Time late, int picture) {
         StorePrediction::Event e{StorePrediction::LIMP_COMMIT, early, late, picture};
         prediction.add(e);
+    }
+    // an accepted board test start, and the end of the last test running
+    void test_start(Time early, Time late, int test) { prediction.add({StorePrediction::TEST_START, early, late, test}); }
+    void test_end(Time early, Time late, int test) { prediction.add({StorePrediction::TEST_END, early, late, test}); }
+
+    // a write of the pattern selection (field 0) or colour (field 1), taking effect
+    // between early and late; a control reset clears both
+    void pattern_write(Time early, Time late, int field, uint32_t value) {
+        pattern_events_.push_back({early, late, field, value});
+    }
+    // sv_hold of the panel, probed
+    void hold_level(Time t, bool hold) { hold_history_.push_back({t, hold}); }
+    void output_release(Time t) { output_releases_.push_back(t); }
+
+    // what the signature engine should report for one output frame at the pins
+    struct FrameRecord {
+        int index = 0;
+        Time start = 0, vs_rise = -1, line_before_vs = -1;  // line VA-4
+        uint32_t crc = 0;
+        bool crc_known = false;
+        char mode = 'x';
+        int shown = -1;
+        unsigned sources = 0x1F;   // mask of allowed source codes
+        unsigned complete = 3;     // mask of allowed values, bit 0 for clear and bit 1 for set
+        unsigned complete_live = 3;  // the same for source 1 in a frame shown as in hold
+        unsigned drawn = 3;
+        bool record_known = false;  // live, no telltale, every line delivered, with a good record
+        uint32_t record_crc = 0;
+        int pattern = 0;
+        uint32_t colour = 0;
+        bool hold_at_boundary = false;
+        int number = -1;          // frame field of its set, -1 when it gives none
+    };
+    std::vector<FrameRecord> records;
+    int pattern_frames = 0, pattern_hold = 0, pattern_live = 0;
+
+    // frame numbers of the signature sets: frames since the output domain reset,
+    // the first carrying 0; a frame in which the reset asserts gives no set
+    void number_frames() {
+        int count = 0;
+        size_t release = 0;
+        for (size_t k = 0; k < records.size(); k++) {
+            FrameRecord& r = records[k];
+            while (release < output_releases_.size() && output_releases_[release] < r.start) {
+                release++;
+                count = 0;
+            }
+            Time end = k + 1 < records.size() ? records[k + 1].start : INT64_MAX;
+            bool cut = false;
+            for (Time t : output_resets_)
+                cut = cut || (t >= r.start && t < end);
+            r.number = cut ? -1 : (count++ & 0xFFFF);
+        }
     }
 
     // the design's commit pulse and the buffer it made the last good one, -1 when not probed
@@ -392,6 +466,22 @@ public:
                             in_cut_frame(out.start);
         bool prev_exempt = prev_exempt_;
         prev_exempt_ = exempt_frame;
+
+        // signature record, completed below once the frame is classified
+        records.push_back(FrameRecord{});
+        FrameRecord& record = records.back();
+        record.index = out.index;
+        record.start = out.start;
+        record.vs_rise = out.vs_rise;
+        record.crc = picture_crc32(out.picture);
+        record.crc_known = int(out.line_start.size()) >= r.va;
+        if (int(out.line_start.size()) >= r.va)
+            record.line_before_vs = out.line_start[size_t(r.va - 4)];
+        Time pattern_boundary = -1;
+        for (Time b : boundary_times_)
+            if (b < out.start)
+                pattern_boundary = b;
+        record.hold_at_boundary = hold_at(pattern_boundary);
         if (out.index == 0) {
             // the first frame after reset starts wherever the raster was
             prev_ = out;
@@ -404,6 +494,7 @@ public:
         if (prev_valid_ && prev_.boundary < 0 && !exempt_frame && !prev_exempt)
             fail_.fail(fmt("%s output frame %d: no boundary line", panel_name(panel_), out.index - 1));
         if (int(out.line_start.size()) < r.va || exempt_frame) {
+            record.crc_known = record.crc_known && !in_cut_frame(out.start);
             modes.push_back('x');
             shown.push_back(-2);
             shown_concealed.push_back(0);
@@ -506,13 +597,52 @@ public:
             truncated_lines = saved[0], borderline_lines = saved[1], spliced_lines = saved[2], blanked_lines = saved[3];
         };
 
+        // a pattern taken at the boundary before the frame replaces the picture in every line
+        auto pattern_states = patterns_at(pattern_boundary);
+        bool may_off = false;
+        std::string pattern_names;
+        for (auto& ps : pattern_states) {
+            if (!pattern_on(ps.first)) {
+                may_off = true;
+                continue;
+            }
+            pattern_names += fmt(" pattern %d/%06x", ps.first, ps.second);
+            if (mode != '?')
+                continue;
+            auto video = pattern_line(panel_, r.ha, ps.first, ps.second);
+            size_t state_min = 0;
+            int bad = 0, first_bad = -1;
+            std::string first_detail;
+            for (int y = 0; y < r.va; y++)
+                if (!line_matches(video.data(), y, state_min)) {
+                    bad++;
+                    if (first_bad < 0) {
+                        first_bad = y;
+                        first_detail = pixel_detail(video.data(), y);
+                    }
+                }
+            if (bad == 0) {
+                mode = 'T';
+                record.pattern = ps.first;
+                record.colour = ps.second;
+            } else if (bad < best_mismatch) {
+                best_mismatch = bad;
+                best_detail = fmt("pattern %d colour %06x: %d lines differ, first line %d%s", ps.first, ps.second, bad,
+                                  first_bad, first_detail.c_str());
+            }
+        }
+        bool picture_allowed = may_off && mode == '?';
+        int live_decoded = 0;
+        bool live_unsure = false;
+
         // live: delivered lines from the input, the rest decoded
-        if (live) {
+        if (live && picture_allowed) {
             for (auto& h : holds) {
                 if (mode != '?')
                     save_counts();
                 size_t state_min = 0;
-                int bad = 0, first_bad = -1, live_lines = 0;
+                int bad = 0, first_bad = -1, live_lines = 0, decoded_lines = 0;
+                bool unsure = false;
                 std::string first_detail;
                 for (int y = 0; y < r.va; y++) {
                     bool delivered = live->delivered[size_t(y)] != 0 && !cut_off(*live, y);
@@ -529,19 +659,25 @@ public:
                         ok = true;
                         delivered = true;
                         borderline_lines++;
+                        unsure = true;
                     }
                     // a line in the scan when the link fails may fall back to the decoded line from any beat on
                     if (!ok && delivered && near_disruption(out.line_start[size_t(y)]) &&
                         spliced_matches(video, decoded_video, y, *states[state_min], icons, out)) {
                         ok = true;
                         spliced_lines++;
+                        unsure = true;
                     }
                     // a line one beat short may be shown live except for its missing beat
                     if (!ok && y == live->short_line &&
-                        spliced_matches(&live->picture.pixels[size_t(y) * r.ha], nullptr, y, *states[state_min], icons, out))
+                        spliced_matches(&live->picture.pixels[size_t(y) * r.ha], nullptr, y, *states[state_min], icons, out)) {
                         ok = true;
+                        unsure = true;
+                    }
                     if (ok && delivered)
                         live_lines++;
+                    if (ok && !delivered)
+                        decoded_lines++;
                     if (!ok) {
                         bad++;
                         if (first_bad < 0) {
@@ -560,6 +696,8 @@ public:
                     mode = 'L';
                     shown_frame = live->index;
                     matched.insert(h.frame);
+                    live_decoded = decoded_lines;
+                    live_unsure = unsure;
                     continue;
                 }
                 if (bad < best_mismatch && live_lines > 0) {
@@ -571,7 +709,7 @@ public:
         }
 
         // hold: decoded last good frame or black
-        if (mode == '?') {
+        if (mode == '?' && picture_allowed) {
             for (auto& h : holds) {
                 if (mode != '?')
                     save_counts();
@@ -627,9 +765,10 @@ public:
         shown.push_back(shown_frame);
         shown_concealed.push_back(concealed_match);
         if (mode == '?') {
-            std::string names;
-            for (auto& h : holds)
-                names += " " + h.name;
+            std::string names = pattern_names;
+            if (picture_allowed || may_off)
+                for (auto& h : holds)
+                    names += " " + h.name;
             fail_.fail(fmt("%s output frame %d at %.1f us matches no expected picture (live %d, candidates%s); closest %s",
                            panel_name(panel_), out.index, out.start / 1e6, live ? live->index : -1, names.c_str(),
                            best_detail.c_str()));
@@ -644,8 +783,53 @@ public:
             black_frames++;
         else if (mode == 'P')
             limp_frames++;
+        else if (mode == 'T') {
+            pattern_frames++;
+            (record.hold_at_boundary ? pattern_hold : pattern_live)++;
+        }
 
-        check_mode_rules(out, decide, mode);
+        // source, complete and drawn of the signature set
+        record.mode = mode;
+        record.shown = shown_frame;
+        bool maybe_live = hold_unsure(pattern_boundary) || !record.hold_at_boundary;
+        switch (mode) {
+        case 'T':
+            record.sources = 1u << 4;
+            record.complete = 2;
+            break;
+        case 'L':
+            record.sources = 1u << 1;
+            record.complete = live_decoded ? 1 : live_unsure ? 3 : 2;
+            break;
+        case 'H':
+        case 'P':
+        case 'B':
+            // a live frame whose line 0 does not start locked is shown as in hold
+            record.sources = 1u << (mode == 'H' ? 2 : mode == 'P' ? 3 : 0) | (maybe_live ? 2u : 0u);
+            record.complete = 2;
+            record.complete_live = 1;
+            break;
+        default:
+            break;
+        }
+        {
+            bool any = false, all = true;
+            for (auto* st : states) {
+                bool d = slots_drawn(*st, icons, r.ha, r.va);
+                any = any || d;
+                all = all && d;
+            }
+            record.drawn = all ? 2 : any ? 3 : 1;
+        }
+        if (mode == 'L' && record.complete == 2 && record.drawn == 1 && live->crc_ok && live->record_valid) {
+            record.record_known = true;
+            record.record_crc = picture_crc32(live->picture);
+        }
+
+        if (mode != 'T')
+            check_mode_rules(out, decide, mode);
+        else
+            boundaries_.push_back(decide);
         prev_ = out;
         prev_valid_ = true;
     }
@@ -694,6 +878,53 @@ private:
         bool clock_loss;
         bool strict = false;
     };
+
+    struct PatternEvent {
+        Time early, late;
+        int field;
+        uint32_t value;
+    };
+
+    // selection and colour that the output may take at a boundary at the pins; the
+    // boundary inside the output runs up to a quarter line from the pins
+    std::set<std::pair<int, uint32_t>> patterns_at(Time b) const {
+        std::set<std::pair<int, uint32_t>> states = {{0, 0}};
+        if (b < 0)
+            return states;
+        Time slack = lines(0.25);
+        for (auto& e : pattern_events_) {
+            if (e.early - slack > b)
+                continue;
+            std::set<std::pair<int, uint32_t>> next;
+            for (auto st : states) {
+                if (e.field == 0)
+                    st.first = int(e.value & 7);
+                else
+                    st.second = e.value & 0xFFFFFF;
+                next.insert(st);
+            }
+            if (e.late + slack >= b)
+                next.insert(states.begin(), states.end());
+            states = next;
+        }
+        return states;
+    }
+
+    bool hold_at(Time t) const {
+        bool h = true;
+        for (auto& e : hold_history_)
+            if (e.first <= t)
+                h = e.second;
+        return h;
+    }
+
+    // sv_hold changed within two lines of the boundary
+    bool hold_unsure(Time b) const {
+        for (auto& e : hold_history_)
+            if (std::llabs(e.first - b) < lines(2))
+                return true;
+        return false;
+    }
 
     bool aligned_through(Time from, Time to) const {
         bool at_from = false;
@@ -1206,6 +1437,9 @@ private:
     OutFrame prev_;
     bool prev_valid_ = false;
     std::vector<Time> frame_starts_;
+    std::vector<PatternEvent> pattern_events_;
+    std::vector<std::pair<Time, bool>> hold_history_;
+    std::vector<Time> output_releases_;
 };
 
 }

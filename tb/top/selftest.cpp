@@ -3,6 +3,8 @@
 #include "spi_master.h"
 #include "../../model/codec.h"
 #include "../../model/limp.h"
+#include "../../model/bringup.h"
+#include "bringup.h"
 
 #include <cstring>
 #include <functional>
@@ -289,7 +291,7 @@ std::string sram_checks() {
         {"MODE high", [](SramPins& p, size_t) { p.mode = 1; }},
         {"CE2 low", [](SramPins& p, size_t) { p.ce2 = 0; }},
         {"CE3# high", [](SramPins& p, size_t) { p.ce3_n = 1; }},
-        {"BWb# high", [](SramPins& p, size_t) { p.bw_n = 2; }},
+        {"BWa# and BWb# high", [](SramPins& p, size_t) { p.bw_n = 3; }},
         {"OE# high in the read data cycle", [](SramPins& p, size_t n) { p.oe_n = n == 5; }},
         {"parity left undriven", [](SramPins& p, size_t) { p.dqp_en = 0; }},
         {"pins left at their pull levels", [](SramPins& p, size_t) {
@@ -788,14 +790,228 @@ std::string limp_stream_checks(bool spoil) {
     }
     return "";
 }
+
+std::string store_test() {
+    StoreCase c(store_rules);
+    c.add();
+    c.add();
+    c.board.test_start(c.at(2, 10), c.at(2, 10.3), 1);
+    c.add();
+    c.add();
+    c.board.test_end(c.at(3, 40), c.at(3, 41), 1);
+    c.add();
+    c.add();
+    auto s1 = c.after(1), s2 = c.after(2), s3 = c.after(3), s4 = c.after(4);
+    if (s1 != std::set<int>{1} || s2 != std::set<int>{-1} || s3 != std::set<int>{-1} || s4 != std::set<int>{4})
+        return fmt("a board test from frame 2 line 10 to frame 3 line 40 gives %s, %s, %s and %s",
+                   frames_text(s1).c_str(), frames_text(s2).c_str(), frames_text(s3).c_str(), frames_text(s4).c_str());
+    return "";
+}
+
+// the testbench's pattern against the model's, every selection on every raster
+std::string pattern_checks(bool spoil) {
+    for (int variant : {0, 1, 2})
+        for (int p : {CLUSTER, HUD}) {
+            int width = raster_for(p, variant).ha;
+            for (int select = 0; select < 8; select++)
+                for (uint32_t colour : {0x000000u, 0x123456u, 0xFFFFFFu})
+                    for (int x = 0; x < width; x++) {
+                        long mine = pattern_value(p, width, select, colour, x);
+                        uint32_t model = spoil && select == 4 ? cdb::plain_bit_pixel(p, width, x)
+                                                              : cdb::pattern_pixel(p, width, select, colour, x);
+                        if ((mine < 0) != !cdb::pattern_on(select) || (mine >= 0 && uint32_t(mine) != model))
+                            return fmt("%s width %d pattern %d colour %06x column %d: %06lx, the model gives %06x",
+                                       panel_name(p), width, select, colour, x, mine, model);
+                    }
+        }
+    // band widths of the interface: cluster 40, hud 26, ci 2 and 1
+    if (pattern_value(CLUSTER, 1920, 4, 0, 40) != 0x400000 || pattern_value(CLUSTER, 1920, 4, 0, 41) != 0xBFFFFF ||
+        pattern_value(HUD, 1280, 4, 0, 26) != 0x400000 || pattern_value(HUD, 64, 4, 0, 47) != 0xFFFFFE ||
+        pattern_value(HUD, 64, 4, 0, 48) != 0)
+        return "bit identification bands differ from their widths";
+    return "";
+}
+
+// runs the march through the sram model's pins, a burst of commands back to back
+// and three idle cycles between bursts, and reads as the engine compares
+struct MarchRun {
+    long errors = 0;
+    int element = -1;
+    uint32_t addr = 0, expect = 0, read = 0;
+};
+
+MarchRun march_on_pins(SramModel& m, bool bank_a, const std::vector<MarchModel::Op>& ops, Time& t) {
+    struct Cycle {
+        bool ce = false, we = false, drive = false;
+        uint32_t addr = 0, data = 0;
+        uint8_t bw_n = 0;
+        int op = -1;
+    };
+    std::vector<Cycle> cycles;
+    for (size_t k = 0; k < ops.size(); k++) {
+        if (k > 0 && ops[k].burst != ops[k - 1].burst)
+            cycles.resize(cycles.size() + 3);
+        size_t c = cycles.size();
+        cycles.resize(c + 1);
+        cycles[c].ce = true;
+        cycles[c].we = ops[k].write;
+        cycles[c].addr = ops[k].addr;
+        cycles[c].bw_n = ops[k].bw_n;
+        cycles[c].op = int(k);
+    }
+    cycles.resize(cycles.size() + 4);
+    for (size_t c = 0; c + 2 < cycles.size(); c++)
+        if (cycles[c].op >= 0 && cycles[c].we) {
+            cycles[c + 2].drive = true;
+            cycles[c + 2].data = ops[size_t(cycles[c].op)].data;
+        }
+    uint32_t mask = bank_a ? 0x3FFFF : 0xFFFF;
+    MarchRun run;
+    Time period = 7650;
+    SramPins p = enabled_pins();
+    std::vector<uint32_t> bus(cycles.size());
+    for (size_t n = 0; n < cycles.size(); n++) {
+        const Cycle& s = cycles[n];
+        Time mid = t + period / 2;
+        m.fire(mid);
+        p.ce_n = !s.ce;
+        p.we_n = !(s.ce && s.we);
+        p.addr = s.addr;
+        p.bw_n = s.ce && s.we ? s.bw_n : 0;
+        p.dq_en = s.drive ? 0xFFFF : 0;
+        p.dq_out = uint16_t(s.data);
+        p.dqp_en = s.drive && bank_a ? 3 : 0;
+        p.dqp_out = uint8_t(s.data >> 16 & 3);
+        p.clk = 0;
+        m.observe(mid, p);
+        Time capture = t + period - 100;
+        while (m.next_time() <= capture)
+            m.fire(m.next_time());
+        bus[n] = (uint32_t(m.bus_parity(p.dqp_out, p.dqp_en)) << 16 | m.bus(p.dq_out, p.dq_en)) & mask;
+        t += period;
+        m.fire(t);
+        p.clk = 1;
+        m.observe(t, p);
+        Time low = t + period / 4;
+        m.fire(low);
+        p.clk = 0;
+        m.observe(low, p);
+    }
+    for (size_t c = 0; c + 2 < cycles.size(); c++) {
+        if (cycles[c].op < 0 || cycles[c].we)
+            continue;
+        const auto& op = ops[size_t(cycles[c].op)];
+        uint32_t read = bus[c + 2];
+        if (read == op.data)
+            continue;
+        if (run.errors++ == 0) {
+            run.element = op.element;
+            run.addr = op.addr;
+            run.expect = op.data;
+            run.read = read;
+        }
+    }
+    return run;
+}
+
+// the march prediction against the fault table of the specification, and against
+// the same march run through the sram model's pins with the fault planted
+std::string march_checks(bool spoil) {
+    using F = SramFault;
+    SramModel pins[2] = {SramModel("SRAM A", 21, 5), SramModel("SRAM B", 21, 6, false)};
+    Time now[2] = {0, 0};
+    for (int bank : {0, 1}) {
+        bool a = bank == 0;
+        uint32_t mask = a ? 0x3FFFF : 0xFFFF;
+        auto initial = [&](uint32_t addr) { return pins[bank].word(addr) & mask; };
+        MarchModel good(a, 10, F{}, initial);
+        MarchPrediction g = good.run();
+        if (!g.pass() || g.errors_min != 0)
+            return fmt("bank %c good march predicts %ld errors", 'A' + bank, g.errors_max);
+        std::vector<F> all;
+        for (const char* cls : {"addr", "data", "control", "bw", "hold"})
+            for (auto& f : fault_list(a, cls))
+                all.push_back(f);
+        if (all.size() != (a ? 123u : 113u))
+            return fmt("bank %c has %zu faults in its classes", 'A' + bank, all.size());
+        for (auto f : all) {
+            if (spoil && f.kind == F::DATA0 && f.line == 3)
+                f.kind = F::NONE;
+            MarchModel model(a, 10, f, initial);
+            MarchPrediction pr = model.run();
+            std::string name = fmt("bank %c %s", 'A' + bank, f.name().c_str());
+            if (pr.errors_min == 0 || pr.first.empty())
+                return name + " passes the march";
+            const auto& first = pr.first.back();
+            uint32_t bit = 1u << f.line;
+            bool ok = true;
+            switch (f.kind) {
+            case F::ADDR0:
+            case F::ADDR1:
+                ok = f.line < 10 ? first.element == 1 && first.addr == 0 && first.read == bit
+                                 : first.element == 7 && first.addr == 0 && first.read == uint32_t(f.line + 1);
+                break;
+            case F::DATA0:
+            case F::DATA1:
+                // L(a) has bits 10 and up clear below N = 1,024
+                ok = (first.expect ^ first.read) == bit &&
+                     first.element == (f.line >= 10 && f.kind == F::DATA0 ? 2 : 1);
+                break;
+            case F::HOLD:
+                ok = first.element == 1 && first.addr == 0 && first.read == 1;
+                break;
+            case F::CE_HIGH:
+            case F::WE_HIGH:
+            case F::BW_HIGH:
+                ok = first.element == 1 || first.element == 2;
+                break;
+            case F::WE_LOW:
+                ok = first.element == 1;
+                break;
+            case F::BW_LOW:
+                ok = first.element == 8 && first.read == 0x3FFFF;
+                break;
+            default:
+                break;
+            }
+            if (!ok)
+                return fmt("%s first failure E%d at %06x, expected %05x, read %05x", name.c_str(), first.element,
+                           first.addr, first.expect, first.read);
+
+            // the same fault at the model's pins
+            pins[bank].plant(f);
+            MarchModel again(a, 10, f, initial);
+            MarchPrediction at_pins = again.run();
+            MarchRun run = march_on_pins(pins[bank], a, again.operations(), now[bank]);
+            pins[bank].clear_fault();
+            bool listed = false;
+            for (auto& x : at_pins.first)
+                listed = listed || (x.element == run.element && x.addr == run.addr && x.expect == run.expect &&
+                                    (!x.read_known || x.read == run.read));
+            if (run.errors < at_pins.errors_min || run.errors > at_pins.errors_max || !listed)
+                return fmt("%s at the pins: %ld errors, first E%d at %06x, expected %05x, read %05x; predicted %ld to "
+                           "%ld, first E%d at %06x read %05x", name.c_str(), run.errors, run.element, run.addr,
+                           run.expect, run.read, at_pins.errors_min, at_pins.errors_max, at_pins.first[0].element,
+                           at_pins.first[0].addr, at_pins.first[0].read);
+            if (pins[bank].violations || pins[bank].contentions)
+                return fmt("%s at the pins: %d violations and %d contentions, %s", name.c_str(), pins[bank].violations,
+                           pins[bank].contentions, pins[bank].messages.empty() ? "" : pins[bank].messages[0].c_str());
+        }
+        MarchRun clean = march_on_pins(pins[bank], a, good.operations(), now[bank]);
+        if (clean.errors)
+            return fmt("bank %c good march at the pins: %ld errors", 'A' + bank, clean.errors);
+    }
+    return "";
+}
+
 }
 
 int main(int argc, char** argv) {
     bool spoil = argc > 1 && std::strcmp(argv[1], "--spoil") == 0;
     // switch one rule of the commit prediction off, to see its case fail
     if (argc > 2 && std::strcmp(argv[1], "--without") == 0) {
-        const char* names[] = {"verdict", "latched", "reset", "window", "limp", "sticky"};
-        for (int k = 0; k < 6; k++)
+        const char* names[] = {"verdict", "latched", "reset", "window", "limp", "sticky", "test"};
+        for (int k = 0; k < 7; k++)
             if (std::strcmp(argv[2], names[k]) == 0)
                 store_rules &= ~(1u << k);
         if (store_rules == ~0u) {
@@ -826,6 +1042,9 @@ int main(int argc, char** argv) {
     run("store prediction resets", store_resets);
     run("store prediction limp-home", store_limp);
     run("limp-home stream format", [&] { return limp_stream_checks(spoil); });
+    run("store prediction board test", store_test);
+    run("test pattern against the model", [&] { return pattern_checks(spoil); });
+    run("board test march and sram faults", [&] { return march_checks(spoil); });
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }

@@ -24,6 +24,64 @@ struct SramPins {
     bool reset = true;
 };
 
+// one board fault of a bank, as the SRAM sees its pins: an address or data line
+// stuck or shorted to line + 1 (wired-AND), CE1#, WE# or a byte write enable
+// stuck, or write data that misses its hold time, so the word written is the
+// bus value of the next clock
+struct SramFault {
+    enum Kind { NONE, ADDR0, ADDR1, ADDR_SHORT, DATA0, DATA1, DATA_SHORT, CE_HIGH, WE_HIGH, WE_LOW, BW_LOW, BW_HIGH, HOLD };
+    Kind kind = NONE;
+    int line = 0;  // address or data line, or 0 for BWa# and 1 for BWb#
+
+    uint32_t address(uint32_t a) const {
+        uint32_t bit = 1u << line;
+        switch (kind) {
+        case ADDR0:
+            return a & ~bit;
+        case ADDR1:
+            return a | bit;
+        case ADDR_SHORT: {
+            uint32_t both = (a >> line) & (a >> (line + 1)) & 1;
+            return (a & ~(3u << line)) | both << line | both << (line + 1);
+        }
+        default:
+            return a;
+        }
+    }
+    // an 18-bit word on the data lines, parity in bits 17 and 16
+    uint32_t data(uint32_t v) const {
+        uint32_t bit = 1u << line;
+        switch (kind) {
+        case DATA0:
+            return v & ~bit;
+        case DATA1:
+            return v | bit;
+        case DATA_SHORT: {
+            uint32_t both = (v >> line) & (v >> (line + 1)) & 1;
+            return (v & ~(3u << line)) | both << line | both << (line + 1);
+        }
+        default:
+            return v;
+        }
+    }
+    uint8_t bw_n(uint8_t v) const {
+        if (kind == BW_LOW)
+            return uint8_t(v & ~(1u << line));
+        if (kind == BW_HIGH)
+            return uint8_t(v | 1u << line);
+        return v;
+    }
+    bool on() const { return kind != NONE; }
+    std::string name() const {
+        static const char* names[] = {"none", "addr0", "addr1", "addr_short", "data0", "data1", "data_short",
+                                      "ce_high", "we_high", "we_low", "bw_low", "bw_high", "hold"};
+        bool lined = kind <= DATA_SHORT || kind == BW_LOW || kind == BW_HIGH;
+        if (kind == BW_LOW || kind == BW_HIGH)
+            return fmt("%s:%c", names[kind], line ? 'b' : 'a');
+        return lined && kind != NONE ? fmt("%s:%d", names[kind], line) : std::string(names[kind]);
+    }
+};
+
 class SramModel {
 public:
     SramModel(const std::string& name, int addr_bits, uint64_t seed, bool parity_wired = true)
@@ -34,6 +92,25 @@ public:
         for (auto& w : mem_)
             w = uint16_t(rng_.u32());
     }
+
+    // a board fault from now on; while one is planted an undriven data line reads
+    // high, as through a pull-up, so that a read of a floating bus has one value
+    void plant(const SramFault& f) {
+        fault_ = f;
+        hold_pending_.valid = false;
+    }
+    void clear_fault() {
+        fault_ = SramFault{};
+        hold_pending_.valid = false;
+    }
+    const SramFault& fault() const { return fault_; }
+    long fault_effects = 0;  // violations and contentions that the planted fault causes
+
+    // 18-bit word as stored, parity in bits 17 and 16
+    uint32_t word(uint32_t addr) const { return uint32_t(parity_[addr & mask_]) << 16 | mem_[addr & mask_]; }
+
+    // every word stored, with its address, after the command's data phase
+    std::function<void(Time, uint32_t)> on_write;
 
     // persistent corruption of one stored word, applied on every read
     void corrupt(uint32_t addr, uint16_t xor_mask) { corrupt_[addr & mask_] = xor_mask; }
@@ -119,7 +196,7 @@ public:
 
     // bus value seen at the FPGA pins
     uint16_t bus(uint16_t fpga_out, uint16_t fpga_en) const {
-        uint16_t floating = uint16_t(0xA5C3 ^ (edges_ * 0x1F1F));
+        uint16_t floating = fault_.on() ? 0xFFFF : uint16_t(0xA5C3 ^ (edges_ * 0x1F1F));
         uint16_t sram = sram_drives() ? drive_value_ : floating;
         if (sram_drives() && fpga_en)
             return uint16_t(~(sram ^ fpga_out));
@@ -127,7 +204,7 @@ public:
     }
 
     uint8_t bus_parity(uint8_t fpga_out, uint8_t fpga_en) const {
-        uint8_t sram = sram_drives() ? drive_parity_ : uint8_t(edges_ & 3);
+        uint8_t sram = sram_drives() ? drive_parity_ : fault_.on() ? uint8_t(3) : uint8_t(edges_ & 3);
         return uint8_t(((fpga_out & fpga_en) | (sram & ~fpga_en)) & 3);
     }
 
@@ -152,12 +229,50 @@ private:
 
     bool sram_drives() const { return driving_ && !oe_n_; }
 
+    void store(Time t, uint32_t addr, uint8_t bw_n, uint32_t value) {
+        uint16_t keep = uint16_t((bw_n & 1 ? 0x00FF : 0) | (bw_n & 2 ? 0xFF00 : 0));
+        mem_[addr] = uint16_t((mem_[addr] & keep) | (uint16_t(value) & ~keep));
+        parity_[addr] = uint8_t((parity_[addr] & bw_n) | (uint8_t(value >> 16) & ~bw_n & 3));
+        if (on_write)
+            on_write(t, addr);
+    }
+
+    // the word on the data lines as the SRAM receives it
+    uint32_t wire_word(const SramPins& p) const {
+        uint32_t v = uint32_t(bus_parity(p.dqp_out, p.dqp_en)) << 16 | bus(p.dq_out, p.dq_en);
+        if (!parity_wired_)
+            v &= 0xFFFF;
+        return fault_.data(v);
+    }
+
+    // what the planted fault itself makes the bus do is counted apart
+    bool excused(const std::string& what) const {
+        switch (fault_.kind) {
+        case SramFault::WE_HIGH:
+            return what.find("drives DQ") != std::string::npos || what.find("turns on") != std::string::npos;
+        case SramFault::WE_LOW:
+            return what.find("not driven") != std::string::npos;
+        case SramFault::BW_HIGH:
+            return what.find("BW# high") != std::string::npos;
+        default:
+            return false;
+        }
+    }
+
     void violation(Time t, const char* what) {
+        if (excused(what)) {
+            fault_effects++;
+            return;
+        }
         violations++;
         if (messages.size() < 20)
             messages.push_back(fmt("%s at %.3f ns: %s", name_.c_str(), t / 1000.0, what));
     }
     void contention(Time t, const char* what) {
+        if (excused(what)) {
+            fault_effects++;
+            return;
+        }
         contentions++;
         if (messages.size() < 20)
             messages.push_back(fmt("%s at %.3f ns: %s", name_.c_str(), t / 1000.0, what));
@@ -177,12 +292,29 @@ private:
             violation(t, "CE2 low while selected");
         if (!p.ce_n && p.ce3_n)
             violation(t, "CE3# high while selected");
-        if (!p.ce_n && !p.we_n && p.bw_n)
-            violation(t, "BW# high in a write");
+        // a byte write with one enable high is legal, the board test's byte element
+        if (!p.ce_n && !p.we_n && (p.bw_n & 3) == 3)
+            violation(t, "BW# high on both bytes in a write");
     }
 
-    void edge(Time t, const SramPins& p) {
+    void edge(Time t, const SramPins& pins) {
+        SramPins p = pins;
+        if (fault_.on()) {
+            p.addr = fault_.address(p.addr) & mask_;
+            if (fault_.kind == SramFault::CE_HIGH)
+                p.ce_n = 1;
+            if (fault_.kind == SramFault::WE_HIGH)
+                p.we_n = 1;
+            if (fault_.kind == SramFault::WE_LOW)
+                p.we_n = 0;
+            p.bw_n = fault_.bw_n(p.bw_n);
+        }
         edges_++;
+        // a write that missed its hold time takes what the bus carries at this edge
+        if (hold_pending_.valid) {
+            store(t, hold_pending_.addr, hold_pending_.bw_n, wire_word(pins));
+            hold_pending_.valid = false;
+        }
         if (!p.reset)
             check_controls(t, p);
         oe_reported_ = false;
@@ -209,9 +341,12 @@ private:
                 violation(t, "parity bits not driven in a write");
             if (dq_change_ > t - timing_.setup)
                 violation(t, "write data setup");
-            uint16_t keep = uint16_t((c.bw_n & 1 ? 0x00FF : 0) | (c.bw_n & 2 ? 0xFF00 : 0));
-            mem_[c.addr] = uint16_t((mem_[c.addr] & keep) | (p.dq_out & ~keep));
-            parity_[c.addr] = uint8_t((parity_[c.addr] & c.bw_n) | (p.dqp_out & ~c.bw_n & 3));
+            if (fault_.kind == SramFault::HOLD)
+                hold_pending_ = c;
+            else if (fault_.on())
+                store(t, c.addr, c.bw_n, wire_word(pins));
+            else
+                store(t, c.addr, c.bw_n, uint32_t(p.dqp_out & 3) << 16 | p.dq_out);
             writes++;
         }
         if (c.valid && !c.write && p.dq_en)
@@ -231,6 +366,11 @@ private:
             auto it = corrupt_.find(r.addr);
             if (it != corrupt_.end())
                 value ^= it->second;
+            if (fault_.on()) {
+                uint32_t w = fault_.data(uint32_t(parity) << 16 | value);
+                value = uint16_t(w);
+                parity = uint8_t(w >> 16 & 3);
+            }
             reads++;
             if (driving_)
                 drive_events_.push_back({t + timing_.out_hold, true, uint16_t(~value ^ 0x3C3C), uint8_t(~parity & 3)});
@@ -265,6 +405,8 @@ private:
     std::vector<uint16_t> mem_;
     std::vector<uint8_t> parity_;
     std::map<uint32_t, uint16_t> corrupt_;
+    SramFault fault_;
+    Command hold_pending_;
     SramTiming timing_;
     SramPins last_;
     Time addr_change_ = -1000000, ce_change_ = -1000000, we_change_ = -1000000, dq_change_ = -1000000;

@@ -3,6 +3,8 @@
 #include "sram_model.h"
 #include "spi_master.h"
 #include "../../model/limp.h"
+#include "../../model/bringup.h"
+#include "bringup.h"
 
 #include "Vtb_top.h"
 #include "verilated.h"
@@ -34,13 +36,18 @@ struct RegisterMap {
     uint32_t status[2] = {0x000100, 0x000200};
     uint32_t reboot_key = 0x52424F54;
     uint32_t lh_command = 0x000020, lh_crc = 0x000024, lh_status = 0x000028, lh_data = 0x200000;
+    uint32_t bt_command = 0x000030, bt_status = 0x000034, bt_results[2] = {0x000040, 0x000050};
+    uint32_t bt_key = 0x4254;
+    uint32_t pattern[2] = {0x000120, 0x000220}, pattern_colour[2] = {0x000124, 0x000224};
+    uint32_t signature[2] = {0x000128, 0x000228};
 };
 
-// cause bits 15 to 8 of LH_STATUS
-const char* limp_causes[8] = {"gap", "repeat", "overrun", "not_free", "short", "crc", "overflow", "sram_reset"};
+// cause bits 15 to 8 of LH_STATUS, then the two board test causes in bits 24 and 25
+const char* limp_causes[10] = {"gap", "repeat", "overrun", "not_free", "short", "crc", "overflow", "sram_reset",
+                               "bt_started", "bt_running"};
 
 int limp_cause_bit(const std::string& name) {
-    for (int b = 0; b < 8; b++)
+    for (int b = 0; b < 10; b++)
         if (name == limp_causes[b])
             return b;
     return -1;
@@ -56,8 +63,8 @@ struct LimpModel {
 
     // bits that the model knows: loading, panel, target, causes, valid and valid index
     void expected(uint32_t& value, uint32_t& mask) const {
-        value = uint32_t(loading) | causes << 8;
-        mask = 0x1 | 0xFF00;
+        value = uint32_t(loading) | (causes & 0xFF) << 8 | (causes >> 8 & 3) << 24;
+        mask = 0x1 | 0xFF00 | 0x3000000;
         if (load >= 0) {
             value |= uint32_t(panel) << 2 | uint32_t(target) << 3;
             mask |= 0x4 | 0x8;
@@ -106,6 +113,58 @@ struct LimpPreload {
     Time set = -1;
     bool checked = false;
     int state = -1;
+};
+
+// what BT_STATUS should read, from the commands and resets that the testbench made
+struct BoardTestModel {
+    enum { NONE, RUNNING, DONE, ABORTED };
+    int state[2] = {};
+    bool pass[2] = {};
+    int seen[2] = {};      // 1 entering, 2 running, as the polls saw it
+    unsigned causes = 0;   // bits 19 to 16
+    bool busy() const { return state[0] == RUNNING || state[1] == RUNNING; }
+};
+
+// one board test: an optional planted fault, the start, polls until every started
+// bank is done or aborted, then the result registers against the march prediction
+struct BoardTest {
+    int line = 0;
+    Time at = -1;
+    bool chained = false;
+    int trigger_panel = -1, trigger_frame = 0, trigger_line = 0;
+    double trigger_us = 0;     // the start write ends this long after the source line
+    int banks = 0;
+    uint32_t key = 0x4254;
+    SramFault fault;
+    int fault_bank = -1;
+    double stop_us = -1;       // stop this long after the start
+    std::string expect;        // pass, fail, aborted, cleared, refused[:causes]
+    unsigned expect_causes = 0;
+
+    MarchPrediction prediction[2];
+    Time begun = -1, start_done = -1, target_end = -1, last_busy = -1, end = -1;
+    int polls = 0;
+    bool accepted = false, finished = false;
+    std::string outcome;
+    std::string detail;
+};
+
+struct SignaturePlan {
+    int line = 0, panel = 0, count = 1;
+    Time at = 0;
+    double every_us = 0;
+    bool sync = false;
+    double sweep_ns = 0;
+    int source = -1, drawn = -1;
+    bool record = false, model = false;
+    int issued = 0;
+    Time after = 0;
+};
+
+struct SignatureRead {
+    int plan = 0, panel = 0, index = 0;
+    Time capture = -1, done = -1, target = -1;
+    uint32_t word = 0, crc = 0;
 };
 
 // the usercode that synthesis and the pack step take from the same file
@@ -494,6 +553,8 @@ public:
         }
         sram_[0] = std::make_unique<SramModel>("SRAM A", 21, seed * 3 + 1);
         sram_[1] = std::make_unique<SramModel>("SRAM B", 21, seed * 3 + 2, false);
+        for (int b = 0; b < 2; b++)
+            sram_[b]->on_write = [this, b](Time t, uint32_t addr) { latched_write(b, t, addr); };
 
         Time frame = Time(raster_[CLUSTER].frame_period_ps());
         Time end = 0;
@@ -546,7 +607,8 @@ private:
             bool panel_command = k != "run_frames" && k != "seed" && k != "raster" && k != "osc_ppm" && k != "skew" &&
                                  k != "jitter" && k != "icon" && k != "reset" && k != "random_init" &&
                                  k != "spi_write" && k != "reboot" && k != "usercode_read" && k != "limp_status" &&
-                                 k != "sram_phase";
+                                 k != "sram_phase" && k != "board_test" && k != "bt_faults" && k != "bt_command" &&
+                                 k != "bt_status";
             if (panel_command && ps.empty())
                 return setup_error(fmt("line %d: unknown panel '%s'", c.line, a[0].c_str()));
             try {
@@ -679,10 +741,12 @@ private:
                     // whether a limp-home load must be running when it asserts
                     int access = 0;
                     if (a.size() > 3) {
-                        if (a[3] != "status" || (a.size() > 4 && a[4] != "load" && a[4] != "idle"))
-                            return setup_error(fmt("line %d: reset takes 'status' and then 'load' or 'idle'", c.line));
+                        if (a[3] != "status" || (a.size() > 4 && a[4] != "load" && a[4] != "idle" && a[4] != "bt"))
+                            return setup_error(fmt("line %d: reset takes 'status' and then 'load', 'idle' or 'bt'", c.line));
                         access = a.size() > 4 ? (a[4] == "load" ? 2 : 3) : 1;
                     }
+                    if (a.size() > 4 && a[3] == "status" && a[4] == "bt")
+                        access = 4;
                     actions_.push_back({t, [this, d, t, length, access] {
                         domain_reset(d, t, length);
                         if (access)
@@ -858,6 +922,189 @@ private:
                                                line, value, done / 1e6, want, mask));
                         });
                     }});
+                } else if (k == "pattern") {
+                    // selection, then the colour of the solid pattern, written at a time or
+                    // right after the first output boundary of the panel from a time on
+                    int select = int(to_long(a[2]));
+                    bool has_colour = a.size() > 3;
+                    uint32_t colour = has_colour ? uint32_t(std::stoul(a[3], nullptr, 16)) : 0;
+                    if (select < 0 || select > 7 || colour > 0xFFFFFF)
+                        return setup_error(fmt("line %d: pattern takes a selection 0 to 7 and a colour RRGGBB", c.line));
+                    bool sync = a[1].rfind("boundary:", 0) == 0;
+                    Time t = at_us(sync ? a[1].substr(9) : a[1]);
+                    for (int p : ps)
+                        actions_.push_back({t, [this, p, select, colour, has_colour, sync] {
+                            Time after = now_;
+                            auto write = [this, p, select, colour, has_colour] { pattern_command(p, select, colour, has_colour); };
+                            if (sync)
+                                waits_.push_back({[this, p, after] { return receiver_[p]->boundary_seen > after; }, write});
+                            else
+                                write();
+                        }});
+                } else if (k == "signature") {
+                    for (int p : ps) {
+                        SignaturePlan plan;
+                        plan.line = c.line;
+                        plan.panel = p;
+                        plan.at = at_us(a[1]);
+                        plan.every_us = raster_[p].frame_period_ps() / 1e6;
+                        for (size_t i = 2; i < a.size(); i++) {
+                            auto eq = a[i].find('=');
+                            std::string key = a[i].substr(0, eq), value = eq == std::string::npos ? "" : a[i].substr(eq + 1);
+                            if (key == "count")
+                                plan.count = int(to_long(value));
+                            else if (key == "every")
+                                plan.every_us = to_double(value);
+                            else if (key == "sync" && value == "end")
+                                plan.sync = true;
+                            else if (key == "sweep")
+                                plan.sweep_ns = to_double(value);
+                            else if (key == "source") {
+                                static const std::map<std::string, int> codes = {
+                                    {"black", 0}, {"live", 1}, {"hold", 2}, {"limp", 3}, {"pattern", 4}};
+                                if (!codes.count(value))
+                                    return setup_error(fmt("line %d: unknown source '%s'", c.line, value.c_str()));
+                                plan.source = codes.at(value);
+                            } else if (key == "drawn")
+                                plan.drawn = int(to_long(value));
+                            else if (key == "record")
+                                plan.record = to_long(value) != 0;
+                            else if (key == "model")
+                                plan.model = to_long(value) != 0;
+                            else
+                                return setup_error(fmt("line %d: unknown signature option '%s'", c.line, a[i].c_str()));
+                        }
+                        if (plan.count < 1 || (plan.model && TB_CI_RASTER == 2))
+                            return setup_error(fmt("line %d: count must be positive, and the model has no wide raster", c.line));
+                        int index = int(signature_plans_.size());
+                        signature_plans_.push_back(plan);
+                        signature_planned_ += plan.count;
+                        actions_.push_back({plan.at, [this, index] { signature_next(index); }});
+                    }
+                } else if (k == "board_test" || k == "bt_faults") {
+                    BoardTest b;
+                    b.line = c.line;
+                    std::string when = a[0];
+                    auto at = when.find('@');
+                    if (when == "next") {
+                        if (tests_.empty())
+                            return setup_error(fmt("line %d: no board test before this one", c.line));
+                        b.chained = true;
+                    } else if (at != std::string::npos) {
+                        // panel@frame:line+us, the start write ending us after that source line
+                        auto colon = when.find(':'), plus = when.find_first_of("+-", colon);
+                        std::vector<int> trig = panels(when.substr(0, at));
+                        if (trig.size() != 1 || colon == std::string::npos || plus == std::string::npos)
+                            return setup_error(fmt("line %d: a trigger is panel@frame:line+us", c.line));
+                        b.trigger_panel = trig[0];
+                        b.trigger_frame = int(to_long(when.substr(at + 1, colon - at - 1)));
+                        b.trigger_line = int(to_long(when.substr(colon + 1, plus - colon - 1)));
+                        b.trigger_us = to_double(when.substr(plus));
+                        if (b.trigger_frame < 2 || b.trigger_line + 1 >= raster_[b.trigger_panel].vt)
+                            return setup_error(fmt("line %d: a trigger needs frame 2 or later", c.line));
+                    } else
+                        b.at = at_us(when);
+                    std::string banks = a[1];
+                    b.banks = banks == "A" ? 1 : banks == "B" ? 2 : banks == "AB" ? 3 : banks == "none" ? 0 : -1;
+                    if (b.banks < 0)
+                        return setup_error(fmt("line %d: banks are A, B, AB or none", c.line));
+                    std::vector<SramFault> faults;
+                    size_t first_option = 2;
+                    if (k == "bt_faults") {
+                        if (b.banks != 1 && b.banks != 2)
+                            return setup_error(fmt("line %d: bt_faults is for bank A or B", c.line));
+                        faults = fault_list(b.banks == 1, a[2]);
+                        if (faults.empty())
+                            return setup_error(fmt("line %d: no fault class '%s' on bank %s", c.line, a[2].c_str(),
+                                                   banks.c_str()));
+                        first_option = 3;
+                    }
+                    for (size_t i = first_option; i < a.size(); i++) {
+                        auto eq = a[i].find('=');
+                        std::string key = a[i].substr(0, eq), value = eq == std::string::npos ? "" : a[i].substr(eq + 1);
+                        if (key == "fault") {
+                            if (b.banks != 1 && b.banks != 2)
+                                return setup_error(fmt("line %d: a fault is planted in the one bank tested", c.line));
+                            if (!parse_fault(value, b.banks == 1, b.fault))
+                                return setup_error(fmt("line %d: unknown fault '%s' on bank %s", c.line, value.c_str(),
+                                                       banks.c_str()));
+                        } else if (key == "key")
+                            b.key = uint32_t(std::stoul(value, nullptr, 16));
+                        else if (key == "stop")
+                            b.stop_us = to_double(value);
+                        else if (key == "expect") {
+                            b.expect = value.substr(0, value.find(':'));
+                            if (b.expect == "refused" && value.size() > 8) {
+                                static const std::map<std::string, unsigned> causes = {
+                                    {"key", 1}, {"busy", 2}, {"sram", 4}, {"bank", 8}};
+                                std::stringstream list(value.substr(8));
+                                std::string name;
+                                while (std::getline(list, name, '+')) {
+                                    if (!causes.count(name))
+                                        return setup_error(fmt("line %d: unknown refusal '%s'", c.line, name.c_str()));
+                                    b.expect_causes |= causes.at(name);
+                                }
+                            }
+                            static const std::set<std::string> outcomes = {"pass", "fail", "aborted", "cleared", "refused"};
+                            if (!outcomes.count(b.expect))
+                                return setup_error(fmt("line %d: unknown board test outcome '%s'", c.line, value.c_str()));
+                        } else
+                            return setup_error(fmt("line %d: unknown board_test option '%s'", c.line, a[i].c_str()));
+                    }
+                    if (b.fault.on())
+                        b.fault_bank = b.banks == 1 ? 0 : 1;
+                    if (faults.empty())
+                        faults.push_back(b.fault);
+                    for (size_t f = 0; f < faults.size(); f++) {
+                        BoardTest one = b;
+                        one.fault = faults[f];
+                        one.fault_bank = one.fault.on() ? (b.banks == 1 ? 0 : 1) : -1;
+                        if (f > 0) {
+                            one.chained = true;
+                            one.at = -1;
+                            one.trigger_panel = -1;
+                        }
+                        int index = int(tests_.size());
+                        tests_.push_back(one);
+                        if (one.chained)
+                            continue;
+                        if (one.trigger_panel >= 0)
+                            // one line later, once the source has stamped the line's start
+                            line_actions_.push_back({one.trigger_panel, one.trigger_frame - 1, one.trigger_line + 1, false,
+                                                     [this, index] { bt_trigger(index); }});
+                        else
+                            actions_.push_back({one.at, [this, index] { bt_begin(index); }});
+                    }
+                } else if (k == "bt_command") {
+                    uint32_t word = uint32_t(std::stoul(a[1], nullptr, 16));
+                    int line = c.line;
+                    actions_.push_back({at_us(a[0]), [this, word, line] {
+                        spi_.write32(map_.bt_command, word, now_, [this, word, line](const std::vector<uint8_t>&, Time t) {
+                            if (bt_apply(word, t) && (word & 3) == 1)
+                                fail_.fail(fmt("line %d: bt_command %08x accepted as a start, which only board_test follows",
+                                               line, word));
+                        });
+                    }});
+                } else if (k == "bt_status") {
+                    uint32_t mask = a.size() > 2 ? uint32_t(std::stoul(a[1], nullptr, 0)) : 0;
+                    uint32_t want = a.size() > 2 ? uint32_t(std::stoul(a[2], nullptr, 0)) : 0;
+                    if (want & ~mask)
+                        return setup_error(fmt("line %d: bt_status value outside its mask", c.line));
+                    int line = c.line;
+                    bt_status_planned_++;
+                    actions_.push_back({at_us(a[0]), [this, mask, want, line] {
+                        spi_.read32(map_.bt_status, now_, [this, mask, want, line](uint32_t v, Time t) {
+                            bt_status_done_++;
+                            bt_check_status(v, t, fmt("line %d", line));
+                            if ((v & mask) != want)
+                                fail_.fail(fmt("line %d: BT_STATUS read %08x at %.1f us, %08x expected under mask %08x",
+                                               line, v, t / 1e6, want, mask));
+                        });
+                    }});
+                } else if (k == "commit_of") {
+                    if (a[2] != "yes" && a[2] != "no")
+                        return setup_error(fmt("line %d: commit_of takes yes or no", c.line));
+                    checks_.push_back(c);
                 } else if (k == "require" || k == "commits" || k == "latency") {
                     checks_.push_back(c);
                     if (k == "latency")
@@ -999,6 +1246,12 @@ private:
             if (l.cancelled)
                 return;
             l.start_done = t;
+            if (bt_.busy()) {
+                // refused, and only the cause changes
+                limp_.causes = 1u << 9;
+                limp_poll_free(k);
+                return;
+            }
             limp_.loading = true;
             limp_.load = k;
             limp_.panel = l.panel;
@@ -1193,6 +1446,14 @@ private:
 
     // the access after a domain reset is a status read, which waits for the release
     void reset_access(int d, Time t, int access) {
+        if (access == 4) {
+            if (!bt_.busy())
+                fail_.fail(fmt("%s reset at %.1f us: no board test is running", domain_names[d], t / 1e6));
+            spi_.held = true;
+            status_access_ |= uint8_t(1u << d);
+            bt_access_ |= uint8_t(1u << d);
+            return;
+        }
         if (access == 2 && !limp_.loading)
             fail_.fail(fmt("%s reset at %.1f us: no limp-home load is running", domain_names[d], t / 1e6));
         if (access == 3 && limp_.loading)
@@ -1207,6 +1468,20 @@ private:
                            domain_names[d], t / 1e6));
         spi_.held = false;
         Time released = t;
+        if (bt_access_ >> d & 1) {
+            bt_access_ &= uint8_t(~(1u << d));
+            spi_.read32_first(map_.bt_status, now_, [this, d, released](uint32_t v, Time done) {
+                Time cs = done - spi_.duration(9);
+                access_log_.push_back(fmt(" %s %.3f:BT %08x", domain_names[d], cs / 1e6, v));
+                if (cs - released > 40 * NS)
+                    fail_.fail(fmt("BT_STATUS read after the %s reset: CS# fell %.0f ns after the release", domain_names[d],
+                                   double(cs - released) / 1e3));
+                bt_check_status(v, done, fmt("first cycle after the %s reset", domain_names[d]));
+                if (d == D_CTRL && v)
+                    fail_.fail(fmt("BT_STATUS %08x after the control reset, zero expected", v));
+            });
+            return;
+        }
         spi_.read32_first(map_.lh_status, now_, [this, d, released](uint32_t v, Time done) {
             Time cs = done - spi_.duration(9);
             access_log_.push_back(fmt(" %s %.3f:%08x", domain_names[d], cs / 1e6, v));
@@ -1218,6 +1493,524 @@ private:
             if (d == D_CTRL && (v & ~0x00880000u))
                 fail_.fail(fmt("LH_STATUS %08x after the control reset, zero apart from bits 19 and 23 expected", v));
         });
+    }
+
+    // pattern selection and colour over spi, each taking effect at the first output
+    // boundary after its write has crossed
+    void pattern_command(int p, int select, uint32_t colour, bool has_colour) {
+        auto taken = [this, p](int field, uint32_t value) {
+            return [this, p, field, value](const std::vector<uint8_t>&, Time t) {
+                board_[p]->pattern_write(t - 500 * NS, t + 1500 * NS, field, value);
+                pattern_log_[p].push_back(fmt(" %.1f:%s%06x", t / 1e6, field ? "colour " : "select ", value));
+            };
+        };
+        if (has_colour)
+            spi_.write32(map_.pattern_colour[p], colour, now_, taken(1, colour));
+        spi_.write32(map_.pattern[p], uint32_t(select), now_, taken(0, uint32_t(select)));
+    }
+
+    // coherent signature reads: the eight bytes from CL_SIGNATURE in one transfer. The
+    // set is copied when the first data byte is fetched, 32 SCK periods after CS# falls
+    static constexpr Time SIGNATURE_CAPTURE = 8 * US;
+
+    void signature_next(int index) {
+        SignaturePlan& plan = signature_plans_[size_t(index)];
+        if (plan.issued >= plan.count)
+            return;
+        int p = plan.panel;
+        if (!plan.sync) {
+            signature_issue(index, now_, -1);
+            if (plan.issued < plan.count)
+                actions_insert(now_ + Time(plan.every_us * 1e6), [this, index] { signature_next(index); });
+            return;
+        }
+        // aimed at the next frame end, found from the last frame's vsync against line VA-4
+        int line = raster_[p].va - 4;
+        Time after = std::max(plan.after, now_);
+        waits_.push_back({[this, p, line, after] {
+                              const auto& rec = board_[p]->records;
+                              return receiver_[p]->open_line(line) > after && !rec.empty() && rec.back().vs_rise >= 0 &&
+                                     rec.back().line_before_vs >= 0;
+                          },
+                          [this, index, p, line] {
+                              SignaturePlan& plan = signature_plans_[size_t(index)];
+                              const auto& rec = board_[p]->records.back();
+                              Time start = receiver_[p]->open_line(line);
+                              double offset = (plan.issued - (plan.count - 1) / 2.0) * plan.sweep_ns * 1000;
+                              Time target = start + (rec.vs_rise - rec.line_before_vs) + Time(offset);
+                              plan.after = start;
+                              signature_issue(index, target - SIGNATURE_CAPTURE, target);
+                          }});
+    }
+
+    void signature_issue(int index, Time not_before, Time target) {
+        SignaturePlan& plan = signature_plans_[size_t(index)];
+        SignatureRead read;
+        read.plan = index;
+        read.panel = plan.panel;
+        read.index = plan.issued++;
+        read.target = target;
+        int k = int(signature_reads_.size());
+        signature_reads_.push_back(read);
+        spi_.read(map_.signature[plan.panel], 8, not_before, [this, k](const std::vector<uint8_t>& d, Time t) {
+            SignatureRead& r = signature_reads_[size_t(k)];
+            r.done = t;
+            r.capture = t - spi_.duration(13) + SIGNATURE_CAPTURE;
+            r.word = uint32_t(d[0]) << 24 | uint32_t(d[1]) << 16 | uint32_t(d[2]) << 8 | d[3];
+            r.crc = uint32_t(d[4]) << 24 | uint32_t(d[5]) << 16 | uint32_t(d[6]) << 8 | d[7];
+            SignaturePlan& plan = signature_plans_[size_t(r.plan)];
+            if (plan.sync)
+                signature_next(r.plan);
+        });
+    }
+
+    void actions_insert(Time t, std::function<void()> run) { late_actions_.push_back({t, run}); }
+
+    // the set read against the frames that ended around the moment it was copied
+    void signature_check(const SignatureRead& r) {
+        const SignaturePlan& plan = signature_plans_[size_t(r.plan)];
+        const auto& records = board_[r.panel]->records;
+        const char* name = panel_name(r.panel);
+        std::string what = fmt("line %d: %s signature read %d copied at %.2f us, %08x crc %08x", plan.line, name, r.index,
+                               r.capture / 1e6, r.word, r.crc);
+        if (r.done < 0) {
+            fail_.fail(what + ", did not complete");
+            return;
+        }
+        Time control_release = -1;
+        for (auto& c : control_resets_)
+            if (c.first < r.capture)
+                control_release = c.second;
+        Time early = r.capture - 1500 * NS, late = r.capture + 300 * NS;
+        std::vector<const Scoreboard::FrameRecord*> candidates;
+        const Scoreboard::FrameRecord* certain = nullptr;
+        for (auto& rec : records) {
+            if (rec.number < 0 || rec.vs_rise < 0 || rec.vs_rise < control_release)
+                continue;
+            if (rec.vs_rise < early)
+                certain = &rec;
+            else if (rec.vs_rise <= late)
+                candidates.push_back(&rec);
+        }
+        if (certain)
+            candidates.insert(candidates.begin(), certain);
+        if (records.empty() || records.back().start < late) {
+            fail_.fail(what + ", after the last frame the run checked");
+            return;
+        }
+        bool valid = r.word >> 24 & 1;
+        if (!valid) {
+            if (certain)
+                fail_.fail(what + fmt(", no valid set although output frame %d ended at %.2f us", certain->index,
+                                      certain->vs_rise / 1e6));
+            else
+                signatures_checked_++;
+            return;
+        }
+        if (r.word & 0xFEC80000u)
+            fail_.fail(what + ", bits outside the fields set");
+        int frame = int(r.word & 0xFFFF), source = int(r.word >> 16 & 7);
+        int drawn = int(r.word >> 20 & 1), complete = int(r.word >> 21 & 1);
+        const Scoreboard::FrameRecord* match = nullptr;
+        const Scoreboard::FrameRecord* numbered_off = nullptr;  // every field but the frame number
+        std::string seen;
+        for (auto* rec : candidates) {
+            unsigned completes = source == 1 && (rec->mode == 'H' || rec->mode == 'P' || rec->mode == 'B')
+                                     ? rec->complete_live : rec->complete;
+            bool fields = (!rec->crc_known || rec->crc == r.crc) && (rec->sources >> source & 1) &&
+                          (completes >> complete & 1) && (rec->drawn >> drawn & 1);
+            bool ok = rec->number == frame && fields;
+            if (fields && !numbered_off)
+                numbered_off = rec;
+            seen += fmt(" [output frame %d, frame %d, %c, crc %08x%s, vsync %.2f us, sources %x, complete %x, drawn %x]",
+                        rec->index, rec->number, rec->mode, rec->crc, rec->crc_known ? "" : " unknown",
+                        rec->vs_rise / 1e6, rec->sources, completes, rec->drawn);
+            if (ok && !match)
+                match = rec;
+        }
+        if (!match && numbered_off) {
+            // the rest of the checks still run on that frame, for the evidence
+            fail_.fail(what + fmt(": frame %d, where output frame %d, whose other fields it matches, is frame %d", frame,
+                                  numbered_off->index, numbered_off->number));
+            match = numbered_off;
+        } else if (!match) {
+            fail_.fail(what + fmt(" (frame %d, source %d, drawn %d, complete %d) matches no frame that ended then:%s",
+                                  frame, source, drawn, complete, seen.empty() ? " none" : seen.c_str()));
+            return;
+        } else
+            signatures_checked_++;
+        signature_log_[r.panel].push_back(fmt(" %.1f:%d/%d%c%s", r.capture / 1e6, frame, source, match->mode,
+                                              drawn ? "d" : ""));
+        if (plan.source >= 0 && source != plan.source)
+            fail_.fail(what + fmt(", source %d where the scenario asks for %d", source, plan.source));
+        if (plan.drawn >= 0 && drawn != plan.drawn)
+            fail_.fail(what + fmt(", drawn %d where the scenario asks for %d", drawn, plan.drawn));
+        if (plan.record) {
+            if (!match->record_known)
+                fail_.fail(what + fmt(", output frame %d is not live with every line delivered, no telltale and a good "
+                                      "record", match->index));
+            else if (r.crc != match->record_crc)
+                fail_.fail(what + fmt(", the record CRC-32 of input frame %d is %08x", match->shown, match->record_crc));
+            else
+                record_matches_[r.panel]++;
+        }
+        if (plan.model) {
+            bool ci = TB_CI_RASTER == 1;
+            cdb::Raster raster = r.panel == CLUSTER ? cdb::cluster_raster(ci) : cdb::hud_raster(ci);
+            if (match->mode != 'T' || match->drawn != 1)
+                fail_.fail(what + fmt(", output frame %d is not a pattern frame without telltales", match->index));
+            else {
+                uint32_t want = cdb::pattern_signature(r.panel, raster, match->pattern, match->colour).crc;
+                if (r.crc != want)
+                    fail_.fail(what + fmt(", the model's signature of pattern %d colour %06x is %08x", match->pattern,
+                                          match->colour, want));
+                else
+                    model_matches_[r.panel]++;
+            }
+        }
+    }
+
+    // board test, BT_COMMAND word as the bridge takes it; true when a start is accepted
+    bool bt_apply(uint32_t word, Time t, int owner = -1) {
+        int op = int(word & 3);
+        unsigned key = word >> 16, banks = word >> 8 & 3;
+        bt_log_.push_back(fmt(" %.1f:%08x", t / 1e6, word));
+        if (op == 0 || op == 3)
+            return false;
+        if (key != map_.bt_key) {
+            bt_.causes = 1;
+            return false;
+        }
+        if (op == 2) {
+            if (bt_.busy()) {
+                for (int b = 0; b < 2; b++)
+                    if (bt_.state[b] == BoardTestModel::RUNNING)
+                        bt_.state[b] = BoardTestModel::ABORTED;
+                bt_ended(t - 500 * NS, t + 2 * US);
+            }
+            return false;
+        }
+        unsigned causes = (bt_.busy() ? 2u : 0u) | ((reset_q_ >> D_SRAM & 1) ? 4u : 0u) | (banks == 0 ? 8u : 0u);
+        if (causes) {
+            bt_.causes = causes;
+            return false;
+        }
+        bt_.causes = 0;
+        for (int b = 0; b < 2; b++)
+            if (banks >> b & 1) {
+                bt_.state[b] = BoardTestModel::RUNNING;
+                bt_.pass[b] = false;
+                bt_.seen[b] = 0;
+            }
+        bt_owner_ = owner;
+        // the loader fails a running load, and both limp-home frames become invalid
+        if (limp_.loading) {
+            limp_.loading = false;
+            limp_.causes = 1u << 8;
+        }
+        limp_.valid[0] = limp_.valid[1] = false;
+        // the end is known from the polls only some microseconds late, after the
+        // prediction may have passed it, so it goes in at once with the window that
+        // the entry and the march allow, and the polls are checked against it
+        bt_test_++;
+        Time shortest, longest;
+        bt_duration(shortest, longest);
+        for (int p = 0; p < 2; p++) {
+            board_[p]->test_start(t - 500 * NS, t + 500 * NS, bt_test_);
+            board_[p]->test_end(t + shortest, t + longest, bt_test_);
+        }
+        bt_busy_since_ = t;
+        return true;
+    }
+
+    // entry up to the next boundary of both panels, then the march: 8N + 48 N / K
+    // clocks and the small elements at 130.71 MHz
+    void bt_duration(Time& shortest, Time& longest) const {
+        double n = TB_CI_RASTER == 0 ? 2097152.0 : 1024.0, k = std::min(256.0, n);
+        double march = (8 * n + 48 * n / k + 300) / 130.71e6 * 1e12;
+        double frame = 0;
+        for (int p = 0; p < 2; p++)
+            frame = std::max(frame, double(raster_[p].vt_max + 1) * raster_[p].line_period_ps());
+        shortest = Time(0.95 * march);
+        longest = Time(1.05 * march + 1.1 * frame) + 20 * US;
+    }
+
+    // a stop or a reset ends the test within a known window
+    void bt_ended(Time early, Time late) {
+        for (int p = 0; p < 2; p++)
+            board_[p]->test_end(early, late, bt_test_);
+        bt_windows_.push_back({bt_busy_since_, late});
+    }
+
+    // a start whose write ends at a point of the source's frame, from the same line one frame before
+    void bt_trigger(int k) {
+        BoardTest& b = tests_[size_t(k)];
+        const auto& sent = source_[b.trigger_panel]->sent;
+        int f = b.trigger_frame - 1;
+        if (f < 1 || size_t(f) >= sent.size()) {
+            fail_.fail(fmt("line %d: no frame %d to trigger from", b.line, f));
+            return;
+        }
+        Time line = sent[size_t(f)].line_start[b.trigger_line];
+        Time period = line - sent[size_t(f - 1)].line_start[b.trigger_line];
+        if (line <= 0 || period <= 0) {
+            fail_.fail(fmt("line %d: no start time of line %d in frames %d and %d", b.line, b.trigger_line, f - 1, f));
+            return;
+        }
+        b.target_end = line + period + Time(b.trigger_us * 1e6);
+        b.at = b.target_end - spi_.duration(8);
+        actions_insert(b.at, [this, k] { bt_begin(k); });
+    }
+
+    void bt_begin(int k) {
+        BoardTest& b = tests_[size_t(k)];
+        b.begun = now_;
+        int test_bits = TB_CI_RASTER == 0 ? 21 : 10;
+        for (int bank = 0; bank < 2; bank++)
+            if (b.banks >> bank & 1) {
+                SramFault f = bank == b.fault_bank ? b.fault : SramFault{};
+                if (f.on())
+                    sram_[bank]->plant(f);
+                uint32_t mask = bank == 0 ? 0x3FFFF : 0xFFFF;
+                MarchModel march(bank == 0, test_bits, f, [this, bank, mask](uint32_t a) { return sram_[bank]->word(a) & mask; });
+                b.prediction[bank] = march.run();
+            }
+        uint32_t word = b.key << 16 | uint32_t(b.banks) << 8 | 1;
+        spi_.write32(map_.bt_command, word, now_, [this, k, word](const std::vector<uint8_t>&, Time t) {
+            BoardTest& b = tests_[size_t(k)];
+            if (b.finished)
+                return;
+            b.start_done = t;
+            if (b.trigger_panel >= 0 && std::llabs(t - b.target_end) > 500 * NS)
+                fail_.fail(fmt("line %d: the start write ended at %.2f us, %.2f us from its trigger point", b.line, t / 1e6,
+                               (t - b.target_end) / 1e6));
+            b.accepted = bt_apply(word, t, k);
+            if (!b.accepted) {
+                b.outcome = "refused";
+                unsigned causes = bt_.causes;
+                if (b.expect_causes && causes != b.expect_causes)
+                    fail_.fail(fmt("line %d: start refused with causes %x, %x expected", b.line, causes, b.expect_causes));
+            } else if (b.stop_us >= 0)
+                actions_insert(t + Time(b.stop_us * 1e6), [this, k] {
+                    spi_.write32(map_.bt_command, map_.bt_key << 16 | 2, now_, [this](const std::vector<uint8_t>&, Time t) {
+                        bt_apply(map_.bt_key << 16 | 2, t);
+                    });
+                });
+            bt_poll(k);
+        });
+    }
+
+    void bt_poll(int k) {
+        BoardTest& b = tests_[size_t(k)];
+        Time not_before = b.polls ? now_ + 4 * US : now_;
+        spi_.read32(map_.bt_status, not_before, [this, k](uint32_t v, Time t) {
+            BoardTest& b = tests_[size_t(k)];
+            if (b.finished)
+                return;
+            b.polls++;
+            bt_check_status(v, t, fmt("line %d, poll %d", b.line, b.polls));
+            bool running = false;
+            for (int bank = 0; bank < 2; bank++)
+                running = running || ((b.banks >> bank & 1) && bt_.state[bank] == BoardTestModel::RUNNING);
+            if (!b.accepted || bt_owner_ != k) {
+                bt_finish(k);
+                return;
+            }
+            Time capture = t - spi_.duration(9) + SIGNATURE_CAPTURE;
+            if (running) {
+                b.last_busy = capture;
+                double longest = 0;
+                for (int p = 0; p < 2; p++)
+                    longest = std::max(longest, double(raster_[p].vt_max + 1) * raster_[p].line_period_ps());
+                Time limit = Time(3 * longest) + 500 * US + Time(TB_CI_RASTER == 0 ? 200 * MS : 0);
+                if (t - b.start_done > limit) {
+                    fail_.fail(fmt("line %d: board test not done %.1f us after its start, BT_STATUS %08x", b.line,
+                                   (t - b.start_done) / 1e6, v));
+                    b.outcome = "not done";
+                    bt_finish(k);
+                    return;
+                }
+                bt_poll(k);
+                return;
+            }
+            bt_results(k, 0);
+        });
+    }
+
+    // BT_STATUS against the record: a bank in progress may show entering, running or done
+    void bt_check_status(uint32_t v, Time t, const std::string& what) {
+        bt_reads_++;
+        if (bt_read_log_.size() < 80)
+            bt_read_log_.push_back(fmt(" %.1f:%08x", t / 1e6, v));
+        if (!limp_read_checked(t))
+            return;
+        std::string error;
+        if (v & 0xFFF0E0E0u)
+            error = "bits outside the fields set";
+        if ((v >> 16 & 0xF) != bt_.causes)
+            error = fmt("causes %x, %x expected", v >> 16 & 0xF, bt_.causes);
+        bool was_busy = bt_.busy();
+        for (int b = 0; b < 2; b++) {
+            unsigned byte = v >> (8 * b) & 0xFF;
+            int& state = bt_.state[b];
+            const char* bank = b ? "B" : "A";
+            if (state == BoardTestModel::NONE && byte != 0)
+                error = fmt("bank %s shows %02x with no test started", bank, byte);
+            else if (state == BoardTestModel::RUNNING) {
+                if (byte == 1 || byte == 2) {
+                    if (int(byte) < bt_.seen[b])
+                        error = fmt("bank %s back to entering after running", bank);
+                    bt_.seen[b] = int(byte);
+                } else if (byte == 4 || byte == 12) {
+                    state = BoardTestModel::DONE;
+                    bt_.pass[b] = byte == 12;
+                } else
+                    error = fmt("bank %s shows %02x during its test", bank, byte);
+            } else if (state == BoardTestModel::DONE && byte != (bt_.pass[b] ? 12u : 4u))
+                error = fmt("bank %s shows %02x after it was done", bank, byte);
+            else if (state == BoardTestModel::ABORTED && byte != 16)
+                error = fmt("bank %s shows %02x, aborted expected", bank, byte);
+        }
+        if (was_busy && !bt_.busy()) {
+            Time capture = t - spi_.duration(9) + SIGNATURE_CAPTURE;
+            Time early = bt_last_busy_capture_ >= 0 ? bt_last_busy_capture_ : bt_busy_since_;
+            Time shortest, longest;
+            bt_duration(shortest, longest);
+            bt_windows_.push_back({bt_busy_since_, capture});
+            if (capture < bt_busy_since_ + shortest || early > bt_busy_since_ + longest)
+                error = fmt("the test ended between %.1f and %.1f us after its start, %.1f to %.1f us expected",
+                            (early - bt_busy_since_) / 1e6, (capture - bt_busy_since_) / 1e6, shortest / 1e6,
+                            longest / 1e6);
+        }
+        if (bt_.busy())
+            bt_last_busy_capture_ = t - spi_.duration(9) + SIGNATURE_CAPTURE;
+        else
+            bt_last_busy_capture_ = -1;
+        if (!error.empty())
+            fail_.fail(fmt("%s: BT_STATUS %08x at %.1f us, %s", what.c_str(), v, t / 1e6, error.c_str()));
+    }
+
+    // the four result registers of each bank that finished, against the march prediction
+    void bt_results(int k, int bank) {
+        BoardTest& b = tests_[size_t(k)];
+        while (bank < 2 && !((b.banks >> bank & 1) && bt_.state[bank] == BoardTestModel::DONE))
+            bank++;
+        if (bank == 2) {
+            bool aborted = false, failed = false;
+            for (int x = 0; x < 2; x++)
+                if (b.banks >> x & 1) {
+                    aborted = aborted || bt_.state[x] == BoardTestModel::ABORTED;
+                    failed = failed || (bt_.state[x] == BoardTestModel::DONE && !bt_.pass[x]);
+                }
+            b.outcome = aborted ? "aborted" : failed ? "fail" : "pass";
+            bt_finish(k);
+            return;
+        }
+        spi_.read(map_.bt_results[bank], 16, now_, [this, k, bank](const std::vector<uint8_t>& d, Time t) {
+            BoardTest& b = tests_[size_t(k)];
+            if (b.finished)
+                return;
+            uint32_t word[4];
+            for (int i = 0; i < 4; i++)
+                word[i] = uint32_t(d[4 * i]) << 24 | uint32_t(d[4 * i + 1]) << 16 | uint32_t(d[4 * i + 2]) << 8 | d[4 * i + 3];
+            long errors = word[0] & 0xFFFF;
+            int element = int(word[0] >> 24 & 15);
+            uint32_t addr = word[1], expect = word[2], read = word[3];
+            const MarchPrediction& pr = b.prediction[bank];
+            std::string what = fmt("line %d: bank %c%s%s at %.1f us: %ld errors, first in E%d at %06x, expected %05x, "
+                                   "read %05x", b.line, 'A' + bank, b.fault.on() && bank == b.fault_bank ? ", fault " : "",
+                                   b.fault.on() && bank == b.fault_bank ? b.fault.name().c_str() : "", t / 1e6, errors,
+                                   element, addr, expect, read);
+            b.detail += fmt(" %c:%ld/E%d/%06x/%05x/%05x", 'A' + bank, errors, element, addr, expect, read);
+            uint32_t field_mask = bank == 0 ? 0x3FFFF : 0xFFFF;
+            if ((word[0] & 0xF0FF0000u) || (addr & ~0x1FFFFFu) || (expect & ~field_mask) || (read & ~field_mask))
+                fail_.fail(what + ", bits outside the fields set");
+            if (errors < pr.errors_min || errors > pr.errors_max)
+                fail_.fail(what + fmt(", %ld to %ld errors predicted", pr.errors_min, pr.errors_max));
+            if (bt_.pass[bank] != (errors == 0))
+                fail_.fail(what + fmt(", pass %d", int(bt_.pass[bank])));
+            if (errors > 0 && !pr.first.empty()) {
+                bool found = false;
+                std::string list;
+                for (auto& f : pr.first) {
+                    found = found || (f.element == element && f.addr == addr && f.expect == expect &&
+                                      (f.read_known ? f.read == read : read != expect));
+                    if (list.size() < 200)
+                        list += fmt(" E%d %06x %05x %s%05x", f.element, f.addr, f.expect, f.read_known ? "" : "~", f.read);
+                }
+                if (!found)
+                    fail_.fail(what + ", predicted first failure" + list);
+            }
+            bt_results(k, bank + 1);
+        });
+    }
+
+    void bt_finish(int k) {
+        BoardTest& b = tests_[size_t(k)];
+        if (b.finished)
+            return;
+        b.finished = true;
+        b.end = now_;
+        if (b.fault_bank >= 0)
+            sram_[b.fault_bank]->clear_fault();
+        std::string want = b.expect;
+        if (want.empty()) {
+            want = "pass";
+            for (int bank = 0; bank < 2; bank++)
+                if ((b.banks >> bank & 1) && b.prediction[bank].errors_min > 0)
+                    want = "fail";
+        }
+        if (b.outcome != want)
+            fail_.fail(fmt("line %d: board test of %s%s ended %s, %s expected", b.line, b.banks == 3 ? "AB" : b.banks == 1 ? "A"
+                           : b.banks == 2 ? "B" : "no bank", b.fault.on() ? (" with " + b.fault.name()).c_str() : "",
+                           b.outcome.c_str(), want.c_str()));
+        if (size_t(k + 1) < tests_.size() && tests_[size_t(k + 1)].chained)
+            bt_begin(k + 1);
+    }
+
+    // a control reset clears the board test record; an sram reset aborts a test
+    void bt_reset(int d, Time t) {
+        if (d == D_CTRL) {
+            bool busy = bt_.busy();
+            bt_ = BoardTestModel{};
+            if (busy)
+                bt_ended(t, t + 2 * US);
+            for (size_t k = 0; k < tests_.size(); k++)
+                if (tests_[k].accepted && !tests_[k].finished && bt_owner_ == int(k)) {
+                    tests_[k].outcome = "cleared";
+                    bt_finish(int(k));
+                }
+            bt_owner_ = -1;
+        } else if (d == D_SRAM && bt_.busy()) {
+            for (int b = 0; b < 2; b++)
+                if (bt_.state[b] == BoardTestModel::RUNNING)
+                    bt_.state[b] = BoardTestModel::ABORTED;
+            bt_ended(t, t + US);
+        }
+    }
+
+    // stored frame and limp-home buffers in each bank, per panel and buffer code
+    Region buffer_region(int p, int code) const {
+        cdb::LimpGeometry g = cdb::limp_geometry(p, TB_CI_RASTER);
+        return stored_region(p, code, raster_[p].slice_width, raster_[p].va, code >= 2 ? g.base[code - 2] : 0,
+                             uint32_t(g.bank_words()));
+    }
+
+    // no write of any client may reach a buffer that a decoder has latched
+    void latched_write(int bank, Time t, uint32_t addr) {
+        // with the clock in phase the model itself moves commands to random addresses
+        if (!top_->store_probed || TB_CI_RASTER == 2 || sram_[bank]->in_phase)
+            return;
+        for (int p = 0; p < 2; p++) {
+            if (!(top_->latch_valid >> p & 1))
+                continue;
+            int code = int(top_->latch_code >> (2 * p) & 3);
+            if (!buffer_region(p, code).holds(addr))
+                continue;
+            if (latched_writes_++ < 5)
+                fail_.fail(fmt("SRAM %c write at %u at %.3f us, inside %s buffer %d that the decoders have latched",
+                               'A' + bank, addr, t / 1e6, panel_name(p), code));
+        }
     }
 
     void icon_command(int icon, int rows, int pattern, Time start) {
@@ -1277,6 +2070,8 @@ private:
             for (int p = 0; p < 2; p++) {
                 board_[p]->fault_event(t, "control reset", true);
                 board_[p]->exempt(t, t + length + frame);
+                // the output raster restarts, so the frame it is in is cut however long it runs
+                board_[p]->cut(t, t + length);
                 for (int s = 0; s < 32; s++)
                     board_[p]->slot_write(t + length, s, Slot{});
                 slot_log_[p].push_back({t + length, SlotTable{}});
@@ -1494,8 +2289,10 @@ private:
             }
             overrun_q_[p] = ov;
             bool h = (d.sv_hold >> p) & 1;
-            if (h != hold_q_[p])
+            if (h != hold_q_[p]) {
                 hold_log_[p].push_back({t, h});
+                board_[p]->hold_level(t, h);
+            }
             hold_q_[p] = h;
         }
         uint8_t resets = d.domain_reset;
@@ -1506,7 +2303,13 @@ private:
         if (started >> D_CTRL & 1) {
             limp_ = LimpModel{};
             limp_resets_.push_back({t, INT64_MAX});
+            control_resets_.push_back({t, INT64_MAX});
+            bt_reset(D_CTRL, t);
         }
+        if (ended >> D_CTRL & 1 && !control_resets_.empty())
+            control_resets_.back().second = t;
+        if (started >> D_SRAM & 1)
+            bt_reset(D_SRAM, t);
         if (started >> D_SRAM & 1) {
             if (limp_.loading) {
                 limp_.loading = false;
@@ -1538,8 +2341,11 @@ private:
                     board_[p]->store_reset(t, d == D_SRAM, (resets >> d) & 1);
         for (int p = 0; p < 2; p++) {
             int d = p == CLUSTER ? D_OUT_CL : D_OUT_HUD;
-            if ((resets ^ reset_q_) >> d & 1)
+            if ((resets ^ reset_q_) >> d & 1) {
                 board_[p]->output_reset(t, (resets >> d) & 1);
+                if (!((resets >> d) & 1))
+                    board_[p]->output_release(t);
+            }
             if ((resets ^ reset_q_) >> D_CTRL & 1)
                 board_[p]->control_reset(t, (resets >> D_CTRL) & 1);
         }
@@ -1592,6 +2398,8 @@ private:
                 next = std::min(next, reset_release);
             if (next_action < actions_.size())
                 next = std::min(next, actions_[next_action].time);
+            for (auto& la : late_actions_)
+                next = std::min(next, la.time);
             if (top_->eventsPending())
                 next = std::min(next, Time(top_->nextTimeSlot()));
             if (next < t)
@@ -1608,6 +2416,13 @@ private:
                 reset_n_ = 1;
             while (next_action < actions_.size() && actions_[next_action].time <= t)
                 actions_[next_action++].run();
+            for (size_t i = 0; i < late_actions_.size();)
+                if (late_actions_[i].time <= t) {
+                    auto run = late_actions_[i].run;
+                    late_actions_.erase(late_actions_.begin() + long(i));
+                    run();
+                } else
+                    i++;
             for (int p = 0; p < 2; p++) {
                 source_[p]->fire(t);
                 if (source_[p]->frame_index() != frame_seen_[p]) {
@@ -1717,6 +2532,21 @@ private:
         if (program_n_q_ != (reboot_planned_ ? 0 : 1))
             fail_.fail(fmt("cfg_program_n is %d at the end", int(program_n_q_)));
 
+        // signature reads against the frames at the pins
+        for (int p = 0; p < 2; p++)
+            board_[p]->number_frames();
+        for (auto& r : signature_reads_)
+            signature_check(r);
+        if (int(signature_reads_.size()) != signature_planned_)
+            fail_.fail(fmt("%zu of %d signature reads issued", signature_reads_.size(), signature_planned_));
+        for (auto& b : tests_)
+            if (!b.finished)
+                fail_.fail(fmt("line %d: the board test did not end by the end of the run", b.line));
+        if (bt_status_done_ != bt_status_planned_)
+            fail_.fail(fmt("%d of %d bt_status reads completed", bt_status_done_, bt_status_planned_));
+        if (latched_writes_ > 5)
+            fail_.fail(fmt("%ld writes inside latched buffers in all", latched_writes_));
+
         for (auto& c : checks_) {
             int p = c.args[0] == "hud" ? HUD : CLUSTER;
             Scoreboard& sb = *board_[p];
@@ -1745,6 +2575,18 @@ private:
                     count = l2 == std::string::npos ? 0 : 1;
                 } else if (what == "telltales")
                     count = telltale_writes_[p];
+                else if (what == "pattern")
+                    count = sb.pattern_frames;
+                else if (what == "pattern_hold")
+                    count = sb.pattern_hold;
+                else if (what == "pattern_live")
+                    count = sb.pattern_live;
+                else if (what == "record")
+                    count = record_matches_[p];
+                else if (what == "model")
+                    count = model_matches_[p];
+                else if (what == "signatures")
+                    count = int(signature_log_[p].size());
                 else if (what == "telltales_live" || what == "telltales_hold") {
                     // measured writes whose change first showed in a frame of that mode
                     char m = what == "telltales_live" ? 'L' : 'H';
@@ -1776,6 +2618,24 @@ private:
                 }
                 if (good == 0)
                     fail_.fail(fmt("%s: no good frame in the commit window", panel_name(p)));
+            } else if (c.keyword == "commit_of") {
+                // a pulse from two lines before to six lines after the frame's record line ends
+                size_t f = size_t(to_long(c.args[1]));
+                auto& sent = source_[p]->sent;
+                if (f >= sent.size() || sent[f].record_end < 0) {
+                    fail_.fail(fmt("line %d: %s input frame %zu was not sent whole", c.line, panel_name(p), f));
+                    continue;
+                }
+                Time line = Time(raster_[p].line_period_ps());
+                Time at = -1;
+                for (Time ct : commits_[p])
+                    if (ct > sent[f].record_end - 2 * line && ct < sent[f].record_end + 6 * line)
+                        at = ct;
+                bool want = c.args[2] == "yes";
+                if (want != (at >= 0))
+                    fail_.fail(fmt("line %d: %s input frame %zu %s, record line ended at %.1f us", c.line, panel_name(p), f,
+                                   at >= 0 ? fmt("committed at %.1f us", at / 1e6).c_str() : "not committed",
+                                   sent[f].record_end / 1e6));
             }
         }
     }
@@ -1930,8 +2790,41 @@ private:
         const PanelSource* sources[2] = {source_[0].get(), source_[1].get()};
         training_.report(sources);
         for (int b = 0; b < 2; b++)
-            std::printf("  SRAM %c: %ld writes, %ld reads, %d timing or control violations, %d contentions\n", 'A' + b,
-                        sram_[b]->writes, sram_[b]->reads, sram_[b]->violations, sram_[b]->contentions);
+            std::printf("  SRAM %c: %ld writes, %ld reads, %d timing or control violations, %d contentions, %ld bus "
+                        "events of planted faults\n", 'A' + b, sram_[b]->writes, sram_[b]->reads, sram_[b]->violations,
+                        sram_[b]->contentions, sram_[b]->fault_effects);
+        for (int p = 0; p < 2; p++) {
+            if (board_[p]->pattern_frames || !pattern_log_[p].empty())
+                std::printf("  %s pattern writes (us:field value)%s, %d pattern frames, %d of them over hold and %d over "
+                            "live\n", panel_name(p), std::accumulate(pattern_log_[p].begin(), pattern_log_[p].end(),
+                            std::string()).c_str(), board_[p]->pattern_frames, board_[p]->pattern_hold,
+                            board_[p]->pattern_live);
+            if (!signature_log_[p].empty())
+                std::printf("  %s signature sets read (us:frame/source and mode%s)%s, %d equal to the record, %d to the "
+                            "model\n", panel_name(p), ", d drawn", std::accumulate(signature_log_[p].begin(),
+                            signature_log_[p].end(), std::string()).c_str(), record_matches_[p], model_matches_[p]);
+        }
+        for (auto& b : tests_) {
+            std::string first;
+            for (int bank = 0; bank < 2; bank++)
+                if (b.banks >> bank & 1) {
+                    const MarchPrediction& pr = b.prediction[bank];
+                    first += fmt(" %c predicted %ld to %ld errors", 'A' + bank, pr.errors_min, pr.errors_max);
+                    if (!pr.first.empty())
+                        first += fmt(", first E%d %06x %05x %s%05x", pr.first[0].element, pr.first[0].addr,
+                                     pr.first[0].expect, pr.first[0].read_known ? "" : "~", pr.first[0].read);
+                }
+            std::printf("  board test of line %d: banks %d, fault %s, start %.1f, end %.1f us, %d polls, %s, results%s;%s\n",
+                        b.line, b.banks, b.fault.name().c_str(), b.start_done / 1e6, b.end / 1e6, b.polls,
+                        b.outcome.empty() ? "no outcome" : b.outcome.c_str(), b.detail.empty() ? " none" : b.detail.c_str(),
+                        first.c_str());
+        }
+        if (!bt_log_.empty() || bt_reads_)
+            std::printf("  BT_COMMAND writes (us:word)%s, BT_STATUS reads %d (us:value)%s\n",
+                        std::accumulate(bt_log_.begin(), bt_log_.end(), std::string()).c_str(), bt_reads_,
+                        std::accumulate(bt_read_log_.begin(), bt_read_log_.end(), std::string()).c_str());
+        for (auto& w : bt_windows_)
+            std::printf("  board test entering or running from %.1f to at most %.1f us\n", w.first / 1e6, w.second / 1e6);
     }
 
     const Scenario& scenario_;
@@ -2007,6 +2900,22 @@ private:
     std::vector<std::string> limp_log_, access_log_, counter_log_;
     int counter_reads_planned_ = 0, counter_reads_done_ = 0;
     std::chrono::steady_clock::time_point heartbeat_ = std::chrono::steady_clock::now();
+    std::vector<Action> late_actions_;
+    std::vector<std::pair<Time, Time>> control_resets_;
+    BoardTestModel bt_;
+    std::vector<BoardTest> tests_;
+    int bt_owner_ = -1, bt_test_ = 0;
+    Time bt_busy_since_ = -1, bt_last_busy_capture_ = -1;
+    std::vector<std::pair<Time, Time>> bt_windows_;
+    std::vector<std::string> bt_log_, bt_read_log_;
+    int bt_reads_ = 0, bt_status_planned_ = 0, bt_status_done_ = 0;
+    uint8_t bt_access_ = 0;
+    std::vector<SignaturePlan> signature_plans_;
+    std::vector<SignatureRead> signature_reads_;
+    int signature_planned_ = 0, signatures_checked_ = 0;
+    std::vector<std::string> signature_log_[2], pattern_log_[2];
+    int record_matches_[2] = {}, model_matches_[2] = {};
+    long latched_writes_ = 0;
 };
 
 }

@@ -52,6 +52,8 @@ module tb_top #(
     output wire        store_probed,
     output wire [1:0]  commit_buffer,
     output wire [1:0]  latch,
+    output wire [1:0]  latch_valid,
+    output wire [3:0]  latch_code,
     output wire [1:0]  sv_hold,
     output wire [1:0]  verdict_valid,
     output wire [1:0]  verdict_good,
@@ -76,10 +78,14 @@ module tb_top #(
     assign store_probed  = 1'b0;
     assign commit_buffer = 2'b00;
     assign latch         = 2'b00;
+    assign latch_valid   = 2'b00;
+    assign latch_code    = 4'd0;
 `else
     assign store_probed  = 1'b1;
     assign commit_buffer = {dut.u_codec.u_sram.u_hud_store.lgf_buf, dut.u_codec.u_sram.u_cl_store.lgf_buf};
     assign latch         = {dut.u_codec.u_sram.u_hud_store.latch, dut.u_codec.u_sram.u_cl_store.latch};
+    assign latch_valid   = {dut.u_codec.u_sram.u_hud_store.latch_valid, dut.u_codec.u_sram.u_cl_store.latch_valid};
+    assign latch_code    = {dut.u_codec.u_sram.u_hud_store.latch_code, dut.u_codec.u_sram.u_cl_store.latch_code};
 `endif
     assign sv_hold = {dut.hud_sv_hold, dut.cl_sv_hold};
     assign verdict_valid   = {dut.hud_verdict_valid, dut.cl_verdict_valid};
