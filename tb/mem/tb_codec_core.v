@@ -757,6 +757,11 @@ module tb_codec_core;
                 @(posedge clk_sram);
                 bt_wait = bt_wait + 1;
             end
+            // the last status words of a short test can still be on their way
+            // through the crossing (about 64 sram clocks for entering,
+            // stopped and idle), while the old idle word already satisfies
+            // the loop
+            repeat (200) @(posedge clk_sram);
         end
     endtask
 
