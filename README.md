@@ -7,9 +7,12 @@ telltales per panel over both, compresses every frame to 8 bits per pixel into
 two external SRAMs, and shows each panel's decoded last good frame when the
 video fails. Release 1.1 adds a limp-home frame per panel, loaded over SPI by
 the safety controller into spare SRAM and shown in hold while no good frame
-has arrived since power-up. Release 1.0 (bcc8a1c) stays the golden image in
-the configuration flash, and this tree builds the field update image. All
-RTL is Verilog.
+has arrived since power-up. Release 1.2, which this tree builds and which is
+not yet released, adds a test pattern and a signature of every output frame
+per panel and an at-speed test of each SRAM bank, for board bring-up and
+production test. Release 1.0 (bcc8a1c) stays the golden image in the
+configuration flash, and this tree builds the field update image. All RTL is
+Verilog.
 
 The design is described as a reference manual in doc/:
 
@@ -45,8 +48,10 @@ Runs outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make model` | Murphi models of the frame store protocol and of the limp-home buffer ownership, and their broken-rule mutants (needs the Debian package rumur) |
-| `make unit-size` | per-unit synthesis of the tree and of bcc8a1c (from the history), failing when a unit of the slicing table grows by more than a tenth in LUT4s or block RAMs |
+| `make model` | Murphi models of the frame store protocol, of the limp-home buffer ownership and of the board test's ownership of a bank, and their broken-rule mutants (needs the Debian package rumur) |
+| `make unit-size` | per-unit synthesis of the tree and of a reference release from the history (`UNITS_REF`, 6a62f66 by default), failing when a test function exceeds its allowance, a block RAM is added or the design exceeds 90% of the LUT4s; `UNITS_REF=bcc8a1c UNITS_LIMIT=0.10` repeats the release 1.1 check that no unit grows by more than a tenth |
+| `make mem-bt-full` | the board test of a whole bank (2M words, full address width) in the memory-unit bench: each bank on a good SRAM model, bank A with A20 stuck at 1 and with a data short (Icarus; did not finish within two hours, known issue 34) |
+| `make schedule`, `make bringup-signatures` | the decode schedule model with the limp-home loader and the board test; the expected signature of each test pattern per panel and raster |
 | `make limp-bench` | the load path of the control and memory units at full size: both panels' limp-home frames loaded over SPI at 4 MHz, committed, fetched and read back (about 10 minutes alone, 17 in a release) |
 | `make faults` | the whole planted-fault table, each row against every check of its row (about two hours alone, three and a half in a release) |
 | `make golden` | rebuilds the golden image of release 1.0 from bcc8a1c with that tree's own flow and settings and compares its digest with the release image (about 30 minutes, needs the history) |
@@ -61,6 +66,38 @@ Runs outside CI:
 
 Figures below name their run record in runs/ and the tree that made them. The
 README was last brought up to date at the commit that changes it.
+
+### Release 1.2 (built, not yet released)
+
+Release 1.2 adds the bring-up and production test functions (Specification
+chapter, Bring-up and production test; Control interface chapter,
+Bring-up and production test registers): per panel a test pattern (solid
+colour, eight colour bars, a grey ramp and a bit-identification pattern with
+link B's complement on the cluster) and a CRC-32 signature of every output
+frame with its source, read coherently over SPI; per SRAM bank an at-speed
+march test at 131 MHz through the bank controller, started with a key, which
+takes the bank only after both panels' boundaries and every burst have
+retired. It ships as an update image with USERCODE 0x43440102. No make
+release has run on this tree; the table gives the runs that were made on it
+and on its parts, and known issue 34 lists what is open.
+
+| Check | Result |
+|---|---|
+| test functions against their allowances (make unit-size against 6a62f66) | pass on the working tree of 18:41 before the last memory-unit fixes: pattern generators 356 of 400 LUT4, signature engines 721 of 1,000, board test engines 905 of 1,300, supervisor test registers 238 of 300, no block RAM added; synthesized design 66,181 LUT4 (runs/unit-size-6a62f66.md gives the reference) |
+| device fill | 74,546 TRELLIS_COMB of 83,640 (89.1%) against the ceiling of 75,276 (90%), routed at 893bafc (runs/pnr-bringup.md) |
+| codec reset per slice, placed alone (0de901b) | every clock and hold on four seeds; seed 4 clk_codec 95.68 to 104.03 MHz, least clk_codec margin 2.2% to 6.1% (runs/pnr-0de901b.md) |
+| four seeds of place and route | on the RTL of 893bafc the committed seed 1 and seeds 3 and 4 meet every clock and hold: clk_sram 144.76, 134.63 and 141.04 MHz against 131.01 (least margin 2.8%), clk_codec 101.40, 110.11 and 108.42 against 93.61; seed 2 had not finished routing (runs/pnr-bringup.md) |
+| out-of-context timing (ooc-mem) | not met: clk_sram 175.47, 167.81, 163.80 and 172.32 MHz against 175 on the tree before the two-stage status compare, best of four attempts (known issue 35); ooc-codec was not run; the encoder and decoder RTL (rtl/codec) is that of release 1.1 |
+| edge clocks (finding of the release 1.1 reading) | the output edge clocks reach only the serializers' ECLK pins, their CLKDIVF and edge clock buffers, on every routed seed; the paths into the serializers are timed in the pixel clocks (Top level chapter, Clock plan) |
+| Murphi model of the board test ownership (make model) | pass, 2,728,018 states; all 11 mutants fail, among them the hand-over before the boundaries and the open frame kept at entry (runs/murphi-board-test.md) |
+| decode schedule with the loader (make schedule) | no record late; least margin from a record's arrival to its decode start with every record read twice 11.7 codec clocks with the fetch-first loader (10.3 with the release 1.1 loader, 12.4 without a loader) in the Codec chapter's first-come model, 277 in a model of the controller's round robin |
+| board test time | 17,105,074 SRAM clocks on bank A, 130.56 ms at 131.01 MHz, derived (Specification chapter, Board test); the CI-size run in the memory-unit bench takes exactly the derived 8,530 clocks |
+| fault classes | every address line and wired data line stuck at 0, at 1 and shorted to its neighbour, CE1# and WE# stuck, the byte write enables stuck (bank A) and a write-data hold failure: 234 cases in unit-mem and 236 in the top-level sweeps, each with the predicted first failing address, expected and read word and element |
+| model tests (make unit-bringup) | 47 pattern pixels, the signature against a bitwise CRC-32, and all 25 lane, lane-pair and link faults change the bit-identification picture (5 of them do not without the complement) |
+| unit tests | unit-out 45 passed, unit-ctrl 391 passed, unit-mem 1,880 passed (its board test groups: 852 and 782 fault checks, 14 good, 18 with traffic; the codec-core board group 60), unit-bringup |
+| CI scenarios (make tb) | 13 of 13 pass, 22 self-test cases, on the working tree of 19:54 |
+| release scenarios on the CI rasters | every new pattern, board test, entry, reset and sweep scenario passed in side runs on the working tree before the last status-word changes of the memory unit; the signature scenarios first failed on the testbench's frame numbering (the first set counted as 1 against the specification's 0), and with the count from 0 bringup_signatures (4 scenarios) and bringup_test_live passed at 0d00822 in a side run; tb-full has not run whole on this tree (known issue 34) |
+| update pack | USERCODE 0x43440102; the pack check fails the same configuration packed with the golden settings and with release 1.1's update settings (make pack) |
 
 ### Release 1.1
 
@@ -406,6 +443,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     run (load 10 to 22) in 40 minutes (2,409 s) (runs/release-1.1-6a62f66.md).
     The CI run of f272cde, which changes only records and the job count of
     the full-raster target, passed in 34 minutes (2,062 s) when it landed.
+    c9333bd landed in 28 minutes (1,664 s). Since b4fb2e9 the CI pack places
+    and routes without timing-driven placement and routing, which took 548 s
+    against 1,038 s for the same netlist side by side, because timing is the
+    release check of pnr-seeds. Release 1.2 adds unit-bringup, four board
+    test groups and a third tb_codec_core group to unit-mem (side by side
+    with the others), and five CI scenarios (three of the new functions,
+    two that catch planted faults). The CI time of this tree is measured
+    when it lands.
 17. Unit LUT counts exceed the estimates: each encoder 4,912 (WIDTH 640) and
     4,908 (WIDTH 480) TRELLIS_COMB against 3,500 and each decoder 3,064 and
     3,073 against 2,500 in make ooc-codec of the release run of bcc8a1c
@@ -448,11 +493,16 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     control reset is still asserted does not set the committed-since-power-up
     bit, so an SRAM reset before the next commit could then show a limp-home
     frame loaded after that control reset (Memory chapter, Limp-home buffer
-    ownership). With every fetched record read twice, the loader's added wait
-    (at most 10.7 codec clocks) leaves about one codec clock of the smallest
-    margin from a record's arrival to its decode start (12 codec clocks), and
-    the schedule model of the Codec chapter does not contain the loader
-    (Memory chapter, Bank time and decode deadlines).
+    ownership). Release 1.2 serves a fetch before a loader burst that is
+    ready in the same clock and ends a loader burst in the first clock a
+    fetch waits, so a fetch waits at most one SRAM clock for the loader
+    (measured in the memory-unit bench, against 19 clocks with the release
+    1.1 controller), and the loader's address now comes from a table of four
+    bases instead of an adder. The schedule model (make schedule) now
+    contains the loader and the board test: with every record read twice the
+    least margin is 11.7 codec clocks in the Codec chapter's first-come
+    model and 277 in a model of the controller's round robin, which has not
+    been compared with a simulation of the bank controller.
 24. The refinement of the Murphi model's atomic take by the pipelined frame
     store and the bound on sequence-number wrap are argued in the Memory
     chapter, not model-checked; the one-take-in-flight invariant is checked
@@ -474,10 +524,15 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     6a62f66 (load 20 to 26, then 4 to 10, receiver benches at nice -5) none
     did, but the cluster receiver's coverage bench took 2,108 s of its 2,400
     (runs/release-1.1-6a62f66.md).
-26. The output edge clocks (eclk_out_cl, eclk_out_hud) are constrained in the
-    LPF, but nextpnr reports no Fmax for them and the timing check does not
-    list them, so their paths into the ODDR71B cells are not timed (Top level
-    chapter).
+26. The output edge clocks (eclk_out_cl, eclk_out_hud) have no Fmax in the
+    nextpnr log because no register is clocked by them. scripts/edge_clocks.py
+    checks every routed design: the edge clocks reach only the ODDR71B
+    serializers' ECLK pins, their CLKDIVF and nextpnr's edge clock buffers,
+    and each serializer's register clock is its output's pixel clock, so the
+    fabric paths into the serializers are timed in clk_out_cl and
+    clk_out_hud (Top level chapter, Clock plan). The gearing between an edge
+    clock and its CLKDIVF output inside the I/O logic is the vendor's and is
+    not timed by the toolchain.
 27. The order in which the device's ODDR71B sends its bits and the phase of
     the forwarded SRAM clock from ODDRX1F were taken from the toolchain's
     models. Nothing in the design can detect a reversed output bit order, so
@@ -487,7 +542,16 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     SRAM model's clock in phase CL_RETRY and CL_FAIL read 1,672 and the HUD's
     580, and 0 with the inverted clock of the design (runs/tb-limp-home.md).
     That SRAM model corrupts only the address; write data and CE# hold
-    failures are reported but not modelled. The receiver takes one bit as 122
+    failures are reported but not modelled, except the write-data hold
+    failure that the board test plants. At bring-up the bit-identification
+    pattern (selection 4 of CL_PATTERN and HUD_PATTERN) is the check of the
+    output bit order: each colour bit is set alone in its own band and
+    cleared alone in a second one, so a reversed bit order in a lane, a
+    swapped lane, a swapped lane pair or swapped links shows on the panel or
+    a frame grabber as a permuted or inverted band order, whose appearance
+    the Specification chapter tabulates (Bit identification). The model test
+    (make unit-bringup) shows that each of the 25 such faults changes the
+    picture; nothing in the design measures it on the board. The receiver takes one bit as 122
     DELAYF taps and does not measure the tap size at training (Receiver
     chapter, Memory chapter, Primitive models chapter). The toolchain checks
     of the Primitive models chapter (Checks run) are in make pins-rx, which
@@ -503,12 +567,25 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     build does not probe the receivers' training status, the committed buffer
     or the latch. Its C++ takes more than two hours to compile.
 30. The planted-fault table ran whole in the release run of 6a62f66 and
-    caught all nine active rows (runs/release-1.1-6a62f66.md). Rows 8, 9
-    and 11 are caught by unit-mem alone: the CI scenarios (make tb), the
-    other check of each of those rows, pass with each of them, so a fault of
-    that kind in the SRAM unit's reset, CRC-event merge or frame-store latch
-    logic is found only by the unit bench. Rows 1 and 2 stay marked
-    equivalent and are not run.
+    caught all nine active rows (runs/release-1.1-6a62f66.md), rows 8, 9
+    and 11 by unit-mem alone. Two scenarios now catch rows 9 and 11 at the
+    top level and run in CI: fault_catch_crc_counters reads the four CRC
+    counters over SPI before and after an SRAM reset (row 9 counts one
+    phantom event per merge after every SRAM reset release), and
+    fault_catch_latch_code puts a codec reset right after a commit, where the
+    stale latch code of row 11 keeps the next frame from being stored, so the
+    commit prediction misses a commit. Each passed on the unchanged tree and
+    failed with its row planted, by hand in its own clone. Row 8 cannot be
+    seen at the top level: the verdict it holds across a codec reset reaches
+    the codec clock at the fourth edge after the release, while the slice
+    writers are still in their FIFO reset, and the one trace it leaves
+    (fifos_empty low from the fourth to the fifth edge) meets no line 0,
+    which the line store announces from the seventh edge at the earliest; a
+    sweep of the release over 20 codec clocks gave the same commits with and
+    without the fault (runs/faults-draw.md, Release 1.2). The table has not
+    run whole on the release 1.2 RTL, and no row has yet been drawn from the
+    lines that release 1.2 adds. Rows 1 and 2 stay marked equivalent and are
+    not run.
 31. full_raster_limp, the full-raster limp-home scenario, did not end inside
     the release run of 6a62f66: it could start only at 04:49, when
     full_raster freed one of the target's three jobs, and was still running
@@ -535,3 +612,52 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     DP16KD model that the netlist simulation uses (sim/ecp5/DP16KD.v) models
     only that mode and was not checked against a vendor model (Primitive
     models chapter).
+34. Release 1.2 is built and tested in parts but not released. No make
+    release has run on one clean checkout of this tree, so these release
+    checks have not run on the release 1.2 RTL: tb-full with the new
+    scenarios after the testbench's frame-number fix, the full-raster
+    scenarios, coverage, netlist-sim, xcheck, full-rates, netlist-ctrl,
+    formal-compositor (passed on the output unit's changes in a side run),
+    ooc-codec, make faults and the limp bench. The release 1.2 scenarios
+    ran in side runs on trees a few changes apart (the status-word send of
+    the memory unit changed after most of them), not as one list. The
+    pattern and
+    signature have not run on full-size rasters (neither out-full nor a
+    full-raster scenario has them yet), so the live-signature identity is
+    shown on the CI rasters only.
+35. make ooc-mem misses its 175 MHz on clk_sram with the board test engine:
+    the last run reached 175.47, 167.81, 163.80 and 172.32 MHz on seeds 1 to
+    4 (release 1.1: 178.09 to 183.25). Three changes were made against it
+    (the board test status compare registered, the loader bases from a
+    table instead of an adder, and the engine's command data and the fetch
+    answers registered). The remaining paths are the bank controller's state
+    decode into the CE of its address register, the engine's read compare
+    and the capture of the fetch answers. A fourth change in a side copy
+    (registered take flags and one-hot copies of the controller's command
+    states, a further compare stage in the engine, the burst address loaded
+    in every clock of a burst) passed unit-mem and moved the figures to
+    166.83, 168.18, 153.14 and 184.40 MHz, limited then by the status
+    word's hold enable, the engine's take fan-out and reset routing; it is
+    not in the tree. The run-to-run spread of this wrapper is large (the
+    unchanged tree gave 139.65 to 175.96 MHz in the same side run). On the
+    device the committed seed and two others meet clk_sram (known issue 34
+    and the Release 1.2 table).
+36. The full-size board test bench (make mem-bt-full, a whole bank of 2M
+    words in Icarus) did not finish: four cases (each bank good, bank A with
+    A20 stuck at 1, bank A with a data short) hit their two-hour limit
+    without a result, so the full-bank run time and the full-width fault
+    finding are derived, not measured. The CI-size benches and scenarios run
+    the same engine with a march over 10 address bits and the address-line
+    element over all 21.
+37. The Murphi model of the board test ownership (runs/murphi-board-test.md)
+    was committed before the frame store RTL of release 1.2, but that RTL was
+    written at the same time from the same entry rules and then compared
+    with the model's rules. It covers bank A, a one-line cluster frame and
+    one load, and leaves out bank B and a test of both banks, the HUD's
+    writes, the refusal causes, the results and the status crossing back to
+    the control clock. Where the model asks the supervisor to accept a new
+    start only after the bank reports idle, bringup_regs accepts it after
+    the done or stopped report; the SRAM side returns to idle within a few
+    SRAM clocks of that report, against at least 10 us for the next SPI
+    command.
+

@@ -106,3 +106,53 @@ written. Its one effect at the ports is a low `fifos_empty` for one clock,
 which skips a frame whose line 0 starts feeding in exactly that clock.
 `make unit-mem` on the unchanged tree then gave 134 passed, 0 failed. The
 whole table was not run again with the new check.
+
+## Release 1.2: rows 8, 9 and 11 at the top level
+
+Rows 8, 9 and 11 were caught by unit-mem alone in the release run of
+6a62f66. Each was worked through the RTL to what it changes at the pins or
+registers, and a scenario was written for each row that can be seen there.
+Each scenario ran on a clean clone of 3c902db and on a clone with its row
+planted by hand with the row's own replacement line.
+
+| Build | fault_catch_latch_code | fault_catch_crc_counters |
+|---|---|---|
+| unchanged | pass | pass |
+| row 8 planted | pass | pass |
+| row 9 planted | pass | fail: `cl CRC_RETRY read 1 at 338.1 us, 0 to 0 expected` (8 errors) |
+| row 11 planted | fail: `cl input frame 7: no commit within six lines of its verdict` (2 errors) | pass |
+
+Row 9 resets the CRC event merge's owed count to 1, so after every release of
+the SRAM reset, power-up included, each of the four merges sends one event,
+which the control clock counts: CL_CRC_RETRY, CL_CRC_FAIL and the HUD's
+counters read 1 with no SRAM reset and 2 after one. The scenario reads the
+four counters at 320 us, resets the SRAM domain at 520 us while a cluster
+frame is being written, and reads them again at 580 us, expecting 0.
+
+Row 11 makes the frame store treat a stale latch code as latched after a
+codec reset has cleared latch_valid. With a commit after the last boundary
+latch and the next latch lost to the reset, the stale code names the buffer
+that the next frame opens into, so that frame is not stored and one commit
+goes missing. The scenario puts `reset codec 808 18.5` 2.1 us after the
+cluster commit at 825.9 us, and `commits` requires the commits at 949.0 us
+(cluster) and 975.7 us (HUD). The other windows of the fault (after power-up
+or an SRAM reset, latch code 00) only choose buffer 1 instead of 0 for the
+first frame, which no check at the pins distinguishes.
+
+Row 8 drops the codec reset from the receiver-side reset of the verdict
+crossing, so a verdict offered during a codec reset is held and taken after
+it. Counted from the first codec edge with rst_codec low, the held verdict
+becomes req_sync at edge 2 and dst_valid at edge 3 and is sampled at edge 4,
+when fifo_rst_c is still high, so the slice writers ignore it. Its one trace,
+fifos_empty low from edge 4 to edge 5, matters only to a line-0 feed decision
+at edge 5, and the line store announces a line at edge 7 at the earliest
+(cs_ready_q is gated by its codec reset hold, and the announce handshake is
+held in reset on the receive side for about three receive clocks). A sweep
+of the release over 20 codec clocks ahead of line 0 gave the same commits
+with and without the fault. The row keeps its checks and is caught by
+unit-mem; the earlier note that a frame starting to feed in exactly that
+clock would be skipped does not hold, since that clock cannot be reached.
+
+Both scenarios run in CI (about 85 s of one job). No row has yet been drawn
+from the lines that release 1.2 adds, and make faults has not run on the
+release 1.2 RTL.
