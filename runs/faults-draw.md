@@ -156,3 +156,22 @@ clock would be skipped does not hold, since that clock cannot be reached.
 Both scenarios run in CI (about 85 s of one job). No row has yet been drawn
 from the lines that release 1.2 adds, and make faults has not run on the
 release 1.2 RTL.
+
+## Release 1.2: draw from the new logic
+
+Two rows were drawn from the lines that release 1.2 adds, and written into
+tests/faults.tsv before any of them ran:
+
+```
+python3 scripts/plant_faults.py --draw 1 --seed 6 --note "board test logic" --added-since 6a62f66 \
+    --files rtl/mem/mem_board_test.v,rtl/mem/mem_sram.v,rtl/mem/mem_bank.v
+python3 scripts/plant_faults.py --draw 1 --seed 7 --note "pattern, signature and test register logic" \
+    --added-since 6a62f66 --files rtl/out/out_pattern.v,rtl/out/out_signature.v,rtl/ctrl/bringup_regs.v
+```
+
+| Row | Line | Operator | Checks |
+|---|---|---|---|
+| 12 | rtl/mem/mem_sram.v, `status_q <= 80'd0;` (reset of the board test status word) | constant_plus_one | make unit-mem, make tb |
+| 13 | rtl/ctrl/bringup_regs.v, `element[4 * bank +: 4] <= 4'd0;` (reset of the first failure's element) | constant_plus_one | make unit-ctrl, make tb |
+
+Neither row has run yet.
