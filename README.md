@@ -582,10 +582,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     (fifos_empty low from the fourth to the fifth edge) meets no line 0,
     which the line store announces from the seventh edge at the earliest; a
     sweep of the release over 20 codec clocks gave the same commits with and
-    without the fault (runs/faults-draw.md, Release 1.2). The table has not
-    run whole on the release 1.2 RTL, and no row has yet been drawn from the
-    lines that release 1.2 adds. Rows 1 and 2 stay marked equivalent and are
-    not run.
+    without the fault (runs/faults-draw.md, Release 1.2). Rows 12 and 13
+    were drawn from the lines that release 1.2 adds (the board test status
+    word's reset and the reset of the first failure's element) and have not
+    run, and the table has not run whole on the release 1.2 RTL. Rows 1 and
+    2 stay marked equivalent and are not run.
 31. full_raster_limp, the full-raster limp-home scenario, did not end inside
     the release run of 6a62f66: it could start only at 04:49, when
     full_raster freed one of the target's three jobs, and was still running
