@@ -83,7 +83,7 @@ and on its parts, and known issue 34 lists what is open.
 
 | Check | Result |
 |---|---|
-| test functions against their allowances (make unit-size against 6a62f66) | pass on the working tree of 18:41 before the last memory-unit fixes: pattern generators 356 of 400 LUT4, signature engines 721 of 1,000, board test engines 905 of 1,300, supervisor test registers 238 of 300, no block RAM added; synthesized design 66,181 LUT4 (runs/unit-size-6a62f66.md gives the reference) |
+| test functions against their allowances (make unit-size against 6a62f66) | pass on the RTL of 893bafc: pattern generators 356 of 400 LUT4, signature engines 721 of 1,000, board test engines 905 of 1,300, supervisor test registers 238 of 300, no block RAM added; synthesized design 66,255 LUT4 (runs/unit-size-6a62f66.md) |
 | device fill | 74,546 TRELLIS_COMB of 83,640 (89.1%) against the ceiling of 75,276 (90%), routed at 893bafc (runs/pnr-bringup.md) |
 | codec reset per slice, placed alone (0de901b) | every clock and hold on four seeds; seed 4 clk_codec 95.68 to 104.03 MHz, least clk_codec margin 2.2% to 6.1% (runs/pnr-0de901b.md) |
 | four seeds of place and route | on the RTL of 893bafc the committed seed 1 and seeds 3 and 4 meet every clock and hold: clk_sram 144.76, 134.63 and 141.04 MHz against 131.01 (least margin 2.8%), clk_codec 101.40, 110.11 and 108.42 against 93.61; seed 2 had not finished routing (runs/pnr-bringup.md) |
