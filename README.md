@@ -40,9 +40,10 @@ build packages and runs the test command:
 `make test` lints the RTL, runs every unit test, the planted-fault check and
 the short top-level testbench, synthesizes the full-size design and places,
 routes and packs it for the device. A clean run from an empty home folder
-took 22 minutes (1,341 s) at 2a0b60e on an otherwise idle machine and 26
-minutes (1,582 s) for the release 1.1 tree 6a62f66, above the aim of twenty
-minutes (known issue 16).
+took 22 minutes (1,341 s) at 2a0b60e on an otherwise idle machine, 26
+minutes (1,582 s) for the release 1.1 tree 6a62f66 and 23 minutes (1,361 s)
+for 893bafc, the release 1.2 RTL, beside three other runs, above the aim of
+twenty minutes (known issue 16).
 
 Runs outside CI:
 
@@ -97,7 +98,8 @@ and on its parts, and known issue 34 lists what is open.
 | unit tests | unit-out 45 passed, unit-ctrl 391 passed, unit-mem 1,880 passed (its board test groups: 852 and 782 fault checks, 14 good, 18 with traffic; the codec-core board group 60), unit-bringup |
 | CI scenarios (make tb) | 13 of 13 pass, 22 self-test cases, on the working tree of 19:54 |
 | release scenarios on the CI rasters | every new pattern, board test, entry, reset and sweep scenario passed in side runs on the working tree before the last status-word changes of the memory unit; the signature scenarios first failed on the testbench's frame numbering (the first set counted as 1 against the specification's 0), and with the count from 0 bringup_signatures (4 scenarios) and bringup_test_live passed at 0d00822 in a side run; tb-full has not run whole on this tree (known issue 34) |
-| update pack | USERCODE 0x43440102; the pack check fails the same configuration packed with the golden settings and with release 1.1's update settings (make pack) |
+| update pack | USERCODE 0x43440102, 1,645,475 bytes (78.5% of the slot) in the clean CI run of 893bafc; the pack check fails the same configuration packed with the golden settings, without the update settings and with release 1.1's update settings, the last on the usercode alone (make pack) |
+| clean CI run | 893bafc passed in 1,361 s from an empty home folder (known issue 16) |
 
 ### Release 1.1
 
@@ -449,8 +451,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     release check of pnr-seeds. Release 1.2 adds unit-bringup, four board
     test groups and a third tb_codec_core group to unit-mem (side by side
     with the others), and five CI scenarios (three of the new functions,
-    two that catch planted faults). The CI time of this tree is measured
-    when it lands.
+    two that catch planted faults). A clean CI run of 893bafc from an empty
+    home folder passed in 23 minutes (1,361 s) beside a place and route
+    seed, a per-unit synthesis and faults-ci; synthesis and the pack's place
+    and route still set its length.
 17. Unit LUT counts exceed the estimates: each encoder 4,912 (WIDTH 640) and
     4,908 (WIDTH 480) TRELLIS_COMB against 3,500 and each decoder 3,064 and
     3,073 against 2,500 in make ooc-codec of the release run of bcc8a1c
