@@ -788,6 +788,47 @@ burst. The test's ownership of the buffers is model-checked in Murphi with
 both frame stores, the limp-home loader and the decoders
 (``formal/murphi/board_test.m``).
 
+.. list-table:: Entry, ownership and end, per bank (SRAM clock)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Rule as built in ``mem_sram``
+   * - start
+     - A rise of the synchronized ``bt_run`` while the bank is idle enters
+       (state 1). The synchronizer and its previous-value register reset to
+       1, so a run level still high across an SRAM reset starts nothing.
+   * - clear
+     - ``bt_hold`` (some bank entering or running) holds ``lgf_valid`` low in
+       both frame stores, closes the open frame, stores no line, opens no
+       frame, commits nothing and latches nothing. A start also sets a
+       per-panel block while that panel's show level is high; the block
+       clears only when the level has been seen low, which the supervisor
+       causes by clearing its limp-home valid flags at the start.
+   * - writers
+     - ``bt_hold`` reaches the codec clock through a synchronizer that
+       resets to 1; the slice writers start no line and write no marker until
+       the first line 0 after it falls, and a copy returns as
+       ``bt_hold_seen``.
+   * - hand-over
+     - Each panel's latch strobe while ``bt_hold`` is set marks its boundary
+       seen. When both are seen, ``bank_quiet`` is high, every write FIFO is
+       empty and ``bt_hold_seen`` is high for 8 consecutive clocks,
+       ``test_own`` rises (state 2). This is stricter than the model, which
+       waits for a free bus only, so that no record taken before the start
+       waits in a FIFO.
+   * - end
+     - ``test_done`` gives done (state 3), a low ``bt_run`` while entering or
+       running gives stopped (state 4), and ``test_own`` falls. Done and
+       stopped return to idle when ``bt_run`` is low and the state word has
+       been sent, because a stop drops the run first. An SRAM reset returns
+       everything to idle.
+   * - status
+     - The 80-bit word is compared with the last word sent in two registered
+       stages and sent when it differs and the previous word has been taken.
+       It is not sent during a control reset, whose control side clears its
+       copy.
+
 From release 1.2 the PHY of bank A has an ``IFS1P3DX`` input register on
 each parity pin, as on the data pins, and drives BWa# and BWb# from the
 controller through their ``OFS1P3DX`` registers, low for every normal write
