@@ -847,7 +847,7 @@ B is unchanged, and its test is 16 bits wide.
      - ``sync_bit``
    * - bank state and results, 80 bits
      - SRAM, control
-     - ``sync_word``, loaded whenever the state changes and the previous
+     - ``sync_word``, loaded whenever the word changes and the previous
        word has been taken
 
 An SRAM reset restarts the engine idle and returns the bank to the frame

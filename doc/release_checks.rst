@@ -80,9 +80,17 @@ missing result line all fail. A failing test is never turned into a pass.
        decoders' CRC error on its line
    * - unit-size
      - Yosys ``synth_ecp5 -nowidelut -noflatten`` at full size, of the tree
-       and of bcc8a1c, summed per unit of the slicing table
-     - no unit grows by more than a tenth of its release 1.0 figure in LUT4s
-       or in DP16KD block RAMs
+       and of the reference release (6a62f66 by default), summed per unit of
+       the slicing table and per test function
+     - every test function within its allowance, no block RAM added and the
+       synthesized design within 75,276 LUT4s; with UNITS_LIMIT = 0.10 also no
+       unit grown by more than a tenth of its reference figure
+   * - mem-bt-full
+     - Icarus, the bank controller, PHY, board test engine and SRAM model at
+       full size (2M words), each bank good, bank A with A20 stuck at 1 and
+       with a data short
+     - each good run passes in the derived number of SRAM clocks, and each
+       fault run reports the predicted first failure
 
 Four-state run
 --------------
@@ -441,6 +449,14 @@ the release list.
    * - pnr-seeds on a clean clone of 5b65bc7 (runs/pnr-5b65bc7.md)
      - the update check passes on every seed's bitstream, 1,589,500 bytes
        (75.8% of the slot)
+
+Release 1.2 status
+------------------
+
+No release run has been made on a release 1.2 tree. The runs that were made
+on it and their results are in the README (Status, Release 1.2). mem-bt-full
+did not finish within its two-hour limit in the one run it had, and ooc-mem
+misses its 175 MHz on clk_sram.
 
 Release 1.1 status
 ------------------
