@@ -86,7 +86,7 @@ MEM_OOC_RTL := rtl/mem/mem_sram.v rtl/mem/mem_data_reset.v rtl/mem/mem_bank.v rt
                rtl/common/sync_word.v tests/cases/mem/mem_ooc_top.v
 
 .PHONY: ooc-mem
-RELEASE_TARGETS += ooc-mem
+RELEASE_TARGETS += ooc-mem mem-bt-full
 
 ooc-mem:
 	@mkdir -p $(MEM_OOC)

@@ -61,7 +61,7 @@ Runs outside CI:
 | `make tb-full-raster` | the top-level testbench on full-size rasters: start-up, a CRC fault with return, a clock loss and the preloaded limp-home frame, four at a time (four to six hours) |
 | `make tb-wide` | the telltale_row scenario on full-width lines (about 20 minutes) |
 | `make formal-compositor` | equivalence proof of the compositor's early line-buffer read against the compositor before it (SymbiYosys, about 140 s, needs the history of the repository) |
-| `make -k -j14 release` | `make test` and every release target: pnr-seeds, tb-full-raster, tb-wide, formal-compositor, unit-size, limp-bench and faults from above, the full scenario list, out-of-context timing of the codec and memory units, the receiver's budget benches, training seeds and pin tests, the telltale netlist bench, the output unit on full rasters, the four-state start-up check, netlist simulation, coverage and full-rate measurements. make model and make quality are not on the list |
+| `make -k -j14 release` | `make test` and every release target: pnr-seeds, tb-full-raster, tb-wide, formal-compositor, unit-size, limp-bench, mem-bt-full and faults from above, the full scenario list, out-of-context timing of the codec and memory units, the receiver's budget benches, training seeds and pin tests, the telltale netlist bench, the output unit on full rasters, the four-state start-up check, netlist simulation, coverage and full-rate measurements. make model and make quality are not on the list |
 
 ## Status
 
