@@ -87,7 +87,7 @@ and on its parts, and known issue 34 lists what is open.
 | test functions against their allowances (make unit-size against 6a62f66) | pass on the RTL of 893bafc: pattern generators 356 of 400 LUT4, signature engines 721 of 1,000, board test engines 905 of 1,300, supervisor test registers 238 of 300, no block RAM added; synthesized design 66,255 LUT4 (runs/unit-size-6a62f66.md) |
 | device fill | 74,546 TRELLIS_COMB of 83,640 (89.1%) against the ceiling of 75,276 (90%), routed at 893bafc (runs/pnr-bringup.md) |
 | codec reset per slice, placed alone (0de901b) | every clock and hold on four seeds; seed 4 clk_codec 95.68 to 104.03 MHz, least clk_codec margin 2.2% to 6.1% (runs/pnr-0de901b.md) |
-| four seeds of place and route | on the RTL of 893bafc the committed seed 1 and seeds 3 and 4 meet every clock and hold: clk_sram 144.76, 134.63 and 141.04 MHz against 131.01 (least margin 2.8%), clk_codec 101.40, 110.11 and 108.42 against 93.61; seed 2 had not finished routing (runs/pnr-bringup.md) |
+| four seeds of place and route | on the RTL of 893bafc the committed seed 1 and seeds 3 and 4 meet every clock and hold: clk_sram 144.76, 134.63 and 141.04 MHz against 131.01 (least margin 2.8%), clk_codec 101.40, 110.11 and 108.42 against 93.61; seed 2 did not route (its overused wires grew from about 250 to 5,365 between router iterations 390 and 439, an hour into the run) and counts as not met (runs/pnr-bringup.md) |
 | out-of-context timing (ooc-mem) | not met: clk_sram 175.47, 167.81, 163.80 and 172.32 MHz against 175 on the tree before the two-stage status compare, best of four attempts (known issue 35); ooc-codec was not run; the encoder and decoder RTL (rtl/codec) is that of release 1.1 |
 | edge clocks (finding of the release 1.1 reading) | the output edge clocks reach only the serializers' ECLK pins, their CLKDIVF and edge clock buffers, on every routed seed; the paths into the serializers are timed in the pixel clocks (Top level chapter, Clock plan) |
 | Murphi model of the board test ownership (make model) | pass, 2,728,018 states; all 11 mutants fail, among them the hand-over before the boundaries and the open frame kept at entry (runs/murphi-board-test.md) |
@@ -629,7 +629,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     pattern and
     signature have not run on full-size rasters (neither out-full nor a
     full-raster scenario has them yet), so the live-signature identity is
-    shown on the CI rasters only.
+    shown on the CI rasters only. At 89.1% of the LUT4s the device routes
+    harder: seed 2 of the final place and route did not converge, where
+    every seed of release 1.1 routed.
 35. make ooc-mem misses its 175 MHz on clk_sram with the board test engine:
     the last run reached 175.47, 167.81, 163.80 and 172.32 MHz on seeds 1 to
     4 (release 1.1: 178.09 to 183.25). Three changes were made against it

@@ -41,8 +41,8 @@ seed 1: Info:         TRELLIS_COMB:   74546/  83640    89%
 The device holds 74,546 TRELLIS_COMB of 83,640 (89.1%), under the ceiling of
 75,276, and 35,422 flip-flops; the first run had 74,517. Every routed seed
 passed the edge clock check and had no hold violation. Seed 2 of the final
-run was still in the router's congestion loop (about 250 overused wires
-after 390 iterations) when this record was written, so the final run reports
-three of its four seeds. Run times were 1,404 to 1,594 s per seed.
+run had not finished routing: its router held about 250 overused wires
+after 390 iterations and 5,365 after 439, an hour into the run, so the
+final run reports three of its four seeds and seed 2 counts as not met. Run times were 1,404 to 1,594 s per seed.
 Placement pictures: runs/pnr-bringup-draft-seed1.png, runs/pnr-bringup-first-seed4.png
 and runs/pnr-893bafc-seed1.png, seed3.png and seed4.png.
