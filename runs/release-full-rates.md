@@ -36,7 +36,7 @@ The model simulated 25 to 37 us per second of one core, so the whole run
 needs close to two hours.
 
 The run was stopped at 170.6 ms of simulated time (exit code 143), after about
-100 minutes, to stay within the session. The testbench therefore printed no
+100 minutes, to stay within the time left for the run. The testbench therefore printed no
 result line, and no output frame after the CRC fault had reached its VSYNC, so
 the target fails on its own rule:
 
@@ -120,7 +120,7 @@ scratch copy of the log with one cluster line lengthened to 1041 clocks fails
 
 - The hold frame after the live frames, the testbench's pixel checks and its
   result line. The run needs close to two hours of one core and must be
-  started well before the end of a session.
+  started well before the end of the time set aside for the release run.
 - The pixel-granular trim of the last blanking line planned for the raster
   lock. Every locked frame
   seen here was trimmed by whole lines (748 or 749 cluster lines, 498 HUD

@@ -2,7 +2,7 @@
 
 `make netlist-sim` with Yosys 0.69 and Verilator 5.046. The netlist was made,
 but the Verilator build of the testbench around it did not finish in the
-session, so the smoke scenario was not run on the netlist. The check counts as
+time given to the run, so the smoke scenario was not run on the netlist. The check counts as
 failed.
 
 ## Synthesis
