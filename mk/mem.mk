@@ -53,19 +53,33 @@ mem-iologic:
 	    --lpf tests/cases/mem/phy_pnr.lpf --write $(MEM_BUILD)/phy_pnr/phy_routed.json > $(MEM_BUILD)/phy_pnr/pnr.log 2>&1
 	python3 tb/mem/check_iologic.py $(MEM_BUILD)/phy_pnr/phy_routed.json 51
 
-# board test of a whole bank at full size, each case on its own core
+# board test of a whole bank at full size, each case on its own core. Icarus
+# took more than two hours a case, so this bench is built by Verilator: two
+# states, so the bus contention checks and the cases that need an unknown
+# word (CE1# stuck off, the hold failure) stay in the Icarus groups of unit-mem
 MEM_BT_FULL := a-good:0:0:0 b-good:1:0:0 a-a20-high:0:2:20 a-dq7-short:0:6:7
+MEM_BT_VFLAGS := --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -MAKEFLAGS OPT_FAST=-O2 -Irtl/common
 
-mem-bt-full:
+$(MEM_BUILD)/bt_full/tb_board_test: $(MEM_BT)
 	@mkdir -p $(MEM_BUILD)/bt_full
-	rm -f $(MEM_BUILD)/bt_full/*.log
-	$(IVERILOG) -g2012 -o $(MEM_BUILD)/bt_full/tb_board_test -Ptb_board_test.TEST_BITS=21 -Irtl/common $(MEM_BT)
+	rm -rf $(MEM_BUILD)/bt_full/obj
+	$(VERILATOR) $(MEM_BT_VFLAGS) --top-module tb_board_test -GTEST_BITS=21 -Mdir $(MEM_BUILD)/bt_full/obj \
+	    -o tb_board_test $(MEM_BT) > $(MEM_BUILD)/bt_full/build.log 2>&1 \
+	    || { tail -20 $(MEM_BUILD)/bt_full/build.log; exit 1; }
+	cp $(MEM_BUILD)/bt_full/obj/tb_board_test $@
+
+mem-bt-full: $(MEM_BUILD)/bt_full/tb_board_test
+	rm -f $(MEM_BUILD)/bt_full/*.log $(MEM_BUILD)/bt_full/*.time
 	for run in $(MEM_BT_FULL); do \
 	    set -- $$(echo $$run | tr : ' '); \
-	    timeout 7200 vvp -n $(MEM_BUILD)/bt_full/tb_board_test +group=one +bank=$$2 +fault=$$3 +line=$$4 \
-	        > $(MEM_BUILD)/bt_full/$$1.log 2>&1 & \
+	    ( start=$$(date +%s); \
+	      timeout 3600 $< +group=one +bank=$$2 +fault=$$3 +line=$$4 > $(MEM_BUILD)/bt_full/$$1.log 2>&1; \
+	      echo "$$1: exit $$?, $$(( $$(date +%s) - start )) s wall" > $(MEM_BUILD)/bt_full/$$1.time ) & \
 	done; wait
+	cat $(MEM_BUILD)/bt_full/*.time
 	grep -h "passed,\|SRAM clocks\|derived" $(MEM_BUILD)/bt_full/*.log || true
+	for run in $(MEM_BT_FULL); do name=$${run%%:*}; \
+	    grep -q "at TEST_BITS 21: " $(MEM_BUILD)/bt_full/$$name.log || { echo "FAIL $$name: no full-width result"; exit 1; }; done
 	python3 tb/mem/summary.py $(addprefix $(MEM_BUILD)/bt_full/,$(addsuffix .log,$(foreach run,$(MEM_BT_FULL),$(word 1,$(subst :, ,$(run))))))
 
 lint-mem:

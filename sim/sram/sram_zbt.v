@@ -174,14 +174,26 @@ module sram_zbt #(
     wire [1:0] bw_n_seen = fault_kind == F_BW_ON  ? bw_n_pin & ~(2'b01 << fault_line)
                          : fault_kind == F_BW_OFF ? bw_n_pin |  (2'b01 << fault_line) : bw_n_pin;
 
+    assign #(TRACE) bw_n_pin     = bw_n;
+`ifdef VERILATOR
+    // a delayed assignment whose right side never changes is never made by
+    // the verilator build, so the static controls reach the part without the trace
+    assign ce2_pin      = ce2;
+    assign ce3_n_pin    = ce3_n;
+    assign adv_ld_n_pin = adv_ld_n;
+    assign cen_n_pin    = cen_n;
+    assign oe_n_pin     = oe_n;
+    assign zz_pin       = zz;
+    assign mode_pin     = mode;
+`else
     assign #(TRACE) ce2_pin      = ce2;
     assign #(TRACE) ce3_n_pin    = ce3_n;
-    assign #(TRACE) bw_n_pin     = bw_n;
     assign #(TRACE) adv_ld_n_pin = adv_ld_n;
     assign #(TRACE) cen_n_pin    = cen_n;
     assign #(TRACE) oe_n_pin     = oe_n;
     assign #(TRACE) zz_pin       = zz;
     assign #(TRACE) mode_pin     = mode;
+`endif
 
     initial begin
         error_count = 0;
@@ -201,15 +213,18 @@ module sram_zbt #(
     endtask
 
     // a control is an error when unknown, undriven or at the level that
-    // stops the part; the bridge never bursts and never sleeps
+    // stops the part; the bridge never bursts and never sleeps. whether a
+    // control has a stopping level is a flag of its own, since a two-state
+    // build in Verilator reads an unknown level as 0
     task control;
         input [8*12-1:0] name;
         input            value;
+        input            stops;
         input            stopping;
         begin
             if (value !== 1'b0 && value !== 1'b1)
                 report({name, " unknown or undriven"});
-            else if (value == stopping)
+            else if (stops && value == stopping)
                 report({name, " at its disabling level"});
         end
     endtask
@@ -218,18 +233,18 @@ module sram_zbt #(
 
     always @(posedge clk_pin)
         if (check) begin
-            control("CE1#", ce_n_pin, 1'bx);
-            control("WE#", we_n_pin, 1'bx);
-            control("CEN#", cen_n_pin, 1'b1);
-            control("ZZ", zz_pin, 1'b1);
-            control("ADV/LD#", adv_ld_n_pin, 1'b1);
-            control("MODE", mode_pin, 1'bx);
-            control("OE#", oe_n_pin, 1'bx);
-            control("CE2", ce2_pin, selected ? 1'b0 : 1'bx);
-            control("CE3#", ce3_n_pin, selected ? 1'b1 : 1'bx);
+            control("CE1#", ce_n_pin, 1'b0, 1'b0);
+            control("WE#", we_n_pin, 1'b0, 1'b0);
+            control("CEN#", cen_n_pin, 1'b1, 1'b1);
+            control("ZZ", zz_pin, 1'b1, 1'b1);
+            control("ADV/LD#", adv_ld_n_pin, 1'b1, 1'b1);
+            control("MODE", mode_pin, 1'b0, 1'b0);
+            control("OE#", oe_n_pin, 1'b0, 1'b0);
+            control("CE2", ce2_pin, selected, 1'b0);
+            control("CE3#", ce3_n_pin, selected, 1'b1);
             if (selected && we_n_pin === 1'b0) begin
-                control("BWa#", bw_n_pin[0], BYTE_WRITES ? 1'bx : 1'b1);
-                control("BWb#", bw_n_pin[1], BYTE_WRITES ? 1'bx : 1'b1);
+                control("BWa#", bw_n_pin[0], !BYTE_WRITES, 1'b1);
+                control("BWb#", bw_n_pin[1], !BYTE_WRITES, 1'b1);
             end
         end
 
@@ -376,8 +391,11 @@ module sram_zbt #(
                 begin
                     #(TRACE + TKQLZ);
                     if (!drive) begin
+`ifndef VERILATOR
+                        // a two-state build cannot see a floating bus
                         if (dq !== 16'bz || (PARITY_WIRED && dqp !== 2'bz))
                             report("bus contention at sram turn-on");
+`endif
                         drive = 1'b1;
                     end
                     drive_value = 18'hxxxxx;
@@ -406,9 +424,11 @@ module sram_zbt #(
                     #(TRACE + TKQHZ);
                     if (tag == release_tag) begin
                         drive = 1'b0;
+`ifndef VERILATOR
                         #0.001;
                         if (dq !== 16'bz || (PARITY_WIRED && dqp !== 2'bz))
                             report("bus contention at sram turn-off");
+`endif
                     end
                 end
             join_none

@@ -61,9 +61,13 @@ module tb_board_test;
 
     // a deselected part leaves the bus to the board's weak pull-down
     reg pull_low = 1'b0;
+    // the pull strength is not in the Verilator build (the full-bank runs):
+    // it leaves the pull out and refuses the cases that need four states
+`ifndef VERILATOR
     assign (pull0, highz1) sra_dq  = pull_low ? 16'h0000 : 16'hffff;
     assign (pull0, highz1) sra_dqp = pull_low ? 2'b00 : 2'b11;
     assign (pull0, highz1) srb_dq  = pull_low ? 16'h0000 : 16'hffff;
+`endif
 
     genvar g;
     generate
@@ -407,6 +411,10 @@ module tb_board_test;
                 sram_b.plant(kind, line);
             end
             pull_low = kind == F_CE_OFF;
+`ifdef VERILATOR
+            check(kind != F_CE_OFF && kind != F_HOLD,
+                  "a case that needs four states (the bus pull-down, a hold failure's unknown word) runs in Icarus only");
+`endif
             errors_before = bank == 0 ? sra_errors : srb_errors;
 
             @(negedge clk);
