@@ -5,7 +5,7 @@ passed=0
 failed=0
 
 if [ "$2" = full ]; then
-    set -- "steady +fast" "steady +slow" "phases +fast +returns=16" "phases +slow +returns=16"
+    set -- "steady +fast" "steady +slow" "phases +fast +returns=16" "phases +slow +returns=16" "pattern_live +fast"
     prefix=full_
 else
     set -- "steady +fast" "steady +slow" "hold" "loss_start +fast" "loss_middle +slow" \
@@ -93,6 +93,8 @@ tb_pattern_cl|+fault=frame|signature frame
 tb_pattern_cl|+fault=source|signature source
 tb_cl|+scenario=loss_middle +slow +fault=complete|signature complete
 tb_hud|+scenario=steady +fast +fault=source|signature source
+tb_cl|+scenario=steady +fast +fault=identity|live signature identity
+tb_hud|+scenario=pattern_live +fast +fault=identity|live signature identity
 EOF
 fi
 

@@ -163,6 +163,28 @@ module tb_out;
         end
     end
 
+    // CRC of each whole input frame, over the pixels in the order that the
+    // signature takes them: a live frame with no telltale must sign the same
+
+    bit [31:0] in_crc_run   = 32'hFFFFFFFF;
+    int        in_crc_beats = 0;
+    bit [31:0] in_crc_of[int];
+
+    always @(posedge clk_rx)
+        if (pix_valid) begin
+            bit [31:0] c;
+            c = (pix_line == 0 && pix_x == 0) ? 32'hFFFFFFFF : in_crc_run;
+            for (int k = 0; k < PPC; k++)
+                c = crc32_pixel_model(c, pix_data[24*k +: 24]);
+            in_crc_run   = c;
+            in_crc_beats = (pix_line == 0 && pix_x == 0) ? 1 : in_crc_beats + 1;
+            if (pix_last && pix_line == VA - 1 && in_crc_beats == VA * HA_CLK) begin
+                in_crc_of[pix_frame] = ~c;
+                if (in_crc_of.exists(pix_frame - 16))
+                    in_crc_of.delete(pix_frame - 16);
+            end
+        end
+
     // what the line store accepted
 
     real line_time_in[0:7][0:VA-1];
@@ -598,6 +620,7 @@ module tb_out;
         bit [2:0]  source;
         bit        drawn;
         bit        complete;
+        int        in_frame;
     } set_t;
 
     set_t      sig_expected[$];
@@ -613,6 +636,8 @@ module tb_out;
     bit        sig_vs_q     = 1'b0;
     int        sig_sources[0:7];
     int        sig_incomplete = 0;
+    int        sig_in_frame   = -1;
+    int        sig_identities = 0;
 
     initial
         for (int i = 0; i < 8; i++)
@@ -635,6 +660,17 @@ module tb_out;
                     sig_dl   = dl_valid;
                     sig_limp = dl_limp;
                 end
+                // the input frame that a live frame shows, or -2 when its
+                // lines come from more than one
+                if (vid_x == 0 && !vid_data[23] && vid_data[23:0] != 24'd0) begin
+                    int f;
+                    f = frame_of_id(vid_data[22:16], newest_frame);
+                    if (vid_y == 0)
+                        sig_in_frame = f;
+                    else if (f != sig_in_frame)
+                        sig_in_frame = -2;
+                end else if (vid_x == 0)
+                    sig_in_frame = -2;
                 sig_pixels = 1'b1;
                 for (int k = 0; k < PPC; k++) begin
                     sig_crc = crc32_pixel_model(sig_crc, vid_data[24*k +: 24]);
@@ -651,6 +687,7 @@ module tb_out;
                 e.source   = frame_pattern != 0 ? 3'd4 : !sig_hold ? 3'd1 : !sig_dl ? 3'd0 : sig_limp ? 3'd3 : 3'd2;
                 e.drawn    = sig_drawn;
                 e.complete = e.source != 3'd1 || !sig_fallback;
+                e.in_frame = sig_in_frame;
                 if (planted == "complete" && e.source == 3'd1)
                     e.complete = ~e.complete;
                 if (planted == "source" && e.source == 3'd1 && sig_frame == 12)
@@ -690,6 +727,15 @@ module tb_out;
                                                         sig_data[51], e.drawn, e.frame));
                 check(sig_data[52] == e.complete, $sformatf("signature complete %0d, expected %0d, frame %0d",
                                                            sig_data[52], e.complete, e.frame));
+                // the identity in live: an undrawn whole live frame signs the
+                // CRC of the input frame it shows
+                if (e.source == 3'd1 && !e.drawn && e.complete && e.in_frame >= 0 && in_crc_of.exists(e.in_frame)) begin
+                    bit [31:0] want;
+                    want = in_crc_of[e.in_frame] ^ (planted == "identity" ? 32'h1 : 32'h0);
+                    check(sig_data[31:0] == want, $sformatf("live signature identity: crc %08x, input frame %0d crc %08x",
+                                                            sig_data[31:0], e.in_frame, want));
+                    sig_identities++;
+                end
             end
         end
 
@@ -1043,6 +1089,8 @@ module tb_out;
         check(sig_sets >= sig_pushed - 1 && sig_expected.size() <= 1 && sig_sets > 5,
               $sformatf("signature sets %0d of %0d frames", sig_sets, sig_pushed));
         check(sig_sources[1] > 0, "live frames signed");
+        if (scenario == "steady" || scenario == "pattern_live")
+            check(sig_identities >= 3, $sformatf("live frames signed with the input frame's CRC: %0d", sig_identities));
         if (scenario == "hold")
             check(sig_sources[0] > 0 && sig_sources[2] > 0 && sig_sources[3] > 0, "black, hold and limp-home frames signed");
         if (scenario == "loss_middle" || scenario == "stop")
@@ -1057,6 +1105,7 @@ module tb_out;
                  start_delay_max, announce_delay_max);
         $display("  signature sets %0d, sources black %0d, live %0d, hold %0d, limp-home %0d, pattern %0d, incomplete %0d",
                  sig_sets, sig_sources[0], sig_sources[1], sig_sources[2], sig_sources[3], sig_sources[4], sig_incomplete);
+        $display("  live frames signed with their input frame's CRC %0d", sig_identities);
         $display("RESULT %s %0d passed, %0d failed", scenario, passes, failures);
         $finish;
     end
