@@ -304,7 +304,7 @@ module tb_board_test;
         input integer kind;
         input integer line;
         integer n, block_size, b, i, j;
-        reg [20:0] a;
+        reg [21:0] a;  // one bit above the address, so that a < n ends at 2M words
         begin
             ref_bank  = bank;
             ref_kind  = kind;
