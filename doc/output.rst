@@ -626,6 +626,11 @@ it on the CI rasters of the specification for both panels.
      - each domain reset alone in mid-traffic, with the access in the first
        clock after the reset (a line's first beat, a codec read, the raster
        restart)
+   * - pattern_live
+     - the colour bars and then the bit-identification pattern over live
+       video, each entered and left at a frame boundary, with the lock and the
+       mode running on underneath; every pattern pixel against the pattern
+       model and the pattern frames signed with source 4
 
 In every scenario the testbench checks that each line is exactly H_TOTAL
 pixels long with DE, HSYNC and VSYNC in place, that every output vertical total
@@ -641,9 +646,21 @@ unknown control output or pixel after the resets. ``tb/out/run.sh`` ends with
 the count of passed and failed runs, and ``make unit-out`` takes under a
 minute.
 
-``make out-full`` runs the steady scenario at both tolerance extremes and the
-phases scenario with sixteen returns on the full rasters, outside CI. It takes
-about 25 minutes on one core.
+Every signature set that reaches the control clock is checked against a set
+that the testbench forms from the output stream it sees: the CRC-32 of the
+frame's pixels, the frame count, the source, the telltale flag and the
+live-complete flag. The testbench also keeps the CRC of every whole input
+frame, over the same pixels in the same order, and checks the identity of
+the specification (Cluster display bridge specification, Output frame signature):
+every live frame that carries no telltale, is complete and shows one input
+frame must sign that input frame's CRC; steady and pattern_live need at
+least three such frames. A wrong input CRC planted in the testbench
+(``+fault=identity``) fails the identity check on the cluster (steady) and
+the HUD (pattern_live).
+
+``make out-full`` runs the steady scenario at both tolerance extremes, the
+phases scenario with sixteen returns and pattern_live on the full rasters,
+outside CI. It takes about 35 minutes on one core.
 
 .. list-table:: Results of unit-out and out-full
    :header-rows: 1
@@ -674,7 +691,7 @@ about 25 minutes on one core.
      - 3.03
      - 5
 
-All 27 unit-out runs and all 8 out-full runs pass. The checks were also run on
+All 27 unit-out runs and all 8 out-full runs passed when the table was made. At 431d609 (release 1.2), unit-out passed 47 runs (28 scenario runs, 4 pattern and signature benches, 14 planted wrong expectations that fail as they must, and the four-state run) and out-full 10 of 10, pattern_live included, with 5 to 18 live frames a run signed with their input frame's CRC. The checks were also run on
 scratch copies with a planted fault, and each copy failed: a minimum blanking
 of 8 lines (vertical totals of 40 lines, 26 of 27 runs failed), the beat check
 removed from ``ls_line_ok`` (stale pixels after an input loss in the middle of

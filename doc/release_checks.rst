@@ -86,9 +86,12 @@ missing result line all fail. A failing test is never turned into a pass.
        synthesized design within 75,276 LUT4s; with UNITS_LIMIT = 0.10 also no
        unit grown by more than a tenth of its reference figure
    * - mem-bt-full
-     - Icarus, the bank controller, PHY, board test engine and SRAM model at
-       full size (2M words), each bank good, bank A with A20 stuck at 1 and
-       with a data short
+     - Verilator, the bank controller, PHY, board test engine and SRAM model
+       at full size (2M words), each bank good, bank A with A20 stuck at 1 and
+       with a data short, each case on its own core. The build is two-state:
+       the SRAM model's bus contention checks and the cases that need an
+       unknown word (CE1# stuck off, the hold failure) run in the Icarus
+       groups of unit-mem only, and this build refuses them
      - each good run passes in the derived number of SRAM clocks, and each
        fault run reports the predicted first failure
 
