@@ -64,10 +64,14 @@ struct Region {
     bool holds(uint32_t a) const { return a >= base && a < base + words; }
 };
 
-inline Region stored_region(int panel, int code, int slice_width, int lines, uint32_t limp_base, uint32_t limp_words) {
-    uint32_t record = uint32_t((slice_width * 8 + 15) / 16 + 1);
-    uint32_t cluster = uint32_t(lines) * 2 * record;
-    uint32_t hud = uint32_t(lines) * record;
+// the cluster's two buffers come first in each bank and the HUD's two after
+// them, so the HUD's base takes the cluster's geometry, not its own
+inline uint32_t record_words(int slice_width) { return uint32_t((slice_width * 8 + 15) / 16 + 1); }
+
+inline Region stored_region(int panel, int code, const int slice_width[2], const int lines[2], uint32_t limp_base,
+                            uint32_t limp_words) {
+    uint32_t cluster = uint32_t(lines[CLUSTER]) * 2 * record_words(slice_width[CLUSTER]);
+    uint32_t hud = uint32_t(lines[HUD]) * record_words(slice_width[HUD]);
     if (code >= 2)
         return {limp_base, limp_words};
     if (panel == CLUSTER)

@@ -1006,6 +1006,32 @@ std::string march_checks(bool spoil) {
 
 }
 
+// the stored buffers of each raster against the bank controller's map
+// (mem_bank: CL_BUF = 2 x lines x record, HUD_BASE = 2 x CL_BUF); --spoil
+// gives the HUD its own geometry for the cluster's part, as a wrong map would
+static std::string buffer_map_checks(bool spoil) {
+    struct Want { int variant; uint32_t cl_buf, hud_base, hud_buf; };
+    const Want wants[] = {{0, 347040, 694080, 154080}, {1, 1088, 2176, 544}};
+    for (const Want& w : wants) {
+        Raster cl = raster_for(CLUSTER, w.variant), hud = raster_for(HUD, w.variant);
+        int widths[2] = {cl.slice_width, hud.slice_width};
+        int lines[2] = {cl.va, hud.va};
+        if (spoil) {
+            widths[CLUSTER] = hud.slice_width;
+            lines[CLUSTER] = hud.va;
+        }
+        Region c1 = stored_region(CLUSTER, 1, widths, lines, 0, 0);
+        Region h0 = stored_region(HUD, 0, widths, lines, 0, 0);
+        Region h1 = stored_region(HUD, 1, widths, lines, 0, 0);
+        if (c1.base != w.cl_buf || c1.words != w.cl_buf || h0.base != w.hud_base || h0.words != w.hud_buf
+            || h1.base != w.hud_base + w.hud_buf)
+            return fmt("%s raster: cluster buffer 1 at %u (%u words), HUD buffers at %u and %u (%u words); "
+                       "the bank controller has %u, %u and %u", raster_name(w.variant), c1.base, c1.words, h0.base,
+                       h1.base, h0.words, w.cl_buf, w.hud_base, w.hud_buf);
+    }
+    return "";
+}
+
 int main(int argc, char** argv) {
     bool spoil = argc > 1 && std::strcmp(argv[1], "--spoil") == 0;
     // switch one rule of the commit prediction off, to see its case fail
@@ -1045,6 +1071,7 @@ int main(int argc, char** argv) {
     run("store prediction board test", store_test);
     run("test pattern against the model", [&] { return pattern_checks(spoil); });
     run("board test march and sram faults", [&] { return march_checks(spoil); });
+    run("stored buffer map", [&] { return buffer_map_checks(spoil); });
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }

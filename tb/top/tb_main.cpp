@@ -1992,8 +1992,9 @@ private:
     // stored frame and limp-home buffers in each bank, per panel and buffer code
     Region buffer_region(int p, int code) const {
         cdb::LimpGeometry g = cdb::limp_geometry(p, TB_CI_RASTER);
-        return stored_region(p, code, raster_[p].slice_width, raster_[p].va, code >= 2 ? g.base[code - 2] : 0,
-                             uint32_t(g.bank_words()));
+        const int widths[2] = {raster_[CLUSTER].slice_width, raster_[HUD].slice_width};
+        const int lines[2] = {raster_[CLUSTER].va, raster_[HUD].va};
+        return stored_region(p, code, widths, lines, code >= 2 ? g.base[code - 2] : 0, uint32_t(g.bank_words()));
     }
 
     // no write of any client may reach a buffer that a decoder has latched
