@@ -73,7 +73,7 @@ mem-bt-full: $(MEM_BUILD)/bt_full/tb_board_test
 	for run in $(MEM_BT_FULL); do \
 	    set -- $$(echo $$run | tr : ' '); \
 	    ( start=$$(date +%s); \
-	      timeout 3600 $< +group=one +bank=$$2 +fault=$$3 +line=$$4 > $(MEM_BUILD)/bt_full/$$1.log 2>&1; \
+	      timeout 3600 $< +group=one +bank=$$2 +fault=$$3 +line=$$4 +verbose > $(MEM_BUILD)/bt_full/$$1.log 2>&1; \
 	      echo "$$1: exit $$?, $$(( $$(date +%s) - start )) s wall" > $(MEM_BUILD)/bt_full/$$1.time ) & \
 	done; wait
 	cat $(MEM_BUILD)/bt_full/*.time
