@@ -78,26 +78,33 @@ link B's complement on the cluster) and a CRC-32 signature of every output
 frame with its source, read coherently over SPI; per SRAM bank an at-speed
 march test at 131 MHz through the bank controller, started with a key, which
 takes the bank only after both panels' boundaries and every burst have
-retired. It ships as an update image with USERCODE 0x43440102. No make
-release has run on this tree; the table gives the runs that were made on it
-and on its parts, and known issue 34 lists what is open.
+retired. It ships as an update image with USERCODE 0x43440102. Release 1.2
+is not released: `make -k -j14 release` ran on a clean clone of 431d609
+(runs/release-1.2-431d609.md) and found two faults of the testbenches at
+full size, fixed in 27d2d94 and 0346d0a after that tree; ooc-mem, two
+planted-fault rows and the full-size runs that the bench fault stopped
+remain open (known issues 34 to 36, 38 and 39). The table gives the release
+run's figures unless it names another run.
 
 | Check | Result |
 |---|---|
 | test functions against their allowances (make unit-size against 6a62f66) | pass on the RTL of 893bafc: pattern generators 356 of 400 LUT4, signature engines 721 of 1,000, board test engines 905 of 1,300, supervisor test registers 238 of 300, no block RAM added; synthesized design 66,255 LUT4 (runs/unit-size-6a62f66.md) |
 | device fill | 74,546 TRELLIS_COMB of 83,640 (89.1%) against the ceiling of 75,276 (90%), routed at 893bafc (runs/pnr-bringup.md) |
 | codec reset per slice, placed alone (0de901b) | every clock and hold on four seeds; seed 4 clk_codec 95.68 to 104.03 MHz, least clk_codec margin 2.2% to 6.1% (runs/pnr-0de901b.md) |
-| four seeds of place and route | on the RTL of 893bafc the committed seed 1 and seeds 3 and 4 meet every clock and hold: clk_sram 144.76, 134.63 and 141.04 MHz against 131.01 (least margin 2.8%), clk_codec 101.40, 110.11 and 108.42 against 93.61; seed 2 did not route (its overused wires grew from about 250 to 5,365 between router iterations 390 and 439, an hour into the run) and counts as not met (runs/pnr-bringup.md) |
-| out-of-context timing (ooc-mem) | not met: clk_sram 175.47, 167.81, 163.80 and 172.32 MHz against 175 on the tree before the two-stage status compare, best of four attempts (known issue 35); ooc-codec was not run; the encoder and decoder RTL (rtl/codec) is that of release 1.1 |
+| four seeds of place and route | in the release run of 431d609 (RTL of 893bafc) the committed seed 1 and seeds 3 and 4 meet every clock and hold: clk_sram 144.76, 134.63 and 141.04 MHz against 131.01 (least margin 2.8%), clk_codec 101.40, 110.11 and 108.42 against 93.61; seed 2 did not route (its overused wires grew from about 250 to 5,365 between router iterations 390 and 439, an hour into the run) and counts as not met (runs/pnr-bringup.md) |
+| out-of-context timing (ooc-mem, ooc-codec) | ooc-mem not met: clk_sram 169.03, 168.66, 182.05 and 159.87 MHz against 175 in the release run (known issue 35); ooc-codec pass, 147.82 to 163.99 MHz against 140 |
 | edge clocks (finding of the release 1.1 reading) | the output edge clocks reach only the serializers' ECLK pins, their CLKDIVF and edge clock buffers, on every routed seed; the paths into the serializers are timed in the pixel clocks (Top level chapter, Clock plan) |
 | Murphi model of the board test ownership (make model) | pass, 2,728,018 states; all 11 mutants fail, among them the hand-over before the boundaries and the open frame kept at entry (runs/murphi-board-test.md) |
 | decode schedule with the loader (make schedule) | no record late; least margin from a record's arrival to its decode start with every record read twice 11.7 codec clocks with the fetch-first loader (10.3 with the release 1.1 loader, 12.4 without a loader) in the Codec chapter's first-come model, 277 in a model of the controller's round robin |
-| board test time | 17,105,074 SRAM clocks on bank A, 130.56 ms at 131.01 MHz, derived (Specification chapter, Board test); the CI-size run in the memory-unit bench takes exactly the derived 8,530 clocks |
+| board test time | 17,105,074 SRAM clocks on bank A, 130.56 ms at 131.01 MHz, derived (Specification chapter, Board test), and measured to the clock in the full-bank bench (17,105,074 on bank A, 17,105,040 on bank B); make mem-bt-full on 27d2d94 passed 32 checks, A20 stuck at 1 found first at 0x100000 and the DQ7-DQ8 short at 0x000080 as predicted (runs/release-1.2-431d609.md, Board test at full size); in the release run itself the bench hung on its own loop fault (known issue 36) |
 | fault classes | every address line and wired data line stuck at 0, at 1 and shorted to its neighbour, CE1# and WE# stuck, the byte write enables stuck (bank A) and a write-data hold failure: 234 cases in unit-mem and 236 in the top-level sweeps, each with the predicted first failing address, expected and read word and element |
 | model tests (make unit-bringup) | 47 pattern pixels, the signature against a bitwise CRC-32, and all 25 lane, lane-pair and link faults change the bit-identification picture (5 of them do not without the complement) |
-| unit tests | unit-out 45 passed, unit-ctrl 391 passed, unit-mem 1,880 passed (its board test groups: 852 and 782 fault checks, 14 good, 18 with traffic; the codec-core board group 60), unit-bringup |
-| CI scenarios (make tb) | 13 of 13 pass, 22 self-test cases, on the working tree of 19:54 |
-| release scenarios on the CI rasters | every new pattern, board test, entry, reset and sweep scenario passed in side runs on the working tree before the last status-word changes of the memory unit; the signature scenarios first failed on the testbench's frame numbering (the first set counted as 1 against the specification's 0), and with the count from 0 bringup_signatures (4 scenarios) and bringup_test_live passed at 0d00822 in a side run; tb-full has not run whole on this tree (known issue 34) |
+| unit tests | unit-out 47 passed, unit-ctrl 391 passed, unit-mem 1,880 passed (its board test groups: 852 and 782 fault checks, 14 good, 18 with traffic; the codec-core board group 60), unit-bringup |
+| CI scenarios (make tb) | 13 of 13 pass in the release run; 23 self-test cases from 0346d0a (the buffer map case added) |
+| release scenarios on the CI rasters (tb-full) | pass, 75 of 75 in the release run, every pattern, signature, board test, entry, reset and sweep scenario included |
+| pattern and signature at full size (out-full) | pass, 10 of 10 in the release run: the patterns over live video on both full rasters, and 5 to 18 live frames a run signed with their input frame's CRC (the live-signature identity), which a planted wrong CRC fails |
+| full-size top-level runs (full-rates, tb-full-raster) | failed on the testbench's buffer map alone (known issue 38); every other check of full_raster, full_raster_clock, full_raster_limp and full-rates passed; full_raster_crc had not ended when the record was written |
+| planted faults (make faults) | rows 3 to 11 caught, rows 12 and 13 (the new logic) not caught (known issue 39) |
 | update pack | USERCODE 0x43440102, 1,645,475 bytes (78.5% of the slot) in the clean CI run of 893bafc; the pack check fails the same configuration packed with the golden settings, without the update settings and with release 1.1's update settings, the last on the usercode alone (make pack) |
 | clean CI run | 893bafc passed in 1,361 s from an empty home folder (known issue 16) |
 
@@ -617,21 +624,17 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     DP16KD model that the netlist simulation uses (sim/ecp5/DP16KD.v) models
     only that mode and was not checked against a vendor model (Primitive
     models chapter).
-34. Release 1.2 is built and tested in parts but not released. No make
-    release has run on one clean checkout of this tree, so these release
-    checks have not run on the release 1.2 RTL: tb-full with the new
-    scenarios after the testbench's frame-number fix, the full-raster
-    scenarios, coverage, netlist-sim, xcheck, full-rates, netlist-ctrl,
-    formal-compositor (passed on the output unit's changes in a side run),
-    ooc-codec, make faults and the limp bench. The release 1.2 scenarios
-    ran in side runs on trees a few changes apart (the status-word send of
-    the memory unit changed after most of them), not as one list. The
-    pattern and
-    signature have not run on full-size rasters (neither out-full nor a
-    full-raster scenario has them yet), so the live-signature identity is
-    shown on the CI rasters only. At 89.1% of the LUT4s the device routes
-    harder: seed 2 of the final place and route did not converge, where
-    every seed of release 1.1 routed.
+34. Release 1.2 is not released. The release run of 431d609
+    (runs/release-1.2-431d609.md) passed every check but ooc-mem (known
+    issue 35), mem-bt-full (known issue 36), faults (known issue 39) and the
+    full-size top-level runs (known issue 38); when its record was written,
+    full_raster_crc, seed 2 of the place and route and the receiver coverage
+    bench had not ended, so coverage has no result on this tree. The two
+    bench fixes that followed (27d2d94, 0346d0a) change testbenches only,
+    but the release list has not run whole on one tree that holds them. At
+    89.1% of the LUT4s the device routes harder: seed 2 did not converge in
+    the run of runs/pnr-bringup.md and had not ended after 3 h 50 min in the
+    release run, where every seed of release 1.1 routed.
 35. make ooc-mem misses its 175 MHz on clk_sram with the board test engine:
     the last run reached 175.47, 167.81, 163.80 and 172.32 MHz on seeds 1 to
     4 (release 1.1: 178.09 to 183.25). Three changes were made against it
@@ -649,13 +652,15 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     unchanged tree gave 139.65 to 175.96 MHz in the same side run). On the
     device the committed seed and two others meet clk_sram (known issue 34
     and the Release 1.2 table).
-36. The full-size board test bench (make mem-bt-full, a whole bank of 2M
-    words in Icarus) did not finish: four cases (each bank good, bank A with
-    A20 stuck at 1, bank A with a data short) hit their two-hour limit
-    without a result, so the full-bank run time and the full-width fault
-    finding are derived, not measured. The CI-size benches and scenarios run
-    the same engine with a march over 10 address bits and the address-line
-    element over all 21.
+36. make mem-bt-full failed in the release run of 431d609: its reference
+    march looped on a 21-bit address variable (`a < 2^21`), which is also
+    why the Icarus runs never ended. With the fix (27d2d94) and the bench
+    built by Verilator, the four full-bank cases passed in a side run
+    beside the release run, each in 948 to 1,047 s, in exactly the derived
+    clocks; the release list has not run it. The Verilator build is
+    two-state, so the bus contention checks and the cases that need an
+    unknown word (CE1# stuck off, the hold failure) stay at 10 address bits
+    in unit-mem's Icarus groups.
 37. The Murphi model of the board test ownership (runs/murphi-board-test.md)
     was committed before the frame store RTL of release 1.2, but that RTL was
     written at the same time from the same entry rules and then compared
@@ -667,4 +672,20 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     the done or stopped report; the SRAM side returns to idle within a few
     SRAM clocks of that report, against at least 10 us for the next SPI
     command.
-
+38. Every full-size top-level run of the release run of 431d609
+    (full_raster, full_raster_clock, full_raster_limp, full-rates) failed on
+    the latched-write check alone: the testbench placed the HUD's buffers
+    after two buffers of the HUD's own size, where the bank controller puts
+    them after the cluster's, so at full size the check's HUD buffer 0
+    covered the end of cluster buffer 1. Each run's count of flagged writes
+    is a whole multiple of that 77,760-word overlap, and all their other
+    checks passed. 0346d0a corrects the map and a selftest case checks it
+    at both raster sizes; the full-size runs (two to four hours each) have
+    not run again with it, so no full-size run shows the check passing.
+    full_raster_crc had not ended when the release record was written.
+39. Planted-fault rows 12 and 13, drawn from the release 1.2 logic, are not
+    caught. Row 12 (the SRAM unit's last-sent status word reset to 1) cannot
+    be seen: after a reset the first status word is sent either way. Row 13
+    (a bank's failing element in the supervisor's result registers reset to
+    1) shows in the result registers after a reset, but no check reads them
+    before a test has run; that check is missing.
