@@ -456,10 +456,17 @@ the release list.
 Release 1.2 status
 ------------------
 
-No release run has been made on a release 1.2 tree. The runs that were made
-on it and their results are in the README (Status, Release 1.2). mem-bt-full
-did not finish within its two-hour limit in the one run it had, and ooc-mem
-misses its 175 MHz on clk_sram.
+``make -k -j14 release`` ran on a clean clone of 431d609
+(runs/release-1.2-431d609.md). Every check that ended passed except four:
+ooc-mem missed 175 MHz on clk_sram on three of four seeds; mem-bt-full hung
+in its own reference march (a 21-bit loop variable that never reached 2M),
+fixed after that tree, and then passed its four full-bank cases in a side
+run; every full-size top-level run failed on the latched-write check alone,
+whose HUD buffer map was wrong at full size, fixed after that tree and not
+run again at full size; and planted-fault rows 12 and 13 were not caught.
+full_raster_crc, seed 2 of the place and route and coverage had not ended
+when the record was written. Release 1.2 is therefore not released; the
+README (Status, Release 1.2, and its known issues) gives the figures.
 
 Release 1.1 status
 ------------------
