@@ -687,5 +687,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     caught. Row 12 (the SRAM unit's last-sent status word reset to 1) cannot
     be seen: after a reset the first status word is sent either way. Row 13
     (a bank's failing element in the supervisor's result registers reset to
-    1) shows in the result registers after a reset, but no check reads them
-    before a test has run; that check is missing.
+    1) cannot be seen either: the result registers read zero until a bank's
+    first report after a start (the shown flag of bringup_regs), and that
+    report loads the element. Both are equivalent changes by this reading of
+    the RTL, not by a proof; the draw took reset values that no read reaches,
+    and rows drawn again from observable lines would test the new logic.

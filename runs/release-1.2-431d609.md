@@ -117,7 +117,7 @@ frames, output modes BBHHHL (HUD), commits as predicted, live from 116.3 ms
 |---|---|---|
 | 3 to 11 | the rows of releases 1.0 and 1.1 | caught, each by a failing check (row 8 by unit-mem only, as known) |
 | 12 | mem_sram.v:497, the status word's previous value reset to 1 instead of 0 | not caught by unit-mem or make tb. The register only decides whether a status word differs from the last one sent; after a reset the first word is sent either way, so no check can see it (an equivalent change, by this reasoning) |
-| 13 | bringup_regs.v:203, a bank's failing element reset to 1 instead of 0 | not caught by unit-ctrl or make tb. No check reads the result registers after a reset before a test has run; the value shows there, so a check is missing |
+| 13 | bringup_regs.v:203, a bank's failing element reset to 1 instead of 0 | not caught by unit-ctrl or make tb. The result registers read zero until a bank's first report after a start (bringup_regs' shown flag), and that report loads the element, so the reset value is never read (an equivalent change, by this reading; unit-ctrl does read the registers as zero after a control reset) |
 
 ## Constraints, clocks, resets and PLL settings against bcc8a1c
 
