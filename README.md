@@ -106,7 +106,7 @@ run's figures unless it names another run.
 | full-size top-level runs (full-rates, tb-full-raster) | failed on the testbench's buffer map alone (known issue 38); every other check of full_raster, full_raster_clock, full_raster_limp and full-rates passed; full_raster_crc had not ended when the record was written |
 | planted faults (make faults) | rows 3 to 11 caught, rows 12 and 13 (the new logic) not caught (known issue 39) |
 | update pack | USERCODE 0x43440102, 1,645,475 bytes (78.5% of the slot) in the clean CI run of 893bafc; the pack check fails the same configuration packed with the golden settings, without the update settings and with release 1.1's update settings, the last on the usercode alone (make pack) |
-| clean CI run | 893bafc passed in 1,361 s from an empty home folder (known issue 16) |
+| clean CI run | febe6d3 (the tree with both bench fixes) passed in 1,196 s from an empty home folder, beside the end of the release run (full_raster_crc, a place and route seed and a coverage bench); later commits change documents and records only (known issue 16) |
 
 ### Release 1.1
 
