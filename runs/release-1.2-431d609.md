@@ -88,6 +88,10 @@ failure) are in unit-mem's Icarus groups only.
 
 ## Full raster
 
+full_raster_crc ended after the record was first written: 300 ms simulated
+in 16,473 s, failed the same way as the other three (6 errors, first at word
+616,320 of SRAM B).
+
 Every full-size top-level run failed on one check, the latched-write check
 added for release 1.2 (design review BT-01), and on no other: each log has
 six errors, the first five writes from word 616,320 on SRAM B "inside hud
