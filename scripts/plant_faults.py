@@ -171,6 +171,27 @@ def code_lines(root, path):
     return out
 
 
+def reset_branch_lines(root, path):
+    """Stripped text of the lines inside a reset branch (if (rst...) and its deeper-indented body)."""
+    found = set()
+    depth = None
+    with open(os.path.join(root, path)) as f:
+        for text in f.read().splitlines():
+            if not text.strip():
+                continue
+            indent = len(text) - len(text.lstrip())
+            if depth is not None and indent <= depth:
+                depth = None
+            if depth is not None:
+                found.add(text.strip())
+                continue
+            if re.search(r"\bif\s*\(\s*!?\w*(rst|reset)\w*\s*\)", text):
+                depth = indent
+                if "<=" in text:
+                    found.add(text.strip())
+    return found
+
+
 def checks_for(path):
     if path.startswith("constraints/"):
         return PIN_CHECK + " ; " + PACK_CHECK
@@ -202,7 +223,7 @@ def added_lines(root, path, since):
     return found
 
 
-def draw(root, table, count, seed, kinds, only_files=(), since="", note=""):
+def draw(root, table, count, seed, kinds, only_files=(), since="", note="", skip_reset=False):
     rows = read_table(table)
     taken = {(r["file"], r["line"]) for r in rows}
     rng = random.Random(seed)
@@ -227,6 +248,8 @@ def draw(root, table, count, seed, kinds, only_files=(), since="", note=""):
         pools = {k: ([f for f in files if allowed[f]], ops) for k, (files, ops) in pools.items()}
 
     how = "drawn with seed %d from " % seed
+    if skip_reset:
+        how = "drawn with seed %d outside reset branches from " % seed
     if only_files:
         how += ("the lines added since %s in " % since if since else "") + ", ".join(only_files)
     else:
@@ -244,6 +267,9 @@ def draw(root, table, count, seed, kinds, only_files=(), since="", note=""):
                 candidates = [l for l in lines if l in allowed[path]]
             else:
                 candidates = lines
+            if skip_reset:
+                in_reset = reset_branch_lines(root, path)
+                candidates = [l for l in candidates if l not in in_reset]
             if not candidates:
                 continue
             text = rng.choice(candidates)
@@ -444,6 +470,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--files", default="", help="comma list of files a draw is restricted to")
     parser.add_argument("--added-since", default="", help="draw only lines added since this git revision")
+    parser.add_argument("--skip-reset", action="store_true",
+                        help="draw no line inside a reset branch (their values may never be read)")
     parser.add_argument("--note", default="", help="reason for the draw, put in the note of its rows")
     parser.add_argument("--apply", action="store_true")
     parser.add_argument("--work", default="build/tb/faults")
@@ -456,7 +484,7 @@ def main():
     root = os.path.abspath(args.root)
     if args.draw:
         draw(root, os.path.join(root, args.table), args.draw, args.seed, args.kinds.split(","),
-             [f for f in args.files.split(",") if f], args.added_since, args.note)
+             [f for f in args.files.split(",") if f], args.added_since, args.note, args.skip_reset)
     if args.apply:
         only = set(x for x in args.only.split(",") if x)
         return apply(root, os.path.join(root, args.table), os.path.abspath(args.work), args.timeout, only)
