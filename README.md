@@ -51,7 +51,7 @@ Runs outside CI:
 |---|---|
 | `make model` | Murphi models of the frame store protocol, of the limp-home buffer ownership and of the board test's ownership of a bank, and their broken-rule mutants (needs the Debian package rumur) |
 | `make unit-size` | per-unit synthesis of the tree and of a reference release from the history (`UNITS_REF`, 6a62f66 by default), failing when a test function exceeds its allowance, a block RAM is added or the design exceeds 90% of the LUT4s; `UNITS_REF=bcc8a1c UNITS_LIMIT=0.10` repeats the release 1.1 check that no unit grows by more than a tenth |
-| `make mem-bt-full` | the board test of a whole bank (2M words, full address width) in the memory-unit bench: each bank on a good SRAM model, bank A with A20 stuck at 1 and with a data short (Icarus; did not finish within two hours, known issue 34) |
+| `make mem-bt-full` | the board test of a whole bank (2M words, full address width) in the memory-unit bench, built by Verilator: each bank on a good SRAM model, bank A with A20 stuck at 1 and with the DQ7-DQ8 short, each case about 1,000 s (known issue 36) |
 | `make schedule`, `make bringup-signatures` | the decode schedule model with the limp-home loader and the board test; the expected signature of each test pattern per panel and raster |
 | `make limp-bench` | the load path of the control and memory units at full size: both panels' limp-home frames loaded over SPI at 4 MHz, committed, fetched and read back (about 10 minutes alone, 17 in a release) |
 | `make faults` | the whole planted-fault table, each row against every check of its row (about two hours alone, three and a half in a release) |
