@@ -272,14 +272,17 @@ telltale_unit, uses the cells of rtl/common:
 pulse_cross wraps sync_pulse because a reset of one side alone clears one
 toggle flop and not the other, which reads as one event. The toggle is seen
 only if each of its levels lasts longer than one control period, so a source
-must not pulse twice within 40 ns plus the routed skew. The frame store
-pulses meet this through the merge of the memory unit (Memory chapter, Line
-record and CRC). It delays each pulse by
-three cycles and drops it while the source reset is seen (through a reset_sync
-that asserts at once), and for seven cycles after its own reset. An event in
-the first source cycle after a source reset is still counted, because it
-arrives at least four cycles after the source reset was seen to end. An event
-less than six control cycles before a source reset asserts may be dropped.
+must not pulse twice within 40 ns plus the routed skew. The frame store pulses
+meet this through the merge of the memory unit (Memory chapter, Line record
+and CRC). The receiving side of the toggle is reset through a reset_sync by
+the source reset as well as by its own, so a source reset of any width clears
+both sides together and adds no event. That reset ends three destination
+cycles after the source reset, so an event in the first source cycle after a
+source reset is still counted. An event whose toggle has not passed the
+synchronizer when a source reset asserts, up to three destination cycles
+before it, is lost. Each pulse is delayed three cycles, and for fifteen cycles
+after the cell's own reset pulses are dropped, because a source toggle left
+set then reaches the output at most nine cycles after that reset ends.
 
 The SPI slave keeps a second synchronizer of CS# that has no reset and keeps
 sampling through a control reset. A transaction is served only after CS# has
@@ -741,6 +744,18 @@ store status and an SPI master. Every output pixel of both panels is compared
 with a reference of the specification's blend rule whenever the overlay check
 is on. It ends with "N passed, M failed" and exits non-zero on any failure or
 time-out. The last run gave 316 passed, 0 failed.
+
+make unit-pulse-cross runs pulse_cross alone in Icarus (tb/ctrl/tb_pulse_cross.v)
+for the six clock pairs of its uses, from clk_sram at 130.7 MHz into the
+control clock to clk_out_hud into clk_out_cl, each at three phases. It counts
+every output pulse against the expected events: single events and bursts at
+the least spacing, source resets alone of one to four destination cycles and
+of 30 to 200 ns with the source toggle at 1 and at 0, an event in the first
+source cycle after a source reset, destination resets alone and both resets
+together. The run gives 1,512 passed, 0 failed. The cell as it was before the
+source reset reached its receiving side fails 252 source reset cases, each
+with one added event, and one with a seven-cycle settling time fails 108
+destination reset cases.
 
 .. list-table::
    :header-rows: 1

@@ -1189,7 +1189,7 @@ Resets at the ports
        A verdict in the first receiver cycle after the release is counted.
    * - rst_sram
      - No event is added by the reset. An event still owed by the memory
-       unit (at most 0.86 us old) or sent within six control clocks before
+       unit (at most 0.86 us old) or sent within three control clocks before
        the reset asserts may be lost. An event in the first cycle after the
        release is counted. A running limp-home load fails with the sram
        reset cause (Limp-home frame). A board test that is entering or

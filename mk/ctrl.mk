@@ -28,6 +28,19 @@ unit-ctrl: $(CTRL_BUILD)/sim/Vtb_ctrl
 	line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(CTRL_BUILD)/unit.log | tail -1); \
 	test $$status -eq 0 && test -n "$$line" && echo "$$line" | grep -q ' 0 failed$$'
 
+# the root is named, so reset_copy and its FD1S3BX primitive are not elaborated
+PULSE_CROSS_BUILD := $(CTRL_BUILD)/pulse_cross
+
+.PHONY: unit-pulse-cross
+unit-pulse-cross:
+	@mkdir -p $(PULSE_CROSS_BUILD)
+	$(IVERILOG) -g2005 -s tb_pulse_cross -o $(PULSE_CROSS_BUILD)/tb_pulse_cross tb/ctrl/tb_pulse_cross.v \
+		$(wildcard rtl/common/*.v) rtl/ctrl/pulse_cross.v
+	timeout 120 vvp -n $(PULSE_CROSS_BUILD)/tb_pulse_cross >$(PULSE_CROSS_BUILD)/tb_pulse_cross.log; status=$$?; \
+	grep -v '^pass ' $(PULSE_CROSS_BUILD)/tb_pulse_cross.log; test $$status -eq 0
+	grep -q "^[0-9]* passed, 0 failed" $(PULSE_CROSS_BUILD)/tb_pulse_cross.log
+UNIT_TESTS += unit-pulse-cross
+
 synth-ctrl:
 	@mkdir -p $(CTRL_BUILD)
 	for top in supervisor telltale_unit; do \

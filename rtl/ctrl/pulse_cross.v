@@ -7,6 +7,14 @@ module pulse_cross (
     output wire dst_pulse
 );
 
+    // a source reset of any width clears the source toggle, so the receiving
+    // side is reset with it and comes out of reset agreeing with the cleared
+    // toggle. its release lags the source reset by three destination clocks,
+    // so an event in the first source cycle after the reset still passes
+    wire side_rst;
+
+    reset_sync u_side (.clk(dst_clk), .rst_in(src_rst | dst_rst), .rst_out(side_rst));
+
     wire raw;
 
     sync_pulse u_sync (
@@ -14,31 +22,26 @@ module pulse_cross (
         .src_rst   (src_rst),
         .src_pulse (src_pulse),
         .dst_clk   (dst_clk),
-        .dst_rst   (dst_rst),
+        .dst_rst   (side_rst),
         .dst_pulse (raw)
     );
 
-    // a reset of either side clears one toggle and not the other, which
-    // looks like one event. pulses are delayed three cycles and dropped
-    // while the source reset, caught asynchronously, is still seen here,
-    // and for seven cycles after the own reset.
-    wire src_rst_seen;
-
-    reset_sync u_seen (.clk(dst_clk), .rst_in(src_rst), .rst_out(src_rst_seen));
-
+    // an own reset alone can leave the source toggle set against a cleared
+    // receiving side. that edge reaches the end of the delay at most nine
+    // clocks after the own reset ends, so pulses are dropped for fifteen
     reg [2:0] delay;
-    reg [2:0] settle;
+    reg [3:0] settle;
 
     always @(posedge dst_clk or posedge dst_rst)
         if (dst_rst) begin
             delay  <= 3'b000;
-            settle <= 3'd0;
+            settle <= 4'd0;
         end else begin
             delay <= {delay[1:0], raw};
-            if (settle != 3'd7)
-                settle <= settle + 3'd1;
+            if (settle != 4'd15)
+                settle <= settle + 4'd1;
         end
 
-    assign dst_pulse = delay[2] & ~src_rst_seen & (settle == 3'd7);
+    assign dst_pulse = delay[2] & (settle == 4'd15);
 
 endmodule
