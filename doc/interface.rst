@@ -203,7 +203,7 @@ read zero.
    * - 0x000024
      - LH_CRC
      - WO
-     - keeps its value
+     - 0x00000000
      - [31:0] expected CRC-32 of the load stream, compared at the commit
    * - 0x000028
      - LH_STATUS
@@ -560,8 +560,8 @@ after the commit.
 
 Only bits 1 to 0 and, for a start, bit 4 are decoded. A commit is ignored
 when no load runs or a commit is already pending. LH_CRC holds the value
-last written, is read as zero and is not cleared by a control reset, so it
-must be written in every load.
+last written, is read as zero and is cleared by a control reset, so it must
+be written in every load.
 
 .. list-table:: LH_STATUS fields
    :header-rows: 1
@@ -1155,11 +1155,14 @@ Resets at the ports
      - Every register returns to its reset value and both panels go to hold.
        The shadow slot tables read zero, and every slot of both panels is
        copied again as disabled, so all telltales disappear within about
-       40 us. The icon store keeps its content. A transaction that was in
-       progress is ignored up to CS# rising, and a transaction whose CS#
-       falls in the first cycle after the release is served. The pattern
-       fault bits of STATUS read 0 during the reset and show the receivers'
-       bits again two control clocks after the release. Events from
+       40 us. The icon store keeps its content. rst_ctrl is released at
+       the third rising edge of the control clock after reset_n rises, or
+       at the fourth when reset_n rises within the recovery time before an
+       edge. A transaction whose CS# is low at the edge before the release
+       is ignored up to CS# rising, and one whose CS# falls after that edge
+       (in the first cycle after the release, for example) is served. The
+       pattern fault bits of STATUS read 0 during the reset and show the
+       receivers' bits again two control clocks after the release. Events from
        the other domains that reach the control clock within eight cycles
        after the release are not counted. A pending reboot request is
        released at once, so cfg_program_n returns to high impedance, and a

@@ -302,6 +302,73 @@ lines behind the input (1.1 lines in steady lock), so the lag stays below
 four-line store. The rate shortfall is also why the output must trim about two
 lines a frame (750 - 748.0 and 500 - 498.0 lines at the worst tolerance).
 
+Delays to the pins
+~~~~~~~~~~~~~~~~~~
+
+The decision rule works between two internal events, the frame start pulse
+(``in_frame_start_out``) and the start of output line 0 (``ot_line_start``).
+The age is cleared in the clock after the pulse and compared in the last clock
+of a blanking line, so line 0 starts T_LO + 2 to T_HI + 2 output clocks after
+the pulse, with T_LO = 0.1 line and T_HI = 1.3 lines less 16 clocks (104 and
+1,336 clocks on the cluster, 140 and 1,804 on the HUD). The stages between
+these events and the pins are counted below from the registers of the RTL.
+The IDDR71B and ODDR71B figures are those of their simulation models, because
+no available source states the cells' latency (Primitive models).
+
+.. list-table:: Fixed delays, clocks
+   :header-rows: 1
+
+   * - Stage
+     - Cluster
+     - HUD
+   * - IDDR71B, from the DE beat at the pins to the word at its outputs
+     - 1 to 2
+     - 1 to 2
+   * - rx_link lane register
+     - 1
+     - 1
+   * - rx_skew, two registers and the lag of link B behind link A (0 to 7
+       words)
+     - 2 to 9
+     -
+   * - rx_framer, frame_start register
+     - 1
+     - 1
+   * - line store, start toggle
+     - 1
+     - 1
+   * - crossing to the output clock, first edge after the toggle, two
+       sync_bit stages, two delay stages and the pulse register
+     - 4 to 6
+     - 4 to 6
+   * - receiver, pins to ``in_frame_start_out``
+     - 10 to 20
+     - 8 to 11
+   * - out_panel, data stage and vid_* register
+     - 2
+     - 2
+   * - compositor (OV_LATENCY)
+     - 4
+     - 4
+   * - lvds_tx lane register
+     - 1
+     - 1
+   * - ODDR71B input register, after which the first bit leaves
+     - 1
+     - 1
+   * - transmitter, ``ot_line_start`` to the pins
+     - 8
+     - 8
+
+The receiver rows down to the start toggle count link clocks, and the others
+output clocks. The two differ by less than 0.4%, so they are added as output
+clocks. The crossing takes a sixth clock only when its first stage resolves
+late. From the first DE beat of input line 0 at the receiver pins to the first
+DE beat of output line 0 at the transmitter pins, line 0 therefore lags by
+106 + 10 + 8 = 124 to 1,338 + 20 + 8 = 1,366 clocks on the cluster (0.119 to
+1.314 lines) and by 142 + 8 + 8 = 158 to 1,806 + 11 + 8 = 1,825 clocks on the
+HUD (0.113 to 1.304 lines).
+
 Mode application
 ----------------
 

@@ -1008,16 +1008,20 @@ checked against the nominal raster:
 - VSYNC is high exactly on lines V_ACTIVE+3 to V_ACTIVE+5,
 - a DE rise falls on beat 0 of a line.
 
-A failure on lines 0 to V_ACTIVE sets the timing cause of the current frame. A
-failure after the record line, a vertical total other than V_TOTAL, and a frame
-start outside the period window are charged to the frame that starts next. The
-period window is 0.996 to 1.004 times FRAME_REF_CYCLES (integer division) on the
-synchronized reference count. The first frame after alignment always carries
-the timing cause.
+A failure on lines 0 to V_ACTIVE up to the verdict beat sets the timing cause
+of the current frame. A failure later in line V_ACTIVE or after it, a vertical
+total other than V_TOTAL, and a frame start outside the period window are
+charged to the frame that starts next. The period window is 0.996 to 1.004
+times FRAME_REF_CYCLES (integer division) on the synchronized reference count.
+The first frame after alignment always carries the timing cause.
 
-Beats of lines 0 to V_ACTIVE-1 with DE high are forwarded on pix_* with
-pix_line, pix_x and pix_last. frame_start marks the first beat of line 0. The
-record line is never forwarded.
+Beats 0 to H_ACTIVE/PPC-1 of lines 0 to V_ACTIVE-1 with DE high are forwarded
+on pix_* with pix_line, pix_x and pix_last. frame_start marks the first beat of
+line 0. The record line is never forwarded. On a picture line with DE high for
+more than H_ACTIVE pixels, the beats after beat H_ACTIVE/PPC-1 are dropped and
+set the timing cause, and they are not part of the picture or its CRC-32. Such
+a line also fails the line check, so four of them in a row drop alignment
+(Training).
 
 Frame check and verdict
 -----------------------

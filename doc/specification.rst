@@ -262,11 +262,22 @@ falls outside it is charged with a timing cause. The first frame after the
 receiver aligns has no previous frame start and is charged with a timing cause.
 
 Two kinds of frame get their verdict early rather than at the end of a record
-line. A frame during which alignment is lost gets the incomplete, record and crc
-causes when alignment drops. A frame cut short by a new frame start before its
+line. A frame during which alignment is lost gets the incomplete, record and
+crc causes when alignment drops, and the timing cause as well if a timing
+failure was already seen. A frame cut short by a new frame start before its
 record line gets the timing, record and crc causes in the cycle of the new
 frame_start. A reset of the receiver domain alone restarts training and clears
-the counter history, and the frame in progress gets no verdict.
+the counter history, and the frame in progress gets no verdict. A link clock
+that stops during a frame therefore gives the frame the incomplete verdict if
+alignment drops before the PLL unlocks, and no verdict otherwise. A verdict
+whose crossing is still in flight at the unlock is lost as well (Control
+chapter, Resets).
+
+A frame whose line VA has DE low has no record line. It gets its verdict at
+the usual point, HA pixels into line VA, with the timing and record causes,
+and with the crc cause unless the picture's CRC-32 is zero, because the
+missing record reads as zero. The counter history is not changed, and the
+next frame is judged on its own.
 
 Faults and modes
 ----------------
@@ -329,8 +340,13 @@ The output rasters run from the local 25 MHz oscillator, 0.25% (cluster) and
 length of each vertical blanking in whole lines, so no line is ever shorter
 than HT. Output line 0 starts at the first blanking-line end that falls at least
 0.1 line after input line 0 started, which places it 0.1 to 1.3 lines behind the
-input. With the assumed tolerances the lag then stays below 3.25 lines over the
-picture, inside the four-line cap and the four-line store. Without input the
+input. This window is taken between the internal frame starts. At the pins,
+from the first DE beat of input line 0 at the receiver to the first DE beat of
+output line 0 at the transmitter, it is 0.119 to 1.314 lines on the cluster
+and 0.113 to 1.304 lines on the HUD, the fixed receiver and transmitter delays
+included (Output chapter, Delays to the pins). With the assumed tolerances the
+lag then stays below 3.25 lines over the picture, inside the four-line cap and
+the four-line store. Without input the
 output runs at its nominal vertical total. When the input returns, each
 blanking is stretched by at most 150 lines (cluster) or 100 lines (HUD), or
 trimmed to a minimum of 10 lines, whichever closes the phase error sooner. The
@@ -1093,7 +1109,7 @@ follows.
    a refusal cause. The start clears the results of the started banks, ends
    a running limp-home load and makes both panels' limp-home frames invalid.
 3. Poll BT_STATUS until each started bank shows done or aborted. Entry takes
-   up to one output frame and the march about 131 ms (Test time).
+   at most 20.12 ms and the march about 131 ms (Test time).
 4. A bank passed when it shows pass. Otherwise BT_A_ERRORS (BT_B_ERRORS)
    holds the error count and the element of the first failure, and
    BT_A_ADDR, BT_A_EXPECT and BT_A_READ give its address and its expected
@@ -1354,10 +1370,15 @@ words and a read burst of one. No other traffic uses the bank during a test.
 At the specification's 131.01 MHz the march takes 17,105,068 / 131.01 MHz
 = 130.56 ms on bank A and the same within 1 us on bank B, and at the
 generated 130.71 MHz it takes 130.86 ms. The banks have their own engines
-and buses, so a test of both banks takes the same time. Entry adds at most
-one output frame, 900 lines x 22.28 us = 20.1 ms on the cluster and
-600 x 33.46 us = 20.1 ms on the HUD, so a test ends within about 151 ms of
-its start. On the CI rasters (N = 1,024, N / K = 4) the march takes
+and buses, so a test of both banks takes the same time. Entry waits at most
+for the longest output frame of either panel, VT + VT/5 lines, which is
+900 x 22.28 us = 20.05 ms on the cluster and 600 x 33.46 us = 20.08 ms on
+the HUD, and then for the bank's queued work to retire. At most that is its
+three write FIFOs full at 1,024 words (8 cluster records of 256 clocks and
+3 HUD records of 336) and one fetch of each panel with a retry of every
+slice (2 x 500 + 2 x 331 clocks), 4,718 clocks or 36 us at 131 MHz. Entry
+thus takes at most 20.08 + 0.04 = 20.12 ms, and a test ends within about
+151 ms of its start. On the CI rasters (N = 1,024, N / K = 4) the march takes
 8,524 clocks on bank A and 8,490 on bank B, about 65 us.
 
 Entry and exit

@@ -173,9 +173,13 @@ contention. The other nine signals of bank B are strapped on the board.
      - low
      - ``sra_adv_ld_n``
      - strap, tied low
-   * - BWa#, BWb#
+   * - BWa#
      - low, one byte at a time in the board test
-     - ``sra_bw_n[1:0]``
+     - ``sra_bw_n[0]``, byte a (``sra_dq[7:0]``, ``sra_dqp[0]``)
+     - strap, tied low
+   * - BWb#
+     - low, one byte at a time in the board test
+     - ``sra_bw_n[1]``, byte b (``sra_dq[15:8]``, ``sra_dqp[1]``)
      - strap, tied low
    * - ZZ
      - low
@@ -186,8 +190,9 @@ contention. The other nine signals of bank B are strapped on the board.
      - ``sra_mode``
      - strap, tied low
 
-Every control but CE1# and WE# is held at its enabling level, because the
-bridge never bursts, never sleeps and always writes both bytes. The bank A
+Every control but CE1# and WE#, and on bank A BWa# and BWb#, is held at its
+enabling level, because the bridge never bursts, never sleeps and writes both
+bytes outside the board test. The bank A
 controls and the bank B CEN# come from registers in the I/O logic that have
 no reset, so they hold that level from the end of configuration. MODE only
 sets the burst order, which no access uses, and it is driven low so that its
