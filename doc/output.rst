@@ -52,15 +52,19 @@ Slot tags
 ~~~~~~~~~
 
 The write side keeps a tag for every slot: the picture line number, the input
-frame parity (which toggles at each frame start), a started flag and the count
-of beats written before the line's first beat. A line is complete when its last
+frame parity (which toggles at each frame start), a started flag and the
+slot's beat count at the line's first beat. Each slot counts the beats written
+into it, so a line that ends early keeps its count while the following lines
+are written to other slots. A line is complete when its last
 beat arrives with every beat of the line written in order since its first beat.
 Completion is not kept in the tag, because the codec learns of it from the
 announcement and the output from the beat count.
 
 After every first beat the tags and the current parity are sent to the output
 clock as one snapshot over a request and acknowledge handshake (sync_word). The
-beat count itself crosses in Gray code with one sync_bit per bit. The output
+four beat counts cross in Gray code with one sync_bit per bit. Each count is
+XB + 2 bits wide (12 on the cluster, 13 on the HUD), which holds a whole line
+and the few beats by which the count can lag the snapshot. The output
 side therefore knows, for the slot that it reads, which line of which frame the
 slot holds and how many of its beats have been written.
 
@@ -74,8 +78,8 @@ the following hold:
 - the snapshot is valid and no receiver reset has been seen since it arrived,
 - the slot of ``ls_rd_line`` holds line ``ls_rd_line`` with the current input
   frame parity, and the line is below ``V_ACTIVE``,
-- the beat ``ls_rd_x`` has been written (the synchronized beat count, less the
-  slot's base, exceeds ``ls_rd_x``),
+- the beat ``ls_rd_x`` has been written (the slot's synchronized beat count,
+  less its base, exceeds ``ls_rd_x``),
 - fewer than ``ls_rd_line`` + 4 output line times have passed since the last
   input frame start.
 
@@ -588,7 +592,7 @@ Clock crossings
    * - slot tags and parity
      - rx, out
      - sync_word, applied three clocks after delivery
-   * - beat count
+   * - beat count of each slot
      - rx, out
      - Gray code, sync_bit per bit
    * - frame start
@@ -596,18 +600,23 @@ Clock crossings
      - toggle through sync_bit, delayed two clocks
    * - rst_rx level
      - rx, out and codec
-     - sync_bit, reset value 1
+     - reset_sync, then sync_bit with reset value 1
    * - line announcement
      - rx, codec
      - sync_word, pulse delayed three clocks
    * - rst_codec level
      - codec, rx
-     - sync_bit, reset value 1
+     - reset_sync, then sync_bit with reset value 1
    * - sv_hold, in_aligned
      - ctrl and rx, out
      - sync_bit
 
-The Gray-coded beat count needs the skew between its bits, from the source
+A reset level is caught by a reset_sync before its sync_bit, because a
+receiver or codec reset shorter than a reading clock period would otherwise pass
+unseen while it clears the frame start toggle, the beat counts and the
+handshakes.
+
+The Gray-coded beat counts need the skew between their bits, from the source
 register to the first synchronizer flop, below one receiver clock period
 (21.4 ns on the cluster, 23.8 ns on the HUD). The held words of the two
 handshakes need a path delay below two clocks of the destination. These bounds
@@ -627,6 +636,7 @@ routes each module on its own with nextpnr-ecp5 (seed 1) against 46.8 MHz on
 the receiver and output clocks and 93.6 MHz on the codec clock. The ports have
 no pins in that run, so it needs --lpf-allow-unconstrained, and its maximum
 frequencies are an estimate only. Timing sign-off belongs to the full design.
+The figures are those of the tree with per-slot beat counts (runs/ls-slot-counts.md).
 
 .. list-table:: Synthesis and out-of-context estimate, per instance
    :header-rows: 1
@@ -638,29 +648,29 @@ frequencies are an estimate only. Timing sign-off belongs to the full design.
      - DP16KD
      - Maximum frequency, MHz
    * - line_store, cluster
-     - 295
-     - 50
-     - 588
+     - 355
+     - 48
+     - 698
      - 24
-     - rx 195, out 118, codec 597
+     - rx 171, out 97, codec 600
    * - line_store, HUD
-     - 304
-     - 50
-     - 588
+     - 384
+     - 49
+     - 730
      - 24
-     - rx 182, out 122, codec 583
+     - rx 181, out 112, codec 454
    * - out_panel, cluster
-     - 390
-     - 190
-     - 286
+     - 564
+     - 208
+     - 440
      - 0
-     - out 159
+     - out 149, ctrl 482
    * - out_panel, HUD
-     - 468
-     - 190
-     - 264
+     - 415
+     - 196
+     - 403
      - 0
-     - out 130
+     - out 155, ctrl 521
 
 Verification
 ------------

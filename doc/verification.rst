@@ -533,8 +533,9 @@ times are in microseconds after the sources start.
    * - crc_bad, record_bad panel frame; counter panel frame value; counters
        panel repeat k
      - Record faults and counter sequences
-   * - short_line panel frame line; drop_lines panel frame line count
-     - Timing faults
+   * - short_line panel frame line [beats]; drop_lines panel frame line count
+     - Timing faults; short_line cuts the given beats (one by default) from
+       the end of a picture line and leaves DE low for the rest of it
    * - clock_stop panel frame line beat us; video_stop panel frame line us
      - Clock or video stop, then a new frame at line 0
    * - icon n rows pattern; slot panel slot x y icon rgb enable [us];
@@ -591,6 +592,13 @@ times are in microseconds after the sources start.
    * - live_pass
      - Start-up, live video with drifting clocks, one telltale per panel
      - DR-01
+     - CI
+   * - live_short_line
+     - Short picture lines in live video at lines 0, VA/2 and VA-1, cut by
+       one beat and by half a line, on both panels: each such frame is shown
+       live with its missing beats from the decoded last good frame under the
+       telltales, enters hold and returns to live
+     -
      - CI
    * - crc_hold_return
      - CRC fault into hold on the decoded last good frame, return after five
@@ -802,10 +810,10 @@ CI and release runs
    * - Target
      - Content
    * - tb
-     - tb-selftest, then live_pass, crc_hold_return, clock_loss_mid,
+     - tb-selftest, then live_pass, live_short_line, crc_hold_return, clock_loss_mid,
        crc_hold_return_late, clock_loss_mid_late, rx_bit_order, rx_lane_swap,
        limp_ci, pattern_ci, signature_ci, board_test_ci and the two planted
-       fault catches (TB_CI_SCENARIOS, 13 scenarios in 12 files) on the CI
+       fault catches (TB_CI_SCENARIOS, 14 scenarios in 13 files) on the CI
        rasters, three at a time, each limited to 900 s, with the known misses
        of tests/known_misses.txt
    * - faults-ci

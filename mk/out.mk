@@ -1,6 +1,6 @@
 OUT_BUILD := $(BUILD)/out
 OUT_RTL   := rtl/out/line_store.v rtl/out/out_panel.v rtl/out/out_pattern.v rtl/out/out_signature.v \
-             rtl/common/sync_bit.v rtl/common/sync_word.v
+             rtl/common/sync_bit.v rtl/common/sync_word.v rtl/common/reset_sync.v
 OUT_VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 2 -MAKEFLAGS OPT_FAST=-O2 \
               -Irtl/common -Itb/out
 OUT_TB_VH  := tb/out/pattern_model.svh

@@ -5,7 +5,8 @@ TB_SOURCES  := $(wildcard tb/top/*.h tb/top/*.cpp tb/top/*.sv) $(TB_MODEL) $(TB_
 TB_INCDIRS  := $(addprefix +incdir+,$(RTL_DIRS))
 
 # scenarios of the ci run, and the rest for a release
-TB_CI_SCENARIOS   := $(TB_SCEN)/live_pass.txt $(TB_SCEN)/crc_hold_return.txt $(TB_SCEN)/clock_loss_mid.txt \
+TB_CI_SCENARIOS   := $(TB_SCEN)/live_pass.txt $(TB_SCEN)/live_short_line.txt $(TB_SCEN)/crc_hold_return.txt \
+                     $(TB_SCEN)/clock_loss_mid.txt \
                      $(TB_SCEN)/crc_hold_return_late.txt $(TB_SCEN)/clock_loss_mid_late.txt \
                      $(TB_SCEN)/rx_lane_faults.txt $(TB_SCEN)/limp_ci.txt \
                      $(TB_SCEN)/bringup_pattern_ci.txt $(TB_SCEN)/bringup_signature_ci.txt $(TB_SCEN)/bringup_test_ci.txt \

@@ -79,10 +79,11 @@ module line_store #(
 
     // slot tags
 
-    // each slot keeps the count of beats written before its first beat, and
-    // the count crosses in gray code, so the reader sees how far the writer
-    // has come in the line that it scans
-    localparam CW = 14;
+    // each slot counts the beats written into it and keeps the count at the
+    // first beat of its line. the counts cross in gray code, so the reader
+    // sees how far the writer has come in the line that it scans, and a line
+    // that ends early stops its own count whatever the lines after it do
+    localparam CW = XB + 2;
 
     reg            parity;
     reg [39:0]     tag_line;
@@ -90,8 +91,8 @@ module line_store #(
     reg [3:0]      tag_started;
     reg [4*CW-1:0] tag_base;
     reg [10:0]     beat_count;
-    reg [CW-1:0]   wr_count;
-    reg [CW-1:0]   wr_count_gray;
+    reg [4*CW-1:0] slot_count;
+    reg [4*CW-1:0] slot_count_gray;
     reg            snap_dirty;
     reg            announce;
     reg [10:0]     announce_data;
@@ -99,7 +100,11 @@ module line_store #(
     wire          first_beat = wr_en && wr_beat == 0;
     wire          parity_now = parity ^ (frame_start && wr_en);
     wire [1:0]    wr_slot    = pix_line[1:0];
-    wire [CW-1:0] count_next = wr_count + 1'b1;
+    wire [CW-1:0] count_here = wr_slot == 2'd0 ? slot_count[CW-1:0] :
+                               wr_slot == 2'd1 ? slot_count[2*CW-1:CW] :
+                               wr_slot == 2'd2 ? slot_count[3*CW-1:2*CW] : slot_count[4*CW-1:3*CW];
+    wire [CW-1:0] count_next = count_here + 1'b1;
+    wire [CW-1:0] count_gray_next = count_next ^ (count_next >> 1);
 
     wire [9:0] slot_line = wr_slot == 2'd0 ? tag_line[9:0] :
                            wr_slot == 2'd1 ? tag_line[19:10] :
@@ -119,25 +124,28 @@ module line_store #(
             tag_started   <= 4'd0;
             tag_base      <= {4*CW{1'b0}};
             beat_count    <= 11'd0;
-            wr_count      <= {CW{1'b0}};
-            wr_count_gray <= {CW{1'b0}};
+            slot_count      <= {4*CW{1'b0}};
+            slot_count_gray <= {4*CW{1'b0}};
             snap_dirty    <= 1'b1;
             announce      <= 1'b0;
             announce_data <= 11'd0;
         end else begin
             parity <= parity_now;
 
-            if (wr_en) begin
-                wr_count      <= count_next;
-                wr_count_gray <= count_next ^ (count_next >> 1);
-            end
+            if (wr_en)
+                case (wr_slot)
+                    2'd0: begin slot_count[CW-1:0]      <= count_next; slot_count_gray[CW-1:0]      <= count_gray_next; end
+                    2'd1: begin slot_count[2*CW-1:CW]   <= count_next; slot_count_gray[2*CW-1:CW]   <= count_gray_next; end
+                    2'd2: begin slot_count[3*CW-1:2*CW] <= count_next; slot_count_gray[3*CW-1:2*CW] <= count_gray_next; end
+                    2'd3: begin slot_count[4*CW-1:3*CW] <= count_next; slot_count_gray[4*CW-1:3*CW] <= count_gray_next; end
+                endcase
 
             if (first_beat) begin
                 case (wr_slot)
-                    2'd0: begin tag_line[9:0]   <= pix_line; tag_base[CW-1:0]      <= wr_count; end
-                    2'd1: begin tag_line[19:10] <= pix_line; tag_base[2*CW-1:CW]   <= wr_count; end
-                    2'd2: begin tag_line[29:20] <= pix_line; tag_base[3*CW-1:2*CW] <= wr_count; end
-                    2'd3: begin tag_line[39:30] <= pix_line; tag_base[4*CW-1:3*CW] <= wr_count; end
+                    2'd0: begin tag_line[9:0]   <= pix_line; tag_base[CW-1:0]      <= count_here; end
+                    2'd1: begin tag_line[19:10] <= pix_line; tag_base[2*CW-1:CW]   <= count_here; end
+                    2'd2: begin tag_line[29:20] <= pix_line; tag_base[3*CW-1:2*CW] <= count_here; end
+                    2'd3: begin tag_line[39:30] <= pix_line; tag_base[4*CW-1:3*CW] <= count_here; end
                 endcase
                 tag_parity[wr_slot]  <= parity_now;
                 tag_started[wr_slot] <= 1'b1;
@@ -179,12 +187,18 @@ module line_store #(
         .dst_data  (snap_dst)
     );
 
+    // the receiver reset is caught by a reset_sync first, because one shorter
+    // than an output clock would slip past a plain synchronizer while its
+    // toggles and counts are cleared
+    wire rx_reset_caught_out;
     wire rx_reset_out;
+
+    reset_sync u_rx_reset_catch_out (.clk(clk_out), .rst_in(rst_rx), .rst_out(rx_reset_caught_out));
 
     sync_bit #(.RESET_VALUE(1'b1)) u_rx_reset_out (
         .clk (clk_out),
         .rst (rst_out),
-        .d   (rst_rx),
+        .d   (rx_reset_caught_out),
         .q   (rx_reset_out)
     );
 
@@ -216,28 +230,19 @@ module line_store #(
             end
         end
 
-    wire [CW-1:0] count_gray_out;
+    wire [4*CW-1:0] count_gray_out;
 
     genvar i;
     generate
-        for (i = 0; i < CW; i = i + 1) begin : g_count
+        for (i = 0; i < 4 * CW; i = i + 1) begin : g_count
             sync_bit u_sync (
                 .clk (clk_out),
                 .rst (rst_out),
-                .d   (wr_count_gray[i]),
+                .d   (slot_count_gray[i]),
                 .q   (count_gray_out[i])
             );
         end
     endgenerate
-
-    reg [CW-1:0] count_out;
-    integer b;
-
-    always @(*) begin
-        count_out[CW-1] = count_gray_out[CW-1];
-        for (b = CW - 2; b >= 0; b = b - 1)
-            count_out[b] = count_out[b+1] ^ count_gray_out[b];
-    end
 
     // frame start to the output clock
 
@@ -313,6 +318,19 @@ module line_store #(
                                 rd_slot == 2'd1 ? mirror_bases[2*CW-1:CW] :
                                 rd_slot == 2'd2 ? mirror_bases[3*CW-1:2*CW] : mirror_bases[4*CW-1:3*CW];
 
+    wire [CW-1:0] slot_gray = rd_slot == 2'd0 ? count_gray_out[CW-1:0] :
+                              rd_slot == 2'd1 ? count_gray_out[2*CW-1:CW] :
+                              rd_slot == 2'd2 ? count_gray_out[3*CW-1:2*CW] : count_gray_out[4*CW-1:3*CW];
+
+    reg [CW-1:0] count_out;
+    integer b;
+
+    always @(*) begin
+        count_out[CW-1] = slot_gray[CW-1];
+        for (b = CW - 2; b >= 0; b = b - 1)
+            count_out[b] = count_out[b+1] ^ slot_gray[b];
+    end
+
     // beats of the slot's line written so far, negative until the count
     // catches up with the snapshot
     wire signed [CW-1:0] written = count_out - mirror_base;
@@ -331,16 +349,19 @@ module line_store #(
                           mirror_tagpar == mirror_parity &&
                           ls_rd_line < V_ACTIVE &&
                           age_lines < fresh_limit &&
-                          written > $signed({{(CW-11){1'b0}}, rd_beat});
+                          $signed({{(14-CW){written[CW-1]}}, written}) > $signed({3'b000, rd_beat});
 
     // line announcements to the codec clock
 
+    wire codec_reset_caught_rx;
     wire codec_reset_rx;
+
+    reset_sync u_codec_reset_catch_rx (.clk(clk_rx), .rst_in(rst_codec), .rst_out(codec_reset_caught_rx));
 
     sync_bit #(.RESET_VALUE(1'b1)) u_codec_reset_rx (
         .clk (clk_rx),
         .rst (rst_rx),
-        .d   (rst_codec),
+        .d   (codec_reset_caught_rx),
         .q   (codec_reset_rx)
     );
 
@@ -370,12 +391,15 @@ module line_store #(
     );
 
     // masked against a receiver reset in the same way as the snapshot
+    wire rx_reset_caught_codec;
     wire rx_reset_codec;
+
+    reset_sync u_rx_reset_catch_codec (.clk(clk_codec), .rst_in(rst_rx), .rst_out(rx_reset_caught_codec));
 
     sync_bit #(.RESET_VALUE(1'b1)) u_rx_reset_codec (
         .clk (clk_codec),
         .rst (rst_codec),
-        .d   (rst_rx),
+        .d   (rx_reset_caught_codec),
         .q   (rx_reset_codec)
     );
 

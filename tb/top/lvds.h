@@ -104,7 +104,7 @@ struct FrameControl {
     bool record_bad = false;
     bool has_counter = false;
     uint32_t counter = 0;
-    int short_line = -1;
+    std::map<int, int> short_lines;  // picture line, beats cut from its end
     int drop_line = -1, drop_count = 0;
 };
 
@@ -130,7 +130,7 @@ struct SentFrame {
     bool after_restart = false;
     int lines_sent = 0;      // picture lines delivered whole, in order from line 0
     std::vector<char> delivered;  // per picture line, sent whole
-    int short_line = -1;
+    std::map<int, int> short_lines;
 };
 
 class PanelSource {
@@ -334,7 +334,7 @@ private:
         wire_picture_ = f.picture;
         f.after_restart = restart;
         f.delivered.assign(size_t(raster_.va), 0);
-        f.short_line = ctl_.short_line;
+        f.short_lines = ctl_.short_lines;
         f.crc_ok = !ctl_.crc_bad;
         f.record_valid = !ctl_.record_bad;
         uint32_t crc = picture_crc32(f.picture);
@@ -409,9 +409,8 @@ private:
         int bt = r.beats_total();
         SentFrame& f = sent.back();
         bool dropped = ctl_.drop_line >= 0 && line_ >= ctl_.drop_line && line_ < ctl_.drop_line + ctl_.drop_count;
-        int width = r.beats();
-        if (line_ == ctl_.short_line)
-            width -= 1;
+        auto cut = ctl_.short_lines.find(line_);
+        int width = r.beats() - (cut == ctl_.short_lines.end() ? 0 : cut->second);
         for (int k = 0; k < links_; k++) {
             int x = beat_ * r.ppc + k;
             Beat b;
@@ -438,7 +437,7 @@ private:
         if (beat_ == bt) {
             beat_ = 0;
             if (!video_stopped_) {
-                if (line_ < r.va && !dropped && line_ != ctl_.short_line) {
+                if (line_ < r.va && !dropped && !ctl_.short_lines.count(line_)) {
                     f.delivered[size_t(line_)] = 1;
                     if (f.lines_sent == line_)
                         f.lines_sent = line_ + 1;
@@ -446,7 +445,7 @@ private:
                 if (line_ == r.va) {
                     f.record_end = Time(bit_time_ + 7 * bit_ps_);
                     f.picture_whole = f.lines_sent == r.va;
-                    f.timing_ok = f.picture_whole && ctl_.drop_line < 0 && ctl_.short_line < 0;
+                    f.timing_ok = f.picture_whole && ctl_.drop_line < 0 && ctl_.short_lines.empty();
                 }
             }
             line_++;

@@ -581,7 +581,7 @@ public:
             return std::string(" (equal to the latest overlay, an earlier one was expected)");
         };
         int best_mismatch = 1 << 30;
-        std::string best_detail;
+        std::string best_detail, best_short;
         char mode = '?';
         int shown_frame = -3;
         bool concealed_match = false;
@@ -589,12 +589,14 @@ public:
         // every candidate is matched, so that the prediction keeps only the
         // branches whose last good frame the output agrees with
         std::set<int> matched;
-        int saved[4];
+        int saved[5] = {};
         auto save_counts = [&] {
             saved[0] = truncated_lines, saved[1] = borderline_lines, saved[2] = spliced_lines, saved[3] = blanked_lines;
+            saved[4] = short_spliced;
         };
         auto restore_counts = [&] {
             truncated_lines = saved[0], borderline_lines = saved[1], spliced_lines = saved[2], blanked_lines = saved[3];
+            short_spliced = saved[4];
         };
 
         // a pattern taken at the boundary before the frame replaces the picture in every line
@@ -643,7 +645,7 @@ public:
                 size_t state_min = 0;
                 int bad = 0, first_bad = -1, live_lines = 0, decoded_lines = 0;
                 bool unsure = false;
-                std::string first_detail;
+                std::string first_detail, short_detail;
                 for (int y = 0; y < r.va; y++) {
                     bool delivered = live->delivered[size_t(y)] != 0 && !cut_off(*live, y);
                     const uint32_t* decoded_video = h.picture ? &h.picture->pixels[size_t(y) * r.ha] : black.data();
@@ -668,12 +670,18 @@ public:
                         spliced_lines++;
                         unsure = true;
                     }
-                    // a line one beat short may be shown live except for its missing beat
-                    if (!ok && y == live->short_line &&
-                        spliced_matches(&live->picture.pixels[size_t(y) * r.ha], nullptr, y, *states[state_min], icons, out)) {
+                    // a short line is shown live up to a beat that was sent at the latest, and
+                    // from the decoded line after it
+                    auto cut = live->short_lines.find(y);
+                    if (!ok && cut != live->short_lines.end() &&
+                        spliced_matches(&live->picture.pixels[size_t(y) * r.ha], decoded_video, y, *states[state_min],
+                                        icons, out, (r.beats() - cut->second) * r.ppc)) {
                         ok = true;
                         unsure = true;
-                    }
+                        short_spliced++;
+                    } else if (!ok && cut != live->short_lines.end())
+                        short_detail += short_line_detail(*live, decoded_video, y, cut->second, *states[state_min], icons,
+                                                          out, h.name);
                     if (ok && delivered)
                         live_lines++;
                     if (ok && !delivered)
@@ -695,6 +703,7 @@ public:
                 if (bad == 0 && live_lines > 0) {
                     mode = 'L';
                     shown_frame = live->index;
+                    short_live_frames += !live->short_lines.empty();
                     matched.insert(h.frame);
                     live_decoded = decoded_lines;
                     live_unsure = unsure;
@@ -704,6 +713,7 @@ public:
                     best_mismatch = bad;
                     best_detail = fmt("live from input frame %d (%d lines) over %s: %d lines differ, first line %d%s",
                                       live->index, live->lines_sent, h.name.c_str(), bad, first_bad, first_detail.c_str());
+                    best_short = short_detail;
                 }
             }
         }
@@ -772,6 +782,7 @@ public:
             fail_.fail(fmt("%s output frame %d at %.1f us matches no expected picture (live %d, candidates%s); closest %s",
                            panel_name(panel_), out.index, out.start / 1e6, live ? live->index : -1, names.c_str(),
                            best_detail.c_str()));
+            std::printf("%s", best_short.c_str());
             dump_first_difference(out, live, holds);
         }
         if (mode == 'L') {
@@ -835,6 +846,7 @@ public:
     }
 
     int spliced_lines = 0, blanked_lines = 0, borderline_lines = 0;
+    int short_live_frames = 0, short_spliced = 0;  // live frames with a short line, and its lines matched spliced
 
     // output frames must keep coming, at most one longest frame apart
     void check_running(Time open_start, Time end) {
@@ -996,24 +1008,64 @@ private:
         return false;
     }
 
+    // live for whole beats up to at most sent pixels, the decoded line from there on
     bool spliced_matches(const uint32_t* live, const uint32_t* decoded, int y, const SlotTable& slots,
-                         const IconStore& icons, const OutFrame& out) const {
+                         const IconStore& icons, const OutFrame& out, int sent = -1) const {
         const Raster& r = raster_;
         std::vector<uint32_t> a(live, live + r.ha);
         overlay_line(slots, icons, y, r.ha, r.va, a.data());
         const uint32_t* seen = &out.picture.pixels[size_t(y) * r.ha];
         int x = 0;
-        while (x < r.ha && seen[x] == a[size_t(x)])
+        int limit = sent < 0 ? r.ha : sent;
+        while (x < limit && seen[x] == a[size_t(x)])
             x++;
         x -= x % r.ppc;
-        if (!decoded)
-            return x >= r.ha - r.ppc;  // only the last beat may differ
         std::vector<uint32_t> b(decoded, decoded + r.ha);
         overlay_line(slots, icons, y, r.ha, r.va, b.data());
         for (; x < r.ha; x++)
             if (seen[x] != b[size_t(x)])
                 return false;
         return true;
+    }
+
+    // where a short line that fits no splice leaves the input, and where the rest came from
+    std::string short_line_detail(const SentFrame& live, const uint32_t* decoded, int y, int cut, const SlotTable& slots,
+                                  const IconStore& icons, const OutFrame& out, const std::string& decoded_name) const {
+        const Raster& r = raster_;
+        const uint32_t* seen = &out.picture.pixels[size_t(y) * r.ha];
+        auto drawn = [&](const Picture& p, int line) {
+            std::vector<uint32_t> v(&p.pixels[size_t(line) * r.ha], &p.pixels[size_t(line + 1) * r.ha]);
+            overlay_line(slots, icons, y, r.ha, r.va, v.data());
+            return v;
+        };
+        auto input = drawn(live.picture, y);
+        std::vector<uint32_t> expect(decoded, decoded + r.ha);
+        overlay_line(slots, icons, y, r.ha, r.va, expect.data());
+        int sent = (r.beats() - cut) * r.ppc;
+        int x = 0;
+        while (x < sent && seen[x] == input[size_t(x)])
+            x++;
+        x -= x % r.ppc;
+        int first = x, wrong = 0;
+        while (first < r.ha && seen[first] == expect[size_t(first)])
+            first++;
+        for (int k = first; k < r.ha; k++)
+            wrong += seen[k] != expect[size_t(k)];
+        if (first >= r.ha)
+            return "";
+
+        // an input line of this frame or the one before that the output shows from there on
+        std::string from;
+        for (int f = live.index; f >= std::max(0, live.index - 1) && from.empty(); f--)
+            for (int l = 0; l < r.va && from.empty(); l++) {
+                auto other = drawn(source_.sent[size_t(f)].picture, l);
+                if (std::equal(seen + first, seen + r.ha, other.begin() + first))
+                    from = fmt(", equal there to input frame %d line %d", f, l);
+            }
+        return fmt("    short line %d, %d beats cut: input to beat %d of %d sent, then %d of %d pixels differ from %s from "
+                   "x %d (output %06x, expected %06x)%s\n",
+                   y, cut, x / r.ppc, sent / r.ppc, wrong, r.ha - x, decoded_name.c_str(), first, seen[first],
+                   expect[size_t(first)], from.c_str());
     }
 
     bool in_cut(Time from, Time to) const {
@@ -1289,9 +1341,12 @@ public:
 
     const SentFrame* live_candidate(Time start) {
         const SentFrame* best = nullptr;
-        for (auto& f : source_.sent)
-            if (f.lines_sent > 0 && f.start <= start + 100 * NS)
+        for (auto& f : source_.sent) {
+            // a frame whose line 0 arrives short has begun all the same
+            bool begun = f.lines_sent > 0 || (f.short_lines.count(0) && f.start > 0);
+            if (begun && f.start <= start + 100 * NS)
                 best = &f;
+        }
         if (best && start - best->start > Time(max_latency_lines * raster_.line_period_ps() + raster_.line_period_ps()))
             return nullptr;
         return best;

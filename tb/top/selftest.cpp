@@ -808,6 +808,68 @@ std::string store_test() {
     return "";
 }
 
+// a live frame whose line y arrived beats short, shown from the input for its first
+// live_beats beats and after them from the decoded last good frame, or from the line
+// store slot that line y - 4 left there
+bool short_line_accepted(int y, int beats, int live_beats, bool stale, std::string& why) {
+    StoreCase c(~0u);
+    const Raster& r = c.r;
+    for (int k = 0; k < 7; k++) {
+        c.add().picture = make_picture(r, uint32_t(2 * k + 1));
+        if (k < 6)
+            c.commit(k, k % 2);
+    }
+    SentFrame& f = c.source.sent[6];
+    f.short_lines[y] = beats;
+    f.delivered[size_t(y)] = 0;
+    f.lines_sent = y;
+    f.picture_whole = f.timing_ok = false;
+
+    OutFrame out;
+    out.index = 1;
+    out.start = c.at(6, 1.5);
+    for (int l = 0; l < r.va; l++)
+        out.line_start.push_back(c.at(6, 1.5 + l));
+    out.picture = f.picture;
+    const Picture& previous = c.source.sent[5].picture;
+    const Picture& tail = !stale ? *c.board.decoded(5, false) : y >= 4 ? f.picture : previous;
+    int from = !stale ? y : y >= 4 ? y - 4 : r.va - 4 + y;
+    for (int x = live_beats * r.ppc; x < r.ha; x++)
+        out.picture.at(x, y) = tail.at(x, from);
+
+    c.board.check(out);
+    why = c.failures.count ? c.failures.first : "mode " + c.board.mode_string();
+    return c.failures.count == 0 && c.board.mode_string() == "L";
+}
+
+std::string short_line_checks() {
+    struct Case {
+        const char* what;
+        int line, beats, live_beats;
+        bool stale, accepted;
+    };
+    const Case cases[] = {
+        {"one beat short, its beat decoded", 13, 1, 63, false, true},
+        {"one beat short, its beat from the stale slot", 13, 1, 63, true, false},
+        {"half a line short, decoded from the cut", 31, 32, 32, false, true},
+        {"half a line short, decoded from before the cut", 31, 32, 20, false, true},
+        {"half a line short, the missing half from the stale slot", 31, 32, 32, true, false},
+        {"half a line short, one beat shown live past the cut", 31, 32, 33, false, false},
+        {"line 0 one beat short, its beat decoded", 0, 1, 63, false, true},
+        {"line 0 one beat short, its beat from the stale slot", 0, 1, 63, true, false},
+        {"five beats short, the whole line decoded", 7, 5, 0, false, true},
+    };
+    for (auto& k : cases) {
+        std::string why;
+        bool accepted = short_line_accepted(k.line, k.beats, k.live_beats, k.stale, why);
+        if (accepted != k.accepted)
+            return fmt("line %d %s: %s (%s)", k.line, k.what, accepted ? "accepted" : "rejected", why.c_str());
+        if (!accepted && why.find("matches no expected picture") == std::string::npos)
+            return fmt("line %d %s: rejected for another reason (%s)", k.line, k.what, why.c_str());
+    }
+    return "";
+}
+
 // the testbench's pattern against the model's, every selection on every raster
 std::string pattern_checks(bool spoil) {
     for (int variant : {0, 1, 2})
@@ -1069,6 +1131,7 @@ int main(int argc, char** argv) {
     run("store prediction limp-home", store_limp);
     run("limp-home stream format", [&] { return limp_stream_checks(spoil); });
     run("store prediction board test", store_test);
+    run("short line shown live", short_line_checks);
     run("test pattern against the model", [&] { return pattern_checks(spoil); });
     run("board test march and sram faults", [&] { return march_checks(spoil); });
     run("stored buffer map", [&] { return buffer_map_checks(spoil); });

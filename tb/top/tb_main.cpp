@@ -643,8 +643,14 @@ private:
                         f.counter = uint32_t(to_long(a[2]));
                     }
                 } else if (k == "short_line") {
-                    for (int p : ps)
-                        source_[p]->control(int(to_long(a[1]))).short_line = int(to_long(a[2]));
+                    int beats = a.size() > 3 ? int(to_long(a[3])) : 1;
+                    for (int p : ps) {
+                        int line = int(to_long(a[2]));
+                        if (line < 0 || line >= raster_[p].va || beats < 1 || beats >= raster_[p].beats())
+                            return setup_error(fmt("line %d: short_line takes a picture line of %s and 1 to %d beats",
+                                                   c.line, panel_name(p), raster_[p].beats() - 1));
+                        source_[p]->control(int(to_long(a[1]))).short_lines[line] = beats;
+                    }
                 } else if (k == "drop_lines") {
                     for (int p : ps) {
                         auto& f = source_[p]->control(int(to_long(a[1])));
@@ -2568,6 +2574,8 @@ private:
                     count = sb.concealed_frames;
                 else if (what == "checked")
                     count = sb.frames_checked;
+                else if (what == "short_live")
+                    count = sb.short_live_frames;
                 else if (what == "return") {
                     // live, then hold, then live again
                     auto l1 = modes.find('L');
@@ -2653,6 +2661,9 @@ private:
                         commits_[p].size());
             std::printf("  %s modes %s, %d lines fell back to decoded mid-line, %d black lines at a store reset\n",
                         panel_name(p), sb.mode_string().c_str(), sb.spliced_lines, sb.blanked_lines);
+            if (sb.short_live_frames)
+                std::printf("  %s %d live frames with short lines, %d short lines spliced onto the decoded line\n",
+                            panel_name(p), sb.short_live_frames, sb.short_spliced);
             if (sb.limp_frames) {
                 // runs of the picture shown in hold, from the first output frame of each run
                 std::string runs;
