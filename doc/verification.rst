@@ -594,10 +594,11 @@ times are in microseconds after the sources start.
      - DR-01
      - CI
    * - live_short_line
-     - Short picture lines in live video at lines 0, VA/2 and VA-1, cut by
-       one beat and by half a line, on both panels: each such frame is shown
-       live with its missing beats from the decoded last good frame under the
-       telltales, enters hold and returns to live
+     - Short picture lines in live video at lines 0, 15 or 16 and VA-1, cut
+       by one beat and by half a line, two in a frame, three frames a panel:
+       each such frame is shown live (require short_live) with its missing
+       beats from the decoded last good frame under the telltales, enters
+       hold and returns to live
      -
      - CI
    * - crc_hold_return

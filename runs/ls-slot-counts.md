@@ -28,10 +28,12 @@ panel, each shown live while a last good frame is held.
 
 | Run | Tree | Result |
 |---|---|---|
-| live_short_line | RTL of 6880591 (before) | fail, 9 errors: each of the six short frames matches no expected picture, short_live seen 0 times on either panel, the HUD never returns |
+| live_short_line | RTL before the change | fail, 9 errors: six short frames match no expected picture, their missing beats equal to input line y-4 of the same frame (line VA-4 of the previous frame for line 0); short_live seen 0 times on either panel, the HUD never returns. Line VA-1 and one half-line cut passed, as the old count reached them before the next line did |
 | live_short_line | this change | pass |
 | tb-selftest case "short line shown live" | this change | pass; its stale-beat copy is rejected |
-| make tb (14 scenarios) | this change | in the release run of this tree |
+| make tb (14 scenarios) | this change, working checkout | 14 passed; live_short_line 357 s beside other runs, about 1.7 times live_pass |
+| frame_faults (release list) | RTL before | short_line fails: cluster line 7 and HUD line 30 show input line y-4 in their missing beat |
+| frame_faults | this change | 4 of 4 pass |
 | unit-out | this change | 47 passed |
 
 ## Size and out-of-context timing
