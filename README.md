@@ -68,6 +68,31 @@ Runs outside CI:
 Figures below name their run record in runs/ and the tree that made them. The
 README was last brought up to date at the commit that changes it.
 
+### Mends after the release 1.2 build (this tree)
+
+Two defects found after 893bafc are mended in this tree, and the layout was
+placed and routed again on the mended RTL (b9eb2bf):
+
+- A picture line that arrived short was shown live with the old content of
+  its line store slot (line y-4) in the beats it never sent. Each slot now
+  counts its own beats (Output chapter, Slot tags), so those beats come from
+  the decoded line, or black, as the Control interface chapter's Concurrent
+  requests require (runs/ls-slot-counts.md).
+- pulse_cross counted one phantom event after a source reset shorter than
+  about three destination clocks (rst_sram or an output reset from a short
+  PLL lock drop). Its receiving side is now reset with the source reset
+  (Control chapter, Crossings).
+
+| Check | Result |
+|---|---|
+| short line in live video (CI scenario live_short_line) | fails on the RTL before the mend (each of the six short frames matches no expected picture) and passes after it, with the missing beats from the decoded last good frame under the telltales |
+| pulse_cross alone (make unit-pulse-cross, in CI) | 1,512 passed: six clock pairs, three phases, source resets of one to four destination clocks and of 30 to 200 ns, an event in the first cycle after a source reset, destination and joint resets; the cell before the mend fails 252 source reset cases with one added event each |
+| unit tests on the mended RTL | unit-out 47 passed, unit-ctrl 391 passed, unit-common 8 passed (working checkout, before b9eb2bf was committed, same RTL) |
+| four seeds of place and route on b9eb2bf (runs/pnr-b9eb2bf.md) | seeds 1, 3 and 4 meet every clock and hold: clk_sram 150.29, 141.92 and 133.53 MHz against 131.01 (least margin 1.9%, seed 4, the Gray-to-binary chain behind a HUD write FIFO's pointer synchronizer), clk_codec 102.51, 102.52 and 99.95 against 93.61; every crossing bound (1,386 crossing cells), edge clock and update pack checks pass; seed 2 see the record |
+| device fill (b9eb2bf) | 74,596 TRELLIS_COMB of 83,640 (89.2%) against the ceiling of 75,276 (90%) |
+| line store size and out-of-context timing | 355 and 384 LUT4 (cluster, HUD) in make synth-out; clk_out 96.77 and 111.84 MHz against 46.8 in make pnr-out |
+| release run of b9eb2bf | runs/release-b9eb2bf.md |
+
 ### Release 1.2 (built, not yet released)
 
 Release 1.2 adds the bring-up and production test functions (Specification
@@ -634,7 +659,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     but the release list has not run whole on one tree that holds them. At
     89.1% of the LUT4s the device routes harder: seed 2 did not converge in
     the run of runs/pnr-bringup.md and had not ended after 3 h 50 min in the
-    release run, where every seed of release 1.1 routed.
+    release run, where every seed of release 1.1 routed. The next release
+    run, of 0464cae, was ended by a machine stop about 3 h 35 min in
+    (runs/release-1.2-0464cae.md): mem-bt-full and full_raster passed in it,
+    seed 2 stopped at the router's new time limit, and full_rates, three
+    full-raster scenarios, coverage and most of make faults had not ended.
+    The tree has since changed its RTL (Mends after the release 1.2 build),
+    and the release run of that RTL is runs/release-b9eb2bf.md.
 35. make ooc-mem misses its 175 MHz on clk_sram with the board test engine:
     the last run reached 175.47, 167.81, 163.80 and 172.32 MHz on seeds 1 to
     4 (release 1.1: 178.09 to 183.25). Three changes were made against it
@@ -652,7 +683,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     unchanged tree gave 139.65 to 175.96 MHz in the same side run). On the
     device the committed seed and two others meet clk_sram (known issue 34
     and the Release 1.2 table).
-36. make mem-bt-full failed in the release run of 431d609: its reference
+36. make mem-bt-full passed inside the release run of 0464cae (32 checks,
+    1,304 to 1,444 s a case). It failed in the release run of 431d609: its reference
     march looped on a 21-bit address variable (`a < 2^21`), which is also
     why the Icarus runs never ended. With the fix (27d2d94) and the bench
     built by Verilator, the four full-bank cases passed in a side run
@@ -680,9 +712,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     covered the end of cluster buffer 1. Each run's count of flagged writes
     is a whole multiple of that 77,760-word overlap, and all their other
     checks passed. 0346d0a corrects the map and a selftest case checks it
-    at both raster sizes; the full-size runs (two to four hours each) have
-    not run again with it, so no full-size run shows the check passing.
-    full_raster_crc had not ended when the release record was written.
+    at both raster sizes. In the release run of 0464cae full_raster passed
+    with it; full_raster_clock, full_raster_limp, full_raster_crc and
+    full_rates had not ended when that run was stopped.
 39. Planted-fault rows 12 and 13, drawn from the release 1.2 logic, are not
     caught. Row 12 (the SRAM unit's last-sent status word reset to 1) cannot
     be seen: after a reset the first status word is sent either way. Row 13
@@ -690,5 +722,19 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     1) cannot be seen either: the result registers read zero until a bank's
     first report after a start (the shown flag of bringup_regs), and that
     report loads the element. Both are equivalent changes by this reading of
-    the RTL, not by a proof; the draw took reset values that no read reaches,
-    and rows drawn again from observable lines would test the new logic.
+    the RTL, not by a proof; the draw took reset values that no read reaches.
+    Rows 14 (board test engine) and 15 (pattern generator) were drawn again
+    from lines outside reset branches and were caught by their first checks
+    (unit-mem, unit-out) in a side run; the whole table has not ended in a
+    release run since.
+40. A weakness found by reading the framer, not by a test: if alignment
+    drops inside line VA after the record bytes but before the verdict beat,
+    the received record is not cleared, and a later frame whose line VA has
+    DE low would be judged with that stale record. Its counter and CRC-32
+    would then have to match the new frame for a wrong good verdict. Not
+    mended or tested.
+41. A destination reset alone of a sync_word handshake can deliver the word
+    of a request still held by its source a second time (a line
+    announcement after a short codec reset, a verdict after a control
+    reset). Found by reading; its effect on the codec and the supervisor
+    was not examined.

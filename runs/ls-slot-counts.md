@@ -28,7 +28,7 @@ panel, each shown live while a last good frame is held.
 
 | Run | Tree | Result |
 |---|---|---|
-| live_short_line | RTL before the change | fail, 9 errors: six short frames match no expected picture, their missing beats equal to input line y-4 of the same frame (line VA-4 of the previous frame for line 0); short_live seen 0 times on either panel, the HUD never returns. Line VA-1 and one half-line cut passed, as the old count reached them before the next line did |
+| live_short_line | RTL before the change | fail, 9 errors: six short frames match no expected picture, their missing beats equal to input line y-4 of the same frame (line VA-4 of the previous frame for line 0); short_live seen 0 times on either panel, the HUD never returns. Line VA-1 passed, because no picture line follows it to advance the old count, and so did the HUD's half-line cut of line 15 |
 | live_short_line | this change | pass |
 | tb-selftest case "short line shown live" | this change | pass; its stale-beat copy is rejected |
 | make tb (14 scenarios) | this change, working checkout | 14 passed; live_short_line 357 s beside other runs, about 1.7 times live_pass |
