@@ -83,6 +83,10 @@ placed and routed again on the mended RTL (b9eb2bf):
   PLL lock drop). Its receiving side is now reset with the source reset
   (Control chapter, Crossings).
 
+The new layout is placed and routed whole from the synthesized netlist by
+make pnr-seeds; no earlier layout was patched, and the tree holds no ECO or
+routing patch scripts.
+
 | Check | Result |
 |---|---|
 | short line in live video (CI scenario live_short_line) | fails on the RTL before the mend (each of the six short frames matches no expected picture) and passes after it, with the missing beats from the decoded last good frame under the telltales |
