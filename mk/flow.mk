@@ -73,23 +73,18 @@ PACK_FLAGS_GOLDEN  = --compress --freq $(PACK_FREQ) --spimode $(PACK_SPIMODE) \
                      --bootaddr $$(($(PACK_BOOTADDR))) --usercode $$(($(GOLDEN_USERCODE)))
 PACK_CHECK_GOLDEN  = python3 scripts/pack_check.py --mode golden --bootaddr $(PACK_BOOTADDR) $(PACK_COMMON)
 
-# ci pack step: ci packs a bitstream from a full place and route. timing is the
-# release check, so a clock miss does not stop this step, but an unfinished or
-# incomplete routing does. the placement and routing here are not timing driven,
-# which took 548 s against 1,038 s for the same netlist side by side
+# ci pack step: ci places and routes the committed seed with the release
+# settings of flow/pnr.sh (timing driven, one thread), so the bitstream that ci
+# packs is the release layout of that seed, and every clock, hold, crossing and
+# edge clock is checked on it. a router that does not converge ends as a
+# failure after PNR_TIMEOUT seconds, inside the ci limit
 pack: $(FLOW)/bridge.json pincheck
 	test -n "$(RELEASE_USERCODE)"
 	mkdir -p $(FLOW)/pack
-	rm -f $(FLOW)/pack/bridge.config $(FLOW)/pack/bridge.bit $(FLOW)/pack/routed.json $(FLOW)/pack/plain.bit \
-	    $(FLOW)/pack/golden.bit $(FLOW)/pack/previous.bit
-	-$(NEXTPNR) --85k --package CABGA381 --speed 8 --json $(FLOW)/bridge.json \
-	    --lpf constraints/bridge.lpf --placer static --router router2 --seed $(FLOW_SEED) --threads 2 --no-tmdriv \
-	    --write $(FLOW)/pack/routed.json --textcfg $(FLOW)/pack/bridge.config \
-	    --log $(FLOW)/pack/pnr.log > /dev/null 2>&1
-	python3 scripts/timing_check.py $(FLOW)/pack/pnr.log --routing-only --routed $(FLOW)/pack/routed.json
-	python3 scripts/edge_clocks.py $(FLOW)/pack/routed.json
-	$(ECPPACK) $(PACK_FLAGS) $(FLOW)/pack/bridge.config --bit $(FLOW)/pack/bridge.bit
-	$(PACK_CHECK) $(FLOW)/pack/bridge.bit
+	rm -f $(FLOW)/pack/plain.bit $(FLOW)/pack/golden.bit $(FLOW)/pack/previous.bit
+	FLOW_THREADS=1 PNR_TIMEOUT=7200 NEXTPNR=$(NEXTPNR) ECPPACK=$(ECPPACK) PACK_FLAGS="$(PACK_FLAGS)" \
+	    PACK_CHECK="$(PACK_CHECK)" sh flow/pnr.sh $(FLOW)/bridge.json $(FLOW_SEED) $(FLOW)/pack
+	cat $(FLOW)/pack/timing.md
 	$(MAKE) --no-print-directory pack-check-plain pack-check-golden pack-check-previous
 
 # the same configuration packed without the update settings must fail the check
