@@ -33,4 +33,11 @@ limit is a decoder's n_sum carry into its avail flag (2.74 ns of routing).
 
 Pictures: runs/pnr-b9eb2bf-seed1.png, -seed3.png and -seed4.png.
 
-Seed 2 was still in the router at 21:20 (iteration 98, 10,026 overused wires and growing, as at 893bafc); its result is added when it ends.
+Seed 2 did not end: nextpnr stopped at the 7,200 s limit of flow/pnr.sh in
+router iteration 99 with 10,495 overused wires, still growing (as at
+893bafc), and counts as not met. The release run of b9eb2bf
+(runs/release-b9eb2bf.md) gave the same for this seed (iteration 92 and
+6,227 overused wires at its limit, under more load) and the same figures
+for seeds 1, 3 and 4, whose pictures there are byte-identical to these. The
+placement picture of seed 2, from that run's placement-only run of the same
+seed, is runs/pnr-b9eb2bf-seed2-placed.png.
