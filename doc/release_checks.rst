@@ -418,16 +418,17 @@ of make unit-size on a release 1.1 tree is recorded in runs/.
 Update and golden images
 ------------------------
 
-This tree packs the update image of release 1.1 (Top level chapter,
+This tree packs the update image of its release (Top level chapter,
 Configuration and field update). The pack step of ``make test`` and every seed
 of pnr-seeds check it with scripts/pack_check.py in update mode: USERCODE
-0x43440101 from rtl/top/release.vh and above the golden 0x43440100, no boot
-address and the multi-boot flag of control register 0 clear, dual-spi, 38.8
-MHz, compressed, and within the 2 MiB slot. In ``make test`` the same
-configuration is packed twice more and must fail that check:
-pack-check-plain (no settings) on USERCODE, SPI mode and configuration clock,
-and pack-check-golden (the golden settings, which must pass the golden check)
-on USERCODE and boot address.
+from rtl/top/release.vh (0x43440102 for release 1.2) and above the golden
+0x43440100, no boot address and the multi-boot flag of control register 0
+clear, dual-spi, 38.8 MHz, compressed, and within the 2 MiB slot. In ``make
+test`` the same configuration is packed three more times and must fail that
+check: pack-check-plain (no settings) on USERCODE, SPI mode and configuration
+clock, pack-check-golden (the golden settings, which must pass the golden
+check) on USERCODE and boot address, and pack-check-previous (the update
+settings of release 1.1) on USERCODE alone.
 
 make golden extracts bcc8a1c with git archive, runs that tree's own ``make
 pnr`` with its own seed and pack settings, checks the result in golden mode

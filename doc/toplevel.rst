@@ -761,7 +761,8 @@ protection should lock it.
      - 38.8 MHz
      - the fastest setting below 62.0 MHz
    * - ``--usercode``
-     - 0x43440100 (golden), 0x43440101 (update)
+     - 0x43440100 (golden), that of the release in the update image
+       (0x43440102 for release 1.2)
      - the release, from ``BRIDGE_USERCODE`` in ``rtl/top/release.vh`` of its tree
    * - ``--compress``
      - on
@@ -816,8 +817,9 @@ It has a golden and an update mode. ``make pack`` runs the update check on
 the update image, then packs the same configuration without the multi-boot
 settings and requires the check to fail on the USERCODE, SPI mode and clock,
 and packs it with the golden settings and requires the update check to fail
-on the USERCODE and the boot address while the golden check passes. The check takes about 10 s, so
-the two checks and the second pack add about 21 s to CI. ``unit-flow`` packs
+on the USERCODE and the boot address while the golden check passes, and
+packs it with the previous release's update settings and requires the check
+to fail on the USERCODE alone. Each check takes about 10 s. ``unit-flow`` packs
 a small design with each setting wrong in turn and with a truncated
 bitstream, and requires each to fail, which adds about 43 s (unit-flow took
 53 s in all, 10 s before).
@@ -844,9 +846,10 @@ Implementation flow
        utilization report and the netlist crossing check
      - yes
    * - ``pack``
-     - nextpnr place and route of the full netlist on the committed seed, the
-       routing check, ecppack with the multi-boot settings, the pack check,
-       and the pack check on the same configuration packed without them
+     - ``pnr`` on the committed seed with one nextpnr thread, into its own
+       folder, and the pack check on the same configuration packed without
+       the update settings, with the golden settings and with those of the
+       previous release
      - yes
    * - ``pnr``
      - nextpnr with the static placer and router2 on the committed seed (1),
@@ -874,23 +877,17 @@ check, because nextpnr reports no Fmax for them (Clock plan). Their paths,
 which lie inside the I/O logic of the ODDR71B and CLKDIVF cells, are therefore
 not timed by any check of the flow.
 
-CI packs a bitstream from a place and route. nextpnr also offers
+CI packs a bitstream from a place and route, because ecppack needs a routed
+configuration and the pack checks need the bitstream. nextpnr also offers
 ``--pack-only`` (packing and the checks of pins, PLL, edge clock and CLKDIVF
-sites, without placement) and ``--no-route``, but ecppack needs a routed
-configuration. The rule for CI is a bitstream when a place and route of the
-complete design takes under 15 minutes, and packing only otherwise. The first
-place and route of the complete design (48,756 LUTs) took 669 s with the
-static placer and router2, so ``pack`` runs that place and route on the
-committed seed and ecppack. It fails when routing does not finish, when a net
-is left unrouted or when ecppack fails. A clock miss does not stop it, because
-timing is the release check of ``pnr``. With router1 the same design was still
-routing after more than 20 minutes, so the flow uses router2. The first run of
-``make pack`` itself took 20 min 51 s, of which about 14 minutes were nextpnr
-on a machine shared with other jobs, so the margin to the 15-minute rule is
-small and CI is above its aim of twenty minutes. On a netlist that was
-already synthesized, ``make pack`` took 10 min 1 s in the closure runs. With
-the pipelined codec and memory unit (64,331 LUTs) the place and route of a
-clean CI run at 56d9a85 took 15 min 21 s with two threads, on a machine that
-ran four simulations beside it, and the whole CI run 25 min 37 s. That is
-just above the 15-minute rule, and ``pack`` still makes the bitstream. It
-goes back to ``--pack-only`` if the place and route grows further.
+sites, without placement) and ``--no-route``. ``pack`` runs the release place
+and route of the committed seed with one thread, the settings of
+``pnr-seeds``, so its layout and bitstream are those of seed 1 in a release
+run and every clock, hold, crossing and edge clock check applies to it in CI.
+The run stops as a failure after 7,200 s. It takes about 32 minutes beside
+three other seeds (1,906 s at b9eb2bf), which puts CI above its aim of twenty
+minutes. A place and route without timing-driven placement and routing took
+about half as long on earlier netlists, but at 89.2% of the device's LUT4s
+its router stopped converging (runs/release-b9eb2bf.md), and a seed that
+converges was not searched for, since the next change of the netlist can
+undo it.
