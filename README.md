@@ -38,12 +38,13 @@ build packages and runs the test command:
     make test
 
 `make test` lints the RTL, runs every unit test, the planted-fault check and
-the short top-level testbench, synthesizes the full-size design and places,
-routes and packs it for the device. A clean run from an empty home folder
-took 22 minutes (1,341 s) at 2a0b60e on an otherwise idle machine, 26
-minutes (1,582 s) for the release 1.1 tree 6a62f66 and 23 minutes (1,361 s)
-for 893bafc, the release 1.2 RTL, beside three other runs, above the aim of
-twenty minutes (known issue 16).
+the short top-level testbench, synthesizes the full-size design, places and
+routes it on the committed seed with the release settings, checks its clocks,
+crossings and edge clocks, and packs it for the device. A clean run of
+7ebeec0 from an empty home folder passed in 56 minutes (3,347 s) beside a
+release run at a load of 20 to 24, of which nextpnr took 2,218 s
+(runs/ci-7ebeec0.md). That is above the aim of twenty minutes (known issue
+16).
 
 Runs outside CI:
 
@@ -95,7 +96,9 @@ routing patch scripts.
 | four seeds of place and route on b9eb2bf (runs/pnr-b9eb2bf.md) | seeds 1, 3 and 4 meet every clock and hold: clk_sram 150.29, 141.92 and 133.53 MHz against 131.01 (least margin 1.9%, seed 4, the Gray-to-binary chain behind a HUD write FIFO's pointer synchronizer), clk_codec 102.51, 102.52 and 99.95 against 93.61; every crossing bound (1,386 crossing cells), edge clock and update pack checks pass; seed 2 see the record |
 | device fill (b9eb2bf) | 74,596 TRELLIS_COMB of 83,640 (89.2%) against the ceiling of 75,276 (90%) |
 | line store size and out-of-context timing | 355 and 384 LUT4 (cluster, HUD) in make synth-out; clk_out 96.77 and 111.84 MHz against 46.8 in make pnr-out |
-| release run of b9eb2bf | runs/release-b9eb2bf.md |
+| release run of b9eb2bf | not ended, and overloaded by side runs: the checks that ended without a time-out passed, ooc-mem failed as before (known issue 35), and the checks with time limits that failed did so on the load alone (runs/release-b9eb2bf.md) |
+| CI pack step | the place and route without timing-driven placement did not converge on this netlist and had no time limit, so the CI run of 0cf9427 ran out of the CI limit. Since 7ebeec0 make pack runs seed 1 with the release settings and a 7,200 s limit; its clean CI run passed, with the layout, clock figures and pack of seed 1 of the release run (runs/ci-7ebeec0.md) |
+| release run of 7ebeec0 | runs/release-7ebeec0.md |
 
 ### Release 1.2 (built, not yet released)
 
@@ -481,10 +484,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     run (load 10 to 22) in 40 minutes (2,409 s) (runs/release-1.1-6a62f66.md).
     The CI run of f272cde, which changes only records and the job count of
     the full-raster target, passed in 34 minutes (2,062 s) when it landed.
-    c9333bd landed in 28 minutes (1,664 s). Since b4fb2e9 the CI pack places
-    and routes without timing-driven placement and routing, which took 548 s
-    against 1,038 s for the same netlist side by side, because timing is the
-    release check of pnr-seeds. Release 1.2 adds unit-bringup, four board
+    c9333bd landed in 28 minutes (1,664 s). From b4fb2e9 the CI pack placed
+    and routed without timing-driven placement and routing (548 s against
+    1,038 s then), until that router stopped converging at b9eb2bf. Since
+    7ebeec0 it runs the release place and route of seed 1 (2,218 s in the
+    clean CI run of 7ebeec0, 56 minutes in all beside a release run). Release 1.2 adds unit-bringup, four board
     test groups and a third tb_codec_core group to unit-mem (side by side
     with the others), and five CI scenarios (three of the new functions,
     two that catch planted faults). A clean CI run of 893bafc from an empty
@@ -668,8 +672,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     (runs/release-1.2-0464cae.md): mem-bt-full and full_raster passed in it,
     seed 2 stopped at the router's new time limit, and full_rates, three
     full-raster scenarios, coverage and most of make faults had not ended.
-    The tree has since changed its RTL (Mends after the release 1.2 build),
-    and the release run of that RTL is runs/release-b9eb2bf.md.
+    The tree has since changed its RTL (Mends after the release 1.2 build).
+    The release run of that RTL at b9eb2bf was overloaded by side runs and
+    stopped with the machine (runs/release-b9eb2bf.md), and the release run
+    of 7ebeec0 is runs/release-7ebeec0.md.
 35. make ooc-mem misses its 175 MHz on clk_sram with the board test engine:
     the last run reached 175.47, 167.81, 163.80 and 172.32 MHz on seeds 1 to
     4 (release 1.1: 178.09 to 183.25). Three changes were made against it
