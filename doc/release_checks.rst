@@ -31,7 +31,11 @@ full-size model runs at about 13 to 15 us of simulated time a second
 (runs/release-1.0.md, runs/release-1.0-aa0f275.md), and the wall-clock limits
 of the long runs are set for that speed: 18,000 s for full-rates (186.7 ms),
 25,200 s for each tb-full-raster scenario (full_raster_crc simulates 300 ms),
-3,600 s for each receiver unit bench and for each run of limp-bench, 3,600 s
+7,200 s for telltale_row in tb-wide (at the load of a release it reached
+20.6 of its 22.0 ms in 3,600 s, and it took 2,060 s with a core of its own), 3,000 s for each run of out-full
+(the HUD's phases run with 16 returns took 696 s with a core of its own and
+over 1,500 s at the load of a release), 3,600 s for each receiver unit bench
+and for each run of limp-bench, 3,600 s
 for each check of a planted-fault row, 900 s for each Icarus bench of unit-mem
 and 600 s for unit-ctrl, which took 117 s at a load of 18 and timed out at
 its earlier 170 s in the first minutes of a release. netlist-ctrl has 14,400

@@ -92,7 +92,7 @@ TB_WIDE := $(TB_SCEN)/telltale_row.txt
 
 tb-wide: tb-selftest $(TB_DIR)/wide/tb_bridge
 	python3 tb/top/run_scenarios.py $(TB_DIR)/wide/tb_bridge $(TB_WIDE) \
-	    --jobs 1 --timeout 3600 --logs $(TB_DIR)/wide/logs
+	    --jobs 1 --timeout 7200 --logs $(TB_DIR)/wide/logs
 
 # full rasters: start-up, crc fault with return, clock loss and the preloaded
 # limp-home frame, each on its own core from the start. full_raster_crc

@@ -25,7 +25,7 @@ for panel in cl hud; do
         fi
         scenario=${args%% *}
         options=${args#$scenario}
-        timeout 1500 "$bin" "+scenario=$scenario" $options > "$log" 2>&1
+        timeout 3000 "$bin" "+scenario=$scenario" $options > "$log" 2>&1
         status=$?
         result=$(grep '^RESULT' "$log")
         if [ $status -eq 0 ] && echo "$result" | grep -q ' 0 failed$'; then
