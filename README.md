@@ -98,7 +98,7 @@ routing patch scripts.
 | line store size and out-of-context timing | 355 and 384 LUT4 (cluster, HUD) in make synth-out; clk_out 96.77 and 111.84 MHz against 46.8 in make pnr-out |
 | release run of b9eb2bf | not ended, and overloaded by side runs: the checks that ended without a time-out passed, ooc-mem failed as before (known issue 35), and the checks with time limits that failed did so on the load alone (runs/release-b9eb2bf.md) |
 | CI pack step | the place and route without timing-driven placement did not converge on this netlist and had no time limit, so the CI run of 0cf9427 ran out of the CI limit. Since 7ebeec0 make pack runs seed 1 with the release settings and a 7,200 s limit; its clean CI run passed, with the layout, clock figures and pack of seed 1 of the release run (runs/ci-7ebeec0.md) |
-| release run of 7ebeec0 | runs/release-7ebeec0.md |
+| release run of 7ebeec0 (not ended when recorded, runs/release-7ebeec0.md) | pass: lint, every unit test, the CI scenarios (14), the whole scenario list (76), full_raster, netlist-sim, netlist-ctrl, xcheck, formal-compositor, mem-bt-full, limp-bench, ooc-codec, unit-size, the pack and pnr-seeds (seeds 1, 3 and 4; seed 2 not converged). Failed on time limits at the run's load: one unit-mem bench, one out-full run and telltale_row, each passing when run again with a core of its own, two train-rx seeds, full-rates (173 of 187 ms reached, rates on target) and the baseline of make faults (known issue 42). ooc-mem fails as before (known issue 35). full_raster_crc, full_raster_clock, full_raster_limp and coverage had not ended |
 
 ### Release 1.2 (built, not yet released)
 
@@ -748,3 +748,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     announcement after a short codec reset, a verdict after a control
     reset). Found by reading; its effect on the codec and the supervisor
     was not examined.
+42. make faults checks the unchanged tree first, with the runner's 3,600 s
+    limit for each check. Since 7ebeec0 make pack is the release place and
+    route of seed 1 (2,218 s beside a release, 4,729 s inside one), so in the
+    release run of 7ebeec0 the baseline pack, and make tb at that load, ran
+    past the limit and the run failed before it could count its rows (11
+    caught, rows 12 and 13 missed, runs/release-7ebeec0.md). full-rates also
+    ran past its 18,000 s limit at 173 of 187 ms. Neither limit has been
+    changed, and neither check has passed on this RTL.
