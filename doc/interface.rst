@@ -515,8 +515,9 @@ transaction started at the odd byte). The icon memory cannot be read back over
 SPI.
 
 An icon rewritten while it is displayed may show mixed pixels, some old and
-some new, for one frame. The next frame that starts after the last byte of the
-rewrite shows the new icon wholly.
+some new, for one frame. The first frame that starts at least two output lines
+after the last byte of the rewrite shows the new icon wholly, and a frame that
+starts earlier may show the old icon or mixed pixels.
 
 An icon word is refused, and bit 5 of IRQ_STATUS is set, when the HUD output
 clock domain is in reset or the 16-word write queue is full. The queue only
@@ -1163,7 +1164,7 @@ Resets at the ports
        (in the first cycle after the release, for example) is served. The
        pattern fault bits of STATUS read 0 during the reset and show the
        receivers' bits again two control clocks after the release. Events from
-       the other domains that reach the control clock within eight cycles
+       the other domains that reach the control clock within ten cycles
        after the release are not counted. A pending reboot request is
        released at once, so cfg_program_n returns to high impedance, and a
        first reboot key is forgotten. The controller must write both keys
